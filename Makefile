@@ -80,8 +80,10 @@ sim-full:
 reset-plants:
 	bash tb/top/tb_reset_checks_plants.sh
 
-# Every result of a release from the committed files, outside CI
-release: test sim-full reset-plants gate-smoke fourstate model flash-image full
+# Every result of a release from the committed files, outside CI (place and route runs
+# beside the other steps)
+release:
+	bash flow/release.sh
 
 # Protocol models, outside CI
 model:
