@@ -390,6 +390,35 @@ case.add("close 22", "drain",
 case.read(22, 900)
 case.add("drain")
 
+case = Case("smoke_config_during_run", SMOKE,
+            "configuration writes to a connection whose run is queued or running are refused "
+            "and its records keep the old key, writes to port-owned and unused words of a "
+            "closed connection are refused, a port-up bit for an open gate is ignored, and a "
+            "register read followed at once by a write of the same register returns the old "
+            "value")
+case.ports(0, 1)
+case.conn(1, 0, mss=700, maxrec=3000)
+case.conn(2, 1, mss=900)
+case.conn(3, 0)
+case.open(1)
+case.open(2)
+# the drain makes the writes to connection 1 certain refusals, as in smoke_config_refused
+case.add("drain",
+         "start 1 type=7 datal=8192 bytes=4096",
+         "cfg 1 word=0 data=0011223344556677",
+         "cfg 1 word=4 data=02cd000000010000",
+         "start 2 type=7 datal=3000 bytes=3000",
+         "reg 0x4 data=0000000000000030",
+         "read 3", "reg 0x3 data=0000000000000ff3", "read 3",
+         "cont 1 bytes=4096")
+case.response(1)
+case.response(2)
+# a new run reloads the context, so it shows which key the store holds
+case.read(1, 1000)
+case.add("cfg 3 word=8 data=0000000000000005",
+         "cfg 3 word=12 data=1111111111111111",
+         "drain")
+
 case = Case("smoke_ecc", SMOKE,
             "single-bit context errors racing configuration and port writes, then a "
             "double-bit error failing one connection")
