@@ -1101,6 +1101,27 @@ mdio(case, 1, 2, 2, 3)
 case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + 1:#x}", f"read {FLASH_STATUS:#x}", "read 0", "drain")
 flash.done()
 
+case = Case("smoke_flash_words_mgmt_reset", SMOKE,
+            "two program words queued, then a management reset before any command: the queue "
+            "count still reads two, and the next command (write enable) must be refused as "
+            "invalid and clear busy")
+flash = Flash(case)
+case.add("tb timeout_us=1500")
+reg(case, FLASH_DATA, 0x0102030405060708)
+reg(case, FLASH_DATA, 0x1112131415161718)
+# 225 cycles puts the reset in a low phase of MDC, so that only the flash is at stake here
+case.add("wait 225", "event mgmt_reset", "wait 3000", f"read {FLASH_STATUS:#x}")
+flash.command(0x06, refused=True)
+case.add(f"read {FLASH_STATUS:#x}")
+flash.done()
+
+case = Case("smoke_mgmt_reset_mdc_phases", SMOKE,
+            "management resets at ten phases of MDC, 5 host cycles apart over one MDC period: "
+            "every high and low phase of MDC must still last at least 160 ns")
+for step in range(10):
+    case.add(f"wait {3000 + 5 * step}", "event mgmt_reset")
+case.add("wait 3000", f"read {MDIO_STATUS:#x}")
+
 case = Case("smoke_reboot", SMOKE,
             "CONTROL bit 8 pulses programn_drive low for 20 us, and a second request during the "
             "pulse is ignored")
