@@ -472,47 +472,6 @@ applied or refused before the descriptor takes effect. A configuration write
 sent after an OPEN descriptor for the same connection races it: the write is
 either applied before the open or refused, and its completion tells which.
 
-Resources where requests meet
------------------------------
-
-=============================  =============================================
-Requests                       Outcome
-=============================  =============================================
-Two configuration writes to    applied in the order sent
-one word
-Configuration write and        by the stamp, the write takes effect first
-later descriptor
-Configuration write and        free: applied before the open, or refused
-earlier OPEN, same connection
-Port write-back and scrubber   the scrubber's read-correct-write grants
-correction, same word          nothing else until its write, so the port
-                               write lands wholly before it (and the
-                               scrubber finds no error) or after it
-Two ports, one connection      cannot happen: a connection is bound to one
-                               port, and descriptors for it on another port
-                               fail with WRONG_PORT
-ACK and data of one            the ACK applies to every segment opened
-connection                     after the data before it, see the
-                               specification
-ACK and a held data            the ACK completes first, with snd_nxt
-completion                     without the open record
-Register read and write, same  applied in the order sent
-register
-Port drop command and traffic  bursts already accepted are consumed, later
-on that port                   ones are refused, see the specification
-Port drop and a flushed run    free: the run is caught and its connection
-still in the port              set port down, or it has ended and the
-                               connection stays open. A RESUME afterwards
-                               completes with 0 or NOT_PORT_DOWN, which
-                               tells which
-Port drop and an ACK, OPEN,    free: applied before the drop with its own
-CLOSE or RESUME queued         code, or not applied and completed with
-behind a run                   PORT_DOWN
-Port-up command and a drop     a port-up written while the port's gate is
-that has not finished          closed is kept until the drop has finished,
-                               one written while the gate is open is ignored
-=============================  =============================================
-
 RGMII
 -----
 
@@ -713,3 +672,317 @@ pulse can end early and PROGRAMN needs its own pull-up. The minimum low
 pulse that PROGRAMN needs is not at hand, so 20 us is an assumed figure, to
 be checked against the ECP5 and ECP5-5G sysCONFIG Usage Guide
 (sysCONFIG pins, PROGRAMN).
+
+Requests that meet
+------------------
+
+Many requests share an address or a resource inside the image: the context
+store, a port's queues and gate, the register file, the two MDIO buses and
+the flash controller. The tables below give, for every pair that can meet,
+what the image does. Where the order is free, the row says what each order
+gives and how the host can tell which one happened. The last column names the
+smoke cases that exercise the row. A row marked "none" has no case and has
+not been run. A case listed as a known miss fails on the present RTL.
+
+Context store
+~~~~~~~~~~~~~
+
+The store serves one request a cycle through a single in-order pipeline, so
+every read returns every write granted before it. A configuration write, a
+scrubber step and an error injection each hold every other grant from their
+read until their write has been issued (8 core cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - Two configuration writes to one word
+     - Applied in the order sent. The later value stays.
+     - ``smoke_reopen_busy``
+   * - Configuration write, then a descriptor of the same connection
+     - The descriptor reads the context only after the store has finished
+       the write, so it sees the write's outcome. A descriptor inside a run
+       uses the words read at the start of the run. No write can have
+       changed them, because the connection is open and the store refuses
+       it.
+     - ``cx_key_before_open``, ``smoke_config_during_run``
+   * - OPEN, then a configuration write of the same connection before the
+       OPEN's completion
+     - Free. The write is applied before the OPEN takes effect, or refused
+       with CONFIG_REFUSED. Its kind 0xE completion tells which.
+     - ``cx_key_write_racing_open``
+   * - Configuration write to a connection that is open, failed or port
+       down, whether or not its descriptors are queued or running
+     - Refused with CONFIG_REFUSED. The run in progress and every later run
+       keep the stored words.
+     - ``smoke_config_refused``, ``smoke_config_during_run`` (open
+       connections only)
+   * - CLOSE, then a configuration write of the same connection before the
+       CLOSE's completion
+     - Free. The store checks word 9 for the write and writes the word as
+       one locked step. If the CLOSE has written word 9 by then, the write
+       is applied, else it is refused. The kind 0xE completion tells which.
+       A write is never applied while the connection is still open.
+     - none
+   * - Configuration write to words 7 to 15
+     - Refused with CONFIG_REFUSED in every state of the connection.
+     - ``smoke_config_during_run``
+   * - Port write-back and a scrubber correction of one word
+     - A port write granted before the scrubber's read is read, checked and
+       kept by the scrubber. One granted after it waits until the correction
+       has been written and then replaces it. No write is lost.
+     - ``cx_scrub_race``
+   * - Port read and the scrubber on one word with a single-bit error
+     - The read returns the corrected word either way. Only the scrubber
+       writes the correction back, and every read that found the error
+       counts once in ECC_COUNT.
+     - ``cx_scrub_race``, ``smoke_ecc`` (data only, ECC_COUNT is not read)
+   * - Error injection and a port or configuration write of one word
+     - Served one after the other. The injection flips the bits of the word
+       as it is stored when the injection's own read is served, and a later
+       write stores a clean word.
+     - ``smoke_ecc``
+   * - Requests of several ports and the configuration path in one cycle,
+       on the same word bank or not
+     - One request is granted per cycle, round robin over the four ports and
+       the configuration path, after a waiting injection or scrubber step.
+       Every request reads one address of all eleven banks or writes one
+       word, so two requests never meet inside an EBR. A request only waits
+       and never sees another port's data.
+     - ``smoke_mixed_ports``, ``cx_key_before_open``,
+       ``smoke_reopen_busy``, ``cx_back_to_back_runs``
+   * - Descriptors of one connection on two ports
+     - A connection is bound to one port. The other port completes the
+       descriptor with WRONG_PORT and writes nothing.
+     - ``cx_wrong_port_descriptor``
+   * - Two flushed runs of one connection posted back to back
+     - The second run's reads leave the port after the first run's
+       write-backs, in the same in-order channel, so they return the
+       written words.
+     - ``cx_back_to_back_runs``
+
+Descriptors of one port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A port takes its descriptors in queue order, and the rules of runs, records
+and acknowledgments are in the specification. The rows below are the cases
+where a descriptor meets a run that is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - ACK inside a run of its own connection
+     - The run goes on. Segments from the run offset E on carry the new
+       values (specification, Acknowledgments). The ACK completes at once,
+       ahead of a held data descriptor completion.
+     - ``smoke_acks``, ``cx_acks_fill_queue``, and in the full set
+       ``full_acks_in_128k_run`` and
+       ``full_acks_300_between_two_descriptors``
+   * - Failing ACK inside a run
+     - The run goes on, and the ACK completes with its own code. When the
+       ACK failed the run's own connection, the run's next data descriptor
+       fails with CONN_FAILED and the run ends before it.
+     - ``smoke_failing_acks_in_run``
+   * - ACK of another connection inside a run
+     - Word 7 of that connection is written. The run does not change.
+     - ``smoke_acks``
+   * - RETX, OPEN, CLOSE, RESUME or RAW after a run without flush
+     - The run ends before the descriptor and its open record is committed.
+       The descriptor then takes effect as a run of its own or on its own
+       connection. A RETX writes nothing back and takes the acknowledgment
+       from word 7.
+     - ``smoke_bad_descriptors`` and ``smoke_burst_mismatch`` (CLOSE), none
+       for RETX, RESUME and RAW, which the cases post after flushed runs
+       only
+
+Port gate and queues
+~~~~~~~~~~~~~~~~~~~~
+
+A drop closes the port's gate in the host domain before the port's reset
+asserts. The CONTROL write closes it from the second host clock cycle after
+the write's data beat. Every other cause closes it about five host cycles
+after the drop sequencer has seen the cause. The order between a drop and the
+work of the port is decided by when a message passes the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - CONTROL drop write and a descriptor or burst header of the same port
+       right behind it
+     - A header in the cycle right after the write's data beat still passes
+       the gate and counts as queued before the drop (rows below). From the
+       next cycle on, a descriptor is completed with PORT_DOWN by the host
+       side, with a descriptor sequence number of zero, and a burst is
+       discarded by its beat count.
+     - none, because the testbench host holds a port's messages from the
+       drop on
+   * - Drop and a burst in progress on the bus
+     - The host sends every beat. Beats that reach the staging queue before
+       the port's reset may be used up to the cut of the run (specification,
+       Resets and port drop), and the rest are discarded by the burst's beat
+       count. No later descriptor gets any of them.
+     - ``smoke_drop_mid_burst``, ``smoke_drop_first``,
+       ``smoke_link_loss_mid_burst``, ``smoke_clock_loss_mid_burst``,
+       ``smoke_reset_host_mid_burst``, ``cx_stale_burst_after_drop``
+   * - Drop and a descriptor sent just before it
+     - The descriptor is queued. If the port is idle it may be taken and
+       carried out before the drop reaches the port, otherwise it is
+       completed with PORT_DOWN. Its completion tells which.
+     - ``cx_drop_with_read_in_flight``
+   * - Drop and a flushed run still in the port
+     - Free. Either the drop catches the run and its connection goes port
+       down, or the run has ended and the connection stays open. A RESUME
+       afterwards completes with 0 or NOT_PORT_DOWN, which tells which.
+     - ``cx_drop_after_commit``, ``cx_drop_after_commit_delays``,
+       ``cx_drop_at_tag_delays``
+   * - Drop and an ACK, OPEN, CLOSE or RESUME queued behind a run
+     - Free. The descriptor is applied before the drop and completes with
+       its own code, or it is not applied and completes with PORT_DOWN.
+     - ``cx_drop_after_commit`` and ``cx_drop_after_commit_delays`` (ACK
+       only)
+   * - Two drop causes of one port, such as a link loss during a drop by
+       CONTROL
+     - One drop. The port's reset is held while any cause lasts.
+     - none
+   * - Port-up command and a drop that has not finished
+     - A port-up written while the gate is closed is kept until the drop has
+       finished. One written while the gate is open is ignored, and so is a
+       port-up bit written together with the drop bit of the same port.
+     - drop cases (the testbench writes port-up after the last completion,
+       before or after the drop report as the timing falls),
+       ``smoke_config_during_run`` (open gate)
+
+Register file
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - Register read, then a write of the same register
+     - The read returns the value before the write.
+     - ``smoke_config_during_run``
+   * - Register write, then a read of the same register
+     - The read returns the written value.
+     - ``smoke_raw_and_registers`` (PORT_MAC, with other messages between)
+   * - IRQ_CAUSE write of one to a bit and a new cause of that bit in the
+       same cycle
+     - The new cause wins and the bit stays set.
+     - none
+   * - PORT_MAC write while a run of the port is in flight
+     - Not allowed (see `Registers`_). The frames begun after the new value
+       has crossed into the core domain carry it. A frame begun at the
+       change can carry the first two bytes of one address and the last four
+       of the other.
+     - none
+   * - ECC_INJECT writes less than 32 host cycles apart
+     - Kept in order, up to 16, and passed to the store at least 32 host
+       cycles apart.
+     - ``cx_scrub_race``
+   * - Scrubber enable and traffic
+     - Every 64 core cycles the scrubber takes one 8-cycle locked step in
+       the store. Requests wait behind it, and no outcome changes.
+     - ``cx_scrub_race``
+
+MDIO, flash and reboot
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - Host MDIO command and a link poll of the same side
+     - The poll goes first, and a frame that has started is never cut. The
+       command waits behind at most the two frames of one poll round
+       (52 us), apart from the idle time after a management reset.
+     - ``smoke_mdio_registers``, ``smoke_reset_mgmt_first``
+   * - MDIO_COMMAND write while the side is busy
+     - The register takes the value and nothing starts. Busy and the result
+       belong to the earlier command.
+     - none
+   * - MDIO frame and a management reset
+     - The frame is cut and MDIO released at once. MDC is held low while the
+       reset lasts, and a reset in a high phase of MDC cuts that phase short.
+       The side reports one result with the no-answer bit and data 0xFFFF,
+       which clears busy, and the next frame starts after 65 idle bit times.
+     - ``smoke_reset_mgmt_first``, ``smoke_mgmt_reset_mdc_phases`` (known
+       miss: high phases of 20 to 100 ns)
+   * - MDIO command and an SoC reset
+     - Busy clears at once. A command already handed to the management
+       domain still runs, and its result is ignored. A command started
+       before that result arrives takes it as its own result, and its own
+       result is then ignored. The host therefore waits 78 us after the
+       reset, a poll round and one frame, before it starts a command.
+     - none
+   * - FLASH_COMMAND start while the controller is busy
+     - Ignored. A FLASH_DATA write in that time is dropped, and a
+       FLASH_ADDRESS write changes the register but not the running
+       command, which took its address at the start.
+     - none
+   * - Flash command and a management reset
+     - CSN rises at once and an aborted result clears busy. Program words
+       queued across the reset are lost, but FLASH_STATUS still counts them,
+       so the next command waits for them and busy never clears until an
+       SoC reset.
+     - ``smoke_flash_words_mgmt_reset`` (known miss), none for a running
+       command
+   * - Flash command and an SoC reset
+     - Busy and the word queue clear at once. A page program stops with CSN
+       high at its next word, so the flash programs only the bytes it has
+       received. Any other command runs to its end and its result is
+       ignored. As with MDIO, a command started before that result arrives
+       takes it as its own. The host therefore waits 167 us after the
+       reset, the length of a full page program, before it starts a
+       command.
+     - none
+   * - Reboot and a flash command or a program or erase inside the flash
+     - There is no interlock. The PROGRAMN pulse starts within 0.2 us of the
+       write, and the device stops everything once it starts to configure.
+       The host must wait until busy is clear and the flash's own WIP bit is
+       clear before it reboots. What the flash and the next boot do
+       otherwise is not defined here.
+     - none
+   * - Second reboot request during the pulse
+     - Ignored.
+     - ``smoke_reboot``
+   * - Reboot and any other request in flight
+     - Lost without a completion, because the device reconfigures.
+     - none
+
+Order on the bus
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Requests
+     - Outcome
+     - Checked by
+   * - Upstream messages of different sources
+     - The order between completions, received frames, credit updates and
+       register read data is free, and so is the order between ports. Each
+       source keeps its own order (see `Completion (type 0x9)`_).
+     - every case, because the comparison checks each kind in order
+   * - Received frame on the bus and a receive reset of its port
+     - The message is finished with zero beats up to the length its header
+       gave.
+     - none records it; ``smoke_reset_rx`` and ``smoke_reset_rx_1`` to
+       ``_3`` reset in mid-traffic
