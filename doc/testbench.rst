@@ -42,8 +42,11 @@ comparison, as the verification document describes. It fails if any step
 fails or is missing. The simulation binary is built once into ``build/tb/obj`` and rebuilt only when
 the content of a testbench or RTL file or the Verilator flags change.
 ``run_case.sh --build`` only builds. The build uses two jobs and ``-O1``. The
-simulation binary takes ``+stim=FILE`` and ``+cap=FILE``, and
-``+trace`` prints every host-bus beat.
+simulation binary takes ``+stim=FILE`` and ``+cap=FILE``. ``+trace`` prints
+every host-bus beat and, for every grant, the host clock cycle in which the
+image starts to drive the data lines and the cycle of its first beat, counted
+from the edge at which ``hb_grant`` rises. ``+grant=N`` replaces the case's
+grant latency. Both can be given through ``TB_SIM_ARGS``.
 
 Clocks and resets
 -----------------

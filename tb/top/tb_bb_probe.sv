@@ -25,4 +25,13 @@ module tb_bb_probe (
 
   always @(negedge tb_top.host_clk)
     if (host_bus_cell && !T && tb_top.host_drive && tb_top.drive_check) tb_top.contention_seen = 1'b1;
+
+  // With +trace, the first cell that drives after a grant reports the cycle, counted from
+  // the host clock edge at which hb_grant rises.
+  always @(negedge tb_top.host_clk)
+    if (host_bus_cell && !T && tb_top.trace && !tb_top.image_drive_reported) begin
+      tb_top.image_drive_reported = 1'b1;
+      $display("[%0.3f us] image drives the host bus in turnaround cycle %0d", $realtime / 1000.0,
+               $rtoi(($realtime - tb_top.grant_time) / 8.0 + 0.5) - 1);
+    end
 endmodule

@@ -548,6 +548,7 @@ module tb_top;
     if (!$value$plusargs("cap=%s", cap_path)) $fatal(1, "no +cap=FILE given");
     trace = $test$plusargs("trace");
     load_stimulus(stim_path);
+    void'($value$plusargs("grant=%d", grant_latency));
     cap_file = $fopen(cap_path, "w");
     if (cap_file == 0) $fatal(1, "cannot write capture %s", cap_path);
     for (int p = 0; p < PORTS; p++) begin
@@ -652,6 +653,12 @@ module tb_top;
   bit    cells_checked = 1'b0;
   bit    trace = 1'b0;
   bit    finished = 1'b0;
+
+  // turnaround trace: time of the grant decision, and whether the drive and the first
+  // beat after it have been reported
+  realtime grant_time = 0.0;
+  bit      image_drive_reported = 1'b1;
+  bit      first_beat_reported = 1'b1;
 
   // first transfer after a reset: per port 0 idle, 1 armed, 2 due
   int    first_port_state [PORTS] = '{default: 0};
@@ -1394,6 +1401,11 @@ module tb_top;
       end
 
       beats_up++;
+      if (trace && !first_beat_reported) begin
+        first_beat_reported = 1'b1;
+        $display("[%0.3f us] first hb_ivalid beat in turnaround cycle %0d", $realtime / 1000.0,
+                 $rtoi(($realtime - grant_time) / 8.0 + 0.5) - 1);
+      end
       if (!upstream_broken) begin
         if (upstream.size() == 0) upstream_length = 1 + int'(seen_data[47:36]);
         upstream.push_back(seen_data);
@@ -1431,6 +1443,12 @@ module tb_top;
         if (send_source >= 0) split_messages++;
       end
       else grant_count--;
+    end
+    if (trace && ownership == OWN_GRANTED && !next_grant) begin
+      grant_time = $realtime;
+      image_drive_reported = 1'b0;
+      first_beat_reported = 1'b0;
+      $display("[%0.3f us] hb_grant rises at the next edge (turnaround cycle 0)", $realtime / 1000.0);
     end
     next_grant = (ownership == OWN_GRANTED);
     next_drive = (ownership == OWN_HOST || ownership == OWN_COUNTING);
