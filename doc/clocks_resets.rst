@@ -17,7 +17,8 @@ Clock          Frequency  Source                  PLL settings                 C
                           (pin P3)                CLKOP_DIV 6, VCO 750 MHz,     ODDR cells, frame counter)
                                                   feedback from CLKOP
 ``core_clk``   93.75 MHz  PLL LL, CLKOS           CLKOS_DIV 8                  ``tx_port``, AES-GCM, ``ctx_store`` and
-                                                                               its channels, core side of the host queues
+                                                                               its channels, core side of ``tx_back``
+                                                                               and of the host queues
 ``mgmt_clk``   50 MHz     PLL LL, CLKOS2          CLKOS2_DIV 15                management block
 host clock     125 MHz    PLL UR, ``host_clk``    CLKI_DIV 1, CLKFB_DIV 1,      host bus I/O cells, parser, register file,
                           (pin A19)               CLKOP_DIV 6, VCO 750 MHz,     host side of every host queue, host side
@@ -34,26 +35,29 @@ internal host clock is the net ``host_clock``, since ``host_clk`` is the pin.
 
 nextpnr places each PLL at the site next to the dedicated input that its
 reference pin feeds, so the pin constraints alone put the reference PLL at
-LL and the host PLL at UR. A test design holding only the two PLLs, run with
-nextpnr-ecp5 0.11.1 on 2026-12-21 from the uncommitted working tree, placed
-them at ``X2/Y94/EHXPLL_LL`` and ``X125/Y4/EHXPLL_UR`` with the references on
-P3 and A19, and it ignored ``LOC`` attributes on the PLL cells, so the RTL
+LL and the host PLL at UR. A probe design of ``clocks`` from the RTL of
+1a1776d, with a counter on each output and the references on P3 and A19, was
+placed by nextpnr-ecp5 0.11.1 with ``X2/Y94/EHXPLL_LL`` and
+``X125/Y4/EHXPLL_UR`` (``runs/clock-probes.md``). With ``LOC`` attributes
+naming other PLL sites on both cells the placement did not change, so the RTL
 carries none.
 
 Host bus I/O registers
 ----------------------
 
 nextpnr-ecp5 0.11.1 does not move plain fabric flip-flops into the I/O logic.
-In a test design with flip-flops next to ``BB`` cells the report showed
-``IOLOGIC 0/224`` and every register in a slice. The host bus therefore uses
+A probe design of eight host bus lines, each a ``BB`` cell with a flip-flop on
+its input and its output, used ``IOLOGIC 0/224`` (``runs/clock-probes.md``).
+The host bus therefore uses
 an ``IDDRX1F`` cell on every input (only Q0, the rising-edge sample, is used)
 and an ``ODDRX1F`` cell with D0 = D1 on every output. Both pack into the I/O
 logic of their pin, input and output of one ``BB`` line sharing one site.
 This has two consequences. The input path has one cycle more latency than a
 plain register, because ``IDDRX1F`` presents the rising-edge sample at the
 next rising edge. And nextpnr accepts I/O logic only on pins that the LPF
-constrains, so an out-of-context run of ``host_if`` fails in packing and the
-host interface can only be placed inside the full image.
+constrains, so an out-of-context run of ``host_if`` stops in packing. The
+host interface is placed only with its pins constrained, in the full image or
+in the pinned wrapper of ``runs/ooc-host-if.md``.
 
 The ECP5 keeps its tristate register in the DDR memory cells (``TSHX2DQA``),
 which are outside our primitive set. The output enables are therefore fabric
@@ -68,9 +72,12 @@ the ``ODDRX1F`` cell, and the enable and ``hb_req`` travel alongside.
 Synthesis merges the 72 enable copies into one flip-flop, whose fan-out
 spans the top and right edges, so the enable rises one cycle ahead of the
 first beat. The table counts host clock cycles from the cycle in which the
-host first drives ``hb_grant`` high. It was measured with the host interface
-testbench on 2026-12-21 (Verilator 5.046, uncommitted working tree) at grant
-latencies of 0, 1, 3 and 40 cycles.
+host first drives ``hb_grant`` high. Cycles 5 and 6 were measured with the
+top-level testbench at commit 92b51fb (Verilator 5.046) by
+``TB_SIM_ARGS="+trace +grant=N" bash tb/top/run_case.sh
+tests/cases/smoke_raw_and_registers.case`` for grant latencies N of 0, 1, 3
+and 40 cycles, and all 72 grants of the four runs gave the same cycles
+(``runs/clock-probes.md``). Cycle 2 follows from the ``IDDRX1F`` cell.
 
 =====================================  ======================================
 Event                                  Cycle
@@ -127,7 +134,8 @@ Reset                   Causes                              Clock            Cle
                         receive clock lost
 ``rx_host_rst[p]``      as above                            host clock       host side of ``rx_back``
 ``mgmt_rst``            everything, management request      ``mgmt_clk``     management block except the PHY reset timer
-``mgmt_power_rst``      everything                          ``mgmt_clk``     PHY reset timer
+``mgmt_power_rst``      everything                          ``mgmt_clk``     PHY reset timer, receive clock dividers
+                                                                             (each through a ``reset_sync`` of its clock)
 ======================  ==================================  ===============  ===============================================
 
 A host or core reset must restart the write stamp in the host domain and the
@@ -138,9 +146,11 @@ which clears its pipeline and counters but never its contents.
 The domains without a pin of their own have a request net in ``nic_top`` that
 is tied low in the image and that the testbench may force high:
 ``core_reset_request``, ``mgmt_reset_request``, ``tx_reset_request[p]`` and
-``rx_reset_request[p]``. A forced request should last at least 20 core
-cycles, so that a context response already in the store pipeline lands in a
-channel that is still in reset.
+``rx_reset_request[p]``. The core and transmit requests reach the drop
+sequencers through a ``sync_bit`` in the core clock, so a forced request
+must last at least two core cycles. The management and receive requests
+assert their synchronizers directly. The testbench holds every request for
+200 ns.
 
 Crossing FIFO reset
 ~~~~~~~~~~~~~~~~~~~
@@ -168,8 +178,9 @@ host        Bus interface and register file cleared. All four ports are
             counts restart at zero. The configuration path and the store's
             pipeline restart, and the store keeps its contents. After the
             release every port sends a credit update with zero counts, and
-            ``hb_ready`` rises eight cycles after the last of them has been
-            chosen for the bus. The gates open without a port-up command.
+            ``hb_ready`` rises about ten cycles after the last of them has
+            been chosen for the bus, a wait of eight cycles and two
+            registers. The gates open without a port-up command.
             The PORT_DOWN completions of the drained descriptors leave
             after the bus interface's own reset, before the credit updates.
 core        Every port dropped as above, the configuration path and the
@@ -183,7 +194,9 @@ rx (p)      Both sides of ``rx_back`` of port ``p`` cleared, frames in
             already on the bus when the reset comes is finished with zero
             beats, so the host still gets the beat count its header gave.
 mgmt        Management block restarts. The PHY resets stay released and no
-            port is dropped.
+            port is dropped. The MDIO and flash registers behave as the
+            interface document gives for a management reset, apart from the
+            two faults under `Known issues`_.
 ==========  ============================================================
 
 Port drop as built
@@ -260,11 +273,47 @@ alone drops nothing. A lost clock keeps its cause (``clock_lost[p]``) until
 the clock has been present again for 100 management cycles (2 us). That
 register also holds the port's receive reset, so the receive side leaves
 reset only on a clock that has run for 2 us. A lost link keeps its cause
-(``link_lost[p]``) while the pin stays low.
+(``link_lost[p]``) while the link is down, that is while the pin is low or
+the last answered poll found the link status bit clear.
 
-Not built yet
--------------
+PHY reset
+---------
 
-* A drain that never ends (a host that stops reading completions) holds the
-  port out of reset for good. There is no time-out.
-* The PHY reset is held for 10.24 us after lock, a figure of our own choice.
+The four ``phy_rst_n`` pins move together. They go low at the next
+management clock edge after the board reset or the loss of lock of either
+PLL (``mgmt_power_rst``), and they rise 512 management cycles (10.24 us)
+after that reset has been released, when bit 9 of a 10-bit counter sets. A
+management reset alone leaves them high, so it never takes the links down.
+Link polling starts with the release.
+
+The length is a figure of our own choice and not a PHY's requirement, because
+no PHY has been chosen yet. We wanted a pulse far longer than the few
+nanoseconds a reset input needs to be recognized, that is cheap to count,
+and that lets every testbench case reach traffic within microseconds of
+lock. A PHY that needs a longer pulse gets it from a wider counter. The time
+a PHY needs from power-up to the end of its reset is the board's to give,
+through its power-on reset on ``sys_rst_n``. Both must be checked against
+the data sheet of the chosen PHY.
+
+Known issues
+------------
+
+* A drain that never ends (a host that stops reading completions) holds its
+  port out of reset for good, because the drop sequence has no time-out.
+* The host clock missed 125 MHz on every seed of run F at commit 554fa9d
+  (108.17 to 114.63 MHz), because of the paths from the upstream arbiter's
+  choice into the crossing FIFOs' waiting flags (``runs/pnr-full.md``).
+* Port 3's receive clock missed 125 MHz on seeds 3 and 4 of run F (117.43
+  and 120.06 MHz), so no seed of run F meets every clock.
+* The RTL after 554fa9d, with the registered dropping level of 1a1776d, has
+  not been placed and routed, so its crossings have no routed delay figures.
+* A management reset in a high phase of MDC ends that phase after 20 to
+  100 ns (``smoke_mgmt_reset_mdc_phases``), because the MDIO master clears
+  its MDC register at the reset.
+* Program words queued for the flash across a management reset leave the
+  controller busy for good at the next command
+  (``smoke_flash_words_mgmt_reset``), because the host side keeps its count
+  of the words that the reset has emptied.
+* A descriptor or burst header that follows a CONTROL drop write in the very
+  next cycle still passes the port's gate, because the gate's dropping level
+  rises a cycle after the write. No committed case covers it.
