@@ -69,8 +69,9 @@ Turnaround as built
 
 The upstream beat passes two fabric registers (selection, then parity) before
 the ``ODDRX1F`` cell, and the enable and ``hb_req`` travel alongside.
-Synthesis merges the 72 enable copies into one flip-flop, whose fan-out
-spans the top and right edges, so the enable rises one cycle ahead of the
+Synthesis merges the 72 enable copies into one flip-flop (a synthesis of
+``host_bus_io`` alone keeps one ``TRELLIS_FF``, ``runs/clock-probes.md``),
+whose fan-out spans the top and right edges, so the enable rises one cycle ahead of the
 first beat. The table counts host clock cycles from the cycle in which the
 host first drives ``hb_grant`` high. Cycles 5 and 6 were measured with the
 top-level testbench at commit 92b51fb (Verilator 5.046) by

@@ -46,6 +46,8 @@ With the same yosys and nextpnr commands (seed 1) the utilisation report showed
 
 so no register was moved into the I/O logic. The host interface's own cells do pack there: the pinned host_if runs of `runs/ooc-host-if.md` placed 78 I/O logic cells.
 
+The enables of the real interface are one register per line in `rtl/host/host_bus_io.sv`. A synthesis of that module alone (`read_slang flow/ecp5_blackbox.sv rtl/host/host_bus_io.sv --top host_bus_io; synth_ecp5 -top host_bus_io; stat`) kept 74 IDDRX1F, 76 ODDRX1F, one LUT4 and one TRELLIS_FF, so the 72 enable copies merge into one flip-flop. The full image was not checked for this.
+
 ## Host bus turnaround
 
 At commit 92b51fb the testbench reports, under `+trace`, the host clock cycle in which the first host bus `BB` cell turns its driver on and the cycle of the first `hb_ivalid` beat, both counted from the edge at which `hb_grant` rises. `+grant=N` sets the grant latency.
