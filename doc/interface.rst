@@ -853,8 +853,9 @@ work of the port is decided by when a message passes the gate.
        only)
    * - Two drop causes of one port, such as a link loss during a drop by
        CONTROL
-     - One drop. The port's reset is held while any cause lasts.
-     - none
+     - One drop. The port's reset is held while any cause lasts, and the
+       drop report follows the release of the last one.
+     - ``smoke_drop_two_causes``
    * - Port-up command and a drop that has not finished
      - A port-up written while the gate is closed is kept until the drop has
        finished. One written while the gate is open is ignored, and so is a
@@ -878,7 +879,7 @@ Register file
      - ``smoke_config_during_run``
    * - Register write, then a read of the same register
      - The read returns the written value.
-     - ``smoke_raw_and_registers`` (PORT_MAC, with other messages between)
+     - ``smoke_config_during_run``, ``smoke_raw_and_registers``
    * - IRQ_CAUSE write of one to a bit and a new cause of that bit in the
        same cycle
      - The new cause wins and the bit stays set.

@@ -394,8 +394,8 @@ case = Case("smoke_config_during_run", SMOKE,
             "configuration writes to a connection whose run is queued or running are refused "
             "and its records keep the old key, writes to port-owned and unused words of a "
             "closed connection are refused, a port-up bit for an open gate is ignored, and a "
-            "register read followed at once by a write of the same register returns the old "
-            "value")
+            "register read right before a write of the same register returns the old value and "
+            "one right after it the new value")
 case.ports(0, 1)
 case.conn(1, 0, mss=700, maxrec=3000)
 case.conn(2, 1, mss=900)
@@ -410,6 +410,7 @@ case.add("drain",
          "start 2 type=7 datal=3000 bytes=3000",
          "reg 0x4 data=0000000000000030",
          "read 3", "reg 0x3 data=0000000000000ff3", "read 3",
+         "reg 0x3 data=00000000000000f0", "read 3",
          "cont 1 bytes=4096")
 case.response(1)
 case.response(2)
@@ -512,6 +513,21 @@ case.add("port 0 mac=02004e494300",
          "retx 1 seq=1",
          "start 1 type=7 datal=500 bytes=500 flush",
          "drain")
+
+case = Case("smoke_drop_two_causes", SMOKE,
+            "port 2 dropped by register while idle and its link lost 20 host cycles later, inside "
+            "the same drop: one drop, held until the link is back, every context word kept and "
+            "traffic on both ports afterwards")
+drop_setup(case, ports=(2, 1))
+case.read(1, 1000)
+case.add("drain", "wait 3000", "event context_save",
+         "reg 4 data=0000000000000004", "wait 20",
+         "event link_down 2", "wait 3000",
+         "event link_up 2", "drain",
+         "event context_compare")
+case.read(1, 1500)
+case.read(2, 700)
+case.add("drain")
 
 case = Case("smoke_link_flap", SMOKE,
             "link lost on port 2 with a record half sent, port up, RESUME, then RETX of the "

@@ -73,6 +73,8 @@ Every grant of every run gave the same two cycles. The cycle in which `IDDRX1F` 
 
 The second line comes from the run after the writes, which reloads the context and picks up the new words. The run in progress kept the words it had read at its start.
 
+The case was extended later with a write of IRQ_ENABLE followed at once by its read, which returns the new value, and `smoke_drop_two_causes` was added. In that case port 2 is dropped by CONTROL while idle and its link is lost 20 host cycles later. With `+trace` the port's next zero credit update (the drop report) comes 0.38 us after the link is back, 24.6 us after the CONTROL write, so the two causes made one drop. Both pass at the commit that adds them, and so does the whole smoke set (below).
+
 Two cases added at 80d642f fail on the RTL and are listed in `tests/cases/known_misses.tsv`:
 
 - `smoke_flash_words_mgmt_reset` queues two program words, then resets the management domain. FLASH_STATUS still counts two words (0x200), and the write enable that follows, which the interface makes an invalid command, leaves the controller busy (`0000000000000001`, expected `0000000000000004`). The controller waits in its discard state for words that the reset has removed from the queue.
