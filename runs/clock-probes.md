@@ -75,6 +75,11 @@ The second line comes from the run after the writes, which reloads the context a
 
 The case was extended later with a write of IRQ_ENABLE followed at once by its read, which returns the new value, and `smoke_drop_two_causes` was added. In that case port 2 is dropped by CONTROL while idle and its link is lost 20 host cycles later. With `+trace` the port's next zero credit update (the drop report) comes 0.38 us after the link is back, 24.6 us after the CONTROL write, so the two causes made one drop. Both pass at the commit that adds them, and so does the whole smoke set (below).
 
+A copy of `rtl/top/resets.sv` in which a held port leaves its reset once the CONTROL cause alone has gone (`!command_seen[port]` in place of `!wanted`) makes `smoke_drop_two_causes` fail. The port comes back while the link is still down, drops again, and the host, which has already seen the port return, finds the read after the link is back completed with PORT_DOWN:
+
+    descriptor completions 2: item 4 (expected line 22, capture line 60): beat 0 (status): 98010021070005dc, expected 98010021000005dc
+    compare: 4 difference(s)
+
 Two cases added at 80d642f fail on the RTL and are listed in `tests/cases/known_misses.tsv`:
 
 - `smoke_flash_words_mgmt_reset` queues two program words, then resets the management domain. FLASH_STATUS still counts two words (0x200), and the write enable that follows, which the interface makes an invalid command, leaves the controller busy (`0000000000000001`, expected `0000000000000004`). The controller waits in its discard state for words that the reset has removed from the queue.
@@ -92,6 +97,10 @@ This run used a testbench copy outside the repository. In that copy a CONTROL dr
     [6.808 us] up 9001002507000000
 
 The OPEN, whose header came one cycle after the data beat, was taken by the port and applied (status 0, descriptor sequence number 1). The CLOSE, four cycles later, was refused at the gate (PORT_DOWN, sequence number 0). The interface table gives this outcome. No committed case covers it, because the repository's testbench holds a port's messages from the drop write on and the reference model has no prediction for a message there.
+
+## Smoke set and coverage
+
+`TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` at 3bdae0f gave 67 passed, 0 failed and the two known misses above, of 69 cases. At da7080a, before the last two cases, the coverage build (`TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage`) passed 66 cases with the same two misses and covered 96.3 % of the RTL's lines (2,967 of 3,080), as before the new cases. `make lint` and `make pytest` (341 tests) passed at da7080a.
 
 ## Not run
 
