@@ -100,7 +100,7 @@ The OPEN, whose header came one cycle after the data beat, was taken by the port
 
 ## Smoke set and coverage
 
-`TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` at 3bdae0f gave 67 passed, 0 failed and the two known misses above, of 69 cases. At da7080a, before the last two cases, the coverage build (`TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage`) passed 66 cases with the same two misses and covered 96.3 % of the RTL's lines (2,967 of 3,080), as before the new cases. `make lint` passed at da7080a and `make pytest` (341 tests) at fab2092, which changes only documents.
+`TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` at 3bdae0f gave 67 passed, 0 failed and the two known misses above, of 69 cases. At da7080a, before `smoke_drop_two_causes` and the extension of `smoke_config_during_run`, the coverage build (`TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage`) passed 66 cases with the same two misses and covered 96.3 % of the RTL's lines (2,967 of 3,080), as before the new cases. `make lint` passed at da7080a and `make pytest` (341 tests) at fab2092, which changes only documents.
 
 ## Not run
 
