@@ -390,6 +390,36 @@ case.add("close 22", "drain",
 case.read(22, 900)
 case.add("drain")
 
+case = Case("smoke_config_during_run", SMOKE,
+            "configuration writes to a connection whose run is queued or running are refused "
+            "and its records keep the old key, writes to port-owned and unused words of a "
+            "closed connection are refused, a port-up bit for an open gate is ignored, and a "
+            "register read right before a write of the same register returns the old value and "
+            "one right after it the new value")
+case.ports(0, 1)
+case.conn(1, 0, mss=700, maxrec=3000)
+case.conn(2, 1, mss=900)
+case.conn(3, 0)
+case.open(1)
+case.open(2)
+# the drain makes the writes to connection 1 certain refusals, as in smoke_config_refused
+case.add("drain",
+         "start 1 type=7 datal=8192 bytes=4096",
+         "cfg 1 word=0 data=0011223344556677",
+         "cfg 1 word=4 data=02cd000000010000",
+         "start 2 type=7 datal=3000 bytes=3000",
+         "reg 0x4 data=0000000000000030",
+         "read 3", "reg 0x3 data=0000000000000ff3", "read 3",
+         "reg 0x3 data=00000000000000f0", "read 3",
+         "cont 1 bytes=4096")
+case.response(1)
+case.response(2)
+# a new run reloads the context, so it shows which key the store holds
+case.read(1, 1000)
+case.add("cfg 3 word=8 data=0000000000000005",
+         "cfg 3 word=12 data=1111111111111111",
+         "drain")
+
 case = Case("smoke_ecc", SMOKE,
             "single-bit context errors racing configuration and port writes, then a "
             "double-bit error failing one connection")
@@ -483,6 +513,21 @@ case.add("port 0 mac=02004e494300",
          "retx 1 seq=1",
          "start 1 type=7 datal=500 bytes=500 flush",
          "drain")
+
+case = Case("smoke_drop_two_causes", SMOKE,
+            "port 2 dropped by register while idle and its link lost 20 host cycles later, inside "
+            "the same drop: one drop, held until the link is back, every context word kept and "
+            "traffic on both ports afterwards")
+drop_setup(case, ports=(2, 1))
+case.read(1, 1000)
+case.add("drain", "wait 3000", "event context_save",
+         "reg 4 data=0000000000000004", "wait 20",
+         "event link_down 2", "wait 3000",
+         "event link_up 2", "drain",
+         "event context_compare")
+case.read(1, 1500)
+case.read(2, 700)
+case.add("drain")
 
 case = Case("smoke_link_flap", SMOKE,
             "link lost on port 2 with a record half sent, port up, RESUME, then RETX of the "
@@ -1071,6 +1116,27 @@ case.read(2, 600)
 mdio(case, 1, 2, 2, 3)
 case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + 1:#x}", f"read {FLASH_STATUS:#x}", "read 0", "drain")
 flash.done()
+
+case = Case("smoke_flash_words_mgmt_reset", SMOKE,
+            "two program words queued, then a management reset before any command: the queue "
+            "count still reads two, and the next command (write enable) must be refused as "
+            "invalid and clear busy")
+flash = Flash(case)
+case.add("tb timeout_us=1500")
+reg(case, FLASH_DATA, 0x0102030405060708)
+reg(case, FLASH_DATA, 0x1112131415161718)
+# 225 cycles puts the reset in a low phase of MDC, so that only the flash is at stake here
+case.add("wait 225", "event mgmt_reset", "wait 3000", f"read {FLASH_STATUS:#x}")
+flash.command(0x06, refused=True)
+case.add(f"read {FLASH_STATUS:#x}")
+flash.done()
+
+case = Case("smoke_mgmt_reset_mdc_phases", SMOKE,
+            "management resets at ten phases of MDC, 5 host cycles apart over one MDC period: "
+            "every high and low phase of MDC must still last at least 160 ns")
+for step in range(10):
+    case.add(f"wait {3000 + 5 * step}", "event mgmt_reset")
+case.add("wait 3000", f"read {MDIO_STATUS:#x}")
 
 case = Case("smoke_reboot", SMOKE,
             "CONTROL bit 8 pulses programn_drive low for 20 us, and a second request during the "
