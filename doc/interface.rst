@@ -495,8 +495,9 @@ ports 2 and 3. Port ``p`` sits at PHY address ``1 + p % 2`` on bus
 ``p / 2``. We keep away from address 0 because many PHYs answer it as a
 broadcast address, which would put both PHYs of a side on the bus at once.
 
-MDC is ``mgmt_clk`` divided by 20 and runs all the time once the management
-domain is out of reset, 200 ns high and 200 ns low (2.5 MHz). MDC, the MDIO
+MDC is ``mgmt_clk`` divided by 20, 200 ns high and 200 ns low (2.5 MHz). It
+runs all the time outside a management reset and holds its level during one,
+so a reset never cuts a phase short. MDC, the MDIO
 output and the MDIO input have their registers in the I/O cells on
 ``mgmt_clk``, and the output enable has a fabric register on the same edge.
 The timing at the pins is given against MDC and holds to within the skew
@@ -919,12 +920,11 @@ MDIO, flash and reboot
        belong to the earlier command.
      - none
    * - MDIO frame and a management reset
-     - The frame is cut and MDIO released at once. MDC is held low while the
-       reset lasts, and a reset in a high phase of MDC cuts that phase short.
-       The side reports one result with the no-answer bit and data 0xFFFF,
+     - The frame is cut and MDIO released at once. MDC holds its level while
+       the reset lasts, and after it a high phase lasts at least 400 ns and a
+       low phase at least 200 ns, so no phase is cut short. The side reports one result with the no-answer bit and data 0xFFFF,
        which clears busy, and the next frame starts after 65 idle bit times.
-     - ``smoke_reset_mgmt_first``, ``smoke_mgmt_reset_mdc_phases`` (known
-       miss: high phases of 20 to 100 ns)
+     - ``smoke_reset_mgmt_first``, ``smoke_mgmt_reset_mdc_phases``
    * - MDIO command and an SoC reset
      - Busy clears at once. A command already handed to the management
        domain still runs, and its result is ignored. A command started

@@ -54,10 +54,11 @@ module mdio_master #(
 
   assign cell_end = phase == 5'(CELL_CYCLES - 1);
 
+  // MDC is left out of the reset, because clearing it in a high phase gives the PHY a
+  // runt pulse. The phase counter stops at zero in reset, so a high phase lasts at least
+  // a whole cell and a low one at least half a cell.
   always_ff @(posedge clk) begin
-    if (rst)
-      mdc <= 1'b0;
-    else if (phase == 5'(MDC_RISE - 1))
+    if (phase == 5'(MDC_RISE - 1))
       mdc <= 1'b1;
     else if (cell_end)
       mdc <= 1'b0;
