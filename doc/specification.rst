@@ -601,12 +601,7 @@ Interface timing
 
 Every external interface runs at 125 MHz and is budgeted at the image's pins.
 The figures of the PHY, the SoC and the board are assumed and must be checked
-against the chosen parts. The device's own figures are those of the ECP5 and
-ECP5-5G Family Data Sheet, section External Switching Characteristics, for
-speed grade 8. nextpnr cannot check any of these paths, because its timing
-model has no pad-side checks on the I/O registers and no delay for a DELAYG.
-Instead, for each device term the budget gives the bound that closes it, so
-that the data sheet value can be compared with it directly.
+against the chosen parts.
 
 =====================================  ==============  ======================================
 Figure                                 Value           Source
@@ -618,6 +613,7 @@ RXD valid after RXC at the image       1.0 ns min      same
 TXD to TXC skew leaving the image      within          same, transmitter without delay
 (TskewT)                               0.5 ns
 Clock period (Tcyc)                    7.2 to 8.8 ns   same
+Clock duty cycle                       45 to 55 %      same
 Board skew within a port               0.1 ns          assumed, for layout to hold
 SoC clock to output                    1.0 to 3.0 ns   assumed
 SoC input setup and hold               2.0 ns, 1.0 ns  assumed
@@ -625,97 +621,154 @@ Host bus flight time each way,         0.5 to 1.0 ns   assumed
 clock skew included
 =====================================  ==============  ======================================
 
+We could not read the External Switching Characteristics table of the ECP5
+and ECP5-5G Family Data Sheet, so the device figures come from the timing
+model that is installed with the tools, the Project Trellis ECP5 database,
+speed grade 8 timing. It gives each cell's delays and checks as a small
+range, and the budgets take the worse end. Every device figure below is the
+timing model's and none is the data sheet's. ``python3 flow/io_budget.py``
+reads them from the installed database and prints the arithmetic of this
+section. It fails when an entry is missing. The numbers here are its output
+at commit b985854.
+
+=============================  =========================================  ==============  =====================
+Figure                         Project Trellis ECP5 database, speed        Value (ns)      Used by
+                               grade 8 timing, cell
+=============================  =========================================  ==============  =====================
+LVCMOS25 pad to fabric         ``PIO:IOTYPE=LVCMOS25``, PAD to PADDI      0.826 to 0.876  RGMII receive
+LVCMOS25 pad pulse width       ``PIO:IOTYPE=LVCMOS25``, PAD width         2.500           RGMII receive
+LVCMOS25 fabric to pad         ``PIO:IOTYPE=LVCMOS25``, PADDO to PAD      1.736 to 1.766  RGMII transmit
+LVCMOS18 pad to fabric         ``PIO:IOTYPE=LVCMOS18``, PAD to PADDI      1.145 to 1.237  host bus inputs
+LVCMOS18 fabric to pad         ``PIO:IOTYPE=LVCMOS18``, PADDO to PAD      1.441 to 1.734  host bus outputs
+LVCMOS18 enable to pad         ``PIO:IOTYPE=LVCMOS18``, PADDT to PAD      1.750 to 2.027  host bus turnaround
+IDDRX1F setup and hold         ``IOLOGIC:MODE=IDDRX1F``, DI to CLK        0.305, 0.197    RGMII receive, host
+                                                                                          bus inputs
+IDDRX1F clock pulse width      ``IOLOGIC:MODE=IDDRX1F``, CLK width        2.000           RGMII receive
+ODDRX1F clock to output        ``IOLOGIC:MODE=ODDRX1F``, CLK to IOLDO     0.739 to 0.743  RGMII transmit, host
+                                                                                          bus outputs
+IREG setup and hold            ``IOLOGIC:MODE=IREG``, DI to CLK           0.317, 0.258    comparison only
+OREG clock to output           ``IOLOGIC:MODE=OREG``, CLK to IOLDO        1.018           comparison only
+TSREG clock to output          ``IOLOGIC:MODE=TSREG``, CLK to IOLTO       0.763           comparison only
+=============================  =========================================  ==============  =====================
+
+The database has one set of I/O logic figures, which we also apply to the
+SIOLOGIC cells of the top banks that carry the host bus. It checks
+``IDDRX1F`` on the rising clock edge only, and we take the falling-edge
+capture to need the same setup and hold. The database has no entry for
+``DELAYG``, the clock buffers or the PLL, so four terms stay open and each
+budget gives the bound that closes it (see `Open device terms`_).
+
+nextpnr does not check these paths either. Its routed SDF gives every pad a
+fixed 50 ps into the I/O logic and 100 ps out of it, every I/O register a
+setup of 100 ps and a hold of zero, and the primary clock network no delay
+at all (``routed_s1.sdf`` of run F, ``runs/pnr-full.md``). None of the
+placed-and-routed figures carries the pad and I/O register delays above.
+
 RGMII receive
 """""""""""""
 
-RXC enters on a PCLKT pin and reaches the IDDRX1F cells of its bank through
-the primary clock network. With the PHY's internal delay on, RXC sits inside
-the data eye, so at the pins each bit is stable from TsetupR before to
-TholdR after the clock edge, less the board skew. That is the data sheet's
-case of a generic DDRX1 input with clock and data centered at the pin, whose
-setup and hold are referred to the pins and already contain the insertion
-delay of the primary network. The budget is
+RXC enters on a PCLKT pin and reaches the ``IDDRX1F`` cells of its bank
+through the primary clock network. Every RXD and RX_CTL input passes a
+``DELAYG`` in ``SCLK_CENTERED`` mode on its way to its ``IDDRX1F``. At the
+pins each bit is stable from 0.9 ns before to 0.9 ns after each RXC edge,
+which is TsetupR and TholdR less the board skew. Clock and data cross pads
+of the same type, so the pad delay drops out up to its 0.050 ns spread. Let
+x be the clock's delay from its pad to the ``IDDRX1F`` less the data's delay
+in the ``DELAYG`` (tINS - tDEL). Then
 
-* setup margin = TsetupR - board skew - centered GDDRX1 setup = 0.9 ns - tSU,
-* hold margin = TholdR - board skew - centered GDDRX1 hold = 0.9 ns - tH.
+* setup margin = 0.9 - 0.305 - 0.050 + x = 0.545 ns + x,
+* hold margin = 0.9 - 0.197 - 0.050 - x = 0.653 ns - x,
 
-The centered figures hold with the input delay cell in its ``SCLK_CENTERED``
-mode, which is how the ECP5 and ECP5-5G High-Speed I/O Interface technical
-note builds the GDDRX1_RX.SCLK.Centered interface. Without that delay the
-clock reaches the I/O register later than the data by the whole insertion
-delay, and that difference adds to the hold requirement at the pin, while
-the PHY leaves us only 0.9 ns of hold. Every RXD and RX_CTL input therefore
-needs a ``DELAYG`` with ``DEL_MODE = "SCLK_CENTERED"`` between its pin and
-its ``IDDRX1F``. The delay is set by the device from its characterization,
-so the RTL gives no tap count. nextpnr-ecp5 0.11.1 packs the pair into one
-I/O logic site (a four-bit test design on port 3's pins, in
-``runs/hold-check.md``), and ``rgmii_rx`` has one ahead of every receive
-``IDDRX1F``.
+and the receive budget closes for -0.545 ns <= x <= 0.653 ns. Without the
+delay, x is the whole insertion delay of the primary network, and the hold
+closes only if that is at most 0.653 ns. The centered mode exists to take
+the insertion delay back out, which is how the ECP5 and ECP5-5G High-Speed
+I/O Interface technical note builds its GDDRX1_RX.SCLK.Centered interface.
+nextpnr-ecp5 0.11.1 packs each ``DELAYG`` with its ``IDDRX1F`` into one I/O
+logic site and sets the mode as 39 taps of the input delay. Neither the
+insertion delay nor the delay of 39 taps is in the database, so the budget
+stays open on x.
+
+Until commit cf511ca, synthesis gave every ``DELAYG`` an explicit
+``DEL_VALUE`` of 0, and nextpnr takes an explicit value over the mode's tap
+count. Every bitstream built before it, run F included, therefore has no
+delay on the receive inputs, and its receive budget rests on the insertion
+delay alone (``runs/input-delay.md``).
+
+The shortest RXC pulse, 45 % of 7.2 ns or 3.24 ns, clears the ``IDDRX1F``
+clock's 2.0 ns and the pad's 2.5 ns minimum width by 0.74 ns.
 
 RGMII transmit
 """"""""""""""
 
-TXC and TXD leave ODDRX1F cells on ``tx_clk`` in the same bank, TXC with D0 =
-1 and D1 = 0, so the clock and the data leave aligned at the pins. This is
-the data sheet's generic DDRX1 output with clock and data aligned, whose
-figures give how long before and after the clock edge the data can still
-change (tDIB and tDIA). The PHY's internal delay then moves TXC into the eye,
-and RGMII needs the data within TskewT of TXC at the PHY. The budget is
+TXC and TXD leave ``ODDRX1F`` cells on ``tx_clk`` in the same bank, TXC with
+D0 = 1 and D1 = 0, so the clock and the data leave aligned at the pins. Both
+take the ``ODDRX1F`` clock to output (0.739 to 0.743 ns) and the LVCMOS25
+pad (1.736 to 1.766 ns), so TXD and TX_CTL move within 0.034 ns of TXC, plus
+the skew s of ``tx_clk`` between the port's six I/O logic cells. RGMII
+wants the data within TskewT of TXC at the PHY, so
 
-* tDIA + board skew <= 0.5 ns, so tDIA <= 0.4 ns,
-* tDIB + board skew <= 0.5 ns, so tDIB <= 0.4 ns.
+* skew margin = 0.5 - 0.1 - 0.034 - s = 0.366 ns - s,
+
+and the budget closes for s <= 0.366 ns. The database has no figure for s,
+so the budget stays open on it. The PHY's internal delay then moves TXC
+into the eye, and its own setup and hold at that point are the PHY's
+figures.
 
 Host bus
 """"""""
 
-The host bus is a common-clock transfer with every register in an I/O cell.
-The UR PLL takes its feedback after the clock tree, so the edge at the I/O
-registers follows the ``host_clk`` pin edge up to the PLL's static phase
-offset. The device figures below are those of the I/O registers on a clock
-through a PLL. Where the data sheet gives them only for a primary clock from
-a pin, the insertion delay drops out and the static phase offset must be
-added instead. At 8 ns a cycle the budget is as follows.
+The host bus is a common-clock transfer with every register in an I/O cell,
+an ``IDDRX1F`` whose rising-edge sample is used on each input and an
+``ODDRX1F`` with D0 = D1 on each output. The UR PLL takes its feedback after
+the clock tree, so the host clock reaches the I/O logic a time y after the
+``host_clk`` pin edge, where y holds the PLL's input path, its static phase
+offset and any difference between the tree to its feedback and the tree to
+the I/O cells. None of these is in the database. At 8 ns a cycle the budget
+is as follows.
 
-=====================  ====================================  ===========================
-Path                   Condition                             Device figure must be
-=====================  ====================================  ===========================
-SoC to image, setup    3.0 + 1.0 + tSU <= 8.0                input setup <= 4.0 ns
-SoC to image, hold     1.0 + 0.5 >= tH                       input hold <= 1.5 ns
-Image to SoC, setup    tCO(max) + 1.0 + 2.0 <= 8.0           clock to output <= 5.0 ns
-Image to SoC, hold     tCO(min) + 0.5 >= 1.0                 clock to output >= 0.5 ns
-=====================  ====================================  ===========================
+=====================  ============================================  ==============
+Path                   Arithmetic (ns)                               Margin (ns)
+=====================  ============================================  ==============
+SoC to image, setup    8.0 - (3.0 + 1.0) - 1.237 - 0.305 + y         2.458 + y
+SoC to image, hold     (1.0 + 0.5) + 1.145 - 0.197 - y               2.448 - y
+Image to SoC, setup    8.0 - y - 0.743 - 1.734 - 1.0 - 2.0           2.523 - y
+Image to SoC, hold     y + 0.739 + 1.441 + 0.5 - 1.0                 1.680 + y
+=====================  ============================================  ==============
+
+The bus closes for -1.680 ns <= y <= 2.448 ns. With the PLL's compensation
+working, y is close to zero and the smallest margin is the image-to-SoC
+hold at about 1.7 ns.
 
 The output enables are fabric flip-flops, not I/O registers, and the bus
 turnaround gives them two cycles (see the interface document), so they are
-not in this budget.
+not in this budget. Their pad adds at most 2.027 ns from PADDT to the route
+from the flip-flop. The I/O registers in use also suit the bus better than
+the plain ones would. The ``ODDRX1F`` gives 0.743 ns clock to output where
+an ``OREG`` gives 1.018 ns, and the ``IDDRX1F`` needs 0.197 ns of hold where
+an ``IREG`` needs 0.258 ns.
 
-Device figures
-""""""""""""""
+Open device terms
+"""""""""""""""""
 
-The table lists every data sheet figure that the budgets above use, with the
-bound that closes each one. We could not obtain the External Switching
-Characteristics table of the data sheet from the material at hand, so none
-of the values has been checked and every interface budget is open. The same
-table gives the primary clock skew, which the SDF hold check of the full
-flow needs as its margin, and which is zero in nextpnr's model. Its bound is
-the worst hold slack of the full run of commit d523221 (``runs/hold-check.md``).
+These terms are missing from the database. Each keeps the bound that closes
+its budget until a data sheet figure or a measurement replaces it.
 
-=========================================  ======================  =================
-Data sheet figure, speed grade 8           Used by                 Bound
-=========================================  ======================  =================
-Centered GDDRX1 input, setup               RGMII receive           <= 0.9 ns
-Centered GDDRX1 input, hold                RGMII receive           <= 0.9 ns
-Aligned GDDRX1 output, tDIA and tDIB       RGMII transmit          <= 0.4 ns
-Input register setup and hold,             host bus inputs         <= 4.0 ns,
-clock through a PLL                                                <= 1.5 ns
-Output register clock to output,           host bus outputs        0.5 to 5.0 ns
-clock through a PLL
-Input register setup and hold on a         RGMII receive if the    hold <= 0.9 ns
-primary clock, with and without input      delay is left out
-delay
-Primary clock insertion delay and skew     hold check margin       skew below
-                                                                   0.359 ns
-=========================================  ======================  =================
+==============================================  ======================  =====================
+Term                                            Used by                 Bound
+==============================================  ======================  =====================
+x, RXC insertion delay less the ``DELAYG``      RGMII receive           -0.545 to 0.653 ns
+delay in ``SCLK_CENTERED`` mode
+s, ``tx_clk`` skew between one port's I/O       RGMII transmit          at most 0.366 ns
+logic cells
+y, host clock at the I/O logic after the        host bus                -1.680 to 2.448 ns
+``host_clk`` pin edge
+Primary clock skew                              hold check margin       below 0.359 ns
+==============================================  ======================  =====================
+
+The last row is the margin of the SDF hold check of the full flow, which
+sees no clock skew at all. Its bound is the worst hold slack of the full run
+of commit d523221 (``runs/hold-check.md``).
 
 Queues and buffers
 ~~~~~~~~~~~~~~~~~~
