@@ -16,7 +16,8 @@ plan and the synthesized netlist in ``make synth``. The bank and pin tables
 below are generated from the LPF, the ports of ``nic_top`` and the database
 by ``flow/pin_table.py``, and ``flow/tests/test_pin_table.py`` fails when
 they no longer match. Rerun ``python3 flow/pin_table.py`` after any change
-to the LPF.
+to the LPF. The counts in this document are those of
+``python3 flow/pin_table.py --check`` at commit 6e77516.
 
 Banks
 -----
@@ -59,8 +60,8 @@ clock and data leave together.
 
 Bank 7 (2.5 V, upper left) holds the slow signals that have no other home:
 the board reset, the PROGRAMN drive and four link LEDs. Bank 8 (3.3 V,
-bottom) holds the configuration flash on its dedicated SPI pins, so the same
-five wires serve the device's own boot and the flash controller.
+bottom) holds the configuration flash on its dedicated SPI pins, so the
+flash that the device boots from is the one the flash controller writes.
 
 Clock pins
 ----------
