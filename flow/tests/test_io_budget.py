@@ -66,3 +66,16 @@ def test_missing_figure_fails(tmp_path, capsys, change, expected):
 def test_missing_file_fails(tmp_path, capsys):
     assert io_budget.main(["--cells", str(tmp_path / "none.json")]) == 2
 
+
+
+def test_specification_carries_the_current_figures():
+    with open(os.path.join(FLOW, "..", "doc", "specification.rst")) as handle:
+        text = handle.read()
+    section = text[text.index("Interface timing\n"):text.index("Queues and buffers\n")]
+    margins = io_budget.budgets(io_budget.device_figures(installed()))
+    for phrase in [f"{margins['rx_setup']:.3f} ns + x", f"{margins['rx_hold']:.3f} ns - x",
+                   f"{margins['tx_skew']:.3f} ns - s", f"{margins['host_in_setup']:.3f} + y",
+                   f"{margins['host_in_hold']:.3f} - y", f"{margins['host_out_setup']:.3f} - y",
+                   f"{margins['host_out_hold']:.3f} + y", "0.826 to 0.876", "1.736 to 1.766", "1.145 to 1.237",
+                   "1.441 to 1.734", "0.739 to 0.743", "0.305, 0.197"]:
+        assert phrase in section, phrase
