@@ -42,7 +42,9 @@ so it shows that the check can fail.
 
 `make synth pack` of the whole image on the tree of commit cf511ca gave 20
 `DELAYG` cells with `DEL_MODE` alone, `flow/check_lpf.py` passed (152 pins,
-152 netlist ports) and nextpnr packed every delay with its `IDDRX1F`. The whole image has not been placed and routed with the
+152 netlist ports) and nextpnr packed every delay with its `IDDRX1F`. The
+netlist now writes each delay with `DEL_MODE` alone, and `make gate-smoke`
+passed all four steps of `smoke_mixed_ports` on it (90 us simulated). The whole image has not been placed and routed with the
 fix, so the 39 taps have been seen in the test design's configuration only.
 What 39 taps amount to in time is not in the Trellis database, and the
 receive budget stays open on it.
