@@ -91,7 +91,7 @@ def parse(path, expected):
             continue
         elif letter == "U" and expected and len(fields) >= 3:
             port = _hex(fields[1], number)
-            if fields[2] == "begin" and len(fields) == 4 and fields[3] in ("drop", "host"):
+            if fields[2] == "begin" and len(fields) == 4 and fields[3] in ("drop", "host", "timeout"):
                 if port in windows:
                     raise ParseError(f"line {number}: window already open on port {port}")
                 windows[port] = (number, fields[3])
@@ -197,6 +197,9 @@ def match_stream(stream, expected, captured):
             return True
         if stream == "descriptor completions":
             if item.window[1] == "host" and walk(i + 1, c):
+                return True
+            # a drain time-out loses whatever had not left when the host stopped granting
+            if item.window[1] == "timeout" and walk(group_end(i), c):
                 return True
         elif walk(group_end(i), c):
             return True

@@ -74,7 +74,17 @@ class Management:
         self.protected = False
         self.invalid = False
         self.write_enable = False
+        self.aborted = False
         self.memory = {}
+        # commands that a management reset will cut once they are written
+        self.cut_mdio = [False, False]
+        self.cut_flash = False
+
+    def cut_next(self, crossing, side):
+        if crossing == "mdio_command":
+            self.cut_mdio[side] = True
+        else:
+            self.cut_flash = True
 
     def reset(self):
         # the registers restart, the PHYs and the flash keep their state
@@ -86,6 +96,7 @@ class Management:
         self.flash_queue = []
         self.protected = False
         self.invalid = False
+        self.aborted = False
 
     def owns(self, address):
         return address in MDIO_REGISTERS or address in FLASH_REGISTERS
@@ -114,7 +125,8 @@ class Management:
             return self.flash_address
         if address == REG_FLASH_DATA:
             return self.flash_read
-        return (int(self.protected) << 1) | (int(self.invalid) << 2) | (len(self.flash_queue) << 8)
+        return (int(self.protected) << 1) | (int(self.invalid) << 2) | (int(self.aborted) << 3) \
+            | (len(self.flash_queue) << 8)
 
     # MDIO
 
@@ -124,6 +136,11 @@ class Management:
         address = (value >> 21) & 0x1F
         register = (value >> 16) & 0x1F
         if op not in (1, 2):
+            return
+        # a frame cut by a management reset reports no answer and never reaches the PHY
+        if self.cut_mdio[side]:
+            self.cut_mdio[side] = False
+            self.mdio_status[side] = (1 << 17) | 0xFFFF
             return
         phy = None
         if address in (1, 2):
@@ -142,7 +159,11 @@ class Management:
     def flash_start(self, opcode, length):
         queued = self.flash_queue
         self.flash_queue = []
-        self.protected = self.invalid = False
+        self.protected = self.invalid = self.aborted = False
+        if self.cut_flash:
+            self.cut_flash = False
+            self.aborted = True
+            return
         row = FLASH_COMMANDS.get(opcode)
         words = (length + 7) // 8 if row is not None and row[1] == "out" else 0
         if row is None or length not in row[2] or len(queued) != words:

@@ -42,6 +42,8 @@ REG_CONTROL = 0x000004
 REG_CFG_ACCEPTED = 0x000005
 REG_ECC_COUNT = 0x000006
 REG_ECC_INJECT = 0x000007
+REG_DRAIN_TIMEOUTS = 0x000008
+REG_ECC_INJECTED = 0x000009
 REG_PORT_MAC = 0x000010
 REG_PORT_COUNT = 0x000018
 CONTEXT_BASE = 0x800000
@@ -49,12 +51,30 @@ ID_VALUE = 0x4E564D45544C5331
 STORED_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
 
 DROP_EVENTS = {"port_drop", "link_down", "mdio_link_down", "tx_reset", "rx_clock_stop"}
-PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up"}
+PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up", "rate_watch", "completions_lost"}
 LOCK_EVENTS = {"core_pll_loss", "host_pll_loss"}
-CONTEXT_EVENTS = {"context_save", "context_compare"}
+# testbench checks and host behaviour that change nothing the model predicts
+CONTEXT_EVENTS = {"context_save", "context_compare", "upstream_hold", "upstream_release", "rate_watch",
+                  "rate_check", "completions_lost"}
 BUS_EVENTS = {"host_reset"} | LOCK_EVENTS
 EVENTS = PORT_EVENTS | BUS_EVENTS | CONTEXT_EVENTS | {"core_reset", "mgmt_reset", "ecc_inject", "parity_error",
-                                                      "parity_up"}
+                                                      "parity_up", "handshake_reset"}
+
+# registers whose writes start a command or result handshake
+HANDSHAKE_REGISTERS = {"inject": 0x07, "mdio_command": 0x20, "mdio_result": 0x20, "flash_command": 0x30,
+                       "flash_result": 0x30}
+
+# crossing handshakes: instances and the domain on each side
+HANDSHAKES = {
+    "frames": (4, ("tx", "host")),
+    "mac": (4, ("host", "core")),
+    "inject": (1, ("host", "core")),
+    "ecc": (1, ("core", "host")),
+    "mdio_command": (2, ("host", "mgmt")),
+    "mdio_result": (2, ("mgmt", "host")),
+    "flash_command": (1, ("host", "mgmt")),
+    "flash_result": (1, ("mgmt", "host")),
+}
 # lines the host may give while its bus waits for a reset after a parity error
 BUS_FAULT_LINES = {"wait", "read", "event"}
 
@@ -80,9 +100,9 @@ SYNTAX = {
     "wait": (1, set(), set()),
     "drain": (0, set(), set()),
     "rx": (1, {"bytes", "seed"}, {"badfcs"}),
-    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except"}, {"first"}),
+    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage"}, {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
-               "flash_commands", "programn"}, set()),
+               "flash_commands", "programn", "mdio_writes"}, set()),
 }
 
 
@@ -140,6 +160,11 @@ class Model:
         self.irq_cause = 0
         self.irq_enable = 0
         self.uncorrectable = 0
+        self.injections = 0
+        self.drain_timeouts = [0, 0, 0, 0]
+        self.upstream_held = False
+        self.lost = set()
+        self.pending_handshake = None
         self.management = Management(self.ports)
         self.windows = 0
         self.warnings = []
@@ -284,6 +309,9 @@ class Model:
         name = line.args[0]
         if name not in EVENTS:
             line.fail(f"unknown event {name}")
+        if name == "handshake_reset":
+            self.handshake_reset(line)
+            return
         fields = []
         port = None
         if name in PORT_EVENTS:
@@ -333,6 +361,46 @@ class Model:
             return
         self.stimulus.append(text.strip())
         self.apply_event(name, fields)
+
+    def handshake_reset(self, line):
+        # event handshake_reset CROSSING[:INDEX] domain=D [stage=K]
+        if len(line.args) != 2 or set(line.options) - {"domain", "stage"} or line.flags:
+            line.fail("handshake_reset takes CROSSING[:INDEX] domain=D [stage=K]")
+        crossing, _, index_text = line.args[1].partition(":")
+        index = int(index_text, 0) if index_text else 0
+        if crossing not in HANDSHAKES or not 0 <= index < HANDSHAKES[crossing][0]:
+            line.fail(f"unknown handshake {line.args[1]}")
+        domain = line.options.get("domain")
+        if domain not in HANDSHAKES[crossing][1]:
+            line.fail(f"{crossing} has no {domain} side")
+        stage = line.integer("stage", 0)
+        if domain in ("core", "tx") and stage != 0:
+            line.fail("a core or tx reset comes through a drop and can't be placed at a stage")
+        if not 0 <= stage <= 4:
+            line.fail("stage must be 0 to 4")
+        if self.bus_fault is not None:
+            line.fail(f"only a host reset may follow {self.bus_fault}")
+        self.stimulus.append(f"E handshake_reset {crossing} {index:x} {domain} {stage:x}")
+        # On a command or result crossing the reset waits in the testbench for the handshake
+        # of the next write to the crossing's register, so here it acts after that write.
+        register = HANDSHAKE_REGISTERS.get(crossing)
+        if register is not None:
+            if self.pending_handshake is not None:
+                line.fail("a handshake reset is already waiting for its register write")
+            self.pending_handshake = (register + index, domain)
+            # A management reset that finds the command taken cuts it, earlier it runs after.
+            if domain == "mgmt" and crossing in ("mdio_command", "flash_command") and stage >= 2:
+                self.management.cut_next(crossing, index)
+            return
+        self.handshake_domain_reset(domain, index)
+
+    def handshake_domain_reset(self, domain, index):
+        if domain == "host":
+            self.apply_event("host_reset", [])
+        elif domain == "core":
+            self.apply_event("core_reset", [])
+        elif domain == "tx":
+            self.apply_event("tx_reset", [index])
 
     # descriptor lines
 
@@ -423,6 +491,11 @@ class Model:
         if not 0 <= number < 4:
             line.fail("port out of range")
         port = self.ports[number]
+        if context.number in self.lost:
+            if kind != CLOSE:
+                line.fail(f"connection {context.number} was lost at a drain time-out, and only "
+                          "CLOSE may follow")
+            self.lost.discard(context.number)
         beats = messages.descriptor(number, context.number, kind, flush, count, d0, d1, d2)
         self.stimulus.append(f"D {number:x} " + beats_text(beats))
         if burst is not None:
@@ -730,16 +803,25 @@ class Model:
         elif address == REG_IRQ_CAUSE:
             self.irq_cause &= ~value
         elif address == REG_IRQ_ENABLE:
-            self.irq_enable = value & 0xFF3
+            self.irq_enable = value & 0xFFF3
         elif address == REG_CONTROL:
             for number in range(4):
                 if value & (1 << number):
                     self.drop([self.ports[number]])
         elif address == REG_ECC_INJECT:
+            self.injections += 1
             if (value >> 48) & 0xFF != 0xFF:
                 self.context((value >> 4) & 0x3FF).bad_words.add(value & 0xF)
         elif self.management.owns(address):
             self.management.write(address, value)
+        self.handshake_written(address, value)
+
+    def handshake_written(self, address, value):
+        if self.pending_handshake is not None and self.pending_handshake[0] == address and \
+                (address != 0x30 or value & (1 << 24)):
+            domain = self.pending_handshake[1]
+            self.pending_handshake = None
+            self.handshake_domain_reset(domain, 0)
 
     def config_write(self, address, value):
         number, word = (address - CONTEXT_BASE) >> 4, address & 0xF
@@ -806,6 +888,10 @@ class Model:
             return self.config_accepted & 0xFFFF
         if address == REG_ECC_COUNT:
             return self.uncorrectable << 32
+        if address == REG_DRAIN_TIMEOUTS:
+            return sum((count & 0xFF) << (8 * number) for number, count in enumerate(self.drain_timeouts))
+        if address == REG_ECC_INJECTED:
+            return self.injections & 0xFFFF
         if REG_PORT_MAC <= address < REG_PORT_MAC + 4:
             return self.ports[address - REG_PORT_MAC].mac
         if REG_PORT_COUNT <= address < REG_PORT_COUNT + 4:
@@ -815,9 +901,20 @@ class Model:
         return 0
 
     def drop(self, ports, kind="drop"):
+        # A drop while the host grants nothing can't drain, and the case must hold the bus
+        # until the time-out has reset the port. What had not left by then is lost.
+        timeout = self.upstream_held and kind == "drop"
+        if timeout:
+            kind = "timeout"
         self.windows += 1
         window = (self.windows, kind)
         for port in ports:
+            if timeout:
+                self.drain_timeouts[port.number] += 1
+                self.irq_cause |= 1 << (12 + port.number)
+                self.lost.update(context.number for context in port.touched)
+                if port.run is not None:
+                    self.lost.add(port.run.context.number)
             run = end_run(port, stalled=True)
             if run is not None:
                 if run.context.state == OPEN:
@@ -838,6 +935,7 @@ class Model:
                     self.drop_races.append((port.number, (header >> 48) & 0x3FF, ACK, None, None))
             port.open_window(window)
             port.mark()
+            port.frames_sent = 0
             port.sequence = 0
             port.descriptors_taken = 0
             port.beats_taken = 0
@@ -846,8 +944,15 @@ class Model:
                 self.irq_cause |= 1 << (8 + port.number)
 
     def apply_event(self, name, fields):
+        if name == "upstream_hold":
+            self.upstream_held = True
+        elif name == "upstream_release":
+            self.upstream_held = False
         if name in CONTEXT_EVENTS:
             return
+        if name in LOCK_EVENTS:
+            self.injections = 0
+            self.drain_timeouts = [0, 0, 0, 0]
         if name == "host_reset" or name in LOCK_EVENTS:
             self.host_resets += 1
             self.bus_fault = None
@@ -855,10 +960,12 @@ class Model:
             for port in self.ports:
                 port.mac = 0
             self.config_accepted = 0
+            self.uncorrectable = 0
             self.irq_cause = 0
             self.irq_enable = 0
             self.management.reset()
         elif name == "core_reset":
+            self.uncorrectable = 0
             self.drop(self.ports)
         elif name in DROP_EVENTS:
             port = self.ports[fields[0]]
@@ -877,6 +984,8 @@ class Model:
             port.open_window((self.windows, "drop"), streams={3})
             port.marks[3] = len(port.received)
         elif name == "ecc_inject":
+            self.injections += 1
             connection, word, bit, second = fields
             if second != 0xFF:
                 self.context(connection).bad_words.add(word)
+            self.handshake_written(REG_ECC_INJECT, 0)

@@ -18,7 +18,8 @@ EVENTS = {
     "host_reset", "core_reset", "tx_reset", "rx_reset", "mgmt_reset",
     "port_drop", "link_down", "link_up", "rx_clock_stop", "ecc_inject", "parity_error",
     "parity_up", "mdio_link_down", "mdio_link_up", "core_pll_loss", "host_pll_loss",
-    "context_save", "context_compare",
+    "context_save", "context_compare", "handshake_reset", "upstream_hold", "upstream_release",
+    "rate_watch", "rate_check", "completions_lost",
 }
 
 
@@ -483,14 +484,15 @@ class CaseReader:
     def do_event(self, arguments, line):
         if not arguments or arguments[0] not in EVENTS:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
-        split_fields(arguments[1:], {"at", "us", "word", "bit", "bit2", "first", "except"}, {"first"})
+        split_fields(arguments[1:], {"at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage"},
+                     {"first"})
 
     def do_tb(self, arguments, line):
         for token in arguments:
             key = token.split("=", 1)[0]
             if "=" not in token or key not in {"stall", "grant", "rxppm", "drift", "hostppm",
                                                 "timeout_us", "protect", "flash_commands",
-                                                "programn"}:
+                                                "programn", "mdio_writes"}:
                 raise CaseError(f"unknown testbench setting {token!r}")
 
 

@@ -8,7 +8,8 @@
 # leaves out the forced reset nets and the reset checks, TB_BUILD moves the build folder
 # (default build/tb), TB_WALL_LIMIT sets the wall-clock limit of the simulation in
 # seconds, TB_PLANTS=1 builds the planted faults in, TB_SIM_ARGS adds plusargs,
-# TB_COVERAGE=1 builds with line coverage and TB_VERILATOR_FLAGS adds build flags.
+# TB_COVERAGE=1 builds with line coverage, TB_VERILATOR_FLAGS adds build flags and
+# TB_DRAIN_TIMEOUT_BITS sets the drain time-out of an RTL build (16 unless none).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -21,7 +22,7 @@ obj=$build/obj
 mkdir -p "$build"
 
 tb_files="tb/models/ecp5_prims.sv tb/top/tb_bb_probe.sv tb/top/tb_rgmii_phy.sv tb/top/tb_mdio_phy.sv
-          tb/top/tb_spi_flash.sv tb/top/tb_reset_checks.sv tb/top/tb_reset_checks_plants.sv tb/top/tb_top.sv"
+          tb/top/tb_spi_flash.sv tb/top/tb_handshake_watch.sv tb/top/tb_reset_checks.sv tb/top/tb_reset_checks_plants.sv tb/top/tb_top.sv"
 if [ -n "${TB_RTL_FILES:-}" ]; then
     rtl_files=$TB_RTL_FILES
 else
@@ -61,6 +62,11 @@ if [ "${TB_FORCE_NETS:-}" != none ]; then
                       +define+TB_TX_RESET_STATE=tb_top.dut.port_tx_rst
                       +define+TB_RX_RESET_STATE=tb_top.dut.rx_rst
                       +define+TB_MGMT_RESET_STATE=tb_top.dut.mgmt_rst)
+fi
+
+# the shorter drain time-out that the specification allows the testbench, for RTL builds only
+if [ -z "${TB_RTL_FILES:-}" ] && [ "${TB_DRAIN_TIMEOUT_BITS:-16}" != none ]; then
+    verilator_flags+=(+define+TB_DRAIN_TIMEOUT_BITS=${TB_DRAIN_TIMEOUT_BITS:-16})
 fi
 
 # planted faults for the reset checks, chosen at run time with +plant=NAME

@@ -44,6 +44,7 @@ module tb_mdio_phy #(
   logic [15:0] scratch [2][4];
   logic [1:0]  link_latched = 2'b11;
   int          frames_seen = 0;
+  int          writes_seen = 0;
   int          reads_answered = 0;
 
   initial begin
@@ -215,7 +216,10 @@ module tb_mdio_phy #(
         count++;
         if (reading && phy >= 0) drive_later(count < 16, count < 16 ? data[15 - count] : 1'b1);
         if (count == 16) begin
-          if (!reading && phy >= 0) write_register(phy, int'(register_address), data);
+          if (!reading && phy >= 0) begin
+            write_register(phy, int'(register_address), data);
+            writes_seen++;
+          end
           if (phy < 0)
             $display("[%0.3f us] mdio %s: op %b to PHY %0d, no PHY at that address", $realtime / 1000.0, where,
                      opcode, phy_address);

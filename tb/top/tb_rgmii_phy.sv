@@ -148,8 +148,42 @@ module tb_rgmii_phy #(
     take_byte(rise_ctl, rise_ctl ^ tx_ctl, {txd, rise_nibble});
   end
 
+  // line-rate window of the rate_watch and rate_check events: every gap in it must be
+  // the minimum, counted from the window's start or the last frame's end
+  bit rate_watching = 1'b0;
+  int rate_frames = 0;
+  int rate_idle = 0;
+  int rate_worst = 0;
+
+  function automatic void rate_start();
+    rate_watching = 1'b1;
+    rate_frames = 0;
+    rate_idle = 0;
+    rate_worst = 0;
+  endfunction
+
+  function automatic void rate_end();
+    if (!rate_watching) return;
+    rate_watching = 1'b0;
+    if (rate_idle > rate_worst) rate_worst = rate_idle;
+    if (rate_frames < 2 || rate_worst > MINIMUM_GAP)
+      tb_top.fault($sformatf("%0d", PORT), $sformatf("line rate not kept: %0d frames, longest gap %0d byte times",
+                                                     rate_frames, rate_worst));
+    else
+      $display("[%0.3f us] port %0d kept line rate over %0d frames", $realtime / 1000.0, PORT, rate_frames);
+  endfunction
+
   function automatic void take_byte(logic enable, logic error, logic [7:0] value);
     if (error) tb_top.fault($sformatf("%0d", PORT), $sformatf("TX_ER asserted (TX_EN %0d)", enable));
+    if (rate_watching) begin
+      if (enable && !tx_frame) begin
+        rate_frames++;
+        if (rate_idle > rate_worst) rate_worst = rate_idle;
+        rate_idle = 0;
+      end else if (!enable) begin
+        rate_idle++;
+      end
+    end
     if (enable) begin
       if (!tx_frame) begin
         if (frames_seen != 0 && idle_bytes < MINIMUM_GAP)

@@ -22,6 +22,7 @@ module tb_top;
   real     rx_ppm [PORTS] = '{50.0, -50.0, 80.0, -80.0};
   real     rx_drift [PORTS] = '{20.0, 20.0, 20.0, 20.0};
   longint  timeout_us = 1000;
+  int      mdio_writes_expected [2] = '{-1, -1};
   int      staging_credit = STAGING_CREDIT;
 
   // capture file
@@ -76,7 +77,12 @@ module tb_top;
   assign hb_data = host_drive ? host_data : 64'bz;
   assign hb_parity = host_drive ? host_parity : 8'bz;
 
+  // The drain time-out is shortened to 2^16 core cycles (699 us) so that a case can reach it.
+`ifdef TB_DRAIN_TIMEOUT_BITS
+  nic_top #(.DRAIN_TIMEOUT_BITS(`TB_DRAIN_TIMEOUT_BITS)) dut (
+`else
   nic_top dut (
+`endif
     .ref_clk_25     (ref_clk_25),
     .sys_rst_n      (sys_rst_n),
     .host_clk       (host_clk),
@@ -124,6 +130,10 @@ module tb_top;
   bind rx_fifo tb_reset_checks_receive reset_check (
     .rx_clk(rx_clk), .rx_rst(rx_rst), .byte_valid(byte_valid), .frame_end(frame_end),
     .host_clk(host_clk), .host_rst(host_rst), .up_valid(up_valid), .up_ready(up_ready));
+  bind handshake_sync tb_handshake_watch #(.FOUR_PHASE(1'b0)) handshake_watch (
+    .src_rst(src_rst), .dst_rst(dst_rst), .request(request), .request_seen(request_seen), .ack(ack), .ack_seen(ack_seen));
+  bind four_phase_sync tb_handshake_watch #(.FOUR_PHASE(1'b1)) handshake_watch (
+    .src_rst(src_rst), .dst_rst(dst_rst), .request(request), .request_seen(request_seen), .ack(ack), .ack_seen(ack_seen));
   bind ctx_bank tb_context_shadow context_shadow (
     .clk(clk), .write_enable(write_enable), .write_address(write_address), .write_data(write_data));
 
@@ -273,6 +283,16 @@ module tb_top;
     endcase
   endfunction
 
+  function automatic void phy_rate(int port, bit start);
+    case (port)
+      0: if (start) g_phy[0].phy.rate_start(); else g_phy[0].phy.rate_end();
+      1: if (start) g_phy[1].phy.rate_start(); else g_phy[1].phy.rate_end();
+      2: if (start) g_phy[2].phy.rate_start(); else g_phy[2].phy.rate_end();
+      3: if (start) g_phy[3].phy.rate_start(); else g_phy[3].phy.rate_end();
+      default: ;
+    endcase
+  endfunction
+
   function automatic bit phys_busy();
     return g_phy[0].phy.busy() || g_phy[1].phy.busy() || g_phy[2].phy.busy() || g_phy[3].phy.busy();
   endfunction
@@ -371,8 +391,9 @@ module tb_top;
     end
     if (port_text.len() != 0) begin
       port = int'(parse_number(port_text));
-      if (port < 0 || port >= PORTS || (key != "rxppm" && key != "drift")) parse_error = 1'b1;
-    end else if (key == "rxppm" || key == "drift") begin
+      if (port < 0 || port >= PORTS || (key != "rxppm" && key != "drift" && key != "mdio_writes") ||
+          (key == "mdio_writes" && port > 1)) parse_error = 1'b1;
+    end else if (key == "rxppm" || key == "drift" || key == "mdio_writes") begin
       parse_error = 1'b1;
     end
     if (parse_error) return;
@@ -385,6 +406,7 @@ module tb_top;
       "programn": programn_expected = int'(parse_number(value));
       "rxppm": rx_ppm[port] = real'(parse_number(value));
       "drift": rx_drift[port] = real'(parse_number(value));
+      "mdio_writes": mdio_writes_expected[port] = int'(parse_number(value));
       default: parse_error = 1'b1;
     endcase
   endfunction
@@ -583,6 +605,10 @@ module tb_top;
     for (int i = 0; i < 8; i++) parity[i] = ^data[8*i +: 8];
     return parity;
   endfunction
+
+  // The host grants nothing while upstream_held is set, so the image's upstream messages,
+  // completions and credit updates included, wait in its queues.
+  bit upstream_held = 1'b0;
 
   // host state
   typedef enum int {OWN_HOST, OWN_COUNTING, OWN_GRANTED, OWN_RETURNING} ownership_t;
@@ -811,6 +837,138 @@ module tb_top;
     if (!done) fault("-", $sformatf("unsupported event %s: the image has no pin for it and no force path was given", name));
   endtask
 
+  // Crossing handshakes by name, with the clock domain on each side
+  localparam int CROSSINGS = 16;
+
+  function automatic int crossing_id(string name, int index);
+    case (name)
+      "frames": return (index >= 0 && index < PORTS) ? index : -1;
+      "mac": return (index >= 0 && index < PORTS) ? 4 + index : -1;
+      "inject": return index == 0 ? 8 : -1;
+      "ecc": return index == 0 ? 9 : -1;
+      "mdio_command": return (index == 0 || index == 1) ? 10 + index : -1;
+      "mdio_result": return (index == 0 || index == 1) ? 12 + index : -1;
+      "flash_command": return index == 0 ? 14 : -1;
+      "flash_result": return index == 0 ? 15 : -1;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string crossing_domain(int id, int side);
+    string source;
+    string destination;
+    case (id)
+      0, 1, 2, 3: begin source = "tx"; destination = "host"; end
+      4, 5, 6, 7, 8: begin source = "host"; destination = "core"; end
+      9: begin source = "core"; destination = "host"; end
+      10, 11, 14: begin source = "host"; destination = "mgmt"; end
+      default: begin source = "mgmt"; destination = "host"; end
+    endcase
+    return side == 0 ? source : destination;
+  endfunction
+
+`ifdef TB_RESET_CHECKS
+  // what: 0 stage now, 1 source resets seen, 2 stage at the last one, 3 and 4 the same
+  // for the destination
+`define TB_WATCH(cell) \
+    case (what) \
+      0: return cell.handshake_watch.stage; \
+      1: return cell.handshake_watch.source_resets; \
+      2: return cell.handshake_watch.source_stage; \
+      3: return cell.handshake_watch.destination_resets; \
+      default: return cell.handshake_watch.destination_stage; \
+    endcase
+
+  function automatic int watch_value(int id, int what);
+    case (id)
+      0: `TB_WATCH(dut.host_interface.lane[0].frames_crossing)
+      1: `TB_WATCH(dut.host_interface.lane[1].frames_crossing)
+      2: `TB_WATCH(dut.host_interface.lane[2].frames_crossing)
+      3: `TB_WATCH(dut.host_interface.lane[3].frames_crossing)
+      4: `TB_WATCH(dut.host_interface.lane[0].mac_crossing)
+      5: `TB_WATCH(dut.host_interface.lane[1].mac_crossing)
+      6: `TB_WATCH(dut.host_interface.lane[2].mac_crossing)
+      7: `TB_WATCH(dut.host_interface.lane[3].mac_crossing)
+      8: `TB_WATCH(dut.host_interface.inject_crossing)
+      9: `TB_WATCH(dut.host_interface.ecc_crossing)
+      10: `TB_WATCH(dut.management_block.mdio_side[0].command_crossing)
+      11: `TB_WATCH(dut.management_block.mdio_side[1].command_crossing)
+      12: `TB_WATCH(dut.management_block.mdio_side[0].result_crossing)
+      13: `TB_WATCH(dut.management_block.mdio_side[1].result_crossing)
+      14: `TB_WATCH(dut.management_block.flash_command_crossing)
+      15: `TB_WATCH(dut.management_block.flash_result_crossing)
+      default: return -1;
+    endcase
+  endfunction
+`undef TB_WATCH
+`else
+  function automatic int watch_value(int id, int what);
+    return -1;
+  endfunction
+`endif
+
+  // A host or management reset asserts at once, so it is placed when the handshake
+  // reaches the stage asked for. A core or tx reset goes through a port drop and lands
+  // microseconds later, so it is requested at once and only its landing is checked.
+  localparam realtime HANDSHAKE_LIMIT_NS = 200000.0;
+  int handshake_resets_pending = 0;
+
+  task automatic handshake_reset(string crossing, int index, string domain, int stage);
+    int id;
+    int side;
+    bit forced;
+    id = crossing_id(crossing, index);
+    side = -1;
+    if (id >= 0) begin
+      if (crossing_domain(id, 0) == domain) side = 0;
+      else if (crossing_domain(id, 1) == domain) side = 1;
+    end
+    if (side < 0 || stage < 0 || stage > 4 || ((domain == "core" || domain == "tx") && stage != 0)) begin
+      fault("-", $sformatf("unparsed event line: handshake_reset %s %0d %s %0d", crossing, index, domain, stage));
+      return;
+    end
+    if (watch_value(id, 0) < 0) begin
+      fault("-", "unsupported event handshake_reset: the build has no handshake watch");
+      return;
+    end
+    handshake_resets_pending++;
+    fork begin
+      realtime limit;
+      int resets_seen;
+      bit placed;
+      limit = $realtime + HANDSHAKE_LIMIT_NS;
+      resets_seen = watch_value(id, 1 + 2 * side);
+      placed = 1'b1;
+      if (domain == "host" || domain == "mgmt") begin
+        while ($realtime < limit && !(stage == 0 ? watch_value(id, 0) != 0 : watch_value(id, 0) == stage)) #0.5;
+        if ($realtime >= limit) placed = 1'b0;
+        else if (domain == "host") begin
+          host_reset_start(1'b1, 32);
+          next_reset_n = 1'b0;
+          next_hvalid = 1'b0;
+          host_rst_n = 1'b0;
+        end else begin
+          force_reset("mgmt_reset", 0, forced);
+        end
+      end else begin
+        force_reset(domain == "core" ? "core_reset" : "tx_reset", index, forced);
+        if (forced && domain == "core") for (int p = 0; p < PORTS; p++) mark_port_down(p);
+        if (forced && domain == "tx") mark_port_down(index);
+      end
+      while (placed && $realtime < limit && watch_value(id, 1 + 2 * side) == resets_seen) #0.5;
+      if (!placed || watch_value(id, 1 + 2 * side) == resets_seen)
+        fault("-", $sformatf("handshake reset: %s %0d did not reach stage %0d, or its %s reset did not come, within %0.0f us",
+                             crossing, index, stage, domain, HANDSHAKE_LIMIT_NS / 1000.0));
+      else if (watch_value(id, 2 + 2 * side) == 0)
+        fault("-", $sformatf("handshake reset: the %s reset found %s %0d idle, not inside a handshake",
+                             domain, crossing, index));
+      else
+        $display("[%0.3f us] handshake reset: %s reset landed in stage %0d of %s %0d", $realtime / 1000.0,
+                 domain, watch_value(id, 2 + 2 * side), crossing, index);
+      handshake_resets_pending--;
+    end join_none
+  endtask
+
   task automatic run_event(string line);
     string name;
     int port;
@@ -823,6 +981,14 @@ module tb_top;
     parse_error = 1'b0;
     first = 1'b0;
     first_port = -1;
+
+    // events with a name among their arguments
+    if (name == "handshake_reset") begin
+      $display("[%0.3f us] event %s", $realtime / 1000.0, line.substr(2, line.len() - 1));
+      if (tokens.size() != 6) fault("-", $sformatf("unparsed event line: %s", line));
+      else handshake_reset(tokens[2], int'(parse_number(tokens[3])), tokens[4], int'(parse_number(tokens[5])));
+      return;
+    end
     for (int i = 2; i < tokens.size() && tokens[i] != "burst"; i++) begin
       if (tokens[i] == "first") begin
         first = 1'b1;
@@ -838,7 +1004,7 @@ module tb_top;
     $display("[%0.3f us] event %s", $realtime / 1000.0, line.substr(2, line.len() - 1));
     case (name)
       "host_reset", "core_reset", "mgmt_reset", "parity_error", "parity_up", "core_pll_loss", "host_pll_loss",
-      "context_save":
+      "context_save", "upstream_hold", "upstream_release", "rate_check":
         if (argument.size() != 0) parse_error = 1'b1;
       "context_compare": foreach (argument[i]) if (argument[i] < 0 || argument[i] >= 1024) parse_error = 1'b1;
       "rx_clock_stop": if (argument.size() != 2 || port < 0 || port >= PORTS) parse_error = 1'b1;
@@ -867,6 +1033,15 @@ module tb_top;
         lock_loss(name, forced);
         if (forced) host_reset_start(1'b0, LOCK_LOSS_CYCLES);
       end
+      "completions_lost": begin
+        $display("[%0.3f us] port %0d: %0d descriptors without a completion taken as failed", $realtime / 1000.0,
+                 port, descriptor_count[port] - descriptor_done[port]);
+        if (descriptor_done[port] < descriptor_count[port]) descriptor_done[port] = descriptor_count[port];
+      end
+      "upstream_hold": upstream_held = 1'b1;
+      "upstream_release": upstream_held = 1'b0;
+      "rate_watch": phy_rate(port, 1'b1);
+      "rate_check": for (int p = 0; p < PORTS; p++) phy_rate(p, 1'b0);
       "context_save": begin
         context_saves++;
         check_context_answers(context_saves + context_compares);
@@ -1404,7 +1579,7 @@ module tb_top;
 
     // bus ownership
     case (ownership)
-      OWN_HOST: if (seen_req) begin
+      OWN_HOST: if (seen_req && !upstream_held) begin
         grant_count = grant_latency;
         ownership = OWN_COUNTING;
       end
@@ -1498,7 +1673,8 @@ module tb_top;
     forever begin
       #1000.0;
       if (control_position >= control_kind.size() && send_source < 0 && event_beats.size() == 0 &&
-          armed.size() == 0 && control_blocked < 0 && parity_watch == 0 &&
+          armed.size() == 0 && control_blocked < 0 && parity_watch == 0 && handshake_resets_pending == 0 &&
+          !upstream_held &&
           !parity_flip_pending && !upstream_flip_pending && !upstream_broken && !reset_after_return &&
           !completions_due() && !phys_busy() && host_reset_left == 0 &&
           burst_length[0].size() + burst_length[1].size() + burst_length[2].size() + burst_length[3].size() == 0 &&
@@ -1524,6 +1700,12 @@ module tb_top;
     if (programn_pulses != programn_expected)
       fault("-", $sformatf("%0d PROGRAMN pulses, the case expects %0d", programn_pulses, programn_expected));
     if (programn_fall >= 0.0) fault("-", "programn_drive still low at the end of the case");
+    if (mdio_writes_expected[0] >= 0 && g_mdio[0].bus.writes_seen != mdio_writes_expected[0])
+      fault("A", $sformatf("%0d MDIO writes reached a PHY, the case expects %0d", g_mdio[0].bus.writes_seen,
+                           mdio_writes_expected[0]));
+    if (mdio_writes_expected[1] >= 0 && g_mdio[1].bus.writes_seen != mdio_writes_expected[1])
+      fault("B", $sformatf("%0d MDIO writes reached a PHY, the case expects %0d", g_mdio[1].bus.writes_seen,
+                           mdio_writes_expected[1]));
     finished = 1'b1;
     if (context_answers != CONTEXT_WORDS * (context_saves + context_compares))
       fault("-", $sformatf("context check: %0d answers from the word banks, expected %0d",

@@ -1,0 +1,46 @@
+// Stage of one crossing handshake, and the stage each side's reset found it in
+`timescale 1ns / 1ps
+
+// Stages of a toggle handshake: 0 idle, 1 word offered and not yet taken, 2 taken and
+// the acknowledgment on its way back. A four-phase handshake has 1 request up, 2 request
+// acknowledged, 3 request down and acknowledgment still up, 4 acknowledgment down and
+// not yet seen by the source.
+module tb_handshake_watch #(
+  parameter bit FOUR_PHASE = 1'b0
+) (
+  input logic src_rst,
+  input logic dst_rst,
+  input logic request,
+  input logic request_seen,
+  input logic ack,
+  input logic ack_seen
+);
+  int stage;
+  int source_resets = 0;
+  int source_stage = 0;
+  int destination_resets = 0;
+  int destination_stage = 0;
+
+  always_comb begin
+    if (FOUR_PHASE) begin
+      if (request) stage = ack ? 2 : 1;
+      else if (ack) stage = 3;
+      else if (ack_seen || request_seen) stage = 4;
+      else stage = 0;
+    end else begin
+      if (request != ack) stage = 1;
+      else if (ack_seen != request) stage = 2;
+      else stage = 0;
+    end
+  end
+
+  always @(posedge src_rst) begin
+    source_stage = stage;
+    source_resets++;
+  end
+
+  always @(posedge dst_rst) begin
+    destination_stage = stage;
+    destination_resets++;
+  end
+endmodule
