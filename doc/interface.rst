@@ -390,7 +390,8 @@ Address     Name            Access  Contents
                                     `MDIO`_)
 0x000002    IRQ_CAUSE       RW1C    [0] parity error, [1] uncorrectable
                                     context error, [7:4] port down,
-                                    [11:8] port up
+                                    [11:8] port up, [15:12] drain
+                                    time-out
 0x000003    IRQ_ENABLE      RW      same bits as IRQ_CAUSE
 0x000004    CONTROL         WO      [3:0] drop port, [7:4] port up,
                                     [8] reboot through PROGRAMN,
@@ -400,6 +401,10 @@ Address     Name            Access  Contents
 0x000007    ECC_INJECT      WO      [63:56] first bit, [55:48] second bit
                                     (0xFF for none), [13:4] connection,
                                     [3:0] word. Flips stored bits, for test.
+0x000008    DRAIN_TIMEOUTS  RO      [8p+7:8p] drain time-outs of port p,
+                                    modulo 256
+0x000009    ECC_INJECTED    RO      [15:0] injections applied, modulo
+                                    2^16
 0x000010+p  PORT_MAC        RW      [47:0] source MAC address of port p
 0x000018+p  PORT_COUNT      RO      [63:32] frames sent, [31:0] receive
                                     frames dropped, port p
@@ -423,6 +428,14 @@ Address     Name            Access  Contents
 The port MAC registers are written only while the port has no run in
 flight, which holds after a drop or before the first OPEN of any connection
 bound to it. Their value crosses to the core domain by a handshake.
+
+``DRAIN_TIMEOUTS`` and ``ECC_INJECTED`` count from the board reset or the
+last loss of PLL lock and keep their values through every other reset. A
+drain time-out also sets its port's bit in ``IRQ_CAUSE``, which an SoC
+reset clears. After a time-out the port's outstanding descriptors get no
+completion (specification, Drain time-out). ``ECC_INJECTED`` counts an
+injection when its write reaches the store, so an injection that a reset
+discarded never counts, and none counts twice.
 
 Context space
 ~~~~~~~~~~~~~
@@ -511,6 +524,13 @@ behind a run                   PORT_DOWN
 Port-up command and a drop     a port-up written while the port's gate is
 that has not finished          closed is kept until the drop has finished,
                                one written while the gate is open is ignored
+Port drop and a host that      the port's reset goes ahead at the drain
+takes no completions           time-out, and the completions it still owed
+                               are lost, see the specification
+SoC or management reset and    the command runs exactly once or is cut with
+an MDIO or flash command       a failing result, and a result reaches busy
+                               only for the host's last command, see the
+                               specification
 =============================  =============================================
 
 RGMII
@@ -585,9 +605,14 @@ read until the next one ends.
 
 A management reset cuts a frame short and releases MDIO at once. The side
 then reports one result with the no-answer bit set and data 0xFFFF, which
-clears busy if a command was in flight. An SoC reset clears busy at once.
-A command already handed to the management domain still runs, and its
-result is ignored.
+clears busy if the cut frame, or the command waiting for it, was the
+host's last command. A command still on its way to the management domain
+is not cut. It starts after the reset, and its own result clears busy. An
+SoC reset clears busy at once. A command already on its way or running still
+runs, exactly once, and its result is ignored. A command written after the
+SoC reset waits for it and then runs as usual, with busy set from the
+write. The table of words in flight in the specification (Resets and port
+drop) gives every case.
 
 Link polling
 ~~~~~~~~~~~~
@@ -676,9 +701,14 @@ A start sets busy and clears the protected, invalid and aborted bits of
 command has left the flash, or at once when it is refused.
 
 The aborted bit is set when a command is cut short. A management reset
-raises CSN at once and then reports an aborted result. An SoC reset clears
-busy and the word queue, and a page program already running stops with CSN
-high at its next word, so the flash programs only the bytes it has received.
+raises CSN at once and then reports an aborted result, which clears busy if
+the cut command was the host's last one. A start still on its way to the
+management domain is not cut, and it runs after the reset. An SoC reset
+clears busy and the word queue, and a page program already running stops
+with CSN high at its next word, so the flash programs only the bytes it has
+received. Any other command that the SoC reset finds on its way or running
+still runs, exactly once, and its result is ignored. A start written after
+the SoC reset waits for it, with busy set from the write.
 
 Write protection
 ~~~~~~~~~~~~~~~~

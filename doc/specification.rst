@@ -428,6 +428,147 @@ handshake: the writer stops at a burst boundary, both sides acknowledge, both
 pointers clear together, and the FIFO reopens only after both releases have
 been synchronized back.
 
+Drain time-out
+~~~~~~~~~~~~~~
+
+A drop only resets the port once it has drained, and the drain needs the
+host to take the port's completions off the bus. A host that stops granting
+the bus would hold the port out of reset for good, and with it a lost link
+or receive clock. The drop therefore has a time-out. When the port has not
+drained 2^21 core cycles (22.37 ms) after its data path was flushed (step 3
+above), the reset goes ahead without it.
+
+The time-out has to be longer than any drain of a host that keeps to the
+interface, whatever its grant delays. A port owes at most 296 messages at
+the flush: one completion for each of the 128 descriptors its queue holds,
+128 entries of its completion queue, 16 record completions in its ledger,
+16 messages in the completion crossing and 8 descriptors refused at the
+gate. The upstream arbiter serves its 14 sources round robin, so each of
+these messages waits for at most one round. A round carries at most four
+completions of 3 beats, one configuration completion of 3 beats, four
+credit updates of 2 beats, a register read of 2 beats and four received
+frames of at most 513 beats (the 4 KB receive FIFO), 2,077 beats in all.
+At the interface's limit every tenure of at least 256 beats waits 256
+cycles for its grant and about 9 more for the turnaround, so 2,077 beats
+take at most 9 tenures of 521 host cycles, 4,689 cycles or 37.5 us. The 296
+messages then take at most 11.1 ms, and the 49 us of the segment buffer and
+the drop's own steps add little. The time-out leaves a factor of two over
+that, and a legitimate drain never reaches it.
+
+At the time-out the port's context channel stops taking requests, so a
+write is never cut halfway. Once the channel has been empty for 64 core
+cycles, every context read the port issued has been answered and the reset
+asserts as in step 4, held for at least 64 core cycles and while the cause
+lasts. The time-out sets bit 12 + ``p`` of ``IRQ_CAUSE`` and counts in
+``DRAIN_TIMEOUTS`` (interface document, Registers). The count keeps its
+value through an SoC reset, so a host that comes back from its own reset
+can still see that a time-out happened.
+
+The reset throws away whatever the drain had not finished:
+
+* the completions not yet sent on the bus (the port's completion queue, its
+  ledger and the completion crossing), descriptor and record completions
+  alike,
+* the descriptors still in the port's queue, which get no completion at all,
+* the port-down marking of connections that the sequencer had not reached,
+  and the failure codes it had not yet written.
+
+Context words already written stay as they are, and every write is whole.
+A record's sequence number and snd_nxt are written before its first byte
+enters the cipher, so the context never falls behind the records that were
+started, and no nonce is used twice. Descriptors refused at the gate are
+still completed with PORT_DOWN by the host side. An SoC reset held for
+longer than the time-out loses the completions of its drained descriptors
+in the same way, and the host has no use for them after its own reset.
+
+After the reset the port returns as after any drop: the drop report, the
+port-up command, the second credit update. The host gets none of the lost
+completions, and no marker stands in for them. It must treat every
+descriptor it posted to the port and holds no completion for as failed, and
+every connection named by such a descriptor as lost, because the
+connection's record sequence number and snd_nxt may have moved past the
+last values its completions reported. RESUME can't repair that. The host
+closes such a connection with CLOSE, ends the TCP connection on the wire and
+opens it again only under a new key. Connections on the port that had no
+descriptor outstanding are not affected.
+
+The length is set by the parameter ``DRAIN_TIMEOUT_BITS`` of ``nic_top``,
+21 by default, and the time-out is 2 to that power in core cycles. A stuck host would need
+22 ms of simulated time, so the top-level testbench may set it to 16
+(65,536 core cycles, 699 us) and to no other value. Every smoke and full
+case then runs with the shorter time-out, and a case whose drop is
+legitimate must not reach it. The count, the channel stop and the reset
+sequence are the same logic at either width.
+
+Words in flight at a one-sided reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the FIFOs, a few words cross between clock domains one at a time
+through a handshake cell: the register values and counters that
+``handshake_sync`` carries, the error injection, and the MDIO and flash
+commands and results that ``four_phase_sync`` carries. The state of these
+handshakes (request, acknowledgment and their synchronizers) is cleared only
+by a reset that reaches both sides at once (board reset or PLL lock). A
+reset of one side alone never moves the handshake, so a word is never taken
+twice and never withdrawn halfway:
+
+* A source reset does not withdraw a word it has already handed to the
+  handshake. That word is delivered exactly once, and the source offers its
+  next word only after the handshake has returned.
+* A destination in reset takes no word. A word that arrives during the
+  reset waits and is taken once, after the release. A word taken before the
+  reset is never taken again.
+* A command crossing is taken only when the unit behind it can start it, so
+  commands run in the order written and none overwrites another.
+
+What that means for each word is in the table. The MDIO and flash commands
+carry a 2-bit tag that their result returns, and the register file accepts
+only the result of the command it launched last, so the result of a command
+from before an SoC reset never lands on a command written after it.
+
+=====================  ==================  ===========================================  ===========================================
+Crossing               Word                Reset of the source side                     Reset of the destination side
+=====================  ==================  ===========================================  ===========================================
+frames sent x4         level (count),      tx (port drop): the count restarts at        host: ``PORT_COUNT`` reads zero until the
+(tx to host)           sent again          zero and the host sees zero within 20 host   next word, at most 20 host cycles after the
+                                           cycles                                       release
+port MAC x4            level (register),   host: the register clears and the core       core: every port is held in reset, and the
+(host to core)         sent again          gets zero                                    value is back before any port leaves it
+ECC counters           level (counts),     core, SoC: the counts restart at zero with   host: ``ECC_COUNT`` and ``ECC_INJECTED``
+(core to host)         sent again          the store, except the injection count        read zero until the next word
+ECC injection          command             SoC: an injection in the handshake is        SoC or core (the store's reset): it waits
+(host to core)                             applied once. Injections still queued in     and is applied once after the release.
+                                           the register file are discarded              Injections queued in the store are
+                                                                                        discarded. ``ECC_INJECTED`` counts only
+                                                                                        those applied
+MDIO command x2        command             SoC: a command in the handshake runs once,   mgmt: a command not yet taken runs once
+(host to mgmt)                             and its result is ignored                    after the release. A frame the reset cut
+                                                                                        reports no answer, and runs no more
+MDIO result x2         result              mgmt: a result in the handshake is           SoC: it is delivered after the release and
+(mgmt to host)                             delivered. One not yet handed over is        ignored, because busy was cleared
+                                           replaced by the reset's no-answer result
+flash command          command             SoC: a command in the handshake runs once,   mgmt: a command not yet taken runs once
+(host to mgmt)                             and its result is ignored                    after the release. A command the reset cut
+                                                                                        reports aborted, and runs no more
+flash result           result              mgmt: a result in the handshake is           SoC: it is delivered after the release and
+(mgmt to host)                             delivered. One not yet handed over is        ignored
+                                           replaced by the reset's aborted result
+=====================  ==================  ===========================================  ===========================================
+
+For example, an SoC reset that comes while an MDIO read is in the
+handshake clears busy at once. The read still runs on the bus. If the host
+writes a new command right after the release, that command waits until
+the read's frame has ended, and the read's result, which comes back first,
+carries the old tag and is dropped. ``MDIO_STATUS`` then shows only the new
+command's result. A command written while the previous one still holds the
+handshake keeps busy set until it has been handed over, and is never
+refused for that reason.
+
+An ECC injection is a test aid, and the host knows whether one was lost by
+comparing ``ECC_INJECTED`` with the count of injections it wrote. That
+count keeps its value through every reset but the board reset and PLL
+lock.
+
 Management and boot
 -------------------
 
