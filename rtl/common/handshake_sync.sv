@@ -4,27 +4,29 @@ module handshake_sync #(
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
+  input  logic             src_power_rst,
   input  logic             src_valid,
   output logic             src_ready,
   input  logic [WIDTH-1:0] src_data,
 
   input  logic             dst_clk,
   input  logic             dst_rst,
+  input  logic             dst_power_rst,
   output logic             dst_valid,
   output logic [WIDTH-1:0] dst_data
 );
   logic             request, request_seen, ack, ack_seen;
   logic [WIDTH-1:0] held;
 
-  sync_bit request_sync (.clk(dst_clk), .rst(1'b0), .in(request), .out(request_seen));
-  sync_bit ack_sync     (.clk(src_clk), .rst(1'b0), .in(ack),     .out(ack_seen));
+  sync_bit request_sync (.clk(dst_clk), .rst(dst_power_rst), .in(request), .out(request_seen));
+  sync_bit ack_sync     (.clk(src_clk), .rst(src_power_rst), .in(ack),     .out(ack_seen));
 
-  assign src_ready = ack_seen == request;
+  assign src_ready = ack_seen == request && !src_rst;
 
-  // Only the toggle is reset. The held word keeps its value, so a destination that
-  // samples it around a source reset still reads a stable word.
+  // The toggles are cleared only by a reset of both sides. A reset of one side alone
+  // leaves them in step, so no word is repeated, withdrawn or read while it changes.
   always_ff @(posedge src_clk) begin
-    if (src_rst)
+    if (src_power_rst)
       request <= 1'b0;
     else if (src_valid && src_ready) begin
       request <= !request;
@@ -32,13 +34,17 @@ module handshake_sync #(
     end
   end
 
+  // A destination in reset takes nothing and the word waits for its release.
   always_ff @(posedge dst_clk) begin
+    if (dst_power_rst)
+      ack <= 1'b0;
+    else if (!dst_rst)
+      ack <= request_seen;
+
     if (dst_rst) begin
-      ack       <= 1'b0;
       dst_valid <= 1'b0;
       dst_data  <= '0;
     end else begin
-      ack       <= request_seen;
       dst_valid <= request_seen != ack;
       if (request_seen != ack)
         dst_data <= held;

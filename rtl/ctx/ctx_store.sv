@@ -11,6 +11,7 @@ module ctx_store #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   power_rst,
 
   input  logic [PORTS-1:0]       req_valid,
   output logic [PORTS-1:0]       req_ready,
@@ -40,7 +41,8 @@ module ctx_store #(
   input  logic [3:0]             inject_word,
   input  logic [71:0]            inject_mask,
   output logic [31:0]            corrected_count,
-  output logic [31:0]            uncorrected_count
+  output logic [31:0]            uncorrected_count,
+  output logic [15:0]            injected_count
 );
   localparam int WORDS = 11;
 
@@ -241,6 +243,7 @@ module ctx_store #(
   logic [1:0]           mem_kind;
   logic [PORT_BITS-1:0] mem_port;
   logic [WORDS-1:0]     mem_select;
+  logic                 mem_injected;
 
   secded72_encode encode (.data(issue_code[63:0]), .check(encoded_check));
 
@@ -254,11 +257,22 @@ module ctx_store #(
     mem_code <= issue_raw ? issue_code : {encoded_check, issue_code[63:0]};
     mem_kind <= issue_kind;
     mem_port <= issue_port;
+    mem_injected <= issue_valid && issue_write && issue_raw;
 
     if (rst) begin
-      mem_read  <= 1'b0;
-      mem_write <= '0;
+      mem_read     <= 1'b0;
+      mem_write    <= '0;
+      mem_injected <= 1'b0;
     end
+  end
+
+  // Injections count as their write reaches the bank, and only the board reset or PLL
+  // lock clears the count, so the host can tell an injection that a reset discarded.
+  always_ff @(posedge clk) begin
+    if (power_rst)
+      injected_count <= '0;
+    else if (mem_injected)
+      injected_count <= injected_count + 16'd1;
   end
 
   // Word banks

@@ -7,14 +7,17 @@
 module host_if (
   input  logic                  host_clk,
   input  logic                  host_rst,
+  input  logic                  host_power_rst,
   input  logic [3:0]            port_host_rst,
   input  logic                  cfg_host_rst,
   input  logic                  core_clk,
   input  logic                  core_rst,
+  input  logic                  core_power_rst,
   input  logic [3:0]            port_core_rst,
   input  logic                  cfg_core_rst,
   input  logic                  tx_clk,
   input  logic [3:0]            tx_rst,
+  input  logic                  tx_power_rst,
   input  logic                  core_locked,
   input  logic                  host_locked,
 
@@ -57,6 +60,8 @@ module host_if (
   output logic [71:0]           inject_mask,
   input  logic [31:0]           corrected_count,
   input  logic [31:0]           uncorrected_count,
+  input  logic [15:0]           injected_count,
+  input  logic [3:0]            drain_timeout,
 
   input  logic [3:0]            up_valid,
   output logic [3:0]            up_ready,
@@ -75,17 +80,17 @@ module host_if (
 
   output logic [1:0]            mdio_command_valid,
   input  logic [1:0]            mdio_command_ready,
-  output logic [1:0][26:0]      mdio_command,
+  output logic [1:0][28:0]      mdio_command,
   input  logic [1:0]            mdio_result_valid,
-  input  logic [1:0][16:0]      mdio_result,
+  input  logic [1:0][18:0]      mdio_result,
   output logic                  flash_command_valid,
   input  logic                  flash_command_ready,
-  output logic [46:0]           flash_command,
+  output logic [48:0]           flash_command,
   output logic                  flash_word_valid,
   input  logic                  flash_word_ready,
   output logic [63:0]           flash_word,
   input  logic                  flash_result_valid,
-  input  logic [67:0]           flash_result,
+  input  logic [69:0]           flash_result,
   output logic                  reboot_request
 );
   // pins
@@ -386,11 +391,13 @@ module host_if (
     handshake_sync #(.WIDTH(32)) frames_crossing (
       .src_clk  (tx_clk),
       .src_rst  (tx_rst[port]),
+      .src_power_rst(tx_power_rst),
       .src_valid(1'b1),
       .src_ready(),
       .src_data (frames_sent[port]),
       .dst_clk  (host_clk),
       .dst_rst  (host_rst),
+      .dst_power_rst(host_power_rst),
       .dst_valid(),
       .dst_data (frames_sent_host[port])
     );
@@ -398,11 +405,13 @@ module host_if (
     handshake_sync #(.WIDTH(48)) mac_crossing (
       .src_clk  (host_clk),
       .src_rst  (host_rst),
+      .src_power_rst(host_power_rst),
       .src_valid(1'b1),
       .src_ready(),
       .src_data (mac_host[port]),
       .dst_clk  (core_clk),
       .dst_rst  (core_rst),
+      .dst_power_rst(core_power_rst),
       .dst_valid(),
       .dst_data (port_mac[port])
     );
@@ -487,6 +496,7 @@ module host_if (
 
   // register file
   logic [31:0]      corrected_host, uncorrected_host;
+  logic [15:0]      injected_host;
   logic             scrub_host, inject_host, inject_launch;
   logic [9:0]       inject_conn_host;
   logic [3:0]       inject_word_host;
@@ -507,6 +517,7 @@ module host_if (
   host_regs registers (
     .clk            (host_clk),
     .rst            (host_rst),
+    .power_rst      (host_power_rst),
     .reg_write      (reg_write),
     .reg_read       (reg_read),
     .reg_address    (reg_address),
@@ -530,6 +541,8 @@ module host_if (
     .parity_fatal   (fatal),
     .ecc_corrected  (corrected_host),
     .ecc_uncorrected(uncorrected_host),
+    .ecc_injected   (injected_host),
+    .drain_timeout  (timeout_event),
     .frames_sent    (frames_sent_host),
     .rx_dropped     (rx_dropped),
     .port_mac       (mac_host),
@@ -585,11 +598,13 @@ module host_if (
   handshake_sync #(.WIDTH(30)) inject_crossing (
     .src_clk  (host_clk),
     .src_rst  (host_rst),
+    .src_power_rst(host_power_rst),
     .src_valid(inject_launch),
     .src_ready(inject_idle),
     .src_data ({inject_conn_host, inject_word_host, inject_first_host, inject_second_host}),
     .dst_clk  (core_clk),
-    .dst_rst  (core_rst),
+    .dst_rst  (cfg_core_rst),
+    .dst_power_rst(core_power_rst),
     .dst_valid(inject_valid),
     .dst_data ({inject_conn, inject_word, inject_first, inject_second})
   );
@@ -599,17 +614,34 @@ module host_if (
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  handshake_sync #(.WIDTH(64)) ecc_crossing (
+  handshake_sync #(.WIDTH(80)) ecc_crossing (
     .src_clk  (core_clk),
     .src_rst  (core_rst),
+    .src_power_rst(core_power_rst),
     .src_valid(1'b1),
     .src_ready(),
-    .src_data ({uncorrected_count, corrected_count}),
+    .src_data ({injected_count, uncorrected_count, corrected_count}),
     .dst_clk  (host_clk),
     .dst_rst  (host_rst),
+    .dst_power_rst(host_power_rst),
     .dst_valid(),
-    .dst_data ({uncorrected_host, corrected_host})
+    .dst_data ({injected_host, uncorrected_host, corrected_host})
   );
+
+  // Drain time-outs arrive as one toggle per port, at least 64 core cycles apart.
+  logic [3:0] timeout_seen, timeout_before, timeout_event;
+
+  for (genvar port = 0; port < 4; port++) begin : timeout
+    sync_bit timeout_sync (.clk(host_clk), .rst(host_power_rst), .in(drain_timeout[port]), .out(timeout_seen[port]));
+  end
+
+  always_ff @(posedge host_clk)
+    if (host_power_rst)
+      timeout_before <= '0;
+    else
+      timeout_before <= timeout_seen;
+
+  assign timeout_event = timeout_seen ^ timeout_before;
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Bus ready once every port has sent its zero credit update after reset. The wait of

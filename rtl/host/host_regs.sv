@@ -4,6 +4,7 @@
 module host_regs (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 power_rst,
 
   input  logic                 reg_write,
   input  logic                 reg_read,
@@ -31,6 +32,8 @@ module host_regs (
   input  logic                 parity_fatal,
   input  logic [31:0]          ecc_corrected,
   input  logic [31:0]          ecc_uncorrected,
+  input  logic [15:0]          ecc_injected,
+  input  logic [3:0]           drain_timeout,
   input  logic [3:0][31:0]     frames_sent,
   input  logic [3:0][31:0]     rx_dropped,
 
@@ -47,17 +50,17 @@ module host_regs (
 
   output logic [1:0]           mdio_command_valid,
   input  logic [1:0]           mdio_command_ready,
-  output logic [1:0][26:0]     mdio_command,
+  output logic [1:0][28:0]     mdio_command,
   input  logic [1:0]           mdio_result_valid,
-  input  logic [1:0][16:0]     mdio_result,
+  input  logic [1:0][18:0]     mdio_result,
   output logic                 flash_command_valid,
   input  logic                 flash_command_ready,
-  output logic [46:0]          flash_command,
+  output logic [48:0]          flash_command,
   output logic                 flash_word_valid,
   input  logic                 flash_word_ready,
   output logic [63:0]          flash_word,
   input  logic                 flash_result_valid,
-  input  logic [67:0]          flash_result,
+  input  logic [69:0]          flash_result,
   output logic                 reboot_request,
   output logic [3:0]           port_up_command,
   output logic                 irq
@@ -70,6 +73,8 @@ module host_regs (
   localparam logic [23:0] ACCEPTED_ADDRESS   = 24'h000005;
   localparam logic [23:0] ECC_COUNT_ADDRESS  = 24'h000006;
   localparam logic [23:0] ECC_INJECT_ADDRESS = 24'h000007;
+  localparam logic [23:0] TIMEOUTS_ADDRESS   = 24'h000008;
+  localparam logic [23:0] INJECTED_ADDRESS   = 24'h000009;
   localparam logic [23:0] FLASH_COMMAND_ADDRESS = 24'h000030;
   localparam logic [23:0] FLASH_ADDRESS_ADDRESS = 24'h000031;
   localparam logic [23:0] FLASH_DATA_ADDRESS    = 24'h000032;
@@ -77,8 +82,8 @@ module host_regs (
   localparam logic [63:0] ID_VALUE           = 64'h4E56_4D45_544C_5331;
   localparam int          DROP_CYCLES        = 32;
 
-  logic [11:0] irq_cause, irq_enable;
-  logic [11:0] cause_events;
+  logic [15:0] irq_cause, irq_enable;
+  logic [15:0] cause_events;
 
   // Write decode
   // The parser holds the header's address from the cycle after the header, and the
@@ -131,6 +136,8 @@ module host_regs (
   localparam int SELECT_FLASH_ADDRESS  = 11;
   localparam int SELECT_FLASH_DATA     = 12;
   localparam int SELECT_FLASH_STATUS   = 13;
+  localparam int SELECT_TIMEOUTS       = 14;
+  localparam int SELECT_INJECTED       = 15;
 
   logic        read_selected;
   logic [23:0] read_address;
@@ -162,12 +169,16 @@ module host_regs (
     read_select[SELECT_FLASH_ADDRESS] <= reg_address == FLASH_ADDRESS_ADDRESS;
     read_select[SELECT_FLASH_DATA]    <= reg_address == FLASH_DATA_ADDRESS;
     read_select[SELECT_FLASH_STATUS]  <= reg_address == FLASH_STATUS_ADDRESS;
+    read_select[SELECT_TIMEOUTS]      <= reg_address == TIMEOUTS_ADDRESS;
+    read_select[SELECT_INJECTED]      <= reg_address == INJECTED_ADDRESS;
   end
 
   assign read_value = ({64{read_select[SELECT_ID]}}       & ID_VALUE) |
                       ({64{read_select[SELECT_STATUS]}}   & {48'd0, phy_link, rx_clock_present, port_up, 2'd0, host_locked, core_locked}) |
-                      ({64{read_select[SELECT_CAUSE]}}    & {52'd0, irq_cause}) |
-                      ({64{read_select[SELECT_ENABLE]}}   & {52'd0, irq_enable}) |
+                      ({64{read_select[SELECT_CAUSE]}}    & {48'd0, irq_cause}) |
+                      ({64{read_select[SELECT_ENABLE]}}   & {48'd0, irq_enable}) |
+                      ({64{read_select[SELECT_TIMEOUTS]}} & {32'd0, timeouts[3], timeouts[2], timeouts[1], timeouts[0]}) |
+                      ({64{read_select[SELECT_INJECTED]}} & {48'd0, ecc_injected}) |
                       ({64{read_select[SELECT_ACCEPTED]}} & {48'd0, cfg_accepted}) |
                       ({64{read_select[SELECT_ECC]}}      & {ecc_uncorrected, ecc_corrected}) |
                       ({64{read_select[SELECT_MAC]}}      & {16'd0, port_mac[read_port]}) |
@@ -231,7 +242,7 @@ module host_regs (
       port_mac     <= '0;
     end else begin
       if (reg_write && target_enable)
-        irq_enable <= reg_data[11:0];
+        irq_enable <= reg_data[15:0];
       if (write_hit_control)
         scrub_enable <= reg_data[9];
       if (reg_write && target_mac)
@@ -293,6 +304,16 @@ module host_regs (
 
   assign port_up_command = write_hit_control ? reg_data[7:4] : 4'd0;
 
+  // drain time-outs, kept through an SoC reset
+  logic [3:0][7:0] timeouts;
+
+  always_ff @(posedge clk)
+    for (int port = 0; port < 4; port++)
+      if (power_rst)
+        timeouts[port] <= '0;
+      else if (drain_timeout[port])
+        timeouts[port] <= timeouts[port] + 8'd1;
+
   // interrupt causes
   logic        fatal_before, counters_settled;
   logic [5:0]  settle_timer;
@@ -318,7 +339,7 @@ module host_regs (
       up_before          <= port_up;
       came_up            <= came_up | port_up;
       if (reg_write && target_cause)
-        irq_cause <= (irq_cause & ~reg_data[11:0]) | cause_events;
+        irq_cause <= (irq_cause & ~reg_data[15:0]) | cause_events;
       else
         irq_cause <= irq_cause | cause_events;
       irq <= |(irq_cause & irq_enable);
@@ -327,24 +348,42 @@ module host_regs (
 
   // The first rise of each port after a bus reset is its bring-up, not a return from a drop.
   // The counter copy restarts from zero at a bus reset, so its first changes are not errors.
-  assign cause_events = {port_up & ~up_before & came_up,
+  assign cause_events = {drain_timeout,
+                         port_up & ~up_before & came_up,
                          ~port_up & up_before,
                          2'd0,
                          counters_settled && ecc_uncorrected != uncorrected_before,
                          parity_fatal && !fatal_before};
 
   // MDIO commands
-  // A command starts only while its side is idle and carries op 1 or 2. Busy holds until
-  // the frame's result comes back from the management domain.
+  // A command starts only while its side is idle and carries op 1 or 2. It waits here
+  // while the crossing still holds a command from before an SoC reset. Each launch carries
+  // the next tag, and busy clears only on a result with the tag of the last launch, so the
+  // result of a command from before the reset never lands on a later one.
   for (genvar side = 0; side < 2; side++) begin : mdio_side
-    logic command_hit, start;
+    logic        command_hit, start, waiting, result_ours;
+    logic [1:0]  tag;
+    logic [26:0] launch_word;
 
     assign command_hit = reg_write && target_mdio && reg_address[0] == 1'(side);
-    assign start       = command_hit && !mdio_busy[side] && mdio_command_ready[side] &&
+    assign start       = command_hit && !mdio_busy[side] &&
                          (reg_data[31:30] == 2'd1 || reg_data[31:30] == 2'd2);
+    assign result_ours = mdio_result_valid[side] && mdio_busy[side] && !waiting &&
+                         mdio_result[side][18:17] == tag;
 
-    assign mdio_command_valid[side] = start;
-    assign mdio_command[side]       = {reg_data[31], reg_data[25:21], reg_data[20:16], reg_data[15:0]};
+    assign mdio_command_valid[side] = waiting;
+    assign mdio_command[side]       = {tag + 2'd1, launch_word};
+
+    always_ff @(posedge clk) begin
+      if (power_rst)
+        tag <= '0;
+      else if (waiting && mdio_command_ready[side])
+        tag <= tag + 2'd1;
+    end
+
+    always_ff @(posedge clk)
+      if (start)
+        launch_word <= {reg_data[31], reg_data[25:21], reg_data[20:16], reg_data[15:0]};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -353,30 +392,50 @@ module host_regs (
         mdio_reading[side]          <= 1'b0;
         mdio_no_answer[side]        <= 1'b0;
         mdio_read_data[side]        <= '0;
+        waiting                     <= 1'b0;
       end else begin
         if (command_hit)
           mdio_command_register[side] <= reg_data[31:0];
         if (start) begin
           mdio_busy[side]    <= 1'b1;
           mdio_reading[side] <= reg_data[31];
-        end else if (mdio_result_valid[side] && mdio_busy[side]) begin
-          mdio_busy[side] <= 1'b0;
-          if (mdio_reading[side])
-            {mdio_no_answer[side], mdio_read_data[side]} <= mdio_result[side];
+          waiting            <= 1'b1;
+        end else begin
+          if (waiting && mdio_command_ready[side])
+            waiting <= 1'b0;
+          if (result_ours) begin
+            mdio_busy[side] <= 1'b0;
+            if (mdio_reading[side])
+              {mdio_no_answer[side], mdio_read_data[side]} <= mdio_result[side][16:0];
+          end
         end
       end
     end
   end
 
-  // flash commands and program words
-  logic flash_start;
+  // flash commands and program words, launched and tagged as the MDIO commands are
+  logic        flash_start, flash_waiting, flash_result_ours;
+  logic [1:0]  flash_tag;
+  logic [46:0] flash_launch;
 
-  assign flash_start         = reg_write && target_flash_command && reg_data[24] && !flash_busy &&
-                               flash_command_ready;
-  assign flash_command_valid = flash_start;
-  assign flash_command       = {reg_data[7:0], reg_data[16:8], flash_address, flash_words};
+  assign flash_start         = reg_write && target_flash_command && reg_data[24] && !flash_busy;
+  assign flash_command_valid = flash_waiting;
+  assign flash_command       = {flash_tag + 2'd1, flash_launch};
   assign flash_word_valid    = reg_write && target_flash_data && !flash_busy && flash_words != 6'd32;
   assign flash_word          = reg_data;
+  assign flash_result_ours   = flash_result_valid && flash_busy && !flash_waiting &&
+                               flash_result[69:68] == flash_tag;
+
+  always_ff @(posedge clk) begin
+    if (power_rst)
+      flash_tag <= '0;
+    else if (flash_waiting && flash_command_ready)
+      flash_tag <= flash_tag + 2'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (flash_start)
+      flash_launch <= {reg_data[7:0], reg_data[16:8], flash_address, flash_words};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -388,6 +447,7 @@ module host_regs (
       flash_invalid          <= 1'b0;
       flash_aborted          <= 1'b0;
       flash_read_data        <= '0;
+      flash_waiting          <= 1'b0;
     end else begin
       if (reg_write && target_flash_command)
         flash_command_register <= reg_data[16:0];
@@ -399,12 +459,17 @@ module host_regs (
       else if (flash_word_valid && flash_word_ready)
         flash_words <= flash_words + 6'd1;
 
+      if (flash_start)
+        flash_waiting <= 1'b1;
+      else if (flash_command_ready)
+        flash_waiting <= 1'b0;
+
       if (flash_start) begin
         flash_busy      <= 1'b1;
         flash_protected <= 1'b0;
         flash_invalid   <= 1'b0;
         flash_aborted   <= 1'b0;
-      end else if (flash_result_valid && flash_busy) begin
+      end else if (flash_result_ours) begin
         flash_busy      <= 1'b0;
         flash_invalid   <= flash_result[66];
         flash_protected <= flash_result[65];

@@ -11,6 +11,7 @@ module flash_spi #(
   input  logic        rst,
 
   input  logic        command_valid,
+  output logic        command_ready,
   input  logic [7:0]  command_opcode,
   input  logic [8:0]  command_length,
   input  logic [23:0] command_address,
@@ -262,6 +263,7 @@ module flash_spi #(
   logic accept, receive_byte, pad;
 
   assign accept       = state == IDLE && pending && !command_valid;
+  assign command_ready = state == IDLE && !pending && !command_valid;
   assign receive_byte = byte_end && is_read && byte_count >= 10'(header_bytes);
   assign pad          = state == RESULT && filled != 4'd8;
 

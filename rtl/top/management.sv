@@ -6,6 +6,7 @@ module management (
   input  logic       power_rst,
   input  logic       host_clk,
   input  logic       host_rst,
+  input  logic       host_power_rst,
   input  logic [3:0] rx_clk,
   input  logic [3:0] phy_int_n,
   input  logic [3:0] port_up,
@@ -27,17 +28,17 @@ module management (
   // register file side, on host_clk
   input  logic [1:0]       mdio_command_valid,
   output logic [1:0]       mdio_command_ready,
-  input  logic [1:0][26:0] mdio_command,
+  input  logic [1:0][28:0] mdio_command,
   output logic [1:0]       mdio_result_valid,
-  output logic [1:0][16:0] mdio_result,
+  output logic [1:0][18:0] mdio_result,
   input  logic             flash_command_valid,
   output logic             flash_command_ready,
-  input  logic [46:0]      flash_command,
+  input  logic [48:0]      flash_command,
   input  logic             flash_word_valid,
   output logic             flash_word_ready,
   input  logic [63:0]      flash_word,
   output logic             flash_result_valid,
-  output logic [67:0]      flash_result,
+  output logic [69:0]      flash_result,
   input  logic             reboot_request
 );
   // PHY reset held for 512 cycles (10.24 us) after lock. Only the board reset and PLL lock
@@ -151,24 +152,76 @@ module management (
   assign led_n = ~up_seen;
 
   // MDIO, one master per side
+  // A command is taken only once the last one has its result on the way to the host, so
+  // results leave in command order, each with the tag of its command. The reset's
+  // no-answer result carries the tag of the last command taken. It is sent while the reset
+  // is still held, so busy has cleared before the host can write a command after it.
   for (genvar side = 0; side < 2; side++) begin : mdio_side
-    logic        command_valid, result_valid, result_no_answer;
-    logic [26:0] command;
+    logic        command_valid, command_ready, result_valid, result_no_answer;
+    logic [28:0] command;
     logic [15:0] result_data;
     logic        mdc_register, mdio_out, mdio_enable, mdio_drive, mdio_in;
     logic        pad_out, pad_in;
+    logic        outstanding, result_held, result_launch, result_free, reset_reported;
+    logic [1:0]  command_tag;
+    logic [18:0] result_word;
 
-    four_phase_sync #(.WIDTH(27)) command_crossing (
-      .src_clk  (host_clk),
-      .src_rst  (host_rst),
-      .src_valid(mdio_command_valid[side]),
-      .src_ready(mdio_command_ready[side]),
-      .src_data (mdio_command[side]),
-      .dst_clk  (clk),
-      .dst_rst  (rst),
-      .dst_valid(command_valid),
-      .dst_data (command)
+    four_phase_sync #(.WIDTH(29)) command_crossing (
+      .src_clk      (host_clk),
+      .src_rst      (host_rst),
+      .src_power_rst(host_power_rst),
+      .src_valid    (mdio_command_valid[side]),
+      .src_ready    (mdio_command_ready[side]),
+      .src_data     (mdio_command[side]),
+      .dst_clk      (clk),
+      .dst_rst      (rst),
+      .dst_power_rst(power_rst),
+      .dst_ready    (command_ready),
+      .dst_valid    (command_valid),
+      .dst_data     (command)
     );
+
+    assign command_ready = !outstanding && !result_valid && !result_held;
+    assign result_launch = result_held && result_free;
+
+    always_ff @(posedge clk) begin
+      if (power_rst)
+        command_tag <= '0;
+      else if (command_valid)
+        command_tag <= command[28:27];
+    end
+
+    always_ff @(posedge clk) begin
+      if (power_rst) begin
+        outstanding    <= 1'b0;
+        result_held    <= 1'b0;
+        reset_reported <= 1'b1;
+      end else if (rst) begin
+        outstanding <= 1'b0;
+        if (result_launch) begin
+          result_held    <= 1'b0;
+          reset_reported <= 1'b1;
+        end else if (!reset_reported) begin
+          result_held <= 1'b1;
+          result_word <= {command_tag, 1'b1, 16'hFFFF};
+        end
+      end else begin
+        reset_reported <= 1'b0;
+
+        // The master repeats its reset result in the first cycle after the reset, and
+        // only a result with a command outstanding is passed on.
+        if (command_valid)
+          outstanding <= 1'b1;
+        else if (result_valid && outstanding)
+          outstanding <= 1'b0;
+
+        if (result_valid && outstanding) begin
+          result_held <= 1'b1;
+          result_word <= {command_tag, result_no_answer, result_data};
+        end else if (result_launch)
+          result_held <= 1'b0;
+      end
+    end
 
     mdio_master master (
       .clk             (clk),
@@ -189,20 +242,20 @@ module management (
       .mdio_in         (mdio_in)
     );
 
-    // Results come at most one per 26 us frame, far slower than the handshake.
-    /* verilator lint_off PINCONNECTEMPTY */
-    four_phase_sync #(.WIDTH(17)) result_crossing (
-      .src_clk  (clk),
-      .src_rst  (rst),
-      .src_valid(result_valid),
-      .src_ready(),
-      .src_data ({result_no_answer, result_data}),
-      .dst_clk  (host_clk),
-      .dst_rst  (host_rst),
-      .dst_valid(mdio_result_valid[side]),
-      .dst_data (mdio_result[side])
+    four_phase_sync #(.WIDTH(19)) result_crossing (
+      .src_clk      (clk),
+      .src_rst      (power_rst),
+      .src_power_rst(power_rst),
+      .src_valid    (result_launch),
+      .src_ready    (result_free),
+      .src_data     (result_word),
+      .dst_clk      (host_clk),
+      .dst_rst      (host_rst),
+      .dst_power_rst(host_power_rst),
+      .dst_ready    (1'b1),
+      .dst_valid    (mdio_result_valid[side]),
+      .dst_data     (mdio_result[side])
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // The enable has no register in the I/O cell, so this copy lines it up with the data.
     always_ff @(posedge clk)
@@ -219,24 +272,36 @@ module management (
   end
 
   // flash
-  logic        flash_command_seen, word_open, word_valid, word_ready;
-  logic [46:0] flash_command_mgmt;
+  logic        flash_command_seen, flash_idle, word_open, word_valid, word_ready;
+  logic [48:0] flash_command_mgmt;
+  logic [1:0]  flash_tag;
   logic [63:0] word_data;
   logic        result_valid, result_ready, result_read, result_invalid, result_protected, result_aborted;
   logic [63:0] result_data;
   logic        sck, miso_register;
 
-  four_phase_sync #(.WIDTH(47)) flash_command_crossing (
-    .src_clk  (host_clk),
-    .src_rst  (host_rst),
-    .src_valid(flash_command_valid),
-    .src_ready(flash_command_ready),
-    .src_data (flash_command),
-    .dst_clk  (clk),
-    .dst_rst  (rst),
-    .dst_valid(flash_command_seen),
-    .dst_data (flash_command_mgmt)
+  four_phase_sync #(.WIDTH(49)) flash_command_crossing (
+    .src_clk      (host_clk),
+    .src_rst      (host_rst),
+    .src_power_rst(host_power_rst),
+    .src_valid    (flash_command_valid),
+    .src_ready    (flash_command_ready),
+    .src_data     (flash_command),
+    .dst_clk      (clk),
+    .dst_rst      (rst),
+    .dst_power_rst(power_rst),
+    .dst_ready    (flash_idle),
+    .dst_valid    (flash_command_seen),
+    .dst_data     (flash_command_mgmt)
   );
+
+  // The controller runs one command at a time, and its results carry that command's tag.
+  always_ff @(posedge clk) begin
+    if (power_rst)
+      flash_tag <= '0;
+    else if (flash_command_seen)
+      flash_tag <= flash_command_mgmt[48:47];
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(64), .ADDR_BITS(5), .BLOCK(1'b0)) flash_words (
@@ -265,6 +330,7 @@ module management (
     .clk             (clk),
     .rst             (rst),
     .command_valid   (flash_command_seen),
+    .command_ready   (flash_idle),
     .command_opcode  (flash_command_mgmt[46:39]),
     .command_length  (flash_command_mgmt[38:30]),
     .command_address (flash_command_mgmt[29:6]),
@@ -286,16 +352,19 @@ module management (
     .miso            (miso_register)
   );
 
-  four_phase_sync #(.WIDTH(68)) flash_result_crossing (
-    .src_clk  (clk),
-    .src_rst  (rst),
-    .src_valid(result_valid),
-    .src_ready(result_ready),
-    .src_data ({result_read, result_invalid, result_protected, result_aborted, result_data}),
-    .dst_clk  (host_clk),
-    .dst_rst  (host_rst),
-    .dst_valid(flash_result_valid),
-    .dst_data (flash_result)
+  four_phase_sync #(.WIDTH(70)) flash_result_crossing (
+    .src_clk      (clk),
+    .src_rst      (rst),
+    .src_power_rst(power_rst),
+    .src_valid    (result_valid),
+    .src_ready    (result_ready),
+    .src_data     ({flash_tag, result_read, result_invalid, result_protected, result_aborted, result_data}),
+    .dst_clk      (host_clk),
+    .dst_rst      (host_rst),
+    .dst_power_rst(host_power_rst),
+    .dst_ready    (1'b1),
+    .dst_valid    (flash_result_valid),
+    .dst_data     (flash_result)
   );
 
   USRMCLK flash_clock (.USRMCLKI(sck), .USRMCLKTS(1'b0));

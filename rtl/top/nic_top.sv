@@ -1,5 +1,7 @@
 // Four-port NVMe/TLS transmit image on the LFE5U-85F
-module nic_top (
+module nic_top #(
+  parameter int DRAIN_TIMEOUT_BITS = 21
+) (
   input  logic        ref_clk_25,
   input  logic        sys_rst_n,
   input  logic        host_clk,
@@ -56,11 +58,12 @@ module nic_top (
   assign rx_reset_request   = '0;
 
   logic       host_rst, cfg_host_rst, cfg_core_rst, core_rst, mgmt_rst, mgmt_power_rst;
+  logic       host_power_rst, core_power_rst, tx_power_rst;
   logic [3:0] port_host_rst, port_core_rst, port_tx_rst, rx_rst, rx_host_rst;
   logic [3:0] drop_request, port_up, link_lost, clock_lost, gate_closed, port_drained;
-  logic [3:0] port_drop, port_dropping;
+  logic [3:0] port_drop, port_dropping, channel_empty, drain_cut, drain_timeout;
 
-  resets reset_tree (
+  resets #(.DRAIN_TIMEOUT_BITS(DRAIN_TIMEOUT_BITS)) reset_tree (
     .sys_rst_n         (sys_rst_n),
     .host_rst_n        (host_rst_n),
     .core_locked       (core_locked),
@@ -74,12 +77,16 @@ module nic_top (
     .clock_lost        (clock_lost),
     .gate_closed       (gate_closed),
     .port_drained      (port_drained),
+    .channel_empty     (channel_empty),
     .host_clk          (host_clock),
     .core_clk          (core_clk),
     .tx_clk            (tx_clk),
     .mgmt_clk          (mgmt_clk),
     .rx_clk            (rgmii_rxc),
     .host_rst          (host_rst),
+    .host_power_rst    (host_power_rst),
+    .core_power_rst    (core_power_rst),
+    .tx_power_rst      (tx_power_rst),
     .cfg_host_rst      (cfg_host_rst),
     .cfg_core_rst      (cfg_core_rst),
     .core_rst          (core_rst),
@@ -91,7 +98,9 @@ module nic_top (
     .rx_rst            (rx_rst),
     .rx_host_rst       (rx_host_rst),
     .port_drop         (port_drop),
-    .port_dropping     (port_dropping)
+    .port_dropping     (port_dropping),
+    .drain_cut         (drain_cut),
+    .drain_timeout     (drain_timeout)
   );
 
   // host interface
@@ -115,30 +124,34 @@ module nic_top (
   logic [3:0]        inject_word;
   logic [71:0]       inject_mask;
   logic [31:0]       corrected_count, uncorrected_count;
+  logic [15:0]       injected_count;
   logic [3:0]        up_valid, up_ready, up_last;
   logic [3:0][63:0]  up_data;
   logic [3:0][31:0]  rx_dropped, frames_sent;
   logic [3:0]        rx_clock_present, phy_link;
   logic [1:0]        mdio_command_valid, mdio_command_ready, mdio_result_valid;
-  logic [1:0][26:0]  mdio_command;
-  logic [1:0][16:0]  mdio_result;
+  logic [1:0][28:0]  mdio_command;
+  logic [1:0][18:0]  mdio_result;
   logic              flash_command_valid, flash_command_ready, flash_word_valid, flash_word_ready;
   logic              flash_result_valid, reboot_request;
-  logic [46:0]       flash_command;
+  logic [48:0]       flash_command;
   logic [63:0]       flash_word;
-  logic [67:0]       flash_result;
+  logic [69:0]       flash_result;
 
   host_if host_interface (
     .host_clk         (host_clock),
     .host_rst         (host_rst),
+    .host_power_rst   (host_power_rst),
     .port_host_rst    (port_host_rst),
     .cfg_host_rst     (cfg_host_rst),
     .core_clk         (core_clk),
     .core_rst         (core_rst),
+    .core_power_rst   (core_power_rst),
     .port_core_rst    (port_core_rst),
     .cfg_core_rst     (cfg_core_rst),
     .tx_clk           (tx_clk),
     .tx_rst           (port_tx_rst),
+    .tx_power_rst     (tx_power_rst),
     .core_locked      (core_locked),
     .host_locked      (host_locked),
     .hb_data          (hb_data),
@@ -178,6 +191,8 @@ module nic_top (
     .inject_mask      (inject_mask),
     .corrected_count  (corrected_count),
     .uncorrected_count(uncorrected_count),
+    .injected_count   (injected_count),
+    .drain_timeout    (drain_timeout),
     .up_valid         (up_valid),
     .up_ready         (up_ready),
     .up_data          (up_data),
@@ -237,7 +252,7 @@ module nic_top (
     logic        ws_valid, ws_ready, ws_last, ws_abandon;
     logic [31:0] ws_data;
     logic [2:0]  ws_count;
-    logic        flush, back_idle, channel_idle;
+    logic        flush, back_idle, channel_idle, request_ready;
     logic [2:0]  channel_count;
 
     // Requests in the channel, from the port's handshake to the store's grant
@@ -249,7 +264,14 @@ module nic_top (
                                        - 3'(store_req_valid[port] && store_req_ready[port]);
     end
 
-    assign channel_idle = channel_count == '0 && !ctx_req_valid[port];
+    assign channel_idle        = channel_count == '0 && !ctx_req_valid[port];
+    assign channel_empty[port] = channel_count == '0;
+
+    // A drain time-out stops the channel, so the port's reset never cuts a request in it.
+    logic request_open;
+
+    assign request_open        = !drain_cut[port];
+    assign ctx_req_ready[port] = request_ready && request_open;
 
     tx_port #(.PORT(port)) transmit (
       .clk                  (core_clk),
@@ -368,8 +390,8 @@ module nic_top (
     ctx_channel #(.WIDTH(79), .STAGES(3)) request_channel (
       .clk      (core_clk),
       .rst      (port_core_rst[port]),
-      .in_valid (ctx_req_valid[port]),
-      .in_ready (ctx_req_ready[port]),
+      .in_valid (ctx_req_valid[port] && request_open),
+      .in_ready (request_ready),
       .in_data  ({ctx_req_write[port], ctx_req_conn[port], ctx_req_word[port], ctx_req_wdata[port]}),
       .out_valid(store_req_valid[port]),
       .out_ready(store_req_ready[port]),
@@ -393,6 +415,7 @@ module nic_top (
   ctx_store #(.PORTS(4)) context_store (
     .clk              (core_clk),
     .rst              (cfg_core_rst),
+    .power_rst        (core_power_rst),
     .req_valid        (store_req_valid),
     .req_ready        (store_req_ready),
     .req_write        (store_req_write),
@@ -418,7 +441,8 @@ module nic_top (
     .inject_word      (inject_word),
     .inject_mask      (inject_mask),
     .corrected_count  (corrected_count),
-    .uncorrected_count(uncorrected_count)
+    .uncorrected_count(uncorrected_count),
+    .injected_count   (injected_count)
   );
 
   // management
@@ -428,6 +452,7 @@ module nic_top (
     .power_rst       (mgmt_power_rst),
     .host_clk        (host_clock),
     .host_rst        (host_rst),
+    .host_power_rst  (host_power_rst),
     .rx_clk          (rgmii_rxc),
     .phy_int_n       (phy_int_n),
     .port_up         (port_up),

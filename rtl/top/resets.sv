@@ -1,9 +1,13 @@
 // Reset causes, port drop sequencing and one synchronizer per domain and port.
 // Board reset and PLL lock reset everything at once. Every other cause drops ports: the
 // gate closes, the port drains, and only then does its reset assert, held while the cause
-// lasts. An SoC or core reset drops all four ports and resets the configuration path
+// lasts. A drain that has not ended 2^DRAIN_TIMEOUT_BITS core cycles after the flush is
+// cut short: the port's context channel is stopped, and the reset follows once it is empty.
+// An SoC or core reset drops all four ports and resets the configuration path
 // and the store's pipeline while all four are held.
-module resets (
+module resets #(
+  parameter int DRAIN_TIMEOUT_BITS = 21
+) (
   input  logic       sys_rst_n,
   input  logic       host_rst_n,
   input  logic       core_locked,
@@ -17,6 +21,7 @@ module resets (
   input  logic [3:0] clock_lost,
   input  logic [3:0] gate_closed,
   input  logic [3:0] port_drained,
+  input  logic [3:0] channel_empty,
 
   input  logic       host_clk,
   input  logic       core_clk,
@@ -25,6 +30,9 @@ module resets (
   input  logic [3:0] rx_clk,
 
   output logic       host_rst,
+  output logic       host_power_rst,
+  output logic       core_power_rst,
+  output logic       tx_power_rst,
   output logic       cfg_host_rst,
   output logic       cfg_core_rst,
   output logic       core_rst,
@@ -36,9 +44,11 @@ module resets (
   output logic [3:0] rx_rst,
   output logic [3:0] rx_host_rst,
   output logic [3:0] port_drop,
-  output logic [3:0] port_dropping
+  output logic [3:0] port_dropping,
+  output logic [3:0] drain_cut,
+  output logic [3:0] drain_timeout
 );
-  logic everything, host_cause, mgmt_cause, core_power_rst;
+  logic everything, host_cause, mgmt_cause;
 
 
   assign everything = !sys_rst_n || !core_locked || !host_locked;
@@ -49,6 +59,8 @@ module resets (
   reset_sync mgmt_sync  (.clk(mgmt_clk), .rst_async(mgmt_cause), .rst(mgmt_rst));
   reset_sync power_sync (.clk(mgmt_clk), .rst_async(everything), .rst(mgmt_power_rst));
   reset_sync core_power (.clk(core_clk), .rst_async(everything), .rst(core_power_rst));
+  reset_sync host_power (.clk(host_clk), .rst_async(everything), .rst(host_power_rst));
+  reset_sync tx_power   (.clk(tx_clk),   .rst_async(everything), .rst(tx_power_rst));
 
   // causes seen in the core domain
   logic       soc_seen, core_seen;
@@ -106,6 +118,7 @@ module resets (
   for (genvar port = 0; port < 4; port++) begin : lane
     logic       wanted;
     logic [5:0] hold_count;
+    logic [DRAIN_TIMEOUT_BITS:0] drain_timer;
 
     assign wanted = group_pending || soc_seen || core_seen || tx_seen[port]
                  || command_seen[port] || link_seen[port] || clock_seen[port];
@@ -114,6 +127,9 @@ module resets (
       if (core_power_rst) begin
         state[port]      <= P_RUN;
         hold_count       <= '0;
+        drain_timer      <= '0;
+        drain_cut[port]     <= 1'b0;
+        drain_timeout[port] <= 1'b0;
         port_drop[port]  <= 1'b0;
         port_cause[port] <= 1'b0;
         port_dropping[port] <= 1'b0;
@@ -129,12 +145,35 @@ module resets (
               state[port] <= P_DRAIN;
             end
           end
-          P_DRAIN: if (port_drained[port]) state[port] <= P_HOLD;
+          // Time-out: the channel stops taking requests, and 64 cycles after it is
+          // empty every read the port issued has been answered (DR-32).
+          P_DRAIN: begin
+            if (!drain_timer[DRAIN_TIMEOUT_BITS])
+              drain_timer <= drain_timer + 1'b1;
+            else
+              drain_cut[port] <= 1'b1;
+
+            if (drain_cut[port] && channel_empty[port])
+              hold_count <= hold_count + 6'd1;
+            else
+              hold_count <= '0;
+
+            if (port_drained[port]) begin
+              hold_count  <= '0;
+              state[port] <= P_HOLD;
+            end else if (hold_count == '1) begin
+              hold_count          <= '0;
+              drain_timeout[port] <= !drain_timeout[port];
+              state[port]         <= P_HOLD;
+            end
+          end
           default: begin
             if (hold_count != '1) hold_count <= hold_count + 6'd1;
             if (hold_count == '1 && !wanted) begin
-              hold_count  <= '0;
-              state[port] <= P_RUN;
+              hold_count      <= '0;
+              drain_timer     <= '0;
+              drain_cut[port] <= 1'b0;
+              state[port]     <= P_RUN;
             end
           end
         endcase

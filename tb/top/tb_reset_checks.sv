@@ -51,6 +51,8 @@ endmodule
 // handshake_sync
 // A source that offers a word in every cycle samples a level, and a sample lost in reset
 // is replaced by the next one, so its side is checked only once src_valid has been low.
+// A word taken while the destination is in reset waits in the cell, so that is allowed,
+// and tb_reset_checks_delivery checks that it arrives exactly once.
 module tb_reset_checks_handshake (
   input logic src_clk,
   input logic src_rst,
@@ -60,7 +62,7 @@ module tb_reset_checks_handshake (
   input logic dst_rst,
   input logic dst_valid
 );
-  logic source_own, source_other, destination_own;
+  logic source_own, destination_own;
   logic offers_events = 1'b0;
   int   reported = 0;
 
@@ -69,12 +71,11 @@ module tb_reset_checks_handshake (
   endfunction
 
   tb_reset_hold source_own_hold      (.clk(src_clk), .rst(src_rst), .held(source_own));
-  tb_reset_hold source_other_hold    (.clk(src_clk), .rst(dst_rst), .held(source_other));
   tb_reset_hold destination_own_hold (.clk(dst_clk), .rst(dst_rst), .held(destination_own));
 
   always @(posedge src_clk) begin
     if (!src_valid) offers_events <= 1'b1;
-    if (offers_events && src_valid && src_ready && (source_own || source_other))
+    if (offers_events && src_valid && src_ready && source_own)
       report("-", $sformatf("reset check: %m: handshake word taken with src_rst %0d dst_rst %0d", src_rst, dst_rst));
   end
 
@@ -82,6 +83,89 @@ module tb_reset_checks_handshake (
     if (dst_valid && destination_own)
       report("-", $sformatf("reset check: %m: handshake word delivered with dst_rst %0d", dst_rst));
 endmodule
+
+// four_phase_sync
+// Every word is a command or a result, so both sides are checked from the start.
+module tb_reset_checks_four_phase (
+  input logic src_clk,
+  input logic src_rst,
+  input logic src_valid,
+  input logic src_ready,
+  input logic dst_clk,
+  input logic dst_rst,
+  input logic dst_valid
+);
+  logic source_own, destination_own;
+  int   reported = 0;
+
+  function automatic void report(string where, string text);
+    if (reported++ == 0) tb_top.fault(where, text);
+  endfunction
+
+  tb_reset_hold source_own_hold      (.clk(src_clk), .rst(src_rst), .held(source_own));
+  tb_reset_hold destination_own_hold (.clk(dst_clk), .rst(dst_rst), .held(destination_own));
+
+  always @(posedge src_clk)
+    if (src_valid && src_ready && source_own)
+      report("-", $sformatf("reset check: %m: four-phase word taken with src_rst %0d dst_rst %0d", src_rst, dst_rst));
+
+  always @(posedge dst_clk)
+    if (dst_valid && destination_own)
+      report("-", $sformatf("reset check: %m: four-phase word delivered with dst_rst %0d", dst_rst));
+endmodule
+
+// Exactly-once delivery through handshake_sync and four_phase_sync. Both cells take a new
+// word only after the last one has been delivered, so at every take the two counts agree,
+// and a delivery never brings the delivered count past the taken one. Only the board
+// reset and PLL lock may clear a handshake, and each count restarts with its own side.
+module tb_reset_checks_delivery (
+  input logic src_clk,
+  input logic src_power_rst,
+  input logic src_valid,
+  input logic src_ready,
+  input logic dst_clk,
+  input logic dst_power_rst,
+  input logic dst_valid
+);
+  int taken = 0;
+  int delivered = 0;
+  int reported = 0;
+
+  function automatic void report(string where, string text);
+    if (reported++ == 0) tb_top.fault(where, text);
+  endfunction
+
+  always @(posedge src_clk)
+    if (src_power_rst)
+      taken <= 0;
+    else if (src_valid && src_ready) begin
+      if (taken != delivered)
+        report("-", $sformatf("reset check: %m: word %0d taken with %0d delivered, one was lost", taken + 1, delivered));
+      taken <= taken + 1;
+    end
+
+  always @(posedge dst_clk)
+    if (dst_power_rst)
+      delivered <= 0;
+    else if (dst_valid) begin
+      if (delivered >= taken)
+        report("-", $sformatf("reset check: %m: word delivered twice or never taken (%0d taken, %0d delivered before)",
+                              taken, delivered));
+      delivered <= delivered + 1;
+    end
+endmodule
+
+`ifdef TB_RESET_CHECKS
+bind four_phase_sync tb_reset_checks_four_phase reset_check (
+  .src_clk(src_clk), .src_rst(src_rst), .src_valid(src_valid), .src_ready(src_ready),
+  .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(dst_valid));
+bind four_phase_sync tb_reset_checks_delivery delivery_check (
+  .src_clk(src_clk), .src_power_rst(src_power_rst), .src_valid(src_valid), .src_ready(src_ready),
+  .dst_clk(dst_clk), .dst_power_rst(dst_power_rst), .dst_valid(dst_valid));
+bind handshake_sync tb_reset_checks_delivery delivery_check (
+  .src_clk(src_clk), .src_power_rst(src_power_rst), .src_valid(src_valid), .src_ready(src_ready),
+  .dst_clk(dst_clk), .dst_power_rst(dst_power_rst), .dst_valid(dst_valid));
+`endif
 
 // segment_buffer
 module tb_reset_checks_segment (

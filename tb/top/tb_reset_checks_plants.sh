@@ -12,6 +12,10 @@ table="fifo_write     smoke_reset_host  lane[0].staging.reset_check: FIFO write 
 fifo_read      smoke_reset_host  lane[0].staging.reset_check: FIFO read accepted
 handshake      smoke_reset_host  inject_crossing.reset_check: handshake word taken
 handshake_deliver smoke_reset_core inject_crossing.reset_check: handshake word delivered
+handshake_twice smoke_reset_host  lane[0].frames_crossing.delivery_check: word delivered twice
+four_phase     smoke_reset_host  mdio_side[0].command_crossing.reset_check: four-phase word taken
+four_phase_deliver smoke_reset_mgmt flash_command_crossing.reset_check: four-phase word delivered
+four_phase_twice smoke_mdio_registers mdio_side[0].command_crossing.delivery_check: word delivered twice
 segment_write  smoke_reset_host  lane[0].back_end.buffer.reset_check: segment buffer write
 segment_read   smoke_reset_host  lane[0].back_end.buffer.reset_check: segment buffer read
 receive_write  smoke_reset_rx    lane[0].receive.fifo.reset_check: receive FIFO took a byte

@@ -14,6 +14,10 @@ module tb_reset_plants;
         "fifo_read": fifo_read();
         "handshake": handshake();
         "handshake_deliver": handshake_deliver();
+        "handshake_twice": handshake_twice();
+        "four_phase": four_phase();
+        "four_phase_deliver": four_phase_deliver();
+        "four_phase_twice": four_phase_twice();
         "segment_write": segment_write();
         "segment_read": segment_read();
         "receive_write": receive_write();
@@ -101,6 +105,55 @@ module tb_reset_plants;
     @(posedge tb_top.dut.host_interface.inject_crossing.dst_clk);
     #0.5;
     release tb_top.dut.host_interface.inject_crossing.dst_valid;
+  endtask
+
+  // frames-sent count of port 0 delivered a second time right after a delivery
+  task automatic handshake_twice();
+    wait (tb_top.dut.host_interface.lane[0].frames_crossing.dst_valid);
+    @(posedge tb_top.dut.host_interface.lane[0].frames_crossing.dst_clk);
+    #0.5;
+    force tb_top.dut.host_interface.lane[0].frames_crossing.dst_valid = 1'b1;
+    @(posedge tb_top.dut.host_interface.lane[0].frames_crossing.dst_clk);
+    #0.5;
+    release tb_top.dut.host_interface.lane[0].frames_crossing.dst_valid;
+  endtask
+
+  // MDIO command of side A taken in the third cycle of an SoC reset
+  task automatic four_phase();
+    wait (!tb_top.dut.management_block.mdio_side[0].command_crossing.src_rst);
+    wait (tb_top.dut.management_block.mdio_side[0].command_crossing.src_rst);
+    repeat (3) @(posedge tb_top.dut.management_block.mdio_side[0].command_crossing.src_clk);
+    #0.5;
+    force tb_top.dut.management_block.mdio_side[0].command_crossing.src_valid = 1'b1;
+    force tb_top.dut.management_block.mdio_side[0].command_crossing.src_ready = 1'b1;
+    @(posedge tb_top.dut.management_block.mdio_side[0].command_crossing.src_clk);
+    #0.5;
+    release tb_top.dut.management_block.mdio_side[0].command_crossing.src_valid;
+    release tb_top.dut.management_block.mdio_side[0].command_crossing.src_ready;
+  endtask
+
+  // flash command delivered in the third cycle of a management reset
+  task automatic four_phase_deliver();
+    wait (!tb_top.dut.management_block.flash_command_crossing.dst_rst);
+    wait (tb_top.dut.management_block.flash_command_crossing.dst_rst);
+    repeat (3) @(posedge tb_top.dut.management_block.flash_command_crossing.dst_clk);
+    #0.5;
+    force tb_top.dut.management_block.flash_command_crossing.dst_valid = 1'b1;
+    @(posedge tb_top.dut.management_block.flash_command_crossing.dst_clk);
+    #0.5;
+    release tb_top.dut.management_block.flash_command_crossing.dst_valid;
+  endtask
+
+  // MDIO command of side A delivered a second time, as a destination reset that clears
+  // the acknowledgment under a raised request would do
+  task automatic four_phase_twice();
+    wait (tb_top.dut.management_block.mdio_side[0].command_crossing.dst_valid);
+    @(posedge tb_top.dut.management_block.mdio_side[0].command_crossing.dst_clk);
+    #0.5;
+    force tb_top.dut.management_block.mdio_side[0].command_crossing.dst_valid = 1'b1;
+    @(posedge tb_top.dut.management_block.mdio_side[0].command_crossing.dst_clk);
+    #0.5;
+    release tb_top.dut.management_block.mdio_side[0].command_crossing.dst_valid;
   endtask
 
   // segment buffer of port 0, write in the third core cycle of a port reset
