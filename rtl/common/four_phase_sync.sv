@@ -40,27 +40,28 @@ module four_phase_sync #(
     if (src_valid && src_ready)
       held <= src_data;
 
-  // A destination in reset may lower its acknowledgment but never raises it, so a word
-  // that arrives during the reset is taken after it, and one taken before is not taken again.
-  logic take;
+  // A word counts as taken at the edge that ends its dst_valid cycle, and only when the
+  // destination is out of reset there. One shown as a reset begins is shown again after
+  // it, and one taken before the reset is never shown again.
+  logic offer;
 
-  assign take = request_seen && !ack && dst_ready && !dst_rst;
+  assign offer = request_seen && !ack && !dst_valid && dst_ready && !dst_rst;
 
   always_ff @(posedge dst_clk) begin
-    if (dst_power_rst)
-      ack <= 1'b0;
-    else if (!request_seen)
-      ack <= 1'b0;
-    else if (take)
-      ack <= 1'b1;
-
-    if (dst_rst) begin
+    if (dst_power_rst) begin
+      ack       <= 1'b0;
       dst_valid <= 1'b0;
-      dst_data  <= '0;
     end else begin
-      dst_valid <= take;
-      if (take)
-        dst_data <= held;
+      if (!request_seen)
+        ack <= 1'b0;
+      else if (dst_valid && !dst_rst)
+        ack <= 1'b1;
+      dst_valid <= offer;
     end
+
+    if (dst_rst)
+      dst_data <= '0;
+    else if (offer)
+      dst_data <= held;
   end
 endmodule

@@ -34,20 +34,21 @@ module handshake_sync #(
     end
   end
 
-  // A destination in reset takes nothing and the word waits for its release.
+  // A word counts as taken at the edge that ends its dst_valid cycle, and only when the
+  // destination is out of reset there. One shown as a reset begins is shown again after it.
   always_ff @(posedge dst_clk) begin
-    if (dst_power_rst)
-      ack <= 1'b0;
-    else if (!dst_rst)
-      ack <= request_seen;
-
-    if (dst_rst) begin
+    if (dst_power_rst) begin
+      ack       <= 1'b0;
       dst_valid <= 1'b0;
-      dst_data  <= '0;
     end else begin
-      dst_valid <= request_seen != ack;
-      if (request_seen != ack)
-        dst_data <= held;
+      if (dst_valid && !dst_rst)
+        ack <= !ack;
+      dst_valid <= request_seen != ack && !dst_valid && !dst_rst;
     end
+
+    if (dst_rst)
+      dst_data <= '0;
+    else if (request_seen != ack && !dst_valid)
+      dst_data <= held;
   end
 endmodule

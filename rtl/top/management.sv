@@ -187,7 +187,7 @@ module management (
     always_ff @(posedge clk) begin
       if (power_rst)
         command_tag <= '0;
-      else if (command_valid)
+      else if (command_valid && !rst)
         command_tag <= command[28:27];
     end
 
@@ -299,7 +299,7 @@ module management (
   always_ff @(posedge clk) begin
     if (power_rst)
       flash_tag <= '0;
-    else if (flash_command_seen)
+    else if (flash_command_seen && !rst)
       flash_tag <= flash_command_mgmt[48:47];
   end
 

@@ -114,16 +114,18 @@ module tb_reset_checks_four_phase (
       report("-", $sformatf("reset check: %m: four-phase word delivered with dst_rst %0d", dst_rst));
 endmodule
 
-// Exactly-once delivery through handshake_sync and four_phase_sync. Both cells take a new
-// word only after the last one has been delivered, so at every take the two counts agree,
-// and a delivery never brings the delivered count past the taken one. Only the board
-// reset and PLL lock may clear a handshake, and each count restarts with its own side.
+// Exactly-once delivery through handshake_sync and four_phase_sync. A word is delivered at
+// the edge that ends its dst_valid cycle with the destination out of reset. Both cells take
+// a new word only after the last one has been delivered, so at every take the two counts
+// agree, and a delivery never brings the delivered count past the taken one. Only the
+// board reset and PLL lock may clear a handshake, and each count restarts with its side.
 module tb_reset_checks_delivery (
   input logic src_clk,
   input logic src_power_rst,
   input logic src_valid,
   input logic src_ready,
   input logic dst_clk,
+  input logic dst_rst,
   input logic dst_power_rst,
   input logic dst_valid
 );
@@ -147,7 +149,7 @@ module tb_reset_checks_delivery (
   always @(posedge dst_clk)
     if (dst_power_rst)
       delivered <= 0;
-    else if (dst_valid) begin
+    else if (dst_valid && !dst_rst) begin
       if (delivered >= taken)
         report("-", $sformatf("reset check: %m: word delivered twice or never taken (%0d taken, %0d delivered before)",
                               taken, delivered));
@@ -161,10 +163,10 @@ bind four_phase_sync tb_reset_checks_four_phase reset_check (
   .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_valid(dst_valid));
 bind four_phase_sync tb_reset_checks_delivery delivery_check (
   .src_clk(src_clk), .src_power_rst(src_power_rst), .src_valid(src_valid), .src_ready(src_ready),
-  .dst_clk(dst_clk), .dst_power_rst(dst_power_rst), .dst_valid(dst_valid));
+  .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_power_rst(dst_power_rst), .dst_valid(dst_valid));
 bind handshake_sync tb_reset_checks_delivery delivery_check (
   .src_clk(src_clk), .src_power_rst(src_power_rst), .src_valid(src_valid), .src_ready(src_ready),
-  .dst_clk(dst_clk), .dst_power_rst(dst_power_rst), .dst_valid(dst_valid));
+  .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_power_rst(dst_power_rst), .dst_valid(dst_valid));
 `endif
 
 // segment_buffer
