@@ -100,7 +100,7 @@ SYNTAX = {
     "wait": (1, set(), set()),
     "drain": (0, set(), set()),
     "rx": (1, {"bytes", "seed"}, {"badfcs"}),
-    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage"}, {"first"}),
+    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align"}, {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
                "flash_commands", "programn", "mdio_writes"}, set()),
 }
@@ -364,8 +364,8 @@ class Model:
 
     def handshake_reset(self, line):
         # event handshake_reset CROSSING[:INDEX] domain=D [stage=K]
-        if len(line.args) != 2 or set(line.options) - {"domain", "stage"} or line.flags:
-            line.fail("handshake_reset takes CROSSING[:INDEX] domain=D [stage=K]")
+        if len(line.args) != 2 or set(line.options) - {"domain", "stage", "align"} or line.flags:
+            line.fail("handshake_reset takes CROSSING[:INDEX] domain=D [stage=K] [align=NS]")
         crossing, _, index_text = line.args[1].partition(":")
         index = int(index_text, 0) if index_text else 0
         if crossing not in HANDSHAKES or not 0 <= index < HANDSHAKES[crossing][0]:
@@ -380,7 +380,11 @@ class Model:
             line.fail("stage must be 0 to 4")
         if self.bus_fault is not None:
             line.fail(f"only a host reset may follow {self.bus_fault}")
-        self.stimulus.append(f"E handshake_reset {crossing} {index:x} {domain} {stage:x}")
+        align = line.integer("align", -1)
+        if align != -1 and (domain != "mgmt" or not 0 <= align < 400):
+            line.fail("align= is for a management reset, 0 to 399 ns after an MDC fall")
+        self.stimulus.append(f"E handshake_reset {crossing} {index:x} {domain} {stage:x}"
+                             + (f" {align:x}" if align >= 0 else ""))
         # On a command or result crossing the reset waits in the testbench for the handshake
         # of the next write to the crossing's register, so here it acts after that write.
         register = HANDSHAKE_REGISTERS.get(crossing)

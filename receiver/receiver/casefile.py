@@ -484,7 +484,8 @@ class CaseReader:
     def do_event(self, arguments, line):
         if not arguments or arguments[0] not in EVENTS:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
-        split_fields(arguments[1:], {"at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage"},
+        split_fields(arguments[1:], {"at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage",
+                                       "align"},
                      {"first"})
 
     def do_tb(self, arguments, line):

@@ -59,6 +59,7 @@ if [ "${TB_FORCE_NETS:-}" != none ]; then
                       +define+TB_HOST_LOCK=tb_top.dut.host_locked
                       +define+TB_RESET_CHECKS
                       +define+TB_HOST_RESET_STATE=tb_top.dut.host_rst
+                      +define+TB_CORE_RESET_STATE=tb_top.dut.core_rst
                       +define+TB_TX_RESET_STATE=tb_top.dut.port_tx_rst
                       +define+TB_RX_RESET_STATE=tb_top.dut.rx_rst
                       +define+TB_MGMT_RESET_STATE=tb_top.dut.mgmt_rst)

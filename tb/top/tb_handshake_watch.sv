@@ -1,4 +1,4 @@
-// Stage of one crossing handshake, and the stage each side's reset found it in
+// Stage of one crossing handshake, for the events that place a reset inside it
 `timescale 1ns / 1ps
 
 // Stages of a toggle handshake: 0 idle, 1 word offered and not yet taken, 2 taken and
@@ -8,18 +8,12 @@
 module tb_handshake_watch #(
   parameter bit FOUR_PHASE = 1'b0
 ) (
-  input logic src_rst,
-  input logic dst_rst,
   input logic request,
   input logic request_seen,
   input logic ack,
   input logic ack_seen
 );
   int stage;
-  int source_resets = 0;
-  int source_stage = 0;
-  int destination_resets = 0;
-  int destination_stage = 0;
 
   always_comb begin
     if (FOUR_PHASE) begin
@@ -32,15 +26,5 @@ module tb_handshake_watch #(
       else if (ack_seen != request) stage = 2;
       else stage = 0;
     end
-  end
-
-  always @(posedge src_rst) begin
-    source_stage = stage;
-    source_resets++;
-  end
-
-  always @(posedge dst_rst) begin
-    destination_stage = stage;
-    destination_resets++;
   end
 endmodule

@@ -131,15 +131,20 @@ module tb_top;
     .rx_clk(rx_clk), .rx_rst(rx_rst), .byte_valid(byte_valid), .frame_end(frame_end),
     .host_clk(host_clk), .host_rst(host_rst), .up_valid(up_valid), .up_ready(up_ready));
   bind handshake_sync tb_handshake_watch #(.FOUR_PHASE(1'b0)) handshake_watch (
-    .src_rst(src_rst), .dst_rst(dst_rst), .request(request), .request_seen(request_seen), .ack(ack), .ack_seen(ack_seen));
+    .request(request), .request_seen(request_seen), .ack(ack), .ack_seen(ack_seen));
   bind four_phase_sync tb_handshake_watch #(.FOUR_PHASE(1'b1)) handshake_watch (
-    .src_rst(src_rst), .dst_rst(dst_rst), .request(request), .request_seen(request_seen), .ack(ack), .ack_seen(ack_seen));
+    .request(request), .request_seen(request_seen), .ack(ack), .ack_seen(ack_seen));
   bind ctx_bank tb_context_shadow context_shadow (
     .clk(clk), .write_enable(write_enable), .write_address(write_address), .write_data(write_data));
 
   for (genvar p = 0; p < PORTS; p++) begin : g_transmit_check
     tb_reset_checks_transmit #(.PORT(p)) reset_check (
       .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .tx_rst(`TB_TX_RESET_STATE[p]));
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_reset_log
+    always @(`TB_TX_RESET_STATE[p])
+      $display("[%0.3f us] port %0d reset %s", $realtime / 1000.0, p, `TB_TX_RESET_STATE[p] ? "asserted" : "released");
   end
 
   // A staging beat that meets a full spare register and a full RAM is lost. The credit rule
@@ -868,18 +873,9 @@ module tb_top;
   endfunction
 
 `ifdef TB_RESET_CHECKS
-  // what: 0 stage now, 1 source resets seen, 2 stage at the last one, 3 and 4 the same
-  // for the destination
-`define TB_WATCH(cell) \
-    case (what) \
-      0: return cell.handshake_watch.stage; \
-      1: return cell.handshake_watch.source_resets; \
-      2: return cell.handshake_watch.source_stage; \
-      3: return cell.handshake_watch.destination_resets; \
-      default: return cell.handshake_watch.destination_stage; \
-    endcase
+`define TB_WATCH(cell) return cell.handshake_watch.stage;
 
-  function automatic int watch_value(int id, int what);
+  function automatic int watch_stage(int id);
     case (id)
       0: `TB_WATCH(dut.host_interface.lane[0].frames_crossing)
       1: `TB_WATCH(dut.host_interface.lane[1].frames_crossing)
@@ -901,19 +897,50 @@ module tb_top;
     endcase
   endfunction
 `undef TB_WATCH
+
+  // the domain resets as the image sees them, 1 while asserted
+  function automatic bit domain_in_reset(string domain, int port);
+    case (domain)
+      "host": return `TB_HOST_RESET_STATE;
+      "core": return `TB_CORE_RESET_STATE;
+      "mgmt": return `TB_MGMT_RESET_STATE;
+      "tx": return `TB_TX_RESET_STATE[port];
+      default: return 1'b0;
+    endcase
+  endfunction
 `else
-  function automatic int watch_value(int id, int what);
+  function automatic int watch_stage(int id);
     return -1;
+  endfunction
+
+  function automatic bit domain_in_reset(string domain, int port);
+    return 1'b0;
   endfunction
 `endif
 
+  // MDC is free-running and its pin lags the master's register by one management cycle,
+  // so a reset is safe for it only in the first 160 ns of a low phase.
+  realtime mdc_fall [2] = '{0.0, 0.0};
+  bit      mdc_align_hold = 1'b0;
+
+  always @(negedge mdc[0]) mdc_fall[0] = $realtime;
+  always @(negedge mdc[1]) mdc_fall[1] = $realtime;
+
+  function automatic bit mdc_safe();
+    for (int side = 0; side < 2; side++)
+      if (mdc[side] !== 1'b0 || $realtime - mdc_fall[side] >= 160.0) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // A host or management reset asserts at once, so it is placed when the handshake
-  // reaches the stage asked for. A core or tx reset goes through a port drop and lands
-  // microseconds later, so it is requested at once and only its landing is checked.
+  // reaches the stage asked for. A management reset also waits for MDC and the flash clock
+  // to be low, because one that cuts a clock's high phase short is a fault of its own.
+  // A core or tx reset goes through a port drop and lands microseconds later, so it is
+  // requested at once, and the handshake must be busy as it asserts or while it is held.
   localparam realtime HANDSHAKE_LIMIT_NS = 200000.0;
   int handshake_resets_pending = 0;
 
-  task automatic handshake_reset(string crossing, int index, string domain, int stage);
+  task automatic handshake_reset(string crossing, int index, string domain, int stage, int align);
     int id;
     int side;
     bit forced;
@@ -927,44 +954,74 @@ module tb_top;
       fault("-", $sformatf("unparsed event line: handshake_reset %s %0d %s %0d", crossing, index, domain, stage));
       return;
     end
-    if (watch_value(id, 0) < 0) begin
-      fault("-", "unsupported event handshake_reset: the build has no handshake watch");
+    if (watch_stage(id) < 0) begin
+      fault("-", "unsupported event handshake_reset: the build has no handshake watch or reset nets");
       return;
+    end
+    // The next control message waits for an MDC fall and align ns more, which puts the
+    // stage asked for in a low phase of MDC.
+    if (align >= 0) begin
+      mdc_align_hold = 1'b1;
+      fork begin
+        @(negedge mdc[0]);
+        #(real'(align));
+        mdc_align_hold = 1'b0;
+        $display("[%0.3f us] control stream released %0d ns after an MDC fall", $realtime / 1000.0, align);
+      end join_none
     end
     handshake_resets_pending++;
     fork begin
       realtime limit;
-      int resets_seen;
-      bit placed;
+      int found;
+      bit busy;
+      bit reached;
       limit = $realtime + HANDSHAKE_LIMIT_NS;
-      resets_seen = watch_value(id, 1 + 2 * side);
-      placed = 1'b1;
+      found = -1;
+      busy = 1'b0;
+      reached = 1'b0;
       if (domain == "host" || domain == "mgmt") begin
-        while ($realtime < limit && !(stage == 0 ? watch_value(id, 0) != 0 : watch_value(id, 0) == stage)) #0.5;
-        if ($realtime >= limit) placed = 1'b0;
-        else if (domain == "host") begin
-          host_reset_start(1'b1, 32);
-          next_reset_n = 1'b0;
-          next_hvalid = 1'b0;
-          host_rst_n = 1'b0;
-        end else begin
-          force_reset("mgmt_reset", 0, forced);
+        while ($realtime < limit && !(watch_stage(id) == stage && (domain == "host" || (mdc_safe() && !flash_clock))))
+          #0.5;
+        if ($realtime < limit) begin
+          found = watch_stage(id);
+          if (domain == "host") begin
+            host_reset_start(1'b1, 32);
+            next_reset_n = 1'b0;
+            next_hvalid = 1'b0;
+            host_rst_n = 1'b0;
+          end else begin
+            force_reset("mgmt_reset", 0, forced);
+          end
+          limit = $realtime + 1000.0;
+          while ($realtime < limit && !domain_in_reset(domain, index)) #0.5;
+          reached = domain_in_reset(domain, index);
         end
       end else begin
         force_reset(domain == "core" ? "core_reset" : "tx_reset", index, forced);
         if (forced && domain == "core") for (int p = 0; p < PORTS; p++) mark_port_down(p);
         if (forced && domain == "tx") mark_port_down(index);
+        while ($realtime < limit && !domain_in_reset(domain, index)) #0.5;
+        reached = domain_in_reset(domain, index);
+        found = watch_stage(id);
+        while (reached && domain_in_reset(domain, index)) begin
+          if (watch_stage(id) != 0) busy = 1'b1;
+          #0.5;
+        end
       end
-      while (placed && $realtime < limit && watch_value(id, 1 + 2 * side) == resets_seen) #0.5;
-      if (!placed || watch_value(id, 1 + 2 * side) == resets_seen)
-        fault("-", $sformatf("handshake reset: %s %0d did not reach stage %0d, or its %s reset did not come, within %0.0f us",
-                             crossing, index, stage, domain, HANDSHAKE_LIMIT_NS / 1000.0));
-      else if (watch_value(id, 2 + 2 * side) == 0)
-        fault("-", $sformatf("handshake reset: the %s reset found %s %0d idle, not inside a handshake",
+      if (found < 0)
+        fault("-", $sformatf("handshake reset: %s %0d did not reach stage %0d%s within %0.0f us", crossing, index, stage,
+                             domain == "mgmt" ? " with MDC and the flash clock low" : "", HANDSHAKE_LIMIT_NS / 1000.0));
+      else if (!reached)
+        fault("-", $sformatf("handshake reset: the %s reset for %s %0d did not come", domain, crossing, index));
+      else if (found == 0 && !busy)
+        fault("-", $sformatf("handshake reset: the %s reset found %s %0d idle and no word crossed while it was held",
                              domain, crossing, index));
+      else if (found == 0)
+        $display("[%0.3f us] handshake reset: a word of %s %0d crossed while the %s reset was held", $realtime / 1000.0,
+                 crossing, index, domain);
       else
         $display("[%0.3f us] handshake reset: %s reset landed in stage %0d of %s %0d", $realtime / 1000.0,
-                 domain, watch_value(id, 2 + 2 * side), crossing, index);
+                 domain, found, crossing, index);
       handshake_resets_pending--;
     end join_none
   endtask
@@ -985,8 +1042,9 @@ module tb_top;
     // events with a name among their arguments
     if (name == "handshake_reset") begin
       $display("[%0.3f us] event %s", $realtime / 1000.0, line.substr(2, line.len() - 1));
-      if (tokens.size() != 6) fault("-", $sformatf("unparsed event line: %s", line));
-      else handshake_reset(tokens[2], int'(parse_number(tokens[3])), tokens[4], int'(parse_number(tokens[5])));
+      if (tokens.size() != 6 && tokens.size() != 7) fault("-", $sformatf("unparsed event line: %s", line));
+      else handshake_reset(tokens[2], int'(parse_number(tokens[3])), tokens[4], int'(parse_number(tokens[5])),
+                           tokens.size() == 7 ? int'(parse_number(tokens[6])) : -1);
       return;
     end
     for (int i = 2; i < tokens.size() && tokens[i] != "burst"; i++) begin
@@ -1281,7 +1339,7 @@ module tb_top;
     int port;
     logic [63:0] header;
     if (control_position >= control_kind.size() || control_blocked >= 0 || event_beats.size() != 0 ||
-        first_mgmt_armed) return 1'b0;
+        first_mgmt_armed || mdc_align_hold) return 1'b0;
     case (control_kind[control_position])
       // A descriptor with a burst waits until every earlier burst of its port
       // has gone, so its burst is next in line when the descriptor leaves.

@@ -29,8 +29,8 @@ class Case:
         for port in numbers or range(4):
             self.add(f"port {port} mac=02004e4943{port:02x}")
 
-    def conn(self, number, port, mss=1460, maxrec=16384, hdgst=1, ddgst=1):
-        key = bytes((7 * number + 13 * i) & 0xFF for i in range(16)).hex()
+    def conn(self, number, port, mss=1460, maxrec=16384, hdgst=1, ddgst=1, generation=0):
+        key = bytes((7 * number + 13 * i + 101 * generation) & 0xFF for i in range(16)).hex()
         iv = bytes((number + 31 * i) & 0xFF for i in range(12)).hex()
         self.add(f"conn {number} port={port} key={key} iv={iv} dmac=02ab0000{number:04x} "
                  f"sip=10.{port}.0.254 dip=10.{port}.{number >> 8}.{number & 0xFF} sport=4420 "
@@ -1077,6 +1077,269 @@ case = Case("smoke_reboot", SMOKE,
             "pulse is ignored")
 case.add("tb programn=1", "reg 4 data=0000000000000100", "wait 625",
          "reg 4 data=0000000000000100", "wait 5000")
+
+
+# Drain time-out. The host stops granting the bus before port 0 is dropped, so the port
+# can't send its completions and only the time-out resets it. Ports 1 to 3 get their
+# plaintext for the time around the time-out within the credit they hold, and more once the
+# host grants again, so they never wait. The testbench builds the RTL with the 699 us
+# time-out.
+case = Case("smoke_drain_timeout", SMOKE,
+            "port 0 dropped while the host grants no bus: the drain time-out resets it, its unsent "
+            "completions are lost and counted in DRAIN_TIMEOUTS and IRQ_CAUSE, its connection is "
+            "closed and reopened under a new key, ports 1 to 3 keep line rate across the time-out "
+            "and the port's return, and no other connection's context changes")
+case.add("tb timeout_us=2500")
+case.ports()
+case.conn(1, 0, mss=536, maxrec=2076)
+case.conn(4, 0, mss=536)
+for port in (1, 2, 3):
+    case.conn(4 * port + 1, port)
+    case.conn(4 * port + 2, port)
+for number in (1, 4, 5, 6, 9, 10, 13, 14):
+    case.open(number)
+for number in (5, 9, 13):
+    case.read(number, 1000)
+case.add("drain", "wait 3000", "event context_save", "event upstream_hold",
+         "start 1 type=7 datal=4096 bytes=2048 deliver=0", "wait 3000",
+         "event port_drop 0", "wait 75750")
+# 15 KB a port, within the 2,049 staging beats the host still has credit for, posted in turn
+# so that the three ports start together
+for chunk in range(4):
+    for number in (5, 9, 13):
+        case.add(f"start {number} type=7 datal=15360 bytes=4096" if chunk == 0 else
+                 f"cont {number} bytes={3072 if chunk == 3 else 4096}")
+for number in (5, 9, 13):
+    case.response(number)
+case.add("wait 2500")
+for port in (1, 2, 3):
+    case.add(f"event rate_watch {port}")
+case.add("wait 10000", "event upstream_release")
+for number in (5, 9, 13):
+    case.read(number, 8192)
+# The host learns of the time-out from the registers, gives up the completions it still
+# waits for, and closes the connection once the port is back.
+case.add("wait 1000", "read 0x8", "wait 2000", "event completions_lost 0", "close 1",
+         "event rate_check", "drain", "read 0x2")
+case.conn(1, 0, mss=536, maxrec=2076, generation=1)
+case.open(1, seq=0, snd=0x20000001)
+case.add("start 1 type=7 datal=1500 bytes=1500 flush", "drain",
+         "event context_compare except=1,5,9,13", "read 0x8")
+
+
+# Resets of one side placed inside a crossing's handshake. The testbench waits until the
+# handshake reaches the stage asked for and asserts the host or management reset there. A
+# core or tx reset comes through a drop, so it is requested at once and the testbench checks
+# that it found the handshake busy. The registers read afterwards show whether a word was lost
+# or taken twice.
+ECC_COUNT, ECC_INJECT, ECC_INJECTED, PORT_COUNT = 0x06, 0x07, 0x09, 0x18
+SOC_RESET_WAIT = 2000
+# ns after an MDC fall at which a command is written, so that its handshake reaches each
+# stage in the first 160 ns of a low phase of MDC
+MDC_ALIGN = {1: 0, 2: 300, 3: 300, 4: 250}
+
+
+def macs(case):
+    for port in range(4):
+        case.add(f"port {port} mac=02004e4943{port:02x}")
+
+
+def traffic(case, numbers, size=1200):
+    for number in numbers:
+        case.read(number, size)
+    case.add("drain", "wait 3000")
+
+
+def handshake_setup(case):
+    case.add("tb timeout_us=3000")
+    case.ports()
+    for port in range(4):
+        case.conn(port + 1, port, mss=600, maxrec=1000)
+    for number in range(1, 5):
+        case.open(number)
+    traffic(case, range(1, 5))
+
+
+case = Case("smoke_handshake_frames", SMOKE,
+            "tx reset of every port and SoC resets in both stages of the frame count's handshake: "
+            "PORT_COUNT restarts at zero with the transmit side and then counts every frame once")
+handshake_setup(case)
+for port in range(4):
+    case.add(f"event handshake_reset frames:{port} domain=tx", "wait 3000", "drain")
+    traffic(case, range(1, 5))
+    case.add(*[f"read {PORT_COUNT + other:#x}" for other in range(4)])
+for stage in (1, 2):
+    case.add("drain", f"event handshake_reset frames:{stage} domain=host stage={stage}",
+             f"wait {SOC_RESET_WAIT}")
+    macs(case)
+    traffic(case, range(1, 5))
+    case.add(*[f"read {PORT_COUNT + other:#x}" for other in range(4)])
+
+case = Case("smoke_handshake_mac", SMOKE,
+            "SoC resets in both stages of a port MAC's handshake and core resets during it: each "
+            "port's frames carry the MAC written after the SoC reset, or kept through the core reset")
+handshake_setup(case)
+for port, stage in ((0, 1), (2, 2)):
+    case.add("drain", f"event handshake_reset mac:{port} domain=host stage={stage}",
+             f"wait {SOC_RESET_WAIT}")
+    macs(case)
+    traffic(case, range(1, 5))
+for port in (1, 3):
+    case.add(f"event handshake_reset mac:{port} domain=core", "wait 3000", "drain")
+    traffic(case, range(1, 5))
+
+case = Case("smoke_handshake_ecc", SMOKE,
+            "core and SoC resets during the ECC count handshake: ECC_COUNT restarts at zero and "
+            "then counts each uncorrectable error once, ECC_INJECTED keeps its count")
+handshake_setup(case)
+
+
+def failed_read(case, number, port):
+    """A double-bit error in word 7 fails the connection at its next data descriptor."""
+    case.add(f"event ecc_inject {number} word=7 bit=3 bit2=40", "wait 200",
+             f"start {number} type=7 datal=500 bytes=500 flush deliver=0", "drain", f"close {number}")
+    case.open(number)
+    traffic(case, [number])
+
+
+# The specification does not say how many counts one failing descriptor gives, so ECC_COUNT
+# is read only right after each reset, where it must be zero.
+failed_read(case, 1, 0)
+case.add(f"read {ECC_INJECTED:#x}", "event handshake_reset ecc domain=core", "wait 3000", "drain",
+         f"read {ECC_COUNT:#x}")
+for stage in (1, 2):
+    failed_read(case, 1 + stage, stage)
+    case.add("drain", f"event handshake_reset ecc domain=host stage={stage}", f"wait {SOC_RESET_WAIT}")
+    macs(case)
+    case.add(f"read {ECC_COUNT:#x}", f"read {ECC_INJECTED:#x}")
+
+case = Case("smoke_handshake_inject", SMOKE,
+            "SoC resets in both stages of an ECC injection's handshake and a core reset while one is "
+            "on its way: each double-bit injection is applied exactly once, so its connection fails "
+            "at its next use, and ECC_INJECTED counts it")
+handshake_setup(case)
+for number, stage in ((1, 1), (2, 2)):
+    case.add(f"event handshake_reset inject domain=host stage={stage}",
+             f"event ecc_inject {number} word=7 bit=5 bit2=50", f"wait {SOC_RESET_WAIT}")
+    macs(case)
+    case.add(f"read {ECC_INJECTED:#x}", f"start {number} type=7 datal=500 bytes=500 flush deliver=0", "drain",
+             f"close {number}")
+    case.open(number)
+    traffic(case, [number])
+# A core reset comes about 1.1 us after its request, at the end of the drop, and lasts at
+# least 64 core cycles. The injection written 1.2 us after the request is on its way while
+# the store is in reset, and must be applied once after the release.
+case.add("event handshake_reset inject domain=core", "wait 150",
+         "event ecc_inject 3 word=7 bit=7 bit2=60", "wait 3000", "drain",
+         f"read {ECC_INJECTED:#x}", "start 3 type=7 datal=500 bytes=500 flush deliver=0", "drain", "close 3")
+case.open(3)
+traffic(case, [3])
+case.add(f"read {ECC_INJECTED:#x}")
+
+case = Case("smoke_handshake_mdio_command", SMOKE,
+            "SoC resets in two stages and management resets in every stage of the MDIO command "
+            "handshake: a write reaches its PHY exactly once, a command the management reset took "
+            "is cut and reports no answer, and the bus works after each")
+case.add("tb timeout_us=2500")
+case.ports()
+writes = [0, 0]
+scratch = [0x1000, 0x2000]
+for side, stage in ((0, 1), (0, 2)):
+    scratch[side] += 1
+    case.add("drain", f"event handshake_reset mdio_command:{side} domain=host stage={stage}")
+    mdio(case, side, 1, 1, 16, scratch[side])
+    writes[side] += 1
+    case.add(f"wait {SOC_RESET_WAIT}")
+    macs(case)
+    case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + side:#x}")
+    mdio(case, side, 2, 1, 16)
+    case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + side:#x}")
+# A write not yet taken runs after the management reset. A read that was taken is cut and
+# reports no answer, and the write that follows shows the bus working again.
+scratch[1] += 1
+case.add(f"event handshake_reset mdio_command:1 domain=mgmt stage=1 align={MDC_ALIGN[1]}")
+mdio(case, 1, 1, 2, 16, scratch[1])
+writes[1] += 1
+case.add(f"wait {MDIO_WAIT}")
+mdio(case, 1, 2, 2, 16)
+case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + 1:#x}")
+for stage in (2, 3, 4):
+    case.add(f"event handshake_reset mdio_command:1 domain=mgmt stage={stage} align={MDC_ALIGN[stage]}")
+    mdio(case, 1, 2, 2, 2)
+    case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + 1:#x}")
+    scratch[1] += 1
+    mdio(case, 1, 1, 2, 15 + stage, scratch[1])
+    writes[1] += 1
+    case.add(f"wait {MDIO_WAIT}")
+    mdio(case, 1, 2, 2, 15 + stage)
+    case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + 1:#x}")
+case.add(f"tb mdio_writes=0:{writes[0]}", f"tb mdio_writes=1:{writes[1]}")
+
+case = Case("smoke_handshake_mdio_result", SMOKE,
+            "management and SoC resets in every stage of the MDIO result handshake: a result already "
+            "on its way is delivered, one that an SoC reset meets is dropped, and the next command's "
+            "result is never taken for the old one")
+case.add("tb timeout_us=2000")
+case.ports()
+for stage in (1, 2, 3, 4):
+    case.add(f"event handshake_reset mdio_result:0 domain=mgmt stage={stage}")
+    mdio(case, 0, 2, 1 + stage % 2, 2 + stage % 2)
+    case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS:#x}")
+# the result handshake comes at the end of the frame, so the reset lands within MDIO_WAIT
+for stage in (1, 2, 3, 4):
+    case.add("drain", f"event handshake_reset mdio_result:1 domain=host stage={stage}")
+    mdio(case, 1, 2, 1, 3)
+    case.add(f"wait {MDIO_WAIT}")
+    macs(case)
+    case.add(f"read {MDIO_STATUS + 1:#x}")
+    mdio(case, 1, 2, 2, 2)
+    case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + 1:#x}")
+case.add("tb mdio_writes=0:0", "tb mdio_writes=1:0")
+
+case = Case("smoke_handshake_mdio_write_cut", SMOKE,
+            "management resets in stages 2 to 4 of an MDIO write's command handshake: the write "
+            "never reaches the PHY and MDIO_STATUS reports no answer, so the host sees it was lost")
+case.add("tb timeout_us=2000")
+case.ports()
+for stage in (2, 3, 4):
+    case.add(f"event handshake_reset mdio_command:0 domain=mgmt stage={stage} align={MDC_ALIGN[stage]}")
+    mdio(case, 0, 1, 1, 15 + stage, 0x3000 + stage)
+    case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS:#x}")
+    mdio(case, 0, 2, 1, 15 + stage)
+    case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS:#x}")
+case.add("tb mdio_writes=0:0")
+
+case = Case("smoke_handshake_flash", SMOKE,
+            "SoC and management resets in every stage of the flash command and result handshakes: "
+            "each command runs once or, cut by a management reset, never and reports aborted, and "
+            "each result lands only on its own command")
+case.add("tb timeout_us=3000")
+case.ports()
+flash = Flash(case)
+for stage in (1, 2, 3, 4):
+    case.add("drain", f"event handshake_reset flash_command domain=host stage={stage}")
+    flash.command(0x9F, 3, wait=SOC_RESET_WAIT)
+    macs(case)
+    case.add(f"read {FLASH_STATUS:#x}", f"read {FLASH_DATA:#x}")
+    flash.status()
+for stage in (1, 2):
+    case.add(f"event handshake_reset flash_command domain=mgmt stage={stage} align={MDC_ALIGN[stage]}")
+    flash.command(0x06, refused=stage != 1)
+    case.add(f"read {FLASH_STATUS:#x}")
+    flash.status()
+    flash.command(0x04)
+for stage in (1, 2, 3, 4):
+    case.add(f"event handshake_reset flash_result domain=mgmt stage={stage}")
+    flash.command(0x9F, stage)
+    case.add(f"read {FLASH_STATUS:#x}", f"read {FLASH_DATA:#x}")
+for stage in (1, 2, 3, 4):
+    case.add("drain", f"event handshake_reset flash_result domain=host stage={stage}")
+    flash.command(0x05, 1, wait=SOC_RESET_WAIT)
+    macs(case)
+    case.add(f"read {FLASH_STATUS:#x}", f"read {FLASH_DATA:#x}")
+    flash.command(0x9F, 2)
+    case.add(f"read {FLASH_DATA:#x}")
+flash.done()
 
 
 case = Case("full_4k_reads", FULL,
