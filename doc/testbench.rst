@@ -41,7 +41,8 @@ OPEN it runs the model a second time on the capture's outcomes before the
 comparison, as the verification document describes. It fails if any step
 fails or is missing. The simulation binary is built once into ``build/tb/obj`` and rebuilt only when
 the content of a testbench or RTL file or the Verilator flags change.
-``run_case.sh --build`` only builds. The build uses two jobs and ``-O1``. The
+``run_case.sh --build`` only builds. The build uses two jobs and ``-O1``, and
+the drain time-out of 699 us described under `Drain time-out`_. The
 simulation binary takes ``+stim=FILE`` and ``+cap=FILE``, and
 ``+trace`` prints every host-bus beat.
 
@@ -355,6 +356,18 @@ Event                 Action
 ``context_save``,     save and compare the context store (``context_compare``
 ``context_compare``   lists the connections left out), see `Context
                       comparison`_
+``upstream_hold``,    the host stops granting the bus, and grants it again
+``upstream_release``  after the release, see `Drain time-out`_
+``completions_lost``  the host counts every descriptor of port P that has no
+                      completion yet as failed (argument P)
+``rate_watch P``,     opens a line-rate window on port P, and ``rate_check``
+``rate_check``        closes every open window and checks it
+``mgmt_reset_mdc``    ``mgmt_reset`` placed N ns after a fall of MDC on side 0
+                      (argument N)
+``handshake_reset``   a reset of one side placed inside a crossing's
+                      handshake (arguments crossing, index, domain, stage
+                      and an optional alignment), see `Resets inside a
+                      handshake`_
 ====================  =========================================================
 
 An event may end in ``first`` (host, lock-loss and management resets) or
@@ -417,6 +430,97 @@ counts zero announces the port's return. It then restarts the port's counts
 at zero. A CONTROL write with drop bits in a plain ``reg`` line counts as a
 drop of those ports in the same way. A case must bring a port back
 (``link_up`` or ``mdio_link_up``) before it posts to it again.
+
+Drain time-out
+~~~~~~~~~~~~~~
+
+The drain time-out of the image is 2^21 core cycles (22 ms), which no smoke
+case could afford. ``run_case.sh`` therefore builds ``nic_top`` with
+``DRAIN_TIMEOUT_BITS`` set to 16 (699 us), the one other value the
+specification allows, and every case runs with it. ``TB_DRAIN_TIMEOUT_BITS``
+changes the value, and ``none`` builds with the image's own default, as the
+netlist build does.
+
+Between ``upstream_hold`` and ``upstream_release`` the host raises no
+``hb_grant``, whatever the image requests, so completions, credit updates
+and read data wait inside the image. A port dropped in that time can't
+drain, and only the time-out resets it. The host still sends downstream
+within the credit it holds. After a time-out the host gets none of the
+completions the port still owed, so the case writes ``completions_lost P``
+once it has read ``DRAIN_TIMEOUTS``, and the host then stops waiting for them
+and writes the port-up bit at the drop report as usual. The end of a case
+waits for the release.
+
+A line-rate window fails the case unless the port started at least two
+frames in it and no gap in it, counted from the window's start or the end of
+the last frame, was longer than the 12 byte times of the minimum gap. The
+log gives the time at which each port's transmit reset asserts and releases
+(``port P reset asserted``), so a case can show that the window covered it.
+``smoke_drain_timeout`` holds the bus from before the drop of port 0 until
+after the time-out, and its window on ports 1 to 3 runs from before the
+time-out to the first descriptor of port 0 after the port's return.
+
+Resets inside a handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A module bound into every ``handshake_sync`` and ``four_phase_sync`` reports
+the stage of its handshake from the cell's request and acknowledgment and
+their synchronized copies. The event names the crossing by its entry in the
+crossing document, the side by its clock domain, and the stage.
+
+===================  =====  ===============  ===============
+Crossing             Index  Source domain    Destination
+===================  =====  ===============  ===============
+``frames``           port   ``tx``           ``host``
+``mac``              port   ``host``         ``core``
+``inject``           0      ``host``         ``core``
+``ecc``              0      ``core``         ``host``
+``mdio_command``     side   ``host``         ``mgmt``
+``mdio_result``      side   ``mgmt``         ``host``
+``flash_command``    0      ``host``         ``mgmt``
+``flash_result``     0      ``mgmt``         ``host``
+===================  =====  ===============  ===============
+
+=====  ==========================================  ===========================
+Stage  Toggle handshake (``handshake_sync``)       Four-phase handshake
+=====  ==========================================  ===========================
+1      word offered and not yet taken              request up, not yet
+                                                   acknowledged
+2      word taken, acknowledgment on its way back  request acknowledged
+3      (none)                                      request down, acknowledgment
+                                                   still up
+4      (none)                                      acknowledgment down, not
+                                                   yet seen by the source
+=====  ==========================================  ===========================
+
+An SoC or management reset asserts at once. The event waits, polling every
+0.5 ns, until the handshake is in the stage asked for and then takes
+``host_rst_n`` low for 32 host cycles as ``host_reset`` does, or forces the
+management reset request for 200 ns. On a command or result crossing the
+event is written before the register write that starts the handshake, and
+it waits up to 200 us. A management reset also waits for both MDC pins to be
+in the first 160 ns of a low phase and the flash clock to be low. MDC runs
+all the time and its pin lags the master's register by one management
+cycle, so a reset at any other moment cuts a high phase short, which the
+MDIO model reports as a fault of its own. An alignment of A ns holds the
+next message of the control stream until A ns after a fall of MDC on side
+0, which puts a command's stage 2, 3 or 4 into a low phase (300, 300 and 250
+ns in the smoke cases).
+
+A core or tx reset comes through a drop and asserts only once the drop has
+drained, so it takes stage 0 and is requested at once. The event
+then passes only if the handshake is busy as the domain's reset asserts or
+becomes busy while the reset is held, which is where a word offered to a
+destination in reset waits.
+
+The event fails the case if the stage is never reached, if the domain's
+reset (``host_rst``, ``core_rst``, ``mgmt_rst`` or ``port_tx_rst[P]``, named
+to the build) does not follow, or if a core or tx reset finds the handshake
+idle throughout. The log names the stage each reset landed in.
+
+``tb mdio_writes=S:N`` fails the case unless exactly N MDIO writes reached a
+PHY on side S, which shows a write that ran twice or not at all. The flash
+has ``flash_commands`` for the same purpose.
 
 MDIO PHYs
 ---------

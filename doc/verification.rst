@@ -108,7 +108,21 @@ Events and control
   one ``read`` follows, whose answer carries the bad beat. The host then
   resets the bus by itself, and the case goes on from a ``drain``.
   ``core_pll_loss``, ``host_pll_loss``, ``context_save`` and
-  ``context_compare [except=C1,C2]`` complete the list.
+  ``context_compare [except=C1,C2]`` complete the list, together with the
+  testbench's own ``upstream_hold``, ``upstream_release``,
+  ``completions_lost P``, ``rate_watch P``, ``rate_check``,
+  ``mgmt_reset_mdc ns=N`` and
+  ``handshake_reset CROSSING[:INDEX] domain=D [stage=K] [align=NS]``, which
+  the testbench document describes.
+
+  A drop while the host is held by ``upstream_hold`` runs into the drain
+  time-out. The model then counts it in ``DRAIN_TIMEOUTS`` and ``IRQ_CAUSE``
+  and takes every connection with a descriptor since the port's last
+  ``drain`` as lost, so that only CLOSE may follow for it. The case must keep
+  the hold until the time-out has reset the port. A ``handshake_reset`` of a
+  command or result crossing acts in the model after the next write that
+  starts its handshake, and a management reset in stage 2 or later of an
+  MDIO or flash command cuts that command (no answer, or aborted).
 
   ``first`` on ``host_reset``, ``mgmt_reset`` and the lock-loss events, and
   ``first=P`` on the other resets and drops, make the testbench place the
@@ -128,7 +142,8 @@ Events and control
   testbench settings: ``stall=PERCENT`` (host idle beats),
   ``grant=CYCLES`` (grant latency, up to the interface limit of 256),
   ``rxppm=P:PPM``, ``drift=P:PPM`` (receive clock offset and its swing),
-  ``hostppm=PPM``, ``timeout_us=N``. For the flash and the reboot:
+  ``hostppm=PPM``, ``timeout_us=N``, ``mdio_writes=S:N`` (the number of MDIO
+  writes that must reach a PHY on side S). For the flash and the reboot:
   ``protect=FIRST:LAST`` (a flash byte range in which any program or erase
   fails the case, one line per range), ``flash_commands=N`` (the number of
   commands the flash must see in the whole case, so 0 means CSN never falls)
@@ -182,9 +197,11 @@ Line                       Meaning
 The comparison splits upstream messages by kind. Frames of each port must
 match in order. Completions must match in order per port and per completion
 kind, received frames in order per port, and register read data in order.
-Credit updates are not compared one by one, because their timing is free,
-but the last one of each port must show every descriptor and beat taken. Any
-``F`` line fails the case.
+A drain time-out opens a window in which the port's frames and both kinds of
+completion may stop at any item, because what had not left when the host
+stopped granting is lost. Credit updates are not compared one by one,
+because their timing is free, but the last one of each port must show every
+descriptor and beat taken. Any ``F`` line fails the case.
 
 The testbench ends a case when every descriptor has its completion and no
 frame has started on any port for 20 us, and fails it at ``timeout_us``.

@@ -55,7 +55,7 @@ PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up", "rate_watch"
 LOCK_EVENTS = {"core_pll_loss", "host_pll_loss"}
 # testbench checks and host behaviour that change nothing the model predicts
 CONTEXT_EVENTS = {"context_save", "context_compare", "upstream_hold", "upstream_release", "rate_watch",
-                  "rate_check", "completions_lost"}
+                  "rate_check", "completions_lost", "mgmt_reset_mdc"}
 BUS_EVENTS = {"host_reset"} | LOCK_EVENTS
 EVENTS = PORT_EVENTS | BUS_EVENTS | CONTEXT_EVENTS | {"core_reset", "mgmt_reset", "ecc_inject", "parity_error",
                                                       "parity_up", "handshake_reset"}
@@ -100,7 +100,8 @@ SYNTAX = {
     "wait": (1, set(), set()),
     "drain": (0, set(), set()),
     "rx": (1, {"bytes", "seed"}, {"badfcs"}),
-    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align"}, {"first"}),
+    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns"},
+              {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
                "flash_commands", "programn", "mdio_writes"}, set()),
 }
@@ -319,6 +320,8 @@ class Model:
             fields.append(port)
         if name == "rx_clock_stop":
             fields.append(line.integer("us"))
+        if name == "mgmt_reset_mdc":
+            fields.append(line.integer("ns"))
         if name == "ecc_inject":
             fields += [line.number_arg(1, "connection"), line.integer("word"),
                        line.integer("bit"), line.integer("bit2", 0xFF)]

@@ -19,7 +19,7 @@ EVENTS = {
     "port_drop", "link_down", "link_up", "rx_clock_stop", "ecc_inject", "parity_error",
     "parity_up", "mdio_link_down", "mdio_link_up", "core_pll_loss", "host_pll_loss",
     "context_save", "context_compare", "handshake_reset", "upstream_hold", "upstream_release",
-    "rate_watch", "rate_check", "completions_lost",
+    "rate_watch", "rate_check", "completions_lost", "mgmt_reset_mdc",
 }
 
 
@@ -485,7 +485,7 @@ class CaseReader:
         if not arguments or arguments[0] not in EVENTS:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
         split_fields(arguments[1:], {"at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage",
-                                       "align"},
+                                       "align", "ns"},
                      {"first"})
 
     def do_tb(self, arguments, line):

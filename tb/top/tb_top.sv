@@ -1066,6 +1066,7 @@ module tb_top;
         if (argument.size() != 0) parse_error = 1'b1;
       "context_compare": foreach (argument[i]) if (argument[i] < 0 || argument[i] >= 1024) parse_error = 1'b1;
       "rx_clock_stop": if (argument.size() != 2 || port < 0 || port >= PORTS) parse_error = 1'b1;
+      "mgmt_reset_mdc": if (argument.size() != 1 || argument[0] < 0 || argument[0] >= 400) parse_error = 1'b1;
       "ecc_inject": if (argument.size() != 4 || port < 0 || port >= 1024) parse_error = 1'b1;
       default: if (argument.size() != 1 || port < 0 || port >= PORTS) parse_error = 1'b1;
     endcase
@@ -1096,6 +1097,14 @@ module tb_top;
                  port, descriptor_count[port] - descriptor_done[port]);
         if (descriptor_done[port] < descriptor_count[port]) descriptor_done[port] = descriptor_count[port];
       end
+      // management reset N ns after an MDC fall on side 0, to place it in a chosen phase of MDC
+      "mgmt_reset_mdc": fork begin
+        bit done;
+        @(negedge mdc[0]);
+        #(real'(argument[0]));
+        force_reset("mgmt_reset", 0, done);
+        $display("[%0.3f us] management reset %0d ns after an MDC fall", $realtime / 1000.0, argument[0]);
+      end join_none
       "upstream_hold": upstream_held = 1'b1;
       "upstream_release": upstream_held = 1'b0;
       "rate_watch": phy_rate(port, 1'b1);

@@ -1254,6 +1254,13 @@ for side, stage in ((0, 1), (0, 2)):
     case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + side:#x}")
     mdio(case, side, 2, 1, 16)
     case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + side:#x}")
+# An SoC reset meets a read in its handshake and a new read follows as soon as the bus is
+# back. The old read still runs first, and only the new one's result may reach MDIO_STATUS.
+case.add("drain", "event handshake_reset mdio_command:0 domain=host stage=2")
+mdio(case, 0, 2, 1, 2)
+case.add("wait 40")
+mdio(case, 0, 2, 1, 3)
+case.add(f"wait {2 * MDIO_WAIT}", f"read {MDIO_STATUS:#x}")
 # A write not yet taken runs after the management reset. A read that was taken is cut and
 # reports no answer, and the write that follows shows the bus working again.
 scratch[1] += 1
@@ -1308,6 +1315,16 @@ for stage in (2, 3, 4):
     mdio(case, 0, 2, 1, 15 + stage)
     case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS:#x}")
 case.add("tb mdio_writes=0:0")
+
+case = Case("smoke_reset_mgmt_mdc_high", SMOKE,
+            "management reset 50 ns into a high phase of MDC: MDC must not show a high pulse "
+            "shorter than the 160 ns of IEEE 802.3 clause 22, and MDIO works after the reset")
+case.add("tb timeout_us=1000")
+case.ports()
+mdio(case, 0, 2, 1, 2)
+case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS:#x}", "event mgmt_reset_mdc ns=250", "wait 100")
+mdio(case, 1, 2, 2, 3)
+case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + 1:#x}")
 
 case = Case("smoke_handshake_flash", SMOKE,
             "SoC and management resets in every stage of the flash command and result handshakes: "
