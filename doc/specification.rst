@@ -493,12 +493,15 @@ opens it again only under a new key. Connections on the port that had no
 descriptor outstanding are not affected.
 
 The length is set by the parameter ``DRAIN_TIMEOUT_BITS`` of ``nic_top``,
-21 by default, and the time-out is 2 to that power in core cycles. A stuck host would need
-22 ms of simulated time, so the top-level testbench may set it to 16
-(65,536 core cycles, 699 us) and to no other value. Every smoke and full
-case then runs with the shorter time-out, and a case whose drop is
-legitimate must not reach it. The count, the channel stop and the reset
-sequence are the same logic at either width.
+21 by default, and the time-out is 2 to that power in core cycles. The
+top-level testbench runs at about 56 us of simulated time per second
+(``smoke_reset_host`` at commit c237dbc), so a time-out at the full length
+takes about 400 s. The smoke set may therefore set the parameter to 16
+(65,536 core cycles, 699 us), and to no other value, while the full set
+runs at the default and holds at least one case that reaches the time-out.
+A case whose drop is legitimate must not reach the time-out at either
+length. The count, the channel stop and the reset sequence are the same
+logic at either width.
 
 Words in flight at a one-sided reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
