@@ -127,7 +127,13 @@ Reset                   Causes                              Clock            Cle
                         receive clock lost
 ``rx_host_rst[p]``      as above                            host clock       host side of ``rx_back``
 ``mgmt_rst``            everything, management request      ``mgmt_clk``     management block except the PHY reset timer
-``mgmt_power_rst``      everything                          ``mgmt_clk``     PHY reset timer
+``mgmt_power_rst``      everything                          ``mgmt_clk``     PHY reset timer, handshake state of the
+                                                                             management side, command tags
+``host_power_rst``      everything                          host clock       handshake state of the host side, command
+                                                                             tags, ``DRAIN_TIMEOUTS``
+``core_power_rst``      everything                          ``core_clk``     drop sequencers, handshake state of the core
+                                                                             side, injection count
+``tx_power_rst``        everything                          ``tx_clk``       handshake state of the frame counts
 ======================  ==================================  ===============  ===============================================
 
 A host or core reset must restart the write stamp in the host domain and the
@@ -205,6 +211,8 @@ sequencer sees the cause                 0
 gate closed, seen back in the core       about 6
 ``tx_port`` flushes its data path        gate seen + 32
 drained (idle for 64 cycles)             flush + drain + 64
+or time-out: context channel stopped     flush + 2^21 + 1
+... and empty for 64 cycles              channel empty + 64
 port reset held                          at least 64, and while the cause
                                          lasts
 =======================================  ==================================
@@ -213,6 +221,18 @@ The drain itself takes a few cycles per queued descriptor (a read of words
 3, 7 and 9 and at most one write), plus the time the host takes to read the
 port's completions and the MAC takes to send the frames left in the segment
 buffer, at most four full frames (about 49 us).
+
+A drain that has not ended 2^21 core cycles (22.37 ms) after the flush is
+cut short. The exponent is the parameter ``DRAIN_TIMEOUT_BITS`` of
+``nic_top``. The sequencer raises
+``drain_cut[p]``, which holds the port's context request channel closed in
+``nic_top`` (``ctx_req_ready`` low, nothing enters the channel). Once
+``channel_empty[p]`` has been high for 64 cycles the sequencer moves on to
+the hold, and flips ``drain_timeout[p]``. That toggle passes a ``sync_bit``
+into the host clock, where each change counts in ``DRAIN_TIMEOUTS`` and
+sets the port's ``IRQ_CAUSE`` bit. ``drain_cut[p]`` falls when the
+sequencer returns to its idle state after the hold. The specification
+derives the length and lists what the cut loses.
 
 After the release each queue reopens and the port sends a credit update with
 zero counts, the drop report. The gate then waits for the port-up bit
@@ -262,9 +282,54 @@ register also holds the port's receive reset, so the receive side leaves
 reset only on a clock that has run for 2 us. A lost link keeps its cause
 (``link_lost[p]``) while the pin stays low.
 
+Handshake crossings
+-------------------
+
+``handshake_sync`` and ``four_phase_sync`` keep their request, acknowledgment
+and both synchronizers under the power reset of their own side
+(``*_power_rst``), so only the board reset and PLL lock clear them. The
+domain reset of a side (``src_rst``, ``dst_rst``) does three things only: the
+source offers nothing (``src_ready`` low), the destination shows nothing and
+clears its output word, and the destination's acknowledgment does not move.
+A word counts as taken at the clock edge that ends its ``dst_valid`` cycle,
+and only when ``dst_rst`` is low there. A word shown in the cycle that a
+destination reset begins is therefore shown again after the release. The
+four-phase cell also waits for ``dst_ready``, which the MDIO side takes from
+its master (no host command outstanding and no result waiting) and the flash
+side from ``flash_spi`` (``command_ready``, idle with nothing pending).
+
+The table gives the instance of each crossing in ``nic_top`` and the domain
+resets of its two sides. A testbench places a reset inside a handshake by
+forcing the request net of that domain while the cell's ``request`` or its
+``ack`` is high.
+
+=====================================================  ==================  ==================
+Instance                                               Source reset        Destination reset
+=====================================================  ==================  ==================
+``host_interface.lane[p].frames_crossing``             ``port_tx_rst[p]``  ``host_rst``
+``host_interface.lane[p].mac_crossing``                ``host_rst``        ``core_rst``
+``host_interface.inject_crossing``                     ``host_rst``        ``cfg_core_rst``
+``host_interface.ecc_crossing``                        ``core_rst``        ``host_rst``
+``management_block.mdio_side[s].command_crossing``     ``host_rst``        ``mgmt_rst``
+``management_block.mdio_side[s].result_crossing``      ``mgmt_power_rst``  ``host_rst``
+``management_block.flash_command_crossing``            ``host_rst``        ``mgmt_rst``
+``management_block.flash_result_crossing``             ``mgmt_rst``        ``host_rst``
+=====================================================  ==================  ==================
+
+The MDIO result crossing has the power reset on its source side because the
+side's no-answer result after a management reset is sent while that reset is
+still held. It is made by a register of its own (``result_held`` and
+``result_word``), which the management reset loads with the no-answer result
+and the tag of the last command taken, so busy in ``MDIO_STATUS`` has cleared
+before the host can write the next command.
+
+The commands carry their tag in their top two bits (``mdio_command[28:27]``,
+``flash_command[48:47]``) and the results return it in theirs
+(``mdio_result[18:17]``, ``flash_result[69:68]``). ``host_regs`` keeps the tag
+of its last launch per side and accepts a result only with that tag, while
+busy and with the launch no longer waiting.
+
 Not built yet
 -------------
 
-* A drain that never ends (a host that stops reading completions) holds the
-  port out of reset for good. There is no time-out.
 * The PHY reset is held for 10.24 us after lock, a figure of our own choice.

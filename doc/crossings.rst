@@ -14,14 +14,12 @@ per port. The crossings inside ``tx_back`` (segment buffer) and ``rx_back``
 (receive FIFO) are part of those units and are not in this table.
 
 The crossings of the MDIO and flash registers use ``four_phase_sync``. Its
-request and acknowledgment both return low after every word, so when one side
-is reset while the other is idle nothing is delivered. A ``handshake_sync``
-there would show the other side a changed toggle after an SoC or management
-reset, which repeats the last word (an MDIO write, a page program). A word in
-flight during the few cycles of a handshake can still be lost or delivered
-twice by such a reset. The register file ignores a result that arrives while
-it is not busy, and the flash controller stops a program whose word queue
-went through its reset handshake.
+request and acknowledgment both return low after every word, and it takes a
+command only when the unit behind it is idle. In both handshake cells only
+the power reset of a side clears the handshake, so a reset of one side alone
+never repeats, withdraws or tears a word in flight. The clock and reset plan
+describes the cells' reset behaviour, and the specification gives the outcome
+for every word.
 
 The reboot request is a level that the register file holds for 32 host
 cycles (256 ns), so a ``sync_bit`` in ``mgmt_clk`` always sees it.
@@ -79,14 +77,14 @@ FIFO reader request x15                 reader clock       writer clock       sy
 FIFO reader acknowledgment x15          reader clock       writer clock       sync_bit                      1
 port MAC x4                             host clock         core_clk           handshake_sync                48
 frames sent x4                          tx_clk             host clock         handshake_sync                32
-ECC counters                            core_clk           host clock         handshake_sync                64
+ECC counters                            core_clk           host clock         handshake_sync                80
 ECC injection                           host clock         core_clk           handshake_sync                30
 handshake request x10                   source clock       destination clock  sync_bit                      1
 handshake acknowledgment x10            destination clock  source clock       sync_bit                      1
-MDIO command x2                         host clock         mgmt_clk           four_phase_sync               27
-MDIO result x2                          mgmt_clk           host clock         four_phase_sync               17
-flash command                           host clock         mgmt_clk           four_phase_sync               47
-flash result                            mgmt_clk           host clock         four_phase_sync               67
+MDIO command x2                         host clock         mgmt_clk           four_phase_sync               29
+MDIO result x2                          mgmt_clk           host clock         four_phase_sync               19
+flash command                           host clock         mgmt_clk           four_phase_sync               49
+flash result                            mgmt_clk           host clock         four_phase_sync               70
 flash program words                     host clock         mgmt_clk           async_fifo, LUT RAM 32 x 64   64
 flash word write pointer                host clock         mgmt_clk           gray pointer, two flops       6
 flash word read pointer                 mgmt_clk           host clock         gray pointer, two flops       6
@@ -98,6 +96,7 @@ core PLL lock                           PLL LL             host clock         sy
 host PLL lock                           PLL UR             host clock         sync_bit                      1
 port up x4                              host clock         mgmt_clk           sync_bit                      1
 drop command x4                         host clock         core_clk           sync_bit                      1
+drain time-out x4                       core_clk           host clock         sync_bit (toggle)             1
 gate closed x4                          host clock         core_clk           sync_bit                      1
 port dropping x4                        core_clk           host clock         sync_bit                      1
 link lost x4                            mgmt_clk           core_clk           sync_bit                      1
@@ -119,6 +118,8 @@ port reset, transmit side x4            asynchronous       tx_clk             re
 receive reset x4                        asynchronous       rx_clk[p]          reset_sync                    1
 receive reset, host side x4             asynchronous       host clock         reset_sync                    1
 management power reset, core side       asynchronous       core_clk           reset_sync                    1
+power reset, host side                  asynchronous       host clock         reset_sync                    1
+power reset, transmit side              asynchronous       tx_clk             reset_sync                    1
 receive clock divider reset x4          mgmt_clk           rx_clk[p]          reset_sync                    1
 ======================================  =================  =================  ============================  =====
 

@@ -365,3 +365,73 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        pass at commit bfa3057. The testbench's staging check fires on a beat that meets a
        full RAM and a full register (plant ``staging_overrun``), and plant
        ``staging_full`` fills both exactly and passes
+   * - DR-34
+     - A host that stops granting the bus after a link loss on port 2 never
+       takes the port's PORT_DOWN completions. The drain never ends, so the
+       port is never reset and never comes back, and the lost link's reset
+       is held off for good.
+     - serious
+     - The drain has a time-out of 2^21 core cycles (22.37 ms), twice the
+       longest drain of a host at the interface's grant limit. The port's
+       context channel stops, and the reset follows 64 cycles after it is
+       empty. The completions still owed are lost, the host learns of it
+       from ``DRAIN_TIMEOUTS`` and ``IRQ_CAUSE``, and it treats the port's
+       outstanding descriptors and their connections as failed.
+     - Unit test ``resets`` passes at f8d1684 (time-out at 2^8, a drain
+       just inside it, the channel stop). With the channel condition
+       removed from the sequencer it fails. ``smoke_drain_timeout`` is
+       written with the top-level cases and was not run here
+   * - DR-35
+     - An SoC reset clears the request toggle of ``inject_crossing`` while
+       the last injection's toggle is high. The core sees the toggle change
+       and applies that injection a second time, which flips the same two
+       bits back.
+     - moderate
+     - The toggles of ``handshake_sync`` are cleared only by the power reset
+       of each side, so a reset of one side never moves the handshake. The
+       injection crossing waits for the store's own reset, and
+       ``ECC_INJECTED`` counts every injection that reaches the store.
+     - Unit test ``crossings`` passes at f8d1684 on four seeds and fails on
+       the cells of ffc1251 (9,049 toggle words taken, 7,857 delivered).
+       Plant ``handshake_twice``. ``smoke_handshake_inject``,
+       ``smoke_handshake_ecc``, ``smoke_handshake_frames`` and
+       ``smoke_handshake_mac`` are written with the top-level cases and were
+       not run here
+   * - DR-36
+     - A management reset in the few cycles after the MDIO master took a
+       write, while the host side still holds its request, clears the
+       acknowledgment and the request synchronizer. After the release the
+       management side sees the request again and sends the write a second
+       time. An SoC reset during a read clears busy, and the host's next
+       read gets the old read's result and data.
+     - moderate
+     - ``four_phase_sync`` clears its handshake only on the power resets,
+       takes a command only when the unit behind it is idle and never
+       acknowledges in reset. MDIO and flash commands carry a 2-bit tag
+       that their result returns, and the register file accepts only the
+       result of its last launch.
+     - Unit test ``crossings`` as above (5,306 four-phase words taken and
+       4,001 delivered on the old cell). Plants ``four_phase``,
+       ``four_phase_deliver`` and ``four_phase_twice``.
+       ``smoke_handshake_mdio`` and ``smoke_handshake_flash`` are written
+       with the top-level cases and were not run here
+   * - DR-37
+     - A handshake word shown to the destination in the cycle in which the
+       destination's reset begins is acknowledged, but the unit behind it
+       takes its reset branch at that edge and never sees the word (414
+       words in the first run of the unit test ``crossings``).
+     - moderate
+     - A word counts as taken only at the edge that ends its valid cycle
+       with the destination out of reset, and is shown again after the
+       release otherwise.
+     - Unit test ``crossings`` passes at f8d1684
+   * - DR-38
+     - A command written in the first cycle after a management reset meets
+       busy still set by the command that the reset cut, because the
+       no-answer result leaves only after the release, and the write is
+       refused without a trace (``smoke_reset_mgmt_first`` with the result
+       register before its fix, not committed).
+     - moderate
+     - The no-answer result is loaded while the management reset is held
+       and leaves at once, so busy has cleared before the release.
+     - ``smoke_reset_mgmt_first`` passes at c237dbc and f8d1684

@@ -203,32 +203,33 @@ Reset checks
 
 The specification forbids any port to accept a transfer while the logic behind
 it is in reset. ``run_case.sh`` binds a checker into every instance of
-``async_fifo``, ``handshake_sync``, ``segment_buffer`` and ``rx_fifo``, so
-each of them in the crossing document is covered without naming it, and adds
-two checks at the pins. Each
-checker writes one ``F`` line, with its instance path, the first time it
-fires. ``four_phase_sync`` (the MDIO and flash crossings) has no checker, so
-a register write taken by its source side while the management domain is in
-reset is not reported.
+``async_fifo``, ``handshake_sync``, ``four_phase_sync``, ``segment_buffer``
+and ``rx_fifo``, so each of them in the crossing document is covered without
+naming it, and adds two checks at the pins. The binds of the four-phase
+checker and of the delivery checker are in ``tb_reset_checks.sv`` itself.
+Each checker writes one ``F`` line, with its instance path, the first time it
+fires.
 
-==================  ================================  ============================================
-Crossing or pin     Transfer                          Reset that forbids it
-==================  ================================  ============================================
-``async_fifo``      ``wr_valid`` and ``wr_ready``     ``wr_rst`` or ``rd_rst``
-``async_fifo``      ``rd_valid`` and ``rd_ready``     ``rd_rst`` or ``wr_rst``
-``handshake_sync``  ``src_valid`` and ``src_ready``   ``src_rst`` or ``dst_rst``
-``handshake_sync``  ``dst_valid``                     ``dst_rst``
-``segment_buffer``  write or commit                   ``core_rst`` or ``tx_rst``
-``segment_buffer``  read or frame release             ``tx_rst`` or ``core_rst``
-``rx_fifo``         byte or frame end                 ``rx_rst`` or ``host_rst``
-``rx_fifo``         ``up_valid`` and ``up_ready``     ``host_rst`` or ``rx_rst``
-``hb_ready``        high                              the bus interface's reset, from the fourth
-                                                      host cycle on
-``hb_ready``        high after a bus interface reset  until a zero credit update of every port
-                                                      has arrived
-``rgmii_tx_ctl``    TX_EN high                        the port's transmit reset, from the third
-                                                      edge on
-==================  ================================  ============================================
+===================  ================================  ============================================
+Crossing or pin      Transfer                          Reset that forbids it
+===================  ================================  ============================================
+``async_fifo``       ``wr_valid`` and ``wr_ready``     ``wr_rst`` or ``rd_rst``
+``async_fifo``       ``rd_valid`` and ``rd_ready``     ``rd_rst`` or ``wr_rst``
+``handshake_sync``   ``src_valid`` and ``src_ready``   ``src_rst``
+``handshake_sync``   ``dst_valid``                     ``dst_rst``
+``four_phase_sync``  ``src_valid`` and ``src_ready``   ``src_rst``
+``four_phase_sync``  ``dst_valid``                     ``dst_rst``
+``segment_buffer``   write or commit                   ``core_rst`` or ``tx_rst``
+``segment_buffer``   read or frame release             ``tx_rst`` or ``core_rst``
+``rx_fifo``          byte or frame end                 ``rx_rst`` or ``host_rst``
+``rx_fifo``          ``up_valid`` and ``up_ready``     ``host_rst`` or ``rx_rst``
+``hb_ready``         high                              the bus interface's reset, from the fourth
+                                                       host cycle on
+``hb_ready``         high after a bus interface reset  until a zero credit update of every port
+                                                       has arrived
+``rgmii_tx_ctl``     TX_EN high                        the port's transmit reset, from the third
+                                                       edge on
+===================  ================================  ============================================
 
 A reset is counted from the second clock edge at which the checker sees it.
 Every reset asserts asynchronously, so at the first edge a registered ready
@@ -237,7 +238,15 @@ same edge. The pin checks allow for the output registers in the same way. A
 handshake whose source offers a word in every cycle (``src_valid`` tied high,
 as on the MAC and frame counters) samples a level, and a sample lost in reset
 is replaced by the next one, so its source side is checked only once
-``src_valid`` has been seen low.
+``src_valid`` has been seen low. A handshake word may be taken while the
+destination is in reset, because it waits in the cell until the release.
+
+The delivery checker, bound into both handshake cells, counts the words
+taken at the source and the words delivered at the destination, where a word
+is delivered at the edge that ends its ``dst_valid`` cycle with ``dst_rst``
+low. A new word taken before the last was delivered prints ``one was
+lost``, and a delivery past the taken count prints ``delivered twice``. Each
+count restarts with the power reset of its own side.
 
 The reset nets the pin checks watch are named to the build by
 ``run_case.sh``. With ``TB_FORCE_NETS=none`` the checks are left out, and
@@ -259,6 +268,14 @@ Plant                    Case                           Fault
 ``handshake``            ``smoke_reset_host``           ECC injection word taken in a host reset
 ``handshake_deliver``    ``smoke_reset_core``           ECC injection word delivered in a core
                                                         reset
+``handshake_twice``      ``smoke_reset_host``           port 0's frame count shown again in the
+                                                        cycle after a delivery
+``four_phase``           ``smoke_reset_host``           MDIO command of side A taken in a host
+                                                        reset
+``four_phase_deliver``   ``smoke_reset_mgmt``           flash command delivered in a management
+                                                        reset
+``four_phase_twice``     ``smoke_mdio_registers``       MDIO command of side A shown again in the
+                                                        cycle after its delivery
 ``segment_write``        ``smoke_reset_host``           segment buffer write of port 0
 ``segment_read``         ``smoke_reset_host``           segment buffer read of port 0
 ``receive_write``        ``smoke_reset_rx``             receive FIFO byte of port 0

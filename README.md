@@ -144,8 +144,12 @@ master's idle frame after a reset.
   reading of the jump in the last sector, need a board and have not been
   run. The PROGRAMN pulse of 20 us is an assumed figure, because the
   device's minimum pulse width was not found.
-- A drain that never ends (a host that stops reading completions) holds its
-  port out of reset for good, with no time-out.
+- The drain time-out (2^21 core cycles, 22.37 ms, specification, Drain
+  time-out) is built. A host that stops taking completions now loses the
+  port's outstanding completions instead of holding the port out of reset.
+  The time-out has been run only in the unit test of the drop sequencer at
+  2^8 cycles (commit f8d1684); its top-level case at the full length has not
+  been run here, and the RTL with it has not been placed and routed.
 - Weaknesses of the tests, each written down where it lives: the drop-window
   cases (`cx_drop_at_tag_delays`) hit their window only with the present
   pipeline timing; a one-sided reset during the few cycles of a
