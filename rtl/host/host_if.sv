@@ -494,6 +494,21 @@ module host_if (
 
   assign done_header = {4'h9, 2'd0, done_conn, 12'd2, 4'hE, done_refused ? 8'h0D : 8'h00, 8'h00, 12'd0, done_word};
 
+  // Drain time-outs arrive as one toggle per port, at least 64 core cycles apart.
+  logic [3:0] timeout_seen, timeout_before, timeout_event;
+
+  for (genvar port = 0; port < 4; port++) begin : timeout
+    sync_bit timeout_sync (.clk(host_clk), .rst(host_power_rst), .in(drain_timeout[port]), .out(timeout_seen[port]));
+  end
+
+  always_ff @(posedge host_clk)
+    if (host_power_rst)
+      timeout_before <= '0;
+    else
+      timeout_before <= timeout_seen;
+
+  assign timeout_event = timeout_seen ^ timeout_before;
+
   // register file
   logic [31:0]      corrected_host, uncorrected_host;
   logic [15:0]      injected_host;
@@ -627,21 +642,6 @@ module host_if (
     .dst_valid(),
     .dst_data ({injected_host, uncorrected_host, corrected_host})
   );
-
-  // Drain time-outs arrive as one toggle per port, at least 64 core cycles apart.
-  logic [3:0] timeout_seen, timeout_before, timeout_event;
-
-  for (genvar port = 0; port < 4; port++) begin : timeout
-    sync_bit timeout_sync (.clk(host_clk), .rst(host_power_rst), .in(drain_timeout[port]), .out(timeout_seen[port]));
-  end
-
-  always_ff @(posedge host_clk)
-    if (host_power_rst)
-      timeout_before <= '0;
-    else
-      timeout_before <= timeout_seen;
-
-  assign timeout_event = timeout_seen ^ timeout_before;
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Bus ready once every port has sent its zero credit update after reset. The wait of

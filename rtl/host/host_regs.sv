@@ -84,6 +84,7 @@ module host_regs (
 
   logic [15:0] irq_cause, irq_enable;
   logic [15:0] cause_events;
+  logic [3:0][7:0] timeouts;
 
   // Write decode
   // The parser holds the header's address from the cycle after the header, and the
@@ -305,8 +306,6 @@ module host_regs (
   assign port_up_command = write_hit_control ? reg_data[7:4] : 4'd0;
 
   // drain time-outs, kept through an SoC reset
-  logic [3:0][7:0] timeouts;
-
   always_ff @(posedge clk)
     for (int port = 0; port < 4; port++)
       if (power_rst)
