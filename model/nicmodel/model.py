@@ -103,7 +103,7 @@ SYNTAX = {
     "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns"},
               {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
-               "flash_commands", "programn", "mdio_writes"}, set()),
+               "flash_commands", "programn", "mdio_writes", "drain_timeout_bits"}, set()),
 }
 
 

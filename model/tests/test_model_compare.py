@@ -88,6 +88,14 @@ def test_host_window_allows_lost_completion(tmp_path):
     expect(results, [0, 1])
 
 
+def test_timeout_window_loses_the_tail_of_the_completions(tmp_path):
+    second = m(messages.completion(0, 1, 1, 0, 4, 100, 5, 6))
+    expected = ["U 0 begin timeout", DONE, second, "U 0 end"]
+    results = [run_compare(tmp_path, expected, captured)[0]
+               for captured in ([DONE, second], [DONE], [], [DOWN], [second], [FAIL])]
+    expect(results, [0, 0, 0, 0, 1, 1])
+
+
 def test_last_credit_update_must_match(tmp_path):
     exp, cap = files(tmp_path, [], [])
     with open(cap, "a") as handle:

@@ -139,3 +139,31 @@ def test_outcomes_are_read_per_connection_and_kind(tmp_path):
     found = read_descriptor_outcomes(str(path))
     expect(found, {(0, 1, START): [PORT_DOWN_CODE, 0], (0, 1, ACK): [PORT_DOWN_CODE],
                    (0, 1, RESUME): [0], (1, 1, START): [0]})
+
+
+TIMEOUT_CASE = """
+port 0 mac=020000000a00
+conn 1 port=0 key=000102030405060708090a0b0c0d0e0f iv=a0a1a2a3a4a5a6a7a8a9aaab dmac=02000000b000 sip=10.0.0.1 dip=10.0.0.2 sport=4420 dport=50001 mss=300 maxrec=1100 hdgst=1 ddgst=1
+open 1 seq=0 snd=0 ack=100 win=1000
+drain
+event upstream_hold
+start 1 type=7 datal=1024 bytes=512
+event port_drop 0
+event upstream_release
+event completions_lost 0
+read 0x8
+read 0x2
+"""
+
+
+def test_drop_on_a_held_bus_is_a_drain_timeout():
+    model = Model()
+    model.run_case(parse_text(TIMEOUT_CASE + "close 1\n"))
+    lines = expected_lines(model, "timeout")
+    expect(("U 0 begin timeout" in lines, model.drain_timeouts, model.register_value(0x2) & 0xF000),
+           (True, [1, 0, 0, 0], 0x1000))
+
+
+def test_connection_lost_at_a_timeout_takes_only_close():
+    with pytest.raises(CaseError):
+        run(TIMEOUT_CASE + "resume 1 crc=ffffffff left=512\n")

@@ -493,7 +493,7 @@ class CaseReader:
             key = token.split("=", 1)[0]
             if "=" not in token or key not in {"stall", "grant", "rxppm", "drift", "hostppm",
                                                 "timeout_us", "protect", "flash_commands",
-                                                "programn", "mdio_writes"}:
+                                                "programn", "mdio_writes", "drain_timeout_bits"}:
                 raise CaseError(f"unknown testbench setting {token!r}")
 
 

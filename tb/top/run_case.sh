@@ -9,7 +9,8 @@
 # (default build/tb), TB_WALL_LIMIT sets the wall-clock limit of the simulation in
 # seconds, TB_PLANTS=1 builds the planted faults in, TB_SIM_ARGS adds plusargs,
 # TB_COVERAGE=1 builds with line coverage, TB_VERILATOR_FLAGS adds build flags and
-# TB_DRAIN_TIMEOUT_BITS sets the drain time-out of an RTL build (16 unless none).
+# TB_DRAIN_TIMEOUT_BITS sets the drain time-out of an RTL build (16 unless none, which keeps
+# the image's own, in build/tb/obj-default).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -19,6 +20,7 @@ export TMPDIR=${TMPDIR:-/tmp}
 # build, reused while no source changes content
 build=${TB_BUILD:-build/tb}
 obj=$build/obj
+[ "${TB_DRAIN_TIMEOUT_BITS:-16}" = none ] && obj=$build/obj-default
 mkdir -p "$build"
 
 tb_files="tb/models/ecp5_prims.sv tb/top/tb_bb_probe.sv tb/top/tb_rgmii_phy.sv tb/top/tb_mdio_phy.sv

@@ -9,6 +9,11 @@ jobs=${2:-6}
 out=${TB_BUILD:-build/tb}/sets/$set_name
 mkdir -p "$out"
 
+# only the smoke set may shorten the drain time-out
+if [ "$set_name" != smoke ]; then
+    export TB_DRAIN_TIMEOUT_BITS=${TB_DRAIN_TIMEOUT_BITS:-none}
+fi
+
 bash tb/top/run_case.sh --build || { echo "run_set: testbench build failed"; exit 1; }
 
 cases=$(awk -F'\t' -v s="$set_name" 'NR > 1 && $2 == s {print $1}' tests/cases/cases.tsv)

@@ -23,6 +23,14 @@ module tb_top;
   real     rx_drift [PORTS] = '{20.0, 20.0, 20.0, 20.0};
   longint  timeout_us = 1000;
   int      mdio_writes_expected [2] = '{-1, -1};
+  int      drain_timeout_needed = -1;
+
+  // the drain time-out the image was built with, 2^N core cycles
+`ifdef TB_DRAIN_TIMEOUT_BITS
+  localparam int DRAIN_TIMEOUT_BUILT = `TB_DRAIN_TIMEOUT_BITS;
+`else
+  localparam int DRAIN_TIMEOUT_BUILT = 21;
+`endif
   int      staging_credit = STAGING_CREDIT;
 
   // capture file
@@ -409,6 +417,7 @@ module tb_top;
       "timeout_us": timeout_us = parse_number(value);
       "flash_commands": flash.expected_commands = int'(parse_number(value));
       "programn": programn_expected = int'(parse_number(value));
+      "drain_timeout_bits": drain_timeout_needed = int'(parse_number(value));
       "rxppm": rx_ppm[port] = real'(parse_number(value));
       "drift": rx_drift[port] = real'(parse_number(value));
       "mdio_writes": mdio_writes_expected[port] = int'(parse_number(value));
@@ -542,6 +551,9 @@ module tb_top;
     if (grant_latency < 0 || grant_latency > GRANT_LIMIT)
       $fatal(1, "grant latency %0d is outside the interface limit of %0d cycles", grant_latency, GRANT_LIMIT);
     if (stall_percent < 0 || stall_percent > 99) $fatal(1, "stall setting %0d is outside 0 to 99", stall_percent);
+    if (drain_timeout_needed >= 0 && drain_timeout_needed != DRAIN_TIMEOUT_BUILT)
+      $fatal(1, "the case needs a drain time-out of 2^%0d core cycles, the image was built with 2^%0d",
+             drain_timeout_needed, DRAIN_TIMEOUT_BUILT);
   endtask
 
   // clocks

@@ -1082,49 +1082,55 @@ case.add("tb programn=1", "reg 4 data=0000000000000100", "wait 625",
 # Drain time-out. The host stops granting the bus before port 0 is dropped, so the port
 # can't send its completions and only the time-out resets it. Ports 1 to 3 get their
 # plaintext for the time around the time-out within the credit they hold, and more once the
-# host grants again, so they never wait. The testbench builds the RTL with the 699 us
-# time-out.
-case = Case("smoke_drain_timeout", SMOKE,
-            "port 0 dropped while the host grants no bus: the drain time-out resets it, its unsent "
-            "completions are lost and counted in DRAIN_TIMEOUTS and IRQ_CAUSE, its connection is "
-            "closed and reopened under a new key, ports 1 to 3 keep line rate across the time-out "
-            "and the port's return, and no other connection's context changes")
-case.add("tb timeout_us=2500")
-case.ports()
-case.conn(1, 0, mss=536, maxrec=2076)
-case.conn(4, 0, mss=536)
-for port in (1, 2, 3):
-    case.conn(4 * port + 1, port)
-    case.conn(4 * port + 2, port)
-for number in (1, 4, 5, 6, 9, 10, 13, 14):
-    case.open(number)
-for number in (5, 9, 13):
-    case.read(number, 1000)
-case.add("drain", "wait 3000", "event context_save", "event upstream_hold",
-         "start 1 type=7 datal=4096 bytes=2048 deliver=0", "wait 3000",
-         "event port_drop 0", "wait 75750")
-# 15 KB a port, within the 2,049 staging beats the host still has credit for, posted in turn
-# so that the three ports start together
-for chunk in range(4):
+# host grants again, so they never wait. The smoke set runs the time-out of 2^16 core cycles
+# (699 us) and the full set the image's own of 2^21 (22.37 ms).
+def drain_timeout(case, bits):
+    # host cycles from the drop to the reads for ports 1 to 3, 28 us ahead of the time-out
+    ahead = 75750 + round(((1 << bits) - (1 << 16)) * 1000 / 93.75 / 8.00032)
+    case.add(f"tb timeout_us={1800 + ahead * 8 // 1000} drain_timeout_bits={bits}")
+    case.ports()
+    case.conn(1, 0, mss=536, maxrec=2076)
+    case.conn(4, 0, mss=536)
+    for port in (1, 2, 3):
+        case.conn(4 * port + 1, port)
+        case.conn(4 * port + 2, port)
+    for number in (1, 4, 5, 6, 9, 10, 13, 14):
+        case.open(number)
     for number in (5, 9, 13):
-        case.add(f"start {number} type=7 datal=15360 bytes=4096" if chunk == 0 else
-                 f"cont {number} bytes={3072 if chunk == 3 else 4096}")
-for number in (5, 9, 13):
-    case.response(number)
-case.add("wait 2500")
-for port in (1, 2, 3):
-    case.add(f"event rate_watch {port}")
-case.add("wait 10000", "event upstream_release")
-for number in (5, 9, 13):
-    case.read(number, 8192)
-# The host learns of the time-out from the registers, gives up the completions it still
-# waits for, and closes the connection once the port is back.
-case.add("wait 1000", "read 0x8", "wait 2000", "event completions_lost 0", "close 1",
-         "event rate_check", "drain", "read 0x2")
-case.conn(1, 0, mss=536, maxrec=2076, generation=1)
-case.open(1, seq=0, snd=0x20000001)
-case.add("start 1 type=7 datal=1500 bytes=1500 flush", "drain",
-         "event context_compare except=1,5,9,13", "read 0x8")
+        case.read(number, 1000)
+    case.add("drain", "wait 3000", "event context_save", "event upstream_hold",
+             "start 1 type=7 datal=4096 bytes=2048 deliver=0", "wait 3000",
+             "event port_drop 0", f"wait {ahead}")
+    # 15 KB a port, within the 2,049 staging beats the host still has credit for, posted in
+    # turn so that the three ports start together
+    for chunk in range(4):
+        for number in (5, 9, 13):
+            case.add(f"start {number} type=7 datal=15360 bytes=4096" if chunk == 0 else
+                     f"cont {number} bytes={3072 if chunk == 3 else 4096}")
+    for number in (5, 9, 13):
+        case.response(number)
+    case.add("wait 2500")
+    for port in (1, 2, 3):
+        case.add(f"event rate_watch {port}")
+    case.add("wait 10000", "event upstream_release")
+    for number in (5, 9, 13):
+        case.read(number, 8192)
+    # The host learns of the time-out from the registers, gives up the completions it still
+    # waits for, and closes the connection once the port is back.
+    case.add("wait 1000", "read 0x8", "wait 2000", "event completions_lost 0", "close 1",
+             "event rate_check", "drain", "read 0x2")
+    case.conn(1, 0, mss=536, maxrec=2076, generation=1)
+    case.open(1, seq=0, snd=0x20000001)
+    case.add("start 1 type=7 datal=1500 bytes=1500 flush", "drain",
+             "event context_compare except=1,5,9,13", "read 0x8")
+
+
+DRAIN_PURPOSE = ("port 0 dropped while the host grants no bus: the drain time-out of 2^{} core cycles "
+                 "resets it, its unsent completions are lost and counted in DRAIN_TIMEOUTS and "
+                 "IRQ_CAUSE, its connection is closed and reopened under a new key, ports 1 to 3 keep "
+                 "line rate across the time-out and the port's return, and no other connection's "
+                 "context changes")
+drain_timeout(Case("smoke_drain_timeout", SMOKE, DRAIN_PURPOSE.format(16)), 16)
 
 
 # Resets of one side placed inside a crossing's handshake. The testbench waits until the
@@ -1358,6 +1364,8 @@ for stage in (1, 2, 3, 4):
     case.add(f"read {FLASH_DATA:#x}")
 flash.done()
 
+
+drain_timeout(Case("full_drain_timeout", FULL, DRAIN_PURPOSE.format(21)), 21)
 
 case = Case("full_4k_reads", FULL,
             "4 KB reads at line rate on all four ports, two connections each, MTU 1,500")
