@@ -454,9 +454,14 @@ Drain time-out
 The drain time-out of the image is 2^21 core cycles (22 ms), which no smoke
 case could afford. ``run_case.sh`` therefore builds ``nic_top`` with
 ``DRAIN_TIMEOUT_BITS`` set to 16 (699 us), the one other value the
-specification allows, and every case runs with it. ``TB_DRAIN_TIMEOUT_BITS``
-changes the value, and ``none`` builds with the image's own default, as the
-netlist build does.
+specification allows, and ``run_set.sh`` keeps that build for the smoke set
+alone. Every other set gets the image's own time-out, built into
+``obj-default`` beside ``obj`` so that the two builds do not replace each
+other. ``TB_DRAIN_TIMEOUT_BITS`` chooses for a single case, and ``none``
+keeps the image's default, as the netlist build does. A case that reaches
+the time-out names the length it was written for with ``tb
+drain_timeout_bits=N``, and the testbench stops at load when the build has
+another.
 
 Between ``upstream_hold`` and ``upstream_release`` the host raises no
 ``hb_grant``, whatever the image requests, so completions, credit updates

@@ -143,11 +143,13 @@ Events and control
   ``grant=CYCLES`` (grant latency, up to the interface limit of 256),
   ``rxppm=P:PPM``, ``drift=P:PPM`` (receive clock offset and its swing),
   ``hostppm=PPM``, ``timeout_us=N``, ``mdio_writes=S:N`` (the number of MDIO
-  writes that must reach a PHY on side S). For the flash and the reboot:
-  ``protect=FIRST:LAST`` (a flash byte range in which any program or erase
-  fails the case, one line per range), ``flash_commands=N`` (the number of
-  commands the flash must see in the whole case, so 0 means CSN never falls)
-  and ``programn=N`` (the number of PROGRAMN pulses, 0 when not given).
+  writes that must reach a PHY on side S), ``drain_timeout_bits=N`` (the
+  drain time-out the case was written for, which the build must have). For
+  the flash and the reboot: ``protect=FIRST:LAST`` (a flash byte range in
+  which any program or erase fails the case, one line per range),
+  ``flash_commands=N`` (the number of commands the flash must see in the
+  whole case, so 0 means CSN never falls) and ``programn=N`` (the number of
+  PROGRAMN pulses, 0 when not given).
 
 MDIO and flash transfers are started by ``reg`` lines that write the MDIO and
 flash registers, and their results are read with ``read`` lines. The case

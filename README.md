@@ -147,13 +147,21 @@ master's idle frame after a reset.
 - The drain time-out (2^21 core cycles, 22.37 ms, specification, Drain
   time-out) is built. A host that stops taking completions now loses the
   port's outstanding completions instead of holding the port out of reset.
-  The time-out has been run only in the unit test of the drop sequencer at
-  2^8 cycles (commit f8d1684); its top-level case at the full length has not
-  been run here, and the RTL with it has not been placed and routed.
+  It has run in the unit test of the drop sequencer at 2^8 cycles (commit
+  f8d1684) and at the top level in `smoke_drain_timeout` (2^16) and
+  `full_drain_timeout` (2^21, the reset 22,370.8 us after the drop), with the
+  other three ports at line rate (`runs/drain-handshake-cases.md`). The RTL
+  with it has not been placed and routed.
+- Two smoke cases are listed misses (`tests/cases/known_misses.tsv`): an
+  MDIO write cut by a management reset leaves MDIO_STATUS unchanged, so the
+  host can't see that it was lost, and a management reset in a high phase of
+  MDC ends that phase after 80 ns, below the 160 ns of IEEE 802.3 clause 22.
 - Weaknesses of the tests, each written down where it lives: the drop-window
   cases (`cx_drop_at_tag_delays`) hit their window only with the present
-  pipeline timing; a one-sided reset during the few cycles of a
-  crossing handshake can lose or repeat that word; a PHY that stops
+  pipeline timing; the resets placed inside a handshake's stage reach
+  stages 2 to 4 of an MDIO or flash command only through an alignment to
+  MDC that holds for the present clock phases, and a core or tx reset can't
+  be placed at a stage at all; a PHY that stops
   answering MDIO leaves its last link state; the netlist smoke test runs one
   case without the reset checks; the four-state run drives no traffic; the
   four-phase crossings of the MDIO and flash registers have no reset check.
