@@ -62,6 +62,7 @@ not finish and fails on its time-out.
 | `make reset-plants` | f8d1684 | 7 baselines quiet, 17 of 17 plants caught, `staging_full` quiet |
 | `make lint` | 6f57a91 | clean |
 | `bash tb/unit/run_all.sh` | 6f57a91 | 10 units pass |
+| `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage` | 6f57a91 | 65 passed, 96.3 % of RTL lines (3,064 of 3,183), `resets.sv` 92.1 % with the time-out lines not reached |
 
 The four new plants print:
 
