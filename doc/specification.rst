@@ -533,10 +533,11 @@ from before an SoC reset never lands on a command written after it.
 Crossing               Word                Reset of the source side                     Reset of the destination side
 =====================  ==================  ===========================================  ===========================================
 frames sent x4         level (count),      tx (port drop): the count restarts at        host: ``PORT_COUNT`` reads zero until the
-(tx to host)           sent again          zero and the host sees zero within 20 host   next word, at most 20 host cycles after the
-                                           cycles                                       release
+(tx to host)           sent again          zero, which the host sees at most 20 host    next word, at most 20 host cycles after the
+                                           cycles after the release                     release
 port MAC x4            level (register),   host: the register clears and the core       core: every port is held in reset, and the
-(host to core)         sent again          gets zero                                    value is back before any port leaves it
+(host to core)         sent again          gets zero                                    value is back before any port can start a
+                                                                                        run
 ECC counters           level (counts),     core, SoC: the counts restart at zero with   host: ``ECC_COUNT`` and ``ECC_INJECTED``
 (core to host)         sent again          the store, except the injection count        read zero until the next word
 ECC injection          command             SoC: an injection in the handshake is        SoC or core (the store's reset): it waits
