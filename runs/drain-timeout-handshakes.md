@@ -62,6 +62,8 @@ not finish and fails on its time-out.
 | `make reset-plants` | f8d1684 | 7 baselines quiet, 17 of 17 plants caught, `staging_full` quiet |
 | `make lint` | 6f57a91 | clean |
 | `bash tb/unit/run_all.sh` | 6f57a91 | 10 units pass |
+| `make fourstate` | c7703f4 (RTL of 6f57a91) | pass, no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught |
+| `make pytest` | c7703f4 | 338 passed |
 | `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage` | 6f57a91 | 65 passed, 96.3 % of RTL lines (3,064 of 3,183), `resets.sv` 92.1 % with the time-out lines not reached |
 
 The four new plants print:
@@ -90,7 +92,7 @@ come from `make synth BUILD=...` in an export of that commit.
 
 No smoke case reaches the drain time-out or places a reset inside a
 handshake; those cases are written separately. The full set, the netlist
-smoke test, the four-state run and place and route were not run on this
-RTL, so the time-out counter, the tags and the new synchronizers (four
+smoke test, `make pack`, `make mutants` and place and route were not run on
+this RTL, so the time-out counter, the tags and the new synchronizers (four
 drain time-out toggles, two power reset synchronizers) have no timing
 figure. The crossing report has not seen the new synchronizers.
