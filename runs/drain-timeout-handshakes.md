@@ -77,22 +77,26 @@ The four new plants print:
 
 `make synth` (yosys `stat` after `synth_ecp5`, nothing packed or placed):
 
-| RTL | LUT4 | CCU2C | TRELLIS_FF | DP16KD |
-|---|---|---|---|---|
-| ffc1251, before | 51,042 | 4,627 | 46,167 | 196 |
-| 6f57a91, after | 51,259 | 4,689 | 46,563 | 196 |
-| change | +217 | +62 | +396 | 0 |
+| RTL | LUT4 | CCU2C | TRELLIS_FF | DP16KD | TRELLIS_COMB after `--pack-only` |
+|---|---|---|---|---|---|
+| ffc1251, before | 51,042 | 4,627 | 46,167 | 196 | 71,386 |
+| 6f57a91, after | 51,259 | 4,689 | 46,563 | 196 | 71,759 |
+| change | +217 | +62 | +396 | 0 | +373 |
+
+    Info:         TRELLIS_COMB:   71759/  83640    85%
 
 The flip-flops are mostly the four 22-bit drain timers, the wider ECC
 crossing (16 bits of injection count on both sides), the launch registers
 of the MDIO and flash commands and the time-out counts. The ffc1251 figures
-come from `make synth BUILD=...` in an export of that commit.
+come from `make synth BUILD=...` and the same `nextpnr-ecp5 --pack-only`
+command as `make pack` in an export of that commit. `make pack` passes at
+6f57a91.
 
 ## Not run
 
 No smoke case reaches the drain time-out or places a reset inside a
 handshake; those cases are written separately. The full set, the netlist
-smoke test, `make pack`, `make mutants` and place and route were not run on
+smoke test, `make mutants` and place and route were not run on
 this RTL, so the time-out counter, the tags and the new synchronizers (four
 drain time-out toggles, two power reset synchronizers) have no timing
 figure. The crossing report has not seen the new synchronizers.
