@@ -64,6 +64,7 @@ not finish and fails on its time-out.
 | `bash tb/unit/run_all.sh` | 6f57a91 | 10 units pass |
 | `make fourstate` | c7703f4 (RTL of 6f57a91) | pass, no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught |
 | `make pytest` | c7703f4 | 338 passed |
+| `make mutants` | 351769f | 7 of 7 caught |
 | `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage` | 6f57a91 | 65 passed, 96.3 % of RTL lines (3,064 of 3,183), `resets.sv` 92.1 % with the time-out lines not reached |
 
 The four new plants print:
@@ -96,7 +97,7 @@ command as `make pack` in an export of that commit. `make pack` passes at
 
 No smoke case reaches the drain time-out or places a reset inside a
 handshake; those cases are written separately. The full set, the netlist
-smoke test, `make mutants` and place and route were not run on
+smoke test and place and route were not run on
 this RTL, so the time-out counter, the tags and the new synchronizers (four
 drain time-out toggles, two power reset synchronizers) have no timing
 figure. The crossing report has not seen the new synchronizers.
