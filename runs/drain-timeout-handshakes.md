@@ -76,7 +76,7 @@ The four new plants print:
 
 ## Size
 
-`make synth` (yosys `stat` after `synth_ecp5`, nothing packed or placed):
+`make synth` (yosys `stat` after `synth_ecp5`) and `make pack`, nothing placed:
 
 | RTL | LUT4 | CCU2C | TRELLIS_FF | DP16KD | TRELLIS_COMB after `--pack-only` |
 |---|---|---|---|---|---|
@@ -86,7 +86,7 @@ The four new plants print:
 
     Info:         TRELLIS_COMB:   71759/  83640    85%
 
-The flip-flops are mostly the four 22-bit drain timers, the wider ECC
+The new flip-flops include the four 22-bit drain timers, the wider ECC
 crossing (16 bits of injection count on both sides), the launch registers
 of the MDIO and flash commands and the time-out counts. The ffc1251 figures
 come from `make synth BUILD=...` and the same `nextpnr-ecp5 --pack-only`
@@ -97,7 +97,6 @@ command as `make pack` in an export of that commit. `make pack` passes at
 
 No smoke case reaches the drain time-out or places a reset inside a
 handshake; those cases are written separately. The full set, the netlist
-smoke test and place and route were not run on
-this RTL, so the time-out counter, the tags and the new synchronizers (four
+smoke test and place and route were not run on this RTL, so the time-out counter, the tags and the new synchronizers (four
 drain time-out toggles, two power reset synchronizers) have no timing
 figure. The crossing report has not seen the new synchronizers.
