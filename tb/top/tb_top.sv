@@ -85,7 +85,7 @@ module tb_top;
   assign hb_data = host_drive ? host_data : 64'bz;
   assign hb_parity = host_drive ? host_parity : 8'bz;
 
-  // The drain time-out is shortened to 2^16 core cycles (699 us) so that a case can reach it.
+  // The smoke set builds the shorter drain time-out, so that a case can reach it.
 `ifdef TB_DRAIN_TIMEOUT_BITS
   nic_top #(.DRAIN_TIMEOUT_BITS(`TB_DRAIN_TIMEOUT_BITS)) dut (
 `else
@@ -855,8 +855,6 @@ module tb_top;
   endtask
 
   // Crossing handshakes by name, with the clock domain on each side
-  localparam int CROSSINGS = 16;
-
   function automatic int crossing_id(string name, int index);
     case (name)
       "frames": return (index >= 0 && index < PORTS) ? index : -1;

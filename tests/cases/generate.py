@@ -1138,7 +1138,7 @@ drain_timeout(Case("smoke_drain_timeout", SMOKE, DRAIN_PURPOSE.format(16)), 16)
 # core or tx reset comes through a drop, so it is requested at once and the testbench checks
 # that it found the handshake busy. The registers read afterwards show whether a word was lost
 # or taken twice.
-ECC_COUNT, ECC_INJECT, ECC_INJECTED, PORT_COUNT = 0x06, 0x07, 0x09, 0x18
+ECC_COUNT, ECC_INJECTED, PORT_COUNT = 0x06, 0x09, 0x18
 SOC_RESET_WAIT = 2000
 # ns after an MDC fall at which a command is written, so that its handshake reaches each
 # stage in the first 160 ns of a low phase of MDC
@@ -1195,12 +1195,12 @@ for port in (1, 3):
     traffic(case, range(1, 5))
 
 case = Case("smoke_handshake_ecc", SMOKE,
-            "core and SoC resets during the ECC count handshake: ECC_COUNT restarts at zero and "
-            "then counts each uncorrectable error once, ECC_INJECTED keeps its count")
+            "core and SoC resets during the ECC count handshake, each after an uncorrectable error: "
+            "ECC_COUNT reads zero after each reset and ECC_INJECTED keeps its count")
 handshake_setup(case)
 
 
-def failed_read(case, number, port):
+def failed_read(case, number):
     """A double-bit error in word 7 fails the connection at its next data descriptor."""
     case.add(f"event ecc_inject {number} word=7 bit=3 bit2=40", "wait 200",
              f"start {number} type=7 datal=500 bytes=500 flush deliver=0", "drain", f"close {number}")
@@ -1210,11 +1210,11 @@ def failed_read(case, number, port):
 
 # The specification does not say how many counts one failing descriptor gives, so ECC_COUNT
 # is read only right after each reset, where it must be zero.
-failed_read(case, 1, 0)
+failed_read(case, 1)
 case.add(f"read {ECC_INJECTED:#x}", "event handshake_reset ecc domain=core", "wait 3000", "drain",
          f"read {ECC_COUNT:#x}")
 for stage in (1, 2):
-    failed_read(case, 1 + stage, stage)
+    failed_read(case, 1 + stage)
     case.add("drain", f"event handshake_reset ecc domain=host stage={stage}", f"wait {SOC_RESET_WAIT}")
     macs(case)
     case.add(f"read {ECC_COUNT:#x}", f"read {ECC_INJECTED:#x}")
