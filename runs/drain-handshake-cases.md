@@ -28,8 +28,18 @@ parameter, and use the reset checks of ffc1251, which bind to its cells.
 | smoke_reset_mgmt_mdc_high | fail, listed miss | not run | not needed |
 
 The planted faults were edits of a copy of the worktree and are not in the
-repository. The whole smoke set at 9ddb5cd (RTL f8d1684) gave 73 passed and
-the one listed miss.
+repository.
+
+## Smoke set and coverage
+
+| Run | Commit | Result |
+|---|---|---|
+| `TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` | 9ddb5cd (RTL f8d1684) | 73 passed, 1 listed miss; the new cases took 81 of the set's 248 s of simulation |
+| the same | dd15d27 (RTL 6f57a91) | 73 passed, 2 listed misses; the ten new smoke cases took 124 of 300 s of simulation on a busier machine, 2 min 24 s for the whole set with three jobs |
+| `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `python3 flow/line_coverage.py --set smoke --cases build/cov/cases --minimum 90` | 14686d0 (RTL 6f57a91) | 73 passed, 2 listed misses, 96.4 % of RTL lines (3,070 of 3,183), `resets.sv` 63 of 63 |
+
+Without these cases the set reached 3,064 of the same 3,183 lines at
+6f57a91, with the time-out lines of `resets.sv` not run.
 
 The full-length case logs the time-out where the specification puts it: the
 drop at 67.6 us and the port's reset at 22,438.3 us, 22,370.8 us later
