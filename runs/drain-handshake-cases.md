@@ -38,8 +38,9 @@ repository.
 | the same | dd15d27 (RTL 6f57a91) | 73 passed, 2 listed misses; the ten new smoke cases took 124 of 300 s of simulation on a busier machine, 2 min 24 s for the whole set with three jobs |
 | `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `python3 flow/line_coverage.py --set smoke --cases build/cov/cases --minimum 90` | 14686d0 (RTL 6f57a91) | 73 passed, 2 listed misses, 96.4 % of RTL lines (3,070 of 3,183), `resets.sv` 63 of 63 |
 
-Without these cases the set reached 3,064 of the same 3,183 lines at
-6f57a91, with the time-out lines of `resets.sv` not run.
+The drain time-out run record (`runs/drain-timeout-handshakes.md`) gives
+3,064 of the same 3,183 lines for the set without these cases at 6f57a91,
+with the time-out lines of `resets.sv` not run.
 
 The full-length case logs the time-out where the specification puts it: the
 drop at 67.6 us and the port's reset at 22,438.3 us, 22,370.8 us later
