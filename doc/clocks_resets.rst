@@ -313,15 +313,18 @@ Instance                                               Source reset        Desti
 ``management_block.mdio_side[s].command_crossing``     ``host_rst``        ``mgmt_rst``
 ``management_block.mdio_side[s].result_crossing``      ``mgmt_power_rst``  ``host_rst``
 ``management_block.flash_command_crossing``            ``host_rst``        ``mgmt_rst``
-``management_block.flash_result_crossing``             ``mgmt_rst``        ``host_rst``
+``management_block.flash_result_crossing``             ``mgmt_power_rst``  ``host_rst``
 =====================================================  ==================  ==================
 
-The MDIO result crossing has the power reset on its source side because the
-side's no-answer result after a management reset is sent while that reset is
-still held. It is made by a register of its own (``result_held`` and
-``result_word``), which the management reset loads with the no-answer result
-and the tag of the last command taken, so busy in ``MDIO_STATUS`` has cleared
-before the host can write the next command.
+The MDIO and flash result crossings have the power reset on their source
+side because the result of a management reset is sent while that reset is
+still held. It comes from a register of its own (``result_held`` and
+``result_word`` on each MDIO side, ``flash_held`` and ``flash_word_out`` for
+the flash), which the management reset loads with the no-answer or aborted
+result and the tag of the last command taken, so busy in ``MDIO_STATUS`` and
+``FLASH_STATUS`` has cleared before the host can write the next command. The
+result that the MDIO master or the flash controller makes after the reset is
+dropped, because no command is outstanding then.
 
 The commands carry their tag in their top two bits (``mdio_command[28:27]``,
 ``flash_command[48:47]``) and the results return it in theirs

@@ -275,6 +275,8 @@ module management (
   logic        flash_command_seen, flash_idle, word_open, word_valid, word_ready;
   logic [48:0] flash_command_mgmt;
   logic [1:0]  flash_tag;
+  logic        flash_outstanding, flash_held, flash_launch, flash_free, flash_reset_reported;
+  logic [69:0] flash_word_out;
   logic [63:0] word_data;
   logic        result_valid, result_ready, result_read, result_invalid, result_protected, result_aborted;
   logic [63:0] result_data;
@@ -290,18 +292,54 @@ module management (
     .dst_clk      (clk),
     .dst_rst      (rst),
     .dst_power_rst(power_rst),
-    .dst_ready    (flash_idle),
+    .dst_ready    (flash_idle && !flash_outstanding && !flash_held),
     .dst_valid    (flash_command_seen),
     .dst_data     (flash_command_mgmt)
   );
 
   // The controller runs one command at a time, and its results carry that command's tag.
+  // As on the MDIO sides, the aborted result of a management reset is sent from a register
+  // here while the reset is held, and the controller's own result after the reset is dropped.
   always_ff @(posedge clk) begin
     if (power_rst)
       flash_tag <= '0;
     else if (flash_command_seen && !rst)
       flash_tag <= flash_command_mgmt[48:47];
   end
+
+  assign flash_launch = flash_held && flash_free;
+
+  always_ff @(posedge clk) begin
+    if (power_rst) begin
+      flash_outstanding    <= 1'b0;
+      flash_held           <= 1'b0;
+      flash_reset_reported <= 1'b1;
+    end else if (rst) begin
+      flash_outstanding <= 1'b0;
+      if (flash_launch) begin
+        flash_held           <= 1'b0;
+        flash_reset_reported <= 1'b1;
+      end else if (!flash_reset_reported) begin
+        flash_held     <= 1'b1;
+        flash_word_out <= {flash_tag, 4'b0001, 64'd0};
+      end
+    end else begin
+      flash_reset_reported <= 1'b0;
+
+      if (flash_command_seen)
+        flash_outstanding <= 1'b1;
+      else if (result_valid && flash_outstanding)
+        flash_outstanding <= 1'b0;
+
+      if (result_valid && flash_outstanding) begin
+        flash_held     <= 1'b1;
+        flash_word_out <= {flash_tag, result_read, result_invalid, result_protected, result_aborted, result_data};
+      end else if (flash_launch)
+        flash_held <= 1'b0;
+    end
+  end
+
+  assign result_ready = !flash_held;
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(64), .ADDR_BITS(5), .BLOCK(1'b0)) flash_words (
@@ -354,11 +392,11 @@ module management (
 
   four_phase_sync #(.WIDTH(70)) flash_result_crossing (
     .src_clk      (clk),
-    .src_rst      (rst),
+    .src_rst      (power_rst),
     .src_power_rst(power_rst),
-    .src_valid    (result_valid),
-    .src_ready    (result_ready),
-    .src_data     ({flash_tag, result_read, result_invalid, result_protected, result_aborted, result_data}),
+    .src_valid    (flash_launch),
+    .src_ready    (flash_free),
+    .src_data     (flash_word_out),
     .dst_clk      (host_clk),
     .dst_rst      (host_rst),
     .dst_power_rst(host_power_rst),
