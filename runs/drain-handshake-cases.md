@@ -36,6 +36,7 @@ repository.
 |---|---|---|
 | `TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` | 9ddb5cd (RTL f8d1684) | 73 passed, 1 listed miss; the new cases took 81 of the set's 248 s of simulation |
 | the same | dd15d27 (RTL 6f57a91) | 73 passed, 2 listed misses; the ten new smoke cases took 124 of 300 s of simulation on a busier machine, 2 min 24 s for the whole set with three jobs |
+| `TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` | bf3189a (RTL 2959258) | 73 passed, 2 listed misses |
 | `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `python3 flow/line_coverage.py --set smoke --cases build/cov/cases --minimum 90` | 14686d0 (RTL 6f57a91) | 73 passed, 2 listed misses, 96.4 % of RTL lines (3,070 of 3,183), `resets.sv` 63 of 63 |
 
 The drain time-out run record (`runs/drain-timeout-handshakes.md`) gives
