@@ -136,7 +136,14 @@ Reset                   Causes                              Clock            Cle
 ``rx_host_rst[p]``      as above                            host clock       host side of ``rx_back``
 ``mgmt_rst``            everything, management request      ``mgmt_clk``     management block except the PHY reset timer
 ``mgmt_power_rst``      everything                          ``mgmt_clk``     PHY reset timer, receive clock dividers
-                                                                             (each through a ``reset_sync`` of its clock)
+                                                                             (each through a ``reset_sync`` of its
+                                                                             clock), handshake state of the management
+                                                                             side, command tags
+``host_power_rst``      everything                          host clock       handshake state of the host side, command
+                                                                             tags, ``DRAIN_TIMEOUTS``
+``core_power_rst``      everything                          ``core_clk``     drop sequencers, handshake state of the core
+                                                                             side, injection count
+``tx_power_rst``        everything                          ``tx_clk``       handshake state of the frame counts
 ======================  ==================================  ===============  ===============================================
 
 A host or core reset must restart the write stamp in the host domain and the
@@ -219,6 +226,8 @@ sequencer sees the cause                 0
 gate closed, seen back in the core       about 6
 ``tx_port`` flushes its data path        gate seen + 32
 drained (idle for 64 cycles)             flush + drain + 64
+or time-out: context channel stopped     flush + 2^21 + 1
+... and empty for 64 cycles              channel empty + 64
 port reset held                          at least 64, and while the cause
                                          lasts
 =======================================  ==================================
@@ -227,6 +236,18 @@ The drain itself takes a few cycles per queued descriptor (a read of words
 3, 7 and 9 and at most one write), plus the time the host takes to read the
 port's completions and the MAC takes to send the frames left in the segment
 buffer, at most four full frames (about 49 us).
+
+A drain that has not ended 2^21 core cycles (22.37 ms) after the flush is
+cut short. The exponent is the parameter ``DRAIN_TIMEOUT_BITS`` of
+``nic_top``. The sequencer raises
+``drain_cut[p]``, which holds the port's context request channel closed in
+``nic_top`` (``ctx_req_ready`` low, nothing enters the channel). Once
+``channel_empty[p]`` has been high for 64 cycles the sequencer moves on to
+the hold, and flips ``drain_timeout[p]``. That toggle passes a ``sync_bit``
+into the host clock, where each change counts in ``DRAIN_TIMEOUTS`` and
+sets the port's ``IRQ_CAUSE`` bit. ``drain_cut[p]`` falls when the
+sequencer returns to its idle state after the hold. The specification
+derives the length and lists what the cut loses.
 
 After the release each queue reopens and the port sends a credit update with
 zero counts, the drop report. The gate then waits for the port-up bit
@@ -296,11 +317,59 @@ a PHY needs from power-up to the end of its reset is the board's to give,
 through its power-on reset on ``sys_rst_n``. Both must be checked against
 the data sheet of the chosen PHY.
 
+Handshake crossings
+-------------------
+
+``handshake_sync`` and ``four_phase_sync`` keep their request, acknowledgment
+and both synchronizers under the power reset of their own side
+(``*_power_rst``), so only the board reset and PLL lock clear them. The
+domain reset of a side (``src_rst``, ``dst_rst``) does three things only: the
+source offers nothing (``src_ready`` low), the destination shows nothing and
+clears its output word, and the destination's acknowledgment does not move.
+A word counts as taken at the clock edge that ends its ``dst_valid`` cycle,
+and only when ``dst_rst`` is low there. A word shown in the cycle that a
+destination reset begins is therefore shown again after the release. The
+four-phase cell also waits for ``dst_ready``, which the MDIO side takes from
+its master (no host command outstanding and no result waiting) and the flash
+side from ``flash_spi`` (``command_ready``, idle with nothing pending).
+
+The table gives the instance of each crossing in ``nic_top`` and the domain
+resets of its two sides. A testbench places a reset inside a handshake by
+forcing the request net of that domain while the cell's ``request`` or its
+``ack`` is high.
+
+=====================================================  ==================  ==================
+Instance                                               Source reset        Destination reset
+=====================================================  ==================  ==================
+``host_interface.lane[p].frames_crossing``             ``port_tx_rst[p]``  ``host_rst``
+``host_interface.lane[p].mac_crossing``                ``host_rst``        ``core_rst``
+``host_interface.inject_crossing``                     ``host_rst``        ``cfg_core_rst``
+``host_interface.ecc_crossing``                        ``core_rst``        ``host_rst``
+``management_block.mdio_side[s].command_crossing``     ``host_rst``        ``mgmt_rst``
+``management_block.mdio_side[s].result_crossing``      ``mgmt_power_rst``  ``host_rst``
+``management_block.flash_command_crossing``            ``host_rst``        ``mgmt_rst``
+``management_block.flash_result_crossing``             ``mgmt_power_rst``  ``host_rst``
+=====================================================  ==================  ==================
+
+The MDIO and flash result crossings have the power reset on their source
+side because the result of a management reset is sent while that reset is
+still held. It comes from a register of its own (``result_held`` and
+``result_word`` on each MDIO side, ``flash_held`` and ``flash_word_out`` for
+the flash), which the management reset loads with the no-answer or aborted
+result and the tag of the last command taken, so busy in ``MDIO_STATUS`` and
+``FLASH_STATUS`` has cleared before the host can write the next command. The
+result that the MDIO master or the flash controller makes after the reset is
+dropped, because no command is outstanding then.
+
+The commands carry their tag in their top two bits (``mdio_command[28:27]``,
+``flash_command[48:47]``) and the results return it in theirs
+(``mdio_result[18:17]``, ``flash_result[69:68]``). ``host_regs`` keeps the tag
+of its last launch per side and accepts a result only with that tag, while
+busy and with the launch no longer waiting.
+
 Known issues
 ------------
 
-* A drain that never ends (a host that stops reading completions) holds its
-  port out of reset for good, because the drop sequence has no time-out.
 * The host clock missed 125 MHz on every seed of run F at commit 554fa9d
   (108.17 to 114.63 MHz), because of the paths from the upstream arbiter's
   choice into the crossing FIFOs' waiting flags (``runs/pnr-full.md``).
@@ -308,9 +377,6 @@ Known issues
   and 120.06 MHz), so no seed of run F meets every clock.
 * The RTL after 554fa9d, with the registered dropping level of 1a1776d, has
   not been placed and routed, so its crossings have no routed delay figures.
-* A management reset in a high phase of MDC ends that phase after 20 to
-  100 ns (``smoke_mgmt_reset_mdc_phases``), because the MDIO master clears
-  its MDC register at the reset.
 * Program words queued for the flash across a management reset leave the
   controller busy for good at the next command
   (``smoke_flash_words_mgmt_reset``), because the host side keeps its count

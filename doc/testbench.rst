@@ -41,7 +41,8 @@ OPEN it runs the model a second time on the capture's outcomes before the
 comparison, as the verification document describes. It fails if any step
 fails or is missing. The simulation binary is built once into ``build/tb/obj`` and rebuilt only when
 the content of a testbench or RTL file or the Verilator flags change.
-``run_case.sh --build`` only builds. The build uses two jobs and ``-O1``. The
+``run_case.sh --build`` only builds. The build uses two jobs and ``-O1``, and
+the drain time-out of 699 us described under `Drain time-out`_. The
 simulation binary takes ``+stim=FILE`` and ``+cap=FILE``. ``+trace`` prints
 every host-bus beat and, for every grant, the host clock cycle in which the
 image starts to drive the data lines and the cycle of its first beat, counted
@@ -206,32 +207,33 @@ Reset checks
 
 The specification forbids any port to accept a transfer while the logic behind
 it is in reset. ``run_case.sh`` binds a checker into every instance of
-``async_fifo``, ``handshake_sync``, ``segment_buffer`` and ``rx_fifo``, so
-each of them in the crossing document is covered without naming it, and adds
-two checks at the pins. Each
-checker writes one ``F`` line, with its instance path, the first time it
-fires. ``four_phase_sync`` (the MDIO and flash crossings) has no checker, so
-a register write taken by its source side while the management domain is in
-reset is not reported.
+``async_fifo``, ``handshake_sync``, ``four_phase_sync``, ``segment_buffer``
+and ``rx_fifo``, so each of them in the crossing document is covered without
+naming it, and adds two checks at the pins. The binds of the four-phase
+checker and of the delivery checker are in ``tb_reset_checks.sv`` itself.
+Each checker writes one ``F`` line, with its instance path, the first time it
+fires.
 
-==================  ================================  ============================================
-Crossing or pin     Transfer                          Reset that forbids it
-==================  ================================  ============================================
-``async_fifo``      ``wr_valid`` and ``wr_ready``     ``wr_rst`` or ``rd_rst``
-``async_fifo``      ``rd_valid`` and ``rd_ready``     ``rd_rst`` or ``wr_rst``
-``handshake_sync``  ``src_valid`` and ``src_ready``   ``src_rst`` or ``dst_rst``
-``handshake_sync``  ``dst_valid``                     ``dst_rst``
-``segment_buffer``  write or commit                   ``core_rst`` or ``tx_rst``
-``segment_buffer``  read or frame release             ``tx_rst`` or ``core_rst``
-``rx_fifo``         byte or frame end                 ``rx_rst`` or ``host_rst``
-``rx_fifo``         ``up_valid`` and ``up_ready``     ``host_rst`` or ``rx_rst``
-``hb_ready``        high                              the bus interface's reset, from the fourth
-                                                      host cycle on
-``hb_ready``        high after a bus interface reset  until a zero credit update of every port
-                                                      has arrived
-``rgmii_tx_ctl``    TX_EN high                        the port's transmit reset, from the third
-                                                      edge on
-==================  ================================  ============================================
+===================  ================================  ============================================
+Crossing or pin      Transfer                          Reset that forbids it
+===================  ================================  ============================================
+``async_fifo``       ``wr_valid`` and ``wr_ready``     ``wr_rst`` or ``rd_rst``
+``async_fifo``       ``rd_valid`` and ``rd_ready``     ``rd_rst`` or ``wr_rst``
+``handshake_sync``   ``src_valid`` and ``src_ready``   ``src_rst``
+``handshake_sync``   ``dst_valid``                     ``dst_rst``
+``four_phase_sync``  ``src_valid`` and ``src_ready``   ``src_rst``
+``four_phase_sync``  ``dst_valid``                     ``dst_rst``
+``segment_buffer``   write or commit                   ``core_rst`` or ``tx_rst``
+``segment_buffer``   read or frame release             ``tx_rst`` or ``core_rst``
+``rx_fifo``          byte or frame end                 ``rx_rst`` or ``host_rst``
+``rx_fifo``          ``up_valid`` and ``up_ready``     ``host_rst`` or ``rx_rst``
+``hb_ready``         high                              the bus interface's reset, from the fourth
+                                                       host cycle on
+``hb_ready``         high after a bus interface reset  until a zero credit update of every port
+                                                       has arrived
+``rgmii_tx_ctl``     TX_EN high                        the port's transmit reset, from the third
+                                                       edge on
+===================  ================================  ============================================
 
 A reset is counted from the second clock edge at which the checker sees it.
 Every reset asserts asynchronously, so at the first edge a registered ready
@@ -240,7 +242,15 @@ same edge. The pin checks allow for the output registers in the same way. A
 handshake whose source offers a word in every cycle (``src_valid`` tied high,
 as on the MAC and frame counters) samples a level, and a sample lost in reset
 is replaced by the next one, so its source side is checked only once
-``src_valid`` has been seen low.
+``src_valid`` has been seen low. A handshake word may be taken while the
+destination is in reset, because it waits in the cell until the release.
+
+The delivery checker, bound into both handshake cells, counts the words
+taken at the source and the words delivered at the destination, where a word
+is delivered at the edge that ends its ``dst_valid`` cycle with ``dst_rst``
+low. A new word taken before the last was delivered prints ``one was
+lost``, and a delivery past the taken count prints ``delivered twice``. Each
+count restarts with the power reset of its own side.
 
 The reset nets the pin checks watch are named to the build by
 ``run_case.sh``. With ``TB_FORCE_NETS=none`` the checks are left out, and
@@ -262,6 +272,14 @@ Plant                    Case                           Fault
 ``handshake``            ``smoke_reset_host``           ECC injection word taken in a host reset
 ``handshake_deliver``    ``smoke_reset_core``           ECC injection word delivered in a core
                                                         reset
+``handshake_twice``      ``smoke_reset_host``           port 0's frame count shown again in the
+                                                        cycle after a delivery
+``four_phase``           ``smoke_reset_host``           MDIO command of side A taken in a host
+                                                        reset
+``four_phase_deliver``   ``smoke_reset_mgmt``           flash command delivered in a management
+                                                        reset
+``four_phase_twice``     ``smoke_mdio_registers``       MDIO command of side A shown again in the
+                                                        cycle after its delivery
 ``segment_write``        ``smoke_reset_host``           segment buffer write of port 0
 ``segment_read``         ``smoke_reset_host``           segment buffer read of port 0
 ``receive_write``        ``smoke_reset_rx``             receive FIFO byte of port 0
@@ -358,6 +376,18 @@ Event                 Action
 ``context_save``,     save and compare the context store (``context_compare``
 ``context_compare``   lists the connections left out), see `Context
                       comparison`_
+``upstream_hold``,    the host stops granting the bus, and grants it again
+``upstream_release``  after the release, see `Drain time-out`_
+``completions_lost``  the host counts every descriptor of port P that has no
+                      completion yet as failed (argument P)
+``rate_watch P``,     opens a line-rate window on port P, and ``rate_check``
+``rate_check``        closes every open window and checks it
+``mgmt_reset_mdc``    ``mgmt_reset`` placed N ns after a fall of MDC on side 0
+                      (argument N)
+``handshake_reset``   a reset of one side placed inside a crossing's
+                      handshake (arguments crossing, index, domain, stage
+                      and an optional alignment), see `Resets inside a
+                      handshake`_
 ====================  =========================================================
 
 An event may end in ``first`` (host, lock-loss and management resets) or
@@ -420,6 +450,102 @@ counts zero announces the port's return. It then restarts the port's counts
 at zero. A CONTROL write with drop bits in a plain ``reg`` line counts as a
 drop of those ports in the same way. A case must bring a port back
 (``link_up`` or ``mdio_link_up``) before it posts to it again.
+
+Drain time-out
+~~~~~~~~~~~~~~
+
+The drain time-out of the image is 2^21 core cycles (22 ms), which no smoke
+case could afford. ``run_case.sh`` therefore builds ``nic_top`` with
+``DRAIN_TIMEOUT_BITS`` set to 16 (699 us), the one other value the
+specification allows, and ``run_set.sh`` keeps that build for the smoke set
+alone. Every other set gets the image's own time-out, built into
+``obj-default`` beside ``obj`` so that the two builds do not replace each
+other. ``TB_DRAIN_TIMEOUT_BITS`` chooses for a single case, and ``none``
+keeps the image's default, as the netlist build does. A case that reaches
+the time-out names the length it was written for with ``tb
+drain_timeout_bits=N``, and the testbench stops at load when the build has
+another.
+
+Between ``upstream_hold`` and ``upstream_release`` the host raises no
+``hb_grant``, whatever the image requests, so completions, credit updates
+and read data wait inside the image. A port dropped in that time can't
+drain, and only the time-out resets it. The host still sends downstream
+within the credit it holds. After a time-out the host gets none of the
+completions the port still owed, so the case writes ``completions_lost P``
+once it has read ``DRAIN_TIMEOUTS``, and the host then stops waiting for them
+and writes the port-up bit at the drop report as usual. The end of a case
+waits for the release.
+
+A line-rate window fails the case unless the port started at least two
+frames in it and no gap in it, counted from the window's start or the end of
+the last frame, was longer than the 12 byte times of the minimum gap. The
+log gives the time at which each port's transmit reset asserts and releases
+(``port P reset asserted``), so a case can show that the window covered it.
+``smoke_drain_timeout`` holds the bus from before the drop of port 0 until
+after the time-out, and its window on ports 1 to 3 runs from before the
+time-out to the first descriptor of port 0 after the port's return.
+
+Resets inside a handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A module bound into every ``handshake_sync`` and ``four_phase_sync`` reports
+the stage of its handshake from the cell's request and acknowledgment and
+their synchronized copies. The event names the crossing by its entry in the
+crossing document, the side by its clock domain, and the stage.
+
+===================  =====  ===============  ===============
+Crossing             Index  Source domain    Destination
+===================  =====  ===============  ===============
+``frames``           port   ``tx``           ``host``
+``mac``              port   ``host``         ``core``
+``inject``           0      ``host``         ``core``
+``ecc``              0      ``core``         ``host``
+``mdio_command``     side   ``host``         ``mgmt``
+``mdio_result``      side   ``mgmt``         ``host``
+``flash_command``    0      ``host``         ``mgmt``
+``flash_result``     0      ``mgmt``         ``host``
+===================  =====  ===============  ===============
+
+=====  ==========================================  ===========================
+Stage  Toggle handshake (``handshake_sync``)       Four-phase handshake
+=====  ==========================================  ===========================
+1      word offered and not yet taken              request up, not yet
+                                                   acknowledged
+2      word taken, acknowledgment on its way back  request acknowledged
+3      (none)                                      request down, acknowledgment
+                                                   still up
+4      (none)                                      acknowledgment down, not
+                                                   yet seen by the source
+=====  ==========================================  ===========================
+
+An SoC or management reset asserts at once. The event waits, polling every
+0.5 ns, until the handshake is in the stage asked for and then takes
+``host_rst_n`` low for 32 host cycles as ``host_reset`` does, or forces the
+management reset request for 200 ns. On a command or result crossing the
+event is written before the register write that starts the handshake, and
+it waits up to 200 us. A management reset also waits for both MDC pins to be
+in the first 160 ns of a low phase and the flash clock to be low. MDC runs
+all the time and its pin lags the master's register by one management
+cycle, so a reset at any other moment cuts a high phase short, which the
+MDIO model reports as a fault of its own. An alignment of A ns holds the
+next message of the control stream until A ns after a fall of MDC on side
+0, which puts a command's stage 2, 3 or 4 into a low phase (300, 300 and 250
+ns in the smoke cases).
+
+A core or tx reset comes through a drop and asserts only once the drop has
+drained, so it takes stage 0 and is requested at once. The event
+then passes only if the handshake is busy as the domain's reset asserts or
+becomes busy while the reset is held, which is where a word offered to a
+destination in reset waits.
+
+The event fails the case if the stage is never reached, if the domain's
+reset (``host_rst``, ``core_rst``, ``mgmt_rst`` or ``port_tx_rst[P]``, named
+to the build) does not follow, or if a core or tx reset finds the handshake
+idle throughout. The log names the stage each reset landed in.
+
+``tb mdio_writes=S:N`` fails the case unless exactly N MDIO writes reached a
+PHY on side S, which shows a write that ran twice or not at all. The flash
+has ``flash_commands`` for the same purpose.
 
 MDIO PHYs
 ---------

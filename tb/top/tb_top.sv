@@ -22,6 +22,15 @@ module tb_top;
   real     rx_ppm [PORTS] = '{50.0, -50.0, 80.0, -80.0};
   real     rx_drift [PORTS] = '{20.0, 20.0, 20.0, 20.0};
   longint  timeout_us = 1000;
+  int      mdio_writes_expected [2] = '{-1, -1};
+  int      drain_timeout_needed = -1;
+
+  // the drain time-out the image was built with, 2^N core cycles
+`ifdef TB_DRAIN_TIMEOUT_BITS
+  localparam int DRAIN_TIMEOUT_BUILT = `TB_DRAIN_TIMEOUT_BITS;
+`else
+  localparam int DRAIN_TIMEOUT_BUILT = 21;
+`endif
   int      staging_credit = STAGING_CREDIT;
 
   // capture file
@@ -76,7 +85,12 @@ module tb_top;
   assign hb_data = host_drive ? host_data : 64'bz;
   assign hb_parity = host_drive ? host_parity : 8'bz;
 
+  // The smoke set builds the shorter drain time-out, so that a case can reach it.
+`ifdef TB_DRAIN_TIMEOUT_BITS
+  nic_top #(.DRAIN_TIMEOUT_BITS(`TB_DRAIN_TIMEOUT_BITS)) dut (
+`else
   nic_top dut (
+`endif
     .ref_clk_25     (ref_clk_25),
     .sys_rst_n      (sys_rst_n),
     .host_clk       (host_clk),
@@ -124,12 +138,21 @@ module tb_top;
   bind rx_fifo tb_reset_checks_receive reset_check (
     .rx_clk(rx_clk), .rx_rst(rx_rst), .byte_valid(byte_valid), .frame_end(frame_end),
     .host_clk(host_clk), .host_rst(host_rst), .up_valid(up_valid), .up_ready(up_ready));
+  bind handshake_sync tb_handshake_watch #(.FOUR_PHASE(1'b0)) handshake_watch (
+    .request(request), .request_seen(request_seen), .ack(ack), .ack_seen(ack_seen));
+  bind four_phase_sync tb_handshake_watch #(.FOUR_PHASE(1'b1)) handshake_watch (
+    .request(request), .request_seen(request_seen), .ack(ack), .ack_seen(ack_seen));
   bind ctx_bank tb_context_shadow context_shadow (
     .clk(clk), .write_enable(write_enable), .write_address(write_address), .write_data(write_data));
 
   for (genvar p = 0; p < PORTS; p++) begin : g_transmit_check
     tb_reset_checks_transmit #(.PORT(p)) reset_check (
       .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .tx_rst(`TB_TX_RESET_STATE[p]));
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_reset_log
+    always @(`TB_TX_RESET_STATE[p])
+      $display("[%0.3f us] port %0d reset %s", $realtime / 1000.0, p, `TB_TX_RESET_STATE[p] ? "asserted" : "released");
   end
 
   // A staging beat that meets a full spare register and a full RAM is lost. The credit rule
@@ -273,6 +296,16 @@ module tb_top;
     endcase
   endfunction
 
+  function automatic void phy_rate(int port, bit start);
+    case (port)
+      0: if (start) g_phy[0].phy.rate_start(); else g_phy[0].phy.rate_end();
+      1: if (start) g_phy[1].phy.rate_start(); else g_phy[1].phy.rate_end();
+      2: if (start) g_phy[2].phy.rate_start(); else g_phy[2].phy.rate_end();
+      3: if (start) g_phy[3].phy.rate_start(); else g_phy[3].phy.rate_end();
+      default: ;
+    endcase
+  endfunction
+
   function automatic bit phys_busy();
     return g_phy[0].phy.busy() || g_phy[1].phy.busy() || g_phy[2].phy.busy() || g_phy[3].phy.busy();
   endfunction
@@ -371,8 +404,9 @@ module tb_top;
     end
     if (port_text.len() != 0) begin
       port = int'(parse_number(port_text));
-      if (port < 0 || port >= PORTS || (key != "rxppm" && key != "drift")) parse_error = 1'b1;
-    end else if (key == "rxppm" || key == "drift") begin
+      if (port < 0 || port >= PORTS || (key != "rxppm" && key != "drift" && key != "mdio_writes") ||
+          (key == "mdio_writes" && port > 1)) parse_error = 1'b1;
+    end else if (key == "rxppm" || key == "drift" || key == "mdio_writes") begin
       parse_error = 1'b1;
     end
     if (parse_error) return;
@@ -383,8 +417,10 @@ module tb_top;
       "timeout_us": timeout_us = parse_number(value);
       "flash_commands": flash.expected_commands = int'(parse_number(value));
       "programn": programn_expected = int'(parse_number(value));
+      "drain_timeout_bits": drain_timeout_needed = int'(parse_number(value));
       "rxppm": rx_ppm[port] = real'(parse_number(value));
       "drift": rx_drift[port] = real'(parse_number(value));
+      "mdio_writes": mdio_writes_expected[port] = int'(parse_number(value));
       default: parse_error = 1'b1;
     endcase
   endfunction
@@ -515,6 +551,9 @@ module tb_top;
     if (grant_latency < 0 || grant_latency > GRANT_LIMIT)
       $fatal(1, "grant latency %0d is outside the interface limit of %0d cycles", grant_latency, GRANT_LIMIT);
     if (stall_percent < 0 || stall_percent > 99) $fatal(1, "stall setting %0d is outside 0 to 99", stall_percent);
+    if (drain_timeout_needed >= 0 && drain_timeout_needed != DRAIN_TIMEOUT_BUILT)
+      $fatal(1, "the case needs a drain time-out of 2^%0d core cycles, the image was built with 2^%0d",
+             drain_timeout_needed, DRAIN_TIMEOUT_BUILT);
   endtask
 
   // clocks
@@ -584,6 +623,10 @@ module tb_top;
     for (int i = 0; i < 8; i++) parity[i] = ^data[8*i +: 8];
     return parity;
   endfunction
+
+  // The host grants nothing while upstream_held is set, so the image's upstream messages,
+  // completions and credit updates included, wait in its queues.
+  bit upstream_held = 1'b0;
 
   // host state
   typedef enum int {OWN_HOST, OWN_COUNTING, OWN_GRANTED, OWN_RETURNING} ownership_t;
@@ -818,6 +861,188 @@ module tb_top;
     if (!done) fault("-", $sformatf("unsupported event %s: the image has no pin for it and no force path was given", name));
   endtask
 
+  // Crossing handshakes by name, with the clock domain on each side
+  function automatic int crossing_id(string name, int index);
+    case (name)
+      "frames": return (index >= 0 && index < PORTS) ? index : -1;
+      "mac": return (index >= 0 && index < PORTS) ? 4 + index : -1;
+      "inject": return index == 0 ? 8 : -1;
+      "ecc": return index == 0 ? 9 : -1;
+      "mdio_command": return (index == 0 || index == 1) ? 10 + index : -1;
+      "mdio_result": return (index == 0 || index == 1) ? 12 + index : -1;
+      "flash_command": return index == 0 ? 14 : -1;
+      "flash_result": return index == 0 ? 15 : -1;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string crossing_domain(int id, int side);
+    string source;
+    string destination;
+    case (id)
+      0, 1, 2, 3: begin source = "tx"; destination = "host"; end
+      4, 5, 6, 7, 8: begin source = "host"; destination = "core"; end
+      9: begin source = "core"; destination = "host"; end
+      10, 11, 14: begin source = "host"; destination = "mgmt"; end
+      default: begin source = "mgmt"; destination = "host"; end
+    endcase
+    return side == 0 ? source : destination;
+  endfunction
+
+`ifdef TB_RESET_CHECKS
+`define TB_WATCH(cell) return cell.handshake_watch.stage;
+
+  function automatic int watch_stage(int id);
+    case (id)
+      0: `TB_WATCH(dut.host_interface.lane[0].frames_crossing)
+      1: `TB_WATCH(dut.host_interface.lane[1].frames_crossing)
+      2: `TB_WATCH(dut.host_interface.lane[2].frames_crossing)
+      3: `TB_WATCH(dut.host_interface.lane[3].frames_crossing)
+      4: `TB_WATCH(dut.host_interface.lane[0].mac_crossing)
+      5: `TB_WATCH(dut.host_interface.lane[1].mac_crossing)
+      6: `TB_WATCH(dut.host_interface.lane[2].mac_crossing)
+      7: `TB_WATCH(dut.host_interface.lane[3].mac_crossing)
+      8: `TB_WATCH(dut.host_interface.inject_crossing)
+      9: `TB_WATCH(dut.host_interface.ecc_crossing)
+      10: `TB_WATCH(dut.management_block.mdio_side[0].command_crossing)
+      11: `TB_WATCH(dut.management_block.mdio_side[1].command_crossing)
+      12: `TB_WATCH(dut.management_block.mdio_side[0].result_crossing)
+      13: `TB_WATCH(dut.management_block.mdio_side[1].result_crossing)
+      14: `TB_WATCH(dut.management_block.flash_command_crossing)
+      15: `TB_WATCH(dut.management_block.flash_result_crossing)
+      default: return -1;
+    endcase
+  endfunction
+`undef TB_WATCH
+
+  // the domain resets as the image sees them, 1 while asserted
+  function automatic bit domain_in_reset(string domain, int port);
+    case (domain)
+      "host": return `TB_HOST_RESET_STATE;
+      "core": return `TB_CORE_RESET_STATE;
+      "mgmt": return `TB_MGMT_RESET_STATE;
+      "tx": return `TB_TX_RESET_STATE[port];
+      default: return 1'b0;
+    endcase
+  endfunction
+`else
+  function automatic int watch_stage(int id);
+    return -1;
+  endfunction
+
+  function automatic bit domain_in_reset(string domain, int port);
+    return 1'b0;
+  endfunction
+`endif
+
+  // MDC is free-running and its pin lags the master's register by one management cycle,
+  // so a reset is safe for it only in the first 160 ns of a low phase.
+  realtime mdc_fall [2] = '{0.0, 0.0};
+  bit      mdc_align_hold = 1'b0;
+
+  always @(negedge mdc[0]) mdc_fall[0] = $realtime;
+  always @(negedge mdc[1]) mdc_fall[1] = $realtime;
+
+  function automatic bit mdc_safe();
+    for (int side = 0; side < 2; side++)
+      if (mdc[side] !== 1'b0 || $realtime - mdc_fall[side] >= 160.0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A host or management reset asserts at once, so it is placed when the handshake
+  // reaches the stage asked for. A management reset also waits for MDC and the flash clock
+  // to be low, because one that cuts a clock's high phase short is a fault of its own.
+  // A core or tx reset goes through a port drop and lands microseconds later, so it is
+  // requested at once, and the handshake must be busy as it asserts or while it is held.
+  localparam realtime HANDSHAKE_LIMIT_NS = 200000.0;
+  int handshake_resets_pending = 0;
+
+  task automatic handshake_reset(string crossing, int index, string domain, int stage, int align);
+    int id;
+    int side;
+    bit forced;
+    id = crossing_id(crossing, index);
+    side = -1;
+    if (id >= 0) begin
+      if (crossing_domain(id, 0) == domain) side = 0;
+      else if (crossing_domain(id, 1) == domain) side = 1;
+    end
+    if (side < 0 || stage < 0 || stage > 4 || ((domain == "core" || domain == "tx") && stage != 0)) begin
+      fault("-", $sformatf("unparsed event line: handshake_reset %s %0d %s %0d", crossing, index, domain, stage));
+      return;
+    end
+    if (watch_stage(id) < 0) begin
+      fault("-", "unsupported event handshake_reset: the build has no handshake watch or reset nets");
+      return;
+    end
+    // The next control message waits for an MDC fall and align ns more, which puts the
+    // stage asked for in a low phase of MDC.
+    if (align >= 0) begin
+      mdc_align_hold = 1'b1;
+      fork begin
+        @(negedge mdc[0]);
+        #(real'(align));
+        mdc_align_hold = 1'b0;
+        $display("[%0.3f us] control stream released %0d ns after an MDC fall", $realtime / 1000.0, align);
+      end join_none
+    end
+    handshake_resets_pending++;
+    fork begin
+      realtime limit;
+      int found;
+      bit busy;
+      bit reached;
+      limit = $realtime + HANDSHAKE_LIMIT_NS;
+      found = -1;
+      busy = 1'b0;
+      reached = 1'b0;
+      if (domain == "host" || domain == "mgmt") begin
+        while ($realtime < limit && !(watch_stage(id) == stage && (domain == "host" || (mdc_safe() && !flash_clock))))
+          #0.5;
+        if ($realtime < limit) begin
+          found = watch_stage(id);
+          if (domain == "host") begin
+            host_reset_start(1'b1, 32);
+            next_reset_n = 1'b0;
+            next_hvalid = 1'b0;
+            host_rst_n = 1'b0;
+          end else begin
+            force_reset("mgmt_reset", 0, forced);
+          end
+          limit = $realtime + 1000.0;
+          while ($realtime < limit && !domain_in_reset(domain, index)) #0.5;
+          reached = domain_in_reset(domain, index);
+        end
+      end else begin
+        force_reset(domain == "core" ? "core_reset" : "tx_reset", index, forced);
+        if (forced && domain == "core") for (int p = 0; p < PORTS; p++) mark_port_down(p);
+        if (forced && domain == "tx") mark_port_down(index);
+        while ($realtime < limit && !domain_in_reset(domain, index)) #0.5;
+        reached = domain_in_reset(domain, index);
+        found = watch_stage(id);
+        while (reached && domain_in_reset(domain, index)) begin
+          if (watch_stage(id) != 0) busy = 1'b1;
+          #0.5;
+        end
+      end
+      if (found < 0)
+        fault("-", $sformatf("handshake reset: %s %0d did not reach stage %0d%s within %0.0f us", crossing, index, stage,
+                             domain == "mgmt" ? " with MDC and the flash clock low" : "", HANDSHAKE_LIMIT_NS / 1000.0));
+      else if (!reached)
+        fault("-", $sformatf("handshake reset: the %s reset for %s %0d did not come", domain, crossing, index));
+      else if (found == 0 && !busy)
+        fault("-", $sformatf("handshake reset: the %s reset found %s %0d idle and no word crossed while it was held",
+                             domain, crossing, index));
+      else if (found == 0)
+        $display("[%0.3f us] handshake reset: a word of %s %0d crossed while the %s reset was held", $realtime / 1000.0,
+                 crossing, index, domain);
+      else
+        $display("[%0.3f us] handshake reset: %s reset landed in stage %0d of %s %0d", $realtime / 1000.0,
+                 domain, found, crossing, index);
+      handshake_resets_pending--;
+    end join_none
+  endtask
+
   task automatic run_event(string line);
     string name;
     int port;
@@ -830,6 +1055,15 @@ module tb_top;
     parse_error = 1'b0;
     first = 1'b0;
     first_port = -1;
+
+    // events with a name among their arguments
+    if (name == "handshake_reset") begin
+      $display("[%0.3f us] event %s", $realtime / 1000.0, line.substr(2, line.len() - 1));
+      if (tokens.size() != 6 && tokens.size() != 7) fault("-", $sformatf("unparsed event line: %s", line));
+      else handshake_reset(tokens[2], int'(parse_number(tokens[3])), tokens[4], int'(parse_number(tokens[5])),
+                           tokens.size() == 7 ? int'(parse_number(tokens[6])) : -1);
+      return;
+    end
     for (int i = 2; i < tokens.size() && tokens[i] != "burst"; i++) begin
       if (tokens[i] == "first") begin
         first = 1'b1;
@@ -845,10 +1079,11 @@ module tb_top;
     $display("[%0.3f us] event %s", $realtime / 1000.0, line.substr(2, line.len() - 1));
     case (name)
       "host_reset", "core_reset", "mgmt_reset", "parity_error", "parity_up", "core_pll_loss", "host_pll_loss",
-      "context_save":
+      "context_save", "upstream_hold", "upstream_release", "rate_check":
         if (argument.size() != 0) parse_error = 1'b1;
       "context_compare": foreach (argument[i]) if (argument[i] < 0 || argument[i] >= 1024) parse_error = 1'b1;
       "rx_clock_stop": if (argument.size() != 2 || port < 0 || port >= PORTS) parse_error = 1'b1;
+      "mgmt_reset_mdc": if (argument.size() != 1 || argument[0] < 0 || argument[0] >= 400) parse_error = 1'b1;
       "ecc_inject": if (argument.size() != 4 || port < 0 || port >= 1024) parse_error = 1'b1;
       default: if (argument.size() != 1 || port < 0 || port >= PORTS) parse_error = 1'b1;
     endcase
@@ -874,6 +1109,23 @@ module tb_top;
         lock_loss(name, forced);
         if (forced) host_reset_start(1'b0, LOCK_LOSS_CYCLES);
       end
+      "completions_lost": begin
+        $display("[%0.3f us] port %0d: %0d descriptors without a completion taken as failed", $realtime / 1000.0,
+                 port, descriptor_count[port] - descriptor_done[port]);
+        if (descriptor_done[port] < descriptor_count[port]) descriptor_done[port] = descriptor_count[port];
+      end
+      // management reset N ns after an MDC fall on side 0, to place it in a chosen phase of MDC
+      "mgmt_reset_mdc": fork begin
+        bit done;
+        @(negedge mdc[0]);
+        #(real'(argument[0]));
+        force_reset("mgmt_reset", 0, done);
+        $display("[%0.3f us] management reset %0d ns after an MDC fall", $realtime / 1000.0, argument[0]);
+      end join_none
+      "upstream_hold": upstream_held = 1'b1;
+      "upstream_release": upstream_held = 1'b0;
+      "rate_watch": phy_rate(port, 1'b1);
+      "rate_check": for (int p = 0; p < PORTS; p++) phy_rate(p, 1'b0);
       "context_save": begin
         context_saves++;
         check_context_answers(context_saves + context_compares);
@@ -1113,7 +1365,7 @@ module tb_top;
     int port;
     logic [63:0] header;
     if (control_position >= control_kind.size() || control_blocked >= 0 || event_beats.size() != 0 ||
-        first_mgmt_armed) return 1'b0;
+        first_mgmt_armed || mdc_align_hold) return 1'b0;
     case (control_kind[control_position])
       // A descriptor with a burst waits until every earlier burst of its port
       // has gone, so its burst is next in line when the descriptor leaves.
@@ -1416,7 +1668,7 @@ module tb_top;
 
     // bus ownership
     case (ownership)
-      OWN_HOST: if (seen_req) begin
+      OWN_HOST: if (seen_req && !upstream_held) begin
         grant_count = grant_latency;
         ownership = OWN_COUNTING;
       end
@@ -1516,7 +1768,8 @@ module tb_top;
     forever begin
       #1000.0;
       if (control_position >= control_kind.size() && send_source < 0 && event_beats.size() == 0 &&
-          armed.size() == 0 && control_blocked < 0 && parity_watch == 0 &&
+          armed.size() == 0 && control_blocked < 0 && parity_watch == 0 && handshake_resets_pending == 0 &&
+          !upstream_held &&
           !parity_flip_pending && !upstream_flip_pending && !upstream_broken && !reset_after_return &&
           !completions_due() && !phys_busy() && host_reset_left == 0 &&
           burst_length[0].size() + burst_length[1].size() + burst_length[2].size() + burst_length[3].size() == 0 &&
@@ -1542,6 +1795,12 @@ module tb_top;
     if (programn_pulses != programn_expected)
       fault("-", $sformatf("%0d PROGRAMN pulses, the case expects %0d", programn_pulses, programn_expected));
     if (programn_fall >= 0.0) fault("-", "programn_drive still low at the end of the case");
+    if (mdio_writes_expected[0] >= 0 && g_mdio[0].bus.writes_seen != mdio_writes_expected[0])
+      fault("A", $sformatf("%0d MDIO writes reached a PHY, the case expects %0d", g_mdio[0].bus.writes_seen,
+                           mdio_writes_expected[0]));
+    if (mdio_writes_expected[1] >= 0 && g_mdio[1].bus.writes_seen != mdio_writes_expected[1])
+      fault("B", $sformatf("%0d MDIO writes reached a PHY, the case expects %0d", g_mdio[1].bus.writes_seen,
+                           mdio_writes_expected[1]));
     finished = 1'b1;
     if (context_answers != CONTEXT_WORDS * (context_saves + context_compares))
       fault("-", $sformatf("context check: %0d answers from the word banks, expected %0d",
