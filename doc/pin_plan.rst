@@ -121,9 +121,9 @@ What the board must provide
   so neither clock may carry a delay line on the board.
 * Pull-ups on ``mdio[0]`` and ``mdio[1]``, whose pads have no pull, on
   PROGRAMN, because ``programn_drive`` floats once configuration starts, and
-  on ``phy_int_n[3:0]``. The interrupt pads keep their default weak pull-down,
-  so their pull-up must be strong enough to hold the line above the 2.5 V
-  input threshold against it.
+  on ``phy_int_n[3:0]``. The LPF gives the interrupt pads the device's weak
+  pull-up (PULLMODE=UP), so an unfitted board resistor leaves the line
+  inactive, but the weak pull-up alone is too slow for an open-drain line.
 * A 16 MB SPI NOR flash at 3.3 V on the bank 8 pins in the table, with its
   clock on the dedicated CCLK pin (the image drives it through USRMCLK), the
   CFG pins strapped for master SPI boot, and PROGRAMN reachable from
@@ -132,11 +132,12 @@ What the board must provide
 Drive, slew and termination
 ---------------------------
 
-The LPF sets only the site and IO_TYPE of each pin. nextpnr-ecp5 writes a
+The LPF sets the site and IO_TYPE of each pin, and PULLMODE=UP on the four
+PHY interrupt inputs, which are open-drain. nextpnr-ecp5 writes a
 drive, slew, pull or termination fuse only when the constraints ask for one,
 so every pad keeps its fuse defaults from the Project Trellis database (PIC
 tiles): slew SLOW, pull DOWN and termination OFF, with the drive of its
-IO_TYPE. The exception is the ``BB`` pads of the host bus data and parity
+IO_TYPE. The exceptions are the interrupt inputs and the ``BB`` pads of the host bus data and parity
 and of MDIO, to which synthesis gives PULLMODE NONE. The pin table shows
 these values, and ``--`` where the LPF sets no drive. Signal integrity with
 the default drive has not been simulated.
@@ -274,9 +275,9 @@ T19   3     --                        rgmii_txd[14]    out    LVCMOS25  --     S
 R18   3     --                        rgmii_txd[15]    out    LVCMOS25  --     SLOW  DOWN  OFF
 U19   3     --                        rgmii_tx_ctl[3]  out    LVCMOS25  --     SLOW  DOWN  OFF
 T18   3     --                        phy_rst_n[2]     out    LVCMOS25  --     SLOW  DOWN  OFF
-U18   3     --                        phy_int_n[2]     in     LVCMOS25  --     SLOW  DOWN  OFF
+U18   3     --                        phy_int_n[2]     in     LVCMOS25  --     SLOW  UP    OFF
 U17   3     --                        phy_rst_n[3]     out    LVCMOS25  --     SLOW  DOWN  OFF
-U16   3     LRC_GPLL0T_IN             phy_int_n[3]     in     LVCMOS25  --     SLOW  DOWN  OFF
+U16   3     LRC_GPLL0T_IN             phy_int_n[3]     in     LVCMOS25  --     SLOW  UP    OFF
 P16   3     VREF1_3                   free
 R17   3     --                        free
 T17   3     LRC_GPLL0C_IN             free
@@ -308,9 +309,9 @@ N2    6     --                        rgmii_txd[6]     out    LVCMOS25  --     S
 M1    6     --                        rgmii_txd[7]     out    LVCMOS25  --     SLOW  DOWN  OFF
 L1    6     --                        rgmii_tx_ctl[1]  out    LVCMOS25  --     SLOW  DOWN  OFF
 N1    6     --                        phy_rst_n[0]     out    LVCMOS25  --     SLOW  DOWN  OFF
-P1    6     --                        phy_int_n[0]     in     LVCMOS25  --     SLOW  DOWN  OFF
+P1    6     --                        phy_int_n[0]     in     LVCMOS25  --     SLOW  UP    OFF
 P2    6     --                        phy_rst_n[1]     out    LVCMOS25  --     SLOW  DOWN  OFF
-P4    6     LLC_GPLL0C_IN             phy_int_n[1]     in     LVCMOS25  --     SLOW  DOWN  OFF
+P4    6     LLC_GPLL0C_IN             phy_int_n[1]     in     LVCMOS25  --     SLOW  UP    OFF
 K5    6     VREF1_6                   free
 L5    6     --                        free
 B5    7     --                        sys_rst_n        in     LVCMOS25  --     SLOW  DOWN  OFF

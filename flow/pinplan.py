@@ -88,7 +88,9 @@ def main():
     for name, site in plan:
         standard = VCCIO_STANDARD[BANK_VCCIO[pins[site]["bank"]]]
         lines.append(f'LOCATE COMP "{name}" SITE "{site}";')
-        lines.append(f'IOBUF PORT "{name}" IO_TYPE={standard};')
+        # open-drain interrupt: the pad's default pull-down would fight the board's pull-up
+        pull = " PULLMODE=UP" if name.startswith("phy_int_n") else ""
+        lines.append(f'IOBUF PORT "{name}" IO_TYPE={standard}{pull};')
     out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "constraints", "nic.lpf")
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
