@@ -10,7 +10,8 @@ module async_fifo #(
   parameter int ADDR_BITS = 4,
   parameter bit BLOCK     = 1'b0,
   parameter int HOLD      = 2,
-  parameter bit WRITE_REG = 1'b1
+  parameter bit WRITE_REG = 1'b1,
+  parameter bit READ_REG  = 1'b0
 ) (
   input  logic                 wr_clk,
   input  logic                 wr_rst,
@@ -265,6 +266,26 @@ module async_fifo #(
           hold_data[slot] <= hold_data[slot + 1];
       if (fetched)
         hold_data[$clog2(HOLD)'(held - 2'(pop))] <= ram_data;
+    end
+  end else if (READ_REG) begin : staged
+    // One output register behind the LUT RAM. The RAM is read only into an empty register,
+    // so rd_ready reaches the register alone and never the pointer or the waiting flag.
+    // An entry therefore takes two cycles to follow a pop, which a reader of messages of
+    // three beats or more never sees.
+    logic             staged_valid;
+    logic [WIDTH-1:0] staged_data;
+
+    assign advance  = available && !staged_valid;
+    assign rd_valid = staged_valid && rd_open && !writer_request_seen;
+    assign rd_data  = staged_data;
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_rst || !rd_open || writer_request_seen)
+        staged_valid <= 1'b0;
+      else
+        staged_valid <= advance || (staged_valid && !rd_ready);
+      if (advance)
+        staged_data <= ram_data;
     end
   end else begin : direct
     // LUT RAM is read combinationally, so the head entry is shown straight from it.

@@ -229,7 +229,7 @@ module host_if (
       .rd_data  ({stage_header[port], stage_data[port]})
     );
 
-    async_fifo #(.WIDTH(192), .ADDR_BITS(4), .BLOCK(1'b0)) completions (
+    async_fifo #(.WIDTH(192), .ADDR_BITS(4), .BLOCK(1'b0), .READ_REG(1'b1)) completions (
       .wr_clk   (core_clk),
       .wr_rst   (port_core_rst[port]),
       .wr_open  (),
@@ -447,7 +447,7 @@ module host_if (
 
   // The host has at most 16 configuration writes outstanding until their completions,
   // so 32 entries can never overflow even though the store gives no backpressure.
-  async_fifo #(.WIDTH(15), .ADDR_BITS(5), .BLOCK(1'b0)) cfg_done (
+  async_fifo #(.WIDTH(15), .ADDR_BITS(5), .BLOCK(1'b0), .READ_REG(1'b1)) cfg_done (
     .wr_clk   (core_clk),
     .wr_rst   (cfg_core_rst),
     .wr_open  (),
