@@ -274,6 +274,7 @@ module host_regs (
     if (rst) begin
       drop_timer   <= '0;
       drop_request <= '0;
+      dropping     <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin
         if (write_hit_control && reg_data[port])
@@ -281,15 +282,14 @@ module host_regs (
         else if (drop_timer[port] != '0)
           drop_timer[port] <= drop_timer[port] - 6'd1;
         drop_request[port] <= drop_timer[port] != '0;
+        dropping[port]     <= (write_hit_control && reg_data[port]) || drop_timer[port] > 6'd1;
       end
     end
   end
 
   // The parser refuses the port from the message after the command on, two cycles
-  // before the reset reaches the queues.
-  for (genvar port = 0; port < 4; port++) begin : drop_window
-    assign dropping[port] = drop_timer[port] != '0;
-  end
+  // before the reset reaches the queues. Its gate sees the drop level from a flip-flop,
+  // which is set from the timer's next value and so equals drop_timer != 0 in every cycle.
 
   assign port_up_command = write_hit_control ? reg_data[7:4] : 4'd0;
 
