@@ -133,7 +133,6 @@ module host_upstream (
   logic [1:0]   cpl_index, credit_index, rx_index;
   logic [3:0][63:0]  cpl_headers;
   logic [3:0][127:0] cpl_payloads;
-  logic [127:0]      cpl_payload;
   logic [31:0]  credit_chosen;
   logic         winner_is_rx, chosen_is_rx;
   logic [63:0]  rx_beat;
@@ -178,8 +177,26 @@ module host_upstream (
     rx_index      <= winner_rx;
   end
 
+  // The rest of a fixed message is selected a cycle ahead too, so a boundary only chooses
+  // between this register and the credit counts. The counts stay live, because the count
+  // that leaves must be exactly the one recorded as reported.
+  logic         chosen_is_cpl, chosen_is_credit;
+  logic [11:0]  chosen_length;
+  logic [127:0] chosen_payload;
+
+  always_ff @(posedge clk) begin
+    chosen_is_cpl    <= winner < source_t'(FIRST_CFG);
+    chosen_is_credit <= winner >= source_t'(FIRST_CREDIT) && winner < source_t'(FIRST_RX);
+    chosen_length    <= winner < source_t'(FIRST_CREDIT) ? 12'd2 : 12'd1;
+    if (winner < source_t'(FIRST_CFG))
+      chosen_payload <= {cpl_payloads[winner_cpl][63:0], cpl_payloads[winner_cpl][127:64]};
+    else if (winner == source_t'(READ_SOURCE))
+      chosen_payload <= {64'd0, read_data};
+    else
+      chosen_payload <= '0;
+  end
+
   assign cpl_index     = chosen[1:0];
-  assign cpl_payload   = cpl_payloads[cpl_index];
   assign credit_chosen = credit_counts[credit_index];
 
   // A receive stream can vanish when its source is reset, so its header is checked live.
@@ -274,21 +291,13 @@ module host_upstream (
       // The rest of the chosen message is loaded at every boundary, whether it starts or
       // not, which keeps the start decision off these wide registers.
       if (boundary) begin
-        if (chosen < source_t'(FIRST_CFG)) begin
-          remaining     <= 12'd2;
-          pending_beats <= cpl_zero[cpl_index] ? '0 : {cpl_payload[63:0], cpl_payload[127:64]};
-        end else if (chosen == source_t'(FIRST_CFG)) begin
-          remaining     <= 12'd2;
-          pending_beats <= '0;
-        end else if (chosen < source_t'(FIRST_RX)) begin
-          remaining     <= 12'd1;
+        remaining <= chosen_is_rx ? rx_beat[47:36] : chosen_length;
+        if (chosen_is_credit)
           pending_beats <= {64'd0, credit_chosen, 32'd0};
-        end else if (chosen_is_rx) begin
-          remaining     <= rx_beat[47:36];
-        end else begin
-          remaining     <= 12'd1;
-          pending_beats <= {64'd0, read_data};
-        end
+        else if (chosen_is_cpl && cpl_zero[cpl_index])
+          pending_beats <= '0;
+        else
+          pending_beats <= chosen_payload;
       end
 
       if (fixed_start) begin
