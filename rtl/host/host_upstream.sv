@@ -127,10 +127,11 @@ module host_upstream (
   // ahead, so a message start only chooses between registers. A receive stream's header
   // is the head of its FIFO's output queue, which is a register too.
   source_t      chosen;
-  logic         chosen_found;
+  logic         chosen_go;
+  logic [SOURCES-1:0] chosen_select;
   logic [63:0]  chosen_header, winner_header;
   logic [1:0]   winner_cpl, winner_credit, winner_rx;
-  logic [1:0]   cpl_index, credit_index, rx_index;
+  logic [1:0]   credit_index, rx_index;
   logic [3:0][63:0]  cpl_headers;
   logic [3:0][127:0] cpl_payloads;
   logic [31:0]  credit_chosen;
@@ -160,17 +161,14 @@ module host_upstream (
 
   // The registered offer of the chosen source is taken from the live offers a cycle
   // early, which gives exactly the same bit as indexing the registered offers with chosen.
-  logic chosen_offered;
-
+  // The chosen source is also kept one-hot, so each pop is a single gate behind the start.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      chosen_found   <= 1'b0;
-      chosen_offered <= 1'b0;
-    end else begin
-      chosen_found   <= winner_found;
-      chosen_offered <= offered[winner];
-    end
+    if (rst)
+      chosen_go <= 1'b0;
+    else
+      chosen_go <= winner_found && offered[winner];
     chosen        <= winner;
+    chosen_select <= SOURCES'(1) << winner;
     chosen_header <= winner_header;
     chosen_is_rx  <= winner_is_rx;
     credit_index  <= winner_credit;
@@ -179,16 +177,16 @@ module host_upstream (
 
   // The rest of a fixed message is selected a cycle ahead too, so a boundary only chooses
   // between this register and the credit counts. The counts stay live, because the count
-  // that leaves must be exactly the one recorded as reported.
-  logic         chosen_is_cpl, chosen_is_credit;
+  // that leaves must be exactly the one recorded as reported. A refused completion's
+  // payload is cleared here, in the same cycle as its header is taken.
+  logic         chosen_is_credit;
   logic [11:0]  chosen_length;
   logic [127:0] chosen_payload;
 
   always_ff @(posedge clk) begin
-    chosen_is_cpl    <= winner < source_t'(FIRST_CFG);
     chosen_is_credit <= winner >= source_t'(FIRST_CREDIT) && winner < source_t'(FIRST_RX);
     chosen_length    <= winner < source_t'(FIRST_CREDIT) ? 12'd2 : 12'd1;
-    if (winner < source_t'(FIRST_CFG))
+    if (winner < source_t'(FIRST_CFG) && !cpl_zero[winner_cpl])
       chosen_payload <= {cpl_payloads[winner_cpl][63:0], cpl_payloads[winner_cpl][127:64]};
     else if (winner == source_t'(READ_SOURCE))
       chosen_payload <= {64'd0, read_data};
@@ -196,20 +194,19 @@ module host_upstream (
       chosen_payload <= '0;
   end
 
-  assign cpl_index     = chosen[1:0];
   assign credit_chosen = credit_counts[credit_index];
 
   // A receive stream can vanish when its source is reset, so its header is checked live.
-  logic stream_ready;
+  logic launch;
 
-  assign stream_ready = !chosen_is_rx || up_valid[rx_index];
 
   assign boundary     = bus_state == SEND && !active;
   assign waiting_done = bus_state == REQUEST && in_grant;
-  assign start        = boundary && beats_sent < 9'(GRANT_BEATS) && chosen_found && chosen_offered && stream_ready;
+  assign launch       = boundary && beats_sent < 9'(GRANT_BEATS) && chosen_go;
+  assign start        = fixed_start || stream_start;
   assign stop         = boundary && (beats_sent >= 9'(GRANT_BEATS) || !any_offer);
-  assign fixed_start  = start && !chosen_is_rx;
-  assign stream_start = start && chosen_is_rx;
+  assign fixed_start  = launch && !chosen_is_rx;
+  assign stream_start = launch && chosen_is_rx && up_valid[rx_index];
   assign rx_port      = 2'(current - source_t'(FIRST_RX));
 
   // One select serves the stream and its header, by the chosen source at a boundary
@@ -229,18 +226,14 @@ module host_upstream (
     if (fixed_start) begin
       next_valid = 1'b1;
       next_beat  = chosen_header;
-      if (chosen < source_t'(FIRST_CFG))
-        cpl_pop[cpl_index] = 1'b1;
-      else if (chosen == source_t'(FIRST_CFG))
-        cfg_pop = 1'b1;
-      else if (chosen < source_t'(FIRST_RX))
-        credit_sent[credit_index] = 1'b1;
-      else
-        read_pop = 1'b1;
+      cpl_pop     = chosen_select[FIRST_CFG-1:0];
+      cfg_pop     = chosen_select[FIRST_CFG];
+      credit_sent = chosen_select[FIRST_RX-1:FIRST_CREDIT];
+      read_pop    = chosen_select[READ_SOURCE];
     end else if (stream_start) begin
       next_valid = 1'b1;
       next_beat  = rx_beat;
-      up_ready[rx_index] = 1'b1;
+      up_ready   = chosen_select[READ_SOURCE-1:FIRST_RX];
     end else if (active && !streaming) begin
       next_valid = 1'b1;
       next_beat  = pending_beats[0];
@@ -292,12 +285,7 @@ module host_upstream (
       // not, which keeps the start decision off these wide registers.
       if (boundary) begin
         remaining <= chosen_is_rx ? rx_beat[47:36] : chosen_length;
-        if (chosen_is_credit)
-          pending_beats <= {64'd0, credit_chosen, 32'd0};
-        else if (chosen_is_cpl && cpl_zero[cpl_index])
-          pending_beats <= '0;
-        else
-          pending_beats <= chosen_payload;
+        pending_beats <= chosen_is_credit ? {64'd0, credit_chosen, 32'd0} : chosen_payload;
       end
 
       if (fixed_start) begin
