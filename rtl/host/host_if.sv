@@ -380,7 +380,16 @@ module host_if (
     end
 
     assign credit_counts[port] = {desc_count, stage_count};
-    assign port_accepting[port] = queues_open && open_sent && gate_open && !dropping[port];
+    // The live queue state is left out to keep it off the parser's path. open_sent falls
+    // in the cycle after the queues close, and a port's queues are only reset once its gate
+    // has closed, or together with the host domain, which closes the gate at the same edge.
+    assign port_accepting[port] = open_sent && gate_open && !dropping[port];
+
+`ifndef SYNTHESIS
+    always @(posedge host_clk)
+      if (!host_rst && port_accepting[port] && !queues_open)
+        $error("host_if: port %0d accepts while its queues are closed", port);
+`endif
 
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_sync #(.WIDTH(32)) frames_crossing (
