@@ -101,7 +101,7 @@ module async_fifo #(
   assign wr_open      = writer_state == W_RUN;
   assign wr_ready     = wr_open && !full && !reader_request_seen;
   assign write_enable = wr_valid && wr_ready;
-  assign write_next   = write_pointer + pointer_t'(write_enable);
+  assign write_next   = write_enable ? write_pointer + 1'b1 : write_pointer;
   assign wr_taken     = read_seen;
 
   // A commit is published from the registered pointer in the next cycle, which keeps the
@@ -174,9 +174,14 @@ module async_fifo #(
 
   // Whether an entry waits is registered from the next read pointer, so the output valid
   // and the pointer enable start from flip-flops. It compares with the write pointer
-  // seen one cycle earlier, which can only delay an entry by a cycle.
+  // seen one cycle earlier, which can only delay an entry by a cycle. Both compares are
+  // formed ahead of advance, which only picks one.
+  pointer_t read_step;
+
+  assign read_step = read_pointer + 1'b1;
+
   always_ff @(posedge rd_clk)
-    waiting <= read_pointer + pointer_t'(advance) != write_seen;
+    waiting <= advance ? read_step != write_seen : read_pointer != write_seen;
 
   assign rd_open   = reader_state == R_RUN;
   assign available = rd_open && !writer_request_seen && waiting;
@@ -203,7 +208,7 @@ module async_fifo #(
             read_gray    <= '0;
           end else begin
             if (advance)
-              read_pointer <= read_pointer + 1'b1;
+              read_pointer <= read_step;
             read_gray <= to_gray(read_pointer);
           end
         end
