@@ -1,7 +1,7 @@
 #!/bin/bash
 # Out-of-context timing of the units that place without pins, three seeds each, side by side.
 # tx_back and host_if instantiate ODDRX1F/IDDRX1F, which nextpnr places only on constrained pins,
-# so they are timed in the full image instead.
+# so host_if is timed on its pins by flow/ooc_host.sh and tx_back in the full image.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 status=0
