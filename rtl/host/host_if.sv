@@ -380,9 +380,9 @@ module host_if (
     end
 
     assign credit_counts[port] = {desc_count, stage_count};
-    // The live queue state is left out to keep it off the parser's path. open_sent falls
-    // in the cycle after the queues close, and a port's queues are only reset once its gate
-    // has closed, or together with the host domain, which closes the gate at the same edge.
+    // The live queue state is left out to keep it off the parser's path. open_sent is
+    // cleared with the queues, and a port's queues are only reset once its gate has closed,
+    // or together with the host domain, which closes the gate at the same edge.
     assign port_accepting[port] = open_sent && gate_open && !dropping[port];
 
 `ifndef SYNTHESIS

@@ -196,9 +196,7 @@ module host_upstream (
 
   assign credit_chosen = credit_counts[credit_index];
 
-  // A receive stream can vanish when its source is reset, so its header is checked live.
   logic launch;
-
 
   assign boundary     = bus_state == SEND && !active;
   assign waiting_done = bus_state == REQUEST && in_grant;
@@ -206,6 +204,8 @@ module host_upstream (
   assign start        = fixed_start || stream_start;
   assign stop         = boundary && (beats_sent >= 9'(GRANT_BEATS) || !any_offer);
   assign fixed_start  = launch && !chosen_is_rx;
+
+  // A receive stream can vanish when its source is reset, so its header is checked live.
   assign stream_start = launch && chosen_is_rx && up_valid[rx_index];
   assign rx_port      = 2'(current - source_t'(FIRST_RX));
 
@@ -284,7 +284,7 @@ module host_upstream (
       // The rest of the chosen message is loaded at every boundary, whether it starts or
       // not, which keeps the start decision off these wide registers.
       if (boundary) begin
-        remaining <= chosen_is_rx ? rx_beat[47:36] : chosen_length;
+        remaining     <= chosen_is_rx ? rx_beat[47:36] : chosen_length;
         pending_beats <= chosen_is_credit ? {64'd0, credit_chosen, 32'd0} : chosen_payload;
       end
 
