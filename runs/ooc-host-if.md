@@ -56,3 +56,199 @@ The trial change to `async_fifo` above (full flag registered, raised one entry
 early when a write is under way) was taken into `rtl/common/async_fifo.sv` in
 commit 17d9630, after the six top-level cases above passed with it again
 against that tree. Its rewind-after-overrun case is still unchecked.
+
+## Host clock at a third above 125 MHz
+
+Run F of the full image (runs/pnr-full.md) missed the host clock on every
+seed, at 108.17 to 114.63 MHz. Its worst paths ran from the upstream
+arbiter's start decision into the registered `waiting` flags of the
+completion and configuration-completion FIFOs, and on seed 1 from the
+register file's drop timer into the parser's accept. Each was three quarters
+routing. We cut them in six RTL commits, b823c34 to c30d717, and timed
+host_if in the pinned wrapper after each, aiming at 166 MHz on three seeds.
+
+### Wrapper and commands
+
+The wrapper is now in the repository as `flow/host_wrap.sv`, and
+`flow/ooc_host.sh` synthesizes and places it. `flow/ooc.sh` can't be used for
+host_if, because it runs nextpnr with `--out-of-context` and the bus
+registers are I/O cells. The script cuts the wrapper's LPF from
+`constraints/nic.lpf` by port name and sets the host clock's `FREQUENCY` to
+the target. The committed wrapper differs from the build-area one in a single
+place. Its receive stand-in used to form `up_data` and `up_last` from its
+beat counter through compares, and at c30d717 that stand-in logic was on the
+worst path of seeds 1 and 3. It now shows them from flip-flops and moves them
+on with `up_ready`, as the receive FIFO's output queue does.
+
+All runs used yosys 0.69 and nextpnr-ecp5 0.11.1 on 2026-12-21, with the
+three seeds of a commit side by side, each in its own folder:
+
+    flow/ooc_host.sh build/ooc_host/sSEED 166 SEED
+
+The step runs used the build-area wrapper with the 125 MHz `FREQUENCY` of
+nic.lpf, through the commands at the top of this record on a copy of rtl/
+from each commit. On ffc1251 that wrapper gave the same figures to the
+hundredth at 125 and at 166 MHz on all three seeds, so the target does not
+change these runs.
+
+### Causes and fixes
+
+Completion FIFOs (b823c34). A start popped a completion FIFO in the same
+cycle, and the pop ran through the FIFO's read pointer increment into its
+registered `waiting` flag. `async_fifo` has a new parameter `READ_REG`, off by
+default, which puts a one-entry register behind the LUT RAM. The RAM is read
+only into an empty register, so the arbiter's pop reaches that register and
+nothing else. An entry follows a pop two cycles later. Every completion and
+configuration completion is three beats long, so the arbiter finds the next
+entry in place by its next boundary. `rd_valid` is still gated with `rd_open`
+and the writer's reset request, so a reset closes it in the same cycle as
+before. The four completion FIFOs and `cfg_done` use it, which costs 783
+flip-flops (placed TRELLIS_FF of the build-area wrapper from 7,050 to
+7,838).
+
+Drop level (5aedb98). `dropping` is now a flip-flop in host_regs, loaded
+with `(write to CONTROL with the port's bit) || drop_timer > 1`, which is
+exactly `drop_timer != 0` of the next cycle. The parser's gate thus shuts in
+the same cycle as before, and the one-cycle-later gate that a plain register
+would have cost does not arise. As before, the command's payload beat is at
+the parser in cycle P, the register file takes the write in P+1 and the gate
+is shut from P+2. A header in P+1, right behind the command with no idle
+beat, is therefore still accepted. That was so before this change too. Read
+literally, the specification's rule that the host side refuses from the next
+burst header on would refuse that header as well. We have not run a case
+that sends a burst header right behind the drop command.
+
+Arbiter payload (7e072fc, dad8e95). The boundary loaded `pending_beats`
+through the completion select by `chosen`. The payload and length of a fixed
+message are now selected a cycle ahead into `chosen_payload` and
+`chosen_length`, like the header. On its own this was worse (126.87 and
+124.50 MHz on seeds 1 and 2), because the refused-completion flag
+`cpl_zero` still came live from the gate into a 128-bit select. It is now
+applied when the payload is taken, in the same cycle as the header, so the
+boundary only chooses between `chosen_payload` and the credit counts. The
+counts stay live, because the count that leaves must be the one recorded as
+reported. The chosen source is also kept one-hot, so every pop is one gate
+behind the start. The round robin itself is unchanged and every queue still
+pops in its own order. Only the timing of an offer moves, because a
+completion now reaches the arbiter a cycle after it reaches the FIFO's
+output, and the order between sources was free before.
+
+Port gate (3e76260). The parser's `port_accepting` took each port's live
+queue state (`wr_open` and `rd_open` of three FIFOs, placed at their RAMs)
+into the accept and write decisions. It now uses `open_sent`, `gate_open` and
+`dropping` only. `open_sent` is cleared with the queues, and a port's queues
+are reset only once its gate has closed (the drop sequence waits for the
+closed gate) or together with the host domain, which closes the gate at the
+same edge. A simulation check in host_if stops the testbench if a port
+accepts while its queues are closed. To see it fire, we broke a copy so that
+the gate ignores the sequencer's drop level, the sequencer does not wait for
+the closed gate and the credit state is not cleared by a port reset.
+smoke_link_loss_mid_record then stopped:
+
+    %Error: host_if.sv:391: Assertion failed in tb_top.dut.host_interface.lane[2]: host_if: port 2 accepts while its queues are closed
+
+The same copy with only the first two faults passed, because the port reset
+clears `open_sent` at the same edge as the queues close.
+
+FIFO enables (c30d717). `async_fifo` now forms `read_pointer + 1`,
+`write_pointer + 1` and both `waiting` compares ahead of the enables, which
+only pick one, so no enable enters a carry chain. This is the same logic.
+
+One more change was tried and not kept. Counting the granted beats from the
+output stage took the count's enable off the start decision, but the limit
+check then added two inputs to the start, and the committed wrapper gave
+159.11, 148.50 and 160.77 MHz against 169.55, 164.10 and 170.10 without it.
+
+### Results
+
+Host clock, routed maximum frequency in MHz. Every run exited with status 0,
+or 1 where the host clock missed the 166 MHz target.
+
+| RTL | Wrapper, target | Seed 1 | Seed 2 | Seed 3 | Worst path (seed) |
+|---|---|---|---|---|---|
+| ffc1251 | build area, 125 | 142.33 | 143.55 | 142.96 | start into `cfg_done.waiting` (1), gate into `completions.waiting` (2), context write into `cfg_writes` write pointer (3) |
+| b823c34 | build area, 125 | 140.53 | 142.86 | 151.65 | `chosen` through the payload select (1), drop timer into the parser (2), `rd_open` into `completions.waiting` (3) |
+| 5aedb98 | build area, 125 | 144.95 | 138.37 | 149.43 | start into the credit flags (1), FIFO state through `port_accepting` into the parser (2, 3) |
+| 7e072fc | build area, 125 | 126.87 | 124.50 | 136.76 | gate through `cpl_zero` into `pending_beats` (1, 2), `rd_open` into `completions.waiting` (3) |
+| 3e76260 and the `waiting` half of c30d717 | build area, 125 | 153.63 | 163.37 | 161.50 | context write into `cfg_writes` write pointer (1, 2), staging full flag (3) |
+| c30d717 | build area, 166 | 164.91 | 158.13 | 170.24 | stand-in beat into `stage_beat` (1, 3), start into `beats_sent` (2) |
+| ffc1251 | committed, 166 | 142.90 | 131.82 | 135.70 | start into `cfg_done.waiting` (1), gate through the refused-completion select into `completions.waiting` (2, 3) |
+| c30d717 | committed, 166 | 169.55 | 164.10 | 170.10 | see below |
+
+On ffc1251 the committed wrapper shows the paths of run F, from the start
+decision and the refused-completion mode through a FIFO's pop into its
+`waiting` flag:
+
+    seed 1  7.00 ns (4.71 routing)  upstream.beats_sent -> start -> cfg_done pop -> read pointer step -> cfg_done.waiting
+    seed 2  7.59 ns (5.63 routing)  lane[3].reset_seen -> refused mode -> completions pop -> read pointer step -> lane[3].completions.waiting
+
+At c30d717 with the committed wrapper the placed design has 9,098
+TRELLIS_COMB, 8,042 TRELLIS_FF and 40 DP16KD, against 9,262, 7,106 and 40
+at ffc1251, stand-ins included. Most of the added flip-flops are the output
+registers of the completion FIFOs. Seeds 1 and 3 meet 166 MHz and seed 2
+misses it by 0.07 ns:
+
+    seed 1  5.90 ns (4.78 routing)  parser.reg_write -> cfg_writes write enable -> cfg_writes.full
+    seed 2  6.09 ns (4.79 routing)  lane[0].gate_open -> cpl_zero -> winner's payload select -> upstream.chosen_payload
+    seed 3  5.88 ns (4.57 routing)  upstream.winner -> winner's payload select -> upstream.chosen_payload
+
+The path that stops seed 2 is the refused-completion flag, a decode of the
+port gate, into the 128-bit payload select. Keeping that flag in a register
+of its own, set from the gate's next state, is the next step. After it the
+start decision's fan-out to the pops of fourteen sources (credit flags,
+receive FIFOs, output registers) is what is left, at 5.9 to 6.3 ns in these
+runs.
+
+### Tests
+
+Each RTL commit was run before it was made with `make lint` and the cases
+below, on a copy of the tree, and every case passed all four steps.
+
+| Commit | Cases |
+|---|---|
+| b823c34 | smoke_mixed_ports, smoke_config_refused, smoke_reset_host, smoke_rx_traffic, smoke_ecc, smoke_drop_mid_record |
+| 5aedb98 | smoke_drop_mid_record, smoke_drop_mid_burst, smoke_drop_context, smoke_drop_first, cx_drop_after_commit, cx_drop_after_commit_delays, cx_drop_at_tag_delays, cx_drop_with_read_in_flight, cx_stale_burst_after_drop, smoke_link_flap, smoke_mixed_ports |
+| 7e072fc | smoke_mixed_ports, smoke_rx_traffic, smoke_raw_and_registers, smoke_config_refused, smoke_drop_first, smoke_reset_host, smoke_mdio_registers, smoke_flash_update, smoke_n_descriptors_full_fifo |
+| dad8e95, 3e76260 | the first twelve cases below, on both commits together with the `waiting` half of c30d717 |
+| c30d717 | smoke_mixed_ports, smoke_rx_traffic, smoke_raw_and_registers, smoke_config_refused, smoke_drop_first, smoke_reset_host, smoke_drop_mid_burst, smoke_link_flap, smoke_reset_core, smoke_n_descriptors_full_fifo, cx_stale_burst_after_drop, smoke_pll_loss_host, smoke_straddle |
+
+At fc52ed5, whose RTL differs from c30d717 in comments only, `make lint`
+passes and `TB_BUILD=build/sim bash tb/top/run_set.sh smoke 2` passes 64 of
+the 65 cases, with smoke_reset_mgmt_first failing as listed. The same set at
+c30d717, before the miss was listed, gave the same 64 passes and that one
+failure.
+
+smoke_reset_mgmt_first fails from b823c34 on. The flash status read after
+its second management reset returns the aborted bit (0x8) where the model
+expects zero. Commit ffc1251 passes the case as committed, but fails it in
+the same way when that reset is moved 4, 8 or 12 ns later (the `wait 2750`
+in front of it made 2754, 2758 and 2762), so the case passed on its exact
+timing, and the output register only moves that timing by a few host
+cycles. It is listed in tests/cases/known_misses.tsv. We have not worked out
+whether the model or the flash controller is right about a command written
+in the first cycle after a management reset.
+
+Five long cases ran at fc52ed5 and pass all four steps, every port at
+100.00 % of line rate: full_4k_reads, full_rx_1g, full_rx_1g_host_stall,
+full_rx_1g_grant_limit and full_retransmit_mix. full_rx_1g_grant_limit ends
+with 46,348 upstream beats in 482 grants.
+
+### Not checked
+
+- The full image. Place and route takes about 70 minutes a seed at 85 % fill
+  and was not run, so whether run F's host clock paths close in the image is
+  not known. The wrapper's stand-ins are far smaller than the four ports.
+- Hold on more than one netlist. We ran seed 1 of c30d717 again with
+  `--sdf` and `--write` added to the nextpnr command of `flow/ooc_host.sh`
+  (169.55 MHz again), and `flow/hold_check.py` on its SDF found no
+  violation in 22,921 endpoints.
+- The crossing report beyond one netlist. `flow/crossing_report.py` on the
+  same routed netlist finds the gray buses and synchronizers of the four
+  completion FIFOs and `cfg_done` and passes each. It fails on 26 other
+  groups, all of them stand-ins of the wrapper (the management results
+  driven straight from the management clock into host_regs, and the folds
+  and the drained flags that cross domains without synchronizers), so it
+  says nothing about those crossings in the image.
+- The other four long cases, `make units`, `make pytest` and `make mutants`.
+- The drop gate's timing for a header directly behind the drop command, see
+  above.
