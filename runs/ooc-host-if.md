@@ -154,10 +154,17 @@ FIFO enables (c30d717). `async_fifo` now forms `read_pointer + 1`,
 `write_pointer + 1` and both `waiting` compares ahead of the enables, which
 only pick one, so no enable enters a carry chain. This is the same logic.
 
-One more change was tried and not kept. Counting the granted beats from the
-output stage took the count's enable off the start decision, but the limit
-check then added two inputs to the start, and the committed wrapper gave
-159.11, 148.50 and 160.77 MHz against 169.55, 164.10 and 170.10 without it.
+Two more changes were tried and not kept. Counting the granted beats from
+the output stage took the count's enable off the start decision, but the
+limit check then added two inputs to the start, and the committed wrapper
+gave 159.11, 148.50 and 160.77 MHz against 169.55, 164.10 and 170.10 without
+it. Taking the refused-completion flag into a register of its own beside
+`chosen_payload`, and clearing the payload at the boundary, took the flag off
+the payload select of seed 2's worst path below, but gave 153.47, 147.04 and
+154.61 MHz, with the start into `beats_sent` and the winner's header select
+as the new worst paths. Such swings of 10 to 15 MHz from a one-register change
+show how much of the figure is placement, so a single seed's gain or loss
+of a few MHz says little.
 
 ### Results
 
@@ -193,11 +200,14 @@ misses it by 0.07 ns:
     seed 3  5.88 ns (4.57 routing)  upstream.winner -> winner's payload select -> upstream.chosen_payload
 
 The path that stops seed 2 is the refused-completion flag, a decode of the
-port gate, into the 128-bit payload select. Keeping that flag in a register
-of its own, set from the gate's next state, is the next step. After it the
-start decision's fan-out to the pops of fourteen sources (credit flags,
-receive FIFOs, output registers) is what is left, at 5.9 to 6.3 ns in these
-runs.
+port gate, into the 128-bit payload select. Moving the flag into a register
+of its own did not help (see above). What limits all three seeds is the
+arbiter's one-cycle decision: the winner's selects into the chosen
+registers, and the start decision with its fan-out to the pops of fourteen
+sources (credit flags, receive FIFOs, output registers), each at 5.9 to
+6.8 ns in these runs. Cutting it for good takes a pop one cycle after the
+start, with the started source masked from the offers for that cycle, which
+we have not built.
 
 ### Tests
 
