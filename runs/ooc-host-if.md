@@ -234,9 +234,12 @@ expects zero. Commit ffc1251 passes the case as committed, but fails it in
 the same way when that reset is moved 4, 8 or 12 ns later (the `wait 2750`
 in front of it made 2754, 2758 and 2762), so the case passed on its exact
 timing, and the output register only moves that timing by a few host
-cycles. It is listed in tests/cases/known_misses.tsv. We have not worked out
-whether the model or the flash controller is right about a command written
-in the first cycle after a management reset.
+cycles. It is listed in tests/cases/known_misses.tsv. Reading the RTL, the
+flash controller sends one aborted result after every management reset, and
+host_regs ends whatever command is busy with the first result it gets. When
+the host's FLASH_COMMAND start lands before that result has crossed, the new
+command is reported aborted. We have not confirmed this in a waveform, nor
+decided whether the model or the RTL should change.
 
 Five long cases ran at fc52ed5 and pass all four steps, every port at
 100.00 % of line rate: full_4k_reads, full_rx_1g, full_rx_1g_host_stall,
