@@ -241,6 +241,9 @@ the host's FLASH_COMMAND start lands before that result has crossed, the new
 command is reported aborted. We have not confirmed this in a waveform, nor
 decided whether the model or the RTL should change.
 
+At the same RTL `make reset-plants` catches all 13 planted faults, its five
+baseline cases fire no check and `staging_full` passes quietly.
+
 Five long cases ran at fc52ed5 and pass all four steps, every port at
 100.00 % of line rate: full_4k_reads, full_rx_1g, full_rx_1g_host_stall,
 full_rx_1g_grant_limit and full_retransmit_mix. full_rx_1g_grant_limit ends
