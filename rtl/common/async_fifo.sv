@@ -10,7 +10,8 @@ module async_fifo #(
   parameter int ADDR_BITS = 4,
   parameter bit BLOCK     = 1'b0,
   parameter int HOLD      = 2,
-  parameter bit WRITE_REG = 1'b1
+  parameter bit WRITE_REG = 1'b1,
+  parameter bit READ_REG  = 1'b0
 ) (
   input  logic                 wr_clk,
   input  logic                 wr_rst,
@@ -100,7 +101,7 @@ module async_fifo #(
   assign wr_open      = writer_state == W_RUN;
   assign wr_ready     = wr_open && !full && !reader_request_seen;
   assign write_enable = wr_valid && wr_ready;
-  assign write_next   = write_pointer + pointer_t'(write_enable);
+  assign write_next   = write_enable ? write_pointer + 1'b1 : write_pointer;
   assign wr_taken     = read_seen;
 
   // A commit is published from the registered pointer in the next cycle, which keeps the
@@ -173,9 +174,14 @@ module async_fifo #(
 
   // Whether an entry waits is registered from the next read pointer, so the output valid
   // and the pointer enable start from flip-flops. It compares with the write pointer
-  // seen one cycle earlier, which can only delay an entry by a cycle.
+  // seen one cycle earlier, which can only delay an entry by a cycle. Both compares are
+  // formed ahead of advance, which only picks one.
+  pointer_t read_step;
+
+  assign read_step = read_pointer + 1'b1;
+
   always_ff @(posedge rd_clk)
-    waiting <= read_pointer + pointer_t'(advance) != write_seen;
+    waiting <= advance ? read_step != write_seen : read_pointer != write_seen;
 
   assign rd_open   = reader_state == R_RUN;
   assign available = rd_open && !writer_request_seen && waiting;
@@ -202,7 +208,7 @@ module async_fifo #(
             read_gray    <= '0;
           end else begin
             if (advance)
-              read_pointer <= read_pointer + 1'b1;
+              read_pointer <= read_step;
             read_gray <= to_gray(read_pointer);
           end
         end
@@ -265,6 +271,26 @@ module async_fifo #(
           hold_data[slot] <= hold_data[slot + 1];
       if (fetched)
         hold_data[$clog2(HOLD)'(held - 2'(pop))] <= ram_data;
+    end
+  end else if (READ_REG) begin : staged
+    // One output register behind the LUT RAM. The RAM is read only into an empty register,
+    // so rd_ready reaches the register alone and never the pointer or the waiting flag.
+    // An entry therefore takes two cycles to follow a pop, which a reader of messages of
+    // three beats or more never sees.
+    logic             staged_valid;
+    logic [WIDTH-1:0] staged_data;
+
+    assign advance  = available && !staged_valid;
+    assign rd_valid = staged_valid && rd_open && !writer_request_seen;
+    assign rd_data  = staged_data;
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_rst || !rd_open || writer_request_seen)
+        staged_valid <= 1'b0;
+      else
+        staged_valid <= advance || (staged_valid && !rd_ready);
+      if (advance)
+        staged_data <= ram_data;
     end
   end else begin : direct
     // LUT RAM is read combinationally, so the head entry is shown straight from it.

@@ -234,7 +234,7 @@ module host_if (
       .rd_data  ({stage_header[port], stage_data[port]})
     );
 
-    async_fifo #(.WIDTH(192), .ADDR_BITS(4), .BLOCK(1'b0)) completions (
+    async_fifo #(.WIDTH(192), .ADDR_BITS(4), .BLOCK(1'b0), .READ_REG(1'b1)) completions (
       .wr_clk   (core_clk),
       .wr_rst   (port_core_rst[port]),
       .wr_open  (),
@@ -385,7 +385,16 @@ module host_if (
     end
 
     assign credit_counts[port] = {desc_count, stage_count};
-    assign port_accepting[port] = queues_open && open_sent && gate_open && !dropping[port];
+    // The live queue state is left out to keep it off the parser's path. open_sent is
+    // cleared with the queues, and a port's queues are only reset once its gate has closed,
+    // or together with the host domain, which closes the gate at the same edge.
+    assign port_accepting[port] = open_sent && gate_open && !dropping[port];
+
+`ifndef SYNTHESIS
+    always @(posedge host_clk)
+      if (!host_rst && port_accepting[port] && !queues_open)
+        $error("host_if: port %0d accepts while its queues are closed", port);
+`endif
 
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_sync #(.WIDTH(32)) frames_crossing (
@@ -456,7 +465,7 @@ module host_if (
 
   // The host has at most 16 configuration writes outstanding until their completions,
   // so 32 entries can never overflow even though the store gives no backpressure.
-  async_fifo #(.WIDTH(15), .ADDR_BITS(5), .BLOCK(1'b0)) cfg_done (
+  async_fifo #(.WIDTH(15), .ADDR_BITS(5), .BLOCK(1'b0), .READ_REG(1'b1)) cfg_done (
     .wr_clk   (core_clk),
     .wr_rst   (cfg_core_rst),
     .wr_open  (),
