@@ -381,6 +381,3 @@ Known issues
   controller busy for good at the next command
   (``smoke_flash_words_mgmt_reset``), because the host side keeps its count
   of the words that the reset has emptied.
-* A descriptor or burst header that follows a CONTROL drop write in the very
-  next cycle still passes the port's gate, because the gate's dropping level
-  rises a cycle after the write. No committed case covers it.

@@ -844,11 +844,11 @@ work of the port is decided by when a message passes the gate.
      - Checked by
    * - CONTROL drop write and a descriptor or burst header of the same port
        right behind it
-     - A header in the cycle right after the write's data beat still passes
-       the gate and counts as queued before the drop (rows below). From the
-       next cycle on, a descriptor is completed with PORT_DOWN by the host
-       side, with a descriptor sequence number of zero, and a burst is
-       discarded by its beat count.
+     - The parser shuts the gate from the drop bits of the write's data
+       beat, so a header in the very next cycle is already refused. A
+       descriptor is completed with PORT_DOWN by the host side, with a
+       descriptor sequence number of zero, and a burst is discarded by its
+       beat count.
      - none, because the testbench host holds a port's messages from the
        drop on
    * - Drop and a burst in progress on the bus

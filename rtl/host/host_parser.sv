@@ -40,6 +40,7 @@ module host_parser (
   localparam logic [3:0] TYPE_BURST      = 4'h2;
   localparam logic [3:0] TYPE_REG_WRITE  = 4'h3;
   localparam logic [3:0] TYPE_REG_READ   = 4'h4;
+  localparam logic [23:0] CONTROL_ADDRESS = 24'h000004;
 
   // parity stages, byte checks and then their sum, because the I/O cells are far away
   logic        checked_valid, valid;
@@ -74,6 +75,12 @@ module host_parser (
   logic [11:0] header_count;
   logic        known_type;
 
+  // A CONTROL write's drop bits shut the gate for the very next header. The register file's
+  // dropping level takes over a cycle later, which alone would let that header through.
+  logic [3:0] closing, gate;
+
+  assign gate = port_accepting & ~closing;
+
   assign take         = valid && !fatal && !parity_error;
   assign header       = take && !in_message;
   assign header_type  = data[63:60];
@@ -81,6 +88,14 @@ module host_parser (
   assign header_count = data[47:36];
   assign known_type   = header_type == TYPE_DESCRIPTOR || header_type == TYPE_BURST ||
                         header_type == TYPE_REG_WRITE || header_type == TYPE_REG_READ;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      closing <= '0;
+    else
+      closing <= take && in_message && accept && message_type == TYPE_REG_WRITE &&
+                 message_address == CONTROL_ADDRESS ? data[3:0] : 4'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,8 +115,8 @@ module host_parser (
         remaining    <= header_count;
         in_message   <= header_count != 12'd0;
         unique case (header_type)
-          TYPE_DESCRIPTOR: accept <= port_accepting[header_port] && desc_space[header_port] && header_count == 12'd3;
-          TYPE_BURST:      accept <= port_accepting[header_port] && stage_space[header_port];
+          TYPE_DESCRIPTOR: accept <= gate[header_port] && desc_space[header_port] && header_count == 12'd3;
+          TYPE_BURST:      accept <= gate[header_port] && stage_space[header_port];
           TYPE_REG_WRITE:  accept <= header_count == 12'd1;
           default:         accept <= 1'b0;
         endcase
@@ -140,9 +155,9 @@ module host_parser (
     if (header) begin
       desc_entry_next  = {cfg_accepted[15:12], data};
       stage_entry_next = {1'b1, data};
-      if (header_type == TYPE_DESCRIPTOR && header_count == 12'd3 && port_accepting[header_port])
+      if (header_type == TYPE_DESCRIPTOR && header_count == 12'd3 && gate[header_port])
         desc_write_next = header_port_select & desc_space;
-      if (header_type == TYPE_BURST && port_accepting[header_port])
+      if (header_type == TYPE_BURST && gate[header_port])
         stage_write_next = header_port_select & stage_space;
     end else if (take && accept) begin
       unique case (beat_index)
@@ -166,7 +181,7 @@ module host_parser (
       desc_refused <= '0;
     else
       desc_refused <= header && header_type == TYPE_DESCRIPTOR && header_count == 12'd3
-                    ? header_port_select & ~port_accepting : 4'd0;
+                    ? header_port_select & ~gate : 4'd0;
     refused_entry <= {data[35:32], data[57:48], data[15:0]};
   end
 
