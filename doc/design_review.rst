@@ -433,5 +433,6 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        register before its fix, not committed).
      - moderate
      - The no-answer result is loaded while the management reset is held
-       and leaves at once, so busy has cleared before the release.
-     - ``smoke_reset_mgmt_first`` passes at c237dbc and f8d1684
+       and leaves at once, so busy has cleared before the release. The
+       flash controller's aborted result leaves the same way from 2959258.
+     - ``smoke_reset_mgmt_first`` passes at c237dbc, f8d1684 and 2959258

@@ -26,6 +26,7 @@ never saw, and the unit test below found it (414 words). The MDIO no-answer
 result after a management reset now leaves while the reset is held, because
 `smoke_reset_mgmt_first` failed with it leaving after the release: the
 command written in the first cycle after the reset met busy and was refused.
+The flash controller's aborted result leaves the same way from 2959258.
 
 ## Unit tests
 
@@ -65,6 +66,9 @@ not finish and fails on its time-out.
 | `make fourstate` | c7703f4 (RTL of 6f57a91) | pass, no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught |
 | `make pytest` | c7703f4 | 338 passed |
 | `make mutants` | 351769f | 7 of 7 caught |
+| `TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` | 2959258 | 65 passed, 0 failed |
+| `make reset-plants` | 2959258 | 7 baselines quiet, 17 of 17 plants caught, `staging_full` quiet |
+| `make lint`, `bash tb/unit/run_all.sh` | 2959258 | clean, 10 units pass |
 | `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage` | 6f57a91 | 65 passed, 96.3 % of RTL lines (3,064 of 3,183), `resets.sv` 92.1 % with the time-out lines not reached |
 
 The four new plants print:
@@ -81,17 +85,22 @@ The four new plants print:
 | RTL | LUT4 | CCU2C | TRELLIS_FF | DP16KD | TRELLIS_COMB after `--pack-only` |
 |---|---|---|---|---|---|
 | ffc1251, before | 51,042 | 4,627 | 46,167 | 196 | 71,386 |
-| 6f57a91, after | 51,259 | 4,689 | 46,563 | 196 | 71,759 |
-| change | +217 | +62 | +396 | 0 | +373 |
+| 6f57a91 | 51,259 | 4,689 | 46,563 | 196 | 71,759 |
+| 2959258, after | 51,107 | 4,689 | 46,636 | 196 | 71,607 |
+| change from ffc1251 | +65 | +62 | +469 | 0 | +221 |
 
-    Info:         TRELLIS_COMB:   71759/  83640    85%
+    Info:         TRELLIS_COMB:   71607/  83640    85%
+
+The drop of 152 LUT4 from 6f57a91 to 2959258, whose only change is the
+flash result register, is within the few-percent scatter that ABC mapping
+shows between syntheses of this image.
 
 The new flip-flops include the four 22-bit drain timers, the wider ECC
 crossing (16 bits of injection count on both sides), the launch registers
 of the MDIO and flash commands and the time-out counts. The ffc1251 figures
 come from `make synth BUILD=...` and the same `nextpnr-ecp5 --pack-only`
 command as `make pack` in an export of that commit. `make pack` passes at
-6f57a91.
+6f57a91 and 2959258.
 
 ## Not run
 
