@@ -91,9 +91,9 @@ The four new plants print:
 
     Info:         TRELLIS_COMB:   71607/  83640    85%
 
-The drop of 152 LUT4 from 6f57a91 to 2959258, whose only change is the
-flash result register, is within the few-percent scatter that ABC mapping
-shows between syntheses of this image.
+The flash result register of 2959258 adds logic, yet the LUT4 count fell by
+152 from 6f57a91. We did not look into it. ABC's mapping is known to move by
+a few percent between syntheses of small changes (`runs/ooc-aes-gcm.md`).
 
 The new flip-flops include the four 22-bit drain timers, the wider ECC
 crossing (16 bits of injection count on both sides), the launch registers
