@@ -69,6 +69,7 @@ not finish and fails on its time-out.
 | `TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` | 2959258 | 65 passed, 0 failed |
 | `make reset-plants` | 2959258 | 7 baselines quiet, 17 of 17 plants caught, `staging_full` quiet |
 | `make lint`, `bash tb/unit/run_all.sh` | 2959258 | clean, 10 units pass |
+| `make fourstate` | fef1dc7 (RTL of 2959258) | pass, and the planted unknown is caught |
 | `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage` | 2959258 | 65 passed, 96.3 % of RTL lines (3,088 of 3,207) |
 | `TB_COVERAGE=1 TB_BUILD=build/cov bash tb/top/run_set.sh smoke 3`, then `make coverage` | 6f57a91 | 65 passed, 96.3 % of RTL lines (3,064 of 3,183), `resets.sv` 92.1 % with the time-out lines not reached |
 
