@@ -377,7 +377,7 @@ Known issues
   and 120.06 MHz), so no seed of run F meets every clock.
 * The RTL after 554fa9d, with the registered dropping level of 1a1776d, has
   not been placed and routed, so its crossings have no routed delay figures.
-* Program words queued for the flash across a management reset leave the
-  controller busy for good at the next command
-  (``smoke_flash_words_mgmt_reset``), because the host side keeps its count
-  of the words that the reset has emptied.
+* A flash command started within the few host cycles between a management
+  reset and the return of the word count to zero carries the old count, and
+  waits for words that the reset has emptied until an SoC reset. No case
+  places a command in that window.

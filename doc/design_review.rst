@@ -436,3 +436,55 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        and leaves at once, so busy has cleared before the release. The
        flash controller's aborted result leaves the same way from 2959258.
      - ``smoke_reset_mgmt_first`` passes at c237dbc, f8d1684 and 2959258
+   * - DR-39
+     - A management reset in a high phase of MDC ends that phase after 20 to
+       100 ns, below the 160 ns minimum of IEEE 802.3 clause 22, because
+       the MDIO master cleared its MDC register in the reset. The existing
+       management reset cases passed only because their resets fell in a
+       low phase.
+     - moderate
+     - MDC is left out of the reset and its phase counter stops at zero in
+       reset, so a high phase lasts at least a whole bit cell and a low one
+       at least half.
+     - ``smoke_mgmt_reset_mdc_phases`` and ``smoke_reset_mgmt_mdc_high``
+       pass at 2b828da and later
+   * - DR-40
+     - A descriptor or burst header sent in the bus cycle right after a
+       CONTROL write with a drop bit passes the port's gate, because the
+       register file's dropping level rises a cycle after the write. An OPEN
+       sent there was carried out in a testbench copy.
+     - moderate
+     - The parser shuts the gate from the write's drop bits itself, for the
+       cycle before the dropping level takes over.
+     - Drop cases pass at fbc43e8; the case that sends a header right
+       behind the write is in the smoke set (``doc/interface.rst``,
+       Requests that meet, names it)
+   * - DR-41
+     - Program words queued for the flash and then a management reset: the
+       reset empties the word queue, but the host side keeps its count, so
+       the next command waits in the controller for words that never come
+       and ``FLASH_STATUS`` stays busy until an SoC reset.
+     - moderate
+     - The count follows the word queue's write side and returns to zero
+       while the queue is reset. A command started in the few host cycles
+       before that is a known issue.
+     - ``smoke_flash_words_mgmt_reset`` passes (its expectation now the
+       specified one: the words are lost and the next command runs)
+   * - DR-42
+     - An MDIO write cut by a management reset leaves ``MDIO_STATUS``
+       unchanged, because the register file took the no-answer result only
+       for a read, so the host cannot see that the write was lost.
+     - minor
+     - Every result sets or clears the no-answer bit, and a cut write also
+       loads data 0xFFFF.
+     - ``smoke_handshake_mdio_write_cut`` passes
+   * - DR-43
+     - Every DELAYG in SCLK_CENTERED mode reached the bitstream with zero
+       taps, so the receive inputs had none of the delay their budget
+       assumes. read_slang gives each blackbox parameter a value, and
+       nextpnr-ecp5 takes an explicit DEL_VALUE over the mode's tap count.
+     - serious
+     - The synthesis script removes DEL_VALUE from every DELAYG whose mode
+       is not USER_DEFINED.
+     - ``flow/tests/test_input_delay.py`` reads 39 taps after the fix and 0
+       without it (``runs/input-delay.md``)

@@ -553,8 +553,9 @@ a read, ``MDIO_STATUS`` then holds the data and the no-answer bit, which is
 set when the second turnaround bit was high. The data of a read with no
 answer is what the bus showed (0xFFFF with the pull-up). A write of
 ``MDIO_COMMAND`` while busy, and a write with op 0 or 3, changes the
-register but starts nothing. ``MDIO_STATUS`` keeps the result of the last
-read until the next one ends.
+register but starts nothing. ``MDIO_STATUS`` keeps the data of the last
+read until the next one ends. A write that ends normally clears the
+no-answer bit, and one cut by a management reset sets it, with data 0xFFFF.
 
 A management reset cuts a frame short and releases MDIO at once. The side
 then reports one result with the no-answer bit set and data 0xFFFF, which
@@ -641,7 +642,8 @@ word of program data, up to 32 words. Byte ``i`` of a page program is byte
 ``i % 8`` of word ``i / 8``, and byte 0 of a word is bits 63:56. A word
 written while busy, or beyond the 32nd, is dropped. ``FLASH_STATUS`` bits
 13:8 count the queued words, and a start empties the queue whatever the
-command.
+command. A management reset empties it too, and the count returns to zero
+within a few host cycles. A word written during that reset is dropped.
 
 A read command fills bytes 0 to ``length - 1`` of the ``FLASH_DATA`` read
 value, byte 0 in bits 63:56, and clears the rest. The value stays until the
@@ -887,6 +889,12 @@ work of the port is decided by when a message passes the gate.
      - drop cases (the testbench writes port-up after the last completion,
        before or after the drop report as the timing falls),
        ``smoke_config_during_run`` (open gate)
+   * - Drop and a host that stops taking completions
+     - The drain waits for the host for 2^21 core cycles (22.37 ms), then
+       the port's reset goes ahead. The completions it still owed are lost,
+       ``DRAIN_TIMEOUTS`` and the port's ``IRQ_CAUSE`` bit count the
+       time-out, and the other ports run on (specification, Drain time-out).
+     - ``smoke_drain_timeout`` (shortened time-out), ``full_drain_timeout``
 
 Register file
 ~~~~~~~~~~~~~
@@ -949,33 +957,32 @@ MDIO, flash and reboot
        which clears busy, and the next frame starts after 65 idle bit times.
      - ``smoke_reset_mgmt_first``, ``smoke_mgmt_reset_mdc_phases``
    * - MDIO command and an SoC reset
-     - Busy clears at once. A command already handed to the management
-       domain still runs, and its result is ignored. A command started
-       before that result arrives takes it as its own result, and its own
-       result is then ignored. The host therefore waits 78 us after the
-       reset, a poll round and one frame, before it starts a command.
-     - none
+     - Busy clears at once. A command already in the handshake still runs
+       once, and its result, which carries the old tag, is dropped. A
+       command written after the release waits for that frame and then
+       runs, and only its own result reaches ``MDIO_STATUS`` (specification,
+       Words in flight at a one-sided reset).
+     - ``smoke_handshake_mdio_command``, ``smoke_handshake_mdio_result``
    * - FLASH_COMMAND start while the controller is busy
      - Ignored. A FLASH_DATA write in that time is dropped, and a
        FLASH_ADDRESS write changes the register but not the running
        command, which took its address at the start.
      - none
    * - Flash command and a management reset
-     - CSN rises at once and an aborted result clears busy. Program words
-       queued across the reset are lost, but FLASH_STATUS still counts them,
-       so the next command waits for them and busy never clears until an
-       SoC reset.
-     - ``smoke_flash_words_mgmt_reset`` (known miss), none for a running
-       command
+     - CSN rises at once and an aborted result clears busy. A command not
+       yet taken by the management side runs once after the release.
+       Program words queued across the reset are lost, and the word count
+       in ``FLASH_STATUS`` returns to zero with them. A command started in
+       the few host cycles before the count has cleared can still wait for
+       the lost words, until an SoC reset.
+     - ``smoke_handshake_flash``, ``smoke_flash_words_mgmt_reset``
    * - Flash command and an SoC reset
      - Busy and the word queue clear at once. A page program stops with CSN
        high at its next word, so the flash programs only the bytes it has
-       received. Any other command runs to its end and its result is
-       ignored. As with MDIO, a command started before that result arrives
-       takes it as its own. The host therefore waits 167 us after the
-       reset, the length of a full page program, before it starts a
-       command.
-     - none
+       received. Any other command in the handshake runs once to its end,
+       and its result, with the old tag, is dropped. A command written after
+       the release waits for it.
+     - ``smoke_handshake_flash``
    * - Reboot and a flash command or a program or erase inside the flash
      - There is no interlock. The PROGRAMN pulse starts within 0.2 us of the
        write, and the device stops everything once it starts to configure.

@@ -172,7 +172,7 @@ module host_wrap (
     .mdio_command_valid(mdio_command_valid), .mdio_command_ready(mdio_command_ready),
     .mdio_command(mdio_command), .mdio_result_valid(mdio_result_valid), .mdio_result(mdio_result),
     .flash_command_valid(flash_command_valid), .flash_command_ready(flash_command_ready),
-    .flash_command(flash_command), .flash_word_valid(flash_word_valid), .flash_word_ready(flash_word_ready),
+    .flash_command(flash_command), .flash_word_valid(flash_word_valid), .flash_word_ready(flash_word_ready), .flash_words_open(mgmt_random[6]),
     .flash_word(flash_word), .flash_result_valid(flash_result_valid), .flash_result(flash_result),
     .reboot_request(reboot_request));
 

@@ -974,6 +974,9 @@ class Model:
         elif name == "core_reset":
             self.uncorrectable = 0
             self.drop(self.ports)
+        elif name == "mgmt_reset":
+            # the word queue empties with the management side, and its count with it
+            self.management.flash_queue = []
         elif name in DROP_EVENTS:
             port = self.ports[fields[0]]
             if name in ("link_down", "mdio_link_down"):

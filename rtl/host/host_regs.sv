@@ -58,6 +58,7 @@ module host_regs (
   output logic [48:0]          flash_command,
   output logic                 flash_word_valid,
   input  logic                 flash_word_ready,
+  input  logic                 flash_words_open,
   output logic [63:0]          flash_word,
   input  logic                 flash_result_valid,
   input  logic [69:0]          flash_result,
@@ -402,10 +403,12 @@ module host_regs (
         end else begin
           if (waiting && mdio_command_ready[side])
             waiting <= 1'b0;
+          // A write's result carries no answer, with 0xFFFF, only when a management reset cut it
           if (result_ours) begin
-            mdio_busy[side] <= 1'b0;
-            if (mdio_reading[side])
-              {mdio_no_answer[side], mdio_read_data[side]} <= mdio_result[side][16:0];
+            mdio_busy[side]      <= 1'b0;
+            mdio_no_answer[side] <= mdio_result[side][16];
+            if (mdio_reading[side] || mdio_result[side][16])
+              mdio_read_data[side] <= mdio_result[side][15:0];
           end
         end
       end
@@ -453,7 +456,8 @@ module host_regs (
       if (reg_write && target_flash_address)
         flash_address <= reg_data[23:0];
 
-      if (flash_start)
+      // A management reset empties the word queue, so the count follows it to zero
+      if (flash_start || !flash_words_open)
         flash_words <= '0;
       else if (flash_word_valid && flash_word_ready)
         flash_words <= flash_words + 6'd1;

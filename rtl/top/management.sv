@@ -36,6 +36,7 @@ module management (
   input  logic [48:0]      flash_command,
   input  logic             flash_word_valid,
   output logic             flash_word_ready,
+  output logic             flash_words_open,
   input  logic [63:0]      flash_word,
   output logic             flash_result_valid,
   output logic [69:0]      flash_result,
@@ -345,7 +346,7 @@ module management (
   async_fifo #(.WIDTH(64), .ADDR_BITS(5), .BLOCK(1'b0)) flash_words (
     .wr_clk   (host_clk),
     .wr_rst   (host_rst),
-    .wr_open  (),
+    .wr_open  (flash_words_open),
     .wr_valid (flash_word_valid),
     .wr_ready (flash_word_ready),
     .wr_data  (flash_word),

@@ -133,6 +133,7 @@ module nic_top #(
   logic [1:0][28:0]  mdio_command;
   logic [1:0][18:0]  mdio_result;
   logic              flash_command_valid, flash_command_ready, flash_word_valid, flash_word_ready;
+  logic              flash_words_open;
   logic              flash_result_valid, reboot_request;
   logic [48:0]       flash_command;
   logic [63:0]       flash_word;
@@ -217,6 +218,7 @@ module nic_top #(
     .flash_command      (flash_command),
     .flash_word_valid   (flash_word_valid),
     .flash_word_ready   (flash_word_ready),
+    .flash_words_open   (flash_words_open),
     .flash_word         (flash_word),
     .flash_result_valid (flash_result_valid),
     .flash_result       (flash_result),
@@ -480,6 +482,7 @@ module nic_top #(
     .flash_command      (flash_command),
     .flash_word_valid   (flash_word_valid),
     .flash_word_ready   (flash_word_ready),
+    .flash_words_open   (flash_words_open),
     .flash_word         (flash_word),
     .flash_result_valid (flash_result_valid),
     .flash_result       (flash_result),

@@ -1118,16 +1118,16 @@ case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS + 1:#x}", f"read {FLASH_STATUS
 flash.done()
 
 case = Case("smoke_flash_words_mgmt_reset", SMOKE,
-            "two program words queued, then a management reset before any command: the queue "
-            "count still reads two, and the next command (write enable) must be refused as "
-            "invalid and clear busy")
+            "two program words queued, then a management reset before any command: the words "
+            "are lost and the queue count reads zero, and the next command (write enable) runs "
+            "with no words and clears busy")
 flash = Flash(case)
 case.add("tb timeout_us=1500")
 reg(case, FLASH_DATA, 0x0102030405060708)
 reg(case, FLASH_DATA, 0x1112131415161718)
 # 225 cycles puts the reset in a low phase of MDC, so that only the flash is at stake here
 case.add("wait 225", "event mgmt_reset", "wait 3000", f"read {FLASH_STATUS:#x}")
-flash.command(0x06, refused=True)
+flash.command(0x06)
 case.add(f"read {FLASH_STATUS:#x}")
 flash.done()
 
