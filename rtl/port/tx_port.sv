@@ -127,7 +127,9 @@ module tx_port
 
   assign builder_idle = builder_state_idle && jobs_waiting == '0 && !job_pushed;
 
-  logic sequencer_idle, ledger_full;
+  logic         sequencer_idle, commit_push, ledger_push, ledger_full;
+  logic         ledger_pop, ledger_empty, record_view_pop;
+  record_done_t commit_record, ledger_head, record_view;
 
   tx_sequencer #(.PORT(PORT)) sequencer (
     .clk, .rst, .drop (flushing), .drain_idle (sequencer_idle),
@@ -136,6 +138,7 @@ module tx_port
     .ctx_req_wdata, .ctx_rsp_valid, .ctx_rsp_data, .ctx_rsp_uncorrectable,
     .job_push, .job_data (job_in), .job_full,
     .pack_push, .pack_data (pack_in), .pack_full (pack_full || ledger_full),
+    .commit_push, .commit_record, .ledger_busy (ledger_push),
     .completion_push, .completion_data (completion_in), .completion_full,
     .notice_push, .notice_data (notice_in), .notice_full,
     .segment_push, .segment_data (segment_in), .segment_full,
@@ -282,23 +285,19 @@ module tx_port
     .pop (record_done_pop), .pop_data (record_abandoned), .empty (record_done_empty)
   );
 
-  // Ledger of committed records from the sequencer's commit to their record completion
-  // The retransmit range fields stay with the packer.
-  /* verilator lint_off UNUSEDSIGNAL */
-  record_t      pack_record;
-  /* verilator lint_on UNUSEDSIGNAL */
-  record_done_t ledger_in, ledger_head, record_view;
-  logic         ledger_push, ledger_pop, ledger_empty, record_view_pop;
+  // Ledger of committed records from the sequencer's commit to their record completion.
+  // The push is registered to keep the sequencer's state decode off the LUT RAM's write
+  // pointer. The record is read a cycle after the commit, from sequencer registers that
+  // change only at the next commit, and a record completion comes back many cycles after
+  // its commit, so the entry is always in place before it is read.
+  always_ff @(posedge clk)
+    ledger_push <= !rst && commit_push;
 
-  assign pack_record = record_t'(pack_in.payload[$bits(record_t)-1:0]);
-  assign ledger_push = pack_push && pack_in.kind == PACK_RECORD && !pack_record.retx;
-  assign ledger_in   = '{conn: pack_record.conn, desc_seq: pack_record.desc_seq,
-                         length: pack_record.length, tls_seq: pack_record.tls_seq,
-                         tcp_seq: pack_record.tcp_seq, key_gen: pack_record.key_gen,
-                         abandoned: 1'b1};
-
+  // The full flag follows the fill of the cycle before and a push now lands a cycle
+  // late, so the sequencer holds its next commit while one is still on its way in.
+  // Commits are at least five cycles apart, so this never costs a cycle.
   port_fifo #(.WIDTH($bits(record_done_t)), .DEPTH(16), .DISTRIBUTED(1'b1)) ledger (
-    .clk, .rst, .push (ledger_push), .push_data (ledger_in), .full (ledger_full),
+    .clk, .rst, .push (ledger_push), .push_data (commit_record), .full (ledger_full),
     .pop (ledger_pop), .pop_data (ledger_head), .empty (ledger_empty)
   );
 
@@ -347,7 +346,7 @@ module tx_port
   logic       settled;
 
   assign settled = flushing && sequencer_idle && !desc_valid && completion_empty && completions_idle && !cpl_valid
-                && record_done_empty && ledger_empty && cpl_pushed == cpl_taken
+                && record_done_empty && ledger_empty && !ledger_push && cpl_pushed == cpl_taken
                 && channel_idle && back_idle;
 
   always_ff @(posedge clk) begin

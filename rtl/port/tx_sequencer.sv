@@ -38,6 +38,10 @@ module tx_sequencer
   output pack_t        pack_data,
   input  logic         pack_full,
 
+  output logic         commit_push,
+  output record_done_t commit_record,
+  input  logic         ledger_busy,
+
   output logic         completion_push,
   output completion_t       completion_data,
   input  logic         completion_full,
@@ -69,11 +73,17 @@ module tx_sequencer
     S_ACK, S_OPEN, S_CLOSE, S_RESUME, S_RETX, S_RETX_RECORD, S_RAW
   } state_t;
 
+  localparam int STATES = int'(S_RAW) + 1;
+
   localparam logic [3:0] WRITE_W7  = 4'b0001;
   localparam logic [3:0] WRITE_W8  = 4'b0010;
   localparam logic [3:0] WRITE_W9  = 4'b0100;
   localparam logic [3:0] WRITE_W10 = 4'b1000;
 
+  // Only the states that push or request anything read their bit of the one-hot copy
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STATES-1:0] state_hot;
+  /* verilator lint_on UNUSEDSIGNAL */
   state_t state, commit_return, end_return, write_return, run_end_return, settle_return;
 
   // Descriptor
@@ -182,10 +192,19 @@ module tx_sequencer
   assign view_snd_nxt = use_temp ? other_word9[63:32] : cached_snd_nxt;
   assign view_ecc     = use_temp ? other_ecc          : cached_ecc;
 
-  // Checks in the order of the error table
-  logic        bad_length, pdu_sequence, bad_range, bad_config;
-  logic [7:0]  check_code;
-  logic [16:0] record_wire_length;
+  // Checks, one flag a code in the order of the error table. The flags are registered
+  // in S_CHECK and ranked in S_BRANCH, so no compare feeds the ranking directly.
+  localparam int CHECKS = 13;
+  localparam logic [7:0] CHECK_CODES [CHECKS] = '{
+    ERR_BAD_KIND, ERR_WRONG_PORT, ERR_BAD_LENGTH, ERR_NOT_OPEN, ERR_ALREADY_OPEN,
+    ERR_CONN_FAILED, ERR_PORT_DOWN, ERR_PDU_SEQUENCE, ERR_STALE_GENERATION, ERR_BAD_RANGE,
+    ERR_ECC_ERROR, ERR_BAD_CONFIG, ERR_NOT_PORT_DOWN
+  };
+
+  logic              bad_length, pdu_sequence, bad_range, bad_config;
+  logic [16:0]       record_wire_length;
+  logic [CHECKS-1:0] check_hits, check_flags;
+  logic [7:0]        ranked_code;
 
   assign record_wire_length = 17'(taken_bytes) + 17'd22;
 
@@ -204,22 +223,25 @@ module tx_sequencer
     bad_config   = cached_max_record == 15'd0 || cached_max_record > 15'd16384
                 || cached_mss == 11'd0 || cached_mss > 11'd1460;
 
-    if (taken_kind == 4'd0 || taken_kind > KIND_RAW)                   check_code = ERR_BAD_KIND;
-    else if (view_binding != 2'(PORT))                            check_code = ERR_WRONG_PORT;
-    else if (bad_length)                                       check_code = ERR_BAD_LENGTH;
-    else if (view_state == STATE_CLOSED && taken_kind != KIND_OPEN)   check_code = ERR_NOT_OPEN;
-    else if (taken_kind == KIND_OPEN && view_state != STATE_CLOSED)   check_code = ERR_ALREADY_OPEN;
-    else if (view_state == STATE_FAILED && taken_kind != KIND_CLOSE)  check_code = ERR_CONN_FAILED;
-    else if (view_state == STATE_PORT_DOWN && taken_kind != KIND_CLOSE && taken_kind != KIND_RESUME)
-                                                               check_code = ERR_PORT_DOWN;
-    else if (pdu_sequence)                                     check_code = ERR_PDU_SEQUENCE;
-    else if (taken_kind == KIND_RETX && d1[23:16] != view_gen)        check_code = ERR_STALE_GENERATION;
-    else if (taken_kind == KIND_RETX && bad_range)                 check_code = ERR_BAD_RANGE;
-    else if (view_ecc)                                            check_code = ERR_ECC_ERROR;
-    else if (taken_kind == KIND_OPEN && bad_config)                check_code = ERR_BAD_CONFIG;
-    else if (taken_kind == KIND_RESUME && view_state != STATE_PORT_DOWN)
-                                                               check_code = ERR_NOT_PORT_DOWN;
-    else                                                       check_code = ERR_NONE;
+    check_hits[0]  = taken_kind == 4'd0 || taken_kind > KIND_RAW;
+    check_hits[1]  = view_binding != 2'(PORT);
+    check_hits[2]  = bad_length;
+    check_hits[3]  = view_state == STATE_CLOSED && taken_kind != KIND_OPEN;
+    check_hits[4]  = taken_kind == KIND_OPEN && view_state != STATE_CLOSED;
+    check_hits[5]  = view_state == STATE_FAILED && taken_kind != KIND_CLOSE;
+    check_hits[6]  = view_state == STATE_PORT_DOWN && taken_kind != KIND_CLOSE && taken_kind != KIND_RESUME;
+    check_hits[7]  = pdu_sequence;
+    check_hits[8]  = taken_kind == KIND_RETX && d1[23:16] != view_gen;
+    check_hits[9]  = taken_kind == KIND_RETX && bad_range;
+    check_hits[10] = view_ecc;
+    check_hits[11] = taken_kind == KIND_OPEN && bad_config;
+    check_hits[12] = taken_kind == KIND_RESUME && view_state != STATE_PORT_DOWN;
+  end
+
+  always_comb begin
+    ranked_code = ERR_NONE;
+    for (int check = CHECKS - 1; check >= 0; check--)
+      if (check_flags[check]) ranked_code = CHECK_CODES[check];
   end
 
   logic [7:0] fail_code;
@@ -270,9 +292,9 @@ module tx_sequencer
     ctx_req_conn  = taken_conn;
     ctx_req_word  = load_word(use_temp, sent_count);
     ctx_req_wdata = word10;
-    if (state == S_LOAD) begin
+    if (state_hot[S_LOAD]) begin
       ctx_req_valid = stamp_reached && sent_count != load_total;
-    end else if (state == S_WRITES) begin
+    end else if (state_hot[S_WRITES]) begin
       ctx_req_valid = write_mask != 4'd0;
       ctx_req_write = 1'b1;
       ctx_req_conn  = write_temp ? taken_conn : cached_conn;
@@ -286,8 +308,8 @@ module tx_sequencer
     end
   end
 
-  assign desc_ready = state == S_IDLE && !(drop && (run_active || abandon_pending));
-  assign drain_idle = drop && state == S_IDLE && !run_active && !abandon_pending;
+  assign desc_ready = state_hot[S_IDLE] && !(drop && (run_active || abandon_pending));
+  assign drain_idle = drop && state_hot[S_IDLE] && !run_active && !abandon_pending;
 
   // PLEN and PDO are registered on every cycle. Their inputs settle by S_CHECK, two
   // cycles before the job is pushed, and the adder then stays off the job queue.
@@ -327,6 +349,10 @@ module tx_sequencer
     record_next.length      = commit_length;
     record_next.range_end   = 16'hFFFF;
 
+    commit_record = '{conn: cached_conn, desc_seq: last_data_seq, length: commit_length,
+                      tls_seq: commit_tls_seq, tcp_seq: commit_tcp_seq, key_gen: cached_gen,
+                      abandoned: 1'b1};
+
     run_entry                 = '0;
     run_entry.kind            = RUN_TLS;
     run_entry.dst_mac         = cached_dst_mac;
@@ -351,7 +377,7 @@ module tx_sequencer
   assign data_job_go = !job_full && !completion_full && !notice_full && !(held_valid && update_full);
   assign run_end_go  = !(held_valid && update_full);
   assign update_push = held_valid && !update_full
-                    && (held_release || state == S_DATA_JOB || state == S_RUN_END);
+                    && (held_release || state_hot[S_DATA_JOB] || state_hot[S_RUN_END]);
   assign update_data = '{tag: run_tag, offset: held_offset, ack: held_ack, window: held_window};
 
   // Pushes into the channels. The data of every queue depends on the state alone
@@ -426,56 +452,55 @@ module tx_sequencer
     endcase
   end
 
-  always_comb begin
-    job_push    = 1'b0;
-    pack_push   = 1'b0;
-    completion_push  = 1'b0;
-    notice_push = 1'b0;
-    segment_push    = 1'b0;
-    builder_mismatch_clear = 1'b0;
+  // Each push is decoded from its own bit of a one-hot copy of the state. A decode of
+  // the binary state shared its LUTs with the queues' write data and so ran across the
+  // port before it reached the write pointers.
+  logic fail_go, raw_go, record_go, start_go, retx_go, ack_go;
 
-    case (state)
-      S_FAIL: if (!completion_full && !job_full) begin
-        completion_push = !mark_only;
-        job_push        = taken_bytes != 16'd0 && !drained_descriptor;
-      end
-      S_DATA_RUN: if (!run_active && !segment_full && !pack_full) begin
-        segment_push = 1'b1;
-        pack_push    = 1'b1;
-      end
-      S_DATA_JOB: if (data_job_go) begin
-        job_push        = 1'b1;
-        completion_push = 1'b1;
-        notice_push     = final_pending;
-      end
-      S_COMMIT_PUSH, S_PUSH_END: pack_push = !pack_full;
-      S_SETTLE:   notice_push = final_pending && !notice_full;
-      S_RUN_WAIT: builder_mismatch_clear = builder_idle;
-      S_ACK:      completion_push = !completion_full && !(held_valid && held_release && update_full);
-      S_OPEN, S_CLOSE, S_RESUME: completion_push = !completion_full;
-      S_RETX: if (!segment_full && !pack_full) begin
-        segment_push = 1'b1;
-        pack_push    = 1'b1;
-      end
-      S_RETX_RECORD: if (!pack_full && !job_full && !completion_full) begin
-        pack_push       = 1'b1;
-        job_push        = 1'b1;
-        completion_push = 1'b1;
-      end
-      S_RAW: if (!segment_full && !pack_full && !job_full && !completion_full) begin
-        segment_push    = 1'b1;
-        pack_push       = 1'b1;
-        job_push        = 1'b1;
-        completion_push = 1'b1;
-      end
-      default: ;
-    endcase
-  end
+  assign fail_go   = !completion_full && !job_full;
+  assign start_go  = !run_active && !segment_full && !pack_full;
+  assign retx_go   = !segment_full && !pack_full;
+  assign record_go = !pack_full && !job_full && !completion_full;
+  assign raw_go    = record_go && !segment_full;
+  assign ack_go    = !completion_full && !(held_valid && held_release && update_full);
+
+  assign commit_push = state_hot[S_COMMIT_PUSH] && !pack_full && !ledger_busy;
+
+  assign job_push = state_hot[S_FAIL] && fail_go && taken_bytes != 16'd0 && !drained_descriptor
+                 || state_hot[S_DATA_JOB] && data_job_go
+                 || state_hot[S_RETX_RECORD] && record_go
+                 || state_hot[S_RAW] && raw_go;
+
+  assign pack_push = state_hot[S_DATA_RUN] && start_go
+                  || commit_push
+                  || state_hot[S_PUSH_END] && !pack_full
+                  || state_hot[S_RETX] && retx_go
+                  || state_hot[S_RETX_RECORD] && record_go
+                  || state_hot[S_RAW] && raw_go;
+
+  assign completion_push = state_hot[S_FAIL] && fail_go && !mark_only
+                        || state_hot[S_DATA_JOB] && data_job_go
+                        || state_hot[S_ACK] && ack_go
+                        || (state_hot[S_OPEN] || state_hot[S_CLOSE] || state_hot[S_RESUME]) && !completion_full
+                        || state_hot[S_RETX_RECORD] && record_go
+                        || state_hot[S_RAW] && raw_go;
+
+  assign notice_push = final_pending && (state_hot[S_DATA_JOB] && data_job_go
+                                         || state_hot[S_SETTLE] && !notice_full);
+
+  assign segment_push = state_hot[S_DATA_RUN] && start_go
+                     || state_hot[S_RETX] && retx_go
+                     || state_hot[S_RAW] && raw_go;
+
+  assign builder_mismatch_clear = state_hot[S_RUN_WAIT] && builder_idle;
 
   // Main sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin : main
+    state_t next;
+
+    next = state;
     if (rst) begin
-      state        <= S_IDLE;
+      next         = S_IDLE;
       seq_counter  <= '0;
       tag_counter  <= '0;
       run_active   <= 1'b0;
@@ -507,10 +532,10 @@ module tx_sequencer
           mark_only       <= 1'b1;
           taken_header    <= {4'd0, 2'd0, abandon_conn, 12'd0, KIND_START, 32'd0};
           taken_stamp     <= cfg_done_count;
-          state           <= S_DECIDE;
+          next            = S_DECIDE;
         end else if (!desc_valid && run_active && run_closing && builder_idle) begin
           run_end_return <= S_IDLE;
-          state          <= S_RUN_END;
+          next           = S_RUN_END;
         end else if (desc_valid) begin
           taken_header    <= desc_header;
           taken_body      <= desc_body;
@@ -518,7 +543,7 @@ module tx_sequencer
           taken_seq       <= seq_counter;
           mark_only       <= 1'b0;
           seq_counter <= seq_counter + 8'd1;
-          state       <= S_DECIDE;
+          next        = S_DECIDE;
         end
 
         S_DECIDE: begin
@@ -530,15 +555,15 @@ module tx_sequencer
             use_temp   <= 1'b1;
             other_ecc  <= 1'b0;
             load_total <= 4'd3;
-            state      <= S_LOAD;
+            next       = S_LOAD;
           end else if (run_active && (run_closing || !(taken_is_data || taken_kind == KIND_ACK)
                              || (taken_conn != cached_conn && taken_kind != KIND_ACK))) begin
-            state <= S_RUN_END;
+            next = S_RUN_END;
           end else if (run_active && taken_conn != cached_conn) begin
             use_temp   <= 1'b1;
             other_ecc      <= 1'b0;
             load_total <= 4'd3;
-            state      <= S_LOAD;
+            next       = S_LOAD;
           // Outside a run the context is always read again, because a configuration write
           // accepted since the last load, or an error injected into a stored word, must
           // show up; the stamp wait in S_LOAD orders the reload after those writes.
@@ -546,10 +571,10 @@ module tx_sequencer
             use_temp   <= 1'b0;
             cached_ecc      <= 1'b0;
             load_total <= 4'd11;
-            state      <= S_LOAD;
+            next       = S_LOAD;
           end else begin
             use_temp <= 1'b0;
-            state    <= S_CHECK;
+            next     = S_CHECK;
           end
         end
 
@@ -599,30 +624,31 @@ module tx_sequencer
           if (ctx_rsp_valid && response_count == load_total - 4'd1) begin
             if (!use_temp)
               cached_conn <= taken_conn;
-            state <= S_CHECK;
+            next = S_CHECK;
           end
         end
 
         S_CHECK: begin
-          fail_code      <= drained_descriptor ? ERR_PORT_DOWN : check_code;
+          check_flags    <= check_hits;
           run_end_return <= S_DECIDE;
-          state          <= S_BRANCH;
+          next           = S_BRANCH;
         end
 
         S_BRANCH: begin
+          fail_code <= drained_descriptor ? ERR_PORT_DOWN : ranked_code;
           if (drained_descriptor)
-            state <= S_FAIL;
-          else if (fail_code != ERR_NONE)
-            state <= run_active && taken_kind != KIND_ACK ? S_RUN_END : S_FAIL;
+            next = S_FAIL;
+          else if (check_flags != '0)
+            next = run_active && taken_kind != KIND_ACK ? S_RUN_END : S_FAIL;
           else
             case (taken_kind)
-              KIND_START, KIND_CONT: state <= S_DATA_RUN;
-              KIND_ACK:    state <= S_ACK;
-              KIND_OPEN:   state <= S_OPEN;
-              KIND_CLOSE:  state <= S_CLOSE;
-              KIND_RESUME: state <= S_RESUME;
-              KIND_RETX:   state <= S_RETX;
-              default:     state <= S_RAW;
+              KIND_START, KIND_CONT: next = S_DATA_RUN;
+              KIND_ACK:    next = S_ACK;
+              KIND_OPEN:   next = S_OPEN;
+              KIND_CLOSE:  next = S_CLOSE;
+              KIND_RESUME: next = S_RESUME;
+              KIND_RETX:   next = S_RETX;
+              default:     next = S_RAW;
             endcase
         end
 
@@ -645,11 +671,11 @@ module tx_sequencer
               cached_code  <= fail_code;
             end
           end
-          state <= S_WRITES;
+          next = S_WRITES;
         end
 
         S_DATA_RUN: if (run_active) begin
-          state <= S_DATA_JOB;
+          next = S_DATA_JOB;
         end else if (!segment_full && !pack_full) begin
           run_active         <= 1'b1;
           run_closing        <= 1'b0;
@@ -661,7 +687,7 @@ module tx_sequencer
           record_any         <= 1'b0;
           wire_end           <= '0;
           job_first          <= 1'b1;
-          state              <= S_DATA_JOB;
+          next               = S_DATA_JOB;
         end
 
         S_DATA_JOB: if (data_job_go) begin
@@ -671,7 +697,7 @@ module tx_sequencer
           job_first     <= 1'b0;
           place_left    <= stream_bytes;
           place_flush   <= taken_flush;
-          state         <= S_ACCOUNT;
+          next          = S_ACCOUNT;
         end
 
         // The part of the descriptor that fits the open record is chosen in one cycle
@@ -680,7 +706,7 @@ module tx_sequencer
           chunk_take  <= place_take;
           chunk_fills <= 16'(record_room) <= place_left;
           chunk_gap   <= record_bytes != 15'd0 ? 6'd0 : record_any ? 6'd22 : 6'd5;
-          state       <= S_PLACE;
+          next        = S_PLACE;
         end else begin
           if (record_bytes != 15'd0)
             record_descriptors <= record_descriptors + 6'd1;
@@ -691,18 +717,18 @@ module tx_sequencer
             end_return  <= S_SETTLE;
             if (record_bytes != 15'd0) begin
               commit_return <= S_PUSH_END;
-              state         <= S_COMMIT;
+              next          = S_COMMIT;
             end else begin
-              state <= S_PUSH_END;
+              next = S_PUSH_END;
             end
           end else if (record_bytes != 15'd0
                        && record_descriptors + 6'd1 == 6'(RECORD_DESCRIPTORS)) begin
             commit_return <= S_SETTLE;
-            state         <= S_COMMIT;
+            next          = S_COMMIT;
           end else if (record_bytes == 15'd0) begin
-            state <= S_SETTLE;
+            next = S_SETTLE;
           end else begin
-            state <= S_IDLE;
+            next = S_IDLE;
           end
         end
 
@@ -713,9 +739,9 @@ module tx_sequencer
           if (chunk_fills) begin
             commit_length <= cached_max_record;
             commit_return <= S_ACCOUNT;
-            state         <= S_COMMIT;
+            next          = S_COMMIT;
           end else begin
-            state <= S_ACCOUNT;
+            next = S_ACCOUNT;
           end
         end
 
@@ -728,23 +754,23 @@ module tx_sequencer
           write_mask     <= WRITE_W8 | WRITE_W9;
           write_temp     <= 1'b0;
           write_return   <= S_COMMIT_PUSH;
-          state          <= S_WRITES;
+          next           = S_WRITES;
         end
 
-        S_COMMIT_PUSH: if (!pack_full) begin
+        S_COMMIT_PUSH: if (!pack_full && !ledger_busy) begin
           record_bytes       <= '0;
           record_descriptors <= '0;
           record_any         <= 1'b1;
-          state              <= commit_return;
+          next               = commit_return;
         end
 
-        S_PUSH_END: if (!pack_full) state <= end_return;
+        S_PUSH_END: if (!pack_full) next = end_return;
 
         S_SETTLE: if (!final_pending) begin
-          state <= settle_return;
+          next = settle_return;
         end else if (!notice_full) begin
           final_pending <= 1'b0;
-          state         <= settle_return;
+          next          = settle_return;
         end
 
         S_RUN_END: if (run_end_go) begin
@@ -755,12 +781,12 @@ module tx_sequencer
             if (record_bytes != 15'd0) begin
               commit_length <= record_bytes;
               commit_return <= S_PUSH_END;
-              state         <= S_COMMIT;
+              next          = S_COMMIT;
             end else begin
-              state <= S_PUSH_END;
+              next = S_PUSH_END;
             end
           end else begin
-            state <= S_RUN_WAIT;
+            next = S_RUN_WAIT;
           end
         end
 
@@ -780,12 +806,12 @@ module tx_sequencer
             cached_state <= STATE_FAILED;
             cached_code  <= ERR_BURST_MISMATCH;
           end
-          state <= S_WRITES;
+          next = S_WRITES;
         end
 
         S_WRITES: begin
           if (write_mask == 4'd0)
-            state <= write_return;
+            next = write_return;
           else if (ctx_req_ready)
             write_mask <= write_mask & ~(write_mask & -write_mask);
         end
@@ -805,7 +831,7 @@ module tx_sequencer
           write_return <= S_IDLE;
           if (use_temp) other_word7 <= {d0[63:16], 16'd0};
           else          {cached_ack, cached_window} <= d0[63:16];
-          state <= S_WRITES;
+          next = S_WRITES;
         end
 
         S_OPEN: if (!completion_full) begin
@@ -820,7 +846,7 @@ module tx_sequencer
           write_temp   <= 1'b0;
           write_mask   <= WRITE_W7 | WRITE_W8 | WRITE_W9 | WRITE_W10;
           write_return <= S_IDLE;
-          state        <= S_WRITES;
+          next         = S_WRITES;
         end
 
         S_CLOSE, S_RESUME: if (!completion_full) begin
@@ -830,7 +856,7 @@ module tx_sequencer
           write_temp   <= 1'b0;
           write_mask   <= WRITE_W9 | WRITE_W10;
           write_return <= S_IDLE;
-          state        <= S_WRITES;
+          next         = S_WRITES;
         end
 
         S_RETX: if (!segment_full && !pack_full) begin
@@ -839,10 +865,10 @@ module tx_sequencer
           run_kind    <= RUN_RETX;
           run_tag     <= tag_counter;
           tag_counter <= tag_counter + 4'd1;
-          state       <= S_RETX_RECORD;
+          next        = S_RETX_RECORD;
         end
 
-        S_RETX_RECORD: if (!pack_full && !job_full && !completion_full) state <= S_IDLE;
+        S_RETX_RECORD: if (!pack_full && !job_full && !completion_full) next = S_IDLE;
 
         S_RAW: if (!segment_full && !pack_full && !job_full && !completion_full) begin
           run_active  <= 1'b1;
@@ -850,11 +876,14 @@ module tx_sequencer
           run_kind    <= RUN_RAW;
           run_tag     <= tag_counter;
           tag_counter <= tag_counter + 4'd1;
-          state       <= S_IDLE;
+          next        = S_IDLE;
         end
 
-        default: state <= S_IDLE;
+        default: next = S_IDLE;
       endcase
     end
+
+    state     <= next;
+    state_hot <= STATES'(1) << next;
   end
 endmodule
