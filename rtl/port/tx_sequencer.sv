@@ -80,10 +80,7 @@ module tx_sequencer
   localparam logic [3:0] WRITE_W9  = 4'b0100;
   localparam logic [3:0] WRITE_W10 = 4'b1000;
 
-  // Only the states that push or request anything read their bit of the one-hot copy
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [STATES-1:0] state_hot;
-  /* verilator lint_on UNUSEDSIGNAL */
   state_t state, commit_return, end_return, write_return, run_end_return, settle_return;
 
   // Descriptor. It stays at the head of its queue until its completion is pushed, so the
@@ -248,7 +245,7 @@ module tx_sequencer
   // PDU stream of a data descriptor
   logic [31:0] datal;
   logic        pdu_finished, add_data_digest, pdu_data_digest;
-  logic [15:0] stream_bytes;
+  logic [15:0] stream_length, stream_bytes;
   logic [31:0] left_after;
 
   assign datal           = d0[31:0];
@@ -257,7 +254,7 @@ module tx_sequencer
   assign add_data_digest = pdu_finished && cached_data_digest
                         && (taken_kind == KIND_CONT || datal != 32'd0);
   assign left_after      = taken_kind == KIND_START ? datal - 32'(taken_bytes) : cached_left - 32'(taken_bytes);
-  assign stream_bytes    = taken_bytes + (add_data_digest ? 16'd4 : 16'd0)
+  assign stream_length   = taken_bytes + (add_data_digest ? 16'd4 : 16'd0)
                          + (taken_kind == KIND_START ? (cached_header_digest ? 16'd28 : 16'd24) : 16'd0);
 
   // Placement of a chunk into the open record
@@ -305,14 +302,16 @@ module tx_sequencer
   assign desc_ready = completion_push;
   assign drain_idle = drop && state_hot[S_IDLE] && !run_active && !abandon_pending;
 
-  // PLEN and PDO are registered on every cycle. Their inputs settle by S_CHECK, two
-  // cycles before the job is pushed, and the adder then stays off the job queue.
+  // PLEN, PDO and the descriptor's stream length are registered on every cycle. Their
+  // inputs settle by S_CHECK, two cycles before the job is pushed, and the adders then
+  // stay off the job queue and the placement.
   logic [7:0]  job_pdo;
   logic [31:0] job_plen;
 
   always_ff @(posedge clk) begin
     job_pdo  <= datal == 32'd0 ? 8'd0 : (cached_header_digest ? 8'd28 : 8'd24);
     job_plen <= datal + (cached_header_digest ? 32'd28 : 32'd24) + (pdu_data_digest ? 32'd4 : 32'd0);
+    stream_bytes <= stream_length;
   end
 
   // Channel records
@@ -386,8 +385,8 @@ module tx_sequencer
     segment_data    = run_entry;
     record_out  = record_next;
 
-    case (state)
-      S_FAIL: begin
+    unique case (1'b1)
+      state_hot[S_FAIL]: begin
         completion_data.status = fail_code;
         completion_data.zero   = 1'b1;
         completion_data.passes = final_pending && taken_kind == KIND_ACK && !drained_descriptor;
@@ -396,23 +395,23 @@ module tx_sequencer
         job_data.conn     = taken_conn;
         job_data.bytes    = taken_bytes;
       end
-      S_DATA_JOB: begin
+      state_hot[S_DATA_JOB]: begin
         completion_data.wait_result = 1'b1;
         completion_data.wait_notice = 1'b1;
         completion_data.finished    = pdu_finished;
       end
-      S_COMMIT_PUSH: pack_data = '{kind: PACK_RECORD, payload: 224'(record_next)};
-      S_ACK:         completion_data.passes = final_pending;
-      S_PUSH_END:    pack_data = '{kind: PACK_END, payload: '0};
-      S_OPEN: begin
+      state_hot[S_COMMIT_PUSH]: pack_data = '{kind: PACK_RECORD, payload: 224'(record_next)};
+      state_hot[S_ACK]:      completion_data.passes = final_pending;
+      state_hot[S_PUSH_END]: pack_data = '{kind: PACK_END, payload: '0};
+      state_hot[S_OPEN]: begin
         completion_data.key_gen = cached_gen + 8'd1;
         completion_data.snd_nxt = d1[63:32];
       end
-      S_RETX: begin
+      state_hot[S_RETX]: begin
         segment_data.kind            = RUN_RETX;
         segment_data.sequence_number = d1[63:32] + 32'(d2[63:48]);
       end
-      S_RETX_RECORD: begin
+      state_hot[S_RETX_RECORD]: begin
         record_out.retx        = 1'b1;
         record_out.desc_seq    = taken_seq;
         record_out.tls_seq     = d0;
@@ -430,7 +429,7 @@ module tx_sequencer
         job_data.plen          = d2[63:32];
         completion_data.wait_result = 1'b1;
       end
-      S_RAW: begin
+      state_hot[S_RAW]: begin
         segment_data.kind      = RUN_RAW;
         record_out.length      = taken_bytes[14:0];
         pack_data              = '{kind: PACK_RAW, payload: 224'(record_out)};
@@ -446,9 +445,9 @@ module tx_sequencer
     endcase
   end
 
-  // Each push is decoded from its own bit of a one-hot copy of the state. A decode of
-  // the binary state shared its LUTs with the queues' write data and so ran across the
-  // port before it reached the write pointers.
+  // Every state is decoded from its own bit of a one-hot copy of the state. Decodes of
+  // the binary state were shared between the queues' write data and the pushes and next
+  // state, so they ran across the port to the queues and back.
   logic fail_go, raw_go, record_go, start_go, retx_go, ack_go;
 
   assign fail_go   = !completion_full && !job_full;
@@ -509,10 +508,10 @@ module tx_sequencer
     end else begin
       if (update_push) held_valid <= 1'b0;
 
-      case (state)
+      unique case (1'b1)
         // A flushed or single-descriptor run is settled as soon as the builder drains,
         // so words 9 and 10 do not wait for the next descriptor.
-        S_IDLE: if (drop && run_active) begin
+        state_hot[S_IDLE]: if (drop && run_active) begin
           run_active    <= 1'b0;
           run_closing   <= 1'b0;
           final_pending <= 1'b0;
@@ -543,7 +542,7 @@ module tx_sequencer
           next        = S_DECIDE;
         end
 
-        S_DECIDE: begin
+        state_hot[S_DECIDE]: begin
           sent_count    <= '0;
           response_count <= '0;
           run_end_return <= S_DECIDE;
@@ -575,7 +574,7 @@ module tx_sequencer
           end
         end
 
-        S_LOAD: begin
+        state_hot[S_LOAD]: begin
           if (ctx_req_valid && ctx_req_ready) sent_count <= sent_count + 4'd1;
           if (ctx_rsp_valid) begin
             response_count <= response_count + 4'd1;
@@ -625,13 +624,13 @@ module tx_sequencer
           end
         end
 
-        S_CHECK: begin
+        state_hot[S_CHECK]: begin
           check_flags    <= check_hits;
           run_end_return <= S_DECIDE;
           next           = S_BRANCH;
         end
 
-        S_BRANCH: begin
+        state_hot[S_BRANCH]: begin
           fail_code <= drained_descriptor ? ERR_PORT_DOWN : ranked_code;
           if (drained_descriptor)
             next = S_FAIL;
@@ -649,7 +648,7 @@ module tx_sequencer
             endcase
         end
 
-        S_FAIL: if (!completion_full && !job_full) begin
+        state_hot[S_FAIL]: if (!completion_full && !job_full) begin
           write_temp   <= use_temp;
           write_return <= S_IDLE;
           if (drained_descriptor) begin
@@ -671,7 +670,7 @@ module tx_sequencer
           next = S_WRITES;
         end
 
-        S_DATA_RUN: if (run_active) begin
+        state_hot[S_DATA_RUN]: if (run_active) begin
           next = S_DATA_JOB;
         end else if (!segment_full && !pack_full) begin
           run_active         <= 1'b1;
@@ -687,7 +686,7 @@ module tx_sequencer
           next               = S_DATA_JOB;
         end
 
-        S_DATA_JOB: if (data_job_go) begin
+        state_hot[S_DATA_JOB]: if (data_job_go) begin
           final_pending <= 1'b1;
           cached_left        <= left_after;
           last_data_seq <= taken_seq;
@@ -699,7 +698,7 @@ module tx_sequencer
 
         // The part of the descriptor that fits the open record is chosen in one cycle
         // and placed in the next, to keep the length decision off the adders.
-        S_ACCOUNT: if (place_left != 16'd0) begin
+        state_hot[S_ACCOUNT]: if (place_left != 16'd0) begin
           chunk_take  <= place_take;
           chunk_fills <= 16'(record_room) <= place_left;
           chunk_gap   <= record_bytes != 15'd0 ? 6'd0 : record_any ? 6'd22 : 6'd5;
@@ -729,7 +728,7 @@ module tx_sequencer
           end
         end
 
-        S_PLACE: begin
+        state_hot[S_PLACE]: begin
           wire_end     <= wire_end + 32'(chunk_take) + 32'(chunk_gap);
           record_bytes <= record_bytes + chunk_take;
           place_left   <= place_left - 16'(chunk_take);
@@ -743,7 +742,7 @@ module tx_sequencer
         end
 
         // Words 8 and 9 go out before the record is handed to the packer
-        S_COMMIT: begin
+        state_hot[S_COMMIT]: begin
           commit_tls_seq <= cached_tls_seq;
           commit_tcp_seq <= cached_snd_nxt;
           cached_tls_seq      <= cached_tls_seq + 64'd1;
@@ -754,23 +753,23 @@ module tx_sequencer
           next           = S_WRITES;
         end
 
-        S_COMMIT_PUSH: if (!pack_full && !ledger_busy) begin
+        state_hot[S_COMMIT_PUSH]: if (!pack_full && !ledger_busy) begin
           record_bytes       <= '0;
           record_descriptors <= '0;
           record_any         <= 1'b1;
           next               = commit_return;
         end
 
-        S_PUSH_END: if (!pack_full) next = end_return;
+        state_hot[S_PUSH_END]: if (!pack_full) next = end_return;
 
-        S_SETTLE: if (!final_pending) begin
+        state_hot[S_SETTLE]: if (!final_pending) begin
           next = settle_return;
         end else if (!notice_full) begin
           final_pending <= 1'b0;
           next          = settle_return;
         end
 
-        S_RUN_END: if (run_end_go) begin
+        state_hot[S_RUN_END]: if (run_end_go) begin
           if (run_kind == RUN_TLS && !run_closing) begin
             run_closing   <= 1'b1;
             end_return    <= S_SETTLE;
@@ -787,7 +786,7 @@ module tx_sequencer
           end
         end
 
-        S_RUN_WAIT: if (builder_idle) begin
+        state_hot[S_RUN_WAIT]: if (builder_idle) begin
           if (drop && run_kind == RUN_TLS) begin
             abandon_pending <= 1'b1;
             abandon_conn    <= cached_conn;
@@ -806,14 +805,14 @@ module tx_sequencer
           next = S_WRITES;
         end
 
-        S_WRITES: begin
+        state_hot[S_WRITES]: begin
           if (write_mask == 4'd0)
             next = write_return;
           else if (ctx_req_ready)
             write_mask <= write_mask & ~(write_mask & -write_mask);
         end
 
-        S_ACK: if (!completion_full && !(held_valid && held_release && update_full)) begin
+        state_hot[S_ACK]: if (!completion_full && !(held_valid && held_release && update_full)) begin
           if (ack_in_run) begin
             held_valid   <= 1'b1;
             held_release <= record_bytes == 15'd0;
@@ -831,7 +830,7 @@ module tx_sequencer
           next = S_WRITES;
         end
 
-        S_OPEN: if (!completion_full) begin
+        state_hot[S_OPEN]: if (!completion_full) begin
           {cached_ack, cached_window} <= d2[63:16];
           cached_tls_seq    <= d0;
           cached_snd_nxt    <= d1[63:32];
@@ -846,17 +845,17 @@ module tx_sequencer
           next         = S_WRITES;
         end
 
-        S_CLOSE, S_RESUME: if (!completion_full) begin
-          cached_state      <= state == S_CLOSE ? STATE_CLOSED : STATE_OPEN;
-          cached_crc        <= state == S_CLOSE ? 32'd0 : d0[63:32];
-          cached_left       <= state == S_CLOSE ? 32'd0 : d0[31:0];
+        state_hot[S_CLOSE], state_hot[S_RESUME]: if (!completion_full) begin
+          cached_state      <= state_hot[S_CLOSE] ? STATE_CLOSED : STATE_OPEN;
+          cached_crc        <= state_hot[S_CLOSE] ? 32'd0 : d0[63:32];
+          cached_left       <= state_hot[S_CLOSE] ? 32'd0 : d0[31:0];
           write_temp   <= 1'b0;
           write_mask   <= WRITE_W9 | WRITE_W10;
           write_return <= S_IDLE;
           next         = S_WRITES;
         end
 
-        S_RETX: if (!segment_full && !pack_full) begin
+        state_hot[S_RETX]: if (!segment_full && !pack_full) begin
           run_active  <= 1'b1;
           run_closing <= 1'b1;
           run_kind    <= RUN_RETX;
@@ -865,9 +864,9 @@ module tx_sequencer
           next        = S_RETX_RECORD;
         end
 
-        S_RETX_RECORD: if (!pack_full && !job_full && !completion_full) next = S_IDLE;
+        state_hot[S_RETX_RECORD]: if (!pack_full && !job_full && !completion_full) next = S_IDLE;
 
-        S_RAW: if (!segment_full && !pack_full && !job_full && !completion_full) begin
+        state_hot[S_RAW]: if (!segment_full && !pack_full && !job_full && !completion_full) begin
           run_active  <= 1'b1;
           run_closing <= 1'b1;
           run_kind    <= RUN_RAW;
