@@ -75,13 +75,17 @@ module tx_sequencer
 
   localparam int STATES = int'(S_RAW) + 1;
 
+  function automatic logic [STATES-1:0] hot(input state_t value);
+    return STATES'(1) << value;
+  endfunction
+
   localparam logic [3:0] WRITE_W7  = 4'b0001;
   localparam logic [3:0] WRITE_W8  = 4'b0010;
   localparam logic [3:0] WRITE_W9  = 4'b0100;
   localparam logic [3:0] WRITE_W10 = 4'b1000;
 
-  logic [STATES-1:0] state_hot;
-  state_t state, commit_return, end_return, write_return, run_end_return, settle_return;
+  logic [STATES-1:0] state;
+  state_t commit_return, end_return, write_return, run_end_return, settle_return;
 
   // Descriptor. It stays at the head of its queue until its completion is pushed, so the
   // body and stamp are read there, and only the header fields needed after that point,
@@ -283,9 +287,9 @@ module tx_sequencer
     ctx_req_conn  = taken_conn;
     ctx_req_word  = load_word(use_temp, sent_count);
     ctx_req_wdata = word10;
-    if (state_hot[S_LOAD]) begin
+    if (state[S_LOAD]) begin
       ctx_req_valid = stamp_reached && sent_count != load_total;
-    end else if (state_hot[S_WRITES]) begin
+    end else if (state[S_WRITES]) begin
       ctx_req_valid = write_mask != 4'd0;
       ctx_req_write = 1'b1;
       ctx_req_conn  = write_temp ? taken_conn : cached_conn;
@@ -300,7 +304,7 @@ module tx_sequencer
   end
 
   assign desc_ready = completion_push;
-  assign drain_idle = drop && state_hot[S_IDLE] && !run_active && !abandon_pending;
+  assign drain_idle = drop && state[S_IDLE] && !run_active && !abandon_pending;
 
   // PLEN, PDO and the descriptor's stream length are registered on every cycle. Their
   // inputs settle by S_CHECK, two cycles before the job is pushed, and the adders then
@@ -370,7 +374,7 @@ module tx_sequencer
   assign data_job_go = !job_full && !completion_full && !notice_full && !(held_valid && update_full);
   assign run_end_go  = !(held_valid && update_full);
   assign update_push = held_valid && !update_full
-                    && (held_release || state_hot[S_DATA_JOB] || state_hot[S_RUN_END]);
+                    && (held_release || state[S_DATA_JOB] || state[S_RUN_END]);
   assign update_data = '{tag: run_tag, offset: held_offset, ack: held_ack, window: held_window};
 
   // Pushes into the channels. The data of every queue depends on the state alone
@@ -386,7 +390,7 @@ module tx_sequencer
     record_out  = record_next;
 
     unique case (1'b1)
-      state_hot[S_FAIL]: begin
+      state[S_FAIL]: begin
         completion_data.status = fail_code;
         completion_data.zero   = 1'b1;
         completion_data.passes = final_pending && taken_kind == KIND_ACK && !drained_descriptor;
@@ -395,23 +399,23 @@ module tx_sequencer
         job_data.conn     = taken_conn;
         job_data.bytes    = taken_bytes;
       end
-      state_hot[S_DATA_JOB]: begin
+      state[S_DATA_JOB]: begin
         completion_data.wait_result = 1'b1;
         completion_data.wait_notice = 1'b1;
         completion_data.finished    = pdu_finished;
       end
-      state_hot[S_COMMIT_PUSH]: pack_data = '{kind: PACK_RECORD, payload: 224'(record_next)};
-      state_hot[S_ACK]:      completion_data.passes = final_pending;
-      state_hot[S_PUSH_END]: pack_data = '{kind: PACK_END, payload: '0};
-      state_hot[S_OPEN]: begin
+      state[S_COMMIT_PUSH]: pack_data = '{kind: PACK_RECORD, payload: 224'(record_next)};
+      state[S_ACK]:      completion_data.passes = final_pending;
+      state[S_PUSH_END]: pack_data = '{kind: PACK_END, payload: '0};
+      state[S_OPEN]: begin
         completion_data.key_gen = cached_gen + 8'd1;
         completion_data.snd_nxt = d1[63:32];
       end
-      state_hot[S_RETX]: begin
+      state[S_RETX]: begin
         segment_data.kind            = RUN_RETX;
         segment_data.sequence_number = d1[63:32] + 32'(d2[63:48]);
       end
-      state_hot[S_RETX_RECORD]: begin
+      state[S_RETX_RECORD]: begin
         record_out.retx        = 1'b1;
         record_out.desc_seq    = taken_seq;
         record_out.tls_seq     = d0;
@@ -429,7 +433,7 @@ module tx_sequencer
         job_data.plen          = d2[63:32];
         completion_data.wait_result = 1'b1;
       end
-      state_hot[S_RAW]: begin
+      state[S_RAW]: begin
         segment_data.kind      = RUN_RAW;
         record_out.length      = taken_bytes[14:0];
         pack_data              = '{kind: PACK_RAW, payload: 224'(record_out)};
@@ -445,9 +449,8 @@ module tx_sequencer
     endcase
   end
 
-  // Every state is decoded from its own bit of a one-hot copy of the state. Decodes of
-  // the binary state were shared between the queues' write data and the pushes and next
-  // state, so they ran across the port to the queues and back.
+  // The state is one-hot. Decodes of a binary state were shared between the queues'
+  // write data, the pushes and the next state, so they ran out to the queues and back.
   logic fail_go, raw_go, record_go, start_go, retx_go, ack_go;
 
   assign fail_go   = !completion_full && !job_full;
@@ -457,43 +460,43 @@ module tx_sequencer
   assign raw_go    = record_go && !segment_full;
   assign ack_go    = !completion_full && !(held_valid && held_release && update_full);
 
-  assign commit_push = state_hot[S_COMMIT_PUSH] && !pack_full && !ledger_busy;
+  assign commit_push = state[S_COMMIT_PUSH] && !pack_full && !ledger_busy;
 
-  assign job_push = state_hot[S_FAIL] && fail_go && taken_bytes != 16'd0 && !drained_descriptor
-                 || state_hot[S_DATA_JOB] && data_job_go
-                 || state_hot[S_RETX_RECORD] && record_go
-                 || state_hot[S_RAW] && raw_go;
+  assign job_push = state[S_FAIL] && fail_go && taken_bytes != 16'd0 && !drained_descriptor
+                 || state[S_DATA_JOB] && data_job_go
+                 || state[S_RETX_RECORD] && record_go
+                 || state[S_RAW] && raw_go;
 
-  assign pack_push = state_hot[S_DATA_RUN] && start_go
+  assign pack_push = state[S_DATA_RUN] && start_go
                   || commit_push
-                  || state_hot[S_PUSH_END] && !pack_full
-                  || state_hot[S_RETX] && retx_go
-                  || state_hot[S_RETX_RECORD] && record_go
-                  || state_hot[S_RAW] && raw_go;
+                  || state[S_PUSH_END] && !pack_full
+                  || state[S_RETX] && retx_go
+                  || state[S_RETX_RECORD] && record_go
+                  || state[S_RAW] && raw_go;
 
-  assign completion_push = state_hot[S_FAIL] && fail_go && !mark_only
-                        || state_hot[S_DATA_JOB] && data_job_go
-                        || state_hot[S_ACK] && ack_go
-                        || (state_hot[S_OPEN] || state_hot[S_CLOSE] || state_hot[S_RESUME]) && !completion_full
-                        || state_hot[S_RETX_RECORD] && record_go
-                        || state_hot[S_RAW] && raw_go;
+  assign completion_push = state[S_FAIL] && fail_go && !mark_only
+                        || state[S_DATA_JOB] && data_job_go
+                        || state[S_ACK] && ack_go
+                        || (state[S_OPEN] || state[S_CLOSE] || state[S_RESUME]) && !completion_full
+                        || state[S_RETX_RECORD] && record_go
+                        || state[S_RAW] && raw_go;
 
-  assign notice_push = final_pending && (state_hot[S_DATA_JOB] && data_job_go
-                                         || state_hot[S_SETTLE] && !notice_full);
+  assign notice_push = final_pending && (state[S_DATA_JOB] && data_job_go
+                                         || state[S_SETTLE] && !notice_full);
 
-  assign segment_push = state_hot[S_DATA_RUN] && start_go
-                     || state_hot[S_RETX] && retx_go
-                     || state_hot[S_RAW] && raw_go;
+  assign segment_push = state[S_DATA_RUN] && start_go
+                     || state[S_RETX] && retx_go
+                     || state[S_RAW] && raw_go;
 
-  assign builder_mismatch_clear = state_hot[S_RUN_WAIT] && builder_idle;
+  assign builder_mismatch_clear = state[S_RUN_WAIT] && builder_idle;
 
   // Main sequence
   always_ff @(posedge clk) begin : main
-    state_t next;
+    logic [STATES-1:0] next;
 
     next = state;
     if (rst) begin
-      next         = S_IDLE;
+      next         = hot(S_IDLE);
       seq_counter  <= '0;
       tag_counter  <= '0;
       run_active   <= 1'b0;
@@ -511,7 +514,7 @@ module tx_sequencer
       unique case (1'b1)
         // A flushed or single-descriptor run is settled as soon as the builder drains,
         // so words 9 and 10 do not wait for the next descriptor.
-        state_hot[S_IDLE]: if (drop && run_active) begin
+        state[S_IDLE]: if (drop && run_active) begin
           run_active    <= 1'b0;
           run_closing   <= 1'b0;
           final_pending <= 1'b0;
@@ -527,10 +530,10 @@ module tx_sequencer
           taken_flush     <= 1'b0;
           taken_conn      <= abandon_conn;
           taken_bytes     <= '0;
-          next            = S_DECIDE;
+          next            = hot(S_DECIDE);
         end else if (!desc_valid && run_active && run_closing && builder_idle) begin
           run_end_return <= S_IDLE;
-          next           = S_RUN_END;
+          next           = hot(S_RUN_END);
         end else if (desc_valid) begin
           taken_kind      <= desc_header[35:32];
           taken_flush     <= desc_header[31];
@@ -539,10 +542,10 @@ module tx_sequencer
           taken_seq       <= seq_counter;
           mark_only       <= 1'b0;
           seq_counter <= seq_counter + 8'd1;
-          next        = S_DECIDE;
+          next        = hot(S_DECIDE);
         end
 
-        state_hot[S_DECIDE]: begin
+        state[S_DECIDE]: begin
           sent_count    <= '0;
           response_count <= '0;
           run_end_return <= S_DECIDE;
@@ -551,15 +554,15 @@ module tx_sequencer
             use_temp   <= 1'b1;
             other_ecc  <= 1'b0;
             load_total <= 4'd3;
-            next       = S_LOAD;
+            next       = hot(S_LOAD);
           end else if (run_active && (run_closing || !(taken_is_data || taken_kind == KIND_ACK)
                              || (taken_conn != cached_conn && taken_kind != KIND_ACK))) begin
-            next = S_RUN_END;
+            next = hot(S_RUN_END);
           end else if (run_active && taken_conn != cached_conn) begin
             use_temp   <= 1'b1;
             other_ecc      <= 1'b0;
             load_total <= 4'd3;
-            next       = S_LOAD;
+            next       = hot(S_LOAD);
           // Outside a run the context is always read again, because a configuration write
           // accepted since the last load, or an error injected into a stored word, must
           // show up; the stamp wait in S_LOAD orders the reload after those writes.
@@ -567,14 +570,14 @@ module tx_sequencer
             use_temp   <= 1'b0;
             cached_ecc      <= 1'b0;
             load_total <= 4'd11;
-            next       = S_LOAD;
+            next       = hot(S_LOAD);
           end else begin
             use_temp <= 1'b0;
-            next     = S_CHECK;
+            next     = hot(S_CHECK);
           end
         end
 
-        state_hot[S_LOAD]: begin
+        state[S_LOAD]: begin
           if (ctx_req_valid && ctx_req_ready) sent_count <= sent_count + 4'd1;
           if (ctx_rsp_valid) begin
             response_count <= response_count + 4'd1;
@@ -620,35 +623,35 @@ module tx_sequencer
           if (ctx_rsp_valid && response_count == load_total - 4'd1) begin
             if (!use_temp)
               cached_conn <= taken_conn;
-            next = S_CHECK;
+            next = hot(S_CHECK);
           end
         end
 
-        state_hot[S_CHECK]: begin
+        state[S_CHECK]: begin
           check_flags    <= check_hits;
           run_end_return <= S_DECIDE;
-          next           = S_BRANCH;
+          next           = hot(S_BRANCH);
         end
 
-        state_hot[S_BRANCH]: begin
+        state[S_BRANCH]: begin
           fail_code <= drained_descriptor ? ERR_PORT_DOWN : ranked_code;
           if (drained_descriptor)
-            next = S_FAIL;
+            next = hot(S_FAIL);
           else if (check_flags != '0)
-            next = run_active && taken_kind != KIND_ACK ? S_RUN_END : S_FAIL;
+            next = hot(run_active && taken_kind != KIND_ACK ? S_RUN_END : S_FAIL);
           else
             case (taken_kind)
-              KIND_START, KIND_CONT: next = S_DATA_RUN;
-              KIND_ACK:    next = S_ACK;
-              KIND_OPEN:   next = S_OPEN;
-              KIND_CLOSE:  next = S_CLOSE;
-              KIND_RESUME: next = S_RESUME;
-              KIND_RETX:   next = S_RETX;
-              default:     next = S_RAW;
+              KIND_START, KIND_CONT: next = hot(S_DATA_RUN);
+              KIND_ACK:    next = hot(S_ACK);
+              KIND_OPEN:   next = hot(S_OPEN);
+              KIND_CLOSE:  next = hot(S_CLOSE);
+              KIND_RESUME: next = hot(S_RESUME);
+              KIND_RETX:   next = hot(S_RETX);
+              default:     next = hot(S_RAW);
             endcase
         end
 
-        state_hot[S_FAIL]: if (!completion_full && !job_full) begin
+        state[S_FAIL]: if (!completion_full && !job_full) begin
           write_temp   <= use_temp;
           write_return <= S_IDLE;
           if (drained_descriptor) begin
@@ -667,11 +670,11 @@ module tx_sequencer
               cached_code  <= fail_code;
             end
           end
-          next = S_WRITES;
+          next = hot(S_WRITES);
         end
 
-        state_hot[S_DATA_RUN]: if (run_active) begin
-          next = S_DATA_JOB;
+        state[S_DATA_RUN]: if (run_active) begin
+          next = hot(S_DATA_JOB);
         end else if (!segment_full && !pack_full) begin
           run_active         <= 1'b1;
           run_closing        <= 1'b0;
@@ -683,26 +686,26 @@ module tx_sequencer
           record_any         <= 1'b0;
           wire_end           <= '0;
           job_first          <= 1'b1;
-          next               = S_DATA_JOB;
+          next               = hot(S_DATA_JOB);
         end
 
-        state_hot[S_DATA_JOB]: if (data_job_go) begin
+        state[S_DATA_JOB]: if (data_job_go) begin
           final_pending <= 1'b1;
           cached_left        <= left_after;
           last_data_seq <= taken_seq;
           job_first     <= 1'b0;
           place_left    <= stream_bytes;
           place_flush   <= taken_flush;
-          next          = S_ACCOUNT;
+          next          = hot(S_ACCOUNT);
         end
 
         // The part of the descriptor that fits the open record is chosen in one cycle
         // and placed in the next, to keep the length decision off the adders.
-        state_hot[S_ACCOUNT]: if (place_left != 16'd0) begin
+        state[S_ACCOUNT]: if (place_left != 16'd0) begin
           chunk_take  <= place_take;
           chunk_fills <= 16'(record_room) <= place_left;
           chunk_gap   <= record_bytes != 15'd0 ? 6'd0 : record_any ? 6'd22 : 6'd5;
-          next        = S_PLACE;
+          next        = hot(S_PLACE);
         end else begin
           if (record_bytes != 15'd0)
             record_descriptors <= record_descriptors + 6'd1;
@@ -713,36 +716,36 @@ module tx_sequencer
             end_return  <= S_SETTLE;
             if (record_bytes != 15'd0) begin
               commit_return <= S_PUSH_END;
-              next          = S_COMMIT;
+              next          = hot(S_COMMIT);
             end else begin
-              next = S_PUSH_END;
+              next = hot(S_PUSH_END);
             end
           end else if (record_bytes != 15'd0
-                       && record_descriptors + 6'd1 == 6'(RECORD_DESCRIPTORS)) begin
+                       && record_descriptors == 6'(RECORD_DESCRIPTORS - 1)) begin
             commit_return <= S_SETTLE;
-            next          = S_COMMIT;
+            next          = hot(S_COMMIT);
           end else if (record_bytes == 15'd0) begin
-            next = S_SETTLE;
+            next = hot(S_SETTLE);
           end else begin
-            next = S_IDLE;
+            next = hot(S_IDLE);
           end
         end
 
-        state_hot[S_PLACE]: begin
+        state[S_PLACE]: begin
           wire_end     <= wire_end + 32'(chunk_take) + 32'(chunk_gap);
           record_bytes <= record_bytes + chunk_take;
           place_left   <= place_left - 16'(chunk_take);
           if (chunk_fills) begin
             commit_length <= cached_max_record;
             commit_return <= S_ACCOUNT;
-            next          = S_COMMIT;
+            next          = hot(S_COMMIT);
           end else begin
-            next = S_ACCOUNT;
+            next = hot(S_ACCOUNT);
           end
         end
 
         // Words 8 and 9 go out before the record is handed to the packer
-        state_hot[S_COMMIT]: begin
+        state[S_COMMIT]: begin
           commit_tls_seq <= cached_tls_seq;
           commit_tcp_seq <= cached_snd_nxt;
           cached_tls_seq      <= cached_tls_seq + 64'd1;
@@ -750,26 +753,26 @@ module tx_sequencer
           write_mask     <= WRITE_W8 | WRITE_W9;
           write_temp     <= 1'b0;
           write_return   <= S_COMMIT_PUSH;
-          next           = S_WRITES;
+          next           = hot(S_WRITES);
         end
 
-        state_hot[S_COMMIT_PUSH]: if (!pack_full && !ledger_busy) begin
+        state[S_COMMIT_PUSH]: if (!pack_full && !ledger_busy) begin
           record_bytes       <= '0;
           record_descriptors <= '0;
           record_any         <= 1'b1;
-          next               = commit_return;
+          next               = hot(commit_return);
         end
 
-        state_hot[S_PUSH_END]: if (!pack_full) next = end_return;
+        state[S_PUSH_END]: if (!pack_full) next = hot(end_return);
 
-        state_hot[S_SETTLE]: if (!final_pending) begin
-          next = settle_return;
+        state[S_SETTLE]: if (!final_pending) begin
+          next = hot(settle_return);
         end else if (!notice_full) begin
           final_pending <= 1'b0;
-          next          = settle_return;
+          next          = hot(settle_return);
         end
 
-        state_hot[S_RUN_END]: if (run_end_go) begin
+        state[S_RUN_END]: if (run_end_go) begin
           if (run_kind == RUN_TLS && !run_closing) begin
             run_closing   <= 1'b1;
             end_return    <= S_SETTLE;
@@ -777,16 +780,16 @@ module tx_sequencer
             if (record_bytes != 15'd0) begin
               commit_length <= record_bytes;
               commit_return <= S_PUSH_END;
-              next          = S_COMMIT;
+              next          = hot(S_COMMIT);
             end else begin
-              next = S_PUSH_END;
+              next = hot(S_PUSH_END);
             end
           end else begin
-            next = S_RUN_WAIT;
+            next = hot(S_RUN_WAIT);
           end
         end
 
-        state_hot[S_RUN_WAIT]: if (builder_idle) begin
+        state[S_RUN_WAIT]: if (builder_idle) begin
           if (drop && run_kind == RUN_TLS) begin
             abandon_pending <= 1'b1;
             abandon_conn    <= cached_conn;
@@ -802,17 +805,17 @@ module tx_sequencer
             cached_state <= STATE_FAILED;
             cached_code  <= ERR_BURST_MISMATCH;
           end
-          next = S_WRITES;
+          next = hot(S_WRITES);
         end
 
-        state_hot[S_WRITES]: begin
+        state[S_WRITES]: begin
           if (write_mask == 4'd0)
-            next = write_return;
+            next = hot(write_return);
           else if (ctx_req_ready)
             write_mask <= write_mask & ~(write_mask & -write_mask);
         end
 
-        state_hot[S_ACK]: if (!completion_full && !(held_valid && held_release && update_full)) begin
+        state[S_ACK]: if (!completion_full && !(held_valid && held_release && update_full)) begin
           if (ack_in_run) begin
             held_valid   <= 1'b1;
             held_release <= record_bytes == 15'd0;
@@ -827,10 +830,10 @@ module tx_sequencer
           write_return <= S_IDLE;
           if (use_temp) other_word7 <= {d0[63:16], 16'd0};
           else          {cached_ack, cached_window} <= d0[63:16];
-          next = S_WRITES;
+          next = hot(S_WRITES);
         end
 
-        state_hot[S_OPEN]: if (!completion_full) begin
+        state[S_OPEN]: if (!completion_full) begin
           {cached_ack, cached_window} <= d2[63:16];
           cached_tls_seq    <= d0;
           cached_snd_nxt    <= d1[63:32];
@@ -842,44 +845,43 @@ module tx_sequencer
           write_temp   <= 1'b0;
           write_mask   <= WRITE_W7 | WRITE_W8 | WRITE_W9 | WRITE_W10;
           write_return <= S_IDLE;
-          next         = S_WRITES;
+          next         = hot(S_WRITES);
         end
 
-        state_hot[S_CLOSE], state_hot[S_RESUME]: if (!completion_full) begin
-          cached_state      <= state_hot[S_CLOSE] ? STATE_CLOSED : STATE_OPEN;
-          cached_crc        <= state_hot[S_CLOSE] ? 32'd0 : d0[63:32];
-          cached_left       <= state_hot[S_CLOSE] ? 32'd0 : d0[31:0];
+        state[S_CLOSE], state[S_RESUME]: if (!completion_full) begin
+          cached_state      <= state[S_CLOSE] ? STATE_CLOSED : STATE_OPEN;
+          cached_crc        <= state[S_CLOSE] ? 32'd0 : d0[63:32];
+          cached_left       <= state[S_CLOSE] ? 32'd0 : d0[31:0];
           write_temp   <= 1'b0;
           write_mask   <= WRITE_W9 | WRITE_W10;
           write_return <= S_IDLE;
-          next         = S_WRITES;
+          next         = hot(S_WRITES);
         end
 
-        state_hot[S_RETX]: if (!segment_full && !pack_full) begin
+        state[S_RETX]: if (!segment_full && !pack_full) begin
           run_active  <= 1'b1;
           run_closing <= 1'b1;
           run_kind    <= RUN_RETX;
           run_tag     <= tag_counter;
           tag_counter <= tag_counter + 4'd1;
-          next        = S_RETX_RECORD;
+          next        = hot(S_RETX_RECORD);
         end
 
-        state_hot[S_RETX_RECORD]: if (!pack_full && !job_full && !completion_full) next = S_IDLE;
+        state[S_RETX_RECORD]: if (!pack_full && !job_full && !completion_full) next = hot(S_IDLE);
 
-        state_hot[S_RAW]: if (!segment_full && !pack_full && !job_full && !completion_full) begin
+        state[S_RAW]: if (!segment_full && !pack_full && !job_full && !completion_full) begin
           run_active  <= 1'b1;
           run_closing <= 1'b1;
           run_kind    <= RUN_RAW;
           run_tag     <= tag_counter;
           tag_counter <= tag_counter + 4'd1;
-          next        = S_IDLE;
+          next        = hot(S_IDLE);
         end
 
-        default: next = S_IDLE;
+        default: next = hot(S_IDLE);
       endcase
     end
 
-    state     <= next;
-    state_hot <= STATES'(1) << next;
+    state <= next;
   end
 endmodule
