@@ -248,12 +248,12 @@ module tx_sequencer
 
   // PDU stream of a data descriptor
   logic [31:0] datal;
-  logic        pdu_finished, add_data_digest, pdu_data_digest;
+  logic        finishes_pdu, pdu_finished, add_data_digest, pdu_data_digest;
   logic [15:0] stream_length, stream_bytes;
   logic [31:0] left_after;
 
   assign datal           = d0[31:0];
-  assign pdu_finished    = taken_kind == KIND_START ? 32'(taken_bytes) == datal : 32'(taken_bytes) == cached_left;
+  assign finishes_pdu    = taken_kind == KIND_START ? 32'(taken_bytes) == datal : 32'(taken_bytes) == cached_left;
   assign pdu_data_digest = cached_data_digest && datal != 32'd0;
   assign add_data_digest = pdu_finished && cached_data_digest
                         && (taken_kind == KIND_CONT || datal != 32'd0);
@@ -306,15 +306,17 @@ module tx_sequencer
   assign desc_ready = completion_push;
   assign drain_idle = drop && state[S_IDLE] && !run_active && !abandon_pending;
 
-  // PLEN, PDO and the descriptor's stream length are registered on every cycle. Their
-  // inputs settle by S_CHECK, two cycles before the job is pushed, and the adders then
-  // stay off the job queue and the placement.
+  // PLEN, PDO, the end-of-PDU flag and the stream length are registered on every cycle,
+  // to keep the compares and adders off the job queue and the placement. Their inputs
+  // settle by S_CHECK and the job is pushed three cycles later at the earliest, so the
+  // stream length can follow the registered flag.
   logic [7:0]  job_pdo;
   logic [31:0] job_plen;
 
   always_ff @(posedge clk) begin
     job_pdo  <= datal == 32'd0 ? 8'd0 : (cached_header_digest ? 8'd28 : 8'd24);
     job_plen <= datal + (cached_header_digest ? 32'd28 : 32'd24) + (pdu_data_digest ? 32'd4 : 32'd0);
+    pdu_finished <= finishes_pdu;
     stream_bytes <= stream_length;
   end
 
