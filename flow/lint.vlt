@@ -8,4 +8,4 @@ lint_off -rule DECLFILENAME -file "*rtl/port/crc32c.sv"
 // Whole descriptor and job words are carried, and only some fields are read here
 lint_off -rule UNUSEDSIGNAL -file "*rtl/port/pdu_builder.sv" -match "*'current'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/port/pdu_builder.sv" -match "*'value'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/port/tx_sequencer.sv" -match "*'desc_header'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/port/tx_sequencer.sv" -match "*'taken_header'*"

@@ -87,19 +87,27 @@ module tx_sequencer
   logic [STATES-1:0] state;
   state_t commit_return, end_return, write_return, run_end_return, settle_return;
 
-  // Descriptor. It stays at the head of its queue until its completion is pushed, so the
-  // body and stamp are read there, and only the header fields needed after that point,
-  // or for the port-down mark of a drop, are held here.
+  // Descriptor. It is copied from the queue's output, so the queue can fetch the next
+  // one while this one is worked on. Reading it in place at the head of the queue cost
+  // up to five cycles a descriptor and left a gap on the wire as a port started.
+  logic [63:0]  taken_header;
+  logic [191:0] taken_body;
+  logic [15:0]  taken_stamp;
   logic [7:0]   taken_seq, seq_counter;
+
   logic [3:0]   taken_kind;
   logic         taken_flush, taken_is_data;
   logic [9:0]   taken_conn;
   logic [15:0]  taken_bytes;
   logic [63:0]  d0, d1, d2;
 
-  assign d0            = desc_body[191:128];
-  assign d1            = desc_body[127:64];
-  assign d2            = desc_body[63:0];
+  assign taken_kind    = taken_header[35:32];
+  assign taken_flush   = taken_header[31];
+  assign taken_conn    = taken_header[57:48];
+  assign taken_bytes   = taken_header[15:0];
+  assign d0            = taken_body[191:128];
+  assign d1            = taken_body[127:64];
+  assign d2            = taken_body[63:0];
   assign taken_is_data = taken_kind == KIND_START || taken_kind == KIND_CONT;
 
   // Cached context of one connection
@@ -163,7 +171,7 @@ module tx_sequencer
   logic [9:0]   abandon_conn;
 
   logic         stamp_reached;
-  assign stamp_reached = mark_only || 16'(cfg_done_count - desc_stamp) < 16'h8000;
+  assign stamp_reached = 16'(cfg_done_count - taken_stamp) < 16'h8000;
 
   function automatic logic [3:0] load_word(input logic temp, input logic [3:0] index);
     if (!temp) return index;
@@ -303,7 +311,7 @@ module tx_sequencer
     end
   end
 
-  assign desc_ready = completion_push;
+  assign desc_ready = state[S_IDLE] && !(drop && (run_active || abandon_pending));
   assign drain_idle = drop && state[S_IDLE] && !run_active && !abandon_pending;
 
   // PLEN, PDO, the end-of-PDU flag and the stream length are registered on every cycle,
@@ -528,19 +536,16 @@ module tx_sequencer
         end else if (drop && abandon_pending) begin
           abandon_pending <= 1'b0;
           mark_only       <= 1'b1;
-          taken_kind      <= KIND_START;
-          taken_flush     <= 1'b0;
-          taken_conn      <= abandon_conn;
-          taken_bytes     <= '0;
+          taken_header    <= {4'd0, 2'd0, abandon_conn, 12'd0, KIND_START, 32'd0};
+          taken_stamp     <= cfg_done_count;
           next            = hot(S_DECIDE);
         end else if (!desc_valid && run_active && run_closing && builder_idle) begin
           run_end_return <= S_IDLE;
           next           = hot(S_RUN_END);
         end else if (desc_valid) begin
-          taken_kind      <= desc_header[35:32];
-          taken_flush     <= desc_header[31];
-          taken_conn      <= desc_header[57:48];
-          taken_bytes     <= desc_header[15:0];
+          taken_header    <= desc_header;
+          taken_body      <= desc_body;
+          taken_stamp     <= desc_stamp;
           taken_seq       <= seq_counter;
           mark_only       <= 1'b0;
           seq_counter <= seq_counter + 8'd1;
