@@ -318,13 +318,14 @@ module tx_port
   logic       packer_stopped, ledger_only;
   logic [4:0] records_queued;
 
+  // The flag is registered to keep the ledger's empty flag off the completion merge. It
+  // is cleared for a cycle after every pop, so it never shows an entry the pop has taken.
   always_ff @(posedge clk) begin
     packer_stopped <= !rst && flushing;
     if (rst) records_queued <= '0;
     else     records_queued <= records_queued + 5'(record_done_push) - 5'(record_done_pop);
+    ledger_only <= !rst && packer_stopped && records_queued == '0 && !ledger_empty && !ledger_pop;
   end
-
-  assign ledger_only = packer_stopped && records_queued == '0 && !ledger_empty;
 
   // Completions
   logic completions_idle;

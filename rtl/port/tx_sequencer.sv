@@ -75,7 +75,7 @@ module tx_sequencer
 
   localparam int STATES = int'(S_RAW) + 1;
 
-  function automatic logic [STATES-1:0] hot(input state_t value);
+  function automatic logic [STATES-1:0] one_hot(input state_t value);
     return STATES'(1) << value;
   endfunction
 
@@ -84,6 +84,8 @@ module tx_sequencer
   localparam logic [3:0] WRITE_W9  = 4'b0100;
   localparam logic [3:0] WRITE_W10 = 4'b1000;
 
+  // The state is one-hot. Decodes of a binary state were shared between the queues'
+  // write data, the pushes and the next state, so they ran out to the queues and back.
   logic [STATES-1:0] state;
   state_t commit_return, end_return, write_return, run_end_return, settle_return;
 
@@ -459,8 +461,6 @@ module tx_sequencer
     endcase
   end
 
-  // The state is one-hot. Decodes of a binary state were shared between the queues'
-  // write data, the pushes and the next state, so they ran out to the queues and back.
   logic fail_go, raw_go, record_go, start_go, retx_go, ack_go;
 
   assign fail_go   = !completion_full && !job_full;
@@ -506,7 +506,7 @@ module tx_sequencer
 
     next = state;
     if (rst) begin
-      next         = hot(S_IDLE);
+      next         = one_hot(S_IDLE);
       seq_counter  <= '0;
       tag_counter  <= '0;
       run_active   <= 1'b0;
@@ -538,10 +538,10 @@ module tx_sequencer
           mark_only       <= 1'b1;
           taken_header    <= {4'd0, 2'd0, abandon_conn, 12'd0, KIND_START, 32'd0};
           taken_stamp     <= cfg_done_count;
-          next            = hot(S_DECIDE);
+          next            = one_hot(S_DECIDE);
         end else if (!desc_valid && run_active && run_closing && builder_idle) begin
           run_end_return <= S_IDLE;
-          next           = hot(S_RUN_END);
+          next           = one_hot(S_RUN_END);
         end else if (desc_valid) begin
           taken_header    <= desc_header;
           taken_body      <= desc_body;
@@ -549,7 +549,7 @@ module tx_sequencer
           taken_seq       <= seq_counter;
           mark_only       <= 1'b0;
           seq_counter <= seq_counter + 8'd1;
-          next        = hot(S_DECIDE);
+          next        = one_hot(S_DECIDE);
         end
 
         state[S_DECIDE]: begin
@@ -561,15 +561,15 @@ module tx_sequencer
             use_temp   <= 1'b1;
             other_ecc  <= 1'b0;
             load_total <= 4'd3;
-            next       = hot(S_LOAD);
+            next       = one_hot(S_LOAD);
           end else if (run_active && (run_closing || !(taken_is_data || taken_kind == KIND_ACK)
                              || (taken_conn != cached_conn && taken_kind != KIND_ACK))) begin
-            next = hot(S_RUN_END);
+            next = one_hot(S_RUN_END);
           end else if (run_active && taken_conn != cached_conn) begin
             use_temp   <= 1'b1;
             other_ecc      <= 1'b0;
             load_total <= 4'd3;
-            next       = hot(S_LOAD);
+            next       = one_hot(S_LOAD);
           // Outside a run the context is always read again, because a configuration write
           // accepted since the last load, or an error injected into a stored word, must
           // show up; the stamp wait in S_LOAD orders the reload after those writes.
@@ -577,10 +577,10 @@ module tx_sequencer
             use_temp   <= 1'b0;
             cached_ecc      <= 1'b0;
             load_total <= 4'd11;
-            next       = hot(S_LOAD);
+            next       = one_hot(S_LOAD);
           end else begin
             use_temp <= 1'b0;
-            next     = hot(S_CHECK);
+            next     = one_hot(S_CHECK);
           end
         end
 
@@ -630,31 +630,31 @@ module tx_sequencer
           if (ctx_rsp_valid && response_count == load_total - 4'd1) begin
             if (!use_temp)
               cached_conn <= taken_conn;
-            next = hot(S_CHECK);
+            next = one_hot(S_CHECK);
           end
         end
 
         state[S_CHECK]: begin
           check_flags    <= check_hits;
           run_end_return <= S_DECIDE;
-          next           = hot(S_BRANCH);
+          next           = one_hot(S_BRANCH);
         end
 
         state[S_BRANCH]: begin
           fail_code <= drained_descriptor ? ERR_PORT_DOWN : ranked_code;
           if (drained_descriptor)
-            next = hot(S_FAIL);
+            next = one_hot(S_FAIL);
           else if (check_flags != '0)
-            next = hot(run_active && taken_kind != KIND_ACK ? S_RUN_END : S_FAIL);
+            next = one_hot(run_active && taken_kind != KIND_ACK ? S_RUN_END : S_FAIL);
           else
             case (taken_kind)
-              KIND_START, KIND_CONT: next = hot(S_DATA_RUN);
-              KIND_ACK:    next = hot(S_ACK);
-              KIND_OPEN:   next = hot(S_OPEN);
-              KIND_CLOSE:  next = hot(S_CLOSE);
-              KIND_RESUME: next = hot(S_RESUME);
-              KIND_RETX:   next = hot(S_RETX);
-              default:     next = hot(S_RAW);
+              KIND_START, KIND_CONT: next = one_hot(S_DATA_RUN);
+              KIND_ACK:    next = one_hot(S_ACK);
+              KIND_OPEN:   next = one_hot(S_OPEN);
+              KIND_CLOSE:  next = one_hot(S_CLOSE);
+              KIND_RESUME: next = one_hot(S_RESUME);
+              KIND_RETX:   next = one_hot(S_RETX);
+              default:     next = one_hot(S_RAW);
             endcase
         end
 
@@ -677,11 +677,11 @@ module tx_sequencer
               cached_code  <= fail_code;
             end
           end
-          next = hot(S_WRITES);
+          next = one_hot(S_WRITES);
         end
 
         state[S_DATA_RUN]: if (run_active) begin
-          next = hot(S_DATA_JOB);
+          next = one_hot(S_DATA_JOB);
         end else if (!segment_full && !pack_full) begin
           run_active         <= 1'b1;
           run_closing        <= 1'b0;
@@ -693,7 +693,7 @@ module tx_sequencer
           record_any         <= 1'b0;
           wire_end           <= '0;
           job_first          <= 1'b1;
-          next               = hot(S_DATA_JOB);
+          next               = one_hot(S_DATA_JOB);
         end
 
         state[S_DATA_JOB]: if (data_job_go) begin
@@ -703,7 +703,7 @@ module tx_sequencer
           job_first     <= 1'b0;
           place_left    <= stream_bytes;
           place_flush   <= taken_flush;
-          next          = hot(S_ACCOUNT);
+          next          = one_hot(S_ACCOUNT);
         end
 
         // The part of the descriptor that fits the open record is chosen in one cycle
@@ -712,7 +712,7 @@ module tx_sequencer
           chunk_take  <= place_take;
           chunk_fills <= 16'(record_room) <= place_left;
           chunk_gap   <= record_bytes != 15'd0 ? 6'd0 : record_any ? 6'd22 : 6'd5;
-          next        = hot(S_PLACE);
+          next        = one_hot(S_PLACE);
         end else begin
           if (record_bytes != 15'd0)
             record_descriptors <= record_descriptors + 6'd1;
@@ -723,18 +723,18 @@ module tx_sequencer
             end_return  <= S_SETTLE;
             if (record_bytes != 15'd0) begin
               commit_return <= S_PUSH_END;
-              next          = hot(S_COMMIT);
+              next          = one_hot(S_COMMIT);
             end else begin
-              next = hot(S_PUSH_END);
+              next = one_hot(S_PUSH_END);
             end
           end else if (record_bytes != 15'd0
                        && record_descriptors == 6'(RECORD_DESCRIPTORS - 1)) begin
             commit_return <= S_SETTLE;
-            next          = hot(S_COMMIT);
+            next          = one_hot(S_COMMIT);
           end else if (record_bytes == 15'd0) begin
-            next = hot(S_SETTLE);
+            next = one_hot(S_SETTLE);
           end else begin
-            next = hot(S_IDLE);
+            next = one_hot(S_IDLE);
           end
         end
 
@@ -745,9 +745,9 @@ module tx_sequencer
           if (chunk_fills) begin
             commit_length <= cached_max_record;
             commit_return <= S_ACCOUNT;
-            next          = hot(S_COMMIT);
+            next          = one_hot(S_COMMIT);
           end else begin
-            next = hot(S_ACCOUNT);
+            next = one_hot(S_ACCOUNT);
           end
         end
 
@@ -760,23 +760,23 @@ module tx_sequencer
           write_mask     <= WRITE_W8 | WRITE_W9;
           write_temp     <= 1'b0;
           write_return   <= S_COMMIT_PUSH;
-          next           = hot(S_WRITES);
+          next           = one_hot(S_WRITES);
         end
 
         state[S_COMMIT_PUSH]: if (!pack_full && !ledger_busy) begin
           record_bytes       <= '0;
           record_descriptors <= '0;
           record_any         <= 1'b1;
-          next               = hot(commit_return);
+          next               = one_hot(commit_return);
         end
 
-        state[S_PUSH_END]: if (!pack_full) next = hot(end_return);
+        state[S_PUSH_END]: if (!pack_full) next = one_hot(end_return);
 
         state[S_SETTLE]: if (!final_pending) begin
-          next = hot(settle_return);
+          next = one_hot(settle_return);
         end else if (!notice_full) begin
           final_pending <= 1'b0;
-          next          = hot(settle_return);
+          next          = one_hot(settle_return);
         end
 
         state[S_RUN_END]: if (run_end_go) begin
@@ -787,12 +787,12 @@ module tx_sequencer
             if (record_bytes != 15'd0) begin
               commit_length <= record_bytes;
               commit_return <= S_PUSH_END;
-              next          = hot(S_COMMIT);
+              next          = one_hot(S_COMMIT);
             end else begin
-              next = hot(S_PUSH_END);
+              next = one_hot(S_PUSH_END);
             end
           end else begin
-            next = hot(S_RUN_WAIT);
+            next = one_hot(S_RUN_WAIT);
           end
         end
 
@@ -812,12 +812,12 @@ module tx_sequencer
             cached_state <= STATE_FAILED;
             cached_code  <= ERR_BURST_MISMATCH;
           end
-          next = hot(S_WRITES);
+          next = one_hot(S_WRITES);
         end
 
         state[S_WRITES]: begin
           if (write_mask == 4'd0)
-            next = hot(write_return);
+            next = one_hot(write_return);
           else if (ctx_req_ready)
             write_mask <= write_mask & ~(write_mask & -write_mask);
         end
@@ -837,7 +837,7 @@ module tx_sequencer
           write_return <= S_IDLE;
           if (use_temp) other_word7 <= {d0[63:16], 16'd0};
           else          {cached_ack, cached_window} <= d0[63:16];
-          next = hot(S_WRITES);
+          next = one_hot(S_WRITES);
         end
 
         state[S_OPEN]: if (!completion_full) begin
@@ -852,7 +852,7 @@ module tx_sequencer
           write_temp   <= 1'b0;
           write_mask   <= WRITE_W7 | WRITE_W8 | WRITE_W9 | WRITE_W10;
           write_return <= S_IDLE;
-          next         = hot(S_WRITES);
+          next         = one_hot(S_WRITES);
         end
 
         state[S_CLOSE], state[S_RESUME]: if (!completion_full) begin
@@ -862,7 +862,7 @@ module tx_sequencer
           write_temp   <= 1'b0;
           write_mask   <= WRITE_W9 | WRITE_W10;
           write_return <= S_IDLE;
-          next         = hot(S_WRITES);
+          next         = one_hot(S_WRITES);
         end
 
         state[S_RETX]: if (!segment_full && !pack_full) begin
@@ -871,10 +871,10 @@ module tx_sequencer
           run_kind    <= RUN_RETX;
           run_tag     <= tag_counter;
           tag_counter <= tag_counter + 4'd1;
-          next        = hot(S_RETX_RECORD);
+          next        = one_hot(S_RETX_RECORD);
         end
 
-        state[S_RETX_RECORD]: if (!pack_full && !job_full && !completion_full) next = hot(S_IDLE);
+        state[S_RETX_RECORD]: if (!pack_full && !job_full && !completion_full) next = one_hot(S_IDLE);
 
         state[S_RAW]: if (!segment_full && !pack_full && !job_full && !completion_full) begin
           run_active  <= 1'b1;
@@ -882,10 +882,10 @@ module tx_sequencer
           run_kind    <= RUN_RAW;
           run_tag     <= tag_counter;
           tag_counter <= tag_counter + 4'd1;
-          next        = hot(S_IDLE);
+          next        = one_hot(S_IDLE);
         end
 
-        default: next = hot(S_IDLE);
+        default: next = one_hot(S_IDLE);
       endcase
     end
 
