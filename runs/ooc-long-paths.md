@@ -231,3 +231,198 @@ Hold time, which nextpnr-ecp5 does not report. The crossing delays of these
 netlists, because flow/crossing_report.py runs on the routed image. The image
 as a whole, which is in runs/pnr-full.md. No multicycle path was added, so
 none needed a proof.
+
+## Sequencer: one-hot state and registered ledger push
+
+We placed and routed the port again with
+`flow/ooc.sh tx_port OUT 125 SEED rtl/port/*.sv rtl/crypto/*.sv`, seeds 1 to 3
+side by side, on commit ffc1251 and after each step below, and on seeds 4 to 6
+for the first and the last commit. Sizes come from
+`read_slang`, `synth_ecp5 -top tx_port` and `stat` of the flattened port with
+its cipher, and the same for `tx_sequencer` alone, with LUTs counted as in the
+floorplan document. All runs used yosys 0.69 and nextpnr-ecp5 0.11.1 on
+2026-12-21. Only `tx_sequencer.sv` and the ledger in `tx_port.sv` were
+changed, and `tx_port.sv` only where the ledger is written and read.
+
+### Causes and fixes
+
+At ffc1251 the worst path of seeds 2 and 3 started at the sequencer's state
+register and ended at the job push, 8.84 ns on seed 3 with 7.16 ns of routing:
+
+    clk-to-q  0.40  0.40 Source sequencer.state_TRELLIS_FF_Q_2.Q
+     routing  1.77  3.48 Net job_in[214] (79,38) -> (65,54)
+     routing  1.86  5.52 Net pack_in_LUT4_Z_B_LUT4_B_Z[2] (65,54) -> (79,43)
+       setup  0.00  8.84 Source job_pushed_TRELLIS_FF_Q.DI
+
+The state was a five-bit code, and synthesis shared its decodes between the
+write data of the job, pack and completion queues and the push strobes. The
+shared LUTs were placed by the queues, so the path went out to the job
+queue's data and came back to the pushes. The ledger path of the last section
+had the same cause. We first took the pushes from a one-hot copy of the state
+(commit a13a66c). The same sharing then showed up in the next-state logic
+(seed 1, 8.73 ns into the one-hot copy), so commit 5a87394 makes the state
+itself one-hot and drops the binary code. Every decode is now one flip-flop.
+
+The ledger push is registered (commit a13a66c). The ledger takes the record a
+cycle after the commit, straight from the sequencer's commit registers, which
+change only at the next commit. Its full flag follows the fill of the cycle
+before, so with the extra cycle a push could land on a full ledger. Instead of
+one more entry of margin, the sequencer holds a commit while the previous one
+is still on its way in. Commits are at least five cycles apart (S_COMMIT,
+three cycles of context writes, S_COMMIT_PUSH), so the hold never costs a
+cycle and the ledger keeps its 16 entries. The drain check counts the
+registered push as not empty. A record completion comes back only after its
+record has passed the packer and the cipher, long after the extra cycle.
+
+The descriptor check now registers one flag per error code in S_CHECK, and
+S_BRANCH ranks the flags into `fail_code` and branches on any flag (commit
+a13a66c). No state was added, so the descriptor timing that the link-flap case
+depends on is unchanged, and each compare ends at its own flag. At ffc1251 the
+check was the worst path of seed 6 (8.71 ns, 6.21 ns routing, see the
+results). After the change it was not the worst path of any seed, so it has
+no figure of its own.
+
+The next sequencer paths were arithmetic in front of state changes. With the
+one-hot copy, seed 3 ran from the descriptor's length through the end-of-PDU
+compare and the stream-length adder into `place_left` (8.35 ns), and all three
+seeds of commit 4614012 ran from `record_descriptors` through a carry chain
+for `record_descriptors + 1` into the next state (8.09 to 8.43 ns). The stream
+length is now registered on every cycle like PLEN and PDO (commit 4614012),
+the descriptor limit is compared with a constant (commit 5a87394), and the
+end-of-PDU flag is registered a cycle ahead of the stream length (commit
+487f3a2), after seed 3 of 5a87394 still ran through it (7.98 ns). Every input
+of these registers settles by S_CHECK, and the job is pushed three cycles
+later at the earliest.
+
+Seed 2 of a13a66c ran from the builder's state through `builder_idle` into the
+sequencer's run end (8.52 ns). It did not come back as a worst path, and we
+left it alone, because registering the idle flag moves every run end by a
+cycle.
+
+Seed 1 of d4d7f77 ran from the ledger's empty flag through `ledger_only`, the
+flag that lets the ledger report a record on its own after a drop, into the
+completion merge and its output register (9.07 ns, 7.59 ns routing, four hops
+of 1.15 to 1.81 ns). The flag is now registered (commit 954ceeb). It is
+cleared for the cycle after every pop, so it never shows an entry that the pop
+took, and after a drop the ledger reports a record every other cycle instead
+of every cycle. No record completion can arrive once the flag can be set,
+because the packer is then in reset.
+
+### The descriptor copy
+
+The sequencer copies the descriptor from the descriptor queue's output
+registers when it takes it, so both hold the same bits. Commit 1ada9c5 read
+the body and the stamp at the head of the queue instead, popped the queue
+with the descriptor's completion and kept only kind, flush, connection and
+length. That saved 208 flip-flops a port and no LUTs, because the copy is
+loaded through the flip-flops' clock enables and synthesis had already
+removed the header bits that nothing reads.
+
+The saving cost time. The queue starts its four reads for the next descriptor
+only after the pop and shows it five cycles later, so the fetch no longer
+overlapped the sequencer's work. The long cases showed it at commit 487f3a2:
+port 3 of full_rx_1g reached 99.95 % of line rate (2,118.688 us against
+2,117.664 us at a13a66c), with one gap of 140 byte times before its fourth
+frame at 71.3 us, while the pipeline was still building its lead. Every other
+port of the nine long cases stayed at 100.00 %. The smoke set also lost
+smoke_reset_mgmt_first (below). Commit d4d7f77 therefore puts the copy back,
+with a comment on why it is there. The figures:
+
+| Part | RTL | LUT4 | CCU2C | DPR16X4 | LUTs | FF |
+|---|---|---|---|---|---|---|
+| `tx_port` with cipher | ffc1251 | 8,535 | 777 | 259 | 10,607 | 7,550 |
+| `tx_port` with cipher | a13a66c | 8,627 | 771 | 259 | 10,687 | 7,582 |
+| `tx_port` with cipher | 1ada9c5, copy out | 8,633 | 771 | 259 | 10,693 | 7,374 |
+| `tx_port` with cipher | 487f3a2, copy out | 8,635 | 777 | 259 | 10,707 | 7,392 |
+| `tx_port` with cipher | d4d7f77, copy back | 8,671 | 771 | 259 | 10,731 | 7,600 |
+| `tx_port` with cipher | 954ceeb | 8,658 | 771 | 259 | 10,718 | 7,601 |
+| `tx_sequencer` | ffc1251 | 2,166 | 245 | 0 | 2,656 | 1,406 |
+| `tx_sequencer` | a13a66c | 2,245 | 245 | 0 | 2,735 | 1,437 |
+| `tx_sequencer` | 1ada9c5, copy out | 2,221 | 245 | 0 | 2,711 | 1,229 |
+| `tx_sequencer` | 487f3a2, copy out | 2,262 | 245 | 0 | 2,752 | 1,247 |
+| `tx_sequencer` | d4d7f77 and 954ceeb | 2,265 | 245 | 0 | 2,755 | 1,455 |
+
+The one-hot state and the registered flags and lengths add about 100 LUTs and
+50 flip-flops to the sequencer. The floorplan document's part table counts the
+copy against the sequencer's LUTs, but by these figures its cost is flip-flops
+only.
+
+### Results
+
+The figures are nextpnr's routed maximum frequencies at 125 MHz. 1ada9c5 was
+not placed on its own, and 4614012 includes it.
+
+| RTL | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | TRELLIS_COMB | TRELLIS_FF | Worst paths |
+|---|---|---|---|---|---|---|
+| ffc1251 | 116.62 | 121.85 | 113.17 | 12,085 | 7,550 | seed 1 the input slice's count through the packer's take back into the slice; seeds 2 and 3 the sequencer's state into `job_pushed` |
+| a13a66c | 114.50 | 117.36 | 119.77 | 12,161 | 7,582 | seed 1 the state through shared decodes into the one-hot copy; seed 2 the builder's state through `builder_idle`; seed 3 the length into `place_left` |
+| 4614012 | 120.93 | 118.60 | 123.66 | 12,289 | 7,396 | `record_descriptors + 1` into the next state on every seed |
+| 5a87394 | 135.91 | 129.68 | 125.34 | 12,165 | 7,391 | seed 1 the packer's `fill` into `place_bytes`; seed 2 the input slice into the packer's `in_abandon`; seed 3 the end-of-PDU compare into `stream_bytes` |
+| 487f3a2 | 126.39 | 125.72 | 124.42 | 12,185 | 7,392 | seed 1 the completion queue's head into `tx_completion`; seed 2 the input slice into the packer's `to_cut`; seed 3 the builder's `data_left` into `zero_left` |
+| d4d7f77 | 110.27 | 121.48 | 118.12 | 12,205 | 7,600 | seed 1 the ledger's empty flag through `ledger_only` into `cpl_message`; seeds 2 and 3 the packer's `in_offset` logic into the input slice's enable |
+| 954ceeb | 128.57 | 116.74 | 124.58 | 12,192 | 7,601 | the packer's `room` or the input slice's count through `in_offset` into the input slice's enable, every seed |
+
+Because the spread between seeds is as large as the changes, the first and
+last commits were also run on seeds 4 to 6:
+
+| RTL | Seed 4 (MHz) | Seed 5 (MHz) | Seed 6 (MHz) | Worst paths |
+|---|---|---|---|---|
+| ffc1251 | 109.58 | 123.26 | 114.81 | seed 4 the descriptor's length through the stream length into `place_left`; seed 5 the packer's take into `room`; seed 6 the descriptor check into `fail_code` (8.71 ns) |
+| 954ceeb | 124.92 | 112.44 | 127.15 | seed 4 the cipher's key state through the packer into the pack queue; seed 5 the packer's `room` into the input slice; seed 6 inside `tx_completion` |
+
+Over the six seeds the sequencer held the worst path on four at ffc1251 and on
+none at 954ceeb, and the mean went from 116.55 to 122.40 MHz. Two of the six
+seeds of 954ceeb meet 125 MHz. The port as a whole still misses it, now on
+paths in the packer and its input slice (seeds 1, 2, 3 and 5), the cipher's
+key hand-over and the completion merge, which this work did not change:
+
+    ERROR: Max frequency for clock 'clk': 112.44 MHz (FAIL at 125.00 MHz)
+    clk-to-q  0.40  0.40 Source packer.room_TRELLIS_FF_Q.Q
+       setup  0.00  8.89 Source stream_slice.out_data_TRELLIS_FF_Q_2.CE
+    1.67 ns logic, 7.23 ns routing
+
+The spread between 5a87394, 487f3a2, d4d7f77 and 954ceeb comes from these
+paths, which move with every placement, so whether the descriptor copy has
+anything to do with the lower figures after d4d7f77 can't be told from these
+runs.
+
+### Tests
+
+At 954ceeb, and before at d4d7f77, `make lint` passes,
+`TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` passes all 65 cases, and
+`run_set.sh full 3` passes all nine long cases with every port at 100.00 % of
+line rate. At 487f3a2, with the copy
+out, lint passed, the smoke set passed 64 cases and failed
+smoke_reset_mgmt_first, and the long cases passed with port 3 of full_rx_1g
+at 99.95 %. The smoke set at 1ada9c5 (two jobs) failed on the same case and on
+nothing else, and that case run alone at a13a66c passed.
+
+smoke_reset_mgmt_first failed its comparison on one register read,
+FLASH_STATUS of 0x8 (aborted) against 0. A build with a print in the host
+registers showed why:
+
+    [272.115 us] event mgmt_reset first
+    [272.355 us] first transfer after a reset (management) placed
+    [272415000] PROBE flash_start busy=0
+    [272423000] PROBE flash_result busy=1 aborted=1
+    [274079000] PROBE flash_result busy=0 aborted=0
+
+After a management reset the flash controller reports one aborted result. The
+case places a FLASH_COMMAND start in the first cycle after the reset, and here
+the start reached the host registers one host cycle before the aborted result.
+The registers took the aborted result as the command's own and dropped the
+real one. With the slower descriptor queue the case's traffic, and with it the
+reset, had moved by 16 ns (272.099 us at a13a66c), which swapped the two. The
+race is in the flash status path and is still there at 954ceeb, where the
+case passes because the order is the old one. Nothing in this work changes
+it.
+
+### Not checked
+
+The image as a whole was not placed and routed, so these commits have no
+full-size timing figure and no crossing or hold report. Hold is not reported
+by nextpnr-ecp5 out of context. The `fail_code` path has no figure of its own
+after the change. The drop cases of the smoke set exercise the ledger's
+report after a drop, but no case was written for a full ledger. `make units`, `make pytest`,
+`make coverage` and `make mutants` were not run, and no new check was added.
+No multicycle path was added.
