@@ -89,9 +89,9 @@ module tx_sequencer
   logic [STATES-1:0] state;
   state_t commit_return, end_return, write_return, run_end_return, settle_return;
 
-  // Descriptor. It is copied from the queue's output, so the queue can fetch the next
-  // one while this one is worked on. Reading it in place at the head of the queue cost
-  // up to five cycles a descriptor and left a gap on the wire as a port started.
+  // Descriptor. It is copied from the queue's output so that the queue can fetch the
+  // next one while this one is worked on. Read in place at the head of the queue, it
+  // would cost up to five cycles a descriptor and leave a gap on the wire as a port starts.
   logic [63:0]  taken_header;
   logic [191:0] taken_body;
   logic [15:0]  taken_stamp;
@@ -461,6 +461,7 @@ module tx_sequencer
     endcase
   end
 
+  // Push strobes
   logic fail_go, raw_go, record_go, start_go, retx_go, ack_go;
 
   assign fail_go   = !completion_full && !job_full;
