@@ -391,7 +391,11 @@ runs.
 At 954ceeb, and before at d4d7f77, `make lint` passes,
 `TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3` passes all 65 cases, and
 `run_set.sh full 3` passes all nine long cases with every port at 100.00 % of
-line rate. At 487f3a2, with the copy
+line rate. On 954ceeb's RTL `make fourstate` passes with its planted unknown
+caught, and `make synth` and `make pack` run clean (the LPF check passes, and
+the packed image takes 71,539 TRELLIS_COMB, 85 %, and 196 DP16KD). Commit
+0618af9 changes only comments, and lint and the smoke set passed on it again.
+At 487f3a2, with the copy
 out, lint passed, the smoke set passed 64 cases and failed
 smoke_reset_mgmt_first, and the long cases passed with port 3 of full_rx_1g
 at 99.95 %. The smoke set at 1ada9c5 (two jobs) failed on the same case and on
