@@ -322,8 +322,9 @@ The saving cost time. The queue starts its four reads for the next descriptor
 only after the pop and shows it five cycles later, so the fetch no longer
 overlapped the sequencer's work. The long cases showed it at commit 487f3a2:
 port 3 of full_rx_1g reached 99.95 % of line rate (2,118.688 us against
-2,117.664 us at a13a66c), with one gap of 140 byte times before its fourth
-frame at 71.3 us, while the pipeline was still building its lead. Every other
+2,117.664 us at a13a66c). A print in the testbench's PHY model found one gap
+of 140 byte times before its fourth frame at 71.3 us, while the pipeline was
+still building its lead, and no such gap at a13a66c. Every other
 port of the nine long cases stayed at 100.00 %. The smoke set also lost
 smoke_reset_mgmt_first (below). Commit d4d7f77 therefore puts the copy back,
 with a comment on why it is there. The figures:
@@ -395,15 +396,15 @@ line rate. On 954ceeb's RTL `make fourstate` passes with its planted unknown
 caught, and `make synth` and `make pack` run clean (the LPF check passes, and
 the packed image takes 71,539 TRELLIS_COMB, 85 %, and 196 DP16KD). Commit
 0618af9 changes only comments, and lint and the smoke set passed on it again.
-At 487f3a2, with the copy
-out, lint passed, the smoke set passed 64 cases and failed
-smoke_reset_mgmt_first, and the long cases passed with port 3 of full_rx_1g
-at 99.95 %. The smoke set at 1ada9c5 (two jobs) failed on the same case and on
-nothing else, and that case run alone at a13a66c passed.
+
+At 487f3a2, with the copy out, lint passed, the smoke set passed 64 cases and
+failed smoke_reset_mgmt_first, and the long cases passed with port 3 of
+full_rx_1g at 99.95 %. The smoke set at 1ada9c5 (two jobs) failed on the same
+case and on nothing else, and that case run alone at a13a66c passed.
 
 smoke_reset_mgmt_first failed its comparison on one register read,
-FLASH_STATUS of 0x8 (aborted) against 0. A build with a print in the host
-registers showed why:
+FLASH_STATUS of 0x8 (aborted) against 0. A build of 5a87394 with a print in
+the host registers showed why:
 
     [272.115 us] event mgmt_reset first
     [272.355 us] first transfer after a reset (management) placed
@@ -427,6 +428,6 @@ The image as a whole was not placed and routed, so these commits have no
 full-size timing figure and no crossing or hold report. Hold is not reported
 by nextpnr-ecp5 out of context. The `fail_code` path has no figure of its own
 after the change. The drop cases of the smoke set exercise the ledger's
-report after a drop, but no case was written for a full ledger. `make units`, `make pytest`,
-`make coverage` and `make mutants` were not run, and no new check was added.
-No multicycle path was added.
+report after a drop, but no case was written for a full ledger. `make units`,
+`make pytest`, `make coverage` and `make mutants` were not run, and no new
+check was added. No multicycle path was added.
