@@ -96,7 +96,7 @@ module segmenter (
   // acknowledgment updates
   // Updates come in their own queue and may belong to a run not started here yet.
   // Tags up to eight behind the current run (modulo 16) are dropped, and the seven
-  // ahead wait for their run. The run queue holds at most six entries, so a newer
+  // ahead wait for their run. The run queue holds at most five entries, so a newer
   // update is never taken for an older one. An update whose offset the wire has
   // passed is taken at once into a pending register and applied when the next
   // segment opens, so updates drain as the wire flows and never wait for a segment

@@ -164,7 +164,7 @@ module tx_port
   );
 
   // The segmenter tells newer acknowledgment updates from older ones by a tag window
-  // of seven runs ahead. This queue holds at most six entries and must not grow.
+  // of seven runs ahead. This queue holds at most five entries and must not grow.
   port_fifo #(.WIDTH($bits(segment_message_t)), .DEPTH(4)) segment_queue (
     .clk, .rst (flush_rst), .push (segment_push), .push_data (segment_in), .full (segment_full),
     .pop (segment_pop), .pop_data (segment_head), .empty (segment_empty)
@@ -313,7 +313,7 @@ module tx_port
   assign ledger_pop      = record_view_pop;
 
   // The packer can still hand over a record completion in the cycle the drop arrives and
-  // in the first flushing cycle, and the queue shows it only three cycles after the push.
+  // in the first flushing cycle, and the queue shows it only two cycles after the push.
   // A ledger entry is reported on its own once the packer is in reset and no completion
   // it handed over is left, or else that record is reported twice.
   logic       packer_stopped, ledger_only;
