@@ -6,6 +6,7 @@
 // flagged, so the packer can close the committed records and cut the wire stream.
 // A retransmit whose range ends before the tag sends only the bytes of the cipher
 // blocks the range covers, and skips the rest of its burst a whole beat per cycle.
+// Its window comes from the packer.
 module pdu_builder
   import channel_pkg::*;
 (
@@ -34,7 +35,13 @@ module pdu_builder
   output logic         idle,
   output logic [31:0]  crc_state,
   output logic         mismatch,
-  input  logic         mismatch_clear
+  input  logic         mismatch_clear,
+
+  input  logic         window_valid,
+  output logic         window_taken,
+  input  logic [10:0]  window_first_block,
+  input  logic [14:0]  window_bytes,
+  input  logic [11:0]  window_tail_beats
 );
   typedef enum logic [3:0] {
     B_IDLE, B_WINDOW, B_BURST, B_SKIP, B_HEADER, B_DATA, B_DIGEST,
@@ -62,29 +69,9 @@ module pdu_builder
     return length;
   endfunction
 
-  // Cipher window of a retransmit, from the range the sequencer puts in plen
-  logic        window_load, window_ready;
-  logic [1:0]  window_wait;
-  logic [10:0] window_first_block;
-  logic [14:0] window_bytes;
-  logic [11:0] window_tail;
-
-  assign window_load  = state == B_IDLE && job_valid && job.kind == JOB_RETX;
-  assign window_ready = window_wait == 2'd0;
-
-  always_ff @(posedge clk)
-    if (rst)              window_wait <= '0;
-    else if (window_load) window_wait <= 2'd3;
-    else if (!window_ready) window_wait <= window_wait - 2'd1;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  retx_window window (
-    .clk,
-    .load (window_load), .length (job.bytes[14:0]), .first (job.plen[31:16]), .range_end (job.plen[15:0]),
-    .skip (), .first_block (window_first_block), .cipher_length (), .window_bytes,
-    .with_type (), .tail_beats (window_tail), .window_first (), .window_end ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // The cipher window of a retransmit comes from the packer, which works it out from
+  // the same length and range when it loads the record
+  assign window_taken = state == B_WINDOW && window_valid;
 
   // Burst header check
   logic burst_matches;
@@ -272,11 +259,11 @@ module pdu_builder
           end
         end
 
-        B_WINDOW: if (window_ready) begin
+        B_WINDOW: if (window_valid) begin
           data_left <= 16'(window_bytes);
           zero_left <= 16'(window_bytes);
           skip_left <= {window_first_block, 1'b0};
-          tail_left <= window_tail;
+          tail_left <= window_tail_beats;
           state     <= B_BURST;
         end
 

@@ -5,7 +5,7 @@
 // with an abandon beat where the builder reported a burst mismatch and passes raw
 // frames around the engine. A retransmit range that ends before the tag is packed as
 // a shorter record of just the blocks it covers, with no tag, and its range is moved
-// to match.
+// to match. The builder takes its part of a retransmit's window from here.
 module record_packer
   import channel_pkg::*;
 (
@@ -51,7 +51,13 @@ module record_packer
 
   output logic         record_done_push,
   output record_done_t        record_done_data,
-  input  logic         record_done_full
+  input  logic         record_done_full,
+
+  output logic         retx_window_valid,
+  input  logic         retx_window_taken,
+  output logic [10:0]  retx_first_block,
+  output logic [14:0]  retx_window_bytes,
+  output logic [11:0]  retx_tail_beats
 );
   typedef struct packed {
     logic [1:0]  kind;
@@ -94,29 +100,42 @@ module record_packer
   // Cipher window of the record. Whole records get all of it, and a retransmit range
   // that ends before the tag only the blocks it covers.
   logic        window_load, window_ready, window_skip, window_with_type, no_type;
+  logic        window_shared;
   logic [1:0]  window_wait;
   logic [10:0] window_first_block;
   logic [14:0] window_cipher_length, window_bytes;
   logic [15:0] window_first, window_end;
 
-  assign window_load  = in_state == I_IDLE && cmd_valid && cmd.kind == PACK_RECORD;
+  // The builder takes a retransmit's window from these registers when it reaches
+  // the job, which may be before or after we load the record. The next record waits
+  // until the builder has taken it, because a window with no content byte finishes
+  // here without any data from the builder. The sequencer's wait for an idle builder
+  // at the end of every run holds that back too, but the handshake does not rely on it.
+  assign window_load  = in_state == I_IDLE && cmd_valid && cmd.kind == PACK_RECORD && !window_shared;
   assign window_ready = window_wait == 2'd0;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (rst)              window_wait <= '0;
     else if (window_load) window_wait <= 2'd3;
     else if (!window_ready) window_wait <= window_wait - 2'd1;
 
-  /* verilator lint_off PINCONNECTEMPTY */
+    if (rst)                    window_shared <= 1'b0;
+    else if (window_load)       window_shared <= cmd_record.retx;
+    else if (retx_window_taken) window_shared <= 1'b0;
+  end
+
+  assign retx_window_valid = window_shared && window_ready;
+  assign retx_first_block  = window_first_block;
+  assign retx_window_bytes = window_bytes;
+
   retx_window window (
     .clk,
     .load (window_load), .length (cmd_record.length),
     .first (cmd_record.range_first), .range_end (cmd_record.range_end),
     .skip (window_skip), .first_block (window_first_block), .cipher_length (window_cipher_length),
-    .window_bytes, .with_type (window_with_type), .tail_beats (),
+    .window_bytes, .with_type (window_with_type), .tail_beats (retx_tail_beats),
     .window_first, .window_end
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   logic         output_idle, raw_done;
   logic [95:0]  iv;
@@ -257,7 +276,7 @@ module record_packer
         I_IDLE: if (cmd_valid) begin
           case (cmd.kind)
             PACK_KEY:    in_state <= I_KEY;
-            PACK_RECORD: in_state <= I_RECORD;
+            PACK_RECORD: if (!window_shared) in_state <= I_RECORD;
             PACK_RAW:    if (!info_full) in_state <= I_RAW;
             default:     if (!info_full) run_wire <= '0;
           endcase

@@ -206,6 +206,10 @@ module tx_port
   logic [2:0]  stream_count;
   logic        result_push, result_full, result_empty, result_pop;
   result_t     result_in, result_head;
+  logic        window_valid, window_taken;
+  logic [10:0] window_first_block;
+  logic [14:0] window_bytes;
+  logic [11:0] window_tail_beats;
 
   pdu_builder builder (
     .clk, .rst (flush_rst),
@@ -215,7 +219,8 @@ module tx_port
     .out_count (build_count), .out_abandon (build_abandon),
     .result_push, .result_data (result_in), .result_full,
     .idle (builder_state_idle), .crc_state (builder_crc),
-    .mismatch (builder_mismatch), .mismatch_clear (builder_mismatch_clear)
+    .mismatch (builder_mismatch), .mismatch_clear (builder_mismatch_clear),
+    .window_valid, .window_taken, .window_first_block, .window_bytes, .window_tail_beats
   );
 
   port_skid #(.WIDTH(36)) stream_slice (
@@ -259,7 +264,10 @@ module tx_port
     .pt_valid, .pt_ready, .pt_data, .ct_valid, .ct_ready, .ct_data, .tag_valid, .tag_ready, .tag,
     .ws_valid (wire_valid), .ws_ready (wire_ready), .ws_data (wire_data), .ws_count (wire_count),
     .ws_last (wire_last), .ws_abandon (wire_abandon),
-    .record_done_push, .record_done_data (record_done_in), .record_done_full
+    .record_done_push, .record_done_data (record_done_in), .record_done_full,
+    .retx_window_valid (window_valid), .retx_window_taken (window_taken),
+    .retx_first_block (window_first_block), .retx_window_bytes (window_bytes),
+    .retx_tail_beats (window_tail_beats)
   );
 
   aes_gcm cipher (
