@@ -317,8 +317,12 @@ Flattened synthesis of `tx_port` with its cipher, yosys 0.69 on 2026-12-21:
 | 06bc8cf, window | 8,470 | 727 | 260 | 10,444 | 6,688 | 22 |
 
 The queue change takes 781 flip-flops out of a port and adds 17 LUTs (27 LUT4
-more, 6 CCU2C fewer, one DPR16X4 more), for which we found no cause in the
-queue itself. The window change takes out 180 LUTs and 81 flip-flops. Synthesis
+more, 6 CCU2C fewer, one DPR16X4 more). Synthesized alone, a queue of four
+entries of 226 bits goes from 22 to 28 LUT4 and from 461 to 234 flip-flops, and
+the ledger from 13 to 10 LUT4 and from 289 to 150 flip-flops. The one-bit
+record completion queue now sits in a DPR16X4 instead of flip-flops, because
+every queue below 64 entries now asks for LUT RAM. We did not look further into
+the six LUT4 of the wide queue. The window change takes out 180 LUTs and 81 flip-flops. Synthesis
 had already removed the parts of the builder's copy whose outputs it did not
 use, so the saving is smaller than a whole `retx_window`.
 
@@ -396,7 +400,12 @@ At 6a76967 and at 06bc8cf `make lint` passes and `bash tb/top/run_set.sh
 smoke` passes 64 of 65 cases, where ffc1251 passes all 65. `make units`
 passes at 06bc8cf, and the smoke set on the line-coverage build covers 96.3 %
 of the RTL's lines (2,970 of 3,083, `flow/line_coverage.py` as `make coverage`
-runs it). The case that fails, smoke_reset_mgmt_first, is now listed in
+runs it). The long cases (`bash tb/top/run_set.sh full 2`) pass all nine at
+06bc8cf, with every port at 100.00 % of line rate and the same frame counts as
+in runs/line-rate.md (120 frames a port in full_4k_reads, 364 in
+full_128k_pdus, 112 in full_retransmit_mix).
+
+The smoke case that fails, smoke_reset_mgmt_first, is now listed in
 tests/cases/known_misses.tsv. Its cause is outside the port. After a management
 reset the flash controller always sends one aborted result, so that a command
 cut by the reset releases the host's busy flag, and `host_regs` takes any
@@ -436,6 +445,6 @@ sequencer's wait between runs keeps the packer back. That case was not kept.
 
 ### Not checked
 
-The long cases, the netlist smoke test, the four-state run, `make pytest` and
-`make mutants` were not run on these commits. The image was not placed and
+The netlist smoke test, the four-state run, `make pytest` and `make mutants`
+were not run on these commits. The image was not placed and
 routed, so the crossing and hold checks were not run either.
