@@ -397,8 +397,10 @@ port 0 in both).
 ### Tests
 
 At 6a76967 and at 06bc8cf `make lint` passes and `bash tb/top/run_set.sh
-smoke` passes 64 of 65 cases, where ffc1251 passes all 65. `make units`
-passes at 06bc8cf, and the smoke set on the line-coverage build covers 96.3 %
+smoke` passes 64 of 65 cases, where ffc1251 passes all 65. `make units`,
+`make pytest` (338 passed), `make mutants` (7 of 7 caught) and `make
+fourstate` (no unknown output bit from 20 to 40 us, the planted unknown caught)
+pass at 06bc8cf, and the smoke set on the line-coverage build covers 96.3 %
 of the RTL's lines (2,970 of 3,083, `flow/line_coverage.py` as `make coverage`
 runs it). The long cases (`bash tb/top/run_set.sh full 2`) pass all nine at
 06bc8cf, with every port at 100.00 % of line rate and the same frame counts as
@@ -445,6 +447,6 @@ sequencer's wait between runs keeps the packer back. That case was not kept.
 
 ### Not checked
 
-The netlist smoke test, the four-state run, `make pytest` and `make mutants`
-were not run on these commits. The image was not placed and
-routed, so the crossing and hold checks were not run either.
+At 6a76967 only `make lint`, the smoke set and the out-of-context runs were
+made. The netlist smoke test was not run. The image was not placed and routed,
+so the crossing and hold checks were not run either.
