@@ -278,9 +278,10 @@ acknowledgment updates) keep both registers, because the EBR's clock-to-output
 is slow. A push now shows two cycles later instead of three, and a queue holds
 DEPTH + 1 entries instead of DEPTH + 2. The full flag is the same as before: it
 is registered from the fill of the memory and rises at DEPTH - 1 entries, so
-one more push can still land. No user counts on the latency or on the extra
-entry. The segment queue now holds at most five runs, inside the segmenter's
-window of seven, and the ledger at most 17 records. `fifo_ram` has no such
+one more push can still land. We found no user that counts on the latency or
+on the extra entry, and the comments in `tx_port` and `segmenter` that named
+them now give the new figures. The segment queue holds at most five runs,
+inside the segmenter's window of seven, and the ledger at most 17 records. `fifo_ram` has no such
 copy. Its LUT RAM is read combinationally by the reader, its EBR has only the
 read register, and the hold queue that `async_fifo` keeps behind the staging
 EBR is there for the reader's ready, so neither file was changed.
@@ -400,9 +401,11 @@ At 6a76967 and at 06bc8cf `make lint` passes and `bash tb/top/run_set.sh
 smoke` passes 64 of 65 cases, where ffc1251 passes all 65. `make units`,
 `make pytest` (338 passed), `make mutants` (7 of 7 caught) and `make
 fourstate` (no unknown output bit from 20 to 40 us, the planted unknown caught)
-pass at 06bc8cf, and the smoke set on the line-coverage build covers 96.3 %
-of the RTL's lines (2,970 of 3,083, `flow/line_coverage.py` as `make coverage`
-runs it). The long cases (`bash tb/top/run_set.sh full 2`) pass all nine at
+pass at 06bc8cf. `make gate-smoke` ran `smoke_mixed_ports` on the netlist of
+the image table above (50,871 LUT4) and passed all four steps (90 us in 8.7 s,
+without the reset checks). The smoke set on the line-coverage build covers
+96.3 % of the RTL's lines (2,970 of 3,083, `flow/line_coverage.py` as `make
+coverage` runs it). The long cases (`bash tb/top/run_set.sh full 2`) pass all nine at
 06bc8cf, with every port at 100.00 % of line rate and the same frame counts as
 in runs/line-rate.md (120 frames a port in full_4k_reads, 364 in
 full_128k_pdus, 112 in full_retransmit_mix).
@@ -448,5 +451,5 @@ sequencer's wait between runs keeps the packer back. That case was not kept.
 ### Not checked
 
 At 6a76967 only `make lint`, the smoke set and the out-of-context runs were
-made. The netlist smoke test was not run. The image was not placed and routed,
-so the crossing and hold checks were not run either.
+made. The image was not placed and routed, so the crossing and hold checks
+were not run either.
