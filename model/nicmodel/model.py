@@ -80,6 +80,7 @@ BUS_FAULT_LINES = {"wait", "read", "event"}
 
 
 BURST_OPTIONS = {"seed", "burst", "burstconn", "port"}
+DESCRIPTOR_LINES = {"open", "close", "resume", "start", "cont", "ack", "retx", "raw", "desc"}
 SYNTAX = {
     # keyword: positional count, options, flags
     "port": (1, {"mac"}, set()),
@@ -100,7 +101,8 @@ SYNTAX = {
     "wait": (1, set(), set()),
     "drain": (0, set(), set()),
     "rx": (1, {"bytes", "seed"}, {"badfcs"}),
-    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns"},
+    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns",
+                  "behind"},
               {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
                "flash_commands", "programn", "mdio_writes", "drain_timeout_bits"}, set()),
@@ -178,6 +180,8 @@ class Model:
         self.refused_acks = []
         self.host_resets = 0
         self.bus_fault = None
+        self.refused_bursts = set()
+        self.refuse_next = None
 
     def context(self, number):
         if not 0 <= number < 1024:
@@ -189,11 +193,14 @@ class Model:
     # case lines
 
     def run_case(self, lines):
+        self.find_refused_bursts(lines)
         for line in lines:
             handler = getattr(self, "line_" + line.keyword, None)
             if handler is None:
                 line.fail("unknown keyword")
             validate(line)
+            if self.refuse_next is not None and line.keyword not in DESCRIPTOR_LINES:
+                line.fail("a drop with behind=descriptor must be directly followed by the descriptor")
             if self.bus_fault is not None and line.keyword not in BUS_FAULT_LINES:
                 line.fail(f"only wait, read and event may follow {self.bus_fault}")
             handler(line)
@@ -217,6 +224,32 @@ class Model:
                 raise CaseError("an ACK completed with PORT_DOWN although no port drop could "
                                 "have reached it")
         return self
+
+    def find_refused_bursts(self, lines):
+        """A drop with behind=burst gets the burst of the port's latest descriptor right behind
+        its CONTROL write, so the gate refuses it. That descriptor, posted just before with only
+        waits since, then runs without its data."""
+        binding = {}
+        for index, line in enumerate(lines):
+            if line.keyword == "conn" and line.args and "port" in line.options:
+                binding[parse_number(line.args[0], line)] = parse_number(line.options["port"], line)
+            if line.keyword != "event" or line.options.get("behind") != "burst":
+                continue
+            before = index - 1
+            while before >= 0 and lines[before].keyword == "wait":
+                before -= 1
+            found = lines[before] if before >= 0 else None
+            carries = found is not None and found.keyword in DESCRIPTOR_LINES and found.args and (
+                found.keyword in ("retx", "raw") or parse_number(found.options.get("bytes", "0"), found))
+            port = None
+            if carries:
+                connection = parse_number(found.args[0], found)
+                port = parse_number(found.options["port"], found) if "port" in found.options \
+                    else binding.get(connection)
+            if not carries or len(line.args) < 2 or port != parse_number(line.args[1], line):
+                line.fail("behind=burst must follow a descriptor with a burst on the same port, "
+                          "with only wait lines between")
+            self.refused_bursts.add(id(found))
 
     def port_arg_text(self, text, line):
         number = parse_number(text)
@@ -343,6 +376,16 @@ class Model:
             self.bus_fault = name
             return
         text = f"E {name} " + " ".join(hex_field(v) for v in fields)
+        behind = line.options.get("behind")
+        if behind is not None:
+            if name != "port_drop" or behind not in ("descriptor", "burst") \
+                    or "first" in line.options or "at" in line.options:
+                line.fail("behind=descriptor|burst is for a port_drop without first= or at=")
+            self.stimulus.append(text + (" behind D" if behind == "descriptor" else " behind B"))
+            self.apply_event(name, fields)
+            if behind == "descriptor":
+                self.refuse_next = (port, line)
+            return
         # the testbench places the next transfer in the first cycle after the reset
         if "first" in line.flags:
             if name not in BUS_EVENTS | {"mgmt_reset"}:
@@ -509,13 +552,24 @@ class Model:
             burst_beats = messages.burst(number, burst.connection, burst.data)
             self.stimulus.append(f"B {number:x} {len(burst_beats) - 1:x} " + beats_text(burst_beats))
 
+        # A descriptor right behind a drop write meets the closed gate. The host side completes
+        # it with PORT_DOWN and sequence number zero, after the drop's own completions, and
+        # the host throws its burst away.
+        if self.refuse_next is not None:
+            if self.refuse_next[0] != number:
+                line.fail(f"the descriptor behind the drop must be for port {self.refuse_next[0]}")
+            self.refuse_next = None
+            port.descriptor_completions.append(Output(messages.completion(
+                number, context.number, kind, PORT_DOWN_CODE, 0, count)))
+            return
+
         held = None
         if burst is not None and port.pending_event is not None:
             held = port.pending_event
             port.pending_event = None
             if held[2] > len(burst_beats) - 1 or held[2] < 1:
                 held[3].fail("at= beat is outside the next burst on that port")
-        cut = held is not None and drops_port(held[0], held[1], number)
+        cut = (held is not None and drops_port(held[0], held[1], number)) or id(line) in self.refused_bursts
         self.take(port, context, kind, flush, count, d0, d1, d2, data, burst, cut)
         if held is not None:
             self.apply_event(held[0], held[1])

@@ -485,7 +485,7 @@ class CaseReader:
         if not arguments or arguments[0] not in EVENTS:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
         split_fields(arguments[1:], {"at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage",
-                                       "align", "ns"},
+                                       "align", "ns", "behind"},
                      {"first"})
 
     def do_tb(self, arguments, line):

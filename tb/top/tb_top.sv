@@ -523,6 +523,14 @@ module tb_top;
                 add_control("E", port, count, line);
                 control_ordinal[control_ordinal.size() - 1] = bursts_parsed[port];
               end
+            end else if (tokens.size() == 5 && tokens[3] == "behind") begin
+              // the burst of the latest descriptor waits for the drop write
+              port = int'(parse_number(tokens[2]));
+              if (tokens[1] != "port_drop" || port < 0 || port >= PORTS ||
+                  (tokens[4] != "D" && tokens[4] != "B") || (tokens[4] == "B" && bursts_parsed[port] == 0))
+                parse_error = 1'b1;
+              else if (tokens[4] == "B") held_burst[port] = bursts_parsed[port] - 1;
+              add_control("E", -1, 0, line);
             end else begin
               add_control("E", -1, 0, line);
             end
@@ -668,6 +676,15 @@ module tb_top;
 
   // bursts thrown away by a drop, as port and ordinal pairs
   int discarded_bursts [$];
+
+  // A message sent right behind a drop's CONTROL write: the port's next descriptor (D)
+  // or the burst of its latest one (B), which waits from load until then.
+  int          held_burst [PORTS] = '{default: -1};
+  int          behind_port = -1;
+  string       behind_kind = "";
+  int          behind_beats = 0;
+  bit          behind_due = 1'b0;
+  longint      behind_cycle = 0;
 
   // events held for a burst beat, and the one the control stream waits for
   int    armed [$];
@@ -1050,6 +1067,7 @@ module tb_top;
     bit forced;
     bit first;
     int first_port;
+    string behind;
     split(line);
     name = tokens[1];
     parse_error = 1'b0;
@@ -1064,8 +1082,12 @@ module tb_top;
                            tokens.size() == 7 ? int'(parse_number(tokens[6])) : -1);
       return;
     end
+    behind = "";
     for (int i = 2; i < tokens.size() && tokens[i] != "burst"; i++) begin
-      if (tokens[i] == "first") begin
+      if (tokens[i] == "behind" && i + 1 < tokens.size()) begin
+        i++;
+        behind = tokens[i];
+      end else if (tokens[i] == "first") begin
         first = 1'b1;
         if (i + 1 < tokens.size() && tokens[i + 1] != "burst") begin
           i++;
@@ -1097,6 +1119,7 @@ module tb_top;
         default: parse_error = 1'b1;
       endcase
     end
+    if (behind != "" && (name != "port_drop" || first || (behind != "D" && behind != "B"))) parse_error = 1'b1;
     if (parse_error) begin
       fault("-", $sformatf("unparsed event line: %s", line));
       return;
@@ -1148,8 +1171,15 @@ module tb_top;
       end
       "rx_reset": if (!first) force_reset(name, port, forced);
       "port_drop": begin
+        // the held burst is sent behind the write, not thrown away with the others
+        if (behind == "B") nonzero_descriptors[port]--;
         mark_port_down(port);
         register_write(CONTROL_ADDRESS, 64'(1) << port);
+        if (behind != "") begin
+          behind_port = port;
+          behind_kind = behind;
+          behind_beats = event_beats.size();
+        end
       end
       "link_down": begin
         mark_port_down(port);
@@ -1392,9 +1422,43 @@ module tb_top;
   endfunction
 
   function automatic bit burst_ready(int port);
-    if (port_down[port] || burst_length[port].size() == 0) return 1'b0;
+    if (port_down[port] || burst_length[port].size() == 0 || held_burst[port] == burst_ordinal[port]) return 1'b0;
     if (bursts_started[port] >= nonzero_descriptors[port]) return 1'b0;
     return int'(16'(beats_sent[port] - beats_taken[port])) + burst_length[port][0] <= staging_credit;
+  endfunction
+
+  // Starts the message due right behind a drop write, whatever the port's gate and credits.
+  // The burst of a descriptor sent there is thrown away, as after any drop.
+  function automatic bit place_behind();
+    int port;
+    logic [63:0] header;
+    port = behind_port;
+    behind_port = -1;
+    if (behind_kind == "B") begin
+      if (held_burst[port] != burst_ordinal[port] || burst_length[port].size() == 0) return 1'b0;
+      held_burst[port] = -1;
+      send_source = port;
+      send_left = burst_length[port][0];
+      send_payload = -1;
+      send_ordinal = burst_ordinal[port];
+      burst_ordinal[port]++;
+      void'(burst_length[port].pop_front());
+      return 1'b1;
+    end
+    if (control_position >= control_kind.size() || control_blocked >= 0 ||
+        control_kind[control_position] != "D" || control_port[control_position] != port) return 1'b0;
+    header = control_beats[control_first[control_position]];
+    send_source = 4;
+    send_index = control_first[control_position];
+    send_left = 4;
+    descriptors_sent[port] += 16'd1;
+    descriptor_count[port]++;
+    if (header[15:0] != 0) begin
+      nonzero_descriptors[port]++;
+      drop_bursts(port);
+    end
+    control_position++;
+    return 1'b1;
   endfunction
 
   // Starts the next message: event writes first, then round robin over the
@@ -1498,6 +1562,12 @@ module tb_top;
         else if (header[35:32] != 4'hF) descriptor_done[port]++;
       end
       4'hA: begin
+        // Taken counts never pass the sent ones. A burst discarded at a closed gate is sent
+        // but not counted by the host, so any of its beats taken shows here.
+        if (16'(descriptors_sent[port] - upstream[1][63:48]) > 16'(DESCRIPTOR_CREDIT) ||
+            16'(beats_sent[port] - upstream[1][47:32]) > 16'(staging_credit))
+          fault("H", $sformatf("credit update of port %0d takes %0d descriptors and %0d staging beats, the host sent %0d and %0d",
+                               port, upstream[1][63:48], upstream[1][47:32], descriptors_sent[port], beats_sent[port]));
         descriptors_taken[port] = upstream[1][63:48];
         beats_taken[port] = upstream[1][47:32];
         if (upstream[1][63:32] == 32'h0) zero_updates[port] = 1'b1;
@@ -1547,6 +1617,7 @@ module tb_top;
     logic [63:0] seen_data;
     logic [7:0] seen_parity;
     bit send;
+    bit placed;
     int first_due;
 
     cycle++;
@@ -1689,12 +1760,13 @@ module tb_top;
     endcase
     if (ownership == OWN_COUNTING) begin
       if (!seen_req) ownership = OWN_HOST;
-      else if (grant_count == 0) begin
+      // the grant waits a few cycles for a message due behind a drop write
+      else if (grant_count == 0 && behind_port < 0) begin
         ownership = OWN_GRANTED;
         grants++;
         if (send_source >= 0) split_messages++;
       end
-      else grant_count--;
+      else if (grant_count != 0) grant_count--;
     end
     if (trace && ownership == OWN_GRANTED && !next_grant) begin
       grant_time = $realtime;
@@ -1711,7 +1783,24 @@ module tb_top;
     port_up_step();
     if (host_reset_left > 0 || !next_drive || !seen_ready) begin
       if (!seen_ready) first_bus_low = 1'b1;
+      if (behind_due) begin
+        behind_due = 1'b0;
+        behind_port = -1;
+        fault("-", "message behind the drop write could not be sent in the next cycle: bus not owned or not ready");
+      end
       return;
+    end
+    placed = 1'b0;
+    if (behind_due) begin
+      behind_due = 1'b0;
+      if (send_source >= 0 || !place_behind())
+        fault("-", "message behind the drop write could not be sent in the next cycle");
+      else begin
+        placed = 1'b1;
+        $display("[%0.3f us] port %0d: %s header sent in host cycle %0d, right behind the drop write's data beat in cycle %0d",
+                 $realtime / 1000.0, send_source < PORTS ? send_source : control_port[control_position - 1],
+                 behind_kind == "B" ? "burst" : "descriptor", cycle, behind_cycle);
+      end
     end
     first_due = -1;
     if (first_bus_armed && first_bus_low) begin
@@ -1740,7 +1829,7 @@ module tb_top;
                  first_due < PORTS ? $sformatf("port %0d", first_due) : first_due == PORTS ? "bus" : "management");
       end
     end
-    if (first_due < 0 && stall_percent != 0 && random_next() % 100 < stall_percent) begin
+    if (!placed && first_due < 0 && stall_percent != 0 && random_next() % 100 < stall_percent) begin
       idle_beats++;
       return;
     end
@@ -1755,6 +1844,13 @@ module tb_top;
       $display("[%0.3f us] bad parity planted on down beat %016x", $realtime / 1000.0, next_data);
     end
     beats_down++;
+    if (send_source == 5 && behind_port >= 0 && behind_beats > 0) begin
+      behind_beats--;
+      if (behind_beats == 0) begin
+        behind_due = 1'b1;
+        behind_cycle = cycle;
+      end
+    end
     if (trace) $display("[%0.3f us] down %0d %016x", $realtime / 1000.0, send_source, next_data);
     if (send_source >= 0 && send_source < PORTS && armed.size() != 0)
       fire_events(send_source, send_ordinal, send_payload, send_left == 0);

@@ -514,6 +514,39 @@ case.add("port 0 mac=02004e494300",
          "start 1 type=7 datal=500 bytes=500 flush",
          "drain")
 
+case = Case("smoke_drop_gate_descriptor", SMOKE,
+            "descriptor header of port 0 in the host cycle right after a CONTROL drop write's data "
+            "beat: PORT_DOWN with sequence number zero from the host side, nothing of it on the "
+            "wire, no context word changed, then traffic on both ports")
+drop_setup(case)
+# port 0 takes descriptors first, so that a queued one would show a sequence number above zero
+case.read(1, 1000)
+case.add("drain", "wait 3000", "event context_save",
+         "event port_drop 0 behind=descriptor",
+         "start 1 type=7 datal=1200 bytes=1200 flush deliver=0",
+         "wait 3000", "drain",
+         "event context_compare")
+case.read(1, 700)
+case.read(2, 700)
+case.add("drain")
+
+case = Case("smoke_drop_gate_burst", SMOKE,
+            "burst header of port 0 in the host cycle right after a CONTROL drop write's data beat, "
+            "its descriptor already taken: the burst is discarded, nothing of the run reaches the "
+            "wire, the connection goes port down and no other context word changes, then RESUME "
+            "and traffic on both ports")
+drop_setup(case)
+case.read(1, 1000)
+case.add("drain", "wait 3000", "event context_save",
+         "start 1 type=7 datal=1200 bytes=1200 flush deliver=0", "wait 200",
+         "event port_drop 0 behind=burst",
+         "wait 3000", "drain",
+         "event context_compare except=1",
+         "resume 1 crc=ffffffff left=0")
+case.read(1, 700)
+case.read(2, 700)
+case.add("drain")
+
 case = Case("smoke_drop_two_causes", SMOKE,
             "port 2 dropped by register while idle and its link lost 20 host cycles later, inside "
             "the same drop: one drop, held until the link is back, every context word kept and "
