@@ -822,9 +822,8 @@ where a descriptor meets a run that is still open.
        The descriptor then takes effect as a run of its own or on its own
        connection. A RETX writes nothing back and takes the acknowledgment
        from word 7.
-     - ``smoke_bad_descriptors`` and ``smoke_burst_mismatch`` (CLOSE), none
-       for RETX, RESUME and RAW, which the cases post after flushed runs
-       only
+     - ``smoke_bad_descriptors`` and ``smoke_burst_mismatch`` (CLOSE),
+       ``smoke_run_end_kinds`` (RETX, RAW, RESUME and OPEN)
 
 Port gate and queues
 ~~~~~~~~~~~~~~~~~~~~
@@ -849,8 +848,7 @@ work of the port is decided by when a message passes the gate.
        descriptor is completed with PORT_DOWN by the host side, with a
        descriptor sequence number of zero, and a burst is discarded by its
        beat count.
-     - none, because the testbench host holds a port's messages from the
-       drop on
+     - ``smoke_drop_gate_descriptor``, ``smoke_drop_gate_burst``
    * - Drop and a burst in progress on the bus
      - The host sends every beat. Beats that reach the staging queue before
        the port's reset may be used up to the cut of the run (specification,
@@ -941,7 +939,7 @@ MDIO, flash and reboot
    * - MDIO_COMMAND write while the side is busy
      - The register takes the value and nothing starts. Busy and the result
        belong to the earlier command.
-     - none
+     - ``smoke_busy_commands`` (side A only)
    * - MDIO frame and a management reset
      - The frame is cut and MDIO released at once. MDC holds its level while
        the reset lasts, and after it a high phase lasts at least 400 ns and a
@@ -959,7 +957,8 @@ MDIO, flash and reboot
      - Ignored. A FLASH_DATA write in that time is dropped, and a
        FLASH_ADDRESS write changes the register but not the running
        command, which took its address at the start.
-     - none
+     - ``smoke_busy_commands`` (the running command is a write enable,
+       which has no address)
    * - Flash command and a management reset
      - CSN rises at once and an aborted result clears busy. Program words
        queued across the reset are lost, but FLASH_STATUS still counts them,

@@ -168,6 +168,10 @@ planted upstream parity error not seen      host model
 64 cycles after a beat with bad parity
 ``hb_req`` dropped inside a message         host model
 upstream message of an unknown type         host model
+credit update that takes more descriptors   host model, from the first
+or staging beats than the host has sent     ``hb_ready`` after a bus reset
+message behind a drop write not sent in     host model
+the next cycle
 not exactly 72 BB cells under the host      host model, once after reset
 interface (so the drive check cannot run)
 TX_ER asserted, with or without TX_EN       PHY model
@@ -450,6 +454,26 @@ counts zero announces the port's return. It then restarts the port's counts
 at zero. A CONTROL write with drop bits in a plain ``reg`` line counts as a
 drop of those ports in the same way. A case must bring a port back
 (``link_up`` or ``mdio_link_up``) before it posts to it again.
+
+A ``port_drop`` can instead put one message of the port on the bus in the
+host cycle right after the CONTROL write's data beat, which is the first
+header that the closed gate must refuse. With ``behind=descriptor`` in the
+case (``E port_drop P behind D``) it is the next descriptor line, which must
+follow the event directly. The host sends it whatever the gate and credits,
+waits for its completion and throws its burst away. With ``behind=burst``
+(``behind B``) it is the burst of the port's latest descriptor, which must
+come just before the event with only ``wait`` lines between. That burst is
+held from the start of the case until the write has gone. The host skips its
+stall draw in that cycle and holds back a grant that falls due until the
+message has started, and the case fails if the message can't go in that
+cycle. The log gives both host cycles, for example ``port 0: burst header
+sent in host cycle 8999, right behind the drop write's data beat in cycle
+8998``, and ``+trace`` shows the beats. The model predicts a refused
+descriptor's completion as PORT_DOWN with sequence number zero and C0 and C1
+zero, outside the drop's window, and runs a descriptor whose burst was refused
+without its data, so none of its bytes may reach the wire. The host does not
+count a refused burst as sent, so a credit update that counts any of its beats
+as taken fails the case.
 
 Drain time-out
 ~~~~~~~~~~~~~~

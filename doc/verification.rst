@@ -47,8 +47,10 @@ Setup
 ``cfg C word=W data=HEX16``
   writes one context word, for refused-write tests.
 
-``reg ADDR data=HEX16`` and ``read ADDR``
-  write and read any register.
+``reg ADDR data=HEX16 [busy]`` and ``read ADDR``
+  write and read any register. ``busy`` marks a write of MDIO_COMMAND or of
+  a flash register that the case sends while the side or the controller is
+  still busy with the command before it, so that it starts nothing.
 
 Descriptors
 ~~~~~~~~~~~
@@ -113,7 +115,9 @@ Events and control
   ``completions_lost P``, ``rate_watch P``, ``rate_check``,
   ``mgmt_reset_mdc ns=N`` and
   ``handshake_reset CROSSING[:INDEX] domain=D [stage=K] [align=NS]``, which
-  the testbench document describes.
+  the testbench document describes. It also describes ``port_drop P
+  behind=descriptor|burst``, which sends one message of the port right behind
+  the drop's CONTROL write.
 
   A drop while the host is held by ``upstream_hold`` runs into the drain
   time-out. The model then counts it in ``DRAIN_TIMEOUTS`` and ``IRQ_CAUSE``

@@ -101,17 +101,22 @@ class Management:
     def owns(self, address):
         return address in MDIO_REGISTERS or address in FLASH_REGISTERS
 
-    def write(self, address, value):
+    def write(self, address, value, busy=False):
+        """busy: the side or the controller is still busy, so a command write starts nothing
+        and a program word is dropped."""
         if address in (REG_MDIO_COMMAND, REG_MDIO_COMMAND + 1):
-            self.mdio_frame(address - REG_MDIO_COMMAND, value)
+            if busy:
+                self.mdio_command[address - REG_MDIO_COMMAND] = value & 0xC3FFFFFF
+            else:
+                self.mdio_frame(address - REG_MDIO_COMMAND, value)
         elif address == REG_FLASH_COMMAND:
             self.flash_command = value & 0x1FFFF
-            if value & (1 << 24):
+            if value & (1 << 24) and not busy:
                 self.flash_start(value & 0xFF, (value >> 8) & 0x1FF)
         elif address == REG_FLASH_ADDRESS:
             self.flash_address = value & 0xFFFFFF
         elif address == REG_FLASH_DATA:
-            if len(self.flash_queue) < QUEUE_WORDS:
+            if len(self.flash_queue) < QUEUE_WORDS and not busy:
                 self.flash_queue.append(value)
 
     def read(self, address):

@@ -49,6 +49,7 @@ REG_PORT_COUNT = 0x000018
 CONTEXT_BASE = 0x800000
 ID_VALUE = 0x4E564D45544C5331
 STORED_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
+BUSY_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
 
 DROP_EVENTS = {"port_drop", "link_down", "mdio_link_down", "tx_reset", "rx_clock_stop"}
 PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up", "rate_watch", "completions_lost"}
@@ -87,7 +88,7 @@ SYNTAX = {
     "conn": (1, {"port", "key", "iv", "dmac", "sip", "dip", "sport", "dport", "mss", "maxrec",
                  "hdgst", "ddgst"}, set()),
     "cfg": (1, {"word", "data"}, set()),
-    "reg": (1, {"data"}, set()),
+    "reg": (1, {"data"}, {"busy"}),
     "read": (1, set(), set()),
     "open": (1, {"seq", "snd", "ack", "win", "port"}, set()),
     "close": (1, {"port"}, set()),
@@ -283,7 +284,16 @@ class Model:
                             line.hex_int("data", 16))
 
     def line_reg(self, line):
-        self.register_write(line.number_arg(0, "address"), line.hex_int("data", 16))
+        address = line.number_arg(0, "address")
+        if "busy" in line.flags:
+            # written while the side or the flash controller is still busy with the write before
+            if address not in BUSY_REGISTERS:
+                line.fail("busy is for MDIO_COMMAND, FLASH_COMMAND, FLASH_ADDRESS and FLASH_DATA")
+            value = line.hex_int("data", 16)
+            self.stimulus.append("R " + beats_text(messages.register_write(address, value)))
+            self.management.write(address, value, busy=True)
+            return
+        self.register_write(address, line.hex_int("data", 16))
 
     def line_read(self, line):
         address = line.number_arg(0, "address")

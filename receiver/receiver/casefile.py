@@ -379,7 +379,7 @@ class CaseReader:
                           int.from_bytes(parse_hex(named["data"], 8), "big"))
 
     def do_reg(self, arguments, line):
-        positional, named, _ = split_fields(arguments, {"data"})
+        positional, named, _ = split_fields(arguments, {"data"}, {"busy"})
         require(named, ["data"])
         address = one_positional(positional)
         value = int.from_bytes(parse_hex(named["data"], 8), "big")

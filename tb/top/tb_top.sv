@@ -705,6 +705,7 @@ module tb_top;
   bit    upstream_broken = 1'b0;
   bit    reset_after_return = 1'b0;
 
+  bit    ready_since_reset = 1'b0;
   int    grants = 0;
   int    split_messages = 0;
   int    idle_beats = 0;
@@ -823,6 +824,7 @@ module tb_top;
     config_done = 0;
     reads_sent = 0;
     reads_done = 0;
+    ready_since_reset = 1'b0;
     write_release.delete();
     upstream.delete();
     ownership = OWN_HOST;
@@ -1563,9 +1565,11 @@ module tb_top;
       end
       4'hA: begin
         // Taken counts never pass the sent ones. A burst discarded at a closed gate is sent
-        // but not counted by the host, so any of its beats taken shows here.
-        if (16'(descriptors_sent[port] - upstream[1][63:48]) > 16'(DESCRIPTOR_CREDIT) ||
-            16'(beats_sent[port] - upstream[1][47:32]) > 16'(staging_credit))
+        // but not counted by the host, so any of its beats taken shows here. Updates that
+        // arrive after a bus reset and before hb_ready may still carry the old counts.
+        if (ready_since_reset &&
+            (16'(descriptors_sent[port] - upstream[1][63:48]) > 16'(DESCRIPTOR_CREDIT) ||
+             16'(beats_sent[port] - upstream[1][47:32]) > 16'(staging_credit)))
           fault("H", $sformatf("credit update of port %0d takes %0d descriptors and %0d staging beats, the host sent %0d and %0d",
                                port, upstream[1][63:48], upstream[1][47:32], descriptors_sent[port], beats_sent[port]));
         descriptors_taken[port] = upstream[1][63:48];
@@ -1680,6 +1684,7 @@ module tb_top;
     next_reset_n = 1'b1;
     host_reset_pin = 1'b1;
     drive_check = 1'b1;
+    if (seen_ready) ready_since_reset = 1'b1;
 
     if (!cells_checked && sys_rst_n) begin
       cells_checked = 1'b1;

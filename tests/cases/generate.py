@@ -547,6 +547,41 @@ case.read(1, 700)
 case.read(2, 700)
 case.add("drain")
 
+case = Case("smoke_run_end_kinds", SMOKE,
+            "runs without flush ended by RETX, RAW, RESUME and OPEN: the open record commits "
+            "before each, the RETX takes the ACK posted inside the run, the RESUME brings back a "
+            "connection a drop had caught in its burst, and the PDU goes on in a later run")
+case.ports()
+case.conn(1, 0, mss=536, maxrec=2076)
+case.conn(3, 0, mss=536, maxrec=2076)
+case.conn(5, 0, mss=536, maxrec=2076)
+case.conn(2, 1, mss=700)
+for number in (1, 2, 3):
+    case.open(number)
+case.read(1, 1000)
+case.add("drain", "wait 3000",
+         # connection 3 is certainly port down, because the drop lands inside its burst
+         "event port_drop 0 at=burst:0:20",
+         "start 3 type=7 datal=2048 bytes=2048 flush deliver=0",
+         "wait 2000")
+case.read(2, 700)
+case.add("port 0 mac=02004e494300", "drain",
+         "start 1 type=7 datal=4000 bytes=1500 seed=91",
+         "ack 1 ack=7000 win=4096",
+         "retx 1 seq=0",
+         "cont 1 bytes=1000 seed=92",
+         "raw 1 bytes=300",
+         "cont 1 bytes=1000 seed=93",
+         "resume 3 crc=ffffffff left=0",
+         "cont 1 bytes=400 seed=94")
+case.open(5)
+case.add("cont 1 bytes=100 seed=95")
+case.response(1)
+case.add("start 3 type=7 datal=600 bytes=600 flush")
+case.read(5, 400)
+case.read(2, 700)
+case.add("drain")
+
 case = Case("smoke_drop_two_causes", SMOKE,
             "port 2 dropped by register while idle and its link lost 20 host cycles later, inside "
             "the same drop: one drop, held until the link is back, every context word kept and "
@@ -1058,6 +1093,29 @@ for op, phy, register, data in steps:
     case.add(f"wait {MDIO_WAIT}")
     if op == 2:
         case.add(f"read {MDIO_STATUS:#x}", f"read {MDIO_STATUS + 1:#x}")
+
+case = Case("smoke_busy_commands", SMOKE,
+            "MDIO_COMMAND written while its side is busy: the register takes the value, nothing "
+            "starts and the status keeps the earlier read's result; FLASH_COMMAND start and "
+            "FLASH_DATA written while the controller is busy are ignored and FLASH_ADDRESS is kept")
+case.add("tb timeout_us=1000")
+mdio(case, 0, 2, 1, 2)
+case.add(f"reg {MDIO_COMMAND:#x} data={(1 << 30) | (1 << 21) | (16 << 16) | 0xBEEF:016x} busy",
+         f"wait {MDIO_WAIT}",
+         f"read {MDIO_COMMAND:#x}", f"read {MDIO_STATUS:#x}")
+mdio(case, 0, 2, 1, 16)
+case.add(f"wait {MDIO_WAIT}", f"read {MDIO_STATUS:#x}", "tb mdio_writes=0:0")
+flash = Flash(case)
+reg(case, FLASH_COMMAND, (1 << 24) | 0x06)
+# a write disable that ran would clear WEL, and a queued word would make the status read invalid
+case.add(f"reg {FLASH_DATA:#x} data=0123456789abcdef busy",
+         f"reg {FLASH_COMMAND:#x} data={(1 << 24) | 0x04:016x} busy",
+         f"reg {FLASH_ADDRESS:#x} data=0000000000400100 busy",
+         "wait 1500")
+flash.sent += 1
+case.add(f"read {FLASH_STATUS:#x}", f"read {FLASH_ADDRESS:#x}")
+flash.status()
+flash.done()
 
 case = Case("smoke_mdio_link_loss", SMOKE,
             "link loss on port 2 seen only by MDIO polling (interrupt pin high) in the middle of "
