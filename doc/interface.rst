@@ -750,7 +750,9 @@ read until their write has been issued (8 core cycles).
        one locked step. If the CLOSE has written word 9 by then, the write
        is applied, else it is refused. The kind 0xE completion tells which.
        A write is never applied while the connection is still open.
-     - none
+     - ``cx_config_write_racing_close`` (the completion against the
+       reopened connection's frames; a write applied while still open
+       would look the same there)
    * - Configuration write to words 7 to 15
      - Refused with CONFIG_REFUSED in every state of the connection.
      - ``smoke_config_during_run``

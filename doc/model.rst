@@ -123,9 +123,16 @@ Read after a parity event           No data expected. ``parity_error`` leaves th
                                     reset to the case's ``host_reset``, and
                                     ``parity_up`` applies a host reset right after
                                     the read.
-Write racing an OPEN                Predicted refused, and with ``--outcomes CAPTURE``
+Write racing an OPEN or CLOSE       Predicted refused, and with ``--outcomes CAPTURE``
                                     taken from the capture's completion. An applied
-                                    write counts as landed before the OPEN.
+                                    write counts as landed before the OPEN, or after the
+                                    CLOSE. A write races a CLOSE until the next ``drain``.
+Descriptor behind a drop write      Completed with PORT_DOWN and sequence number zero,
+                                    after the drop's window, with no other effect.
+Burst behind a drop write           Its descriptor runs without the data, so none of it
+                                    reaches the wire and the connection goes port down.
+Command write marked ``busy``       MDIO_COMMAND and FLASH_COMMAND keep the value and start
+                                    nothing, and a FLASH_DATA word is dropped.
 Drop behind a flushed run           The connection is predicted open and every ACK in the
                                     window applied. With ``--outcomes CAPTURE`` the
                                     connection's next descriptor settles its state from

@@ -51,8 +51,8 @@ def main(argv=None):
         applied = sum(race[3] for race in model.races)
         settled = [race for race in model.drop_races if race[3] is not None]
         down = sum(race[4] for race in settled)
-        print(f"nicmodel: {len(model.races)} configuration writes race an OPEN, {applied} "
-              f"applied before it, {len(model.races) - applied} refused; {len(settled)} "
+        print(f"nicmodel: {len(model.races)} configuration writes race an OPEN or CLOSE, {applied} "
+              f"applied, {len(model.races) - applied} refused; {len(settled)} "
               f"connections settled after a drop, {down} port down; "
               f"{len(model.refused_acks)} ACKs refused at a drop")
     else:

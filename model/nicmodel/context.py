@@ -32,6 +32,7 @@ class Context:
         self.bad_words = set()
         self.records = {}
         self.open_unconfirmed = False
+        self.close_unconfirmed = False
         self.used_since_open = False
         self.drop_undecided = None
 

@@ -325,6 +325,7 @@ class Model:
             port.mark()
         for context in self.contexts.values():
             context.open_unconfirmed = False
+            context.close_unconfirmed = False
 
     def line_tb(self, line):
         for key, value in line.options.items():
@@ -724,6 +725,7 @@ class Model:
             context.drop_undecided = None
         elif kind == CLOSE:
             context.state = CLOSED
+            context.close_unconfirmed = True
             context.drop_undecided = None
             context.crc = CRC_IDLE
             context.left = 0
@@ -905,6 +907,8 @@ class Model:
         status = 0
         if word <= 6 and context.state != CLOSED and context.open_unconfirmed:
             applied = self.race_outcome(index, number, word)
+        elif word <= 6 and context.state == CLOSED and context.close_unconfirmed:
+            applied = self.race_outcome(index, number, word, "CLOSE")
         else:
             applied = word <= 6 and context.state == CLOSED
         if applied:
@@ -914,28 +918,29 @@ class Model:
             status = CONFIG_REFUSED
         self.config_completions.append(Output(messages.completion(0, number, 0xE, status, 0, word)))
 
-    def race_outcome(self, index, number, word):
-        # The interface lets such a write land before the OPEN or be refused. Without a
-        # capture we predict the refusal, with one we take the outcome the image reported.
+    def race_outcome(self, index, number, word, descriptor="OPEN"):
+        # The interface lets such a write land before the OPEN or be refused, and one behind
+        # a CLOSE land after it or be refused. Without a capture we predict the refusal, with
+        # one we take the outcome the image reported.
         context = self.context(number)
-        if word == 3:
+        if word == 3 and descriptor == "OPEN":
             raise CaseError(f"configuration write {index} to word 3 races an OPEN, whose own "
                             "checks read that word")
         applied = False
         if self.outcomes is not None:
             if index >= len(self.outcomes):
                 raise CaseError(f"the capture has no completion for configuration write "
-                                f"{index}, which races an OPEN of connection {number}")
+                                f"{index}, which races an {descriptor} of connection {number}")
             connection, reported_word, status = self.outcomes[index]
             if (connection, reported_word) != (number, word):
                 raise CaseError(f"configuration completion {index} names connection "
                                 f"{connection} word {reported_word}, the write was to "
                                 f"connection {number} word {word}")
             if status not in (0, CONFIG_REFUSED):
-                raise CaseError(f"configuration write {index} racing an OPEN completed with "
+                raise CaseError(f"configuration write {index} racing an {descriptor} completed with "
                                 f"status {status:#04x}, neither 0 nor CONFIG_REFUSED")
             applied = status == 0
-        if applied and context.used_since_open:
+        if applied and descriptor == "OPEN" and context.used_since_open:
             raise CaseError(f"configuration write {index} was applied before the OPEN, but "
                             "the model has already used that OPEN's context for data")
         self.races.append((index, number, word, applied))

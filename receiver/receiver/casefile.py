@@ -149,6 +149,7 @@ class Connection:
     current: Incarnation = None
     incarnations: list = field(default_factory=list)
     open_unconfirmed: bool = False
+    close_unconfirmed: bool = False
 
 
 class Case:
@@ -249,6 +250,10 @@ class CaseReader:
         if word > 6:
             return
         if connection.current is None:
+            # a write racing a CLOSE counts only if the image applied it
+            if connection.close_unconfirmed and not (index < len(self.outcomes)
+                                                     and self.outcomes[index] == 0):
+                return
             connection.config.words[word] = value
         elif connection.open_unconfirmed and index < len(self.outcomes) \
                 and self.outcomes[index] == 0:
@@ -282,6 +287,7 @@ class CaseReader:
         if bound and connection.current is not None:
             connection.current.pdu_open = None
             connection.current = None
+            connection.close_unconfirmed = True
 
     def fail(self, incarnation):
         incarnation.failed = True
@@ -475,6 +481,7 @@ class CaseReader:
             raise CaseError("drain takes no arguments")
         for connection in self.case.connections.values():
             connection.open_unconfirmed = False
+            connection.close_unconfirmed = False
 
     def do_rx(self, arguments, line):
         positional, named, _ = split_fields(arguments, {"bytes", "seed"}, {"badfcs"})

@@ -1014,6 +1014,23 @@ for offset in range(-10, 71):
     case.add("start 5 type=7 datal=100 bytes=100 flush", "close 5")
 case.add("drain")
 
+case = Case("cx_config_write_racing_close", SMOKE,
+            "destination MAC written 0 to 120 host cycles after a CLOSE is sent, before its "
+            "completion, then the connection reopened: each write's completion decides the MAC "
+            "the model predicts on the next run's frames")
+case.ports(0)
+case.conn(6, 0, mss=300, maxrec=300)
+case.open(6)
+case.add("start 6 type=7 datal=100 bytes=100 flush")
+for offset in range(0, 121, 8):
+    case.add("drain", "close 6")
+    if offset:
+        case.add(f"wait {offset}")
+    case.add(f"cfg 6 word=4 data={0x02ac00000000 + offset:012x}0000", "drain")
+    case.open(6, seq=offset + 1)
+    case.add("start 6 type=7 datal=100 bytes=100 flush")
+case.add("drain")
+
 case = Case("cx_back_to_back_runs", SMOKE,
             "flushed runs of one connection posted back to back, several records each, with "
             "another port's runs keeping the store busy")
