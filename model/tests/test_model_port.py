@@ -314,6 +314,7 @@ def test_double_bit_error_fails_connection_until_reopened():
                 "open 1 seq=0 snd=0 ack=0 win=100\n"
                 "start 1 datal=10 bytes=10 flush\n"  # word 5 is still bad
                 "close 1\n"
+                "drain\n"                            # a write before it would race the CLOSE
                 "cfg 1 word=5 data=0a0000010a000002\n"
                 "open 1 seq=0 snd=0 ack=0 win=100\n"
                 "start 1 datal=10 bytes=10 flush\n")
