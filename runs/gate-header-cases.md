@@ -6,13 +6,13 @@ meet) and the specification, and run on 2026-12-21. Each run is
 private folder. A run on other RTL gives the changed file in `TB_RTL_FILES`
 (the list of `run_case.sh` with that one file replaced), which also leaves out
 the shorter drain time-out that none of these cases reaches. The testbench is
-that of decdc6d for every row.
+that of a57ff6f for every row, unchanged since.
 
 ## Header behind a drop write
 
 The first two cases send a descriptor, or the burst of a descriptor the port
 has already taken, in the host cycle right after the CONTROL drop write's
-data beat. The log of the run at decdc6d shows the two cycles, and `+trace`
+data beat. The log of the run at a57ff6f shows the two cycles, and `+trace`
 shows the beats on consecutive 8 ns edges:
 
 ```
@@ -29,13 +29,13 @@ in the context comparison. The burst was taken into staging. Its data never
 reached the wire, because the port's reset came first, so only the credit
 update shows it: the update sent before the drop counts 137 staging beats
 taken where the host had sent 126. That needs the credit check that came
-with these cases. Without it the burst case passed on e374fbd (run at
-966fea4 before the check was added), so it depends on the image sending a
+with these cases. Without it the burst case passed on e374fbd (run with the
+testbench before the check, not committed), so it depends on the image sending a
 credit update before the port's reset, which it did in every run here.
 
 ## Results
 
-| Case | fbc43e8 (RTL of decdc6d) | Other RTL |
+| Case | RTL of fbc43e8 | Other RTL |
 |---|---|---|
 | smoke_drop_gate_descriptor | pass, 128 us in 1.4 s | `host_parser.sv` of e374fbd: fail, PORT_DOWN with sequence number 3, connection 1 changed |
 | smoke_drop_gate_burst | pass, 130 us in 1.4 s | `host_parser.sv` of e374fbd: fail, credit update takes 137 staging beats of 126 sent |
@@ -45,8 +45,8 @@ credit update before the port's reset, which it did in every run here.
 | cx_config_write_racing_close | pass, 88 us in 0.9 s, 5 writes refused (0 to 32 host cycles) and 11 applied (40 to 120) | `host_if.sv` reporting every configuration write as applied: fail, frames carry the MAC of a refused write |
 
 The planted faults were single-line edits of copies in a scratch folder and
-are not in the repository. Times are from the smoke set at decdc6d
-(`TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3`), which passed with 82
+are not in the repository. Times are from the smoke set at 8c3523c, whose cases, model and testbench are
+those of decdc6d (`TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3`), which passed with 82
 cases and the two listed misses that fail as listed. The five cases take
 10.9 s of one core together, model, comparison and receiver included, or
 about 4 s of the set's wall time with three jobs.
