@@ -1802,9 +1802,12 @@ module tb_top;
         fault("-", "message behind the drop write could not be sent in the next cycle");
       else begin
         placed = 1'b1;
-        $display("[%0.3f us] port %0d: %s header sent in host cycle %0d, right behind the drop write's data beat in cycle %0d",
-                 $realtime / 1000.0, send_source < PORTS ? send_source : control_port[control_position - 1],
-                 behind_kind == "B" ? "burst" : "descriptor", cycle, behind_cycle);
+        if (behind_kind == "B")
+          $display("[%0.3f us] port %0d: burst header sent in host cycle %0d, right behind the drop write's data beat in cycle %0d",
+                   $realtime / 1000.0, send_source, cycle, behind_cycle);
+        else
+          $display("[%0.3f us] port %0d: descriptor header sent in host cycle %0d, right behind the drop write's data beat in cycle %0d",
+                   $realtime / 1000.0, control_port[control_position - 1], cycle, behind_cycle);
       end
     end
     first_due = -1;
