@@ -468,7 +468,7 @@ stall draw in that cycle and holds back a grant that falls due until the
 message has started, and the case fails if the message can't go in that
 cycle. The log gives both host cycles, for example ``port 0: burst header
 sent in host cycle 8999, right behind the drop write's data beat in cycle
-8998`` in ``smoke_drop_gate_burst`` at commit 966fea4, and ``+trace`` shows
+8998`` in ``smoke_drop_gate_burst`` at commit adfb3d2, and ``+trace`` shows
 the beats. The model predicts a refused
 descriptor's completion as PORT_DOWN with sequence number zero and C0 and C1
 zero, outside the drop's window, and runs a descriptor whose burst was refused

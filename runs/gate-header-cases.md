@@ -6,13 +6,14 @@ meet) and the specification, and run on 2026-12-21. Each run is
 private folder. A run on other RTL gives the changed file in `TB_RTL_FILES`
 (the list of `run_case.sh` with that one file replaced), which also leaves out
 the shorter drain time-out that none of these cases reaches. The testbench is
-that of a57ff6f for every row, unchanged since.
+that of a57ff6f for every row. Its later changes, up to adfb3d2, touch only the
+wording of one log line.
 
 ## Header behind a drop write
 
 The first two cases send a descriptor, or the burst of a descriptor the port
 has already taken, in the host cycle right after the CONTROL drop write's
-data beat. The log of the run at a57ff6f shows the two cycles, and `+trace`
+data beat. The log of the run at adfb3d2 shows the two cycles, and `+trace`
 shows the beats on consecutive 8 ns edges:
 
 ```
