@@ -751,8 +751,8 @@ read until their write has been issued (8 core cycles).
        is applied, else it is refused. The kind 0xE completion tells which.
        A write is never applied while the connection is still open.
      - ``cx_config_write_racing_close`` (the completion against the
-       reopened connection's frames; a write applied while still open
-       would look the same there)
+       reopened connection's frames, which can't show a write applied
+       while the connection was still open)
    * - Configuration write to words 7 to 15
      - Refused with CONFIG_REFUSED in every state of the connection.
      - ``smoke_config_during_run``
@@ -850,7 +850,9 @@ work of the port is decided by when a message passes the gate.
        descriptor is completed with PORT_DOWN by the host side, with a
        descriptor sequence number of zero, and a burst is discarded by its
        beat count.
-     - ``smoke_drop_gate_descriptor``, ``smoke_drop_gate_burst``
+     - ``smoke_drop_gate_descriptor``, ``smoke_drop_gate_burst`` (a burst
+       let through shows only in a credit update sent before the port's
+       reset)
    * - Drop and a burst in progress on the bus
      - The host sends every beat. Beats that reach the staging queue before
        the port's reset may be used up to the cut of the run (specification,
