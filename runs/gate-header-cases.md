@@ -48,7 +48,9 @@ credit update before the port's reset, which it did in every run here.
 The planted faults were single-line edits of copies in a scratch folder and
 are not in the repository. Times are from the smoke set at 8c3523c, whose cases, model and testbench are
 those of decdc6d (`TB_BUILD=build/sim bash tb/top/run_set.sh smoke 3`), which passed with 82
-cases and the two listed misses that fail as listed. The five cases take
+cases and the two listed misses that fail as listed. The set was run again at
+3e4b1b0, with the same outcome, and `make lint` and `make pytest` (390 tests)
+passed there. The five cases take
 10.9 s of one core together, model, comparison and receiver included, or
 about 4 s of the set's wall time with three jobs.
 
