@@ -752,7 +752,9 @@ read until their write has been issued (8 core cycles).
        one locked step. If the CLOSE has written word 9 by then, the write
        is applied, else it is refused. The kind 0xE completion tells which.
        A write is never applied while the connection is still open.
-     - none
+     - ``cx_config_write_racing_close`` (the completion against the
+       reopened connection's frames, which can't show a write applied
+       while the connection was still open)
    * - Configuration write to words 7 to 15
      - Refused with CONFIG_REFUSED in every state of the connection.
      - ``smoke_config_during_run``
@@ -824,9 +826,8 @@ where a descriptor meets a run that is still open.
        The descriptor then takes effect as a run of its own or on its own
        connection. A RETX writes nothing back and takes the acknowledgment
        from word 7.
-     - ``smoke_bad_descriptors`` and ``smoke_burst_mismatch`` (CLOSE), none
-       for RETX, RESUME and RAW, which the cases post after flushed runs
-       only
+     - ``smoke_bad_descriptors`` and ``smoke_burst_mismatch`` (CLOSE),
+       ``smoke_run_end_kinds`` (RETX, RAW, RESUME and OPEN)
 
 Port gate and queues
 ~~~~~~~~~~~~~~~~~~~~
@@ -851,8 +852,9 @@ work of the port is decided by when a message passes the gate.
        descriptor is completed with PORT_DOWN by the host side, with a
        descriptor sequence number of zero, and a burst is discarded by its
        beat count.
-     - none, because the testbench host holds a port's messages from the
-       drop on
+     - ``smoke_drop_gate_descriptor``, ``smoke_drop_gate_burst`` (a burst
+       let through shows only in a credit update sent before the port's
+       reset)
    * - Drop and a burst in progress on the bus
      - The host sends every beat. Beats that reach the staging queue before
        the port's reset may be used up to the cut of the run (specification,
@@ -949,7 +951,7 @@ MDIO, flash and reboot
    * - MDIO_COMMAND write while the side is busy
      - The register takes the value and nothing starts. Busy and the result
        belong to the earlier command.
-     - none
+     - ``smoke_busy_commands`` (side A only)
    * - MDIO frame and a management reset
      - The frame is cut and MDIO released at once. MDC holds its level while
        the reset lasts, and after it a high phase lasts at least 400 ns and a
@@ -967,7 +969,8 @@ MDIO, flash and reboot
      - Ignored. A FLASH_DATA write in that time is dropped, and a
        FLASH_ADDRESS write changes the register but not the running
        command, which took its address at the start.
-     - none
+     - ``smoke_busy_commands`` (the running command is a write enable,
+       which has no address)
    * - Flash command and a management reset
      - CSN rises at once and an aborted result clears busy. A command not
        yet taken by the management side runs once after the release.

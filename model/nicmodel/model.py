@@ -49,6 +49,7 @@ REG_PORT_COUNT = 0x000018
 CONTEXT_BASE = 0x800000
 ID_VALUE = 0x4E564D45544C5331
 STORED_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
+BUSY_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
 
 DROP_EVENTS = {"port_drop", "link_down", "mdio_link_down", "tx_reset", "rx_clock_stop"}
 PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up", "rate_watch", "completions_lost"}
@@ -80,13 +81,14 @@ BUS_FAULT_LINES = {"wait", "read", "event"}
 
 
 BURST_OPTIONS = {"seed", "burst", "burstconn", "port"}
+DESCRIPTOR_LINES = {"open", "close", "resume", "start", "cont", "ack", "retx", "raw", "desc"}
 SYNTAX = {
     # keyword: positional count, options, flags
     "port": (1, {"mac"}, set()),
     "conn": (1, {"port", "key", "iv", "dmac", "sip", "dip", "sport", "dport", "mss", "maxrec",
                  "hdgst", "ddgst"}, set()),
     "cfg": (1, {"word", "data"}, set()),
-    "reg": (1, {"data"}, set()),
+    "reg": (1, {"data"}, {"busy"}),
     "read": (1, set(), set()),
     "open": (1, {"seq", "snd", "ack", "win", "port"}, set()),
     "close": (1, {"port"}, set()),
@@ -100,7 +102,8 @@ SYNTAX = {
     "wait": (1, set(), set()),
     "drain": (0, set(), set()),
     "rx": (1, {"bytes", "seed"}, {"badfcs"}),
-    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns"},
+    "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns",
+                  "behind"},
               {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
                "flash_commands", "programn", "mdio_writes", "drain_timeout_bits"}, set()),
@@ -178,6 +181,8 @@ class Model:
         self.refused_acks = []
         self.host_resets = 0
         self.bus_fault = None
+        self.refused_bursts = set()
+        self.refuse_next = None
 
     def context(self, number):
         if not 0 <= number < 1024:
@@ -189,11 +194,14 @@ class Model:
     # case lines
 
     def run_case(self, lines):
+        self.find_refused_bursts(lines)
         for line in lines:
             handler = getattr(self, "line_" + line.keyword, None)
             if handler is None:
                 line.fail("unknown keyword")
             validate(line)
+            if self.refuse_next is not None and line.keyword not in DESCRIPTOR_LINES:
+                line.fail("a drop with behind=descriptor must be directly followed by the descriptor")
             if self.bus_fault is not None and line.keyword not in BUS_FAULT_LINES:
                 line.fail(f"only wait, read and event may follow {self.bus_fault}")
             handler(line)
@@ -217,6 +225,32 @@ class Model:
                 raise CaseError("an ACK completed with PORT_DOWN although no port drop could "
                                 "have reached it")
         return self
+
+    def find_refused_bursts(self, lines):
+        """A drop with behind=burst gets the burst of the port's latest descriptor right behind
+        its CONTROL write, so the gate refuses it. That descriptor, posted just before with only
+        waits since, then runs without its data."""
+        binding = {}
+        for index, line in enumerate(lines):
+            if line.keyword == "conn" and line.args and "port" in line.options:
+                binding[parse_number(line.args[0], line)] = parse_number(line.options["port"], line)
+            if line.keyword != "event" or line.options.get("behind") != "burst":
+                continue
+            before = index - 1
+            while before >= 0 and lines[before].keyword == "wait":
+                before -= 1
+            found = lines[before] if before >= 0 else None
+            carries = found is not None and found.keyword in DESCRIPTOR_LINES and found.args and (
+                found.keyword in ("retx", "raw") or parse_number(found.options.get("bytes", "0"), found))
+            port = None
+            if carries:
+                connection = parse_number(found.args[0], found)
+                port = parse_number(found.options["port"], found) if "port" in found.options \
+                    else binding.get(connection)
+            if not carries or len(line.args) < 2 or port != parse_number(line.args[1], line):
+                line.fail("behind=burst must follow a descriptor with a burst on the same port, "
+                          "with only wait lines between")
+            self.refused_bursts.add(id(found))
 
     def port_arg_text(self, text, line):
         number = parse_number(text)
@@ -250,7 +284,16 @@ class Model:
                             line.hex_int("data", 16))
 
     def line_reg(self, line):
-        self.register_write(line.number_arg(0, "address"), line.hex_int("data", 16))
+        address = line.number_arg(0, "address")
+        if "busy" in line.flags:
+            # written while the side or the flash controller is still busy with the write before
+            if address not in BUSY_REGISTERS:
+                line.fail("busy is for MDIO_COMMAND, FLASH_COMMAND, FLASH_ADDRESS and FLASH_DATA")
+            value = line.hex_int("data", 16)
+            self.stimulus.append("R " + beats_text(messages.register_write(address, value)))
+            self.management.write(address, value, busy=True)
+            return
+        self.register_write(address, line.hex_int("data", 16))
 
     def line_read(self, line):
         address = line.number_arg(0, "address")
@@ -282,6 +325,7 @@ class Model:
             port.mark()
         for context in self.contexts.values():
             context.open_unconfirmed = False
+            context.close_unconfirmed = False
 
     def line_tb(self, line):
         for key, value in line.options.items():
@@ -343,6 +387,16 @@ class Model:
             self.bus_fault = name
             return
         text = f"E {name} " + " ".join(hex_field(v) for v in fields)
+        behind = line.options.get("behind")
+        if behind is not None:
+            if name != "port_drop" or behind not in ("descriptor", "burst") \
+                    or "first" in line.options or "at" in line.options:
+                line.fail("behind=descriptor|burst is for a port_drop without first= or at=")
+            self.stimulus.append(text + (" behind D" if behind == "descriptor" else " behind B"))
+            self.apply_event(name, fields)
+            if behind == "descriptor":
+                self.refuse_next = (port, line)
+            return
         # the testbench places the next transfer in the first cycle after the reset
         if "first" in line.flags:
             if name not in BUS_EVENTS | {"mgmt_reset"}:
@@ -509,13 +563,24 @@ class Model:
             burst_beats = messages.burst(number, burst.connection, burst.data)
             self.stimulus.append(f"B {number:x} {len(burst_beats) - 1:x} " + beats_text(burst_beats))
 
+        # A descriptor right behind a drop write meets the closed gate. The host side completes
+        # it with PORT_DOWN and sequence number zero, after the drop's own completions, and
+        # the host throws its burst away.
+        if self.refuse_next is not None:
+            if self.refuse_next[0] != number:
+                line.fail(f"the descriptor behind the drop must be for port {self.refuse_next[0]}")
+            self.refuse_next = None
+            port.descriptor_completions.append(Output(messages.completion(
+                number, context.number, kind, PORT_DOWN_CODE, 0, count)))
+            return
+
         held = None
         if burst is not None and port.pending_event is not None:
             held = port.pending_event
             port.pending_event = None
             if held[2] > len(burst_beats) - 1 or held[2] < 1:
                 held[3].fail("at= beat is outside the next burst on that port")
-        cut = held is not None and drops_port(held[0], held[1], number)
+        cut = (held is not None and drops_port(held[0], held[1], number)) or id(line) in self.refused_bursts
         self.take(port, context, kind, flush, count, d0, d1, d2, data, burst, cut)
         if held is not None:
             self.apply_event(held[0], held[1])
@@ -660,6 +725,7 @@ class Model:
             context.drop_undecided = None
         elif kind == CLOSE:
             context.state = CLOSED
+            context.close_unconfirmed = True
             context.drop_undecided = None
             context.crc = CRC_IDLE
             context.left = 0
@@ -841,6 +907,8 @@ class Model:
         status = 0
         if word <= 6 and context.state != CLOSED and context.open_unconfirmed:
             applied = self.race_outcome(index, number, word)
+        elif word <= 6 and context.state == CLOSED and context.close_unconfirmed:
+            applied = self.race_outcome(index, number, word, "CLOSE")
         else:
             applied = word <= 6 and context.state == CLOSED
         if applied:
@@ -850,28 +918,29 @@ class Model:
             status = CONFIG_REFUSED
         self.config_completions.append(Output(messages.completion(0, number, 0xE, status, 0, word)))
 
-    def race_outcome(self, index, number, word):
-        # The interface lets such a write land before the OPEN or be refused. Without a
-        # capture we predict the refusal, with one we take the outcome the image reported.
+    def race_outcome(self, index, number, word, descriptor="OPEN"):
+        # The interface lets such a write land before the OPEN or be refused, and one behind
+        # a CLOSE land after it or be refused. Without a capture we predict the refusal, with
+        # one we take the outcome the image reported.
         context = self.context(number)
-        if word == 3:
+        if word == 3 and descriptor == "OPEN":
             raise CaseError(f"configuration write {index} to word 3 races an OPEN, whose own "
                             "checks read that word")
         applied = False
         if self.outcomes is not None:
             if index >= len(self.outcomes):
                 raise CaseError(f"the capture has no completion for configuration write "
-                                f"{index}, which races an OPEN of connection {number}")
+                                f"{index}, which races an {descriptor} of connection {number}")
             connection, reported_word, status = self.outcomes[index]
             if (connection, reported_word) != (number, word):
                 raise CaseError(f"configuration completion {index} names connection "
                                 f"{connection} word {reported_word}, the write was to "
                                 f"connection {number} word {word}")
             if status not in (0, CONFIG_REFUSED):
-                raise CaseError(f"configuration write {index} racing an OPEN completed with "
+                raise CaseError(f"configuration write {index} racing an {descriptor} completed with "
                                 f"status {status:#04x}, neither 0 nor CONFIG_REFUSED")
             applied = status == 0
-        if applied and context.used_since_open:
+        if applied and descriptor == "OPEN" and context.used_since_open:
             raise CaseError(f"configuration write {index} was applied before the OPEN, but "
                             "the model has already used that OPEN's context for data")
         self.races.append((index, number, word, applied))

@@ -149,6 +149,7 @@ class Connection:
     current: Incarnation = None
     incarnations: list = field(default_factory=list)
     open_unconfirmed: bool = False
+    close_unconfirmed: bool = False
 
 
 class Case:
@@ -249,6 +250,10 @@ class CaseReader:
         if word > 6:
             return
         if connection.current is None:
+            # a write racing a CLOSE counts only if the image applied it
+            if connection.close_unconfirmed and not (index < len(self.outcomes)
+                                                     and self.outcomes[index] == 0):
+                return
             connection.config.words[word] = value
         elif connection.open_unconfirmed and index < len(self.outcomes) \
                 and self.outcomes[index] == 0:
@@ -282,6 +287,7 @@ class CaseReader:
         if bound and connection.current is not None:
             connection.current.pdu_open = None
             connection.current = None
+            connection.close_unconfirmed = True
 
     def fail(self, incarnation):
         incarnation.failed = True
@@ -379,7 +385,7 @@ class CaseReader:
                           int.from_bytes(parse_hex(named["data"], 8), "big"))
 
     def do_reg(self, arguments, line):
-        positional, named, _ = split_fields(arguments, {"data"})
+        positional, named, _ = split_fields(arguments, {"data"}, {"busy"})
         require(named, ["data"])
         address = one_positional(positional)
         value = int.from_bytes(parse_hex(named["data"], 8), "big")
@@ -475,6 +481,7 @@ class CaseReader:
             raise CaseError("drain takes no arguments")
         for connection in self.case.connections.values():
             connection.open_unconfirmed = False
+            connection.close_unconfirmed = False
 
     def do_rx(self, arguments, line):
         positional, named, _ = split_fields(arguments, {"bytes", "seed"}, {"badfcs"})
@@ -485,7 +492,7 @@ class CaseReader:
         if not arguments or arguments[0] not in EVENTS:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
         split_fields(arguments[1:], {"at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage",
-                                       "align", "ns"},
+                                       "align", "ns", "behind"},
                      {"first"})
 
     def do_tb(self, arguments, line):
