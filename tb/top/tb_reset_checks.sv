@@ -260,13 +260,15 @@ module tb_context_shadow (
   always @(posedge clk) begin
     if (write_enable) shadow[write_address] <= write_data;
 
+    // Two requests inside one clock period get one snapshot, and each counts as answered
     if (tb_top.context_saves != saves) begin
+      tb_top.context_answers += tb_top.context_saves - saves;
       saves = tb_top.context_saves;
       for (int index = 0; index < 1024; index++) saved[index] = shadow[index];
-      tb_top.context_answers++;
     end
 
     if (tb_top.context_compares != compares) begin
+      tb_top.context_answers += tb_top.context_compares - compares - 1;
       compares = tb_top.context_compares;
       mismatches = 0;
       for (int index = 0; index < 1024; index++)
