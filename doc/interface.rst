@@ -833,7 +833,7 @@ Port gate and queues
 ~~~~~~~~~~~~~~~~~~~~
 
 A drop closes the port's gate in the host domain before the port's reset
-asserts. The CONTROL write closes it from the second host clock cycle after
+asserts. The CONTROL write closes it from the host clock cycle right after
 the write's data beat. Every other cause closes it about five host cycles
 after the drop sequencer has seen the cause. The order between a drop and the
 work of the port is decided by when a message passes the gate.
