@@ -1,10 +1,13 @@
 # nextpnr-ecp5 pre-place script: keeps each side's two ports on its own half of the die
 # Ports 0 and 1 have their PHY pins on the lower left edge, ports 2 and 3 on the lower right.
-WIDTH = 126
-HEIGHT = 95
+# Grid of the 85k is 126 x 95 (x0, y0, x1, y1, inclusive)
+REGIONS = {
+    "left_ports": (1, 1, 63, 94),
+    "right_ports": (64, 1, 125, 94),
+}
 
-ctx.createRectangularRegion("left_ports", 1, 1, WIDTH // 2, HEIGHT - 1)
-ctx.createRectangularRegion("right_ports", WIDTH // 2 + 1, 1, WIDTH - 1, HEIGHT - 1)
+for region, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
 constrained = 0
 for name, cell in ctx.cells:
