@@ -456,9 +456,8 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
      - moderate
      - The parser shuts the gate from the write's drop bits itself, for the
        cycle before the dropping level takes over.
-     - Drop cases pass at fbc43e8; the case that sends a header right
-       behind the write is in the smoke set (``doc/interface.rst``,
-       Requests that meet, names it)
+     - ``smoke_drop_gate_descriptor`` and ``smoke_drop_gate_burst`` pass,
+       and fail on the parser before fbc43e8 (``runs/gate-header-cases.md``)
    * - DR-41
      - Program words queued for the flash and then a management reset: the
        reset empties the word queue, but the host side keeps its count, so
