@@ -105,8 +105,9 @@ the whole descriptor (256 bits) and the connection's context (key, IV,
 addresses and counters, about 600 bits) in registers, checks lengths and ranges
 with 16 and 32-bit compares (245 carry cells), and selects the 64-bit word it
 writes back. The packer places each 32-bit beat at any of 16 byte positions in
-the cipher block with its byte mask. Every LUT-RAM queue holds each entry's
-width twice in flip-flops, in its read and output registers. The 64-entry
+the cipher block with its byte mask. Until commit 6a76967 every LUT-RAM queue
+held each entry's width twice in flip-flops, in its read and output
+registers (see Duplicated storage below). The 64-entry
 notice queue sits in two EBR a port (commit 005aa78), and the 64-entry
 acknowledgment update queue, which cost 476 LUTs in LUT RAM, in three (commit
 fa7a513).
@@ -156,4 +157,43 @@ to 6,863 and 6,519, with its 40 EBR unchanged.
 The whole image went from 67,568 to 67,115 LUTs in synthesis (``make
 synth``) and from 77,254 to 76,757 packed TRELLIS_COMB (``make pack``), and
 its 184 EBR did not change.
+
+Duplicated storage
+------------------
+
+Three kinds of storage held the same bits twice. We took out two of them and
+kept the third, with the figures below from a flattened synthesis of
+``tx_port`` with its cipher (``yosys`` with ``read_slang`` and
+``synth_ecp5``, LUTs counted as above). The records are
+``runs/size-front-end.md`` and ``runs/ooc-long-paths.md``.
+
+==================================================  ========  ======  =====  ===
+Change                                              Commit    LUTs    FF     EBR
+==================================================  ========  ======  =====  ===
+before                                              ffc1251   10,607  7,550  22
+LUT-RAM queues read straight into the output        6a76967   10,624  6,769  22
+register
+retransmit window worked out once, in the packer    06bc8cf   10,444  6,688  22
+sequencer reads the descriptor at the queue's head  1ada9c5   10,693  7,374  22
+(taken back)
+==================================================  ========  ======  =====  ===
+
+A LUT-RAM queue now reads its head entry straight into its output register,
+so it holds DEPTH + 1 entries instead of DEPTH + 2 and shows a push a cycle
+earlier. The block-RAM queues keep both registers, because the EBR output is
+too slow to use directly. The builder now takes the three values of a
+retransmit window that it needs from the packer through a valid and taken
+handshake, and the packer holds the window until the builder has taken it.
+
+The sequencer's copy of the descriptor costs flip-flops but no LUTs, because
+it is loaded through the flip-flops' clock enables. Reading the descriptor at
+the queue's head instead saved 208 flip-flops a port, but it also removed the
+overlap of one descriptor's work with the next one's fetch, which costs up to
+five core cycles a descriptor. Port 3 of ``full_rx_1g`` then fell to 99.95 %
+of line rate, so the copy stays (commit d4d7f77).
+
+Together the two changes that stayed took the packed image from 71,386 to
+70,703 TRELLIS_COMB and from 46,167 to 42,719 flip-flops, with 196 EBR
+(``make pack`` on the queue commits alone). The fill of the release is in the
+table at the top of this document.
 
