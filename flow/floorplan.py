@@ -94,7 +94,7 @@ def root(name):
     return name
 
 
-CLUSTER_INPUTS = ("FCI", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
+CLUSTER_INPUTS = ("FCI", "F1", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
 for name, cell in cells.items():
     for port_name, port in cell.ports:
         if port.net is None or port.net.driver.cell is None or port.net.driver.cell.name != name:
