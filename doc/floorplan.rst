@@ -1,13 +1,13 @@
 Floorplan
 =========
 
-The image fills 85 % of the device's logic (71,211 TRELLIS_COMB at commit
-554fa9d), so where things go matters more than usual. We keep it simple: the
-two ports of each side stay on their own half of the die, next to their PHY
-pins, and the placer is free inside the half. The host interface along the top
-and the context store in the middle EBR row are not constrained, and the
-placer puts them on the centre line between the halves, where both sides can
-reach them.
+The image fills 85 % of the device's logic (71,386 TRELLIS_COMB packed from
+the RTL of commit 1a1776d), so where things go matters more than usual. We
+keep it simple: the two ports of each side stay on their own half of the die,
+next to their PHY pins, and the placer is free inside the half. The host
+interface along the top and the context store in the middle EBR row are not
+constrained, and the placer puts them on the centre line between the halves,
+where both sides can reach them.
 
 ==========================  ========================  ========================
 Region                      Contains                  Columns
@@ -20,9 +20,19 @@ free                        host interface, context   whole die
 
 A port here means everything under ``lane[p]`` in ``nic_top``: the transmit
 front end with its cipher, the segmenter, segment buffer and TX MAC, the
-receive side and the port's two context channels. Only the RGMII I/O cells
-are left to their pins. ``flow/floorplan.py`` sets the regions as a nextpnr
-pre-place script, and ``make full`` uses it.
+receive side and the port's two context channels, 96,487 cells in all at
+commit 1a1776d. Only the RGMII I/O cells are left to their pins.
+``flow/floorplan.py`` sets the regions as a nextpnr pre-place script, and
+``make full`` uses it. The script stops with an error if a side gets no
+cells, which is what a renamed instance would cause, and
+``flow/placement_png.py`` reads its table of regions to draw their outlines.
+
+In the grid of the LFE5U-85F, logic tiles take columns 2 to 124 and rows 2
+to 93, with eight LUTs and eight flip-flops each. Rows 10, 22, 34, 46, 58, 70
+and 82 hold the DSP and block RAM rows and no logic. The host bus pins run
+along row 0 from column 4 to 126 and down column 126 to row 38. The receive
+pins of ports 0 and 1 sit in column 0 at rows 47 to 53, their transmit pins
+at rows 77 to 89, and ports 2 and 3 mirror them in column 126.
 
 Why halves and not the plan's quadrants
 ---------------------------------------
@@ -38,6 +48,52 @@ estimate from 57.63 to 79.91 MHz and routed at 96.24 MHz (``runs/pnr-full.md``,
 run B). That placement is shown in ``runs/placement-floorplan-s1.png``: ports
 0 and 2 ended up in the upper halves of their sides and ports 1 and 3 in the
 lower, with the host interface and context store between them.
+
+Regions next to the pins, tried and taken out
+----------------------------------------------
+
+With the halves alone the placer spreads the host interface down the centre
+and pulls each receive side up towards it. In a placement of seed 1 at
+commit 1a1776d, the middle 80 % of the host interface's cells lie in rows 7
+to 68, and those of each port's receive side in rows 4 to 27 (port 2 to row
+52), while the receive pins are at rows 47 to 53 (``runs/placement-halves-s1.png``).
+The receive FIFO's read side belongs to the host clock and follows the
+upstream arbiter, and the write side follows the FIFO.
+
+Commit 4f9a772 tried small regions inside the halves, sorted by instance name
+and by the clock of each cell's registers (a LUT took the clock of the
+registers it feeds). Carry chains, wide muxes and LUT RAM went to one region
+as a whole, and block RAMs kept to their side.
+
+====================  ===============================  =========  ======  =========  =====  ========
+Region                Contains                         Columns    Rows    LUT cells  FF     LUT fill
+====================  ===============================  =========  ======  =========  =====  ========
+``host``              host interface, host clock part  44-118     2-16    4,583      3,437  55 %
+``receive0``          port 0, receive clock part       2-12       39-49   427        218    49 %
+``receive1``          port 1, receive clock part       2-12       48-59   470        218    49 %
+``receive2``          port 2, receive clock part       114-124    39-49   425        218    48 %
+``receive3``          port 3, receive clock part       114-124    48-59   439        218    45 %
+``transmit_mac0``     port 0, tx clock part            2-10       73-84   266        179    34 %
+``transmit_mac1``     port 1, tx clock part            2-10       83-93   306        179    39 %
+``transmit_mac2``     port 2, tx clock part            116-124    73-84   262        179    33 %
+``transmit_mac3``     port 3, tx clock part            116-124    83-93   265        179    33 %
+====================  ===============================  =========  ======  =========  =====  ========
+
+Each region was sized to about twice its own LUT cells, because the die is
+at 85 % on average and a region filled by its own logic would push the
+neighbouring logic out. LUT fill is a region's own TRELLIS_COMB cells against
+its LUT sites. The host region sat a little right of the middle, because
+more of the host pins and the host clock are on the right.
+
+The regions did not place. nextpnr's static placer does not see regions in
+its global placement and moves each constrained cell into its region only
+when it legalises. With these regions the legaliser was still busy after 41
+to 51 minutes on the three seeds that were stopped and after more than an
+hour on the fourth, against about a minute for the halves, and HeAP gave up
+on a receive side LUT (``runs/pnr-full.md``, run F2). We went back to the
+halves. A
+region next to the pins needs a placer that honours it while spreading, or
+cells that already sit near their region before legalising.
 
 Fill
 ----

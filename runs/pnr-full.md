@@ -250,6 +250,79 @@ bits, so their input could glitch between two drop states. Commit 1a1776d
 every other synchronizer was within its bound. This run was not repeated
 after that fix, so the fix is checked by the smoke set only.
 
+## Run F2: regions for the host interface, receive sides and TX MACs, stopped in placement
+
+Run F left the host clock short on every seed and port 3's receive clock
+short on two, with most of each failing path in routing. A placement of the
+current RTL with the side halves alone (seed 1, placement only, see below)
+shows why: the middle 80 % of the host interface's cells lie in rows 7 to
+68 down the centre of the die, and each port's receive side sits in rows 4
+to 27 (port 2 down to row 52) next to the host interface, while its receive
+pins are at rows 47 to 53 on the side edges.
+
+    host_interface    14658 cells  x  45.. 85 (10-90%)  y  7..68  median (63, 33)
+    lane[0].receive    1220 cells  x  41.. 60 (10-90%)  y  6..24  median (53, 19)
+    lane[3].receive    1216 cells  x  83..101 (10-90%)  y 15..27  median (95, 20)
+
+Commit 4f9a772 gave the host clock's part of the host interface a region
+under the top pins, and each port's receive clock part and tx clock part a
+small region next to its RGMII pins, inside the halves (the regions and their
+sizes are in the floorplan document, Regions next to the pins). `bash
+flow/full.sh 1` on that commit (RTL of 1a1776d, the same as main's) started
+at 20:10. The pre-place script constrained the expected cells, and every seed
+reached the static placer's logic legalisation ("Strict legalising 73145
+cells") by 20:19. None came out of it.
+
+| Run (seed 1 unless noted, nextpnr-ecp5 0.11.1) | Placer | Logic legalisation | Outcome |
+|---|---|---|---|
+| F2, `flow/full.sh 1` at 4f9a772, seeds 1 to 4 | static | from 20:19 | seeds 3 and 4 stopped at 21:00 and seed 2 at 21:10, still legalising; seed 1 see below |
+| F2 regions before the wide mux fix (script of 1ff2de5), placement only | static | 19:48 to 20:09 | stopped, still legalising |
+| Halves alone (main's `flow/floorplan.py`), placement only | static | about 1 minute | placed in 9.5 minutes, refinement 312 s |
+| Halves and the host region only, placement only | static | 21:05 to 21:10 | stopped, still legalising |
+| Halves and the receive and TX MAC regions only, placement only | static | from 21:23 | see below |
+| F2 regions, placement only | HeAP | | "Unable to find legal placement for cell 'lane[2].receive.fifo.assembled_LUT4_Z_51'" after 6 minutes |
+| Halves alone, placement only | HeAP | | placed in 15 minutes (HeAP 351 s, refinement 504 s) |
+
+The placement-only runs used `nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--json build/full/nic_top.json --lpf constraints/nic.lpf --placer static
+--seed 1 --pre-place SCRIPT --no-route`, with `--placer heap` for the last
+two, on the netlist that `flow/full.sh` synthesized. The placer's estimates
+after placement, seed 1:
+
+| Clock (target MHz) | Halves, static | Halves, HeAP |
+|---|---|---|
+| core_clk (93.75) | 73.05 | 66.45 |
+| host clock (125) | 96.65 | 58.46 |
+| tx_clk (125) | 122.87 | 128.85 |
+| rgmii_rxc[0] to [3] (125) | 146.52, 135.23, 113.39, 139.90 | 118.44, 116.65, 138.72, 141.02 |
+| mgmt_clk (50) | 105.92 | 68.13 |
+
+These are estimates before routing, on a later RTL than run F, so they
+compare only with each other.
+
+The static placer's global placement does not see regions, so the host
+interface and the receive sides land where they did in run F, and the
+regions are honoured only when the legaliser places cells one at a time. It
+searches outward from each cell's global position. A host cell's region lies
+up to 50 rows away and is already full of port logic that the global
+placement put there. We think the time goes into rip-ups: after its first
+pass the legaliser widens its rip-up radius to the whole die, and from then
+on it takes an occupied site only by a small random chance, on a die at
+85 %. The host region alone was enough to slow it down. HeAP failed to
+legalise a receive side LUT into its region, and with the halves alone its
+estimates of the host and core clocks are far below the static placer's.
+
+Nothing of run F2 was routed, so there are no routed clock figures, crossing
+report, hold check, bitstream or placement picture of it. The fix that
+followed is commit 5eac8df, which takes the floorplan back to the halves
+(the same 96,487 cells constrained). `runs/placement-halves-s1.png` is the
+placement-only run of the halves above, the first picture with a legend and
+the regions' outlines. Keeping the host interface and the receive sides near
+their pins remains open. It needs either a placer that honours regions
+while it spreads, or cells that already sit near their region when the
+legaliser runs, and run F's own next fixes (the FIFO output registers and
+the registered port-drop gate) do not depend on it.
+
 ## Not checked in these runs
 
 Hold time (nextpnr-ecp5 printed no hold analysis), the routed crossing
