@@ -314,7 +314,7 @@ estimates of the host and core clocks are far below the static placer's.
 
 Nothing of run F2 was routed, so there are no routed clock figures, crossing
 report, hold check, bitstream or placement picture of it. The fix that
-followed is commit 5eac8df, which takes the floorplan back to the halves
+followed is commit 730ccff, which takes the floorplan back to the halves
 (the same 96,487 cells constrained). `runs/placement-halves-s1.png` is the
 placement-only run of the halves above, the first picture with a legend and
 the regions' outlines. Keeping the host interface and the receive sides near
