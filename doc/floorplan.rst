@@ -55,8 +55,9 @@ Regions next to the pins, tried and taken out
 With the halves alone the placer spreads the host interface down the centre
 and pulls each receive side up towards it. In a placement of seed 1 at
 commit 1a1776d, the middle 80 % of the host interface's cells lie in rows 7
-to 68, and those of each port's receive side in rows 4 to 27 (port 2 to row
-52), while the receive pins are at rows 47 to 53 (``runs/placement-halves-s1.png``).
+to 68, and those of each port's receive side in rows 4 to 27 (port 2 in
+rows 20 to 52), while the receive pins are at rows 47 to 53
+(``runs/placement-halves-s1.png``).
 The receive FIFO's read side belongs to the host clock and follows the
 upstream arbiter, and the write side follows the FIFO.
 
@@ -91,9 +92,8 @@ when it legalises. With these regions the legaliser was still busy after 41
 to 51 minutes on the three seeds that were stopped and after more than an
 hour on the fourth, against about a minute for the halves, and HeAP gave up
 on a receive side LUT (``runs/pnr-full.md``, run F2). We went back to the
-halves. A
-region next to the pins needs a placer that honours it while spreading, or
-cells that already sit near their region before legalising.
+halves. A region next to the pins needs a placer that honours it while
+spreading, or cells that already sit near their region before legalising.
 
 Fill
 ----

@@ -255,10 +255,10 @@ after that fix, so the fix is checked by the smoke set only.
 Run F left the host clock short on every seed and port 3's receive clock
 short on two, with most of each failing path in routing. A placement of the
 current RTL with the side halves alone (seed 1, placement only, see below)
-shows why: the middle 80 % of the host interface's cells lie in rows 7 to
-68 down the centre of the die, and each port's receive side sits in rows 4
-to 27 (port 2 down to row 52) next to the host interface, while its receive
-pins are at rows 47 to 53 on the side edges.
+shows the spread of run F's picture. The middle 80 % of the host interface's
+cells lie in rows 7 to 68 down the centre of the die, and each port's receive
+side sits in rows 4 to 27 (port 2 in rows 20 to 52) next to the host
+interface, while its receive pins are at rows 47 to 53 on the side edges.
 
     host_interface    14658 cells  x  45.. 85 (10-90%)  y  7..68  median (63, 33)
     lane[0].receive    1220 cells  x  41.. 60 (10-90%)  y  6..24  median (53, 19)
@@ -267,17 +267,23 @@ pins are at rows 47 to 53 on the side edges.
 Commit 4f9a772 gave the host clock's part of the host interface a region
 under the top pins, and each port's receive clock part and tx clock part a
 small region next to its RGMII pins, inside the halves (the regions and their
-sizes are in the floorplan document, Regions next to the pins). `bash
+sizes are in the floorplan document, Regions next to the pins, tried and
+taken out). `bash
 flow/full.sh 1` on that commit (RTL of 1a1776d, the same as main's) started
 at 20:10. The pre-place script constrained the expected cells, and every seed
-reached the static placer's logic legalisation ("Strict legalising 73145
-cells") by 20:19. None came out of it.
+reached the static placer's logic legalisation by 20:19. None came out of
+it.
+
+    floorplan: host           x  44-118 y  2-16    4583 LUT cells   3437 FF    84 LUT RAM   0 EBR
+    floorplan: receive3       x 114-124 y 48-59     439 LUT cells    218 FF     0 LUT RAM   0 EBR
+    Info: overlap: COMB=14.5%, FF=4.3%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 73145 cells...
 
 | Run (seed 1 unless noted, nextpnr-ecp5 0.11.1) | Placer | Logic legalisation | Outcome |
 |---|---|---|---|
 | F2, `flow/full.sh 1` at 4f9a772, seeds 1 to 4 | static | from 20:19 | seeds 3 and 4 stopped at 21:00 and seed 2 at 21:10, still legalising; seed 1 see below |
 | F2 regions before the wide mux fix (script of 1ff2de5), placement only | static | 19:48 to 20:09 | stopped, still legalising |
-| Halves alone (main's `flow/floorplan.py`), placement only | static | about 1 minute | placed in 9.5 minutes, refinement 312 s |
+| Halves alone (main's `flow/floorplan.py`), placement only | static | about 1 minute | placed in 9 minutes, refinement 312 s |
 | Halves and the host region only, placement only | static | 21:05 to 21:10 | stopped, still legalising |
 | Halves and the receive and TX MAC regions only, placement only | static | from 21:23 | see below |
 | F2 regions, placement only | HeAP | | "Unable to find legal placement for cell 'lane[2].receive.fifo.assembled_LUT4_Z_51'" after 6 minutes |
