@@ -286,6 +286,7 @@ it.
 | Halves alone (main's `flow/floorplan.py`), placement only | static | about 1 minute | placed in 9 minutes, refinement 312 s |
 | Halves and the host region only, placement only | static | 21:05 to 21:10 | stopped, still legalising |
 | Halves and the receive and TX MAC regions only, placement only | static | from 21:23 | see below |
+| Halves and a loose host region, columns 36 to 96, rows 2 to 45 | static | under a minute | placed in 11 minutes, refinement 423 s |
 | F2 regions, placement only | HeAP | | "Unable to find legal placement for cell 'lane[2].receive.fifo.assembled_LUT4_Z_51'" after 6 minutes |
 | Halves alone, placement only | HeAP | | placed in 15 minutes (HeAP 351 s, refinement 504 s) |
 
@@ -295,13 +296,13 @@ The placement-only runs used `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 two, on the netlist that `flow/full.sh` synthesized. The placer's estimates
 after placement, seed 1:
 
-| Clock (target MHz) | Halves, static | Halves, HeAP |
-|---|---|---|
-| core_clk (93.75) | 73.05 | 66.45 |
-| host clock (125) | 96.65 | 58.46 |
-| tx_clk (125) | 122.87 | 128.85 |
-| rgmii_rxc[0] to [3] (125) | 146.52, 135.23, 113.39, 139.90 | 118.44, 116.65, 138.72, 141.02 |
-| mgmt_clk (50) | 105.92 | 68.13 |
+| Clock (target MHz) | Halves, static | Halves, HeAP | Loose host region, static |
+|---|---|---|---|
+| core_clk (93.75) | 73.05 | 66.45 | 67.21 |
+| host clock (125) | 96.65 | 58.46 | 82.21 |
+| tx_clk (125) | 122.87 | 128.85 | 83.93 |
+| rgmii_rxc[0] to [3] (125) | 146.52, 135.23, 113.39, 139.90 | 118.44, 116.65, 138.72, 141.02 | 126.61, 150.63, 103.35, 85.02 |
+| mgmt_clk (50) | 105.92 | 68.13 | 89.97 |
 
 These are estimates before routing, on a later RTL than run F, so they
 compare only with each other.
@@ -314,7 +315,10 @@ up to 50 rows away and is already full of port logic that the global
 placement put there. We think the time goes into rip-ups: after its first
 pass the legaliser widens its rip-up radius to the whole die, and from then
 on it takes an occupied site only by a small random chance, on a die at
-85 %. The host region alone was enough to slow it down. HeAP failed to
+85 %. The host region alone was enough to slow it down. A loose host region
+that holds most of the host interface's global positions (columns 36 to 96,
+rows 2 to 45) legalised in under a minute, which fits this reading, but its
+placement was worse on every clock than the halves alone. HeAP failed to
 legalise a receive side LUT into its region, and with the halves alone its
 estimates of the host and core clocks are far below the static placer's.
 
