@@ -318,7 +318,8 @@ on it takes an occupied site only by a small random chance, on a die at
 85 %. The host region alone was enough to slow it down. A loose host region
 that holds most of the host interface's global positions (columns 36 to 96,
 rows 2 to 45) legalised in under a minute, which fits this reading, but its
-placement was worse on every clock than the halves alone. HeAP failed to
+placement estimates were worse than with the halves alone on every clock but
+port 1's receive clock. HeAP failed to
 legalise a receive side LUT into its region, and with the halves alone its
 estimates of the host and core clocks are far below the static placer's.
 
