@@ -312,16 +312,16 @@ interface and the receive sides land where they did in run F, and the
 regions are honoured only when the legaliser places cells one at a time. It
 searches outward from each cell's global position. A host cell's region lies
 up to 50 rows away and is already full of port logic that the global
-placement put there. We think the time goes into rip-ups: after its first
+placement put there. We think the time goes into rip-ups. After its first
 pass the legaliser widens its rip-up radius to the whole die, and from then
-on it takes an occupied site only by a small random chance, on a die at 85
-%. The host region alone was enough to slow it down. A loose host region
-that holds most of the host interface's global positions (columns 36 to 96,
-rows 2 to 45) legalised in under a minute, which fits this reading, but its
-placement estimates were worse than with the halves alone on every clock but
-port 1's receive clock. HeAP failed to legalise a receive side LUT into its
-region, and with the halves alone its estimates of the host and core clocks
-are far below the static placer's.
+on it takes an occupied site only by a small random chance, on a die that is
+85 % full. The host region alone was enough to slow it down. A loose host
+region that holds most of the host interface's global positions (columns 36
+to 96, rows 2 to 45) legalised in under a minute, which fits this reading,
+but its placement estimates were worse than with the halves alone on every
+clock but port 1's receive clock. HeAP failed to legalise a receive side LUT
+into its region, and with the halves alone its estimates of the host and
+core clocks are far below the static placer's.
 
 Nothing of run F2 was routed, so there are no routed clock figures, crossing
 report, hold check, bitstream or placement picture of it. The fix that
