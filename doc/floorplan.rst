@@ -21,7 +21,8 @@ free                        host interface, context   whole die
 A port here means everything under ``lane[p]`` in ``nic_top``: the transmit
 front end with its cipher, the segmenter, segment buffer and TX MAC, the
 receive side and the port's two context channels, 96,487 cells in all at
-commit 1a1776d. Only the RGMII I/O cells are left to their pins.
+commit 1a1776d (placement-only run of the halves, ``runs/pnr-full.md`` run
+F2). Only the RGMII I/O cells are left to their pins.
 ``flow/floorplan.py`` sets the regions as a nextpnr pre-place script, and
 ``make full`` uses it. The script stops with an error if a side gets no
 cells, which is what a renamed instance would cause, and
@@ -82,8 +83,8 @@ Region                Contains                         Columns    Rows    LUT ce
 
 Each region was sized to about twice its own LUT cells, because the die is
 at 85 % on average and a region filled by its own logic would push the
-neighbouring logic out. LUT fill is a region's own TRELLIS_COMB cells against
-its LUT sites. The host region sat a little right of the middle, because
+neighbouring logic out. The cell counts are what the script printed in run
+F2, and LUT fill is a region's own TRELLIS_COMB cells against its LUT sites. The host region sat a little right of the middle, because
 more of the host pins and the host clock are on the right.
 
 The regions did not place. nextpnr's static placer does not see regions in
