@@ -281,11 +281,11 @@ it.
 
 | Run (seed 1 unless noted, nextpnr-ecp5 0.11.1) | Placer | Logic legalisation | Outcome |
 |---|---|---|---|
-| F2, `flow/full.sh 1` at 4f9a772, seeds 1 to 4 | static | from 20:19 | seeds 3 and 4 stopped at 21:00 and seed 2 at 21:10, still legalising; seed 1 see below |
+| F2, `flow/full.sh 1` at 4f9a772, seeds 1 to 4 | static | from 20:19 | stopped while still legalising, seeds 3 and 4 at 21:00, seed 2 at 21:10 and seed 1 at 21:52 (93 minutes) |
 | F2 regions before the wide mux fix (script of 1ff2de5), placement only | static | 19:48 to 20:09 | stopped, still legalising |
 | Halves alone (main's `flow/floorplan.py`), placement only | static | about 1 minute | placed in 9 minutes, refinement 312 s |
 | Halves and the host region only, placement only | static | 21:05 to 21:10 | stopped, still legalising |
-| Halves and the receive and TX MAC regions only, placement only | static | from 21:23 | see below |
+| Halves and the receive and TX MAC regions only, placement only | static | 21:23 to 21:52 | stopped, still legalising |
 | Halves and a loose host region, columns 36 to 96, rows 2 to 45 | static | under a minute | placed in 11 minutes, refinement 423 s |
 | F2 regions, placement only | HeAP | | "Unable to find legal placement for cell 'lane[2].receive.fifo.assembled_LUT4_Z_51'" after 6 minutes |
 | Halves alone, placement only | HeAP | | placed in 15 minutes (HeAP 351 s, refinement 504 s) |
@@ -315,7 +315,8 @@ up to 50 rows away and is already full of port logic that the global
 placement put there. We think the time goes into rip-ups. After its first
 pass the legaliser widens its rip-up radius to the whole die, and from then
 on it takes an occupied site only by a small random chance, on a die that is
-85 % full. The host region alone was enough to slow it down. A loose host
+85 % full. The host region alone was enough to slow it down, and so were
+the small port regions alone. A loose host
 region that holds most of the host interface's global positions (columns 36
 to 96, rows 2 to 45) legalised in under a minute, which fits this reading,
 but its placement estimates were worse than with the halves alone on every
@@ -323,8 +324,11 @@ clock but port 1's receive clock. HeAP failed to legalise a receive side LUT
 into its region, and with the halves alone its estimates of the host and
 core clocks are far below the static placer's.
 
-Nothing of run F2 was routed, so there are no routed clock figures, crossing
-report, hold check, bitstream or placement picture of it. The fix that
+Seeds 3 and 4 were stopped to free two of the four nextpnr slots for the
+placement-only runs, and seed 2 for the HeAP runs. `flow/pnr_report.py` ended
+with "Full flow: FAIL", every seed with "nextpnr exited with 143". Nothing of
+run F2 was routed, so there are no routed clock figures, worst paths,
+crossing report, hold check, bitstream or placement picture of it. The fix that
 followed is commit 730ccff, which takes the floorplan back to the halves
 (the same 96,487 cells constrained). `runs/placement-halves-s1.png` is the
 placement-only run of the halves above, the first picture with a legend and
