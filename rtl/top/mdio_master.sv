@@ -56,13 +56,20 @@ module mdio_master #(
 
   // MDC is left out of the reset, because clearing it in a high phase gives the PHY a
   // runt pulse. The phase counter stops at zero in reset, so a high phase lasts at least
-  // a whole cell and a low one at least half a cell.
+  // a whole cell and a low one at least half a cell. The register starts low from the
+  // bitstream instead, so no edge reaches the PHY before the first frame.
+  logic mdc_level;
+
+  initial mdc_level = 1'b0;
+
   always_ff @(posedge clk) begin
     if (phase == 5'(MDC_RISE - 1))
-      mdc <= 1'b1;
+      mdc_level <= 1'b1;
     else if (cell_end)
-      mdc <= 1'b0;
+      mdc_level <= 1'b0;
   end
+
+  assign mdc = mdc_level;
 
   // poll rounds
   logic [12:0] poll_timer;
