@@ -388,8 +388,14 @@ module host_if (
     assign credit_counts[port] = {desc_count, stage_count};
     // The live queue state is left out to keep it off the parser's path. open_sent is
     // cleared with the queues, and a port's queues are only reset once its gate has closed,
-    // or together with the host domain, which closes the gate at the same edge.
-    assign port_accepting[port] = open_sent && gate_open && !dropping[port];
+    // or together with the host domain, which closes the gate at the same edge. The level
+    // is registered here, next to its sources, because the parser sits across the die.
+    always_ff @(posedge host_clk) begin
+      if (host_rst)
+        port_accepting[port] <= 1'b0;
+      else
+        port_accepting[port] <= open_sent && gate_open && !dropping[port];
+    end
 
 `ifndef SYNTHESIS
     always @(posedge host_clk)

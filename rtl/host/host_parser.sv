@@ -76,10 +76,11 @@ module host_parser (
   logic        known_type;
 
   // A CONTROL write's drop bits shut the gate for the very next header. The register file's
-  // dropping level takes over a cycle later, which alone would let that header through.
-  logic [3:0] closing, gate;
+  // dropping level reaches port_accepting two cycles later, through its own register and
+  // the gate's, so the bits hold the gate shut for those two cycles.
+  logic [3:0] closing, closing_late, gate;
 
-  assign gate = port_accepting & ~closing;
+  assign gate = port_accepting & ~closing & ~closing_late;
 
   assign take         = valid && !fatal && !parity_error;
   assign header       = take && !in_message;
@@ -90,11 +91,14 @@ module host_parser (
                         header_type == TYPE_REG_WRITE || header_type == TYPE_REG_READ;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      closing <= '0;
-    else
-      closing <= take && in_message && accept && message_type == TYPE_REG_WRITE &&
-                 message_address == CONTROL_ADDRESS ? data[3:0] : 4'd0;
+    if (rst) begin
+      closing      <= '0;
+      closing_late <= '0;
+    end else begin
+      closing      <= take && in_message && accept && message_type == TYPE_REG_WRITE &&
+                      message_address == CONTROL_ADDRESS ? data[3:0] : 4'd0;
+      closing_late <= closing;
+    end
   end
 
   always_ff @(posedge clk) begin
