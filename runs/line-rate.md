@@ -149,6 +149,20 @@ The same run on RTL 1a1776d, whose drop sequencer drives its dropping level
 from a register, gave the same result: nine of nine cases passed and every
 port ran at 100.00 %.
 
+## Full set of release 1.0, e2820f2
+
+`make release` in a fresh clone of commit e2820f2 ran `make sim-full`, which
+is `bash tb/top/run_set.sh full` with its default of six jobs. All ten cases
+passed all four steps in 255 s of wall time. Every port of the nine
+line-rate cases ran at 100.00 % of line rate, as at 1a1776d.
+
+The tenth case, full_drain_timeout, holds port 0 in a drop for the whole
+2^21-cycle time-out while the host grants no bus, so its whole-case wire use
+is low on every port (0.13 % on port 0 and 0.93 % on ports 1 to 3). Its own
+check is the testbench's gap watch on ports 1 to 3 from before the time-out
+until port 0 is back, which found no gap longer than the minimum 12 byte
+times while their data lasted.
+
 ## Not checked
 
 The cipher's share of each port's cycles was not measured. Stalls above

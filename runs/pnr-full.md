@@ -338,6 +338,60 @@ while it spreads, or cells that already sit near their region when the
 legaliser runs, and run F's own next fixes (the FIFO output registers and
 the registered port-drop gate) do not depend on it.
 
+## Run G: host clock fixes, commit 2e43fcf, seeds 1 to 4
+
+`make release` in a fresh clone of commit 2e43fcf ran `make full` beside the
+simulations. The RTL has the one-entry output register on the completion
+and configuration FIFOs, the registered drop level, the arbiter's choice a
+cycle ahead, the sequencer's one-hot state and registered ledger push, the
+queue and retransmit window cuts, the drain time-out and the tagged MDIO and
+flash commands. The floorplan is the side halves. It packed into 73,085
+TRELLIS_COMB (87 %), 44,308 TRELLIS_FF and 196 DP16KD. Placement took about
+six minutes a seed and routing 2,413 to 2,994 s, so the four seeds were done
+65 minutes after synthesis, on a machine that was also running the
+simulations of the release.
+
+| Clock (target MHz) | Run F seeds 1 / 2 / 3 / 4 | Run G seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk (93.75) | 101.52 / 101.47 / 103.94 / 102.38 | 105.24 | 99.52 | 98.81 | 108.78 |
+| host clock (125) | 109.71 / 112.87 / 108.17 / 114.63 | 115.75 (fail) | 113.92 (fail) | 127.78 | 117.18 (fail) |
+| tx_clk (125) | 155.42 / 158.20 / 156.81 / 166.25 | 165.43 | 155.38 | 149.84 | 160.10 |
+| rgmii_rxc[0] (125) | 139.70 / 141.36 / 145.73 / 133.74 | 137.93 | 130.17 | 150.33 | 137.10 |
+| rgmii_rxc[1] (125) | 152.95 / 151.03 / 126.20 / 142.27 | 138.93 | 145.20 | 151.10 | 141.18 |
+| rgmii_rxc[2] (125) | 133.92 / 130.46 / 141.68 / 144.55 | 133.90 | 144.57 | 137.91 | 155.01 |
+| rgmii_rxc[3] (125) | 132.56 / 135.43 / 117.43 / 120.06 | 140.11 | 142.92 | 142.73 | 148.94 |
+| mgmt_clk (50) | 121.67 / 115.27 / 99.30 / 111.67 | 127.53 | 133.62 | 128.32 | 134.57 |
+| Hold, SDF check | 0 of 126,127 on each | 0 of 122,524 | 0 | 0 | 0 |
+| Crossing report | 244 groups, 4 violations on each | 248 groups, 0 violations | 0 | 0 | 0 |
+
+Seed 3 meets every clock, hold and the crossing report, so for the first
+time a seed of the complete image closes. Every receive clock now meets on
+every seed. The crossing report passes on all four seeds, which confirms
+the registered drop level of 1a1776d on routed delays. The committed seed
+misses the host clock, so `flow/pnr_report.py` ended with "Full flow:
+FAIL".
+
+Seeds 1 and 2 fail on the same path. `open_sent` or `gate_open` of a lane
+in `host_if` went through the LUT that formed `port_accepting`, which the
+placer put 26 rows below its sources, then back up into the parser's
+refused-descriptor and accept logic:
+
+    clk-to-q  0.40  0.40 Source host_interface.lane[1].gate_open_TRELLIS_FF_Q.Q
+     routing  1.73  2.12 Net ... (57,16) -> (57,42)
+     routing  1.87  4.17 Net host_interface.port_accepting[1] (57,42) -> (66,19)
+       setup  0.00  8.64 Source host_interface.parser.accept_TRELLIS_FF_Q.M
+    1.68 ns logic, 6.96 ns routing
+
+Commit e2820f2 registers `port_accepting` in `host_if` and has the parser's
+drop bits hold the gate shut for the two cycles the register adds. Seed 4
+fails on the arbiter's start through the chosen source's pop into port 0's
+receive FIFO read queue, on the left side of the die (8.53 ns, 7.06 ns
+routing), the fan-out that the host interface's out-of-context record names
+as its limit.
+
+The placement picture of seed 1 is not committed, because the release run
+below replaces it.
+
 ## Not checked in these runs
 
 Hold time (nextpnr-ecp5 printed no hold analysis), the routed crossing
