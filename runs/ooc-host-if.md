@@ -268,3 +268,12 @@ with 46,348 upstream beats in 482 grants.
 - The other four long cases, `make units`, `make pytest` and `make mutants`.
 - The drop gate's timing for a header directly behind the drop command, see
   above.
+
+## host_if with every change merged, 81c5ebd
+
+`flow/ooc_host.sh OUT 166 SEED` on commit 81c5ebd, which also holds the
+drain time-out, the tagged MDIO and flash commands and the parser's own
+drop gate, gave 168.21, 172.15 and 161.34 MHz on seeds 1 to 3. Seed 3 misses
+166 MHz on the arbiter's `active` flag into its `remaining` count (6.20 ns,
+4.89 ns routing), the arbiter's one-cycle decision named above.
+

@@ -431,3 +431,23 @@ after the change. The drop cases of the smoke set exercise the ledger's
 report after a drop, but no case was written for a full ledger. `make units`,
 `make pytest`, `make coverage` and `make mutants` were not run, and no new
 check was added. No multicycle path was added.
+
+## tx_port with every change merged, 81c5ebd
+
+With the sequencer changes and the queue and retransmit window cuts merged,
+`flow/ooc.sh tx_port ... 125 SEED` on commit 81c5ebd gave 117.16, 128.58 and
+119.95 MHz on seeds 1 to 3, so one seed of three reaches 125 MHz. None of the
+worst paths is in the sequencer's push logic any more. Two run from the
+builder's state and merge flag into the reset of its skip and tail counters,
+and one from the job count into the sequencer's cached state:
+
+    seed 1  8.53 ns (6.45 routing)  builder.merge_pending -> builder.skip_left (LSR)
+    seed 2  7.78 ns (5.84 routing)  jobs_waiting -> sequencer.cached_state (LSR)
+    seed 3  8.34 ns (6.26 routing)  builder.state -> builder.tail_left (LSR)
+
+All three end in a flip-flop's synchronous reset input, which synthesis
+built from a decode of the state. Moving those clears into the data path, or
+registering the decode a cycle ahead, is the next step. The full image
+meets the core clock on every seed of runs G and H, so the port's margin out
+of context is short of a third, not of the clock.
+
