@@ -43,7 +43,7 @@ short MSS and records, reads interleaved) on the netlist of `make synth`.
 | ea1be58 | 50,948 LUT4, 46,163 FF, 196 DP16KD | 21 min | 90 us in 13.7 s | all four steps pass |
 | 1a1776d | 51,042 LUT4, 46,167 FF, 196 DP16KD | 21 min | 90 us in 10.5 s | all four steps pass |
 | 2e43fcf (`make release` in a fresh clone) | from that commit's `make synth` | 14 min | 90 us | testbench fails: the PHY model saw MDC rise 72 ns after MDIO changed, because MDC had no reset and came up high |
-| 675724f (MDC starts low from the bitstream) | from that commit's `make synth` | about 14 min | 90 us | all four steps pass |
+| 675724f (MDC starts low from the bitstream) | from that commit's `make synth` | not timed | 90 us | all four steps pass |
 | e2820f2 (release 1.0, `make release` in a fresh clone) | 52,297 LUT4, 44,316 FF, 196 DP16KD | 14 min | 90 us in 9.6 s | all four steps pass |
 
 The block RAM model stops on any shape it does not model, and it has run the
