@@ -674,6 +674,29 @@ module host_if (
   end
 
   // upstream
+  // receive streams
+  // A register slice on each receive stream keeps the arbiter's start off the pop logic of
+  // the receive FIFOs, which sit with their ports on the sides of the die. It is reset with
+  // its FIFO's read side and takes nothing while in reset.
+  logic [3:0]       stream_valid, stream_ready, stream_last, slice_ready, slice_rst;
+  logic [3:0][63:0] stream_data;
+
+  for (genvar port = 0; port < 4; port++) begin : receive_slice
+    assign slice_rst[port] = host_rst || up_reset[port];
+    assign up_ready[port]  = slice_ready[port] && !slice_rst[port];
+
+    port_skid #(.WIDTH(65)) slice (
+      .clk      (host_clk),
+      .rst      (slice_rst[port]),
+      .in_valid (up_valid[port] && !slice_rst[port]),
+      .in_ready (slice_ready[port]),
+      .in_data  ({up_last[port], up_data[port]}),
+      .out_valid(stream_valid[port]),
+      .out_ready(stream_ready[port]),
+      .out_data ({stream_last[port], stream_data[port]})
+    );
+  end
+
   host_upstream upstream (
     .clk           (host_clk),
     .rst           (host_rst),
@@ -694,11 +717,11 @@ module host_if (
     .credit_urgent (credit_urgent),
     .credit_counts (credit_counts),
     .credit_sent   (credit_sent),
-    .up_valid      (up_valid),
-    .up_data       (up_data),
-    .up_last       (up_last),
+    .up_valid      (stream_valid),
+    .up_data       (stream_data),
+    .up_last       (stream_last),
     .up_reset      (up_reset),
-    .up_ready      (up_ready),
+    .up_ready      (stream_ready),
     .read_valid    (read_valid),
     .read_header   (read_header),
     .read_data     (read_data),

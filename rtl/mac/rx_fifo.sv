@@ -66,13 +66,21 @@ module rx_fifo #(
   // from the next values of the own pointers, so the gray decode and the subtraction
   // stay off the write enable of the EBR. The read pointer seen is a cycle older
   // than before, which only makes the checks more conservative.
+  // The word check takes its three possible fills from the registers and only then
+  // picks one by the same conditions as fill_pointer_next, so the byte decode does not
+  // run ahead of the subtraction.
   logic [9:0] write_pointer_next, fill_pointer_next;
-  logic       header_room, word_room, start;
+  logic       header_room, word_room, start, fill_start, fill_step;
+  logic       room_same, room_step, room_start;
+
+  assign room_same  = (fill_pointer - read_pointer_rx) < DEPTH;
+  assign room_step  = (fill_pointer + 10'd1 - read_pointer_rx) < DEPTH;
+  assign room_start = (write_pointer + 10'd1 - read_pointer_rx) < DEPTH;
 
   always_ff @(posedge rx_clk) begin
     read_pointer_rx <= from_gray(read_gray_rx);
     header_room     <= (write_pointer_next - read_pointer_rx) < DEPTH;
-    word_room       <= (fill_pointer_next - read_pointer_rx) < DEPTH;
+    word_room       <= fill_start ? room_start : fill_step ? room_step : room_same;
   end
 
   assign start     = byte_valid && !in_frame;
@@ -140,10 +148,13 @@ module rx_fifo #(
 
   // pointers
   always_comb begin
+    fill_start = !rx_rst && start;
+    fill_step  = !rx_rst && in_frame && ((byte_valid && byte_index == 3'd7) || (frame_end && byte_index != 3'd0));
+
     fill_pointer_next = fill_pointer;
-    if (!rx_rst && start)
+    if (fill_start)
       fill_pointer_next = write_pointer + 10'd1;
-    else if (!rx_rst && in_frame && ((byte_valid && byte_index == 3'd7) || (frame_end && byte_index != 3'd0)))
+    else if (fill_step)
       fill_pointer_next = fill_pointer + 10'd1;
 
     write_pointer_next = write_pointer;

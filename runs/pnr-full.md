@@ -392,6 +392,44 @@ as its limit.
 The placement picture of seed 1 is not committed, because the release run
 below replaces it.
 
+## Run H: registered port gate, commit e2820f2, seeds 1 to 4
+
+`make release` in a fresh clone of commit e2820f2 (the registered port gate
+and MDC's start value on top of run G) ran `make full` beside the
+simulations. It packed into 72,095 TRELLIS_COMB (86 %), 44,316 TRELLIS_FF
+and 196 DP16KD, and every other step of the release passed.
+
+| Clock (target MHz) | Run G seeds 1 / 2 / 3 / 4 | Run H seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk (93.75) | 105.24 / 99.52 / 98.81 / 108.78 | 102.98 | 102.43 | 101.11 | 111.19 |
+| host clock (125) | 115.75 / 113.92 / 127.78 / 117.18 | 116.33 (fail) | 111.84 (fail) | 124.91 (fail) | 123.55 (fail) |
+| tx_clk (125) | 165.43 / 155.38 / 149.84 / 160.10 | 168.55 | 159.41 | 161.24 | 151.29 |
+| rgmii_rxc[0] to [3] (125) | 130.17 to 155.01, all met | 127.23 to 153.12 | 129.45 to 141.84 | 124.69 (fail) to 133.74 | 133.37 to 135.37 |
+| mgmt_clk (50) | 127.53 to 134.57 | 129.10 | 138.99 | 134.63 | 130.45 |
+| Hold, SDF check | 0 of 122,524 on each | 0 of 122,538 | 0 | 0 | 0 |
+| Crossing report | 248 groups, 0 violations on each | 248 groups, 0 violations | 0 | 0 | 0 |
+
+The registered gate took the parser's paths out of the worst ones, and
+every seed now fails on one path, the arbiter's start of a receive stream
+through the receive FIFO's pop into its read queue on the port's side of
+the die:
+
+    seed 1  8.60 ns (7.12 routing)  upstream.active -> lane[3].receive.fifo.hold[1] (CE)
+    seed 2  8.94 ns (7.65 routing)  upstream.beats_sent -> lane[0].receive.fifo.hold[0] (CE)
+    seed 3  8.01 ns (6.53 routing)  upstream.bus_state -> lane[1].receive.fifo.hold[0] (CE)
+    seed 4  8.09 ns (6.80 routing)  upstream.chosen_go -> lane[1].receive.fifo.hold[1] (CE)
+
+Seed 3 also misses port 3's receive clock by 0.02 ns, on the receive FIFO's
+room check (`handshake.a_rst` to `word_room`, 8.02 ns, 6.26 ns routing).
+The bitstream of seed 1 packed (1,901,001 bytes) and `flow/pnr_report.py`
+ended with "Full flow: FAIL".
+
+The next fix, in commit [[I_COMMIT]], puts a two-entry register slice on each
+receive stream in `host_if`, outside the port's region, so the arbiter's
+start reaches only the slice and the FIFO sees a registered ready. The room
+check takes its three possible fills from the pointer registers and picks one
+by the byte decode afterwards, instead of subtracting after the decode.
+
 ## Not checked in these runs
 
 Hold time (nextpnr-ecp5 printed no hold analysis), the routed crossing
