@@ -424,7 +424,7 @@ room check (`handshake.a_rst` to `word_room`, 8.02 ns, 6.26 ns routing).
 The bitstream of seed 1 packed (1,901,001 bytes) and `flow/pnr_report.py`
 ended with "Full flow: FAIL".
 
-The next fix, in commit [[I_COMMIT]], puts a two-entry register slice on each
+The next fix, in commit 7c1f87d, puts a two-entry register slice on each
 receive stream in `host_if`, outside the port's region, so the arbiter's
 start reaches only the slice and the FIFO sees a registered ready. The room
 check takes its three possible fills from the pointer registers and picks one
