@@ -140,7 +140,7 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
      - Each side runs top to bottom, with the cipher rounds and staging
        above and packer, GHASH, segmenter and MAC below.
      - ``doc/floorplan.rst``, ``runs/pnr-full.md`` run D and
-       ``runs/placement-release-s4.png``
+       ``runs/pnr-full.md``
    * - DR-12
      - A context read through EBRs without output registers, a 10:1 word
        select, syndrome and correction takes 10.8 ns against 10.67 ns.
@@ -487,3 +487,12 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        is not USER_DEFINED.
      - ``flow/tests/test_input_delay.py`` reads 39 taps after the fix and 0
        without it (``runs/input-delay.md``)
+   * - DR-44
+     - With its reset taken out for DR-39, the MDC register came up high
+       in the synthesized netlist, and the PHY model saw MDC rise 72 ns
+       after MDIO changed, before any frame.
+     - minor
+     - The register starts low from the bitstream (an initial value, which
+       synthesis turns into the flip-flop's REGSET).
+     - ``make gate-smoke`` failed at 2e43fcf and passes at 675724f and
+       e2820f2 (``runs/release-checks.md``)

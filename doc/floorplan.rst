@@ -46,8 +46,8 @@ overfull too. Keeping each port on its own side is what shortens the long
 wires, and the placer does better than a hand split inside the half. The
 first place and route with the halves brought the placer's core clock
 estimate from 57.63 to 79.91 MHz and routed at 96.24 MHz (``runs/pnr-full.md``,
-run B). That placement is shown in ``runs/placement-floorplan-s1.png``: ports
-0 and 2 ended up in the upper halves of their sides and ports 1 and 3 in the
+run B). That placement (its picture is no longer kept) put ports
+0 and 2 in the upper halves of their sides and ports 1 and 3 in the
 lower, with the host interface and context store between them.
 
 Regions next to the pins, tried and taken out
@@ -58,7 +58,7 @@ and pulls each receive side up towards it. In a placement of seed 1 at
 commit 1a1776d, the middle 80 % of the host interface's cells lie in rows 7
 to 68, and those of each port's receive side in rows 4 to 27 (port 2 in
 rows 20 to 52), while the receive pins are at rows 47 to 53
-(``runs/placement-halves-s1.png``).
+(its picture is no longer kept; the release picture is ``runs/placement-release-1.0-s1.png``).
 The receive FIFO's read side belongs to the host clock and follows the
 upstream arbiter, and the write side follows the FIFO.
 

@@ -53,7 +53,7 @@ The worst paths were these.
 
 The host clock path has since been cut by registering the FIFO full flag
 (commit 17d9630, runs/ooc-host-if.md). The tx_clk path is still open.
-`runs/placement-floorplan-s1.png` shows this placement: port 0 red, port 1
+The placement picture of this run, no longer kept, showed port 0 red, port 1
 orange, port 2 blue, port 3 green (darker for the cipher, lighter for the
 front end, segmenter, MAC and context channels), the host interface grey and
 the context store purple.
@@ -94,7 +94,7 @@ about 65 minutes with four runs sharing the machine.
 
 The host clock's worst path is now logic in the upstream arbiter, not the
 FIFO full flag. The tx_clk path is the one cut in commit 31e6b1c, after this
-netlist. `runs/placement-release-s4.png` shows the placement, coloured as
+netlist. The placement picture of this run, no longer kept, was coloured as
 above.
 
 The routed crossing report on seed 4 (`python3 flow/crossing_report.py
@@ -202,7 +202,7 @@ side floorplan) packed into 71,211 TRELLIS_COMB (85 %), 46,149 TRELLIS_FF and
 s a seed, on a machine that was also running simulations, and the whole run
 took about 100 minutes. The flow ran the SDF hold check and the crossing
 report on every seed, packed seed 1 into a 1,895,258-byte bitstream and drew
-`runs/placement-run-f-s1.png`. `flow/pnr_report.py` ended with "Full flow:
+a placement picture, which is no longer kept. `flow/pnr_report.py` ended with "Full flow:
 FAIL", because no seed meets every check.
 
 | Clock (target MHz) | d523221 seeds 1 to 4 | Run F seed 1 | Seed 2 | Seed 3 | Seed 4 |
@@ -330,7 +330,7 @@ with "Full flow: FAIL", every seed with "nextpnr exited with 143". Nothing of
 run F2 was routed, so there are no routed clock figures, worst paths,
 crossing report, hold check, bitstream or placement picture of it. The fix that
 followed is commit 730ccff, which takes the floorplan back to the halves
-(the same 96,487 cells constrained). `runs/placement-halves-s1.png` is the
+(the same 96,487 cells constrained). Its placement picture, no longer kept, was the
 placement-only run of the halves above, the first picture with a legend and
 the regions' outlines. Keeping the host interface and the receive sides near
 their pins remains open. It needs either a placer that honours regions
