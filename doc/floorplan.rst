@@ -24,9 +24,10 @@ receive side and the port's two context channels, 96,487 cells in all at
 commit 1a1776d (placement-only run of the halves, ``runs/pnr-full.md`` run
 F2). Only the RGMII I/O cells are left to their pins.
 ``flow/floorplan.py`` sets the regions as a nextpnr pre-place script, and
-``make full`` uses it. The script stops with an error if a side gets no
-cells, which is what a renamed instance would cause, and
-``flow/placement_png.py`` reads its table of regions to draw their outlines.
+``make full`` uses it, and ``flow/placement_png.py`` reads its table of
+regions to draw their outlines. The script prints how many cells it
+constrained but does not stop when a renamed instance leaves a side empty,
+so that count must be read in the log.
 
 In the grid of the LFE5U-85F, logic tiles take columns 2 to 124 and rows 2
 to 93, with eight LUTs and eight flip-flops each. Rows 10, 22, 34, 46, 58, 70
