@@ -59,110 +59,84 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 
 ## Status
 
-Figures below name the commit and the run record they come from. All runs
-were made on 2026-12-21. The RTL of this release is commit 1a1776d; later
-commits change only documents and run records. Most figures come from
-ea1be58, whose RTL differs from 1a1776d only in the register that now drives
-the drop sequencer's dropping level. The full place and route ran on 554fa9d,
-which also lacks the sequencer's handling of a failing ACK and the MDIO
-master's idle frame after a reset.
+Release 1.0 is commit 7c1f87d. Every figure in the table below comes from
+`make release` in a fresh clone of that commit on 2026-12-21, unless the
+source column names another run. The commits after 7c1f87d change documents,
+run records and the review table; the RTL, constraints, flow scripts and
+tests are those of the release.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads | every port at 100.00 % of the wire in all nine long cases, compared byte for byte and through the receiver | `runs/line-rate.md`, full set at 554fa9d, ea1be58 and 1a1776d |
-| ... while 1 Gb/s of received traffic flows, with 25 % host stalls, or every grant at the 256-cycle limit | 1.08 Gb/s received, transmit at 100.00 % on every port in each | `runs/line-rate.md`, ea1be58 |
-| ... with 300 ACKs inside one 128 KB run | 100.00 %, no held completion | `runs/line-rate.md`, ea1be58 |
-| Smoke set against the model and the receiver (CI) | 65 of 65 cases pass, none listed as a miss: port drop by command, link, MDIO link and receive clock, every domain reset alone with a transfer in the first cycle after it, PLL loss of lock, link flap with RESUME and RETX, failing ACKs inside a run, parity errors both ways, MDIO, flash, reboot | `make sim-smoke` at ea1be58 and 1a1776d |
-| Reset checks at the crossings and bus ports (all but the two four-phase crossings of the MDIO and flash registers, listed below) | no check fires in any case; each of the 13 planted faults is caught, and the 2,049-beat staging fill passes | `make reset-plants` at ea1be58, `doc/testbench.rst` |
-| Line coverage of the RTL by the smoke set | 96.3 % (2,967 of 3,080 lines) | `make coverage`, `runs/release-checks.md`, 1a1776d |
-| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke`, `runs/release-checks.md`, ea1be58 and 1a1776d |
-| Four-state run after reset | no unknown output bit from 20 to 40 us, and the planted unknown is caught | `make fourstate`, `runs/release-checks.md`, ea1be58 and 1a1776d |
-| Retransmit of 1,460 bytes from the middle of a record (DR-09) | port free after 2,890 core cycles with 92 cipher blocks, against 11,209 and 1,024 for a full re-encryption | `runs/retransmit-ctr-skip.md`, 00d0174 against d523221 |
-| Retransmit of a record of 16,384 content bytes (DR-33) | `smoke_retransmit_mid_16k` passes through a one-beat register in front of the staging RAM | `doc/design_review.rst`, ea1be58 |
-| Model, receiver and flow scripts | 213 model tests, 38 receiver tests and 87 flow tests pass; the receiver accepted the model's frames for all 65 cases then committed (8b01ce4) | `make pytest` at be0ce0c |
-| Core clock 93.75 MHz in the full image | met on all four seeds, 101.47 to 103.94 MHz | `runs/pnr-full.md` run F at 554fa9d |
-| tx_clk 125 MHz | met on all four seeds, 155.42 to 166.25 MHz | `runs/pnr-full.md` run F |
-| Receive clocks 125 MHz, management clock 50 MHz | every receive clock met on seeds 1 and 2 (130.46 to 152.95 MHz); mgmt_clk met on every seed | `runs/pnr-full.md` run F |
-| Bitstream packs | 1,895,258 bytes from seed 1 with `ecppack --compress --bootaddr` | `runs/pnr-full.md` run F |
-| Hold | nextpnr-ecp5 checks hold only within one clock net and reports no violation; `flow/hold_check.py` on the routed SDF finds none, 0 of 126,127 endpoints on every seed of run F | `runs/hold-check.md`, `runs/pnr-full.md` |
-| Every clock crossing within its routed delay bound | 244 crossing groups on every seed of run F, every gray bus and synchronizer within its delay bound; the structure check failed on four synchronizers, see below | `flow/crossing_report.py` in `make full` |
-| AES-GCM engine and context store out of context at a third above 125 MHz | 164.07 to 172.95 and 162.44 to 176.99 MHz, three seeds each | `runs/ooc-aes-gcm.md`, `runs/ooc-ctx-store.md` |
-| Receive FIFO, TX MAC, staging FIFO and upstream arbiter out of context at 166 MHz | 174.52 to 222.57 MHz, three seeds each | `runs/ooc-long-paths.md` |
-| Pins and banks | 152 pins, every one with site and IO_TYPE, checked against the device database and the netlist | `flow/check_lpf.py`, `make synth` |
-| Flash image with the fallback jump | built from two stand-in bitstreams and checked; three damaged images fail the check | `make flash-image`, `runs/flash-image.md` |
-| Protocol models | 18 runs of `make model` pass, 7 counterexamples kept as failing variants | `runs/murphi-models.md` |
+| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received | every port at 100.00 % of the wire in all nine line-rate cases, with 25 % host stalls, with every grant at the 256-cycle limit and with 300 ACKs inside one run; the drain time-out case keeps ports 1 to 3 without a long gap | `make sim-full`, `runs/line-rate.md` |
+| Smoke set against the model and the receiver (CI) | 84 of 84 cases pass, none listed as a miss | `make sim-smoke` |
+| Resets of every domain alone, in mid-traffic and with a transfer in the first cycle after each, port drop by every cause, the drain time-out, and a reset of either side inside every handshake crossing | in the smoke set above | `doc/testbench.rst`, `runs/drain-handshake-cases.md` |
+| Reset checks at every crossing, handshake and bus port | no check fires in any case, and each of the 17 planted faults is caught | `make reset-plants` |
+| Line coverage of the RTL by the smoke set (at least 90 %) | 96.6 % (3,093 of 3,203 lines) | `make coverage`, `runs/release-checks.md` |
+| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke`, `runs/release-checks.md` |
+| Four-state run after reset | no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught | `make fourstate` |
+| Model, receiver and flow scripts | 394 tests pass | `make pytest` |
 | Planted faults in CI | 7 of 7 caught (one in the LPF) | `make mutants`, `tests/mutants.tsv` |
-| CI | passed in 12 minutes | `bash .ci/run` in a fresh clone of be0ce0c (and of face6a0 and 554fa9d) with an empty HOME |
+| Protocol models | every run of `make model` gives its expected result | `make model`, `runs/murphi-models.md` |
+| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image`, `runs/flash-image.md` |
+[[PNR_ROWS]]
+| Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
+| Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
+| AES-GCM engine and context store out of context at a third above 125 MHz | 164.07 to 172.95 and 162.44 to 176.99 MHz, three seeds each | `runs/ooc-aes-gcm.md`, `runs/ooc-ctx-store.md` (earlier commits) |
+| CI | passed in [[CI]] | `bash .ci/run` in a fresh clone of [[CICOMMIT]] with an empty HOME |
 
 ### Open and known issues
 
-- Timing of the full image: no seed meets every clock, so the release rule
-  (the committed seed and one other) is not met. In run F (commit 554fa9d,
-  seeds 1 to 4) the host clock missed on every seed (108.17 to 114.63 MHz
-  against 125) and port 3's receive clock on seeds 3 and 4 (117.43 and
-  120.06 MHz); everything else met. The host clock's worst paths run from the
-  upstream arbiter's choice into the crossing FIFOs' registered waiting flags
-  and, on seed 1, through the port-drop gate into the parser; the next fixes
-  are a one-entry output register on those FIFOs and a registered gate
-  (`runs/pnr-full.md`). Routing takes about 70 minutes a seed at 85 % fill.
-- The crossing report of run F failed on every seed on one structure: the
-  four port-drop synchronizers into the host clock took a decode of the drop
-  sequencer's state, which can glitch. Commit 1a1776d takes that level from
-  a register. The commits after 554fa9d (a failing ACK no longer ends a run,
-  the MDIO idle frame after a reset, this fix) have not been placed and
-  routed.
-- tx_port reaches 117.80, 113.33 and 110.01 MHz out of context (seeds 1 to
-  3, 554fa9d's front end at fa7a513), against the 125 MHz that leaves a
-  third of margin at 93.75 MHz. The worst paths now start in the sequencer:
-  its state through the job and pack pushes into the ledger's write pointer,
-  and its descriptor checks into the failure code. Registering the checks
-  broke the link-flap case's context answers and was taken back; the next
-  fix is a registered ledger push with one entry more of margin
-  (`runs/ooc-long-paths.md`).
-- The host interface reaches 134.59 to 140.00 MHz out of context, above
-  125 MHz but short of a third above it; its worst paths are in the
-  upstream arbiter's completion select and the completion FIFOs
-  (`runs/size-front-end.md`).
-- Size: the image packs into about 71,000 TRELLIS_COMB (85 %) and 196 of 208
+[[TIMING_ISSUES]]
+- tx_port reaches 117.16, 128.58 and 119.95 MHz out of context (seeds 1 to
+  3, commit 81c5ebd), against the 125 MHz that leaves a third of margin at
+  93.75 MHz. The worst paths end in synchronous resets of the builder's and
+  sequencer's counters built from state decodes (`runs/ooc-long-paths.md`).
+  host_if reaches 168.21, 172.15 and 161.34 MHz against about 166 MHz; seed
+  3 misses on the arbiter's one-cycle decision (`runs/ooc-host-if.md`).
+- Size: the image packs into [[COMB]] TRELLIS_COMB ([[COMBPCT]]) and 196 of 208
   block RAMs against the requirements' estimate of about 51,000 LUTs. The
-  causes by part are in `doc/floorplan.rst`; the largest left are the
-  sequencer (2,600 LUTs a port, with a second copy of every descriptor), the
-  packer, the LUT-RAM queues that hold their width twice in flip-flops, the
-  retransmit window computed in both the builder and the packer, and the
-  host interface's completion select. The 12 free block RAMs are exactly the
-  margin we keep.
-- The RGMII receive, RGMII transmit and host bus budgets
-  (specification, Interface timing) have their PHY, SoC and board figures
-  marked assumed, and the device figures of the ECP5 and ECP5-5G Family Data
-  Sheet, External Switching Characteristics, could not be read here: no
-  reference we can reach holds that table. Each budget states the bound the
-  data sheet figure must meet instead (for example a centered GDDRX1 input
-  setup and hold of at most 0.9 ns each), and the receive inputs have the
-  centered-mode input delay that bound assumes.
-- The device's own fallback from a bad update to the golden image, and its
-  reading of the jump in the last sector, need a board and have not been
-  run. The PROGRAMN pulse of 20 us is an assumed figure, because the
-  device's minimum pulse width was not found.
-- The drain time-out (2^21 core cycles, 22.37 ms, specification, Drain
-  time-out) is built. A host that stops taking completions now loses the
-  port's outstanding completions instead of holding the port out of reset.
-  It has run in the unit test of the drop sequencer at 2^8 cycles (commit
-  f8d1684) and at the top level in `smoke_drain_timeout` (2^16) and
-  `full_drain_timeout` (2^21, the reset 22,370.8 us after the drop), with the
-  other three ports at line rate (`runs/drain-handshake-cases.md`). The RTL
-  with it has not been placed and routed.
-- Two smoke cases are listed misses (`tests/cases/known_misses.tsv`): an
-  MDIO write cut by a management reset leaves MDIO_STATUS unchanged, so the
-  host can't see that it was lost, and a management reset in a high phase of
-  MDC ends that phase after 80 ns, below the 160 ns of IEEE 802.3 clause 22.
+  LUT-RAM queues now hold each entry once and the retransmit window is
+  worked out once, but the host interface's output registers, the drain
+  time-out and the command tags added more than that saved. The sequencer's
+  copy of the descriptor stays, because reading the queue's head instead
+  cost line rate. The causes by part are in `doc/floorplan.rst`. The 12 free
+  block RAMs are the margin we keep for the 802.1Q and DSCP change.
+- Regions that keep the host interface, each receive side and each TX MAC
+  next to their pins did not legalise with nextpnr's static placer (run F2,
+  `runs/pnr-full.md`), so the floorplan stays at the side halves.
+- Interface timing: each budget has one term the device timing model does
+  not hold (the primary clock insertion delay against the DELAYG's centered
+  delay for RGMII receive, the transmit clock skew across a port's I/O cells,
+  the host clock at the I/O cells), and states the range in which it closes.
+  The figures are the Project Trellis timing model's, not the data sheet's,
+  and the routed SDF gives the pads fixed delays, so the routed figures do
+  not include them. Signal integrity at the default drive has not been
+  simulated.
+- The device's own fallback from a bad update to the golden image needs a
+  board and has not been run. The PROGRAMN pulse of 20 us is an assumed
+  figure. The flash image uses stand-in bitstreams.
+- A flash command started in the few host cycles between a management
+  reset and the return of the word count to zero waits for words the reset
+  has emptied, until an SoC reset. No case places a command in that window.
+- After a bus reset the image sends credit updates with the old counts for
+  about 0.2 us before `hb_ready` rises. The interface document does not
+  forbid it, but a host that uses them would be misled.
+- `flow/floorplan.py` does not stop when a renamed instance leaves a side
+  without cells; the cell count it prints is the only check.
 - Weaknesses of the tests, each written down where it lives: the drop-window
-  cases (`cx_drop_at_tag_delays`) hit their window only with the present
-  pipeline timing; the resets placed inside a handshake's stage reach
-  stages 2 to 4 of an MDIO or flash command only through an alignment to
-  MDC that holds for the present clock phases, and a core or tx reset can't
-  be placed at a stage at all; a PHY that stops
-  answering MDIO leaves its last link state; the netlist smoke test runs one
-  case without the reset checks; the four-state run drives no traffic; the
-  four-phase crossings of the MDIO and flash registers have no reset check.
+  cases (`cx_drop_at_tag_delays`) and several handshake cases hit their
+  window only with the present timing (management resets aligned to MDC,
+  core and tx resets that come through a drop, `smoke_handshake_ecc` passed
+  only from e2820f2 on); `smoke_drop_gate_burst` catches an open gate only
+  through a credit update; `cx_config_write_racing_close` cannot see a write
+  applied while the connection was still open; the ledger's claim that a
+  held commit never costs a cycle and the drain bound are argued, not
+  asserted; the packer's hold of a retransmit window cannot act today and is
+  untested; the 2-bit command tag rests on an argued bound of three
+  commands; ECC_COUNT counts one injected error three times, which the
+  specification does not fix; rows of the interface document's "Requests
+  that meet" without a case are marked there; the netlist smoke test runs
+  one case without the reset checks; the four-state run drives no traffic;
+  a PHY that stops answering MDIO leaves its last link state.
