@@ -73,7 +73,7 @@ tests are those of the release.
 | Smoke set against the model and the receiver (CI) | 84 of 84 cases pass, none listed as a miss | `make sim-smoke` |
 | Resets of every domain alone, in mid-traffic and with a transfer in the first cycle after each, port drop by every cause, the drain time-out, and a reset of either side inside every handshake crossing | in the smoke set above | `doc/testbench.rst`, `runs/drain-handshake-cases.md` |
 | Reset checks at every crossing, handshake and bus port | no check fires in any case, and each of the 17 planted faults is caught | `make reset-plants` |
-| Line coverage of the RTL by the smoke set (at least 90 %) | 96.6 % (3,093 of 3,203 lines) | `make coverage`, `runs/release-checks.md` |
+| Line coverage of the RTL by the smoke set (at least 90 %) | 96.6 % (3,095 of 3,205 lines) | `make coverage`, `runs/release-checks.md` |
 | Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke`, `runs/release-checks.md` |
 | Four-state run after reset | no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught | `make fourstate` |
 | Model, receiver and flow scripts | 394 tests pass | `make pytest` |

@@ -149,12 +149,14 @@ The same run on RTL 1a1776d, whose drop sequencer drives its dropping level
 from a register, gave the same result: nine of nine cases passed and every
 port ran at 100.00 %.
 
-## Full set of release 1.0, e2820f2
+## Full set of release 1.0, 7c1f87d
 
-`make release` in a fresh clone of commit e2820f2 ran `make sim-full`, which
+`make release` in a fresh clone of commit 7c1f87d ran `make sim-full`, which
 is `bash tb/top/run_set.sh full` with its default of six jobs. All ten cases
-passed all four steps in 255 s of wall time. Every port of the nine
-line-rate cases ran at 100.00 % of line rate, as at 1a1776d.
+passed all four steps in 247 s of wall time. Every port of the nine
+line-rate cases ran at 100.00 % of line rate, as at 1a1776d. The same run at
+e2820f2, without the receive streams' register slices, gave the same figures
+in 255 s.
 
 The tenth case, full_drain_timeout, holds port 0 in a drop for the whole
 2^21-cycle time-out while the host grants no bus, so its whole-case wire use
