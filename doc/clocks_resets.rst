@@ -370,13 +370,12 @@ busy and with the launch no longer waiting.
 Known issues
 ------------
 
-* The host clock missed 125 MHz on every seed of run F at commit 554fa9d
-  (108.17 to 114.63 MHz), because of the paths from the upstream arbiter's
-  choice into the crossing FIFOs' waiting flags (``runs/pnr-full.md``).
-* Port 3's receive clock missed 125 MHz on seeds 3 and 4 of run F (117.43
-  and 120.06 MHz), so no seed of run F meets every clock.
-* The RTL after 554fa9d, with the registered dropping level of 1a1776d, has
-  not been placed and routed, so its crossings have no routed delay figures.
+* Release 1.0 (commit 7c1f87d) does not meet the host and core clocks on
+  the committed seed. In run I seed 3 meets every clock, seed 1 reaches
+  119.52 MHz on the host clock and 82.25 MHz on the core clock, and the
+  causes and next fixes are in ``runs/pnr-full.md``.
+* Every crossing of the release is within its routed delay bound on all four
+  seeds of run I (248 groups), and no seed has a hold violation.
 * A flash command started within the few host cycles between a management
   reset and the return of the word count to zero carries the old count, and
   waits for words that the reset has emptied until an SoC reset. No case

@@ -1,8 +1,9 @@
 Floorplan
 =========
 
-The image fills 85 % of the device's logic (71,386 TRELLIS_COMB packed from
-the RTL of commit 1a1776d), so where things go matters more than usual. We
+The image fills 88 % of the device's logic (73,878 TRELLIS_COMB, 44,844
+TRELLIS_FF and 196 of 208 DP16KD in run I of release 1.0, commit 7c1f87d),
+so where things go matters more than usual. We
 keep it simple: the two ports of each side stay on their own half of the die,
 next to their PHY pins, and the placer is free inside the half. The host
 interface along the top and the context store in the middle EBR row are not
@@ -254,4 +255,18 @@ Together the two changes that stayed took the packed image from 71,386 to
 70,703 TRELLIS_COMB and from 46,167 to 42,719 flip-flops, with 196 EBR
 (``make pack`` on the queue commits alone). The fill of the release is in the
 table at the top of this document.
+
+Release 1.0
+-----------
+
+Run I placed and routed release 1.0 (commit 7c1f87d) with the halves
+(``runs/pnr-full.md``). ``runs/placement-release-1.0-s1.png`` shows seed 1,
+with the two regions outlined and a legend of the unit colours. The two
+receive stream slices in ``host_if`` and the whole host interface stay free.
+The core side of each staging FIFO in ``host_interface.lane[p]`` is free too,
+and on seeds 1, 2 and 4 the placer put its read-side hold register at the
+host interface, so the path from port 3's PDU builder crossed the die and the
+core clock missed. The next change to this floorplan puts the core-clock
+cells of ``host_interface.lane[p]`` in port ``p``'s half, and it has not been
+run.
 

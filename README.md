@@ -78,28 +78,51 @@ tests are those of the release.
 | Four-state run after reset | no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught | `make fourstate` |
 | Model, receiver and flow scripts | 394 tests pass | `make pytest` |
 | Planted faults in CI | 7 of 7 caught (one in the LPF) | `make mutants`, `tests/mutants.tsv` |
-| Protocol models | every run of `make model` gives its expected result | `make model`, `runs/murphi-models.md` |
+| Protocol models | 18 runs of `make model`, 0 failed, the 7 counterexamples kept as failing variants | `make model`, `runs/murphi-models.md` |
 | Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image`, `runs/flash-image.md` |
-[[PNR_ROWS]]
+| Hold | 0 hold violations on every seed, from nextpnr (within each clock net) and from `flow/hold_check.py` on the routed SDF (123,638 endpoints) | `make full`, `runs/pnr-full.md` run I, `runs/hold-check.md` |
+| Every clock crossing listed, synchronized and within its routed delay bound | 248 crossing groups, 0 violations on every seed | `flow/crossing_report.py` in `make full`, `doc/crossings.rst` |
+| Full place and route of the whole image | seed 3 meets every clock, hold and the crossing report; tx_clk, every receive clock and mgmt_clk meet on all four seeds (147.34 to 186.43 MHz); the committed seed does not meet the host and core clocks (below) | `make full`, `runs/pnr-full.md` run I |
+| Bitstream packs | 1,925,787 bytes from seed 1 with `ecppack --compress --bootaddr` | `make full` |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
 | AES-GCM engine and context store out of context at a third above 125 MHz | 164.07 to 172.95 and 162.44 to 176.99 MHz, three seeds each | `runs/ooc-aes-gcm.md`, `runs/ooc-ctx-store.md` (earlier commits) |
-| CI | passed in [[CI]] | `bash .ci/run` in a fresh clone of [[CICOMMIT]] with an empty HOME |
+| CI | passed in 7.5 minutes | `bash .ci/run` in a fresh clone of 68b763d with an empty HOME |
 
 ### Open and known issues
 
-[[TIMING_ISSUES]]
+- The release rule for timing is not met. In run I (`runs/pnr-full.md`)
+  seed 3 meets every clock, but the committed seed 1 misses the host clock
+  (119.52 MHz against 125) and the core clock (82.25 against 93.75), seed 2
+  misses both (123.21 and 81.78) and seed 4 the core clock (76.95). The
+  host clock has now missed on the committed seed in three attempts after
+  run F, each at the cause the run before showed (runs G, H and I: FIFO
+  output registers, registered drop level and early arbiter choice; a
+  registered port gate; a register slice on each receive stream). Its best
+  figures are 130.34 MHz on seed 3 and 134.48 MHz on seed 4, and its worst
+  path on seed 1 is now inside port 3's receive FIFO, from the read side's
+  reset handshake register into its read queue (8.37 ns, 7.25 ns routing).
+  The core clock met on every seed of runs F to H. In run I it misses on
+  the PDU builder of port 3 into the staging FIFO's read-side hold
+  register, which the floorplan leaves free and the placer put across the
+  die (12.16 ns, 10.49 ns routing on seed 1). The next fix, not run, puts
+  the core side of each port's crossing FIFOs in the port's half.
 - tx_port reaches 117.16, 128.58 and 119.95 MHz out of context (seeds 1 to
   3, commit 81c5ebd), against the 125 MHz that leaves a third of margin at
   93.75 MHz. The worst paths end in synchronous resets of the builder's and
   sequencer's counters built from state decodes (`runs/ooc-long-paths.md`).
-  host_if reaches 168.21, 172.15 and 161.34 MHz against about 166 MHz; seed
-  3 misses on the arbiter's one-cycle decision (`runs/ooc-host-if.md`).
-- Size: the image packs into [[COMB]] TRELLIS_COMB ([[COMBPCT]]) and 196 of 208
+  host_if reached 168.21, 172.15 and 161.34 MHz against about 166 MHz at
+  81c5ebd, and 156.69, 157.90 and 154.94 MHz at the release, where the
+  arbiter's ready into the new receive slices and its payload select are
+  the worst paths. The pinned out-of-context wrapper has no port logic, so
+  it does not show the receive FIFO paths that the image misses on
+  (`runs/ooc-host-if.md`).
+- Size: the image packs into 73,878 TRELLIS_COMB (88 %) and 196 of 208
   block RAMs against the requirements' estimate of about 51,000 LUTs. The
   LUT-RAM queues now hold each entry once and the retransmit window is
-  worked out once, but the host interface's output registers, the drain
-  time-out and the command tags added more than that saved. The sequencer's
+  worked out once, but the host interface's output registers, the receive
+  stream slices, the drain time-out and the command tags added more than
+  that saved (71,211 in run F, 73,085 in run G, 73,878 at the release). The sequencer's
   copy of the descriptor stays, because reading the queue's head instead
   cost line rate. The causes by part are in `doc/floorplan.rst`. The 12 free
   block RAMs are the margin we keep for the 802.1Q and DSCP change.

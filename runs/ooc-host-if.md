@@ -277,3 +277,14 @@ drop gate, gave 168.21, 172.15 and 161.34 MHz on seeds 1 to 3. Seed 3 misses
 166 MHz on the arbiter's `active` flag into its `remaining` count (6.20 ns,
 4.89 ns routing), the arbiter's one-cycle decision named above.
 
+## host_if at the release, 7c1f87d
+
+With a two-entry register slice on each receive stream, `flow/ooc_host.sh
+OUT 166 SEED` gave 156.69, 157.90 and 154.94 MHz on seeds 1 to 3. Seed 1's
+worst path is the arbiter's bus state into the clock enable of a slice's
+output register (6.38 ns, 5.09 ns routing), and seeds 2 and 3 run from the
+arbiter's winner into its payload register (6.33 and 6.45 ns). The wrapper
+stands in for the ports with flip-flops, so the paths into the receive
+FIFOs that the slices cut in the image do not appear here, and the slices'
+own enable is new. The full image is in `runs/pnr-full.md`, run I.
+

@@ -430,6 +430,63 @@ start reaches only the slice and the FIFO sees a registered ready. The room
 check takes its three possible fills from the pointer registers and picks one
 by the byte decode afterwards, instead of subtracting after the decode.
 
+## Run I: release 1.0, commit 7c1f87d, seeds 1 to 4
+
+`make release` in a fresh clone of commit 7c1f87d (run H with a register
+slice on each receive stream and the precomputed room check) ran every
+release step, and all but `make full` passed. The image packed into
+73,878 TRELLIS_COMB (88 %), 44,844 TRELLIS_FF and 196 DP16KD.
+Routing took 2,477 to 3,377 s a seed.
+
+| Clock (target MHz) | Run H seeds 1 / 2 / 3 / 4 | Run I seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk (93.75) | 102.98 / 102.43 / 101.11 / 111.19 | 82.25 (fail) | 81.78 (fail) | 102.19 | 76.95 (fail) |
+| host clock (125) | 116.33 / 111.84 / 124.91 / 123.55, all fail | 119.52 (fail) | 123.21 (fail) | 130.34 | 134.48 |
+| tx_clk (125) | 151.29 to 168.55 | 147.34 | 153.94 | 152.81 | 154.77 |
+| rgmii_rxc[0] to [3] (125) | 124.69 (fail) to 153.12 | 155.26 to 178.51 | 156.76 to 172.27 | 143.66 to 178.89 | 143.84 to 186.43 |
+| mgmt_clk (50) | 129.10 to 138.99 | 125.66 | 136.28 | 137.55 | 134.92 |
+| Hold, SDF check | 0 violations on each | 0 of 123,638 | 0 | 0 | 0 |
+| Crossing report | 248 groups, 0 violations on each | 248 groups, 0 violations | 0 | 0 | 0 |
+
+Seed 3 meets every clock, hold and the crossing report again. The register
+slices did what they were meant to: no host-clock path runs into a receive
+FIFO any more, seeds 3 and 4 meet the host clock with 4 and 8 % to spare,
+and the receive clocks gained 20 to 40 MHz on seeds 2 to 4 from the room
+check. Seed 2 still misses the host clock on a new path, from a lane's
+refused-completion tail into the arbiter's bus state (8.12 ns, 6.32 ns
+routing).
+
+The core clock, met on every seed of runs F to H, now misses on seeds 2 and
+4 on one path. The PDU builder of port 3 feeds the staging FIFO's read-side
+hold register in `host_interface.lane[3]`, which the floorplan leaves free,
+and the placer put that register at the host interface, across the die
+from the builder:
+
+    seed 4  12.99 ns (11.33 routing)  lane[3].transmit.builder.data_left
+            -> host_interface.lane[3].staging.prefetch.hold_data[1]
+    seed 2  12.23 ns (10.56 routing)  the same path
+
+The core side of every crossing FIFO in `host_interface.lane[p]` belongs to
+its port, so the next fix is to put those cells in the port's half as well.
+That was not run.
+
+`flow/pnr_report.py` ended with "Full flow: FAIL". The bitstream of seed 1
+packed (1,925,787 bytes), and `runs/placement-release-1.0-s1.png` shows seed
+1's placement with its legend and the two side regions outlined.
+
+Seed 1, the committed seed, misses both. Its core path is the same
+builder-to-staging path (12.16 ns, 10.49 ns routing), and its host path
+runs inside port 3's receive FIFO, from the read side's reset handshake
+register into its read queue's enable (8.37 ns, 7.25 ns routing), where the
+FIFO's read side sits with the port while its reset comes from the host
+side. So the release rule (the committed seed and one other) is not met.
+This was the third attempt at the host clock after run F: run G added the
+FIFO output registers, the registered drop level and the arbiter's early
+choice, run H the registered port gate, and run I the receive stream
+slices, each at the cause the run before had shown. The best host clock
+figures are 130.34 MHz on seed 3 (every clock met) and 134.48 MHz on seed
+4.
+
 ## Not checked in these runs
 
 Hold time (nextpnr-ecp5 printed no hold analysis), the routed crossing
