@@ -374,8 +374,6 @@ Known issues
   the committed seed. In run I seed 3 meets every clock, seed 1 reaches
   119.52 MHz on the host clock and 82.25 MHz on the core clock, and the
   causes and next fixes are in ``runs/pnr-full.md``.
-* Every crossing of the release is within its routed delay bound on all four
-  seeds of run I (248 groups), and no seed has a hold violation.
 * A flash command started within the few host cycles between a management
   reset and the return of the word count to zero carries the old count, and
   waits for words that the reset has emptied until an SoC reset. No case
