@@ -296,26 +296,36 @@ module host_if (
     localparam int REFUSED_DEPTH = 8;
 
     logic [29:0] refused_queue [REFUSED_DEPTH];
-    logic [3:0]  refused_head, refused_tail;
+    logic [3:0]  refused_head, refused_tail, refused_head_next, refused_tail_next;
     logic [29:0] refused_head_entry;
     logic        refused_full, refused_mode;
 
-    assign refused_empty      = refused_head == refused_tail;
+    // The empty flag is a register of its own, so that the completion offer seen by the
+    // upstream arbiter does not wait for a pointer compare (a long host-clock path of the
+    // release run)
     assign refused_full       = refused_tail == {!refused_head[3], refused_head[2:0]};
     assign refused_mode       = !gate_open && reset_seen;
     assign refused_head_entry = refused_queue[refused_head[2:0]];
+    assign refused_tail_next  = refused_tail + 4'(desc_refused[port] && !refused_full);
+    assign refused_head_next  = refused_head + 4'(refused_mode && cpl_pop[port] && !refused_empty);
 
     always_ff @(posedge host_clk) begin
       if (host_rst) begin
-        refused_head <= '0;
-        refused_tail <= '0;
+        refused_head  <= '0;
+        refused_tail  <= '0;
+        refused_empty <= 1'b1;
       end else begin
-        if (desc_refused[port] && !refused_full)
-          refused_tail <= refused_tail + 4'd1;
-        if (refused_mode && cpl_pop[port] && !refused_empty)
-          refused_head <= refused_head + 4'd1;
+        refused_tail  <= refused_tail_next;
+        refused_head  <= refused_head_next;
+        refused_empty <= refused_head_next == refused_tail_next;
       end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge host_clk)
+      if (!host_rst && refused_empty != (refused_head == refused_tail))
+        $error("host_if: refused_empty %0d with head %0d and tail %0d", refused_empty, refused_head, refused_tail);
+`endif
 
     always_ff @(posedge host_clk)
       if (desc_refused[port] && !refused_full)
@@ -677,13 +687,17 @@ module host_if (
   // receive streams
   // A register slice on each receive stream keeps the arbiter's start off the pop logic of
   // the receive FIFOs, which sit with their ports on the sides of the die. It is reset with
-  // its FIFO's read side and takes nothing while in reset.
+  // its FIFO's read side and takes nothing while in reset. The FIFO's ready is held low
+  // in a host reset, which leaves the FIFO running; in the FIFO's own read reset nothing
+  // is offered after its first cycle and a beat taken in that cycle is dropped by the
+  // reset anyway, so the ready does not wait for that reset, which comes from the port's
+  // side of the die.
   logic [3:0]       stream_valid, stream_ready, stream_last, slice_ready, slice_rst;
   logic [3:0][63:0] stream_data;
 
   for (genvar port = 0; port < 4; port++) begin : receive_slice
     assign slice_rst[port] = host_rst || up_reset[port];
-    assign up_ready[port]  = slice_ready[port] && !slice_rst[port];
+    assign up_ready[port]  = slice_ready[port] && !host_rst;
 
     port_skid #(.WIDTH(65)) slice (
       .clk      (host_clk),

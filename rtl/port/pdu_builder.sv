@@ -54,6 +54,9 @@ module pdu_builder
   logic [2:0]  header_index;
   logic [15:0] data_left, zero_left;
   logic        half, zero_first;
+  // data_left <= 4, kept in a register so that the staging FIFO's pop does not wait for
+  // a 16-bit compare (the long core-clock path of the release run)
+  logic        data_short;
   logic [11:0] discard_left, skip_left, tail_left;
   logic [31:0] header_crc, data_crc;
   logic        fold_pending, merge_pending, crc_busy;
@@ -178,6 +181,10 @@ module pdu_builder
 
 `ifndef SYNTHESIS
   always @(posedge clk)
+    if (!rst && state == B_DATA && data_short != (data_left <= 16'd4))
+      $error("pdu_builder: data_short %0d with %0d bytes left", data_short, data_left);
+
+  always @(posedge clk)
     if (!rst)
       if (fold_pending && merge_pending && !merge_full && merge_left != 2'd1)
         $error("pdu_builder: beat folded while a short beat was still merging");
@@ -187,7 +194,7 @@ module pdu_builder
     stage_ready = 1'b0;
     case (state)
       B_BURST, B_SKIP, B_DISCARD_HEADER: stage_ready = 1'b1;
-      B_DATA:    stage_ready = out_ready && (half || data_left <= 16'd4);
+      B_DATA:    stage_ready = out_ready && (half || data_short);
       B_DISCARD: stage_ready = discard_left != 12'd0;
       default: ;
     endcase
@@ -232,6 +239,7 @@ module pdu_builder
           header_index   <= '0;
           half           <= 1'b0;
           data_left      <= job.bytes;
+          data_short     <= job.bytes <= 16'd4;
           zero_left      <= stream_length(job);
           zero_first     <= 1'b0;
           header_crc     <= '1;
@@ -260,8 +268,9 @@ module pdu_builder
         end
 
         B_WINDOW: if (window_valid) begin
-          data_left <= 16'(window_bytes);
-          zero_left <= 16'(window_bytes);
+          data_left  <= 16'(window_bytes);
+          data_short <= window_bytes <= 15'd4;
+          zero_left  <= 16'(window_bytes);
           skip_left <= {window_first_block, 1'b0};
           tail_left <= window_tail_beats;
           state     <= B_BURST;
@@ -299,9 +308,12 @@ module pdu_builder
         end
 
         B_DATA: if (fire) begin
-          data_left <= data_left - 16'(out_count);
-          half      <= !half && data_left > 16'd4;
-          if (data_left <= 16'd4)
+          // A beat of four leaves data_left - 4, which is at most 4 when data_left is at
+          // most 8; a shorter beat leaves zero
+          data_left  <= data_left - 16'(out_count);
+          data_short <= data_left <= 16'd8;
+          half       <= !half && !data_short;
+          if (data_short)
             state <= current.data_digest ? B_DIGEST : tail_left != 12'd0 ? B_DISCARD : B_RESULT;
         end
 
