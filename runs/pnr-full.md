@@ -487,6 +487,25 @@ slices, each at the cause the run before had shown. The best host clock
 figures are 130.34 MHz on seed 3 (every clock met) and 134.48 MHz on seed
 4.
 
+### Run I's core path read again
+
+Before run J the routed paths of seeds 1, 2 and 4 were read cell by cell
+from `report_s*.json`. Every cell of the failing core path was in the right
+half: the builder's registers at y 51 to 60, the compare's last LUT at y 8
+to 15 (it drives the staging FIFO's pop), the staging read queue's select at
+y 33 to 38 and its hold register at y 9 to 11, next to the staging block
+RAM, whose write side is on the host bus at the top edge. So the path did
+not leave port 3's half; it ran up and down it twice. Its logic was a 16-bit
+`data_left <= 4` compare in five LUT levels in front of the pop. Putting the
+host interface's core cells in the port's half would not have shortened it,
+so that fix was dropped and the compare became a register (run J).
+
+The two host paths were read the same way. Seed 1's ran from port 3's
+receive read reset, whose register the handshake's other side holds near
+the port's pins (y 77), into the ready of the receive slice at y 18. Seed
+2's ran from the refused queue's tail through its pointer compare into the
+completion offer and the arbiter's bus state (six LUT levels).
+
 ## Not checked in these runs
 
 Hold time (nextpnr-ecp5 printed no hold analysis), the routed crossing
