@@ -496,3 +496,19 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        synthesis turns into the flip-flop's REGSET).
      - ``make gate-smoke`` failed at 2e43fcf and passes at 675724f and
        e2820f2 (``runs/release-checks.md``)
+   * - DR-45
+     - The context store's round-robin choice and the select of the granted
+       request's connection and word ran in one cycle, from the last grant
+       through the choice, the port channel's ready and the issue mux: 10.96
+       to 12.50 ns against the core clock's 10.67 ns on all four seeds of
+       run J, the longest core-clock path once the PDU builder's compare was
+       registered.
+     - moderate
+     - The choice is made a cycle ahead from registered requests; the
+       requester granted in a cycle is left out of the next choice, so one
+       requester is served at most every other cycle and different ones back
+       to back (specification, Context store).
+     - the full set keeps every port at 100.00 % of line rate and the smoke
+       set passes but for the listed miss ``smoke_handshake_frames``, whose
+       tx reset now lands between two words (``runs/pnr-full.md`` run K for
+       the timing)

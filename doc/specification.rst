@@ -317,8 +317,13 @@ write-backs into the same in-order channel, so no bypass is needed. Every
 descriptor, not only the first of a run, waits until the store has finished
 as many configuration writes as its stamp says, because an OPEN that
 overtook a key write would open the connection on the old key. The arbiter
-grants one request a cycle, so the EBR never sees a read and a write of one
-address in the same cycle.
+grants at most one request a cycle, so the EBR never sees a read and a write
+of one address in the same cycle. It makes its round-robin choice a cycle
+ahead from the registered requests, and the requester it grants in a cycle
+is left out of the next choice, because that requester's next request is not
+known yet. So different requesters are served back to back and one
+requester at most every other cycle, which keeps every port at line rate in
+the full set.
 
 A read corrects a single-bit error on the fly. Only the scrubber writes a
 correction back, as one read-correct-write that grants nothing else until

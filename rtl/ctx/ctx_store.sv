@@ -112,38 +112,54 @@ module ctx_store #(
   // A locked sequence holds every grant from its read until the cycle in which its
   // read result reaches the correction stage and its write, if any, is issued
   // (8 cycles in all).
+  //
+  // The round-robin choice among the ports and the configuration path is made a cycle
+  // ahead from registered requests and held in grant_next, so the issue stage selects
+  // on a register and the requesters' valid bits only (in the release runs the choice
+  // and the select in one cycle was the longest core-clock path). A request that was
+  // valid and not granted stays valid, so the choice still holds a cycle later; the
+  // requester granted in this cycle is left out of the next choice, because its next
+  // request is not known yet, so one requester is served at most every other cycle and
+  // different requesters back to back. The valid bit is still checked at the grant, for
+  // a requester whose channel was reset in between.
   logic                  locked, follow;
   logic                  grant_inject, grant_scrub;
-  logic [REQUESTERS-1:0] request, grant;
+  logic [REQUESTERS-1:0] request, grant, grant_next, valid, choice;
   logic [REQUESTERS-1:0] last_grant;
   logic                  config_accept;
 
   assign follow = fix_valid && fix_kind != KIND_PORT;
+  assign valid  = {config_valid, req_valid};
+  assign grant  = grant_next & valid;
 
-  assign grant_inject = !locked && inject_pending;
-  assign grant_scrub  = !locked && !inject_pending && scrub_pending;
+  assign grant_inject = !locked && inject_pending && grant_next == '0;
+  assign grant_scrub  = !locked && !inject_pending && scrub_pending && grant_next == '0;
 
   always_comb begin
-    logic [REQUESTERS-1:0] after_last, masked;
+    logic [REQUESTERS-1:0] after_last, masked, chosen;
 
-    request = {config_valid, req_valid};
-    if (rst || locked || inject_pending || scrub_pending)
+    // Nothing is chosen for the cycle after a configuration grant, which locks
+    request = valid & ~grant_next;
+    if (rst || locked || inject_pending || scrub_pending || grant_next[CONFIG])
       request = '0;
 
+    // Round robin from the requester after the last one granted, counting the grant
+    // of this cycle
     after_last = '0;
     for (int index = 1; index < REQUESTERS; index++)
-      after_last[index] = after_last[index - 1] || last_grant[index - 1];
+      after_last[index] = after_last[index - 1] || (grant != '0 ? grant[index - 1] : last_grant[index - 1]);
     masked = request & after_last;
 
-    grant = '0;
+    chosen = '0;
     for (int index = REQUESTERS - 1; index >= 0; index--) begin
       if (request[index])
-        grant = REQUESTERS'(1) << index;
+        chosen = REQUESTERS'(1) << index;
     end
     for (int index = REQUESTERS - 1; index >= 0; index--) begin
       if (masked[index])
-        grant = REQUESTERS'(1) << index;
+        chosen = REQUESTERS'(1) << index;
     end
+    choice = chosen;
   end
 
   assign req_ready = grant[PORTS-1:0];
@@ -156,7 +172,9 @@ module ctx_store #(
     if (rst) begin
       locked     <= 1'b0;
       last_grant <= REQUESTERS'(1) << (REQUESTERS - 1);
+      grant_next <= '0;
     end else begin
+      grant_next <= choice;
       if (grant_inject || grant_scrub || grant[CONFIG])
         locked <= 1'b1;
       else if (follow)
@@ -469,6 +487,9 @@ module ctx_store #(
           assert (req_word[port] >= FIRST_PORT_WORD && req_word[port] <= LAST_WORD)
             else $error("ctx_store: port %0d write to word %0d of connection %0d dropped",
                         port, req_word[port], req_conn[port]);
+      assert (!(locked && grant != '0) && !((grant_inject || grant_scrub) && grant != '0))
+        else $error("ctx_store: port or configuration grant %b while locked %0d or with an injection or scrub grant",
+                    grant, locked);
       assert (!(inject_valid && inject_full))
         else $error("ctx_store: injection into connection %0d word %0d lost, the queue holds %0d",
                     inject_conn, inject_word, INJECT_DEPTH);

@@ -113,7 +113,7 @@ module pdu_builder
       B_DATA: begin
         out_valid = stage_valid;
         out_data  = half ? stage_data[31:0] : stage_data[63:32];
-        out_count = data_left >= 16'd4 ? 3'd4 : 3'(data_left);
+        out_count = data_short ? 3'(data_left) : 3'd4;
       end
       B_DIGEST: begin
         out_valid = !crc_busy;
@@ -310,7 +310,7 @@ module pdu_builder
         B_DATA: if (fire) begin
           // A beat of four leaves data_left - 4, which is at most 4 when data_left is at
           // most 8; a shorter beat leaves zero
-          data_left  <= data_left - 16'(out_count);
+          data_left  <= data_short ? 16'd0 : data_left - 16'd4;
           data_short <= data_left <= 16'd8;
           half       <= !half && !data_short;
           if (data_short)
