@@ -65,3 +65,16 @@ A development testbench (Verilator 5.046, 2026-12-21, rtl/ctx as in run 5, with 
 - Paths from input ports and to output ports of ctx_store, which are unconstrained out of context. The wrapper run covers the channel-to-arbiter paths only.
 - The DP16KD x18 addressing and output register behaviour on silicon, and against the vendor's simulation library, which is not used here.
 - The per-port channel reset of the top level. The testbench resets the store and all channels together.
+
+## Grant chosen a cycle ahead, 0ca342d
+
+In run J of the full image every seed missed the core clock on the store's
+arbiter (`runs/pnr-full.md`), so the round-robin choice is now made a cycle
+ahead and the issue select starts from a register (DR-45). One requester is
+then served at most every other cycle, so the statement above that one port
+kept ready high for 64 consecutive reads no longer holds; different
+requesters are still served back to back, and the full set keeps every port
+at 100.00 % of line rate. `flow/ooc.sh ctx_store ... 125 SEED` on 0ca342d gave
+189.65, 182.55 and 176.58 MHz on seeds 1 to 3 (1,950 TRELLIS_COMB on seed
+1), with the worst paths in the ECC word select and syndrome (5.27 to 5.66
+ns), none in the arbiter.

@@ -288,3 +288,14 @@ stands in for the ports with flip-flops, so the paths into the receive
 FIFOs that the slices cut in the image do not appear here, and the slices'
 own enable is new. The full image is in `runs/pnr-full.md`, run I.
 
+
+## host_if at bb4a431 and 0ca342d
+
+The refused queue's empty flag became a register and the receive FIFO's
+ready no longer waits for the FIFO's own read reset. `flow/ooc_host.sh OUT
+166 SEED` gave 158.23, 154.44 and 150.90 MHz on seeds 1 to 3, the same on
+both commits (the host interface did not change between them). The worst
+paths are the credit counts into the update age counter's enable (6.32 and
+6.63 ns on seeds 1 and 3) and the completion FIFO's write valid into its
+full flag (6.60 ns on seed 2). The wrapper's figure stays short of the
+166 MHz aimed at; the full image is in `runs/pnr-full.md`, runs J and K.

@@ -451,3 +451,16 @@ registering the decode a cycle ahead, is the next step. The full image
 meets the core clock on every seed of runs G and H, so the port's margin out
 of context is short of a third, not of the clock.
 
+
+## tx_port at 0ca342d
+
+The PDU builder keeps `data_left <= 4` as a register and steps its count by
+four or to zero from it, so neither the staging FIFO's pop nor the count
+waits for a 16-bit compare. `flow/ooc.sh tx_port ... 125 SEED` on commit
+0ca342d gave 123.12, 130.14 and 127.19 MHz on seeds 1 to 3 (12,067
+TRELLIS_COMB on seed 1), so two seeds of three reach 125 MHz. The worst
+paths are now mostly routing and no longer end in the builder:
+
+    seed 1  8.12 ns (6.61 routing)  job_queue.write_pointer -> job_queue block RAM
+    seed 2  7.68 ns (6.10 routing)  flushing -> builder.this_abandoned
+    seed 3  7.86 ns (6.39 routing)  packer.window_wait -> pack_queue.read_pointer

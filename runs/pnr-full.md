@@ -506,6 +506,46 @@ the port's pins (y 77), into the ready of the receive slice at y 18. Seed
 2's ran from the refused queue's tail through its pointer compare into the
 completion offer and the arbiter's bus state (six LUT levels).
 
+## Run J: commit bb4a431, seeds 1 to 4
+
+`make release` in a fresh clone of bb4a431: run I with the PDU builder's
+`data_left <= 4` kept as a register, the refused queue's empty flag as a
+register and the receive FIFO's ready gated by the host reset only. Every
+release step but `make full` passed (test, sim-full, reset-plants,
+gate-smoke, fourstate, model, flash-image). The image packed into 72,602
+TRELLIS_COMB (1,276 fewer than run I), 44,840 TRELLIS_FF and 196 DP16KD.
+Routing took 1,964 to 2,397 s a seed.
+
+| Clock (target MHz) | Run I seeds 1 / 2 / 3 / 4 | Run J seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk (93.75) | 82.25 / 81.78 / 102.19 / 76.95 | 91.27 (fail) | 88.18 (fail) | 83.98 (fail) | 80.01 (fail) |
+| host clock (125) | 119.52 / 123.21 / 130.34 / 134.48 | 135.76 | 133.87 | 124.16 (fail) | 128.12 |
+| tx_clk (125) | 147.34 to 154.77 | 146.07 | 161.86 | 163.11 | 157.11 |
+| rgmii_rxc[0] to [3] (125) | 143.66 to 186.43 | 153.85 to 176.74 | 166.22 to 177.34 | 131.68 to 173.73 | 121.46 (fail, port 3) to 184.13 |
+| mgmt_clk (50) | 125.66 to 137.55 | 123.33 | 134.37 | 131.96 | 133.01 |
+| Hold, SDF check | 0 of 123,638 on each | 0 of 123,598 | 0 | 0 | 0 |
+| Crossing report | 248 groups, 0 violations on each | 248 groups, 0 violations | 0 | 0 | 0 |
+
+The host clock met on the committed seed for the first time (135.76 MHz),
+and on seeds 2 and 4. Seed 3 misses it by 0.07 ns, from port 0's receive
+read reset into the receive FIFO's block RAM (8.05 ns, 6.74 routing).
+
+The builder's path is gone, but on every seed the core clock now misses on
+one path, the context store's arbiter: from `last_grant` (or the store's
+reset) through the round-robin choice, the port channel's ready and the
+issue select into `issue_conn` or `issue_word`:
+
+    seed 1  10.96 ns (9.26 routing)  cfg_core_rst -> context_store.issue_word
+    seed 2  11.34 ns (9.19 routing)  context_store.last_grant -> issue_conn[7]
+    seed 3  11.91 ns (9.75 routing)  context_store.last_grant -> issue_conn[5]
+    seed 4  12.50 ns (10.22 routing) context_store.last_grant -> issue_conn[1]
+
+Seven to nine LUT levels, with one LUT of the select placed at y 84 near
+the context block RAMs on seeds 3 and 4 (2.9 ns each way). The fix (DR-45)
+makes the choice a cycle ahead, so the issue select starts from a register.
+Port 3's receive clock on seed 4 missed from the FIFO's byte index into its
+block RAM (8.23 ns, 6.78 routing), which met on the other three seeds.
+
 ## Not checked in these runs
 
 Hold time (nextpnr-ecp5 printed no hold analysis), the routed crossing
