@@ -207,9 +207,14 @@ that cycle. Bit errors and scrubber requests arrive between clocks.
      - Three stages each for port 0, port 1 and the configuration path, in
        order, holding back while the head waits at the arbiter.
    * - Arbiter
-     - Round robin over port 0, port 1, configuration path and scrubber, one
-       grant per cycle. A write takes effect at its grant and a read samples
-       the array at its grant.
+     - As in the RTL since DR-45: the grant of a port or the configuration
+       path is chosen a cycle ahead, round robin over those that wait and
+       leaving out the one chosen for the current cycle; the scrubber is
+       granted in a cycle for which nothing was chosen. Nothing is granted
+       while a read-check-write or a scrub is locked, the cycle its lock
+       ends included, and nothing is chosen while the scrubber waits or for
+       the cycle after a configuration grant. A write takes effect at its
+       grant and a read samples the array at its grant.
    * - Read pipeline
      - Five stages (EBR with output register for two, word select, ECC
        decode, correction). Reads return corrected data.
@@ -264,16 +269,18 @@ Properties
    * - No reply across a port reset
      - A reply must carry the port's current reset epoch.
    * - Deadlock freedom
-     - The arbiter may not idle for more than 4 cycles while a request
-       waits, and a port 0 request may not wait more than 13 cycles at the
-       arbiter. ``run.sh`` also checks that 3 and 12 fail, so both bounds are
+     - The arbiter may not idle for more than 6 cycles while a request
+       waits, and a port 0 request may not wait more than 16 cycles at the
+       arbiter. ``run.sh`` also checks that 5 and 15 fail, so both bounds are
        exact for this load.
 
-The port bound is the other port's grant (1 cycle) plus a read-check-write
-and a scrub (6 cycles each, grant to locked write). With four ports the same
-sum gives 3 + 6 + 6 = 15 cycles, which the store's latency budget must allow
-for on top of the channel latency. The model does not check the four-port
-figure.
+Before DR-45 the model granted in the cycle of the request and the bounds
+were 4 and 13 cycles: the other port's grant (1 cycle) plus a
+read-check-write and a scrub (6 cycles each, grant to locked write). The
+choice a cycle ahead and the cycle in which a lock ends add 3 cycles to the
+port bound and 2 to the stall bound for this load; the bounds were found by
+search, not derived. The model does not check the four-port figure, which
+the store's latency budget must allow for on top of the channel latency.
 
 
 Decisions

@@ -16,8 +16,8 @@ const
 
   -- longest run of cycles without a grant while a request waits, and the
   -- longest wait of a port 0 request at the arbiter
-  STALL_BOUND: 4;
-  WAIT_BOUND: 13;
+  STALL_BOUND: 6;
+  WAIT_BOUND: 16;
 
   -- Each of these, set true, removes one mechanism of the store. run.sh
   -- checks that every one of them fails.
@@ -99,6 +99,9 @@ var
 
   lock: requester_t;
   last: requester_t;
+  -- the port or configuration request chosen in the cycle before, granted in
+  -- this one (undefined: none)
+  ahead: requester_t;
   stalled: stall_t;
   waited: wait_t;
 
@@ -171,7 +174,8 @@ begin
   undefine returns;
   undefine pipe;
   undefine lock;
-  last := SCRUBBER;
+  undefine ahead;
+  last := CONFIG;
   stalled := 0;
   waited := 0;
 
@@ -239,6 +243,8 @@ ruleset act0: port_action_t; act1: port_action_t; config: boolean; overtake: boo
     act: port_action_t;
     p: 0..1;
     held: boolean;
+    was_locked: boolean;
+    choice: requester_t;
     pending: array [requester_t] of boolean;
   begin
     undefine winner;
@@ -246,7 +252,9 @@ ruleset act0: port_action_t; act1: port_action_t; config: boolean; overtake: boo
     undefine granted_from;
     undefine entry;
     undefine answer;
+    undefine choice;
     slot_taken := false;
+    was_locked := !isundefined(lock);
     for r: requester_t do pending[r] := busy(r); end;
 
     -- leaving the correction stage
@@ -280,13 +288,15 @@ ruleset act0: port_action_t; act1: port_action_t; config: boolean; overtake: boo
       endswitch;
     endif;
 
-    -- round-robin grant, none while a read-check-write or a scrub is open
-    if !slot_taken & isundefined(lock) then
-      candidate := next_of(last);
-      for i := 1 to 4 do
-        if isundefined(winner) & busy(candidate) then winner := candidate; endif;
-        candidate := next_of(candidate);
-      end;
+    -- The grant of a port or the configuration path was chosen in the cycle
+    -- before; the scrubber is granted when nothing was chosen. None while a
+    -- read-check-write or a scrub is locked, counting the cycle its lock ends.
+    if !slot_taken & !was_locked then
+      if !isundefined(ahead) then
+        if busy(ahead) then winner := ahead; endif;
+      elsif busy(SCRUBBER) then
+        winner := SCRUBBER;
+      endif;
       if READS_OVERTAKE_WRITES & overtake & !isundefined(winner) then
         if winner = PORT0 & channel[PORT0][REQUEST_STAGES - 1].op = OP_WRITE
            & !isundefined(channel[PORT0][REQUEST_STAGES - 2].op) then
@@ -297,8 +307,25 @@ ruleset act0: port_action_t; act1: port_action_t; config: boolean; overtake: boo
       endif;
     endif;
 
+    -- Round-robin choice for the next cycle among the ports and the
+    -- configuration path that wait now, leaving out the one chosen for this
+    -- cycle, whose next request is not known yet. None while locked, while
+    -- the scrubber waits, or when this cycle's grant locks.
+    if !was_locked & !pending[SCRUBBER] & (isundefined(ahead) | ahead != CONFIG) then
+      if !isundefined(winner) then
+        if winner != SCRUBBER then last := winner; endif;
+      endif;
+      candidate := next_of(last);
+      for i := 1 to 4 do
+        if isundefined(choice) & candidate != SCRUBBER & pending[candidate] then
+          if isundefined(ahead) | candidate != ahead then choice := candidate; endif;
+        endif;
+        candidate := next_of(candidate);
+      end;
+    endif;
+
     if !isundefined(winner) then
-      last := winner;
+      if winner != SCRUBBER then last := winner; endif;
       if winner = SCRUBBER then
         entry.who := SCRUBBER;
         entry.op := OP_SCRUB;
@@ -347,6 +374,7 @@ ruleset act0: port_action_t; act1: port_action_t; config: boolean; overtake: boo
     else
       waited := 0;
     endif;
+    if isundefined(choice) then undefine ahead; else ahead := choice; endif;
 
     -- read pipeline
     for i := READ_STAGES - 1 to 1 by -1 do

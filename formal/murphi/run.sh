@@ -124,8 +124,8 @@ check scrub_unlocked        ctx_pipeline.m 1 "scrubber correction overwrites a n
 check config_unlocked       ctx_pipeline.m 1 "configuration written to an open connection" "$(on CONFIG_UNLOCKED)"
 check reset_ignores_replies ctx_pipeline.m 1 "reply from before the port's reset" "$(on RESET_IGNORES_REPLIES)"
 check reads_overtake_writes ctx_pipeline.m 1 "read returns a value older than the port's own write" "$(on READS_OVERTAKE_WRITES)"
-check stall_bound_minus_one ctx_pipeline.m 2 "arbiter idles longer than the bound" "$(set_const STALL_BOUND 3)"
-check wait_bound_minus_one  ctx_pipeline.m 2 "port request waits longer than the bound" "$(set_const WAIT_BOUND 12)"
+check stall_bound_minus_one ctx_pipeline.m 2 "arbiter idles longer than the bound" "$(set_const STALL_BOUND 5)"
+check wait_bound_minus_one  ctx_pipeline.m 2 "port request waits longer than the bound" "$(set_const WAIT_BOUND 15)"
 
 if [ ${#selected[@]} -gt 0 ] && [ ! -s "$summary" ]; then
     echo "run.sh: no run named ${selected[*]}" >&2
