@@ -370,10 +370,11 @@ busy and with the launch no longer waiting.
 Known issues
 ------------
 
-* Release 1.0 (commit 7c1f87d) does not meet the host and core clocks on
-  the committed seed. In run I seed 3 meets every clock, seed 1 reaches
-  119.52 MHz on the host clock and 82.25 MHz on the core clock, and the
-  causes and next fixes are in ``runs/pnr-full.md``.
+* Release 1.0 (commit 0ca342d) meets every clock on seeds 1, 2 and 4 of
+  run K, but seed 3 reaches 120.77 MHz on the host clock, from a receive
+  FIFO's write-pointer synchronizer into its block RAM (``runs/pnr-full.md``).
+  The host clock keeps the least margin of the clocks on every seed (2.4 to
+  5.6 % on the seeds that meet it).
 * A flash command started within the few host cycles between a management
   reset and the return of the word count to zero carries the old count, and
   waits for words that the reset has emptied until an SoC reset. No case

@@ -510,5 +510,7 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        to back (specification, Context store).
      - the full set keeps every port at 100.00 % of line rate and the smoke
        set passes but for the listed miss ``smoke_handshake_frames``, whose
-       tx reset now lands between two words (``runs/pnr-full.md`` run K for
-       the timing)
+       tx reset now lands between two words; the store pipeline model with
+       the new arbiter passes with bounds of 6 and 16 cycles
+       (``runs/murphi-models.md``); run K meets the core clock on all four
+       seeds (100.13 to 114.06 MHz, ``runs/pnr-full.md``)

@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The image fills 88 % of the device's logic (73,878 TRELLIS_COMB, 44,844
-TRELLIS_FF and 196 of 208 DP16KD in run I of release 1.0, commit 7c1f87d),
+The image fills 86 % of the device's logic (71,977 TRELLIS_COMB, 44,845
+TRELLIS_FF and 196 of 208 DP16KD in run K of release 1.0, commit 0ca342d),
 so where things go matters more than usual. We
 keep it simple: the two ports of each side stay on their own half of the die,
 next to their PHY pins, and the placer is free inside the half. The host
@@ -259,14 +259,19 @@ table at the top of this document.
 Release 1.0
 -----------
 
-Run I placed and routed release 1.0 (commit 7c1f87d) with the halves
-(``runs/pnr-full.md``). ``runs/placement-release-1.0-s1.png`` shows seed 1,
-with the two regions outlined and a legend of the unit colours. The two
-receive stream slices in ``host_if`` and the whole host interface stay free.
-The core side of each staging FIFO in ``host_interface.lane[p]`` is free too,
-and on seeds 1, 2 and 4 the placer put its read-side hold register at the
-host interface, so the path from port 3's PDU builder crossed the die and the
-core clock missed. The next change to this floorplan puts the core-clock
-cells of ``host_interface.lane[p]`` in port ``p``'s half, and it has not been
-run.
+Run K placed and routed release 1.0 (commit 0ca342d) with the halves
+(``runs/pnr-full.md``) and met every clock, hold and the crossing report on
+seeds 1, 2 and 4. ``runs/placement-release-1.0-s1.png`` shows seed 1, with
+the two regions outlined and a legend of the unit colours. The two receive
+stream slices in ``host_if``, the whole host interface and the context store
+stay free.
 
+Run I (commit 7c1f87d) missed the core clock on a path from port 3's PDU
+builder into the read side of its staging FIFO in ``host_interface.lane[3]``.
+That was first put down to the free staging cells and a floorplan change was
+planned, but the routed cells were all in port 3's half: the path ran up and
+down the half twice behind a 16-bit compare in five LUT levels. The compare
+became a register instead (runs J and K), and the floorplan was not changed.
+In run J the context store's arbiter was the longest core-clock path on every
+seed; choosing its grant a cycle ahead (DR-45) fixed it in run K. The cells
+of the store sit at the centre line in both runs.

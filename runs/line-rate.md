@@ -165,6 +165,16 @@ check is the testbench's gap watch on ports 1 to 3 from before the time-out
 until port 0 is back, which found no gap longer than the minimum 12 byte
 times while their data lasted.
 
+## Full set of release 1.0, 0ca342d
+
+`make release` in a fresh clone of commit 0ca342d (context store grant
+chosen a cycle ahead, DR-45) ran `make sim-full`: all ten cases passed all
+four steps in 255 s of wall time, and every port of the nine line-rate cases
+ran at 100.00 % of line rate, so serving one requester at most every other
+cycle costs no line rate in these cases. full_drain_timeout gave the same
+figures as at 7c1f87d. (The set is named "Full set of release 1.0, 7c1f87d"
+above for the first release candidate.)
+
 ## Not checked
 
 The cipher's share of each port's cycles was not measured. Stalls above

@@ -2,7 +2,7 @@
 
 Each run below placed and routed the whole image on the LFE5U-85F-8BG381 with
 nextpnr-ecp5 0.11.1, `--placer static`, the committed LPF and no allow-fail
-option. All were made on 2026-12-21. The netlist of runs A to C came from
+option. Runs A to I were made on 2026-12-21, runs J and K on 2026-12-22. The netlist of runs A to C came from
 `make synth` at 09:57, which is commit fba93fc (S-boxes in EBR) with the port
 front end as it stood then, before commit de7a71e. Its fill was 71,018
 TRELLIS_COMB (84 %), 45,121 TRELLIS_FF and 180 of 208 DP16KD.
@@ -430,7 +430,10 @@ start reaches only the slice and the FIFO sees a registered ready. The room
 check takes its three possible fills from the pointer registers and picks one
 by the byte decode afterwards, instead of subtracting after the decode.
 
-## Run I: release 1.0, commit 7c1f87d, seeds 1 to 4
+## Run I: first release candidate, commit 7c1f87d, seeds 1 to 4
+
+Commit 7c1f87d was first named release 1.0 with this run; it did not meet
+the release rule, and release 1.0 is now commit 0ca342d (run K).
 
 `make release` in a fresh clone of commit 7c1f87d (run H with a register
 slice on each receive stream and the precomputed room check) ran every
@@ -471,8 +474,8 @@ its port, so the next fix is to put those cells in the port's half as well.
 That was not run.
 
 `flow/pnr_report.py` ended with "Full flow: FAIL". The bitstream of seed 1
-packed (1,925,787 bytes), and `runs/placement-release-1.0-s1.png` shows seed
-1's placement with its legend and the two side regions outlined.
+packed (1,925,787 bytes), and its placement picture was committed as
+`runs/placement-release-1.0-s1.png`, since replaced by run K's.
 
 Seed 1, the committed seed, misses both. Its core path is the same
 builder-to-staging path (12.16 ns, 10.49 ns routing), and its host path
@@ -545,6 +548,52 @@ the context block RAMs on seeds 3 and 4 (2.9 ns each way). The fix (DR-45)
 makes the choice a cycle ahead, so the issue select starts from a register.
 Port 3's receive clock on seed 4 missed from the FIFO's byte index into its
 block RAM (8.23 ns, 6.78 routing), which met on the other three seeds.
+
+## Run K: release 1.0, commit 0ca342d, seeds 1 to 4
+
+`make release` in a fresh clone of commit 0ca342d (run J with the context
+store's grant chosen a cycle ahead, DR-45, and the builder's count stepped
+from its registered flag), started 2026-12-22T02:14Z. Every release step
+passed, `make full` included: "Seeds meeting every check: 1, 2, 4" and
+"Full flow: PASS". The image packed into 71,977 TRELLIS_COMB (86 %), 44,845
+TRELLIS_FF, 1,386 TRELLIS_RAMW and 196 of 208 DP16KD. Routing took 1,996 to
+2,790 s a seed; the whole release took 63 minutes.
+
+| Clock (target MHz) | Run J seeds 1 / 2 / 3 / 4 | Run K seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk (93.75) | 91.27 / 88.18 / 83.98 / 80.01, all fail | 114.06 | 108.60 | 100.13 | 103.22 |
+| host clock (125) | 135.76 / 133.87 / 124.16 (fail) / 128.12 | 127.96 | 131.75 | 120.77 (fail) | 132.05 |
+| tx_clk (125) | 146.07 to 163.11 | 153.07 | 152.65 | 146.48 | 140.51 |
+| rgmii_rxc[0] to [3] (125) | 121.46 (fail) to 184.13 | 152.37 to 177.71 | 152.37 to 163.11 | 144.91 to 180.21 | 164.18 to 175.32 |
+| mgmt_clk (50) | 123.33 to 134.37 | 135.87 | 122.25 | 131.68 | 132.93 |
+| nextpnr hold | none | none | none | none | none |
+| Hold, SDF check | 0 of 123,598 on each | 0 of 123,608 | 0 | 0 | 0 |
+| Crossing report | 248 groups, 0 violations on each | 248 groups, 0 violations | 0 | 0 | 0 |
+
+Seeds 1, 2 and 4 meet every clock, hold and the crossing report, so the
+release rule (the committed seed and one of three others) is met. Seed 3
+misses the host clock by 0.28 ns.
+
+Worst path of each clock on seed 1:
+
+    core_clk   8.77 ns (7.28 routing)  lane[1].transmit.sequencer.taken_header -> lane[1].transmit.job_queue.write_pointer
+    host clock 7.82 ns (6.15 routing)  host_interface.upstream.bus_state -> host_interface.lane[3].refused_empty
+    tx_clk     6.53 ns (4.02 routing)  lane[0].back_end.buffer.read_pointer -> lane[0].back_end.mac.last_index
+    rgmii_rxc  6.56 ns (5.09 routing)  lane[2].receive.mac.byte_data -> lane[2].receive.mac.fcs_checker.state (worst of four)
+    mgmt_clk   7.36 ns (5.11 routing)  management_block.flash_controller.byte_total -> management_block.flash_controller.word
+
+The core clock's worst paths are now inside the ports (sequencer and
+builder into the job queue or the sequencer's state, 8.77 to 9.99 ns on the
+four seeds), with 6 to 18 % to spare. The host clock's are the arbiter's
+bus state into the refused queue's new empty flag (seed 1), a completion
+FIFO's writer handshake into the arbiter (seed 2), and a receive FIFO's
+write-pointer synchronizer into its block RAM (seeds 3 and 4, 8.28 ns with
+6.05 routing on seed 3), the last being a host-clock path that stays with
+the port's half of the die.
+
+`runs/placement-release-1.0-s1.png` is now seed 1 of this run, with its
+legend and the two side regions outlined. The bitstream of seed 1 packed
+(1,899,042 bytes).
 
 ## Not checked in these runs
 

@@ -4,7 +4,8 @@ Three release checks of the requirements' FPGA sign-off list run outside the
 place-and-route flow: the testbench's line coverage of the RTL, a smoke case
 on the synthesized netlist, and a four-state run of the whole image after
 reset. The doc/testbench.rst section "Coverage, netlist and four-state runs"
-describes each. All runs below were made on 2026-12-21.
+describes each. The runs below were made on 2026-12-21, those of 0ca342d on
+2026-12-22.
 
 ## Line coverage
 
@@ -19,7 +20,8 @@ describes each. All runs below were made on 2026-12-21.
 | ea1be58 | 65 | 2,965 of 3,078 | 96.3 % |
 | 1a1776d | 65 | 2,967 of 3,080 | 96.3 % |
 | e2820f2 (`make release` in a fresh clone) | 84 | 3,093 of 3,203 | 96.6 % |
-| 7c1f87d (release 1.0, `make release` in a fresh clone) | 84 | 3,095 of 3,205 | 96.6 % |
+| 7c1f87d (first release candidate, `make release` in a fresh clone) | 84 | 3,095 of 3,205 | 96.6 % |
+| 0ca342d (release 1.0, `make release` in a fresh clone; `smoke_handshake_frames` is a listed miss and left out) | 83 | 3,105 of 3,215 | 96.6 % |
 
 The lowest files at ea1be58 are `crc32c.sv` (0 of 17) and `aes_sbox.sv` (6 of
 26), whose function and table lines run only while the design is elaborated,
@@ -46,7 +48,8 @@ short MSS and records, reads interleaved) on the netlist of `make synth`.
 | 2e43fcf (`make release` in a fresh clone) | from that commit's `make synth` | 14 min | 90 us | testbench fails: the PHY model saw MDC rise 72 ns after MDIO changed, because MDC had no reset and came up high |
 | 675724f (MDC starts low from the bitstream) | from that commit's `make synth` | not timed | 90 us | all four steps pass |
 | e2820f2 (`make release` in a fresh clone) | 52,297 LUT4, 44,316 FF, 196 DP16KD | 14 min | 90 us in 9.6 s | all four steps pass |
-| 7c1f87d (release 1.0, `make release` in a fresh clone) | 53,968 LUT4, 44,844 FF, 196 DP16KD | 14 min | 90 us in 8.8 s | all four steps pass |
+| 7c1f87d (first release candidate, `make release` in a fresh clone) | 53,968 LUT4, 44,844 FF, 196 DP16KD | 14 min | 90 us in 8.8 s | all four steps pass |
+| 0ca342d (release 1.0, `make release` in a fresh clone) | 51,963 LUT4, 44,845 FF, 196 DP16KD | 14 min | 91 us in 10.1 s | all four steps pass |
 
 The block RAM model stops on any shape it does not model, and it has run the
 x9 (with and without initial contents), x18 and x36 shapes that the netlist
@@ -67,7 +70,8 @@ clock edges from 20 to 40 us.
 | ea1be58 | 5,000 | 0 | caught, 1,502 unknown output bits |
 | 1a1776d | 5,000 | 0 | caught, 1,502 unknown output bits |
 | e2820f2 | 5,000 | 0 | caught, 1,502 unknown output bits |
-| 7c1f87d (release 1.0) | 5,000 | 0 | caught, 1,502 unknown output bits |
+| 7c1f87d (first release candidate) | 5,000 | 0 | caught, 1,502 unknown output bits |
+| 0ca342d (release 1.0) | 5,000 | 0 | caught, 1,502 unknown output bits |
 
 The Icarus compile of the 9 MB elaborated netlist takes 5 to 10 minutes, the
 two runs about a minute each.
