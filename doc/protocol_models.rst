@@ -524,7 +524,10 @@ The figures below come from one ``bash formal/murphi/run.sh`` started at
 working tree before the first commit. The restored rules ran on one thread so
 that their traces are the shortest, every other run on two. Two comments were
 edited after this run, and ``connection_one_port`` and ``ctx_pipeline`` were
-run again with the same state and rule counts.
+run again with the same state and rule counts. The seven ``ctx_pipeline.m``
+rows come from the run of commit 94bda29 (2026-12-22T03:28Z), after the
+store's arbiter was modelled with its grant chosen a cycle ahead
+(``runs/murphi-models.md``); the other rows are unchanged in that run.
 
 .. list-table::
    :header-rows: 1
@@ -545,9 +548,9 @@ run again with the same state and rule counts.
      - 58
      - no error
    * - ``ctx_pipeline``
-     - 5,033,353
-     - 11,900,591
-     - 71
+     - 6,152,354
+     - 14,577,294
+     - 76
      - no error
    * - ``stamp_on_runs_only``
      - 1,653
@@ -595,35 +598,35 @@ run again with the same state and rule counts.
      - 8
      - deadlock
    * - ``scrub_unlocked``
-     - 534,508
-     - 960,315
-     - 11
+     - 476,254
+     - 912,899
+     - 8
      - correction overwrites a newer write
    * - ``config_unlocked``
-     - 859,561
-     - 1,735,380
-     - 20
+     - 1,084,413
+     - 2,368,083
+     - 21
      - key written to an open connection
    * - ``reset_ignores_replies``
-     - 2,686,129
-     - 5,492,219
-     - 65
+     - 3,121,779
+     - 6,572,365
+     - 63
      - reply from before the reset
    * - ``reads_overtake_writes``
-     - 2,514,107
-     - 8,783,930
-     - 85
+     - 2,913,681
+     - 10,397,589
+     - 87
      - stale read
    * - ``stall_bound_minus_one``
-     - 260,925
-     - 489,029
-     - 2
-     - arbiter idles 4 cycles
+     - 498,571
+     - 1,022,975
+     - 5
+     - arbiter idles 6 cycles
    * - ``wait_bound_minus_one``
-     - 2,092,035
-     - 4,271,861
-     - 28
-     - port request waits 13 cycles
+     - 3,018,723
+     - 6,578,194
+     - 33
+     - port request waits 16 cycles
 
 ``reset_clears_channel_nonce`` runs without ACKs and without the TCP-position
 check, so that the run stops at the nonce check itself. The whole script took

@@ -59,70 +59,72 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 
 ## Status
 
-Release 1.0 is commit 7c1f87d. Every figure in the table below comes from
-`make release` in a fresh clone of that commit on 2026-12-21, unless the
-source column names another run. The commits after 7c1f87d change documents,
-run records and the review table; the RTL, constraints, flow scripts and
-tests are those of the release.
+Release 1.0 is commit 0ca342d. Every figure in the table below comes from
+`make release` in a fresh clone of that commit on 2026-12-22 (run K of
+`runs/pnr-full.md`, 63 minutes, every step passed), unless the source column
+names another run. The commits after 0ca342d change documents, run records,
+the review table and the context store's protocol model; the RTL,
+constraints, flow scripts and tests are those of the release. Commit
+7c1f87d was first named release 1.0, with run I, which did not meet the
+timing rule below; it is superseded.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
 | Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received | every port at 100.00 % of the wire in all nine line-rate cases, with 25 % host stalls, with every grant at the 256-cycle limit and with 300 ACKs inside one run; the drain time-out case keeps ports 1 to 3 without a long gap | `make sim-full`, `runs/line-rate.md` |
-| Smoke set against the model and the receiver (CI) | 84 of 84 cases pass, none listed as a miss | `make sim-smoke` |
+| Smoke set against the model and the receiver (CI) | 83 of 84 cases pass; `smoke_handshake_frames` fails and is a listed miss (below) | `make sim-smoke`, `tests/cases/known_misses.tsv` |
 | Resets of every domain alone, in mid-traffic and with a transfer in the first cycle after each, port drop by every cause, the drain time-out, and a reset of either side inside every handshake crossing | in the smoke set above | `doc/testbench.rst`, `runs/drain-handshake-cases.md` |
 | Reset checks at every crossing, handshake and bus port | no check fires in any case, and each of the 17 planted faults is caught | `make reset-plants` |
-| Line coverage of the RTL by the smoke set (at least 90 %) | 96.6 % (3,095 of 3,205 lines) | `make coverage`, `runs/release-checks.md` |
+| Line coverage of the RTL by the smoke set (at least 90 %) | 96.6 % (3,105 of 3,215 lines, the listed miss left out) | `make coverage`, `runs/release-checks.md` |
 | Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke`, `runs/release-checks.md` |
 | Four-state run after reset | no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught | `make fourstate` |
 | Model, receiver and flow scripts | 394 tests pass | `make pytest` |
 | Planted faults in CI | 7 of 7 caught (one in the LPF) | `make mutants`, `tests/mutants.tsv` |
-| Protocol models | 18 runs of `make model`, 0 failed, the 7 counterexamples kept as failing variants | `make model`, `runs/murphi-models.md` |
+| Protocol models | 18 runs of `make model`, 0 failed, the 7 counterexamples kept as failing variants; the store pipeline model's arbiter was brought to the release's grant a cycle ahead after the release run and checked again (new wait bounds) | `make model` at the release and at 94bda29, `runs/murphi-models.md` |
 | Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image`, `runs/flash-image.md` |
-| Hold | 0 hold violations on every seed, from nextpnr (within each clock net) and from `flow/hold_check.py` on the routed SDF (123,638 endpoints) | `make full`, `runs/pnr-full.md` run I, `runs/hold-check.md` |
+| Hold | 0 hold violations on every seed, from nextpnr (within each clock net) and from `flow/hold_check.py` on the routed SDF (123,608 endpoints) | `make full`, `runs/pnr-full.md` run K, `runs/hold-check.md` |
 | Every clock crossing listed, synchronized and within its routed delay bound | 248 crossing groups, 0 violations on every seed | `flow/crossing_report.py` in `make full`, `doc/crossings.rst` |
-| Full place and route of the whole image | seed 3 meets every clock, hold and the crossing report; tx_clk, every receive clock and mgmt_clk meet on all four seeds (147.34 to 186.43 MHz); the committed seed does not meet the host and core clocks (below) | `make full`, `runs/pnr-full.md` run I |
-| Bitstream packs | 1,925,787 bytes from seed 1 with `ecppack --compress --bootaddr` | `make full` |
+| Every clock met, hold too, on the committed seed and on at least one of three others, with no allow-fail option | seeds 1 (committed), 2 and 4 meet every clock, hold and the crossing report: core clock 114.06 / 108.60 / 103.22 MHz against 93.75, host clock 127.96 / 131.75 / 132.05 against 125, tx_clk 140.51 to 153.07, receive clocks 152.37 to 177.71, mgmt_clk 122.25 to 135.87; seed 3 misses the host clock (120.77 MHz, below) | `make full`, `runs/pnr-full.md` run K, `runs/placement-release-1.0-s1.png` |
+| Bitstream packs | 1,899,042 bytes from seed 1 with `ecppack --compress --bootaddr` | `make full` |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
 | AES-GCM engine and context store out of context at a third above 125 MHz | 164.07 to 172.95 and 162.44 to 176.99 MHz, three seeds each | `runs/ooc-aes-gcm.md`, `runs/ooc-ctx-store.md` (earlier commits) |
-| CI | passed in 7.5 minutes | `bash .ci/run` in a fresh clone of 68b763d with an empty HOME |
+| CI | `make test` passed in 234 s inside the release run; `bash .ci/run` last passed in a fresh clone of 68b763d with an empty HOME in 7.5 minutes | `runs/pnr-full.md` run K |
 
 ### Open and known issues
 
-- The release rule for timing is not met. In run I (`runs/pnr-full.md`)
-  seed 3 meets every clock, but the committed seed 1 misses the host clock
-  (119.52 MHz against 125) and the core clock (82.25 against 93.75), seed 2
-  misses both (123.21 and 81.78) and seed 4 the core clock (76.95). The
-  host clock has now missed on the committed seed in three attempts after
-  run F, each at the cause the run before showed (runs G, H and I: FIFO
-  output registers, registered drop level and early arbiter choice; a
-  registered port gate; a register slice on each receive stream). Its best
-  figures are 130.34 MHz on seed 3 and 134.48 MHz on seed 4, and its worst
-  path on seed 1 is now inside port 3's receive FIFO, from the read side's
-  reset handshake register into its read queue (8.37 ns, 7.25 ns routing).
-  The core clock met on every seed of runs F to H. In run I it misses on
-  the PDU builder of port 3 into the staging FIFO's read-side hold
-  register, which the floorplan leaves free and the placer put across the
-  die (12.16 ns, 10.49 ns routing on seed 1). The next fix, not run, puts
-  the core side of each port's crossing FIFOs in the port's half.
-- tx_port reaches 117.16, 128.58 and 119.95 MHz out of context (seeds 1 to
-  3, commit 81c5ebd), against the 125 MHz that leaves a third of margin at
-  93.75 MHz. The worst paths end in synchronous resets of the builder's and
-  sequencer's counters built from state decodes (`runs/ooc-long-paths.md`).
-  host_if reached 168.21, 172.15 and 161.34 MHz against about 166 MHz at
-  81c5ebd, and 156.69, 157.90 and 154.94 MHz at the release, where the
-  arbiter's ready into the new receive slices and its payload select are
-  the worst paths. The pinned out-of-context wrapper has no port logic, so
-  it does not show the receive FIFO paths that the image misses on
-  (`runs/ooc-host-if.md`).
-- Size: the image packs into 73,878 TRELLIS_COMB (88 %) and 196 of 208
+- Seed 3 of run K misses the host clock (120.77 MHz against 125), from
+  port 1's receive FIFO write-pointer synchronizer into its block RAM (8.28
+  ns, 6.05 ns routing). The host clock has the least margin of all clocks:
+  2.4 % on the committed seed, 5.4 and 5.6 % on seeds 2 and 4. The release
+  rule (committed seed and one other) is met.
+- `smoke_handshake_frames` fails at the release and is listed in
+  `tests/cases/known_misses.tsv`: its tx resets reach the port through a
+  drop about 1.84 us after they are asked for and cannot be aimed at the
+  frame count handshake, which runs without a pause. Since the context
+  store's grant is chosen a cycle ahead, port 0's reset lands between two
+  words and none crosses while it is held, so the case no longer tests what
+  it names for port 0 (ports 1 to 3 land in stages 1, 1 and 2). The case
+  needs a way to aim a reset that comes through a drop.
+- One requester of the context store is served at most every other cycle
+  since DR-45. The full set keeps every port at line rate, but a port's
+  wait at the store's arbiter has no checked bound with four ports; the
+  two-port pipeline model's bounds went from 4 and 13 to 6 and 16 cycles.
+- tx_port reaches 123.12, 130.14 and 127.19 MHz out of context (seeds 1 to
+  3, commit 0ca342d), against the 125 MHz that leaves a third of margin at
+  93.75 MHz (`runs/ooc-long-paths.md`); the full image has 6 to 22 % to
+  spare on the core clock. host_if reaches 158.23, 154.44 and 150.90 MHz
+  against about 166 MHz, with the credit counts into the update age counter
+  and a completion FIFO's full flag as the worst paths (`runs/ooc-host-if.md`).
+- Size: the image packs into 71,977 TRELLIS_COMB (86 %) and 196 of 208
   block RAMs against the requirements' estimate of about 51,000 LUTs. The
   LUT-RAM queues now hold each entry once and the retransmit window is
   worked out once, but the host interface's output registers, the receive
   stream slices, the drain time-out and the command tags added more than
-  that saved (71,211 in run F, 73,085 in run G, 73,878 at the release). The sequencer's
+  that saved (71,211 in run F, 73,085 in run G, 73,878 in run I, 72,602 in run J and
+  71,977 at the release; the causes of the last two drops were not looked
+  into). The sequencer's
   copy of the descriptor stays, because reading the queue's head instead
   cost line rate. The causes by part are in `doc/floorplan.rst`. The 12 free
   block RAMs are the margin we keep for the 802.1Q and DSCP change.

@@ -126,3 +126,34 @@ unparsed, and an unknown run name exits with an error.
 
 Not run: the two-port size with ACKs, retransmits or a fifth post, the
 pipeline model with four ports, and any size above the budgets given here.
+
+## Store pipeline model with the grant chosen a cycle ahead, 94bda29
+
+The context store's arbiter chooses its grant a cycle ahead since DR-45
+(commit 0b8233d), and the release run of 0ca342d still ran the model of the
+old arbiter. The model's arbiter now follows the RTL: the grant of a port or
+the configuration path is chosen in the cycle before, leaving out the one
+chosen for the current cycle; the scrubber is granted in a cycle for which
+nothing was chosen; nothing is granted in the cycle a lock ends. The first
+run stopped at the old stall bound of 4. The bounds were found again by
+search, with the other bound set high: a stall bound of 5 fails and 6 passes,
+a wait bound of 14 and 15 fail and 16 passes. `run.sh` now checks 5 and 15
+as the failing variants.
+
+`bash formal/murphi/run.sh` (`make model`) on commit 94bda29, started
+2026-12-22T03:28Z, 18 runs, 0 failed, 13 minutes in all. Only the seven
+`ctx_pipeline.m` runs changed; the message model's runs gave the same counts
+as the final run above.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| ctx_pipeline | 6,152,354 | 14,577,294 | 76 s | pass |
+| scrub_unlocked | 476,254 | 912,899 | 8 s | fails as expected: scrubber correction overwrites a newer write |
+| config_unlocked | 1,084,413 | 2,368,083 | 21 s | fails as expected: configuration written to an open connection |
+| reset_ignores_replies | 3,121,779 | 6,572,365 | 63 s | fails as expected: reply from before the port's reset |
+| reads_overtake_writes | 2,913,681 | 10,397,589 | 87 s | fails as expected: read returns a value older than the port's own write |
+| stall_bound_minus_one | 498,571 | 1,022,975 | 5 s | fails as expected: arbiter idles longer than the bound with a request waiting |
+| wait_bound_minus_one | 3,018,723 | 6,578,194 | 33 s | fails as expected: port request waits longer than the bound at the arbiter |
+
+Not run: the pipeline model with four ports, so the four-port wait at the
+arbiter has no checked bound.
