@@ -89,7 +89,7 @@ timing rule below; it is superseded.
 | Bitstream packs | 1,899,042 bytes from seed 1 with `ecppack --compress --bootaddr` | `make full` |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
-| AES-GCM engine and context store out of context at a third above 125 MHz | 164.07 to 172.95 and 162.44 to 176.99 MHz, three seeds each | `runs/ooc-aes-gcm.md`, `runs/ooc-ctx-store.md` (earlier commits) |
+| AES-GCM engine and context store out of context at a third above 125 MHz | AES-GCM 164.07 to 172.95 MHz (an earlier commit), context store 176.58 to 189.65 MHz at 0ca342d, three seeds each | `runs/ooc-aes-gcm.md`, `runs/ooc-ctx-store.md` |
 | CI | passed in 7.8 minutes (470 s), smoke set 83 of 84 with the one listed miss | `bash .ci/run` in a fresh clone of d5cba78 with an empty HOME |
 
 ### Open and known issues
