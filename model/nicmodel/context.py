@@ -14,6 +14,8 @@ class Flow:
         self.dst_ip = context.dst_ip
         self.src_port = context.src_port
         self.dst_port = context.dst_port
+        self.tci = context.tci if context.tagged else None
+        self.tos = context.dscp << 2
 
 
 class Context:
@@ -35,6 +37,7 @@ class Context:
         self.close_unconfirmed = False
         self.used_since_open = False
         self.drop_undecided = None
+        self.open_race = None
 
     # words 0 to 3
     @property
@@ -71,6 +74,14 @@ class Context:
         return (self.words[4] >> 16).to_bytes(6, "big")
 
     @property
+    def tci(self):
+        return self.words[4] & 0xFFFF
+
+    @property
+    def vid(self):
+        return self.words[4] & 0xFFF
+
+    @property
     def src_ip(self):
         return (self.words[5] >> 32).to_bytes(4, "big")
 
@@ -87,23 +98,69 @@ class Context:
         return (self.words[6] >> 32) & 0xFFFF
 
     @property
+    def dscp(self):
+        return (self.words[6] >> 26) & 0x3F
+
+    @property
+    def tagged(self):
+        return bool((self.words[6] >> 23) & 1)
+
+    @property
     def pdu_active(self):
         return self.left > 0
+
+    def snapshot(self):
+        saved = dict(vars(self))
+        saved["bad_words"] = set(self.bad_words)
+        return saved
+
+    def restore(self, saved):
+        for name, value in saved.items():
+            if name not in ("words", "records", "open_race"):
+                setattr(self, name, value)
 
     def wrote(self, *words):
         self.bad_words.difference_update(words)
 
 
 def config_words(key, iv, port, header_digest, data_digest, max_record, mss, dst_mac,
-                 src_ip, dst_ip, src_port, dst_port):
-    """Words 0 to 6 as the host writes them."""
+                 src_ip, dst_ip, src_port, dst_port, tag=0, vid=0, pcp=0, dei=0, dscp=0, ecn=0):
+    """Words 0 to 6 as the host writes them. The TCI goes into word 4 even when the tag
+    bit is clear, and ECN into word 6 although the image never sends it."""
     return [
         int.from_bytes(key[:8], "big"),
         int.from_bytes(key[8:], "big"),
         int.from_bytes(iv[:8], "big"),
         (int.from_bytes(iv[8:], "big") << 32) | ((port & 3) << 30) | (int(header_digest) << 29)
         | (int(data_digest) << 28) | ((max_record & 0x7FFF) << 13) | (mss & 0x7FF),
-        int.from_bytes(dst_mac, "big") << 16,
+        (int.from_bytes(dst_mac, "big") << 16) | ((pcp & 0x7) << 13) | ((dei & 1) << 12)
+        | (vid & 0xFFF),
         (int.from_bytes(src_ip, "big") << 32) | int.from_bytes(dst_ip, "big"),
-        (src_port << 48) | (dst_port << 32),
+        (src_port << 48) | (dst_port << 32) | ((dscp & 0x3F) << 26) | ((ecn & 0x3) << 24)
+        | ((tag & 1) << 23),
     ]
+
+
+def config_status(words):
+    """The configuration checks of OPEN and of every run start, in the error table's order."""
+    word3, word4, word6 = words[3], words[4], words[6]
+    max_record, mss = (word3 >> 13) & 0x7FFF, word3 & 0x7FF
+    if not (1 <= max_record <= 16384 and 1 <= mss <= 1460):
+        return 0x0E
+    if (word6 >> 23) & 1 and word4 & 0xFFF == 0xFFF:
+        return 0x10
+    return 0
+
+
+class OpenRace:
+    """An OPEN posted since the last drain, and the configuration writes that race it."""
+
+    def __init__(self, saved, completion, port, ordinal):
+        self.saved = saved
+        self.completion = completion
+        self.port = port
+        self.ordinal = ordinal
+        self.later = False
+        self.writes = 0
+        self.refused = False
+        self.code = 0

@@ -8,6 +8,8 @@ from .crc import crc32
 ACK = 0x10
 PSH = 0x08
 MIN_FRAME = 60
+TPID = 0x8100
+IPV4 = 0x0800
 
 
 def with_fcs(frame):
@@ -20,7 +22,7 @@ def with_fcs(frame):
 
 def tcp_frame(flow, sequence, ack, window, flags, payload):
     ip_length = 40 + len(payload)
-    ip_header = struct.pack(">BBHHHBBH4s4s", 0x45, 0, ip_length, 0, 0x4000, 64, 6, 0,
+    ip_header = struct.pack(">BBHHHBBH4s4s", 0x45, flow.tos, ip_length, 0, 0x4000, 64, 6, 0,
                             flow.src_ip, flow.dst_ip)
     ip_header = ip_header[:10] + internet_checksum(ip_header).to_bytes(2, "big") + ip_header[12:]
 
@@ -32,5 +34,9 @@ def tcp_frame(flow, sequence, ack, window, flags, payload):
     tcp_sum = internet_checksum(payload, partial)
     tcp_header = tcp_header[:16] + tcp_sum.to_bytes(2, "big") + tcp_header[18:]
 
-    ethernet = flow.dst_mac + flow.src_mac + b"\x08\x00"
+    # a tag sits between the source MAC and the EtherType, and the 60-byte pad still applies
+    ethernet = flow.dst_mac + flow.src_mac
+    if flow.tci is not None:
+        ethernet += struct.pack(">HH", TPID, flow.tci)
+    ethernet += struct.pack(">H", IPV4)
     return with_fcs(ethernet + ip_header + tcp_header + bytes(payload))

@@ -5,7 +5,8 @@ depends on timing (port drops, resets) mark the affected output as a window."""
 
 from . import messages
 from .case import CaseError, parse_number, plaintext
-from .context import CLOSED, CRC_IDLE, FAILED, OPEN, PORT_DOWN, Context, Flow, config_words
+from .context import (CLOSED, CRC_IDLE, FAILED, OPEN, PORT_DOWN, Context, Flow, OpenRace,
+                      config_status, config_words)
 from .crc import crc32, crc32c, crc32c_update
 from .frames import with_fcs
 from .management import Management
@@ -30,9 +31,19 @@ ECC_ERROR = 0x0C
 CONFIG_REFUSED = 0x0D
 BAD_CONFIG = 0x0E
 NOT_PORT_DOWN = 0x0F
+BAD_VLAN = 0x10
+RAW_UNTAGGED = 0x11
 
 KEEPS_CONTEXT = {WRONG_PORT, ALREADY_OPEN, NOT_PORT_DOWN, CONN_FAILED}
 MAX_DATA = 4096
+RAW_UNTAGGED_LIMIT = 1514
+RAW_LIMIT = 1518
+RESERVED_VID = 0xFFF
+
+# Context words that an OPEN reads, and so checks for uncorrectable errors. START, CONT and
+# RETX read every word, every other kind words 3 and 9.
+OPEN_ECC_WORDS = {3, 4, 6, 9}
+OTHER_ECC_WORDS = {3, 9}
 
 REG_ID = 0x000000
 REG_STATUS = 0x000001
@@ -80,13 +91,14 @@ HANDSHAKES = {
 BUS_FAULT_LINES = {"wait", "read", "event"}
 
 
+TPID_BYTES = b"\x81\x00"
 BURST_OPTIONS = {"seed", "burst", "burstconn", "port"}
 DESCRIPTOR_LINES = {"open", "close", "resume", "start", "cont", "ack", "retx", "raw", "desc"}
 SYNTAX = {
     # keyword: positional count, options, flags
     "port": (1, {"mac"}, set()),
     "conn": (1, {"port", "key", "iv", "dmac", "sip", "dip", "sport", "dport", "mss", "maxrec",
-                 "hdgst", "ddgst"}, set()),
+                 "hdgst", "ddgst", "tag", "vid", "pcp", "dei", "dscp", "ecn"}, set()),
     "cfg": (1, {"word", "data"}, set()),
     "reg": (1, {"data"}, {"busy"}),
     "read": (1, set(), set()),
@@ -97,17 +109,21 @@ SYNTAX = {
     "cont": (1, {"bytes"} | BURST_OPTIONS, {"flush"}),
     "ack": (1, {"ack", "win", "port"}, set()),
     "retx": (1, {"seq", "tcp", "gen", "first", "end"} | BURST_OPTIONS, set()),
-    "raw": (1, {"bytes"} | BURST_OPTIONS, set()),
+    "raw": (1, {"bytes", "tci", "tpid"} | BURST_OPTIONS, set()),
     "desc": (1, {"kind", "bytes", "d0", "d1", "d2"} | BURST_OPTIONS, {"flush"}),
     "wait": (1, set(), set()),
     "drain": (0, set(), set()),
-    "rx": (1, {"bytes", "seed"}, {"badfcs"}),
+    "rx": (1, {"bytes", "seed", "tci"}, {"badfcs"}),
     "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns",
                   "behind"},
               {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
                "flash_commands", "programn", "mdio_writes", "drain_timeout_bits"}, set()),
 }
+
+
+# tag and DSCP keys of a conn line, with their largest values
+TAG_FIELDS = {"tag": 1, "vid": 0xFFF, "pcp": 7, "dei": 1, "dscp": 63, "ecn": 3}
 
 
 def validate(line):
@@ -214,6 +230,8 @@ class Model:
                 self.warnings.append(f"port {port.number}: run of connection "
                                      f"{port.run.context.number} never ended")
                 end_run(port, stalled=True)
+        for context in self.contexts.values():
+            self.end_open_race(context)
         if self.races and self.host_resets:
             raise CaseError("a host reset may lose configuration completions, so a case with "
                             "writes racing an OPEN must not reset the host")
@@ -270,11 +288,16 @@ class Model:
 
     def line_conn(self, line):
         number = line.number_arg(0, "connection")
+        tagging = {}
+        for key, limit in TAG_FIELDS.items():
+            tagging[key] = line.integer(key, 0)
+            if not 0 <= tagging[key] <= limit:
+                line.fail(f"{key}= must be 0 to {limit}")
         words = config_words(
             line.hex_bytes("key", 16), line.hex_bytes("iv", 12), line.integer("port"),
             line.integer("hdgst", 0), line.integer("ddgst", 0), line.integer("maxrec"),
             line.integer("mss"), line.hex_bytes("dmac", 6), line.address("sip"),
-            line.address("dip"), line.integer("sport"), line.integer("dport"))
+            line.address("dip"), line.integer("sport"), line.integer("dport"), **tagging)
         for word, value in enumerate(words):
             self.register_write(CONTEXT_BASE + 16 * number + word, value)
 
@@ -324,6 +347,7 @@ class Model:
         for port in self.ports:
             port.mark()
         for context in self.contexts.values():
+            self.end_open_race(context)
             context.open_unconfirmed = False
             context.close_unconfirmed = False
 
@@ -340,6 +364,8 @@ class Model:
         if not 64 <= count <= 1522:
             line.fail("received frame must be 64 to 1,522 bytes")
         body = plaintext(line.seed(), count - 4)
+        if "tci" in line.options:
+            body = body[:12] + TPID_BYTES + line.hex_bytes("tci", 2) + body[16:]
         fcs = crc32(body)
         bad = "badfcs" in line.flags
         if bad:
@@ -532,9 +558,13 @@ class Model:
         context = self.context(connection)
         count = line.integer("bytes")
         port = self.ports[self.descriptor_port(line, context)]
-        frame = b"\xff" * 6 + port.src_mac() + b"\x88\xb5" + plaintext(line.seed(),
-                                                                       max(count - 14, 0))
-        frame = frame[:count]
+        header = b"\xff" * 6 + port.src_mac()
+        if "tci" in line.options:
+            header += line.hex_bytes("tpid", 2, TPID_BYTES) + line.hex_bytes("tci", 2)
+        elif "tpid" in line.options:
+            line.fail("tpid= needs tci=")
+        header += b"\x88\xb5"
+        frame = (header + plaintext(line.seed(), max(count - len(header), 0)))[:count]
         self.post(line, context, RAW, False, count, 0, 0, 0, frame,
                   self.data_burst(line, connection, frame))
 
@@ -599,7 +629,7 @@ class Model:
         elif kind == RETX:
             bad = not 1 <= count <= 16384
         elif kind == RAW:
-            bad = not 14 <= count <= 1514
+            bad = not 14 <= count <= RAW_LIMIT
         else:
             bad = count != 0
         if bad:
@@ -623,13 +653,20 @@ class Model:
             first, end = d2 >> 48, (d2 >> 32) & 0xFFFF
             if first >= end or end > count + RECORD_OVERHEAD:
                 return BAD_RANGE
-        read = set(range(11)) if kind in (START, CONT, RETX) else {3, 9}
+        if kind in (START, CONT, RETX):
+            read = set(range(11))
+        else:
+            read = OPEN_ECC_WORDS if kind == OPEN_KIND else OTHER_ECC_WORDS
         if context.bad_words & read:
             self.uncorrectable += 1
             self.irq_cause |= 0x2
             return ECC_ERROR
-        if kind == OPEN_KIND and not (1 <= context.max_record <= 16384 and 1 <= context.mss <= 1460):
-            return BAD_CONFIG
+        # Data descriptors check the words again, because a write that raced the OPEN may
+        # have landed after the OPEN read them. Within a run they can't change.
+        if kind in (OPEN_KIND, START, CONT, RETX):
+            code = config_status(context.words)
+            if code:
+                return code
         if kind == RESUME and context.state != PORT_DOWN:
             return NOT_PORT_DOWN
         return 0
@@ -649,6 +686,8 @@ class Model:
         key = (port.number, context.number, kind)
         ordinal = self.posted.get(key, 0)
         self.posted[key] = ordinal + 1
+        if context.open_race is not None:
+            context.open_race.later = True
 
         # a drop that may or may not have caught this connection's run is settled by the
         # connection's next descriptor, whose completion shows the state it found
@@ -693,6 +732,9 @@ class Model:
         mismatch = burst is not None and (len(burst.data) != count
                                           or burst.connection != context.number)
         code = BURST_MISMATCH if mismatch else 0
+        if kind == RAW and not code and count > RAW_UNTAGGED_LIMIT \
+                and burst.data[12:14] != TPID_BYTES:
+            code = RAW_UNTAGGED
         if kind in (START, CONT):
             code = self.data_descriptor(port, context, kind, flush, d0, d1, d2, data, completion,
                                         sequence, mismatch, dropped)
@@ -700,7 +742,7 @@ class Model:
             if not (mismatch or dropped):
                 self.retransmit(port, context, d0, d1, d2, data)
         elif kind == RAW:
-            if not (mismatch or dropped):
+            if not (code or dropped):
                 port.send(with_fcs(data))
         elif kind == ACK:
             context.ack = d0 >> 32
@@ -710,6 +752,8 @@ class Model:
                 run.acks.append((run.last_end, context.ack, context.window))
             pass_held(port, run)
         elif kind == OPEN_KIND:
+            self.end_open_race(context)
+            context.open_race = OpenRace(context.snapshot(), completion, port.number, ordinal)
             context.tls_sequence = d0
             context.snd_nxt = d1 >> 32
             context.ack = d2 >> 32
@@ -906,9 +950,9 @@ class Model:
         self.config_accepted += 1
         status = 0
         if word <= 6 and context.state != CLOSED and context.open_unconfirmed:
-            applied = self.race_outcome(index, number, word)
+            applied = self.race_outcome(index, number, word, value)
         elif word <= 6 and context.state == CLOSED and context.close_unconfirmed:
-            applied = self.race_outcome(index, number, word, "CLOSE")
+            applied = self.race_outcome(index, number, word, value, "CLOSE")
         else:
             applied = word <= 6 and context.state == CLOSED
         if applied:
@@ -918,14 +962,14 @@ class Model:
             status = CONFIG_REFUSED
         self.config_completions.append(Output(messages.completion(0, number, 0xE, status, 0, word)))
 
-    def race_outcome(self, index, number, word, descriptor="OPEN"):
+    def race_outcome(self, index, number, word, value, descriptor="OPEN"):
         # The interface lets such a write land before the OPEN or be refused, and one behind
         # a CLOSE land after it or be refused. Without a capture we predict the refusal, with
         # one we take the outcome the image reported.
         context = self.context(number)
-        if word == 3 and descriptor == "OPEN":
-            raise CaseError(f"configuration write {index} to word 3 races an OPEN, whose own "
-                            "checks read that word")
+        if word == 3 and descriptor == "OPEN" and (value ^ context.words[3]) & (0x3 << 30):
+            raise CaseError(f"configuration write {index} racing an OPEN changes the port "
+                            "binding, which decides the OPEN's port")
         applied = False
         if self.outcomes is not None:
             if index >= len(self.outcomes):
@@ -944,7 +988,55 @@ class Model:
             raise CaseError(f"configuration write {index} was applied before the OPEN, but "
                             "the model has already used that OPEN's context for data")
         self.races.append((index, number, word, applied))
+        if descriptor == "OPEN":
+            self.place_open_race(context, index, word, value, applied)
         return applied
+
+    def place_open_race(self, context, index, word, value, applied):
+        """An applied write landed before the OPEN read the words or between that read and
+        the OPEN's write-back. Only the OPEN's own status tells the two apart, and only when
+        the write makes the configuration checks fail."""
+        race = context.open_race
+        race.writes += 1
+        if not applied:
+            race.refused = True
+            return
+        if race.refused:
+            raise CaseError(f"configuration write {index} of connection {context.number} was "
+                            "applied after an earlier write racing the same OPEN was refused")
+        words = list(context.words)
+        words[word] = value
+        code = config_status(words)
+        if not code or self.open_reported(context, race) != code:
+            return
+
+        # landed before the read, so the OPEN failed and left the connection closed
+        if race.later:
+            raise CaseError(f"configuration write {index} fails the OPEN of connection "
+                            f"{context.number}, but the model has already taken a later "
+                            "descriptor of that connection")
+        context.restore(race.saved)
+        context.open_unconfirmed = False
+        race.completion.value[0] |= code << 24
+        race.completion.value[2] = 0
+        race.code = code
+
+    def open_reported(self, context, race):
+        statuses = (self.descriptor_outcomes or {}).get((race.port, context.number, OPEN_KIND), [])
+        if race.ordinal >= len(statuses):
+            raise CaseError(f"the capture has no completion for OPEN {race.ordinal} of connection "
+                            f"{context.number}, which writes race")
+        return statuses[race.ordinal]
+
+    def end_open_race(self, context):
+        race, context.open_race = context.open_race, None
+        if race is None or not race.writes or self.descriptor_outcomes is None:
+            return
+        reported = self.open_reported(context, race)
+        if reported != race.code:
+            raise CaseError(f"OPEN {race.ordinal} of connection {context.number} completed with "
+                            f"status {reported:#04x}, which neither order of its {race.writes} "
+                            "racing configuration writes explains")
 
     def register_value(self, address):
         if address == REG_ID:

@@ -138,7 +138,7 @@ def test_applied_after_data_used_fails():
     expect(True, True)
 
 
-def test_racing_write_to_word_3_fails():
-    with pytest.raises(CaseError, match="word 3"):
-        run(CASE.replace("cfg 1 word=0", "cfg 1 word=3"))
+def test_racing_write_to_the_binding_fails():
+    with pytest.raises(CaseError, match="port binding"):
+        run(CASE.replace(f"cfg 1 word=0 data={NEW_WORD}", "cfg 1 word=3 data=a8a9aaab4004a12c"))
     expect(True, True)
