@@ -109,9 +109,13 @@ def parse(path, expected):
     return streams, faults
 
 
-def frame_field(offset, length):
-    if offset >= length - 4:
+def frame_field(offset, frame):
+    if offset >= len(frame) - 4:
         return "FCS"
+    if frame[12:14] == b"\x81\x00" and offset >= 12:
+        if offset < 16:
+            return "TPID" if offset < 14 else "TCI"
+        offset -= 4
     for start, end, name in FRAME_FIELDS:
         if start <= offset < end:
             return name
@@ -139,7 +143,7 @@ def describe(expected, captured, index):
         offset = next((i for i in range(min(len(a), len(b))) if a[i] != b[i]), None)
         if offset is None:
             return f"{where}: frame of {len(b)} bytes, expected {len(a)}"
-        return (f"{where}: first difference at byte {offset} ({frame_field(offset, len(a))}): "
+        return (f"{where}: first difference at byte {offset} ({frame_field(offset, a)}): "
                 f"{b[offset]:02x}, expected {a[offset]:02x}")
     beat = next((i for i in range(min(len(a), len(b))) if a[i] != b[i]), None)
     if beat is None:

@@ -47,6 +47,18 @@ def test_frame_difference_names_field(tmp_path):
     expect((code, "byte 40 (TCP sequence number)" in text), (1, True))
 
 
+def test_tagged_frame_difference_names_shifted_field(tmp_path):
+    tagged = bytearray(bytes(range(64)) + b"\x01\x02\x03\x04")
+    tagged[12:14] = b"\x81\x00"
+    names = []
+    for offset in (13, 15, 19, 44):
+        changed = bytearray(tagged)
+        changed[offset] ^= 0xFF
+        text = run_compare(tmp_path, ["T 0 " + tagged.hex()], ["T 0 " + changed.hex()])[1]
+        names.append(text.split(f"byte {offset} (")[1].split(")")[0])
+    expect(names, ["TPID", "TCI", "IPv4 DSCP/ECN", "TCP sequence number"])
+
+
 def test_missing_frame_fails(tmp_path):
     expect(run_compare(tmp_path, [FRAME, OTHER], [FRAME])[0], 1)
 

@@ -167,3 +167,4 @@ def test_drop_on_a_held_bus_is_a_drain_timeout():
 def test_connection_lost_at_a_timeout_takes_only_close():
     with pytest.raises(CaseError):
         run(TIMEOUT_CASE + "resume 1 crc=ffffffff left=512\n")
+    expect(True, True)

@@ -1,5 +1,6 @@
 import pytest
 
+from modeltest import expect
 from nicmodel.case import CaseError, parse_text
 from nicmodel.model import PORT_DOWN, PORT_DOWN_CODE, START, Model
 
@@ -25,24 +26,23 @@ def test_descriptor_behind_the_drop_write_is_refused_outside_the_window():
     model = run("event port_drop 0 behind=descriptor\n"
                 "start 1 type=7 datal=500 bytes=500 flush deliver=0\n")
     refused = model.ports[0].descriptor_completions[-1]
-    assert fields(refused) == (START, PORT_DOWN_CODE, 0, 500)
-    assert refused.window is None and refused.value[1:] == [0, 0]
-    assert model.contexts[1].tls_sequence == 1
-    assert "E port_drop 0 behind D" in model.stimulus
+    expect((fields(refused), refused.window, refused.value[1:], model.contexts[1].tls_sequence,
+            "E port_drop 0 behind D" in model.stimulus),
+           ((START, PORT_DOWN_CODE, 0, 500), None, [0, 0], 1, True))
 
 
 def test_descriptor_behind_must_follow_the_event_directly():
     with pytest.raises(CaseError, match="directly followed"):
         run("event port_drop 0 behind=descriptor\nwait 10\nack 1 ack=1 win=1\n")
+    expect(True, True)
 
 
 def test_burst_behind_the_drop_write_leaves_nothing_on_the_wire():
     model = run("start 1 type=7 datal=500 bytes=500 flush deliver=0\nwait 200\n"
                 "event port_drop 0 behind=burst\n")
     frames_before = len(run("").ports[0].frames)
-    assert len(model.ports[0].frames) == frames_before
-    assert model.contexts[1].state == PORT_DOWN
-    assert model.stimulus[-1] == "E port_drop 0 behind B"
+    expect((len(model.ports[0].frames), model.contexts[1].state, model.stimulus[-1]),
+           (frames_before, PORT_DOWN, "E port_drop 0 behind B"))
 
 
 def test_burst_behind_needs_its_descriptor_just_before():
@@ -51,6 +51,7 @@ def test_burst_behind_needs_its_descriptor_just_before():
             "event port_drop 0 behind=burst\n")
     with pytest.raises(CaseError, match="behind=burst"):
         run("ack 1 ack=1 win=1\nevent port_drop 0 behind=burst\n")
+    expect(True, True)
 
 
 def test_busy_command_writes_start_nothing():
@@ -60,13 +61,12 @@ def test_busy_command_writes_start_nothing():
                 "reg 0x32 data=0123456789abcdef busy\n"
                 "reg 0x30 data=0000000001000004 busy\n")
     management = model.management
-    assert management.mdio_command[0] == 0x4030BEEF
-    assert management.mdio_status[0] == 0x0A11
-    assert management.phys[0].read(16, True, 0) == 0
-    assert management.write_enable and management.flash_queue == []
+    expect((management.mdio_command[0], management.mdio_status[0],
+            management.phys[0].read(16, True, 0), management.write_enable, management.flash_queue),
+           (0x4030BEEF, 0x0A11, 0, True, []))
 
 
 def test_write_racing_a_close_is_predicted_refused():
     model = run("close 1\ncfg 1 word=4 data=02ac000000000000\ndrain\n")
-    assert model.races == [(7, 1, 4, False)]
-    assert model.contexts[1].words[4] != 0x02AC000000000000
+    expect((model.races, model.contexts[1].words[4] == 0x02AC000000000000),
+           ([(7, 1, 4, False)], False))
