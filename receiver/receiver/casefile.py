@@ -11,6 +11,15 @@ class CaseError(Exception):
 WORD_MASK = (1 << 32) - 1
 MAX_DESCRIPTOR_BYTES = 4096
 
+# raw frames, lengths without FCS
+BROADCAST = b"\xff" * 6
+TPID = b"\x81\x00"
+ETHERTYPE_RAW = b"\x88\xb5"
+MIN_FRAME = 60
+MIN_RAW = 14
+MAX_UNTAGGED = 1514
+MAX_RAW = 1518
+
 # descriptor kinds
 START, CONT, ACK, OPEN, CLOSE, RESUME, RETX, RAW = range(1, 9)
 
@@ -89,6 +98,24 @@ class Config:
         return (self.words[4] >> 16).to_bytes(6, "big")
 
     @property
+    def tci(self):
+        return self.words[4] & 0xFFFF
+
+    @property
+    def tagged(self):
+        return bool((self.words[6] >> 23) & 1)
+
+    @property
+    def vlan(self):
+        """VID of the connection's tag, or None when it sends untagged frames."""
+        return self.tci & 0xFFF if self.tagged else None
+
+    @property
+    def tos(self):
+        # ECN is reserved in the context, so the wire always carries Not-ECT
+        return ((self.words[6] >> 26) & 0x3F) << 2
+
+    @property
     def source_ip(self):
         return (self.words[5] >> 32).to_bytes(4, "big")
 
@@ -107,6 +134,18 @@ class Config:
     @property
     def four_tuple(self):
         return (self.source_ip, self.destination_ip, self.source_port, self.destination_port)
+
+    @property
+    def stream_key(self):
+        return (self.port, self.vlan, self.four_tuple)
+
+    def problem(self):
+        """Error name of the configuration checks at OPEN and run start, or None."""
+        if not 1 <= self.max_record <= 16384 or not 1 <= self.mss <= 1460:
+            return "BAD_CONFIG"
+        if self.tagged and self.vlan == 0xFFF:
+            return "BAD_VLAN"
+        return None
 
 
 @dataclass
@@ -156,7 +195,7 @@ class Case:
     def __init__(self):
         self.connections = {}
         self.port_macs = {port: set() for port in range(4)}
-        self.raw_frames = {port: 0 for port in range(4)}
+        self.raw_frames = {port: [] for port in range(4)}
         self.problems = []
         self.configured = set()
 
@@ -206,10 +245,16 @@ def ipv4(text):
         raise CaseError(f"bad IPv4 address {text!r}") from None
 
 
+def optional(named, key, mask):
+    return parse_number(named.get(key, "0")) & mask
+
+
 def config_words(named):
     require(named, ["port", "key", "iv", "dmac", "sip", "dip", "sport", "dport", "mss",
                     "maxrec", "hdgst", "ddgst"])
     key = parse_hex(named["key"], 16)
+    tci = optional(named, "pcp", 0x7) << 13 | optional(named, "dei", 1) << 12 \
+        | optional(named, "vid", 0xFFF)
     iv = parse_hex(named["iv"], 12)
     word3 = (int.from_bytes(iv[8:], "big") << 32
              | (parse_number(named["port"]) & 0x3) << 30
@@ -222,10 +267,12 @@ def config_words(named):
         int.from_bytes(key[8:], "big"),
         int.from_bytes(iv[:8], "big"),
         word3,
-        int.from_bytes(parse_hex(named["dmac"], 6), "big") << 16,
+        int.from_bytes(parse_hex(named["dmac"], 6), "big") << 16 | tci,
         ipv4(named["sip"]) << 32 | ipv4(named["dip"]),
         (parse_number(named["sport"]) & 0xFFFF) << 48
-        | (parse_number(named["dport"]) & 0xFFFF) << 32,
+        | (parse_number(named["dport"]) & 0xFFFF) << 32
+        | optional(named, "dscp", 0x3F) << 26 | optional(named, "ecn", 0x3) << 24
+        | optional(named, "tag", 1) << 23,
     ]
 
 
@@ -257,9 +304,13 @@ class CaseReader:
             connection.config.words[word] = value
         elif connection.open_unconfirmed and index < len(self.outcomes) \
                 and self.outcomes[index] == 0:
-            # a write racing an OPEN that the image applied before it
+            # A write racing an OPEN that the image applied. When it may have landed after
+            # the OPEN read its words, the run-start check fails the connection instead of
+            # the OPEN, and either way nothing of the connection reaches the wire.
             connection.config.words[word] = value
             connection.current.config.words[word] = value
+            if connection.current.config.problem():
+                self.fail(connection.current)
 
     def target(self, number, named):
         """Connection a descriptor names, and False when WRONG_PORT leaves it untouched."""
@@ -273,7 +324,7 @@ class CaseReader:
         config = connection.config
         if not bound or connection.current is not None:
             return
-        if not 1 <= config.max_record <= 16384 or not 1 <= config.mss <= 1460:
+        if config.problem():
             return
         incarnation = Incarnation(number, line, Config(list(config.words)), sequence,
                                   snd_nxt & WORD_MASK)
@@ -371,7 +422,7 @@ class CaseReader:
     def do_conn(self, arguments, line):
         positional, named, _ = split_fields(arguments, {
             "port", "key", "iv", "dmac", "sip", "dip", "sport", "dport", "mss", "maxrec",
-            "hdgst", "ddgst"})
+            "hdgst", "ddgst", "tag", "vid", "pcp", "dei", "dscp", "ecn"})
         number = one_positional(positional)
         words = config_words(named)
         self.case.configured.add(Config(words).four_tuple)
@@ -443,11 +494,32 @@ class CaseReader:
             incarnation.retransmitted.add(parse_number(named["seq"]))
 
     def do_raw(self, arguments, line):
-        positional, named, _ = split_fields(arguments, {"bytes", "seed", "port"})
+        positional, named, _ = split_fields(arguments, {"bytes", "seed", "port", "tci", "tpid"})
         require(named, ["bytes"])
-        connection = self.case.connection(one_positional(positional))
+        number = one_positional(positional)
+        connection = self.case.connection(number)
         port = parse_number(named["port"]) if "port" in named else connection.config.port
-        self.case.raw_frames[port] += 1
+        count = parse_number(named["bytes"])
+        seed = parse_number(named["seed"]) if "seed" in named else line
+
+        # frame as posted, source MAC left zero
+        if "tci" in named:
+            tpid = parse_hex(named.get("tpid", "8100"), 2)
+            header = tpid + parse_hex(named["tci"], 2) + ETHERTYPE_RAW
+        elif "tpid" in named:
+            raise CaseError("tpid needs tci")
+        else:
+            header = ETHERTYPE_RAW
+        frame = BROADCAST + bytes(6) + header
+        frame = (frame + seeded_bytes(seed, max(0, count - len(frame))))[:count]
+
+        # BAD_LENGTH and RAW_UNTAGGED keep the frame off the wire and fail the connection
+        if not MIN_RAW <= count <= MAX_RAW or count > MAX_UNTAGGED and frame[12:14] != TPID:
+            connection, bound = self.target(number, named)
+            if bound and connection.current is not None:
+                self.fail(connection.current)
+            return
+        self.case.raw_frames[port].append(frame + bytes(max(0, MIN_FRAME - count)))
 
     def do_desc(self, arguments, line):
         positional, named, _ = split_fields(arguments, {"kind", "bytes", "d0", "d1", "d2",
@@ -484,8 +556,10 @@ class CaseReader:
             connection.close_unconfirmed = False
 
     def do_rx(self, arguments, line):
-        positional, named, _ = split_fields(arguments, {"bytes", "seed"}, {"badfcs"})
+        positional, named, _ = split_fields(arguments, {"bytes", "seed", "tci"}, {"badfcs"})
         require(named, ["bytes"])
+        if "tci" in named:
+            parse_hex(named["tci"], 2)
         one_positional(positional)
 
     def do_event(self, arguments, line):

@@ -21,8 +21,8 @@ def assign(groups, streams, errors):
     """
     position = defaultdict(int)
     for group in groups:
-        candidates = streams[group.four_tuple]
-        start = position[group.four_tuple]
+        candidates = streams[group.key]
+        start = position[group.key]
         tiers = [(stream.fit(stream.offset(group.sequence), group.data), index)
                  for index, stream in enumerate(candidates[start:], start)]
         chosen = next((index for tier, index in tiers if tier == 0), None)
@@ -43,20 +43,46 @@ def assign(groups, streams, errors):
             errors.append(f"{where}: fits no incarnation of the connection and is dropped "
                           f"(in {label_of(stream.incarnation)}, {reason})")
             continue
-        position[group.four_tuple] = chosen
+        position[group.key] = chosen
         stream = candidates[chosen]
         config = stream.incarnation.config
-        if group.port != config.port:
-            errors.append(f"{where}: sent on port {group.port}, connection bound to "
-                          f"port {config.port}")
         for segment in group.segments:
             if segment.destination_mac != config.destination_mac:
                 errors.append(f"port {segment.port} frame {segment.index}: destination MAC "
                               f"{segment.destination_mac.hex()}")
+            if segment.tci is not None and segment.tci != config.tci:
+                errors.append(f"port {segment.port} frame {segment.index}: TCI "
+                              f"0x{segment.tci:04x}, connection has 0x{config.tci:04x}")
+            if segment.tos != config.tos:
+                errors.append(f"port {segment.port} frame {segment.index}: TOS "
+                              f"0x{segment.tos:02x}, connection has 0x{config.tos:02x}")
             if len(segment.payload) > config.mss:
                 errors.append(f"port {segment.port} frame {segment.index}: payload of "
                               f"{len(segment.payload)} bytes over the MSS of {config.mss}")
         stream.insert(stream.offset(group.sequence), group.data)
+
+
+def describe(port, vlan):
+    return f"port {port} " + ("untagged" if vlan is None else f"VID {vlan}")
+
+
+def match_raw(port, index, body, case, start, errors):
+    """Find a raw frame among the port's RAW lines from start on; return where to go on.
+
+    RAW lines that a drop or a failed connection kept off the wire may be skipped, but the
+    frames that do arrive keep the queue order.
+    """
+    posted = case.raw_frames[port]
+    for position in range(start, len(posted)):
+        expected = posted[position]
+        if body[:6] + body[12:] == expected[:6] + expected[12:]:
+            if body[6:12] not in case.port_macs[port]:
+                errors.append(f"port {port} frame {index}: source MAC {body[6:12].hex()} "
+                              f"never written to the port")
+            return position + 1
+    errors.append(f"port {port} frame {index}: broadcast frame of {len(body)} bytes matches "
+                  f"no RAW line of the port after the last raw frame that arrived")
+    return start
 
 
 def run(case_path, capture_path, out):
@@ -79,38 +105,43 @@ def run(case_path, capture_path, out):
 
     # frame checks
     checked = defaultdict(list)
-    counts = {"frames": 0, "raw": defaultdict(int), "foreign": 0}
+    counts = {"frames": 0, "raw": 0, "foreign": 0}
     streams = defaultdict(list)
     for incarnation in case.incarnations():
-        streams[incarnation.config.four_tuple].append(Stream(incarnation))
+        streams[incarnation.config.stream_key].append(Stream(incarnation))
+    opened = defaultdict(set)
+    for port, vlan, four_tuple in streams:
+        opened[four_tuple].add((port, vlan))
+    raw_next = defaultdict(int)
     per_port_index = defaultdict(int)
     for order, (port, frame) in enumerate(frames):
         index = per_port_index[port]
         per_port_index[port] += 1
         counts["frames"] += 1
         item = check_frame(port, index, order, frame, errors)
-        if item == "raw":
-            counts["raw"][port] += 1
-            checked[port].append(None)
+        checked[port].append(item if hasattr(item, "key") else None)
+        if isinstance(item, bytes):
+            counts["raw"] += 1
+            raw_next[port] = match_raw(port, index, item, case, raw_next[port], errors)
             continue
         if item is None:
-            checked[port].append(None)
             continue
         if item.source_mac not in case.port_macs[port]:
             errors.append(f"port {port} frame {index}: source MAC {item.source_mac.hex()} "
                           f"never written to the port")
-        if item.four_tuple not in streams:
-            if item.four_tuple in case.configured:
-                errors.append(f"port {port} frame {index}: segment for a configured "
-                              f"connection that never opened")
-            counts["foreign"] += 1
-            checked[port].append(None)
+        if item.key in streams:
             continue
-        checked[port].append(item)
-    for port in range(4):
-        if counts["raw"][port] > case.raw_frames[port]:
-            errors.append(f"port {port}: {counts['raw'][port]} raw frames, "
-                          f"{case.raw_frames[port]} posted")
+        checked[port][-1] = None
+        if item.four_tuple in opened:
+            places = ", ".join(describe(*place) for place in sorted(opened[item.four_tuple],
+                                                                     key=str))
+            errors.append(f"port {port} frame {index}: {describe(port, item.vlan)} matches no "
+                          f"connection with its 4-tuple, which is open on {places}")
+        elif item.four_tuple in case.configured:
+            errors.append(f"port {port} frame {index}: segment for a configured "
+                          f"connection that never opened")
+        else:
+            counts["foreign"] += 1
 
     # reassembly
     groups = []
@@ -167,6 +198,6 @@ def run(case_path, capture_path, out):
         out.write(f"conn {connection} port {ports}: {line['opens']} open(s), "
                   f"{line['records']} records, {line['pdus']} PDUs, {line['bytes']} data bytes, "
                   f"{line['stream']} stream bytes\n")
-    raw = sum(counts["raw"].values())
-    out.write(f"frames {counts['frames']}, raw {raw}, for no connection {counts['foreign']}\n")
+    out.write(f"frames {counts['frames']}, raw {counts['raw']}, "
+              f"for no connection {counts['foreign']}\n")
     return errors

@@ -5,9 +5,11 @@ from dataclasses import dataclass
 from .checksums import crc32, internet_checksum
 
 ETHERTYPE_IPV4 = 0x0800
-ETHERTYPE_RAW = 0x88B5
+TPID = 0x8100
+BROADCAST = b"\xff" * 6
 MIN_FRAME = 60
 MAX_FRAME = 1514
+TAG_BYTES = 4
 TCP_ACK = 0x10
 TCP_PSH = 0x08
 
@@ -27,10 +29,20 @@ class Segment:
     sequence: int
     flags: int
     payload: bytes
+    tci: int
+    tos: int
 
     @property
     def push(self):
         return bool(self.flags & TCP_PSH)
+
+    @property
+    def vlan(self):
+        return None if self.tci is None else self.tci & 0xFFF
+
+    @property
+    def key(self):
+        return (self.port, self.vlan, self.four_tuple)
 
 
 def read_capture(path):
@@ -108,10 +120,13 @@ def read_record_completions(path):
 
 
 def check_frame(port, index, order, frame, errors):
-    """Check one frame; return a Segment, the string 'raw', or None after an error."""
+    """Check one frame; return a Segment, the frame without FCS when it is a raw frame,
+    or None after an error."""
     where = f"port {port} frame {index}"
-    if len(frame) < MIN_FRAME + 4 or len(frame) > MAX_FRAME + 4:
-        errors.append(f"{where}: length {len(frame)} outside 64 to 1518")
+    tagged = frame[12:14] == TPID.to_bytes(2, "big")
+    limit = MAX_FRAME + 4 + (TAG_BYTES if tagged else 0)
+    if len(frame) < MIN_FRAME + 4 or len(frame) > limit:
+        errors.append(f"{where}: length {len(frame)} outside 64 to {limit}")
         return None
 
     body, fcs = frame[:-4], frame[-4:]
@@ -119,20 +134,23 @@ def check_frame(port, index, order, frame, errors):
         errors.append(f"{where}: FCS wrong")
         return None
 
-    ethertype = int.from_bytes(body[12:14], "big")
-    if ethertype == ETHERTYPE_RAW:
-        return "raw"
+    # raw frames go to the broadcast address, segments never do
+    if body[:6] == BROADCAST:
+        return bytes(body)
+
+    tci = int.from_bytes(body[14:16], "big") if tagged else None
+    header = 14 + (TAG_BYTES if tagged else 0)
+    ethertype = int.from_bytes(body[header - 2:header], "big")
     if ethertype != ETHERTYPE_IPV4:
-        errors.append(f"{where}: EtherType 0x{ethertype:04x}")
+        errors.append(f"{where}: EtherType 0x{ethertype:04x}"
+                      + (" behind the tag" if tagged else ""))
         return None
 
-    # IPv4 header
-    ip = body[14:34]
+    # IPv4 header, TOS checked against the connection later
+    ip = body[header:header + 20]
     problems = []
     if ip[0] != 0x45:
         problems.append(f"version/IHL 0x{ip[0]:02x}")
-    if ip[1] != 0:
-        problems.append("DSCP/ECN not zero")
     total_length = int.from_bytes(ip[2:4], "big")
     if int.from_bytes(ip[4:6], "big") != 0:
         problems.append("identification not zero")
@@ -144,20 +162,20 @@ def check_frame(port, index, order, frame, errors):
         problems.append(f"protocol {ip[9]}")
     if internet_checksum(ip) != 0:
         problems.append("IPv4 header checksum wrong")
-    if total_length < 40 or 14 + total_length > len(body):
+    end = header + total_length
+    if total_length < 40 or end > len(body):
         problems.append(f"total length {total_length} against frame of {len(body)}")
-    elif 14 + total_length < MIN_FRAME:
-        if len(body) != MIN_FRAME or any(body[14 + total_length:]):
+    elif end < MIN_FRAME:
+        if len(body) != MIN_FRAME or any(body[end:]):
             problems.append("short frame not zero-padded to 60 bytes")
-    elif len(body) != 14 + total_length:
-        problems.append(f"{len(body) - 14 - total_length} bytes of padding on a frame of "
-                        f"{len(body)} bytes")
+    elif len(body) != end:
+        problems.append(f"{len(body) - end} bytes of padding on a frame of {len(body)} bytes")
     if problems:
         errors.append(f"{where}: " + ", ".join(problems))
         return None
 
     # TCP header and checksum
-    tcp = body[34:14 + total_length]
+    tcp = body[header + 20:end]
     pseudo = ip[12:20] + bytes([0, 6]) + len(tcp).to_bytes(2, "big")
     if internet_checksum(pseudo + tcp) != 0:
         errors.append(f"{where}: TCP checksum wrong")
@@ -176,4 +194,4 @@ def check_frame(port, index, order, frame, errors):
     four_tuple = (bytes(ip[12:16]), bytes(ip[16:20]), int.from_bytes(tcp[0:2], "big"),
                   int.from_bytes(tcp[2:4], "big"))
     return Segment(port, index, order, bytes(body[0:6]), bytes(body[6:12]), four_tuple,
-                   int.from_bytes(tcp[4:8], "big"), flags, bytes(tcp[20:]))
+                   int.from_bytes(tcp[4:8], "big"), flags, bytes(tcp[20:]), tci, ip[1])

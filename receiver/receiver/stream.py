@@ -30,7 +30,7 @@ def open_record(key, iv, sequence, header, body):
 class Group:
     """Contiguous segments of one connection, ending at PSH or where another frame cuts in."""
 
-    four_tuple: tuple
+    key: tuple
     port: int
     sequence: int
     data: bytearray = field(default_factory=bytearray)
@@ -49,9 +49,9 @@ def group_segments(items):
         if not hasattr(item, "four_tuple"):
             current = None
             continue
-        if current is None or item.four_tuple != current.four_tuple \
+        if current is None or item.key != current.key \
                 or item.sequence != current.next_sequence:
-            current = Group(item.four_tuple, item.port, item.sequence)
+            current = Group(item.key, item.port, item.sequence)
             groups.append(current)
         current.data += item.payload
         current.segments.append(item)
