@@ -1,0 +1,388 @@
+import zlib
+
+import pytest
+from cryptography.hazmat.primitives.ciphers.aead import AESGCM
+
+from receiver.__main__ import main
+from receiver.casefile import read_case
+
+# Frames below follow the specification's layout: untagged, or dst, src, TPID 0x8100, TCI,
+# EtherType 0x0800, then IPv4 and TCP, and the TOS byte is DSCP << 2.
+
+PORT_MAC = bytes.fromhex("02004e494300")
+PEER_MAC = bytes.fromhex("02ab00000001")
+SOURCE_IP = bytes([10, 0, 0, 254])
+DESTINATION_IP = bytes([10, 0, 0, 1])
+SOURCE_PORT, DESTINATION_PORT = 4420, 40001
+MAX_RECORD = 150
+DATA_LENGTH = 200
+SND = 0x10000000
+
+
+def connection(number, key, vid=None, pcp=0, dei=0, dscp=0, ecn=0, seed=11, mss=100,
+               data_length=DATA_LENGTH, deliver=True):
+    return {"number": number, "key": bytes([key]) * 16, "iv": bytes([key + 1]) * 12,
+            "vid": vid, "pcp": pcp, "dei": dei, "dscp": dscp, "ecn": ecn, "seed": seed,
+            "mss": mss, "data_length": data_length, "deliver": deliver}
+
+
+def tci_of(conn):
+    return conn["pcp"] << 13 | conn["dei"] << 12 | conn["vid"]
+
+
+def psh_of(conn):
+    return conn["number"].to_bytes(2, "little") + bytes(6) \
+        + conn["data_length"].to_bytes(4, "little") + bytes(4)
+
+
+def case_text(conns, extra=""):
+    lines = [f"port 0 mac={PORT_MAC.hex()}"]
+    for conn in conns:
+        tag = "" if conn["vid"] is None else \
+            f" tag=1 vid={conn['vid']} pcp={conn['pcp']} dei={conn['dei']}"
+        lines.append(f"conn {conn['number']} port=0 key={conn['key'].hex()} "
+                     f"iv={conn['iv'].hex()} dmac={PEER_MAC.hex()} sip=10.0.0.254 "
+                     f"dip=10.0.0.1 sport={SOURCE_PORT} dport={DESTINATION_PORT} "
+                     f"mss={conn['mss']} maxrec={MAX_RECORD} hdgst=1 ddgst=1"
+                     f"{tag} dscp={conn['dscp']} ecn={conn['ecn']}")
+    for conn in conns:
+        lines.append(f"open {conn['number']} seq=3 snd={SND} ack=1 win=65535")
+    lines.append(extra.rstrip("\n"))
+    for conn in conns:
+        lines.append(f"start {conn['number']} type=7 datal={conn['data_length']} "
+                     f"bytes={conn['data_length']} psh={psh_of(conn).hex()} "
+                     f"seed={conn['seed']} flush" + ("" if conn["deliver"] else " deliver=0"))
+    lines.append("drain")
+    return "\n".join(line for line in lines if line) + "\n"
+
+
+def seeded(seed, count):
+    out, value = bytearray(), seed
+    for _ in range(count):
+        out.append(value >> 16 & 0xFF)
+        value = (value * 1103515245 + 12345) % 2**32
+    return bytes(out)
+
+
+def crc32c(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0x82F63B78 if crc & 1 else 0)
+    return crc ^ 0xFFFFFFFF
+
+
+def fold(data):
+    data = data + b"\x00" * (len(data) & 1)
+    total = 0
+    for index in range(0, len(data), 2):
+        total += data[index] << 8 | data[index + 1]
+        total = (total & 0xFFFF) + (total >> 16)
+    return ~total & 0xFFFF
+
+
+def wire_stream(conn):
+    data = seeded(conn["seed"], conn["data_length"])
+    header = bytes([7, 0x03, 24, 28]) + (24 + 4 + len(data) + 4).to_bytes(4, "little") \
+        + psh_of(conn)
+    content = header + crc32c(header).to_bytes(4, "little") + data \
+        + crc32c(data).to_bytes(4, "little")
+    out = bytearray()
+    for index, start in enumerate(range(0, len(content), MAX_RECORD)):
+        inner = content[start:start + MAX_RECORD] + b"\x17"
+        record_header = b"\x17\x03\x03" + (len(inner) + 16).to_bytes(2, "big")
+        nonce = bytes(a ^ b for a, b in zip(conn["iv"], (3 + index).to_bytes(12, "big")))
+        out += record_header + AESGCM(conn["key"]).encrypt(nonce, inner, record_header)
+    return bytes(out)
+
+
+def with_fcs(body):
+    return body + zlib.crc32(body).to_bytes(4, "little")
+
+
+def ipv4_header(tos, payload_length):
+    header = bytes([0x45, tos]) + (40 + payload_length).to_bytes(2, "big") + bytes(2) \
+        + b"\x40\x00" + bytes([64, 6, 0, 0]) + SOURCE_IP + DESTINATION_IP
+    return header[:10] + fold(header).to_bytes(2, "big") + header[12:]
+
+
+def segment_frame(conn, payload, offset, push):
+    tcp = (SOURCE_PORT.to_bytes(2, "big") + DESTINATION_PORT.to_bytes(2, "big")
+           + ((SND + offset) % 2**32).to_bytes(4, "big") + (1).to_bytes(4, "big")
+           + bytes([0x50, 0x18 if push else 0x10]) + (65535).to_bytes(2, "big") + bytes(4)
+           + payload)
+    pseudo = SOURCE_IP + DESTINATION_IP + bytes([0, 6]) + len(tcp).to_bytes(2, "big")
+    tcp = tcp[:16] + fold(pseudo + tcp).to_bytes(2, "big") + tcp[18:]
+    tag = b"" if conn["vid"] is None else b"\x81\x00" + tci_of(conn).to_bytes(2, "big")
+    body = PEER_MAC + PORT_MAC + tag + b"\x08\x00" + ipv4_header(conn["dscp"] << 2,
+                                                                len(payload)) + tcp
+    return with_fcs(body + bytes(max(0, 60 - len(body))))
+
+
+def frames_of(conn):
+    wire = wire_stream(conn)
+    starts = range(0, len(wire), conn["mss"])
+    return [segment_frame(conn, wire[start:start + conn["mss"]], start, start == starts[-1])
+            for start in starts]
+
+
+def config_completion(status):
+    return f"M {0x9 << 60 | 0xE << 32 | status << 24:016x} {0:016x} {0:016x}"
+
+
+def receive(tmp_path, capsys, conns, frames, extra="", messages=()):
+    case = tmp_path / "tags.case"
+    case.write_text(case_text(conns, extra))
+    cap = tmp_path / "tags.cap"
+    cap.write_text("".join(f"T 0 {frame.hex()}\n" for frame in frames)
+                   + "".join(line + "\n" for line in messages))
+    status = main([str(case), str(cap)])
+    return status, capsys.readouterr().out
+
+
+def refit(frame, change):
+    """Apply change to the frame without its FCS and compute the FCS again."""
+    return with_fcs(bytes(change(bytearray(frame[:-4]))))
+
+
+def set_tci(tci):
+    def change(body):
+        body[14:16] = tci.to_bytes(2, "big")
+        return body
+    return change
+
+
+def set_tos(tos, fix_checksum=True):
+    def change(body):
+        header = body[18:38]
+        header[1] = tos
+        if fix_checksum:
+            header[10:12] = b"\x00\x00"
+            header[10:12] = fold(bytes(header)).to_bytes(2, "big")
+        body[18:38] = header
+        return body
+    return change
+
+
+def flip_ipv4_checksum(body):
+    body[28] ^= 0x01
+    return body
+
+
+TAGGED = connection(1, 0x40, vid=10, pcp=5, dei=0, dscp=46, ecn=2)
+
+
+def test_tagged_stream_passes(tmp_path, capsys):
+    frames = frames_of(TAGGED)
+    assert len(frames) >= 3
+    assert all(frame[12:16] == bytes.fromhex("8100a00a") for frame in frames)
+    assert all(frame[19] == 0xB8 for frame in frames)
+    status, out = receive(tmp_path, capsys, [TAGGED], frames)
+    assert status == 0, out
+    assert f"conn 1 port 0: 1 open(s), 2 records, 1 PDUs, {DATA_LENGTH} data bytes" in out
+
+
+@pytest.mark.parametrize("change, message", [
+    (set_tci(0x600A), "TCI 0x600a, connection has 0xa00a"),
+    (set_tci(0xB00A), "TCI 0xb00a, connection has 0xa00a"),
+    (set_tci(0xA00B), "port 0 VID 11 matches no connection with its 4-tuple"),
+    (set_tos(47 << 2), "TOS 0xbc, connection has 0xb8"),
+    (set_tos(0xB8 | 2), "TOS 0xba, connection has 0xb8"),
+    (flip_ipv4_checksum, "IPv4 header checksum wrong"),
+    (set_tos(0xBC, fix_checksum=False), "IPv4 header checksum wrong"),
+], ids=["pcp", "dei", "vid", "dscp", "ecn", "ipv4-checksum", "tos-outside-checksum"])
+def test_one_wrong_field_fails(tmp_path, capsys, change, message):
+    frames = frames_of(TAGGED)
+    status, out = receive(tmp_path, capsys, [TAGGED], frames)
+    assert status == 0, out
+
+    frames[1] = refit(frames[1], change)
+    status, out = receive(tmp_path, capsys, [TAGGED], frames)
+    assert status == 1, out
+    assert f"port 0 frame 1: {message}" in out
+
+
+def test_untagged_connection_keeps_tos_and_no_tag(tmp_path, capsys):
+    plain = connection(1, 0x40, dscp=63, ecn=3)
+    frames = frames_of(plain)
+    assert frames[0][12:14] == b"\x08\x00" and frames[0][15] == 0xFC
+    status, out = receive(tmp_path, capsys, [plain], frames)
+    assert status == 0, out
+
+    tagged = [segment_frame(dict(plain, vid=0), bytes(frame[54:-4]), 0, False)
+              for frame in frames[:1]]
+    status, out = receive(tmp_path, capsys, [plain], tagged + frames[1:])
+    assert status == 1
+    assert "port 0 VID 0 matches no connection with its 4-tuple, which is open on " \
+           "port 0 untagged" in out
+
+
+def test_priority_tag_is_not_untagged(tmp_path, capsys):
+    priority = connection(1, 0x40, vid=0, pcp=6)
+    frames = frames_of(priority)
+    status, out = receive(tmp_path, capsys, [priority], frames)
+    assert status == 0, out
+
+    frames[0] = refit(frames[0], lambda body: body[:12] + body[16:])
+    status, out = receive(tmp_path, capsys, [priority], frames)
+    assert status == 1
+    assert "port 0 untagged matches no connection" in out
+
+
+SHARED = [connection(1, 0x40, vid=10, pcp=1, dscp=10, seed=21),
+          connection(2, 0x60, vid=20, pcp=3, dscp=20, seed=22),
+          connection(3, 0x80, dscp=30, seed=23)]
+
+
+def interleaved_shared():
+    streams = [frames_of(conn) for conn in SHARED]
+    assert len({len(frames) for frames in streams}) == 1 and len(streams[0]) >= 3
+    return [frame for group in zip(*streams) for frame in group]
+
+
+def test_two_vlans_share_a_four_tuple(tmp_path, capsys):
+    frames = interleaved_shared()
+    status, out = receive(tmp_path, capsys, SHARED, frames)
+    assert status == 0, out
+    for number in (1, 2, 3):
+        assert f"conn {number} port 0: 1 open(s), 2 records, 1 PDUs" in out
+
+    # conn 2's second segment with conn 1's tag and TOS
+    first = SHARED[0]
+    frames[4] = refit(frames[4], lambda body: set_tos(10 << 2)(set_tci(tci_of(first))(body)))
+    status, out = receive(tmp_path, capsys, SHARED, frames)
+    assert status == 1
+    assert "fits no incarnation" in out
+    assert "conn 2 (open at line 6): PDU of line 9: never arrived" in out
+
+
+def test_four_tuple_key_alone_fails_shared_tuples(tmp_path, capsys, monkeypatch):
+    import receiver.casefile
+    import receiver.frames
+
+    # the receiver as it was before VLANs took part in the key
+    monkeypatch.setattr(receiver.casefile.Config, "stream_key",
+                        property(lambda config: (config.port, None, config.four_tuple)))
+    monkeypatch.setattr(receiver.frames.Segment, "key",
+                        property(lambda segment: (segment.port, None, segment.four_tuple)))
+    status, out = receive(tmp_path, capsys, SHARED, interleaved_shared())
+    assert status == 1
+    assert "fits no incarnation" in out
+
+
+def short_connection():
+    # MSS one below the wire stream, so the last segment carries one byte
+    conn = connection(1, 0x40, vid=10, data_length=8)
+    return dict(conn, mss=len(wire_stream(conn)) - 1)
+
+
+def test_short_tagged_segment_is_padded_to_60(tmp_path, capsys):
+    conn = short_connection()
+    frames = frames_of(conn)
+    assert len(frames[-1]) == 64
+    status, out = receive(tmp_path, capsys, [conn], frames)
+    assert status == 0, out
+
+    unpadded = frames[:-1] + [refit(frames[-1], lambda body: body[:59])]
+    status, out = receive(tmp_path, capsys, [conn], unpadded)
+    assert status == 1 and "length 63 outside 64 to 1522" in out
+
+    to_64 = frames[:-1] + [refit(frames[-1], lambda body: body + bytes(4))]
+    status, out = receive(tmp_path, capsys, [conn], to_64)
+    assert status == 1 and "short frame not zero-padded to 60 bytes" in out
+
+
+def test_full_size_tagged_segment(tmp_path, capsys):
+    conn = connection(1, 0x40, vid=4094, mss=1460, data_length=2000)
+    frames = frames_of(conn)
+    assert len(frames[0]) == 1522
+    status, out = receive(tmp_path, capsys, [conn], frames)
+    assert status == 0, out
+
+    frames[0] = refit(frames[0], lambda body: body + b"\x00")
+    status, out = receive(tmp_path, capsys, [conn], frames)
+    assert status == 1 and "length 1523 outside 64 to 1522" in out
+
+
+def test_case_keys_fill_words_4_and_6(tmp_path):
+    path = tmp_path / "words.case"
+    path.write_text(case_text([TAGGED, connection(2, 0x60, dscp=1)])
+                    .replace("tag=1 vid=10", "tag=1 vid=0x00a"))
+    case = read_case(path)
+    config = case.connections[1].incarnations[0].config
+    assert config.words[4] == int.from_bytes(PEER_MAC, "big") << 16 | 0xA00A
+    assert config.words[6] & 0xFFFFFFFF == 46 << 26 | 2 << 24 | 1 << 23
+    assert config.stream_key[:2] == (0, 10) and config.tos == 0xB8
+    untagged = case.connections[2].incarnations[0].config
+    assert untagged.vlan is None and untagged.words[6] & 0xFFFFFFFF == 1 << 26
+
+
+def test_vid_4095_is_refused(tmp_path, capsys):
+    refused = connection(1, 0x40, vid=0xFFF, deliver=False)
+    status, out = receive(tmp_path, capsys, [refused], [])
+    assert status == 0, out
+
+    status, out = receive(tmp_path, capsys, [refused], frames_of(refused))
+    assert status == 1
+    assert "segment for a configured connection that never opened" in out
+
+
+def test_racing_write_of_vid_4095_fails_the_connection(tmp_path, capsys):
+    conn = connection(1, 0x40, vid=10)
+    lost = dict(conn, deliver=False)
+    word4 = int.from_bytes(PEER_MAC, "big") << 16 | 0xFFF
+    racing = f"cfg 1 word=4 data={word4:016x}"
+    applied = [config_completion(0)] * 8
+    refused = [config_completion(0)] * 7 + [config_completion(0x0D)]
+
+    status, out = receive(tmp_path, capsys, [conn], frames_of(conn), racing, refused)
+    assert status == 0, out
+    status, out = receive(tmp_path, capsys, [lost], [], racing, applied)
+    assert status == 0, out
+
+    status, out = receive(tmp_path, capsys, [conn], [], racing, applied)
+    assert status == 1 and "never arrived" in out
+    status, out = receive(tmp_path, capsys, [lost], frames_of(conn), racing, applied)
+    assert status == 1 and "port 0 VID 10 matches no connection" in out
+
+
+def raw_frame(count, seed, tci=None, tpid=b"\x81\x00"):
+    tag = b"" if tci is None else tpid + tci.to_bytes(2, "big")
+    body = b"\xff" * 6 + PORT_MAC + tag + b"\x88\xb5"
+    body = (body + seeded(seed, count))[:count]
+    return with_fcs(body + bytes(max(0, 60 - len(body))))
+
+
+@pytest.mark.parametrize("line, frame", [
+    ("raw 1 bytes=1518 seed=5 tci=2064", raw_frame(1518, 5, 0x2064)),
+    ("raw 1 bytes=16 seed=5 tci=2064", raw_frame(16, 5, 0x2064)),
+    ("raw 1 bytes=60 seed=5 tci=0001 tpid=88a8", raw_frame(60, 5, 1, b"\x88\xa8")),
+    ("raw 1 bytes=1514 seed=5", raw_frame(1514, 5)),
+], ids=["tagged-1518", "tagged-16", "other-tpid", "untagged-1514"])
+def test_raw_frame_matches_its_line(tmp_path, capsys, line, frame):
+    conn = connection(1, 0x40)
+    status, out = receive(tmp_path, capsys, [conn], frames_of(conn) + [frame], line)
+    assert status == 0, out
+    assert "raw 1," in out
+
+    damaged = refit(frame, lambda body: body[:-1] + bytes([body[-1] ^ 0x80]))
+    status, out = receive(tmp_path, capsys, [conn], frames_of(conn) + [damaged], line)
+    assert status == 1 and "matches no RAW line" in out
+
+
+@pytest.mark.parametrize("line, frame", [
+    ("raw 1 bytes=1515 seed=5", raw_frame(1515, 5)),
+    ("raw 1 bytes=1518 seed=5 tci=0001 tpid=88a8", raw_frame(1518, 5, 1, b"\x88\xa8")),
+    ("raw 1 bytes=1519 seed=5 tci=0001", raw_frame(1518, 5, 1)),
+    ("raw 1 bytes=13 seed=5", raw_frame(13, 5)),
+], ids=["untagged-1515", "other-tpid-1518", "tagged-1519", "short-13"])
+def test_refused_raw_frame_fails_its_connection(tmp_path, capsys, line, frame):
+    conn = connection(1, 0x40, deliver=False)
+    status, out = receive(tmp_path, capsys, [conn], [], line)
+    assert status == 0, out
+
+    status, out = receive(tmp_path, capsys, [conn], frames_of(conn), line)
+    assert status == 1 and "was never submitted" in out
+    status, out = receive(tmp_path, capsys, [conn], [frame], line)
+    assert status == 1 and ("matches no RAW line" in out or "outside 64 to" in out)
