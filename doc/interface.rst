@@ -233,15 +233,19 @@ Kind  Name    Payload
               the record, D1[23:16] key generation. D2[63:48] first wire
               byte to send, D2[47:32] end (one past the last wire byte).
               Bytes: the record's content length, 1 to 16,384.
-8     RAW     Bytes: frame length without FCS, 14 to 1,514.
+8     RAW     Bytes: frame length without FCS, 14 to 1,518.
 ====  ======  =============================================================
 
 START carries the first part of a PDU: its header and the first ``bytes``
 bytes of its data. CONT carries the next ``bytes`` bytes of the data of the
 PDU in progress on its connection. ``bytes`` is at most 4,096 for START and
 CONT. RETX carries a whole record's content (``bytes`` up to 16,384). RAW
-carries a complete Ethernet frame without FCS. The flush flag is meaningful
-on START and CONT only.
+carries a complete Ethernet frame without FCS, with or without an 802.1Q
+tag. A RAW frame longer than 1,514 bytes must carry TPID 0x8100 at bytes 12
+and 13, because an untagged frame of that length would leave above the
+IEEE 802.3 limit of 1,518 bytes with its FCS. One that doesn't fails with
+RAW_UNTAGGED and never reaches the wire. The flush flag is meaningful on
+START and CONT only.
 
 Plaintext burst (type 0x2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,9 +366,13 @@ Code   Name                   Cause
 0x0C   ECC_ERROR              uncorrectable error in the connection's context
 0x0D   CONFIG_REFUSED         configuration write to a connection that is not
                               closed, or to a port-owned word
-0x0E   BAD_CONFIG             OPEN with maximum record length or MSS out of
-                              range
+0x0E   BAD_CONFIG             maximum record length or MSS out of range, at
+                              OPEN or at a run start
 0x0F   NOT_PORT_DOWN          RESUME on a connection that is not port down
+0x10   BAD_VLAN               tag present with VID 0xFFF, at OPEN or at a
+                              run start
+0x11   RAW_UNTAGGED           RAW frame longer than 1,514 bytes without
+                              TPID 0x8100 at bytes 12 and 13
 =====  =====================  ==============================================
 
 The checks run in the order of the table, and the first that fails gives the
@@ -458,13 +466,14 @@ Word   Bits   Field
 3      27:13  maximum record content length, 1 to 16,384
 3      10:0   MSS, 1 to 1,460
 4      63:16  destination MAC address
-4      15:0   802.1Q tag control (reserved)
+4      15:0   802.1Q tag control: PCP [15:13], DEI [12], VID [11:0]
 5      63:32  IPv4 source address
 5      31:0   IPv4 destination address
 6      63:48  TCP source port
 6      47:32  TCP destination port
-6      31:26  DSCP (reserved)
+6      31:26  DSCP
 6      25:24  ECN (reserved)
+6      23     802.1Q tag present
 7      63:32  TCP ack number
 7      31:16  TCP window
 8      63:0   TLS record sequence number of the next record
@@ -475,6 +484,24 @@ Word   Bits   Field
 10     63:32  running data-digest CRC register of the PDU in progress
 10     31:0   PDU data bytes left
 =====  =====  ============================================================
+
+Words 4 and 6 give the connection's 802.1Q tag and DSCP. With the tag
+present bit set, every frame of the connection carries TPID 0x8100 and the
+tag control word between the source MAC and the EtherType. With it clear,
+the tag control word is ignored and the frames are untagged. The TOS byte of
+every IPv4 header is DSCP << 2. The ECN field is reserved and ignored, and
+every segment is sent Not-ECT, because the segmenter never sets CWR and
+would send retransmits with ECT, both of which RFC 3168 forbids of an ECN
+sender. A tag with VID 0xFFF, which IEEE 802.1Q reserves, fails the
+connection with BAD_VLAN. VID 0 with the tag present is a priority tag and
+is sent. A host that writes these fields as zero gets untagged frames with
+a TOS byte of zero.
+
+The configuration checks (BAD_CONFIG, then BAD_VLAN) run at OPEN and again
+on the words a port loads at the start of every run, after the ECC check. A
+configuration write that races an OPEN (below) can be applied after the
+OPEN has read its words, and the run-start check then catches what the
+OPEN could not see.
 
 Every configuration write gets a completion of kind 0xE, with status 0 or
 CONFIG_REFUSED. The image counts the configuration writes it accepts from the

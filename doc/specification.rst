@@ -145,16 +145,19 @@ last payload ends with the run. Segment boundaries are independent of record
 boundaries, so a record, its header or its tag may straddle segments.
 
 Each segment is sent in one Ethernet II frame with a 20-byte IPv4 header and
-a 20-byte TCP header, no options and no VLAN tag.
+a 20-byte TCP header without options. When the connection's tag present bit
+is set (word 6 bit 23), an 802.1Q tag follows the source MAC, so the headers
+take 58 bytes instead of 54.
 
 =========================  ================================================
 Field                      Value
 =========================  ================================================
 Destination MAC            word 4
 Source MAC                 PORT_MAC register of the port
+TPID, TCI (tagged only)    0x8100, word 4 bits 15:0
 EtherType                  0x0800
 IPv4 version, IHL          0x45
-DSCP, ECN                  0
+DSCP, ECN                  word 6 bits 31:26, and 0 (Not-ECT)
 Total length               40 + payload
 Identification             0
 Flags, fragment offset     0x4000 (don't fragment)
@@ -175,7 +178,22 @@ Urgent pointer             0
 =========================  ================================================
 
 A frame shorter than 60 bytes is padded with zeros to 60 before the FCS.
-The padding is not counted in the IPv4 total length.
+The padding is not counted in the IPv4 total length. The rule is the same
+for tagged frames, because IEEE 802.3 lets a tagged frame carry 42 bytes of
+client data, so a tagged segment of 1 payload byte leaves as 59 bytes plus
+one of padding. The MSS stays at most 1,460 and the IPv4 packet at most
+1,500 bytes, so a tagged frame is at most 1,522 bytes with its FCS, inside
+a 2,048-byte slot of the segment buffer.
+
+The payload of a tagged frame starts at byte 58 of its slot instead of 54,
+which is the same 2-byte offset within a 32-bit word, so the payload path
+and the checksum byte lanes are those of an untagged frame. Only the
+payload's first slot word and the header's word count depend on the run's
+tag bit. The TOS byte enters the IPv4 header checksum when the segmenter
+takes the run entry, so the header word path gains one word and a select
+bit but no adder. The TCP checksum does not cover the tag or the TOS byte,
+and the FCS covers both. A retransmit reads the same words as the first
+transmission, so it carries the same tag and TOS byte.
 
 Acknowledgments
 ~~~~~~~~~~~~~~~
@@ -240,9 +258,12 @@ builder drops 1,022 beats before them and 840 after.
 Raw frames
 ~~~~~~~~~~
 
-A RAW descriptor's burst is a complete Ethernet frame without FCS. It is sent
-unchanged, padded to 60 bytes if shorter, with its FCS, between the runs
-before and after it.
+A RAW descriptor's burst is a complete Ethernet frame without FCS, 14 to
+1,518 bytes, with or without an 802.1Q tag. It is sent unchanged, padded to
+60 bytes if shorter, with its FCS, between the runs before and after it. A
+frame longer than 1,514 bytes must carry TPID 0x8100 at bytes 12 and 13. One
+that doesn't is refused like a burst that disagrees with its descriptor
+(`Burst mismatch`_), with RAW_UNTAGGED, and none of it reaches the wire.
 
 Open, close and resume
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +281,15 @@ RESUME       port down           state open, PDU state from the descriptor,
                                  generation kept
 ===========  ==================  ==============================================
 
-OPEN also checks that M is 1 to 16,384 and MSS 1 to 1,460 (BAD_CONFIG). The
+OPEN also checks that M is 1 to 16,384 and MSS 1 to 1,460 (BAD_CONFIG),
+and that a present 802.1Q tag does not carry VID 0xFFF (BAD_VLAN). The
+same checks run again on the words loaded at every run start, data run or
+RETX, after the ECC check. A configuration write that raced an OPEN can be
+applied after the OPEN read its words and before its write-back, while the
+connection is still closed, and only the run-start check sees it. A
+failing run-start check is handled like an uncorrectable error in the run's
+words: the descriptor gets BAD_CONFIG or BAD_VLAN, the connection fails
+with that code, and nothing of the run is sent. The
 host writes a connection's configuration, key included, only while it is
 closed, and re-keys by draining, closing, writing the new key and opening at
 sequence 0.
@@ -706,6 +735,11 @@ payload, which is 1.27 bytes per 93.75 MHz core cycle, or one 16-byte cipher
 block every 12.6 core cycles. The 32-bit byte paths can move 4 bytes a
 cycle, so only the cipher works near its limit.
 
+A tagged segment takes 4 byte times more, 1,542 in all, so a port with
+every connection tagged carries 125 MB/s x 1,460 / 1,542 = 118.35 MB/s of
+payload, one cipher block every 12.7 core cycles. The segmenter writes one
+more header word per frame, well inside its 4 bytes a cycle.
+
 Cipher
 ~~~~~~
 
@@ -729,7 +763,15 @@ Cipher blocks (with E(K, J0))      261           8,213
 Cipher cycles at 10.5 per block    2,741         86,237
 Run overhead (context, key, tag)   about 110     about 110
 Cipher load                        86 %          83 %
+Wire byte times, tagged            4,424         138,710
+Core cycles available, tagged      3,318         104,033
+Cipher load, tagged                86 %          83 %
 =================================  ============  =============
+
+Tags lower the cipher's load slightly (85.9 % against 86.2 % with 4 KB
+reads, 83.0 % against 83.2 % with 128 KB), because the wire gives more
+cycles for the same records. The context store's traffic and word count do
+not change, because words 4 and 6 are already read for every run.
 
 Host bus
 ~~~~~~~~

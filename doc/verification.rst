@@ -41,8 +41,12 @@ Setup
 ``port P mac=HEX12``
   writes PORT_MAC of port P.
 
-``conn C port=P key=HEX32 iv=HEX24 dmac=HEX12 sip=A.B.C.D dip=A.B.C.D sport=N dport=N mss=N maxrec=N hdgst=0|1 ddgst=0|1``
-  writes words 0 to 6 of connection C, in that order.
+``conn C port=P key=HEX32 iv=HEX24 dmac=HEX12 sip=A.B.C.D dip=A.B.C.D sport=N dport=N mss=N maxrec=N hdgst=0|1 ddgst=0|1 [tag=0|1] [vid=N] [pcp=N] [dei=0|1] [dscp=N] [ecn=N]``
+  writes words 0 to 6 of connection C, in that order. The 802.1Q and DSCP
+  fields default to 0. Word 4 bits 15:0 get ``pcp << 13 | dei << 12 | vid``
+  and word 6 gets ``tag`` in bit 23, ``dscp`` in bits 31:26 and ``ecn`` in
+  bits 25:24, so a case can write a tag control word with the tag absent,
+  or ECN bits that the image must ignore.
 
 ``cfg C word=W data=HEX16``
   writes one context word, for refused-write tests.
@@ -72,9 +76,11 @@ Descriptors
   produced it earlier in the case. ``tcp`` and ``gen`` default to the
   record's own values and the range to the whole record.
 
-``raw C bytes=N [seed=S]``
+``raw C bytes=N [seed=S] [tci=HEX4] [tpid=HEX4]``
   sends a frame to the broadcast address with EtherType 0x88B5 and seeded
-  payload, on C's port.
+  payload, on C's port. With ``tci`` the frame carries ``tpid`` (0x8100
+  unless given) and the TCI at bytes 12 to 15, ahead of the EtherType. The
+  frame is cut to ``bytes``.
 
 ``desc C kind=N [bytes=N] [flush] [d0=HEX16] [d1=HEX16] [d2=HEX16]``
   sends a descriptor field by field, for malformed ones.
@@ -88,8 +94,9 @@ Events and control
 ``drain``
   the host waits until every descriptor sent so far has its completion.
 
-``rx P bytes=N [seed=S] [badfcs]``
-  the PHY of port P sends a frame of N bytes, FCS included.
+``rx P bytes=N [seed=S] [badfcs] [tci=HEX4]``
+  the PHY of port P sends a frame of N bytes, FCS included. With ``tci`` the
+  frame carries TPID 0x8100 and the TCI at bytes 12 to 15.
 
 ``event NAME [args]``
   a testbench event: ``host_reset``, ``core_reset``, ``tx_reset P``,
