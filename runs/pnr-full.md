@@ -595,9 +595,25 @@ the port's half of the die.
 legend and the two side regions outlined. The bitstream of seed 1 packed
 (1,899,042 bytes).
 
-## Not checked in these runs
+## Not checked in run K and the runs after it
 
-Hold time (nextpnr-ecp5 printed no hold analysis), the routed crossing
-delays of run A, and timing of the commits after 914acae (tx MAC padding
-flag, port-up register, acknowledgment queue, context reload). The crossing
-report ran on runs B and D.
+Every run from K on checked the five clocks' setup with nextpnr's timing
+model, hold within each clock net (nextpnr) and across nets (the SDF hold
+check), and every listed crossing's routed delay. These were not checked:
+
+- Clock tree skew. Every clock pin in the routed SDF hangs off a DCCA output
+  with zero delay, and nextpnr takes its global network as ideal, so neither
+  the setup figures nor the hold check holds any skew between two
+  flip-flops of one clock. The interface budgets bound the primary clock's
+  skew at the I/O cells as an open term (specification, Interface timing).
+- Pads. The path from a pin to its I/O register, and from an output
+  register to its pin, has no delay in the SDF, so the I/O timing is the
+  specification's arithmetic and not a routed figure.
+- Corners and jitter. nextpnr-ecp5 has one timing model for speed grade 8,
+  with no voltage or temperature corners, and the setup figures leave no
+  room for PLL output jitter or the SoC's clock jitter.
+- Timed simulation. The netlist smoke run (`make gate-smoke`) uses the
+  synthesized netlist with zero delays; no simulation used the routed SDF.
+- Seeds beyond the four of each run, and any placer other than
+  `--placer static`.
+- Power, IR drop and signal integrity at the pins.
