@@ -303,3 +303,17 @@ each connection it finds the first record reported abandoned, and the
 stream may stop at that record's first byte but no earlier, so the PDUs
 from there on may be missing. An abandoned record that arrives with a valid
 tag fails the case, unless the case posted a RETX of it.
+
+The receiver model keeps one stream per port, VLAN and 4-tuple, and counts
+untagged frames as a VLAN of their own, because connections on two VLANs of
+one port may share a 4-tuple. A segment must carry the TCI and the TOS byte
+(DSCP << 2, ECN bits zero) of the connection whose stream it joins, so a
+frame with another connection's tag or TOS byte fails the case. The tag is
+stripped before reassembly. Frames to the broadcast address are taken as
+raw frames, and each must equal a ``raw`` line of its port, apart from the
+source MAC, in the order of the lines. A line refused with BAD_LENGTH or
+RAW_UNTAGGED has no frame and fails its connection, and so does a racing
+write whose applied value fails the run-start check, so the case marks the
+later PDUs of that connection ``deliver=0``. A ``raw`` line whose frame
+never arrives is not reported, because a drop or a failed connection can
+keep it off the wire.

@@ -245,8 +245,11 @@ def ipv4(text):
         raise CaseError(f"bad IPv4 address {text!r}") from None
 
 
-def optional(named, key, mask):
-    return parse_number(named.get(key, "0")) & mask
+def optional(named, key, largest):
+    value = parse_number(named.get(key, "0"))
+    if not 0 <= value <= largest:
+        raise CaseError(f"{key}={value} outside 0 to {largest}")
+    return value
 
 
 def config_words(named):

@@ -318,6 +318,20 @@ def test_case_keys_fill_words_4_and_6(tmp_path):
     assert untagged.vlan is None and untagged.words[6] & 0xFFFFFFFF == 1 << 26
 
 
+@pytest.mark.parametrize("field", ["vid=4096", "pcp=8", "dei=2", "tag=2", "dscp=64", "ecn=4"])
+def test_case_key_outside_its_field_is_unparsed(tmp_path, capsys, field):
+    status, out = receive(tmp_path, capsys, [TAGGED], frames_of(TAGGED))
+    assert status == 0, out
+    case = tmp_path / "tags.case"
+    key = field.split("=")[0]
+    lines = case.read_text().splitlines()
+    fields = [item for item in lines[1].split() if not item.startswith(key + "=")]
+    lines[1] = " ".join(fields + [field])
+    case.write_text("\n".join(lines) + "\n")
+    assert main([str(case), str(tmp_path / "tags.cap")]) == 2
+    assert f"{field} outside 0 to" in capsys.readouterr().err
+
+
 def test_vid_4095_is_refused(tmp_path, capsys):
     refused = connection(1, 0x40, vid=0xFFF, deliver=False)
     status, out = receive(tmp_path, capsys, [refused], [])
