@@ -516,11 +516,17 @@ class CaseReader:
         frame = BROADCAST + bytes(6) + header
         frame = (frame + seeded_bytes(seed, max(0, count - len(frame))))[:count]
 
-        # BAD_LENGTH and RAW_UNTAGGED keep the frame off the wire and fail the connection
+        # Every refused line leaves no frame. BAD_LENGTH and RAW_UNTAGGED also fail an open
+        # connection, and WRONG_PORT, NOT_OPEN and CONN_FAILED leave it as it is.
+        connection, bound = self.target(number, named)
+        incarnation = connection.current
+        if not bound:
+            return
         if not MIN_RAW <= count <= MAX_RAW or count > MAX_UNTAGGED and frame[12:14] != TPID:
-            connection, bound = self.target(number, named)
-            if bound and connection.current is not None:
-                self.fail(connection.current)
+            if incarnation is not None:
+                self.fail(incarnation)
+            return
+        if incarnation is None or incarnation.failed:
             return
         self.case.raw_frames[port].append(frame + bytes(max(0, MIN_FRAME - count)))
 

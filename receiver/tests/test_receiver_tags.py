@@ -400,3 +400,19 @@ def test_refused_raw_frame_fails_its_connection(tmp_path, capsys, line, frame):
     assert status == 1 and "was never submitted" in out
     status, out = receive(tmp_path, capsys, [conn], [frame], line)
     assert status == 1 and ("matches no RAW line" in out or "outside 64 to" in out)
+
+
+@pytest.mark.parametrize("lines", [
+    "close 1\nraw 1 bytes=60 seed=5",
+    "raw 1 bytes=1515 seed=6\nraw 1 bytes=60 seed=5",
+    "raw 1 bytes=60 seed=5 port=1",
+], ids=["closed", "failed", "wrong-port"])
+def test_raw_line_of_a_refused_descriptor_has_no_frame(tmp_path, capsys, lines):
+    conn = connection(1, 0x40, deliver=False)
+    status, out = receive(tmp_path, capsys, [conn], [], lines)
+    assert status == 0, out
+
+    status, out = receive(tmp_path, capsys, [conn], [raw_frame(60, 5)], lines)
+    assert status == 1 and "matches no RAW line" in out
+    status, out = receive(tmp_path, capsys, [conn], [raw_frame(60, 5)], "raw 1 bytes=60 seed=5")
+    assert status == 0, out
