@@ -256,8 +256,6 @@ def config_words(named):
     require(named, ["port", "key", "iv", "dmac", "sip", "dip", "sport", "dport", "mss",
                     "maxrec", "hdgst", "ddgst"])
     key = parse_hex(named["key"], 16)
-    tci = optional(named, "pcp", 0x7) << 13 | optional(named, "dei", 1) << 12 \
-        | optional(named, "vid", 0xFFF)
     iv = parse_hex(named["iv"], 12)
     word3 = (int.from_bytes(iv[8:], "big") << 32
              | (parse_number(named["port"]) & 0x3) << 30
@@ -265,6 +263,8 @@ def config_words(named):
              | (parse_number(named["ddgst"]) & 1) << 28
              | (parse_number(named["maxrec"]) & 0x7FFF) << 13
              | (parse_number(named["mss"]) & 0x7FF))
+    tci = optional(named, "pcp", 0x7) << 13 | optional(named, "dei", 1) << 12 \
+        | optional(named, "vid", 0xFFF)
     return [
         int.from_bytes(key[:8], "big"),
         int.from_bytes(key[8:], "big"),
