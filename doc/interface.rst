@@ -397,7 +397,9 @@ Address     Name            Access  Contents
                                     [8] reboot through PROGRAMN,
                                     [9] scrubber enable
 0x000005    CFG_ACCEPTED    RO      [15:0] configuration writes accepted
-0x000006    ECC_COUNT       RO      [63:32] uncorrectable, [31:0] corrected
+0x000006    ECC_COUNT       RO      [63:32] uncorrectable, [31:0]
+                                    corrected, both found by the
+                                    scrubber (see below)
 0x000007    ECC_INJECT      WO      [63:56] first bit, [55:48] second bit
                                     (0xFF for none), [13:4] connection,
                                     [3:0] word. Flips stored bits, for test.
@@ -414,6 +416,9 @@ Address     Name            Access  Contents
                                     the frame.
 0x000022+s  MDIO_STATUS     RO      side s: [17] no answer, [16] busy,
                                     [15:0] read data
+0x000024    POLL_LOSSES     RO      [8p+7:8p] link losses of port p
+                                    from missed polls, modulo 256 (see
+                                    `Link polling`_)
 0x000030    FLASH_COMMAND   RW      [7:0] SPI opcode, [16:8] length in
                                     bytes, [24] start (reads as zero)
 0x000031    FLASH_ADDRESS   RW      [23:0] byte address
@@ -429,13 +434,33 @@ The port MAC registers are written only while the port has no run in
 flight, which holds after a drop or before the first OPEN of any connection
 bound to it. Their value crosses to the core domain by a handshake.
 
-``DRAIN_TIMEOUTS`` and ``ECC_INJECTED`` count from the board reset or the
-last loss of PLL lock and keep their values through every other reset. A
-drain time-out also sets its port's bit in ``IRQ_CAUSE``, which an SoC
+``DRAIN_TIMEOUTS``, ``ECC_INJECTED`` and ``POLL_LOSSES`` count from the
+board reset or the last loss of PLL lock and keep their values through every
+other reset, the management reset included. A host may reset the management
+block to recover from a PHY that stopped answering, and it should still see
+afterwards which ports lost their link to that silence, so ``POLL_LOSSES``
+is kept like ``DRAIN_TIMEOUTS`` and not cleared with the missed-poll counts.
+A drain time-out also sets its port's bit in ``IRQ_CAUSE``, which an SoC
 reset clears. After a time-out the port's outstanding descriptors get no
 completion (specification, Drain time-out). ``ECC_INJECTED`` counts an
 injection when its write reaches the store, so an injection that a reset
 discarded never counts, and none counts twice.
+
+``ECC_COUNT`` counts what the scrubber finds in the context array, so the
+figure depends on the errors stored and not on how often a connection is
+used. When the scrubber reads a word with a single-bit error, it writes the
+corrected word back and counts one in bits 31:0. The error is then gone, so
+each one counts exactly once. When it reads a word with a double-bit error,
+it leaves the word as it is and counts one in bits 63:32, and it counts that
+word again at every later visit. Reads by the ports and by the
+configuration path correct a single-bit error on the fly, and a double-bit
+error fails the connection with ECC_ERROR, but neither counts. An error in a
+word that is written again before the scrubber reaches it disappears without
+a count, and so does every error while the scrubber is disabled. Both
+fields saturate at 2^32 - 1 and restart at zero with the context store (SoC
+reset, core reset, board reset or PLL lock). ``IRQ_CAUSE`` bit 1 is set when
+the uncorrectable field changes. The order and pace of the scrubber's visits
+are in the specification (Context store).
 
 Context space
 ~~~~~~~~~~~~~
@@ -582,17 +607,52 @@ The link status bit (bit 2) latches low (IEEE 802.3, Clause 22,
 22.2.4.2.13 Link Status): it reads zero when the link has failed at any
 time since the last read, and a read sets it again if the link is up. We
 read it once per poll and take it as it is, so a flap between two polls
-still counts as a link loss for one poll period. A read with no answer
-leaves the last value in place, because a PHY that does not answer tells us
-nothing about the link, and the receive clock monitor covers a dead PHY.
-After a management reset the polled value is up, and polling starts once
-the PHY reset has been released.
+still counts as a link loss for one poll period.
+
+A poll is answered when the PHY pulls the second turnaround bit low, and a
+poll without that zero is a missed poll. The image keeps a count of missed
+polls in a row for each PHY. One or two missed polls leave the polled link
+status as it was, and the third in a row sets it to down. An answered poll
+clears the count and sets the polled status to the link status bit it read,
+so a PHY that answers again brings its link back with the first poll that
+reads the bit as one. We need the count because a PHY that has lost its
+management interface can keep its receive clock running, and the receive
+clock monitor would then never see it. Host reads of a PHY that go
+unanswered report no answer in ``MDIO_STATUS`` and do not count as missed
+polls.
+
+The third missed poll in a row counts one in the port's field of
+``POLL_LOSSES`` when the polled status was up until then, whatever the
+``phy_int_n`` pin shows. The polls that follow do not count, and neither
+does a silence that begins after an answered poll has read the link status
+bit as zero, because the polled status is down already. So each count is one
+loss of the polled link, and the port drop that follows is the same as for
+any other link loss. For example, a PHY that stops answering for 1 ms,
+answers for 1 ms with its link up and then falls silent for another 1 ms
+adds two to its port's field.
+
+Reads of one PHY start 76 to 180 us apart, because a round starts every
+128 us and a read starts at most 52 us into its round. The turnaround bit is
+sampled 18.8 us after a read starts and the read ends 7.2 us later. So a
+silence that covers fewer than three turnaround bits never changes the
+link, which holds for every silence shorter than 152 us, and every silence
+longer than 540 us covers three. The third missed read ends at most
+3 x 180 + 26 - 18.8 = 547.2 us after the turnaround bit of the last answered
+read, and the port's link falls and its drop cause is raised two management
+cycles later. The quickest case, a silence that starts just before a
+turnaround bit, takes the link down 2 x 76 + 7.2 = 159.2 us later. The 26 us
+of idle bus after a management reset (see `MDIO`_) can add to the gap that
+spans it.
+
+After a management reset every polled value is up, every count of missed
+polls is zero, and polling starts once the PHY reset has been released.
 
 A port's link, reported in ``STATUS`` bits 15:12 and used as a port-drop
-cause, is up only while both of these hold:
+cause, is up only while all of these hold:
 
-* its ``phy_int_n`` pin is high, and
-* the last answered poll of its PHY read the link status bit as one.
+* its ``phy_int_n`` pin is high,
+* the last answered poll of its PHY read the link status bit as one, and
+* its PHY has not missed three polls in a row since that poll.
 
 Flash
 -----
@@ -642,8 +702,26 @@ word of program data, up to 32 words. Byte ``i`` of a page program is byte
 ``i % 8`` of word ``i / 8``, and byte 0 of a word is bits 63:56. A word
 written while busy, or beyond the 32nd, is dropped. ``FLASH_STATUS`` bits
 13:8 count the queued words, and a start empties the queue whatever the
-command. A management reset empties it too, and the count returns to zero
-within a few host cycles. A word written during that reset is dropped.
+command.
+
+A management reset empties the queue too. The host side learns of it when
+the queue closes for its reset, within 8 host cycles (64 ns) of the reset's
+assertion, and clears the count then. A word written before that is taken
+and counted and is lost with the queue. A word written after it, until the
+queue has reopened, is dropped and not counted. A start written before the
+count has cleared carries the old count, and a start still on its way to the
+management side when the reset comes needs words that the reset has
+emptied. Neither of them waits for its words. Before it selects the flash,
+the controller waits at most 32 management cycles (640 ns) for the first
+word of a page program, and for each word that it must discard after
+refusing a command. A page program whose first word does not come completes
+with the aborted bit set, and CSN stays high throughout. A refused command
+whose words do not come reports the aborted bit beside the invalid or
+protected bit. Commands that need no words run as usual. The wait is long
+enough because every word of a command is queued before its start. A word
+reaches the controller at most 2 host cycles and 5 management cycles after
+its write, and the start behind it needs at least 2 host cycles and 4
+management cycles to reach the controller.
 
 A read command fills bytes 0 to ``length - 1`` of the ``FLASH_DATA`` read
 value, byte 0 in bits 63:56, and clears the rest. The value stays until the
@@ -658,10 +736,13 @@ command has left the flash, or at once when it is refused.
 The aborted bit is set when a command is cut short. A management reset
 raises CSN at once and then reports an aborted result, which clears busy if
 the cut command was the host's last one. A start still on its way to the
-management domain is not cut, and it runs after the reset. An SoC reset
-clears busy and the word queue, and a page program already running stops
-with CSN high at its next word, so the flash programs only the bytes it has
-received. Any other command that the SoC reset finds on its way or running
+management domain is not cut, and it runs after the reset, except that a
+page program finds its words gone and completes aborted as described above.
+An SoC reset clears busy and the word queue, and a page program already
+running stops with CSN high at its next word, so the flash programs only the
+bytes it has received. A page program that reaches the controller after the
+queue has closed finds no words and ends aborted without selecting the
+flash. Any other command that the SoC reset finds on its way or running
 still runs, exactly once, and its result is ignored. A start written after
 the SoC reset waits for it, with busy set from the write.
 
@@ -765,8 +846,9 @@ read until their write has been issued (8 core cycles).
      - ``cx_scrub_race``
    * - Port read and the scrubber on one word with a single-bit error
      - The read returns the corrected word either way. Only the scrubber
-       writes the correction back, and every read that found the error
-       counts once in ECC_COUNT.
+       writes the correction back, and only that write-back counts in
+       ECC_COUNT, once. If the port writes the word before the scrubber
+       reads it, the error is gone and nothing counts.
      - ``cx_scrub_race``, ``smoke_ecc`` (data only, ECC_COUNT is not read)
    * - Error injection and a port or configuration write of one word
      - Served one after the other. The injection flips the bits of the word
@@ -948,6 +1030,12 @@ MDIO, flash and reboot
        command waits behind at most the two frames of one poll round
        (52 us), apart from the idle time after a management reset.
      - ``smoke_mdio_registers``, ``smoke_reset_mgmt_first``
+   * - Link poll of a PHY that does not answer
+     - A missed poll. The third in a row takes the port's link down, counts
+       once in POLL_LOSSES if the polled link was up, and starts a drop. A
+       host read of that PHY in between reports no answer and changes
+       neither the link nor the count.
+     - none
    * - MDIO_COMMAND write while the side is busy
      - The register takes the value and nothing starts. Busy and the result
        belong to the earlier command.
@@ -975,10 +1063,12 @@ MDIO, flash and reboot
      - CSN rises at once and an aborted result clears busy. A command not
        yet taken by the management side runs once after the release.
        Program words queued across the reset are lost, and the word count
-       in ``FLASH_STATUS`` returns to zero with them. A command started in
-       the few host cycles before the count has cleared can still wait for
-       the lost words, until an SoC reset.
-     - ``smoke_handshake_flash``, ``smoke_flash_words_mgmt_reset``
+       in ``FLASH_STATUS`` returns to zero with them. A page program started
+       before the count has cleared, or still on its way at the reset,
+       completes aborted within 640 ns of reaching the controller, with CSN
+       high throughout (see `Commands`_).
+     - ``smoke_handshake_flash``, ``smoke_flash_words_mgmt_reset``; none
+       for a start before the count has cleared
    * - Flash command and an SoC reset
      - Busy and the word queue clear at once. A page program stops with CSN
        high at its next word, so the flash programs only the bytes it has

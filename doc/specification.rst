@@ -329,6 +329,29 @@ A read corrects a single-bit error on the fly. Only the scrubber writes a
 correction back, as one read-correct-write that grants nothing else until
 its write is done. A double-bit error fails the connection with ECC_ERROR.
 
+The scrubber runs while it is enabled by CONTROL bit 9. Every write of
+CONTROL sets the enable to its bit 9, and an SoC reset clears it. It visits
+words 0 to 10 of connection 0, then those of connection 1 and so on, and
+starts over at connection 0 after connection 1,023. A visit is due every 64
+core cycles (0.683 us) while the enable is set, the first one as soon as the
+enable arrives after a store reset, so a pass over the store takes 720,896
+core cycles (7.69 ms). A visit waits for a grant already chosen, a locked
+step in progress and any waiting injection, and one that waits longer than
+64 cycles absorbs the next, so under load the scrubber can only fall behind
+that pace. A store reset (SoC or core reset) sends it back to connection 0
+word 0, and while disabled it keeps its place.
+
+ECC_COUNT counts only what the scrubber finds (interface document,
+Registers). The ports and the configuration path do not count, because how
+often they load a word depends on the traffic and not on the errors stored.
+A case can therefore predict the count from the errors it injects and the
+scrubber's visits. For example, a case that injects a single-bit error into
+word 10 of connection 3 and another into word 2 of connection 0, and then
+enables the scrubber for the first time since a store reset, reads 2 in bits
+31:0 once 44 visits (about 30 us) have passed, provided that nothing writes
+either word in between. A double-bit error in one of those words would count
+one in bits 63:32 instead, and once more on every pass.
+
 A configuration write is served as a locked read-check-write of word 9. It
 is applied only while the connection is closed and only to words 0 to 6,
 else it is refused. Every finished configuration write counts, refused ones
@@ -340,13 +363,14 @@ Resets and port drop
 
 A port drop resets one port's core pipeline, segment buffer, TX MAC and
 receive side. The management domain starts it on loss of the port's receive
-clock (no edge for 2 us), on link loss from the PHY's interrupt, or on the
-CONTROL register's drop bit. The host side first refuses the port's bursts
-from the next burst header on, so no beat enters a queue whose reader is in
-reset, and only then does the reset reach the port. The in-flight run is
-abandoned, with the same cut as a burst mismatch at the first byte not yet
-committed to the segment buffer. Every queued descriptor is completed with
-PORT_DOWN, and each open connection named by the abandoned run or a queued
+clock (no edge for 2 us), on link loss (the PHY's interrupt pin, its polled
+link status bit, or three MDIO polls in a row that the PHY did not answer),
+or on the CONTROL register's drop bit. The host side first refuses the
+port's bursts from the next burst header on, so no beat enters a queue whose
+reader is in reset, and only then does the reset reach the port. The
+in-flight run is abandoned, with the same cut as a burst mismatch at the
+first byte not yet committed to the segment buffer. Every queued descriptor
+is completed with PORT_DOWN, and each open connection named by the abandoned run or a queued
 data descriptor moves to the port-down state. A record completion is sent
 for every committed record, abandoned ones included, so the host knows which
 sequence numbers and TCP bytes were used. It resumes each connection with
@@ -420,7 +444,8 @@ tx (port p)   port p dropped
 rx (port p)   receive side of port p cleared, frames in flight lost,
               transmit side untouched
 mgmt          MDIO and flash controllers idle, a command in progress cut
-              short, monitors restart, no port dropped by the reset itself
+              short, monitors and counts of missed polls restart, no port
+              dropped by the reset itself, ``POLL_LOSSES`` kept
 PLL lock      every domain reset at once without a drop, because the core
               clock may have stopped. Queued descriptors and records in
               flight are lost without completions, the context store
@@ -558,14 +583,36 @@ MDIO result x2         result              mgmt: a result in the handshake is   
                                            replaced by the reset's no-answer result
 flash command          command             SoC: a command in the handshake runs once,   mgmt: a command not yet taken runs once
 (host to mgmt)                             and its result is ignored                    after the release. A command the reset cut
-                                                                                        reports aborted, and runs no more
+                                                                                        reports aborted, and runs no more. A page
+                                                                                        program whose words the reset emptied
+                                                                                        reports aborted without selecting the flash
+flash program words    queue (FIFO)        SoC: the queue and its count clear. A        mgmt: the queue empties. Words written until
+(host to mgmt)                             page program running stops at its next       the host sees it close are counted and lost,
+                                           word. One that reaches the controller        later ones are dropped until it reopens. A
+                                           later finds no words and ends aborted        start with the old count reports aborted
 flash result           result              mgmt: a result in the handshake is           SoC: it is delivered after the release and
 (mgmt to host)                             delivered. One not yet handed over is        ignored
                                            replaced by the reset's aborted result
+poll losses x4         level (toggle)      mgmt: the toggle keeps its level through     SoC: the count and its synchronizer keep
+(mgmt to host)                             the reset, so no loss is added or lost       running, and a loss during the reset counts
 =====================  ==================  ===========================================  ===========================================
 
-For example, an SoC reset that comes while an MDIO read is in the
-handshake clears busy at once. The read still runs on the bus. If the host
+The flash program words and the poll losses do not cross in a handshake
+cell. The words go through a FIFO with the reset handshake of every FIFO,
+and each loss of a port's polled link flips a toggle that passes a two-flop
+synchronizer. They are in the table because a command and a count depend on
+them.
+
+For example, a page program whose 32 words are queued can be started in the
+few host cycles after a management reset asserts, before ``FLASH_STATUS``
+shows the count back at zero. The start carries a count of 32, the reset has
+emptied the queue, and busy is set. The command reaches the controller after
+the release, waits 640 ns for a word that never comes and completes with
+the aborted bit, which clears busy. The flash sees no command, and the host
+queues the words again and repeats the start.
+
+An SoC reset that comes while an MDIO read is in the handshake clears busy
+at once. The read still runs on the bus. If the host
 writes a new command right after the release, that command waits until
 the read's frame has ended, and the read's result, which comes back first,
 carries the old tag and is dropped. ``MDIO_STATUS`` then shows only the new
@@ -583,10 +630,13 @@ Management and boot
 
 The management domain runs MDIO at 2.5 MHz on one bus per side, watches each
 port's receive clock and link, sequences the resets and runs the flash
-controller. A port's link is up while its PHY interrupt pin is high and the
-last MDIO poll of its PHY found the link status bit set, and a loss of
-either drops the port. The interface document gives the PHY addresses, the
-frame timing and the poll period.
+controller. A port's link is up while its PHY interrupt pin is high, the
+last answered MDIO poll of its PHY found the link status bit set and the PHY
+has not missed three polls in a row since, and a loss of any of them drops
+the port. A PHY that stops answering MDIO therefore takes its port down
+within 548 us, even when its receive clock keeps running, and each such loss
+counts in ``POLL_LOSSES``. The interface document gives the PHY addresses,
+the frame timing, the poll period and the bounds of that delay.
 
 The configuration flash is 16 MB (128 Mbit) with 24-bit addresses and holds
 three regions.
