@@ -157,8 +157,23 @@ in the RAM and the register, and a beat never meets both full.
 
 The image sends a credit update for a port whenever its counts have moved
 since the last update it sent, with at most one update per port queued at a
-time. After ``host_rst_n`` is released every port sends an update with zero
-counts, and ``hb_ready`` rises after the last of them.
+time. An update carries the port's counts as they stand in the cycle in which
+its header beat is sent.
+
+Around a reset of the bus interface (``host_rst_n``, the board reset or a
+loss of PLL lock) the updates wait for ``hb_ready``. The image resets the
+queues of every port and raises ``hb_ready`` once all of them are open again.
+From the fourth host cycle of the reset (after ``host_rst_n`` goes low, for
+an SoC reset) until ``hb_ready`` is high, it begins no credit update, because
+the counts of that time belong to queues that are about to be emptied. After
+the rise every port requests the bus for one update at once, without the wait
+for small movements, and that first update carries the port's current counts.
+They restarted at zero with the reset, so they are zero unless the image has
+already taken a descriptor or beat that the host sent after the rise. The
+host has its full credits from the first cycle in which it sees ``hb_ready``
+high and need not wait for these updates. For example, a host that sends four
+descriptors to port 0 right after the rise may get a first update of port 0
+with any descriptor count from 0 to 4, and never one from before the reset.
 
 A port drop shows on the bus as two updates with zero counts. The first is
 the drop report. It is sent once the port has completed every queued
@@ -324,7 +339,8 @@ Credit update (type 0xA)
 
 The header names the port. The payload beat holds, in [63:48], the
 descriptors taken from the queue and, in [47:32], the staging beats taken,
-both modulo 2^16.
+both modulo 2^16. When updates are sent, around resets and port drops
+included, is given under `Credits`_.
 
 Received frame (type 0x8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

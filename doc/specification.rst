@@ -404,7 +404,12 @@ sends it again with RETX.
 
 An SoC reset (``host_rst_n``) clears the bus interface and register file,
 and drops all four ports as above, because a half-received burst in a staging
-FIFO would otherwise hand later plaintext to the wrong descriptor.
+FIFO would otherwise hand later plaintext to the wrong descriptor. The image
+keeps ``hb_ready`` low and sends no credit update until the queues of every
+port have been drained, reset and opened again. Only then does ``hb_ready``
+rise, and after it each port sends one credit update with its current
+counts, so the host never sees a count of a queue from before the reset
+(interface document, Credits).
 
 No port accepts a transfer while the logic behind it is in reset. The
 table gives what a reset of each clock domain alone does.
@@ -413,8 +418,9 @@ table gives what a reset of each clock domain alone does.
 Domain reset  Effect
 ============  ==============================================================
 host          bus interface and register file cleared, all ports dropped,
-              credits restart at zero, ``hb_ready`` raised after the
-              credit updates, no port-up command needed
+              credits restart at zero, no credit update until ``hb_ready``
+              has risen and then one per port with its current counts, no
+              port-up command needed
 core          every port dropped, context store contents kept
 tx (port p)   port p dropped
 rx (port p)   receive side of port p cleared, frames in flight lost,
