@@ -145,16 +145,19 @@ last payload ends with the run. Segment boundaries are independent of record
 boundaries, so a record, its header or its tag may straddle segments.
 
 Each segment is sent in one Ethernet II frame with a 20-byte IPv4 header and
-a 20-byte TCP header, no options and no VLAN tag.
+a 20-byte TCP header without options. When the connection's tag present bit
+is set (word 6 bit 23), an 802.1Q tag follows the source MAC, so the headers
+take 58 bytes instead of 54.
 
 =========================  ================================================
 Field                      Value
 =========================  ================================================
 Destination MAC            word 4
 Source MAC                 PORT_MAC register of the port
+TPID, TCI (tagged only)    0x8100, word 4 bits 15:0
 EtherType                  0x0800
 IPv4 version, IHL          0x45
-DSCP, ECN                  0
+DSCP, ECN                  word 6 bits 31:26, and 0 (Not-ECT)
 Total length               40 + payload
 Identification             0
 Flags, fragment offset     0x4000 (don't fragment)
@@ -175,7 +178,22 @@ Urgent pointer             0
 =========================  ================================================
 
 A frame shorter than 60 bytes is padded with zeros to 60 before the FCS.
-The padding is not counted in the IPv4 total length.
+The padding is not counted in the IPv4 total length. The rule is the same
+for tagged frames, because IEEE 802.3 lets a tagged frame carry 42 bytes of
+client data, so a tagged segment of 1 payload byte leaves as 59 bytes plus
+one of padding. The MSS stays at most 1,460 and the IPv4 packet at most
+1,500 bytes, so a tagged frame is at most 1,522 bytes with its FCS, inside
+a 2,048-byte slot of the segment buffer.
+
+The payload of a tagged frame starts at byte 58 of its slot instead of 54,
+which is the same 2-byte offset within a 32-bit word, so the payload path
+and the checksum byte lanes are those of an untagged frame. Only the
+payload's first slot word and the header's word count depend on the run's
+tag bit. The TOS byte enters the IPv4 header checksum when the segmenter
+takes the run entry, so the header word path gains one word and a select
+bit but no adder. The TCP checksum does not cover the tag or the TOS byte,
+and the FCS covers both. A retransmit reads the same words as the first
+transmission, so it carries the same tag and TOS byte.
 
 Acknowledgments
 ~~~~~~~~~~~~~~~
@@ -240,9 +258,12 @@ builder drops 1,022 beats before them and 840 after.
 Raw frames
 ~~~~~~~~~~
 
-A RAW descriptor's burst is a complete Ethernet frame without FCS. It is sent
-unchanged, padded to 60 bytes if shorter, with its FCS, between the runs
-before and after it.
+A RAW descriptor's burst is a complete Ethernet frame without FCS, 14 to
+1,518 bytes, with or without an 802.1Q tag. It is sent unchanged, padded to
+60 bytes if shorter, with its FCS, between the runs before and after it. A
+frame longer than 1,514 bytes must carry TPID 0x8100 at bytes 12 and 13. One
+that doesn't is refused like a burst that disagrees with its descriptor
+(`Burst mismatch`_), with RAW_UNTAGGED, and none of it reaches the wire.
 
 Open, close and resume
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +281,15 @@ RESUME       port down           state open, PDU state from the descriptor,
                                  generation kept
 ===========  ==================  ==============================================
 
-OPEN also checks that M is 1 to 16,384 and MSS 1 to 1,460 (BAD_CONFIG). The
+OPEN also checks that M is 1 to 16,384 and MSS 1 to 1,460 (BAD_CONFIG),
+and that a present 802.1Q tag does not carry VID 0xFFF (BAD_VLAN). The
+same checks run again on the words loaded at every run start, data run or
+RETX, after the ECC check. A configuration write that raced an OPEN can be
+applied after the OPEN read its words and before its write-back, while the
+connection is still closed, and only the run-start check sees it. A
+failing run-start check is handled like an uncorrectable error in the run's
+words: the descriptor gets BAD_CONFIG or BAD_VLAN, the connection fails
+with that code, and nothing of the run is sent. The
 host writes a connection's configuration, key included, only while it is
 closed, and re-keys by draining, closing, writing the new key and opening at
 sequence 0.
@@ -329,6 +358,29 @@ A read corrects a single-bit error on the fly. Only the scrubber writes a
 correction back, as one read-correct-write that grants nothing else until
 its write is done. A double-bit error fails the connection with ECC_ERROR.
 
+The scrubber runs while it is enabled by CONTROL bit 9. Every write of
+CONTROL sets the enable to its bit 9, and an SoC reset clears it. It visits
+words 0 to 10 of connection 0, then those of connection 1 and so on, and
+starts over at connection 0 after connection 1,023. A visit is due every 64
+core cycles (0.683 us) while the enable is set, the first one as soon as the
+enable arrives after a store reset, so a pass over the store takes 720,896
+core cycles (7.69 ms). A visit waits for a grant already chosen, a locked
+step in progress and any waiting injection, and one that waits longer than
+64 cycles absorbs the next, so under load the scrubber can only fall behind
+that pace. A store reset (SoC or core reset) sends it back to connection 0
+word 0, and while disabled it keeps its place.
+
+ECC_COUNT counts only what the scrubber finds (interface document,
+Registers). The ports and the configuration path do not count, because how
+often they load a word depends on the traffic and not on the errors stored.
+A case can therefore predict the count from the errors it injects and the
+scrubber's visits. For example, a case that injects a single-bit error into
+word 10 of connection 3 and another into word 2 of connection 0, and then
+enables the scrubber for the first time since a store reset, reads 2 in bits
+31:0 once 44 visits (about 30 us) have passed, provided that nothing writes
+either word in between. A double-bit error in one of those words would count
+one in bits 63:32 instead, and once more on every pass.
+
 A configuration write is served as a locked read-check-write of word 9. It
 is applied only while the connection is closed and only to words 0 to 6,
 else it is refused. Every finished configuration write counts, refused ones
@@ -340,13 +392,14 @@ Resets and port drop
 
 A port drop resets one port's core pipeline, segment buffer, TX MAC and
 receive side. The management domain starts it on loss of the port's receive
-clock (no edge for 2 us), on link loss from the PHY's interrupt, or on the
-CONTROL register's drop bit. The host side first refuses the port's bursts
-from the next burst header on, so no beat enters a queue whose reader is in
-reset, and only then does the reset reach the port. The in-flight run is
-abandoned, with the same cut as a burst mismatch at the first byte not yet
-committed to the segment buffer. Every queued descriptor is completed with
-PORT_DOWN, and each open connection named by the abandoned run or a queued
+clock (no edge for 2 us), on link loss (the PHY's interrupt pin, its polled
+link status bit, or three MDIO polls in a row that the PHY did not answer),
+or on the CONTROL register's drop bit. The host side first refuses the
+port's bursts from the next burst header on, so no beat enters a queue whose
+reader is in reset, and only then does the reset reach the port. The
+in-flight run is abandoned, with the same cut as a burst mismatch at the
+first byte not yet committed to the segment buffer. Every queued descriptor
+is completed with PORT_DOWN, and each open connection named by the abandoned run or a queued
 data descriptor moves to the port-down state. A record completion is sent
 for every committed record, abandoned ones included, so the host knows which
 sequence numbers and TCP bytes were used. It resumes each connection with
@@ -404,7 +457,12 @@ sends it again with RETX.
 
 An SoC reset (``host_rst_n``) clears the bus interface and register file,
 and drops all four ports as above, because a half-received burst in a staging
-FIFO would otherwise hand later plaintext to the wrong descriptor.
+FIFO would otherwise hand later plaintext to the wrong descriptor. The image
+keeps ``hb_ready`` low and sends no credit update until the queues of every
+port have been drained, reset and opened again. Only then does ``hb_ready``
+rise, and after it each port sends one credit update with its current
+counts, so the host never sees a count of a queue from before the reset
+(interface document, Credits).
 
 No port accepts a transfer while the logic behind it is in reset. The
 table gives what a reset of each clock domain alone does.
@@ -413,14 +471,16 @@ table gives what a reset of each clock domain alone does.
 Domain reset  Effect
 ============  ==============================================================
 host          bus interface and register file cleared, all ports dropped,
-              credits restart at zero, ``hb_ready`` raised after the
-              credit updates, no port-up command needed
+              credits restart at zero, no credit update until ``hb_ready``
+              has risen and then one per port with its current counts, no
+              port-up command needed
 core          every port dropped, context store contents kept
 tx (port p)   port p dropped
 rx (port p)   receive side of port p cleared, frames in flight lost,
               transmit side untouched
 mgmt          MDIO and flash controllers idle, a command in progress cut
-              short, monitors restart, no port dropped by the reset itself
+              short, monitors and counts of missed polls restart, no port
+              dropped by the reset itself, ``POLL_LOSSES`` kept
 PLL lock      every domain reset at once without a drop, because the core
               clock may have stopped. Queued descriptors and records in
               flight are lost without completions, the context store
@@ -558,14 +618,36 @@ MDIO result x2         result              mgmt: a result in the handshake is   
                                            replaced by the reset's no-answer result
 flash command          command             SoC: a command in the handshake runs once,   mgmt: a command not yet taken runs once
 (host to mgmt)                             and its result is ignored                    after the release. A command the reset cut
-                                                                                        reports aborted, and runs no more
+                                                                                        reports aborted, and runs no more. A page
+                                                                                        program whose words the reset emptied
+                                                                                        reports aborted without selecting the flash
+flash program words    queue (FIFO)        SoC: the queue and its count clear. A        mgmt: the queue empties. Words written until
+(host to mgmt)                             page program running stops at its next       the host sees it close are counted and lost,
+                                           word. One that reaches the controller        later ones are dropped until it reopens. A
+                                           later finds no words and ends aborted        start with the old count reports aborted
 flash result           result              mgmt: a result in the handshake is           SoC: it is delivered after the release and
 (mgmt to host)                             delivered. One not yet handed over is        ignored
                                            replaced by the reset's aborted result
+poll losses x4         level (toggle)      mgmt: the toggle keeps its level through     SoC: the count and its synchronizer keep
+(mgmt to host)                             the reset, so no loss is added or lost       running, and a loss during the reset counts
 =====================  ==================  ===========================================  ===========================================
 
-For example, an SoC reset that comes while an MDIO read is in the
-handshake clears busy at once. The read still runs on the bus. If the host
+The flash program words and the poll losses do not cross in a handshake
+cell. The words go through a FIFO with the reset handshake of every FIFO,
+and each loss of a port's polled link flips a toggle that passes a two-flop
+synchronizer. They are in the table because a command and a count depend on
+them.
+
+For example, a page program whose 32 words are queued can be started in the
+few host cycles after a management reset asserts, before ``FLASH_STATUS``
+shows the count back at zero. The start carries a count of 32, the reset has
+emptied the queue, and busy is set. The command reaches the controller after
+the release, waits 640 ns for a word that never comes and completes with
+the aborted bit, which clears busy. The flash sees no command, and the host
+queues the words again and repeats the start.
+
+An SoC reset that comes while an MDIO read is in the handshake clears busy
+at once. The read still runs on the bus. If the host
 writes a new command right after the release, that command waits until
 the read's frame has ended, and the read's result, which comes back first,
 carries the old tag and is dropped. ``MDIO_STATUS`` then shows only the new
@@ -583,10 +665,13 @@ Management and boot
 
 The management domain runs MDIO at 2.5 MHz on one bus per side, watches each
 port's receive clock and link, sequences the resets and runs the flash
-controller. A port's link is up while its PHY interrupt pin is high and the
-last MDIO poll of its PHY found the link status bit set, and a loss of
-either drops the port. The interface document gives the PHY addresses, the
-frame timing and the poll period.
+controller. A port's link is up while its PHY interrupt pin is high, the
+last answered MDIO poll of its PHY found the link status bit set and the PHY
+has not missed three polls in a row since, and a loss of any of them drops
+the port. A PHY that stops answering MDIO therefore takes its port down
+within 548 us, even when its receive clock keeps running, and each such loss
+counts in ``POLL_LOSSES``. The interface document gives the PHY addresses,
+the frame timing, the poll period and the bounds of that delay.
 
 The configuration flash is 16 MB (128 Mbit) with 24-bit addresses and holds
 three regions.
@@ -706,6 +791,11 @@ payload, which is 1.27 bytes per 93.75 MHz core cycle, or one 16-byte cipher
 block every 12.6 core cycles. The 32-bit byte paths can move 4 bytes a
 cycle, so only the cipher works near its limit.
 
+A tagged segment takes 4 byte times more, 1,542 in all, so a port with
+every connection tagged carries 125 MB/s x 1,460 / 1,542 = 118.35 MB/s of
+payload, one cipher block every 12.7 core cycles. The segmenter writes one
+more header word per frame, well inside its 4 bytes a cycle.
+
 Cipher
 ~~~~~~
 
@@ -729,7 +819,15 @@ Cipher blocks (with E(K, J0))      261           8,213
 Cipher cycles at 10.5 per block    2,741         86,237
 Run overhead (context, key, tag)   about 110     about 110
 Cipher load                        86 %          83 %
+Wire byte times, tagged            4,424         138,710
+Core cycles available, tagged      3,318         104,033
+Cipher load, tagged                86 %          83 %
 =================================  ============  =============
+
+Tags lower the cipher's load slightly (85.9 % against 86.2 % with 4 KB
+reads, 83.0 % against 83.2 % with 128 KB), because the wire gives more
+cycles for the same records. The context store's traffic and word count do
+not change, because words 4 and 6 are already read for every run.
 
 Host bus
 ~~~~~~~~
