@@ -36,9 +36,10 @@ Module                 Contents
 ``crc.py``             CRC32C with access to the raw register, CRC-32
 ``checksum.py``        one's complement sum and Internet checksum
 ``case.py``            case file parser, seeded plaintext generator
-``context.py``         connection context, words 0 to 6 and port-owned fields
+``context.py``         connection context, words 0 to 6, port-owned fields and
+                       the configuration checks
 ``tls.py``             PDU header, default PSH, record nonce and sealing
-``frames.py``          Ethernet, IPv4 and TCP framing, padding and FCS
+``frames.py``          Ethernet, 802.1Q tag, IPv4 and TCP framing, padding and FCS
 ``port.py``            runs, record commits, segment cutting, abandon cut
 ``model.py``           case interpreter, descriptor checks, registers, events
 ``management.py``      MDIO and flash registers, the testbench PHYs and flash
@@ -57,6 +58,36 @@ offsets 0, 536 and 1,072 carry the old acknowledgment and those at 1,608 and
 2,144 the new one. The CONT adds 1,028 bytes (data and DDGST), which fill
 record 1 and leave 80 bytes for record 2, committed by the flush.
 ``model/tests/test_model_port.py`` contains this case.
+
+Tags and DSCP
+-------------
+
+Each run and each retransmit builds its frames from the words the connection
+holds when it is taken, so a retransmit carries the tag and TOS byte of the
+first transmission. With word 6 bit 23 set, TPID 0x8100 and word 4 bits 15:0
+go between the source MAC and the EtherType, and the IPv4 header moves to
+byte 18. The TOS byte is word 6 bits 31:26 shifted left by two, and the ECN
+bits of word 6 never reach the wire. A tagged frame is padded to 60 bytes
+like any other, so a one-byte tagged segment leaves as 59 bytes, one zero
+and the FCS. For example, a retransmit of byte 0 of a record on a connection
+with PCP 5, VID 10 and DSCP 46 (EF) gives this frame ahead of its FCS:
+
+.. code-block:: text
+
+   02000000b000 020000000a00 8100 a00a 0800
+   45b8 0029 0000 4000 4006 2615 0a000001 0a000002
+   1144 c351 000003e8 00001388 5018 03e8 94db 0000
+   17 00
+
+The IPv4 sum over the header words is 0xD9EA, so its checksum is 0x2615.
+``model/tests/test_model_tags.py`` holds these bytes, typed in, and checks
+both checksums from them with its own arithmetic.
+
+The configuration checks (BAD_CONFIG, then BAD_VLAN) run at OPEN after the
+ECC check, and again for every START, CONT and RETX after theirs. The
+specification asks for them at every run start, and the two are the same
+because the words can't change within a run. They only fail there after a
+write that raced the OPEN and landed after its read.
 
 Choices the documents leave open
 --------------------------------
@@ -98,8 +129,10 @@ Burst mismatch                      Records are still decided by the descriptors
                                     BURST_MISMATCH and the later ones of the run
                                     CONN_FAILED, all with C0 and C1 zero, and the
                                     connection fails when the run ends.
-ECC_ERROR                           START, CONT and RETX read all eleven words, every
-                                    other kind reads words 3 and 9. A double-bit error
+ECC_ERROR                           START, CONT and RETX read all eleven words, OPEN reads
+                                    words 3, 4, 6 and 9 (``OPEN_ECC_WORDS`` in
+                                    ``model.py``, the one place to change it), every
+                                    other kind words 3 and 9. A double-bit error
                                     stays until the word is written whole (words 0 to 6
                                     by configuration writes, 7 by ACK and OPEN, 8 and 9
                                     by commits, OPEN, CLOSE and RESUME, 10 by data
@@ -119,14 +152,27 @@ Abandoned flag                      A record completion shows the final outcome.
                                     past the cut.
 RAW frame from ``raw``              Broadcast destination, the port's PORT_MAC at the
                                     time of posting as source, EtherType 0x88B5.
+RAW_UNTAGGED                        Checked on the burst's bytes 12 and 13, after the
+                                    burst mismatch check, so a burst that disagrees
+                                    with its descriptor gets BURST_MISMATCH. A RAW
+                                    whose burst a drop refused is port down and gets
+                                    no code of its own.
+Tag fields without the tag bit      ``vid``, ``pcp`` and ``dei`` are written to word 4
+                                    whatever ``tag`` says, and a VID of 0xFFF then
+                                    fails nothing.
 Read after a parity event           No data expected. ``parity_error`` leaves the
                                     reset to the case's ``host_reset``, and
                                     ``parity_up`` applies a host reset right after
                                     the read.
 Write racing an OPEN or CLOSE       Predicted refused, and with ``--outcomes CAPTURE``
                                     taken from the capture's completion. An applied
-                                    write counts as landed before the OPEN, or after the
-                                    CLOSE. A write races a CLOSE until the next ``drain``.
+                                    write counts as landed after the OPEN's read unless
+                                    the OPEN's reported status needs it before, and
+                                    after the CLOSE. A write races a CLOSE until the
+                                    next ``drain``.
+Write after a refused OPEN          Not a race. It is predicted applied, although a
+                                    write landing before the OPEN's read could make the
+                                    OPEN pass.
 Descriptor behind a drop write      Completed with PORT_DOWN and sequence number zero,
                                     after the drop's window, with no other effect.
 Burst behind a drop write           Its descriptor runs without the data, so none of it
@@ -235,7 +281,8 @@ Comparison
 of the verification document and matches each stream. It prints one line
 per stream that differs, naming the item, both line numbers and the first
 differing byte of a frame with its header field (for example ``byte 40 (TCP
-sequence number)``), or the first differing beat of a message. It exits
+sequence number)``, or ``byte 44`` in a tagged frame), or the first differing
+beat of a message. It exits
 with 0 on a match, 1 on any difference or ``F`` line, and 2 when a file is
 missing or holds a line it can't parse, including a message whose beat
 count disagrees with its header.
@@ -306,7 +353,16 @@ File                          Checks
 ``test_model_race.py``        writes racing an OPEN: both outcomes match, a
                               refused completion over a record under the new
                               key fails and so does the reverse, other statuses,
-                              missing completions and unplaceable writes fail
+                              missing completions and unplaceable writes fail.
+                              VID and MSS writes placed before and after the
+                              OPEN's read, OPEN statuses that neither order
+                              gives, a write applied after a refused one
+``test_model_tags.py``        a tagged one-byte segment typed in by hand with
+                              both checksums worked out, words 4 and 6 from the
+                              case keys, TOS without ECN, tag shift, priority
+                              tag, padding of 1 to 6 byte segments, retransmit
+                              headers, BAD_VLAN and its order, OPEN's ECC words,
+                              RAW limits and RAW_UNTAGGED, tagged received frames
 ``test_model_drop.py``        drops behind a flushed run: each outcome matches
                               only its own capture, a refused ACK changes
                               nothing, other RESUME statuses, missing

@@ -223,21 +223,33 @@ Configuration writes racing an OPEN
 -----------------------------------
 
 One outcome that the interface leaves free changes the wire. A configuration
-write sent after an OPEN of the same connection is either applied before the
-OPEN or refused, and its kind 0xE completion tells which. The case can't
-decide this, so the model takes the outcome from the capture.
+write sent after an OPEN of the same connection lands in one of three places,
+and the case can't decide which. It can be applied before the OPEN reads the
+connection's words, applied after that read but before the OPEN's write-back
+(the connection is still closed then), or refused once the OPEN has written
+the connection open. Its kind 0xE completion shows 0 for the first two and
+CONFIG_REFUSED for the third. The two applied orders differ only when the new
+value fails the configuration checks (BAD_CONFIG or BAD_VLAN). Landed before
+the read, it fails the OPEN itself, which leaves the connection closed.
+Landed after it, the OPEN passes on the old words and the first run start
+fails with the code instead. The OPEN's own completion tells the two apart.
 
 A write races an OPEN when it goes to words 0 to 6 of a connection whose last
-OPEN was posted after the last ``drain``. The first model run predicts every
-such write as refused and lists them in ``NAME.races`` (write index,
-connection, word). When that file exists, ``run_case.sh`` runs the model a
-second time with ``--outcomes NAME.cap``. This run reads the status of every
-configuration completion in the capture in order, applies each racing write
-whose status is 0 before the OPEN, refuses each whose status is
-CONFIG_REFUSED, and writes ``NAME.exp`` again. The comparison then checks
-every frame under the key that the reported outcome implies, so a record
-sealed under any other key fails it. The receiver model applies the same
-outcomes before it decrypts.
+OPEN was posted after the last ``drain`` and passed its checks. The first
+model run predicts every such write as refused and lists them in
+``NAME.races`` (write index, connection, word). When that file exists,
+``run_case.sh`` runs the model a second time with ``--outcomes NAME.cap``.
+This run reads the status of every configuration completion and every
+descriptor completion in the capture. It refuses each racing write whose
+status is CONFIG_REFUSED and applies each whose status is 0. When the words
+with an applied write fail the configuration checks and the OPEN completed
+with that code, the model places the write, and every applied write before
+it, ahead of the OPEN's read and fails the OPEN. Otherwise it places the
+write after the read, and the run-start check catches a failing value. It
+then writes ``NAME.exp`` again. The comparison checks every frame under the
+key that the reported outcome implies, so a record sealed under any other key
+fails it, and every completion of the connection under the order the model
+chose. The receiver model applies the same outcomes before it decrypts.
 
 The second run fails, and the case with it, when
 
@@ -246,16 +258,34 @@ The second run fails, and the case with it, when
 * the status is neither 0 nor CONFIG_REFUSED,
 * a write reported as applied comes after a data descriptor of the same
   OPEN, which the model can't place before it,
+* a write reported as applied comes after another write racing the same OPEN
+  that was refused, because the store serves one connection's writes in
+  order,
+* the capture has no completion for the OPEN, or the OPEN's status is not
+  the one its racing writes give in either order (for example BAD_CONFIG
+  where the only applied write set VID 0xFFF, or BAD_VLAN where the write was
+  refused),
+* an applied write fails the OPEN but the connection has another descriptor
+  between the OPEN and the write, whose completion the model has already
+  written,
 * the stimulus it would write differs from the one the testbench ran.
 
 A case must therefore post each racing write before the connection's first
-data descriptor. The model also rejects a racing write to word 3, because the
-OPEN checks M and MSS from it, and a case with racing writes that resets the
-host, which may lose completions. For example,
+data descriptor, and a write that may fail the OPEN before any other
+descriptor of the connection. The model rejects a racing write to word 3
+that changes the port binding, because the OPEN's port and its WRONG_PORT
+check depend on it, and a case with racing writes that resets the host,
+which may lose completions. A write that follows an OPEN refused by its own
+checks is not a race in the model. It is predicted applied, so a case must
+not send one that could make such an OPEN pass. For example,
 ``cx_key_write_racing_open`` writes key word 0 from 0 to 70 host cycles after
 each OPEN. With the RTL of commit d523221 the image applied the 54 writes sent
 up to 53 cycles after the OPEN and refused the other 17, and every record
-matched the key its completion implies.
+matched the key its completion implies. A write of VID 0xFFF to word 4 of a
+tagged connection 20 cycles after its OPEN gives one of three captures: the
+write refused and the run sent, the write applied and the OPEN failed with
+BAD_VLAN, or the write applied, the OPEN passed and the START failed with
+BAD_VLAN. The model accepts each of them and nothing else.
 
 Port drops behind a flushed run
 -------------------------------
