@@ -79,6 +79,9 @@ class Management:
         # commands that a management reset will cut once they are written
         self.cut_mdio = [False, False]
         self.cut_flash = False
+        # word count carried by a start written before a management reset's clear reaches the
+        # host side, for the one case line right after the reset
+        self.count_window = None
 
     def cut_next(self, crossing, side):
         if crossing == "mdio_command":
@@ -112,11 +115,16 @@ class Management:
         elif address == REG_FLASH_COMMAND:
             self.flash_command = value & 0x1FFFF
             if value & (1 << 24) and not busy:
-                self.flash_start(value & 0xFF, (value >> 8) & 0x1FF)
+                if self.count_window is not None:
+                    self.flash_start_without_words(value & 0xFF, (value >> 8) & 0x1FF,
+                                                   self.count_window[0])
+                else:
+                    self.flash_start(value & 0xFF, (value >> 8) & 0x1FF)
         elif address == REG_FLASH_ADDRESS:
             self.flash_address = value & 0xFFFFFF
         elif address == REG_FLASH_DATA:
-            if len(self.flash_queue) < QUEUE_WORDS and not busy:
+            # a word in the reset's window is counted and lost, or dropped, never queued
+            if len(self.flash_queue) < QUEUE_WORDS and not busy and self.count_window is None:
                 self.flash_queue.append(value)
 
     def read(self, address):
@@ -150,16 +158,37 @@ class Management:
         phy = None
         if address in (1, 2):
             port = 2 * side + address - 1
-            phy = self.phys[port]
+            phy = None if self.ports[port].silent else self.phys[port]
         if op == 1:
             if phy is not None:
                 phy.write(register, value & 0xFFFF)
         elif phy is None:
             self.mdio_status[side] = (1 << 17) | 0xFFFF
         else:
-            self.mdio_status[side] = phy.read(register, self.ports[port].link, port)
+            self.mdio_status[side] = phy.read(register, self.ports[port].phy_link, port)
 
     # flash
+
+    def flash_start_without_words(self, opcode, length, count):
+        """A start that carries the count from before a management reset, whose words the
+        reset has emptied. The controller waits 640 ns for each word it needs, so a page
+        program or a refused command with words ends aborted and the flash sees nothing."""
+        self.protected = self.invalid = self.aborted = False
+        row = FLASH_COMMANDS.get(opcode)
+        words = (length + 7) // 8 if row is not None and row[1] == "out" else 0
+        if row is None or length not in row[2] or count != words:
+            self.invalid = True
+            self.aborted = count > 0
+            return
+        if opcode in (0x02, 0x20, 0xD8) and not UPDATE_BASE <= self.flash_address < JUMP_SECTOR:
+            self.protected = True
+            self.aborted = count > 0
+            return
+        if words:
+            self.aborted = True
+            return
+        self.flash_queue = []
+        self.flash_start(opcode, length)
 
     def flash_start(self, opcode, length):
         queued = self.flash_queue

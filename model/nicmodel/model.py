@@ -57,13 +57,16 @@ REG_DRAIN_TIMEOUTS = 0x000008
 REG_ECC_INJECTED = 0x000009
 REG_PORT_MAC = 0x000010
 REG_PORT_COUNT = 0x000018
+REG_POLL_LOSSES = 0x000024
 CONTEXT_BASE = 0x800000
 ID_VALUE = 0x4E564D45544C5331
 STORED_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
 BUSY_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
 
 DROP_EVENTS = {"port_drop", "link_down", "mdio_link_down", "tx_reset", "rx_clock_stop"}
-PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up", "rate_watch", "completions_lost"}
+PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up", "rate_watch", "completions_lost",
+                             "phy_silent", "phy_answer"}
+MDIO_SILENCE_EVENTS = {"phy_silent", "phy_answer"}
 LOCK_EVENTS = {"core_pll_loss", "host_pll_loss"}
 # testbench checks and host behaviour that change nothing the model predicts
 CONTEXT_EVENTS = {"context_save", "context_compare", "upstream_hold", "upstream_release", "rate_watch",
@@ -182,6 +185,7 @@ class Model:
         self.uncorrectable = 0
         self.injections = 0
         self.drain_timeouts = [0, 0, 0, 0]
+        self.poll_losses = [0, 0, 0, 0]
         self.upstream_held = False
         self.lost = set()
         self.pending_handshake = None
@@ -221,6 +225,8 @@ class Model:
             if self.bus_fault is not None and line.keyword not in BUS_FAULT_LINES:
                 line.fail(f"only wait, read and event may follow {self.bus_fault}")
             handler(line)
+            if self.management.count_window is not None and self.management.count_window[1] is not line:
+                self.management.count_window = None
         if self.bus_fault is not None:
             raise CaseError(f"{self.bus_fault} is never followed by the host reset it needs")
         for port in self.ports:
@@ -429,10 +435,12 @@ class Model:
                 line.fail(f"first without a port on {name}")
             text = text.strip() + " first"
         if "first" in line.options:
-            if name not in PORT_EVENTS - {"link_up"} and name != "core_reset":
+            if name not in PORT_EVENTS - {"link_up", "phy_answer"} and name != "core_reset":
                 line.fail(f"first= on {name}")
             text = text.strip() + f" first {self.port_arg_text(line.options['first'], line):x}"
         at = line.options.get("at")
+        if at is not None and name in MDIO_SILENCE_EVENTS:
+            line.fail(f"{name} acts over several poll periods and can't be aimed with at=")
         if at is not None:
             parts = at.split(":")
             if len(parts) != 3 or parts[0] != "burst":
@@ -443,7 +451,10 @@ class Model:
             self.ports[held_port].pending_event = (name, fields, beat, line)
             return
         self.stimulus.append(text.strip())
+        count = len(self.management.flash_queue)
         self.apply_event(name, fields)
+        if name == "mgmt_reset" and "first" not in line.flags:
+            self.management.count_window = (count, line)
 
     def handshake_reset(self, line):
         # event handshake_reset CROSSING[:INDEX] domain=D [stage=K]
@@ -1058,6 +1069,8 @@ class Model:
             return self.uncorrectable << 32
         if address == REG_DRAIN_TIMEOUTS:
             return sum((count & 0xFF) << (8 * number) for number, count in enumerate(self.drain_timeouts))
+        if address == REG_POLL_LOSSES:
+            return sum((count & 0xFF) << (8 * number) for number, count in enumerate(self.poll_losses))
         if address == REG_ECC_INJECTED:
             return self.injections & 0xFFFF
         if REG_PORT_MAC <= address < REG_PORT_MAC + 4:
@@ -1111,6 +1124,29 @@ class Model:
             if port.link and port.clock:
                 self.irq_cause |= 1 << (8 + port.number)
 
+    def phy_silent(self, port):
+        """The third missed poll in a row takes the polled link down. It counts in POLL_LOSSES
+        when the polled link was up until then, and drops the port when its link was up."""
+        if port.silent:
+            raise CaseError(f"PHY of port {port.number} is already silent")
+        was_up = port.link
+        if port.phy_link:
+            self.poll_losses[port.number] += 1
+        port.silent = True
+        if was_up:
+            self.drop([port])
+
+    def mgmt_reset_polls(self):
+        # Every polled value restarts up, so a PHY that is still silent brings its link up
+        # until three more polls have gone unanswered.
+        for port in self.ports:
+            if not port.silent:
+                continue
+            self.poll_losses[port.number] += 1
+            if port.pin and port.clock:
+                self.irq_cause |= 1 << (8 + port.number)
+                self.drop([port])
+
     def apply_event(self, name, fields):
         if name == "upstream_hold":
             self.upstream_held = True
@@ -1121,6 +1157,7 @@ class Model:
         if name in LOCK_EVENTS:
             self.injections = 0
             self.drain_timeouts = [0, 0, 0, 0]
+            self.poll_losses = [0, 0, 0, 0]
         if name == "host_reset" or name in LOCK_EVENTS:
             self.host_resets += 1
             self.bus_fault = None
@@ -1132,23 +1169,38 @@ class Model:
             self.irq_cause = 0
             self.irq_enable = 0
             self.management.reset()
+            if name in LOCK_EVENTS:
+                self.mgmt_reset_polls()
         elif name == "core_reset":
             self.uncorrectable = 0
             self.drop(self.ports)
         elif name == "mgmt_reset":
             # the word queue empties with the management side, and its count with it
             self.management.flash_queue = []
+            self.mgmt_reset_polls()
         elif name in DROP_EVENTS:
             port = self.ports[fields[0]]
+            if name == "link_down":
+                port.pin = False
             if name in ("link_down", "mdio_link_down"):
-                port.link = False
+                port.phy_link = False
             if name == "rx_clock_stop" and fields[1] < 2:
                 return
             self.drop([port])
         elif name in ("link_up", "mdio_link_up"):
             port = self.ports[fields[0]]
-            port.link = True
-            self.irq_cause |= 1 << (8 + port.number)
+            if name == "link_up":
+                port.pin = True
+            port.phy_link = True
+            if port.link:
+                self.irq_cause |= 1 << (8 + port.number)
+        elif name == "phy_silent":
+            self.phy_silent(self.ports[fields[0]])
+        elif name == "phy_answer":
+            port = self.ports[fields[0]]
+            port.silent = False
+            if port.link:
+                self.irq_cause |= 1 << (8 + port.number)
         elif name == "rx_reset":
             self.windows += 1
             port = self.ports[fields[0]]

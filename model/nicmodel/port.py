@@ -67,12 +67,19 @@ class Port:
         self.record_completions = []
         self.received = []
         self.frames_sent = 0
-        self.link = True
+        # link parts: the PHY's interrupt pin, its BMSR link bit, and whether it answers MDIO
+        self.pin = True
+        self.phy_link = True
+        self.silent = False
         self.clock = True
         self.pending_event = None
         self.touched = {}
         self.refused_ack = False
         self.mark()
+
+    @property
+    def link(self):
+        return self.pin and self.phy_link and not self.silent
 
     def streams(self):
         return [self.frames, self.descriptor_completions, self.record_completions, self.received]
