@@ -38,6 +38,7 @@ class Context:
         self.used_since_open = False
         self.drop_undecided = None
         self.open_race = None
+        self.scrubber = None
 
     # words 0 to 3
     @property
@@ -116,11 +117,13 @@ class Context:
 
     def restore(self, saved):
         for name, value in saved.items():
-            if name not in ("words", "records", "open_race"):
+            if name not in ("words", "records", "open_race", "scrubber"):
                 setattr(self, name, value)
 
     def wrote(self, *words):
         self.bad_words.difference_update(words)
+        if self.scrubber is not None:
+            self.scrubber.rewritten(self.number, words)
 
 
 def config_words(key, iv, port, header_digest, data_digest, max_record, mss, dst_mac,

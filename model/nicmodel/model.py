@@ -10,6 +10,7 @@ from .context import (CLOSED, CRC_IDLE, FAILED, OPEN, PORT_DOWN, Context, Flow, 
 from .crc import crc32, crc32c, crc32c_update
 from .frames import with_fcs
 from .management import Management
+from .scrubber import Scrubber
 from .port import (MAX_DESCRIPTORS_PER_RECORD, Output, Port, Run, add_stream, commit, end_run,
                    send_segments)
 from .tls import RECORD_OVERHEAD, default_psh, pdu_header, seal_record
@@ -182,7 +183,7 @@ class Model:
         self.read_tag = 0
         self.irq_cause = 0
         self.irq_enable = 0
-        self.uncorrectable = 0
+        self.scrubber = Scrubber()
         self.injections = 0
         self.drain_timeouts = [0, 0, 0, 0]
         self.poll_losses = [0, 0, 0, 0]
@@ -209,6 +210,7 @@ class Model:
             raise CaseError(f"connection {number} out of range")
         if number not in self.contexts:
             self.contexts[number] = Context(number)
+            self.contexts[number].scrubber = self.scrubber
         return self.contexts[number]
 
     # case lines
@@ -225,6 +227,7 @@ class Model:
             if self.bus_fault is not None and line.keyword not in BUS_FAULT_LINES:
                 line.fail(f"only wait, read and event may follow {self.bus_fault}")
             handler(line)
+            self.scrubber.line(line.keyword, line.keyword in DESCRIPTOR_LINES)
             if self.management.count_window is not None and self.management.count_window[1] is not line:
                 self.management.count_window = None
         if self.bus_fault is not None:
@@ -341,7 +344,9 @@ class Model:
                                                                 self.register_value(address))))
 
     def line_wait(self, line):
-        self.stimulus.append(f"W {line.number_arg(0, 'cycles'):x}")
+        cycles = line.number_arg(0, 'cycles')
+        self.stimulus.append(f"W {cycles:x}")
+        self.scrubber.wait(cycles)
 
     def line_drain(self, line):
         # the last descriptor of an open run is completed only once the run's end is known
@@ -669,8 +674,6 @@ class Model:
         else:
             read = OPEN_ECC_WORDS if kind == OPEN_KIND else OTHER_ECC_WORDS
         if context.bad_words & read:
-            self.uncorrectable += 1
-            self.irq_cause |= 0x2
             return ECC_ERROR
         # Data descriptors check the words again, because a write that raced the OPEN may
         # have landed after the OPEN read them. Within a run they can't change.
@@ -930,9 +933,12 @@ class Model:
             self.ports[address - REG_PORT_MAC].mac = value & 0xFFFFFFFFFFFF
         elif address == REG_IRQ_CAUSE:
             self.irq_cause &= ~value
+            if value & 0x2:
+                self.scrubber.clear_irq()
         elif address == REG_IRQ_ENABLE:
             self.irq_enable = value & 0xFFF3
         elif address == REG_CONTROL:
+            self.scrubber.set_enable(bool(value & (1 << 9)))
             for number in range(4):
                 if value & (1 << number):
                     self.drop([self.ports[number]])
@@ -940,6 +946,8 @@ class Model:
             self.injections += 1
             if (value >> 48) & 0xFF != 0xFF:
                 self.context((value >> 4) & 0x3FF).bad_words.add(value & 0xF)
+            self.inject_error((value >> 4) & 0x3FF, value & 0xF, (value >> 56) & 0xFF,
+                              (value >> 48) & 0xFF)
         elif self.management.owns(address):
             self.management.write(address, value)
         self.handshake_written(address, value)
@@ -1049,6 +1057,11 @@ class Model:
                             f"status {reported:#04x}, which neither order of its {race.writes} "
                             "racing configuration writes explains")
 
+    def inject_error(self, connection, word, bit, second):
+        if word < 11 and bit < 72:
+            flipped = {bit} ^ ({second} if second != 0xFF else set())
+            self.scrubber.inject(connection, word, flipped)
+
     def register_value(self, address):
         if address == REG_ID:
             return ID_VALUE
@@ -1060,13 +1073,13 @@ class Model:
                     | (int(port.link) << (12 + port.number))
             return value
         if address == REG_IRQ_CAUSE:
-            return self.irq_cause
+            return self.irq_cause | (self.scrubber.irq() << 1)
         if address == REG_IRQ_ENABLE:
             return self.irq_enable
         if address == REG_CFG_ACCEPTED:
             return self.config_accepted & 0xFFFF
         if address == REG_ECC_COUNT:
-            return self.uncorrectable << 32
+            return self.scrubber.register()
         if address == REG_DRAIN_TIMEOUTS:
             return sum((count & 0xFF) << (8 * number) for number, count in enumerate(self.drain_timeouts))
         if address == REG_POLL_LOSSES:
@@ -1165,14 +1178,14 @@ class Model:
             for port in self.ports:
                 port.mac = 0
             self.config_accepted = 0
-            self.uncorrectable = 0
+            self.scrubber.store_reset(soc=True)
             self.irq_cause = 0
             self.irq_enable = 0
             self.management.reset()
             if name in LOCK_EVENTS:
                 self.mgmt_reset_polls()
         elif name == "core_reset":
-            self.uncorrectable = 0
+            self.scrubber.store_reset(soc=False)
             self.drop(self.ports)
         elif name == "mgmt_reset":
             # the word queue empties with the management side, and its count with it
@@ -1211,4 +1224,5 @@ class Model:
             connection, word, bit, second = fields
             if second != 0xFF:
                 self.context(connection).bad_words.add(word)
+            self.inject_error(connection, word, bit, second)
             self.handshake_written(REG_ECC_INJECT, 0)
