@@ -200,8 +200,9 @@ Line                                   Meaning
 ``W N``                                N is in host cycles, in hex
 ``E NAME FIELDS [burst P K]``          Fields in hex, in this order: ``tx_reset``,
                                        ``rx_reset``, ``port_drop``, ``link_down``,
-                                       ``link_up``, ``mdio_link_down`` and
-                                       ``mdio_link_up`` give P, ``rx_clock_stop`` gives P
+                                       ``link_up``, ``mdio_link_down``,
+                                       ``mdio_link_up``, ``phy_silent`` and
+                                       ``phy_answer`` give P, ``rx_clock_stop`` gives P
                                        and the stop time in us, ``ecc_inject`` gives
                                        connection, word, bit and second bit (ff for
                                        none). A trailing ``burst P K`` is the case's
@@ -290,17 +291,16 @@ count disagrees with its header.
 What the model does not predict
 -------------------------------
 
-These parts are not modelled, and no generated case depends on them:
-ECC_COUNT (both counts depend on how often the scrubber and the ports read a
-word, so the model only counts failed descriptors as uncorrectable), the
+These parts are not modelled, and no generated case depends on them: the
 IRQ_CAUSE bits present after power-up, the MDIO and flash registers while a
-transfer is in progress and after ``mgmt_reset``, the IRQ_CAUSE parity bit
+transfer is in progress and right after ``mgmt_reset`` (apart from the flash
+start described below), the IRQ_CAUSE parity bit
 (the bus ignores reads until the reset that clears it, so the testbench
 checks ``hb_irq`` instead), receive FIFO overflow, frames cut short by an
 RGMII error (bit 17 of a received-frame header) and PORT_COUNT after a drop.
 A STATUS read assumes
-that every PHY in the testbench has link and a running receive clock unless
-an event removed them.
+that every PHY in the testbench has link, answers MDIO and has a running
+receive clock unless an event removed them, and that a poll has run since.
 
 The MDIO and flash registers are predicted as they stand once every frame
 and command has ended, from the same PHY registers and flash contents as the
@@ -311,6 +311,78 @@ last change, so a case reads BMSR only after waiting out a poll period. The
 flash controller's checks (invalid, then protected outside 0x400000 to
 0xFEFFFF) follow the interface's table, the flash's WIP is taken as clear,
 and FLASH_DATA reads return the data of the last read command.
+
+PHYs that stop answering
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``event phy_silent P`` makes PHY P stop answering MDIO, and ``event
+phy_answer P`` makes it answer again. We keep three parts of a port's link
+apart: the interrupt pin (``link_down``, ``link_up``), the BMSR link bit
+(``mdio_link_down``, ``mdio_link_up`` and both of the former) and whether the
+PHY answers. STATUS shows the link up only when all three are. Like
+``mdio_link_down``, ``phy_silent`` acts at once in the model, and the drop
+that follows three missed polls (159 to 548 us later) is a window. It counts
+one in the port's POLL_LOSSES field when the PHY's link bit was up, and it
+drops the port only when the link was up. ``phy_answer`` brings the link back
+when the pin and the link bit are up, and then sets the port's port-up bit
+in IRQ_CAUSE like ``mdio_link_up``. While a PHY is silent a host read of it
+gives MDIO_STATUS 0x2FFFF and a host write to it is lost.
+
+A management reset, or a PLL lock loss, during a silence sets every polled
+value up again, so the silent PHY's link rises and then falls after three
+more missed polls. The model counts that loss in POLL_LOSSES too, sets the
+port-up bit and opens a second drop window. POLL_LOSSES keeps its value
+through every reset but a lock loss, which clears it.
+
+Flash start in a management reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A FLASH_COMMAND or FLASH_DATA write on the case line right after ``event
+mgmt_reset`` (without ``first``) is taken as written before the host side has
+cleared the word count, which happens within 8 host cycles of the reset. A
+word written there is lost. A start carries the count of words queued before
+the reset, and the words are gone, so the controller never gets them. The
+model checks the command against the carried count as usual. A refused
+command with a count above zero also sets the aborted bit, a page program
+that passes its checks ends with only the aborted bit and programs nothing,
+and a command that needs no words runs. Any line in between, a ``wait`` for
+example, puts the write after the clear, where a page program finds a count
+of zero and is invalid. The testbench has to land the write inside the
+window for this to hold.
+
+ECC_COUNT and the scrubber
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECC_COUNT counts what the scrubber finds, so the model follows the
+scrubber's position rather than the ports' reads. It visits store index
+11 x connection + word, one visit every 682.67 ns (64 core cycles) while
+CONTROL bit 9 is set, 11,264 visits to a pass. The model can't time the
+case, so it keeps a lower and an upper bound on the visits made since the
+last store reset:
+
+* the lower bound grows only by ``wait`` lines while the store is idle, which
+  it is from a ``drain`` until the next descriptor, and 2 visits are taken
+  off it,
+* the upper bound grows by every ``wait`` and by 2 us for every other line,
+  has no limit once a descriptor or a ``drain`` behind one has been posted
+  with the scrubber enabled, and gets 2 visits added for every enable and
+  one more.
+
+Every injected error is kept with the bounds at its injection, until the
+word is written again (configuration write or port write-back) or injected
+once more. A single-bit error counts one in bits 31:0 at its first visit and
+is gone, and a double-bit error counts one in bits 63:32 at every visit. Two
+injections into one word combine by their flipped bits, so two single-bit
+errors make a double-bit one. When the bounds leave open whether a visit
+has happened, a read of the count fails the case with the word named, and so
+does a read of IRQ_CAUSE when the uncorrectable count is open. For example,
+a single-bit error in word 10 of connection 3 (visit 43) and an enable
+followed by ``wait 4000`` (32 us) gives at least 44 visits, so the read shows
+1, while ``wait 3500`` leaves 39 to 47 visits and the case fails.
+IRQ_CAUSE bit 1 is set when the uncorrectable count has grown since the
+host last cleared the bit. A store reset sets the counts to zero without
+setting it, and a core reset keeps a bit already set, because IRQ_CAUSE
+sits on the host side. The ports' ECC_ERROR checks count nothing.
 
 Test cases
 ----------
@@ -368,6 +440,13 @@ File                          Checks
                               nothing, other RESUME statuses, missing
                               completions, an open connection whose data the
                               drop refused and ACKs refused without a drop fail
+``test_model_management.py``  silent PHYs: drop, POLL_LOSSES, link back, host
+                              access, management reset and lock loss; flash
+                              starts and words in a management reset's window
+``test_model_scrubber.py``    the specification's example, reads the bounds
+                              can't decide, passes, corrected errors once,
+                              rewrites, combined injections, resets and
+                              IRQ_CAUSE bit 1
 ``test_model_cases.py``       generated files current, every case runs, every
                               frame has a correct FCS, IPv4 and TCP checksum,
                               and the model's own output passes the comparison
