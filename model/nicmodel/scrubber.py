@@ -7,7 +7,7 @@ from .case import CaseError
 VISIT_NS = 64 * 1000 / 93.75
 PASS_VISITS = 11 * 1024
 HOST_NS = 8
-# time a line other than a wait can take on the control stream when the store is idle
+# longest time a line other than a wait, a descriptor or a drain takes on the control stream
 LINE_NS = 2000
 # visits of slack at each end, for the enable's crossing, the count's crossing and the read
 MARGIN = 2
