@@ -170,9 +170,9 @@ Write racing an OPEN or CLOSE       Predicted refused, and with ``--outcomes CAP
                                     the OPEN's reported status needs it before, and
                                     after the CLOSE. A write races a CLOSE until the
                                     next ``drain``.
-Write after a refused OPEN          Not a race. It is predicted applied, although a
-                                    write landing before the OPEN's read could make the
-                                    OPEN pass.
+Write after a refused OPEN          Not a race. It is predicted applied after the OPEN,
+                                    and the case fails when the value would have changed
+                                    the OPEN's status had it landed first.
 Descriptor behind a drop write      Completed with PORT_DOWN and sequence number zero,
                                     after the drop's window, with no other effect.
 Burst behind a drop write           Its descriptor runs without the data, so none of it

@@ -276,8 +276,9 @@ descriptor of the connection. The model rejects a racing write to word 3
 that changes the port binding, because the OPEN's port and its WRONG_PORT
 check depend on it, and a case with racing writes that resets the host,
 which may lose completions. A write that follows an OPEN refused by its own
-checks is not a race in the model. It is predicted applied, so a case must
-not send one that could make such an OPEN pass. For example,
+checks (ECC_ERROR, BAD_CONFIG or BAD_VLAN) before the next ``drain`` is
+predicted applied after it. The model fails the case when that write, landed
+before the OPEN's read, would have given the OPEN another status. For example,
 ``cx_key_write_racing_open`` writes key word 0 from 0 to 70 host cycles after
 each OPEN. With the RTL of commit d523221 the image applied the 54 writes sent
 up to 53 cycles after the OPEN and refused the other 17, and every record

@@ -38,6 +38,7 @@ class Context:
         self.used_since_open = False
         self.drop_undecided = None
         self.open_race = None
+        self.refused_open = None
         self.scrubber = None
 
     # words 0 to 3

@@ -359,6 +359,7 @@ class Model:
             port.mark()
         for context in self.contexts.values():
             self.end_open_race(context)
+            context.refused_open = None
             context.open_unconfirmed = False
             context.close_unconfirmed = False
 
@@ -728,6 +729,8 @@ class Model:
         port.descriptor_completions.append(completion)
         if status:
             self.fail(port, context, status)
+            if kind == OPEN_KIND and status in (ECC_ERROR, BAD_CONFIG, BAD_VLAN):
+                context.refused_open = status
             if kind == ACK:
                 pass_held(port, run)
             return
@@ -768,6 +771,7 @@ class Model:
         elif kind == OPEN_KIND:
             self.end_open_race(context)
             context.open_race = OpenRace(context.snapshot(), completion, port.number, ordinal)
+            context.refused_open = None
             context.tls_sequence = d0
             context.snd_nxt = d1 >> 32
             context.ack = d2 >> 32
@@ -974,6 +978,8 @@ class Model:
             applied = self.race_outcome(index, number, word, value, "CLOSE")
         else:
             applied = word <= 6 and context.state == CLOSED
+            if applied and context.refused_open is not None:
+                self.check_refused_open(context, index, word, value)
         if applied:
             context.words[word] = value
             context.wrote(word)
@@ -1039,6 +1045,18 @@ class Model:
         race.completion.value[0] |= code << 24
         race.completion.value[2] = 0
         race.code = code
+
+    def check_refused_open(self, context, index, word, value):
+        """A write behind an OPEN that its own checks refused could land before the OPEN's
+        read. We predict it after, so a value that would change the OPEN's status can't be
+        placed."""
+        words = list(context.words)
+        words[word] = value
+        status = ECC_ERROR if (context.bad_words - {word}) & OPEN_ECC_WORDS else config_status(words)
+        if status != context.refused_open:
+            raise CaseError(f"configuration write {index} follows an OPEN of connection "
+                            f"{context.number} refused with {context.refused_open:#04x}, and "
+                            "landing before it would change that OPEN's status")
 
     def open_reported(self, context, race):
         statuses = (self.descriptor_outcomes or {}).get((race.port, context.number, OPEN_KIND), [])

@@ -267,3 +267,19 @@ def test_open_failed_in_capture_but_run_sent_fails(tmp_path):
     model.descriptor_outcomes = read_descriptor_outcomes(str(capture))
     expected = write(tmp_path / "race.exp", model.run_case(parse_text(TAG_CASE)))
     expect(compare(expected, str(capture), out=io.StringIO()), 1)
+
+
+def test_write_that_could_make_a_refused_open_pass_fails():
+    text = TAG_CASE.replace("tag=1 vid=10", "tag=1 vid=4095").replace(
+        "cfg 1 word=4 data=02000000b0000fff", "cfg 1 word=4 data=02000000b000000a")
+    with pytest.raises(CaseError, match="refused with 0x10"):
+        run(text)
+    expect(True, True)
+
+
+def test_write_that_leaves_a_refused_open_refused_is_applied():
+    text = TAG_CASE.replace("tag=1 vid=10", "tag=1 vid=4095").replace(
+        "cfg 1 word=4 data=02000000b0000fff", f"cfg 1 word=0 data={NEW_WORD}")
+    model = run(text)
+    expect((port_statuses(model), model.contexts[1].words[0]),
+           ([BAD_VLAN, NOT_OPEN, NOT_OPEN], int(NEW_WORD, 16)))
