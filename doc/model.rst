@@ -428,7 +428,8 @@ File                          Checks
                               missing completions and unplaceable writes fail.
                               VID and MSS writes placed before and after the
                               OPEN's read, OPEN statuses that neither order
-                              gives, a write applied after a refused one
+                              gives, a write applied after a refused one, writes
+                              behind an OPEN its own checks refused
 ``test_model_tags.py``        a tagged one-byte segment typed in by hand with
                               both checksums worked out, words 4 and 6 from the
                               case keys, TOS without ECN, tag shift, priority
