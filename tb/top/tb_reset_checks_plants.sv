@@ -28,6 +28,7 @@ module tb_reset_plants;
         "context": context_write();
         "staging_overrun": staging_overrun();
         "staging_full": staging_full();
+        "store_wait": store_wait();
         default: $fatal(1, "unknown plant %s", plant);
       endcase
     end
@@ -65,6 +66,23 @@ module tb_reset_plants;
                  - tb_top.dut.host_interface.lane[0].staging.read_pointer),
              tb_top.dut.host_interface.lane[0].spare_valid);
     release tb_top.dut.host_interface.lane[0].staging.advance;
+  endtask
+
+  // Port 0's grant at the context store held back one cycle past the bound: from the
+  // first cycle of a wait the arbiter does not see port 0's request for 22 cycles.
+  task automatic store_wait();
+    realtime start;
+    wait (tb_top.dut.context_store.store_wait.grants[0] >= 20);
+    do @(negedge tb_top.dut.context_store.clk);
+    while (!(tb_top.dut.context_store.req_valid[0] && !tb_top.dut.context_store.req_ready[0]
+             && tb_top.dut.context_store.store_wait.waited[0] == 0));
+    start = $realtime;
+    force tb_top.dut.context_store.valid = {tb_top.dut.context_store.config_valid,
+                                            tb_top.dut.context_store.req_valid & 4'b1110};
+    repeat (21) @(posedge tb_top.dut.context_store.clk);
+    @(negedge tb_top.dut.context_store.clk);
+    release tb_top.dut.context_store.valid;
+    $display("store_wait: port 0 hidden from the arbiter from %0.3f to %0.3f us", start / 1000.0, $realtime / 1000.0);
   endtask
 
   // staging FIFO of port 0, read taken in the third cycle of a port reset

@@ -145,6 +145,10 @@ module tb_top;
   bind ctx_bank tb_context_shadow context_shadow (
     .clk(clk), .write_enable(write_enable), .write_address(write_address), .write_data(write_data));
 
+  // wait of every port at the context store's arbiter
+  bind ctx_store tb_store_wait #(.PORTS(PORTS)) store_wait (
+    .clk(clk), .rst(rst), .req_valid(req_valid), .req_ready(req_ready), .grant_inject(grant_inject));
+
   for (genvar p = 0; p < PORTS; p++) begin : g_transmit_check
     tb_reset_checks_transmit #(.PORT(p)) reset_check (
       .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .tx_rst(`TB_TX_RESET_STATE[p]));
