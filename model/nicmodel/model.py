@@ -431,8 +431,8 @@ class Model:
         if domain not in HANDSHAKES[crossing][1]:
             line.fail(f"{crossing} has no {domain} side")
         stage = line.integer("stage", 0)
-        if domain in ("core", "tx") and stage != 0:
-            line.fail("a core or tx reset comes through a drop and can't be placed at a stage")
+        if domain in ("core", "tx") and stage > 2:
+            line.fail("a core or tx reset is aimed at stage 1 or 2 of a toggle handshake, or 0 for any")
         if not 0 <= stage <= 4:
             line.fail("stage must be 0 to 4")
         if self.bus_fault is not None:

@@ -980,6 +980,239 @@ module tb_top;
   localparam realtime HANDSHAKE_LIMIT_NS = 200000.0;
   int handshake_resets_pending = 0;
 
+  // Aimed core and tx resets
+  // A core or tx reset reaches its domain through a drop, and for a given phase of the host
+  // clock the drop takes a fixed number of core cycles from the request to the reset. An
+  // aimed event drops once to measure that delay from a core edge of a known phase against
+  // the tx clock, records the handshake's stage pattern, which repeats while the host clock
+  // keeps its phase, and then drops again from the first core edge of that phase whose
+  // measured delay ends inside the named stage, at least AIM_MARGIN_NS from either end.
+  // The second drop must take the same delay and land in that stage, or the case fails.
+  localparam realtime AIM_MARGIN_NS = 1.0;
+  localparam realtime AIM_RECORD_NS = 1500.0;
+  localparam realtime AIM_POLL_NS = 0.05;
+  localparam realtime AIM_RETURN_NS = 200000.0;
+  localparam int      AIM_CANDIDATES = 300;
+  localparam int      AIM_DROPS = 6;
+  localparam int      AIM_RECORDS = 8;
+
+  bit      aim_hold = 1'b0;
+  realtime tx_rise = 0.0;
+  realtime core_rise = 0.0;
+  realtime aim_time [$];
+  int      aim_stage [$];
+  bit      aim_on_core [$];
+
+  always @(posedge dut.tx_clk) tx_rise = $realtime;
+  always @(posedge dut.core_clk) core_rise = $realtime;
+
+  // Core edges fall 0, 2.67 or 5.33 ns after a tx edge (phase 0, 1 or 2), because the PLL
+  // makes three core cycles of four tx cycles. The task returns 0.6 ns after the next
+  // core edge of the phase asked for.
+  task automatic core_edge_of_phase(int phase, output realtime launch);
+    realtime offset;
+    forever begin
+      @(posedge dut.core_clk);
+      launch = $realtime;
+      #0.6;
+      offset = launch - tx_rise;
+      if (offset < 0.5 && offset > -0.5 ? phase == 0 :
+          offset > 2.17 && offset < 3.17 ? phase == 1 : offset > 4.83 && offset < 5.83 && phase == 2) return;
+    end
+  endtask
+
+  task automatic record_pattern(int id, realtime span);
+    realtime stop;
+    int      stage;
+    aim_time.delete();
+    aim_stage.delete();
+    aim_on_core.delete();
+    stop = $realtime + span;
+    stage = watch_stage(id);
+    aim_time.push_back($realtime);
+    aim_stage.push_back(stage);
+    aim_on_core.push_back(1'b0);
+    while ($realtime < stop) begin
+      #(AIM_POLL_NS);
+      if (watch_stage(id) != stage) begin
+        stage = watch_stage(id);
+        aim_time.push_back($realtime);
+        aim_stage.push_back(stage);
+        aim_on_core.push_back($realtime - core_rise < AIM_POLL_NS + 0.01);
+      end
+    end
+    aim_time.push_back($realtime);
+    aim_stage.push_back(-1);
+    aim_on_core.push_back(1'b0);
+  endtask
+
+  // The period is the shortest distance between two rises to stage 1 by which every
+  // recorded change repeats, within 0.3 ns.
+  function automatic realtime pattern_period();
+    int      first;
+    realtime stop;
+    realtime period;
+    bit      repeats;
+    bit      matched;
+    first = -1;
+    stop = aim_time[aim_time.size() - 1];
+    for (int i = 1; i < aim_time.size() - 1; i++)
+      if (aim_stage[i] == 1) begin
+        if (first < 0) first = i;
+        else begin
+          period = aim_time[i] - aim_time[first];
+          if (aim_time[first] + 2.0 * period > stop) return 0.0;
+          repeats = 1'b1;
+          for (int j = first; j < aim_time.size() - 1 && aim_time[j] + period <= stop - 0.3; j++) begin
+            matched = 1'b0;
+            for (int k = j; k < aim_time.size() - 1; k++)
+              if (aim_stage[k] == aim_stage[j] && aim_time[k] - aim_time[j] - period < 0.3 &&
+                  aim_time[j] + period - aim_time[k] < 0.3) matched = 1'b1;
+            if (!matched) repeats = 1'b0;
+          end
+          if (repeats) return period;
+        end
+      end
+    return 0.0;
+  endfunction
+
+  // Stage of the recorded pattern just after a later core edge, and whether no change lies
+  // within the margin of it. A change made by that same core edge is safe, because the
+  // reset asserts after the registers of that edge have taken their new values.
+  function automatic int pattern_stage(realtime at, realtime period, output bit safe);
+    realtime stop;
+    realtime folded;
+    int      stage;
+    bit      same_edge;
+    stop = aim_time[aim_time.size() - 1];
+    folded = at - period * $ceil((at - stop) / period);
+    safe = folded - AIM_MARGIN_NS > aim_time[0] && folded + AIM_MARGIN_NS < stop;
+    stage = aim_stage[0];
+    for (int i = 1; i < aim_time.size() - 1; i++) begin
+      same_edge = aim_on_core[i] && aim_time[i] > folded - 0.2 && aim_time[i] < folded + 0.2;
+      if (aim_time[i] <= folded || same_edge) stage = aim_stage[i];
+      if (aim_time[i] > folded - AIM_MARGIN_NS && aim_time[i] < folded + AIM_MARGIN_NS && !same_edge) safe = 1'b0;
+    end
+    return stage;
+  endfunction
+
+  // drop request from a tx-aligned core launch, and the delay to the domain's reset
+  task automatic aimed_drop(string domain, int index, realtime launch, output realtime delay);
+    bit      forced;
+    realtime limit;
+    force_reset(domain == "core" ? "core_reset" : "tx_reset", index, forced);
+    if (domain == "core") for (int p = 0; p < PORTS; p++) mark_port_down(p);
+    else mark_port_down(index);
+    limit = $realtime + 20000.0;
+    while ($realtime < limit && !domain_in_reset(domain, index)) #(AIM_POLL_NS);
+    delay = domain_in_reset(domain, index) ? $realtime - launch : -1.0;
+  endtask
+
+  function automatic bit ports_back(string domain, int index);
+    for (int p = 0; p < PORTS; p++)
+      if (port_down[p] && (domain == "core" || p == index)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_ports_back(string domain, int index, output bit back);
+    realtime limit;
+    limit = $realtime + AIM_RETURN_NS;
+    while ($realtime < limit && (domain_in_reset(domain, index) || !ports_back(domain, index))) #100.0;
+    back = ports_back(domain, index);
+    #1000.0;
+  endtask
+
+  task automatic aimed_reset(string crossing, int id, int index, string domain, int stage);
+    realtime launch;
+    realtime delay;
+    realtime period;
+    realtime delay_of [3];
+    bit      known [3];
+    int      drops;
+    int      phase;
+    int      landed;
+    int      records;
+    bit      safe;
+    bit      found;
+    bit      back;
+    string   name;
+    name = $sformatf("%s %0d", crossing, index);
+    aim_hold = 1'b1;
+    known = '{default: 1'b0};
+    drops = 0;
+    phase = 0;
+    landed = -1;
+
+    while (landed != stage && drops < AIM_DROPS) begin
+      // measuring drop for a phase not seen yet
+      if (!known[phase]) begin
+        core_edge_of_phase(phase, launch);
+        aimed_drop(domain, index, launch, delay);
+        drops++;
+        if (delay < 0.0) break;
+        delay_of[phase] = delay;
+        known[phase] = 1'b1;
+        $display("[%0.3f us] aimed reset: %s drop-to-reset delay %0.2f ns (%0.2f core cycles) from a core edge of phase %0d",
+                 $realtime / 1000.0, domain, delay, delay / 10.6667, phase);
+        wait_ports_back(domain, index, back);
+        if (!back) break;
+      end
+
+      // repeating pattern of the handshake, recorded again while the host clock edges sit
+      // so close to the other clock's that the pattern does not repeat
+      period = 0.0;
+      for (records = 0; records < AIM_RECORDS && period == 0.0; records++) begin
+        record_pattern(id, AIM_RECORD_NS);
+        period = pattern_period();
+      end
+      if (period == 0.0) begin
+        fault("-", $sformatf("aimed reset: %s shows no repeating stage pattern in %0d records of %0.0f ns", name,
+                             AIM_RECORDS, AIM_RECORD_NS));
+        aim_hold = 1'b0;
+        return;
+      end
+
+      // first edge of this phase whose measured delay ends inside the stage
+      found = 1'b0;
+      for (int candidate = 0; candidate < AIM_CANDIDATES && !found; candidate++) begin
+        core_edge_of_phase(phase, launch);
+        if (pattern_stage(launch + delay_of[phase], period, safe) == stage && safe) found = 1'b1;
+      end
+      if (!found) begin
+        $display("[%0.3f us] aimed reset: no core edge of phase %0d puts the %s reset into stage %0d of %s (period %0.2f ns)",
+                 $realtime / 1000.0, phase, domain, stage, name, period);
+        phase = (phase + 1) % 3;
+        if (known[phase]) break;
+        continue;
+      end
+
+      // The aimed drop. One that takes another delay measures that phase again, and the
+      // delay may move by one core cycle at most.
+      aimed_drop(domain, index, launch, delay);
+      drops++;
+      if (delay < 0.0) break;
+      landed = watch_stage(id);
+      if (delay - delay_of[phase] > 11.0 || delay_of[phase] - delay > 11.0)
+        fault("-", $sformatf("aimed reset: the %s drop-to-reset delay for %s moved from %0.2f to %0.2f ns", domain, name,
+                             delay_of[phase], delay));
+      if (landed == stage)
+        $display("[%0.3f us] handshake reset: %s reset landed in stage %0d of %s (aimed, drop %0d, phase %0d, pattern period %0.2f ns, delay %0.2f ns)",
+                 $realtime / 1000.0, domain, landed, name, drops, phase, period, delay);
+      else begin
+        $display("[%0.3f us] aimed reset: %s reset landed in stage %0d of %s, the delay was %0.2f ns against %0.2f",
+                 $realtime / 1000.0, domain, landed, name, delay, delay_of[phase]);
+        delay_of[phase] = delay;
+        wait_ports_back(domain, index, back);
+        if (!back) break;
+      end
+    end
+
+    if (landed != stage)
+      fault("-", $sformatf("aimed reset: the %s reset for %s did not land in stage %0d in %0d drops (last stage %0d)",
+                           domain, name, stage, drops, landed));
+    aim_hold = 1'b0;
+  endtask
+
   task automatic handshake_reset(string crossing, int index, string domain, int stage, int align);
     int id;
     int side;
@@ -990,7 +1223,7 @@ module tb_top;
       if (crossing_domain(id, 0) == domain) side = 0;
       else if (crossing_domain(id, 1) == domain) side = 1;
     end
-    if (side < 0 || stage < 0 || stage > 4 || ((domain == "core" || domain == "tx") && stage != 0)) begin
+    if (side < 0 || stage < 0 || stage > 4 || ((domain == "core" || domain == "tx") && stage > 2)) begin
       fault("-", $sformatf("unparsed event line: handshake_reset %s %0d %s %0d", crossing, index, domain, stage));
       return;
     end
@@ -1010,6 +1243,17 @@ module tb_top;
       end join_none
     end
     handshake_resets_pending++;
+
+    // The control stream waits for a core or tx reset to assert, so the message after the
+    // event reaches the crossing while the reset is held. An aimed one waits to the end.
+    if (domain == "core" || domain == "tx") aim_hold = 1'b1;
+    if ((domain == "core" || domain == "tx") && stage != 0) begin
+      fork begin
+        aimed_reset(crossing, id, index, domain, stage);
+        handshake_resets_pending--;
+      end join_none
+      return;
+    end
     fork begin
       realtime limit;
       int found;
@@ -1043,6 +1287,7 @@ module tb_top;
         while ($realtime < limit && !domain_in_reset(domain, index)) #0.5;
         reached = domain_in_reset(domain, index);
         found = watch_stage(id);
+        aim_hold = 1'b0;
         while (reached && domain_in_reset(domain, index)) begin
           if (watch_stage(id) != 0) busy = 1'b1;
           #0.5;
@@ -1375,7 +1620,7 @@ module tb_top;
   // Carries out the control stream up to its next bus message.
   task automatic control_step();
     forever begin
-      if (control_position >= control_kind.size() || control_blocked >= 0) return;
+      if (control_position >= control_kind.size() || control_blocked >= 0 || aim_hold) return;
       case (control_kind[control_position])
         "W": begin
           if (wait_left < 0) wait_left = control_port[control_position];

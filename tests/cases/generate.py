@@ -1309,9 +1309,9 @@ drain_timeout(Case("smoke_drain_timeout", SMOKE, DRAIN_PURPOSE.format(16)), 16)
 
 # Resets of one side placed inside a crossing's handshake. The testbench waits until the
 # handshake reaches the stage asked for and asserts the host or management reset there. A
-# core or tx reset comes through a drop, so it is requested at once and the testbench checks
-# that it found the handshake busy. The registers read afterwards show whether a word was lost
-# or taken twice.
+# core or tx reset comes through a drop, so the testbench measures the drop's delay and aims
+# a second drop at the stage, or with no stage holds the next message until the reset has
+# asserted. The registers read afterwards show whether a word was lost or taken twice.
 ECC_COUNT, ECC_INJECTED, PORT_COUNT = 0x06, 0x09, 0x18
 SOC_RESET_WAIT = 2000
 # ns after an MDC fall at which a command is written, so that its handshake reaches each
@@ -1341,13 +1341,15 @@ def handshake_setup(case):
 
 
 case = Case("smoke_handshake_frames", SMOKE,
-            "tx reset of every port and SoC resets in both stages of the frame count's handshake: "
+            "tx resets aimed at both stages of every port's frame count handshake and SoC resets in "
+            "both stages: "
             "PORT_COUNT restarts at zero with the transmit side and then counts every frame once")
 handshake_setup(case)
 for port in range(4):
-    case.add(f"event handshake_reset frames:{port} domain=tx", "wait 3000", "drain")
-    traffic(case, range(1, 5))
-    case.add(*[f"read {PORT_COUNT + other:#x}" for other in range(4)])
+    for stage in (1, 2):
+        case.add(f"event handshake_reset frames:{port} domain=tx stage={stage}", "wait 3000", "drain")
+        traffic(case, range(1, 5))
+        case.add(*[f"read {PORT_COUNT + other:#x}" for other in range(4)])
 for stage in (1, 2):
     case.add("drain", f"event handshake_reset frames:{stage} domain=host stage={stage}",
              f"wait {SOC_RESET_WAIT}")
@@ -1356,7 +1358,7 @@ for stage in (1, 2):
     case.add(*[f"read {PORT_COUNT + other:#x}" for other in range(4)])
 
 case = Case("smoke_handshake_mac", SMOKE,
-            "SoC resets in both stages of a port MAC's handshake and core resets during it: each "
+            "SoC resets in both stages of a port MAC's handshake and core resets aimed at each: each "
             "port's frames carry the MAC written after the SoC reset, or kept through the core reset")
 handshake_setup(case)
 for port, stage in ((0, 1), (2, 2)):
@@ -1364,12 +1366,12 @@ for port, stage in ((0, 1), (2, 2)):
              f"wait {SOC_RESET_WAIT}")
     macs(case)
     traffic(case, range(1, 5))
-for port in (1, 3):
-    case.add(f"event handshake_reset mac:{port} domain=core", "wait 3000", "drain")
+for port, stage in ((1, 1), (3, 2)):
+    case.add(f"event handshake_reset mac:{port} domain=core stage={stage}", "wait 3000", "drain")
     traffic(case, range(1, 5))
 
 case = Case("smoke_handshake_ecc", SMOKE,
-            "core and SoC resets during the ECC count handshake, each after an uncorrectable error: "
+            "core and SoC resets in both stages of the ECC count handshake, each after an uncorrectable error: "
             "ECC_COUNT reads zero after each reset and ECC_INJECTED keeps its count")
 handshake_setup(case)
 
@@ -1384,9 +1386,10 @@ def failed_read(case, number):
 
 # The specification does not say how many counts one failing descriptor gives, so ECC_COUNT
 # is read only right after each reset, where it must be zero.
-failed_read(case, 1)
-case.add(f"read {ECC_INJECTED:#x}", "event handshake_reset ecc domain=core", "wait 3000", "drain",
-         f"read {ECC_COUNT:#x}")
+for number, stage in ((1, 1), (4, 2)):
+    failed_read(case, number)
+    case.add(f"read {ECC_INJECTED:#x}", f"event handshake_reset ecc domain=core stage={stage}", "wait 3000",
+             "drain", f"read {ECC_COUNT:#x}")
 for stage in (1, 2):
     failed_read(case, 1 + stage)
     case.add("drain", f"event handshake_reset ecc domain=host stage={stage}", f"wait {SOC_RESET_WAIT}")
@@ -1406,10 +1409,9 @@ for number, stage in ((1, 1), (2, 2)):
              f"close {number}")
     case.open(number)
     traffic(case, [number])
-# A core reset comes about 1.1 us after its request, at the end of the drop, and lasts at
-# least 64 core cycles. The injection written 1.2 us after the request is on its way while
-# the store is in reset, and must be applied once after the release.
-case.add("event handshake_reset inject domain=core", "wait 150",
+# The control stream waits for the core reset to assert, so the injection written next is
+# on its way while the store is in reset, and must be applied once after the release.
+case.add("event handshake_reset inject domain=core",
          "event ecc_inject 3 word=7 bit=7 bit2=60", "wait 3000", "drain",
          f"read {ECC_INJECTED:#x}", "start 3 type=7 datal=500 bytes=500 flush deliver=0", "drain", "close 3")
 case.open(3)
