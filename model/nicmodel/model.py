@@ -106,7 +106,8 @@ SYNTAX = {
                   "behind"},
               {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
-               "flash_commands", "programn", "mdio_writes", "drain_timeout_bits"}, set()),
+               "flash_commands", "programn", "mdio_writes", "drain_timeout_bits", "mdc_spread",
+               "tag_window"}, set()),
 }
 
 

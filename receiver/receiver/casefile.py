@@ -500,7 +500,8 @@ class CaseReader:
             key = token.split("=", 1)[0]
             if "=" not in token or key not in {"stall", "grant", "rxppm", "drift", "hostppm",
                                                 "timeout_us", "protect", "flash_commands",
-                                                "programn", "mdio_writes", "drain_timeout_bits"}:
+                                                "programn", "mdio_writes", "drain_timeout_bits",
+                                                "mdc_spread", "tag_window"}:
                 raise CaseError(f"unknown testbench setting {token!r}")
 
 

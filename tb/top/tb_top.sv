@@ -23,6 +23,8 @@ module tb_top;
   real     rx_drift [PORTS] = '{20.0, 20.0, 20.0, 20.0};
   longint  timeout_us = 1000;
   int      mdio_writes_expected [2] = '{-1, -1};
+  int      mdc_spread = 0;
+  int      tag_window = 0;
   int      drain_timeout_needed = -1;
 
   // the drain time-out the image was built with, 2^N core cycles
@@ -158,6 +160,86 @@ module tb_top;
     always @(`TB_TX_RESET_STATE[p])
       $display("[%0.3f us] port %0d reset %s", $realtime / 1000.0, p, `TB_TX_RESET_STATE[p] ? "asserted" : "released");
   end
+
+  // Windows a case can name: the MDC phase of each management reset, and the core cycle
+  // of port 0's drop against a record completion handed over by its packer
+  realtime mdc_rise = 0.0;
+  realtime mdc_period = 0.0;
+  real     mgmt_reset_phase [$];
+  longint  core_cycles = 0;
+  longint  tag_cycle = -1000;
+  longint  drop_cycle = -1;
+  int      tag_before = 0;
+  bit      drop_seen = 1'b0;
+  int      tag_offset [$];
+
+  always @(posedge mdc[0]) begin
+    if (mdc_rise > 0.0 && $realtime - mdc_rise < 1000.0) mdc_period = $realtime - mdc_rise;
+    mdc_rise = $realtime;
+  end
+
+  always @(posedge `TB_MGMT_RESET_STATE)
+    if (mdc_period > 0.0) begin
+      mgmt_reset_phase.push_back(($realtime - mdc_rise) / mdc_period);
+      $display("[%0.3f us] management reset %0.1f ns after a rise of MDC, %0.2f of its period", $realtime / 1000.0,
+               $realtime - mdc_rise, ($realtime - mdc_rise) / mdc_period);
+    end
+
+  // The packer can hand over a completion up to the first flushing cycle, so a drop waits
+  // 16 core cycles for one and then takes the nearest within 16 on either side.
+  always @(posedge dut.core_clk) begin
+    core_cycles++;
+    if (dut.lane[0].transmit.packer.record_done_push) begin
+      if (drop_cycle >= 0 && tag_before > 16) tag_before = int'(core_cycles - drop_cycle);
+      tag_cycle = core_cycles;
+    end
+    if (dut.port_drop[0] && !drop_seen) begin
+      drop_cycle = core_cycles;
+      tag_before = core_cycles - tag_cycle <= 16 ? int'(tag_cycle - core_cycles) : 1000;
+    end
+    drop_seen = dut.port_drop[0];
+    if (drop_cycle >= 0 && core_cycles - drop_cycle == 16) begin
+      tag_offset.push_back(tag_before);
+      if (tag_before > 16) $display("[%0.3f us] port 0 drop: no record completion within 16 core cycles", $realtime / 1000.0);
+      else $display("[%0.3f us] port 0 drop: record completion %0d core cycles from the drop's arrival", $realtime / 1000.0,
+                    tag_before);
+      drop_cycle = -1;
+    end
+  end
+
+  // The management resets must fall into every one of mdc_spread equal parts of the MDC
+  // period, and port 0's drops must meet a record completion before, in and after their
+  // arrival, within tag_window core cycles.
+  function automatic void window_checks();
+    int parts [$];
+    int part;
+    bit early, same, late;
+    if (mdc_spread > 0) begin
+      for (int index = 0; index < mdc_spread; index++) parts.push_back(0);
+      foreach (mgmt_reset_phase[i])
+        if (mgmt_reset_phase[i] < 1.0) begin
+          part = int'($floor(mgmt_reset_phase[i] * real'(mdc_spread)));
+          parts[part] = parts[part] + 1;
+        end
+      foreach (parts[index])
+        if (parts[index] == 0)
+          fault("A", $sformatf("window check: no management reset in part %0d of %0d of the MDC period (%0d resets)",
+                               index, mdc_spread, mgmt_reset_phase.size()));
+    end
+    if (tag_window > 0) begin
+      early = 1'b0;
+      same = 1'b0;
+      late = 1'b0;
+      foreach (tag_offset[i]) begin
+        if (tag_offset[i] < 0 && tag_offset[i] >= -tag_window) early = 1'b1;
+        if (tag_offset[i] == 0) same = 1'b1;
+        if (tag_offset[i] > 0 && tag_offset[i] <= tag_window) late = 1'b1;
+      end
+      if (!(early && same && late))
+        fault("0", $sformatf("window check: port 0's drops met a record completion before %0d, in %0d, after %0d of their arrival within %0d core cycles",
+                             early, same, late, tag_window));
+    end
+  endfunction
 
   // A staging beat that meets a full spare register and a full RAM is lost. The credit rule
   // must make this impossible, so it is a fault whatever the case does.
@@ -425,6 +507,8 @@ module tb_top;
       "rxppm": rx_ppm[port] = real'(parse_number(value));
       "drift": rx_drift[port] = real'(parse_number(value));
       "mdio_writes": mdio_writes_expected[port] = int'(parse_number(value));
+      "mdc_spread": mdc_spread = int'(parse_number(value));
+      "tag_window": tag_window = int'(parse_number(value));
       default: parse_error = 1'b1;
     endcase
   endfunction
@@ -953,6 +1037,10 @@ module tb_top;
     return -1;
   endfunction
 
+  function automatic void window_checks();
+    if (mdc_spread > 0 || tag_window > 0) fault("-", "window check: the build has no reset nets to time the windows by");
+  endfunction
+
   function automatic bit domain_in_reset(string domain, int port);
     return 1'b0;
   endfunction
@@ -1259,13 +1347,25 @@ module tb_top;
       int found;
       bit busy;
       bit reached;
+      int previous;
+      int started;
       limit = $realtime + HANDSHAKE_LIMIT_NS;
       found = -1;
       busy = 1'b0;
       reached = 1'b0;
       if (domain == "host" || domain == "mgmt") begin
-        while ($realtime < limit && !(watch_stage(id) == stage && (domain == "host" || (mdc_safe() && !flash_clock))))
+        // A reset that finds its stage only in a later handshake than the first one started
+        // after the event misses the window the case names.
+        previous = watch_stage(id);
+        started = 0;
+        while ($realtime < limit && !(watch_stage(id) == stage && (domain == "host" || (mdc_safe() && !flash_clock)))) begin
           #0.5;
+          if (watch_stage(id) == 1 && previous != 1) started++;
+          previous = watch_stage(id);
+        end
+        if (started > 1)
+          fault("-", $sformatf("handshake reset: the %s reset found stage %0d of %s %0d only in handshake %0d after the event",
+                               domain, stage, crossing, index, started));
         if ($realtime < limit) begin
           found = watch_stage(id);
           if (domain == "host") begin
@@ -2154,6 +2254,7 @@ module tb_top;
     if (mdio_writes_expected[1] >= 0 && g_mdio[1].bus.writes_seen != mdio_writes_expected[1])
       fault("B", $sformatf("%0d MDIO writes reached a PHY, the case expects %0d", g_mdio[1].bus.writes_seen,
                            mdio_writes_expected[1]));
+    window_checks();
     finished = 1'b1;
     if (context_answers != CONTEXT_WORDS * (context_saves + context_compares))
       fault("-", $sformatf("context check: %0d answers from the word banks, expected %0d",

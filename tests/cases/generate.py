@@ -890,6 +890,7 @@ case = Case("cx_drop_at_tag_delays", SMOKE,
             "cx_drop_after_commit with the drop 898 to 910 host cycles after the ACK, one cycle "
             "apart, so that it meets the record's tag leaving the packer a few core cycles "
             "before, in and after the cycle it arrives")
+case.add("tb tag_window=3")
 drop_after_commit(case, list(range(898, 911)))
 
 case = Case("cx_acks_fill_queue", SMOKE,
@@ -1242,6 +1243,7 @@ flash.done()
 case = Case("smoke_mgmt_reset_mdc_phases", SMOKE,
             "management resets at ten phases of MDC, 5 host cycles apart over one MDC period: "
             "every high and low phase of MDC must still last at least 160 ns")
+case.add("tb mdc_spread=4")
 for step in range(10):
     case.add(f"wait {3000 + 5 * step}", "event mgmt_reset")
 case.add("wait 3000", f"read {MDIO_STATUS:#x}")
