@@ -29,6 +29,8 @@ module tb_reset_plants;
         "staging_overrun": staging_overrun();
         "staging_full": staging_full();
         "store_wait": store_wait();
+        "aim_wrong_stage", "aim_wrong_stage_core": tb_top.plant_aim_wrong_stage = 1'b1;
+        "reset_unheld": tb_top.plant_reset_unheld = 1'b1;
         default: $fatal(1, "unknown plant %s", plant);
       endcase
     end

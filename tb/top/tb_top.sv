@@ -1085,6 +1085,8 @@ module tb_top;
   localparam int      AIM_RECORDS = 8;
 
   bit      aim_hold = 1'b0;
+  bit      plant_aim_wrong_stage = 1'b0;
+  bit      plant_reset_unheld = 1'b0;
   realtime tx_rise = 0.0;
   realtime core_rise = 0.0;
   realtime aim_time [$];
@@ -1264,7 +1266,8 @@ module tb_top;
       found = 1'b0;
       for (int candidate = 0; candidate < AIM_CANDIDATES && !found; candidate++) begin
         core_edge_of_phase(phase, launch);
-        if (pattern_stage(launch + delay_of[phase], period, safe) == stage && safe) found = 1'b1;
+        if (pattern_stage(launch + delay_of[phase], period, safe) == (plant_aim_wrong_stage ? 3 - stage : stage) && safe)
+          found = 1'b1;
       end
       if (!found) begin
         $display("[%0.3f us] aimed reset: no core edge of phase %0d puts the %s reset into stage %0d of %s (period %0.2f ns)",
@@ -1334,7 +1337,7 @@ module tb_top;
 
     // The control stream waits for a core or tx reset to assert, so the message after the
     // event reaches the crossing while the reset is held. An aimed one waits to the end.
-    if (domain == "core" || domain == "tx") aim_hold = 1'b1;
+    if ((domain == "core" || domain == "tx") && !plant_reset_unheld) aim_hold = 1'b1;
     if ((domain == "core" || domain == "tx") && stage != 0) begin
       fork begin
         aimed_reset(crossing, id, index, domain, stage);
