@@ -325,6 +325,24 @@ known yet. So different requesters are served back to back and one
 requester at most every other cycle, which keeps every port at line rate in
 the full set.
 
+A port waits at most 21 cycles at the arbiter, counted from the first cycle
+its request is valid there (or from the cycle after its previous grant, if the
+next request is already waiting) to its grant. Round robin serves each of the
+other four requesters at most once ahead of it, the one chosen before the
+request arrived included. Each other port costs one cycle. A configuration
+write costs nine: its grant, the seven cycles in which its lock holds from the
+read to the issue of its write, and the cycle in which the next choice is
+made, since nothing is chosen for the cycle after a configuration grant. The
+scrubber's read-correct-write also costs nine (its grant, seven locked cycles
+and the next choice), and it comes at most once in a wait because it starts
+every 64 cycles. That gives 3 + 9 + 9 = 21 cycles. Leaving the requester just
+granted out of the next choice never delays another requester, because the
+next one in round-robin order is chosen in its place. The three register
+stages of the port's request channel lie in front of the arbiter, so a request
+that enters an empty channel is granted within 24 cycles. An error injection
+through ECC_INJECT locks the store like the scrubber and adds nine cycles to
+every wait it falls into, which only tests do.
+
 A read corrects a single-bit error on the fly. Only the scrubber writes a
 correction back, as one read-correct-write that grants nothing else until
 its write is done. A double-bit error fails the connection with ECC_ERROR.

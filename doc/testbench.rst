@@ -26,6 +26,8 @@ File                                    Contents
                                         ``USRMCLK`` that carries its clock
 ``tb/top/tb_reset_checks.sv``           reset checks bound into the crossing cells,
                                         transmit pin check, context shadow
+``tb/top/tb_store_wait.sv``             wait of every port at the context store,
+                                        bound into ``ctx_store``
 ``tb/top/tb_reset_checks_plants.sv``    planted faults for the reset checks
 ``tb/top/tb_reset_checks_plants.sh``    runs every planted fault and its check
 ``tb/models/ecp5_prims.sv``             EHXPLLL, ODDRX1F, IDDRX1F, BB, DELAYG,
@@ -194,6 +196,11 @@ not exactly one ``USRMCLK`` cell (so the    flash probe, once after reset
 flash has no clock)
 a PROGRAMN low pulse other than 20 us, or   PROGRAMN monitor
 a pulse count other than ``programn``
+a port's wait at the context store above    store wait check
+the specification's bound
+a handshake reset outside its named stage   event handler
+or handshake, or a window of ``tb
+mdc_spread`` or ``tb tag_window`` missed
 ==========================================  ================================
 
 The drive check counts BB cells whose instance path contains ``host``
@@ -262,10 +269,11 @@ The reset nets the pin checks watch are named to the build by
 
 ``tb/top/tb_reset_checks_plants.sh`` builds the testbench with
 ``TB_PLANTS=1`` into ``build/tb-plants`` and runs one case per planted fault
-with ``+plant=NAME``. Each plant forces the transfer of one row of the table
-during a reset, and the script fails unless the matching check prints its
-line. It first runs every case it uses without a plant, and fails if any
-check fires there.
+with ``+plant=NAME``. Most plants force the transfer of one row of the table
+during a reset, the others lengthen a wait at the context store or spoil the
+aim of a handshake reset, and the script fails unless the matching check
+prints its line. It first runs every case it uses without a plant, and fails
+if any check fires there.
 
 =======================  =============================  =========================================
 Plant                    Case                           Fault
@@ -295,6 +303,14 @@ Plant                    Case                           Fault
 ``context``              ``smoke_link_flap``            stray write of connection 2, word 2
 ``staging_overrun``      ``smoke_retransmit_mid_16k``   port 0's staging reader stopped, and the
                                                         host allowed three beats above the limit
+``store_wait``           ``smoke_mixed_ports``          port 0's request hidden from the store's
+                                                        arbiter for 22 cycles from the start of
+                                                        a wait
+``aim_wrong_stage``      ``smoke_handshake_frames``     every aimed tx reset aimed at the other
+                                                        stage than the one named
+``aim_wrong_stage_core`` ``smoke_handshake_mac``        the same for the aimed core resets
+``reset_unheld``         ``smoke_handshake_inject``     the control stream not held for the core
+                                                        reset, so the injection crosses before it
 =======================  =============================  =========================================
 
 The staging check watches every port's spare register in front of the
@@ -324,6 +340,23 @@ most four per bank). Each bank answers at its next clock edge, and the case
 fails unless all eleven have answered within 1 us. A case saves once the
 other ports have drained, and compares after the drop and a ``drain``, with
 no traffic on the other ports in between, so that any change is the drop's.
+
+Wait at the context store
+-------------------------
+
+``tb_store_wait``, bound into ``ctx_store`` with the reset checks, counts for
+every port the cycles in which its request is valid at the arbiter and not
+granted, from the first such cycle to the grant. A request already waiting
+behind a grant starts its count in the cycle after that grant. The count
+restarts when the store is in reset or the request goes away (a port drop).
+The bound is the specification's 21 cycles (section Context store), plus 9
+cycles for every error injection granted during the wait. The check writes
+one ``F`` line, ``store wait: ... port P not granted after N cycles``, at the
+first cycle past the bound, so a grant that never comes fails as well. At
+the end of the simulation it prints the largest wait and the number of grants
+of each port, for example ``store wait: port 0 largest 3 cycles over 86
+grants, bound 21`` in ``smoke_mixed_ports`` at commit e4ef7e0. The figures
+of the sets are in ``runs/store-wait.md``.
 
 Receive side
 ------------
@@ -557,16 +590,80 @@ next message of the control stream until A ns after a fall of MDC on side
 0, which puts a command's stage 2, 3 or 4 into a low phase (300, 300 and 250
 ns in the smoke cases).
 
-A core or tx reset comes through a drop and asserts only once the drop has
-drained, so it takes stage 0 and is requested at once. The event
-then passes only if the handshake is busy as the domain's reset asserts or
-becomes busy while the reset is held, which is where a word offered to a
-destination in reset waits.
+A core or tx reset can't be placed the same way, because it comes through a
+drop and asserts only once the port has drained, about 1.1 us after the
+request. We aim it instead. The specification defines a reset of the core or
+tx domain alone as a drop (every port, or port p), and the drop's order (gate
+closed, port drained, reset) is what keeps a word from entering logic in
+reset, so a testbench reset that forced ``core_rst`` or ``port_tx_rst[P]``
+past the drop would test a reset that the image never makes. The event
+therefore keeps the drop and times its request.
+
+With a stage of 1 or 2 the event first drops the port (or, for a core reset,
+every port) once from a core edge of a known phase and measures the time to
+the domain's reset. Core edges fall 0, 2.67 or 5.33 ns after a tx edge
+(phases 0, 1 and 2), because the PLL makes three core cycles of four tx
+cycles. Once the port is back, the event records the stage of the handshake
+for 1.5 us with a 0.05 ns poll and finds its period, the shortest distance
+between two starts of stage 1 by which every recorded change repeats within
+0.3 ns. The pattern repeats because the host clock keeps its phase to the
+PLL's clocks for many microseconds (40 ppm). The event then takes the first
+core edge of the same phase whose measured delay ends inside the named stage,
+at least 1 ns from a change that another clock makes (a change made by that
+same core edge is safe, because the reset follows that edge's registers),
+and requests the second drop there. The reset must be seen asserted in the
+named stage. The control stream waits from the event to its end, so the case
+must leave the ports idle before it.
+
+The delay turned out not to be fixed. From a core edge of phase 0 it was
+107 or 108 core cycles (1,141.35 or 1,152.05 ns), and two drops from edges
+of the same phase a few microseconds apart did not always take the same one.
+A drop that lands in another stage is therefore taken as a new measurement of
+its phase and the event aims again, and a phase whose edges never reach the
+stage is given up for the next, with a measuring drop of its own. The event
+fails the case when six drops have not landed in the named stage, when the
+pattern does not repeat in eight records, or when the delay of one phase
+moves by more than one core cycle. The log gives every drop's delay and
+stage, for example ``tx reset landed in stage 2 of frames 0 (aimed, drop 3,
+phase 1, pattern period 48.00 ns, delay 1152.05 ns)``.
+
+Without a stage, a core or tx reset is requested at once and the control
+stream waits until the domain's reset asserts, so the message after the
+event reaches the crossing while the reset is held. This is how
+``smoke_handshake_inject`` sends its injection into a store in reset. The
+event fails the case unless the handshake is busy as the reset asserts or
+becomes busy while it is held.
+
+A host or management reset fails its case if it finds its stage only in a
+later handshake than the first one started after the event, because that
+is another command's or result's handshake than the one the case names.
+This catches an MDC alignment that stops putting a stage into a low phase
+of MDC.
 
 The event fails the case if the stage is never reached, if the domain's
 reset (``host_rst``, ``core_rst``, ``mgmt_rst`` or ``port_tx_rst[P]``, named
 to the build) does not follow, or if a core or tx reset finds the handshake
 idle throughout. The log names the stage each reset landed in.
+
+Windows of the other timed cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases hit a window through waits in the case, and each names the window
+with a setting that is checked at the end of the case.
+
+``tb mdc_spread=N`` logs the phase of MDC on side 0 at every management reset
+(time since the last rise of MDC over its period) and fails the case unless
+each of N equal parts of the period holds at least one reset.
+``smoke_mgmt_reset_mdc_phases`` uses 4, so both halves of the high phase and
+both halves of the low phase are covered.
+
+``tb tag_window=N`` logs, for every drop of port 0, the core cycle of the
+nearest record completion its packer hands over (``record_done_push``) within
+16 core cycles of the cycle the drop arrives at the port (``port_drop[0]``),
+and fails the case unless one falls before, one in and one after that cycle,
+each within N cycles. ``cx_drop_at_tag_delays`` uses 3 and meets completions
+at 1, 0, 0 and -1 cycles in the smoke set at commit e4ef7e0
+(``runs/aimed-resets.md``).
 
 ``tb mdio_writes=S:N`` fails the case unless exactly N MDIO writes reached a
 PHY on side S, which shows a write that ran twice or not at all. The flash

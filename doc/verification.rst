@@ -115,7 +115,8 @@ Events and control
   ``completions_lost P``, ``rate_watch P``, ``rate_check``,
   ``mgmt_reset_mdc ns=N`` and
   ``handshake_reset CROSSING[:INDEX] domain=D [stage=K] [align=NS]``, which
-  the testbench document describes. It also describes ``port_drop P
+  the testbench document describes. A core or tx reset takes stage 1 or 2 of
+  a toggle handshake, or none. It also describes ``port_drop P
   behind=descriptor|burst``, which sends one message of the port right behind
   the drop's CONTROL write.
 
@@ -153,7 +154,12 @@ Events and control
   which any program or erase fails the case, one line per range),
   ``flash_commands=N`` (the number of commands the flash must see in the
   whole case, so 0 means CSN never falls) and ``programn=N`` (the number of
-  PROGRAMN pulses, 0 when not given).
+  PROGRAMN pulses, 0 when not given). Two settings name a window that the
+  case's timing must hit, so that a timing change fails the case instead of
+  leaving it untested: ``mdc_spread=N`` (every one of N equal parts of the
+  MDC period holds at least one management reset) and ``tag_window=N`` (port
+  0's drops meet a record completion of its packer before, in and after the
+  cycle of their arrival, each within N core cycles).
 
 MDIO and flash transfers are started by ``reg`` lines that write the MDIO and
 flash registers, and their results are read with ``read`` lines. The case

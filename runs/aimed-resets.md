@@ -1,0 +1,117 @@
+# Resets aimed at handshake stages, and the windows of the timed cases
+
+Until now the core and tx resets of the handshake cases came through a drop
+about 1.1 us after their request and landed wherever the drop's delay put
+them. `smoke_handshake_frames` was a listed miss because port 0's tx reset
+fell between two words of the frame count handshake, and the MAC and ECC
+count cases passed with whatever stage the reset found. The management
+resets aligned to MDC and the drops of `cx_drop_at_tag_delays` hit their
+windows only through waits in the case, with nothing to tell when a timing
+change moved them out.
+
+We kept the drop, because the specification defines a reset of the core or
+tx domain alone as a drop, and aimed it. The event drops once from a core
+edge of a known phase against the tx clock and measures the delay to the
+domain's reset, records the handshake's stage pattern, and drops again from
+the first core edge whose measured delay ends inside the named stage. The
+testbench document (Resets inside a handshake) describes the method and the
+window settings `tb mdc_spread` and `tb tag_window`.
+
+All figures below are from `bash tb/top/run_set.sh smoke 2` with
+`TB_BUILD=/var/cache/nic-tbaim/final`, on a clean export of commit e4ef7e0,
+unless a row names another run. The "before" column is the testbench of the
+release with only the store wait check added (commit 10ed966), run case by
+case with `bash tb/top/run_case.sh`.
+
+## What we found about the drop's delay
+
+The delay is not fixed. From a core edge of phase 0 it was either 107 or 108
+core cycles, and two drops from the same phase a few microseconds apart did
+not always take the same one:
+
+    [196.553 us] aimed reset: tx drop-to-reset delay 1141.35 ns (107.00 core cycles) from a core edge of phase 0
+    [203.060 us] aimed reset: tx reset landed in stage 2 of frames 1, the delay was 1152.05 ns against 1141.35
+    [208.052 us] handshake reset: tx reset landed in stage 1 of frames 1 (aimed, drop 3, phase 0, pattern period 48.00 ns, delay 1152.05 ns)
+
+So the event takes a drop that lands elsewhere as a new measurement and aims
+again, up to six drops. A stage that no core edge of a phase can reach (stage
+2 of the frame count handshake lasts 8 to 16 ns, and the edges of one phase
+are 32 ns apart) moves the aim to the next phase with a measuring drop of
+its own. We did not trace the one-cycle change to its crossing in the drop
+sequence. It is bounded by the check, which fails the case when one phase's
+delay moves by more than a core cycle.
+
+## Core and tx resets
+
+| Case | Named window | Port | Before (10ed966) | After (e4ef7e0) | Drops |
+|---|---|---|---|---|---|
+| smoke_handshake_frames | tx reset, stage 1 of frames | 0 | stage 0, idle throughout: fail | stage 1: pass | 2 |
+| | tx reset, stage 2 of frames | 0 | (not asked) | stage 2: pass | 3 (phase 1) |
+| | tx reset, stage 1 of frames | 1 | stage 1, by timing | stage 1: pass | 3 (one miss in stage 2) |
+| | tx reset, stage 2 of frames | 1 | (not asked) | stage 2: pass | 2 |
+| | tx reset, stage 1 of frames | 2 | stage 1, by timing | stage 1: pass | 2 |
+| | tx reset, stage 2 of frames | 2 | (not asked) | stage 2: pass | 2 |
+| | tx reset, stage 1 of frames | 3 | stage 2, by timing | stage 1: pass | 2 |
+| | tx reset, stage 2 of frames | 3 | (not asked) | stage 2: pass | 3 (phase 1) |
+| smoke_handshake_mac | core reset, stage 1 of mac | 1 | stage 1, by timing | stage 1: pass | 2 |
+| | core reset, stage 2 of mac | 3 | stage 1, by timing (asked for no stage) | stage 2: pass | 4 (phase 2) |
+| smoke_handshake_ecc | core reset, stage 1 of ecc | - | stage 1, by timing | stage 1: pass | 2 |
+| | core reset, stage 2 of ecc | - | (not asked) | stage 2: pass | 2 |
+| smoke_handshake_inject | core reset held while the injection is offered | - | crossed while held, by a 150-cycle wait | crossed while held, the control stream held until the reset asserted: pass | 1 |
+
+Whole cases: smoke_handshake_frames failed before and passes now (PORT_COUNT
+read as the model predicts after each of the eight aimed tx resets), so it
+has left `tests/cases/known_misses.tsv`. The MAC, ECC count and injection
+cases passed before and pass now. The host resets of these cases were
+already placed by polling and land in the stages named, as before.
+
+## Management resets and the drop at the tag
+
+| Case | Named window | Before (10ed966) | After (e4ef7e0) |
+|---|---|---|---|
+| smoke_mgmt_reset_mdc_phases | every quarter of the MDC period holds a management reset (`tb mdc_spread=4`) | pass, window not checked | pass: phases 0.89, 0.99, 0.10, 0.20, 0.30, 0.35, 0.46, 0.56, 0.66, 0.76 of the period |
+| smoke_handshake_mdio_command | each reset in the first handshake after its event | pass, not checked | pass, every reset in the first handshake (stages 1 and 2 host, 1 to 4 management) |
+| smoke_handshake_mdio_result | as above | pass, not checked | pass (stages 1 to 4, both sides) |
+| smoke_handshake_mdio_write_cut | as above | pass, not checked | pass (stages 2 to 4, MDC phases 0.60, 0.65, 0.70) |
+| smoke_handshake_flash | as above | pass, not checked | pass (all 14 resets) |
+| cx_drop_at_tag_delays | port 0's drops meet a record completion before, in and after their arrival within 3 core cycles (`tb tag_window=3`) | pass, window not checked | pass: offsets +1, 0, 0 and -1 core cycles in rounds 10 to 13 |
+
+Nine of the 13 drops of `cx_drop_at_tag_delays` (rounds 1 to 9, 898 to 906
+host cycles after the ACK) meet no completion within 16 core cycles. They
+arrive two or more cycles before the tag, so the packer is flushed with the
+tag still inside and hands nothing over. Only the last four rounds test the
+window the case names.
+
+## Each new check failing once
+
+The first three rows are plants of `tb/top/tb_reset_checks_plants.sh`
+(the whole script at e4ef7e0, `TB_BUILD=/var/cache/nic-tbaim/final-plants`,
+21 plants caught, 0 failures). The others are case variants run by hand from
+`/var/cache/nic-tbaim/variants` with the testbench of commit d144c53, and
+are not in the repository.
+
+| Check | Bad input | Result |
+|---|---|---|
+| aimed tx reset | `aim_wrong_stage`: every aim at the other stage | `F - aimed reset: the tx reset for frames 0 did not land in stage 2 in 6 drops (last stage 1)` |
+| aimed core reset | `aim_wrong_stage_core` on smoke_handshake_mac | `F - aimed reset: the core reset for mac 1 did not land in stage 1 in 6 drops (last stage 2)` |
+| core reset without a stage | `reset_unheld`: the control stream not held | `F - handshake reset: the core reset found inject 0 idle and no word crossed while it was held` |
+| first handshake after the event | smoke_handshake_mdio_write_cut with `align=100` for stage 2 | `F - handshake reset: the mgmt reset found stage 2 of mdio_command 0 only in handshake 3 after the event` |
+| `tb mdc_spread=4` | smoke_mgmt_reset_mdc_phases with the resets 3000 + 50 k host cycles apart | phases 0.86 to 0.90 only, `F A window check: no management reset in part 0 of 4 of the MDC period (10 resets)`, and parts 1 and 2 |
+| `tb tag_window=3` | cx_drop_at_tag_delays with delays 898 to 908 | `F 0 window check: port 0's drops met a record completion before 0, in 1, after 1 of their arrival within 3 core cycles` |
+
+Under `aim_wrong_stage`, the first event (frames 0, stage 1) landed in stage
+1 on its sixth drop even though every aim pointed at stage 2, because that
+drop's delay changed by a cycle. The check proves where the reset landed,
+not that the aim was right.
+
+## What is not checked
+
+* The model sees one drop per aimed event, while the testbench drops two to
+  four times. That is harmless only for ports with nothing queued, and the
+  testbench does not check that the case left them idle.
+* The prediction carries the stage pattern about 1.2 us ahead and relies on
+  the host clock's phase staying put (40 ppm here). A case with another
+  `hostppm` can fail to aim, which fails it.
+* The landed stage is read at the first 0.05 ns poll after the reset asserts.
+* `tb mdc_spread` looks at side 0's MDC only.
+* The cause of the one-cycle change in the drop's delay was not found.
