@@ -612,8 +612,10 @@ core edge of the same phase whose measured delay ends inside the named stage,
 at least 1 ns from a change that another clock makes (a change made by that
 same core edge is safe, because the reset follows that edge's registers),
 and requests the second drop there. The reset must be seen asserted in the
-named stage. The control stream waits from the event to its end, so the case
-must leave the ports idle before it.
+named stage. The control stream waits from the event to its end. The model
+sees one drop where the testbench makes two or more, so the case must leave
+the ports idle before the event, and the event fails the case if a port it
+drops has a descriptor without its completion or a burst on the bus.
 
 The delay turned out not to be fixed. From a core edge of phase 0 it was
 107 or 108 core cycles (1,141.35 or 1,152.05 ns), and two drops from edges

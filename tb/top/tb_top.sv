@@ -1069,13 +1069,13 @@ module tb_top;
   int handshake_resets_pending = 0;
 
   // Aimed core and tx resets
-  // A core or tx reset reaches its domain through a drop, and for a given phase of the host
-  // clock the drop takes a fixed number of core cycles from the request to the reset. An
-  // aimed event drops once to measure that delay from a core edge of a known phase against
-  // the tx clock, records the handshake's stage pattern, which repeats while the host clock
-  // keeps its phase, and then drops again from the first core edge of that phase whose
-  // measured delay ends inside the named stage, at least AIM_MARGIN_NS from either end.
-  // The second drop must take the same delay and land in that stage, or the case fails.
+  // A core or tx reset reaches its domain through a drop, about 107 core cycles after the
+  // request. An aimed event drops once to measure that delay from a core edge of a known
+  // phase against the tx clock, records the handshake's stage pattern, which repeats while
+  // the host clock keeps its phase, and drops again from the first core edge of that phase
+  // whose measured delay ends inside the named stage, at least AIM_MARGIN_NS from a change.
+  // The delay can differ by a core cycle from one drop to the next, so a drop that lands
+  // elsewhere becomes the new measurement, and the case fails after AIM_DROPS drops.
   localparam realtime AIM_MARGIN_NS = 1.0;
   localparam realtime AIM_RECORD_NS = 1500.0;
   localparam realtime AIM_POLL_NS = 0.05;
@@ -1186,7 +1186,7 @@ module tb_top;
     return stage;
   endfunction
 
-  // drop request from a tx-aligned core launch, and the delay to the domain's reset
+  // drop requested now, and its delay to the domain's reset counted from launch
   task automatic aimed_drop(string domain, int index, realtime launch, output realtime delay);
     bit      forced;
     realtime limit;
@@ -1229,6 +1229,12 @@ module tb_top;
     name = $sformatf("%s %0d", crossing, index);
     aim_hold = 1'b1;
     known = '{default: 1'b0};
+
+    // The model sees one drop, so the ports must have nothing left to lose in the others.
+    for (int p = 0; p < PORTS; p++)
+      if ((domain == "core" || p == index) && (descriptor_done[p] < descriptor_count[p] || send_source == p))
+        fault("-", $sformatf("aimed reset: port %0d has descriptors in flight, and the %s reset for %s drops it more than once",
+                             p, domain, name));
     drops = 0;
     phase = 0;
     landed = -1;
