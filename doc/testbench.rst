@@ -199,8 +199,9 @@ a pulse count other than ``programn``
 a port's wait at the context store above    store wait check
 the specification's bound
 a handshake reset outside its named stage   event handler
-or handshake, or a window of ``tb
-mdc_spread`` or ``tb tag_window`` missed
+or handshake, or on a busy port (aimed)
+a window of ``tb mdc_spread`` or ``tb       end-of-case monitor
+tag_window`` missed
 ==========================================  ================================
 
 The drive check counts BB cells whose instance path contains ``host``

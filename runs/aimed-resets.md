@@ -98,7 +98,7 @@ are not in the repository.
 | first handshake after the event | smoke_handshake_mdio_write_cut with `align=100` for stage 2 | `F - handshake reset: the mgmt reset found stage 2 of mdio_command 0 only in handshake 3 after the event` |
 | `tb mdc_spread=4` | smoke_mgmt_reset_mdc_phases with the resets 3000 + 50 k host cycles apart | phases 0.86 to 0.90 only, `F A window check: no management reset in part 0 of 4 of the MDC period (10 resets)`, and parts 1 and 2 |
 | `tb tag_window=3` | cx_drop_at_tag_delays with delays 898 to 908 | `F 0 window check: port 0's drops met a record completion before 0, in 1, after 1 of their arrival within 3 core cycles` |
-| idle ports before an aimed reset (commit of this record) | smoke_handshake_frames cut after its first tx event, with the `drain` and `wait` before it removed | `F - aimed reset: port 0 has descriptors in flight, and the tx reset for frames 0 drops it more than once`, and the measuring drop, slowed by the traffic to 156 core cycles, then trips `the tx drop-to-reset delay for frames 0 moved from 1664.05 to 1152.05 ns` |
+| idle ports before an aimed reset (testbench of f5fedb3) | smoke_handshake_frames cut after its first tx event, with the `drain` and `wait` before it removed | `F - aimed reset: port 0 has descriptors in flight, and the tx reset for frames 0 drops it more than once`, and the measuring drop, slowed by the traffic to 156 core cycles, then trips `the tx drop-to-reset delay for frames 0 moved from 1664.05 to 1152.05 ns` |
 
 Under `aim_wrong_stage`, the first event (frames 0, stage 1) landed in stage
 1 on its sixth drop even though every aim pointed at stage 2, because that
@@ -108,9 +108,8 @@ not that the aim was right.
 ## What is not checked
 
 * The model sees one drop per aimed event, while the testbench drops two to
-  four times. The event fails on a port with a descriptor in flight, but not
-  on one whose connections the extra drops would mark port down in some
-  other way, which no present case can reach with its ports idle.
+  four times. The event fails on a port with a descriptor in flight or a
+  burst on the bus, and looks at nothing else the extra drops could change.
 * The prediction carries the stage pattern about 1.2 us ahead and relies on
   the host clock's phase staying put (40 ppm here). A case with another
   `hostppm` can fail to aim, which fails it.
