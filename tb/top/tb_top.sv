@@ -1087,6 +1087,8 @@ module tb_top;
   bit      aim_hold = 1'b0;
   bit      plant_aim_wrong_stage = 1'b0;
   bit      plant_reset_unheld = 1'b0;
+
+`ifdef TB_RESET_CHECKS
   realtime tx_rise = 0.0;
   realtime core_rise = 0.0;
   realtime aim_time [$];
@@ -1309,6 +1311,11 @@ module tb_top;
                            domain, name, stage, drops, landed));
     aim_hold = 1'b0;
   endtask
+`else
+  task automatic aimed_reset(string crossing, int id, int index, string domain, int stage);
+    fault("-", "aimed reset: the build has no reset nets");
+  endtask
+`endif
 
   task automatic handshake_reset(string crossing, int index, string domain, int stage, int align);
     int id;
