@@ -23,6 +23,13 @@ unless a row names another run. The "before" column is the testbench of the
 release with only the store wait check added (commit 10ed966), run case by
 case with `bash tb/top/run_case.sh`.
 
+The smoke set was run again at commit fff9fb6, after the idle-port check of
+the aimed resets (84 passed, every landing, completion offset and MDC phase
+above the same), together with the whole plant script (21 plants caught).
+The line coverage of the smoke set at e4ef7e0, with `TB_COVERAGE=1` and
+`flow/line_coverage.py --minimum 90`, is 96.6 % (3,105 of 3,215 lines), now
+with every case counted because none is a listed miss.
+
 ## What we found about the drop's delay
 
 The delay is not fixed. From a core edge of phase 0 it was either 107 or 108

@@ -18,6 +18,7 @@ and logs the largest wait of each port at the end of the case.
 | full | 10ed966 | `bash tb/top/run_set.sh full 2`, `TB_BUILD=/var/cache/nic-tbaim/full` | 10 | 10 passed | 11 | 11 | 11 | 11 |
 | full | e4ef7e0 | the same, `TB_BUILD=/var/cache/nic-tbaim/final` | 10 | 10 passed, waits identical to 10ed966 | 11 | 11 | 11 | 11 |
 | smoke | e4ef7e0 | `bash tb/top/run_set.sh smoke 2`, `TB_BUILD=/var/cache/nic-tbaim/final` | 84 | 84 passed | 11 | 11 | 11 | 9 |
+| smoke | fff9fb6 | the same, `TB_BUILD=/var/cache/nic-tbaim/last` | 84 | 84 passed | 11 | 11 | 11 | 9 |
 
 Both sets ran from a clean export of their commit with two jobs instead of
 three, to stay within the machine's share of parallel heavy jobs. The grants
