@@ -657,8 +657,8 @@ with a setting that is checked at the end of the case.
 ``tb mdc_spread=N`` logs the phase of MDC on side 0 at every management reset
 (time since the last rise of MDC over its period) and fails the case unless
 each of N equal parts of the period holds at least one reset.
-``smoke_mgmt_reset_mdc_phases`` uses 4, so both halves of the high phase and
-both halves of the low phase are covered.
+``smoke_mgmt_reset_mdc_phases`` uses 4, so each half of the high phase and
+each half of the low phase must see a reset.
 
 ``tb tag_window=N`` logs, for every drop of port 0, the core cycle of the
 nearest record completion its packer hands over (``record_done_push``) within
