@@ -44,9 +44,19 @@ So the event takes a drop that lands elsewhere as a new measurement and aims
 again, up to six drops. A stage that no core edge of a phase can reach (stage
 2 of the frame count handshake lasts 8 to 16 ns, and the edges of one phase
 are 32 ns apart) moves the aim to the next phase with a measuring drop of
-its own. We did not trace the one-cycle change to its crossing in the drop
-sequence. It is bounded by the check, which fails the case when one phase's
-delay moves by more than a core cycle.
+its own. The check fails the case when one phase's delay moves by more than
+a core cycle.
+
+The change follows the host clock. We ran `smoke_handshake_frames` by hand
+with `tb hostppm=0` and with `hostppm=-80` added to its first line (commit
+08d9abe, variants not in the repository). At 0 ppm every one of the eight
+measuring and eight aimed drops took 108 cycles and every event landed on
+its second drop. At -80 ppm the measuring drops took 107 or 108 cycles from
+event to event, and all eight events landed (one after a move to phase 1).
+So the delay depends on the phase of the host clock against the core clock,
+which drifts by 40 ppm in the default case, most likely where the drop
+crosses into the host domain to close the gate and back. We did not pin the
+synchronizer down.
 
 ## Core and tx resets
 
@@ -118,8 +128,9 @@ not that the aim was right.
   four times. The event fails on a port with a descriptor in flight or a
   burst on the bus, and looks at nothing else the extra drops could change.
 * The prediction carries the stage pattern about 1.2 us ahead and relies on
-  the host clock's phase staying put (40 ppm here). A case with another
-  `hostppm` can fail to aim, which fails it.
+  the host clock's phase staying put. It aimed at 0, -40 and -80 ppm, and
+  was not tried with larger offsets.
 * The landed stage is read at the first 0.05 ns poll after the reset asserts.
 * `tb mdc_spread` looks at side 0's MDC only.
-* The cause of the one-cycle change in the drop's delay was not found.
+* The synchronizer behind the one-cycle change in the drop's delay was not
+  found.

@@ -17,11 +17,13 @@ and logs the largest wait of each port at the end of the case.
 |---|---|---|---|---|---|---|---|---|
 | full | 10ed966 | `bash tb/top/run_set.sh full 2`, `TB_BUILD=/var/cache/nic-tbaim/full` | 10 | 10 passed | 11 | 11 | 11 | 11 |
 | full | e4ef7e0 | the same, `TB_BUILD=/var/cache/nic-tbaim/final` | 10 | 10 passed, waits identical to 10ed966 | 11 | 11 | 11 | 11 |
+| full | 08d9abe | `bash tb/top/run_set.sh full 3`, `TB_BUILD=/var/cache/nic-tbaim/last` | 10 | 10 passed, waits identical to 10ed966 | 11 | 11 | 11 | 11 |
 | smoke | e4ef7e0 | `bash tb/top/run_set.sh smoke 2`, `TB_BUILD=/var/cache/nic-tbaim/final` | 84 | 84 passed | 11 | 11 | 11 | 9 |
 | smoke | fff9fb6 | the same, `TB_BUILD=/var/cache/nic-tbaim/last` | 84 | 84 passed | 11 | 11 | 11 | 9 |
 
-Both sets ran from a clean export of their commit with two jobs instead of
-three, to stay within the machine's share of parallel heavy jobs. The grants
+Every set ran from a clean export of its commit, the first ones with two jobs
+instead of three, to stay within the machine's share of parallel heavy jobs
+while other runs were going. The grants
 counted over the smoke set were 11,715, 3,635, 2,800 and 2,473 for ports 0
 to 3. In the full set the largest waits come from the line-rate cases, for
 example
