@@ -621,6 +621,8 @@ drops has a descriptor without its completion or a burst on the bus.
 The delay turned out not to be fixed. From a core edge of phase 0 it was
 107 or 108 core cycles (1,141.35 or 1,152.05 ns), and two drops from edges
 of the same phase a few microseconds apart did not always take the same one.
+The change follows the host clock's drift against the core clock. With
+``tb hostppm=0`` every drop of ``smoke_handshake_frames`` took 108 cycles.
 A drop that lands in another stage is therefore taken as a new measurement of
 its phase and the event aims again, and a phase whose edges never reach the
 stage is given up for the next, with a measuring drop of its own. The event
