@@ -23,6 +23,8 @@ module tb_top;
   real     rx_drift [PORTS] = '{20.0, 20.0, 20.0, 20.0};
   longint  timeout_us = 1000;
   int      mdio_writes_expected [2] = '{-1, -1};
+  int      mdc_spread = 0;
+  int      tag_window = 0;
   int      drain_timeout_needed = -1;
 
   // the drain time-out the image was built with, 2^N core cycles
@@ -145,6 +147,10 @@ module tb_top;
   bind ctx_bank tb_context_shadow context_shadow (
     .clk(clk), .write_enable(write_enable), .write_address(write_address), .write_data(write_data));
 
+  // wait of every port at the context store's arbiter
+  bind ctx_store tb_store_wait #(.PORTS(PORTS)) store_wait (
+    .clk(clk), .rst(rst), .req_valid(req_valid), .req_ready(req_ready), .grant_inject(grant_inject));
+
   for (genvar p = 0; p < PORTS; p++) begin : g_transmit_check
     tb_reset_checks_transmit #(.PORT(p)) reset_check (
       .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .tx_rst(`TB_TX_RESET_STATE[p]));
@@ -154,6 +160,86 @@ module tb_top;
     always @(`TB_TX_RESET_STATE[p])
       $display("[%0.3f us] port %0d reset %s", $realtime / 1000.0, p, `TB_TX_RESET_STATE[p] ? "asserted" : "released");
   end
+
+  // Windows a case can name: the MDC phase of each management reset, and the core cycle
+  // of port 0's drop against a record completion handed over by its packer
+  realtime mdc_rise = 0.0;
+  realtime mdc_period = 0.0;
+  real     mgmt_reset_phase [$];
+  longint  core_cycles = 0;
+  longint  tag_cycle = -1000;
+  longint  drop_cycle = -1;
+  int      tag_before = 0;
+  bit      drop_seen = 1'b0;
+  int      tag_offset [$];
+
+  always @(posedge mdc[0]) begin
+    if (mdc_rise > 0.0 && $realtime - mdc_rise < 1000.0) mdc_period = $realtime - mdc_rise;
+    mdc_rise = $realtime;
+  end
+
+  always @(posedge `TB_MGMT_RESET_STATE)
+    if (mdc_period > 0.0) begin
+      mgmt_reset_phase.push_back(($realtime - mdc_rise) / mdc_period);
+      $display("[%0.3f us] management reset %0.1f ns after a rise of MDC, %0.2f of its period", $realtime / 1000.0,
+               $realtime - mdc_rise, ($realtime - mdc_rise) / mdc_period);
+    end
+
+  // The packer can hand over a completion up to the first flushing cycle, so a drop waits
+  // 16 core cycles for one and then takes the nearest within 16 on either side.
+  always @(posedge dut.core_clk) begin
+    core_cycles++;
+    if (dut.lane[0].transmit.packer.record_done_push) begin
+      if (drop_cycle >= 0 && tag_before > 16) tag_before = int'(core_cycles - drop_cycle);
+      tag_cycle = core_cycles;
+    end
+    if (dut.port_drop[0] && !drop_seen) begin
+      drop_cycle = core_cycles;
+      tag_before = core_cycles - tag_cycle <= 16 ? int'(tag_cycle - core_cycles) : 1000;
+    end
+    drop_seen = dut.port_drop[0];
+    if (drop_cycle >= 0 && core_cycles - drop_cycle == 16) begin
+      tag_offset.push_back(tag_before);
+      if (tag_before > 16) $display("[%0.3f us] port 0 drop: no record completion within 16 core cycles", $realtime / 1000.0);
+      else $display("[%0.3f us] port 0 drop: record completion %0d core cycles from the drop's arrival", $realtime / 1000.0,
+                    tag_before);
+      drop_cycle = -1;
+    end
+  end
+
+  // The management resets must fall into every one of mdc_spread equal parts of the MDC
+  // period, and port 0's drops must meet a record completion before, in and after their
+  // arrival, within tag_window core cycles.
+  function automatic void window_checks();
+    int parts [$];
+    int part;
+    bit early, same, late;
+    if (mdc_spread > 0) begin
+      for (int index = 0; index < mdc_spread; index++) parts.push_back(0);
+      foreach (mgmt_reset_phase[i])
+        if (mgmt_reset_phase[i] < 1.0) begin
+          part = int'($floor(mgmt_reset_phase[i] * real'(mdc_spread)));
+          parts[part] = parts[part] + 1;
+        end
+      foreach (parts[index])
+        if (parts[index] == 0)
+          fault("A", $sformatf("window check: no management reset in part %0d of %0d of the MDC period (%0d resets)",
+                               index, mdc_spread, mgmt_reset_phase.size()));
+    end
+    if (tag_window > 0) begin
+      early = 1'b0;
+      same = 1'b0;
+      late = 1'b0;
+      foreach (tag_offset[i]) begin
+        if (tag_offset[i] < 0 && tag_offset[i] >= -tag_window) early = 1'b1;
+        if (tag_offset[i] == 0) same = 1'b1;
+        if (tag_offset[i] > 0 && tag_offset[i] <= tag_window) late = 1'b1;
+      end
+      if (!(early && same && late))
+        fault("0", $sformatf("window check: port 0's drops met a record completion before %0d, in %0d, after %0d of their arrival within %0d core cycles",
+                             early, same, late, tag_window));
+    end
+  endfunction
 
   // A staging beat that meets a full spare register and a full RAM is lost. The credit rule
   // must make this impossible, so it is a fault whatever the case does.
@@ -421,6 +507,8 @@ module tb_top;
       "rxppm": rx_ppm[port] = real'(parse_number(value));
       "drift": rx_drift[port] = real'(parse_number(value));
       "mdio_writes": mdio_writes_expected[port] = int'(parse_number(value));
+      "mdc_spread": mdc_spread = int'(parse_number(value));
+      "tag_window": tag_window = int'(parse_number(value));
       default: parse_error = 1'b1;
     endcase
   endfunction
@@ -949,6 +1037,10 @@ module tb_top;
     return -1;
   endfunction
 
+  function automatic void window_checks();
+    if (mdc_spread > 0 || tag_window > 0) fault("-", "window check: the build has no reset nets to time the windows by");
+  endfunction
+
   function automatic bit domain_in_reset(string domain, int port);
     return 1'b0;
   endfunction
@@ -976,6 +1068,255 @@ module tb_top;
   localparam realtime HANDSHAKE_LIMIT_NS = 200000.0;
   int handshake_resets_pending = 0;
 
+  // Aimed core and tx resets
+  // A core or tx reset reaches its domain through a drop, about 107 core cycles after the
+  // request. An aimed event drops once to measure that delay from a core edge of a known
+  // phase against the tx clock, records the handshake's stage pattern, which repeats while
+  // the host clock keeps its phase, and drops again from the first core edge of that phase
+  // whose measured delay ends inside the named stage, at least AIM_MARGIN_NS from a change.
+  // The delay can differ by a core cycle from one drop to the next, so a drop that lands
+  // elsewhere becomes the new measurement, and the case fails after AIM_DROPS drops.
+  localparam realtime AIM_MARGIN_NS = 1.0;
+  localparam realtime AIM_RECORD_NS = 1500.0;
+  localparam realtime AIM_POLL_NS = 0.05;
+  localparam realtime AIM_RETURN_NS = 200000.0;
+  localparam int      AIM_CANDIDATES = 300;
+  localparam int      AIM_DROPS = 6;
+  localparam int      AIM_RECORDS = 8;
+
+  bit      aim_hold = 1'b0;
+  bit      plant_aim_wrong_stage = 1'b0;
+  bit      plant_reset_unheld = 1'b0;
+
+`ifdef TB_RESET_CHECKS
+  realtime tx_rise = 0.0;
+  realtime core_rise = 0.0;
+  realtime aim_time [$];
+  int      aim_stage [$];
+  bit      aim_on_core [$];
+
+  always @(posedge dut.tx_clk) tx_rise = $realtime;
+  always @(posedge dut.core_clk) core_rise = $realtime;
+
+  // Core edges fall 0, 2.67 or 5.33 ns after a tx edge (phase 0, 1 or 2), because the PLL
+  // makes three core cycles of four tx cycles. The task returns 0.6 ns after the next
+  // core edge of the phase asked for.
+  task automatic core_edge_of_phase(int phase, output realtime launch);
+    realtime offset;
+    forever begin
+      @(posedge dut.core_clk);
+      launch = $realtime;
+      #0.6;
+      offset = launch - tx_rise;
+      if (offset < 0.5 && offset > -0.5 ? phase == 0 :
+          offset > 2.17 && offset < 3.17 ? phase == 1 : offset > 4.83 && offset < 5.83 && phase == 2) return;
+    end
+  endtask
+
+  task automatic record_pattern(int id, realtime span);
+    realtime stop;
+    int      stage;
+    aim_time.delete();
+    aim_stage.delete();
+    aim_on_core.delete();
+    stop = $realtime + span;
+    stage = watch_stage(id);
+    aim_time.push_back($realtime);
+    aim_stage.push_back(stage);
+    aim_on_core.push_back(1'b0);
+    while ($realtime < stop) begin
+      #(AIM_POLL_NS);
+      if (watch_stage(id) != stage) begin
+        stage = watch_stage(id);
+        aim_time.push_back($realtime);
+        aim_stage.push_back(stage);
+        aim_on_core.push_back($realtime - core_rise < AIM_POLL_NS + 0.01);
+      end
+    end
+    aim_time.push_back($realtime);
+    aim_stage.push_back(-1);
+    aim_on_core.push_back(1'b0);
+  endtask
+
+  // The period is the shortest distance between two rises to stage 1 by which every
+  // recorded change repeats, within 0.3 ns.
+  function automatic realtime pattern_period();
+    int      first;
+    realtime stop;
+    realtime period;
+    bit      repeats;
+    bit      matched;
+    first = -1;
+    stop = aim_time[aim_time.size() - 1];
+    for (int i = 1; i < aim_time.size() - 1; i++)
+      if (aim_stage[i] == 1) begin
+        if (first < 0) first = i;
+        else begin
+          period = aim_time[i] - aim_time[first];
+          if (aim_time[first] + 2.0 * period > stop) return 0.0;
+          repeats = 1'b1;
+          for (int j = first; j < aim_time.size() - 1 && aim_time[j] + period <= stop - 0.3; j++) begin
+            matched = 1'b0;
+            for (int k = j; k < aim_time.size() - 1; k++)
+              if (aim_stage[k] == aim_stage[j] && aim_time[k] - aim_time[j] - period < 0.3 &&
+                  aim_time[j] + period - aim_time[k] < 0.3) matched = 1'b1;
+            if (!matched) repeats = 1'b0;
+          end
+          if (repeats) return period;
+        end
+      end
+    return 0.0;
+  endfunction
+
+  // Stage of the recorded pattern just after a later core edge, and whether no change lies
+  // within the margin of it. A change made by that same core edge is safe, because the
+  // reset asserts after the registers of that edge have taken their new values.
+  function automatic int pattern_stage(realtime at, realtime period, output bit safe);
+    realtime stop;
+    realtime folded;
+    int      stage;
+    bit      same_edge;
+    stop = aim_time[aim_time.size() - 1];
+    folded = at - period * $ceil((at - stop) / period);
+    safe = folded - AIM_MARGIN_NS > aim_time[0] && folded + AIM_MARGIN_NS < stop;
+    stage = aim_stage[0];
+    for (int i = 1; i < aim_time.size() - 1; i++) begin
+      same_edge = aim_on_core[i] && aim_time[i] > folded - 0.2 && aim_time[i] < folded + 0.2;
+      if (aim_time[i] <= folded || same_edge) stage = aim_stage[i];
+      if (aim_time[i] > folded - AIM_MARGIN_NS && aim_time[i] < folded + AIM_MARGIN_NS && !same_edge) safe = 1'b0;
+    end
+    return stage;
+  endfunction
+
+  // drop requested now, and its delay to the domain's reset counted from launch
+  task automatic aimed_drop(string domain, int index, realtime launch, output realtime delay);
+    bit      forced;
+    realtime limit;
+    force_reset(domain == "core" ? "core_reset" : "tx_reset", index, forced);
+    if (domain == "core") for (int p = 0; p < PORTS; p++) mark_port_down(p);
+    else mark_port_down(index);
+    limit = $realtime + 20000.0;
+    while ($realtime < limit && !domain_in_reset(domain, index)) #(AIM_POLL_NS);
+    delay = domain_in_reset(domain, index) ? $realtime - launch : -1.0;
+  endtask
+
+  function automatic bit ports_back(string domain, int index);
+    for (int p = 0; p < PORTS; p++)
+      if (port_down[p] && (domain == "core" || p == index)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_ports_back(string domain, int index, output bit back);
+    realtime limit;
+    limit = $realtime + AIM_RETURN_NS;
+    while ($realtime < limit && (domain_in_reset(domain, index) || !ports_back(domain, index))) #100.0;
+    back = ports_back(domain, index);
+    #1000.0;
+  endtask
+
+  task automatic aimed_reset(string crossing, int id, int index, string domain, int stage);
+    realtime launch;
+    realtime delay;
+    realtime period;
+    realtime delay_of [3];
+    bit      known [3];
+    int      drops;
+    int      phase;
+    int      landed;
+    int      records;
+    bit      safe;
+    bit      found;
+    bit      back;
+    string   name;
+    name = $sformatf("%s %0d", crossing, index);
+    aim_hold = 1'b1;
+    known = '{default: 1'b0};
+
+    // The model sees one drop, so the ports must have nothing left to lose in the others.
+    for (int p = 0; p < PORTS; p++)
+      if ((domain == "core" || p == index) && (descriptor_done[p] < descriptor_count[p] || send_source == p))
+        fault("-", $sformatf("aimed reset: port %0d has descriptors in flight, and the %s reset for %s drops it more than once",
+                             p, domain, name));
+    drops = 0;
+    phase = 0;
+    landed = -1;
+
+    while (landed != stage && drops < AIM_DROPS) begin
+      // measuring drop for a phase not seen yet
+      if (!known[phase]) begin
+        core_edge_of_phase(phase, launch);
+        aimed_drop(domain, index, launch, delay);
+        drops++;
+        if (delay < 0.0) break;
+        delay_of[phase] = delay;
+        known[phase] = 1'b1;
+        $display("[%0.3f us] aimed reset: %s drop-to-reset delay %0.2f ns (%0.2f core cycles) from a core edge of phase %0d",
+                 $realtime / 1000.0, domain, delay, delay / 10.6667, phase);
+        wait_ports_back(domain, index, back);
+        if (!back) break;
+      end
+
+      // repeating pattern of the handshake, recorded again while the host clock edges sit
+      // so close to the other clock's that the pattern does not repeat
+      period = 0.0;
+      for (records = 0; records < AIM_RECORDS && period == 0.0; records++) begin
+        record_pattern(id, AIM_RECORD_NS);
+        period = pattern_period();
+      end
+      if (period == 0.0) begin
+        fault("-", $sformatf("aimed reset: %s shows no repeating stage pattern in %0d records of %0.0f ns", name,
+                             AIM_RECORDS, AIM_RECORD_NS));
+        aim_hold = 1'b0;
+        return;
+      end
+
+      // first edge of this phase whose measured delay ends inside the stage
+      found = 1'b0;
+      for (int candidate = 0; candidate < AIM_CANDIDATES && !found; candidate++) begin
+        core_edge_of_phase(phase, launch);
+        if (pattern_stage(launch + delay_of[phase], period, safe) == (plant_aim_wrong_stage ? 3 - stage : stage) && safe)
+          found = 1'b1;
+      end
+      if (!found) begin
+        $display("[%0.3f us] aimed reset: no core edge of phase %0d puts the %s reset into stage %0d of %s (period %0.2f ns)",
+                 $realtime / 1000.0, phase, domain, stage, name, period);
+        phase = (phase + 1) % 3;
+        if (known[phase]) break;
+        continue;
+      end
+
+      // The aimed drop. One that takes another delay measures that phase again, and the
+      // delay may move by one core cycle at most.
+      aimed_drop(domain, index, launch, delay);
+      drops++;
+      if (delay < 0.0) break;
+      landed = watch_stage(id);
+      if (delay - delay_of[phase] > 11.0 || delay_of[phase] - delay > 11.0)
+        fault("-", $sformatf("aimed reset: the %s drop-to-reset delay for %s moved from %0.2f to %0.2f ns", domain, name,
+                             delay_of[phase], delay));
+      if (landed == stage)
+        $display("[%0.3f us] handshake reset: %s reset landed in stage %0d of %s (aimed, drop %0d, phase %0d, pattern period %0.2f ns, delay %0.2f ns)",
+                 $realtime / 1000.0, domain, landed, name, drops, phase, period, delay);
+      else begin
+        $display("[%0.3f us] aimed reset: %s reset landed in stage %0d of %s, the delay was %0.2f ns against %0.2f",
+                 $realtime / 1000.0, domain, landed, name, delay, delay_of[phase]);
+        delay_of[phase] = delay;
+        wait_ports_back(domain, index, back);
+        if (!back) break;
+      end
+    end
+
+    if (landed != stage)
+      fault("-", $sformatf("aimed reset: the %s reset for %s did not land in stage %0d in %0d drops (last stage %0d)",
+                           domain, name, stage, drops, landed));
+    aim_hold = 1'b0;
+  endtask
+`else
+  task automatic aimed_reset(string crossing, int id, int index, string domain, int stage);
+    fault("-", "aimed reset: the build has no reset nets");
+  endtask
+`endif
+
   task automatic handshake_reset(string crossing, int index, string domain, int stage, int align);
     int id;
     int side;
@@ -986,7 +1327,7 @@ module tb_top;
       if (crossing_domain(id, 0) == domain) side = 0;
       else if (crossing_domain(id, 1) == domain) side = 1;
     end
-    if (side < 0 || stage < 0 || stage > 4 || ((domain == "core" || domain == "tx") && stage != 0)) begin
+    if (side < 0 || stage < 0 || stage > 4 || ((domain == "core" || domain == "tx") && stage > 2)) begin
       fault("-", $sformatf("unparsed event line: handshake_reset %s %0d %s %0d", crossing, index, domain, stage));
       return;
     end
@@ -1006,18 +1347,41 @@ module tb_top;
       end join_none
     end
     handshake_resets_pending++;
+
+    // The control stream waits for a core or tx reset to assert, so the message after the
+    // event reaches the crossing while the reset is held. An aimed one waits to the end.
+    if ((domain == "core" || domain == "tx") && !plant_reset_unheld) aim_hold = 1'b1;
+    if ((domain == "core" || domain == "tx") && stage != 0) begin
+      fork begin
+        aimed_reset(crossing, id, index, domain, stage);
+        handshake_resets_pending--;
+      end join_none
+      return;
+    end
     fork begin
       realtime limit;
       int found;
       bit busy;
       bit reached;
+      int previous;
+      int started;
       limit = $realtime + HANDSHAKE_LIMIT_NS;
       found = -1;
       busy = 1'b0;
       reached = 1'b0;
       if (domain == "host" || domain == "mgmt") begin
-        while ($realtime < limit && !(watch_stage(id) == stage && (domain == "host" || (mdc_safe() && !flash_clock))))
+        // A reset that finds its stage only in a later handshake than the first one started
+        // after the event misses the window the case names.
+        previous = watch_stage(id);
+        started = 0;
+        while ($realtime < limit && !(watch_stage(id) == stage && (domain == "host" || (mdc_safe() && !flash_clock)))) begin
           #0.5;
+          if (watch_stage(id) == 1 && previous != 1) started++;
+          previous = watch_stage(id);
+        end
+        if (started > 1)
+          fault("-", $sformatf("handshake reset: the %s reset found stage %0d of %s %0d only in handshake %0d after the event",
+                               domain, stage, crossing, index, started));
         if ($realtime < limit) begin
           found = watch_stage(id);
           if (domain == "host") begin
@@ -1039,6 +1403,7 @@ module tb_top;
         while ($realtime < limit && !domain_in_reset(domain, index)) #0.5;
         reached = domain_in_reset(domain, index);
         found = watch_stage(id);
+        aim_hold = 1'b0;
         while (reached && domain_in_reset(domain, index)) begin
           if (watch_stage(id) != 0) busy = 1'b1;
           #0.5;
@@ -1371,7 +1736,7 @@ module tb_top;
   // Carries out the control stream up to its next bus message.
   task automatic control_step();
     forever begin
-      if (control_position >= control_kind.size() || control_blocked >= 0) return;
+      if (control_position >= control_kind.size() || control_blocked >= 0 || aim_hold) return;
       case (control_kind[control_position])
         "W": begin
           if (wait_left < 0) wait_left = control_port[control_position];
@@ -1905,6 +2270,7 @@ module tb_top;
     if (mdio_writes_expected[1] >= 0 && g_mdio[1].bus.writes_seen != mdio_writes_expected[1])
       fault("B", $sformatf("%0d MDIO writes reached a PHY, the case expects %0d", g_mdio[1].bus.writes_seen,
                            mdio_writes_expected[1]));
+    window_checks();
     finished = 1'b1;
     if (context_answers != CONTEXT_WORDS * (context_saves + context_compares))
       fault("-", $sformatf("context check: %0d answers from the word banks, expected %0d",
