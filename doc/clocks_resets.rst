@@ -184,13 +184,15 @@ Domain      Effect as built
 host        Bus interface and register file cleared. All four ports are
             dropped, so their queues empty on both sides and their credit
             counts restart at zero. The configuration path and the store's
-            pipeline restart, and the store keeps its contents. After the
-            release every port sends a credit update with zero counts, and
-            ``hb_ready`` rises about ten cycles after the last of them has
-            been chosen for the bus, a wait of eight cycles and two
-            registers. The gates open without a port-up command.
-            The PORT_DOWN completions of the drained descriptors leave
-            after the bus interface's own reset, before the credit updates.
+            pipeline restart, and the store keeps its contents. The gates
+            open without a port-up command once the queues are back, and
+            ``hb_ready`` rises about ten cycles after the last gate has
+            opened, a wait of eight cycles and two registers.
+            ``credit_hold`` in ``host_if`` holds every credit update from
+            the reset until ``hb_ready`` has risen, and each port then
+            sends one with its current counts. The PORT_DOWN completions of
+            the drained descriptors leave after the bus interface's own
+            reset, before ``hb_ready`` rises.
 core        Every port dropped as above, the configuration path and the
             store's pipeline restart, and the contents are kept. Every
             port needs a port-up command afterwards.

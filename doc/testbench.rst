@@ -213,7 +213,7 @@ The specification forbids any port to accept a transfer while the logic behind
 it is in reset. ``run_case.sh`` binds a checker into every instance of
 ``async_fifo``, ``handshake_sync``, ``four_phase_sync``, ``segment_buffer``
 and ``rx_fifo``, so each of them in the crossing document is covered without
-naming it, and adds two checks at the pins. The binds of the four-phase
+naming it, and adds checks at the pins. The binds of the four-phase
 checker and of the delivery checker are in ``tb_reset_checks.sv`` itself.
 Each checker writes one ``F`` line, with its instance path, the first time it
 fires.
@@ -233,8 +233,10 @@ Crossing or pin      Transfer                          Reset that forbids it
 ``rx_fifo``          ``up_valid`` and ``up_ready``     ``host_rst`` or ``rx_rst``
 ``hb_ready``         high                              the bus interface's reset, from the fourth
                                                        host cycle on
-``hb_ready``         high after a bus interface reset  until a zero credit update of every port
-                                                       has arrived
+``hb_ready``         falling                           any time but the bus interface's reset
+                                                       and a parity error
+credit update        header beat                       the bus interface's reset, from the fourth
+                                                       host cycle until ``hb_ready`` is high
 ``rgmii_tx_ctl``     TX_EN high                        the port's transmit reset, from the third
                                                        edge on
 ===================  ================================  ============================================
@@ -289,8 +291,10 @@ Plant                    Case                           Fault
 ``receive_write``        ``smoke_reset_rx``             receive FIFO byte of port 0
 ``receive_read``         ``smoke_reset_rx``             receive FIFO beat sent up
 ``ready``                ``smoke_reset_host``           ``hb_ready`` held high through the reset
-``ready_early``          ``smoke_reset_host``           ``hb_ready`` raised as the reset ends,
-                                                        before the zero credit updates
+``ready_early``          ``smoke_reset_host``           ``hb_ready`` raised for three cycles as
+                                                        the reset ends
+``credit_early``         ``smoke_reset_host``           credit updates let go as the reset ends,
+                                                        before the port queues are reset
 ``transmit``             ``smoke_reset_host``           TX_EN of port 0 raised in its reset
 ``context``              ``smoke_link_flap``            stray write of connection 2, word 2
 ``staging_overrun``      ``smoke_retransmit_mid_16k``   port 0's staging reader stopped, and the

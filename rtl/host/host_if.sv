@@ -173,6 +173,17 @@ module host_if (
   logic [3:0][47:0]  mac_host;
   logic [3:0]        dropping, port_up_command;
 
+  // Credit updates are held from a bus interface reset until hb_ready has risen. The host
+  // reset releases long before the ports' drains end and their queues are reset, and an
+  // update sent in that time would carry the pointers of the queues about to be emptied.
+  logic credit_hold;
+
+  always_ff @(posedge host_clk)
+    if (host_rst)
+      credit_hold <= 1'b1;
+    else if (out_ready)
+      credit_hold <= 1'b0;
+
   for (genvar port = 0; port < 4; port++) begin : lane
     logic        desc_open, stage_open, cpl_host_open, queues_open, gate_open, refused_empty;
     logic [7:0]  desc_taken;
@@ -379,13 +390,17 @@ module host_if (
           age            <= '0;
         end else if ((desc_moved != '0 || stage_moved != '0) && !age[8])
           age <= age + 9'd1;
+
+        // A gate opened by a bus reset is announced by hb_ready, not by an update
+        if (credit_hold && gate_open)
+          open_sent <= 1'b1;
       end
     end
 
     // The credit decisions are registered. An update being sent clears them at once, so the
     // arbiter never sees an update that has already gone.
     always_ff @(posedge host_clk) begin
-      if (port_host_rst[port] || host_rst || !queues_open || credit_sent[port]) begin
+      if (port_host_rst[port] || host_rst || !queues_open || credit_sent[port] || credit_hold) begin
         credit_pending[port] <= 1'b0;
         credit_urgent[port]  <= 1'b0;
       end else begin
@@ -671,8 +686,7 @@ module host_if (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Bus ready once every port has sent its zero credit update after reset. The wait of
-  // eight cycles lets the last update clear the output stages before hb_ready rises.
+  // Bus ready once every port's queues are back from their reset and its gate is open
   logic [3:0] start_delay;
 
   always_ff @(posedge host_clk) begin

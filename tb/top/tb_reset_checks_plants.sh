@@ -21,7 +21,8 @@ segment_read   smoke_reset_host  lane[0].back_end.buffer.reset_check: segment bu
 receive_write  smoke_reset_rx    lane[0].receive.fifo.reset_check: receive FIFO took a byte
 receive_read   smoke_reset_rx    lane[0].receive.fifo.reset_check: receive FIFO beat sent up
 ready          smoke_reset_host  reset check: hb_ready high while the bus interface is in reset
-ready_early    smoke_reset_host  reset check: hb_ready raised before a zero credit update of every port
+ready_early    smoke_reset_host  reset check: hb_ready fell without a bus interface reset or a parity error
+credit_early   smoke_reset_host  before hb_ready rose after a bus interface reset
 transmit       smoke_reset_host  F 0 reset check: TX_EN high
 context        smoke_link_flap   context_shadow: connection 2 changed
 staging_overrun smoke_retransmit_mid_16k staging check: beat written into a full staging RAM"

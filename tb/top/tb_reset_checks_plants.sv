@@ -24,6 +24,7 @@ module tb_reset_plants;
         "receive_read": receive_read();
         "ready": ready();
         "ready_early": ready_early();
+        "credit_early": credit_early();
         "transmit": transmit();
         "context": context_write();
         "staging_overrun": staging_overrun();
@@ -223,6 +224,16 @@ module tb_reset_plants;
     force tb_top.hb_ready = 1'b1;
     repeat (3) @(posedge tb_top.host_clk);
     release tb_top.hb_ready;
+  endtask
+
+  // credit updates let go as soon as a host reset ends, before the port queues are reset
+  task automatic credit_early();
+    wait (!tb_top.dut.host_rst);
+    wait (tb_top.dut.host_rst);
+    wait (!tb_top.dut.host_rst);
+    force tb_top.dut.host_interface.credit_hold = 1'b0;
+    wait (tb_top.hb_ready);
+    release tb_top.dut.host_interface.credit_hold;
   endtask
 
   // TX_EN of port 0 raised in the fifth cycle of a port reset

@@ -733,11 +733,13 @@ module tb_top;
   bit    first_mgmt_due = 1'b0;
   int    first_mgmt_cycles = 0;
 
-  // hb_ready against the bus interface's reset
+  // hb_ready and credit updates against the bus interface's reset
   localparam int READY_LAG = 3;
   int    host_reset_cycles = 0;
-  logic [3:0] zero_updates = 4'h0;
+  bit    updates_barred = 1'b0;
+  bit    ready_before = 1'b0;
   bit    ready_reported = 1'b0;
+  bit    update_reported = 1'b0;
 
   // context comparison around a drop, answered by every bound word bank
   localparam int CONTEXT_WORDS = 11;
@@ -1565,8 +1567,8 @@ module tb_top;
       end
       4'hA: begin
         // Taken counts never pass the sent ones. A burst discarded at a closed gate is sent
-        // but not counted by the host, so any of its beats taken shows here. Updates that
-        // arrive after a bus reset and before hb_ready may still carry the old counts.
+        // but not counted by the host, so any of its beats taken shows here. An update
+        // between a bus reset and hb_ready is a reset check fault of its own.
         if (ready_since_reset &&
             (16'(descriptors_sent[port] - upstream[1][63:48]) > 16'(DESCRIPTOR_CREDIT) ||
              16'(beats_sent[port] - upstream[1][47:32]) > 16'(staging_credit)))
@@ -1574,7 +1576,6 @@ module tb_top;
                                port, upstream[1][63:48], upstream[1][47:32], descriptors_sent[port], beats_sent[port]));
         descriptors_taken[port] = upstream[1][63:48];
         beats_taken[port] = upstream[1][47:32];
-        if (upstream[1][63:32] == 32'h0) zero_updates[port] = 1'b1;
         if (port_down[port] && upstream[1][63:32] == 32'h0 && !up_written[port]) begin
           up_due[port] = 1'b1;
         end else if (port_down[port] && upstream[1][63:32] == 32'h0) begin
@@ -1641,15 +1642,17 @@ module tb_top;
     // hb_ready against the bus interface's reset
     if (`TB_HOST_RESET_STATE) host_reset_cycles++;
     else host_reset_cycles = 0;
-    if (host_reset_cycles == 1) zero_updates = 4'h0;
+    if (host_reset_cycles > READY_LAG) updates_barred = 1'b1;
+    else if (seen_ready && host_reset_cycles == 0) updates_barred = 1'b0;
     if (seen_ready && !ready_reported && host_reset_cycles > READY_LAG) begin
       fault("H", "reset check: hb_ready high while the bus interface is in reset");
       ready_reported = 1'b1;
     end
-    if (seen_ready && !ready_reported && host_reset_cycles == 0 && zero_updates != 4'hF) begin
-      fault("H", $sformatf("reset check: hb_ready raised before a zero credit update of every port (seen %b)", zero_updates));
+    if (ready_before && !seen_ready && !ready_reported && host_reset_cycles == 0 && parity_watch == 0) begin
+      fault("H", "reset check: hb_ready fell without a bus interface reset or a parity error");
       ready_reported = 1'b1;
     end
+    ready_before = seen_ready;
 `endif
 
 `ifdef TB_MGMT_RESET_STATE
@@ -1734,6 +1737,13 @@ module tb_top;
         $display("[%0.3f us] first hb_ivalid beat in turnaround cycle %0d", $realtime / 1000.0,
                  $rtoi(($realtime - grant_time) / 8.0 + 0.5) - 1);
       end
+`ifdef TB_RESET_CHECKS
+      if (!upstream_broken && upstream.size() == 0 && seen_data[63:60] == 4'hA && updates_barred && !update_reported) begin
+        fault("H", $sformatf("reset check: credit update of port %0d before hb_ready rose after a bus interface reset",
+                             seen_data[59:58]));
+        update_reported = 1'b1;
+      end
+`endif
       if (!upstream_broken) begin
         if (upstream.size() == 0) upstream_length = 1 + int'(seen_data[47:36]);
         upstream.push_back(seen_data);
