@@ -949,6 +949,21 @@ Receive FIFO           4 KB                 32.8 us at 1 Gb/s, against a
 Completion FIFO        32 messages          LUT RAM
 =====================  ===================  ===================================
 
+Each side of the receive FIFO sees the other side's pointer late, and both
+bounds follow from how late. The writer compares the read pointer after two
+synchronizer stages and a decode register in ``rx_clk``, so its room check can
+miss the reads of the last three to four receive clock cycles, at most four
+words (32 bytes). It may then drop a frame that would just have fitted, but it
+can't overwrite a word that has not been read. The reader keeps whether a
+committed word waits in a register, which compares the write pointer after its
+two synchronizer stages with its own read pointer, so it starts on a frame
+three to four host cycles (24 to 32 ns) after the frame's commit. It can't
+read a word that was not committed, because the write pointer only moves at a
+commit and the register compares with the read pointer as it will be after the
+read under way. The register adds one host cycle to what the synchronizer
+costs, which is small against the 2.05 us grant latency that sets the FIFO's
+size, so the 4 KB above still holds.
+
 The requirements' table puts 40 RAMs in the context store. The eleven-word
 layout of DR-10 needs 44, and the external figure that counts is the device's
 208 EBR, so we keep 44.

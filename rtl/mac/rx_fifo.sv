@@ -49,7 +49,7 @@ module rx_fifo #(
 
   // write side
   logic [9:0]  write_pointer, write_gray, fill_pointer, read_gray_rx, read_pointer_rx;
-  logic [9:0]  read_pointer, read_gray, write_gray_host, write_pointer_host;
+  logic [9:0]  read_pointer, read_gray, read_gray_step, write_gray_host;
   logic [63:0] assembly, assembled;
   logic [2:0]  byte_index;
   logic [15:0] length;
@@ -172,20 +172,29 @@ module rx_fifo #(
 
   // read side
   logic [11:0] words_left;
-  logic        header_read, issue, empty, fetched, fetched_last, pop;
+  logic        header_read, issue, waiting, waiting_same, waiting_step, fetched, fetched_last, pop;
   logic [2:0]  held, in_flight, held_next;
   logic [63:0] read_data;
   logic [64:0] hold [3];
 
   mac_sync #(.WIDTH(10)) sync_write_pointer (.clk(host_clk), .in(write_gray), .out(write_gray_host));
-  assign write_pointer_host = from_gray(write_gray_host);
+
+  // Whether a committed word waits is registered, so the read issue, which enables the EBR
+  // and steps the pointers, starts from flip-flops and not from the synchronizer through a
+  // decode and a compare. The gray codes are compared as they are, against the read pointer
+  // as it stands and as it will stand after a read in this cycle. A message is seen one host
+  // cycle later than at the synchronizer, which only delays the reader.
+  assign waiting_same = write_gray_host != read_gray;
+  assign waiting_step = write_gray_host != read_gray_step;
+
+  always_ff @(posedge host_clk)
+    waiting <= !host_clear && (issue ? waiting_step : waiting_same);
 
   // Words read from the EBR land in a three-entry queue of flip-flops, whose head is the
   // output. The read is issued from registered counts alone, so the upstream ready reaches
   // only the queue, and three entries keep one beat a cycle with the read latency.
-  assign empty     = write_pointer_host == read_pointer;
   assign in_flight = held + 3'(fetched);
-  assign issue     = !empty && in_flight < 3'd3 && !header_read && (words_left != 0 || !host_hold);
+  assign issue     = waiting && in_flight < 3'd3 && !header_read && (words_left != 0 || !host_hold);
   assign pop       = up_valid && up_ready;
   assign held_next = in_flight - 3'(pop);
   assign host_idle = words_left == 0 && !header_read && !fetched && !up_valid;
@@ -227,11 +236,13 @@ module rx_fifo #(
 
   always_ff @(posedge host_clk) begin
     if (host_clear) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
+      read_pointer   <= '0;
+      read_gray      <= '0;
+      read_gray_step <= to_gray(10'd1);
     end else if (issue) begin
-      read_pointer <= read_pointer + 10'd1;
-      read_gray    <= to_gray(read_pointer + 10'd1);
+      read_pointer   <= read_pointer + 10'd1;
+      read_gray      <= read_gray_step;
+      read_gray_step <= to_gray(read_pointer + 10'd2);
     end
   end
 
