@@ -360,11 +360,16 @@ module host_if (
     logic        desc_taken_high, stage_taken_high;
     logic [15:0] desc_count, stage_count, desc_reported, stage_reported;
     logic [15:0] desc_moved, stage_moved;
+    logic        counts_moved;
     logic [8:0]  age;
 
     assign queues_open = desc_open && stage_open && cpl_host_open;
     assign desc_moved  = desc_count - desc_reported;
     assign stage_moved = stage_count - stage_reported;
+
+    // Compared for equality, so the age counter's enable and the pending flag take no
+    // subtraction (the host clock's worst path out of context)
+    assign counts_moved = desc_count != desc_reported || stage_count != stage_reported;
 
     always_ff @(posedge host_clk) begin
       if (port_host_rst[port] || host_rst || !queues_open) begin
@@ -388,7 +393,7 @@ module host_if (
           zero_sent      <= 1'b1;
           open_sent      <= gate_open;
           age            <= '0;
-        end else if ((desc_moved != '0 || stage_moved != '0) && !age[8])
+        end else if (counts_moved && !age[8])
           age <= age + 9'd1;
 
         // A gate opened by a bus reset is announced by hb_ready, not by an update
@@ -404,7 +409,7 @@ module host_if (
         credit_pending[port] <= 1'b0;
         credit_urgent[port]  <= 1'b0;
       end else begin
-        credit_pending[port] <= !zero_sent || (gate_open && !open_sent) || desc_moved != '0 || stage_moved != '0;
+        credit_pending[port] <= !zero_sent || (gate_open && !open_sent) || counts_moved;
         credit_urgent[port]  <= !zero_sent || (gate_open && !open_sent) || desc_moved >= 16'd16
                              || stage_moved >= 16'd256 || age[8];
       end
