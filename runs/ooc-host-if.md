@@ -299,3 +299,50 @@ paths are the credit counts into the update age counter's enable (6.32 and
 6.63 ns on seeds 1 and 3) and the completion FIFO's write valid into its
 full flag (6.60 ns on seed 2). The wrapper's figure stays short of the
 166 MHz aimed at; the full image is in `runs/pnr-full.md`, runs J and K.
+
+## host_if at 5752636: credit hold and equality compares
+
+Two changes reached host_if after the release. Commit 49076ac holds every
+credit update from a bus interface reset until `hb_ready` has risen
+(`credit_hold`, one flip-flop for all four ports), and commit 5752636 forms
+the "counts have moved" term of the update age counter's enable and of
+`credit_pending` from two equality compares instead of two 16-bit
+subtractions. The subtractions stay for the urgency thresholds, which end in
+a register of their own.
+
+`flow/ooc_host.sh OUT 166 SEED`, yosys 0.69 and nextpnr-ecp5 0.11.1, three
+seeds side by side for each commit. Before is f0611b1, whose RTL is that of
+0ca342d, and it gave the figures of the section above to the hundredth.
+Every run exited with status 1, because the host clock misses the 166 MHz
+aimed at.
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Worst host clock path |
+|---|---|---|---|---|
+| f0611b1 | 158.23 | 154.44 | 150.90 | `stage_count` through the subtraction into `age` CE (seeds 1 and 3, 6.32 and 6.63 ns), arbiter start into `stage_beat` reset (seed 2, 6.47 ns) |
+| 5752636 | 156.76 | 153.19 | 154.82 | arbiter start into `stage_beat` reset (seed 1, 6.38 ns) and into a receive slice's output enable (seeds 2 and 3, 6.53 and 6.46 ns) |
+
+Before, seeds 1 and 3 ran from a staging count through two carry chains (the
+subtraction and the threshold) and three LUT and mux levels into the age
+counter's enable:
+
+    seed 3  6.63 ns (4.20 routing)  lane[0].stage_count -> stage_moved carry chains -> lane[0].age CE
+
+After the change no credit path is among the worst on any seed. Every seed is
+now limited by the arbiter's one-cycle start decision, which an earlier
+section of this record names as the limit of this wrapper:
+
+    seed 2  6.53 ns (5.23 routing)  upstream.bus_state -> chosen_go -> stream_start -> padding
+                                    -> receive_slice[0] reset -> slice out_data CE
+
+The figures moved by -1.5, -1.3 and +3.9 MHz, within what one change of
+placement does here. The placed wrapper has 8,937 TRELLIS_COMB and 7,199
+TRELLIS_FF against 8,854 and 7,198 before, stand-ins included.
+
+The completion FIFO's full flag named in the README is a core clock path
+(the FIFO's write side), 6.60 ns on seed 2 before and 6.63 ns after, 1.12 ns
+of it logic, against the core clock's 10.67 ns. It was left as it is,
+because its cause is the route from the wrapper's stand-in to the FIFO in
+`async_fifo`, which many units share, and it has 38 % to spare.
+
+Not checked here: the crossing report and hold on these netlists, and the
+full image, for which see `runs/ooc-rx-fifo.md`.
