@@ -138,9 +138,9 @@ Reset                   Causes                              Clock            Cle
 ``mgmt_power_rst``      everything                          ``mgmt_clk``     PHY reset timer, receive clock dividers
                                                                              (each through a ``reset_sync`` of its
                                                                              clock), handshake state of the management
-                                                                             side, command tags
+                                                                             side, command tags, poll-loss toggles
 ``host_power_rst``      everything                          host clock       handshake state of the host side, command
-                                                                             tags, ``DRAIN_TIMEOUTS``
+                                                                             tags, ``DRAIN_TIMEOUTS``, ``POLL_LOSSES``
 ``core_power_rst``      everything                          ``core_clk``     drop sequencers, handshake state of the core
                                                                              side, injection count
 ``tx_power_rst``        everything                          ``tx_clk``       handshake state of the frame counts
@@ -276,13 +276,19 @@ divider is reset only by the power reset, through a ``reset_sync`` of its own
 clock, and never by the port's receive reset, because the monitor must keep
 running while the receive side is held in reset.
 
-A port's link is up while its ``phy_int_n`` pin is high and the last MDIO
-poll of its PHY found the link status bit set (see the interface document
-for the poll period). The pin passes a ``sync_bit`` into ``mgmt_clk`` and is
-combined with the poll result in a register there, so the level that crosses
-into the host clock never glitches. A real PHY raises its interrupt for other
-events as well and holds it until the cause register is read over MDIO, so
-the pin alone would be a simplification for the testbench.
+A port's link is up while its ``phy_int_n`` pin is high, the last answered
+MDIO poll of its PHY found the link status bit set, and the PHY has not
+missed three polls in a row since (see the interface document for the poll
+period and the bounds). Each MDIO master keeps a 2-bit count of missed polls
+per PHY, and the third miss pulses ``poll_lost`` when the polled link was
+up. The management block turns each pulse into a flip of
+``poll_loss_toggle[p]``, kept under ``mgmt_power_rst``, and ``host_regs``
+counts the changes it sees through a ``sync_bit`` in ``POLL_LOSSES``. The
+pin passes a ``sync_bit`` into ``mgmt_clk`` and is combined with the poll
+result in a register there, so the level that crosses into the host clock
+never glitches. A real PHY raises its interrupt for other events as well and
+holds it until the cause register is read over MDIO, so the pin alone would
+be a simplification for the testbench.
 
 Both levels cross into the host clock through one more ``sync_bit`` each
 before they reach ``STATUS``. After a management or power reset both read
@@ -295,8 +301,9 @@ alone drops nothing. A lost clock keeps its cause (``clock_lost[p]``) until
 the clock has been present again for 100 management cycles (2 us). That
 register also holds the port's receive reset, so the receive side leaves
 reset only on a clock that has run for 2 us. A lost link keeps its cause
-(``link_lost[p]``) while the link is down, that is while the pin is low or
-the last answered poll found the link status bit clear.
+(``link_lost[p]``) while the link is down, that is while the pin is low, the
+last answered poll found the link status bit clear, or the PHY has missed
+three polls in a row.
 
 PHY reset
 ---------

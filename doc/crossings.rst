@@ -106,6 +106,7 @@ receive clock toggle x4                 rx_clk[p]          mgmt_clk           sy
 PHY interrupt x4                        pin                mgmt_clk           sync_bit                      1
 receive clock present x4                mgmt_clk           host clock         sync_bit                      1
 PHY link x4                             mgmt_clk           host clock         sync_bit                      1
+link loss from missed polls x4          mgmt_clk           host clock         sync_bit (toggle)             1
 host reset                              asynchronous       host clock         reset_sync                    1
 configuration reset, host side          asynchronous       host clock         reset_sync                    1
 configuration reset, core side          asynchronous       core_clk           reset_sync                    1

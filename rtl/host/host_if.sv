@@ -76,6 +76,7 @@ module host_if (
   output logic [3:0][4:0]       cpl_taken,
   input  logic [3:0]            rx_clock_present,
   input  logic [3:0]            phy_link,
+  input  logic [3:0]            poll_loss_toggle,
   output logic [3:0]            port_up,
 
   output logic [1:0]            mdio_command_valid,
@@ -584,6 +585,7 @@ module host_if (
     .ecc_uncorrected(uncorrected_host),
     .ecc_injected   (injected_host),
     .drain_timeout  (timeout_event),
+    .poll_loss_toggle(poll_loss_toggle),
     .frames_sent    (frames_sent_host),
     .rx_dropped     (rx_dropped),
     .port_mac       (mac_host),

@@ -34,6 +34,7 @@ module host_regs (
   input  logic [31:0]          ecc_uncorrected,
   input  logic [15:0]          ecc_injected,
   input  logic [3:0]           drain_timeout,
+  input  logic [3:0]           poll_loss_toggle,
   input  logic [3:0][31:0]     frames_sent,
   input  logic [3:0][31:0]     rx_dropped,
 
@@ -76,6 +77,7 @@ module host_regs (
   localparam logic [23:0] ECC_INJECT_ADDRESS = 24'h000007;
   localparam logic [23:0] TIMEOUTS_ADDRESS   = 24'h000008;
   localparam logic [23:0] INJECTED_ADDRESS   = 24'h000009;
+  localparam logic [23:0] POLL_LOSSES_ADDRESS = 24'h000024;
   localparam logic [23:0] FLASH_COMMAND_ADDRESS = 24'h000030;
   localparam logic [23:0] FLASH_ADDRESS_ADDRESS = 24'h000031;
   localparam logic [23:0] FLASH_DATA_ADDRESS    = 24'h000032;
@@ -85,7 +87,7 @@ module host_regs (
 
   logic [15:0] irq_cause, irq_enable;
   logic [15:0] cause_events;
-  logic [3:0][7:0] timeouts;
+  logic [3:0][7:0] timeouts, poll_losses;
 
   // Write decode
   // The parser holds the header's address from the cycle after the header, and the
@@ -140,11 +142,12 @@ module host_regs (
   localparam int SELECT_FLASH_STATUS   = 13;
   localparam int SELECT_TIMEOUTS       = 14;
   localparam int SELECT_INJECTED       = 15;
+  localparam int SELECT_POLL_LOSSES    = 16;
 
   logic        read_selected;
   logic [23:0] read_address;
   logic [7:0]  read_tag;
-  logic [15:0] read_select;
+  logic [16:0] read_select;
   logic [1:0]  read_port;
   logic [63:0] read_value;
 
@@ -173,6 +176,7 @@ module host_regs (
     read_select[SELECT_FLASH_STATUS]  <= reg_address == FLASH_STATUS_ADDRESS;
     read_select[SELECT_TIMEOUTS]      <= reg_address == TIMEOUTS_ADDRESS;
     read_select[SELECT_INJECTED]      <= reg_address == INJECTED_ADDRESS;
+    read_select[SELECT_POLL_LOSSES]   <= reg_address == POLL_LOSSES_ADDRESS;
   end
 
   assign read_value = ({64{read_select[SELECT_ID]}}       & ID_VALUE) |
@@ -181,6 +185,8 @@ module host_regs (
                       ({64{read_select[SELECT_ENABLE]}}   & {48'd0, irq_enable}) |
                       ({64{read_select[SELECT_TIMEOUTS]}} & {32'd0, timeouts[3], timeouts[2], timeouts[1], timeouts[0]}) |
                       ({64{read_select[SELECT_INJECTED]}} & {48'd0, ecc_injected}) |
+                      ({64{read_select[SELECT_POLL_LOSSES]}} & {32'd0, poll_losses[3], poll_losses[2], poll_losses[1],
+                                                               poll_losses[0]}) |
                       ({64{read_select[SELECT_ACCEPTED]}} & {48'd0, cfg_accepted}) |
                       ({64{read_select[SELECT_ECC]}}      & {ecc_uncorrected, ecc_corrected}) |
                       ({64{read_select[SELECT_MAC]}}      & {16'd0, port_mac[read_port]}) |
@@ -313,6 +319,27 @@ module host_regs (
         timeouts[port] <= '0;
       else if (drain_timeout[port])
         timeouts[port] <= timeouts[port] + 8'd1;
+
+  // Link losses from missed MDIO polls, one toggle per loss from the management domain.
+  // The losses of one port are at least three polls apart, so no toggle is missed, and the
+  // count is kept through an SoC reset and a management reset.
+  logic [3:0] loss_seen, loss_before;
+
+  for (genvar port = 0; port < 4; port++) begin : poll_loss
+    sync_bit loss_sync (.clk(clk), .rst(power_rst), .in(poll_loss_toggle[port]), .out(loss_seen[port]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_rst) begin
+      loss_before <= '0;
+      poll_losses <= '0;
+    end else begin
+      loss_before <= loss_seen;
+      for (int port = 0; port < 4; port++)
+        if (loss_seen[port] != loss_before[port])
+          poll_losses[port] <= poll_losses[port] + 8'd1;
+    end
+  end
 
   // interrupt causes
   logic        fatal_before, counters_settled;

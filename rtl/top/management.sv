@@ -14,6 +14,7 @@ module management (
   output logic [3:0] phy_link,
   output logic [3:0] link_lost,
   output logic [3:0] clock_lost,
+  output logic [3:0] poll_loss_toggle,
   output logic [3:0] phy_rst_n,
   output logic [3:0] led_n,
   output logic [1:0] mdc,
@@ -57,7 +58,7 @@ module management (
     end
   end
 
-  logic [1:0][1:0] link_polled;
+  logic [1:0][1:0] link_polled, poll_lost;
 
   // Receive clock monitors
   // Each receive clock divides itself by 32, and its top bit toggles every 128 ns. A clock
@@ -237,6 +238,7 @@ module management (
       .result_no_answer(result_no_answer),
       .result_data     (result_data),
       .link_polled     (link_polled[side]),
+      .poll_lost       (poll_lost[side]),
       .mdc             (mdc_register),
       .mdio_out        (mdio_out),
       .mdio_enable     (mdio_enable),
@@ -270,6 +272,16 @@ module management (
     ODDRX1F mdio_launch (.D0(mdio_out), .D1(mdio_out), .SCLK(clk), .RST(1'b0), .Q(pad_out));
     BB      mdio_buffer (.I(pad_out), .T(!mdio_drive), .O(pad_in), .B(mdio[side]));
     IDDRX1F mdio_capture (.D(pad_in), .SCLK(clk), .RST(1'b0), .Q0(mdio_in), .Q1(falling_unused));
+  end
+
+  // Each loss of a polled link flips its port's toggle, which the register file counts in
+  // POLL_LOSSES. Only the power reset clears the toggles, because a management reset that
+  // moved one would add a count on the host side.
+  always_ff @(posedge clk) begin
+    if (power_rst)
+      poll_loss_toggle <= '0;
+    else
+      poll_loss_toggle <= poll_loss_toggle ^ poll_lost;
   end
 
   // flash

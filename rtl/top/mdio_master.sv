@@ -1,6 +1,7 @@
 // Clause 22 MDIO master for one bus of two PHYs. MDC is clk / 20 and runs freely, and
 // a frame takes 64 bit cells plus one idle position. Every POLL_CYCLES we read the BMSR of
-// both PHYs and keep each link status bit, and host commands use the bus in between.
+// both PHYs and keep each link status bit, and host commands use the bus in between. A
+// PHY that misses three polls in a row is taken as link down.
 // The pin registers sit in the I/O cells outside, one cycle later than the ones here. A
 // reset cuts any frame short and is followed by one result that reads as no answer, and
 // the bus then stays idle for a whole frame before the next one starts.
@@ -23,6 +24,7 @@ module mdio_master #(
   output logic [15:0] result_data,
 
   output logic [1:0]  link_polled,
+  output logic [1:0]  poll_lost,
 
   output logic        mdc,
   output logic        mdio_out,
@@ -198,14 +200,31 @@ module mdio_master #(
   end
 
   // results
+  // A poll without the turnaround zero is missed. The third miss in a row takes the polled
+  // link down, and poll_lost marks it when the link was up until then.
+  logic [1:0][1:0] missed;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b1;
       link_polled  <= 2'b11;
+      missed       <= '0;
+      poll_lost    <= '0;
     end else begin
       result_valid <= frame_done && !polling;
-      if (frame_done && polling && answered)
-        link_polled[poll_target] <= received[2];
+      poll_lost    <= '0;
+      if (frame_done && polling) begin
+        if (answered) begin
+          link_polled[poll_target] <= received[2];
+          missed[poll_target]      <= '0;
+        end else if (missed[poll_target] != 2'd3) begin
+          missed[poll_target] <= missed[poll_target] + 2'd1;
+          if (missed[poll_target] == 2'd2) begin
+            link_polled[poll_target] <= 1'b0;
+            poll_lost[poll_target]   <= link_polled[poll_target];
+          end
+        end
+      end
     end
   end
 

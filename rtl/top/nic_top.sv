@@ -128,7 +128,7 @@ module nic_top #(
   logic [3:0]        up_valid, up_ready, up_last;
   logic [3:0][63:0]  up_data;
   logic [3:0][31:0]  rx_dropped, frames_sent;
-  logic [3:0]        rx_clock_present, phy_link;
+  logic [3:0]        rx_clock_present, phy_link, poll_loss_toggle;
   logic [1:0]        mdio_command_valid, mdio_command_ready, mdio_result_valid;
   logic [1:0][28:0]  mdio_command;
   logic [1:0][18:0]  mdio_result;
@@ -207,6 +207,7 @@ module nic_top #(
     .cpl_taken        (cpl_taken),
     .rx_clock_present (rx_clock_present),
     .phy_link         (phy_link),
+    .poll_loss_toggle (poll_loss_toggle),
     .port_up          (port_up),
     .mdio_command_valid (mdio_command_valid),
     .mdio_command_ready (mdio_command_ready),
@@ -462,6 +463,7 @@ module nic_top #(
     .phy_link        (phy_link),
     .link_lost       (link_lost),
     .clock_lost      (clock_lost),
+    .poll_loss_toggle(poll_loss_toggle),
     .phy_rst_n       (phy_rst_n),
     .led_n           (led_n),
     .mdc             (mdc),

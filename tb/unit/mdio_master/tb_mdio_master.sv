@@ -19,7 +19,7 @@ module tb_mdio_master;
   logic [15:0] command_data = '0;
   logic        result_valid, result_no_answer;
   logic [15:0] result_data;
-  logic [1:0]  link_polled;
+  logic [1:0]  link_polled, poll_lost;
   logic        mdc, mdio_out, mdio_enable, mdio_in;
 
   mdio_master #(.POLL_CYCLES(POLL_CYCLES)) dut (
@@ -35,6 +35,7 @@ module tb_mdio_master;
     .result_no_answer(result_no_answer),
     .result_data     (result_data),
     .link_polled     (link_polled),
+    .poll_lost       (poll_lost),
     .mdc             (mdc),
     .mdio_out        (mdio_out),
     .mdio_enable     (mdio_enable),
@@ -124,8 +125,11 @@ module tb_mdio_master;
       $display("FAIL MDIO driven by both ends at %0t", $time);
     end
 
-  // PHY model: addresses 1 and 2, BMSR link status latching low
+  // PHY model: addresses 1 and 2, BMSR link status latching low. A silent PHY ignores
+  // every frame, so the pull-up leaves the turnaround bit high.
   logic [15:0] registers [1:2][0:31];
+  bit          silent [1:2];
+  int          missed_seen [1:2];
   bit          link_now [1:2];
   bit          link_latch [1:2];
   real         last_poll [1:2];
@@ -139,6 +143,8 @@ module tb_mdio_master;
         registers[phy][index] = 16'(phy * 256 + index);
       registers[phy][2] = 16'h001C;
       registers[phy][3] = 16'hC910 + 16'(phy);
+      silent[phy]      = 1'b0;
+      missed_seen[phy] = 0;
       link_now[phy]    = 1'b1;
       link_latch[phy]  = 1'b1;
       last_poll[phy]   = -1.0;
@@ -175,6 +181,7 @@ module tb_mdio_master;
   logic [17:0] tail;
   logic [15:0] reply;
   int          reply_phy;
+  bit          replying = 1'b0;
 
   task automatic phy_output(input logic value, input bit drive);
     fork
@@ -215,12 +222,18 @@ module tb_mdio_master;
         tail = '0;
       end
       // header: second start bit, op, PHY, register
-      if (count == 15 && header[11:10] == 2'b10 && (header[9:5] == 5'd1 || header[9:5] == 5'd2)) begin
+      if (count == 15 && header[11:10] == 2'b10 && (header[9:5] == 5'd1 || header[9:5] == 5'd2) &&
+          silent[header[9:5]])
+        missed_seen[header[9:5]]++;
+      if (count == 15)
+        replying = header[11:10] == 2'b10 && (header[9:5] == 5'd1 || header[9:5] == 5'd2) &&
+                   !silent[header[9:5]];
+      if (count == 15 && replying) begin
         reply_phy = header[9:5];
         reply = read_register(reply_phy, header[4:0]);
         phy_output(1'b0, 1'b1);
       end
-      if (count >= 16 && count <= 31 && header[11:10] == 2'b10 && (header[9:5] == 5'd1 || header[9:5] == 5'd2))
+      if (count >= 16 && count <= 31 && replying)
         phy_output(reply[31 - count], 1'b1);
       if (count == 32 && header[11:10] == 2'b10)
         phy_output(1'b1, 1'b0);
@@ -232,7 +245,7 @@ module tb_mdio_master;
             frame_errors++;
             $display("FAIL write turnaround %b at %0t", tail[17:16], $time);
           end
-          if (header[9:5] == 5'd1 || header[9:5] == 5'd2)
+          if ((header[9:5] == 5'd1 || header[9:5] == 5'd2) && !silent[header[9:5]])
             registers[header[9:5]][header[4:0]] = tail[15:0];
         end else if (header[11:10] != 2'b10) begin
           frame_errors++;
@@ -272,6 +285,13 @@ module tb_mdio_master;
 
   int results = 0;
   bit first_no_answer = 1'b0;
+  int losses [2] = '{0, 0};
+
+  always @(posedge clk)
+    if (!rst)
+      for (int phy = 0; phy < 2; phy++)
+        if (poll_lost[phy] === 1'b1)
+          losses[phy]++;
 
   always @(posedge clk)
     if (result_valid && !rst) begin
@@ -283,7 +303,8 @@ module tb_mdio_master;
   bit          no_answer;
   logic [15:0] value;
   real         down_at;
-  int          polls_before;
+  int          polls_before, missed_before;
+  bit          stayed_up;
 
   initial begin
     repeat (10) @(posedge clk);
@@ -345,6 +366,100 @@ module tb_mdio_master;
     check(longest_gap[1] <= POLL_LIMIT_NS && longest_gap[2] <= POLL_LIMIT_NS,
           $sformatf("poll gaps %0.1f and %0.1f us within 180 us", longest_gap[1] / 1000.0, longest_gap[2] / 1000.0));
 
+    // A silence that covers at most two turnaround bits leaves the link alone
+    polls_before = poll_count[1];
+    wait (poll_count[1] == polls_before + 1);
+    #(20_000);
+    silent[1] = 1'b1;
+    stayed_up = 1'b1;
+    fork
+      begin
+        #(140_000);
+        silent[1] = 1'b0;
+      end
+      begin
+        repeat (140_000 / 20 + 1000) begin
+          @(posedge clk);
+          if (link_polled != 2'b11)
+            stayed_up = 1'b0;
+        end
+      end
+    join
+    check(stayed_up && losses[0] == 0 && missed_seen[1] >= 1 && missed_seen[1] <= 2,
+          $sformatf("silence of 140 us (%0d missed polls) keeps the link", missed_seen[1]));
+
+    // Three missed polls take the link down and count one loss
+    polls_before = poll_count[1];
+    wait (poll_count[1] == polls_before + 1);
+    #(20_000);
+    silent[1] = 1'b1;
+    down_at = $realtime;
+    missed_before = missed_seen[1];
+    fork
+      wait (link_polled[0] == 1'b0);
+      #(700_000);
+    join_any
+    disable fork;
+    check(link_polled == 2'b10 && missed_seen[1] == missed_before + 3,
+          $sformatf("third missed poll takes PHY 1 down (%0d missed)", missed_seen[1] - missed_before));
+    check($realtime - down_at <= 548_000.0 && $realtime - down_at >= 159_000.0,
+          $sformatf("link down %0.1f us after the silence began", ($realtime - down_at) / 1000.0));
+    repeat (4) @(posedge clk);
+    check(losses[0] == 1 && losses[1] == 0, $sformatf("one loss counted (%0d, %0d)", losses[0], losses[1]));
+    command(1'b1, 1, 2, 16'h0000, no_answer, value);
+    check(no_answer && value == 16'hFFFF, "host read of the silent PHY reports no answer");
+    #(400_000);
+    check(link_polled == 2'b10 && losses[0] == 1 && losses[1] == 0,
+          $sformatf("further missed polls count nothing (%0d missed, %0d losses)",
+                    missed_seen[1] - missed_before, losses[0]));
+
+    // The first answered poll that reads the link up brings it back
+    silent[1] = 1'b0;
+    down_at = $realtime;
+    fork
+      wait (link_polled[0] == 1'b1);
+      #(300_000);
+    join_any
+    disable fork;
+    check(link_polled == 2'b11 && $realtime - down_at <= 206_000.0,
+          $sformatf("link back %0.1f us after the PHY answers again", ($realtime - down_at) / 1000.0));
+
+    // A silence after a poll that read the link down counts nothing
+    set_link(1, 1'b0);
+    wait (link_polled[0] == 1'b0);
+    silent[1] = 1'b1;
+    missed_before = missed_seen[1];
+    wait (missed_seen[1] == missed_before + 4);
+    #(30_000);
+    check(link_polled[0] == 1'b0 && losses[0] == 1, "silence with the link already down counts nothing");
+    silent[1] = 1'b0;
+    set_link(1, 1'b1);
+    #(2 * POLL_LIMIT_NS + 26_000.0);
+    check(link_polled == 2'b11 && losses[0] == 1, "link up again once PHY 1 answers");
+
+    // A reset restarts the count of missed polls, and the next loss counts again
+    polls_before = poll_count[2];
+    wait (poll_count[2] == polls_before + 1);
+    #(20_000);
+    silent[2] = 1'b1;
+    missed_before = missed_seen[2];
+    wait (missed_seen[2] == missed_before + 2);
+    #(30_000);
+    check(link_polled == 2'b11 && losses[1] == 0, "two missed polls of PHY 2 keep its link");
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    missed_before = missed_seen[2];
+    wait (missed_seen[2] == missed_before + 2);
+    #(30_000);
+    check(link_polled == 2'b11 && losses[1] == 0, "the reset restarts the count of missed polls");
+    wait (missed_seen[2] == missed_before + 3);
+    #(30_000);
+    check(link_polled == 2'b01 && losses[1] == 1 && losses[0] == 1, "third missed poll after the reset counts PHY 2's loss");
+    silent[2] = 1'b0;
+    #(POLL_LIMIT_NS + 26_000.0);
+    check(link_polled == 2'b11, "PHY 2 back after its silence");
+
     // a reset in mid-frame releases the bus and restarts
     command_valid    <= 1'b1;
     command_read     <= 1'b0;
@@ -354,6 +469,7 @@ module tb_mdio_master;
     @(posedge clk);
     command_valid <= 1'b0;
     #(10_000);
+    @(negedge mdc_pin);
     rst <= 1'b1;
     repeat (4) @(posedge clk);
     check(!drive_pin && !mdc_pin, "reset releases MDIO and holds MDC low");
