@@ -203,8 +203,9 @@ rx (p)      Both sides of ``rx_back`` of port ``p`` cleared, frames in
             beats, so the host still gets the beat count its header gave.
 mgmt        Management block restarts. The PHY resets stay released and no
             port is dropped. The MDIO and flash registers behave as the
-            interface document gives for a management reset, apart from the
-            two faults under `Known issues`_.
+            interface document gives for a management reset. A page
+            program whose words the reset emptied finds its queue empty
+            at ``flash_spi`` and ends aborted without selecting the flash.
 ==========  ============================================================
 
 Port drop as built
@@ -382,7 +383,3 @@ Known issues
   FIFO's write-pointer synchronizer into its block RAM (``runs/pnr-full.md``).
   The host clock keeps the least margin of the clocks on every seed (2.4 to
   5.6 % on the seeds that meet it).
-* A flash command started within the few host cycles between a management
-  reset and the return of the word count to zero carries the old count, and
-  waits for words that the reset has emptied until an SoC reset. No case
-  places a command in that window.

@@ -1065,8 +1065,8 @@ MDIO, flash and reboot
        Program words queued across the reset are lost, and the word count
        in ``FLASH_STATUS`` returns to zero with them. A page program started
        before the count has cleared, or still on its way at the reset,
-       completes aborted within 640 ns of reaching the controller, with CSN
-       high throughout (see `Commands`_).
+       waits 640 ns at the controller for its first word and then completes
+       aborted, with CSN high throughout (see `Commands`_).
      - ``smoke_handshake_flash``, ``smoke_flash_words_mgmt_reset``; none
        for a start before the count has cleared
    * - Flash command and an SoC reset

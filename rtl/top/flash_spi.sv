@@ -2,7 +2,8 @@
 // Each command is checked first, and one that is malformed or that would program or
 // erase outside the update region is refused without lowering CSN. Program data comes
 // byte by byte from the queued 64-bit words, and up to 8 read bytes come back with the
-// result. A reset cuts any command short and is followed by one aborted result.
+// result. A page program selects the flash only once its first word is in the queue. A
+// reset cuts any command short and is followed by one aborted result.
 module flash_spi #(
   parameter logic [23:0] UPDATE_BASE = 24'h40_0000,
   parameter logic [23:0] JUMP_BASE   = 24'hFF_0000
@@ -44,6 +45,7 @@ module flash_spi #(
   localparam logic [7:0] ERASE_4K     = 8'h20;
   localparam logic [7:0] ERASE_64K    = 8'hD8;
   localparam int         GAP_CYCLES   = 8;
+  localparam int         WORD_WAIT    = 32;
 
   // command held until the controller is idle
   logic        pending;
@@ -84,8 +86,10 @@ module flash_spi #(
   assign outside = (is_program || is_erase) && (address < UPDATE_BASE || address >= JUMP_BASE);
 
   // sequencing
-  typedef enum logic [2:0] {IDLE, DISCARD, SHIFT, WAIT_WORD, FINISH, RESULT, GAP} state_t;
+  typedef enum logic [2:0] {IDLE, PRELOAD, DISCARD, SHIFT, WAIT_WORD, FINISH, RESULT, GAP} state_t;
   state_t state;
+
+  logic accept, frame_begin, receive_byte, pad;
 
   logic [1:0]  phase;
   logic [2:0]  bit_count;
@@ -131,6 +135,24 @@ module flash_spi #(
       queue_lost <= 1'b1;
   end
 
+  // Before the flash is selected, each word waits at most WORD_WAIT cycles. Every word of a
+  // command is queued ahead of its start, so a word still missing then was emptied by a
+  // management reset after the host had counted it, and the command ends aborted.
+  logic [4:0] word_wait;
+  logic       word_late;
+
+  assign word_late = word_wait == 5'(WORD_WAIT - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst || word_valid || !(state == PRELOAD || state == DISCARD))
+      word_wait <= '0;
+    else
+      word_wait <= word_wait + 5'd1;
+  end
+
+  assign frame_begin = (accept && !invalid && !outside && !is_program) ||
+                       (state == PRELOAD && !queue_lost && word_open && word_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state            <= RESULT;
@@ -157,22 +179,20 @@ module flash_spi #(
             result_protected <= !invalid && outside;
             result_aborted   <= 1'b0;
             discard_left     <= words;
-            if (invalid || outside) begin
+            if (invalid || outside)
               state <= DISCARD;
-            end else begin
-              state      <= SHIFT;
-              csn        <= 1'b0;
-              mosi       <= opcode[7];
-              shift_out  <= {opcode[6:0], 1'b0};
-              phase      <= '0;
-              bit_count  <= '0;
-              byte_count <= '0;
-              byte_total <= 10'(header_bytes) + 10'(length);
-            end
+            else if (is_program)
+              state <= PRELOAD;
+          end
+
+        PRELOAD:
+          if (queue_lost || !word_open || (!word_valid && word_late)) begin
+            state          <= RESULT;
+            result_aborted <= 1'b1;
           end
 
         DISCARD:
-          if (discard_left == '0 || queue_lost || !word_open) begin
+          if (discard_left == '0 || queue_lost || !word_open || (!word_valid && word_late)) begin
             state          <= RESULT;
             result_aborted <= discard_left != '0;
           end
@@ -244,6 +264,17 @@ module flash_spi #(
         default:
           state <= IDLE;
       endcase
+
+      if (frame_begin) begin
+        state      <= SHIFT;
+        csn        <= 1'b0;
+        mosi       <= opcode[7];
+        shift_out  <= {opcode[6:0], 1'b0};
+        phase      <= '0;
+        bit_count  <= '0;
+        byte_count <= '0;
+        byte_total <= 10'(header_bytes) + 10'(length);
+      end
     end
   end
 
@@ -260,8 +291,6 @@ module flash_spi #(
       word <= {word[55:0], 8'h00};
 
   // Read bytes come in at the bottom and move up until byte 0 sits in bits 63:56.
-  logic accept, receive_byte, pad;
-
   assign accept       = state == IDLE && pending && !command_valid;
   assign command_ready = state == IDLE && !pending && !command_valid;
   assign receive_byte = byte_end && is_read && byte_count >= 10'(header_bytes);

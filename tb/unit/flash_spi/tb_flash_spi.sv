@@ -286,6 +286,7 @@ module tb_flash_spi;
   endfunction
 
   int selections_before;
+  real started_at;
   bit all_match;
 
   initial begin
@@ -322,23 +323,67 @@ module tb_flash_spi;
     run(8'h03, 5, 24'h400003, 0);
     check(got_data == 64'h1314151617_000000, "read of 5 bytes, the rest zero");
 
-    // words that arrive late stretch the clock
+    // a second word that arrives late stretches the clock
     queue_bytes(8'h80, 13);
-    words_held = 1'b1;
+    words_held = 1'b0;
     fork
       begin
-        #3_000;
-        words_held = 1'b0;
-        #1;
+        while (words.size() != 1)
+          @(posedge clk);
         words_held = 1'b1;
-        #5_000;
+        #8_000;
         words_held = 1'b0;
       end
     join_none
     run(8'h06, 0, 24'h0, 0);
+    started_at = $realtime;
     run(8'h02, 13, 24'h400200, 2);
-    check(memory_holds(24'h400200, 8'h80, 13) && peek(24'h40020D) == 8'hFF && words.size() == 0,
-          "program of 13 bytes with late words");
+    check(memory_holds(24'h400200, 8'h80, 13) && peek(24'h40020D) == 8'hFF && words.size() == 0 &&
+          $realtime - started_at > 12_500.0,
+          $sformatf("program of 13 bytes stretched to %0.1f us by a late second word",
+                    ($realtime - started_at) / 1000.0));
+
+    // a first word that comes within the wait is taken
+    queue_bytes(8'hA0, 8);
+    words_held = 1'b1;
+    run(8'h06, 0, 24'h0, 0);
+    fork
+      begin
+        #400;
+        words_held = 1'b0;
+      end
+    join_none
+    run(8'h02, 8, 24'h400280, 1);
+    check(!got_aborted && memory_holds(24'h400280, 8'hA0, 8) && words.size() == 0,
+          "program whose first word comes 400 ns after the command");
+
+    // A command whose words a reset emptied completes aborted, and the flash sees nothing
+    selections_before = selections;
+    words.delete();
+    started_at = $realtime;
+    run(8'h02, 16, 24'h400400, 2);
+    check(got_aborted && !got_invalid && !got_protected && !got_read && selections == selections_before &&
+          $realtime - started_at < 1_100.0,
+          $sformatf("program without its words aborted after %0.0f ns, CSN high", $realtime - started_at));
+    run(8'h02, 9, 24'h400400, 1);
+    check(got_aborted && got_invalid && !got_protected && selections == selections_before,
+          "refused program without its word reports invalid and aborted");
+    run(8'h02, 8, 24'h3FFFF8, 1);
+    check(got_aborted && got_protected && !got_invalid && selections == selections_before,
+          "protected program without its word reports protected and aborted");
+    word_open = 1'b0;
+    fork
+      begin
+        #300;
+        word_open = 1'b1;
+      end
+    join_none
+    run(8'h02, 8, 24'h400400, 1);
+    check(got_aborted && selections == selections_before && csn,
+          "program that finds the queue closed aborted, CSN high");
+    repeat (20) @(posedge clk);
+    run(8'h05, 1, 24'h0, 0);
+    check(got_read && !got_aborted && selections == selections_before + 1, "next command runs");
 
     // protected region
     selections_before = selections;
