@@ -5,6 +5,7 @@
 // its response leaves 7 cycles after its grant. Configuration writes, scrubber
 // corrections and error injection are read-check-write sequences that grant nothing
 // else from their read until their write is issued. Injections wait in a queue of four.
+// The error counts come from the scrubber alone.
 module ctx_store #(
   parameter int PORTS          = 4,
   parameter int SCRUB_INTERVAL = 64
@@ -466,12 +467,14 @@ module ctx_store #(
   end
 
   // Error counters, saturating
-  // Port, configuration and scrubber reads count. Reads made for an injection do not.
+  // Only the scrubber's reads count. A single-bit error then counts once, at the read whose
+  // write-back removes it, while the ports and the configuration path load a word as often
+  // as the traffic asks and would count one error many times.
   always_ff @(posedge clk) begin
     if (rst) begin
       corrected_count   <= '0;
       uncorrected_count <= '0;
-    end else if (fix_valid && fix_kind != KIND_INJECT) begin
+    end else if (fix_valid && fix_kind == KIND_SCRUB) begin
       if (fix_single && corrected_count != '1)
         corrected_count <= corrected_count + 1'b1;
       if (fix_double && uncorrected_count != '1)
