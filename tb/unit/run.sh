@@ -22,6 +22,7 @@ case $name in
   aes_gcm)       sources="rtl/crypto/aes_sbox.sv rtl/crypto/aes_cipher.sv rtl/crypto/ghash.sv rtl/crypto/aes_gcm.sv" ;;
   mdio_master)   sources="rtl/top/mdio_master.sv" ;;
   flash_spi)     sources="rtl/top/flash_spi.sv" ;;
+  host_regs)     sources="rtl/common/sync_bit.sv rtl/host/host_regs.sv" ;;
   crossings)     sources="rtl/common/sync_bit.sv rtl/common/handshake_sync.sv rtl/common/four_phase_sync.sv" ;;
   resets)        sources="rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/top/resets.sv" ;;
   *)             fail "unknown unit '$name'" ;;
