@@ -142,9 +142,10 @@ timing rule below; it is superseded.
 - The device's own fallback from a bad update to the golden image needs a
   board and has not been run. The PROGRAMN pulse of 20 us is an assumed
   figure. The flash image uses stand-in bitstreams.
-- A flash command started in the few host cycles between a management
-  reset and the return of the word count to zero waits for words the reset
-  has emptied, until an SoC reset. No case places a command in that window.
+- A page program started in the few host cycles between a management reset
+  and the return of the word count to zero now ends aborted after a 640 ns
+  wait for its first word. Only the `flash_spi` unit testbench
+  checks it, because no top-level case places a start in that window yet.
 - After a bus reset the image sends credit updates with the old counts for
   about 0.2 us before `hb_ready` rises. The interface document does not
   forbid it, but a host that uses them would be misled.
@@ -160,8 +161,11 @@ timing rule below; it is superseded.
   held commit never costs a cycle and the drain bound are argued, not
   asserted; the packer's hold of a retransmit window cannot act today and is
   untested; the 2-bit command tag rests on an argued bound of three
-  commands; ECC_COUNT counts one injected error three times, which the
-  specification does not fix; rows of the interface document's "Requests
-  that meet" without a case are marked there; the netlist smoke test runs
-  one case without the reset checks; the four-state run drives no traffic;
-  a PHY that stops answering MDIO leaves its last link state.
+  commands; ECC_COUNT now counts only the scrubber's findings, but
+  the model does not predict it and no case reads it after a scrubber
+  correction; rows of the interface document's "Requests that meet" without
+  a case are marked there; the netlist smoke test runs one case without the
+  reset checks; the four-state run drives no traffic; the link loss after
+  three missed MDIO polls and `POLL_LOSSES` are checked only by
+  the `mdio_master` and `host_regs` unit testbenches, because the
+  testbench's PHY model cannot fall silent yet.
