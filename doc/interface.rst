@@ -645,7 +645,9 @@ of idle bus after a management reset (see `MDIO`_) can add to the gap that
 spans it.
 
 After a management reset every polled value is up, every count of missed
-polls is zero, and polling starts once the PHY reset has been released.
+polls is zero, and polling starts once the PHY reset has been released. A
+PHY that stays silent across a management reset therefore takes its link
+down again after three more missed polls, and that loss counts once more.
 
 A port's link, reported in ``STATUS`` bits 15:12 and used as a port-drop
 cause, is up only while all of these hold:
