@@ -135,9 +135,10 @@ module flash_spi #(
       queue_lost <= 1'b1;
   end
 
-  // Before the flash is selected, each word waits at most WORD_WAIT cycles. Every word of a
-  // command is queued ahead of its start, so a word still missing then was emptied by a
-  // management reset after the host had counted it, and the command ends aborted.
+  // The first word of a page program, and each word that a refused command discards, gets
+  // at most WORD_WAIT cycles. Every word is queued ahead of its start, so one still missing
+  // then went with a reset of the queue after the host had counted it, and the command ends
+  // aborted instead of waiting for good.
   logic [4:0] word_wait;
   logic       word_late;
 
