@@ -56,6 +56,9 @@ its double-bit error. Since d1c2bb9 only the scrubber's reads count.
 | ECC_COUNT in a probe case: `smoke_ecc`, then reads with the scrubber off, after 60 us on, and off again | 0x3_00000004, 0x3_00000005, 0x3_00000005 | 0, 0x1, 0x1 |
 | `make lint units` at d432094 | | lint clean, 11 of 11 unit testbenches pass |
 | `make pytest` at d432094 | | 394 passed |
+| `make mutants` at f80a16a | | 7 of 7 planted faults caught (none is in a changed file) |
+| `make gate-smoke` on the netlist of d1c2bb9 | | `smoke_mixed_ports` passes testbench, comparison and receiver (reset checks not run, as at the release), 14 minutes |
+| `make fourstate` at f80a16a | | no unknown output bit in 5,000 samples from 20 to 40 us, planted unknown caught |
 | `bash tb/top/run_set.sh smoke 3` at d1c2bb9 | 83 of 84 at the release | 83 passed, 0 failed, `smoke_handshake_frames` failed as listed |
 
 No smoke case differs. `smoke_ecc` reads no ECC_COUNT, `smoke_handshake_ecc`
@@ -108,7 +111,6 @@ No place-and-route was run, so the timing of the new paths is not known. The
 `POLL_LOSSES` term widens the register read multiplexer of `host_regs` on
 the host clock, the clock with the least margin at the release (2.4 % on the
 committed seed). The crossing report of `make full` has not seen the new
-`sync_bit` from the management clock into the host clock. `make gate-smoke`,
-`make fourstate` and `make mutants` were not run. The model does not yet
+`sync_bit` from the management clock into the host clock. The model does not yet
 predict ECC_COUNT or `POLL_LOSSES`, and the testbench's PHY model cannot
 fall silent, so only the unit testbenches check the new behaviour.
