@@ -138,9 +138,9 @@ Reset                   Causes                              Clock            Cle
 ``mgmt_power_rst``      everything                          ``mgmt_clk``     PHY reset timer, receive clock dividers
                                                                              (each through a ``reset_sync`` of its
                                                                              clock), handshake state of the management
-                                                                             side, command tags
+                                                                             side, command tags, poll-loss toggles
 ``host_power_rst``      everything                          host clock       handshake state of the host side, command
-                                                                             tags, ``DRAIN_TIMEOUTS``
+                                                                             tags, ``DRAIN_TIMEOUTS``, ``POLL_LOSSES``
 ``core_power_rst``      everything                          ``core_clk``     drop sequencers, handshake state of the core
                                                                              side, injection count
 ``tx_power_rst``        everything                          ``tx_clk``       handshake state of the frame counts
@@ -205,8 +205,9 @@ rx (p)      Both sides of ``rx_back`` of port ``p`` cleared, frames in
             beats, so the host still gets the beat count its header gave.
 mgmt        Management block restarts. The PHY resets stay released and no
             port is dropped. The MDIO and flash registers behave as the
-            interface document gives for a management reset, apart from the
-            two faults under `Known issues`_.
+            interface document gives for a management reset. A page
+            program whose words the reset emptied finds its queue empty
+            at ``flash_spi`` and ends aborted without selecting the flash.
 ==========  ============================================================
 
 Port drop as built
@@ -278,13 +279,19 @@ divider is reset only by the power reset, through a ``reset_sync`` of its own
 clock, and never by the port's receive reset, because the monitor must keep
 running while the receive side is held in reset.
 
-A port's link is up while its ``phy_int_n`` pin is high and the last MDIO
-poll of its PHY found the link status bit set (see the interface document
-for the poll period). The pin passes a ``sync_bit`` into ``mgmt_clk`` and is
-combined with the poll result in a register there, so the level that crosses
-into the host clock never glitches. A real PHY raises its interrupt for other
-events as well and holds it until the cause register is read over MDIO, so
-the pin alone would be a simplification for the testbench.
+A port's link is up while its ``phy_int_n`` pin is high, the last answered
+MDIO poll of its PHY found the link status bit set, and the PHY has not
+missed three polls in a row since (see the interface document for the poll
+period and the bounds). Each MDIO master keeps a 2-bit count of missed polls
+per PHY, and the third miss pulses ``poll_lost`` when the polled link was
+up. The management block turns each pulse into a flip of
+``poll_loss_toggle[p]``, kept under ``mgmt_power_rst``, and ``host_regs``
+counts the changes it sees through a ``sync_bit`` in ``POLL_LOSSES``. The
+pin passes a ``sync_bit`` into ``mgmt_clk`` and is combined with the poll
+result in a register there, so the level that crosses into the host clock
+never glitches. A real PHY raises its interrupt for other events as well and
+holds it until the cause register is read over MDIO, so the pin alone would
+be a simplification for the testbench.
 
 Both levels cross into the host clock through one more ``sync_bit`` each
 before they reach ``STATUS``. After a management or power reset both read
@@ -297,8 +304,9 @@ alone drops nothing. A lost clock keeps its cause (``clock_lost[p]``) until
 the clock has been present again for 100 management cycles (2 us). That
 register also holds the port's receive reset, so the receive side leaves
 reset only on a clock that has run for 2 us. A lost link keeps its cause
-(``link_lost[p]``) while the link is down, that is while the pin is low or
-the last answered poll found the link status bit clear.
+(``link_lost[p]``) while the link is down, that is while the pin is low, the
+last answered poll found the link status bit clear, or the PHY has missed
+three polls in a row.
 
 PHY reset
 ---------
@@ -377,7 +385,3 @@ Known issues
   FIFO's write-pointer synchronizer into its block RAM (``runs/pnr-full.md``).
   The host clock keeps the least margin of the clocks on every seed (2.4 to
   5.6 % on the seeds that meet it).
-* A flash command started within the few host cycles between a management
-  reset and the return of the word count to zero carries the old count, and
-  waits for words that the reset has emptied until an SoC reset. No case
-  places a command in that window.

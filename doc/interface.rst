@@ -688,7 +688,9 @@ of idle bus after a management reset (see `MDIO`_) can add to the gap that
 spans it.
 
 After a management reset every polled value is up, every count of missed
-polls is zero, and polling starts once the PHY reset has been released.
+polls is zero, and polling starts once the PHY reset has been released. A
+PHY that stays silent across a management reset therefore takes its link
+down again after three more missed polls, and that loss counts once more.
 
 A port's link, reported in ``STATUS`` bits 15:12 and used as a port-drop
 cause, is up only while all of these hold:
@@ -1108,8 +1110,8 @@ MDIO, flash and reboot
        Program words queued across the reset are lost, and the word count
        in ``FLASH_STATUS`` returns to zero with them. A page program started
        before the count has cleared, or still on its way at the reset,
-       completes aborted within 640 ns of reaching the controller, with CSN
-       high throughout (see `Commands`_).
+       waits 640 ns at the controller for its first word and then completes
+       aborted, with CSN high throughout (see `Commands`_).
      - ``smoke_handshake_flash``, ``smoke_flash_words_mgmt_reset``; none
        for a start before the count has cleared
    * - Flash command and an SoC reset
