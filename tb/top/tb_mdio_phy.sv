@@ -6,7 +6,8 @@ module tb_mdio_phy #(
 ) (
   input  logic       mdc,
   inout  tri1        mdio,
-  input  logic [1:0] link
+  input  logic [1:0] link,
+  input  logic [1:0] silent
 );
   localparam realtime MDC_PERIOD_NS = 400.0;
   localparam realtime MDC_PULSE_NS = 160.0;
@@ -46,6 +47,7 @@ module tb_mdio_phy #(
   int          frames_seen = 0;
   int          writes_seen = 0;
   int          reads_answered = 0;
+  int          frames_ignored = 0;
 
   initial begin
     for (int phy = 0; phy < 2; phy++) begin
@@ -143,6 +145,7 @@ module tb_mdio_phy #(
   logic [15:0] data;
   int          phy = -1;
   bit          reading = 1'b0;
+  bit          answering = 1'b0;
 
   always @(posedge mdc) begin
     logic bit_value;
@@ -189,9 +192,12 @@ module tb_mdio_phy #(
           count = 0;
           phy = (phy_address == 5'd1 || phy_address == 5'd2) ? int'(phy_address) - 1 : -1;
           reading = opcode == 2'b10;
+          // A silent PHY neither drives nor takes the frame, so the image reads the pull-up.
+          // Silence is taken here, so a frame already addressed is answered to its end.
+          answering = phy >= 0 && !silent[phy >= 0 ? phy : 0];
           if (opcode != 2'b10 && opcode != 2'b01)
             report($sformatf("frame with op %b", opcode));
-          if (reading && phy >= 0) begin
+          if (reading && answering) begin
             data = read_register(phy, int'(register_address));
             reads_answered++;
           end
@@ -199,37 +205,46 @@ module tb_mdio_phy #(
       end
       TURNAROUND: begin
         // the PHY leaves the first turnaround bit to the pull-up and drives zero in the second
-        if (count == 0 && reading && phy >= 0) drive_later(1'b1, 1'b0);
+        if (count == 0 && reading && answering) drive_later(1'b1, 1'b0);
         if (count == 0 && reading && !bit_value)
           report("first turnaround bit of a read low, so the image still drove MDIO");
         if (!reading && bit_value != (count == 0))
           report("write turnaround is not 10");
+        if (count == 1 && reading && phy >= 0 && !answering && !bit_value)
+          report("second turnaround bit low in a read of a silent PHY");
         count++;
         if (count == 2) begin
           phase = DATA;
           count = 0;
-          if (reading && phy >= 0) drive_later(1'b1, data[15]);
+          if (reading && answering) drive_later(1'b1, data[15]);
         end
       end
       DATA: begin
-        if (!reading) data[15 - count] = bit_value;
+        if (!reading || !answering) data[15 - count] = bit_value;
         count++;
-        if (reading && phy >= 0) drive_later(count < 16, count < 16 ? data[15 - count] : 1'b1);
+        if (reading && answering) drive_later(count < 16, count < 16 ? data[15 - count] : 1'b1);
         if (count == 16) begin
-          if (!reading && phy >= 0) begin
+          if (reading && phy >= 0 && !answering && data != 16'hFFFF)
+            report($sformatf("read of a silent PHY shows %04x, not the pull-up", data));
+          if (!reading && answering) begin
             write_register(phy, int'(register_address), data);
             writes_seen++;
           end
           if (phy < 0)
             $display("[%0.3f us] mdio %s: op %b to PHY %0d, no PHY at that address", $realtime / 1000.0, where,
                      opcode, phy_address);
+          else if (!answering)
+            $display("[%0.3f us] mdio %s: op %b PHY %0d register %0d, PHY silent, data %04x from the bus", $realtime / 1000.0,
+                     where, opcode, phy_address, register_address, data);
           else
             $display("[%0.3f us] mdio %s: op %b PHY %0d register %0d data %04x", $realtime / 1000.0, where,
                      opcode, phy_address, register_address, data);
           frames_seen++;
+          if (!answering && phy >= 0) frames_ignored++;
           phase = IDLE;
           ones = 0;
           reading = 1'b0;
+          answering = 1'b0;
         end
       end
       default: ;

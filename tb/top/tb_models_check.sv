@@ -18,10 +18,22 @@ module tb_top;
   logic drive = 1'b0;
   logic value = 1'b1;
   logic [1:0] link = 2'b11;
+  logic [1:0] silent = 2'b00;
 
   assign mdio = drive ? value : 1'bz;
 
-  tb_mdio_phy #(.SIDE(0)) phy (.mdc(mdc), .mdio(mdio), .link(link));
+  tb_mdio_phy #(.SIDE(0)) phy (.mdc(mdc), .mdio(mdio), .link(link), .silent(silent));
+
+  int phy_drives = 0;
+
+  always @(posedge phy.drive) phy_drives++;
+
+  task automatic expect_count(string phase, string what, int seen, int expected);
+    if (seen != expected) begin
+      failures++;
+      $display("FAIL %s: %s %0d, expected %0d", phase, what, seen, expected);
+    end
+  endtask
 
   logic csn = 1'b1;
   logic mosi = 1'b0;
@@ -146,6 +158,33 @@ module tb_top;
     expect_fault("read with MDIO driven in the first turnaround bit", "first turnaround bit");
     mdio_frame(2'b01, 1, 16, 16'h1234, 200.0, 20.0, 0.0, 32);
     expect_fault("MDIO after broken frames", "");
+
+    // silent PHY at address 1: it drives nothing and keeps its registers
+    begin
+      int drives;
+      int answered;
+      drives = phy_drives;
+      answered = phy.reads_answered;
+      silent = 2'b01;
+      mdio_frame(2'b10, 1, 16, 16'h0000, 200.0, 20.0, 0.0, 32);
+      mdio_frame(2'b01, 1, 16, 16'h4321, 200.0, 20.0, 0.0, 32);
+      expect_fault("read and write of a silent PHY", "");
+      expect_count("read and write of a silent PHY", "PHY drives", phy_drives - drives, 0);
+      expect_count("read and write of a silent PHY", "reads answered", phy.reads_answered - answered, 0);
+      expect_count("read and write of a silent PHY", "scratch register", int'(phy.scratch[0][0]), 'h1234);
+      mdio_frame(2'b10, 2, 16, 16'h0000, 200.0, 20.0, 0.0, 32);
+      expect_fault("read of the other PHY while one is silent", "");
+      expect_count("read of the other PHY while one is silent", "reads answered", phy.reads_answered - answered, 1);
+      // the bus driven low in a read of the silent PHY, as a second driver would
+      mdio_frame(2'b10, 1, 16, 16'h0000, 200.0, 20.0, 0.0, 32, 2'b01, 32);
+      expect_fault("read of a silent PHY with MDIO driven low", "silent PHY");
+      silent = 2'b00;
+      drives = phy_drives;
+      mdio_frame(2'b10, 1, 16, 16'h0000, 200.0, 20.0, 0.0, 32);
+      expect_fault("read of the PHY answering again", "");
+      expect_count("read of the PHY answering again", "PHY drives", phy_drives - drives > 0, 1);
+      expect_count("read of the PHY answering again", "reads answered", phy.reads_answered - answered, 2);
+    end
 
     // flash
     spi_command('{8'h06}, 40.0, 0.0, 200.0);

@@ -198,12 +198,14 @@ module tb_top;
 
   // MDIO PHYs, two per side at addresses 1 and 2
   logic [3:0] mdio_link = 4'hF;
+  logic [3:0] mdio_silent = 4'h0;
 
   for (genvar side = 0; side < 2; side++) begin : g_mdio
     tb_mdio_phy #(.SIDE(side)) bus (
-      .mdc  (mdc[side]),
-      .mdio (mdio[side]),
-      .link (mdio_link[2*side +: 2])
+      .mdc    (mdc[side]),
+      .mdio   (mdio[side]),
+      .link   (mdio_link[2*side +: 2]),
+      .silent (mdio_silent[2*side +: 2])
     );
   end
 
@@ -1204,6 +1206,13 @@ module tb_top;
         link_up[port] = 1'b1;
         mdio_link[port] = 1'b1;
       end
+
+      // PHY P stops answering MDIO and later answers again, its link left up
+      "phy_silent": begin
+        mark_port_down(port);
+        mdio_silent[port] = 1'b1;
+      end
+      "phy_answer": mdio_silent[port] = 1'b0;
       "rx_clock_stop": begin
         // the image drops the port only after 2 us without a clock edge
         if (argument[1] >= 2) mark_port_down(port);
