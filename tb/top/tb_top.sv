@@ -708,6 +708,15 @@ module tb_top;
   bit    reset_after_return = 1'b0;
 
   bit    ready_since_reset = 1'b0;
+
+  // Credit updates after a bus reset: none may begin before hb_ready rises, and each
+  // port's first one after the rise must come within the limit and count nothing sent
+  // before the reset. The limit is the testbench's, the interface says "at once".
+  localparam int CREDIT_FIRST_LIMIT = 1000;
+  logic [3:0] credit_first_due = 4'hF;
+  logic [3:0] credit_late_reported = 4'h0;
+  longint     ready_rise_cycle = 0;
+  bit         update_began_ready = 1'b0;
   int    grants = 0;
   int    split_messages = 0;
   int    idle_beats = 0;
@@ -827,6 +836,8 @@ module tb_top;
     reads_sent = 0;
     reads_done = 0;
     ready_since_reset = 1'b0;
+    credit_first_due = 4'hF;
+    credit_late_reported = 4'h0;
     write_release.delete();
     upstream.delete();
     ownership = OWN_HOST;
@@ -1581,6 +1592,17 @@ module tb_top;
              16'(beats_sent[port] - upstream[1][47:32]) > 16'(staging_credit)))
           fault("H", $sformatf("credit update of port %0d takes %0d descriptors and %0d staging beats, the host sent %0d and %0d",
                                port, upstream[1][63:48], upstream[1][47:32], descriptors_sent[port], beats_sent[port]));
+        if (!update_began_ready)
+          fault("H", $sformatf("credit update of port %0d (%0d descriptors, %0d staging beats) began before hb_ready rose after a bus reset",
+                               port, upstream[1][63:48], upstream[1][47:32]));
+        else if (credit_first_due[port] &&
+                 (upstream[1][63:48] > descriptors_sent[port] || upstream[1][47:32] > beats_sent[port]))
+          fault("H", $sformatf("first credit update of port %0d after a bus reset takes %0d descriptors and %0d staging beats, the host sent %0d and %0d since, so the counts are stale",
+                               port, upstream[1][63:48], upstream[1][47:32], descriptors_sent[port], beats_sent[port]));
+        if (update_began_ready && credit_first_due[port])
+          $display("[%0.3f us] first credit update of port %0d after the bus reset, %0d host cycles after hb_ready rose",
+                   $realtime / 1000.0, port, cycle - ready_rise_cycle);
+        if (update_began_ready) credit_first_due[port] = 1'b0;
         descriptors_taken[port] = upstream[1][63:48];
         beats_taken[port] = upstream[1][47:32];
         if (upstream[1][63:32] == 32'h0) zero_updates[port] = 1'b1;
@@ -1693,7 +1715,15 @@ module tb_top;
     next_reset_n = 1'b1;
     host_reset_pin = 1'b1;
     drive_check = 1'b1;
+    if (seen_ready && !ready_since_reset) ready_rise_cycle = cycle;
     if (seen_ready) ready_since_reset = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      if (ready_since_reset && credit_first_due[p] && !credit_late_reported[p] && !upstream_held &&
+          cycle - ready_rise_cycle > CREDIT_FIRST_LIMIT) begin
+        fault("H", $sformatf("no credit update of port %0d within %0d host cycles after hb_ready rose after a bus reset",
+                             p, CREDIT_FIRST_LIMIT));
+        credit_late_reported[p] = 1'b1;
+      end
 
     if (!cells_checked && sys_rst_n) begin
       cells_checked = 1'b1;
@@ -1746,6 +1776,7 @@ module tb_top;
       if (!upstream_broken) begin
         if (upstream.size() == 0) upstream_length = 1 + int'(seen_data[47:36]);
         upstream.push_back(seen_data);
+        if (upstream.size() == 1) update_began_ready = ready_since_reset;
         if (trace) $display("[%0.3f us] up %016x", $realtime / 1000.0, seen_data);
         if (upstream.size() == upstream_length) upstream_done();
       end
