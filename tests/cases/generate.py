@@ -1252,6 +1252,29 @@ case = Case("smoke_reboot", SMOKE,
 case.add("tb programn=1", "reg 4 data=0000000000000100", "wait 625",
          "reg 4 data=0000000000000100", "wait 5000")
 
+# Credit updates around a bus reset. Every port has taken descriptors and beats when the
+# reset lands inside port 3's burst, so an update with the old counts would show, and the
+# host sends right after hb_ready rises, so the first updates may count only those messages.
+case = Case("smoke_credit_after_reset", SMOKE,
+            "bus reset inside the bursts of all four ports: no credit update before hb_ready "
+            "rises, then each port's first update at once with nothing from before the reset, "
+            "and traffic on every port in the first cycle after it")
+case.ports()
+for port in range(4):
+    case.conn(port + 1, port, mss=536, maxrec=2076)
+    case.open(port + 1)
+for port in range(4):
+    case.read(port + 1, 1000)
+case.add("drain", "wait 1000", "event host_reset first at=burst:3:100")
+for port in range(4):
+    case.add(f"start {port + 1} type=7 datal=4096 bytes=2048 deliver=0")
+case.ports()
+for port in range(4):
+    case.add(f"close {port + 1}")
+    case.open(port + 1, seq=40, snd=1)
+    case.read(port + 1, 1200)
+case.add("drain")
+
 
 # Drain time-out. The host stops granting the bus before port 0 is dropped, so the port
 # can't send its completions and only the time-out resets it. Ports 1 to 3 get their
