@@ -717,6 +717,17 @@ module tb_top;
   logic [3:0] credit_late_reported = 4'h0;
   longint     ready_rise_cycle = 0;
   bit         update_began_ready = 1'b0;
+
+  // A management reset directly followed by a flash start aims the start at the few host
+  // cycles before the host side has cleared the word count.
+  localparam realtime FLASH_WINDOW_LIMIT_NS = 5000.0;
+  int      flash_window_delay = 3;
+  int      flash_window_position = -1;
+  bit      flash_window_hold = 1'b0;
+  bit      flash_window_due = 1'b0;
+  int      flash_window_countdown = 0;
+
+  initial void'($value$plusargs("flash_window_delay=%d", flash_window_delay));
   int    grants = 0;
   int    split_messages = 0;
   int    idle_beats = 0;
@@ -1179,7 +1190,7 @@ module tb_top;
         force_reset(name, 0, forced);
         if (forced) for (int p = 0; p < PORTS; p++) mark_port_down(p);
       end
-      "mgmt_reset": force_reset(name, 0, forced);
+      "mgmt_reset": if (!first && flash_start_next()) flash_window_aim(); else force_reset(name, 0, forced);
       "tx_reset": begin
         force_reset(name, port, forced);
         if (forced) mark_port_down(port);
@@ -1263,6 +1274,69 @@ module tb_top;
         default: first_port_state[first_port] = 1;
       endcase
     end
+  endtask
+
+  function automatic bit flash_start_next();
+    int position;
+    position = control_position + 1;
+    return position < control_kind.size() && control_kind[position] == "R" &&
+           control_beats[control_first[position]][23:0] == 24'h30 && control_beats[control_first[position] + 1][24];
+  endfunction
+
+  // The start waits for the first 160 ns of an MDC low phase with the flash clock low, as a
+  // placed management reset does, and the reset is forced 3 host cycles after its data beat
+  // is driven. The write takes about 5 cycles from the pins to the register file and the
+  // count of release 1.0 clears about 4.5 cycles after the reset, so this puts the start in
+  // the middle of the window. The start must reach the crossing after the reset with a word
+  // count that has not cleared, or the case fails.
+  task automatic flash_window_aim();
+    flash_window_position = control_position + 1;
+    flash_window_hold = 1'b1;
+    fork begin
+      realtime limit;
+      limit = $realtime + FLASH_WINDOW_LIMIT_NS;
+      @(negedge mdc[0]);
+      while ($realtime < limit && !(mdc_safe() && !flash_clock)) #0.5;
+      if ($realtime >= limit) fault("-", "flash window: no MDC low phase with the flash clock low to place the reset in");
+      flash_window_hold = 1'b0;
+      flash_window_due = 1'b1;
+      limit = $realtime + FLASH_WINDOW_LIMIT_NS;
+      while ($realtime < limit && (flash_window_due || flash_window_countdown != 0)) #0.5;
+      if ($realtime >= limit) begin
+        fault("-", "flash window: the aimed start was not sent, so the management reset was not placed");
+        flash_window_due = 1'b0;
+        flash_window_countdown = 0;
+      end
+    end join_none
+  endtask
+
+  task automatic flash_window_reset();
+    bit forced;
+    bit early;
+    realtime reset_time;
+    force_reset("mgmt_reset", 0, forced);
+    reset_time = $realtime;
+`ifdef TB_RESET_CHECKS
+    early = dut.management_block.flash_command_crossing.src_valid;
+    fork begin
+      realtime limit;
+      limit = reset_time + FLASH_WINDOW_LIMIT_NS;
+      while ($realtime < limit && !dut.management_block.flash_command_crossing.src_valid) #0.5;
+      if (early || $realtime >= limit)
+        fault("-", $sformatf("flash window: the start did not reach the crossing after the management reset%s",
+                             early ? ", it was there before" : ""));
+      else if (!`TB_MGMT_RESET_STATE || dut.management_block.flash_command_crossing.src_data[5:0] == 6'd0)
+        fault("-", $sformatf("flash window: the start missed the window, it reached the crossing %0.1f ns after the reset with a word count of %0d, the reset %s",
+                             $realtime - reset_time, dut.management_block.flash_command_crossing.src_data[5:0],
+                             `TB_MGMT_RESET_STATE ? "still held" : "over"));
+      else
+        $display("[%0.3f us] flash window: start with a word count of %0d reached the crossing %0.1f ns after the management reset",
+                 $realtime / 1000.0, dut.management_block.flash_command_crossing.src_data[5:0], $realtime - reset_time);
+    end join_none
+`else
+    early = 1'b0;
+    fault("-", "flash window: the build has no reset checks, so the start can't be seen at the crossing");
+`endif
   endtask
 
   // Every bound word bank answers a save or a compare at its next clock edge.
@@ -1418,6 +1492,7 @@ module tb_top;
     logic [63:0] header;
     if (control_position >= control_kind.size() || control_blocked >= 0 || event_beats.size() != 0 ||
         first_mgmt_armed || mdc_align_hold) return 1'b0;
+    if (flash_window_hold) return 1'b0;
     case (control_kind[control_position])
       // A descriptor with a burst waits until every earlier burst of its port
       // has gone, so its burst is next in line when the descriptor leaves.
@@ -1715,6 +1790,10 @@ module tb_top;
     next_reset_n = 1'b1;
     host_reset_pin = 1'b1;
     drive_check = 1'b1;
+    if (flash_window_countdown > 0) begin
+      flash_window_countdown--;
+      if (flash_window_countdown == 0) flash_window_reset();
+    end
     if (seen_ready && !ready_since_reset) ready_rise_cycle = cycle;
     if (seen_ready) ready_since_reset = 1'b1;
     for (int p = 0; p < PORTS; p++)
@@ -1892,6 +1971,12 @@ module tb_top;
       $display("[%0.3f us] bad parity planted on down beat %016x", $realtime / 1000.0, next_data);
     end
     beats_down++;
+    if (flash_window_due && send_source == 4 && send_left == 0 && flash_window_position >= 0 &&
+        send_index == control_first[flash_window_position] + 2) begin
+      flash_window_due = 1'b0;
+      flash_window_countdown = flash_window_delay;
+      if (flash_window_delay == 0) flash_window_reset();
+    end
     if (send_source == 5 && behind_port >= 0 && behind_beats > 0) begin
       behind_beats--;
       if (behind_beats == 0) begin

@@ -1275,6 +1275,31 @@ for port in range(4):
     case.read(port + 1, 1200)
 case.add("drain")
 
+# The testbench aims a start written directly after a management reset at the host cycles
+# before the word count has cleared, and fails the case if it lands outside them. The start
+# finds its words gone and must end without selecting the flash, and the program after it
+# must run as usual.
+case = Case("smoke_flash_command_after_mgmt_reset", SMOKE,
+            "page program started in the host cycles between a management reset and the return "
+            "of the word count to zero: it ends without selecting the flash and clears busy, and "
+            "the page program queued again after it programs the page")
+flash = Flash(case)
+page = plaintext(0xF1A6, 16)
+words = [int.from_bytes(page[i:i + 8], "big") for i in (0, 8)]
+flash.command(0x06)
+reg(case, FLASH_ADDRESS, 0x400000)
+for word in words:
+    reg(case, FLASH_DATA, word)
+case.add("event mgmt_reset")
+reg(case, FLASH_COMMAND, (1 << 24) | (16 << 8) | 0x02)
+case.add("wait 3000")
+flash.command(0x06)
+flash.command(0x02, 16, 0x400000, words, wait=5000)
+flash.read(0x400000)
+flash.read(0x400008)
+case.add(f"read {FLASH_STATUS:#x}")
+flash.done()
+
 
 # Drain time-out. The host stops granting the bus before port 0 is dropped, so the port
 # can't send its completions and only the time-out resets it. Ports 1 to 3 get their
