@@ -1300,6 +1300,22 @@ flash.read(0x400008)
 case.add(f"read {FLASH_STATUS:#x}")
 flash.done()
 
+# ECC_COUNT counts what the scrubber finds. Word 5 is read by every run of the connection
+# and never written by the port, so the port's reads correct the error on the fly without a
+# count, and the scrubber's write-back counts it once when it reaches connection 1.
+case = Case("smoke_ecc_count", SMOKE,
+            "one single-bit error in a word every run reads: no count from the port's reads, "
+            "one corrected error once the scrubber has passed it, and no more after that")
+case.ports(0)
+case.conn(1, 0, mss=536, maxrec=2076)
+case.open(1)
+# the drain keeps the configuration write of word 5 from landing after the injection
+case.add("drain", "event ecc_inject 1 word=5 bit=17")
+case.read(1, 1000)
+case.add("drain", "read 6", "reg 4 data=0000000000000200", "wait 5000", "read 6")
+case.read(1, 700)
+case.add("drain", "read 6")
+
 
 # Drain time-out. The host stops granting the bus before port 0 is dropped, so the port
 # can't send its completions and only the time-out resets it. Ports 1 to 3 get their
