@@ -1316,6 +1316,50 @@ case.add("drain", "read 6", "reg 4 data=0000000000000200", "wait 5000", "read 6"
 case.read(1, 700)
 case.add("drain", "read 6")
 
+# Port 2's PHY stops answering MDIO with reads running on every port. Three missed polls
+# take its link down 159 to 548 us later. The event comes once 24 KB of each port have been
+# posted, so every port is sending, and the descriptors of the other ports go on behind it,
+# 84 KB each, which keeps their staging full and the line-rate window open for about 690 us.
+# Port 2 gets nothing behind the event, because the host holds a dropped port's descriptors
+# and they would stop the control stream, and its short records keep it sending until then.
+# Connections 5 to 8 stay idle, one per port, and keep every context word.
+case = Case("smoke_phy_silent", SMOKE,
+            "PHY of port 2 stops answering MDIO with reads running on all four ports: a host read "
+            "of it gets no answer, its port drops after three missed polls and counts one loss in "
+            "POLL_LOSSES, the other ports keep line rate and every idle connection its context, "
+            "and the port comes back once the PHY answers again")
+case.add("tb timeout_us=2500")
+case.ports()
+for number in range(1, 9):
+    case.conn(number, (number - 1) % 4, mss=1460 if number < 5 else 536,
+              maxrec=2076 if number == 3 else 16384)
+for number in range(1, 9):
+    case.open(number)
+for number in range(1, 5):
+    case.read(number, 1000)
+case.add("drain", "wait 3000", "event context_save")
+for chunk in range(27):
+    if chunk == 6:
+        case.add("wait 2500", "event rate_watch 0", "event rate_watch 1", "event rate_watch 3",
+                 "event phy_silent 2")
+        mdio(case, 1, 2, 1, 1)
+    for number in (1, 2, 3, 4):
+        if number == 3 and chunk >= 6:
+            continue
+        if chunk == 0:
+            case.add(f"start {number} type=7 datal={32768 if number == 3 else 110592} bytes=4096"
+                     + (" deliver=0" if number == 3 else ""))
+        else:
+            case.add(f"cont {number} bytes=4096")
+case.add("event rate_check")
+for number in (1, 2, 4):
+    case.response(number)
+case.add(f"read {MDIO_STATUS + 1:#x}", "read 1", "read 0x24", "event phy_answer 2",
+         "port 2 mac=02004e494302", "close 3")
+case.open(3, seq=100, snd=1)
+case.read(3, 1000)
+case.add("drain", "event context_compare except=1,2,3,4", "read 1", "read 0x24")
+
 
 # Drain time-out. The host stops granting the bus before port 0 is dropped, so the port
 # can't send its completions and only the time-out resets it. Ports 1 to 3 get their
