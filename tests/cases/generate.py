@@ -1281,8 +1281,8 @@ case.add("drain")
 # must run as usual.
 case = Case("smoke_flash_command_after_mgmt_reset", SMOKE,
             "page program started in the host cycles between a management reset and the return "
-            "of the word count to zero: it ends without selecting the flash and clears busy, and "
-            "the page program queued again after it programs the page")
+            "of the word count to zero: it ends aborted without selecting the flash and clears "
+            "busy, and the page program queued again after it programs the page")
 flash = Flash(case)
 page = plaintext(0xF1A6, 16)
 words = [int.from_bytes(page[i:i + 8], "big") for i in (0, 8)]
@@ -1292,7 +1292,7 @@ for word in words:
     reg(case, FLASH_DATA, word)
 case.add("event mgmt_reset")
 reg(case, FLASH_COMMAND, (1 << 24) | (16 << 8) | 0x02)
-case.add("wait 3000")
+case.add("wait 3000", f"read {FLASH_STATUS:#x}")
 flash.command(0x06)
 flash.command(0x02, 16, 0x400000, words, wait=5000)
 flash.read(0x400000)
