@@ -170,6 +170,11 @@ planted upstream parity error not seen      host model
 upstream message of an unknown type         host model
 credit update that takes more descriptors   host model, from the first
 or staging beats than the host has sent     ``hb_ready`` after a bus reset
+credit update begun after a bus reset and   host model, after every bus
+before ``hb_ready`` rose, a port's first    reset and the board reset
+update after the rise that counts more
+than the host has sent since, or none
+within 1,000 host cycles of the rise
 message behind a drop write not sent in     host model
 the next cycle
 not exactly 72 BB cells under the host      host model, once after reset
@@ -185,6 +190,9 @@ placed in the first cycle allowed, or its   handler
 reset not seen in time
 ``timeout_us`` reached                      end-of-case monitor
 MDC or MDIO timing, or a malformed frame    MDIO model (port ``A`` or ``B``)
+a zero on MDIO in a read of a silent PHY    MDIO model (port ``A`` or ``B``)
+flash start after ``mgmt_reset`` outside    event handler
+the window before the word count clears
 SPI timing, a program or erase without      flash model (port ``S``)
 write enable or in a protected range, a
 command during a program or erase, an
@@ -356,6 +364,8 @@ Event                 Action
 ``mdio_link_down P``  the link status in PHY P's BMSR low, ``phy_int_n[P]``
                       left high, and PHY P holds its frames
 ``mdio_link_up P``    the BMSR link status of PHY P high again
+``phy_silent P``      PHY P stops answering MDIO, its link left up
+``phy_answer P``      PHY P answers MDIO again
 ``rx_clock_stop``     ``rgmii_rxc[P]`` held for N us (arguments P N). A frame
                       in flight is lost.
 ``ecc_inject``        register write of ECC_INJECT (arguments C W B B2)
@@ -441,6 +451,23 @@ and events of the stream still run in that time, so a ``wait`` shorter than
 the reset (about 30 host cycles) is used up before the release. The case
 fails if the reset has not come and gone within 2,500 host cycles, and a
 build without ``mgmt_rst`` named to it fails the event.
+
+A ``mgmt_reset`` without ``first`` whose next line writes FLASH_COMMAND with
+the start bit aims that start at the few host cycles between the reset and
+the clearing of the host side's word count. The host holds the start until
+MDC on both sides has just fallen with the flash clock low, sends it, and
+forces the reset 3 host cycles after the start's data beat. With release 1.0
+the write then takes about 5.5 host cycles from its data beat to the
+register file and the count clears 4.5 cycles after the reset, so the start
+lands about 2.5 cycles after the reset and 2 before the clear.
+``+flash_window_delay=N`` sets another delay. A check watches the start at
+the flash command crossing (``flash_command_crossing``) and fails the case
+unless it arrives after the reset, with the reset still held and a word
+count that is not zero, which is the count it had before the reset. The log
+gives the count and the time from the reset, for example ``start with a word
+count of 2 reached the crossing 28.5 ns after the management reset`` in
+``smoke_flash_command_after_mgmt_reset``. The check needs the reset checks'
+build, and the netlist build fails it.
 
 A drop makes the port complete its queued descriptors with PORT_DOWN and
 refuse later bursts. For every event that drops a port (``port_drop``,
@@ -580,6 +607,15 @@ addresses 1 and 2. Both sample MDIO on the rising edge of MDC, and a PHY
 drives its read data 300 ns after the rising edge, which is the latest that
 the interface allows. An address with no PHY is left to the pull-up.
 
+A PHY made silent by ``phy_silent`` neither drives MDIO nor takes a frame,
+so a read of it shows the pull-up in the second turnaround bit and in every
+data bit, a write is not applied, and its latched link status is not
+cleared. The model checks that such a read shows only ones, which would
+catch the image or the other PHY driving the bus. Silence is taken when a
+frame's register address has been received, so a frame already addressed
+when the event comes is answered to its end. The log marks every frame of a
+silent PHY.
+
 ========  =========================  ==========================================
 Register  Name                       Model
 ========  =========================  ==========================================
@@ -637,7 +673,10 @@ the case on any of the following:
 alone from ``tb/top/tb_models_check.sv``. It sends one good MDIO write and
 read and one good write enable and page program, which must raise no fault,
 and then one broken waveform or command for each check above, each of which
-must raise its own fault.
+must raise its own fault. It also reads and writes a silent PHY, which must
+drive nothing, answer no read and keep its register, reads the other PHY of
+the side meanwhile, reads the silent PHY with MDIO driven low, which must
+raise the silent-read fault, and reads it again once it answers.
 
 Reboot
 ------

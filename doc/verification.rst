@@ -101,14 +101,20 @@ Events and control
 ``event NAME [args]``
   a testbench event: ``host_reset``, ``core_reset``, ``tx_reset P``,
   ``rx_reset P``, ``mgmt_reset``, ``port_drop P``, ``link_down P``,
-  ``link_up P``, ``mdio_link_down P``, ``mdio_link_up P``,
-  ``rx_clock_stop P us=N``, ``ecc_inject C word=W bit=B [bit2=B2]``,
-  ``parity_error``, ``parity_up``. An event may carry ``at=burst:P:K``,
+  ``link_up P``, ``mdio_link_down P``, ``mdio_link_up P``, ``phy_silent P``,
+  ``phy_answer P``, ``rx_clock_stop P us=N``,
+  ``ecc_inject C word=W bit=B [bit2=B2]``, ``parity_error``,
+  ``parity_up``. An event may carry ``at=burst:P:K``,
   which holds it until the K-th payload beat of the next burst on port P has
   been sent, to land it in the middle of a burst. ``link_down`` takes the
   PHY's interrupt pin low and clears the link in its status register.
   ``mdio_link_down`` clears only the register bit, so the image can see the
-  loss only by polling. ``parity_error`` gives the host's next beat bad
+  loss only by polling. ``phy_silent`` makes PHY P stop answering MDIO, its
+  link left up, so that the image loses the link only by missing three polls
+  in a row, and ``phy_answer`` makes it answer again. Neither may carry
+  ``at``. The host takes ``phy_silent`` as a drop of port P at once, as it
+  does ``mdio_link_down``, so the case must not post to port P until
+  ``phy_answer`` and the port's return. ``parity_error`` gives the host's next beat bad
   parity, and ``parity_up`` the next beat the host receives from the image.
   Each must directly follow a ``drain`` and a wait long enough for the frames
   to leave. After ``parity_error`` the bad beat is the header of the next
@@ -169,6 +175,13 @@ reads the result, because the model predicts the registers as they stand
 once every transfer has ended. An MDIO frame can take up to 78 us
 including the polls ahead of it, and a flash command up to 167 us plus the
 flash's own program or erase time.
+
+A ``reg`` line that starts a flash command (FLASH_COMMAND with bit 24) and
+directly follows an ``event mgmt_reset`` without ``first`` is placed in the
+few host cycles between the reset and the clearing of the word count. The
+model gives the start the count from before the reset, so a page program
+ends aborted, and the testbench places the start there and fails the case
+if it lands anywhere else (testbench document, Events).
 
 Stimulus files
 --------------
