@@ -76,6 +76,7 @@ module host_if (
   output logic [3:0][4:0]       cpl_taken,
   input  logic [3:0]            rx_clock_present,
   input  logic [3:0]            phy_link,
+  input  logic [3:0]            poll_loss_toggle,
   output logic [3:0]            port_up,
 
   output logic [1:0]            mdio_command_valid,
@@ -172,6 +173,17 @@ module host_if (
   logic [3:0][31:0]  frames_sent_host;
   logic [3:0][47:0]  mac_host;
   logic [3:0]        dropping, port_up_command;
+
+  // Credit updates are held from a bus interface reset until hb_ready has risen. The host
+  // reset releases long before the ports' drains end and their queues are reset, and an
+  // update sent in that time would carry the pointers of the queues about to be emptied.
+  logic credit_hold;
+
+  always_ff @(posedge host_clk)
+    if (host_rst)
+      credit_hold <= 1'b1;
+    else if (out_ready)
+      credit_hold <= 1'b0;
 
   for (genvar port = 0; port < 4; port++) begin : lane
     logic        desc_open, stage_open, cpl_host_open, queues_open, gate_open, refused_empty;
@@ -349,11 +361,16 @@ module host_if (
     logic        desc_taken_high, stage_taken_high;
     logic [15:0] desc_count, stage_count, desc_reported, stage_reported;
     logic [15:0] desc_moved, stage_moved;
+    logic        counts_moved;
     logic [8:0]  age;
 
     assign queues_open = desc_open && stage_open && cpl_host_open;
     assign desc_moved  = desc_count - desc_reported;
     assign stage_moved = stage_count - stage_reported;
+
+    // Compared for equality, so the age counter's enable and the pending flag take no
+    // subtraction (the host clock's worst path out of context)
+    assign counts_moved = desc_count != desc_reported || stage_count != stage_reported;
 
     always_ff @(posedge host_clk) begin
       if (port_host_rst[port] || host_rst || !queues_open) begin
@@ -377,19 +394,23 @@ module host_if (
           zero_sent      <= 1'b1;
           open_sent      <= gate_open;
           age            <= '0;
-        end else if ((desc_moved != '0 || stage_moved != '0) && !age[8])
+        end else if (counts_moved && !age[8])
           age <= age + 9'd1;
+
+        // A gate opened by a bus reset is announced by hb_ready, not by an update
+        if (credit_hold && gate_open)
+          open_sent <= 1'b1;
       end
     end
 
     // The credit decisions are registered. An update being sent clears them at once, so the
     // arbiter never sees an update that has already gone.
     always_ff @(posedge host_clk) begin
-      if (port_host_rst[port] || host_rst || !queues_open || credit_sent[port]) begin
+      if (port_host_rst[port] || host_rst || !queues_open || credit_sent[port] || credit_hold) begin
         credit_pending[port] <= 1'b0;
         credit_urgent[port]  <= 1'b0;
       end else begin
-        credit_pending[port] <= !zero_sent || (gate_open && !open_sent) || desc_moved != '0 || stage_moved != '0;
+        credit_pending[port] <= !zero_sent || (gate_open && !open_sent) || counts_moved;
         credit_urgent[port]  <= !zero_sent || (gate_open && !open_sent) || desc_moved >= 16'd16
                              || stage_moved >= 16'd256 || age[8];
       end
@@ -584,6 +605,7 @@ module host_if (
     .ecc_uncorrected(uncorrected_host),
     .ecc_injected   (injected_host),
     .drain_timeout  (timeout_event),
+    .poll_loss_toggle(poll_loss_toggle),
     .frames_sent    (frames_sent_host),
     .rx_dropped     (rx_dropped),
     .port_mac       (mac_host),
@@ -671,8 +693,7 @@ module host_if (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Bus ready once every port has sent its zero credit update after reset. The wait of
-  // eight cycles lets the last update clear the output stages before hb_ready rises.
+  // Bus ready once every port's queues are back from their reset and its gate is open
   logic [3:0] start_delay;
 
   always_ff @(posedge host_clk) begin
