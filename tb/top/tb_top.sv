@@ -1663,8 +1663,10 @@ module tb_top;
       4'hA: begin
         // Taken counts never pass the sent ones. A burst discarded at a closed gate is sent
         // but not counted by the host, so any of its beats taken shows here. An update
-        // between a bus reset and hb_ready is a reset check fault of its own.
-        if (ready_since_reset &&
+        // between a bus reset and hb_ready is a reset check fault of its own. The zero
+        // updates of a dropped port are left out, because the image's counts restarted with
+        // the drop while the host's restart only at the port's return.
+        if (ready_since_reset && !(port_down[port] && upstream[1][63:32] == 32'h0) &&
             (16'(descriptors_sent[port] - upstream[1][63:48]) > 16'(DESCRIPTOR_CREDIT) ||
              16'(beats_sent[port] - upstream[1][47:32]) > 16'(staging_credit)))
           fault("H", $sformatf("credit update of port %0d takes %0d descriptors and %0d staging beats, the host sent %0d and %0d",
