@@ -28,7 +28,7 @@ EVENTS = {
     "port_drop", "link_down", "link_up", "rx_clock_stop", "ecc_inject", "parity_error",
     "parity_up", "mdio_link_down", "mdio_link_up", "core_pll_loss", "host_pll_loss",
     "context_save", "context_compare", "handshake_reset", "upstream_hold", "upstream_release",
-    "rate_watch", "rate_check", "completions_lost", "mgmt_reset_mdc",
+    "rate_watch", "rate_check", "completions_lost", "mgmt_reset_mdc", "phy_silent", "phy_answer",
 }
 
 
