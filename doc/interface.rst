@@ -892,7 +892,8 @@ read until their write has been issued (8 core cycles).
        writes the correction back, and only that write-back counts in
        ECC_COUNT, once. If the port writes the word before the scrubber
        reads it, the error is gone and nothing counts.
-     - ``cx_scrub_race``, ``smoke_ecc`` (data only, ECC_COUNT is not read)
+     - ``cx_scrub_race``, ``smoke_ecc`` (data only), ``smoke_ecc_count``
+       (ECC_COUNT after a port read and after the scrubber)
    * - Error injection and a port or configuration write of one word
      - Served one after the other. The injection flips the bits of the word
        as it is stored when the injection's own read is served, and a later
@@ -1078,7 +1079,7 @@ MDIO, flash and reboot
        once in POLL_LOSSES if the polled link was up, and starts a drop. A
        host read of that PHY in between reports no answer and changes
        neither the link nor the count.
-     - none
+     - ``smoke_phy_silent``
    * - MDIO_COMMAND write while the side is busy
      - The register takes the value and nothing starts. Busy and the result
        belong to the earlier command.
@@ -1110,8 +1111,9 @@ MDIO, flash and reboot
        before the count has cleared, or still on its way at the reset,
        waits 640 ns at the controller for its first word and then completes
        aborted, with CSN high throughout (see `Commands`_).
-     - ``smoke_handshake_flash``, ``smoke_flash_words_mgmt_reset``; none
-       for a start before the count has cleared
+     - ``smoke_handshake_flash``, ``smoke_flash_words_mgmt_reset``,
+       ``smoke_flash_command_after_mgmt_reset`` (a start before the count
+       has cleared; none for a start still on its way)
    * - Flash command and an SoC reset
      - Busy and the word queue clear at once. A page program stops with CSN
        high at its next word, so the flash programs only the bytes it has
