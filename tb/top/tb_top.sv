@@ -1314,14 +1314,14 @@ module tb_top;
 
   task automatic flash_window_reset();
     bit forced;
-    bit early;
     realtime reset_time;
     force_reset("mgmt_reset", 0, forced);
     reset_time = $realtime;
 `ifdef TB_RESET_CHECKS
-    early = dut.management_block.flash_command_crossing.src_valid;
     fork begin
       realtime limit;
+      bit early;
+      early = dut.management_block.flash_command_crossing.src_valid;
       limit = reset_time + FLASH_WINDOW_LIMIT_NS;
       while ($realtime < limit && !dut.management_block.flash_command_crossing.src_valid) #0.5;
       if (early || $realtime >= limit)
@@ -1336,7 +1336,6 @@ module tb_top;
                  $realtime / 1000.0, dut.management_block.flash_command_crossing.src_data[5:0], $realtime - reset_time);
     end join_none
 `else
-    early = 1'b0;
     fault("-", "flash window: the build has no reset checks, so the start can't be seen at the crossing");
 `endif
   endtask
