@@ -20,7 +20,9 @@ into its own folder. Each case takes 1 to 10 s of wall time after the fix.
 The whole smoke set at d4ddc9a gave 86 passed, 0 failed and the 2 listed
 misses (`smoke_handshake_frames`, `smoke_handshake_ecc`), each failing with
 its listed reason (`bash tb/top/run_set.sh smoke 3`). `make units` and
-`make pytest` (517 tests) passed at the same commit.
+`make pytest` (517 tests) passed at the same commit, and at 7ef44fc
+`make reset-plants` caught all 18 planted faults with no check firing in
+the unplanted runs.
 
 ## Credit updates after a bus reset
 
