@@ -1287,7 +1287,7 @@ module tb_top;
 
   // The start waits for the first 160 ns of an MDC low phase with the flash clock low, as a
   // placed management reset does, and the reset is forced 3 host cycles after its data beat
-  // is driven. The write takes about 5 cycles from the pins to the register file and the
+  // is driven. The write takes about 5.5 cycles from there to the register file and the
   // count of release 1.0 clears about 4.5 cycles after the reset, so this puts the start in
   // the middle of the window. The start must reach the crossing after the reset with a word
   // count that has not cleared, or the case fails.

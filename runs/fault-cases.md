@@ -22,7 +22,8 @@ misses (`smoke_handshake_frames`, `smoke_handshake_ecc`), each failing with
 its listed reason (`bash tb/top/run_set.sh smoke 3`). `make units` and
 `make pytest` (517 tests) passed at the same commit, and at 7ef44fc
 `make reset-plants` caught all 18 planted faults with no check firing in
-the unplanted runs.
+the unplanted runs. The full set passed at the same commit, 10 of 10
+(`bash tb/top/run_set.sh full 3`), so the new credit rules hold there too.
 
 ## Credit updates after a bus reset
 
@@ -142,9 +143,14 @@ removed the error, so no reader saw it. The case drains first.
   management side at the reset, which the interface document gives the
   same outcome, is not aimed by any case.
 - The 1,000-cycle limit for the first credit update is the testbench's own.
-  The interface document says only that the update is sent at once.
+  The interface document says only that the update is sent at once. The
+  slowest seen is 282 host cycles, in `full_rx_1g_grant_limit`, whose every
+  grant waits 256 cycles.
 - `smoke_phy_silent` compares the context of the four connections with
   traffic only through their frames, and sees one silence, with one count
-  in POLL_LOSSES. A silence across a management reset is not run.
+  in POLL_LOSSES. A silence across a management reset is not run. Its
+  line-rate window ends 681 us after the silence. Here port 2's reset came
+  104 us after the third missed poll, so a link loss at the 548 us bound
+  would still put the reset inside the window, by about 29 us.
 - `smoke_ecc_count` has one single-bit error. The uncorrectable count at
   every scrubber visit is not read by any case.
