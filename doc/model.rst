@@ -170,9 +170,9 @@ Write racing an OPEN or CLOSE       Predicted refused, and with ``--outcomes CAP
                                     the OPEN's reported status needs it before, and
                                     after the CLOSE. A write races a CLOSE until the
                                     next ``drain``.
-Write after a refused OPEN          Not a race. It is predicted applied, although a
-                                    write landing before the OPEN's read could make the
-                                    OPEN pass.
+Write after a refused OPEN          Not a race. It is predicted applied after the OPEN,
+                                    and the case fails when the value would have changed
+                                    the OPEN's status had it landed first.
 Descriptor behind a drop write      Completed with PORT_DOWN and sequence number zero,
                                     after the drop's window, with no other effect.
 Burst behind a drop write           Its descriptor runs without the data, so none of it
@@ -428,7 +428,8 @@ File                          Checks
                               missing completions and unplaceable writes fail.
                               VID and MSS writes placed before and after the
                               OPEN's read, OPEN statuses that neither order
-                              gives, a write applied after a refused one
+                              gives, a write applied after a refused one, writes
+                              behind an OPEN its own checks refused
 ``test_model_tags.py``        a tagged one-byte segment typed in by hand with
                               both checksums worked out, words 4 and 6 from the
                               case keys, TOS without ECN, tag shift, priority
