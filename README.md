@@ -144,8 +144,9 @@ timing rule below; it is superseded.
   figure. The flash image uses stand-in bitstreams.
 - A page program started in the few host cycles between a management reset
   and the return of the word count to zero now ends aborted after a 640 ns
-  wait for its first word. Only the `flash_spi` unit testbench
-  checks it, because no top-level case places a start in that window yet.
+  wait for its first word. `smoke_flash_command_after_mgmt_reset` places a
+  start in that window with a delay measured on the present RTL, and fails
+  if the start lands outside it (`runs/fault-cases.md`).
 - After a bus reset the image sends credit updates with the old counts for
   about 0.2 us before `hb_ready` rises. The interface document does not
   forbid it, but a host that uses them would be misled.
@@ -161,11 +162,9 @@ timing rule below; it is superseded.
   held commit never costs a cycle and the drain bound are argued, not
   asserted; the packer's hold of a retransmit window cannot act today and is
   untested; the 2-bit command tag rests on an argued bound of three
-  commands; ECC_COUNT now counts only the scrubber's findings, but
-  the model does not predict it and no case reads it after a scrubber
-  correction; rows of the interface document's "Requests that meet" without
+  commands; `smoke_ecc_count` reads ECC_COUNT for one single-bit error,
+  and no case reads the uncorrectable count; rows of the interface document's "Requests that meet" without
   a case are marked there; the netlist smoke test runs one case without the
-  reset checks; the four-state run drives no traffic; the link loss after
-  three missed MDIO polls and `POLL_LOSSES` are checked only by
-  the `mdio_master` and `host_regs` unit testbenches, because the
-  testbench's PHY model cannot fall silent yet.
+  reset checks; the four-state run drives no traffic; `smoke_phy_silent` runs one
+  silence of one PHY, and a silence across a management reset is not run at
+  the top level.
