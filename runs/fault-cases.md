@@ -141,7 +141,9 @@ removed the error, so no reader saw it. The case drains first.
   change of the write's path or of the clearing time makes the case fail
   (the check above), not pass silently. A start still on its way to the
   management side at the reset, which the interface document gives the
-  same outcome, is not aimed by any case.
+  same outcome, is not aimed by any case. The model also takes a FLASH_DATA
+  write on the line after the reset as written before the clear, but the
+  testbench aims and checks only a start there.
 - The 1,000-cycle limit for the first credit update is the testbench's own.
   The interface document says only that the update is sent at once. The
   slowest seen is 282 host cycles, in `full_rx_1g_grant_limit`, whose every
