@@ -24,6 +24,10 @@ its listed reason (`bash tb/top/run_set.sh smoke 3`). `make units` and
 `make reset-plants` caught all 18 planted faults with no check firing in
 the unplanted runs. The full set passed at the same commit, 10 of 10
 (`bash tb/top/run_set.sh full 3`), so the new credit rules hold there too.
+After the later commits of the fixes and the model were merged (host
+interface 2d5bd6a, management d432094, model b90f995), the smoke set at
+6c4cc3a gave the same 86 passed and 2 listed misses, `make units` passed and
+`make pytest` passed 519 tests.
 
 ## Credit updates after a bus reset
 
