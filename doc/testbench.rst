@@ -170,6 +170,8 @@ planted upstream parity error not seen      host model
 upstream message of an unknown type         host model
 credit update that takes more descriptors   host model, from the first
 or staging beats than the host has sent     ``hb_ready`` after a bus reset
+(a dropped port's zero updates aside,
+because its counts restart at the drop)
 credit update begun after a bus reset and   host model, after every bus
 before ``hb_ready`` rose, a port's first    reset and the board reset
 update after the rise that counts more
@@ -463,7 +465,8 @@ MDC on both sides has just fallen with the flash clock low, sends it, and
 forces the reset 3 host cycles after the start's data beat. With release 1.0
 the write then takes about 5.5 host cycles from its data beat to the
 register file and the count clears 4.5 cycles after the reset, so the start
-lands about 2.5 cycles after the reset and 2 before the clear.
+lands about 2.5 cycles after the reset and 2 before the clear. The present
+RTL lands it at the same time.
 ``+flash_window_delay=N`` sets another delay. A check watches the start at
 the flash command crossing (``flash_command_crossing``) and fails the case
 unless it arrives after the reset, with the reset still held and a word
