@@ -27,7 +27,8 @@ the unplanted runs. The full set passed at the same commit, 10 of 10
 After the later commits of the fixes and the model were merged (host
 interface 2d5bd6a, management d432094, model b90f995), the smoke set at
 6c4cc3a gave the same 86 passed and 2 listed misses, `make units` passed and
-`make pytest` passed 519 tests.
+`make pytest` passed 519 tests. The same set on the line-coverage build
+covers 96.6 % of the RTL's lines (3,149 of 3,260, `make coverage`).
 
 ## Credit updates after a bus reset
 
