@@ -1192,7 +1192,7 @@ module tb_top;
         force_reset(name, 0, forced);
         if (forced) for (int p = 0; p < PORTS; p++) mark_port_down(p);
       end
-      "mgmt_reset": if (!first && flash_start_next()) flash_window_aim(); else force_reset(name, 0, forced);
+      "mgmt_reset": if (!first && flash_start_next(line)) flash_window_aim(); else force_reset(name, 0, forced);
       "tx_reset": begin
         force_reset(name, port, forced);
         if (forced) mark_port_down(port);
@@ -1278,10 +1278,12 @@ module tb_top;
     end
   endtask
 
-  function automatic bit flash_start_next();
+  // An event held for a burst fires later, with the control stream elsewhere, and is not aimed.
+  function automatic bit flash_start_next(string line);
     int position;
     position = control_position + 1;
-    return position < control_kind.size() && control_kind[position] == "R" &&
+    return position < control_kind.size() && control_kind[control_position] == "E" &&
+           control_text[control_position] == line && control_kind[position] == "R" &&
            control_beats[control_first[position]][23:0] == 24'h30 && control_beats[control_first[position] + 1][24];
   endfunction
 
