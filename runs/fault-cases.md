@@ -28,7 +28,9 @@ After the later commits of the fixes and the model were merged (host
 interface 2d5bd6a, management d432094, model b90f995), the smoke set at
 6c4cc3a gave the same 86 passed and 2 listed misses, `make units` passed and
 `make pytest` passed 519 tests. The same set on the line-coverage build
-covers 96.6 % of the RTL's lines (3,149 of 3,260, `make coverage`).
+covers 96.6 % of the RTL's lines (3,149 of 3,260, `make coverage`). The
+smoke set gave the same result again at 6aa2152, after the last change to
+the flash start's aiming.
 
 ## Credit updates after a bus reset
 
