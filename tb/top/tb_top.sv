@@ -284,12 +284,14 @@ module tb_top;
 
   // MDIO PHYs, two per side at addresses 1 and 2
   logic [3:0] mdio_link = 4'hF;
+  logic [3:0] mdio_silent = 4'h0;
 
   for (genvar side = 0; side < 2; side++) begin : g_mdio
     tb_mdio_phy #(.SIDE(side)) bus (
-      .mdc  (mdc[side]),
-      .mdio (mdio[side]),
-      .link (mdio_link[2*side +: 2])
+      .mdc    (mdc[side]),
+      .mdio   (mdio[side]),
+      .link   (mdio_link[2*side +: 2]),
+      .silent (mdio_silent[2*side +: 2])
     );
   end
 
@@ -794,6 +796,26 @@ module tb_top;
   bit    reset_after_return = 1'b0;
 
   bit    ready_since_reset = 1'b0;
+
+  // Credit updates after a bus reset: none may begin before hb_ready rises, and each
+  // port's first one after the rise must come within the limit and count nothing sent
+  // before the reset. The limit is the testbench's, the interface says "at once".
+  localparam int CREDIT_FIRST_LIMIT = 1000;
+  logic [3:0] credit_first_due = 4'hF;
+  logic [3:0] credit_late_reported = 4'h0;
+  longint     ready_rise_cycle = 0;
+  bit         update_began_ready = 1'b0;
+
+  // A management reset directly followed by a flash start aims the start at the few host
+  // cycles before the host side has cleared the word count.
+  localparam realtime FLASH_WINDOW_LIMIT_NS = 5000.0;
+  int      flash_window_delay = 3;
+  int      flash_window_position = -1;
+  bit      flash_window_hold = 1'b0;
+  bit      flash_window_due = 1'b0;
+  int      flash_window_countdown = 0;
+
+  initial void'($value$plusargs("flash_window_delay=%d", flash_window_delay));
   int    grants = 0;
   int    split_messages = 0;
   int    idle_beats = 0;
@@ -915,6 +937,8 @@ module tb_top;
     reads_sent = 0;
     reads_done = 0;
     ready_since_reset = 1'b0;
+    credit_first_due = 4'hF;
+    credit_late_reported = 4'h0;
     write_release.delete();
     upstream.delete();
     ownership = OWN_HOST;
@@ -1533,7 +1557,7 @@ module tb_top;
         force_reset(name, 0, forced);
         if (forced) for (int p = 0; p < PORTS; p++) mark_port_down(p);
       end
-      "mgmt_reset": force_reset(name, 0, forced);
+      "mgmt_reset": if (!first && flash_start_next(line)) flash_window_aim(); else force_reset(name, 0, forced);
       "tx_reset": begin
         force_reset(name, port, forced);
         if (forced) mark_port_down(port);
@@ -1571,6 +1595,13 @@ module tb_top;
         link_up[port] = 1'b1;
         mdio_link[port] = 1'b1;
       end
+
+      // PHY P stops answering MDIO and later answers again, its link left up
+      "phy_silent": begin
+        mark_port_down(port);
+        mdio_silent[port] = 1'b1;
+      end
+      "phy_answer": mdio_silent[port] = 1'b0;
       "rx_clock_stop": begin
         // the image drops the port only after 2 us without a clock edge
         if (argument[1] >= 2) mark_port_down(port);
@@ -1610,6 +1641,70 @@ module tb_top;
         default: first_port_state[first_port] = 1;
       endcase
     end
+  endtask
+
+  // An event held for a burst fires later, with the control stream elsewhere, and is not aimed.
+  function automatic bit flash_start_next(string line);
+    int position;
+    position = control_position + 1;
+    return position < control_kind.size() && control_kind[control_position] == "E" &&
+           control_text[control_position] == line && control_kind[position] == "R" &&
+           control_beats[control_first[position]][23:0] == 24'h30 && control_beats[control_first[position] + 1][24];
+  endfunction
+
+  // The start waits for the first 160 ns of an MDC low phase with the flash clock low, as a
+  // placed management reset does, and the reset is forced 3 host cycles after its data beat
+  // is driven. The write takes about 5.5 cycles from there to the register file and the
+  // count of release 1.0 clears about 4.5 cycles after the reset, so this puts the start in
+  // the middle of the window. The start must reach the crossing after the reset with a word
+  // count that has not cleared, or the case fails.
+  task automatic flash_window_aim();
+    flash_window_position = control_position + 1;
+    flash_window_hold = 1'b1;
+    fork begin
+      realtime limit;
+      limit = $realtime + FLASH_WINDOW_LIMIT_NS;
+      @(negedge mdc[0]);
+      while ($realtime < limit && !(mdc_safe() && !flash_clock)) #0.5;
+      if ($realtime >= limit) fault("-", "flash window: no MDC low phase with the flash clock low to place the reset in");
+      flash_window_hold = 1'b0;
+      flash_window_due = 1'b1;
+      limit = $realtime + FLASH_WINDOW_LIMIT_NS;
+      while ($realtime < limit && (flash_window_due || flash_window_countdown != 0)) #0.5;
+      if ($realtime >= limit) begin
+        fault("-", "flash window: the aimed start was not sent, so the management reset was not placed");
+        flash_window_due = 1'b0;
+        flash_window_countdown = 0;
+      end
+    end join_none
+  endtask
+
+  task automatic flash_window_reset();
+    bit forced;
+    realtime reset_time;
+    force_reset("mgmt_reset", 0, forced);
+    reset_time = $realtime;
+`ifdef TB_RESET_CHECKS
+    fork begin
+      realtime limit;
+      bit early;
+      early = dut.management_block.flash_command_crossing.src_valid;
+      limit = reset_time + FLASH_WINDOW_LIMIT_NS;
+      while ($realtime < limit && !dut.management_block.flash_command_crossing.src_valid) #0.5;
+      if (early || $realtime >= limit)
+        fault("-", $sformatf("flash window: the start did not reach the crossing after the management reset%s",
+                             early ? ", it was there before" : ""));
+      else if (!`TB_MGMT_RESET_STATE || dut.management_block.flash_command_crossing.src_data[5:0] == 6'd0)
+        fault("-", $sformatf("flash window: the start missed the window, it reached the crossing %0.1f ns after the reset with a word count of %0d, the reset %s",
+                             $realtime - reset_time, dut.management_block.flash_command_crossing.src_data[5:0],
+                             `TB_MGMT_RESET_STATE ? "still held" : "over"));
+      else
+        $display("[%0.3f us] flash window: start with a word count of %0d reached the crossing %0.1f ns after the management reset",
+                 $realtime / 1000.0, dut.management_block.flash_command_crossing.src_data[5:0], $realtime - reset_time);
+    end join_none
+`else
+    fault("-", "flash window: the build has no reset checks, so the start can't be seen at the crossing");
+`endif
   endtask
 
   // Every bound word bank answers a save or a compare at its next clock edge.
@@ -1765,6 +1860,7 @@ module tb_top;
     logic [63:0] header;
     if (control_position >= control_kind.size() || control_blocked >= 0 || event_beats.size() != 0 ||
         first_mgmt_armed || mdc_align_hold) return 1'b0;
+    if (flash_window_hold) return 1'b0;
     case (control_kind[control_position])
       // A descriptor with a burst waits until every earlier burst of its port
       // has gone, so its burst is next in line when the descriptor leaves.
@@ -1933,12 +2029,25 @@ module tb_top;
       4'hA: begin
         // Taken counts never pass the sent ones. A burst discarded at a closed gate is sent
         // but not counted by the host, so any of its beats taken shows here. An update
-        // between a bus reset and hb_ready is a reset check fault of its own.
-        if (ready_since_reset &&
+        // between a bus reset and hb_ready is a reset check fault of its own. The zero
+        // updates of a dropped port are left out, because the image's counts restarted with
+        // the drop while the host's restart only at the port's return.
+        if (ready_since_reset && !(port_down[port] && upstream[1][63:32] == 32'h0) &&
             (16'(descriptors_sent[port] - upstream[1][63:48]) > 16'(DESCRIPTOR_CREDIT) ||
              16'(beats_sent[port] - upstream[1][47:32]) > 16'(staging_credit)))
           fault("H", $sformatf("credit update of port %0d takes %0d descriptors and %0d staging beats, the host sent %0d and %0d",
                                port, upstream[1][63:48], upstream[1][47:32], descriptors_sent[port], beats_sent[port]));
+        if (!update_began_ready)
+          fault("H", $sformatf("credit update of port %0d (%0d descriptors, %0d staging beats) began before hb_ready rose after a bus reset",
+                               port, upstream[1][63:48], upstream[1][47:32]));
+        else if (credit_first_due[port] &&
+                 (upstream[1][63:48] > descriptors_sent[port] || upstream[1][47:32] > beats_sent[port]))
+          fault("H", $sformatf("first credit update of port %0d after a bus reset takes %0d descriptors and %0d staging beats, the host sent %0d and %0d since, so the counts are stale",
+                               port, upstream[1][63:48], upstream[1][47:32], descriptors_sent[port], beats_sent[port]));
+        if (update_began_ready && credit_first_due[port])
+          $display("[%0.3f us] first credit update of port %0d after the bus reset, %0d host cycles after hb_ready rose",
+                   $realtime / 1000.0, port, cycle - ready_rise_cycle);
+        if (update_began_ready) credit_first_due[port] = 1'b0;
         descriptors_taken[port] = upstream[1][63:48];
         beats_taken[port] = upstream[1][47:32];
         if (port_down[port] && upstream[1][63:32] == 32'h0 && !up_written[port]) begin
@@ -2052,7 +2161,19 @@ module tb_top;
     next_reset_n = 1'b1;
     host_reset_pin = 1'b1;
     drive_check = 1'b1;
+    if (flash_window_countdown > 0) begin
+      flash_window_countdown--;
+      if (flash_window_countdown == 0) flash_window_reset();
+    end
+    if (seen_ready && !ready_since_reset) ready_rise_cycle = cycle;
     if (seen_ready) ready_since_reset = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      if (ready_since_reset && credit_first_due[p] && !credit_late_reported[p] && !upstream_held &&
+          cycle - ready_rise_cycle > CREDIT_FIRST_LIMIT) begin
+        fault("H", $sformatf("no credit update of port %0d within %0d host cycles after hb_ready rose after a bus reset",
+                             p, CREDIT_FIRST_LIMIT));
+        credit_late_reported[p] = 1'b1;
+      end
 
     if (!cells_checked && sys_rst_n) begin
       cells_checked = 1'b1;
@@ -2112,6 +2233,7 @@ module tb_top;
       if (!upstream_broken) begin
         if (upstream.size() == 0) upstream_length = 1 + int'(seen_data[47:36]);
         upstream.push_back(seen_data);
+        if (upstream.size() == 1) update_began_ready = ready_since_reset;
         if (trace) $display("[%0.3f us] up %016x", $realtime / 1000.0, seen_data);
         if (upstream.size() == upstream_length) upstream_done();
       end
@@ -2227,6 +2349,12 @@ module tb_top;
       $display("[%0.3f us] bad parity planted on down beat %016x", $realtime / 1000.0, next_data);
     end
     beats_down++;
+    if (flash_window_due && send_source == 4 && send_left == 0 && flash_window_position >= 0 &&
+        send_index == control_first[flash_window_position] + 2) begin
+      flash_window_due = 1'b0;
+      flash_window_countdown = flash_window_delay;
+      if (flash_window_delay == 0) flash_window_reset();
+    end
     if (send_source == 5 && behind_port >= 0 && behind_beats > 0) begin
       behind_beats--;
       if (behind_beats == 0) begin

@@ -1254,6 +1254,114 @@ case = Case("smoke_reboot", SMOKE,
 case.add("tb programn=1", "reg 4 data=0000000000000100", "wait 625",
          "reg 4 data=0000000000000100", "wait 5000")
 
+# Credit updates around a bus reset. Every port has taken descriptors and beats when the
+# reset lands inside port 3's burst, so an update with the old counts would show, and the
+# host sends right after hb_ready rises, so the first updates may count only those messages.
+case = Case("smoke_credit_after_reset", SMOKE,
+            "bus reset inside the bursts of all four ports: no credit update before hb_ready "
+            "rises, then each port's first update at once with nothing from before the reset, "
+            "and traffic on every port in the first cycle after it")
+case.ports()
+for port in range(4):
+    case.conn(port + 1, port, mss=536, maxrec=2076)
+    case.open(port + 1)
+for port in range(4):
+    case.read(port + 1, 1000)
+case.add("drain", "wait 1000", "event host_reset first at=burst:3:100")
+for port in range(4):
+    case.add(f"start {port + 1} type=7 datal=4096 bytes=2048 deliver=0")
+case.ports()
+for port in range(4):
+    case.add(f"close {port + 1}")
+    case.open(port + 1, seq=40, snd=1)
+    case.read(port + 1, 1200)
+case.add("drain")
+
+# The testbench aims a start written directly after a management reset at the host cycles
+# before the word count has cleared, and fails the case if it lands outside them. The start
+# finds its words gone and must end without selecting the flash, and the program after it
+# must run as usual.
+case = Case("smoke_flash_command_after_mgmt_reset", SMOKE,
+            "page program started in the host cycles between a management reset and the return "
+            "of the word count to zero: it ends aborted without selecting the flash and clears "
+            "busy, and the page program queued again after it programs the page")
+flash = Flash(case)
+page = plaintext(0xF1A6, 16)
+words = [int.from_bytes(page[i:i + 8], "big") for i in (0, 8)]
+flash.command(0x06)
+reg(case, FLASH_ADDRESS, 0x400000)
+for word in words:
+    reg(case, FLASH_DATA, word)
+case.add("event mgmt_reset")
+reg(case, FLASH_COMMAND, (1 << 24) | (16 << 8) | 0x02)
+case.add("wait 3000", f"read {FLASH_STATUS:#x}")
+flash.command(0x06)
+flash.command(0x02, 16, 0x400000, words, wait=5000)
+flash.read(0x400000)
+flash.read(0x400008)
+case.add(f"read {FLASH_STATUS:#x}")
+flash.done()
+
+# ECC_COUNT counts what the scrubber finds. Word 5 is read by every run of the connection
+# and never written by the port, so the port's reads correct the error on the fly without a
+# count, and the scrubber's write-back counts it once when it reaches connection 1.
+case = Case("smoke_ecc_count", SMOKE,
+            "one single-bit error in a word every run reads: no count from the port's reads, "
+            "one corrected error once the scrubber has passed it, and no more after that")
+case.ports(0)
+case.conn(1, 0, mss=536, maxrec=2076)
+case.open(1)
+# the drain keeps the configuration write of word 5 from landing after the injection
+case.add("drain", "event ecc_inject 1 word=5 bit=17")
+case.read(1, 1000)
+case.add("drain", "read 6", "reg 4 data=0000000000000200", "wait 5000", "read 6")
+case.read(1, 700)
+case.add("drain", "read 6")
+
+# Port 2's PHY stops answering MDIO with reads running on every port. Three missed polls
+# take its link down 159 to 548 us later. The event comes once 24 KB of each port have been
+# posted, so every port is sending, and the descriptors of the other ports go on behind it,
+# 84 KB each, which keeps their staging full and the line-rate window open for about 690 us.
+# Port 2 gets nothing behind the event, because the host holds a dropped port's descriptors
+# and they would stop the control stream, and its short records keep it sending until then.
+# Connections 5 to 8 stay idle, one per port, and keep every context word.
+case = Case("smoke_phy_silent", SMOKE,
+            "PHY of port 2 stops answering MDIO with reads running on all four ports: a host read "
+            "of it gets no answer, its port drops after three missed polls and counts one loss in "
+            "POLL_LOSSES, the other ports keep line rate and every idle connection its context, "
+            "and the port comes back once the PHY answers again")
+case.add("tb timeout_us=2500")
+case.ports()
+for number in range(1, 9):
+    case.conn(number, (number - 1) % 4, mss=1460 if number < 5 else 536,
+              maxrec=2076 if number == 3 else 16384)
+for number in range(1, 9):
+    case.open(number)
+for number in range(1, 5):
+    case.read(number, 1000)
+case.add("drain", "wait 3000", "event context_save")
+for chunk in range(27):
+    if chunk == 6:
+        case.add("wait 2500", "event rate_watch 0", "event rate_watch 1", "event rate_watch 3",
+                 "event phy_silent 2")
+        mdio(case, 1, 2, 1, 1)
+    for number in (1, 2, 3, 4):
+        if number == 3 and chunk >= 6:
+            continue
+        if chunk == 0:
+            case.add(f"start {number} type=7 datal={32768 if number == 3 else 110592} bytes=4096"
+                     + (" deliver=0" if number == 3 else ""))
+        else:
+            case.add(f"cont {number} bytes=4096")
+case.add("event rate_check")
+for number in (1, 2, 4):
+    case.response(number)
+case.add(f"read {MDIO_STATUS + 1:#x}", "read 1", "read 0x24", "event phy_answer 2",
+         "port 2 mac=02004e494302", "close 3")
+case.open(3, seq=100, snd=1)
+case.read(3, 1000)
+case.add("drain", "event context_compare except=1,2,3,4", "read 1", "read 0x24")
+
 
 # Drain time-out. The host stops granting the bus before port 0 is dropped, so the port
 # can't send its completions and only the time-out resets it. Ports 1 to 3 get their
