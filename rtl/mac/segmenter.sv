@@ -1,9 +1,9 @@
 // TCP segmenter: cuts each run's wire stream every MSS bytes from the run's
 // start and writes every segment into the segment buffer as one frame. The
-// payload goes in first, from byte 54 of the slot, while the TCP checksum
-// accumulates. The 54 header bytes follow once both checksums are known, and
-// then the frame is committed. Raw-frame runs are written from byte 0 and
-// committed as they are.
+// payload goes in first, from byte 54 of the slot (58 with an 802.1Q tag),
+// while the TCP checksum accumulates. The header words follow once both
+// checksums are known, and then the frame is committed. Raw-frame runs are
+// written from byte 0 and committed as they are.
 module segmenter (
   input  logic        clk,
   input  logic        rst,
@@ -22,6 +22,9 @@ module segmenter (
   input  logic [15:0] run_window,
   input  logic [10:0] run_mss,
   input  logic [3:0]  run_tag,
+  input  logic [15:0] run_tci,
+  input  logic        run_tag_present,
+  input  logic [5:0]  run_dscp,
   // acknowledgment updates
   input  logic        ackupd_valid,
   output logic        ackupd_ready,
@@ -59,6 +62,10 @@ module segmenter (
   logic [10:0] mss;
   logic [3:0]  tag;
   logic [31:0] offset;
+  logic [15:0] tci;
+  logic        tag_present;
+  logic [7:0]  tos;
+  logic [31:0] ip_flags_term;
 
   // open segment
   logic [31:0] segment_sequence;
@@ -141,7 +148,7 @@ module segmenter (
     endcase
     case (step)
       4'd0: ip_term = {16'h4500, 5'd0, total_length};
-      4'd1: ip_term = 32'h0000_4000;
+      4'd1: ip_term = ip_flags_term;
       4'd2: ip_term = 32'h4006_0000;
       4'd3: ip_term = src_ip;
       default: ip_term = dst_ip;
@@ -180,23 +187,46 @@ module segmenter (
     .data(ip_term), .sum(ip_sum)
   );
 
-  // header words, the two checksum words last
-  logic [3:0]  header_word;
+  // Header words, the two checksum words last. The select numbers the words of an
+  // untagged header, plus one for the tag, and a tagged frame moves every word from
+  // the EtherType on one word up.
+  localparam logic [3:0] SELECT_TAG = 4'd13;
+
+  logic [3:0]  header_word, header_select;
   logic [31:0] header_data;
+  logic        header_last;
 
   always_comb begin
-    if (step == 4'd11)
-      header_word = 4'd6;
-    else if (step >= 4'd6 && step <= 4'd10)
-      header_word = step + 4'd1;
-    else
-      header_word = step;
+    header_select = step;
+    header_word   = step;
+    case ({tag_present, step})
+      5'h06, 5'h07, 5'h08, 5'h09, 5'h0A: begin
+        header_select = step + 4'd1;
+        header_word   = step + 4'd1;
+      end
+      5'h0B: begin
+        header_select = 4'd6;
+        header_word   = 4'd6;
+      end
+      5'h13:               header_select = SELECT_TAG;
+      5'h14, 5'h15, 5'h16: header_select = step - 4'd1;
+      5'h17, 5'h18, 5'h19, 5'h1A, 5'h1B: header_word = step + 4'd1;
+      5'h1C: begin
+        header_select = 4'd6;
+        header_word   = 4'd7;
+      end
+      5'h1D: begin
+        header_select = 4'd12;
+        header_word   = 4'd13;
+      end
+      default: ;
+    endcase
 
-    case (header_word)
+    case (header_select)
       4'd0:  header_data = dst_mac[47:16];
       4'd1:  header_data = {dst_mac[15:0], port_mac[47:32]};
       4'd2:  header_data = port_mac[31:0];
-      4'd3:  header_data = 32'h0800_4500;
+      4'd3:  header_data = {24'h0800_45, tos};
       4'd4:  header_data = {5'd0, total_length, 16'h0000};
       4'd5:  header_data = 32'h4000_4006;
       4'd6:  header_data = {ip_checksum, src_ip[31:16]};
@@ -205,9 +235,12 @@ module segmenter (
       4'd9:  header_data = {dst_port, segment_sequence[31:16]};
       4'd10: header_data = {segment_sequence[15:0], ack[31:16]};
       4'd11: header_data = {ack[15:0], 8'h50, flags};
-      default: header_data = {window, tcp_checksum};
+      4'd12: header_data = {window, tcp_checksum};
+      default: header_data = {16'h8100, tci};
     endcase
   end
+
+  assign header_last = step == {3'b110, tag_present};
 
   // buffer writes
   always_comb begin
@@ -229,8 +262,8 @@ module segmenter (
     endcase
   end
 
-  assign commit        = state == FLUSH && raw || state == HEADER && step == 4'd12;
-  assign commit_length = raw ? segment_length : segment_length + 11'd54;
+  assign commit        = state == FLUSH && raw || state == HEADER && header_last;
+  assign commit_length = raw ? segment_length : segment_length + (tag_present ? 11'd58 : 11'd54);
 
   // input beat
   always_ff @(posedge clk) begin
@@ -284,6 +317,12 @@ module segmenter (
             mss           <= run_mss;
             tag           <= run_tag;
             offset        <= '0;
+            tci           <= run_tci;
+            tag_present   <= run_tag_present && run_kind != KIND_RAW;
+            tos           <= {run_dscp, 2'b00};
+            // The TOS byte is folded into the IPv4 sum here, beside the constant of
+            // the flags word, so the checksum path does not grow.
+            ip_flags_term <= {8'h00, run_dscp, 2'b00, 16'h4000};
           end
 
         OPEN:
@@ -293,9 +332,9 @@ module segmenter (
             ack    <= pending_ack;
             window <= pending_window;
           end else if (opening) begin
-            // A TCP payload starts at byte 54, half way into word 13. The
-            // packer is preloaded with the two zero bytes of the urgent
-            // pointer, so every payload write is a whole word.
+            // A TCP payload starts at byte 54, half way into word 13 (58 and
+            // word 14 when tagged). The packer is preloaded with the two zero
+            // bytes of the urgent pointer, so every payload write is a whole word.
             state            <= DATA;
             segment_sequence <= sequence_base + offset;
             segment_length   <= '0;
@@ -304,7 +343,7 @@ module segmenter (
             run_done         <= 1'b0;
             pack_data        <= '0;
             pack_fill        <= raw ? 2'd0 : 2'd2;
-            word_index       <= raw ? 9'd0 : PAYLOAD_WORD;
+            word_index       <= raw ? 9'd0 : PAYLOAD_WORD + 9'(tag_present);
           end
 
         DATA:
@@ -341,9 +380,9 @@ module segmenter (
 
         HEADER: begin
           step <= step + 4'd1;
-          if (step == 4'd12 && run_done)
+          if (header_last && run_done)
             state <= IDLE;
-          else if (step == 4'd12)
+          else if (header_last)
             state <= OPEN;
         end
 

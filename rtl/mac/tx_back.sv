@@ -21,6 +21,9 @@ module tx_back (
   input  logic [15:0] run_window,
   input  logic [10:0] run_mss,
   input  logic [3:0]  run_tag,
+  input  logic [15:0] run_tci,
+  input  logic        run_tag_present,
+  input  logic [5:0]  run_dscp,
   // acknowledgment updates
   input  logic        ackupd_valid,
   output logic        ackupd_ready,
@@ -59,6 +62,7 @@ module tx_back (
     .run_src_ip(run_src_ip), .run_dst_ip(run_dst_ip), .run_src_port(run_src_port),
     .run_dst_port(run_dst_port), .run_sequence(run_sequence), .run_ack(run_ack),
     .run_window(run_window), .run_mss(run_mss), .run_tag(run_tag),
+    .run_tci(run_tci), .run_tag_present(run_tag_present), .run_dscp(run_dscp),
     .ackupd_valid(ackupd_valid), .ackupd_ready(ackupd_ready), .ackupd_tag(ackupd_tag),
     .ackupd_offset(ackupd_offset), .ackupd_ack(ackupd_ack), .ackupd_window(ackupd_window),
     .ws_valid(ws_valid), .ws_ready(ws_ready), .ws_data(ws_data), .ws_count(ws_count),

@@ -28,6 +28,8 @@ package channel_pkg;
   localparam logic [7:0] ERR_ECC_ERROR        = 8'h0C;
   localparam logic [7:0] ERR_BAD_CONFIG       = 8'h0E;
   localparam logic [7:0] ERR_NOT_PORT_DOWN    = 8'h0F;
+  localparam logic [7:0] ERR_BAD_VLAN         = 8'h10;
+  localparam logic [7:0] ERR_RAW_UNTAGGED     = 8'h11;
 
   // connection states in word 9
   localparam logic [2:0] STATE_CLOSED    = 3'd0;
@@ -65,6 +67,7 @@ package channel_pkg;
 
   typedef struct packed {
     logic        mismatch;
+    logic        untagged;
     logic        abandoned;
     logic        header_valid;
     logic        data_valid;
@@ -130,6 +133,9 @@ package channel_pkg;
     logic [15:0] window;
     logic [10:0] mss;
     logic [3:0]  tag;
+    logic [15:0] tci;
+    logic        tag_present;
+    logic [5:0]  dscp;
   } segment_message_t;
 
   // acknowledgment update inside a run, applied from wire offset E on

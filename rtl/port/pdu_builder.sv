@@ -6,7 +6,9 @@
 // flagged, so the packer can close the committed records and cut the wire stream.
 // A retransmit whose range ends before the tag sends only the bytes of the cipher
 // blocks the range covers, and skips the rest of its burst a whole beat per cycle.
-// Its window comes from the packer.
+// Its window comes from the packer. A raw frame longer than 1,514 bytes must carry
+// TPID 0x8100 at bytes 12 and 13, or it is cut like a burst mismatch after its first
+// 12 bytes have left.
 module pdu_builder
   import channel_pkg::*;
 (
@@ -35,6 +37,7 @@ module pdu_builder
   output logic         idle,
   output logic [31:0]  crc_state,
   output logic         mismatch,
+  output logic         untagged,
   input  logic         mismatch_clear,
 
   input  logic         window_valid,
@@ -63,6 +66,12 @@ module pdu_builder
   logic [31:0] fold_data, merge_term;
   logic [2:0]  fold_count;
   logic        run_abandoned, this_mismatch, this_abandoned;
+
+  // TPID check of a long raw frame, made on the second half of its second beat. The
+  // compare is registered while the first half leaves, to keep it off the stage pop.
+  logic        tpid_pending, tpid_first_beat, tpid_seen, tpid_missing;
+  logic        run_untagged, this_untagged;
+  logic [11:0] burst_rest;
 
   // Stream length of a job, used when it is replaced by zeros
   function automatic logic [15:0] stream_length(input job_t value);
@@ -111,7 +120,7 @@ module pdu_builder
         out_data  = header_word;
       end
       B_DATA: begin
-        out_valid = stage_valid;
+        out_valid = stage_valid && !tpid_missing;
         out_data  = half ? stage_data[31:0] : stage_data[63:32];
         out_count = data_short ? 3'(data_left) : 3'd4;
       end
@@ -194,7 +203,7 @@ module pdu_builder
     stage_ready = 1'b0;
     case (state)
       B_BURST, B_SKIP, B_DISCARD_HEADER: stage_ready = 1'b1;
-      B_DATA:    stage_ready = out_ready && (half || data_short);
+      B_DATA:    stage_ready = out_ready && (half || data_short) && !tpid_missing;
       B_DISCARD: stage_ready = discard_left != 12'd0;
       default: ;
     endcase
@@ -204,11 +213,18 @@ module pdu_builder
   assign idle        = state == B_IDLE && !job_valid;
   assign crc_state   = data_crc;
   assign mismatch    = run_abandoned;
+  assign untagged    = run_untagged;
   assign result_push = state == B_RESULT && !result_full && !crc_busy;
+
+  assign tpid_missing = state == B_DATA && tpid_pending && !tpid_first_beat && half && !tpid_seen;
+
+  always_ff @(posedge clk)
+    tpid_seen <= stage_data[31:16] == 16'h8100;
 
   always_comb begin
     result_data               = '0;
     result_data.mismatch      = this_mismatch;
+    result_data.untagged      = this_untagged;
     result_data.abandoned     = this_abandoned;
     result_data.header_valid  = current.kind == JOB_START && current.header_digest;
     result_data.data_valid    = current.data_digest;
@@ -220,9 +236,13 @@ module pdu_builder
     if (rst) begin
       state         <= B_IDLE;
       run_abandoned <= 1'b0;
+      run_untagged  <= 1'b0;
       data_crc      <= '1;
     end else begin
-      if (mismatch_clear) run_abandoned <= 1'b0;
+      if (mismatch_clear) begin
+        run_abandoned <= 1'b0;
+        run_untagged  <= 1'b0;
+      end
 
       // The header runs through data_crc too, and leaves it at '1 for the data
       if (merge_pending && merge_full && merge_last_header) begin
@@ -244,12 +264,18 @@ module pdu_builder
           zero_first     <= 1'b0;
           header_crc     <= '1;
           this_mismatch  <= 1'b0;
+          this_untagged  <= 1'b0;
           this_abandoned <= 1'b0;
+          tpid_pending    <= job.kind == JOB_RAW && job.bytes > 16'd1514;
+          tpid_first_beat <= 1'b1;
           skip_left      <= '0;
           tail_left      <= '0;
           if (job.kind == JOB_START)                data_crc <= '1;
           else if (job.kind == JOB_CONT && job.run_first) data_crc <= job.psh[127:96];
-          if (job.run_first) run_abandoned <= 1'b0;
+          if (job.run_first) begin
+            run_abandoned <= 1'b0;
+            run_untagged  <= 1'b0;
+          end
 
           if (job.kind == JOB_DISCARD) begin
             after_discard <= B_IDLE;
@@ -279,6 +305,7 @@ module pdu_builder
         B_BURST: if (stage_valid) begin
           if (burst_matches) begin
             discard_left  <= tail_left;
+            burst_rest    <= stage_data[47:36] - 12'd1;
             after_discard <= B_RESULT;
             if (current.kind == JOB_START)  state <= B_HEADER;
             else if (skip_left != 12'd0)    state <= B_SKIP;
@@ -307,7 +334,23 @@ module pdu_builder
             state <= data_left != 16'd0 ? B_DATA : tail_left != 12'd0 ? B_DISCARD : B_RESULT;
         end
 
-        B_DATA: if (fire) begin
+        // The rest of the burst, the current beat included, is discarded by the count
+        // in its header, and zeros stand in for the frame's remaining bytes.
+        B_DATA: if (tpid_missing) begin
+          discard_left  <= burst_rest;
+          zero_left     <= data_left;
+          run_abandoned <= 1'b1;
+          run_untagged  <= 1'b1;
+          this_mismatch <= 1'b1;
+          this_untagged <= 1'b1;
+          zero_first    <= 1'b1;
+          after_discard <= B_ZERO;
+          state         <= B_DISCARD;
+        end else if (fire) begin
+          if (half) begin
+            tpid_first_beat <= 1'b0;
+            if (!tpid_first_beat) tpid_pending <= 1'b0;
+          end
           // A beat of four leaves data_left - 4, which is at most 4 when data_left is at
           // most 8; a shorter beat leaves zero
           data_left  <= data_short ? 16'd0 : data_left - 16'd4;

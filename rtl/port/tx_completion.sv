@@ -90,7 +90,7 @@ module tx_completion
 
   always_comb begin
     status = entry.status;
-    if (entry.wait_result && result.mismatch)       status = ERR_BURST_MISMATCH;
+    if (entry.wait_result && result.mismatch)       status = result.untagged ? ERR_RAW_UNTAGGED : ERR_BURST_MISMATCH;
     else if (entry.wait_result && result.abandoned) status = ERR_CONN_FAILED;
   end
 

@@ -55,6 +55,9 @@ module tx_port
   output logic [15:0]  run_window,
   output logic [10:0]  run_mss,
   output logic [3:0]   run_tag,
+  output logic [15:0]  run_tci,
+  output logic         run_tag_present,
+  output logic [5:0]   run_dscp,
 
   output logic         ackupd_valid,
   input  logic         ackupd_ready,
@@ -110,7 +113,7 @@ module tx_port
   ack_update_t update_in, update_head;
 
   // Data path status
-  logic        builder_idle, builder_state_idle, builder_mismatch, builder_mismatch_clear;
+  logic        builder_idle, builder_state_idle, builder_mismatch, builder_untagged, builder_mismatch_clear;
   logic [31:0] builder_crc;
   logic [6:0]  jobs_waiting;
   logic        job_pushed, job_popped;
@@ -143,7 +146,7 @@ module tx_port
     .notice_push, .notice_data (notice_in), .notice_full,
     .segment_push, .segment_data (segment_in), .segment_full,
     .update_push, .update_data (update_in), .update_full,
-    .builder_idle, .builder_crc, .builder_mismatch, .builder_mismatch_clear
+    .builder_idle, .builder_crc, .builder_mismatch, .builder_untagged, .builder_mismatch_clear
   );
 
   port_fifo #(.WIDTH($bits(job_t)), .DEPTH(JOB_DEPTH)) job_queue (
@@ -192,6 +195,9 @@ module tx_port
   assign run_window    = segment_head.window;
   assign run_mss       = segment_head.mss;
   assign run_tag       = segment_head.tag;
+  assign run_tci       = segment_head.tci;
+  assign run_tag_present = segment_head.tag_present;
+  assign run_dscp      = segment_head.dscp;
 
   assign ackupd_valid  = !update_empty;
   assign update_pop    = ackupd_valid && ackupd_ready;
@@ -222,7 +228,7 @@ module tx_port
     .out_count (build_count), .out_abandon (build_abandon),
     .result_push, .result_data (result_in), .result_full,
     .idle (builder_state_idle), .crc_state (builder_crc),
-    .mismatch (builder_mismatch), .mismatch_clear (builder_mismatch_clear),
+    .mismatch (builder_mismatch), .untagged (builder_untagged), .mismatch_clear (builder_mismatch_clear),
     .window_valid, .window_taken, .window_first_block, .window_bytes, .window_tail_beats
   );
 

@@ -64,6 +64,7 @@ module tx_sequencer
   input  logic         builder_idle,
   input  logic [31:0]  builder_crc,
   input  logic         builder_mismatch,
+  input  logic         builder_untagged,
   output logic         builder_mismatch_clear
 );
   typedef enum logic [4:0] {
@@ -122,6 +123,9 @@ module tx_sequencer
   logic [14:0]  cached_max_record;
   logic [10:0]  cached_mss;
   logic [47:0]  cached_dst_mac;
+  logic [15:0]  cached_tci;
+  logic         cached_tag_present;
+  logic [5:0]   cached_dscp;
   logic [31:0]  cached_src_ip, cached_dst_ip;
   logic [15:0]  cached_src_port, cached_dst_port;
   logic [31:0]  cached_ack;
@@ -199,14 +203,14 @@ module tx_sequencer
 
   // Checks, one flag a code in the order of the error table. The flags are registered
   // in S_CHECK and ranked in S_BRANCH, so no compare feeds the ranking directly.
-  localparam int CHECKS = 13;
+  localparam int CHECKS = 14;
   localparam logic [7:0] CHECK_CODES [CHECKS] = '{
     ERR_BAD_KIND, ERR_WRONG_PORT, ERR_BAD_LENGTH, ERR_NOT_OPEN, ERR_ALREADY_OPEN,
     ERR_CONN_FAILED, ERR_PORT_DOWN, ERR_PDU_SEQUENCE, ERR_STALE_GENERATION, ERR_BAD_RANGE,
-    ERR_ECC_ERROR, ERR_BAD_CONFIG, ERR_NOT_PORT_DOWN
+    ERR_ECC_ERROR, ERR_BAD_CONFIG, ERR_NOT_PORT_DOWN, ERR_BAD_VLAN
   };
 
-  logic              bad_length, pdu_sequence, bad_range, bad_config;
+  logic              bad_length, pdu_sequence, bad_range, bad_config, bad_vlan, checks_config;
   logic [16:0]       record_wire_length;
   logic [CHECKS-1:0] check_hits, check_flags;
   logic [7:0]        ranked_code;
@@ -219,7 +223,7 @@ module tx_sequencer
       KIND_CONT:   bad_length = taken_bytes == 16'd0 || taken_bytes > 16'd4096
                              || (cached_left != 32'd0 && 32'(taken_bytes) > cached_left);
       KIND_RETX:   bad_length = taken_bytes == 16'd0 || taken_bytes > 16'd16384;
-      KIND_RAW:    bad_length = taken_bytes < 16'd14 || taken_bytes > 16'd1514;
+      KIND_RAW:    bad_length = taken_bytes < 16'd14 || taken_bytes > 16'd1518;
       default:     bad_length = taken_bytes != 16'd0;
     endcase
     pdu_sequence = (taken_kind == KIND_START && cached_left != 32'd0)
@@ -227,6 +231,12 @@ module tx_sequencer
     bad_range    = d2[63:48] >= d2[47:32] || 17'(d2[47:32]) > record_wire_length;
     bad_config   = cached_max_record == 15'd0 || cached_max_record > 15'd16384
                 || cached_mss == 11'd0 || cached_mss > 11'd1460;
+    bad_vlan     = cached_tag_present && cached_tci[11:0] == 12'hFFF;
+
+    // The configuration is checked again on the words of every run start, because a
+    // configuration write that raced an OPEN can land after the OPEN read its words.
+    // Inside a run the cached words are those the run started with.
+    checks_config = taken_kind == KIND_OPEN || taken_is_data || taken_kind == KIND_RETX;
 
     check_hits[0]  = taken_kind == 4'd0 || taken_kind > KIND_RAW;
     check_hits[1]  = view_binding != 2'(PORT);
@@ -239,8 +249,9 @@ module tx_sequencer
     check_hits[8]  = taken_kind == KIND_RETX && d1[23:16] != view_gen;
     check_hits[9]  = taken_kind == KIND_RETX && bad_range;
     check_hits[10] = view_ecc;
-    check_hits[11] = taken_kind == KIND_OPEN && bad_config;
+    check_hits[11] = checks_config && bad_config;
     check_hits[12] = taken_kind == KIND_RESUME && view_state != STATE_PORT_DOWN;
+    check_hits[13] = checks_config && bad_vlan;
   end
 
   always_comb begin
@@ -374,6 +385,9 @@ module tx_sequencer
     run_entry.window          = cached_window;
     run_entry.mss             = cached_mss;
     run_entry.tag             = tag_counter;
+    run_entry.tci             = cached_tci;
+    run_entry.tag_present     = cached_tag_present;
+    run_entry.dscp            = cached_dscp;
   end
 
   // Consecutive ACKs of the run's connection share one offset E, so only the last
@@ -598,8 +612,10 @@ module tx_sequencer
               endcase
             end else begin
               // Only data and retransmit descriptors use every word. The others check words
-              // 3 and 9 alone, so that a connection with a bad word can still be closed.
-              if (taken_is_data || taken_kind == KIND_RETX || response_count == 4'd3 || response_count == 4'd9)
+              // 3 and 9 alone, so that a connection with a bad word can still be closed, and
+              // an OPEN words 4 and 6 as well, whose tag fields it checks.
+              if (taken_is_data || taken_kind == KIND_RETX || response_count == 4'd3 || response_count == 4'd9
+                  || taken_kind == KIND_OPEN && (response_count == 4'd4 || response_count == 4'd6))
                 cached_ecc <= cached_ecc | ctx_rsp_uncorrectable;
               case (response_count)
                 4'd0: cached_key[127:64] <= ctx_rsp_data;
@@ -613,9 +629,13 @@ module tx_sequencer
                   cached_max_record    <= ctx_rsp_data[27:13];
                   cached_mss           <= ctx_rsp_data[10:0];
                 end
-                4'd4: cached_dst_mac <= ctx_rsp_data[63:16];
+                4'd4: {cached_dst_mac, cached_tci} <= ctx_rsp_data;
                 4'd5: {cached_src_ip, cached_dst_ip} <= ctx_rsp_data;
-                4'd6: {cached_src_port, cached_dst_port} <= ctx_rsp_data[63:32];
+                4'd6: begin
+                  {cached_src_port, cached_dst_port} <= ctx_rsp_data[63:32];
+                  cached_dscp        <= ctx_rsp_data[31:26];
+                  cached_tag_present <= ctx_rsp_data[23];
+                end
                 4'd7: {cached_ack, cached_window} <= ctx_rsp_data[63:16];
                 4'd8: cached_tls_seq <= ctx_rsp_data;
                 4'd9: begin
@@ -811,7 +831,7 @@ module tx_sequencer
           if (run_kind == RUN_TLS) cached_crc <= builder_crc;
           if (builder_mismatch) begin
             cached_state <= STATE_FAILED;
-            cached_code  <= ERR_BURST_MISMATCH;
+            cached_code  <= builder_untagged ? ERR_RAW_UNTAGGED : ERR_BURST_MISMATCH;
           end
           next = one_hot(S_WRITES);
         end

@@ -247,6 +247,9 @@ module nic_top #(
     logic [15:0] run_src_port, run_dst_port, run_window;
     logic [10:0] run_mss;
     logic [3:0]  run_tag;
+    logic [15:0] run_tci;
+    logic        run_tag_present;
+    logic [5:0]  run_dscp;
     logic        ackupd_valid, ackupd_ready;
     logic [3:0]  ackupd_tag;
     logic [31:0] ackupd_offset, ackupd_ack;
@@ -319,6 +322,9 @@ module nic_top #(
       .run_window           (run_window),
       .run_mss              (run_mss),
       .run_tag              (run_tag),
+      .run_tci              (run_tci),
+      .run_tag_present      (run_tag_present),
+      .run_dscp             (run_dscp),
       .ackupd_valid         (ackupd_valid),
       .ackupd_ready         (ackupd_ready),
       .ackupd_tag           (ackupd_tag),
@@ -354,6 +360,9 @@ module nic_top #(
       .run_window   (run_window),
       .run_mss      (run_mss),
       .run_tag      (run_tag),
+      .run_tci      (run_tci),
+      .run_tag_present(run_tag_present),
+      .run_dscp     (run_dscp),
       .ackupd_valid (ackupd_valid),
       .ackupd_ready (ackupd_ready),
       .ackupd_tag   (ackupd_tag),
