@@ -161,14 +161,19 @@ module segmenter (
 
   // The TCP sum takes its words one cycle late to keep the packing shifter
   // out of the adder path. Its last header word goes in at step 7, well before
-  // the checksum is written at step 12.
-  logic        tcp_add_late, tcp_clear_late;
-  logic [31:0] tcp_word_late;
+  // the checksum is written at step 12 (13 with a tag). The IPv4 sum does the
+  // same, so the step decode and the length adder stay out of its adder, and
+  // its last word goes in at step 5, before the write at step 11 (12).
+  logic        tcp_add_late, tcp_clear_late, ip_add_late, ip_clear_late;
+  logic [31:0] tcp_word_late, ip_word_late;
 
   always_ff @(posedge clk) begin
     tcp_add_late   <= !rst && tcp_add;
     tcp_clear_late <= !rst && tcp_clear;
     tcp_word_late  <= (state == HEADER) ? tcp_term : write_data;
+    ip_add_late    <= !rst && ip_add;
+    ip_clear_late  <= !rst && state == HEADER && step == 4'd0;
+    ip_word_late   <= ip_term;
   end
 
   // registered, so the folding adders stay out of the buffer write path
@@ -183,8 +188,8 @@ module segmenter (
   );
 
   inet_checksum ip_accumulator (
-    .clk(clk), .rst(rst), .clear(state == HEADER && step == 4'd0), .add(ip_add),
-    .data(ip_term), .sum(ip_sum)
+    .clk(clk), .rst(rst), .clear(ip_clear_late), .add(ip_add_late),
+    .data(ip_word_late), .sum(ip_sum)
   );
 
   // Header words, the two checksum words last. The select numbers the words of an
