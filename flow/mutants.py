@@ -16,6 +16,7 @@ CHECKS = {
     "rtl/port/crc32c.sv": "bash tb/unit/run.sh crc32c",
     "rtl/mac/eth_fcs.sv": "bash tb/unit/run.sh eth_fcs",
     "rtl/mac/inet_checksum.sv": "bash tb/unit/run.sh inet_checksum",
+    "rtl/mac/segmenter.sv": "bash tb/unit/run.sh segmenter",
     "rtl/ctx/secded72.sv": "bash tb/unit/run.sh secded72",
     "rtl/crypto/ghash.sv": "bash tb/unit/run.sh ghash",
     "constraints/nic.lpf": "python3 flow/check_lpf.py constraints/nic.lpf",

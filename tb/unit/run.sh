@@ -17,6 +17,7 @@ case $name in
   crc32c)        sources="rtl/port/crc32c.sv" ;;
   eth_fcs)       sources="rtl/mac/eth_fcs.sv" ;;
   inet_checksum) sources="rtl/mac/inet_checksum.sv" ;;
+  segmenter)     sources="rtl/mac/inet_checksum.sv rtl/mac/segmenter.sv" ;;
   secded72)      sources="rtl/ctx/secded72.sv" ;;
   ghash)         sources="rtl/crypto/ghash.sv" ;;
   aes_gcm)       sources="rtl/crypto/aes_sbox.sv rtl/crypto/aes_cipher.sv rtl/crypto/ghash.sv rtl/crypto/aes_gcm.sv" ;;

@@ -1,0 +1,336 @@
+// Unit testbench for the segmenter: whole frames against a byte model of the headers and checksums
+`timescale 1ns / 1ps
+module tb_segmenter;
+
+  logic clk = 0;
+  logic rst;
+
+  always #5 clk = ~clk;
+
+  localparam logic [47:0] PORT_MAC = 48'h02_5E_10_00_00_07;
+
+  logic        run_valid, run_ready;
+  logic [1:0]  run_kind;
+  logic [47:0] run_dst_mac;
+  logic [31:0] run_src_ip, run_dst_ip, run_sequence, run_ack;
+  logic [15:0] run_src_port, run_dst_port, run_window, run_tci;
+  logic [10:0] run_mss;
+  logic [3:0]  run_tag;
+  logic        run_tag_present;
+  logic [5:0]  run_dscp;
+
+  logic        ws_valid, ws_ready, ws_last, ws_abandon;
+  logic [31:0] ws_data;
+  logic [2:0]  ws_count;
+
+  logic        write_open, write_idle, write_enable, commit;
+  logic [8:0]  write_word;
+  logic [31:0] write_data;
+  logic [10:0] commit_length;
+
+  segmenter dut (
+    .clk, .rst, .port_mac (PORT_MAC),
+    .run_valid, .run_ready, .run_kind, .run_dst_mac, .run_src_ip, .run_dst_ip,
+    .run_src_port, .run_dst_port, .run_sequence, .run_ack, .run_window, .run_mss, .run_tag,
+    .run_tci, .run_tag_present, .run_dscp,
+    .ackupd_valid (1'b0), .ackupd_ready (), .ackupd_tag (4'd0), .ackupd_offset (32'd0),
+    .ackupd_ack (32'd0), .ackupd_window (16'd0),
+    .ws_valid, .ws_ready, .ws_data, .ws_count, .ws_last, .ws_abandon,
+    .write_open, .write_idle, .write_enable, .write_word, .write_data, .commit, .commit_length
+  );
+
+  int passed;
+  int failed;
+  int seed;
+
+  // segment buffer slot
+  logic [31:0] slot [0:511];
+
+  always @(posedge clk)
+    if (write_enable) slot[write_word] <= write_data;
+
+  // expected frames of the run in flight
+  logic [7:0] expected [0:31][0:2047];
+  int         expected_length [0:31];
+  int         expected_count;
+  int         frames_seen;
+  string      run_name;
+
+  // run under test
+  logic [7:0] payload [0:8191];
+  int         payload_length;
+
+  function automatic logic [15:0] sum16(input logic [15:0] running, input logic [15:0] value);
+    logic [16:0] total;
+    total = {1'b0, running} + {1'b0, value};
+    return total[15:0] + {15'd0, total[16]};
+  endfunction
+
+  // Frame n of a TCP run: Ethernet (with the tag when present), IPv4, TCP, payload
+  task automatic build_segment(input int index, input int start, input int length, input logic push);
+    logic [7:0]  frame [0:2047];
+    logic [15:0] ip_sum, tcp_sum;
+    logic [31:0] sequence_number;
+    int          at, ip_at, tcp_at;
+
+    at = 0;
+    for (int i = 5; i >= 0; i--) begin frame[at] = run_dst_mac[8*i +: 8]; at++; end
+    for (int i = 5; i >= 0; i--) begin frame[at] = PORT_MAC[8*i +: 8]; at++; end
+    if (run_tag_present) begin
+      frame[at] = 8'h81; frame[at + 1] = 8'h00;
+      frame[at + 2] = run_tci[15:8]; frame[at + 3] = run_tci[7:0];
+      at += 4;
+    end
+    frame[at] = 8'h08; frame[at + 1] = 8'h00;
+    at += 2;
+
+    ip_at = at;
+    frame[at + 0] = 8'h45;
+    frame[at + 1] = {run_dscp, 2'b00};
+    frame[at + 2] = 8'((length + 40) >> 8);
+    frame[at + 3] = 8'(length + 40);
+    frame[at + 4] = 8'h00; frame[at + 5] = 8'h00;
+    frame[at + 6] = 8'h40; frame[at + 7] = 8'h00;
+    frame[at + 8] = 8'h40; frame[at + 9] = 8'h06;
+    frame[at + 10] = 8'h00; frame[at + 11] = 8'h00;
+    for (int i = 0; i < 4; i++) frame[at + 12 + i] = run_src_ip[31 - 8*i -: 8];
+    for (int i = 0; i < 4; i++) frame[at + 16 + i] = run_dst_ip[31 - 8*i -: 8];
+    ip_sum = 16'd0;
+    for (int i = 0; i < 20; i += 2) ip_sum = sum16(ip_sum, {frame[at + i], frame[at + i + 1]});
+    frame[at + 10] = ~ip_sum[15:8];
+    frame[at + 11] = ~ip_sum[7:0];
+    at += 20;
+
+    tcp_at = at;
+    sequence_number = run_sequence + 32'(start);
+    frame[at + 0] = run_src_port[15:8]; frame[at + 1] = run_src_port[7:0];
+    frame[at + 2] = run_dst_port[15:8]; frame[at + 3] = run_dst_port[7:0];
+    for (int i = 0; i < 4; i++) frame[at + 4 + i] = sequence_number[31 - 8*i -: 8];
+    for (int i = 0; i < 4; i++) frame[at + 8 + i] = run_ack[31 - 8*i -: 8];
+    frame[at + 12] = 8'h50;
+    frame[at + 13] = push ? 8'h18 : 8'h10;
+    frame[at + 14] = run_window[15:8]; frame[at + 15] = run_window[7:0];
+    frame[at + 16] = 8'h00; frame[at + 17] = 8'h00;
+    frame[at + 18] = 8'h00; frame[at + 19] = 8'h00;
+    at += 20;
+    for (int i = 0; i < length; i++) frame[at + i] = payload[start + i];
+    at += length;
+
+    // pseudo header, TCP header and payload, an odd byte padded with zero
+    tcp_sum = 16'd0;
+    tcp_sum = sum16(tcp_sum, run_src_ip[31:16]);
+    tcp_sum = sum16(tcp_sum, run_src_ip[15:0]);
+    tcp_sum = sum16(tcp_sum, run_dst_ip[31:16]);
+    tcp_sum = sum16(tcp_sum, run_dst_ip[15:0]);
+    tcp_sum = sum16(tcp_sum, 16'h0006);
+    tcp_sum = sum16(tcp_sum, 16'(length + 20));
+    for (int i = tcp_at; i < at; i += 2)
+      tcp_sum = sum16(tcp_sum, {frame[i], i + 1 < at ? frame[i + 1] : 8'h00});
+    frame[tcp_at + 16] = ~tcp_sum[15:8];
+    frame[tcp_at + 17] = ~tcp_sum[7:0];
+
+    for (int i = 0; i < at; i++) expected[index][i] = frame[i];
+    expected_length[index] = at;
+  endtask
+
+  task automatic build_frames();
+    int start, length;
+    expected_count = 0;
+    frames_seen    = 0;
+    if (run_kind == 2'd2) begin
+      for (int i = 0; i < payload_length; i++) expected[0][i] = payload[i];
+      expected_length[0] = payload_length;
+      expected_count     = 1;
+    end else begin
+      start = 0;
+      while (start < payload_length) begin
+        length = payload_length - start;
+        if (length > int'(run_mss)) length = int'(run_mss);
+        build_segment(expected_count, start, length, start + length == payload_length);
+        expected_count++;
+        start += length;
+      end
+    end
+  endtask
+
+  // Commits are checked a cycle later, once the last word is in the slot. The slot is
+  // then filled with noise, so a word the next frame leaves out shows.
+  logic        check_due;
+  logic [10:0] check_length;
+
+  always @(posedge clk) begin
+    if (check_due) begin
+      if (frames_seen >= expected_count) begin
+        failed++;
+        $display("FAIL %s: frame %0d committed, %0d expected", run_name, frames_seen, expected_count);
+      end else if (int'(check_length) != expected_length[frames_seen]) begin
+        failed++;
+        $display("FAIL %s frame %0d: length %0d, expected %0d", run_name, frames_seen,
+                 check_length, expected_length[frames_seen]);
+      end else begin
+        int wrong;
+        wrong = 0;
+        for (int i = 0; i < int'(check_length); i++)
+          if (slot[i / 4][31 - 8*(i % 4) -: 8] !== expected[frames_seen][i]) begin
+            if (wrong < 4)
+              $display("FAIL %s frame %0d byte %0d: %02h, expected %02h", run_name, frames_seen, i,
+                       slot[i / 4][31 - 8*(i % 4) -: 8], expected[frames_seen][i]);
+            wrong++;
+          end
+        if (wrong == 0) passed++;
+        else failed++;
+      end
+      frames_seen++;
+      for (int i = 0; i < 512; i++) slot[i] = $random(seed);
+    end
+    check_due    <= !rst && commit;
+    check_length <= commit_length;
+  end
+
+  // the buffer is full now and then
+  always @(posedge clk)
+    write_open <= rst || ({$random(seed)} % 8 != 0);
+
+  // One run: entry, then the payload in beats of 1 to 4 bytes with gaps
+  task automatic send_run(input string name, input int max_count);
+    int at, count, waited;
+    run_name = name;
+    build_frames();
+
+    run_valid = 1'b1;
+    do @(posedge clk); while (!run_ready);
+    #1;
+    run_valid = 1'b0;
+    run_tag   = run_tag + 4'd1;
+
+    at = 0;
+    while (at < payload_length) begin
+      count = max_count == 4 ? 4 : 1 + {$random(seed)} % max_count;
+      if (count > payload_length - at) count = payload_length - at;
+      ws_valid   = 1'b1;
+      ws_data    = $random(seed);
+      for (int i = 0; i < count; i++) ws_data[31 - 8*i -: 8] = payload[at + i];
+      ws_count   = 3'(count);
+      ws_last    = at + count == payload_length;
+      ws_abandon = 1'b0;
+      do @(posedge clk); while (!ws_ready);
+      #1;
+      ws_valid = 1'b0;
+      at += count;
+      if ({$random(seed)} % 5 == 0) repeat (1 + {$random(seed)} % 3) @(posedge clk);
+      #1;
+    end
+
+    waited = 0;
+    while (frames_seen < expected_count && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (30) @(posedge clk);
+    #1;
+    if (frames_seen != expected_count) begin
+      failed++;
+      $display("FAIL %s: %0d frames committed, %0d expected", name, frames_seen, expected_count);
+    end
+  endtask
+
+  task automatic fill_payload(input int length);
+    payload_length = length;
+    for (int i = 0; i < length; i++) payload[i] = $random(seed);
+  endtask
+
+  task automatic connection(input logic tag_present, input logic [15:0] tci, input logic [5:0] dscp,
+                            input int mss);
+    run_kind        = 2'd0;
+    run_dst_mac     = {$random(seed), $random(seed)};
+    run_src_ip      = $random(seed);
+    run_dst_ip      = $random(seed);
+    run_src_port    = $random(seed);
+    run_dst_port    = $random(seed);
+    run_sequence    = $random(seed);
+    run_ack         = $random(seed);
+    run_window      = $random(seed);
+    run_mss         = 11'(mss);
+    run_tag_present = tag_present;
+    run_tci         = tci;
+    run_dscp        = dscp;
+  endtask
+
+  int lengths [12] = '{1, 2, 3, 4, 5, 6, 7, 18, 100, 1460, 1461, 3000};
+  int raw_lengths [4] = '{14, 60, 1514, 1518};
+
+  initial begin
+    passed = 0;
+    failed = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    rst        = 1'b1;
+    run_valid  = 1'b0;
+    run_tag    = 4'd0;
+    ws_valid   = 1'b0;
+    ws_data    = '0;
+    ws_count   = '0;
+    ws_last    = 1'b0;
+    ws_abandon = 1'b0;
+    check_due  = 1'b0;
+    expected_count = 0;
+    frames_seen    = 0;
+    for (int i = 0; i < 512; i++) slot[i] = $random(seed);
+    connection(1'b0, 16'd0, 6'd0, 1460);
+    repeat (4) @(posedge clk);
+    #1;
+    rst = 1'b0;
+
+    // release-1.0 frames: no tag, TOS 0
+    foreach (lengths[i]) begin
+      connection(1'b0, 16'd0, 6'd0, 1460);
+      fill_payload(lengths[i]);
+      send_run($sformatf("untagged %0d bytes", lengths[i]), 4);
+    end
+
+    // tagged, with short segments that need padding and full ones
+    foreach (lengths[i]) begin
+      connection(1'b1, $random(seed), $random(seed), 1460);
+      fill_payload(lengths[i]);
+      send_run($sformatf("tagged %0d bytes", lengths[i]), 4);
+    end
+
+    // DSCP at both ends, a priority tag, every TCI bit set
+    connection(1'b0, 16'hFFFF, 6'd63, 1460);
+    fill_payload(700);
+    send_run("untagged DSCP 63, TCI ignored", 3);
+    connection(1'b1, 16'hE000, 6'd0, 1460);
+    fill_payload(61);
+    send_run("priority tag", 2);
+    connection(1'b1, 16'hFFFE, 6'd63, 536);
+    fill_payload(2000);
+    send_run("tagged MSS 536 DSCP 63", 4);
+
+    // raw frames pass as they are, whatever the run entry says about tags
+    for (int i = 0; i < 4; i++) begin
+      connection(1'b1, $random(seed), 6'd46, 1460);
+      run_kind = 2'd2;
+      fill_payload(raw_lengths[i]);
+      send_run($sformatf("raw %0d bytes", raw_lengths[i]), 4);
+    end
+
+    // mixed runs, retransmit kind included
+    for (int run = 0; run < 40; run++) begin
+      connection({$random(seed)} % 2, $random(seed), $random(seed), 1 + {$random(seed)} % 1460);
+      if ({$random(seed)} % 4 == 0) run_kind = 2'd1;
+      fill_payload(1 + {$random(seed)} % (run_mss > 133 ? 4000 : 30 * int'(run_mss)));
+      send_run($sformatf("mixed run %0d (tag %0d, MSS %0d, %0d bytes)", run, run_tag_present,
+                         run_mss, payload_length), {$random(seed)} % 2 ? 4 : 3);
+    end
+
+    $display("RESULT passed=%0d failed=%0d", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #50_000_000;
+    $display("FAIL time-out");
+    $display("RESULT passed=%0d failed=%0d", passed, failed + 1);
+    $finish;
+  end
+endmodule
