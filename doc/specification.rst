@@ -713,7 +713,29 @@ sequence       32     TCP sequence number of the run's first wire byte
 ack            32     ack number at the run's start
 window         16     window at the run's start
 mss            11     MSS
+tag            4      run number modulo 16, matched by the acknowledgment updates
+tci            16     802.1Q tag control information, word 4 bits 15:0
+tag_present    1      word 6 bit 23, ignored for a raw frame
+dscp           6      word 6 bits 31:26 (the ECN bits are not carried)
 =============  =====  =======================================================
+
+The configuration checks run in the sequencer's check stage on the words it
+has just loaded. Only an OPEN and the first descriptor of a data run or a
+RETX load the context, so those are the descriptors checked. A data
+descriptor inside a run uses the words its run started with. The ECC check
+covers all eleven words for data descriptors and RETX, words 3, 4, 6 and 9
+for an OPEN, because words 4 and 6 hold the tag fields that it checks, and
+words 3 and 9 for every other kind. An uncorrectable error in word 4 or 6
+therefore fails an OPEN with ECC_ERROR.
+
+The segmenter folds the TOS byte into the IPv4 checksum when it takes the
+run entry. It keeps a run constant of the TOS byte beside the flags word
+(0x00TT4000 for TOS 0xTT), which the checksum accumulator adds in place of
+the fixed flags term, so the header word path gains no adder. The TPID
+check of a raw frame is made in the PDU builder while the frame's second
+8-byte beat leaves. Bytes 0 to 11 have gone towards the segmenter by then,
+and the abandon beat that follows drops the open frame there, the same way
+as after a burst mismatch.
 
 Sequencer to segmenter, acknowledgment updates inside a run: offset E (32
 bits, in the run's wire bytes), ack number and window, in queue order.
