@@ -69,7 +69,9 @@ module pdu_builder
 
   // TPID check of a long raw frame, made on the second half of its second beat. The
   // compare is registered while the first half leaves, to keep it off the stage pop.
-  logic        tpid_pending, tpid_first_beat, tpid_seen, tpid_missing;
+  // The beat flags follow a registered pop a cycle late, which is early enough
+  // because the first half of the next beat always comes between.
+  logic        tpid_pending, tpid_first_beat, tpid_seen, tpid_missing, beat_popped;
   logic        run_untagged, this_untagged;
   logic [11:0] burst_rest;
 
@@ -218,8 +220,10 @@ module pdu_builder
 
   assign tpid_missing = state == B_DATA && tpid_pending && !tpid_first_beat && half && !tpid_seen;
 
-  always_ff @(posedge clk)
-    tpid_seen <= stage_data[31:16] == 16'h8100;
+  always_ff @(posedge clk) begin
+    tpid_seen   <= stage_data[31:16] == 16'h8100;
+    beat_popped <= !rst && state == B_DATA && fire && half;
+  end
 
   always_comb begin
     result_data               = '0;
@@ -242,6 +246,11 @@ module pdu_builder
       if (mismatch_clear) begin
         run_abandoned <= 1'b0;
         run_untagged  <= 1'b0;
+      end
+
+      if (beat_popped) begin
+        tpid_first_beat <= 1'b0;
+        if (!tpid_first_beat) tpid_pending <= 1'b0;
       end
 
       // The header runs through data_crc too, and leaves it at '1 for the data
@@ -283,7 +292,7 @@ module pdu_builder
           end else if (run_abandoned && !job.run_first) begin
             this_abandoned <= 1'b1;
             after_discard  <= B_ZERO;
-            state          <= job.bytes != 16'd0 ? B_DISCARD_HEADER : B_ZERO;
+            state          <= state_t'(job.bytes != 16'd0 ? B_DISCARD_HEADER : B_ZERO);
           end else if (job.kind == JOB_RETX) begin
             state <= B_WINDOW;
           end else if (job.bytes != 16'd0) begin
@@ -325,13 +334,13 @@ module pdu_builder
         B_HEADER: if (fire) begin
           header_index <= header_index + 3'd1;
           if (header_index == 3'd6 || (header_index == 3'd5 && !current.header_digest))
-            state <= data_left != 16'd0 ? B_DATA : current.data_digest ? B_DIGEST : B_RESULT;
+            state <= state_t'(data_left != 16'd0 ? B_DATA : current.data_digest ? B_DIGEST : B_RESULT);
         end
 
         B_SKIP: if (stage_valid) begin
           skip_left <= skip_left - 12'd1;
           if (skip_left == 12'd1)
-            state <= data_left != 16'd0 ? B_DATA : tail_left != 12'd0 ? B_DISCARD : B_RESULT;
+            state <= state_t'(data_left != 16'd0 ? B_DATA : tail_left != 12'd0 ? B_DISCARD : B_RESULT);
         end
 
         // The rest of the burst, the current beat included, is discarded by the count
@@ -347,17 +356,13 @@ module pdu_builder
           after_discard <= B_ZERO;
           state         <= B_DISCARD;
         end else if (fire) begin
-          if (half) begin
-            tpid_first_beat <= 1'b0;
-            if (!tpid_first_beat) tpid_pending <= 1'b0;
-          end
           // A beat of four leaves data_left - 4, which is at most 4 when data_left is at
           // most 8; a shorter beat leaves zero
           data_left  <= data_short ? 16'd0 : data_left - 16'd4;
           data_short <= data_left <= 16'd8;
           half       <= !half && !data_short;
           if (data_short)
-            state <= current.data_digest ? B_DIGEST : tail_left != 12'd0 ? B_DISCARD : B_RESULT;
+            state <= state_t'(current.data_digest ? B_DIGEST : tail_left != 12'd0 ? B_DISCARD : B_RESULT);
         end
 
         B_DIGEST: if (fire) state <= B_RESULT;

@@ -220,8 +220,16 @@ module tx_port
   logic [14:0] window_bytes;
   logic [11:0] window_tail_beats;
 
+  // The builder gets a copy of the drop flag of its own. Routed from the shared one,
+  // which fans out across the port, the flag into the builder's job-load clears was
+  // the worst path out of context.
+  logic builder_flushing;
+
+  always_ff @(posedge clk)
+    builder_flushing <= !rst && (builder_flushing || drop);
+
   pdu_builder builder (
-    .clk, .rst (flush_rst),
+    .clk, .rst (rst || builder_flushing),
     .job_valid (!job_empty), .job (job_head), .job_pop,
     .stage_valid, .stage_ready, .stage_data, .stage_header,
     .out_valid (build_valid), .out_ready (build_ready), .out_data (build_data),
