@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Each target file and the check that must catch a fault in it
 CHECKS = {
     "rtl/port/crc32c.sv": "bash tb/unit/run.sh crc32c",
+    "rtl/port/pdu_builder.sv": "bash tb/unit/run.sh pdu_builder",
     "rtl/mac/eth_fcs.sv": "bash tb/unit/run.sh eth_fcs",
     "rtl/mac/inet_checksum.sv": "bash tb/unit/run.sh inet_checksum",
     "rtl/mac/segmenter.sv": "bash tb/unit/run.sh segmenter",
