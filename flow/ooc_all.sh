@@ -9,9 +9,10 @@ for seed in 1 2 3; do
     bash flow/ooc.sh aes_gcm build/ooc/aes_gcm_s$seed 125 $seed rtl/crypto/*.sv > build/ooc_aes_$seed.txt 2>&1 &
     bash flow/ooc.sh ctx_store build/ooc/ctx_store_s$seed 125 $seed rtl/ctx/*.sv > build/ooc_ctx_$seed.txt 2>&1 &
     bash flow/ooc.sh tx_port build/ooc/tx_port_s$seed 125 $seed rtl/port/*.sv rtl/crypto/*.sv > build/ooc_port_$seed.txt 2>&1 &
+    bash flow/ooc.sh segmenter build/ooc/segmenter_s$seed 125 $seed rtl/mac/segmenter.sv rtl/mac/inet_checksum.sv > build/ooc_segmenter_$seed.txt 2>&1 &
 done
 wait
-for unit in aes ctx port; do
+for unit in aes ctx port segmenter; do
     for seed in 1 2 3; do
         echo "== $unit seed $seed"
         grep "Max frequency" build/ooc_${unit}_$seed.txt | tail -n 1 || status=1

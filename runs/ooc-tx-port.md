@@ -237,3 +237,66 @@ remains as it was before the fix: when a record commits at the end of a data
 descriptor and the host posts an ACK of that connection later, the type byte and
 tag of the record can reach the segmenter first, and a segment opening inside
 them then carries the old acknowledgment. No smoke case covers it.
+
+## 802.1Q tag and DSCP change
+
+The tag change adds to tx_port the tag fields of the run entry (23 bits more
+in the 4-entry segment queue), the BAD_VLAN check and the run-start
+configuration check in the sequencer, and the raw-frame TPID check in the PDU
+builder. Every run below used `flow/ooc.sh tx_port build/ooc/<dir> 125 <seed>
+rtl/port/*.sv rtl/crypto/*.sv` on 2026-12-22 with Yosys 0.69 and
+nextpnr-0.11.1, three seeds side by side. The first row repeats the release
+figures from the files of d52e5aa, whose RTL is that of 0ca342d, and gives
+them again to the hundredth.
+
+| Run | Commit | Change | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|---|---|
+| R | d52e5aa | release 1.0 | 123.12 | 130.14 | 127.19 | 12,067 | 6,740 | 260 |
+| T1 | 3a48f81 | tag fields, checks and TPID check | 135.94 | 114.61 | 120.63 | 12,220 | 6,794 | 266 |
+| T2 | 3a48f81 with the TPID part of 49b0990 in the working tree | TPID flags follow a registered beat pop | 121.79 | 123.84 | 114.05 | 12,118 | 6,795 | 266 |
+| T3 | 49b0990 | the builder's own copy of the drop flag | 121.34 | 129.22 | 129.67 | 12,153 | 6,796 | 266 |
+
+Every run used 22 DP16KD. The worst path of each seed:
+
+| Run | Seed | Path |
+|---|---|---|
+| R | 1 | 8.12 ns (6.62 routing), job queue write pointer into its block RAM address |
+| R | 2 | 7.68 ns (6.10 routing), drop flag into the clear of the builder's `this_abandoned` |
+| R | 3 | 7.86 ns (6.39 routing), packer `window_wait` into the pack queue's read pointer enable |
+| T1 | 2 | 8.73 ns (6.25 routing), builder state into the clear of `tpid_pending` |
+| T1 | 3 | 8.29 ns (5.79 routing), builder state into the clear of `tpid_pending` |
+| T2 | 3 | 8.77 ns (7.18 routing), drop flag through the job queue's valid and the stage valid into the clear of `skip_left` |
+| T3 | 1 | 8.24 ns (6.47 routing), the builder's drop flag into the clear of `this_abandoned` |
+| T3 | 2 | 7.74 ns (5.80 routing), builder state into the clear of the sequencer's `write_temp` |
+| T3 | 3 | 7.71 ns (5.95 routing), completion queue output into the clear of `descriptor_hold` |
+
+In T1 the builder cleared its TPID flags on the pop of a stage beat, and
+synthesis built their synchronous reset from the builder state, the output
+ready and the beat flags, so seeds 2 and 3 lost 15.5 and 6.6 MHz on that
+path. The flags now follow a registered copy of the pop one cycle later. The
+check needs them only on the second half of the second beat, and the first
+half of that beat always lies between, so the late update is never seen
+(T2). In T2 the worst paths went back to a path of the release, the shared
+drop flag routed across the port into the builder's job-load clears. The
+builder now has its own copy of the flag, a second register with the same
+input, so it can be placed near the builder (T3).
+
+T3 ends as follows on seed 1:
+
+```
+Info: 	          TRELLIS_FF:    6796/  83640     8%
+Info: 	        TRELLIS_COMB:   12153/  83640    14%
+ERROR: Max frequency for clock 'clk': 121.34 MHz (FAIL at 125.00 MHz)
+```
+
+Two seeds of three reach 125 MHz, as at the release. Seed 1 is 1.78 MHz
+below the release's seed 1, and its worst path is still a job-load clear of
+the builder, now from its own drop flag, because the unconstrained `drop`
+input lets the placer put that register anywhere. The job-load clears share
+one synchronous reset with the port's reset, and taking them out of it is
+the next step. The logic grew by 86 TRELLIS_COMB and 56 TRELLIS_FF, and the
+segment queue by 6 TRELLIS_RAMW.
+
+Not checked: only one worst path per seed was read, so the number of paths
+above 8 ns is not known, and the port was timed alone with its ports
+unconstrained. The full image was not placed and routed with the change.
