@@ -36,9 +36,10 @@ Module                 Contents
 ``crc.py``             CRC32C with access to the raw register, CRC-32
 ``checksum.py``        one's complement sum and Internet checksum
 ``case.py``            case file parser, seeded plaintext generator
-``context.py``         connection context, words 0 to 6 and port-owned fields
+``context.py``         connection context, words 0 to 6, port-owned fields and
+                       the configuration checks
 ``tls.py``             PDU header, default PSH, record nonce and sealing
-``frames.py``          Ethernet, IPv4 and TCP framing, padding and FCS
+``frames.py``          Ethernet, 802.1Q tag, IPv4 and TCP framing, padding and FCS
 ``port.py``            runs, record commits, segment cutting, abandon cut
 ``model.py``           case interpreter, descriptor checks, registers, events
 ``management.py``      MDIO and flash registers, the testbench PHYs and flash
@@ -57,6 +58,36 @@ offsets 0, 536 and 1,072 carry the old acknowledgment and those at 1,608 and
 2,144 the new one. The CONT adds 1,028 bytes (data and DDGST), which fill
 record 1 and leave 80 bytes for record 2, committed by the flush.
 ``model/tests/test_model_port.py`` contains this case.
+
+Tags and DSCP
+-------------
+
+Each run and each retransmit builds its frames from the words the connection
+holds when it is taken, so a retransmit carries the tag and TOS byte of the
+first transmission. With word 6 bit 23 set, TPID 0x8100 and word 4 bits 15:0
+go between the source MAC and the EtherType, and the IPv4 header moves to
+byte 18. The TOS byte is word 6 bits 31:26 shifted left by two, and the ECN
+bits of word 6 never reach the wire. A tagged frame is padded to 60 bytes
+like any other, so a one-byte tagged segment leaves as 59 bytes, one zero
+and the FCS. For example, a retransmit of byte 0 of a record on a connection
+with PCP 5, VID 10 and DSCP 46 (EF) gives this frame ahead of its FCS:
+
+.. code-block:: text
+
+   02000000b000 020000000a00 8100 a00a 0800
+   45b8 0029 0000 4000 4006 2615 0a000001 0a000002
+   1144 c351 000003e8 00001388 5018 03e8 94db 0000
+   17 00
+
+The IPv4 sum over the header words is 0xD9EA, so its checksum is 0x2615.
+``model/tests/test_model_tags.py`` holds these bytes, typed in, and checks
+both checksums from them with its own arithmetic.
+
+The configuration checks (BAD_CONFIG, then BAD_VLAN) run at OPEN after the
+ECC check, and again for every START, CONT and RETX after theirs. The
+specification asks for them at every run start, and the two are the same
+because the words can't change within a run. They only fail there after a
+write that raced the OPEN and landed after its read.
 
 Choices the documents leave open
 --------------------------------
@@ -98,8 +129,10 @@ Burst mismatch                      Records are still decided by the descriptors
                                     BURST_MISMATCH and the later ones of the run
                                     CONN_FAILED, all with C0 and C1 zero, and the
                                     connection fails when the run ends.
-ECC_ERROR                           START, CONT and RETX read all eleven words, every
-                                    other kind reads words 3 and 9. A double-bit error
+ECC_ERROR                           START, CONT and RETX read all eleven words, OPEN reads
+                                    words 3, 4, 6 and 9 (``OPEN_ECC_WORDS`` in
+                                    ``model.py``, the one place to change it), every
+                                    other kind words 3 and 9. A double-bit error
                                     stays until the word is written whole (words 0 to 6
                                     by configuration writes, 7 by ACK and OPEN, 8 and 9
                                     by commits, OPEN, CLOSE and RESUME, 10 by data
@@ -119,14 +152,27 @@ Abandoned flag                      A record completion shows the final outcome.
                                     past the cut.
 RAW frame from ``raw``              Broadcast destination, the port's PORT_MAC at the
                                     time of posting as source, EtherType 0x88B5.
+RAW_UNTAGGED                        Checked on the burst's bytes 12 and 13, after the
+                                    burst mismatch check, so a burst that disagrees
+                                    with its descriptor gets BURST_MISMATCH. A RAW
+                                    whose burst a drop refused is port down and gets
+                                    no code of its own.
+Tag fields without the tag bit      ``vid``, ``pcp`` and ``dei`` are written to word 4
+                                    whatever ``tag`` says, and a VID of 0xFFF then
+                                    fails nothing.
 Read after a parity event           No data expected. ``parity_error`` leaves the
                                     reset to the case's ``host_reset``, and
                                     ``parity_up`` applies a host reset right after
                                     the read.
 Write racing an OPEN or CLOSE       Predicted refused, and with ``--outcomes CAPTURE``
                                     taken from the capture's completion. An applied
-                                    write counts as landed before the OPEN, or after the
-                                    CLOSE. A write races a CLOSE until the next ``drain``.
+                                    write counts as landed after the OPEN's read unless
+                                    the OPEN's reported status needs it before, and
+                                    after the CLOSE. A write races a CLOSE until the
+                                    next ``drain``.
+Write after a refused OPEN          Not a race. It is predicted applied after the OPEN,
+                                    and the case fails when the value would have changed
+                                    the OPEN's status had it landed first.
 Descriptor behind a drop write      Completed with PORT_DOWN and sequence number zero,
                                     after the drop's window, with no other effect.
 Burst behind a drop write           Its descriptor runs without the data, so none of it
@@ -154,8 +200,9 @@ Line                                   Meaning
 ``W N``                                N is in host cycles, in hex
 ``E NAME FIELDS [burst P K]``          Fields in hex, in this order: ``tx_reset``,
                                        ``rx_reset``, ``port_drop``, ``link_down``,
-                                       ``link_up``, ``mdio_link_down`` and
-                                       ``mdio_link_up`` give P, ``rx_clock_stop`` gives P
+                                       ``link_up``, ``mdio_link_down``,
+                                       ``mdio_link_up``, ``phy_silent`` and
+                                       ``phy_answer`` give P, ``rx_clock_stop`` gives P
                                        and the stop time in us, ``ecc_inject`` gives
                                        connection, word, bit and second bit (ff for
                                        none). A trailing ``burst P K`` is the case's
@@ -235,7 +282,8 @@ Comparison
 of the verification document and matches each stream. It prints one line
 per stream that differs, naming the item, both line numbers and the first
 differing byte of a frame with its header field (for example ``byte 40 (TCP
-sequence number)``), or the first differing beat of a message. It exits
+sequence number)``, or ``byte 44`` in a tagged frame), or the first differing
+beat of a message. It exits
 with 0 on a match, 1 on any difference or ``F`` line, and 2 when a file is
 missing or holds a line it can't parse, including a message whose beat
 count disagrees with its header.
@@ -243,17 +291,16 @@ count disagrees with its header.
 What the model does not predict
 -------------------------------
 
-These parts are not modelled, and no generated case depends on them:
-ECC_COUNT (both counts depend on how often the scrubber and the ports read a
-word, so the model only counts failed descriptors as uncorrectable), the
+These parts are not modelled, and no generated case depends on them: the
 IRQ_CAUSE bits present after power-up, the MDIO and flash registers while a
-transfer is in progress and after ``mgmt_reset``, the IRQ_CAUSE parity bit
+transfer is in progress and right after ``mgmt_reset`` (apart from the flash
+start described below), the IRQ_CAUSE parity bit
 (the bus ignores reads until the reset that clears it, so the testbench
 checks ``hb_irq`` instead), receive FIFO overflow, frames cut short by an
 RGMII error (bit 17 of a received-frame header) and PORT_COUNT after a drop.
 A STATUS read assumes
-that every PHY in the testbench has link and a running receive clock unless
-an event removed them.
+that every PHY in the testbench has link, answers MDIO and has a running
+receive clock unless an event removed them, and that a poll has run since.
 
 The MDIO and flash registers are predicted as they stand once every frame
 and command has ended, from the same PHY registers and flash contents as the
@@ -264,6 +311,78 @@ last change, so a case reads BMSR only after waiting out a poll period. The
 flash controller's checks (invalid, then protected outside 0x400000 to
 0xFEFFFF) follow the interface's table, the flash's WIP is taken as clear,
 and FLASH_DATA reads return the data of the last read command.
+
+PHYs that stop answering
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``event phy_silent P`` makes PHY P stop answering MDIO, and ``event
+phy_answer P`` makes it answer again. We keep three parts of a port's link
+apart: the interrupt pin (``link_down``, ``link_up``), the BMSR link bit
+(``mdio_link_down``, ``mdio_link_up`` and both of the former) and whether the
+PHY answers. STATUS shows the link up only when all three are. Like
+``mdio_link_down``, ``phy_silent`` acts at once in the model, and the drop
+that follows three missed polls (159 to 548 us later) is a window. It counts
+one in the port's POLL_LOSSES field when the PHY's link bit was up, and it
+drops the port only when the link was up. ``phy_answer`` brings the link back
+when the pin and the link bit are up, and then sets the port's port-up bit
+in IRQ_CAUSE like ``mdio_link_up``. While a PHY is silent a host read of it
+gives MDIO_STATUS 0x2FFFF and a host write to it is lost.
+
+A management reset, or a PLL lock loss, during a silence sets every polled
+value up again, so the silent PHY's link rises and then falls after three
+more missed polls. The model counts that loss in POLL_LOSSES too, sets the
+port-up bit and opens a second drop window. POLL_LOSSES keeps its value
+through every reset but a lock loss, which clears it.
+
+Flash start in a management reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A FLASH_COMMAND or FLASH_DATA write on the case line right after ``event
+mgmt_reset`` (without ``first``) is taken as written before the host side has
+cleared the word count, which happens within 8 host cycles of the reset. A
+word written there is lost. A start carries the count of words queued before
+the reset, and the words are gone, so the controller never gets them. The
+model checks the command against the carried count as usual. A refused
+command with a count above zero also sets the aborted bit, a page program
+that passes its checks ends with only the aborted bit and programs nothing,
+and a command that needs no words runs. Any line in between, a ``wait`` for
+example, puts the write after the clear, where a page program finds a count
+of zero and is invalid. The testbench has to land the write inside the
+window for this to hold.
+
+ECC_COUNT and the scrubber
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECC_COUNT counts what the scrubber finds, so the model follows the
+scrubber's position rather than the ports' reads. It visits store index
+11 x connection + word, one visit every 682.67 ns (64 core cycles) while
+CONTROL bit 9 is set, 11,264 visits to a pass. The model can't time the
+case, so it keeps a lower and an upper bound on the visits made since the
+last store reset:
+
+* the lower bound grows only by ``wait`` lines while the store is idle, which
+  it is from a ``drain`` until the next descriptor, and 2 visits are taken
+  off it,
+* the upper bound grows by every ``wait`` and by 2 us for every other line,
+  has no limit once a descriptor or a ``drain`` behind one has been posted
+  with the scrubber enabled, and gets 2 visits added for every enable and
+  one more.
+
+Every injected error is kept with the bounds at its injection, until the
+word is written again (configuration write or port write-back) or injected
+once more. A single-bit error counts one in bits 31:0 at its first visit and
+is gone, and a double-bit error counts one in bits 63:32 at every visit. Two
+injections into one word combine by their flipped bits, so two single-bit
+errors make a double-bit one. When the bounds leave open whether a visit
+has happened, a read of the count fails the case with the word named, and so
+does a read of IRQ_CAUSE when the uncorrectable count is open. For example,
+a single-bit error in word 10 of connection 3 (visit 43) and an enable
+followed by ``wait 4000`` (32 us) gives at least 44 visits, so the read shows
+1, while ``wait 3500`` leaves 39 to 47 visits and the case fails.
+IRQ_CAUSE bit 1 is set when the uncorrectable count has grown since the
+host last cleared the bit. A store reset sets the counts to zero without
+setting it, and a core reset keeps a bit already set, because IRQ_CAUSE
+sits on the host side. The ports' ECC_ERROR checks count nothing.
 
 Test cases
 ----------
@@ -306,12 +425,29 @@ File                          Checks
 ``test_model_race.py``        writes racing an OPEN: both outcomes match, a
                               refused completion over a record under the new
                               key fails and so does the reverse, other statuses,
-                              missing completions and unplaceable writes fail
+                              missing completions and unplaceable writes fail.
+                              VID and MSS writes placed before and after the
+                              OPEN's read, OPEN statuses that neither order
+                              gives, a write applied after a refused one, writes
+                              behind an OPEN its own checks refused
+``test_model_tags.py``        a tagged one-byte segment typed in by hand with
+                              both checksums worked out, words 4 and 6 from the
+                              case keys, TOS without ECN, tag shift, priority
+                              tag, padding of 1 to 6 byte segments, retransmit
+                              headers, BAD_VLAN and its order, OPEN's ECC words,
+                              RAW limits and RAW_UNTAGGED, tagged received frames
 ``test_model_drop.py``        drops behind a flushed run: each outcome matches
                               only its own capture, a refused ACK changes
                               nothing, other RESUME statuses, missing
                               completions, an open connection whose data the
                               drop refused and ACKs refused without a drop fail
+``test_model_management.py``  silent PHYs: drop, POLL_LOSSES, link back, host
+                              access, management reset and lock loss; flash
+                              starts and words in a management reset's window
+``test_model_scrubber.py``    the specification's example, reads the bounds
+                              can't decide, passes, corrected errors once,
+                              rewrites, combined injections, resets and
+                              IRQ_CAUSE bit 1
 ``test_model_cases.py``       generated files current, every case runs, every
                               frame has a correct FCS, IPv4 and TCP checksum,
                               and the model's own output passes the comparison
