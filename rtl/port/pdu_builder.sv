@@ -236,158 +236,161 @@ module pdu_builder
     result_data.data_digest   = data_digest;
   end
 
+  // Only the state, the run flags and the CRC are reset, after everything else, so the
+  // reset stays out of the enables and clears of the registers each job loads. The drop
+  // flag into those clears was the worst path of the port out of context.
   always_ff @(posedge clk) begin
+    if (mismatch_clear) begin
+      run_abandoned <= 1'b0;
+      run_untagged  <= 1'b0;
+    end
+
+    if (beat_popped) begin
+      tpid_first_beat <= 1'b0;
+      if (!tpid_first_beat) tpid_pending <= 1'b0;
+    end
+
+    // The header runs through data_crc too, and leaves it at '1 for the data
+    if (merge_pending && merge_full && merge_last_header) begin
+      header_crc <= word_term ^ merge_term;
+      data_crc   <= '1;
+    end else if (merge_pending && merge_full)
+      data_crc <= word_term ^ merge_term;
+    else if (merge_pending)
+      data_crc <= byte_term ^ (merge_left == 2'd1 ? merge_term : 32'd0);
+
+    case (state)
+      B_IDLE: if (job_valid) begin
+        current        <= job;
+        header_index   <= '0;
+        half           <= 1'b0;
+        data_left      <= job.bytes;
+        data_short     <= job.bytes <= 16'd4;
+        zero_left      <= stream_length(job);
+        zero_first     <= 1'b0;
+        header_crc     <= '1;
+        this_mismatch  <= 1'b0;
+        this_untagged  <= 1'b0;
+        this_abandoned <= 1'b0;
+        tpid_pending    <= job.kind == JOB_RAW && job.bytes > 16'd1514;
+        tpid_first_beat <= 1'b1;
+        skip_left      <= '0;
+        tail_left      <= '0;
+        if (job.kind == JOB_START)                data_crc <= '1;
+        else if (job.kind == JOB_CONT && job.run_first) data_crc <= job.psh[127:96];
+        if (job.run_first) begin
+          run_abandoned <= 1'b0;
+          run_untagged  <= 1'b0;
+        end
+
+        if (job.kind == JOB_DISCARD) begin
+          after_discard <= B_IDLE;
+          state         <= B_DISCARD_HEADER;
+        end else if (run_abandoned && !job.run_first) begin
+          this_abandoned <= 1'b1;
+          after_discard  <= B_ZERO;
+          state          <= state_t'(job.bytes != 16'd0 ? B_DISCARD_HEADER : B_ZERO);
+        end else if (job.kind == JOB_RETX) begin
+          state <= B_WINDOW;
+        end else if (job.bytes != 16'd0) begin
+          state <= B_BURST;
+        end else begin
+          state <= B_HEADER;
+        end
+      end
+
+      B_WINDOW: if (window_valid) begin
+        data_left  <= 16'(window_bytes);
+        data_short <= window_bytes <= 15'd4;
+        zero_left  <= 16'(window_bytes);
+        skip_left <= {window_first_block, 1'b0};
+        tail_left <= window_tail_beats;
+        state     <= B_BURST;
+      end
+
+      B_BURST: if (stage_valid) begin
+        if (burst_matches) begin
+          discard_left  <= tail_left;
+          burst_rest    <= stage_data[47:36] - 12'd1;
+          after_discard <= B_RESULT;
+          if (current.kind == JOB_START)  state <= B_HEADER;
+          else if (skip_left != 12'd0)    state <= B_SKIP;
+          else if (data_left != 16'd0)    state <= B_DATA;
+          else if (tail_left != 12'd0)    state <= B_DISCARD;
+          else                            state <= B_RESULT;
+        end else begin
+          discard_left  <= stage_data[47:36];
+          run_abandoned <= 1'b1;
+          this_mismatch <= 1'b1;
+          zero_first    <= 1'b1;
+          after_discard <= B_ZERO;
+          state         <= B_DISCARD;
+        end
+      end
+
+      B_HEADER: if (fire) begin
+        header_index <= header_index + 3'd1;
+        if (header_index == 3'd6 || (header_index == 3'd5 && !current.header_digest))
+          state <= state_t'(data_left != 16'd0 ? B_DATA : current.data_digest ? B_DIGEST : B_RESULT);
+      end
+
+      B_SKIP: if (stage_valid) begin
+        skip_left <= skip_left - 12'd1;
+        if (skip_left == 12'd1)
+          state <= state_t'(data_left != 16'd0 ? B_DATA : tail_left != 12'd0 ? B_DISCARD : B_RESULT);
+      end
+
+      // The rest of the burst, the current beat included, is discarded by the count
+      // in its header, and zeros stand in for the frame's remaining bytes.
+      B_DATA: if (tpid_missing) begin
+        discard_left  <= burst_rest;
+        zero_left     <= data_left;
+        run_abandoned <= 1'b1;
+        run_untagged  <= 1'b1;
+        this_mismatch <= 1'b1;
+        this_untagged <= 1'b1;
+        zero_first    <= 1'b1;
+        after_discard <= B_ZERO;
+        state         <= B_DISCARD;
+      end else if (fire) begin
+        // A beat of four leaves data_left - 4, which is at most 4 when data_left is at
+        // most 8; a shorter beat leaves zero
+        data_left  <= data_short ? 16'd0 : data_left - 16'd4;
+        data_short <= data_left <= 16'd8;
+        half       <= !half && !data_short;
+        if (data_short)
+          state <= state_t'(current.data_digest ? B_DIGEST : tail_left != 12'd0 ? B_DISCARD : B_RESULT);
+      end
+
+      B_DIGEST: if (fire) state <= B_RESULT;
+
+      B_DISCARD_HEADER: if (stage_valid) begin
+        discard_left <= stage_data[47:36];
+        state        <= B_DISCARD;
+      end
+
+      B_DISCARD: if (discard_left == 12'd0) begin
+        state <= after_discard;
+      end else if (stage_valid) begin
+        discard_left <= discard_left - 12'd1;
+      end
+
+      B_ZERO: if (fire) begin
+        zero_first <= 1'b0;
+        zero_left  <= zero_left - 16'(out_count);
+        if (zero_left <= 16'd4) state <= B_RESULT;
+      end
+
+      B_RESULT: if (!result_full && !crc_busy) state <= B_IDLE;
+
+      default: state <= B_IDLE;
+    endcase
+
     if (rst) begin
       state         <= B_IDLE;
       run_abandoned <= 1'b0;
       run_untagged  <= 1'b0;
       data_crc      <= '1;
-    end else begin
-      if (mismatch_clear) begin
-        run_abandoned <= 1'b0;
-        run_untagged  <= 1'b0;
-      end
-
-      if (beat_popped) begin
-        tpid_first_beat <= 1'b0;
-        if (!tpid_first_beat) tpid_pending <= 1'b0;
-      end
-
-      // The header runs through data_crc too, and leaves it at '1 for the data
-      if (merge_pending && merge_full && merge_last_header) begin
-        header_crc <= word_term ^ merge_term;
-        data_crc   <= '1;
-      end else if (merge_pending && merge_full)
-        data_crc <= word_term ^ merge_term;
-      else if (merge_pending)
-        data_crc <= byte_term ^ (merge_left == 2'd1 ? merge_term : 32'd0);
-
-      case (state)
-        B_IDLE: if (job_valid) begin
-          current        <= job;
-          header_index   <= '0;
-          half           <= 1'b0;
-          data_left      <= job.bytes;
-          data_short     <= job.bytes <= 16'd4;
-          zero_left      <= stream_length(job);
-          zero_first     <= 1'b0;
-          header_crc     <= '1;
-          this_mismatch  <= 1'b0;
-          this_untagged  <= 1'b0;
-          this_abandoned <= 1'b0;
-          tpid_pending    <= job.kind == JOB_RAW && job.bytes > 16'd1514;
-          tpid_first_beat <= 1'b1;
-          skip_left      <= '0;
-          tail_left      <= '0;
-          if (job.kind == JOB_START)                data_crc <= '1;
-          else if (job.kind == JOB_CONT && job.run_first) data_crc <= job.psh[127:96];
-          if (job.run_first) begin
-            run_abandoned <= 1'b0;
-            run_untagged  <= 1'b0;
-          end
-
-          if (job.kind == JOB_DISCARD) begin
-            after_discard <= B_IDLE;
-            state         <= B_DISCARD_HEADER;
-          end else if (run_abandoned && !job.run_first) begin
-            this_abandoned <= 1'b1;
-            after_discard  <= B_ZERO;
-            state          <= state_t'(job.bytes != 16'd0 ? B_DISCARD_HEADER : B_ZERO);
-          end else if (job.kind == JOB_RETX) begin
-            state <= B_WINDOW;
-          end else if (job.bytes != 16'd0) begin
-            state <= B_BURST;
-          end else begin
-            state <= B_HEADER;
-          end
-        end
-
-        B_WINDOW: if (window_valid) begin
-          data_left  <= 16'(window_bytes);
-          data_short <= window_bytes <= 15'd4;
-          zero_left  <= 16'(window_bytes);
-          skip_left <= {window_first_block, 1'b0};
-          tail_left <= window_tail_beats;
-          state     <= B_BURST;
-        end
-
-        B_BURST: if (stage_valid) begin
-          if (burst_matches) begin
-            discard_left  <= tail_left;
-            burst_rest    <= stage_data[47:36] - 12'd1;
-            after_discard <= B_RESULT;
-            if (current.kind == JOB_START)  state <= B_HEADER;
-            else if (skip_left != 12'd0)    state <= B_SKIP;
-            else if (data_left != 16'd0)    state <= B_DATA;
-            else if (tail_left != 12'd0)    state <= B_DISCARD;
-            else                            state <= B_RESULT;
-          end else begin
-            discard_left  <= stage_data[47:36];
-            run_abandoned <= 1'b1;
-            this_mismatch <= 1'b1;
-            zero_first    <= 1'b1;
-            after_discard <= B_ZERO;
-            state         <= B_DISCARD;
-          end
-        end
-
-        B_HEADER: if (fire) begin
-          header_index <= header_index + 3'd1;
-          if (header_index == 3'd6 || (header_index == 3'd5 && !current.header_digest))
-            state <= state_t'(data_left != 16'd0 ? B_DATA : current.data_digest ? B_DIGEST : B_RESULT);
-        end
-
-        B_SKIP: if (stage_valid) begin
-          skip_left <= skip_left - 12'd1;
-          if (skip_left == 12'd1)
-            state <= state_t'(data_left != 16'd0 ? B_DATA : tail_left != 12'd0 ? B_DISCARD : B_RESULT);
-        end
-
-        // The rest of the burst, the current beat included, is discarded by the count
-        // in its header, and zeros stand in for the frame's remaining bytes.
-        B_DATA: if (tpid_missing) begin
-          discard_left  <= burst_rest;
-          zero_left     <= data_left;
-          run_abandoned <= 1'b1;
-          run_untagged  <= 1'b1;
-          this_mismatch <= 1'b1;
-          this_untagged <= 1'b1;
-          zero_first    <= 1'b1;
-          after_discard <= B_ZERO;
-          state         <= B_DISCARD;
-        end else if (fire) begin
-          // A beat of four leaves data_left - 4, which is at most 4 when data_left is at
-          // most 8; a shorter beat leaves zero
-          data_left  <= data_short ? 16'd0 : data_left - 16'd4;
-          data_short <= data_left <= 16'd8;
-          half       <= !half && !data_short;
-          if (data_short)
-            state <= state_t'(current.data_digest ? B_DIGEST : tail_left != 12'd0 ? B_DISCARD : B_RESULT);
-        end
-
-        B_DIGEST: if (fire) state <= B_RESULT;
-
-        B_DISCARD_HEADER: if (stage_valid) begin
-          discard_left <= stage_data[47:36];
-          state        <= B_DISCARD;
-        end
-
-        B_DISCARD: if (discard_left == 12'd0) begin
-          state <= after_discard;
-        end else if (stage_valid) begin
-          discard_left <= discard_left - 12'd1;
-        end
-
-        B_ZERO: if (fire) begin
-          zero_first <= 1'b0;
-          zero_left  <= zero_left - 16'(out_count);
-          if (zero_left <= 16'd4) state <= B_RESULT;
-        end
-
-        B_RESULT: if (!result_full && !crc_busy) state <= B_IDLE;
-
-        default: state <= B_IDLE;
-      endcase
     end
   end
 endmodule
