@@ -255,6 +255,7 @@ them again to the hundredth.
 | T1 | 3a48f81 | tag fields, checks and TPID check | 135.94 | 114.61 | 120.63 | 12,220 | 6,794 | 266 |
 | T2 | 3a48f81 with the TPID part of 49b0990 in the working tree | TPID flags follow a registered beat pop | 121.79 | 123.84 | 114.05 | 12,118 | 6,795 | 266 |
 | T3 | 49b0990 | the builder's own copy of the drop flag | 121.34 | 129.22 | 129.67 | 12,153 | 6,796 | 266 |
+| T4 | 53a6846 | the builder's per-job registers out of the reset | 131.53 | 127.11 | 126.36 | 12,162 | 6,796 | 266 |
 
 Every run used 22 DP16KD. The worst path of each seed:
 
@@ -269,6 +270,9 @@ Every run used 22 DP16KD. The worst path of each seed:
 | T3 | 1 | 8.24 ns (6.47 routing), the builder's drop flag into the clear of `this_abandoned` |
 | T3 | 2 | 7.74 ns (5.80 routing), builder state into the clear of the sequencer's `write_temp` |
 | T3 | 3 | 7.71 ns (5.95 routing), completion queue output into the clear of `descriptor_hold` |
+| T4 | 1 | 7.60 ns (5.83 routing), builder state into `data_crc` |
+| T4 | 2 | 7.87 ns (6.21 routing), builder state into the enable of the sequencer state |
+| T4 | 3 | 7.91 ns (5.92 routing), the sequencer's stream length into its registered check flags |
 
 In T1 the builder cleared its TPID flags on the pop of a stage beat, and
 synthesis built their synchronous reset from the builder state, the output
@@ -281,21 +285,28 @@ drop flag routed across the port into the builder's job-load clears. The
 builder now has its own copy of the flag, a second register with the same
 input, so it can be placed near the builder (T3).
 
-T3 ends as follows on seed 1:
+On seed 1 of T3 the worst path was still a job-load clear of the builder,
+now from its own drop flag, because the unconstrained `drop` input lets the
+placer put that register anywhere. The builder's reset covered its whole
+state machine, so every register that a job loads had the reset in its
+enable and in its synchronous clear. Only the state, the run flags and the
+data CRC need it. They now take the reset after the rest of the block, and
+the per-job registers are loaded afresh by the next job, so what they do
+during a reset does not matter (T4). T4 ends as follows on seed 3, its
+lowest:
 
 ```
 Info: 	          TRELLIS_FF:    6796/  83640     8%
-Info: 	        TRELLIS_COMB:   12153/  83640    14%
-ERROR: Max frequency for clock 'clk': 121.34 MHz (FAIL at 125.00 MHz)
+Info: 	        TRELLIS_COMB:   12162/  83640    14%
+Info: Max frequency for clock 'clk': 126.36 MHz (PASS at 125.00 MHz)
 ```
 
-Two seeds of three reach 125 MHz, as at the release. Seed 1 is 1.78 MHz
-below the release's seed 1, and its worst path is still a job-load clear of
-the builder, now from its own drop flag, because the unconstrained `drop`
-input lets the placer put that register anywhere. The job-load clears share
-one synchronous reset with the port's reset, and taking them out of it is
-the next step. The logic grew by 86 TRELLIS_COMB and 56 TRELLIS_FF, and the
-segment queue by 6 TRELLIS_RAMW.
+Every seed of T4 reaches 125 MHz, one more than at the release, and the
+worst paths are back in the release's logic. The logic grew by 95
+TRELLIS_COMB and 56 TRELLIS_FF, and the segment queue by 6 TRELLIS_RAMW.
+The smoke set passes on 53a6846 (83 of 84, `smoke_handshake_frames` fails as
+listed), and so do the 14 tagged cases `tag_*`, which were run from their
+own branch with the model of the tag change merged.
 
 Not checked: only one worst path per seed was read, so the number of paths
 above 8 ns is not known, and the port was timed alone with its ports
