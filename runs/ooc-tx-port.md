@@ -308,6 +308,12 @@ The smoke set passes on 53a6846 (83 of 84, `smoke_handshake_frames` fails as
 listed), and so do the 14 tagged cases `tag_*`, which were run from their
 own branch with the model of the tag change merged.
 
+The whole image, synthesized with `make synth pack`, grew from 71,977 to
+72,937 TRELLIS_COMB (86 to 87 %), from 44,845 to 45,297 TRELLIS_FF and from
+1,386 to 1,410 TRELLIS_RAMW, with 196 DP16KD in both (d52e5aa against
+525b774, whose RTL is that of 53a6846). That is 240 TRELLIS_COMB a port,
+more than the 95 of tx_port alone, and we did not find where the rest lies.
+
 Not checked: only one worst path per seed was read, so the number of paths
 above 8 ns is not known, and the port was timed alone with its ports
 unconstrained. The full image was not placed and routed with the change.
