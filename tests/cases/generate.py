@@ -12,6 +12,7 @@ from nicmodel.crc import crc32c_update  # noqa: E402
 
 SMOKE, FULL = "smoke", "full"
 CASES = []
+TAG_KEYS = ("tag", "vid", "pcp", "dei", "dscp", "ecn")
 
 
 class Case:
@@ -29,12 +30,19 @@ class Case:
         for port in numbers or range(4):
             self.add(f"port {port} mac=02004e4943{port:02x}")
 
-    def conn(self, number, port, mss=1460, maxrec=16384, hdgst=1, ddgst=1, generation=0):
+    def conn(self, number, port, mss=1460, maxrec=16384, hdgst=1, ddgst=1, generation=0,
+             flow=None, **tag):
+        """flow gives another connection's addresses and ports, tag the 802.1Q and DSCP keys."""
         key = bytes((7 * number + 13 * i + 101 * generation) & 0xFF for i in range(16)).hex()
         iv = bytes((number + 31 * i) & 0xFF for i in range(12)).hex()
-        self.add(f"conn {number} port={port} key={key} iv={iv} dmac=02ab0000{number:04x} "
-                 f"sip=10.{port}.0.254 dip=10.{port}.{number >> 8}.{number & 0xFF} sport=4420 "
-                 f"dport={40000 + number} mss={mss} maxrec={maxrec} hdgst={hdgst} ddgst={ddgst}")
+        peer, peer_port = (number, port) if flow is None else flow
+        tag_keys = "".join(f" {name}={tag.pop(name)}" for name in TAG_KEYS if name in tag)
+        if tag:
+            raise ValueError(f"unknown conn keys {sorted(tag)}")
+        self.add(f"conn {number} port={port} key={key} iv={iv} dmac=02ab0000{peer:04x} "
+                 f"sip=10.{peer_port}.0.254 dip=10.{peer_port}.{peer >> 8}.{peer & 0xFF} sport=4420 "
+                 f"dport={40000 + peer} mss={mss} maxrec={maxrec} hdgst={hdgst} ddgst={ddgst}"
+                 + tag_keys)
 
     def open(self, number, seq=0, snd=None, ack=1000, win=65535):
         snd = 0x10000000 * (number % 16) + 1 if snd is None else snd
@@ -1045,6 +1053,346 @@ for round_number in range(4):
 case.add("drain")
 
 
+# 802.1Q tags and DSCP
+
+def mac_word(peer, vid=0, pcp=0, dei=0):
+    """Word 4 of a connection whose addresses Case.conn took from connection peer."""
+    return f"{(0x02AB00000000 | peer) << 16 | pcp << 13 | dei << 12 | vid:016x}"
+
+
+def ports_word(peer, tag=0, dscp=0, ecn=0):
+    return f"{4420 << 48 | (40000 + peer) << 32 | dscp << 26 | ecn << 24 | tag << 23:016x}"
+
+
+def limits_word(number, port, mss, maxrec, hdgst=1, ddgst=1):
+    iv_tail = int.from_bytes(bytes((number + 31 * i) & 0xFF for i in range(8, 12)), "big")
+    return f"{iv_tail << 32 | port << 30 | hdgst << 29 | ddgst << 28 | maxrec << 13 | mss:016x}"
+
+
+case = Case("tag_mixed_port", SMOKE,
+            "tagged and untagged connections with VIDs 1, 100 and 4,094, PCPs 0, 5 and 7 and DEI "
+            "mixed on port 0, one with a TCI written but no tag bit, a PDU continued across the "
+            "others' runs, and port 1 with VID 100 again beside an untagged connection")
+case.ports(0, 1)
+MIXED = ((1, 0, {}), (2, 0, dict(tag=1, vid=1)), (3, 0, dict(tag=1, vid=100, pcp=5, dei=1)),
+         (4, 0, dict(tag=1, vid=4094, pcp=7)), (5, 0, dict(tag=0, vid=200, pcp=3)),
+         (9, 1, dict(tag=1, vid=100, pcp=2)), (10, 1, {}))
+for number, port, tag in MIXED:
+    case.conn(number, port, mss=300 + 20 * number, maxrec=700, **tag)
+    case.open(number)
+case.add("start 2 type=7 datal=2400 bytes=800 flush")
+for number in (1, 3, 9):
+    case.read(number, 500, chunk=300)
+case.add("cont 2 bytes=800 flush")
+for number in (4, 5, 10):
+    case.read(number, 600, chunk=400)
+case.add("cont 2 bytes=800")
+case.response(2)
+for round_number in range(2):
+    for number, _, _ in MIXED:
+        case.read(number, 300 + 200 * round_number + 10 * number, chunk=400)
+case.add("drain")
+
+case = Case("tag_same_tuple_vlans", SMOKE,
+            "connections on VID 10, VID 20 and untagged on port 0 with one 4-tuple, destination "
+            "MAC, snd_nxt and TLS sequence, runs interleaved and one PDU continued across the "
+            "others, a retransmit of one of them, and the same 4-tuple on VID 10 of port 1")
+case.ports(0, 1)
+SAME_TUPLE = ((1, 0, dict(tag=1, vid=10)), (2, 0, dict(tag=1, vid=20)), (3, 0, {}),
+              (4, 1, dict(tag=1, vid=10)))
+for number, port, tag in SAME_TUPLE:
+    case.conn(number, port, mss=400, maxrec=1000, flow=(1, 0), **tag)
+    case.open(number, snd=7000, ack=500)
+case.add("start 1 type=7 datal=3000 bytes=1000 flush",
+         "start 2 type=7 datal=1000 bytes=1000 flush",
+         "start 4 type=7 datal=1000 bytes=1000 flush",
+         "start 3 type=7 datal=1000 bytes=1000 flush",
+         "cont 1 bytes=1000 flush",
+         "retx 2 seq=0 first=200 end=900")
+case.response(3)
+case.add("cont 1 bytes=1000")
+for number in (1, 2, 4, 3):
+    case.response(number)
+for number in (2, 1, 3, 4):
+    case.read(number, 700)
+case.add("drain")
+
+case = Case("tag_priority", SMOKE,
+            "priority-tagged connections (tag present, VID 0) with PCP 6 and with a TCI of zero, "
+            "beside an untagged one on port 2, with a retransmit of each tagged one")
+case.ports(2)
+case.conn(1, 2, mss=500, maxrec=900, tag=1, vid=0, pcp=6)
+case.conn(2, 2, mss=500, maxrec=900, tag=1, vid=0)
+case.conn(3, 2, mss=500, maxrec=900)
+for number in (1, 2, 3):
+    case.open(number)
+for number in (1, 3, 2):
+    case.read(number, 1200, chunk=700)
+case.add("retx 1 seq=0 first=100 end=700",
+         "retx 2 seq=1")
+case.add("drain")
+
+case = Case("tag_dscp", SMOKE,
+            "DSCP 0, 46 and 63 on tagged and untagged connections of port 3, in first "
+            "transmissions and retransmits")
+case.ports(3)
+DSCP = ((1, dict(tag=1, vid=5, dscp=0)), (2, dict(dscp=46)), (3, dict(tag=1, vid=6, pcp=5, dscp=46)),
+        (4, dict(dscp=63)), (5, dict(tag=1, vid=7, pcp=7, dei=1, dscp=63)))
+for number, tag in DSCP:
+    case.conn(number, 3, mss=500, maxrec=600, **tag)
+    case.open(number)
+for number, _ in DSCP:
+    case.read(number, 700)
+for number, _ in DSCP:
+    case.add(f"retx {number} seq=0 first={20 * number} end={400 + 20 * number}")
+case.add("drain")
+
+case = Case("tag_ecn_ignored", SMOKE,
+            "ECN field written as 1, 2 and 3 beside DSCP 0, 46 and 63, tagged and untagged: "
+            "every segment and retransmit leaves Not-ECT, with a TOS byte of DSCP << 2")
+case.ports(1)
+ECN = ((1, dict(dscp=0, ecn=1)), (2, dict(tag=1, vid=9, dscp=46, ecn=2)),
+       (3, dict(tag=1, vid=10, pcp=3, dscp=63, ecn=3)), (4, dict(dscp=0, ecn=3)),
+       (5, dict(dscp=63, ecn=2)))
+for number, tag in ECN:
+    case.conn(number, 1, mss=500, maxrec=600, **tag)
+    case.open(number)
+for number, _ in ECN:
+    case.read(number, 700)
+for number, _ in ECN:
+    case.add(f"retx {number} seq=1")
+case.add("drain")
+
+case = Case("tag_retransmit", SMOKE,
+            "retransmits of tagged connections with DSCP on two ports: a record's first byte, "
+            "mid-record, the last ciphertext bytes into the tag, the tag alone, a whole record "
+            "after an ACK, and a whole record behind another connection's run")
+case.ports(0, 1)
+case.conn(1, 0, mss=300, maxrec=1000, tag=1, vid=300, pcp=4, dscp=26)
+case.conn(2, 1, mss=300, maxrec=1000, tag=1, vid=301, pcp=1, dscp=10)
+case.open(1)
+case.open(2)
+case.read(1, 1800)
+case.read(2, 600)
+# record 0 of connection 1 holds 1,000 content bytes, 1,022 on the wire, tag at 1,006
+case.add("retx 1 seq=0 first=0 end=1",
+         "retx 1 seq=0 first=400 end=900",
+         "retx 1 seq=0 first=990 end=1010",
+         "retx 1 seq=0 first=1006 end=1022",
+         "ack 1 ack=9000 win=100",
+         "retx 1 seq=1",
+         "retx 2 seq=0 first=300 end=682",
+         "start 2 type=7 datal=300 bytes=300 flush",
+         "retx 1 seq=0",
+         "drain")
+
+case = Case("tag_short_segments", SMOKE,
+            "tagged segments of 1 to 6 payload bytes (MSS 1 to 6), padded to 60 bytes only "
+            "when shorter, untagged ones of 1 and 6 bytes beside them, and tagged and untagged "
+            "retransmit ranges of 1 to 6 bytes in the header, the ciphertext and the tag")
+case.ports(0, 1)
+for mss in range(1, 7):
+    case.conn(mss, (mss - 1) % 2, mss=mss, maxrec=100, tag=1, vid=600 + mss, pcp=mss)
+case.conn(7, 0, mss=1, maxrec=100)
+case.conn(8, 1, mss=6, maxrec=100)
+case.conn(9, 0, tag=1, vid=700, dscp=18)
+case.conn(10, 1)
+for number in range(1, 11):
+    case.open(number)
+# a CapsuleResp with its header digest is a record of 28 content bytes, 50 on the wire
+for number in range(1, 9):
+    case.response(number)
+case.read(9, 100)
+case.read(10, 100)
+# 160 content bytes: ciphertext at wire bytes 5 to 165, tag at 166 to 181
+for first, end in ((0, 1), (4, 6), (80, 83), (162, 166), (164, 169), (176, 182)):
+    for number in (9, 10):
+        case.add(f"retx {number} seq=0 first={first} end={end}")
+case.add("drain")
+
+case = Case("tag_raw_frames", SMOKE,
+            "a tagged raw frame of 1,518 bytes and untagged ones up to 1,514 sent, untagged ones "
+            "of 1,515 and 1,518 bytes and a 1,518-byte one with TPID 0x88A8 refused with "
+            "RAW_UNTAGGED, a tagged one of 1,519 refused with BAD_LENGTH and an untagged one of "
+            "1,518 with a short burst refused with BURST_MISMATCH, each failing only its own "
+            "connection while two connections of port 0 and one of port 1 run on")
+case.ports(0, 1)
+case.conn(1, 0, tag=1, vid=11)
+case.conn(2, 0, mss=700, maxrec=1200, tag=1, vid=12, pcp=2)
+case.conn(3, 0, mss=700, maxrec=1200)
+case.conn(4, 1, mss=700, maxrec=1200, tag=1, vid=12)
+for number in range(1, 5):
+    case.open(number)
+case.add("raw 1 bytes=1518 tci=200b", "raw 1 bytes=1514", "raw 1 bytes=18 tci=e00b",
+         "raw 1 bytes=1515 tci=000b")
+case.read(2, 1000)
+case.add("raw 1 bytes=1518")                          # RAW_UNTAGGED, fails 1
+case.read(3, 1000)
+case.read(4, 1000)
+case.add("raw 1 bytes=100",                            # CONN_FAILED
+         "close 1")
+for step, refused in enumerate(("raw 1 bytes=1515",                     # RAW_UNTAGGED
+                                "raw 1 bytes=1518 tci=200b tpid=88a8",  # RAW_UNTAGGED
+                                "raw 1 bytes=1519 tci=200b",            # BAD_LENGTH
+                                "raw 1 bytes=1518 burst=1500")):        # BURST_MISMATCH
+    case.open(1, seq=step + 1)
+    case.add(refused)
+    case.read(2 + step % 2, 400)
+    case.add("close 1")
+case.open(1, seq=10)
+case.add("raw 1 bytes=1518 tci=4fff")
+case.read(2, 500)
+case.read(3, 500)
+case.read(4, 500)
+case.add("drain")
+
+case = Case("tag_rx_full_size", SMOKE,
+            "tagged received frames of 1,522 bytes on every port, one with a bad FCS, tagged "
+            "frames of 64 bytes with VID 0 and VID 0xFFF and untagged ones of 1,518 bytes, between "
+            "tagged transmit reads, all passed to the host unchanged")
+case.ports()
+for port in range(4):
+    case.conn(20 + port, port, mss=1000, tag=1, vid=800 + port, pcp=port)
+    case.open(20 + port)
+for port in range(4):
+    case.add(f"rx {port} bytes=1522 tci={(port << 13) | (800 + port):04x}")
+    case.read(20 + port, 1500)
+    case.add(f"rx {port} bytes=64 tci={'0fff' if port % 2 else '6000'}",
+             f"rx {port} bytes=1518",
+             f"rx {port} bytes=1522 tci=e{port:03x}" + (" badfcs" if port == 2 else ""))
+case.add("wait 200")
+for port in range(4):
+    case.read(20 + port, 700)
+case.add("drain")
+
+case = Case("tag_bad_vlan", SMOKE,
+            "OPEN with the tag present and VID 0xFFF refused with BAD_VLAN and the connection "
+            "left closed, one with MSS 0 too refused with BAD_CONFIG, VID 0xFFF without the tag "
+            "bit opened untagged, VID 4,094 opened, then each refused one rewritten and reopened")
+case.ports(0)
+case.conn(1, 0, mss=500, tag=1, vid=4095, pcp=3)
+case.conn(2, 0, mss=0, tag=1, vid=4095)
+case.conn(3, 0, mss=500, tag=0, vid=4095, pcp=7)
+case.conn(4, 0, mss=500, tag=1, vid=4094)
+case.open(1)                                          # BAD_VLAN
+case.add("start 1 type=7 datal=100 bytes=100 flush deliver=0")  # NOT_OPEN
+case.open(2)                                          # BAD_CONFIG
+case.open(3)
+case.open(4)
+case.read(3, 600)
+case.read(4, 600)
+case.add("drain",
+         f"cfg 1 word=4 data={mac_word(1, vid=5, pcp=3)}",
+         f"cfg 2 word=3 data={limits_word(2, 0, mss=500, maxrec=16384)}")
+case.open(1)
+case.open(2)                                          # BAD_VLAN
+case.read(1, 600)
+case.add("start 2 type=7 datal=100 bytes=100 flush deliver=0",  # NOT_OPEN
+         "drain",
+         f"cfg 2 word=6 data={ports_word(2, tag=0)}")
+case.open(2)
+case.read(2, 600)
+case.read(4, 300)
+case.add("drain")
+
+
+def write_racing_open(case, number, word, good, bad, offsets):
+    """Each round writes the good value after a drain, then the bad one a given number of
+    host cycles after the OPEN is sent, and a PDU that can't arrive whole before CLOSE."""
+    for offset in offsets:
+        case.add("drain", f"cfg {number} word={word} data={good}")
+        racing = f"cfg {number} word={word} data={bad}"
+        if offset < 0:
+            case.add(racing, f"wait {-offset}")
+            case.open(number, seq=offset + 10)
+        else:
+            case.open(number, seq=offset + 10)
+            if offset:
+                case.add(f"wait {offset}")
+            case.add(racing)
+        # The case can't tell which of the three outcomes it gets, so the PDU is left open and
+        # its partial record, sent only when the write was refused, never delivers it whole.
+        case.add(f"start {number} type=7 datal=200 bytes=100 deliver=0", f"close {number}")
+    case.add("drain")
+
+
+case = Case("tag_vlan_write_racing_open", SMOKE,
+            "word 4 with VID 0xFFF written from 3 host cycles before to 100 after the OPEN of a "
+            "tagged connection is sent, one cycle apart: applied before the OPEN's read it fails "
+            "the OPEN with BAD_VLAN, applied after it the run's start check fails the run with "
+            "BAD_VLAN, refused it leaves the old VID on the wire")
+case.ports(0)
+case.conn(5, 0, mss=300, maxrec=300, tag=1, vid=77, pcp=2, dscp=12)
+write_racing_open(case, 5, 4, mac_word(5, vid=77, pcp=2), mac_word(5, vid=0xFFF, pcp=2),
+                  range(-3, 101))
+
+case = Case("tag_mss_write_racing_open", SMOKE,
+            "word 3 with MSS 0 written from 3 host cycles before to 100 after the OPEN of a "
+            "tagged connection is sent, one cycle apart: applied before the OPEN's read it fails "
+            "the OPEN with BAD_CONFIG, applied after it the run's start check fails the run with "
+            "BAD_CONFIG, refused it leaves MSS 300 on the wire")
+case.ports(0)
+case.conn(6, 0, mss=300, maxrec=300, tag=1, vid=78, dscp=20)
+write_racing_open(case, 6, 3, limits_word(6, 0, mss=300, maxrec=300),
+                  limits_word(6, 0, mss=0, maxrec=300), range(-3, 101))
+
+case = Case("tag_reconfigure", SMOKE,
+            "a tagged connection with DSCP closed, rewritten with another VID, PCP, DEI and DSCP "
+            "and reopened, then rewritten untagged with DSCP 0 and reopened: each generation's "
+            "frames and retransmits carry its own tag and TOS byte, retransmits of the older "
+            "generations are refused with STALE_GENERATION, and a neighbour keeps its tag")
+case.ports(1)
+case.conn(3, 1, mss=400, maxrec=800, tag=1, vid=10, pcp=1, dscp=8)
+case.conn(4, 1, mss=400, maxrec=800, tag=1, vid=10, pcp=1, dscp=8)
+case.open(3)
+case.open(4)
+case.read(3, 1000)
+case.read(4, 500)
+case.add("retx 3 seq=0 first=100 end=500", "drain", "close 3", "drain",
+         f"cfg 3 word=4 data={mac_word(3, vid=20, pcp=6, dei=1)}",
+         f"cfg 3 word=6 data={ports_word(3, tag=1, dscp=40)}")
+case.open(3, seq=10, snd=90000)
+case.read(3, 1000)
+case.read(4, 500)
+case.add("retx 3 seq=10 first=0 end=600",
+         "retx 3 seq=1",                               # STALE_GENERATION, fails 3
+         "drain", "close 3", "drain",
+         f"cfg 3 word=4 data={mac_word(3)}",
+         f"cfg 3 word=6 data={ports_word(3)}")
+case.open(3, seq=20, snd=190000)
+case.read(3, 1000)
+case.add("retx 3 seq=20 first=200 end=300",
+         "retx 3 seq=11",                              # STALE_GENERATION
+         "close 3")
+case.read(4, 500)
+case.add("drain")
+
+case = Case("tag_drop_resume", SMOKE,
+            "port 0 dropped by register with a record of a tagged connection half sent, then "
+            "RESUME, RETX of the cut records and the rest of the PDU under the same tag and TOS "
+            "byte, while a tagged connection of port 1 with another VID runs throughout")
+case.ports()
+case.conn(1, 0, mss=536, maxrec=1038, tag=1, vid=42, pcp=3, dscp=34)
+case.conn(2, 1, mss=700, tag=1, vid=43, pcp=5, dscp=46)
+case.open(1)
+case.open(2)
+case.read(2, 1000)
+# 24 + 4 + 2,048 is two records of 1,038, so the tail of record 1 waits for the run to go on
+case.add("drain", "wait 3000",
+         "start 1 type=7 datal=4096 bytes=2048 seed=77", "wait 3000")
+case.read(2, 1500, flush=False)
+case.add("reg 4 data=0000000000000001")
+case.response(2)
+case.add("port 0 mac=02004e494300",
+         "ack 1 ack=5 win=5",                          # PORT_DOWN
+         f"resume 1 crc={crc_after((77, 2048))} left=2048",
+         "retx 1 seq=0",
+         "retx 1 seq=1",
+         "cont 1 bytes=2048 flush")
+case.read(2, 700)
+case.add("drain")
+
+
 # full size
 
 # management: MDIO, flash and reboot
@@ -1541,68 +1889,88 @@ flash.done()
 
 drain_timeout(Case("full_drain_timeout", FULL, DRAIN_PURPOSE.format(21)), 21)
 
-case = Case("full_4k_reads", FULL,
-            "4 KB reads at line rate on all four ports, two connections each, MTU 1,500")
-case.ports()
-case.add("tb timeout_us=4000")
-for port in range(4):
-    for slot in range(2):
-        case.conn(4 * port + slot + 1, port)
-        case.open(4 * port + slot + 1)
-for round_number in range(40):
-    for port in range(4):
-        case.read(4 * port + round_number % 2 + 1, 4096)
-case.add("drain")
+def line_rate_tag(number, port, tagged):
+    """Tag and DSCP of a line-rate connection, none for the release-1.0 cases."""
+    if not tagged:
+        return {}
+    return dict(tag=1, vid=100 * (port + 1) + number, pcp=(number + port) % 8, dscp=(10 + 8 * number) % 64)
 
-case = Case("full_128k_continuations", FULL,
-            "128 KB reads as one PDU in 32 descriptors on all four ports")
-case.ports()
-case.add("tb timeout_us=10000")
-for port in range(4):
-    case.conn(port + 1, port)
-    case.open(port + 1)
-# Descriptors of the four ports alternate, because the host model sends its control stream
-# in order and one port's credit wait would otherwise hold the other three back.
-for round_number in range(4):
-    for chunk in range(32):
+
+def line_rate_conns(case, numbers, tagged):
+    for number, port in numbers:
+        case.conn(number, port, **line_rate_tag(number, port, tagged))
+        case.open(number)
+
+
+# The tagged cases watch the gaps on every port from when the wire has long been busy until
+# a few reads before the end, and fail on any gap above the minimum. A window that opened
+# before a port's first frame would count the wait for it as a gap.
+def rate_window(case, tagged, position, start, stop):
+    if tagged and position == start:
+        case.add(*[f"event rate_watch {port}" for port in range(4)])
+    if tagged and position == stop:
+        case.add("event rate_check")
+
+
+def reads_4k(case, tagged=False):
+    case.ports()
+    case.add("tb timeout_us=4000")
+    line_rate_conns(case, [(4 * port + slot + 1, port) for port in range(4) for slot in range(2)],
+                    tagged)
+    for round_number in range(40):
+        rate_window(case, tagged, round_number, 4, 37)
         for port in range(4):
-            case.add(f"start {port + 1} type=7 datal=131072 bytes=4096" if chunk == 0
-                     else f"cont {port + 1} bytes=4096")
-    for port in range(4):
-        case.response(port + 1)
-case.add("drain")
+            case.read(4 * port + round_number % 2 + 1, 4096)
+    case.add("drain")
 
-case = Case("full_128k_pdus", FULL,
-            "128 KB reads as 32 PDUs of 4 KB on all four ports")
-case.ports()
-case.add("tb timeout_us=10000")
-for port in range(4):
-    case.conn(port + 1, port)
-    case.open(port + 1)
-for round_number in range(4):
-    for pdu in range(32):
+
+def reads_128k(case, continuations, tagged=False):
+    case.ports()
+    case.add("tb timeout_us=10000")
+    line_rate_conns(case, [(port + 1, port) for port in range(4)], tagged)
+    # Descriptors of the four ports alternate, because the host model sends its control stream
+    # in order and one port's credit wait would otherwise hold the other three back.
+    for round_number in range(4):
+        for chunk in range(32):
+            rate_window(case, tagged, (round_number, chunk), (0, 8), (3, 24))
+            for port in range(4):
+                if not continuations:
+                    case.add(f"start {port + 1} type=7 datal=4096 bytes=4096")
+                elif chunk == 0:
+                    case.add(f"start {port + 1} type=7 datal=131072 bytes=4096")
+                else:
+                    case.add(f"cont {port + 1} bytes=4096")
         for port in range(4):
-            case.add(f"start {port + 1} type=7 datal=4096 bytes=4096")
-    for port in range(4):
-        case.response(port + 1)
-case.add("drain")
+            case.response(port + 1)
+    case.add("drain")
 
-case = Case("full_rx_1g", FULL,
-            "4 KB reads on all four ports with about 1 Gb/s of received frames in aggregate")
-case.ports()
-case.add("tb timeout_us=6000")
-for port in range(4):
-    case.conn(port + 1, port)
-    case.open(port + 1)
-for round_number in range(60):
-    for port in range(4):
-        case.read(port + 1, 4096)
-        case.add(f"rx {port} bytes={(1024, 1518, 1024)[(round_number + port) % 3]}")
-    # The host model sends a round's descriptors just before their bursts and only then
-    # waits, so a wait of 12 us leaves the 35 us that a 4 KB read takes on the wire as the
-    # pace, which gives 4 x 1,189 bytes received per 35 us, about 1.09 Gb/s in aggregate.
-    case.add("wait 1500")
-case.add("drain")
+
+def reads_rx_1g(case, tagged=False):
+    case.ports()
+    case.add("tb timeout_us=6000")
+    line_rate_conns(case, [(port + 1, port) for port in range(4)], tagged)
+    for round_number in range(60):
+        rate_window(case, tagged, round_number, 4, 57)
+        for port in range(4):
+            case.read(port + 1, 4096)
+            size = (1024, 1522 if tagged else 1518, 1024)[(round_number + port) % 3]
+            tci = f" tci={(port << 13) | (900 + round_number):04x}" if tagged else ""
+            case.add(f"rx {port} bytes={size}{tci}")
+        # The host model sends a round's descriptors just before their bursts and only then
+        # waits, so a wait of 12 us leaves the 35 us that a 4 KB read takes on the wire as the
+        # pace, which gives 4 x 1,189 bytes received per 35 us, about 1.09 Gb/s in aggregate.
+        case.add("wait 1500")
+    case.add("drain")
+
+
+reads_4k(Case("full_4k_reads", FULL,
+              "4 KB reads at line rate on all four ports, two connections each, MTU 1,500"))
+reads_128k(Case("full_128k_continuations", FULL,
+                "128 KB reads as one PDU in 32 descriptors on all four ports"), True)
+reads_128k(Case("full_128k_pdus", FULL,
+                "128 KB reads as 32 PDUs of 4 KB on all four ports"), False)
+reads_rx_1g(Case("full_rx_1g", FULL,
+                 "4 KB reads on all four ports with about 1 Gb/s of received frames in aggregate"))
 
 case = Case("full_retransmit_mix", FULL,
             "4 KB reads at line rate with retransmits of earlier records mixed in")
@@ -1661,6 +2029,26 @@ for name, setting, wait, purpose in (
             case.add(f"rx {port} bytes={(1024, 1518, 1024)[(round_number + port) % 3]}")
         case.add(f"wait {wait}")
     case.add("drain")
+
+
+# the line-rate cases again with every connection tagged and marked, and the rate watched
+reads_4k(Case("full_tagged_4k_reads", FULL,
+              "4 KB reads at line rate on all four ports, two tagged connections each with DSCP, "
+              "MTU 1,500, every gap on every port the minimum from the fifth round to the last three"),
+         tagged=True)
+reads_128k(Case("full_tagged_128k_continuations", FULL,
+                "128 KB reads as one PDU in 32 descriptors on all four ports, every connection tagged "
+                "with DSCP, every gap the minimum from the ninth descriptor to the last eight"),
+           True, tagged=True)
+reads_128k(Case("full_tagged_128k_pdus", FULL,
+                "128 KB reads as 32 PDUs of 4 KB on all four ports, every connection tagged with "
+                "DSCP, every gap the minimum from the ninth PDU to the last eight"),
+           False, tagged=True)
+reads_rx_1g(Case("full_tagged_rx_1g", FULL,
+                 "4 KB reads on all four ports, every connection tagged with DSCP, with about 1 Gb/s "
+                 "of tagged received frames in aggregate, every gap the minimum from the fifth "
+                 "round to the last three"),
+            tagged=True)
 
 
 def main(argv):
