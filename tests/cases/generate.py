@@ -1211,11 +1211,11 @@ for first, end in ((0, 1), (4, 6), (80, 83), (162, 166), (164, 169), (176, 182))
 case.add("drain")
 
 case = Case("tag_raw_frames", SMOKE,
-            "a tagged raw frame of 1,518 bytes and untagged ones up to 1,514 sent, untagged ones "
-            "of 1,515 and 1,518 bytes and a 1,518-byte one with TPID 0x88A8 refused with "
-            "RAW_UNTAGGED, a tagged one of 1,519 refused with BAD_LENGTH and an untagged one of "
-            "1,518 with a short burst refused with BURST_MISMATCH, each failing only its own "
-            "connection while two connections of port 0 and one of port 1 run on")
+            "tagged raw frames of 1,515 to 1,518 bytes and untagged ones up to 1,514 sent, "
+            "untagged ones of 1,515 and 1,518 bytes and 1,518-byte ones with TPID 0x88A8 and "
+            "0x0081 refused with RAW_UNTAGGED, a tagged one of 1,519 refused with BAD_LENGTH, "
+            "each failing only its own connection while two connections of port 0 and one of "
+            "port 1 run on")
 case.ports(0, 1)
 case.conn(1, 0, tag=1, vid=11)
 case.conn(2, 0, mss=700, maxrec=1200, tag=1, vid=12, pcp=2)
@@ -1233,14 +1233,14 @@ case.add("raw 1 bytes=100",                            # CONN_FAILED
          "close 1")
 for step, refused in enumerate(("raw 1 bytes=1515",                     # RAW_UNTAGGED
                                 "raw 1 bytes=1518 tci=200b tpid=88a8",  # RAW_UNTAGGED
-                                "raw 1 bytes=1519 tci=200b",            # BAD_LENGTH
-                                "raw 1 bytes=1518 burst=1500")):        # BURST_MISMATCH
+                                "raw 1 bytes=1518 tci=200b tpid=0081",  # RAW_UNTAGGED
+                                "raw 1 bytes=1519 tci=200b")):          # BAD_LENGTH
     case.open(1, seq=step + 1)
     case.add(refused)
     case.read(2 + step % 2, 400)
     case.add("close 1")
 case.open(1, seq=10)
-case.add("raw 1 bytes=1518 tci=4fff")
+case.add("raw 1 bytes=1518 tci=4fff", "raw 1 bytes=1516 tci=0000 tpid=8100")
 case.read(2, 500)
 case.read(3, 500)
 case.read(4, 500)
