@@ -318,6 +318,20 @@ def test_case_keys_fill_words_4_and_6(tmp_path):
     assert untagged.vlan is None and untagged.words[6] & 0xFFFFFFFF == 1 << 26
 
 
+@pytest.mark.parametrize("field", ["vid=4096", "pcp=8", "dei=2", "tag=2", "dscp=64", "ecn=4"])
+def test_case_key_outside_its_field_is_unparsed(tmp_path, capsys, field):
+    status, out = receive(tmp_path, capsys, [TAGGED], frames_of(TAGGED))
+    assert status == 0, out
+    case = tmp_path / "tags.case"
+    key = field.split("=")[0]
+    lines = case.read_text().splitlines()
+    fields = [item for item in lines[1].split() if not item.startswith(key + "=")]
+    lines[1] = " ".join(fields + [field])
+    case.write_text("\n".join(lines) + "\n")
+    assert main([str(case), str(tmp_path / "tags.cap")]) == 2
+    assert f"{field} outside 0 to" in capsys.readouterr().err
+
+
 def test_vid_4095_is_refused(tmp_path, capsys):
     refused = connection(1, 0x40, vid=0xFFF, deliver=False)
     status, out = receive(tmp_path, capsys, [refused], [])
@@ -386,3 +400,19 @@ def test_refused_raw_frame_fails_its_connection(tmp_path, capsys, line, frame):
     assert status == 1 and "was never submitted" in out
     status, out = receive(tmp_path, capsys, [conn], [frame], line)
     assert status == 1 and ("matches no RAW line" in out or "outside 64 to" in out)
+
+
+@pytest.mark.parametrize("lines", [
+    "close 1\nraw 1 bytes=60 seed=5",
+    "raw 1 bytes=1515 seed=6\nraw 1 bytes=60 seed=5",
+    "raw 1 bytes=60 seed=5 port=1",
+], ids=["closed", "failed", "wrong-port"])
+def test_raw_line_of_a_refused_descriptor_has_no_frame(tmp_path, capsys, lines):
+    conn = connection(1, 0x40, deliver=False)
+    status, out = receive(tmp_path, capsys, [conn], [], lines)
+    assert status == 0, out
+
+    status, out = receive(tmp_path, capsys, [conn], [raw_frame(60, 5)], lines)
+    assert status == 1 and "matches no RAW line" in out
+    status, out = receive(tmp_path, capsys, [conn], [raw_frame(60, 5)], "raw 1 bytes=60 seed=5")
+    assert status == 0, out
