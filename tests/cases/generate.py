@@ -1320,11 +1320,15 @@ case = Case("tag_vlan_write_racing_open", SMOKE,
             "word 4 with VID 0xFFF written from 3 host cycles before to 100 after the OPEN of a "
             "tagged connection is sent, one cycle apart: applied before the OPEN's read it fails "
             "the OPEN with BAD_VLAN, applied after it the run's start check fails the run with "
-            "BAD_VLAN, refused it leaves the old VID on the wire")
+            "BAD_VLAN, refused it leaves the old VID on the wire; then the tag bit of word 6 "
+            "written the same way, two cycles apart, over a VID of 0xFFF")
 case.ports(0)
 case.conn(5, 0, mss=300, maxrec=300, tag=1, vid=77, pcp=2, dscp=12)
 write_racing_open(case, 5, 4, mac_word(5, vid=77, pcp=2), mac_word(5, vid=0xFFF, pcp=2),
                   range(-3, 101))
+case.conn(7, 0, mss=300, maxrec=300, tag=0, vid=0xFFF, pcp=2, dscp=12)
+write_racing_open(case, 7, 6, ports_word(7, tag=0, dscp=12), ports_word(7, tag=1, dscp=12),
+                  range(-2, 101, 2))
 
 case = Case("tag_mss_write_racing_open", SMOKE,
             "word 3 with MSS 0 written from 3 host cycles before to 100 after the OPEN of a "
