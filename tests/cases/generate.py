@@ -1316,6 +1316,23 @@ def write_racing_open(case, number, word, good, bad, offsets):
     case.add("drain")
 
 
+def retransmit_racing_open(case, first_number, word, bad, offsets, **tag):
+    """Each round opens a fresh connection, sends record 0 and closes it, then reopens it with
+    the bad value racing the OPEN and retransmits record 0 under the new key generation, so
+    that the check at a RETX's start meets the write that landed after the OPEN's read."""
+    for number, offset in enumerate(offsets, first_number):
+        case.add("drain")
+        case.conn(number, 0, mss=300, maxrec=300, **tag)
+        case.open(number)
+        case.add(f"start {number} type=7 datal=100 bytes=100 flush", f"close {number}", "drain")
+        case.open(number, seq=1, snd=0x70000000 + number)
+        if offset:
+            case.add(f"wait {offset}")
+        case.add(f"cfg {number} word={word} data={bad(number)}", f"retx {number} seq=0 gen=2",
+                 f"close {number}")
+    case.add("drain")
+
+
 case = Case("tag_vlan_write_racing_open", SMOKE,
             "word 4 with VID 0xFFF written from 3 host cycles before to 100 after the OPEN of a "
             "tagged connection is sent, one cycle apart: applied before the OPEN's read it fails "
@@ -1329,6 +1346,9 @@ write_racing_open(case, 5, 4, mac_word(5, vid=77, pcp=2), mac_word(5, vid=0xFFF,
 case.conn(7, 0, mss=300, maxrec=300, tag=0, vid=0xFFF, pcp=2, dscp=12)
 write_racing_open(case, 7, 6, ports_word(7, tag=0, dscp=12), ports_word(7, tag=1, dscp=12),
                   range(-2, 101, 2))
+retransmit_racing_open(case, 100, 4, lambda number: mac_word(number, vid=0xFFF, pcp=2),
+                       range(10, 91, 2),
+                       tag=1, vid=77, pcp=2, dscp=12)
 
 case = Case("tag_mss_write_racing_open", SMOKE,
             "word 3 with MSS 0 written from 3 host cycles before to 100 after the OPEN of a "
@@ -1339,6 +1359,9 @@ case.ports(0)
 case.conn(6, 0, mss=300, maxrec=300, tag=1, vid=78, dscp=20)
 write_racing_open(case, 6, 3, limits_word(6, 0, mss=300, maxrec=300),
                   limits_word(6, 0, mss=0, maxrec=300), range(-3, 101))
+retransmit_racing_open(case, 100, 3, lambda number: limits_word(number, 0, mss=0, maxrec=300),
+                       range(10, 91, 2),
+                       tag=1, vid=78, dscp=20)
 
 case = Case("tag_reconfigure", SMOKE,
             "a tagged connection with DSCP closed, rewritten with another VID, PCP, DEI and DSCP "
