@@ -10,6 +10,7 @@ from .context import (CLOSED, CRC_IDLE, FAILED, OPEN, PORT_DOWN, Context, Flow, 
 from .crc import crc32, crc32c, crc32c_update
 from .frames import with_fcs
 from .management import Management
+from .scrubber import Scrubber
 from .port import (MAX_DESCRIPTORS_PER_RECORD, Output, Port, Run, add_stream, commit, end_run,
                    send_segments)
 from .tls import RECORD_OVERHEAD, default_psh, pdu_header, seal_record
@@ -57,13 +58,16 @@ REG_DRAIN_TIMEOUTS = 0x000008
 REG_ECC_INJECTED = 0x000009
 REG_PORT_MAC = 0x000010
 REG_PORT_COUNT = 0x000018
+REG_POLL_LOSSES = 0x000024
 CONTEXT_BASE = 0x800000
 ID_VALUE = 0x4E564D45544C5331
 STORED_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
 BUSY_REGISTERS = {0x20, 0x21, 0x30, 0x31, 0x32}
 
 DROP_EVENTS = {"port_drop", "link_down", "mdio_link_down", "tx_reset", "rx_clock_stop"}
-PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up", "rate_watch", "completions_lost"}
+PORT_EVENTS = DROP_EVENTS | {"rx_reset", "link_up", "mdio_link_up", "rate_watch", "completions_lost",
+                             "phy_silent", "phy_answer"}
+MDIO_SILENCE_EVENTS = {"phy_silent", "phy_answer"}
 LOCK_EVENTS = {"core_pll_loss", "host_pll_loss"}
 # testbench checks and host behaviour that change nothing the model predicts
 CONTEXT_EVENTS = {"context_save", "context_compare", "upstream_hold", "upstream_release", "rate_watch",
@@ -179,9 +183,10 @@ class Model:
         self.read_tag = 0
         self.irq_cause = 0
         self.irq_enable = 0
-        self.uncorrectable = 0
+        self.scrubber = Scrubber()
         self.injections = 0
         self.drain_timeouts = [0, 0, 0, 0]
+        self.poll_losses = [0, 0, 0, 0]
         self.upstream_held = False
         self.lost = set()
         self.pending_handshake = None
@@ -205,6 +210,7 @@ class Model:
             raise CaseError(f"connection {number} out of range")
         if number not in self.contexts:
             self.contexts[number] = Context(number)
+            self.contexts[number].scrubber = self.scrubber
         return self.contexts[number]
 
     # case lines
@@ -221,6 +227,9 @@ class Model:
             if self.bus_fault is not None and line.keyword not in BUS_FAULT_LINES:
                 line.fail(f"only wait, read and event may follow {self.bus_fault}")
             handler(line)
+            self.scrubber.line(line.keyword, line.keyword in DESCRIPTOR_LINES)
+            if self.management.count_window is not None and self.management.count_window[1] is not line:
+                self.management.count_window = None
         if self.bus_fault is not None:
             raise CaseError(f"{self.bus_fault} is never followed by the host reset it needs")
         for port in self.ports:
@@ -335,7 +344,9 @@ class Model:
                                                                 self.register_value(address))))
 
     def line_wait(self, line):
-        self.stimulus.append(f"W {line.number_arg(0, 'cycles'):x}")
+        cycles = line.number_arg(0, 'cycles')
+        self.stimulus.append(f"W {cycles:x}")
+        self.scrubber.wait(cycles)
 
     def line_drain(self, line):
         # the last descriptor of an open run is completed only once the run's end is known
@@ -348,6 +359,7 @@ class Model:
             port.mark()
         for context in self.contexts.values():
             self.end_open_race(context)
+            context.refused_open = None
             context.open_unconfirmed = False
             context.close_unconfirmed = False
 
@@ -429,10 +441,12 @@ class Model:
                 line.fail(f"first without a port on {name}")
             text = text.strip() + " first"
         if "first" in line.options:
-            if name not in PORT_EVENTS - {"link_up"} and name != "core_reset":
+            if name not in PORT_EVENTS - {"link_up", "phy_answer"} and name != "core_reset":
                 line.fail(f"first= on {name}")
             text = text.strip() + f" first {self.port_arg_text(line.options['first'], line):x}"
         at = line.options.get("at")
+        if at is not None and name in MDIO_SILENCE_EVENTS:
+            line.fail(f"{name} acts over several poll periods and can't be aimed with at=")
         if at is not None:
             parts = at.split(":")
             if len(parts) != 3 or parts[0] != "burst":
@@ -443,7 +457,10 @@ class Model:
             self.ports[held_port].pending_event = (name, fields, beat, line)
             return
         self.stimulus.append(text.strip())
+        count = len(self.management.flash_queue)
         self.apply_event(name, fields)
+        if name == "mgmt_reset" and "first" not in line.flags:
+            self.management.count_window = (count, line)
 
     def handshake_reset(self, line):
         # event handshake_reset CROSSING[:INDEX] domain=D [stage=K]
@@ -658,8 +675,6 @@ class Model:
         else:
             read = OPEN_ECC_WORDS if kind == OPEN_KIND else OTHER_ECC_WORDS
         if context.bad_words & read:
-            self.uncorrectable += 1
-            self.irq_cause |= 0x2
             return ECC_ERROR
         # Data descriptors check the words again, because a write that raced the OPEN may
         # have landed after the OPEN read them. Within a run they can't change.
@@ -714,6 +729,8 @@ class Model:
         port.descriptor_completions.append(completion)
         if status:
             self.fail(port, context, status)
+            if kind == OPEN_KIND and status in (ECC_ERROR, BAD_CONFIG, BAD_VLAN):
+                context.refused_open = status
             if kind == ACK:
                 pass_held(port, run)
             return
@@ -754,6 +771,7 @@ class Model:
         elif kind == OPEN_KIND:
             self.end_open_race(context)
             context.open_race = OpenRace(context.snapshot(), completion, port.number, ordinal)
+            context.refused_open = None
             context.tls_sequence = d0
             context.snd_nxt = d1 >> 32
             context.ack = d2 >> 32
@@ -919,9 +937,12 @@ class Model:
             self.ports[address - REG_PORT_MAC].mac = value & 0xFFFFFFFFFFFF
         elif address == REG_IRQ_CAUSE:
             self.irq_cause &= ~value
+            if value & 0x2:
+                self.scrubber.clear_irq()
         elif address == REG_IRQ_ENABLE:
             self.irq_enable = value & 0xFFF3
         elif address == REG_CONTROL:
+            self.scrubber.set_enable(bool(value & (1 << 9)))
             for number in range(4):
                 if value & (1 << number):
                     self.drop([self.ports[number]])
@@ -929,6 +950,8 @@ class Model:
             self.injections += 1
             if (value >> 48) & 0xFF != 0xFF:
                 self.context((value >> 4) & 0x3FF).bad_words.add(value & 0xF)
+            self.inject_error((value >> 4) & 0x3FF, value & 0xF, (value >> 56) & 0xFF,
+                              (value >> 48) & 0xFF)
         elif self.management.owns(address):
             self.management.write(address, value)
         self.handshake_written(address, value)
@@ -955,6 +978,8 @@ class Model:
             applied = self.race_outcome(index, number, word, value, "CLOSE")
         else:
             applied = word <= 6 and context.state == CLOSED
+            if applied and context.refused_open is not None:
+                self.check_refused_open(context, index, word, value)
         if applied:
             context.words[word] = value
             context.wrote(word)
@@ -1021,6 +1046,18 @@ class Model:
         race.completion.value[2] = 0
         race.code = code
 
+    def check_refused_open(self, context, index, word, value):
+        """A write behind an OPEN that its own checks refused could land before the OPEN's
+        read. We predict it after, so a value that would change the OPEN's status can't be
+        placed."""
+        words = list(context.words)
+        words[word] = value
+        status = ECC_ERROR if (context.bad_words - {word}) & OPEN_ECC_WORDS else config_status(words)
+        if status != context.refused_open:
+            raise CaseError(f"configuration write {index} follows an OPEN of connection "
+                            f"{context.number} refused with {context.refused_open:#04x}, and "
+                            "landing before it would change that OPEN's status")
+
     def open_reported(self, context, race):
         statuses = (self.descriptor_outcomes or {}).get((race.port, context.number, OPEN_KIND), [])
         if race.ordinal >= len(statuses):
@@ -1038,6 +1075,11 @@ class Model:
                             f"status {reported:#04x}, which neither order of its {race.writes} "
                             "racing configuration writes explains")
 
+    def inject_error(self, connection, word, bit, second):
+        if word < 11 and bit < 72:
+            flipped = {bit} ^ ({second} if second != 0xFF else set())
+            self.scrubber.inject(connection, word, flipped)
+
     def register_value(self, address):
         if address == REG_ID:
             return ID_VALUE
@@ -1049,15 +1091,17 @@ class Model:
                     | (int(port.link) << (12 + port.number))
             return value
         if address == REG_IRQ_CAUSE:
-            return self.irq_cause
+            return self.irq_cause | (self.scrubber.irq() << 1)
         if address == REG_IRQ_ENABLE:
             return self.irq_enable
         if address == REG_CFG_ACCEPTED:
             return self.config_accepted & 0xFFFF
         if address == REG_ECC_COUNT:
-            return self.uncorrectable << 32
+            return self.scrubber.register()
         if address == REG_DRAIN_TIMEOUTS:
             return sum((count & 0xFF) << (8 * number) for number, count in enumerate(self.drain_timeouts))
+        if address == REG_POLL_LOSSES:
+            return sum((count & 0xFF) << (8 * number) for number, count in enumerate(self.poll_losses))
         if address == REG_ECC_INJECTED:
             return self.injections & 0xFFFF
         if REG_PORT_MAC <= address < REG_PORT_MAC + 4:
@@ -1111,6 +1155,29 @@ class Model:
             if port.link and port.clock:
                 self.irq_cause |= 1 << (8 + port.number)
 
+    def phy_silent(self, port):
+        """The third missed poll in a row takes the polled link down. It counts in POLL_LOSSES
+        when the polled link was up until then, and drops the port when its link was up."""
+        if port.silent:
+            raise CaseError(f"PHY of port {port.number} is already silent")
+        was_up = port.link
+        if port.phy_link:
+            self.poll_losses[port.number] += 1
+        port.silent = True
+        if was_up:
+            self.drop([port])
+
+    def mgmt_reset_polls(self):
+        # Every polled value restarts up, so a PHY that is still silent brings its link up
+        # until three more polls have gone unanswered.
+        for port in self.ports:
+            if not port.silent:
+                continue
+            self.poll_losses[port.number] += 1
+            if port.pin and port.clock:
+                self.irq_cause |= 1 << (8 + port.number)
+                self.drop([port])
+
     def apply_event(self, name, fields):
         if name == "upstream_hold":
             self.upstream_held = True
@@ -1121,6 +1188,7 @@ class Model:
         if name in LOCK_EVENTS:
             self.injections = 0
             self.drain_timeouts = [0, 0, 0, 0]
+            self.poll_losses = [0, 0, 0, 0]
         if name == "host_reset" or name in LOCK_EVENTS:
             self.host_resets += 1
             self.bus_fault = None
@@ -1128,27 +1196,42 @@ class Model:
             for port in self.ports:
                 port.mac = 0
             self.config_accepted = 0
-            self.uncorrectable = 0
+            self.scrubber.store_reset(soc=True)
             self.irq_cause = 0
             self.irq_enable = 0
             self.management.reset()
+            if name in LOCK_EVENTS:
+                self.mgmt_reset_polls()
         elif name == "core_reset":
-            self.uncorrectable = 0
+            self.scrubber.store_reset(soc=False)
             self.drop(self.ports)
         elif name == "mgmt_reset":
             # the word queue empties with the management side, and its count with it
             self.management.flash_queue = []
+            self.mgmt_reset_polls()
         elif name in DROP_EVENTS:
             port = self.ports[fields[0]]
+            if name == "link_down":
+                port.pin = False
             if name in ("link_down", "mdio_link_down"):
-                port.link = False
+                port.phy_link = False
             if name == "rx_clock_stop" and fields[1] < 2:
                 return
             self.drop([port])
         elif name in ("link_up", "mdio_link_up"):
             port = self.ports[fields[0]]
-            port.link = True
-            self.irq_cause |= 1 << (8 + port.number)
+            if name == "link_up":
+                port.pin = True
+            port.phy_link = True
+            if port.link:
+                self.irq_cause |= 1 << (8 + port.number)
+        elif name == "phy_silent":
+            self.phy_silent(self.ports[fields[0]])
+        elif name == "phy_answer":
+            port = self.ports[fields[0]]
+            port.silent = False
+            if port.link:
+                self.irq_cause |= 1 << (8 + port.number)
         elif name == "rx_reset":
             self.windows += 1
             port = self.ports[fields[0]]
@@ -1159,4 +1242,5 @@ class Model:
             connection, word, bit, second = fields
             if second != 0xFF:
                 self.context(connection).bad_words.add(word)
+            self.inject_error(connection, word, bit, second)
             self.handshake_written(REG_ECC_INJECT, 0)
