@@ -1338,7 +1338,8 @@ case = Case("tag_vlan_write_racing_open", SMOKE,
             "tagged connection is sent, one cycle apart: applied before the OPEN's read it fails "
             "the OPEN with BAD_VLAN, applied after it the run's start check fails the run with "
             "BAD_VLAN, refused it leaves the old VID on the wire; then the tag bit of word 6 "
-            "written the same way, two cycles apart, over a VID of 0xFFF")
+            "written the same way, two cycles apart, over a VID of 0xFFF, and word 4 again "
+            "ahead of a RETX on a fresh connection per offset")
 case.ports(0)
 case.conn(5, 0, mss=300, maxrec=300, tag=1, vid=77, pcp=2, dscp=12)
 write_racing_open(case, 5, 4, mac_word(5, vid=77, pcp=2), mac_word(5, vid=0xFFF, pcp=2),
@@ -1354,7 +1355,8 @@ case = Case("tag_mss_write_racing_open", SMOKE,
             "word 3 with MSS 0 written from 3 host cycles before to 100 after the OPEN of a "
             "tagged connection is sent, one cycle apart: applied before the OPEN's read it fails "
             "the OPEN with BAD_CONFIG, applied after it the run's start check fails the run with "
-            "BAD_CONFIG, refused it leaves MSS 300 on the wire")
+            "BAD_CONFIG, refused it leaves MSS 300 on the wire; then again ahead of a RETX on "
+            "a fresh connection per offset")
 case.ports(0)
 case.conn(6, 0, mss=300, maxrec=300, tag=1, vid=78, dscp=20)
 write_racing_open(case, 6, 3, limits_word(6, 0, mss=300, maxrec=300),
