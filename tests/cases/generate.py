@@ -1296,6 +1296,48 @@ case.read(4, 300)
 case.add("drain")
 
 
+def ecc_before_vlan(case, reopen_snd=None):
+    case.ports(0)
+    case.conn(1, 0, mss=500, tag=1, vid=4095)
+    case.conn(2, 0, mss=500, tag=1, vid=10, dscp=46)
+    case.conn(3, 0, mss=0, tag=1, vid=4095)
+    case.conn(4, 0, mss=500, tag=1, vid=11)
+    case.add("drain", "wait 200")
+    for number, word in ((1, 4), (2, 6), (3, 3), (4, 5)):
+        case.add(f"event ecc_inject {number} word={word} bit={7 * number} bit2={40 + number}")
+    case.add("wait 400")
+    for number in (1, 2, 3, 4):                       # ECC_ERROR, except 4
+        case.open(number)
+    case.add("start 4 type=7 datal=300 bytes=300 flush deliver=0",  # ECC_ERROR, fails 4
+             "close 4", "drain",
+             f"cfg 1 word=4 data={mac_word(1, vid=4095)}",
+             f"cfg 2 word=6 data={ports_word(2, tag=1, dscp=46)}",
+             f"cfg 3 word=3 data={limits_word(3, 0, mss=0, maxrec=16384)}",
+             "cfg 4 word=5 data=0a0000fe0a000004")
+    for number in (1, 2, 3):                          # BAD_VLAN, pass, BAD_CONFIG
+        case.open(number)
+    case.open(4, snd=reopen_snd)
+    case.read(2, 600)
+    case.read(4, 600)
+    case.add("drain",
+             f"cfg 1 word=4 data={mac_word(1, vid=12, pcp=4)}",
+             f"cfg 3 word=3 data={limits_word(3, 0, mss=500, maxrec=16384)}")
+    case.open(1)
+    case.open(3)                                      # BAD_VLAN
+    case.read(1, 600)
+    case.add("drain")
+
+
+ECC_PURPOSE = ("double-bit errors in words 3, 4 and 6 fail an OPEN with ECC_ERROR ahead of BAD_CONFIG "
+               "and BAD_VLAN, one in word 5 passes the OPEN and fails the first run, and each "
+               "connection is rewritten, meets its own configuration check and is reopened")
+ecc_before_vlan(Case("tag_ecc_before_vlan", SMOKE, ECC_PURPOSE))
+# The first OPEN of connection 4 sends nothing, and a reopen with the same key, sequence and
+# snd_nxt gives frames that fit either incarnation, so the receiver needs another snd_nxt.
+ecc_before_vlan(Case("tag_ecc_before_vlan_new_snd", SMOKE,
+                     "tag_ecc_before_vlan with connection 4 reopened at another snd_nxt, so that "
+                     "the receiver can tell its two incarnations apart"), reopen_snd=0x48000001)
+
 def write_racing_open(case, number, word, good, bad, offsets):
     """Each round writes the good value after a drain, then the bad one a given number of
     host cycles after the OPEN is sent, and a PDU that can't arrive whole before CLOSE."""
