@@ -31,11 +31,33 @@ which every case must pass.
 | tag_mss_write_racing_open | MSS 0 in word 3 written around an OPEN, then ahead of a RETX | fail (time-out) | pass, 537 us in 5.1 s |
 | tag_reconfigure | close, new VID, PCP, DEI and DSCP, reopen, then untagged with DSCP 0, stale retransmits refused | fail | pass, 90 us in 0.9 s |
 | tag_drop_resume | port drop with a tagged record half sent, RESUME, RETX and the rest of the PDU | fail | pass, 127 us in 1.2 s |
+| tag_ecc_before_vlan | double-bit errors in words 3, 4 and 6 give ECC_ERROR at OPEN ahead of BAD_CONFIG and BAD_VLAN, one in word 5 fails the first run | fail | fail in the receiver model, listed miss (below) |
+| tag_ecc_before_vlan_new_snd | the same with connection 4 reopened at another snd_nxt | fail | pass, 60 us in 1.0 s |
+
+The two ECC cases were added last and run at b9ca1c5 on the RTL of
+49b0990, and on the release RTL in a copy of the worktree.
 
 On the release RTL every case fails the comparison and the receiver, the
 frames first at byte 12 (EtherType 0x08 where 0x81 was expected). In
 tag_rx_full_size that is the transmit side alone: the release RTL already
 passed the tagged received frames unchanged.
+
+tag_ecc_before_vlan fails on the tag RTL in the receiver model alone. The
+image and the model agree on every completion and frame. Connection 4 is
+opened, its first run fails with ECC_ERROR and sends nothing, and it is
+reopened with the same key, TLS sequence and snd_nxt. Its second
+incarnation's frames then fit the first one byte for byte, and the receiver
+places them there:
+
+    error: conn 4 (open at line 17): PDU at content offset 0 (type 7) was never submitted
+    error: conn 4 (open at line 28): PDU of line 31: never arrived
+
+The record completion of that record names key generation 2, which would
+tell the two apart. The case is listed in `tests/cases/known_misses.tsv`,
+and tag_ecc_before_vlan_new_snd runs the same checks with a reopen at
+another snd_nxt. Two faults planted in `tx_sequencer.sv` make both ECC cases
+fail the comparison: an OPEN that ignores an error in word 4, and an OPEN
+that checks all eleven words, so that word 5 fails it.
 
 tag_mss_write_racing_open on the release RTL shows the hazard that the
 run-start check was added for. The write landed after the OPEN had read word
@@ -106,7 +128,7 @@ gave the same figures at 2012886 (RTL of e89638a), where
 
 The rows M14 to M21 of `tests/mutants.tsv` sit in files that no CI check
 covers yet. We applied each to a copy of the worktree at 1c15af1 and ran
-the 14 smoke cases. Every row is caught.
+the 14 smoke cases then in the repository. Every row is caught.
 
 | Row | Fault | Cases that fail |
 |---|---|---|
@@ -137,8 +159,8 @@ unrun.
 * A RAW burst that disagrees with its descriptor and is also an untagged
   frame above 1,514 bytes must give BURST_MISMATCH. The case format gives
   RAW lines no `burst=`, so no case covers this order.
-* No case puts an uncorrectable error in words 4 or 6 ahead of an OPEN, so
-  the order of ECC_ERROR before BAD_VLAN is unchecked.
+* The receiver model's check of tag_ecc_before_vlan is lost to the listed
+  miss. Its twin with another snd_nxt carries it.
 * The rate windows leave out the first four to eight reads and the last
   three to eight of each case. Those show only in the wire use, which is
   printed and not checked.
