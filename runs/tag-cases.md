@@ -10,8 +10,8 @@ cases add `TB_DRAIN_TIMEOUT_BITS=none`, as `run_set.sh full` does.
 
 We ran each case against two images. The first is the release RTL (the
 `rtl/` of 0ca342d, at 6e94a53, with the cases of 270041d), which knows
-nothing of tags, so every case must fail there. The second is the tag RTL at 0f6e9c3 (RTL of 49b0990), on
-which every case must pass.
+nothing of tags, so every case must fail there. The second is the tag RTL
+at 0f6e9c3 (RTL of 49b0990), on which every case must pass.
 
 ## Smoke cases
 
@@ -37,8 +37,11 @@ which every case must pass.
 The two ECC cases were added last and run at b9ca1c5 on the RTL of
 49b0990, and on the release RTL in a copy of the worktree.
 
-On the release RTL every case fails the comparison and the receiver, the
-frames first at byte 12 (EtherType 0x08 where 0x81 was expected). In
+On the release RTL every case fails the comparison and the receiver, most
+of them first at byte 12 of a frame (EtherType 0x08 where 0x81 was
+expected). The ECC cases fail first on an OPEN's status (0 where
+ECC_ERROR was expected), because the release OPEN reads neither word 4 nor
+word 6. In
 tag_rx_full_size that is the transmit side alone: the release RTL already
 passed the tagged received frames unchanged.
 
@@ -55,9 +58,10 @@ places them there:
 The record completion of that record names key generation 2, which would
 tell the two apart. The case is listed in `tests/cases/known_misses.tsv`,
 and tag_ecc_before_vlan_new_snd runs the same checks with a reopen at
-another snd_nxt. Two faults planted in `tx_sequencer.sv` make both ECC cases
-fail the comparison: an OPEN that ignores an error in word 4, and an OPEN
-that checks all eleven words, so that word 5 fails it.
+another snd_nxt. Two faults planted in `tx_sequencer.sv` make
+tag_ecc_before_vlan_new_snd fail the comparison: an OPEN that ignores an
+error in word 4 (which fails tag_ecc_before_vlan's comparison too), and an
+OPEN that checks all eleven words, so that word 5 fails it.
 
 tag_mss_write_racing_open on the release RTL shows the hazard that the
 run-start check was added for. The write landed after the OPEN had read word
