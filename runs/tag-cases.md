@@ -154,6 +154,10 @@ then gave 96.6 % of the RTL's lines (3,161 of 3,271). No line of the tag
 logic in `segmenter.sv`, `tx_sequencer.sv` or `pdu_builder.sv` is left
 unrun.
 
+The same run at b67dd95 (RTL of 49b0990), with the two ECC cases, passed 98
+cases with two listed misses (smoke_handshake_frames and
+tag_ecc_before_vlan) in 189 s, at 96.6 % of the lines again.
+
 ## Not checked
 
 * The racing-write cases pass whichever outcome each round gets. They do not
