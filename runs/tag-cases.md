@@ -156,7 +156,7 @@ unrun.
 
 The same run at b67dd95 (RTL of 49b0990), with the two ECC cases, passed 98
 cases with two listed misses (smoke_handshake_frames and
-tag_ecc_before_vlan) in 189 s, at 96.6 % of the lines again.
+tag_ecc_before_vlan) in 189 s, at 96.6 % of the lines (3,164 of 3,274).
 
 ## Not checked
 
