@@ -12,12 +12,15 @@ def label_of(incarnation):
     return f"conn {incarnation.connection} (open at line {incarnation.line})"
 
 
-def assign(groups, streams, errors):
+def assign(groups, streams, committed, errors):
     """Place each group in an incarnation of its connection, never going back to an older one.
 
     Reopened connections often start again at the same snd_nxt, so a group is tried against
-    each incarnation from the current one on. The first that takes it cleanly wins, and a
-    group that only fits by leaving a hole goes to the first incarnation that allows that.
+    each incarnation from the current one on. A group that begins a new record goes to the
+    first incarnation whose record completions name that record at the group's TCP sequence,
+    because an incarnation whose run failed can take the same bytes cleanly. Otherwise the
+    first that takes it cleanly wins, and a group that only fits by leaving a hole goes to
+    the first incarnation that allows that.
     """
     position = defaultdict(int)
     for group in groups:
@@ -25,7 +28,12 @@ def assign(groups, streams, errors):
         start = position[group.key]
         tiers = [(stream.fit(stream.offset(group.sequence), group.data), index)
                  for index, stream in enumerate(candidates[start:], start)]
-        chosen = next((index for tier, index in tiers if tier == 0), None)
+        claimed = [index for tier, index in tiers if tier == 0 and (
+            candidates[index].new_record(candidates[index].offset(group.sequence)),
+            group.sequence) in committed[id(candidates[index].incarnation)]]
+        chosen = next(iter(claimed), None)
+        if chosen is None:
+            chosen = next((index for tier, index in tiers if tier == 0), None)
         if chosen is None:
             chosen = next((index for tier, index in tiers if tier == 1), None)
         first = group.segments[0]
@@ -148,7 +156,10 @@ def run(case_path, capture_path, out):
     for port in sorted(checked):
         groups.extend(group_segments(checked[port]))
     groups.sort(key=lambda group: group.segments[0].order)
-    assign(groups, streams, errors)
+    committed = defaultdict(set)
+    for key, items in completions.items():
+        committed[key] = {(item.sequence, item.first_tcp) for item in items}
+    assign(groups, streams, committed, errors)
 
     # records and PDUs per incarnation
     summary = defaultdict(lambda: {"opens": 0, "records": 0, "pdus": 0, "bytes": 0,

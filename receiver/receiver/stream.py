@@ -127,6 +127,13 @@ class Stream:
     def max_length(self):
         return self.incarnation.config.max_record + 17
 
+    def new_record(self, offset):
+        """TLS sequence of the record that an append at offset would begin, else None."""
+        if offset is None or offset != self.high or self.contiguous() < offset:
+            return None
+        count, boundary = self.record_boundary(offset)
+        return self.incarnation.tls_sequence + count if boundary else None
+
     def insert(self, offset, data):
         end = offset + len(data)
         if end > len(self.data):

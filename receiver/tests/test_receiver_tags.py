@@ -416,3 +416,32 @@ def test_raw_line_of_a_refused_descriptor_has_no_frame(tmp_path, capsys, lines):
     assert status == 1 and "matches no RAW line" in out
     status, out = receive(tmp_path, capsys, [conn], [raw_frame(60, 5)], "raw 1 bytes=60 seed=5")
     assert status == 0, out
+
+
+def record_completion(number, sequence, first_tcp, generation):
+    return (f"M {0x9 << 60 | number << 48 | 0xF << 32:016x} {sequence:016x} "
+            f"{first_tcp << 32 | generation << 16:016x}")
+
+
+def test_reopen_after_a_failed_run_takes_its_own_frames(tmp_path, capsys):
+    # the first run fails (ECC_ERROR in the image) and the reopen repeats key, sequence and snd_nxt
+    conn = connection(1, 0x40, vid=10)
+    text = case_text([conn]).replace(" flush", " flush deliver=0").replace("drain\n", "")
+    text += f"close 1\ndrain\nopen 1 seq=3 snd={SND} ack=1 win=65535\n" \
+        f"start 1 type=7 datal={DATA_LENGTH} bytes={DATA_LENGTH} psh={psh_of(conn).hex()} " \
+        f"seed={conn['seed']} flush\ndrain\n"
+    case = tmp_path / "reopen.case"
+    case.write_text(text)
+    cap = tmp_path / "reopen.cap"
+
+    def check(generation):
+        completions = [record_completion(1, 3, SND, generation),
+                       record_completion(1, 4, SND + 172, generation)]
+        cap.write_text("".join(f"T 0 {frame.hex()}\n" for frame in frames_of(conn))
+                       + "".join(line + "\n" for line in completions))
+        return main([str(case), str(cap)]), capsys.readouterr().out
+
+    status, out = check(2)
+    assert status == 0, out
+    status, out = check(1)
+    assert status == 1 and "PDU of line 8: never arrived" in out
