@@ -20,6 +20,11 @@ CHECKS = {
     "rtl/mac/segmenter.sv": "bash tb/unit/run.sh segmenter",
     "rtl/ctx/secded72.sv": "bash tb/unit/run.sh secded72",
     "rtl/crypto/ghash.sv": "bash tb/unit/run.sh ghash",
+    "rtl/port/tx_sequencer.sv": " && ".join(f"bash tb/top/run_case.sh tests/cases/{name}.case" for name in
+                                            ("smoke_bad_descriptors", "tag_bad_vlan", "tag_mixed_port",
+                                             "tag_mss_write_racing_open")),
+    "rtl/port/channel_pkg.sv": " && ".join(f"bash tb/top/run_case.sh tests/cases/{name}.case" for name in
+                                           ("tag_bad_vlan", "tag_raw_frames")),
     "constraints/nic.lpf": "python3 flow/check_lpf.py constraints/nic.lpf",
 }
 

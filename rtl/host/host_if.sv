@@ -9,6 +9,7 @@ module host_if (
   input  logic                  host_rst,
   input  logic                  host_power_rst,
   input  logic [3:0]            port_host_rst,
+  input  logic [3:0]            receive_gate_rst,
   input  logic                  cfg_host_rst,
   input  logic                  core_clk,
   input  logic                  core_rst,
@@ -709,16 +710,16 @@ module host_if (
   // A register slice on each receive stream keeps the arbiter's start off the pop logic of
   // the receive FIFOs, which sit with their ports on the sides of the die. It is reset with
   // its FIFO's read side and takes nothing while in reset. The FIFO's ready is held low
-  // in a host reset, which leaves the FIFO running; in the FIFO's own read reset nothing
-  // is offered after its first cycle and a beat taken in that cycle is dropped by the
-  // reset anyway, so the ready does not wait for that reset, which comes from the port's
-  // side of the die.
+  // in a host reset, through the port's own copy of that reset, which leaves the FIFO
+  // running; in the FIFO's own read reset nothing is offered after its first cycle and
+  // a beat taken in that cycle is dropped by the reset anyway, so the ready does not
+  // wait for that reset, which comes from the port's side of the die.
   logic [3:0]       stream_valid, stream_ready, stream_last, slice_ready, slice_rst;
   logic [3:0][63:0] stream_data;
 
   for (genvar port = 0; port < 4; port++) begin : receive_slice
     assign slice_rst[port] = host_rst || up_reset[port];
-    assign up_ready[port]  = slice_ready[port] && !host_rst;
+    assign up_ready[port]  = slice_ready[port] && !receive_gate_rst[port];
 
     port_skid #(.WIDTH(65)) slice (
       .clk      (host_clk),

@@ -59,7 +59,7 @@ module nic_top #(
 
   logic       host_rst, cfg_host_rst, cfg_core_rst, core_rst, mgmt_rst, mgmt_power_rst;
   logic       host_power_rst, core_power_rst, tx_power_rst;
-  logic [3:0] port_host_rst, port_core_rst, port_tx_rst, rx_rst, rx_host_rst;
+  logic [3:0] port_host_rst, port_core_rst, port_tx_rst, rx_rst, rx_host_rst, receive_gate_rst;
   logic [3:0] drop_request, port_up, link_lost, clock_lost, gate_closed, port_drained;
   logic [3:0] port_drop, port_dropping, channel_empty, drain_cut, drain_timeout;
 
@@ -97,6 +97,7 @@ module nic_top #(
     .port_tx_rst       (port_tx_rst),
     .rx_rst            (rx_rst),
     .rx_host_rst       (rx_host_rst),
+    .receive_gate_rst  (receive_gate_rst),
     .port_drop         (port_drop),
     .port_dropping     (port_dropping),
     .drain_cut         (drain_cut),
@@ -144,6 +145,7 @@ module nic_top #(
     .host_rst         (host_rst),
     .host_power_rst   (host_power_rst),
     .port_host_rst    (port_host_rst),
+    .receive_gate_rst (receive_gate_rst),
     .cfg_host_rst     (cfg_host_rst),
     .core_clk         (core_clk),
     .core_rst         (core_rst),

@@ -43,6 +43,7 @@ module resets #(
   output logic [3:0] port_tx_rst,
   output logic [3:0] rx_rst,
   output logic [3:0] rx_host_rst,
+  output logic [3:0] receive_gate_rst,
   output logic [3:0] port_drop,
   output logic [3:0] port_dropping,
   output logic [3:0] drain_cut,
@@ -208,5 +209,16 @@ module resets #(
     reset_sync port_tx_sync   (.clk(tx_clk),       .rst_async(port_reset_cause[port]), .rst(port_tx_rst[port]));
     reset_sync rx_sync        (.clk(rx_clk[port]), .rst_async(rx_cause[port]),         .rst(rx_rst[port]));
     reset_sync rx_host_sync   (.clk(host_clk),     .rst_async(rx_cause[port]),         .rst(rx_host_rst[port]));
+
+    // The receive FIFO's ready leaves the port's half of the die, and one host reset
+    // register could not reach all four in a host cycle. Each port gets its own copy, which
+    // asserts with the host reset and releases a cycle after it. The receive reset in its
+    // input keeps the four copies apart in synthesis and only delays the ready further.
+    always_ff @(posedge host_clk or posedge host_cause) begin
+      if (host_cause)
+        receive_gate_rst[port] <= 1'b1;
+      else
+        receive_gate_rst[port] <= host_rst || rx_host_rst[port];
+    end
   end
 endmodule
