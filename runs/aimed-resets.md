@@ -134,3 +134,31 @@ not that the aim was right.
 * `tb mdc_spread` looks at side 0's MDC only.
 * The synchronizer behind the one-cycle change in the drop's delay was not
   found.
+
+## Open miss on the merged RTL (e739dc8)
+
+`smoke_handshake_mac` fails at e739dc8 (`bash tb/top/run_case.sh`, `TB_BUILD=/var/cache/nic-tbaim/b`)
+and is listed in `tests/cases/known_misses.tsv`. The log of that run:
+
+    [222.548 us] aimed reset: core drop-to-reset delay 1152.05 ns (108.00 core cycles) from a core edge of phase 0
+    [236.660 us] aimed reset: core reset landed in stage 0 of mac 3, the delay was 1152.05 ns against 1152.05
+    [250.133 us] aimed reset: no core edge of phase 0 puts the core reset into stage 2 of mac 3 (period 64.00 ns)
+    [279.402 us] F - aimed reset: the core reset for mac 3 did not land in stage 2 in 4 drops (last stage 0)
+
+A print of the recorded pattern (testbench change not kept) showed a steady
+64.00 ns loop for mac 3: stage 1 from 1.55 ns, stage 2 from 42.65 ns on a core
+edge, stage 0 from 57.55 ns, stage 1 again at 65.55 ns. Stage 2 is about 15 ns
+long and holds the core edges at 42.65 ns (the edge that enters it) and 53.32 ns.
+The host edges drift by 0.05 ns per microsecond against it.
+
+The first aimed drop kept its measured delay and still read stage 0, so the
+prediction of the landing stage is wrong on this RTL, not only its margin. We
+tried three changes of the aim loop in this run: no same-edge exception for a
+core reset, the stage read 0.05 ns before the reset asserts instead of after,
+and measuring the phases again instead of giving up. None changed the first
+aimed drop or the landing, and after six drops the case still failed, so all
+three were taken out again. By our count of the 3:4 clock ratio, phase 2 with
+a delay of 107 cycles should reach the edge at 53.32 ns, yet the candidate
+search found no such edge. The cause is not found. The folding of a later
+edge into the recorded window and the phase test of `core_edge_of_phase` are
+the next things to check with prints, before any host clock offset is tried.
