@@ -8,7 +8,9 @@ specification, the protocol models and the tests added the rest. Each row gives 
 failing case, its severity, the fix now in the specification or the reason
 for none, and the tests and runs that cover it with their state. A case
 named there is in ``tests/cases/`` and passes, or is a listed miss of
-``tests/cases/known_misses.tsv``, at RTL commit d523221. A message or
+``tests/cases/known_misses.tsv``, at RTL commit d523221 for DR-01 to DR-45
+and at e739dc8 for the later rows, which the review of the 802.1Q and DSCP
+change (DR-46 to DR-50) and the faults left open at release 1.0 added. A message or
 pipeline model run is one of ``formal/murphi/run.sh``, with its result in
 ``runs/murphi-models.md``, and other runs are records in ``runs/``.
 
@@ -514,3 +516,165 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        the new arbiter passes with bounds of 6 and 16 cycles
        (``runs/murphi-models.md``); run K meets the core clock on all four
        seeds (100.13 to 114.06 MHz, ``runs/pnr-full.md``)
+   * - DR-46
+     - 802.1Q and DSCP change: a connection opened with ECN 2 in its
+       context would send ECT. A CE mark makes the peer set ECE until a
+       data segment carries CWR, which the segmenter never sets, so the
+       host's window is cut every round trip, and retransmits would carry
+       ECT, which RFC 3168 forbids.
+     - serious
+     - ECN stays reserved and ignored; every segment leaves Not-ECT.
+     - ``tag_ecn_ignored``
+   * - DR-47
+     - 802.1Q and DSCP change: with a pad-to-64 rule for tagged frames, a
+       tagged 1-byte segment is committed at 59 bytes, the MAC pads to 60
+       while the rule expects 64, and committing 64 would send 4 stale
+       bytes of the slot.
+     - moderate
+     - Every frame keeps the 60-byte padding rule, which IEEE 802.3 allows
+       behind a tag (42 bytes of client data).
+     - ``tag_short_segments`` (1 to 6 payload bytes, first transmissions
+       and retransmit ranges)
+   * - DR-48
+     - 802.1Q and DSCP change: a write of VID 0xFFF racing an OPEN lands
+       after the OPEN read word 4. The OPEN passes on the old VID, later
+       runs send VID 0xFFF, and the model, told the write was applied first,
+       expects the OPEN refused. MSS and record length have the same window.
+     - serious
+     - The configuration checks run at OPEN and again on the words loaded
+       at every run start, after the ECC check; the model places an applied
+       racing write before or after the OPEN's read from the OPEN's status.
+     - ``tag_vlan_write_racing_open``, ``tag_mss_write_racing_open``
+   * - DR-49
+     - 802.1Q and DSCP change: with the RAW limit raised to 1,518 bytes, an
+       untagged raw frame of 1,518 bytes leaves as a 1,522-byte untagged
+       frame, 4 bytes over the IEEE 802.3 limit.
+     - moderate
+     - A raw frame longer than 1,514 bytes must carry TPID 0x8100 at bytes
+       12 and 13, or it fails with RAW_UNTAGGED and never reaches the wire.
+     - ``tag_raw_frames``
+   * - DR-50
+     - 802.1Q and DSCP change: connections on VID 10 and VID 20 of one port
+       with the same 4-tuple, interleaved. A receiver keyed by 4-tuple takes
+       them for successive incarnations of one connection and fails a
+       correct image.
+     - moderate (test)
+     - The receiver keys its streams by port, VLAN (or none) and 4-tuple.
+     - ``tag_same_tuple_vlans``; ``receiver/tests/test_receiver_tags.py``
+       fails the correct stream with the 4-tuple key patched back in
+   * - DR-51
+     - The tx and core resets of the handshake cases reach their port through
+       a drop about 1.1 to 1.84 us after they are asked for, so they could
+       not be aimed at a named stage: since DR-45 port 0's tx reset in
+       ``smoke_handshake_frames`` landed between two words and the case no
+       longer tested what it names, and other cases hit their window only
+       with the timing of the day.
+     - moderate (test)
+     - The testbench measures the drop-to-reset delay, records the
+       handshake's repeating stage pattern and drops again from a core edge
+       whose delay ends inside the named stage; every such case fails when
+       its reset is not seen in the named stage or window
+       (``doc/testbench.rst``).
+     - ``smoke_handshake_frames``, ``smoke_handshake_ecc``,
+       ``smoke_handshake_inject``, ``smoke_mgmt_reset_mdc_phases`` and
+       ``cx_drop_at_tag_delays`` pass at e739dc8; ``smoke_handshake_mac``
+       is a listed miss there (its stage 2 aim fails); plants
+       ``aim_wrong_stage``, ``aim_wrong_stage_core`` and ``reset_unheld``
+       are caught (``runs/aimed-resets.md``)
+   * - DR-52
+     - A bus reset during traffic: each port sent a credit update with the
+       counts of its queues from before the reset, about 2 us before
+       ``hb_ready`` rose (``smoke_reset_host``), because the flag of updates
+       sent was cleared by the reset while the queues were reset only at the
+       end of each port's drain.
+     - moderate
+     - No credit update begins from the reset until ``hb_ready`` is high;
+       then each port sends one at once with its current counts (interface
+       document, Credits).
+     - ``smoke_credit_after_reset`` fails on the release 1.0 RTL and passes
+       at e739dc8; plant ``credit_early`` is caught
+       (``runs/fault-cases.md``)
+   * - DR-53
+     - A flash page program started between a management reset and the
+       return of the word count to zero carried the old count, selected the
+       flash and waited for words the reset had emptied, until an SoC reset.
+     - moderate
+     - A page program waits with CSN high for its first word, at most 32
+       management cycles, and ends with the aborted bit if none comes; the
+       flash sees nothing (interface document, Flash).
+     - ``smoke_flash_command_after_mgmt_reset`` fails on the release 1.0
+       RTL and passes at e739dc8, its start checked to land in the window;
+       ``tb/unit/flash_spi``
+   * - DR-54
+     - A PHY that stops answering MDIO left its port's last link state: the
+       pull-up reads all ones, the polls went unanswered and the port never
+       dropped, while its receive clock can keep running.
+     - moderate
+     - Three missed polls in a row take the polled link down and start the
+       link-loss drop; an answered poll reading the link up brings it back;
+       ``POLL_LOSSES`` counts each such loss (interface document, Link
+       polling, with the 159 to 548 us bound).
+     - ``smoke_phy_silent`` fails on the release 1.0 RTL (time-out) and
+       passes at e739dc8, the other ports at line rate and their contexts
+       unchanged; ``tb/unit/mdio_master``, ``tb/unit/host_regs``
+   * - DR-55
+     - Since DR-45 one requester of the context store is served at most every
+       other cycle, and a port's wait with four ports, the configuration
+       path and the scrubber requesting had no checked bound.
+     - minor
+     - Bound derived in the specification (Context store): 21 cycles from
+       the arbiter's request, 24 from the port's own request. A testbench
+       assertion bound into the store fails any case above it.
+     - largest wait 11 cycles on every port in the full set and the smoke
+       set; plant ``store_wait`` (a 22-cycle wait) is caught
+       (``runs/store-wait.md``); the two-port Murphi model does not cover
+       four ports (``doc/protocol_models.rst``)
+   * - DR-56
+     - ECC_COUNT counted one injected single-bit error three times, because
+       every read that found the error counted it and the error stays in the
+       array until it is rewritten; the uncorrectable field had the same
+       fault.
+     - minor
+     - Both fields count the scrubber's findings only: a single-bit error
+       once, at the write-back that removes it, a double-bit error once per
+       visit (interface document, Registers).
+     - ``smoke_ecc_count`` reads 1, 2, 2 on the release 1.0 RTL and 0, 1, 1
+       at e739dc8, as the model predicts
+   * - DR-57
+     - Run K seed 3 missed the host clock on a receive FIFO's write-pointer
+       synchronizer into its block RAM enable (8.28 ns, 6.05 routing, eight
+       cells); with that registered, the host reset register reaching port
+       1's hold queue through the FIFO's ready took its place (110.64 MHz).
+     - moderate
+     - A registered waiting flag from a gray compare drives the RAM enable
+       (FIFO bounds derived again), and each port's FIFO ready is gated by
+       its own copy of the host reset.
+     - run L: no receive FIFO path among the worst host paths on any seed;
+       the host clock still misses on seeds 2 and 4 inside host_if
+       (``runs/pnr-full.md``), open
+   * - DR-58
+     - Found by the tag cases: a write of MSS 0 applied after an OPEN read
+       its words hung the release 1.0 segmenter with MSS 0, the hazard DR-48
+       names.
+     - serious
+     - The run-start configuration check of DR-48.
+     - ``tag_mss_write_racing_open`` (``runs/tag-cases.md``)
+   * - DR-59
+     - Found by the tag cases: a connection whose first run failed with
+       ECC_ERROR and sent nothing, reopened with the same key, TLS sequence
+       and snd_nxt, had its second opening's frames put into the first by
+       the receiver model, which failed a correct image.
+     - minor (test)
+     - A group of frames that begins a record goes to the opening whose
+       record completions name that record, by key generation.
+     - ``tag_ecc_before_vlan`` passes; a receiver test fails on the old
+       code
+   * - DR-60
+     - Run L seed 1: the context store's arbiter path from ``grant_next``
+       through the ports' channel ready and valid back into the round-robin
+       choice, 11.99 ns against 10.67 ns, because the pointer still counts
+       the grant of the current cycle.
+     - moderate
+     - Not fixed. The round-robin pointer can be taken from ``grant_next``
+       alone, a register, so the channel's valid leaves the choice.
+     - run L (``runs/pnr-full.md``), open

@@ -175,6 +175,24 @@ cycle costs no line rate in these cases. full_drain_timeout gave the same
 figures as at 7c1f87d. (The set is named "Full set of release 1.0, 7c1f87d"
 above for the first release candidate.)
 
+## Full set of run L, e739dc8, with the tagged cases
+
+`make release` in a fresh clone of commit e739dc8 (802.1Q tags and DSCP,
+and the fixes of the faults left open at release 1.0) ran `make sim-full`:
+all fourteen cases passed all four steps in 251 s. Every port ran at
+100.00 % of line rate in the nine untagged line-rate cases and in the four
+cases with every connection tagged.
+
+| Case | Frames per port | Wire use, every port |
+|---|---|---|
+| full_tagged_4k_reads | 120 | 100.00 % (176,960 byte times) |
+| full_tagged_128k_continuations | 360 | 100.00 % |
+| full_tagged_128k_pdus | 364 | 100.00 % |
+| full_tagged_rx_1g | 180 | 100.00 % |
+
+A tagged frame takes exactly 4 byte times more than its untagged twin:
+full_4k_reads used 176,480 byte times a port for the same 120 frames.
+
 ## Not checked
 
 The cipher's share of each port's cycles was not measured. Stalls above

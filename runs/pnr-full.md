@@ -595,7 +595,64 @@ the port's half of the die.
 legend and the two side regions outlined. The bitstream of seed 1 packed
 (1,899,042 bytes).
 
-## Not checked in run K and the runs after it
+## Run L: 802.1Q tags and the fault fixes, commit e739dc8, seeds 1 to 4
+
+`make release` in a fresh clone of commit e739dc8 (tags and DSCP in the
+sequencer, builder and segmenter, the credit hold after a bus reset, the
+receive FIFO's registered waiting flag and its ready gated by a copy of the
+host reset by each port, the missed-poll link loss, the flash word wait and
+ECC_COUNT from the scrubber), started 2026-12-22T09:55Z. `make full` ran
+to the end on all four seeds and failed the release rule: "Seeds meeting
+every check: 3" and "Full flow: FAIL". The release steps test and
+reset-plants failed too, on `smoke_handshake_mac` (below); sim-full,
+gate-smoke, fourstate, model and flash-image passed. The image packed into
+73,751 TRELLIS_COMB (88 %), 45,417 TRELLIS_FF, 1,410 TRELLIS_RAMW and 196
+DP16KD.
+
+| Clock (target MHz) | Run K seeds 1 / 2 / 3 / 4 | Run L seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk (93.75) | 114.06 / 108.60 / 100.13 / 103.22 | 83.39 (fail) | 108.50 | 104.28 | 94.30 |
+| host clock (125) | 127.96 / 131.75 / 120.77 (fail) / 132.05 | 133.00 | 120.90 (fail) | 130.33 | 123.08 (fail) |
+| tx_clk (125) | 140.51 to 153.07 | 154.94 | 155.91 | 160.13 | 163.80 |
+| rgmii_rxc[0] to [3] (125) | 144.91 to 180.21 | 154.58 to 169.29 | 154.89 to 175.01 | 162.00 to 184.03 | 154.92 to 182.48 |
+| mgmt_clk (50) | 122.25 to 135.87 | 133.35 | 133.64 | 142.78 | 124.88 |
+| nextpnr hold | none | none | none | none | none |
+| Hold, SDF check | 0 of 123,608 on each | 0 of 124,886 | 0 | 0 | 0 |
+| Crossing report | 248 groups, 0 violations | 252 groups, 0 violations | 0 | 0 | 0 |
+
+Only seed 3 meets every clock, so the rule (the committed seed and one of
+the three others) is not met. The four new crossing groups are the
+missed-poll loss counts into the host clock.
+
+The committed seed misses the core clock by 1.32 ns on the context store's
+arbiter, 11.99 ns from `grant_next` back to itself:
+
+    grant_next -> lane[3].request_channel out_ready -> lane[2] request slice main_valid
+        -> last_grant CE -> request -> four LUT levels of the round-robin mask -> grant_next
+
+The choice is made a cycle ahead (DR-45), but the round-robin pointer still
+counts the grant of the current cycle, `grant = grant_next & valid`, and the
+channels' ready is that grant, so the path runs from the register through
+the ports' channels and back into the choice. Run K placed the ports and the
+store so that it met (its worst core paths were inside the ports), and the
+larger image moved them apart. The fix we expect to work is to take the
+round-robin pointer from `grant_next` alone, which is a register, so the
+channel's valid leaves the choice. It was not made or run in this session.
+
+The host clock misses of seeds 2 and 4 are inside host_if, from the parser's
+message address into a closing flag's reset (seed 2, 8.27 ns) and from the
+upstream arbiter's state into its beat count's enable (seed 4, 8.12 ns). No
+receive FIFO path is among the worst host paths on any seed: run K seed 3's
+write-pointer synchronizer into the block RAM, and the host reset register
+into port 1's hold queue that took its place on the branch's own seed 3
+(110.64 MHz, `runs/ooc-rx-fifo.md`), are gone. The committed seed has
+6.0 % to spare on the host clock (2.4 % in run K).
+
+`runs/placement-run-L-s1.png` is seed 1 of this run, with the same legend as
+the release 1.0 picture. It is kept as the record of this run; the release
+1.0 picture stays the one of the release.
+
+## Not checked in runs K and L
 
 Every run from K on checked the five clocks' setup with nextpnr's timing
 model, hold within each clock net (nextpnr) and across nets (the SDF hold

@@ -31,7 +31,7 @@ at 0f6e9c3 (RTL of 49b0990), on which every case must pass.
 | tag_mss_write_racing_open | MSS 0 in word 3 written around an OPEN, then ahead of a RETX | fail (time-out) | pass, 537 us in 5.1 s |
 | tag_reconfigure | close, new VID, PCP, DEI and DSCP, reopen, then untagged with DSCP 0, stale retransmits refused | fail | pass, 90 us in 0.9 s |
 | tag_drop_resume | port drop with a tagged record half sent, RESUME, RETX and the rest of the PDU | fail | pass, 127 us in 1.2 s |
-| tag_ecc_before_vlan | double-bit errors in words 3, 4 and 6 give ECC_ERROR at OPEN ahead of BAD_CONFIG and BAD_VLAN, one in word 5 fails the first run | fail | fail in the receiver model, listed miss (below) |
+| tag_ecc_before_vlan | double-bit errors in words 3, 4 and 6 give ECC_ERROR at OPEN ahead of BAD_CONFIG and BAD_VLAN, one in word 5 fails the first run | fail | failed in the receiver model (below); passes with the receiver of 9f5875f |
 | tag_ecc_before_vlan_new_snd | the same with connection 4 reopened at another snd_nxt | fail | pass, 60 us in 1.0 s |
 
 The two ECC cases were added last and run at b9ca1c5 on the RTL of
@@ -56,8 +56,9 @@ places them there:
     error: conn 4 (open at line 28): PDU of line 31: never arrived
 
 The record completion of that record names key generation 2, which would
-tell the two apart. The case is listed in `tests/cases/known_misses.tsv`,
-and tag_ecc_before_vlan_new_snd runs the same checks with a reopen at
+tell the two apart. The case was listed in `tests/cases/known_misses.tsv`
+until the receiver of commit 9f5875f placed a record by the key generation
+of its completions; it passed in the smoke set of run L (e739dc8). And tag_ecc_before_vlan_new_snd runs the same checks with a reopen at
 another snd_nxt. Two faults planted in `tx_sequencer.sv` make
 tag_ecc_before_vlan_new_snd fail the comparison: an OPEN that ignores an
 error in word 4 (which fails tag_ecc_before_vlan's comparison too), and an
