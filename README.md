@@ -59,14 +59,22 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 
 ## Status
 
-Release 1.0 is commit 0ca342d. Every figure in the table below comes from
-`make release` in a fresh clone of that commit on 2026-12-22 (run K of
-`runs/pnr-full.md`, 63 minutes, every step passed), unless the source column
-names another run. The commits after 0ca342d change documents, run records,
-the review table and the context store's protocol model; the RTL,
-constraints, flow scripts and tests are those of the release. Commit
-7c1f87d was first named release 1.0, with run I, which did not meet the
-timing rule below; it is superseded.
+Release 1.0 is commit 0ca342d, and the table below gives its figures from
+run K (`make release` of that commit), unless a row names another run.
+Main now holds the 802.1Q tag and DSCP change and the fixes of the faults
+left open at release 1.0 (RTL of e739dc8). Release 1.1 is not made: its
+closure run L (`make release` in a fresh clone of e739dc8,
+`runs/pnr-full.md`) met every clock on seed 3 only. Seed 1 misses the core
+clock (83.39 MHz) on the context store's arbiter path, and seeds 2 and 4
+miss the host clock (120.90 and 123.08 MHz) inside host_if; hold and the
+crossing report (252 groups) pass on every seed. In run L the full set
+passed 14 of 14, every port at 100.00 % of line rate in the nine untagged
+and four tagged line-rate cases (`runs/line-rate.md`); the smoke set passed
+103 of 104, with `smoke_handshake_mac` failing its aimed core reset at
+stage 2, now a listed miss; gate-smoke, fourstate, model (18 runs) and
+flash-image passed; reset-plants caught all 22 planted faults but failed
+its baseline on `smoke_handshake_mac`. `bash .ci/run` in a fresh clone of
+81b3c99 with an empty HOME passed in 838 s, mutants 21 of 21 caught.
 
 ### Met
 
