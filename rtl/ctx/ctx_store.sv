@@ -123,10 +123,15 @@ module ctx_store #(
   // request is not known yet, so one requester is served at most every other cycle and
   // different requesters back to back. The valid bit is still checked at the grant, for
   // a requester whose channel was reset in between.
+  //
+  // The round-robin pointer (last_pick) moves with every choice, not with the grant, so
+  // no path runs from the channels' valid through the grant into the next choice (run L
+  // missed the core clock on that loop). A choice whose requester was reset before its
+  // grant still moves the pointer, which only skips a requester that had nothing to send.
   logic                  locked, follow;
   logic                  grant_inject, grant_scrub;
   logic [REQUESTERS-1:0] request, grant, grant_next, valid, choice;
-  logic [REQUESTERS-1:0] last_grant;
+  logic [REQUESTERS-1:0] last_pick;
   logic                  config_accept;
 
   assign follow = fix_valid && fix_kind != KIND_PORT;
@@ -144,11 +149,10 @@ module ctx_store #(
     if (rst || locked || inject_pending || scrub_pending || grant_next[CONFIG])
       request = '0;
 
-    // Round robin from the requester after the last one granted, counting the grant
-    // of this cycle
+    // Round robin from the requester after the last one chosen
     after_last = '0;
     for (int index = 1; index < REQUESTERS; index++)
-      after_last[index] = after_last[index - 1] || (grant != '0 ? grant[index - 1] : last_grant[index - 1]);
+      after_last[index] = after_last[index - 1] || last_pick[index - 1];
     masked = request & after_last;
 
     chosen = '0;
@@ -172,7 +176,7 @@ module ctx_store #(
   always_ff @(posedge clk) begin
     if (rst) begin
       locked     <= 1'b0;
-      last_grant <= REQUESTERS'(1) << (REQUESTERS - 1);
+      last_pick  <= REQUESTERS'(1) << (REQUESTERS - 1);
       grant_next <= '0;
     end else begin
       grant_next <= choice;
@@ -180,8 +184,8 @@ module ctx_store #(
         locked <= 1'b1;
       else if (follow)
         locked <= 1'b0;
-      if (|grant)
-        last_grant <= grant;
+      if (|choice)
+        last_pick <= choice;
     end
   end
 

@@ -79,6 +79,7 @@ module host_parser (
   // dropping level reaches port_accepting two cycles later, through its own register and
   // the gate's, so the bits hold the gate shut for those two cycles.
   logic [3:0] closing, closing_late, gate;
+  logic       control_write;
 
   assign gate = port_accepting & ~closing & ~closing_late;
 
@@ -95,8 +96,7 @@ module host_parser (
       closing      <= '0;
       closing_late <= '0;
     end else begin
-      closing      <= take && in_message && accept && message_type == TYPE_REG_WRITE &&
-                      message_address == CONTROL_ADDRESS ? data[3:0] : 4'd0;
+      closing      <= take && in_message && accept && control_write ? data[3:0] : 4'd0;
       closing_late <= closing;
     end
   end
@@ -125,6 +125,7 @@ module host_parser (
           default:         accept <= 1'b0;
         endcase
         message_address <= data[23:0];
+        control_write   <= header_type == TYPE_REG_WRITE && data[23:0] == CONTROL_ADDRESS;
       end else if (take) begin
         remaining  <= remaining - 12'd1;
         in_message <= remaining != 12'd1;

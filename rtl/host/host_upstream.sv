@@ -114,7 +114,6 @@ module host_upstream (
   typedef enum logic [1:0] {IDLE, REQUEST, SEND, RELEASE} bus_state_t;
   bus_state_t  bus_state;
   logic        active, streaming, padding, fixed_start, stream_start, boundary;
-  source_t     current;
   logic [1:0]  rx_port;
   logic [11:0] remaining;
   logic [8:0]  beats_sent;
@@ -207,7 +206,6 @@ module host_upstream (
 
   // A receive stream can vanish when its source is reset, so its header is checked live.
   assign stream_start = launch && chosen_is_rx && up_valid[rx_index];
-  assign rx_port      = 2'(current - source_t'(FIRST_RX));
 
   // One select serves the stream and its header, by the chosen source at a boundary
   // and by the current source while a message is under way.
@@ -255,7 +253,7 @@ module host_upstream (
       padding    <= 1'b0;
       priority_mask <= '1;
       beats_sent <= '0;
-      current    <= '0;
+      rx_port    <= '0;
       remaining  <= '0;
     end else begin
       unique case (bus_state)
@@ -277,7 +275,7 @@ module host_upstream (
         beats_sent <= beats_sent + 9'(beats_sent < 9'(GRANT_BEATS));
 
       if (start) begin
-        current       <= chosen;
+        rx_port       <= rx_index;
         priority_mask <= {SOURCES{1'b1}} << (chosen + 4'd1);
       end
 
