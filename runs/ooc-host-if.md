@@ -346,3 +346,34 @@ because its cause is the route from the wrapper's stand-in to the FIFO in
 
 Not checked here: the crossing report and hold on these netlists, and the
 full image, for which see `runs/ooc-rx-fifo.md`.
+
+## The parser's control flag and the upstream's receive port, 4df690b
+
+Run L missed the host clock on seeds 2 and 4 of the full image inside
+host_if (`runs/pnr-full.md`): the parser's message address through the
+24-bit compare with the CONTROL address into the closing flags' reset, and
+the upstream's bus state into the beat count's enable. Commit 4df690b
+decides at the header whether a register write targets CONTROL
+(`control_write`), and keeps the receive port of the stream under way in a
+register instead of subtracting from the source number. `flow/ooc_host.sh
+OUT 166 SEED` ran on clean worktrees of e739dc8 and 4df690b, three seeds
+each side by side (2026-12-22, build folders under /var/cache/ooc-before
+and /var/cache/ooc-after).
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|
+| e739dc8 | 157.28 | 163.40 | 159.77 |
+| 4df690b | 163.93 | 157.16 | 155.79 |
+
+Out of context the change moves nothing beyond what one change of placement
+does (mean 160.15 before, 158.96 after). Neither of run L's two paths was
+among the worst here before, because the wrapper keeps host_if compact. The
+worst paths after are still the arbiter's start decision:
+
+    seed 1  6.10 ns (4.80 routing)  upstream.bus_state -> stream_start
+                                    -> receive_slice[1] pop -> slice out_data CE
+    seed 3  6.42 ns (5.02 routing)  lane[1].reset_seen -> winner_header
+                                    -> read_queue output -> chosen_payload LSR
+
+Both leave 1.6 to 1.9 ns at 125 MHz, most of it routing. The full image
+(run M) is the test of the change.
