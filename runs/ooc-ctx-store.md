@@ -78,3 +78,29 @@ at 100.00 % of line rate. `flow/ooc.sh ctx_store ... 125 SEED` on 0ca342d gave
 189.65, 182.55 and 176.58 MHz on seeds 1 to 3 (1,950 TRELLIS_COMB on seed
 1), with the worst paths in the ECC word select and syndrome (5.27 to 5.66
 ns), none in the arbiter.
+
+## Round-robin pointer from the choice, 4df690b
+
+Run L's committed seed missed the core clock on a loop through the store's
+arbiter and the ports' request channels (`runs/pnr-full.md`, 11.99 ns from
+`grant_next` back into itself), because the round-robin pointer counted the
+grant of the current cycle, `grant_next & valid`. Commit 4df690b keeps the
+pointer in a register of its own (`last_pick`) that moves with every
+choice, so the channels' valid bits only enter the next choice through the
+request. A choice whose requester was reset before its grant now moves the
+pointer too, which skips a requester that had nothing to send; the wait
+bound of the specification (21 cycles) does not change, and the full set's
+store wait assertion checks it (run M).
+
+`flow/ooc.sh ctx_store OUT 125 SEED rtl/ctx/*.sv` on clean worktrees of both
+commits, three seeds each side by side (2026-12-22):
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Worst path |
+|---|---|---|---|---|
+| e739dc8 | 191.79 | 184.43 | 188.89 | (not read) |
+| 4df690b | 186.50 | 179.76 | 181.52 | syndrome to `fix_double`, 5.37 to 5.57 ns on every seed |
+
+Out of context the store sits beside nothing, so the loop of run L (which
+crosses the die to the ports' channels) cannot show here, and the figures
+only show that the arbiter is not the store's own limit. The full image is
+the test of the change.
