@@ -395,6 +395,9 @@ that straddling happens early. The ``full`` set holds the long line-rate runs
 with 4 KB and 128 KB reads. Each row of ``cases.tsv`` gives the purpose.
 The generator puts ``deliver=0`` on every START whose PDU the case stops
 from arriving whole, so that the receiver model knows which PDUs to expect.
+A START behind a write racing its OPEN has none, because the receiver takes
+that write's outcome from the capture (verification document, Configuration
+writes racing an OPEN).
 
 Tests
 -----

@@ -268,7 +268,36 @@ write after the read, and the run-start check catches a failing value. It
 then writes ``NAME.exp`` again. The comparison checks every frame under the
 key that the reported outcome implies, so a record sealed under any other key
 fails it, and every completion of the connection under the order the model
-chose. The receiver model applies the same outcomes before it decrypts.
+chose.
+
+The receiver model reads the same completions from the capture and places
+each racing write by the same rule, so it expects the same runs as the
+model. It reads the kind 0xE completion of every configuration
+write and the completion of every OPEN, counted per port and connection in
+capture order. The table gives what the receiver then expects of the run
+that follows the OPEN.
+
+=====================  ===========================  ===============================
+Write's completion     OPEN's completion            Receiver expects
+=====================  ===========================  ===============================
+CONFIG_REFUSED         0, next key generation       the run's PDUs under the old
+                                                    words (old VID, TOS or MSS)
+0, words pass checks   0, next key generation       the run's PDUs under the new
+                                                    words (a new key, for example)
+0, words fail a check  that check's code            nothing, and the OPEN uses no
+                                                    key generation
+0, words fail a check  0, next key generation       nothing, because the run-start
+                                                    check fails the run
+=====================  ===========================  ===============================
+
+A START after such a failure needs no ``deliver=0``, and any PDU of that
+connection which arrives fails the case. The receiver also fails the case
+when a racing write or its OPEN has no completion, when a write's status is
+neither 0 nor CONFIG_REFUSED, and when an OPEN that writes raced and that
+passed reports another status or another key generation than the one the
+receiver counts for it. Note that the receiver does not read ``NAME.races``.
+It takes the outcomes from the capture itself, so that it stays usable on a
+capture without a model run.
 
 The second run fails, and the case with it, when
 
@@ -362,8 +391,7 @@ frame with another connection's tag or TOS byte fails the case. The tag is
 stripped before reassembly. Frames to the broadcast address are taken as
 raw frames, and each must equal a ``raw`` line of its port, apart from the
 source MAC, in the order of the lines. A line refused with BAD_LENGTH or
-RAW_UNTAGGED has no frame and fails its connection, and so does a racing
-write whose applied value fails the run-start check, so the case marks the
+RAW_UNTAGGED has no frame and fails its connection, so the case marks the
 later PDUs of that connection ``deliver=0``. A ``raw`` line whose frame
 never arrives is not reported, because a drop or a failed connection can
 keep it off the wire.

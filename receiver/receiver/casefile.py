@@ -1,6 +1,7 @@
 """Case file reader: what the host submitted, split into connection incarnations."""
 
 import ipaddress
+from collections import defaultdict
 from dataclasses import dataclass, field
 
 
@@ -22,6 +23,10 @@ MAX_RAW = 1518
 
 # descriptor kinds
 START, CONT, ACK, OPEN, CLOSE, RESUME, RETX, RAW = range(1, 9)
+
+# status codes of the configuration checks and of a refused write
+CHECK_CODES = {"BAD_CONFIG": 0x0E, "BAD_VLAN": 0x10}
+CONFIG_REFUSED = 0x0D
 
 EVENTS = {
     "host_reset", "core_reset", "tx_reset", "rx_reset", "mgmt_reset",
@@ -175,6 +180,9 @@ class Incarnation:
     pdu_open: Pdu = None
     generation: int = 0
     retransmitted: set = field(default_factory=set)
+    open_port: int = 0
+    open_ordinal: int = 0
+    race_code: str = None
 
     @property
     def may_stop_short(self):
@@ -189,6 +197,7 @@ class Connection:
     incarnations: list = field(default_factory=list)
     open_unconfirmed: bool = False
     close_unconfirmed: bool = False
+    open_refused: str = None
 
 
 class Case:
@@ -286,10 +295,13 @@ def default_psh(connection, data_length):
 
 
 class CaseReader:
-    def __init__(self, outcomes=None):
+    def __init__(self, outcomes=None, open_completions=None):
         self.case = Case()
         self.outcomes = outcomes or []
+        self.open_completions = open_completions or {}
         self.writes = 0
+        self.opens = defaultdict(int)
+        self.raced = {}
 
     # context writes and descriptor checks
 
@@ -305,15 +317,70 @@ class CaseReader:
                                                      and self.outcomes[index] == 0):
                 return
             connection.config.words[word] = value
-        elif connection.open_unconfirmed and index < len(self.outcomes) \
-                and self.outcomes[index] == 0:
-            # A write racing an OPEN that the image applied. When it may have landed after
-            # the OPEN read its words, the run-start check fails the connection instead of
-            # the OPEN, and either way nothing of the connection reaches the wire.
-            connection.config.words[word] = value
-            connection.current.config.words[word] = value
-            if connection.current.config.problem():
-                self.fail(connection.current)
+        elif connection.open_unconfirmed:
+            self.race_open(connection, index, word, value)
+
+    def open_status(self, incarnation):
+        statuses = self.open_completions.get((incarnation.open_port, incarnation.connection), [])
+        if incarnation.open_ordinal < len(statuses):
+            return statuses[incarnation.open_ordinal]
+        return None
+
+    def race_open(self, connection, index, word, value):
+        """A write racing an OPEN, placed by its own completion and the OPEN's.
+
+        An applied write whose words fail the configuration checks landed before the OPEN's
+        read when the OPEN reports that check's code, so the OPEN failed and nothing is
+        expected. Otherwise it landed after the read, and the run-start check fails the
+        connection's first run. A refused write leaves the old words on the wire.
+        """
+        incarnation = connection.current
+        where = f"configuration write {index} racing the OPEN of line {incarnation.line}"
+        self.raced[id(incarnation)] = incarnation
+        if index >= len(self.outcomes):
+            self.case.problems.append(f"{where}: the capture has no completion for it")
+            return
+        if self.outcomes[index] == CONFIG_REFUSED:
+            return
+        if self.outcomes[index] != 0:
+            self.case.problems.append(f"{where}: status 0x{self.outcomes[index]:02x}, neither "
+                                      f"0 nor CONFIG_REFUSED")
+            return
+        connection.config.words[word] = value
+        incarnation.config.words[word] = value
+        problem = incarnation.config.problem()
+        if problem is None:
+            return
+        reported = self.open_status(incarnation)
+        if reported is None:
+            self.case.problems.append(f"{where}: the capture has no completion for the OPEN")
+            self.fail(incarnation)
+            return
+        if reported[0] != CHECK_CODES[problem]:
+            self.fail(incarnation)
+            incarnation.race_code = problem
+            return
+        if incarnation.pdus:
+            self.case.problems.append(f"{where}: fails the OPEN with {problem}, but a data "
+                                      f"descriptor of the connection came before it")
+        del self.raced[id(incarnation)]
+        connection.incarnations.pop()
+        connection.current = None
+        connection.open_unconfirmed = False
+        connection.open_refused = problem
+
+    def check_raced_opens(self):
+        """Every OPEN that writes raced and that passed must report 0 and its generation."""
+        for incarnation in self.raced.values():
+            reported = self.open_status(incarnation)
+            if reported is None:
+                self.case.problems.append(f"OPEN of line {incarnation.line}: the capture has "
+                                          f"no completion for it, and writes race it")
+            elif reported != (0, incarnation.generation):
+                self.case.problems.append(
+                    f"OPEN of line {incarnation.line}: status 0x{reported[0]:02x} and key "
+                    f"generation {reported[1]}, its racing writes give status 0 and "
+                    f"generation {incarnation.generation}")
 
     def target(self, number, named):
         """Connection a descriptor names, and False when WRONG_PORT leaves it untouched."""
@@ -325,8 +392,12 @@ class CaseReader:
     def open(self, number, named, sequence, snd_nxt, line):
         connection, bound = self.target(number, named)
         config = connection.config
+        port = parse_number(named["port"]) if "port" in named else config.port
+        ordinal = self.opens[(port, number)]
+        self.opens[(port, number)] += 1
         if not bound or connection.current is not None:
             return
+        connection.open_refused = None
         if config.problem():
             return
         incarnation = Incarnation(number, line, Config(list(config.words)), sequence,
@@ -334,6 +405,7 @@ class CaseReader:
         connection.current = incarnation
         connection.incarnations.append(incarnation)
         incarnation.generation = len(connection.incarnations) & 0xFF
+        incarnation.open_port, incarnation.open_ordinal = port, ordinal
         connection.open_unconfirmed = True
 
     def close(self, number, named):
@@ -365,9 +437,12 @@ class CaseReader:
                   parse_number(named.get("flags", "0")) & 0xFF, psh, data_length,
                   named.get("deliver", "1") == "1")
         if not bound or incarnation is None:
-            if pdu.deliver:
+            # an OPEN that a racing write failed expects nothing, without deliver=0
+            if pdu.deliver and not (bound and connection.open_refused):
                 self.case.problems.append(
                     f"line {line}: START on a closed or foreign connection lacks deliver=0")
+            return
+        if incarnation.race_code is not None:
             return
         incarnation.pdus.append(pdu)
         if incarnation.failed:
@@ -563,6 +638,7 @@ class CaseReader:
         for connection in self.case.connections.values():
             connection.open_unconfirmed = False
             connection.close_unconfirmed = False
+            connection.open_refused = None
 
     def do_rx(self, arguments, line):
         positional, named, _ = split_fields(arguments, {"bytes", "seed", "tci"}, {"badfcs"})
@@ -588,13 +664,15 @@ class CaseReader:
                 raise CaseError(f"unknown testbench setting {token!r}")
 
 
-def read_case(path, outcomes=None):
-    """outcomes: status of every configuration write in order, as the capture reports them."""
-    reader = CaseReader(outcomes)
+def read_case(path, outcomes=None, open_completions=None):
+    """outcomes: status of every configuration write in order, as the capture reports them.
+    open_completions: (status, generation) of the OPENs per (port, connection) in order."""
+    reader = CaseReader(outcomes, open_completions)
     with open(path, encoding="ascii") as handle:
         for number, text in enumerate(handle, start=1):
             try:
                 reader.line(number, text)
             except CaseError as error:
                 raise CaseError(f"{path}:{number}: {error}") from None
+    reader.check_raced_opens()
     return reader.case

@@ -3,7 +3,8 @@
 from collections import defaultdict
 
 from .casefile import read_case
-from .frames import check_frame, read_capture, read_config_statuses, read_record_completions
+from .frames import check_frame, read_capture, read_config_statuses, read_open_completions
+from .frames import read_record_completions
 from .stream import SEQUENCE_SPACE
 from .stream import Result, Stream, compare_pdus, group_segments, open_records, parse_pdus
 
@@ -95,7 +96,8 @@ def match_raw(port, index, body, case, start, errors):
 
 def run(case_path, capture_path, out):
     frames, faults = read_capture(capture_path)
-    case = read_case(case_path, read_config_statuses(capture_path))
+    case = read_case(case_path, read_config_statuses(capture_path),
+                     read_open_completions(capture_path))
     errors = list(case.problems) + faults
 
     # record completions, by the incarnation whose key generation they name
@@ -209,6 +211,11 @@ def run(case_path, capture_path, out):
         out.write(f"conn {connection} port {ports}: {line['opens']} open(s), "
                   f"{line['records']} records, {line['pdus']} PDUs, {line['bytes']} data bytes, "
                   f"{line['stream']} stream bytes\n")
+    incarnations = case.incarnations()
+    expected = [sum(pdu.deliver for pdu in incarnation.pdus) for incarnation in incarnations]
+    marked = sum(not pdu.deliver for incarnation in incarnations for pdu in incarnation.pdus)
+    out.write(f"{sum(expected)} PDUs expected in {sum(map(bool, expected))} of "
+              f"{len(incarnations)} incarnations, {marked} marked deliver=0\n")
     out.write(f"frames {counts['frames']}, raw {counts['raw']}, "
               f"for no connection {counts['foreign']}\n")
     return errors

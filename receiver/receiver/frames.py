@@ -12,6 +12,7 @@ MAX_FRAME = 1514
 TAG_BYTES = 4
 TCP_ACK = 0x10
 TCP_PSH = 0x08
+OPEN_KIND = 4
 
 
 class CaptureError(Exception):
@@ -84,6 +85,29 @@ def read_config_statuses(path):
                 if header >> 60 == 0x9 and (header >> 32) & 0xF == 0xE:
                     statuses.append((header >> 24) & 0xFF)
     return statuses
+
+
+def read_open_completions(path):
+    """(status, key generation) of every OPEN completion, per (port, connection) in capture
+    order."""
+    found = {}
+    with open(path, encoding="ascii") as handle:
+        for number, text in enumerate(handle, start=1):
+            fields = text.split()
+            if len(fields) < 2 or fields[0] != "M":
+                continue
+            try:
+                beats = [int(beat, 16) for beat in fields[1:]]
+            except ValueError:
+                raise CaptureError(f"{path}:{number}: bad message beat") from None
+            header = beats[0]
+            if header >> 60 != 0x9 or (header >> 32) & 0xF != OPEN_KIND:
+                continue
+            if len(beats) != 3:
+                raise CaptureError(f"{path}:{number}: OPEN completion of {len(beats)} beats")
+            key = ((header >> 58) & 0x3, (header >> 48) & 0x3FF)
+            found.setdefault(key, []).append(((header >> 24) & 0xFF, (beats[2] >> 48) & 0xFF))
+    return found
 
 
 @dataclass

@@ -342,23 +342,97 @@ def test_vid_4095_is_refused(tmp_path, capsys):
     assert "segment for a configured connection that never opened" in out
 
 
-def test_racing_write_of_vid_4095_fails_the_connection(tmp_path, capsys):
-    conn = connection(1, 0x40, vid=10)
-    lost = dict(conn, deliver=False)
-    word4 = int.from_bytes(PEER_MAC, "big") << 16 | 0xFFF
-    racing = f"cfg 1 word=4 data={word4:016x}"
-    applied = [config_completion(0)] * 8
-    refused = [config_completion(0)] * 7 + [config_completion(0x0D)]
+def open_completion(status, generation, number=1):
+    return (f"M {0x9 << 60 | number << 48 | 0x4 << 32 | status << 24:016x} {0:016x} "
+            f"{generation << 48:016x}")
 
-    status, out = receive(tmp_path, capsys, [conn], frames_of(conn), racing, refused)
-    assert status == 0, out
-    status, out = receive(tmp_path, capsys, [lost], [], racing, applied)
-    assert status == 0, out
 
-    status, out = receive(tmp_path, capsys, [conn], [], racing, applied)
-    assert status == 1 and "never arrived" in out
-    status, out = receive(tmp_path, capsys, [lost], frames_of(conn), racing, applied)
-    assert status == 1 and "port 0 VID 10 matches no connection" in out
+# A racing write is the eighth configuration write of the case, after the seven of its conn
+# line, and each outcome pairs its completion with the OPEN's.
+RACED = connection(1, 0x40, vid=10)
+WORD4_VID_4095 = int.from_bytes(PEER_MAC, "big") << 16 | 0xFFF
+WORD3_MSS_0 = int.from_bytes(RACED["iv"][8:], "big") << 32 | 1 << 29 | 1 << 28 | MAX_RECORD << 13
+WRITES = {"vid": (4, WORD4_VID_4095, 0x10), "mss": (3, WORD3_MSS_0, 0x0E)}
+SETUP = [config_completion(0)] * 7
+
+
+def race(tmp_path, capsys, write, frames, messages):
+    word, value, _ = WRITES[write]
+    return receive(tmp_path, capsys, [RACED], frames, f"cfg 1 word={word} data={value:016x}",
+                   messages)
+
+
+@pytest.mark.parametrize("write", WRITES)
+def test_write_applied_before_the_open_read_fails_the_open(tmp_path, capsys, write):
+    code = WRITES[write][2]
+    messages = SETUP + [config_completion(0), open_completion(code, 0)]
+    status, out = race(tmp_path, capsys, write, [], messages)
+    assert status == 0, out
+    assert "0 PDUs expected in 0 of 0 incarnations" in out
+
+    status, out = race(tmp_path, capsys, write, frames_of(RACED), messages)
+    assert status == 1 and "segment for a configured connection that never opened" in out
+
+
+@pytest.mark.parametrize("write", WRITES)
+def test_write_applied_after_the_open_read_fails_the_run(tmp_path, capsys, write):
+    messages = SETUP + [config_completion(0), open_completion(0, 1)]
+    status, out = race(tmp_path, capsys, write, [], messages)
+    assert status == 0, out
+    assert "0 PDUs expected in 0 of 1 incarnations" in out
+
+    status, out = race(tmp_path, capsys, write, frames_of(RACED), messages)
+    assert status == 1
+    assert "matches no connection" in out or "was never submitted" in out
+
+    status, out = race(tmp_path, capsys, write, [], messages[:-1])
+    assert status == 1 and "the capture has no completion for the OPEN" in out
+
+
+@pytest.mark.parametrize("write", WRITES)
+def test_refused_write_leaves_the_old_value_on_the_wire(tmp_path, capsys, write):
+    messages = SETUP + [config_completion(0x0D), open_completion(0, 1)]
+    status, out = race(tmp_path, capsys, write, frames_of(RACED), messages)
+    assert status == 0, out
+    assert "1 PDUs expected in 1 of 1 incarnations" in out
+
+    status, out = race(tmp_path, capsys, write, [], messages)
+    assert status == 1 and "PDU of line 5: never arrived" in out
+    status, out = race(tmp_path, capsys, write, frames_of(RACED)[1:], messages)
+    assert status == 1
+
+
+def test_refused_write_fails_on_the_new_vid(tmp_path, capsys):
+    messages = SETUP + [config_completion(0x0D), open_completion(0, 1)]
+    status, out = race(tmp_path, capsys, "vid", frames_of(dict(RACED, vid=0xFFF)), messages)
+    assert status == 1 and "port 0 VID 4095 matches no connection" in out
+    assert "PDU of line 5: never arrived" in out
+
+
+@pytest.mark.parametrize("completions, message", [
+    ([config_completion(0x0D), open_completion(0x10, 0)], "status 0x10 and key generation 0"),
+    ([config_completion(0x0D), open_completion(0, 2)], "status 0x00 and key generation 2"),
+    ([config_completion(0x0D)], "OPEN of line 3: the capture has no completion for it"),
+    ([], "configuration write 7 racing the OPEN of line 3: the capture has no completion"),
+    ([config_completion(0x01), open_completion(0, 1)], "status 0x01, neither 0 nor"),
+], ids=["open-failed", "generation", "no-open", "no-write", "write-status"])
+def test_open_completion_must_agree_with_the_outcome(tmp_path, capsys, completions, message):
+    status, out = race(tmp_path, capsys, "vid", frames_of(RACED), SETUP + completions)
+    assert status == 1 and message in out
+
+
+def test_generation_skips_an_open_that_a_racing_write_failed(tmp_path, capsys):
+    # the reopen after the failed OPEN is the connection's first generation
+    word, value, code = WRITES["vid"]
+    good = int.from_bytes(PEER_MAC, "big") << 16 | 10
+    extra = (f"cfg 1 word={word} data={value:016x}\n"
+             f"start 1 type=7 datal=100 bytes=100 flush\nclose 1\ndrain\n"
+             f"cfg 1 word={word} data={good:016x}\nopen 1 seq=3 snd={SND} ack=1 win=65535")
+    messages = SETUP + [config_completion(0), config_completion(0), open_completion(code, 0)]
+    status, out = receive(tmp_path, capsys, [RACED], frames_of(RACED), extra,
+                          messages + [open_completion(0, 1)])
+    assert status == 0, out
+    assert "1 PDUs expected in 1 of 1 incarnations" in out
 
 
 def raw_frame(count, seed, tci=None, tpid=b"\x81\x00"):

@@ -1341,7 +1341,7 @@ ecc_before_vlan(Case("tag_ecc_before_vlan_new_snd", SMOKE,
 
 def write_racing_open(case, number, word, good, bad, offsets):
     """Each round writes the good value after a drain, then the bad one a given number of
-    host cycles after the OPEN is sent, and a PDU that can't arrive whole before CLOSE."""
+    host cycles after the OPEN is sent, and one flushed PDU before CLOSE."""
     for offset in offsets:
         case.add("drain", f"cfg {number} word={word} data={good}")
         racing = f"cfg {number} word={word} data={bad}"
@@ -1353,9 +1353,10 @@ def write_racing_open(case, number, word, good, bad, offsets):
             if offset:
                 case.add(f"wait {offset}")
             case.add(racing)
-        # The case can't tell which of the three outcomes it gets, so the PDU is left open and
-        # its partial record, sent only when the write was refused, never delivers it whole.
-        case.add(f"start {number} type=7 datal=200 bytes=100 deliver=0", f"close {number}")
+        # A write sent before the OPEN always fails it. After the OPEN, the write's completion
+        # and the OPEN's decide whether the PDU is expected, so it needs no deliver=0.
+        lost = " deliver=0" if offset < 0 else ""
+        case.add(f"start {number} type=7 datal=100 bytes=100 flush{lost}", f"close {number}")
     case.add("drain")
 
 
