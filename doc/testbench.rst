@@ -642,15 +642,21 @@ cycles. Once the port is back, the event records the stage of the handshake
 for 1.5 us with a 0.05 ns poll and finds its period, the shortest distance
 between two starts of stage 1 by which every recorded change repeats within
 0.3 ns. The pattern repeats because the host clock keeps its phase to the
-PLL's clocks for many microseconds (40 ppm). The event then takes the first
-core edge of the same phase whose measured delay ends inside the named stage,
-at least 1 ns from a change that another clock makes (a change made by that
-same core edge is safe, because the reset follows that edge's registers),
-and requests the second drop there. The reset must be seen asserted in the
-named stage. The control stream waits from the event to its end. The model
-sees one drop where the testbench makes two or more, so the case must leave
-the ports idle before the event, and the event fails the case if a port it
-drops has a descriptor without its completion or a burst on the bus.
+PLL's clocks for many microseconds (40 ppm). The period is rounded to a
+whole number of tx cycles (8 ns), as every period of these crossings is one
+(48 ns for ``frames``, 64 ns for ``mac``, 160 ns for ``ecc``). The search
+folds a landing up to 4.4 us ahead back into the record, and the poll's 0.05
+ns error in a measured period would add up to several nanoseconds over those
+70 to 90 periods. The event then takes the first core edge of a measured
+phase whose delay ends inside the named stage, at least 1 ns from a change
+that another clock makes (a change made by that same core edge is safe,
+because the reset follows that edge's registers), and requests the second
+drop there. The search looks at 300 core edges. The reset must be seen
+asserted in the named stage. The control stream waits from the event to its
+end. The model sees one drop where the testbench makes two or more, so the
+case must leave the ports idle before the event, and the event fails the
+case if a port it drops has a descriptor without its completion or a burst
+on the bus.
 
 The delay turned out not to be fixed. From a core edge of phase 0 it was
 107 or 108 core cycles (1,141.35 or 1,152.05 ns), and two drops from edges
@@ -658,13 +664,25 @@ of the same phase a few microseconds apart did not always take the same one.
 The change follows the host clock's drift against the core clock. With
 ``tb hostppm=0`` every drop of ``smoke_handshake_frames`` took 108 cycles.
 A drop that lands in another stage is therefore taken as a new measurement of
-its phase and the event aims again, and a phase whose edges never reach the
-stage is given up for the next, with a measuring drop of its own. The event
-fails the case when six drops have not landed in the named stage, when the
-pattern does not repeat in eight records, or when the delay of one phase
-moves by more than one core cycle. The log gives every drop's delay and
-stage, for example ``tx reset landed in stage 2 of frames 0 (aimed, drop 3,
-phase 1, pattern period 48.00 ns, delay 1152.05 ns)``.
+its phase and the event aims again.
+
+A drop lands on an edge of the phase it left from (108 cycles) or of the
+phase before it (107 cycles), and a stage shorter than 21.3 ns holds the
+edges of two phases at most, so the edges of one phase may never land in it.
+When no edge of a measured phase does, the next phase (0, then 1, then 2)
+gets a measuring drop of its own and the search starts again over the edges
+of every measured phase. Every drop restarts the handshake, which can then
+take its words on other core edges than before, so the phases measured
+earlier are tried again against the pattern recorded after the latest drop.
+For stage 2 of ``mac 3`` in ``smoke_handshake_mac``, for example, the words
+are taken on a phase 1 edge and stage 2 holds that edge and the next, so
+phase 0 at 108 cycles and phase 1 at 107 cycles both land on phase 0 edges,
+and only phase 2 at 107 cycles reaches the stage. The event fails the case
+when six drops have not landed in the named stage, when the pattern does not
+repeat in eight records, or when the delay of one phase moves by more than
+one core cycle. The log gives every drop's delay and stage, for example ``tx
+reset landed in stage 2 of frames 0 (aimed, drop 3, phase 1, pattern period
+48.00 ns, delay 1152.05 ns)``.
 
 Without a stage, a core or tx reset is requested at once and the control
 stream waits until the domain's reset asserts, so the message after the

@@ -1098,10 +1098,13 @@ module tb_top;
   // A core or tx reset reaches its domain through a drop, about 107 core cycles after the
   // request. An aimed event drops once to measure that delay from a core edge of a known
   // phase against the tx clock, records the handshake's stage pattern, which repeats while
-  // the host clock keeps its phase, and drops again from the first core edge of that phase
-  // whose measured delay ends inside the named stage, at least AIM_MARGIN_NS from a change.
+  // the host clock keeps its phase, and drops again from the first core edge of a measured
+  // phase whose delay ends inside the named stage, at least AIM_MARGIN_NS from a change.
   // The delay can differ by a core cycle from one drop to the next, so a drop that lands
   // elsewhere becomes the new measurement, and the case fails after AIM_DROPS drops.
+  // When no edge reaches the stage, the next phase gets a measuring drop. Every drop
+  // restarts the handshake, which can then take its words on other core edges, so the
+  // edges of every measured phase are tried against the pattern recorded after it.
   localparam realtime AIM_MARGIN_NS = 1.0;
   localparam realtime AIM_RECORD_NS = 1500.0;
   localparam realtime AIM_POLL_NS = 0.05;
@@ -1109,6 +1112,7 @@ module tb_top;
   localparam int      AIM_CANDIDATES = 300;
   localparam int      AIM_DROPS = 6;
   localparam int      AIM_RECORDS = 8;
+  localparam realtime AIM_TX_PERIOD_NS = 8.0;
 
   bit      aim_hold = 1'b0;
   bit      plant_aim_wrong_stage = 1'b0;
@@ -1125,18 +1129,21 @@ module tb_top;
   always @(posedge dut.core_clk) core_rise = $realtime;
 
   // Core edges fall 0, 2.67 or 5.33 ns after a tx edge (phase 0, 1 or 2), because the PLL
-  // makes three core cycles of four tx cycles. The task returns 0.6 ns after the next
-  // core edge of the phase asked for.
-  task automatic core_edge_of_phase(int phase, output realtime launch);
+  // makes three core cycles of four tx cycles. Both tasks return 0.6 ns after the edge.
+  task automatic next_core_edge(output realtime launch, output int phase);
     realtime offset;
-    forever begin
-      @(posedge dut.core_clk);
-      launch = $realtime;
-      #0.6;
-      offset = launch - tx_rise;
-      if (offset < 0.5 && offset > -0.5 ? phase == 0 :
-          offset > 2.17 && offset < 3.17 ? phase == 1 : offset > 4.83 && offset < 5.83 && phase == 2) return;
-    end
+    @(posedge dut.core_clk);
+    launch = $realtime;
+    #0.6;
+    offset = launch - tx_rise;
+    phase = offset < 0.5 && offset > -0.5 ? 0 : offset > 2.17 && offset < 3.17 ? 1 :
+            offset > 4.83 && offset < 5.83 ? 2 : -1;
+  endtask
+
+  task automatic core_edge_of_phase(int phase, output realtime launch);
+    int edge_phase;
+    do next_core_edge(launch, edge_phase);
+    while (edge_phase != phase);
   endtask
 
   task automatic record_pattern(int id, realtime span);
@@ -1165,7 +1172,9 @@ module tb_top;
   endtask
 
   // The period is the shortest distance between two rises to stage 1 by which every
-  // recorded change repeats, within 0.3 ns.
+  // recorded change repeats, within 0.3 ns. It is rounded to whole tx cycles, as every
+  // period of these crossings is, because the fold of a landing 70 periods ahead would
+  // otherwise multiply the poll's 0.05 ns error in the measured distance.
   function automatic realtime pattern_period();
     int      first;
     realtime stop;
@@ -1188,7 +1197,7 @@ module tb_top;
                   aim_time[j] + period - aim_time[k] < 0.3) matched = 1'b1;
             if (!matched) repeats = 1'b0;
           end
-          if (repeats) return period;
+          if (repeats) return AIM_TX_PERIOD_NS * $floor(period / AIM_TX_PERIOD_NS + 0.5);
         end
       end
     return 0.0;
@@ -1245,18 +1254,18 @@ module tb_top;
     realtime delay;
     realtime period;
     realtime delay_of [3];
-    bit      known [3];
     int      drops;
     int      phase;
+    int      measured;
     int      landed;
     int      records;
+    string   phases;
     bit      safe;
     bit      found;
     bit      back;
     string   name;
     name = $sformatf("%s %0d", crossing, index);
     aim_hold = 1'b1;
-    known = '{default: 1'b0};
 
     // The model sees one drop, so the ports must have nothing left to lose in the others.
     for (int p = 0; p < PORTS; p++)
@@ -1264,18 +1273,20 @@ module tb_top;
         fault("-", $sformatf("aimed reset: port %0d has descriptors in flight, and the %s reset for %s drops it more than once",
                              p, domain, name));
     drops = 0;
-    phase = 0;
+    measured = 0;
     landed = -1;
+    found = 1'b0;
 
     while (landed != stage && drops < AIM_DROPS) begin
-      // measuring drop for a phase not seen yet
-      if (!known[phase]) begin
+      // measuring drop for the next phase, at the start and after a search without an edge
+      if (!found) begin
+        phase = measured;
         core_edge_of_phase(phase, launch);
         aimed_drop(domain, index, launch, delay);
         drops++;
         if (delay < 0.0) break;
         delay_of[phase] = delay;
-        known[phase] = 1'b1;
+        measured++;
         $display("[%0.3f us] aimed reset: %s drop-to-reset delay %0.2f ns (%0.2f core cycles) from a core edge of phase %0d",
                  $realtime / 1000.0, domain, delay, delay / 10.6667, phase);
         wait_ports_back(domain, index, back);
@@ -1296,18 +1307,20 @@ module tb_top;
         return;
       end
 
-      // first edge of this phase whose measured delay ends inside the stage
+      // first core edge of a measured phase whose delay ends inside the stage
       found = 1'b0;
       for (int candidate = 0; candidate < AIM_CANDIDATES && !found; candidate++) begin
-        core_edge_of_phase(phase, launch);
-        if (pattern_stage(launch + delay_of[phase], period, safe) == (plant_aim_wrong_stage ? 3 - stage : stage) && safe)
+        next_core_edge(launch, phase);
+        if (phase >= 0 && phase < measured &&
+            pattern_stage(launch + delay_of[phase], period, safe) == (plant_aim_wrong_stage ? 3 - stage : stage) && safe)
           found = 1'b1;
       end
       if (!found) begin
-        $display("[%0.3f us] aimed reset: no core edge of phase %0d puts the %s reset into stage %0d of %s (period %0.2f ns)",
-                 $realtime / 1000.0, phase, domain, stage, name, period);
-        phase = (phase + 1) % 3;
-        if (known[phase]) break;
+        phases = "";
+        for (int p = 0; p < measured; p++) phases = {phases, p == 0 ? "" : p == measured - 1 ? " or " : ", ", $sformatf("%0d", p)};
+        $display("[%0.3f us] aimed reset: no core edge of phase %s puts the %s reset into stage %0d of %s (period %0.2f ns)",
+                 $realtime / 1000.0, phases, domain, stage, name, period);
+        if (measured == 3) break;
         continue;
       end
 
