@@ -71,7 +71,8 @@ crossing report (252 groups) pass on every seed. In run L the full set
 passed 14 of 14, every port at 100.00 % of line rate in the nine untagged
 and four tagged line-rate cases (`runs/line-rate.md`); the smoke set passed
 103 of 104, with `smoke_handshake_mac` failing its aimed core reset at
-stage 2, now a listed miss; gate-smoke, fourstate, model (18 runs) and
+stage 2 (a testbench fault, fixed since, and the smoke set passes 104 of 104
+at 6e3ab89, `runs/aimed-resets.md`); gate-smoke, fourstate, model (18 runs) and
 flash-image passed; reset-plants caught all 22 planted faults but failed
 its baseline on `smoke_handshake_mac`. `bash .ci/run` in a fresh clone of
 81b3c99 with an empty HOME passed in 838 s, mutants 21 of 21 caught.

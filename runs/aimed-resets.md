@@ -135,10 +135,10 @@ not that the aim was right.
 * The synchronizer behind the one-cycle change in the drop's delay was not
   found.
 
-## Open miss on the merged RTL (e739dc8)
+## Miss on the merged RTL (e739dc8)
 
 `smoke_handshake_mac` fails at e739dc8 (`bash tb/top/run_case.sh`, `TB_BUILD=/var/cache/nic-tbaim/b`)
-and is listed in `tests/cases/known_misses.tsv`. The log of that run:
+and was listed in `tests/cases/known_misses.tsv` until the fix below. The log of that run:
 
     [222.548 us] aimed reset: core drop-to-reset delay 1152.05 ns (108.00 core cycles) from a core edge of phase 0
     [236.660 us] aimed reset: core reset landed in stage 0 of mac 3, the delay was 1152.05 ns against 1152.05
@@ -152,13 +152,123 @@ long and holds the core edges at 42.65 ns (the edge that enters it) and 53.32 ns
 The host edges drift by 0.05 ns per microsecond against it.
 
 The first aimed drop kept its measured delay and still read stage 0, so the
-prediction of the landing stage is wrong on this RTL, not only its margin. We
-tried three changes of the aim loop in this run: no same-edge exception for a
-core reset, the stage read 0.05 ns before the reset asserts instead of after,
-and measuring the phases again instead of giving up. None changed the first
-aimed drop or the landing, and after six drops the case still failed, so all
-three were taken out again. By our count of the 3:4 clock ratio, phase 2 with
-a delay of 107 cycles should reach the edge at 53.32 ns, yet the candidate
-search found no such edge. The cause is not found. The folding of a later
-edge into the recorded window and the phase test of `core_edge_of_phase` are
-the next things to check with prints, before any host clock offset is tried.
+prediction of the landing stage was wrong, not only its margin. Three
+changes of the aim loop were tried in that run and taken out again, because
+none changed the first aimed drop or the landing: no same-edge exception for
+a core reset, the stage read 0.05 ns before the reset asserts, and measuring
+the phases again instead of giving up. The next section gives the cause.
+
+## Cause and fix of the mac 3 miss
+
+We printed every candidate of the search and the recorded pattern at 4df690b
+(`TB_BUILD=/var/cache/nic-macaim/dbg`, prints not kept). Its times match the
+failing run above. Two faults of the aim showed up, both in the testbench.
+
+The first is the fold. `pattern_period` returned the distance between two
+starts of stage 1 as the 0.05 ns poll saw them, 64.05 ns in the record
+after the phase 0 drop of mac 3, where the loop is six core cycles (64.00
+ns). `pattern_stage` folds a landing back into the 1.5 us record by whole
+periods, and the search ran over 300 edges of one phase (9.6 us), so the
+fold slipped by 0.05 ns for every period of the way. In that pattern the
+word is taken on a phase 1 edge, and stage 2 holds that edge and the phase 2
+edge after it, so no phase 0 edge at 108 cycles can land in stage 2. The
+search found none in 283 candidates, until the fold had slipped by 8 ns:
+
+    cand 0   launch 226452.000 target 227604.050 folded 226387.100 stage 1 safe 1
+    cand 283 launch 235508.000 target 236660.050 folded 226412.050 stage 2 safe 1
+
+Folded by 64.00 ns the landing at 236,660.05 ns is 226,420.05 ns, which is
+in stage 0 (from 226,413.10 to 226,421.10 ns), and that is where the reset
+landed, with its delay unchanged.
+
+The second is the phase. A drop lands on a core edge of the phase it left
+from (108 cycles) or of the phase before it (107 cycles). The search tried
+only the phase it had just measured, against the pattern recorded after that
+phase's own measuring drop. Every drop restarts the handshake, though, and
+the loop can then take its words on other core edges. At 4df690b the records
+after the first three drops of mac 3 had stage 2 starting on a phase 1 edge,
+and the record after the phase 2 drop at 265.9 us had it starting on a
+phase 2 edge. Phase 2 at 107 cycles then lands on a phase 1 edge, outside
+stage 2, while phases 0 and 1 would have reached it, and the event gave up
+after four drops.
+
+The fix is in `tb/top/tb_top.sv` alone:
+
+* `pattern_period` rounds the period to whole tx cycles (8 ns). Every
+  pattern of these crossings repeats on the PLL's clocks (48, 64 and 160 ns
+  for `frames`, `mac` and `ecc`).
+* The search walks every core edge (`next_core_edge` gives its phase) and
+  tries each one whose phase has a measured delay against the pattern
+  recorded after the latest drop. When none fits, the next phase (0, then 1,
+  then 2) gets a measuring drop and the search runs again. With all three
+  measured and no edge found the event fails, as does one that has not
+  landed in six drops. The search now covers 300 core edges (3.2 us) instead
+  of 300 edges of one phase.
+
+The landing of mac 3 after the fix (smoke set below):
+
+    [222.548 us] aimed reset: core drop-to-reset delay 1152.05 ns (108.00 core cycles) from a core edge of phase 0
+    [229.642 us] aimed reset: no core edge of phase 0 puts the core reset into stage 2 of mac 3 (period 64.00 ns)
+    [230.804 us] aimed reset: core drop-to-reset delay 1141.35 ns (107.00 core cycles) from a core edge of phase 1
+    [237.898 us] aimed reset: no core edge of phase 0 or 1 puts the core reset into stage 2 of mac 3 (period 64.00 ns)
+    [239.071 us] aimed reset: core drop-to-reset delay 1141.35 ns (107.00 core cycles) from a core edge of phase 2
+    [244.127 us] handshake reset: core reset landed in stage 2 of mac 3 (aimed, drop 4, phase 2, pattern period 64.00 ns, delay 1141.35 ns)
+
+The "before" column is `bash tb/top/run_case.sh` at 4df690b
+(`TB_BUILD=/var/cache/nic-macaim/before`). The "after" column is
+`TB_BUILD=/var/cache/nic-macaim/set bash tb/top/run_set.sh smoke 4` at
+6e3ab89, which passed 104 of 104 cases with no known miss left. The drops
+count the measuring ones.
+
+| Case | Named window | Port | Before (4df690b) | After (6e3ab89) |
+|---|---|---|---|---|
+| smoke_handshake_mac | core reset, stage 1 of mac | 1 | stage 1, drop 2 | stage 1, drop 2 |
+| | core reset, stage 2 of mac | 3 | stage 0 on drop 2, then no edge in phases 0, 1 and 2: fail after 4 drops | stage 2, drop 4 (phase 2) |
+| smoke_handshake_frames | tx reset, stage 1 of frames | 0 | stage 1, drop 2 | stage 1, drop 2 |
+| | tx reset, stage 2 of frames | 0 | stage 2, drop 3 (phase 1) | stage 2, drop 3 (phase 1) |
+| | tx reset, stage 1 of frames | 1 | stage 1, drop 3 (one miss in stage 2) | stage 1, drop 2 |
+| | tx reset, stage 2 of frames | 1 | stage 2, drop 2 | stage 2, drop 2 |
+| | tx reset, stage 1 of frames | 2 | stage 1, drop 2 | stage 1, drop 2 |
+| | tx reset, stage 2 of frames | 2 | stage 2, drop 2 | stage 2, drop 3 (phase 1) |
+| | tx reset, stage 1 of frames | 3 | stage 1, drop 2 | stage 1, drop 2 |
+| | tx reset, stage 2 of frames | 3 | stage 2, drop 3 (phase 1) | stage 2, drop 3 (phase 1) |
+| smoke_handshake_ecc | core reset, stage 1 of ecc | - | stage 1, drop 2 | stage 1, drop 2 |
+| | core reset, stage 2 of ecc | - | stage 2, drop 2 | stage 2, drop 2 |
+| smoke_handshake_inject | core reset held while the injection is offered | - | crossed while held, 1 drop | crossed while held, 1 drop |
+
+The frames events after the first one fall at other times than before,
+because a search without an edge now ends after 3.2 us, so their drop
+counts differ from the before column for that reason alone.
+
+We also ran the three aimed cases with `tb hostppm=0`, `40` and `-80` added
+(variants in `/var/cache/nic-macaim/variants`, not in the repository, run
+with the build of the smoke set). All nine pass at 6e3ab89, every aimed
+reset in its stage within four drops. Three events landed from an edge of a
+phase measured before the latest drop, which the old search would not have
+tried: mac 3 at 0 and -80 ppm and frames 2 stage 2 at -80 ppm. At 4df690b
+the mac variant at 0 ppm fails, with no edge found for the phase just
+measured after each of its three measuring drops (`did not land in stage 2
+in 3 drops`). A testbench with only the rounding fails the mac variants at 0
+and -80 ppm the same way, after measuring all three phases, and one with
+only the new search passes all nine but still folds with 64.05 ns (both in
+`/var/cache/nic-macaim/exp`, not in the repository).
+
+The aim checks still fail on a wrong aim. The plant script at 6e3ab89
+(`bash tb/top/tb_reset_checks_plants.sh` with
+`TB_BUILD=/var/cache/nic-macaim/final-plants`) passed its 11 baselines and
+caught all 22 plants, among them:
+
+    aim_wrong_stage: caught, [160.517 us] F - aimed reset: the tx reset for frames 0 did not land in stage 2 in 6 drops (last stage 1)
+    aim_wrong_stage_core: caught, [185.012 us] F - aimed reset: the core reset for mac 1 did not land in stage 1 in 6 drops (last stage 2)
+
+### Still not checked
+
+* We saw the handshake restart on other core edges in the records and in
+  the landings above, but did not find in the RTL which edge the loop picks
+  after a reset.
+* Changes made by a host edge drift against the rounded period by about
+  0.04 ns per microsecond at 40 ppm, so a landing 4.4 us ahead can be 0.2 ns
+  off. The 1 ns margin should cover that up to about 200 ppm, but only 0,
+  40, -40 and -80 ppm were run.
+* mac 3 now takes four drops, three of them measuring. The model still sees
+  one, and the extra drops are checked only for an idle port.
