@@ -578,7 +578,8 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
      - ``smoke_handshake_frames``, ``smoke_handshake_ecc``,
        ``smoke_handshake_inject``, ``smoke_mgmt_reset_mdc_phases`` and
        ``cx_drop_at_tag_delays`` pass at e739dc8; ``smoke_handshake_mac``
-       is a listed miss there (its stage 2 aim fails); plants
+       was a listed miss there (its stage 2 aim failed, DR-61) and passes
+       from 6e3ab89 on; plants
        ``aim_wrong_stage``, ``aim_wrong_stage_core`` and ``reset_unheld``
        are caught (``runs/aimed-resets.md``)
    * - DR-52
@@ -678,3 +679,31 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
      - Not fixed. The round-robin pointer can be taken from ``grant_next``
        alone, a register, so the channel's valid leaves the choice.
      - run L (``runs/pnr-full.md``), open
+   * - DR-61
+     - ``smoke_handshake_mac`` at e739dc8: the core reset aimed at stage 2
+       of mac 3 landed in stage 0 on a drop whose delay matched its
+       measurement. The stage pattern's period was taken as the poll saw
+       it (64.05 ns for 64.00), and folding a landing 283 periods ahead
+       moved it by 8 ns; the search also tried only the phase just
+       measured, while each drop restarts the handshake on other core
+       edges.
+     - moderate (test)
+     - The period is rounded to whole tx cycles, and the search tries every
+       core edge of every measured phase against the pattern recorded after
+       the latest drop.
+     - ``smoke_handshake_mac`` lands in stage 2 on its fourth drop and
+       passes; the smoke set passes 104 of 104 and the plant script catches
+       22 of 22 (``runs/aimed-resets.md``)
+   * - DR-62
+     - The tag cases' racing rounds marked every START after a racing write
+       ``deliver=0``, so the receiver model expected nothing from a run that
+       the image sent on the old VID or MSS after refusing the write, and it
+       counted an OPEN that a racing write had failed as an incarnation.
+     - minor (test)
+     - The receiver places each racing write from the capture's completions
+       by the rule of the verification document, expects the run's PDUs
+       under the words in force, and checks the raced OPEN's status and key
+       generation.
+     - ``tag_vlan_write_racing_open`` (87 runs checked, 41 before) and
+       ``tag_mss_write_racing_open`` (72, 41 before); a capture with one
+       such run removed fails (``runs/racing-writes.md``)
