@@ -295,7 +295,9 @@ connection which arrives fails the case. The receiver also fails the case
 when a racing write or its OPEN has no completion, when a write's status is
 neither 0 nor CONFIG_REFUSED, and when an OPEN that writes raced and that
 passed reports another status or another key generation than the one the
-receiver counts for it. Note that the receiver does not read ``NAME.races``.
+receiver counts for it. Every other OPEN is held to its completion too, as described under OPEN and
+RETX completions at the receiver. Note that the receiver does not read
+``NAME.races``.
 It takes the outcomes from the capture itself, so that it stays usable on a
 capture without a model run.
 
@@ -381,7 +383,7 @@ The receiver model reads the record completions of the capture too. For
 each connection it finds the first record reported abandoned, and the
 stream may stop at that record's first byte but no earlier, so the PDUs
 from there on may be missing. An abandoned record that arrives with a valid
-tag fails the case, unless the case posted a RETX of it.
+tag fails the case, unless a RETX of it was sent (see below).
 
 The receiver model keeps one stream per port, VLAN and 4-tuple, and counts
 untagged frames as a VLAN of their own, because connections on two VLANs of
@@ -395,3 +397,74 @@ RAW_UNTAGGED has no frame and fails its connection, so the case marks the
 later PDUs of that connection ``deliver=0``. A ``raw`` line whose frame
 never arrives is not reported, because a drop or a failed connection can
 keep it off the wire.
+
+OPEN and RETX completions at the receiver
+-----------------------------------------
+
+The receiver reads the completion of every OPEN and every RETX in the
+capture, counted per port and connection in capture order, and holds the
+wire to them.
+
+For an OPEN it predicts the status from its own reading of the case, with
+the checks in the order of the interface's error table: WRONG_PORT when
+``port=`` names another port than the binding, ALREADY_OPEN while the
+connection is open or failed, then BAD_CONFIG or BAD_VLAN, and otherwise 0
+with the connection's next key generation. The first OPEN of a connection
+gets generation 1. A failed OPEN must report generation 0, because a failed
+descriptor completes with C1 zero. Some OPENs can't be predicted from the
+case alone:
+
+* one on another port than the binding,
+* one on a port that a drop, a reset or a lock loss has reached earlier in
+  the case (an ``event`` of that kind, or a CONTROL write with a drop bit),
+* one of a connection with an injected ECC error.
+
+When the completion of such an OPEN differs from the prediction, the
+receiver takes the reported status, and with status 0 the reported
+generation, and prints a note for it. An OPEN that writes race is placed as
+described under Configuration writes racing an OPEN. Any other difference,
+and a missing completion where the receiver can predict the OPEN, fails the
+case.
+
+The receiver does not predict a RETX's status. It takes the completion's
+word for it, and checks the wire against it. A RETX completed with an error
+sends nothing. A RETX completed with status 0 must send wire bytes
+``first`` to ``end`` of its record at TCP sequence ``tcp + first``, under
+the key generation it names (interface, Descriptor), and its completion
+must report that generation. When the line leaves out ``tcp`` or ``end``,
+the receiver takes them from the record completion of that record, with
+``end`` at the content length plus 22. It then looks on the RETX's port for
+a run of segments of the incarnation that spans exactly this range and that
+no other RETX has taken. The runs of one connection are taken in the order
+of the RETX lines. For example, ``retx 1 seq=0 first=400 end=900`` on a
+record whose first TCP sequence is S, with MSS 300, leaves as two segments,
+at S + 400 with 300 bytes and at S + 700 with 200 bytes. The receiver
+takes any run of segments that starts at S + 400 and ends at S + 900.
+
+The range must repeat bytes that arrived before it, because the first
+transmission left the port ahead of the RETX. A range that arrives for the
+first time is accepted, with a note, only when the original may be
+missing, that is when the record is reported abandoned or a drop or reset
+reached the port after the connection's OPEN. Every segment that repeats
+bytes of its incarnation must belong to the range of a RETX reported sent,
+so a copy that no such RETX asks for fails the case, and that includes a
+copy sent behind a RETX completed with an error.
+
+A RETX may also repost a record of an earlier incarnation under the
+current generation, as the RETX rounds of the racing cases do. When the
+named generation has no record with that sequence number, the receiver
+takes the newest earlier incarnation that has one. The frames then equal
+that record's, so the range is looked for in that incarnation's stream.
+
+The receiver prints one line for each, for example
+
+.. code-block:: text
+
+   OPENs: 4 passed and 0 failed as predicted, 0 followed from the completion, 0 without a completion
+   RETXs: 6 sent and found on the wire (0 of them as the first copy), 1 completed with an error, 0 without a completion
+
+Some things are still left to the comparison with the model. The receiver
+does not check the status of a RETX, or the snd_nxt and descriptor sequence
+numbers of any completion, and it does not read the START's completion. A
+RETX completed with an error whose record never reached the wire could send
+bytes that arrive as a first copy, and the receiver would not notice.

@@ -27,6 +27,15 @@ START, CONT, ACK, OPEN, CLOSE, RESUME, RETX, RAW = range(1, 9)
 # status codes of the configuration checks and of a refused write
 CHECK_CODES = {"BAD_CONFIG": 0x0E, "BAD_VLAN": 0x10}
 CONFIG_REFUSED = 0x0D
+WRONG_PORT, BAD_LENGTH, ALREADY_OPEN = 0x02, 0x03, 0x05
+
+# events after which the receiver no longer predicts an OPEN of the port
+DISTURBING_PORT = {"tx_reset", "rx_reset", "port_drop", "link_down", "rx_clock_stop",
+                   "phy_silent", "mdio_link_down", "completions_lost"}
+DISTURBING_ALL = {"host_reset", "core_reset", "core_pll_loss", "host_pll_loss",
+                  "handshake_reset", "mgmt_reset", "mgmt_reset_mdc", "parity_error",
+                  "parity_up"}
+REG_CONTROL, REG_ECC_INJECT = 0x4, 0x7
 
 EVENTS = {
     "host_reset", "core_reset", "tx_reset", "rx_reset", "mgmt_reset",
@@ -183,6 +192,7 @@ class Incarnation:
     open_port: int = 0
     open_ordinal: int = 0
     race_code: str = None
+    dropped: bool = False
 
     @property
     def may_stop_short(self):
@@ -198,6 +208,24 @@ class Connection:
     open_unconfirmed: bool = False
     close_unconfirmed: bool = False
     open_refused: str = None
+    generation: int = 0
+
+
+@dataclass
+class Retransmit:
+    """One retx line, with the completion that the capture gives it."""
+
+    line: int
+    connection: int
+    port: int
+    sequence: int
+    tcp: int
+    generation: int
+    first: int
+    end: int
+    current: Incarnation
+    disturbed: int
+    reported: object = None
 
 
 class Case:
@@ -206,7 +234,10 @@ class Case:
         self.port_macs = {port: set() for port in range(4)}
         self.raw_frames = {port: [] for port in range(4)}
         self.problems = []
+        self.notes = []
         self.configured = set()
+        self.retransmits = []
+        self.open_counts = defaultdict(int)
 
     def connection(self, number):
         if not 0 <= number < 1024:
@@ -295,13 +326,18 @@ def default_psh(connection, data_length):
 
 
 class CaseReader:
-    def __init__(self, outcomes=None, open_completions=None):
+    def __init__(self, outcomes=None, open_completions=None, retx_completions=None):
         self.case = Case()
         self.outcomes = outcomes or []
         self.open_completions = open_completions or {}
+        self.retx_completions = retx_completions or {}
         self.writes = 0
         self.opens = defaultdict(int)
+        self.retx_counts = defaultdict(int)
         self.raced = {}
+        self.open_checks = []
+        self.port_disturbed = {}
+        self.ecc_disturbed = {}
 
     # context writes and descriptor checks
 
@@ -364,23 +400,42 @@ class CaseReader:
             self.case.problems.append(f"{where}: fails the OPEN with {problem}, but a data "
                                       f"descriptor of the connection came before it")
         del self.raced[id(incarnation)]
+        incarnation.dropped = True
         connection.incarnations.pop()
+        connection.generation = (connection.generation - 1) & 0xFF
         connection.current = None
         connection.open_unconfirmed = False
         connection.open_refused = problem
 
-    def check_raced_opens(self):
-        """Every OPEN that writes raced and that passed must report 0 and its generation."""
-        for incarnation in self.raced.values():
+    def check_opens(self):
+        """Every OPEN that passed must report status 0 and the generation counted for it."""
+        for incarnation in self.open_checks:
+            if incarnation.dropped:
+                continue
             reported = self.open_status(incarnation)
+            raced = id(incarnation) in self.raced
             if reported is None:
                 self.case.problems.append(f"OPEN of line {incarnation.line}: the capture has "
-                                          f"no completion for it, and writes race it")
+                                          f"no completion for it"
+                                          + (", and writes race it" if raced else ""))
             elif reported != (0, incarnation.generation):
+                cause = "its racing writes give" if raced else "the case gives"
                 self.case.problems.append(
                     f"OPEN of line {incarnation.line}: status 0x{reported[0]:02x} and key "
-                    f"generation {reported[1]}, its racing writes give status 0 and "
+                    f"generation {reported[1]}, {cause} status 0 and "
                     f"generation {incarnation.generation}")
+            else:
+                self.case.open_counts["passed as predicted"] += 1
+
+    def unsure_open(self, number, port, bound):
+        """Why the receiver can't predict this OPEN, or None."""
+        if not bound:
+            return "it names another port than the binding"
+        if port in self.port_disturbed:
+            return f"a drop or reset at line {self.port_disturbed[port]} reaches port {port}"
+        if number in self.ecc_disturbed:
+            return f"an ECC error is injected at line {self.ecc_disturbed[number]}"
+        return None
 
     def target(self, number, named):
         """Connection a descriptor names, and False when WRONG_PORT leaves it untouched."""
@@ -389,24 +444,97 @@ class CaseReader:
             return connection, False
         return connection, True
 
-    def open(self, number, named, sequence, snd_nxt, line):
+    def open(self, number, named, sequence, snd_nxt, line, count=0):
         connection, bound = self.target(number, named)
         config = connection.config
         port = parse_number(named["port"]) if "port" in named else config.port
         ordinal = self.opens[(port, number)]
         self.opens[(port, number)] += 1
-        if not bound or connection.current is not None:
+        statuses = self.open_completions.get((port, number), [])
+        reported = statuses[ordinal] if ordinal < len(statuses) else None
+        unsure = self.unsure_open(number, port, bound)
+        where = f"OPEN of line {line}"
+
+        # Checks run in the order of the interface's error table. An OPEN that carries bytes
+        # gets BAD_LENGTH, as the reference model chooses (Choices the documents leave open).
+        if not bound:
+            predicted = WRONG_PORT
+        elif count:
+            predicted = BAD_LENGTH
+        elif connection.current is not None:
+            predicted = ALREADY_OPEN
+        elif config.problem():
+            predicted = CHECK_CODES[config.problem()]
+        else:
+            predicted = 0
+
+        if predicted:
+            # a failed descriptor completes with C1 zero, so its generation reads 0
+            if reported == (predicted, 0):
+                self.case.open_counts["failed as predicted"] += 1
+            elif reported is None and unsure is None:
+                self.case.problems.append(f"{where}: the capture has no completion for it")
+            elif reported is None:
+                self.case.open_counts["without completion"] += 1
+                self.case.notes.append(f"{where}: no completion, and {unsure}, so the "
+                                       f"receiver keeps its own reading")
+            elif unsure is None:
+                self.case.problems.append(
+                    f"{where}: status 0x{reported[0]:02x} and key generation {reported[1]}, "
+                    f"the case gives status 0x{predicted:02x}")
+            elif reported[0] == 0:
+                self.case.open_counts["followed"] += 1
+                self.case.notes.append(
+                    f"{where}: the receiver predicts status 0x{predicted:02x}, but {unsure}, "
+                    f"so it follows the completion and opens generation {reported[1]}")
+                if connection.current is not None:
+                    connection.current.pdu_open = None
+                self.begin(connection, line, sequence, snd_nxt, port, ordinal, reported[1])
+                return
+            else:
+                self.case.open_counts["followed"] += 1
+                self.case.notes.append(
+                    f"{where}: status 0x{reported[0]:02x}, the receiver predicts "
+                    f"0x{predicted:02x}, but {unsure}, so it follows the completion")
+            if bound and connection.current is None:
+                connection.open_refused = None
             return
+
         connection.open_refused = None
-        if config.problem():
-            return
-        incarnation = Incarnation(number, line, Config(list(config.words)), sequence,
-                                  snd_nxt & WORD_MASK)
+        generation = (connection.generation + 1) & 0xFF
+        followed = unsure is not None and reported is not None and reported != (0, generation)
+        if followed:
+            self.case.open_counts["followed"] += 1
+            if reported[0] != 0:
+                self.case.notes.append(
+                    f"{where}: status 0x{reported[0]:02x}, the receiver predicts 0, but "
+                    f"{unsure}, so it follows the completion and expects nothing")
+                connection.open_refused = f"0x{reported[0]:02x}"
+                return
+            self.case.notes.append(
+                f"{where}: key generation {reported[1]}, the receiver counts {generation}, "
+                f"but {unsure}, so it follows the completion")
+            generation = reported[1]
+        elif unsure is not None and reported is None:
+            self.case.open_counts["without completion"] += 1
+            self.case.notes.append(f"{where}: no completion, and {unsure}, so the receiver "
+                                   f"keeps its own reading")
+            followed = True
+        incarnation = self.begin(connection, line, sequence, snd_nxt, port, ordinal,
+                                 generation)
+        if not followed:
+            self.open_checks.append(incarnation)
+
+    def begin(self, connection, line, sequence, snd_nxt, port, ordinal, generation):
+        incarnation = Incarnation(connection.number, line, Config(list(connection.config.words)),
+                                  sequence, snd_nxt & WORD_MASK)
         connection.current = incarnation
         connection.incarnations.append(incarnation)
-        incarnation.generation = len(connection.incarnations) & 0xFF
+        connection.generation = generation
+        incarnation.generation = generation
         incarnation.open_port, incarnation.open_ordinal = port, ordinal
         connection.open_unconfirmed = True
+        return incarnation
 
     def close(self, number, named):
         connection, bound = self.target(number, named)
@@ -523,6 +651,12 @@ class CaseReader:
         elif 0x800000 <= address < 0x800000 + 16 * 1024:
             offset = address - 0x800000
             self.write_config(offset // 16, offset % 16, value)
+        elif address == REG_CONTROL:
+            for port in range(4):
+                if value >> port & 1:
+                    self.port_disturbed[port] = line
+        elif address == REG_ECC_INJECT:
+            self.ecc_disturbed[(value >> 4) & 0x3FF] = line
 
     def do_read(self, arguments, line):
         positional, _, _ = split_fields(arguments, set())
@@ -564,12 +698,21 @@ class CaseReader:
         positional, named, _ = split_fields(arguments, {"seq", "tcp", "gen", "first", "end",
                                                         "port"})
         require(named, ["seq"])
-        connection, bound = self.target(one_positional(positional), named)
-        incarnation = connection.current
-        if bound and incarnation is not None and not incarnation.failed \
-                and parse_number(named.get("gen", str(incarnation.generation))) \
-                == incarnation.generation:
-            incarnation.retransmitted.add(parse_number(named["seq"]))
+        number = one_positional(positional)
+        connection, bound = self.target(number, named)
+        port = parse_number(named["port"]) if "port" in named else connection.config.port
+        ordinal = self.retx_counts[(port, number)]
+        self.retx_counts[(port, number)] += 1
+        statuses = self.retx_completions.get((port, number), [])
+
+        def given(key):
+            return parse_number(named[key]) if key in named else None
+
+        self.case.retransmits.append(Retransmit(
+            line, number, port, parse_number(named["seq"]), given("tcp"), given("gen"),
+            parse_number(named.get("first", "0")), given("end"),
+            connection.current if bound else None, self.port_disturbed.get(port),
+            statuses[ordinal] if ordinal < len(statuses) else None))
 
     def do_raw(self, arguments, line):
         positional, named, _ = split_fields(arguments, {"bytes", "seed", "port", "tci", "tpid"})
@@ -617,7 +760,7 @@ class CaseReader:
         if kind in (START, CONT, RETX, RAW):
             raise CaseError(f"desc of kind {kind} carries data the receiver can't predict")
         if kind == OPEN:
-            self.open(number, named, beats[0], beats[1] >> 32, line)
+            self.open(number, named, beats[0], beats[1] >> 32, line, count)
         elif kind == CLOSE:
             self.close(number, named)
         elif kind == RESUME or (kind == ACK and count == 0):
@@ -650,9 +793,16 @@ class CaseReader:
     def do_event(self, arguments, line):
         if not arguments or arguments[0] not in EVENTS:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
-        split_fields(arguments[1:], {"at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage",
-                                       "align", "ns", "behind"},
-                     {"first"})
+        positional, _, _ = split_fields(arguments[1:], {
+            "at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage", "align",
+            "ns", "behind"}, {"first"})
+        if arguments[0] in DISTURBING_ALL:
+            for port in range(4):
+                self.port_disturbed[port] = line
+        elif arguments[0] in DISTURBING_PORT and positional:
+            self.port_disturbed[parse_number(positional[0])] = line
+        elif arguments[0] == "ecc_inject" and positional:
+            self.ecc_disturbed[parse_number(positional[0])] = line
 
     def do_tb(self, arguments, line):
         for token in arguments:
@@ -664,15 +814,16 @@ class CaseReader:
                 raise CaseError(f"unknown testbench setting {token!r}")
 
 
-def read_case(path, outcomes=None, open_completions=None):
+def read_case(path, outcomes=None, open_completions=None, retx_completions=None):
     """outcomes: status of every configuration write in order, as the capture reports them.
-    open_completions: (status, generation) of the OPENs per (port, connection) in order."""
-    reader = CaseReader(outcomes, open_completions)
+    open_completions: (status, generation) of the OPENs per (port, connection) in order.
+    retx_completions: the same for the RETX descriptors."""
+    reader = CaseReader(outcomes, open_completions, retx_completions)
     with open(path, encoding="ascii") as handle:
         for number, text in enumerate(handle, start=1):
             try:
                 reader.line(number, text)
             except CaseError as error:
                 raise CaseError(f"{path}:{number}: {error}") from None
-    reader.check_raced_opens()
+    reader.check_opens()
     return reader.case

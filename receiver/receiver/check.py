@@ -3,8 +3,8 @@
 from collections import defaultdict
 
 from .casefile import read_case
-from .frames import check_frame, read_capture, read_config_statuses, read_open_completions
-from .frames import read_record_completions
+from .frames import RETX_KIND, check_frame, read_capture, read_config_statuses
+from .frames import read_descriptor_completions, read_open_completions, read_record_completions
 from .stream import SEQUENCE_SPACE
 from .stream import Result, Stream, compare_pdus, group_segments, open_records, parse_pdus
 
@@ -69,6 +69,168 @@ def assign(groups, streams, committed, errors):
                 errors.append(f"port {segment.port} frame {segment.index}: payload of "
                               f"{len(segment.payload)} bytes over the MSS of {config.mss}")
         stream.insert(stream.offset(group.sequence), group.data)
+        for segment in group.segments:
+            segment.stream = stream
+
+
+RECORD_OVERHEAD = 22
+
+
+def record_of(retransmit, case, completions):
+    """Incarnation of the generation a RETX names, and the incarnation and record completion
+    of the record it reposts, newest first.
+
+    Without gen= the RETX names the generation of the record itself. A RETX may repost a
+    record of an earlier incarnation under the current generation, as the RETX rounds of the
+    racing cases do, and then its frames equal the earlier record's.
+    """
+    connection = case.connections[retransmit.connection]
+    earlier = [incarnation for incarnation in reversed(connection.incarnations)
+               if incarnation.line < retransmit.line]
+    for incarnation in earlier:
+        record = next((item for item in reversed(completions[id(incarnation)])
+                       if item.sequence == retransmit.sequence), None)
+        if record is None:
+            continue
+        if retransmit.generation is None:
+            return incarnation, incarnation, record
+        target = next((item for item in earlier
+                       if item.generation == retransmit.generation), None)
+        return target, incarnation, record
+    if retransmit.generation is None:
+        return retransmit.current, retransmit.current, None
+    target = next((item for item in earlier if item.generation == retransmit.generation), None)
+    return target, target, None
+
+
+def find_span(place, start, stream, begin, stop, original):
+    """Index of the unclaimed run of segments from start on that spans exactly offsets begin
+    to stop, and the span. A span of copies is taken first. A span that carries bytes for
+    the first time is taken only when the original may be lost, else it is returned as
+    rejected."""
+    first = None
+    for index in range(start, len(place)):
+        if place[index].claimed is not None or stream.offset(place[index].sequence) != begin:
+            continue
+        position, last = begin, index
+        while last < len(place) and position < stop and place[last].claimed is None \
+                and stream.offset(place[last].sequence) == position:
+            position += len(place[last].payload)
+            last += 1
+        if position != stop:
+            continue
+        span = place[index:last]
+        if all(segment.copied == len(segment.payload) for segment in span):
+            return index, span, None
+        first = first or (index, span)
+    if first is None:
+        return None, None, None
+    if original:
+        return None, None, first[1]
+    return first[0], first[1], None
+
+
+def check_retransmits(case, groups, streams, completions, errors, out):
+    """Every RETX reported sent must have its range on the wire, and no copy may arrive
+    that such a RETX does not ask for."""
+    counts = {"sent": 0, "first": 0, "refused": 0, "missing": 0}
+    stream_of = {id(stream.incarnation): stream
+                 for tuple_streams in streams.values() for stream in tuple_streams}
+
+    # bytes each segment repeats within its incarnation
+    segments = sorted((segment for group in groups for segment in group.segments
+                       if segment.stream is not None and segment.payload),
+                      key=lambda segment: segment.order)
+    seen = {}
+    places = defaultdict(list)
+    for segment in segments:
+        stream = segment.stream
+        have = seen.setdefault(id(stream), bytearray(len(stream.data)))
+        offset = stream.offset(segment.sequence)
+        end = offset + len(segment.payload)
+        segment.copied = sum(have[offset:end])
+        have[offset:end] = b"\x01" * len(segment.payload)
+        places[(segment.port, id(stream))].append(segment)
+
+    # spans of the RETXs, in the order they were posted
+    next_start = defaultdict(int)
+    for retransmit in case.retransmits:
+        where = f"RETX of line {retransmit.line} (conn {retransmit.connection}, record " \
+                f"{retransmit.sequence})"
+        reported = retransmit.reported
+        if reported is None:
+            counts["missing"] += 1
+            errors.append(f"{where}: the capture has no completion for it")
+            continue
+        if reported.status != 0:
+            counts["refused"] += 1
+            continue
+        target, incarnation, record = record_of(retransmit, case, completions)
+        generation = retransmit.generation if retransmit.generation is not None \
+            else incarnation.generation if incarnation is not None else None
+        if target is None:
+            errors.append(f"{where}: its completion reports it sent, but no OPEN before it "
+                          f"started key generation {generation}")
+            continue
+        if reported.generation != generation:
+            errors.append(f"{where}: its completion reports it sent under key generation "
+                          f"{reported.generation}, but it names generation {generation}")
+            continue
+        if record is None and (retransmit.tcp is None or retransmit.end is None):
+            errors.append(f"{where}: its completion reports it sent, but no record "
+                          f"completion before it names the record")
+            continue
+        tcp = retransmit.tcp if retransmit.tcp is not None else record.first_tcp
+        end = retransmit.end if retransmit.end is not None else record.length + RECORD_OVERHEAD
+        stream = stream_of[id(incarnation)]
+        begin = stream.offset((tcp + retransmit.first) % SEQUENCE_SPACE)
+        if begin is None or end <= retransmit.first:
+            errors.append(f"{where}: its completion reports it sent, but bytes "
+                          f"{retransmit.first} to {end} at TCP sequence {tcp} lie outside "
+                          f"{label_of(incarnation)}")
+            continue
+        if target is not incarnation:
+            out.write(f"note: {where}: reposts the record of {label_of(incarnation)} under "
+                      f"generation {generation}, so its range is looked for in that stream\n")
+
+        # The original must have left ahead of the copy unless a drop, a reset or an
+        # abandoned record can have taken it off the wire.
+        doubt = None
+        if record is None:
+            doubt = "no record completion names the record"
+        elif record.abandoned:
+            doubt = "the record is reported abandoned"
+        elif retransmit.disturbed is not None and retransmit.disturbed > incarnation.line:
+            doubt = f"a drop or reset at line {retransmit.disturbed} reaches port " \
+                    f"{retransmit.port}"
+        key = (retransmit.port, id(stream))
+        index, span, rejected = find_span(places[key], next_start[key], stream, begin,
+                                          begin + end - retransmit.first, doubt is None)
+        if span is None:
+            errors.append(f"{where}: its completion reports it sent, but wire bytes "
+                          f"{retransmit.first} to {end} of the record (TCP "
+                          f"{(tcp + retransmit.first) % SEQUENCE_SPACE}) never arrived "
+                          f"again on port {retransmit.port} under key generation {generation}"
+                          + (", only as their first copy" if rejected else ""))
+            continue
+        next_start[key] = index + 1
+        for segment in span:
+            segment.claimed = retransmit
+        incarnation.retransmitted.add(retransmit.sequence)
+        counts["sent"] += 1
+        if any(segment.copied < len(segment.payload) for segment in span):
+            counts["first"] += 1
+            out.write(f"note: {where}: its range arrived as the first copy of some bytes "
+                      f"(allowed, {doubt})\n")
+
+    # copies that no sent RETX asked for
+    for segment in segments:
+        if segment.copied and segment.claimed is None:
+            errors.append(f"port {segment.port} frame {segment.index}: {segment.copied} of its "
+                          f"{len(segment.payload)} bytes arrived before in "
+                          f"{label_of(segment.stream.incarnation)}, and no RETX reported sent "
+                          f"asks for them")
+    return counts
 
 
 def describe(port, vlan):
@@ -97,8 +259,11 @@ def match_raw(port, index, body, case, start, errors):
 def run(case_path, capture_path, out):
     frames, faults = read_capture(capture_path)
     case = read_case(case_path, read_config_statuses(capture_path),
-                     read_open_completions(capture_path))
+                     read_open_completions(capture_path),
+                     read_descriptor_completions(capture_path, RETX_KIND))
     errors = list(case.problems) + faults
+    for note in case.notes:
+        out.write(f"note: {note}\n")
 
     # record completions, by the incarnation whose key generation they name
     by_generation = {(incarnation.connection, incarnation.generation): incarnation
@@ -162,6 +327,7 @@ def run(case_path, capture_path, out):
     for key, items in completions.items():
         committed[key] = {(item.sequence, item.first_tcp) for item in items}
     assign(groups, streams, committed, errors)
+    retransmit_counts = check_retransmits(case, groups, streams, completions, errors, out)
 
     # records and PDUs per incarnation
     summary = defaultdict(lambda: {"opens": 0, "records": 0, "pdus": 0, "bytes": 0,
@@ -216,6 +382,13 @@ def run(case_path, capture_path, out):
     marked = sum(not pdu.deliver for incarnation in incarnations for pdu in incarnation.pdus)
     out.write(f"{sum(expected)} PDUs expected in {sum(map(bool, expected))} of "
               f"{len(incarnations)} incarnations, {marked} marked deliver=0\n")
+    opens = case.open_counts
+    out.write(f"OPENs: {opens['passed as predicted']} passed and {opens['failed as predicted']} "
+              f"failed as predicted, {opens['followed']} followed from the completion, "
+              f"{opens['without completion']} without a completion\n")
+    out.write("RETXs: {sent} sent and found on the wire ({first} of them as the first copy), "
+              "{refused} completed with an error, {missing} without a completion\n"
+              .format(**retransmit_counts))
     out.write(f"frames {counts['frames']}, raw {counts['raw']}, "
               f"for no connection {counts['foreign']}\n")
     return errors

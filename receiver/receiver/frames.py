@@ -13,6 +13,7 @@ TAG_BYTES = 4
 TCP_ACK = 0x10
 TCP_PSH = 0x08
 OPEN_KIND = 4
+RETX_KIND = 7
 
 
 class CaptureError(Exception):
@@ -32,6 +33,9 @@ class Segment:
     payload: bytes
     tci: int
     tos: int
+    stream: object = None
+    copied: int = 0
+    claimed: object = None
 
     @property
     def push(self):
@@ -87,9 +91,14 @@ def read_config_statuses(path):
     return statuses
 
 
-def read_open_completions(path):
-    """(status, key generation) of every OPEN completion, per (port, connection) in capture
-    order."""
+@dataclass
+class DescriptorCompletion:
+    status: int
+    generation: int
+
+
+def read_descriptor_completions(path, kind):
+    """Completions of one descriptor kind, per (port, connection) in capture order."""
     found = {}
     with open(path, encoding="ascii") as handle:
         for number, text in enumerate(handle, start=1):
@@ -101,13 +110,22 @@ def read_open_completions(path):
             except ValueError:
                 raise CaptureError(f"{path}:{number}: bad message beat") from None
             header = beats[0]
-            if header >> 60 != 0x9 or (header >> 32) & 0xF != OPEN_KIND:
+            if header >> 60 != 0x9 or (header >> 32) & 0xF != kind:
                 continue
             if len(beats) != 3:
-                raise CaptureError(f"{path}:{number}: OPEN completion of {len(beats)} beats")
+                raise CaptureError(f"{path}:{number}: completion of kind {kind} of "
+                                   f"{len(beats)} beats")
             key = ((header >> 58) & 0x3, (header >> 48) & 0x3FF)
-            found.setdefault(key, []).append(((header >> 24) & 0xFF, (beats[2] >> 48) & 0xFF))
+            found.setdefault(key, []).append(
+                DescriptorCompletion((header >> 24) & 0xFF, (beats[2] >> 48) & 0xFF))
     return found
+
+
+def read_open_completions(path):
+    """(status, key generation) of every OPEN completion, per (port, connection) in capture
+    order."""
+    return {key: [(item.status, item.generation) for item in items]
+            for key, items in read_descriptor_completions(path, OPEN_KIND).items()}
 
 
 @dataclass

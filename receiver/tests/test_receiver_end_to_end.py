@@ -119,6 +119,11 @@ def raw_frame():
     return body + zlib.crc32(body).to_bytes(4, "little")
 
 
+def open_completion(status=0, generation=1):
+    header = (0x9 << 60) | (1 << 48) | (2 << 36) | (0x4 << 32) | (status << 24)
+    return f"M {header:016x} {0:016x} {generation << 48:016x}"
+
+
 def capture(flip=None, bad_digest=False, bad_header_digest=False, bad_checksum=None,
             drop=None, repeat=None, extra_line=None):
     wire = records(content_stream(bad_digest, bad_header_digest), flip)
@@ -134,7 +139,7 @@ def capture(flip=None, bad_digest=False, bad_header_digest=False, bad_checksum=N
         frames.append(frame(payload, (FIRST_SND + start) % 2**32, True))
     frames.append(raw_frame())
     lines = [f"T 0 {item.hex()}" for item in frames]
-    lines.append("M 9000000000000000 0000000000000000 0000000000000000")
+    lines.append(open_completion())
     if extra_line:
         lines.append(extra_line)
     return "\n".join(lines) + "\n", len(wire)
@@ -165,9 +170,11 @@ def test_capture_spans_several_records_and_segments():
     assert (FIRST_SND + len(wire)) > 2**32
 
 
-def test_identical_retransmit_passes(tmp_path, capsys):
+def test_copy_without_a_retransmit_fails(tmp_path, capsys):
     status, out = run_receiver(tmp_path, capsys, repeat=1)
-    assert status == 0, out
+    assert status == 1
+    assert "port 0 frame 3: 120 of its 120 bytes arrived before in conn 1" in out
+    assert "no RETX reported sent asks for them" in out
 
 
 @pytest.mark.parametrize("options, message", [
@@ -312,6 +319,7 @@ def test_reopen_at_same_snd(tmp_path, capsys, second_sequence, status):
                                         start == starts[-1]).hex())
     case = tmp_path / "reopen.case"
     case.write_text(REOPEN)
+    lines += [open_completion(0, 1), open_completion(0, 2)]
     cap = tmp_path / "reopen.cap"
     cap.write_text("\n".join(lines) + "\n")
     assert main([str(case), str(cap)]) == status
@@ -323,9 +331,13 @@ def test_reopen_at_same_snd(tmp_path, capsys, second_sequence, status):
         assert "PDU of line 10: never arrived" in out
 
 
+def record_length(index):
+    return min(MAX_RECORD, len(content_stream()) - index * MAX_RECORD)
+
+
 def record_completion(index, abandoned, generation=1):
     """Record completion of the index-th record of CASE, records of MAX_RECORD content bytes."""
-    header = (0x9 << 60) | (1 << 48) | (2 << 36) | (0xF << 32) | MAX_RECORD
+    header = (0x9 << 60) | (1 << 48) | (2 << 36) | (0xF << 32) | record_length(index)
     first_tcp = (FIRST_SND + index * (MAX_RECORD + 22)) % 2**32
     return (f"M {header:016x} {FIRST_SEQUENCE + index:016x} "
             f"{first_tcp << 32 | generation << 16 | int(abandoned):016x}")
@@ -362,7 +374,8 @@ def test_abandoned_record_must_not_arrive_whole(tmp_path, capsys):
     assert status == 1
     assert f"record {FIRST_SEQUENCE + 2} arrived with a valid tag" in out
     retransmitted = CASE.replace("drain\n", f"retx 1 seq={FIRST_SEQUENCE + 2}\ndrain\n")
-    status, out = run_with_completions(tmp_path, capsys, lines, case=retransmitted)
+    resent = lines + [retx_completion(0)] + retransmit_frames(2)
+    status, out = run_with_completions(tmp_path, capsys, resent, case=retransmitted)
     assert status == 0, out
 
 
@@ -370,3 +383,143 @@ def test_completion_of_an_unknown_generation_fails(tmp_path, capsys):
     status, out = run_with_completions(tmp_path, capsys, [record_completion(0, False, 2)])
     assert status == 1
     assert "names key generation 2, which no OPEN of the case started" in out
+
+
+# Retransmits. Records carry MAX_RECORD content bytes, so each is MAX_RECORD + 22 bytes on the
+# wire, and a RETX range counts from the record's first wire byte.
+RECORD_WIRE = MAX_RECORD + 22
+RECORDS = [record_completion(index, False) for index in range(3)]
+
+
+def retx_completion(status, generation=1):
+    header = (0x9 << 60) | (1 << 48) | (2 << 36) | (0x7 << 32) | (status << 24) | MAX_RECORD
+    return f"M {header:016x} {0:016x} {(0 if status else generation) << 48:016x}"
+
+
+def retransmit_frames(index, first=0, end=None):
+    wire = records(content_stream())
+    start = index * RECORD_WIRE
+    end = record_length(index) + 22 if end is None else end
+    piece = wire[start + first:start + end]
+    cuts = range(0, len(piece), MSS)
+    return ["T 0 " + frame(piece[cut:cut + MSS], (FIRST_SND + start + first + cut) % 2**32,
+                           cut == cuts[-1]).hex() for cut in cuts]
+
+
+def retx_case(line):
+    return CASE.replace("drain\n", line + "\ndrain\n")
+
+
+def test_reported_retransmit_must_arrive(tmp_path, capsys):
+    case = retx_case(f"retx 1 seq={FIRST_SEQUENCE + 1}")
+    sent = RECORDS + [retx_completion(0)]
+    status, out = run_with_completions(tmp_path, capsys, sent + retransmit_frames(1), case)
+    assert status == 0, out
+    assert "RETXs: 1 sent and found on the wire (0 of them as the first copy)" in out
+
+    # the original alone no longer stands for the retransmit
+    status, out = run_with_completions(tmp_path, capsys, sent, case)
+    assert status == 1
+    assert f"RETX of line 8 (conn 1, record {FIRST_SEQUENCE + 1}): its completion reports " \
+           f"it sent, but wire bytes 0 to {RECORD_WIRE} of the record" in out
+    assert "never arrived again on port 0 under key generation 1" in out
+
+
+def test_retransmit_range_is_exact(tmp_path, capsys):
+    case = retx_case(f"retx 1 seq={FIRST_SEQUENCE + 1} first=10 end=60")
+    sent = RECORDS + [retx_completion(0)]
+    status, out = run_with_completions(tmp_path, capsys, sent + retransmit_frames(1, 10, 60),
+                                       case)
+    assert status == 0, out
+    status, out = run_with_completions(tmp_path, capsys, sent + retransmit_frames(1, 10, 70),
+                                       case)
+    assert status == 1 and "wire bytes 10 to 60 of the record" in out
+
+
+def test_retransmit_after_an_error_completion_fails(tmp_path, capsys):
+    case = retx_case(f"retx 1 seq={FIRST_SEQUENCE + 1} gen=2")
+    refused = RECORDS + [retx_completion(0x09)]
+    status, out = run_with_completions(tmp_path, capsys, refused, case)
+    assert status == 0, out
+    assert "0 sent and found on the wire (0 of them as the first copy), 1 completed with an " \
+           "error" in out
+
+    status, out = run_with_completions(tmp_path, capsys, refused + retransmit_frames(1), case)
+    assert status == 1
+    assert f"{RECORD_WIRE} of its {RECORD_WIRE} bytes arrived before in conn 1" in out
+    assert "no RETX reported sent asks for them" in out
+
+
+def test_retransmit_under_another_generation_fails(tmp_path, capsys):
+    case = retx_case(f"retx 1 seq={FIRST_SEQUENCE + 1}")
+    lines = RECORDS + [retx_completion(0, 2)] + retransmit_frames(1)
+    status, out = run_with_completions(tmp_path, capsys, lines, case)
+    assert status == 1
+    assert "reports it sent under key generation 2, but it names generation 1" in out
+
+
+def test_retransmit_without_completion_fails(tmp_path, capsys):
+    case = retx_case(f"retx 1 seq={FIRST_SEQUENCE + 1}")
+    status, out = run_with_completions(tmp_path, capsys, RECORDS + retransmit_frames(1), case)
+    assert status == 1 and "the capture has no completion for it" in out
+
+
+def test_retransmit_of_a_lost_record_may_be_the_first_copy(tmp_path, capsys):
+    # record 2 is abandoned and its last segment never left, so the RETX carries it first
+    case = retx_case(f"retx 1 seq={FIRST_SEQUENCE + 2}")
+    lines = RECORDS[:2] + [record_completion(2, True), retx_completion(0)] \
+        + retransmit_frames(2)
+    status, out = run_with_completions(tmp_path, capsys, lines, case, drop=2)
+    assert status == 0, out
+    assert "arrived as the first copy of some bytes (allowed, the record is reported " \
+           "abandoned)" in out
+
+    # without the abandon the original must come first
+    lines = RECORDS + [retx_completion(0)] + retransmit_frames(2)
+    status, out = run_with_completions(tmp_path, capsys, lines, case, drop=2)
+    assert status == 1 and "only as their first copy" in out
+
+
+def test_open_completion_must_match_the_case(tmp_path, capsys):
+    status, out = run_with_completions(tmp_path, capsys, [])
+    assert status == 0, out
+    assert "OPENs: 1 passed and 0 failed as predicted" in out
+
+    text, _ = capture()
+    case_path = tmp_path / "one.case"
+    case_path.write_text(CASE)
+    cap = tmp_path / "one.cap"
+    for completion, message in [
+            (open_completion(0, 2), "status 0x00 and key generation 2, the case gives status 0 "
+                                    "and generation 1"),
+            (open_completion(0x05, 0), "status 0x05 and key generation 0, the case gives "
+                                       "status 0 and generation 1"),
+            ("", "OPEN of line 3: the capture has no completion for it")]:
+        cap.write_text(text.replace(open_completion(), completion))
+        assert main([str(case_path), str(cap)]) == 1
+        assert message in capsys.readouterr().out
+
+
+def test_open_on_an_open_connection_must_fail(tmp_path, capsys):
+    case = CASE.replace("drain\n", f"open 1 seq=9 snd=0 ack=1 win=1\ndrain\n")
+    status, out = run_with_completions(tmp_path, capsys, [open_completion(0x05, 0)], case)
+    assert status == 0, out
+    assert "OPENs: 1 passed and 1 failed as predicted" in out
+    status, out = run_with_completions(tmp_path, capsys, [open_completion(0, 2)], case)
+    assert status == 1
+    assert "OPEN of line 8: status 0x00 and key generation 2, the case gives status 0x05" in out
+
+
+def test_open_after_a_drop_follows_its_completion(tmp_path, capsys):
+    case = CASE.replace("drain\n", f"event port_drop 0\nclose 1\n"
+                                   f"open 1 seq=9 snd=0 ack=1 win=1\ndrain\n")
+    status, out = run_with_completions(tmp_path, capsys, [open_completion(0x07, 0)], case)
+    assert status == 0, out
+    assert "OPEN of line 10: status 0x07, the receiver predicts 0, but a drop or reset at " \
+           "line 8 reaches port 0, so it follows the completion and expects nothing" in out
+    assert "1 followed from the completion" in out
+
+    # a generation the image skipped is taken over too
+    status, out = run_with_completions(tmp_path, capsys, [open_completion(0, 5)], case)
+    assert status == 0, out
+    assert "key generation 5, the receiver counts 2" in out

@@ -135,6 +135,9 @@ def receive(tmp_path, capsys, conns, frames, extra="", messages=()):
     case = tmp_path / "tags.case"
     case.write_text(case_text(conns, extra))
     cap = tmp_path / "tags.cap"
+    if not messages:
+        messages = [open_completion(0x10, 0, conn["number"]) if conn["vid"] == 0xFFF
+                    else open_completion(0, 1, conn["number"]) for conn in conns]
     cap.write_text("".join(f"T 0 {frame.hex()}\n" for frame in frames)
                    + "".join(line + "\n" for line in messages))
     status = main([str(case), str(cap)])
@@ -510,7 +513,8 @@ def test_reopen_after_a_failed_run_takes_its_own_frames(tmp_path, capsys):
 
     def check(generation):
         completions = [record_completion(1, 3, SND, generation),
-                       record_completion(1, 4, SND + 172, generation)]
+                       record_completion(1, 4, SND + 172, generation),
+                       open_completion(0, 1), open_completion(0, 2)]
         cap.write_text("".join(f"T 0 {frame.hex()}\n" for frame in frames_of(conn))
                        + "".join(line + "\n" for line in completions))
         return main([str(case), str(cap)]), capsys.readouterr().out

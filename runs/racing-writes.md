@@ -88,3 +88,6 @@ receiver takes a retransmit only as a copy that must agree with the first.
 The receiver checks the OPEN's completion only for OPENs that writes race,
 and it does not read the START's completion, so a run failed at its start
 is judged by the absence of its frames alone.
+
+Both gaps are closed by the later run record, Receiver holds the wire to
+every OPEN and RETX completion.
