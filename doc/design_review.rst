@@ -651,8 +651,11 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        (FIFO bounds derived again), and each port's FIFO ready is gated by
        its own copy of the host reset.
      - run L: no receive FIFO path among the worst host paths on any seed;
-       the host clock still misses on seeds 2 and 4 inside host_if
-       (``runs/pnr-full.md``), open
+       the host clock still missed on seeds 2 and 4 inside host_if. Run M
+       (4df690b, CONTROL flag at the header, upstream receive port
+       registered): seeds 1 and 4 meet it (130.46 and 132.00 MHz), seeds
+       2 and 3 miss it on host reset nets routed across the die (124.02
+       and 122.73 MHz, ``runs/pnr-full.md``), open
    * - DR-58
      - Found by the tag cases: a write of MSS 0 applied after an OPEN read
        its words hung the release 1.0 segmenter with MSS 0, the hazard DR-48
@@ -676,9 +679,12 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        choice, 11.99 ns against 10.67 ns, because the pointer still counts
        the grant of the current cycle.
      - moderate
-     - Not fixed. The round-robin pointer can be taken from ``grant_next``
-       alone, a register, so the channel's valid leaves the choice.
-     - run L (``runs/pnr-full.md``), open
+     - The round-robin pointer is a register of its own (``last_pick``)
+       that moves with every choice, so the channels' valid bits reach the
+       next choice only through the request (4df690b).
+     - run M: no core path of any seed in the arbiter, core clock 105.62 /
+       96.52 / 103.75 / 111.33 MHz; largest store wait 11 cycles over the
+       full set (``runs/pnr-full.md``)
    * - DR-61
      - ``smoke_handshake_mac`` at e739dc8: the core reset aimed at stage 2
        of mac 3 landed in stage 0 on a drop whose delay matched its

@@ -652,7 +652,79 @@ into port 1's hold queue that took its place on the branch's own seed 3
 the release 1.0 picture. It is kept as the record of this run; the release
 1.0 picture stays the one of the release.
 
-## Not checked in runs K and L
+## Run M: the arbiter's pointer from the choice, commit 4df690b, seeds 1 to 4
+
+`make release` in a fresh clone of commit 4df690b (run L's RTL with the
+context store's round-robin pointer kept in a register of its own that
+moves with every choice, the parser's CONTROL flag taken at the header and
+the upstream's receive port registered), started 2026-12-22T14:55Z and
+ended at 16:22Z. `make full` passed the release rule: "Seeds meeting every
+check: 1, 4" and "Full flow: PASS". Routing took 3,396, 3,726, 4,823 and
+2,569 s on seeds 1 to 4, longer than run K's because a second release run
+(run N, below) shared the machine from 15:57Z. The image packed into 73,174
+TRELLIS_COMB (87 %), 45,418 TRELLIS_FF, 1,410 TRELLIS_RAMW and 196 of 208
+DP16KD, 577 TRELLIS_COMB fewer than run L.
+
+| Clock (target MHz) | Run K seeds 1 / 2 / 3 / 4 | Run L seeds 1 / 2 / 3 / 4 | Run M seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| core_clk (93.75) | 114.06 / 108.60 / 100.13 / 103.22 | 83.39 (fail) / 108.50 / 104.28 / 94.30 | 105.62 | 96.52 | 103.75 | 111.33 |
+| host clock (125) | 127.96 / 131.75 / 120.77 (fail) / 132.05 | 133.00 / 120.90 (fail) / 130.33 / 123.08 (fail) | 130.46 | 124.02 (fail) | 122.73 (fail) | 132.00 |
+| tx_clk (125) | 140.51 to 153.07 | 154.94 to 163.80 | 156.86 | 160.59 | 154.46 | 147.38 |
+| rgmii_rxc[0] to [3] (125) | 144.91 to 180.21 | 154.58 to 184.03 | 153.23 to 186.01 | 136.78 to 172.09 | 153.82 to 177.84 | 142.47 to 162.71 |
+| mgmt_clk (50) | 122.25 to 135.87 | 124.88 to 142.78 | 133.71 | 128.83 | 130.28 | 129.58 |
+| nextpnr hold | none | none | none | none | none | none |
+| Hold, SDF check | 0 of 123,608 on each | 0 of 124,886 on each | 0 of 124,888 | 0 | 0 | 0 |
+| Crossing report | 248 groups, 0 violations | 252 groups, 0 violations | 252 groups, 0 violations | 0 | 0 | 0 |
+
+Seeds 1 and 4 meet every clock, hold and the crossing report, so the
+release rule is met. This was the second of the three closure attempts
+that the release allows for the 802.1Q and DSCP change.
+
+The arbiter loop of run L is gone from every seed: no core path of any seed
+starts or ends in the store's arbiter. The core clock's worst paths are now
+a reset register of port 0's completion FIFO into the segment queue's
+output enable (seed 1, 9.46 ns with 8.17 routing), the packer's
+`ws_valid` into `ws_last` (seed 2), the segmenter's `room` into
+`tcp_word_late` (seed 3) and the key expansion into an S-box ROM (seed 4),
+all inside the ports or from a reset.
+
+Worst path of each clock on seed 1:
+
+    core_clk   9.46 ns (8.17 routing)  host_interface.lane[0].completions.wr_rst -> lane[0].transmit.segment_queue.pop_data CE
+    host clock 7.66 ns (6.28 routing)  host_interface.parser.reg_write -> management_block.flash_words LUT RAM WRE
+    tx_clk     6.37 ns (4.03 routing)  lane[3].back_end.buffer.read_pointer -> lane[3].back_end.mac.last_index
+    rgmii_rxc  6.53 ns (5.05 routing)  lane[2].receive.mac.first_byte -> lane[2].receive.mac.fcs_checker.state (worst of four)
+    mgmt_clk   7.48 ns (4.97 routing)  management_block.flash_controller.opcode -> management_block.flash_controller.filled CE
+
+Run L's two host-clock paths inside host_if (the parser's CONTROL compare
+and the upstream's beat count enable) are not among the worst on any seed.
+The two seeds that miss the host clock now miss it on a host reset net
+routed across the die into logic that uses it as a synchronous input:
+
+    seed 2  8.06 ns (7.02 routing)  host_interface.lane[1].completions.rd_rst -> net port_host_rst[1]
+                                    (18,88) -> (61,7), 5.66 ns -> lane[1].age LSR
+    seed 3  8.15 ns (7.39 routing)  host_interface.ecc_crossing.dst_rst -> net host_rst
+                                    (78,9) -> (53,86), 4.80 ns -> lane[0].mac_crossing.held CE
+
+The registers that drive these nets sit where the placer put their other
+loads, and one net reaches both ends of the die. A copy of the host reset
+registered next to each port's host-side logic would shorten them, at one
+more cycle of reset latency; it was not made, because the release rule is
+met and the change would need the reset checks and plants run again.
+
+The other release steps: test passed (smoke set 103 of 104 with
+`smoke_handshake_mac` as the listed miss, line coverage 96.7 %, mutants 21
+of 21); sim-full passed 14 of 14 with every port at 100.00 % of line rate
+in the line-rate cases and the largest store wait 11 cycles against the
+bound of 21; gate-smoke, fourstate and flash-image passed. reset-plants
+caught all 22 plants but failed its baseline on `smoke_handshake_mac`, which
+was fixed in the testbench after this commit (6e3ab89,
+`runs/aimed-resets.md`). model failed at once because rumur was not
+installed on the machine ("run.sh: rumur not found"); after installing the
+Debian package, `make model` in the same clone passed its 18 runs with 0
+failures. Run N repeats the release on the commit with those fixes.
+
+## Not checked in runs K to N
 
 Every run from K on checked the five clocks' setup with nextpnr's timing
 model, hold within each clock net (nextpnr) and across nets (the SDF hold
