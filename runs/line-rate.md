@@ -193,6 +193,21 @@ cases with every connection tagged.
 A tagged frame takes exactly 4 byte times more than its untagged twin:
 full_4k_reads used 176,480 byte times a port for the same 120 frames.
 
+## Full set of release 1.1, 4bf1080
+
+`make release` in a fresh clone of commit 4bf1080 (run N, the receiver now
+requiring every retransmit and OPEN completion it is shown) ran `make
+sim-full`: all fourteen cases passed all four steps in 310 s, every port at
+100.00 % of line rate in the nine untagged and four tagged line-rate cases.
+The frame counts are those of run L; for example:
+
+    full_tagged_4k_reads: 120 frames, 176960 byte times in 1415.584 us, 100.00 % of line rate
+    full_tagged_128k_pdus: 364 frames, 559136 byte times in 4472.992 us, 100.00 % of line rate
+
+The largest wait of any port at the context store over the set was 11
+cycles, against the bound of 21. Run M (4df690b, the same RTL) gave the same
+figures with the receiver of that commit.
+
 ## Not checked
 
 The cipher's share of each port's cycles was not measured. Stalls above
