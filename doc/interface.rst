@@ -895,7 +895,10 @@ read until their write has been issued (8 core cycles).
        ECC_COUNT, once. If the port writes the word before the scrubber
        reads it, the error is gone and nothing counts.
      - ``cx_scrub_race``, ``smoke_ecc`` (data only), ``smoke_ecc_count``
-       (ECC_COUNT after a port read and after the scrubber)
+       (ECC_COUNT after a port read and after the scrubber),
+       ``smoke_ecc_count_passes`` (several words, a port and a
+       configuration write ahead of the scrubber, and a double-bit error
+       over two passes with IRQ_CAUSE bit 1)
    * - Error injection and a port or configuration write of one word
      - Served one after the other. The injection flips the bits of the word
        as it is stored when the injection's own read is served, and a later

@@ -171,8 +171,9 @@ its baseline on `smoke_handshake_mac`. `bash .ci/run` in a fresh clone of
   held commit never costs a cycle and the drain bound are argued, not
   asserted; the packer's hold of a retransmit window cannot act today and is
   untested; the 2-bit command tag rests on an argued bound of three
-  commands; `smoke_ecc_count` reads ECC_COUNT for one single-bit error,
-  and no case reads the uncorrectable count; rows of the interface document's "Requests that meet" without
+  commands; no case reads ECC_COUNT for a word that the scrubber may
+  reach while the ports keep the store busy, and neither field is driven
+  to saturation; rows of the interface document's "Requests that meet" without
   a case are marked there; the netlist smoke test runs one case without the
   reset checks; the four-state run drives no traffic; `smoke_phy_silent` runs one
   silence of one PHY, and a silence across a management reset is not run at
