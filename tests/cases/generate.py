@@ -459,7 +459,7 @@ case.add("start 2 type=7 datal=100 bytes=100 flush",
 # word 4 of connection 3 by a configuration write just after the enable, while the scrubber
 # is still about 30 visits short of it. Neither may count. Connection 9 (store index 99 on)
 # is ahead of the scrubber when its double-bit error goes in. The scrubber finds it once
-# about 72 us after the enable and again one pass (11,264 visits, 7.69 ms) later. That pass
+# about 70 us after the enable and again one pass (11,264 visits, 7.69 ms) later. That pass
 # makes this the longest smoke case, so it stays early in the set.
 case = Case("smoke_ecc_count_passes", SMOKE,
             "single-bit errors in four words of two connections count once each, two more "
