@@ -161,7 +161,7 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        number, snd_nxt and key generation kept. Every committed record gets
        a completion, abandoned ones included.
      - ``smoke_drop_mid_record``, ``smoke_drop_mid_burst`` (listed
-       misses, port drop not built)
+       misses until the port drop was built, pass since)
    * - DR-14
      - An SoC reset after 200 of 512 beats of A's burst leaves a burst marked
        4,096 bytes holding 1,600 in the staging FIFO. The host's next burst
@@ -170,8 +170,8 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
      - serious
      - An SoC reset drops all four ports with the two-sided handshake,
        flushing every queue, before credits are sent and bursts accepted.
-     - ``smoke_reset_host_mid_burst`` (listed miss, port drop not
-       built)
+     - ``smoke_reset_host_mid_burst`` (a listed miss until the port
+       drop was built, passes since)
    * - DR-15
      - With data digests off, a C2HData burst 8 bytes short is filled with
        zeros and closed with a valid tag. The initiator accepts the read
@@ -229,7 +229,8 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
      - moderate
      - RESUME carries the PDU state (CRC register and data bytes left) from
        the host, which holds the data.
-     - ``smoke_drop_mid_record`` (listed miss, port drop not built)
+     - ``smoke_drop_mid_record`` (a listed miss until the port drop was
+       built, passes since)
    * - DR-21
      - A record completion is issued at commit and a descriptor completion
        when its data is done, so their order depends on timing.
@@ -333,10 +334,10 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        a stale burst pairs with another connection's descriptor (message
        model).
      - serious
-     - The gate stays closed until the host's port-up command. Not built
-       yet.
+     - The gate stays closed until the host's port-up command.
      - Message model run ``gate_opens_at_release`` (fails as expected).
-       ``cx_stale_burst_after_drop`` (listed miss, port drop not built)
+       ``cx_stale_burst_after_drop`` (a listed miss until the port drop
+       was built, passes since)
    * - DR-31
      - A descriptor posted on the wrong port fails its connection, so that
        connection's words get a second writer (message model).
