@@ -648,9 +648,9 @@ into port 1's hold queue that took its place on the branch's own seed 3
 (110.64 MHz, `runs/ooc-rx-fifo.md`), are gone. The committed seed has
 6.0 % to spare on the host clock (2.4 % in run K).
 
-`runs/placement-run-L-s1.png` is seed 1 of this run, with the same legend as
-the release 1.0 picture. It is kept as the record of this run; the release
-1.0 picture stays the one of the release.
+A placement picture of seed 1 of this run was kept as
+`runs/placement-run-L-s1.png` until release 1.1, whose picture replaced it
+(the file stays in the history at commit fc27ae3).
 
 ## Run M: the arbiter's pointer from the choice, commit 4df690b, seeds 1 to 4
 
@@ -723,6 +723,42 @@ was fixed in the testbench after this commit (6e3ab89,
 installed on the machine ("run.sh: rumur not found"); after installing the
 Debian package, `make model` in the same clone passed its 18 runs with 0
 failures. Run N repeats the release on the commit with those fixes.
+
+## Run N: release 1.1, commit 4bf1080, seeds 1 to 4
+
+`make release` in a fresh clone of commit 4bf1080, started
+2026-12-22T15:57Z and ended at 17:52Z. The RTL, the flow and the
+constraints are those of run M (4df690b); the commit adds the testbench's
+aim fix (DR-61), the receiver's reading of racing writes, retransmits and
+OPEN completions (DR-62, `runs/receiver-checks.md`), and run records. Every
+release step passed:
+
+    test: exit 0, 756 s
+    sim-full: exit 0, 310 s
+    reset-plants: exit 0, 231 s
+    gate-smoke: exit 0, 1140 s
+    fourstate: exit 0, 258 s
+    model: exit 0, 987 s
+    flash-image: exit 0, 8 s
+    full: exit 0
+    release: every step passed
+
+Place and route gave run M's figures exactly: `full/summary.md` of the two
+runs differs in no line, and the routers' overuse tables agree at every
+iteration compared. So the table of run M above is the release's, with
+"Seeds meeting every check: 1, 4" and "Full flow: PASS". Routing took
+4,306, 4,551, 5,810 and 3,133 s on seeds 1 to 4, slower than run M because
+run M's routing and a CI run shared the machine for the first hour. The
+bitstream of seed 1 packed into 1,920,186 bytes.
+
+The smoke set passed 104 of 104 with no listed miss, line coverage 96.7 %,
+mutants 21 of 21, pytest 561, reset-plants 22 of 22 plants caught with
+every baseline quiet, and model 18 runs with 0 failed.
+
+`runs/placement-release-1.1-s1.png` is seed 1 of this run, with the legend
+and the two side regions of the release 1.0 picture. Compared with release
+1.0, the host interface (dark grey) reaches further down the middle column
+toward the store, and ports 1 and 3 fill the lower halves of their sides.
 
 ## Not checked in runs K to N
 
