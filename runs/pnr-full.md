@@ -757,8 +757,9 @@ every baseline quiet, and model 18 runs with 0 failed.
 
 `runs/placement-release-1.1-s1.png` is seed 1 of this run, with the legend
 and the two side regions of the release 1.0 picture. Compared with release
-1.0, the host interface (dark grey) reaches further down the middle column
-toward the store, and ports 1 and 3 fill the lower halves of their sides.
+1.0, ports 0 and 1 have swapped halves on the left side (port 0 now at the
+top), while port 2 above port 3 on the right, the host interface in the
+middle column and the store below it are placed as before.
 
 ## Not checked in runs K to N
 
