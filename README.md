@@ -59,84 +59,67 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 
 ## Status
 
-Release 1.0 is commit 0ca342d, and the table below gives its figures from
-run K (`make release` of that commit), unless a row names another run.
-Main now holds the 802.1Q tag and DSCP change and the fixes of the faults
-left open at release 1.0 (RTL of e739dc8). Release 1.1 is not made: its
-closure run L (`make release` in a fresh clone of e739dc8,
-`runs/pnr-full.md`) met every clock on seed 3 only. Seed 1 misses the core
-clock (83.39 MHz) on the context store's arbiter path, and seeds 2 and 4
-miss the host clock (120.90 and 123.08 MHz) inside host_if; hold and the
-crossing report (252 groups) pass on every seed. In run L the full set
-passed 14 of 14, every port at 100.00 % of line rate in the nine untagged
-and four tagged line-rate cases (`runs/line-rate.md`); the smoke set passed
-103 of 104, with `smoke_handshake_mac` failing its aimed core reset at
-stage 2 (a testbench fault, fixed since, and the smoke set passes 104 of 104
-at 6e3ab89, `runs/aimed-resets.md`); gate-smoke, fourstate, model (18 runs) and
-flash-image passed; reset-plants caught all 22 planted faults but failed
-its baseline on `smoke_handshake_mac`. `bash .ci/run` in a fresh clone of
-81b3c99 with an empty HOME passed in 838 s, mutants 21 of 21 caught.
+Release 1.1 is commit 4bf1080. It adds per-connection 802.1Q tags and DSCP
+marking to release 1.0 and fixes the faults that release 1.0 left open
+(credit updates before `hb_ready`, the flash command after a management
+reset, a PHY that stops answering MDIO, the context store's wait, ECC_COUNT
+and the aimed resets). Its figures come from run N, `make release` in a fresh
+clone of that commit (`runs/pnr-full.md`), unless a row names another run.
+Release 1.0 is commit 0ca342d (run K). Every case of release 1.0 runs
+unchanged on release 1.1, with the new context fields at zero.
+
+The closure took two of the three attempts allowed. Run L (e739dc8) met
+every clock on seed 3 only, and run M (4df690b, the same RTL as the
+release) met them on seeds 1 and 4. Run N repeated run M's place and route
+on unchanged RTL and added the testbench and receiver fixes made after run
+M, so that every release step passes. Main after the release adds run
+records, documents and one smoke case (`smoke_ecc_count_passes`), with no
+change to the RTL or the flow.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received | every port at 100.00 % of the wire in all nine line-rate cases, with 25 % host stalls, with every grant at the 256-cycle limit and with 300 ACKs inside one run; the drain time-out case keeps ports 1 to 3 without a long gap | `make sim-full`, `runs/line-rate.md` |
-| Smoke set against the model and the receiver (CI) | 83 of 84 cases pass; `smoke_handshake_frames` fails and is a listed miss (below) | `make sim-smoke`, `tests/cases/known_misses.tsv` |
-| Resets of every domain alone, in mid-traffic and with a transfer in the first cycle after each, port drop by every cause, the drain time-out, and a reset of either side inside every handshake crossing | in the smoke set above | `doc/testbench.rst`, `runs/drain-handshake-cases.md` |
-| Reset checks at every crossing, handshake and bus port | no check fires in any case, and each of the 17 planted faults is caught | `make reset-plants` |
-| Line coverage of the RTL by the smoke set (at least 90 %) | 96.6 % (3,105 of 3,215 lines, the listed miss left out) | `make coverage`, `runs/release-checks.md` |
-| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke`, `runs/release-checks.md` |
-| Four-state run after reset | no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught | `make fourstate` |
-| Model, receiver and flow scripts | 394 tests pass | `make pytest` |
-| Planted faults in CI | 7 of 7 caught (one in the LPF) | `make mutants`, `tests/mutants.tsv` |
-| Protocol models | 18 runs of `make model`, 0 failed, the 7 counterexamples kept as failing variants; the store pipeline model's arbiter was brought to the release's grant a cycle ahead after the release run and checked again (new wait bounds) | `make model` at the release and at 94bda29, `runs/murphi-models.md` |
-| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image`, `runs/flash-image.md` |
-| Hold | 0 hold violations on every seed, from nextpnr (within each clock net) and from `flow/hold_check.py` on the routed SDF (123,608 endpoints) | `make full`, `runs/pnr-full.md` run K, `runs/hold-check.md` |
-| Every clock crossing listed, synchronized and within its routed delay bound | 248 crossing groups, 0 violations on every seed | `flow/crossing_report.py` in `make full`, `doc/crossings.rst` |
-| Every clock met, hold too, on the committed seed and on at least one of three others, with no allow-fail option | seeds 1 (committed), 2 and 4 meet every clock, hold and the crossing report: core clock 114.06 / 108.60 / 103.22 MHz against 93.75, host clock 127.96 / 131.75 / 132.05 against 125, tx_clk 140.51 to 153.07, receive clocks 152.37 to 177.71, mgmt_clk 122.25 to 135.87; seed 3 misses the host clock (120.77 MHz, below) | `make full`, `runs/pnr-full.md` run K, `runs/placement-release-1.0-s1.png` |
-| Bitstream packs | 1,899,042 bytes from seed 1 with `ecppack --compress --bootaddr` | `make full` |
+| Every clock met, hold too, on the committed seed and on at least one of three others, with no allow-fail option | seeds 1 (committed) and 4 meet every clock, hold and the crossing report: core clock 105.62 / 111.33 MHz against 93.75, host clock 130.46 / 132.00 against 125, tx_clk 156.86 / 147.38, receive clocks 142.47 to 186.01, mgmt_clk 133.71 / 129.58; seeds 2 and 3 miss the host clock (below) | `make full` in run N, `runs/pnr-full.md`, `runs/placement-release-1.1-s1.png` |
+| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged and with every connection tagged | every port at 100.00 % of the wire in the nine untagged and four tagged line-rate cases, with 25 % host stalls, with every grant at the 256-cycle limit and with 300 ACKs inside one run; the full set passes 14 of 14 | `make sim-full` in run N, `runs/line-rate.md` |
+| 802.1Q tags and DSCP per connection | tag and TOS byte built from the context words, VID 0xFFF refused with BAD_VLAN at OPEN and at every run start, untagged raw frames over 1,514 bytes refused with RAW_UNTAGGED; 17 tag cases in the smoke set and 4 in the full set pass | `doc/interface.rst`, `runs/tag-cases.md` |
+| Smoke set against the model and the receiver (CI) | 104 of 104 cases pass, no listed miss; 105 of 105 with `smoke_ecc_count_passes`, added after the release | `make sim-smoke` in run N, and in CI |
+| Resets of every domain alone, in mid-traffic and inside every handshake crossing, aimed at the stage each case names | every aimed reset lands in its named stage or window, or its case fails | `runs/aimed-resets.md` |
+| Reset checks at every crossing, handshake and bus port | no check fires in any case, and each of the 22 planted faults is caught | `make reset-plants` in run N |
+| Wait of a port at the context store, at most 21 cycles by the specification | largest wait 11 cycles over the full set, and the planted 22-cycle wait is caught | `runs/store-wait.md`, run N |
+| Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run N |
+| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke` in run N |
+| Four-state run after reset | no unknown output bit in 5,000 samples from 20 to 40 us, and the planted unknown is caught | `make fourstate` in run N |
+| Model, receiver and flow scripts | 561 tests pass | `make pytest` in run N |
+| Planted faults in CI | 21 of 21 caught | `make mutants` in run N, `tests/mutants.tsv` |
+| Protocol models | 18 runs, 0 failed, the 7 counterexamples kept as failing variants | `make model` in run N, `runs/murphi-models.md` |
+| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run N, `runs/flash-image.md` |
+| Hold | 0 hold violations on every seed, from nextpnr (within each clock net) and from `flow/hold_check.py` on the routed SDF (124,888 endpoints) | `make full` in run N, `runs/hold-check.md` |
+| Every clock crossing listed, synchronized and within its routed delay bound | 252 crossing groups, 0 violations on every seed | `flow/crossing_report.py` in run N, `doc/crossings.rst` |
+| Bitstream packs | 1,920,186 bytes from seed 1 with `ecppack --compress --bootaddr` | `make full` in run N |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
-| AES-GCM engine and context store out of context at a third above 125 MHz | AES-GCM 164.07 to 172.95 MHz (an earlier commit), context store 176.58 to 189.65 MHz at 0ca342d, three seeds each | `runs/ooc-aes-gcm.md`, `runs/ooc-ctx-store.md` |
-| CI | passed in 7.8 minutes (470 s), smoke set 83 of 84 with the one listed miss | `bash .ci/run` in a fresh clone of d5cba78 with an empty HOME |
+| Units out of context at a third above the core clock (125 MHz) | AES-GCM 164.07 to 172.95 MHz (an earlier commit), context store 179.76 to 186.50 MHz (4df690b), segmenter 143.10 to 146.37 MHz (e89638a), tx_port 126.36 to 131.53 MHz (53a6846), three seeds each | `runs/ooc-aes-gcm.md`, `runs/ooc-ctx-store.md`, `runs/ooc-segmenter.md`, `runs/ooc-tx-port.md` |
+| CI | passed in 17.7 minutes (1,061 s): smoke set 105 of 105, coverage 96.7 %, pytest 562, mutants 21 of 21 | `bash .ci/run` in a fresh clone of 5bf198a with an empty HOME |
 
 ### Open and known issues
 
-- Seed 3 of run K misses the host clock (120.77 MHz against 125), from
-  port 1's receive FIFO write-pointer synchronizer into its block RAM (8.28
-  ns, 6.05 ns routing). The host clock has the least margin of all clocks:
-  2.4 % on the committed seed, 5.4 and 5.6 % on seeds 2 and 4. The release
-  rule (committed seed and one other) is met.
-- `smoke_handshake_frames` fails at the release and is listed in
-  `tests/cases/known_misses.tsv`: its tx resets reach the port through a
-  drop about 1.84 us after they are asked for and cannot be aimed at the
-  frame count handshake, which runs without a pause. Since the context
-  store's grant is chosen a cycle ahead, port 0's reset lands between two
-  words and none crosses while it is held, so the case no longer tests what
-  it names for port 0 (ports 1 to 3 land in stages 1, 1 and 2). The case
-  needs a way to aim a reset that comes through a drop.
-- One requester of the context store is served at most every other cycle
-  since DR-45. The full set keeps every port at line rate, but a port's
-  wait at the store's arbiter has no checked bound with four ports; the
-  two-port pipeline model's bounds went from 4 and 13 to 6 and 16 cycles.
-- tx_port reaches 123.12, 130.14 and 127.19 MHz out of context (seeds 1 to
-  3, commit 0ca342d), against the 125 MHz that leaves a third of margin at
-  93.75 MHz (`runs/ooc-long-paths.md`); the full image has 6 to 22 % to
-  spare on the core clock. host_if reaches 158.23, 154.44 and 150.90 MHz
-  against about 166 MHz, with the credit counts into the update age counter
-  and a completion FIFO's full flag as the worst paths (`runs/ooc-host-if.md`).
-- Size: the image packs into 71,977 TRELLIS_COMB (86 %) and 196 of 208
-  block RAMs against the requirements' estimate of about 51,000 LUTs. The
-  LUT-RAM queues now hold each entry once and the retransmit window is
-  worked out once, but the host interface's output registers, the receive
-  stream slices, the drain time-out and the command tags added more than
-  that saved (71,211 in run F, 73,085 in run G, 73,878 in run I, 72,602 in run J and
-  71,977 at the release; the causes of the last two drops were not looked
-  into). The sequencer's
-  copy of the descriptor stays, because reading the queue's head instead
-  cost line rate. The causes by part are in `doc/floorplan.rst`. The 12 free
-  block RAMs are the margin we keep for the 802.1Q and DSCP change.
+- Seeds 2 and 3 of run N miss the host clock (124.02 and 122.73 MHz
+  against 125) on a host reset net routed across the die into logic that
+  takes it as a synchronous input (port 1's host reset into its credit age
+  counter, and the host reset into port 0's MAC address crossing). The
+  committed seed has 4.4 % to spare on the host clock, the least of any
+  clock. A copy of the host reset registered next to each port's
+  host-side logic would shorten these nets, at one more cycle of reset
+  latency, and was not made for this release.
+- host_if out of context reaches 163.93, 157.16 and 155.79 MHz (4df690b)
+  against about 166 MHz, a third above 125, with the arbiter's start
+  decision as the worst path (`runs/ooc-host-if.md`).
+- Size: the image packs into 73,174 TRELLIS_COMB (87 %), 45,418
+  TRELLIS_FF and 196 of 208 block RAMs, against the requirements' estimate
+  of about 51,000 LUTs. The causes by part are in `doc/floorplan.rst`.
+  Release 1.0 packed into 71,977; the tag and DSCP change and the fault
+  fixes added 1,197 TRELLIS_COMB and no block RAM.
 - Regions that keep the host interface, each receive side and each TX MAC
   next to their pins did not legalise with nextpnr's static placer (run F2,
   `runs/pnr-full.md`), so the floorplan stays at the side halves.
@@ -147,34 +130,41 @@ its baseline on `smoke_handshake_mac`. `bash .ci/run` in a fresh clone of
   The figures are the Project Trellis timing model's, not the data sheet's,
   and the routed SDF gives the pads fixed delays, so the routed figures do
   not include them. Signal integrity at the default drive has not been
-  simulated.
+  simulated. What else the place-and-route runs do not check is listed in
+  `runs/pnr-full.md` (Not checked in runs K to N).
 - The device's own fallback from a bad update to the golden image needs a
   board and has not been run. The PROGRAMN pulse of 20 us is an assumed
   figure. The flash image uses stand-in bitstreams.
-- A page program started in the few host cycles between a management reset
-  and the return of the word count to zero now ends aborted after a 640 ns
-  wait for its first word. `smoke_flash_command_after_mgmt_reset` places a
-  start in that window with a delay measured on the present RTL, and fails
-  if the start lands outside it (`runs/fault-cases.md`).
-- After a bus reset the image sends credit updates with the old counts for
-  about 0.2 us before `hb_ready` rises. The interface document does not
-  forbid it, but a host that uses them would be misled.
 - `flow/floorplan.py` does not stop when a renamed instance leaves a side
   without cells; the cell count it prints is the only check.
-- Weaknesses of the tests, each written down where it lives: the drop-window
-  cases (`cx_drop_at_tag_delays`) and several handshake cases hit their
-  window only with the present timing (management resets aligned to MDC,
-  core and tx resets that come through a drop, `smoke_handshake_ecc` passed
-  only from e2820f2 on); `smoke_drop_gate_burst` catches an open gate only
-  through a credit update; `cx_config_write_racing_close` cannot see a write
-  applied while the connection was still open; the ledger's claim that a
-  held commit never costs a cycle and the drain bound are argued, not
-  asserted; the packer's hold of a retransmit window cannot act today and is
-  untested; the 2-bit command tag rests on an argued bound of three
-  commands; no case reads ECC_COUNT for a word that the scrubber may
-  reach while the ports keep the store busy, and neither field is driven
-  to saturation; rows of the interface document's "Requests that meet" without
-  a case are marked there; the netlist smoke test runs one case without the
-  reset checks; the four-state run drives no traffic; `smoke_phy_silent` runs one
-  silence of one PHY, and a silence across a management reset is not run at
-  the top level.
+- `make model` needs rumur, which `.ci/run` does not install because the
+  models run outside CI; run M's model step failed on a machine without it.
+- Weaknesses of the tests, each written down where it lives:
+  - The aimed resets drop two to four times per event while the model sees
+    one drop, and the prediction of a landing relies on the host clock's
+    phase; only 0, 40, -40 and -80 ppm were run (`runs/aimed-resets.md`).
+  - Nine of the 13 drops of `cx_drop_at_tag_delays` meet no record
+    completion; only the last four test the window the case names.
+  - The receiver takes a RETX's status from its completion instead of
+    predicting it, reads no snd_nxt, sequence number or START completion,
+    and after a drop or reset on a port follows an OPEN completion that
+    differs from its own reading (`runs/receiver-checks.md`). It restates
+    the model's rule for writes racing an OPEN instead of sharing its code
+    (`runs/racing-writes.md`).
+  - `smoke_drop_gate_burst` catches an open gate only through a credit
+    update; `cx_config_write_racing_close` cannot see a write applied while
+    the connection was still open.
+  - The ledger's claim that a held commit never costs a cycle and the drain
+    bound are argued, not asserted; the packer's hold of a retransmit
+    window cannot act today and is untested; the 2-bit command tag rests on
+    an argued bound of three commands.
+  - No case reads ECC_COUNT while the ports keep the store busy, neither
+    field is driven to saturation, and the `hb_irq` pin is not checked for
+    IRQ_CAUSE bit 1 (`runs/ecc-count-cases.md`).
+  - The store wait bound of 21 cycles is derived by hand, and no set comes
+    within 10 cycles of it (`runs/store-wait.md`).
+  - Rows of the interface document's "Requests that meet" without a case
+    are marked there; the netlist smoke test runs one case without the
+    reset checks; the four-state run drives no traffic; `smoke_phy_silent`
+    runs one silence of one PHY, and a silence across a management reset
+    is not run at the top level.
