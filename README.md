@@ -65,6 +65,8 @@ marking to release 1.0 and fixes the faults that release 1.0 left open
 reset, a PHY that stops answering MDIO, the context store's wait, ECC_COUNT
 and the aimed resets). Its figures come from run N, `make release` in a fresh
 clone of that commit (`runs/pnr-full.md`), unless a row names another run.
+The units' out-of-context timing is not part of `make release` and was not
+rerun on the release commit, so those rows name the commits they come from.
 Release 1.0 is commit 0ca342d (run K). Every case of release 1.0 runs
 unchanged on release 1.1, with the new context fields at zero.
 
