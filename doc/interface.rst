@@ -338,7 +338,8 @@ Kind     Beat                Contents
 =======  ==================  ===============================================
 
 The descriptor sequence number counts every descriptor the port has taken
-from its queue since reset. A record completion carries the sequence number
+from its queue since the port's last reset, so it restarts at zero at every
+drop and at every reset that drops the port. A record completion carries the sequence number
 of the data descriptor after which it committed: the one whose bytes filled
 it, the N-th contributor, or the run's last data descriptor when the run's
 end or a CONTROL closed it. A control record's completion carries its
@@ -363,9 +364,11 @@ abandoned, so its abandoned flag is final.
 
 The descriptor completions of one port are in the order of their sequence
 numbers, with one exception. The completion of the run's latest data
-descriptor is held while the open record holds some of its bytes, until the
-next data descriptor of the run or a CONTROL of its connection is taken, or
-the run ends (specification, Completions). Every ACK taken while a completion is held, whether it passes
+descriptor is held while the open record holds some of its bytes. It carries
+the builder's digests, so it leaves only once both have happened: the next
+data descriptor of the run or a CONTROL of its connection has been taken or
+the run has ended, and the record that holds the descriptor's last bytes has
+committed (specification, Completions). Every ACK taken while a completion is held, whether it passes
 its checks or fails them, is completed ahead of it, in the ACKs' own order.
 Record completions of one port are in order, and configuration-write
 completions are in the order of the writes. The order between a port's record completions and its descriptor
@@ -454,7 +457,10 @@ fails gives the code:
   SLOT_HELD, SLOT_ECC, SLOT_EMPTY, SLOT_BOUND, RECORD_LIMIT.
 
 BURST_MISMATCH and RAW_UNTAGGED are found later, when the burst reaches the
-builder, and CONFIG_REFUSED belongs to configuration writes. The length of a
+builder, and CONFIG_REFUSED belongs to configuration writes. A CONT of 1 to
+4,096 bytes with no PDU in progress fails with PDU_SEQUENCE, because
+BAD_LENGTH compares it with the data bytes left only while a PDU is in
+progress. The length of a
 CONTROL must be 1 to 16,384 (BAD_LENGTH) before BAD_CONTROL looks at its type
 and at the maximum record content length of word 3. EXCHANGE_CUT is checked
 for every kind except CLOSE, so a connection whose switch was cut can still
@@ -567,7 +573,8 @@ Registers
 
 Registers are 64 bits wide and addressed by word. Reads of write-only
 registers and of unused addresses return zero. Writes to read-only
-registers and unused addresses are ignored.
+registers and unused addresses are ignored. Bits that a row does not name
+are ignored, and what they read back is free.
 
 ==========  ==============  ======  ========================================
 Address     Name            Access  Contents
@@ -947,7 +954,11 @@ clears busy if the cut frame, or the command waiting for it, was the
 host's last command. A command still on its way to the management domain
 is not cut. It starts after the reset, and its own result clears busy. An
 SoC reset clears busy at once. A command already on its way or running still
-runs, exactly once, and its result is ignored. A command written after the
+runs, exactly once, and its result is ignored. A command that the reset
+finds still in the register file is cleared with it and never runs. That
+holds for the first 5 host cycles after the edge that samples the write's
+data beat (longer when the command waits behind one from before an earlier
+SoC reset), so within 6 host cycles of that edge either outcome is free. A command written after the
 SoC reset waits for it and then runs as usual, with busy set from the
 write. The table of words in flight in the specification (Resets and port
 drop) gives every case.
@@ -1031,7 +1042,11 @@ CSN falls                                       40 ns before the first
 MOSI changes                                    with the clock fall
 MISO sampled                                    at the clock rise
 CSN rises                                       80 ns after the last
-                                                clock rise
+                                                clock rise, or 100 ns or
+                                                more when an SoC reset
+                                                stops a page program
+                                                (at a byte boundary,
+                                                clock low)
 CSN high between two commands                   at least 160 ns
 ==============================================  ==========================
 
@@ -1104,7 +1119,9 @@ running stops with CSN high at its next word, so the flash programs only the
 bytes it has received. A page program that reaches the controller after the
 queue has closed finds no words and ends aborted without selecting the
 flash. Any other command that the SoC reset finds on its way or running
-still runs, exactly once, and its result is ignored. A start written after
+still runs, exactly once, and its result is ignored. A start still in the
+register file is cleared with it and never runs, with the window given for
+MDIO commands. A start written after
 the SoC reset waits for it, with busy set from the write.
 
 Write protection

@@ -218,17 +218,23 @@ Completions
 
 A data descriptor's completion reports snd_nxt after the records that commit
 before the run's next data descriptor is taken, including a record that the
-run's end commits. While the open record still holds bytes of the run's
-latest data descriptor, the port can't know that value yet, so it holds that
-descriptor's completion until the next data descriptor of the run is taken or
-the run ends. An ACK is never held, whether it passes its checks or fails
+run's end commits. It also carries the builder's digests, so it leaves only
+once the builder has passed the descriptor's bytes. While the open record
+still holds bytes of the run's latest data descriptor, the port can't know
+snd_nxt yet, so that descriptor's completion is held until two things have
+happened. The next data descriptor of the run or a CONTROL of its connection
+has been taken, or the run has ended, and the record that holds the
+descriptor's last bytes has committed (at M, at the N-th contributor, before
+a CONTROL's record, or at the run's end). An ACK is never held, whether it passes its checks or fails
 them. It is completed at once, ahead of a held data descriptor completion,
 and a passing ACK reports snd_nxt as it found it, without the open record. A
 run without flush can therefore take any number of ACKs, of its own
 connection or another, without filling the completion queue.
 
 For example, a START without flush, two ACKs and a CONT with flush complete
-in the order ACK, ACK, START, CONT. An ACK taken after a data descriptor that
+in the order ACK, ACK, START, CONT. A START without flush, an ACK and a CONT
+without flush complete the ACK only, and the START stays held until the
+record that holds its last bytes commits. An ACK taken after a data descriptor that
 closed its record exactly (by reaching M or by the N-th contributor) holds
 nothing back and completes in queue order. The formats and the order rules
 of all completion kinds are in the interface document.
@@ -331,7 +337,8 @@ connection's words 0 to 3 and 9, and fails without writing anything when
 the slot is no longer loaded (SLOT_EMPTY or SLOT_BOUND, after a write or
 another port's switch since the check) or a word has an uncorrectable error
 (SLOT_ECC, or ECC_ERROR for the connection's words). The CONTROL then fails
-and its KeyUpdate is not sealed. Otherwise it writes, in this order:
+and its KeyUpdate is not sealed. It is not committed either, so it uses no
+sequence number and gets no record completion. Otherwise it writes, in this order:
 
 ====  ==============================================  ===================================
 Step  Write                                           A cut after this step leaves
@@ -512,7 +519,7 @@ new key and opening at sequence 0.
 Burst mismatch
 ~~~~~~~~~~~~~~
 
-When a START, CONT, RETX or RAW descriptor's burst header disagrees with it
+When a START, CONT, CONTROL, RETX or RAW descriptor's burst header disagrees with it
 in byte count or connection, the builder learns of it only when the burst
 header reaches the front of the staging FIFO. The descriptor's record has
 already been committed by then and may have been partly sent. The image
@@ -544,8 +551,10 @@ Descriptor checks
 The checks and their order are in the interface document's error table. A
 START whose ``bytes`` exceed DATAL, or a CONT whose ``bytes`` exceed the data
 bytes left, fails with BAD_LENGTH. A START or CONT with zero bytes and
-nothing else to add (a CONT of 0 bytes) fails with BAD_LENGTH. A descriptor
-that fails ends the run before it, unless it is an ACK (see `Runs`_). The
+nothing else to add (a CONT of 0 bytes) fails with BAD_LENGTH. A CONT of 1
+to 4,096 bytes with no PDU in progress fails with PDU_SEQUENCE, because
+BAD_LENGTH compares it with the data bytes left only while a PDU is in
+progress. A descriptor that fails ends the run before it, unless it is an ACK (see `Runs`_). The
 records already committed from earlier descriptors are finished normally.
 
 Context store
@@ -968,7 +977,12 @@ twice and never withdrawn halfway:
 * A command crossing is taken only when the unit behind it can start it, so
   commands run in the order written and none overwrites another.
 
-What that means for each word is in the table. The MDIO and flash commands
+What that means for each word is in the table. An MDIO or flash command
+enters its handshake 5 host cycles after the host clock edge that samples
+the write's data beat, or later when it waits behind a command from before
+an earlier SoC reset. An SoC reset until then finds it still in the register
+file, clears it with busy, and it never runs. Within 6 host cycles of that
+edge either outcome is free. The MDIO and flash commands
 carry a 2-bit tag that their result returns, and the register file accepts
 only the result of the command it launched last, so the result of a command
 from before an SoC reset never lands on a command written after it. Two bits
@@ -1008,14 +1022,14 @@ ECC injection          command             SoC: an injection in the handshake is
                                                                                         discarded. ``ECC_INJECTED`` counts only
                                                                                         those applied
 MDIO command x2        command             SoC: a command in the handshake runs once,   mgmt: a command not yet taken runs once
-(host to mgmt)                             and its result is ignored                    after the release. A frame the reset cut
-                                                                                        reports no answer, and runs no more
+(host to mgmt)                             and its result is ignored. One still in the  after the release. A frame the reset cut
+                                           register file is cleared and never runs      reports no answer, and runs no more
 MDIO result x2         result              mgmt: a result in the handshake is           SoC: it is delivered after the release and
 (mgmt to host)                             delivered. One not yet handed over is        ignored, because busy was cleared
                                            replaced by the reset's no-answer result
 flash command          command             SoC: a command in the handshake runs once,   mgmt: a command not yet taken runs once
-(host to mgmt)                             and its result is ignored                    after the release. A command the reset cut
-                                                                                        reports aborted, and runs no more. A page
+(host to mgmt)                             and its result is ignored. One still in the  after the release. A command the reset cut
+                                           register file is cleared and never runs      reports aborted, and runs no more. A page
                                                                                         program whose words the reset emptied
                                                                                         reports aborted without selecting the flash
 flash program words    queue (FIFO)        SoC: the queue and its count clear. A        mgmt: the queue empties. Words written until
