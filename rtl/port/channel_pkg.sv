@@ -139,7 +139,7 @@ package channel_pkg;
     logic        wait_notice;
     logic        zero;
     logic        finished;
-    logic        passes;
+    logic [5:0]  passes;   // latest data entries an ACK completes ahead of
     logic [7:0]  key_gen;
     logic [31:0] snd_nxt;
   } completion_t;

@@ -1,8 +1,9 @@
 // Completion assembly: joins each descriptor's entry from the sequencer with the
 // builder's digests and with its final snd_nxt, and interleaves record completions
-// from the packer. A data descriptor's entry waits in a parking slot for its snd_nxt,
-// and the ACK entries the sequencer marked as taken while it was held go out ahead of
-// it, so a run without flush never holds back acknowledgment completions.
+// from the packer. Data descriptor entries wait in a parking queue for their snd_nxt
+// and digests, and leave in order. An ACK entry goes out ahead of the parked entries
+// whose bytes the open record held when the ACK was taken, so no run without flush
+// holds back an acknowledgment completion, however many data entries it holds.
 module tx_completion
   import channel_pkg::*;
 #(
@@ -20,6 +21,7 @@ module tx_completion
   input  logic         notice_valid,
   input  notice_t      notice,
   output logic         notice_pop,
+  input  logic [7:0]   data_released,
 
   input  logic         result_valid,
   input  result_t      result,
@@ -34,18 +36,56 @@ module tx_completion
   input  logic         cpl_ready,
   output logic [191:0] cpl_message
 );
-  // A data descriptor's snd_nxt is final only once the sequencer has moved past it,
-  // because the run end can still commit a record on its behalf. Every entry that
-  // waits for it is parked first. The queue head may then leave only if it passes the
-  // parked entry, and the parked entry only once no passing entry is at the head, so
-  // the order does not depend on when the notice arrives. This relies on the
-  // sequencer pushing a notice at least four cycles after the last ACK entry it
-  // follows, which puts that entry at the queue head first.
-  logic        parked_valid, parked_ready, head_passes, head_ready;
+  // Every data entry moves from the queue head into the parking queue and leaves it in
+  // order, once its snd_nxt notice and builder result have come and the sequencer has
+  // committed the record that ends it (data_released). An ACK entry carries the number
+  // of latest data entries whose bytes the open record held when it was taken. It
+  // leaves as soon as no more are parked, and the parked head waits for it meanwhile.
+  //
+  // The order must not depend on the data path. The builder can pass the first bytes of
+  // the open record before it commits, so the result alone could let an entry out ahead
+  // of an ACK that passes it. The commit comes from a later descriptor, at least four
+  // cycles after every such ACK was pushed, which puts those ACKs at the queue head
+  // first. A data entry at the queue head is parked before the parked head may leave,
+  // because an ACK behind it may pass the parked head as well.
+  //
+  // An open record holds at most 31 data entries, because the 32nd commits it, so the
+  // ACKs never wait for a full parking queue.
+  localparam int PARK_DEPTH = 32;
+
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [7:0]  seq;
+    logic [15:0] bytes;
+    logic [9:0]  conn;
+    logic        finished;
+    logic [7:0]  key_gen;
+  } parked_t;
+
+  logic        park_push, park_pop, park_empty;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        park_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]  parked_count;
+  logic [7:0]  data_left;
+  parked_t     park_in, park_head;
   completion_t parked;
 
+  // A data entry is pushed with status 0 and waits for both its notice and its result
+  always_comb begin
+    parked          = '0;
+    parked.kind     = park_head.kind;
+    parked.seq      = park_head.seq;
+    parked.bytes    = park_head.bytes;
+    parked.conn     = park_head.conn;
+    parked.finished = park_head.finished;
+    parked.key_gen  = park_head.key_gen;
+    parked.wait_result = 1'b1;
+    parked.wait_notice = 1'b1;
+  end
+
   // A drop resets the data path, so the notice and result an entry waits for never
-  // come. Such an entry completes with PORT_DOWN, the parked one as well as the head.
+  // come. Such an entry completes with PORT_DOWN, the parked ones as well as the head.
   function automatic completion_t dropped(input completion_t held);
     dropped = held;
     if (flush) begin
@@ -63,25 +103,63 @@ module tx_completion
   assign head = dropped(completion);
   assign slot = dropped(parked);
 
-  // The passes flag is read at the queue head only
+  // The passes count is read at the queue head only
   /* verilator lint_off UNUSEDSIGNAL */
   completion_t entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign head_passes  = completion_valid && head.passes;
-  assign parked_ready = parked_valid && (!slot.wait_result || result_valid)
-                     && (!slot.wait_notice || (notice_valid && notice.seq == slot.seq));
-  assign head_ready   = completion_valid && !head.wait_notice
+  logic parked_any, park_room, head_parks, head_passes, head_ready, parked_ready;
+
+  assign parked_any   = parked_count != 6'd0;
+  assign park_room    = parked_count != 6'(PARK_DEPTH);
+  assign head_parks   = completion_valid && head.wait_notice && park_room;
+  assign head_passes  = completion_valid && head.passes != 6'd0 && parked_count <= head.passes;
+  assign head_ready   = completion_valid && !head.wait_notice && !parked_any
                      && (!head.wait_result || result_valid);
+  assign parked_ready = !park_empty && (!slot.wait_result || result_valid)
+                     && (!slot.wait_notice || (notice_valid && notice.seq == slot.seq
+                                               && data_released != data_left));
 
   logic        decide, choose_parked, choose_head, choose_park;
   logic        due_parked, due_head, due_park;
 
-  assign choose_parked = parked_ready && !head_passes;
-  assign choose_head   = !choose_parked && (head_passes || (!parked_valid && head_ready));
-  assign choose_park   = !choose_parked && !parked_valid && completion_valid && head.wait_notice;
+  assign choose_park   = head_parks;
+  assign choose_head   = !head_parks && (head_passes || head_ready);
+  assign choose_parked = !head_parks && !head_passes && parked_ready;
 
   assign entry = due_parked ? slot : head;
+
+  // Parking queue
+  assign park_push = due_park;
+  assign park_pop  = due_parked;
+
+  always_comb begin
+    park_in          = '0;
+    park_in.kind     = completion.kind;
+    park_in.seq      = completion.seq;
+    park_in.bytes    = completion.bytes;
+    park_in.conn     = completion.conn;
+    park_in.finished = completion.finished;
+    park_in.key_gen  = completion.key_gen;
+  end
+
+  port_fifo #(.WIDTH($bits(parked_t)), .DEPTH(PARK_DEPTH), .DISTRIBUTED(1'b1)) park_queue (
+    .clk, .rst, .push (park_push), .push_data (park_in), .full (park_full),
+    .pop (park_pop), .pop_data (park_head), .empty (park_empty)
+  );
+
+  // The parked count moves with the decisions, two cycles ahead of the queue's own
+  // output. Data entries leave in order, so the parked head has all its bytes in
+  // committed records once fewer have left than the sequencer has released.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_count <= '0;
+      data_left    <= '0;
+    end else begin
+      parked_count <= parked_count + 6'(park_push) - 6'(park_pop);
+      if (park_pop) data_left <= data_left + 8'd1;
+    end
+  end
 
   logic [7:0]  status;
   logic        zero;
@@ -137,7 +215,7 @@ module tx_completion
   assign completion_pop = due_head || due_park;
   assign result_pop     = descriptor_take && entry.wait_result;
   assign notice_pop     = descriptor_take && entry.wait_notice;
-  assign idle           = !parked_valid && !descriptor_held && !due_parked && !due_head && !due_park;
+  assign idle           = !parked_any && !descriptor_held && !due_parked && !due_head && !due_park;
 
   // Output register, alternating between the two kinds when both wait
   logic can_load, take_record, take_descriptor, record_turn;
@@ -155,17 +233,10 @@ module tx_completion
       due_parked      <= 1'b0;
       due_head        <= 1'b0;
       due_park        <= 1'b0;
-      parked_valid    <= 1'b0;
     end else begin
       due_parked <= decide && choose_parked;
       due_head   <= decide && choose_head;
       due_park   <= decide && choose_park;
-
-      if (due_park) begin
-        parked_valid <= 1'b1;
-        parked       <= head;
-      end
-      if (due_parked) parked_valid <= 1'b0;
 
       if (cpl_valid && cpl_ready) cpl_valid <= 1'b0;
 

@@ -80,8 +80,8 @@ module tx_port
 );
   // Queue depths. Jobs and settled snd_nxt values must exceed the 32 descriptors a
   // record can wait for. Completion entries cover a whole descriptor queue of 128.
-  // Only ACK entries can queue behind a data completion held for its run's end, and
-  // they pass it in tx_completion, so no run can fill this queue.
+  // Only ACK entries can queue behind the data completions that a run's open record
+  // holds, and they pass them in tx_completion, so no run can fill this queue.
   localparam int JOB_DEPTH        = 64;
   localparam int COMPLETION_DEPTH = 128;
 
@@ -123,6 +123,7 @@ module tx_port
   completion_t  completion_in, completion_head;
   logic    notice_push, notice_full, notice_empty, notice_pop;
   notice_t notice_in, notice_head;
+  logic [7:0] data_released;
   logic    segment_push, segment_full, segment_empty, segment_pop;
   segment_message_t segment_in, segment_head;
   logic    update_push, update_full, update_empty, update_pop;
@@ -159,7 +160,7 @@ module tx_port
     .pack_push, .pack_data (pack_in), .pack_full (pack_full || ledger_full),
     .commit_push, .commit_record, .ledger_busy (ledger_push),
     .completion_push, .completion_data (completion_in), .completion_full,
-    .notice_push, .notice_data (notice_in), .notice_full,
+    .notice_push, .notice_data (notice_in), .notice_full, .data_released,
     .segment_push, .segment_data (segment_in), .segment_full,
     .update_push, .update_data (update_in), .update_full,
     .builder_idle, .builder_crc, .builder_mismatch, .builder_untagged, .builder_mismatch_clear
@@ -371,7 +372,7 @@ module tx_port
   tx_completion #(.PORT(PORT)) completions (
     .clk, .rst, .flush (flushing), .idle (completions_idle),
     .completion_valid (!completion_empty), .completion (completion_head), .completion_pop,
-    .notice_valid (!notice_empty), .notice (notice_head), .notice_pop,
+    .notice_valid (!notice_empty), .notice (notice_head), .notice_pop, .data_released,
     .result_valid (!result_empty), .result (result_head), .result_pop,
     .record_done_valid (!record_done_empty || ledger_only), .record_done (record_view),
     .record_done_pop (record_view_pop), .record_limit,

@@ -51,6 +51,7 @@ module tx_sequencer
   output logic         notice_push,
   output notice_t      notice_data,
   input  logic         notice_full,
+  output logic [7:0]   data_released,
 
   output logic         segment_push,
   output segment_message_t      segment_data,
@@ -532,7 +533,7 @@ module tx_sequencer
     job_data    = job_next;
     pack_data   = '{kind: PACK_KEY, payload: {cached_key, cached_iv}};
     completion_data  = '{kind: taken_kind, status: ERR_NONE, seq: taken_seq, bytes: taken_bytes, conn: taken_conn,
-                    wait_result: 1'b0, wait_notice: 1'b0, zero: 1'b0, finished: 1'b0, passes: 1'b0, key_gen: view_gen,
+                    wait_result: 1'b0, wait_notice: 1'b0, zero: 1'b0, finished: 1'b0, passes: 6'd0, key_gen: view_gen,
                     snd_nxt: view_snd_nxt};
     notice_data = '{seq: last_data_seq, snd_nxt: cached_snd_nxt};
     segment_data    = run_entry;
@@ -542,7 +543,8 @@ module tx_sequencer
       state[S_FAIL]: begin
         completion_data.status = fail_code;
         completion_data.zero   = 1'b1;
-        completion_data.passes = final_pending && taken_kind == KIND_ACK && !drained_descriptor;
+        if (final_pending && taken_kind == KIND_ACK && !drained_descriptor)
+          completion_data.passes = record_descriptors;
         job_data          = '0;
         job_data.kind     = JOB_DISCARD;
         job_data.conn     = taken_conn;
@@ -554,7 +556,7 @@ module tx_sequencer
         completion_data.finished    = pdu_finished;
       end
       state[S_COMMIT_PUSH]: pack_data = '{kind: PACK_RECORD, payload: 224'(record_next)};
-      state[S_ACK]:      completion_data.passes = final_pending;
+      state[S_ACK]:      if (final_pending) completion_data.passes = record_descriptors;
       state[S_PUSH_END]: pack_data = '{kind: PACK_END, payload: '0};
       state[S_CONTROL_JOB]: begin
         job_data                    = '0;
@@ -644,6 +646,23 @@ module tx_sequencer
 
   assign notice_push = final_pending && (state[S_DATA_JOB] && data_job_go
                                          || state[S_SETTLE] && !notice_full);
+
+  // Data entries counted at each commit. An entry counted here has every byte in a
+  // committed record, except the descriptor being placed, whose notice still holds it.
+  // The count is read in tx_completion against the data entries that have left, so an
+  // ACK taken while the open record held an entry always reaches the completion queue
+  // head before that entry may leave.
+  logic [7:0] data_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_taken    <= '0;
+      data_released <= '0;
+    end else begin
+      if (state[S_DATA_JOB] && data_job_go) data_taken <= data_taken + 8'd1;
+      if (commit_push) data_released <= data_taken;
+    end
+  end
 
   assign segment_push = state[S_DATA_RUN] && start_go
                      || state[S_RETX] && retx_go

@@ -16,7 +16,7 @@ fail() {
 case $name in
   crc32c)        sources="rtl/port/crc32c.sv" ;;
   pdu_builder)   sources="rtl/port/channel_pkg.sv rtl/port/crc32c.sv rtl/port/pdu_builder.sv" ;;
-  tx_completion) sources="rtl/port/channel_pkg.sv rtl/port/tx_completion.sv" ;;
+  tx_completion) sources="rtl/port/channel_pkg.sv rtl/port/port_fifo.sv rtl/port/tx_completion.sv" ;;
   eth_fcs)       sources="rtl/mac/eth_fcs.sv" ;;
   inet_checksum) sources="rtl/mac/inet_checksum.sv" ;;
   segmenter)     sources="rtl/mac/inet_checksum.sv rtl/mac/segmenter.sv" ;;
