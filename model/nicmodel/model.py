@@ -190,10 +190,10 @@ def beats_text(beats):
 
 
 def pass_held(port, run):
-    """An ACK, failing or not, completes at once, ahead of the held completion of the run's
-    last data descriptor, and reports snd_nxt without the record that is still open."""
-    if run is not None and run.open:
-        held = port.descriptor_completions.index(run.patch[0])
+    """An ACK, failing or not, completes at once, ahead of every data descriptor completion
+    whose bytes the open record holds, and reports snd_nxt without that record."""
+    if run is not None and run.held:
+        held = port.descriptor_completions.index(run.held[0])
         port.descriptor_completions.insert(held, port.descriptor_completions.pop())
 
 
@@ -1122,6 +1122,8 @@ class Model:
             self.finish_run(port)
         elif run.contributors >= MAX_DESCRIPTORS_PER_RECORD:
             commit(port, run)
+        if run.open:
+            run.held.append(completion)
         return code
 
     def ack_refused_at_drop(self, port, ordinal, key):
@@ -1635,7 +1637,7 @@ class Model:
                     run.context.state = PORT_DOWN
                     run.context.wrote(9)
                 # these completions may leave before or after the drop
-                for item in [record.completion for record in run.records] + run.patch:
+                for item in [record.completion for record in run.records] + run.patch + run.held:
                     if item.window is None:
                         item.window = window
 

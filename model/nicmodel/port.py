@@ -41,6 +41,7 @@ class Run:
         self.last_end = 0
         self.committer = 0
         self.patch = []
+        self.held = []
         self.cut = None
         self.cut_by_drop = False
 
@@ -131,6 +132,7 @@ def commit(port, run, inner_type=INNER_TYPE):
     run.last_end = len(run.wire)
     run.open = bytearray()
     run.contributors = 0
+    run.held = []
 
     # completions held for the run's end show the record it commits
     for item in run.patch:

@@ -216,6 +216,33 @@ def test_ack_completes_ahead_of_held_data_completion():
     expect((order, snd), ([0, 1, 3, 4, 2, 5, 6, 7], [0, 500, 0, 500, 0, 122, 122, 224]))
 
 
+def test_acks_pass_every_data_completion_the_open_record_holds():
+    # START and CONT without flush both sit in the open record, so every ACK of either
+    # connection completes ahead of both, and the flushing CONT commits the record
+    acks = "".join(f"ack {1 + i % 2} ack={i} win=100\n" for i in range(400))
+    model = run(conn(1) + conn(2) + "open 1 seq=0 snd=0 ack=0 win=100\n"
+                "open 2 seq=0 snd=500 ack=0 win=100\n"
+                "start 1 datal=1000 bytes=10\n"
+                "cont 1 bytes=10\n" + acks + "cont 1 bytes=980 flush\n")
+    completions = model.ports[0].descriptor_completions
+    order = [(item.value[0] >> 16) & 0xFF for item in completions]
+    statuses = {(item.value[0] >> 24) & 0xFF for item in completions}
+    expect((order, statuses),
+           ([0, 1] + [(4 + i) & 0xFF for i in range(400)] + [2, 3, 404 & 0xFF], {0}))
+
+
+def test_ack_after_a_filled_record_passes_only_the_held_completion():
+    # the first START fills record 0 exactly (100 stream bytes) and holds nothing, the
+    # second opens record 1, and the ACK after it passes the second alone
+    model = run(conn(1, maxrec=100) + "open 1 seq=0 snd=0 ack=0 win=100\n"
+                "start 1 datal=68 bytes=68\n"
+                "start 1 datal=40 bytes=10\n"
+                "ack 1 ack=7 win=100\n"
+                "cont 1 bytes=30 flush\n")
+    order = [(item.value[0] >> 16) & 0xFF for item in model.ports[0].descriptor_completions]
+    expect(order, [0, 1, 3, 2, 4])
+
+
 def test_failing_ack_completes_ahead_and_keeps_the_run():
     # NOT_OPEN and WRONG_PORT pass the held START completion like passing ACKs, and the run
     # goes on, so the START and CONT bytes share record 0
