@@ -365,8 +365,11 @@ The descriptor completions of one port are in the order of their sequence
 numbers, with one exception. The completion of the run's latest data
 descriptor is held while the open record holds some of its bytes, until the
 next data descriptor of the run or a CONTROL of its connection is taken, or
-the run ends (specification, Completions). Every ACK taken while a completion is held, whether it passes
-its checks or fails them, is completed ahead of it, in the ACKs' own order.
+the run ends (specification, Completions). Every ACK, whether it passes its
+checks or fails them, is completed ahead of the completions of all data
+descriptors whose bytes the open record holds when the ACK is taken, however
+many there are, and in the ACKs' own order. It is completed after every other
+descriptor completion of the port taken before it.
 Record completions of one port are in order, and configuration-write
 completions are in the order of the writes. The order between a port's record completions and its descriptor
 completions is free, and so is the order between ports.
@@ -1326,7 +1329,7 @@ where a descriptor meets a run that is still open.
    * - ACK inside a run of its own connection
      - The run goes on. Segments from the run offset E on carry the new
        values (specification, Acknowledgments). The ACK completes at once,
-       ahead of a held data descriptor completion.
+       ahead of the held data descriptor completions.
      - ``smoke_acks``, ``cx_acks_fill_queue``, and in the full set
        ``full_acks_in_128k_run`` and
        ``full_acks_300_between_two_descriptors``

@@ -117,9 +117,10 @@ Record closed by the end of a run   It is committed by the run's last data descr
                                     run waits for its end, since the testbench would
                                     wait for that completion forever. An ACK taken while
                                     the open record holds bytes is moved ahead of the
-                                    held completion and keeps the snd_nxt it found.
+                                    completion of every data descriptor with bytes in it
+                                    and keeps the snd_nxt it found.
 Failing ACK                         Never ends a run, like any other ACK, and is moved
-                                    ahead of a held completion too. A failing ACK of the
+                                    ahead of the held completions too. A failing ACK of the
                                     run's own connection fails the connection, so the
                                     run ends before its next data descriptor.
 Burst mismatch                      Records are still decided by the descriptors alone,

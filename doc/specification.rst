@@ -222,15 +222,19 @@ run's end commits. While the open record still holds bytes of the run's
 latest data descriptor, the port can't know that value yet, so it holds that
 descriptor's completion until the next data descriptor of the run is taken or
 the run ends. An ACK is never held, whether it passes its checks or fails
-them. It is completed at once, ahead of a held data descriptor completion,
-and a passing ACK reports snd_nxt as it found it, without the open record. A
-run without flush can therefore take any number of ACKs, of its own
-connection or another, without filling the completion queue.
+them. It is completed at once, ahead of the completion of every data
+descriptor whose bytes the open record holds, and a passing ACK reports
+snd_nxt as it found it, without the open record. A run without flush can
+therefore take any number of ACKs, of its own connection or another, without
+filling the completion queue, however many data descriptors its open record
+holds.
 
 For example, a START without flush, two ACKs and a CONT with flush complete
-in the order ACK, ACK, START, CONT. An ACK taken after a data descriptor that
-closed its record exactly (by reaching M or by the N-th contributor) holds
-nothing back and completes in queue order. The formats and the order rules
+in the order ACK, ACK, START, CONT. A START and a CONT without flush, 400
+ACKs and a CONT with flush complete as the 400 ACKs, then the START and the
+two CONTs, because the open record holds bytes of both. An ACK taken after a
+data descriptor that closed its record exactly (by reaching M or by the N-th
+contributor) holds nothing back and completes in queue order. The formats and the order rules
 of all completion kinds are in the interface document.
 
 Retransmits
