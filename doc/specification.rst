@@ -225,18 +225,23 @@ snd_nxt yet, so that descriptor's completion is held until two things have
 happened. The next data descriptor of the run or a CONTROL of its connection
 has been taken, or the run has ended, and the record that holds the
 descriptor's last bytes has committed (at M, at the N-th contributor, before
-a CONTROL's record, or at the run's end). An ACK is never held, whether it passes its checks or fails
-them. It is completed at once, ahead of a held data descriptor completion,
-and a passing ACK reports snd_nxt as it found it, without the open record. A
-run without flush can therefore take any number of ACKs, of its own
-connection or another, without filling the completion queue.
+a CONTROL's record, or at the run's end). An ACK is never held, whether it
+passes its checks or fails them. It is completed at once, ahead of the
+completion of every data descriptor whose bytes the open record holds, and a
+passing ACK reports snd_nxt as it found it, without the open record. A run
+without flush can therefore take any number of ACKs, of its own connection or
+another, without filling the completion queue, however many data descriptors
+its open record holds.
 
 For example, a START without flush, two ACKs and a CONT with flush complete
 in the order ACK, ACK, START, CONT. A START without flush, an ACK and a CONT
 without flush complete the ACK only, and the START stays held until the
-record that holds its last bytes commits. An ACK taken after a data descriptor that
-closed its record exactly (by reaching M or by the N-th contributor) holds
-nothing back and completes in queue order. The formats and the order rules
+record that holds its last bytes commits. A START and a CONT without flush,
+400 ACKs and a CONT with flush complete as the 400 ACKs, then the START and
+the two CONTs, because the open record holds bytes of both. An ACK taken
+after a data descriptor that closed its record exactly (by reaching M or by
+the N-th contributor) holds nothing back and completes in queue order. The
+formats and the order rules
 of all completion kinds are in the interface document.
 
 Retransmits
