@@ -190,7 +190,9 @@ descriptor, its reset has ended and its queues are empty. The port then
 keeps refusing messages until the host writes the port's port-up bit in
 CONTROL, which the host does once every descriptor it posted to the port has
 its completion. The second update follows the port-up command, and the port
-accepts descriptors and bursts from then on. A port-up written before the
+accepts descriptors and bursts from then on. The host then resumes each
+connection, retransmits the records reported abandoned and posts again the
+descriptors that completed with PORT_DOWN (`Completion (type 0x9)`_). A port-up written before the
 drop report is kept, so the host may also write it as soon as it has every
 completion. After an SoC reset the ports need no port-up command.
 A descriptor that reaches a port while its gate is closed is completed with
@@ -358,8 +360,21 @@ sequence number is at least the value of ``RECORD_LIMIT``, control records
 included. With the default of 2^24 the first record that carries it is
 record 16,777,216 of its key.
 
-A record completion is sent once the record has left the cipher or has been
-abandoned, so its abandoned flag is final.
+A record completion is sent once the segment that holds the record's last
+wire byte has been committed to the segment buffer, or once the record has
+been abandoned, so its abandoned flag is final. A record reported without
+the flag reaches the wire whole, also when a drop follows.
+
+At a port drop the port commits the open record of its run at the end of
+the last descriptor it took and reports it abandoned. Every START, CONT and
+CONTROL taken before the drop then completes with status 0, because its
+bytes are in committed records, with snd_nxt past the records committed for
+it. Its C0 and flag bits 0 and 1 are zero when the drop came before the
+builder had finished it. A RETX or RAW descriptor still in the data path,
+and every descriptor not yet taken, completes with PORT_DOWN. The host's
+recovery after a drop is given in the specification (Resets and port
+drop): RESUME, a RETX of every record reported abandoned, then the
+descriptors that completed with PORT_DOWN and new work.
 
 The descriptor completions of one port are in the order of their sequence
 numbers, with one exception. The completion of the run's latest data
@@ -1393,10 +1408,18 @@ work of the port is decided by when a message passes the gate.
        carried out before the drop reaches the port, otherwise it is
        completed with PORT_DOWN. Its completion tells which.
      - ``cx_drop_with_read_in_flight``
+   * - Drop and a run without flush
+     - The open record is committed at the end of the last descriptor taken
+       and reported abandoned with every record not yet in a committed
+       segment. The run's data descriptors complete with status 0 and the
+       connection goes port down.
+     - ``smoke_drop_mid_record``, ``smoke_link_flap``, ``tag_drop_resume``
    * - Drop and a flushed run still in the port
      - Free. Either the drop catches the run and its connection goes port
        down, or the run has ended and the connection stays open. A RESUME
        afterwards completes with 0 or NOT_PORT_DOWN, which tells which.
+       Either way a record whose segment was not yet committed is reported
+       abandoned.
      - ``cx_drop_after_commit``, ``cx_drop_after_commit_delays``,
        ``cx_drop_at_tag_delays``
    * - Drop and an ACK, OPEN, CLOSE or RESUME queued behind a run

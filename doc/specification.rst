@@ -134,10 +134,12 @@ DATAL 4,096, header and data digests on and M = 16,384 gives one record of
 
 When a record commits, the sequencer writes the next sequence number to word
 8 and the advanced snd_nxt to word 9 before any of its bytes enters the
-cipher. A record completion follows once the record has left the cipher or
-has been abandoned. A record that has been started is
-never renumbered, so a (key, nonce) pair never covers two different
-plaintexts.
+cipher. A record completion follows once the segment that holds the
+record's last wire byte has been committed to the segment buffer, or once
+the record has been abandoned. A record reported without the abandoned flag
+therefore lies whole in committed segments, which the MAC sends even across
+a port drop. A record that has been started is never renumbered, so a
+(key, nonce) pair never covers two different plaintexts.
 
 Segments
 ~~~~~~~~
@@ -394,12 +396,12 @@ the old generation and type 22. Whether the connection goes port down
 depends, as for any flushed run, on whether the sequencer had ended the run
 when the drop came, and the RESUME's status tells (0 or NOT_PORT_DOWN).
 Either way the connection keeps the new generation and the slot, and the
-host retransmits the KeyUpdate with a RETX of the previous generation. Like a data descriptor
-whose bytes are still in the data path, a CONTROL whose record has
-committed completes with PORT_DOWN when the drop finds its burst not yet
-consumed, so its completion does not tell whether the switch happened. The
-KeyUpdate's record completion does, and so does the generation that the
-RESUME reports.
+host retransmits the KeyUpdate with a RETX of the previous generation. Like
+a data descriptor taken before the drop, a CONTROL whose record has
+committed completes with status 0 and the new generation, also when the
+drop finds its burst not yet consumed. So its completion, the KeyUpdate's
+record completion and the generation that the RESUME reports all tell that
+the switch happened.
 
 A RETX whose key generation is one below the connection's (modulo 256)
 while the connection holds a slot is a RETX of the previous generation. It
@@ -776,15 +778,29 @@ link status bit, or three MDIO polls in a row that the PHY did not answer),
 or on the CONTROL register's drop bit. The host side first refuses the
 port's bursts from the next burst header on, so no beat enters a queue whose
 reader is in reset, and only then does the reset reach the port. The
-in-flight run is abandoned, with the same cut as a burst mismatch at the
-first byte not yet committed to the segment buffer. Every queued descriptor
-is completed with PORT_DOWN, and each open connection named by the abandoned run or a queued
-data descriptor moves to the port-down state. A record completion is sent
-for every committed record, abandoned ones included, so the host knows which
-sequence numbers and TCP bytes were used. It resumes each connection with
-RESUME and retransmits the lost records with RETX under the same key
-generation. Other ports and every other connection keep running and keep
-their context.
+sequencer ends the run it holds as a run end would: its open record is
+closed at the end of the last descriptor taken and committed. The wire
+stream is cut, with the same cut as a burst mismatch, at the first byte not
+yet committed to the segment buffer, and every record whose wire bytes reach
+past the cut is reported with the abandoned flag. Each connection's
+committed stream therefore ends at a descriptor boundary. Every descriptor
+still queued is completed with PORT_DOWN, and each open connection named by
+the abandoned run or a queued data descriptor moves to the port-down state.
+Other ports and every other connection keep running and keep their context.
+
+A START, CONT or CONTROL that the sequencer took before the drop has had
+its effect on the stream, because its bytes lie in committed records. It
+completes with status 0, and its snd_nxt and key generation are those after
+the records committed for it, including the one the drop committed. Its
+digests, and flag bits 0 and 1, are zero when the drop came before the
+builder had finished the descriptor, so the host takes the digests from its
+own copy of the PDU. A RETX or RAW descriptor whose completion still waits
+for the data path completes with PORT_DOWN, because it wrote nothing to the
+context and is simply posted again. The context of a connection that the
+drop set port down holds the next TLS sequence number in word 8 and, in
+word 9, snd_nxt past the last committed record. Word 10 is not written at
+the drop, because the builder's CRC register is lost with the data path,
+and the RESUME sets it.
 
 The protocol models fixed the order of a drop. The host side closes the
 port's gate, the port's context channel drains into the store, any pending
@@ -792,15 +808,44 @@ connection failure is written, and the port's reset is held until every
 context read it issued has come back. Only then is the port reset, and the
 port-down marking is written after the port's last write-back. The gate stays
 closed until the host writes a port-up command (CONTROL bits 7:4), which it
-does once every descriptor it posted to the port has completed. OPEN, CLOSE,
-RESUME and ACK descriptors whose effect was already applied complete with
-their own code, the rest with PORT_DOWN. After the drop report, the first
+does once every descriptor it posted to the port has completed. Every
+descriptor whose effect was already applied completes with its own code
+(data descriptors and CONTROLs as above, OPEN, CLOSE, RESUME and ACK), and
+the rest complete with PORT_DOWN. After the drop report, the first
 credit update with zero counts, the host must learn which connections on the
 port are port down. Word 9 can't be read over the register bus, so the host
 sends RESUME to every connection that had a data descriptor posted since it
 last held every completion of the port. A port-down connection is resumed,
 and one that the drop did not reach completes the RESUME with NOT_PORT_DOWN
 and keeps its context, so the connection is open afterwards either way.
+
+After the port-up the host recovers each connection in this order, in one
+stream of descriptors.
+
+1. RESUME with the PDU state at the end of the connection's last descriptor
+   that completed with status 0: in D0, the data CRC register before the
+   final xor (0xFFFFFFFF when no data byte of the PDU has been sent) and the
+   data bytes left.
+2. RETX of every record reported abandoned, in sequence number order, each
+   with its own sequence number, first TCP sequence number, key generation
+   and inner content type, its whole content rebuilt from the descriptors
+   whose bytes it holds, and the range [0, L + 22) or the part of it that
+   the peer has not acknowledged.
+3. The descriptors that completed with PORT_DOWN, posted again, then new
+   work. A PDU cut between descriptors goes on with CONT, and one that the
+   drop found complete is followed by a new START.
+
+For example, connection A on port 2 is opened at snd_nxt 1,000 and TLS
+sequence 0, with M = 100, MSS 1,460 and both digests. A START of a PDU with
+DATAL 58 and its 58 bytes (90 stream bytes) and a START of a PDU with DATAL
+100 and no data (28 stream bytes) are posted without flush. Record 0 commits
+at stream byte 100, byte 10 of the second header, and the run waits. A drop
+then commits the other 18 bytes as record 1 (TLS sequence 1, TCP sequence
+1,122, 40 wire bytes), and because the run's only segment was still open,
+both records are reported abandoned. The STARTs complete with status 0 and
+snd_nxt 1,122 and 1,162. The host resumes A with CRC register 0xFFFFFFFF and
+100 data bytes left, retransmits records 0 and 1, and sends the PDU's data
+with a CONT of 100 bytes, which opens record 2 at TCP sequence 1,162.
 
 As built, a drop runs in four steps, and each step waits for the one before.
 
@@ -811,14 +856,14 @@ As built, a drop runs in four steps, and each step waits for the one before.
 3. The port resets its data path from the PDU builder to the segmenter at
    once. The segment buffer keeps the frames already in it and the MAC sends
    them, so the wire stream is cut at the first byte not yet committed to the
-   buffer. A data, RETX or RAW descriptor whose completion still waits for the
-   data path completes with PORT_DOWN. Every committed record not yet
-   reported is reported now with the abandoned flag, including one whose tag
-   left the packer just before the drop, because that tag may have been in
-   the segment the drop cut. The sequencer ends the run
-   it holds without committing its open record and marks that run's
-   connection port down if it is open, and so does every data descriptor it
-   takes from the queue from now on.
+   buffer. A RETX or RAW descriptor whose completion still waits for the
+   data path completes with PORT_DOWN, and a START, CONT or CONTROL with
+   status 0. Every committed record not yet reported is reported now with
+   the abandoned flag. The sequencer finishes the descriptor it is working
+   on, then commits the open record of the run it holds, as at a run end,
+   and marks that run's connection port down if it is open. It marks the
+   connection of every data descriptor it takes from the queue from now on
+   in the same way and completes that descriptor with PORT_DOWN.
 4. Once the sequencer is idle, its context channel and the completion FIFO
    are empty and the segment buffer has been sent, all for 64 cycles, the
    port's reset asserts in every domain. It is held for at least 64 core
