@@ -39,6 +39,7 @@ module segmenter (
   input  logic [2:0]  ws_count,
   input  logic        ws_last,
   input  logic        ws_abandon,
+  input  logic        ws_record_end,
   // segment buffer
   input  logic        write_open,
   output logic        write_idle,
@@ -46,7 +47,9 @@ module segmenter (
   output logic [8:0]  write_word,
   output logic [31:0] write_data,
   output logic        commit,
-  output logic [10:0] commit_length
+  output logic [10:0] commit_length,
+  // records whose last byte the committed segment holds
+  output logic [6:0]  records_landed
 );
   localparam logic [1:0] KIND_RAW = 2'd2;
   localparam logic [8:0] PAYLOAD_WORD = 9'd13;
@@ -75,7 +78,7 @@ module segmenter (
   logic [3:0]  step;
 
   // input beat being split
-  logic        hold_valid, hold_last, hold_abandon;
+  logic        hold_valid, hold_last, hold_abandon, hold_record_end;
   logic [31:0] hold_data;
   logic [2:0]  hold_count;
 
@@ -270,6 +273,20 @@ module segmenter (
   assign commit        = state == FLUSH && raw || state == HEADER && header_last;
   assign commit_length = raw ? segment_length : segment_length + (tag_present ? 11'd58 : 11'd54);
 
+  // Record ends of the open segment. A record's last byte is the last of its beat, so
+  // it belongs to the segment that takes the rest of that beat. At most 64 records of
+  // 23 bytes end in one MSS.
+  logic [6:0] segment_records;
+
+  always_ff @(posedge clk) begin
+    if (rst || opening)
+      segment_records <= '0;
+    else if (take && taken_all && hold_record_end)
+      segment_records <= segment_records + 7'd1;
+  end
+
+  assign records_landed = commit ? segment_records : 7'd0;
+
   // input beat
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,6 +297,7 @@ module segmenter (
       hold_count   <= ws_count;
       hold_last    <= ws_last;
       hold_abandon <= ws_abandon;
+      hold_record_end <= ws_record_end;
     end else if (consumed) begin
       hold_valid <= 1'b0;
     end else if (take) begin

@@ -38,6 +38,8 @@ module tx_back (
   input  logic [2:0]  ws_count,
   input  logic        ws_last,
   input  logic        ws_abandon,
+  input  logic        ws_record_end,
+  output logic [6:0]  records_landed,
   // pins
   output logic        rgmii_txc,
   output logic [3:0]  rgmii_txd,
@@ -66,9 +68,10 @@ module tx_back (
     .ackupd_valid(ackupd_valid), .ackupd_ready(ackupd_ready), .ackupd_tag(ackupd_tag),
     .ackupd_offset(ackupd_offset), .ackupd_ack(ackupd_ack), .ackupd_window(ackupd_window),
     .ws_valid(ws_valid), .ws_ready(ws_ready), .ws_data(ws_data), .ws_count(ws_count),
-    .ws_last(ws_last), .ws_abandon(ws_abandon),
+    .ws_last(ws_last), .ws_abandon(ws_abandon), .ws_record_end(ws_record_end),
     .write_open(write_open), .write_idle(write_idle), .write_enable(write_enable),
-    .write_word(write_word), .write_data(write_data), .commit(commit), .commit_length(commit_length)
+    .write_word(write_word), .write_data(write_data), .commit(commit), .commit_length(commit_length),
+    .records_landed(records_landed)
   );
 
   segment_buffer buffer (

@@ -48,6 +48,7 @@ module record_packer
   output logic [2:0]   ws_count,
   output logic         ws_last,
   output logic         ws_abandon,
+  output logic         ws_record_end,
 
   output logic         record_done_push,
   output record_done_t        record_done_data,
@@ -430,6 +431,7 @@ module record_packer
     logic        raw;
     logic        raw_abandon;
     logic        run_end;
+    logic        record_end;
   } beat_t;
 
   logic        candidate_valid, candidate_last, candidate_abandon;
@@ -606,6 +608,7 @@ module record_packer
     beat_in.raw         = out_state == O_RAW;
     beat_in.raw_abandon = candidate_abandon;
     beat_in.run_end     = run_over;
+    beat_in.record_end  = out_state == O_HOLD;
   end
 
   assign beat_push = candidate_valid && beat_ready;
@@ -748,6 +751,7 @@ module record_packer
   // old contents are gone by then anyway. Only the flags below wait for the decision.
   always_ff @(posedge clk) begin
     if (can_load) begin
+      ws_record_end <= 1'b0;
       if (abandon_due) begin
         ws_data    <= '0;
         ws_count   <= 3'd4;
@@ -769,9 +773,10 @@ module record_packer
           ws_last    <= 1'b0;
           ws_abandon <= 1'b1;
         end else begin
-          ws_count   <= beat.high - beat.low;
-          ws_last    <= beat.last;
-          ws_abandon <= 1'b0;
+          ws_count      <= beat.high - beat.low;
+          ws_last       <= beat.last;
+          ws_abandon    <= 1'b0;
+          ws_record_end <= beat.record_end;
         end
       end
     end

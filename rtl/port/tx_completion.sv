@@ -44,16 +44,17 @@ module tx_completion
   logic        parked_valid, parked_ready, head_passes, head_ready;
   completion_t parked;
 
-  // A drop resets the data path, so the notice and result an entry waits for never
-  // come. Such an entry completes with PORT_DOWN, the parked one as well as the head.
+  // A drop resets the data path, so the builder result an entry waits for may never
+  // come. The records of a data descriptor or CONTROL are committed by then, so it
+  // completes with status 0 and no digests. A RETX or RAW completes with PORT_DOWN.
+  // The sequencer still sends every snd_nxt notice, the drop's own run end included.
   function automatic completion_t dropped(input completion_t held);
     dropped = held;
-    if (flush) begin
-      dropped.wait_notice = 1'b0;
-      if (held.wait_result) begin
-        dropped.wait_result = 1'b0;
-        dropped.status      = ERR_PORT_DOWN;
-        dropped.zero        = 1'b1;
+    if (flush && held.wait_result) begin
+      dropped.wait_result = 1'b0;
+      if (held.kind == KIND_RETX || held.kind == KIND_RAW) begin
+        dropped.status = ERR_PORT_DOWN;
+        dropped.zero   = 1'b1;
       end
     end
   endfunction

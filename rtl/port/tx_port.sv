@@ -76,7 +76,9 @@ module tx_port
   output logic [31:0]  ws_data,
   output logic [2:0]   ws_count,
   output logic         ws_last,
-  output logic         ws_abandon
+  output logic         ws_abandon,
+  output logic         ws_record_end,
+  input  logic [6:0]   records_landed
 );
   // Queue depths. Jobs and settled snd_nxt values must exceed the 32 descriptors a
   // record can wait for. Completion entries cover a whole descriptor queue of 128.
@@ -92,9 +94,12 @@ module tx_port
   // committed records, which drain as the wire flows without the sequencer.
   localparam int UPDATE_DEPTH = 64;
 
-  // A drop resets the data path from the builder to the wire stream at once. Descriptor
-  // completions that still wait for it are given PORT_DOWN, and committed records that
-  // never reached the end of the packer are reported from the ledger as abandoned.
+  // Committed records not yet reported, see the ledger below
+  localparam int LEDGER_DEPTH = 128;
+
+  // A drop resets the data path from the builder to the wire stream at once. Committed
+  // records whose last segment never reached the segment buffer are reported from the
+  // ledger as abandoned.
   // The drop flag is kept once per region, next to the region's own reset copy, so no
   // flush reset spans the port. The four flags take the same inputs at the same depth and
   // always agree.
@@ -146,9 +151,13 @@ module tx_port
 
   assign builder_idle = builder_state_idle && jobs_waiting == '0 && !job_pushed;
 
-  logic         sequencer_idle, commit_push, ledger_push, ledger_full;
+  logic         sequencer_idle, commit_push, commit_first, ledger_push, ledger_first, ledger_full;
   logic         ledger_pop, ledger_empty, record_view_pop;
-  record_done_t commit_record, ledger_head, record_view;
+  record_done_t ledger_head, record_view;
+  // The commit's abandoned flag is not kept, the outcome comes from the data path
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_done_t commit_record;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   tx_sequencer #(.PORT(PORT)) sequencer (
     .clk, .rst, .drop (flushing), .drain_idle (sequencer_idle),
@@ -157,7 +166,7 @@ module tx_port
     .ctx_req_wdata, .ctx_rsp_valid, .ctx_rsp_data, .ctx_rsp_uncorrectable,
     .job_push, .job_data (job_in), .job_full,
     .pack_push, .pack_data (pack_in), .pack_full (pack_full || ledger_full),
-    .commit_push, .commit_record, .ledger_busy (ledger_push),
+    .commit_push, .commit_record, .commit_first, .ledger_busy (ledger_push),
     .completion_push, .completion_data (completion_in), .completion_full,
     .notice_push, .notice_data (notice_in), .notice_full,
     .segment_push, .segment_data (segment_in), .segment_full,
@@ -283,7 +292,7 @@ module tx_port
   record_done_t record_done_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic        wire_valid, wire_ready, wire_last, wire_abandon;
+  logic        wire_valid, wire_ready, wire_last, wire_abandon, wire_record_end;
   logic [31:0] wire_data;
   logic [2:0]  wire_count;
 
@@ -296,7 +305,7 @@ module tx_port
     .rec_valid, .rec_ready, .rec_nonce, .rec_aad, .rec_length, .rec_first_block, .rec_tag_enable,
     .pt_valid, .pt_ready, .pt_data, .ct_valid, .ct_ready, .ct_data, .tag_valid, .tag_ready, .tag,
     .ws_valid (wire_valid), .ws_ready (wire_ready), .ws_data (wire_data), .ws_count (wire_count),
-    .ws_last (wire_last), .ws_abandon (wire_abandon),
+    .ws_last (wire_last), .ws_abandon (wire_abandon), .ws_record_end (wire_record_end),
     .record_done_push, .record_done_data (record_done_in), .record_done_full,
     .retx_window_valid (window_valid), .retx_window_taken (window_taken),
     .retx_first_block (window_first_block), .retx_window_bytes (window_bytes),
@@ -310,40 +319,123 @@ module tx_port
     .pt_valid, .pt_ready, .pt_data, .ct_valid, .ct_ready, .ct_data, .tag_valid, .tag_ready, .tag
   );
 
-  port_skid #(.WIDTH(37)) wire_slice (
+  port_skid #(.WIDTH(38)) wire_slice (
     .clk, .rst (packer_flush_rst),
     .in_valid (wire_valid), .in_ready (wire_ready),
-    .in_data ({wire_data, wire_count, wire_last, wire_abandon}),
+    .in_data ({wire_data, wire_count, wire_last, wire_abandon, wire_record_end}),
     .out_valid (ws_valid), .out_ready (ws_ready),
-    .out_data ({ws_data, ws_count, ws_last, ws_abandon})
+    .out_data ({ws_data, ws_count, ws_last, ws_abandon, ws_record_end})
   );
 
-  port_fifo #(.WIDTH(1), .DEPTH(4)) record_completion_queue (
+  // A record's completion now waits for its last segment, so this queue holds as many
+  // records as the ledger and never stops the packer's tag.
+  port_fifo #(.WIDTH(1), .DEPTH(LEDGER_DEPTH), .DISTRIBUTED(1'b1)) record_completion_queue (
     .clk, .rst, .push (record_done_push), .push_data (record_done_in.abandoned), .full (record_done_full),
     .pop (record_done_pop), .pop_data (record_abandoned), .empty (record_done_empty)
   );
 
   // Ledger of committed records from the sequencer's commit to their record completion.
-  // The push is registered to keep the sequencer's state decode off the LUT RAM's write
+  // A completion waits for the segment that holds the record's last byte, and one
+  // segment can end 64 records of 23 bytes, so the ledger must hold more than 64 or a
+  // run of small records would wait on itself. Each record keeps only its own fields.
+  // Its TLS and TCP sequence numbers follow from the record before it in the same run,
+  // and the first record of a run puts them into a short queue of run entries.
+  // The push is registered to keep the sequencer's state decode off the RAM's write
   // pointer. The record is read a cycle after the commit, from sequencer registers that
   // change only at the next commit, and a record completion comes back many cycles after
   // its commit, so the entry is always in place before it is read.
-  always_ff @(posedge clk)
-    ledger_push <= !rst && commit_push;
+  typedef struct packed {
+    logic        first;
+    logic [7:0]  desc_seq;
+    logic [14:0] length;
+    logic [7:0]  inner_type;
+  } ledger_entry_t;
 
-  // The full flag follows the fill of the cycle before and a push now lands a cycle
+  typedef struct packed {
+    logic [9:0]  conn;
+    logic [7:0]  key_gen;
+    logic [63:0] tls_seq;
+    logic [31:0] tcp_seq;
+  } ledger_run_t;
+
+  always_ff @(posedge clk) begin
+    ledger_push  <= !rst && commit_push;
+    ledger_first <= commit_first;
+  end
+
+  logic          entry_full, entry_empty, entry_pop, run_full, run_empty, run_pop;
+  ledger_entry_t entry_head;
+  ledger_run_t   run_head;
+
+  // The full flags follow the fill of the cycle before and a push now lands a cycle
   // late, so the sequencer holds its next commit while one is still on its way in.
   // Commits are at least five cycles apart, so this never costs a cycle.
-  port_fifo #(.WIDTH($bits(record_done_t)), .DEPTH(16), .DISTRIBUTED(1'b1)) ledger (
-    .clk, .rst, .push (ledger_push), .push_data (commit_record), .full (ledger_full),
-    .pop (ledger_pop), .pop_data (ledger_head), .empty (ledger_empty)
+  port_fifo #(.WIDTH($bits(ledger_entry_t)), .DEPTH(LEDGER_DEPTH)) ledger (
+    .clk, .rst, .push (ledger_push),
+    .push_data (ledger_entry_t'{first: ledger_first, desc_seq: commit_record.desc_seq,
+                                length: commit_record.length, inner_type: commit_record.inner_type}),
+    .full (entry_full), .pop (entry_pop), .pop_data (entry_head), .empty (entry_empty)
   );
 
-  // A record whose tag left the packer just before the drop may still have been cut with
-  // the segmenter's open frame, so every record reported after the drop is flagged.
+  port_fifo #(.WIDTH($bits(ledger_run_t)), .DEPTH(16), .DISTRIBUTED(1'b1)) ledger_runs (
+    .clk, .rst, .push (ledger_push && ledger_first),
+    .push_data (ledger_run_t'{conn: commit_record.conn, key_gen: commit_record.key_gen,
+                              tls_seq: commit_record.tls_seq, tcp_seq: commit_record.tcp_seq}),
+    .full (run_full), .pop (run_pop), .pop_data (run_head), .empty (run_empty)
+  );
+
+  assign ledger_full = entry_full || run_full;
+
+  // Ledger head, rebuilt one record at a time. The fields of the record before are kept
+  // after its pop, so the next record of the run counts on from them.
+  logic head_valid, head_load;
+
+  assign head_load = !entry_empty && (!head_valid || ledger_pop) && (!entry_head.first || !run_empty);
+  assign entry_pop = head_load;
+  assign run_pop   = head_load && entry_head.first;
+
+  always_ff @(posedge clk) begin
+    if (rst)            head_valid <= 1'b0;
+    else if (head_load) head_valid <= 1'b1;
+    else if (ledger_pop) head_valid <= 1'b0;
+
+    if (head_load) begin
+      ledger_head.abandoned  <= 1'b0;
+      ledger_head.desc_seq   <= entry_head.desc_seq;
+      ledger_head.length     <= entry_head.length;
+      ledger_head.inner_type <= entry_head.inner_type;
+      if (entry_head.first) begin
+        ledger_head.conn    <= run_head.conn;
+        ledger_head.key_gen <= run_head.key_gen;
+        ledger_head.tls_seq <= run_head.tls_seq;
+        ledger_head.tcp_seq <= run_head.tcp_seq;
+      end else begin
+        ledger_head.tls_seq <= ledger_head.tls_seq + 64'd1;
+        ledger_head.tcp_seq <= ledger_head.tcp_seq + 32'(ledger_head.length) + 32'd22;
+      end
+    end
+  end
+
+  assign ledger_empty = !head_valid && entry_empty;
+
+  // Records whose last segment is in the segment buffer and not yet reported. They land
+  // in ledger order, and a record the packer abandoned never lands, so the head has
+  // landed when the packer passed it whole and the count is not zero.
+  logic [7:0] landed;
+  logic       head_landed;
+
+  assign head_landed = !record_done_empty && !record_abandoned && landed != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) landed <= '0;
+    else     landed <= landed + 8'(records_landed) - 8'(record_view_pop && head_landed);
+  end
+
+  // A record not yet landed is reported only once it is abandoned, by the packer's cut
+  // or by the drop, which discards the segment that holds its tail.
   always_comb begin
     record_view           = ledger_head;
-    record_view.abandoned = flushing || record_abandoned;
+    record_view.abandoned = !head_landed;
   end
 
   assign record_done_pop = record_view_pop && !record_done_empty;
@@ -353,17 +445,19 @@ module tx_port
   // in the first flushing cycle, and the queue shows it only two cycles after the push.
   // A ledger entry is reported on its own once the packer is in reset and no completion
   // it handed over is left, or else that record is reported twice.
-  logic       packer_stopped, ledger_only;
-  logic [4:0] records_queued;
+  logic       packer_stopped, ledger_only, record_due;
+  logic [7:0] records_queued;
 
   // The flag is registered to keep the ledger's empty flag off the completion merge. It
   // is cleared for a cycle after every pop, so it never shows an entry the pop has taken.
   always_ff @(posedge clk) begin
     packer_stopped <= !rst && flushing;
     if (rst) records_queued <= '0;
-    else     records_queued <= records_queued + 5'(record_done_push) - 5'(record_done_pop);
-    ledger_only <= !rst && packer_stopped && records_queued == '0 && !ledger_empty && !ledger_pop;
+    else     records_queued <= records_queued + 8'(record_done_push) - 8'(record_done_pop);
+    ledger_only <= !rst && packer_stopped && records_queued == '0 && head_valid && !ledger_pop;
   end
+
+  assign record_due = head_valid && !record_done_empty && (record_abandoned || landed != '0 || flushing);
 
   // Completions
   logic completions_idle;
@@ -373,7 +467,7 @@ module tx_port
     .completion_valid (!completion_empty), .completion (completion_head), .completion_pop,
     .notice_valid (!notice_empty), .notice (notice_head), .notice_pop,
     .result_valid (!result_empty), .result (result_head), .result_pop,
-    .record_done_valid (!record_done_empty || ledger_only), .record_done (record_view),
+    .record_done_valid (record_due || ledger_only), .record_done (record_view),
     .record_done_pop (record_view_pop), .record_limit,
     .cpl_valid, .cpl_ready, .cpl_message
   );

@@ -42,6 +42,7 @@ module tx_sequencer
 
   output logic         commit_push,
   output record_done_t commit_record,
+  output logic         commit_first,
   input  logic         ledger_busy,
 
   output logic         completion_push,
@@ -226,8 +227,9 @@ module tx_sequencer
   logic         write_temp, write_release;
   logic [5:0]   release_slot;
 
-  // Drop. A run still open is ended without committing its open record, and its
-  // connection is marked port down like that of every data descriptor decided later.
+  // Drop. A run still open is ended like any run, so its open record commits and the
+  // stream stops at a descriptor boundary. Its connection is then marked port down
+  // like that of every data descriptor decided later.
   logic         abandon_pending, mark_only, drained_descriptor;
   logic [9:0]   abandon_conn;
 
@@ -619,7 +621,8 @@ module tx_sequencer
   assign ack_go    = !completion_full && !(held_valid && held_release && update_full);
   assign control_job_go = !job_full && !completion_full;
 
-  assign commit_push = state[S_COMMIT_PUSH] && !pack_full && !ledger_busy;
+  assign commit_push  = state[S_COMMIT_PUSH] && !pack_full && !ledger_busy;
+  assign commit_first = !record_any;
 
   assign job_push = state[S_FAIL] && fail_go && taken_bytes != 16'd0 && !drained_descriptor
                  || state[S_DATA_JOB] && data_job_go
@@ -684,14 +687,8 @@ module tx_sequencer
         // A flushed or single-descriptor run is settled as soon as the builder drains,
         // so words 9 and 10 do not wait for the next descriptor.
         state[S_IDLE]: if (drop && run_active) begin
-          run_active    <= 1'b0;
-          run_closing   <= 1'b0;
-          final_pending <= 1'b0;
-          held_valid    <= 1'b0;
-          if (run_kind == RUN_TLS) begin
-            abandon_pending <= 1'b1;
-            abandon_conn    <= cached_conn;
-          end
+          run_end_return <= S_IDLE;
+          next           = one_hot(S_RUN_END);
         end else if (drop && abandon_pending) begin
           abandon_pending <= 1'b0;
           mark_only       <= 1'b1;
@@ -1110,7 +1107,9 @@ module tx_sequencer
           run_closing  <= 1'b0;
           write_temp   <= 1'b0;
           write_return <= run_end_return;
-          write_mask   <= (run_kind == RUN_TLS ? WRITE_W10 : 5'd0)
+          // The builder's CRC is lost with the data path at a drop, so word 10 is left
+          // for the RESUME to set
+          write_mask   <= (run_kind == RUN_TLS && !drop ? WRITE_W10 : 5'd0)
                         | (builder_mismatch ? WRITE_W9 : 5'd0);
           if (run_kind == RUN_TLS) cached_crc <= builder_crc;
           if (builder_mismatch) begin

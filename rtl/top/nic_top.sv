@@ -277,9 +277,10 @@ module nic_top #(
     logic [3:0]  ackupd_tag;
     logic [31:0] ackupd_offset, ackupd_ack;
     logic [15:0] ackupd_window;
-    logic        ws_valid, ws_ready, ws_last, ws_abandon;
+    logic        ws_valid, ws_ready, ws_last, ws_abandon, ws_record_end;
     logic [31:0] ws_data;
     logic [2:0]  ws_count;
+    logic [6:0]  records_landed;
     logic        flush, back_idle, channel_idle, request_ready;
     logic [2:0]  channel_count;
 
@@ -364,7 +365,9 @@ module nic_top #(
       .ws_data              (ws_data),
       .ws_count             (ws_count),
       .ws_last              (ws_last),
-      .ws_abandon           (ws_abandon)
+      .ws_abandon           (ws_abandon),
+      .ws_record_end        (ws_record_end),
+      .records_landed       (records_landed)
     );
 
     tx_back back_end (
@@ -403,6 +406,8 @@ module nic_top #(
       .ws_count     (ws_count),
       .ws_last      (ws_last),
       .ws_abandon   (ws_abandon),
+      .ws_record_end(ws_record_end),
+      .records_landed(records_landed),
       .rgmii_txc    (rgmii_txc[port]),
       .rgmii_txd    (rgmii_txd[4*port +: 4]),
       .rgmii_tx_ctl (rgmii_tx_ctl[port]),

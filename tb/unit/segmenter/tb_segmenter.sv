@@ -19,7 +19,7 @@ module tb_segmenter;
   logic        run_tag_present;
   logic [5:0]  run_dscp;
 
-  logic        ws_valid, ws_ready, ws_last, ws_abandon;
+  logic        ws_valid, ws_ready, ws_last, ws_abandon, ws_record_end;
   logic [31:0] ws_data;
   logic [2:0]  ws_count;
 
@@ -27,6 +27,7 @@ module tb_segmenter;
   logic [8:0]  write_word;
   logic [31:0] write_data;
   logic [10:0] commit_length;
+  logic [6:0]  records_landed;
 
   segmenter dut (
     .clk, .rst, .port_mac (PORT_MAC),
@@ -35,8 +36,9 @@ module tb_segmenter;
     .run_tci, .run_tag_present, .run_dscp,
     .ackupd_valid (1'b0), .ackupd_ready (), .ackupd_tag (4'd0), .ackupd_offset (32'd0),
     .ackupd_ack (32'd0), .ackupd_window (16'd0),
-    .ws_valid, .ws_ready, .ws_data, .ws_count, .ws_last, .ws_abandon,
-    .write_open, .write_idle, .write_enable, .write_word, .write_data, .commit, .commit_length
+    .ws_valid, .ws_ready, .ws_data, .ws_count, .ws_last, .ws_abandon, .ws_record_end,
+    .write_open, .write_idle, .write_enable, .write_word, .write_data, .commit, .commit_length,
+    .records_landed
   );
 
   int passed;
@@ -54,6 +56,8 @@ module tb_segmenter;
   int         expected_length [0:31];
   int         expected_count;
   int         frames_seen;
+  int         record_ends [0:31];
+  logic [6:0] check_landed;
   string      run_name;
 
   // run under test
@@ -177,6 +181,11 @@ module tb_segmenter;
                        slot[i / 4][31 - 8*(i % 4) -: 8], expected[frames_seen][i]);
             wrong++;
           end
+        if (int'(check_landed) != record_ends[frames_seen]) begin
+          $display("FAIL %s frame %0d: %0d record ends landed, expected %0d", run_name, frames_seen,
+                   check_landed, record_ends[frames_seen]);
+          wrong++;
+        end
         if (wrong == 0) passed++;
         else failed++;
       end
@@ -185,6 +194,7 @@ module tb_segmenter;
     end
     check_due    <= !rst && commit;
     check_length <= commit_length;
+    check_landed <= records_landed;
   end
 
   // the buffer is full now and then
@@ -193,9 +203,11 @@ module tb_segmenter;
 
   // One run: entry, then the payload in beats of 1 to 4 bytes with gaps
   task automatic send_run(input string name, input int max_count);
-    int at, count, waited;
+    int at, count, waited, last_end;
     run_name = name;
+    last_end = 0;
     build_frames();
+    foreach (record_ends[i]) record_ends[i] = 0;
 
     run_valid = 1'b1;
     do @(posedge clk); while (!run_ready);
@@ -213,6 +225,13 @@ module tb_segmenter;
       ws_count   = 3'(count);
       ws_last    = at + count == payload_length;
       ws_abandon = 1'b0;
+      // Record ends at random beats of a TCP run, at least 23 bytes apart like the shortest
+      // records, counted in the segment of the beat's last byte
+      ws_record_end = run_kind != 2'd2 && at + count - last_end >= 23 && {$random(seed)} % 2 == 0;
+      if (ws_record_end) begin
+        record_ends[(at + count - 1) / int'(run_mss)]++;
+        last_end = at + count;
+      end
       do @(posedge clk); while (!ws_ready);
       #1;
       ws_valid = 1'b0;
@@ -272,6 +291,7 @@ module tb_segmenter;
     ws_count   = '0;
     ws_last    = 1'b0;
     ws_abandon = 1'b0;
+    ws_record_end = 1'b0;
     check_due  = 1'b0;
     expected_count = 0;
     frames_seen    = 0;

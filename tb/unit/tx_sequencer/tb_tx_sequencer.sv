@@ -44,7 +44,7 @@ module tb_tx_sequencer;
     .ctx_req_wdata, .ctx_rsp_valid, .ctx_rsp_data, .ctx_rsp_uncorrectable,
     .job_push, .job_data, .job_full (1'b0),
     .pack_push, .pack_data, .pack_full (1'b0),
-    .commit_push, .commit_record, .ledger_busy (1'b0),
+    .commit_push, .commit_record, .commit_first (), .ledger_busy (1'b0),
     .completion_push, .completion_data, .completion_full (1'b0),
     .notice_push, .notice_data, .notice_full (1'b0),
     .segment_push, .segment_data, .segment_full (1'b0),
