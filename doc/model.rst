@@ -419,8 +419,10 @@ Stream                  Lines allowed in the capture for a window
 frames                  any prefix of the window's frames
 record completions      any prefix, the abandoned flag ignored
 received frames         any prefix
-descriptor completions  every line, each either as expected or with status
-                        PORT_DOWN (sequence number, C0 and C1 ignored).
+descriptor completions  every line, each either as expected, as expected
+                        with C0 and C1 bits 57:56 zero (digests lost in the
+                        data path), or with status PORT_DOWN (sequence
+                        number, C0 and C1 ignored).
                         In a ``host`` window a line may also be missing.
 ======================  ===================================================
 
@@ -437,7 +439,13 @@ window by ``rx_reset``.
 
 A run still open at the end of a case gives a warning. The model then writes
 the whole segments of its committed records, with no PSH, and treats the rest
-as never sent.
+as never sent. A record whose last byte lies past those segments gets no
+record completion, because its completion waits for that segment.
+
+At a drop the model commits the open record of the run in flight, as the
+port does, before it cuts the run after its last whole segment. That
+record and every record whose last byte lies past the cut are reported
+abandoned.
 
 Credit updates
 ~~~~~~~~~~~~~~

@@ -842,10 +842,12 @@ DATAL 58 and its 58 bytes (90 stream bytes) and a START of a PDU with DATAL
 at stream byte 100, byte 10 of the second header, and the run waits. A drop
 then commits the other 18 bytes as record 1 (TLS sequence 1, TCP sequence
 1,122, 40 wire bytes), and because the run's only segment was still open,
-both records are reported abandoned. The STARTs complete with status 0 and
-snd_nxt 1,122 and 1,162. The host resumes A with CRC register 0xFFFFFFFF and
-100 data bytes left, retransmits records 0 and 1, and sends the PDU's data
-with a CONT of 100 bytes, which opens record 2 at TCP sequence 1,162.
+both records are reported abandoned. The first START has completed before
+the drop with snd_nxt 1,000, and the second completes with status 0,
+snd_nxt 1,162 and no header digest. The host resumes A with CRC register
+0xFFFFFFFF and 100 data bytes left, retransmits records 0 and 1, and sends
+the PDU's data with a CONT of 100 bytes, which opens record 2 at TCP
+sequence 1,162.
 
 As built, a drop runs in four steps, and each step waits for the one before.
 

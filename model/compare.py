@@ -170,7 +170,11 @@ def loosely_equal(stream, expected, captured):
     if stream == "descriptor completions" and len(captured.value) == 3:
         header = captured.value[0]
         same = (header & ~(0xFFFF << 16)) == (expected.value[0] & ~(0xFFFF << 16))
-        return same and ((header >> 24) & 0xFF) == PORT_DOWN
+        if same and ((header >> 24) & 0xFF) == PORT_DOWN:
+            return True
+        # taken before the drop, with the digests lost in the data path
+        return (len(expected.value) == 3 and header == expected.value[0] and captured.value[1] == 0
+                and captured.value[2] == expected.value[2] & ~(3 << 56))
     return False
 
 

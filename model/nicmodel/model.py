@@ -1629,7 +1629,7 @@ class Model:
                 self.lost.update(context.number for context in port.touched)
                 if port.run is not None:
                     self.lost.add(port.run.context.number)
-            run = end_run(port, stalled=True)
+            run = end_run(port, stalled=True, dropped=True)
             if run is not None:
                 if run.context.state == OPEN and mark_down:
                     run.context.state = PORT_DOWN

@@ -162,9 +162,11 @@ def send_segments(port, flow, wire, mss, first_sequence, ack_at, limit=None, pus
         port.send(tcp_frame(flow, first_sequence + offset, ack, window, flags, payload))
 
 
-def end_run(port, cut=None, stalled=False):
+def end_run(port, cut=None, stalled=False, dropped=False):
     """Ends the port's TLS run. cut abandons everything from that wire offset on. A stalled
-    run never saw its end, so its open record stays uncommitted and only whole segments left."""
+    run never saw its end, so only its whole segments left. A drop commits the open record,
+    whose bytes never reach the segmenter, and reports every record whose last segment was
+    cut abandoned. At the end of a case those records are never reported."""
     run = port.run
     if run is None:
         return None
@@ -173,6 +175,8 @@ def end_run(port, cut=None, stalled=False):
         cut = len(run.wire) - len(run.wire) % run.mss
         if run.cut is not None:
             cut = min(cut, run.cut)
+        if dropped and run.open:
+            commit(port, run)
     else:
         if run.open:
             commit(port, run)
@@ -183,6 +187,10 @@ def end_run(port, cut=None, stalled=False):
                   push=not stalled)
     if cut is not None:
         for record in run.records:
-            if record.end > cut:
+            if record.end <= cut:
+                continue
+            if stalled and not dropped:
+                port.record_completions.remove(record.completion)
+            else:
                 record.abandon()
     return run

@@ -94,6 +94,17 @@ def test_window_descriptor_completion_may_be_port_down(tmp_path):
     expect(results, [0, 0, 1])
 
 
+def test_window_descriptor_completion_may_lose_its_digests(tmp_path):
+    c1 = (7 << 56) | (1 << 48) | (1122 << 16)
+    full = m(messages.completion(0, 1, 1, 0, 3, 100, 0x1234, c1))
+    lost = m(messages.completion(0, 1, 1, 0, 3, 100, 0, c1 & ~(3 << 56)))
+    moved = m(messages.completion(0, 1, 1, 0, 3, 100, 0, (4 << 56) | (1 << 48) | (1162 << 16)))
+    half = m(messages.completion(0, 1, 1, 0, 3, 100, 0x1234, c1 & ~(3 << 56)))
+    results = [run_compare(tmp_path, ["U 0 begin drop", full, "U 0 end"], [captured])[0]
+               for captured in (full, lost, moved, half)]
+    expect(results + [run_compare(tmp_path, [full], [lost])[0]], [0, 0, 1, 1, 1])
+
+
 def test_host_window_allows_lost_completion(tmp_path):
     results = [run_compare(tmp_path, ["U 0 begin " + kind, DONE, "U 0 end"], [])[0]
                for kind in ("host", "drop")]

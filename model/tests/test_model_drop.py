@@ -168,3 +168,32 @@ def test_connection_lost_at_a_timeout_takes_only_close():
     with pytest.raises(CaseError):
         run(TIMEOUT_CASE + "resume 1 crc=ffffffff left=512\n")
     expect(True, True)
+
+
+OPEN_RECORD = """
+port 2 mac=020000000a02
+conn 1 port=2 key=000102030405060708090a0b0c0d0e0f iv=a0a1a2a3a4a5a6a7a8a9aaab dmac=02000000b000 sip=10.0.0.1 dip=10.0.0.2 sport=4420 dport=50001 mss=1460 maxrec=100 hdgst=1 ddgst=1
+open 1 seq=0 snd=1000 ack=100 win=1000
+drain
+start 1 type=7 datal=58 bytes=58
+start 1 type=7 datal=100 bytes=0
+wait 2500
+reg 4 data=0000000000000004
+drain
+resume 1 crc=ffffffff left=100
+retx 1 seq=0
+retx 1 seq=1
+cont 1 bytes=100 flush
+drain
+"""
+
+
+def test_drop_commits_the_open_record_and_reports_it_abandoned():
+    model = run(OPEN_RECORD)
+    records = [item.value for item in model.ports[2].record_completions]
+    # sequence number, length, first TCP sequence number and abandoned flag of each record
+    summary = [(r[1], r[0] & 0xFFFF, r[2] >> 32, r[2] & 1) for r in records]
+    expect(summary[:2], [(0, 100, 1000, 1), (1, 18, 1122, 1)])
+    second = model.ports[2].descriptor_completions[2].value
+    expect(((second[0] >> 24) & 0xFF, (second[2] >> 16) & 0xFFFFFFFF), (0, 1162))
+    expect(summary[2][:3], (2, 100, 1162))
