@@ -1413,7 +1413,8 @@ work of the port is decided by when a message passes the gate.
        and reported abandoned with every record not yet in a committed
        segment. The run's data descriptors complete with status 0 and the
        connection goes port down.
-     - ``smoke_drop_mid_record``, ``smoke_link_flap``, ``tag_drop_resume``
+     - ``smoke_link_flap`` and ``tag_drop_resume`` (one record landed and
+       one cut, with the open record empty at the drop)
    * - Drop and a flushed run still in the port
      - Free. Either the drop catches the run and its connection goes port
        down, or the run has ended and the connection stays open. A RESUME
