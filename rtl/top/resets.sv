@@ -87,11 +87,20 @@ module resets #(
     reset_copy host_lane_copy (.clk(host_clk), .cause(host_cause), .rst_in(host_synced), .rst(host_lane_rst[port]));
   end
 
+  // SoC reset stretch. The pin sets a host register that stays high until the third host
+  // edge after the pin rises (16 ns at least), so the core samples even a pulse that falls
+  // between two core edges and has already reset the host domain.
+  localparam int SOC_STRETCH = 3;
+
+  logic soc_held;
+
+  reset_sync #(.STAGES(SOC_STRETCH)) soc_stretch (.clk(host_clk), .rst_async(!host_rst_n), .rst(soc_held));
+
   // causes seen in the core domain
   logic       soc_seen, core_seen;
   logic [3:0] command_seen, link_seen, clock_seen, gate_seen, tx_seen;
 
-  sync_bit soc_cause_sync  (.clk(core_clk), .rst(core_power_rst), .in(!host_rst_n),        .out(soc_seen));
+  sync_bit soc_cause_sync  (.clk(core_clk), .rst(core_power_rst), .in(soc_held),           .out(soc_seen));
   sync_bit core_cause_sync (.clk(core_clk), .rst(core_power_rst), .in(core_reset_request), .out(core_seen));
 
   for (genvar port = 0; port < 4; port++) begin : cause

@@ -1,4 +1,4 @@
-// Drain time-out of the drop sequencer, at a shortened length of 2^8 core cycles
+// Drop sequencer: drain time-out at a shortened length of 2^8 core cycles, and SoC reset pulses
 `timescale 1ns / 1ps
 
 module tb_resets;
@@ -14,7 +14,7 @@ module tb_resets;
   always #10.0   mgmt_clk = !mgmt_clk;
   always #4.0    rx_clk = ~rx_clk;
 
-  logic       sys_rst_n = 1'b0;
+  logic       sys_rst_n = 1'b0, host_rst_n = 1'b1;
   logic [3:0] drop_request = '0, port_drained = '0, channel_empty = '1;
   logic [3:0] gate_closed;
   logic       host_rst, host_power_rst, core_power_rst, tx_power_rst, cfg_host_rst, cfg_core_rst;
@@ -24,7 +24,7 @@ module tb_resets;
   logic [3:0] port_drop, port_dropping, drain_cut, drain_timeout;
 
   resets #(.DRAIN_TIMEOUT_BITS(BITS)) dut (
-    .sys_rst_n, .host_rst_n(1'b1), .core_locked(1'b1), .host_locked(1'b1),
+    .sys_rst_n, .host_rst_n, .core_locked(1'b1), .host_locked(1'b1),
     .core_reset_request(1'b0), .mgmt_reset_request(1'b0), .tx_reset_request(4'd0),
     .rx_reset_request(4'd0), .drop_request, .link_lost(4'd0), .clock_lost(4'd0),
     .gate_closed, .port_drained, .channel_empty,
@@ -130,6 +130,36 @@ module tb_resets;
     wait (!port_core_rst[0]);
     repeat (10) @(posedge core_clk);
     check(toggles[0] == 1, "port 0: a drain that ends just before the time-out is not cut");
+
+    // SoC reset pulses of 4 ns, started at eleven points of a core period. Each one resets
+    // the host domain and must drop all four ports, including a pulse between two core edges.
+    port_drained <= '1;
+    for (int offset = 0; offset < 11; offset++) begin
+      logic [3:0] dropped;
+      bit         host_reset;
+
+      @(posedge core_clk);
+      #(0.97 * offset);
+      host_rst_n = 1'b0;
+      #0.1 host_reset = host_rst;
+      #3.9 host_rst_n = 1'b1;
+
+      dropped = '0;
+      fork
+        begin : watch
+          forever @(posedge core_clk) dropped |= port_core_rst;
+        end
+        begin
+          repeat (400) @(posedge core_clk);
+        end
+      join_any
+      disable watch;
+      wait (!port_core_rst);
+      check(host_reset && dropped == 4'b1111,
+            $sformatf("4 ns SoC reset %.2f ns after a core edge: host reset %0d, ports dropped %b",
+                      0.97 * offset, host_reset, dropped));
+    end
+    port_drained <= '0;
 
     $display("RESULT passed=%0d failed=%0d", passed, failed);
     $finish;
