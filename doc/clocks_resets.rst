@@ -272,6 +272,58 @@ must last at least two core cycles. The management and receive requests
 assert their synchronizers directly. The testbench holds every request for
 200 ns.
 
+SoC reset pulse
+~~~~~~~~~~~~~~~
+
+``host_rst_n`` sets ``host_sync`` and the host copies asynchronously, so a
+pulse of any width resets the host domain, and the interface document gives
+the pin no minimum low time. The host reset closes all four gates, and only
+the group drop that follows opens them again, so the core must see every
+such pulse as an SoC reset. The pin therefore sets ``soc_stretch``, a
+``reset_sync`` of three stages on the host clock, and the core's
+``soc_cause_sync`` samples its output instead of the pin. The stretch takes
+the pin alone, because the board reset and PLL lock reset the drop
+sequencers themselves, and a stretch that outlasted ``core_power_rst`` would
+start a group drop after every board reset.
+
+The stretch falls at the third host edge after the pin rises. The first of
+those edges can come at any moment after the rise, so the level lasts at
+least two host periods beyond the pulse, whatever the pulse's width. A
+release that violates recovery at the first edge leaves the first stage set
+for one more cycle, which only makes the level longer. The first flip-flop
+of ``soc_cause_sync`` samples the level cleanly at one core edge at least
+when the level lasts a core period plus the jitter allowances of both
+clocks (Clock margins) plus its own setup and hold window. The wire of the
+crossing delays both edges of the level alike, and its arrival is bounded
+by one core period like that of any single-bit synchronizer.
+
+============================================  ==========
+Term                                          ns
+============================================  ==========
+level after the pulse, 2 x 8.000              16.000
+core period                                   10.667
+core clock allowance                          0.333
+host clock allowance                          0.325
+left for setup, hold and rise or fall skew    4.675
+============================================  ==========
+
+Two stages would hold the level only 8.000 ns, less than a core period,
+so three is the smallest stretch that is always sampled. For example, a
+4 ns pulse from 1 ns to 5 ns after a core edge, with host edges at 8, 16
+and 24 ns, keeps ``soc_stretch`` high until 24 ns, and the core edges at
+10.667 and 21.333 ns both see it. The core sees the end of an SoC reset at
+most three host cycles and its own synchronizer after the pin rises, so a
+pin held low beyond the group hold lengthens the hold by that much.
+
+No other pin-level cause is sampled by a clock. ``sys_rst_n`` and the PLL
+locks set the synchronizers of every domain asynchronously. The management
+domain takes no part of the SoC reset (``mgmt_host_rst`` is a host copy on
+the host sides of its crossings), and the receive domain learns of it
+through ``port_cause[p]``, a core register, while ``receive_gate_rst[p]`` is
+a host register set by the pin's cause. Each of these reaches a flip-flop
+only through its asynchronous set, so none depends on a clock edge falling
+inside the pulse.
+
 Crossing FIFO reset
 ~~~~~~~~~~~~~~~~~~~
 

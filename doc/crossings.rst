@@ -32,7 +32,7 @@ pointers of a + 1 bits.
 A port drop adds a loop of single bits between the host and core clocks. The
 drop causes enter the core through their own ``sync_bit`` (the command from
 the register file, the link and receive clock levels from the management
-block, the SoC reset pin), and the port's sequencer state goes back to the
+block, the SoC reset from its stretch register in the host clock), and the port's sequencer state goes back to the
 host clock to close the gate, whose level returns to the core before the
 drain starts. The port's reset cause is a core register, so the port's
 ``reset_sync`` cells in the host and transmit clocks see one launching
@@ -104,13 +104,14 @@ gate closed x4                          host clock         core_clk           sy
 port dropping x4                        core_clk           host clock         sync_bit                      1
 link lost x4                            mgmt_clk           core_clk           sync_bit                      1
 receive clock lost x4                   mgmt_clk           core_clk           sync_bit                      1
-SoC reset pin                           pin                core_clk           sync_bit                      1
+SoC reset stretch                       host clock         core_clk           sync_bit                      1
 receive clock toggle x4                 rx_clk[p]          mgmt_clk           sync_bit                      1
 PHY interrupt x4                        pin                mgmt_clk           sync_bit                      1
 receive clock present x4                mgmt_clk           host clock         sync_bit                      1
 PHY link x4                             mgmt_clk           host clock         sync_bit                      1
 link loss from missed polls x4          mgmt_clk           host clock         sync_bit (toggle)             1
 host reset                              asynchronous       host clock         reset_sync                    1
+SoC reset stretch                       asynchronous       host clock         reset_sync, three stages      1
 configuration reset, host side          asynchronous       host clock         reset_sync                    1
 configuration reset, core side          asynchronous       core_clk           reset_sync                    1
 core reset                              asynchronous       core_clk           reset_sync                    1
@@ -264,7 +265,9 @@ them alone. Their hold is checked by ``flow/hold_check.py`` in the same flow
 Some crossings are out of its sight:
 
 * Signals from pins and from PLL lock outputs have no launching register, so
-  the PLL lock synchronizers and the pin resets are not in the table.
+  the PLL lock synchronizers and the pin resets are not in the table. The
+  SoC reset reaches the core from ``soc_stretch``, a host register, so it is
+  a single-bit synchronizer group (``soc_cause_sync``).
 * Data written into a RAM in one domain and read in the other (every FIFO
   entry, segment buffer slot and frame length) is not a register path. Its
   safety rests on the pointer protocol, which is checked in simulation.
@@ -276,7 +279,13 @@ Some crossings are out of its sight:
 
 The tests in ``flow/tests/test_crossing_report.py`` run it on two hand-written
 netlist and SDF pairs in ``tests/cases/crossing``, one clean and one with a
-skewed gray bus, a slow synchronizer input and a path into logic.
+skewed gray bus, a slow synchronizer input and a path into logic. They also
+place two small designs of that folder. In ``gate_copy.sv`` a copy released
+from the OR of two synchronizers is a reset group, and fails once it takes a
+cause that neither sees. In ``soc_stretch.sv`` a reset pin held by a
+three-stage register chain in one clock and sampled by a ``sync_bit`` chain
+in the other is a single-bit synchronizer group, and the same pin sampled
+raw is in no group at all.
 
 Structural run on the packed image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -202,3 +202,39 @@ def test_copy_with_a_cause_no_synchronizer_sees_fails(capsys, gate_copies):
                          gate_copies / "report1.json")
     assert status == 1
     assert "VIOLATION gate (LSR)" in out
+
+
+@pytest.fixture(scope="module")
+def stretched_pins(tmp_path_factory):
+    """The reset pin design placed twice: stretched in clk_a before clk_b samples it, and raw."""
+    import shutil
+    import subprocess
+    for tool in ("yosys", "nextpnr-ecp5"):
+        assert shutil.which(tool), f"{tool} not on PATH"
+    folder = tmp_path_factory.mktemp("soc_stretch")
+    for stretch in (1, 0):
+        netlist = folder / f"synth{stretch}.json"
+        subprocess.run(["yosys", "-q", "-p", f"read_slang {case('soc_stretch.sv')} -G STRETCH={stretch} "
+                        f"--top soc_stretch; synth_ecp5 -top soc_stretch -json {netlist}"], check=True)
+        subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--json", str(netlist),
+                        "--lpf", case("soc_stretch.lpf"), "--seed", "1", "--sdf", str(folder / f"routed{stretch}.sdf"),
+                        "--write", str(folder / f"routed{stretch}.json"), "--report", str(folder / f"report{stretch}.json"),
+                        "--log", str(folder / f"pnr{stretch}.log"), "--quiet"], check=True)
+    return folder
+
+
+def test_stretched_pin_is_a_synchronizer_group(capsys, stretched_pins):
+    status, out, err = run(capsys, stretched_pins / "routed1.json", stretched_pins / "routed1.sdf",
+                           stretched_pins / "report1.json")
+    assert status == 0, out + err
+    group = rows(out)["chain"]
+    assert group[1:5] == ["clk_a", "clk_b", "single-bit synchronizer", "1"]
+    assert group[8] == "pass"
+
+
+def test_raw_pin_sampled_by_a_clock_is_not_seen(capsys, stretched_pins):
+    # A pin has no launching register, so a synchronizer that samples it raw is in no group.
+    status, out, err = run(capsys, stretched_pins / "routed0.json", stretched_pins / "routed0.sdf",
+                           stretched_pins / "report0.json")
+    assert status == 0, out + err
+    assert "chain" not in rows(out)
