@@ -351,7 +351,9 @@ receive clock or a PLL lock loss, and only the release comes one cycle later,
 three cycles of the domain's clock after the cause ends instead of two. Every
 synchronizer has exactly one stage of copies, and every copy of one source
 has the same cause and the same input, so the copies of one source are equal
-at every moment.
+at every moment. ``soc_stretch`` is built as a ``reset_sync`` but resets
+nothing. It only carries the SoC reset cause to the core's synchronizer (SoC
+reset pulse above), so it has no copies and is not part of the tree.
 
 We cut the copies by floorplan region and not by function. A copy per
 function drives the same loads as the net it replaces and is placed the same

@@ -267,7 +267,11 @@ Some crossings are out of its sight:
 * Signals from pins and from PLL lock outputs have no launching register, so
   the PLL lock synchronizers and the pin resets are not in the table. The
   SoC reset reaches the core from ``soc_stretch``, a host register, so it is
-  a single-bit synchronizer group (``soc_cause_sync``).
+  a single-bit synchronizer group. On the packed image of commit eed36de
+  (``make synth``, then ``nextpnr-ecp5 --pack-only --write --sdf``,
+  nextpnr-ecp5 0.11.1, periods given as ``--clock``) the script lists
+  ``reset_tree.soc_cause_sync.chain`` from the host clock into ``core_clk``
+  among 280 groups, with no violation.
 * Data written into a RAM in one domain and read in the other (every FIFO
   entry, segment buffer slot and frame length) is not a register path. Its
   safety rests on the pointer protocol, which is checked in simulation.
