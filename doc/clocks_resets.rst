@@ -313,7 +313,10 @@ so three is the smallest stretch that is always sampled. For example, a
 and 24 ns, keeps ``soc_stretch`` high until 24 ns, and the core edges at
 10.667 and 21.333 ns both see it. The core sees the end of an SoC reset at
 most three host cycles and its own synchronizer after the pin rises, so a
-pin held low beyond the group hold lengthens the hold by that much.
+pin held low beyond the group hold lengthens the hold by that much. The unit
+testbench of ``resets`` pulses ``host_rst_n`` for 4 ns at eleven points of a
+core period, and every pulse must reset the host domain and drop all four
+ports (20 checks pass at commit eed36de with ``bash tb/unit/run.sh resets``).
 
 No other pin-level cause is sampled by a clock. ``sys_rst_n`` and the PLL
 locks set the synchronizers of every domain asynchronously. The management
