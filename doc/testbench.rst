@@ -187,6 +187,9 @@ Fault                                       Seen by
 image drives a host-bus pad while the host  BB probe, every falling edge
 drives it
 ``hb_ivalid`` high without a grant          host model
+a completion with status BAD_KIND whose     host model
+kind is not 0 (the host counts it as a
+descriptor completion whatever its kind)
 even byte parity wrong on a received beat   host model
 planted upstream parity error not seen      host model
 ``hb_ready`` still high or ``hb_irq`` low   host model
@@ -755,7 +758,8 @@ event line reaches the bus before the event.
 ====================  =========================================================
 Event                 Action
 ====================  =========================================================
-``host_reset``        ``host_rst_n`` low for 32 cycles. The host drops the
+``host_reset``        ``host_rst_n`` low for 32 cycles, or for N cycles (1 to
+                      400) with ``cycles=N``. The host drops the
                       message in flight, the bursts of descriptors it has
                       already sent and every count, then waits for
                       ``hb_ready``.

@@ -130,7 +130,8 @@ Events and control
   ``phy_answer P``, ``rx_clock_stop P us=N``,
   ``ecc_inject C word=W bit=B [bit2=B2]``,
   ``ecc_inject_slot S word=W bit=B [bit2=B2]``, ``parity_error``,
-  ``parity_up``. An event may carry ``at=burst:P:K``,
+  ``parity_up``. ``host_reset cycles=N`` holds ``host_rst_n`` low for N host
+  cycles (1 to 400) instead of 32. An event may carry ``at=burst:P:K``,
   which holds it until the K-th payload beat of the next burst on port P has
   been sent, to land it in the middle of a burst. ``at=exchange:P:K`` holds
   a ``host_reset``, ``core_reset``, ``core_pll_loss`` or ``host_pll_loss``
@@ -475,7 +476,11 @@ Some OPENs can't be predicted from the case alone:
   or management reset, a lock loss or a parity event),
 * one on a port whose completions can be lost, after a silent PHY, lost
   completions or a drop while the host holds the bus,
-* one of a connection with an injected ECC error.
+* one of a connection with an injected ECC error, until the host has
+  written again every word that holds a double-bit error and that an OPEN
+  reads (a CLOSE writes word 9, and a configuration write its own word).
+  After a CLOSE over a bad word 9 the OPEN's key generation is taken from
+  its completion.
 
 When the completion of such an OPEN differs from the prediction, the
 receiver takes the reported status, and with status 0 the reported
@@ -499,7 +504,9 @@ any code but WRONG_PORT, NOT_OPEN and CONN_FAILED fails its connection, as
 it does in the image. Where the receiver can't predict the status (a drop or
 reset of the port after the connection's OPEN or before the next drain, an
 injected ECC error, a RETX behind a drop write or one whose record has no
-record completion) it follows the completion and prints a note. A RETX
+record completion) it follows the completion and prints a note. A CLOSE is
+predicted whatever an injection left in the connection's words, because it
+never fails with ECC_ERROR. A RETX
 completed with an error sends nothing. A RETX completed with status 0 must
 send wire bytes ``first`` to ``end`` of its record at TCP sequence
 ``tcp + first``, under the key generation it names (interface,
@@ -613,7 +620,9 @@ from the start of the case, on a port that no drop or reset has reached.
 Every record completion must name the TLS sequence number, the content
 length, the key generation and the inner content type of the record that
 the wire carries at its first TCP sequence number. A completion whose TCP
-sequence falls inside a record of the wire fails the case. Every record of
+sequence falls inside a record of the wire fails the case, and so does one
+without the abandoned flag whose record never arrives whole, drops included.
+Only a lock loss, which resets the segment buffer at once, excuses it. Every record of
 the wire must have a record completion, unless a drop, reset or injected
 error reaches the connection. The key update due flag must be set exactly
 when the TLS sequence number is at least ``RECORD_LIMIT``. The limit in

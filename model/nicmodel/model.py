@@ -149,7 +149,7 @@ SYNTAX = {
     "drain": (0, set(), set()),
     "rx": (1, {"bytes", "seed", "tci"}, {"badfcs"}),
     "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns",
-                  "behind"},
+                  "behind", "cycles"},
               {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
                "flash_commands", "programn", "mdio_writes", "drain_timeout_bits", "mdc_spread",
@@ -491,6 +491,12 @@ class Model:
             fields.append(line.integer("us"))
         if name == "mgmt_reset_mdc":
             fields.append(line.integer("ns"))
+        if "cycles" in line.options:
+            if name != "host_reset" or "at" in line.options:
+                line.fail("cycles= is for a host_reset without at=")
+            fields.append(line.integer("cycles"))
+            if not 1 <= fields[-1] <= 400:
+                line.fail("a host reset lasts 1 to 400 host cycles")
         if name == "ecc_inject":
             fields += [line.number_arg(1, "connection"), line.integer("word"),
                        line.integer("bit"), line.integer("bit2", 0xFF)]

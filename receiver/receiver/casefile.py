@@ -445,6 +445,7 @@ class Case:
         self.slots = []
         self.disturbances = defaultdict(list)
         self.ecc_lines = defaultdict(list)
+        self.lock_losses = []
         self.open_counts = defaultdict(int)
         self.record_limits = [(0, DEFAULT_RECORD_LIMIT)]
         self.slot_counts = defaultdict(int)
@@ -577,6 +578,9 @@ class CaseReader:
         self.open_checks = []
         self.port_disturbed = {}
         self.ecc_disturbed = {}
+        self.ecc_words = defaultdict(set)
+        self.ecc_single = set()
+        self.generation_doubt = {}
         self.limit_unsure = None
         self.exchange_aims = {}
         self.aimed = []
@@ -725,6 +729,8 @@ class CaseReader:
                                                      and self.outcomes[index] == 0):
                 return
             connection.config.words[word] = value
+            if 9 not in self.ecc_words[number]:
+                self.rewritten(number, {word}, self.writes)
         elif connection.open_unconfirmed:
             self.race_open(connection, index, word, value)
 
@@ -816,13 +822,36 @@ class CaseReader:
             return f"an ECC error is injected at line {self.ecc_disturbed[number]}"
         return None
 
-    def unsure_descriptor(self, number, port, incarnation):
-        """Why the receiver can't predict a descriptor other than OPEN, or None."""
+    def unsure_descriptor(self, number, port, incarnation, kind=None):
+        """Why the receiver can't predict a descriptor other than OPEN, or None. CLOSE is
+        never failed with ECC_ERROR, so an injected error leaves it predicted."""
         if port in self.port_disturbed:
             return f"a drop or reset at line {self.port_disturbed[port]} reaches port {port}"
-        if number in self.ecc_disturbed:
+        if number in self.ecc_disturbed and kind != CLOSE:
             return f"an ECC error is injected at line {self.ecc_disturbed[number]}"
         return None
+
+    # double-bit errors that later writes remove
+
+    def injected(self, number, word, double):
+        if double:
+            self.ecc_words[number].add(word)
+        else:
+            self.ecc_single.add(number)
+
+    def rewritten(self, number, words, line):
+        """Words written whole again. Once every double-bit word that an OPEN reads is
+        gone, the OPEN and what follows are predicted again. The OPEN writes words 7 to 10
+        itself. A word 9 written by CLOSE may keep any key generation, so the next OPEN's
+        generation is taken from its completion."""
+        bad = self.ecc_words[number]
+        if 9 in words and 9 in bad:
+            self.generation_doubt[number] = line
+        bad.difference_update(words)
+        if number in self.ecc_disturbed and number not in self.ecc_single \
+                and not bad - {7, 8, 10}:
+            del self.ecc_disturbed[number]
+            bad.clear()
 
     def gated(self, port):
         """True for the descriptor right behind a drop write, which meets the closed gate."""
@@ -838,7 +867,7 @@ class CaseReader:
         ordinal = self.posted_counts[(kind, port, number)]
         self.posted_counts[(kind, port, number)] += 1
         found = self.completions.get(kind, {}).get((port, number), [])
-        unsure = self.unsure_descriptor(number, port, incarnation)
+        unsure = self.unsure_descriptor(number, port, incarnation, kind)
         if predicted == PORT_DOWN:
             unsure = None
         posted = Posted(line, kind, number, port, predicted, incarnation, unsure,
@@ -983,6 +1012,14 @@ class CaseReader:
 
         connection.open_refused = None
         generation = (connection.generation + 1) & 0xFF
+        doubt = self.generation_doubt.pop(number, None) if bound else None
+        if doubt is not None and unsure is None and reported is not None \
+                and reported[0] == 0 and reported[1] != generation:
+            self.case.notes.append(
+                f"{where}: key generation {reported[1]}, the receiver counts {generation}, "
+                f"but the CLOSE before it rewrote a word 9 with a double-bit error, so it "
+                f"follows the completion")
+            generation = reported[1]
         followed = unsure is not None and reported is not None and reported != (0, generation)
         if followed:
             self.case.open_counts["followed"] += 1
@@ -1033,6 +1070,7 @@ class CaseReader:
             self.fail(connection.current)
         if status == 0:
             self.release(connection.current, line)
+            self.rewritten(number, {9}, line)
             connection.current.pdu_open = None
             connection.current = None
             connection.close_unconfirmed = True
@@ -1285,6 +1323,7 @@ class CaseReader:
                         self.port_lost[port] = line
         elif address == REG_ECC_INJECT:
             self.ecc_disturbed[(value >> 4) & 0x3FF] = line
+            self.injected((value >> 4) & 0x3FF, value & 0xF, (value >> 48) & 0xFF != 0xFF)
             self.case.ecc_lines[(value >> 4) & 0x3FF].append(line)
 
     def do_read(self, arguments, line):
@@ -1851,8 +1890,10 @@ class CaseReader:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
         positional, _, _ = split_fields(arguments[1:], {
             "at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage", "align",
-            "ns", "behind"}, {"first"})
+            "ns", "behind", "cycles"}, {"first"})
         name = arguments[0]
+        if name in LOCK_LOSSES:
+            self.case.lock_losses.append(line)
         aim = next((token[3:] for token in arguments[1:] if token.startswith("at=")), None)
         if aim is not None and aim.startswith("exchange"):
             parts = aim.split(":")
@@ -1889,6 +1930,9 @@ class CaseReader:
                 self.explain(slot, SLOT_ECC)
         elif name == "ecc_inject" and positional:
             self.ecc_disturbed[parse_number(positional[0])] = line
+            named = dict(token.split("=", 1) for token in arguments[1:] if "=" in token)
+            self.injected(parse_number(positional[0]), parse_number(named.get("word", "0")),
+                          "bit2" in named)
             for claim in self.claims:
                 if claim.code == ECC_ERROR and claim.connection == parse_number(positional[0]):
                     claim.explained = True

@@ -267,6 +267,7 @@ def check_completions(case, results, completions, descriptor_completions, errors
     counts = {"predicted": 0, "unsure": 0, "snd": 0, "records": 0, "host": 0, "numbers": 0,
               "due": 0}
     disturbed = case_disturbances(case)
+    lock_lost = case_lock_losses(case)
 
     # record completions against the records on the wire
     boundaries = {}
@@ -296,6 +297,11 @@ def check_completions(case, results, completions, descriptor_completions, errors
                                   f"{generation} and type {inner_type} there")
             elif offset < result.opened:
                 errors.append(f"{where}: no record of the wire begins there")
+            elif not item.abandoned and not lock_lost(incarnation):
+                # a record reported without the abandoned flag is on the wire whole, also
+                # across a drop
+                errors.append(f"{where} of {item.length} content bytes: reported without "
+                              f"the abandoned flag, but the record never arrived whole")
         if not disturbed(incarnation):
             for offset, (sequence, *_) in sorted(result.records_at.items()):
                 if offset not in named:
@@ -420,6 +426,14 @@ def case_disturbances(case):
             + case.ecc_lines.get(incarnation.connection, [])
         return any(line > incarnation.line for line in lines)
     return disturbed
+
+
+def case_lock_losses(case):
+    """A test for incarnations that a lock loss may have cut short. It resets the segment
+    buffer at once, so frames of records already reported are lost too."""
+    def lost(incarnation):
+        return any(line > incarnation.line for line in case.lock_losses)
+    return lost
 
 
 def describe(port, vlan):

@@ -1582,9 +1582,11 @@ module tb_top;
     port = (argument.size() != 0) ? int'(argument[0]) : -1;
     $display("[%0.3f us] event %s", $realtime / 1000.0, line.substr(2, line.len() - 1));
     case (name)
-      "host_reset", "core_reset", "mgmt_reset", "parity_error", "parity_up", "core_pll_loss", "host_pll_loss",
+      "core_reset", "mgmt_reset", "parity_error", "parity_up", "core_pll_loss", "host_pll_loss",
       "context_save", "upstream_hold", "upstream_release", "rate_check", "register_baseline":
         if (argument.size() != 0) parse_error = 1'b1;
+      "host_reset": if (argument.size() > 1 || (argument.size() == 1 && (argument[0] < 1 || argument[0] > 400)))
+        parse_error = 1'b1;
       "context_compare": foreach (argument[i]) if (argument[i] < 0 || argument[i] >= 1024) parse_error = 1'b1;
       "rx_clock_stop": if (argument.size() != 2 || port < 0 || port >= PORTS) parse_error = 1'b1;
       "mgmt_reset_mdc": if (argument.size() != 1 || argument[0] < 0 || argument[0] >= 400) parse_error = 1'b1;
@@ -1623,7 +1625,7 @@ module tb_top;
         else if (mdio_silent[p])
           fault("-", $sformatf("management reset with the PHY of port %0d silent before its port dropped", p));
     case (name)
-      "host_reset": host_reset_start(1'b1, 32);
+      "host_reset": host_reset_start(1'b1, (argument.size() != 0) ? int'(argument[0]) : 32);
       "parity_error": parity_flip_pending = 1'b1;
       "parity_up": upstream_flip_pending = 1'b1;
       "core_pll_loss", "host_pll_loss": begin
@@ -2261,8 +2263,12 @@ module tb_top;
     case (header[63:60])
       4'h8: ;
       4'h9: begin
-        // a descriptor of an unknown kind is completed under its own kind
-        if (header[35:32] == 4'hE) config_done++;
+        // BAD_KIND is a descriptor's status, never a record's or a configuration write's
+        if (header[31:24] == 8'h01 && header[35:32] != 4'h0)
+          fault("H", $sformatf("BAD_KIND completion of port %0d, descriptor %0d, carries kind 0x%x instead of 0",
+                               port, header[23:16], header[35:32]));
+        if (header[31:24] == 8'h01) descriptor_done[port]++;
+        else if (header[35:32] == 4'hE) config_done++;
         else if (header[35:32] != 4'hF) descriptor_done[port]++;
       end
       4'hA: begin
