@@ -3491,6 +3491,129 @@ for step in range(6):
 case.add("drain", "read 6", "read 2")
 
 
+# faults seen at the pins: drops, checks and frames
+
+# A drop that finds the open record ending inside a PDU header (connection 55) or a data
+# digest (connection 56). With M = 100, record 0 commits at stream byte 100 and the rest of
+# the header, or the last 2 digest bytes, wait in the open record. The drop commits them as
+# record 1, and both records are reported abandoned because the run's only segment is still
+# open. The host resumes, retransmits both and finishes the PDU.
+case = Case("smoke_drop_cut_in_header", SMOKE,
+            "port drop with the open record ending inside a PDU header, then inside a data "
+            "digest: RESUME, RETX of both abandoned records and the rest of the PDU by CONT or "
+            "a new START, every PDU received whole")
+case.ports(2)
+case.conn(55, 2, mss=1460, maxrec=100)
+case.conn(56, 2, mss=1460, maxrec=100)
+case.open(55, snd=1000)
+case.add("start 55 type=7 datal=58 bytes=58",
+         "start 55 type=7 datal=100 bytes=0",
+         "wait 2500", "reg 4 data=0000000000000004", "drain",
+         "port 2 mac=02004e494302",
+         "resume 55 crc=ffffffff left=100",
+         "retx 55 seq=0", "retx 55 seq=1",
+         "cont 55 bytes=100 flush", "drain")
+case.open(56, snd=5000)
+case.add("start 56 type=7 datal=70 bytes=70",
+         "wait 2500", "reg 4 data=0000000000000004", "drain",
+         "port 2 mac=02004e494302",
+         "resume 56 crc=ffffffff left=0",
+         "retx 56 seq=0", "retx 56 seq=1")
+case.response(56)
+case.add("drain")
+
+# A record that fills M exactly is sealed while the run waits, and its 122 wire bytes sit in
+# the segmenter's open segment, shorter than one MSS. The drop must report it abandoned, or
+# the record must reach the wire. The same for a KeyUpdate record that waits behind one.
+case = Case("smoke_drop_sealed_record", SMOKE,
+            "port drop while a record that fills M exactly, and then a KeyUpdate record, wait "
+            "in a partial segment: every record completed without the abandoned flag is on "
+            "the wire whole")
+case.ports(1)
+case.conn(57, 1, mss=1460, maxrec=100)
+case.conn(58, 1, mss=1460, maxrec=100)
+case.open(57, snd=1000)
+case.add("start 57 type=7 datal=68 bytes=68 deliver=0",
+         "wait 2500", "reg 4 data=0000000000000002", "drain",
+         "port 1 mac=02004e494301", "close 57")
+case.open(58, snd=3000)
+case.add("start 58 type=7 datal=68 bytes=68 deliver=0",
+         "control 58 type=22 content=1800000100",
+         "wait 2500", "reg 4 data=0000000000000002", "drain",
+         "port 1 mac=02004e494301", "close 58")
+case.open(57, seq=5, snd=9000)
+case.read(57, 300)
+case.add("drain")
+
+# A double-bit error in word 3 or word 9 must not keep CLOSE from closing the connection.
+# The host then writes words 0 to 6 again, which clears the error in word 3, and OPEN
+# rewrites words 7 to 10.
+case = Case("smoke_close_after_ecc", SMOKE,
+            "CLOSE after a double-bit error in word 3 and then in word 9 closes the connection, "
+            "the configuration writes that follow are accepted and the connection opens and "
+            "sends again")
+case.ports(0)
+case.conn(61, 0, mss=700, maxrec=2000)
+case.open(61)
+case.read(61, 600)
+for round_number, word in enumerate((3, 9), start=1):
+    case.add("drain", f"event ecc_inject 61 word={word} bit=2 bit2=50", "close 61", "drain")
+    case.conn(61, 0, mss=700, maxrec=2000)
+    case.open(61, seq=10 * round_number, snd=7000 * round_number)
+    case.read(61, 500 + 100 * round_number)
+case.add("drain")
+
+# Every unknown kind fails its connection with BAD_KIND, and its completion must not look
+# like a configuration write (0xE) or record (0xF) completion.
+case = Case("smoke_bad_kind_values", SMOKE,
+            "descriptors of kinds 15, 14, 0 and 10 complete with BAD_KIND and kind 0, beside "
+            "real configuration-write and record completions")
+case.ports(0)
+case.conn(62, 0, mss=700, maxrec=2000)
+case.conn(63, 0, mss=700, maxrec=2000)
+case.open(62)
+case.open(63)
+for round_number, kind in enumerate((15, 14, 0, 10), start=1):
+    case.add(f"desc 62 kind={kind}", "close 62", "drain",
+             f"cfg 62 word=6 data={(4420 << 48) | ((40062 + round_number) << 32):016x}")
+    case.open(62, seq=round_number, snd=9000 * round_number)
+    case.read(63, 300 + 100 * round_number)
+case.read(62, 700)
+case.add("drain")
+
+# SoC resets in mid-traffic on all four ports. PORT_MAC clears with the reset but reaches
+# the core only once host_rst_n has risen again, so a short pulse leaves the ports a few
+# hundred nanoseconds of framing with a zero MAC before the reset's drop flushes them. MSS
+# 16 commits a frame every 0.75 us on each port, so most short pulses meet one. Records of
+# 1,194 content bytes are 76 segments on the wire, so no record tail waits in a partial
+# segment at the reset.
+case = Case("smoke_soc_reset_source_mac", SMOKE,
+            "SoC resets of 24 ns to 3 us in mid-traffic on four ports, MSS 16: every frame "
+            "carries its port's MAC and none carries zero")
+case.ports()
+# Each round has connections of its own, because the flushed runs that a reset catches
+# leave their connections undecided, and only a RESUME could tell. The rounds with a reset
+# post no ACK, because the model can't place an ACK whose completion the reset may lose.
+ROUNDS = ((340, 3), (700, 3), (1100, 6), (1540, 12), (1900, 375), (None, None))
+for round_number, (wait, cycles) in enumerate(ROUNDS):
+    numbers = [64 + 4 * round_number + port for port in range(4)]
+    for port, number in enumerate(numbers):
+        if wait is None:
+            case.conn(number, port, mss=300, maxrec=1200)
+        else:
+            case.conn(number, port, mss=16, maxrec=1194)
+        case.open(number)
+    for step, size in enumerate((100, 300, 1000) if wait else (100, 1500, 3000)):
+        for number in numbers:
+            case.add(f"start {number} type=7 datal={size} bytes={size} flush")
+            if wait is None:
+                case.add(f"ack {number} ack={2000 + step} win={8000 + step}")
+    if wait is None:
+        break
+    case.add(f"wait {wait}", f"event host_reset cycles={cycles}", "drain")
+    case.ports()
+case.add("drain")
+
 def main(argv):
     folder = argv[2] if len(argv) == 3 and argv[1] == "--out" else HERE
     if len(argv) not in (1, 3) or (len(argv) == 3 and argv[1] != "--out"):
