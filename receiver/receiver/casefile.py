@@ -445,7 +445,7 @@ class Case:
         self.slots = []
         self.disturbances = defaultdict(list)
         self.ecc_lines = defaultdict(list)
-        self.lock_losses = []
+        self.lock_losses = []  # resets of every port, lock losses included
         self.open_counts = defaultdict(int)
         self.record_limits = [(0, DEFAULT_RECORD_LIMIT)]
         self.slot_counts = defaultdict(int)
@@ -824,7 +824,8 @@ class CaseReader:
 
     def unsure_descriptor(self, number, port, incarnation, kind=None):
         """Why the receiver can't predict a descriptor other than OPEN, or None. CLOSE is
-        never failed with ECC_ERROR, so an injected error leaves it predicted."""
+        never failed with ECC_ERROR, so an injected error leaves a CLOSE with a completion
+        predicted."""
         if port in self.port_disturbed:
             return f"a drop or reset at line {self.port_disturbed[port]} reaches port {port}"
         if number in self.ecc_disturbed and kind != CLOSE:
@@ -845,7 +846,9 @@ class CaseReader:
         itself. A word 9 written by CLOSE may keep any key generation, so the next OPEN's
         generation is taken from its completion."""
         bad = self.ecc_words[number]
-        if 9 in words and 9 in bad:
+        if not words & bad:
+            return
+        if 9 in words:
             self.generation_doubt[number] = line
         bad.difference_update(words)
         if number in self.ecc_disturbed and number not in self.ecc_single \
@@ -867,7 +870,8 @@ class CaseReader:
         ordinal = self.posted_counts[(kind, port, number)]
         self.posted_counts[(kind, port, number)] += 1
         found = self.completions.get(kind, {}).get((port, number), [])
-        unsure = self.unsure_descriptor(number, port, incarnation, kind)
+        unsure = self.unsure_descriptor(number, port, incarnation,
+                                        kind if ordinal < len(found) else None)
         if predicted == PORT_DOWN:
             unsure = None
         posted = Posted(line, kind, number, port, predicted, incarnation, unsure,
@@ -1892,7 +1896,7 @@ class CaseReader:
             "at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage", "align",
             "ns", "behind", "cycles"}, {"first"})
         name = arguments[0]
-        if name in LOCK_LOSSES:
+        if name in DISTURBING_ALL:
             self.case.lock_losses.append(line)
         aim = next((token[3:] for token in arguments[1:] if token.startswith("at=")), None)
         if aim is not None and aim.startswith("exchange"):

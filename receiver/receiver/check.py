@@ -297,7 +297,8 @@ def check_completions(case, results, completions, descriptor_completions, errors
                                   f"{generation} and type {inner_type} there")
             elif offset < result.opened:
                 errors.append(f"{where}: no record of the wire begins there")
-            elif not item.abandoned and not lock_lost(incarnation):
+            elif not item.abandoned and not lock_lost(incarnation) \
+                    and not incarnation.may_stop_short:
                 # a record reported without the abandoned flag is on the wire whole, also
                 # across a drop
                 errors.append(f"{where} of {item.length} content bytes: reported without "
@@ -429,10 +430,15 @@ def case_disturbances(case):
 
 
 def case_lock_losses(case):
-    """A test for incarnations that a lock loss may have cut short. It resets the segment
-    buffer at once, so frames of records already reported are lost too."""
+    """A test for incarnations whose record completions can't be held to the wire: a reset
+    of every port after the OPEN (a lock loss resets the segment buffer at once, and a store
+    reset restarts the key generations that place the completions), or a key generation
+    that another incarnation of the connection shares. An incarnation with a PDU marked
+    deliver=0 is left out by the caller."""
     def lost(incarnation):
-        return any(line > incarnation.line for line in case.lock_losses)
+        shared = any(other is not incarnation and set(other.generations) & set(incarnation.generations)
+                     for other in case.connections[incarnation.connection].incarnations)
+        return shared or any(line > incarnation.line for line in case.lock_losses)
     return lost
 
 

@@ -3533,11 +3533,11 @@ case.ports(1)
 case.conn(57, 1, mss=1460, maxrec=100)
 case.conn(58, 1, mss=1460, maxrec=100)
 case.open(57, snd=1000)
-case.add("start 57 type=7 datal=68 bytes=68 deliver=0",
+case.add("start 57 type=7 datal=68 bytes=68",
          "wait 2500", "reg 4 data=0000000000000002", "drain",
          "port 1 mac=02004e494301", "close 57")
 case.open(58, snd=3000)
-case.add("start 58 type=7 datal=68 bytes=68 deliver=0",
+case.add("start 58 type=7 datal=68 bytes=68",
          "control 58 type=22 content=1800000100",
          "wait 2500", "reg 4 data=0000000000000002", "drain",
          "port 1 mac=02004e494301", "close 58")
