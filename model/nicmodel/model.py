@@ -149,11 +149,12 @@ SYNTAX = {
     "drain": (0, set(), set()),
     "rx": (1, {"bytes", "seed", "tci"}, {"badfcs"}),
     "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns",
-                  "behind"},
+                  "behind", "after"},
               {"first"}),
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
                "flash_commands", "programn", "mdio_writes", "drain_timeout_bits", "mdc_spread",
-               "tag_window", "register_check", "irq_meets", "rx_cuts", "store_aim", "ecc_preload"}, set()),
+               "tag_window", "register_check", "irq_meets", "rx_cuts", "store_aim", "ecc_preload",
+               "ack_limit", "drop_updates"}, set()),
 }
 
 
@@ -255,6 +256,8 @@ class Model:
         # KeyUpdates of switches that a host or core reset found, as
         # (port, connection, TLS sequence number, abandoned or None before the capture)
         self.drained_switches = []
+        # a link loss with after=, applied behind the descriptors that follow its line
+        self.unseen_loss = None
 
     def context(self, number):
         if not 0 <= number < 1024:
@@ -277,12 +280,16 @@ class Model:
                 line.fail("a drop with behind=descriptor must be directly followed by the descriptor")
             if self.bus_fault is not None and line.keyword not in BUS_FAULT_LINES:
                 line.fail(f"only wait, read and event may follow {self.bus_fault}")
+            if self.unseen_loss is not None and line.keyword not in DESCRIPTOR_LINES:
+                self.apply_unseen_loss()
             handler(line)
             self.scrubber.line(line.keyword, line.keyword in DESCRIPTOR_LINES)
             if self.management.count_window is not None and self.management.count_window[1] is not line:
                 self.management.count_window = None
         if self.bus_fault is not None:
             raise CaseError(f"{self.bus_fault} is never followed by the host reset it needs")
+        if self.unseen_loss is not None:
+            self.apply_unseen_loss()
         for port in self.ports:
             if port.pending_event is not None:
                 raise CaseError(f"event held for a burst on port {port.number} never fired")
@@ -517,6 +524,14 @@ class Model:
             self.bus_fault = name
             return
         text = f"E {name} " + " ".join(hex_field(v) for v in fields)
+        if "after" in line.options:
+            self.link_loss_after(line, name, fields, text)
+            return
+        if name == "host_reset" and "ns" in line.options:
+            width = line.integer("ns")
+            if not 0 < width < 256 or "first" in line.flags or "at" in line.options:
+                line.fail("ns= on host_reset is a pulse of 1 to 255 ns, without first or at=")
+            text = text.strip() + f" pulse {width:x}"
         behind = line.options.get("behind")
         if behind is not None:
             if name != "port_drop" or behind not in ("descriptor", "burst") \
@@ -556,6 +571,25 @@ class Model:
         self.apply_event(name, fields)
         if name == "mgmt_reset" and "first" not in line.flags:
             self.management.count_window = (count, line)
+
+    def link_loss_after(self, line, name, fields, text):
+        """The link falls a set time after the port's next descriptor has left, and the host
+        goes on posting until the drop report, so the descriptors that directly follow the
+        event are in the drop's window, taken or completed with PORT_DOWN."""
+        delay = line.integer("after")
+        if name != "link_down" or delay <= 0 or "first" in line.options or "at" in line.options:
+            line.fail("after=NS is for a link_down without first= or at=")
+        if self.unseen_loss is not None:
+            line.fail("a link loss with after= is already waiting for its descriptors")
+        self.stimulus.append(text.strip() + f" after {delay:x}")
+        self.unseen_loss = (name, fields, line, len(self.stimulus))
+
+    def apply_unseen_loss(self):
+        name, fields, line, position = self.unseen_loss
+        self.unseen_loss = None
+        if not any(entry.startswith(f"D {fields[0]:x} ") for entry in self.stimulus[position:]):
+            line.fail(f"a link loss with after= needs descriptors of port {fields[0]} right behind it")
+        self.apply_event(name, fields)
 
     def aim_at_exchange(self, line, name, fields, text, at):
         """The testbench holds the reset until the store of port P would issue the write of
@@ -1130,6 +1164,9 @@ class Model:
             return False
         statuses = self.descriptor_outcomes.get(key, [])
         refused = ordinal < len(statuses) and statuses[ordinal] == PORT_DOWN_CODE
+        if ordinal >= len(statuses) and port.refused_ack:
+            raise CaseError(f"the capture has no completion for ACK {ordinal} of connection {key[1]} "
+                            f"on port {key[0]}, posted behind an ACK refused at a drop")
         if not refused and port.refused_ack:
             raise CaseError(f"ACK {ordinal} of connection {key[1]} on port {key[0]} was applied "
                             "after an earlier ACK of the port was refused at a drop")

@@ -1851,7 +1851,7 @@ class CaseReader:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
         positional, _, _ = split_fields(arguments[1:], {
             "at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage", "align",
-            "ns", "behind"}, {"first"})
+            "ns", "behind", "after"}, {"first"})
         name = arguments[0]
         aim = next((token[3:] for token in arguments[1:] if token.startswith("at=")), None)
         if aim is not None and aim.startswith("exchange"):
@@ -1902,7 +1902,7 @@ class CaseReader:
                                                 "programn", "mdio_writes", "drain_timeout_bits",
                                                 "mdc_spread", "tag_window",
                                                 "register_check", "irq_meets", "rx_cuts", "store_aim",
-                                                "ecc_preload"}:
+                                                "ecc_preload", "ack_limit", "drop_updates"}:
                 raise CaseError(f"unknown testbench setting {token!r}")
 
 

@@ -28,6 +28,8 @@ module tb_top;
   int      store_aim = -1;
   longint  ecc_preload = 0;
   int      drain_timeout_needed = -1;
+  int      ack_limit = 0;
+  bit      drop_updates = 1'b0;
 
   // the drain time-out the image was built with, 2^N core cycles
 `ifdef TB_DRAIN_TIMEOUT_BITS
@@ -551,6 +553,8 @@ module tb_top;
 `endif
       "store_aim": store_aim = int'(parse_number(value));
       "ecc_preload": ecc_preload = parse_number(value);
+      "ack_limit": ack_limit = int'(parse_number(value));
+      "drop_updates": drop_updates = parse_number(value) != 0;
       default: parse_error = 1'b1;
     endcase
   endfunction
@@ -810,6 +814,39 @@ module tb_top;
   bit          up_written [PORTS] = '{default: 1'b0};
   bit          silent_return [PORTS] = '{default: 1'b0};
 
+  // port-up bits written by the case's own CONTROL writes before the drop report
+  bit          up_early [PORTS] = '{default: 1'b0};
+
+  // Zero-count credit updates of every drop, checked against the two that a drop brings
+  // (tb drop_updates=1). The count starts at the drop and is judged at the port's next
+  // drop and at the end of the case.
+  int          drops_counted [PORTS] = '{default: 0};
+  int          zero_updates [PORTS] = '{default: 0};
+  longint      drop_write_cycle [PORTS] = '{default: 0};
+  longint      up_write_cycle [PORTS] = '{default: -1};
+
+  // ACKs still without a completion (tb ack_limit=N): the port's descriptor count that
+  // includes each, and the cycle of the credit update that first showed it taken
+  logic [15:0] ack_sent [PORTS][$];
+  longint      ack_taken [PORTS][$];
+  bit          ack_late_reported [PORTS] = '{default: 1'b0};
+  int          acks_completed [PORTS] = '{default: 0};
+  longint      ack_longest [PORTS] = '{default: 0};
+
+  // A link loss with after= drops the pin a set time after the port's next descriptor has
+  // left. The host has not foreseen it and goes on sending the descriptors right behind the
+  // event, and takes the port as dropped at the next line or at the drop report.
+  realtime     loss_delay [PORTS] = '{default: 0.0};
+  bit          loss_armed [PORTS] = '{default: 1'b0};
+  bit          loss_launched [PORTS] = '{default: 1'b0};
+  bit          loss_unseen [PORTS] = '{default: 1'b0};
+
+  // host_rst_n pulses shorter than a host cycle, and the wait for hb_ready after them
+  localparam int PULSE_READY_LIMIT = 2500;
+  realtime     pulse_ns = 0.0;
+  longint      pulse_cycle = -1;
+  bit          pulse_low_seen = 1'b0;
+
   int descriptor_count [PORTS] = '{default: 0};
   int descriptor_done [PORTS] = '{default: 0};
   int config_sent = 0;
@@ -957,9 +994,28 @@ module tb_top;
 
   function automatic void mark_port_down(int port);
     drop_bursts(port);
+    ack_sent[port].delete();
+    ack_taken[port].delete();
+    if (drop_updates) begin
+      check_drop_updates(port);
+      drops_counted[port]++;
+      zero_updates[port] = 0;
+      drop_write_cycle[port] = cycle;
+      up_write_cycle[port] = -1;
+    end
     port_down[port] = 1'b1;
     up_due[port] = 1'b0;
     up_written[port] = 1'b0;
+    up_early[port] = 1'b0;
+  endfunction
+
+  // A drop shows as exactly two zero-count updates, the drop report and the port's return.
+  function automatic void check_drop_updates(int port);
+    if (drops_counted[port] == 0 || zero_updates[port] == 2) return;
+    fault($sformatf("%0d", port), $sformatf("drop check: drop %0d of port %0d brought %0d zero-count credit updates, expected 2 (%s)",
+                                            drops_counted[port], port, zero_updates[port],
+                                            up_write_cycle[port] < 0 ? "no port-up written" :
+                                            $sformatf("port-up written %0d host cycles after the drop", up_write_cycle[port] - drop_write_cycle[port])));
   endfunction
 
   // The first zero credit update of a dropped port is its drop report. The host then
@@ -971,6 +1027,7 @@ module tb_top;
         register_write(CONTROL_ADDRESS, 64'(1) << (4 + p));
         up_due[p] = 1'b0;
         up_written[p] = 1'b1;
+        up_write_cycle[p] = cycle;
       end
   endtask
 
@@ -990,6 +1047,10 @@ module tb_top;
       port_down[p] = 1'b0;
       up_due[p] = 1'b0;
       up_written[p] = 1'b0;
+      up_early[p] = 1'b0;
+      loss_unseen[p] = 1'b0;
+      ack_sent[p].delete();
+      ack_taken[p].delete();
       descriptors_sent[p] = '0;
       beats_sent[p] = '0;
       descriptors_taken[p] = '0;
@@ -1008,6 +1069,37 @@ module tb_top;
     upstream.delete();
     ownership = OWN_HOST;
   endfunction
+
+  // A pulse shorter than a host cycle can't come from the host's registered pin, so it is
+  // forced onto the pin 0.5 ns after a core clock edge, where a pulse below 10 ns ends
+  // before the next core edge. The host stays quiet meanwhile and then waits for hb_ready.
+  task automatic host_reset_pulse(realtime width);
+    host_reset_start(1'b0, 16);
+    pulse_ns = width;
+    pulse_cycle = cycle;
+    pulse_low_seen = 1'b0;
+    fork begin
+      @(posedge dut.core_clk);
+      #0.5;
+      force host_rst_n = 1'b0;
+      $display("[%0.3f us] host_rst_n low for %0.1f ns", $realtime / 1000.0, width);
+      #(width);
+      release host_rst_n;
+      host_rst_n = 1'b1;
+    end join_none
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_link_loss
+    always @(posedge loss_launched[p]) begin
+      #(loss_delay[p]);
+      link_up[p] = 1'b0;
+      mdio_link[p] = 1'b0;
+      phy_int_n[p] = 1'b0;
+      loss_launched[p] = 1'b0;
+      $display("[%0.3f us] link of port %0d lost %0.0f ns after its next descriptor left",
+               $realtime / 1000.0, p, loss_delay[p]);
+    end
+  end
 
   function automatic void register_write(logic [23:0] address, logic [63:0] data);
     event_beats.push_back({4'h3, 2'b0, 10'b0, 12'd1, 12'b0, address});
@@ -1544,6 +1636,8 @@ module tb_top;
     string behind;
     int aim_port;
     int aim_step;
+    longint after;
+    longint pulse;
     split(line);
     name = tokens[1];
     parse_error = 1'b0;
@@ -1561,6 +1655,8 @@ module tb_top;
     behind = "";
     aim_port = -1;
     aim_step = -1;
+    after = -1;
+    pulse = -1;
     for (int i = 2; i < tokens.size() && tokens[i] != "burst"; i++) begin
       if (tokens[i] == "exchange" && i + 3 == tokens.size()) begin
         aim_port = int'(parse_number(tokens[i + 1]));
@@ -1569,6 +1665,12 @@ module tb_top;
       end else if (tokens[i] == "behind" && i + 1 < tokens.size()) begin
         i++;
         behind = tokens[i];
+      end else if (tokens[i] == "after" && i + 1 < tokens.size()) begin
+        i++;
+        after = parse_number(tokens[i]);
+      end else if (tokens[i] == "pulse" && i + 1 < tokens.size()) begin
+        i++;
+        pulse = parse_number(tokens[i]);
       end else if (tokens[i] == "first") begin
         first = 1'b1;
         if (i + 1 < tokens.size() && tokens[i + 1] != "burst") begin
@@ -1603,6 +1705,8 @@ module tb_top;
       endcase
     end
     if (behind != "" && (name != "port_drop" || first || (behind != "D" && behind != "B"))) parse_error = 1'b1;
+    if (after >= 0 && (name != "link_down" || first || after == 0)) parse_error = 1'b1;
+    if (pulse >= 0 && (name != "host_reset" || first || aim_port >= 0 || pulse == 0 || pulse >= 256)) parse_error = 1'b1;
     if (aim_port >= 0 && (first || (name != "host_reset" && name != "core_reset" && name != "core_pll_loss" &&
                                      name != "host_pll_loss")))
       parse_error = 1'b1;
@@ -1623,7 +1727,7 @@ module tb_top;
         else if (mdio_silent[p])
           fault("-", $sformatf("management reset with the PHY of port %0d silent before its port dropped", p));
     case (name)
-      "host_reset": host_reset_start(1'b1, 32);
+      "host_reset": if (pulse > 0) host_reset_pulse(real'(pulse)); else host_reset_start(1'b1, 32);
       "parity_error": parity_flip_pending = 1'b1;
       "parity_up": upstream_flip_pending = 1'b1;
       "core_pll_loss", "host_pll_loss": begin
@@ -1682,7 +1786,11 @@ module tb_top;
           behind_beats = event_beats.size();
         end
       end
-      "link_down": begin
+      "link_down": if (after > 0) begin
+        loss_delay[port] = real'(after);
+        loss_armed[port] = 1'b1;
+        loss_unseen[port] = 1'b1;
+      end else begin
         mark_port_down(port);
         link_up[port] = 1'b0;
         mdio_link[port] = 1'b0;
@@ -2073,6 +2181,15 @@ module tb_top;
   task automatic control_step();
     forever begin
       if (control_position >= control_kind.size() || control_blocked >= 0 || aim_hold) return;
+      // the host takes a link loss with after= as a drop once its descriptors have gone
+      if (control_kind[control_position] != "D")
+        for (int p = 0; p < PORTS; p++)
+          if (loss_unseen[p]) begin
+            loss_unseen[p] = 1'b0;
+            mark_port_down(p);
+            $display("[%0.3f us] port %0d: host takes the link loss as a drop, %0d descriptors sent, %0d completed",
+                     $realtime / 1000.0, p, descriptor_count[p], descriptor_done[p]);
+          end
       case (control_kind[control_position])
         "W": begin
           if (wait_left < 0) wait_left = control_port[control_position];
@@ -2131,6 +2248,17 @@ module tb_top;
     return int'(16'(beats_sent[port] - beats_taken[port])) + burst_length[port][0] <= staging_credit;
   endfunction
 
+  function automatic void descriptor_left(int port, logic [63:0] header);
+    if (ack_limit > 0 && header[35:32] == 4'd3) begin
+      ack_sent[port].push_back(descriptors_sent[port]);
+      ack_taken[port].push_back(-1);
+    end
+    if (loss_armed[port]) begin
+      loss_armed[port] = 1'b0;
+      loss_launched[port] = 1'b1;
+    end
+  endfunction
+
   // Starts the message due right behind a drop write, whatever the port's gate and credits.
   // The burst of a descriptor sent there is thrown away, as after any drop.
   function automatic bit place_behind();
@@ -2157,6 +2285,7 @@ module tb_top;
     send_left = 4;
     descriptors_sent[port] += 16'd1;
     descriptor_count[port]++;
+    descriptor_left(port, header);
     if (header[15:0] != 0) begin
       nonzero_descriptors[port]++;
       drop_bursts(port);
@@ -2189,6 +2318,7 @@ module tb_top;
             send_left = 4;
             descriptors_sent[control_port[control_position]] += 16'd1;
             descriptor_count[control_port[control_position]]++;
+            descriptor_left(control_port[control_position], header);
             control_blocked = control_hold[control_position];
             if (header[15:0] != 0) begin
               nonzero_descriptors[control_port[control_position]]++;
@@ -2202,6 +2332,15 @@ module tb_top;
             if (header[23:0] == CONTROL_ADDRESS)
               for (int p = 0; p < PORTS; p++)
                 if (control_beats[position + 1][p]) mark_port_down(p);
+            // the case's own port-up bit stands for the host's, written early or late
+            if (header[23:0] == CONTROL_ADDRESS)
+              for (int p = 0; p < PORTS; p++)
+                if (control_beats[position + 1][4 + p] && port_down[p] && !up_written[p]) begin
+                  up_early[p] = !up_due[p];
+                  up_written[p] = up_due[p];
+                  up_due[p] = 1'b0;
+                  up_write_cycle[p] = cycle;
+                end
             if (header[23]) config_sent++;
             else write_release.push_back(cycle + WRITE_HOLD_CYCLES);
           end
@@ -2264,8 +2403,35 @@ module tb_top;
         // a descriptor of an unknown kind is completed under its own kind
         if (header[35:32] == 4'hE) config_done++;
         else if (header[35:32] != 4'hF) descriptor_done[port]++;
+        if (header[35:32] == 4'd3 && ack_sent[port].size() != 0) begin
+          if (ack_taken[port][0] >= 0 && cycle - ack_taken[port][0] > ack_longest[port])
+            ack_longest[port] = cycle - ack_taken[port][0];
+          acks_completed[port]++;
+          void'(ack_sent[port].pop_front());
+          void'(ack_taken[port].pop_front());
+        end
       end
       4'hA: begin
+        // the drop report of a link loss the host had not seen
+        if (loss_unseen[port] && upstream[1][63:32] == 32'h0) begin
+          loss_unseen[port] = 1'b0;
+          mark_port_down(port);
+          $display("[%0.3f us] port %0d: drop report of the link loss, %0d descriptors sent, %0d completed",
+                   $realtime / 1000.0, port, descriptor_count[port], descriptor_done[port]);
+        end
+        if (drop_updates && drops_counted[port] != 0 && port_down[port] && upstream[1][63:32] == 32'h0) begin
+          zero_updates[port]++;
+          $display("[%0.3f us] port %0d: zero-count credit update %0d of drop %0d, %0d host cycles after the drop",
+                   $realtime / 1000.0, port, zero_updates[port], drops_counted[port], cycle - drop_write_cycle[port]);
+        end else if (drop_updates && drops_counted[port] != 0 && !credit_first_due[port] && upstream[1][63:32] == 32'h0) begin
+          zero_updates[port]++;
+          $display("[%0.3f us] port %0d: zero-count credit update %0d of drop %0d with the port up, %0d host cycles after the drop",
+                   $realtime / 1000.0, port, zero_updates[port], drops_counted[port], cycle - drop_write_cycle[port]);
+        end
+        foreach (ack_sent[port][i])
+          if (ack_taken[port][i] < 0 && !(port_down[port] && upstream[1][63:32] == 32'h0) &&
+              16'(upstream[1][63:48] - ack_sent[port][i]) < 16'h8000)
+            ack_taken[port][i] = cycle;
         // Taken counts never pass the sent ones. A burst discarded at a closed gate is sent
         // but not counted by the host, so any of its beats taken shows here. An update
         // between a bus reset and hb_ready is a reset check fault of its own. The zero
@@ -2289,7 +2455,11 @@ module tb_top;
         if (update_began_ready) credit_first_due[port] = 1'b0;
         descriptors_taken[port] = upstream[1][63:48];
         beats_taken[port] = upstream[1][47:32];
-        if (port_down[port] && upstream[1][63:32] == 32'h0 && !up_written[port]) begin
+        if (port_down[port] && upstream[1][63:32] == 32'h0 && up_early[port]) begin
+          up_early[port] = 1'b0;
+          up_written[port] = 1'b1;
+          $display("[%0.3f us] port %0d: drop report, port-up already written", $realtime / 1000.0, port);
+        end else if (port_down[port] && upstream[1][63:32] == 32'h0 && !up_written[port]) begin
           up_due[port] = 1'b1;
         end else if (port_down[port] && upstream[1][63:32] == 32'h0 && silent_return[port]) begin
           silent_return[port] = 1'b0;
@@ -2350,6 +2520,8 @@ module tb_top;
     seen_irq = hb_irq;
     seen_data = hb_data;
     seen_parity = hb_parity;
+
+    if (pulse_cycle >= 0 && !seen_ready) pulse_low_seen = 1'b1;
 
     if (contention_seen) begin
       fault("H", "image drove hb_data or hb_parity while the host drove them");
@@ -2427,6 +2599,32 @@ module tb_top;
                              p, CREDIT_FIRST_LIMIT));
         credit_late_reported[p] = 1'b1;
       end
+
+    // An ACK is completed at once, whatever data completions the port holds.
+    for (int p = 0; p < PORTS; p++)
+      if (ack_limit > 0 && ack_taken[p].size() != 0 && ack_taken[p][0] >= 0 && !ack_late_reported[p] &&
+          !upstream_held && cycle - ack_taken[p][0] > ack_limit) begin
+        fault($sformatf("%0d", p), $sformatf("ack check: port %0d has no ACK completion %0d host cycles after a credit update showed the ACK taken, %0d ACKs and %0d descriptors without completion",
+                                             p, ack_limit, ack_sent[p].size(), descriptor_count[p] - descriptor_done[p]));
+        ack_late_reported[p] = 1'b1;
+      end
+
+    // After a short pulse the host waits a bounded time for hb_ready, then resets the bus
+    // with a full-length reset so that the rest of the case still runs.
+    if (pulse_cycle >= 0 && ready_since_reset && !pulse_low_seen) begin
+      fault("H", $sformatf("pulse check: hb_ready did not fall after host_rst_n was low for %0.1f ns", pulse_ns));
+      pulse_cycle = -1;
+    end else if (pulse_cycle >= 0 && ready_since_reset) begin
+      $display("[%0.3f us] hb_ready high %0d host cycles after the %0.1f ns pulse", $realtime / 1000.0,
+               cycle - pulse_cycle, pulse_ns);
+      pulse_cycle = -1;
+    end else if (pulse_cycle >= 0 && cycle - pulse_cycle > PULSE_READY_LIMIT) begin
+      fault("H", $sformatf("pulse check: hb_ready still low %0d host cycles after host_rst_n was low for %0.1f ns",
+                           PULSE_READY_LIMIT, pulse_ns));
+      pulse_cycle = -1;
+      host_reset_start(1'b1, 32);
+      return;
+    end
 
     if (!cells_checked && sys_rst_n) begin
       cells_checked = 1'b1;
@@ -2654,6 +2852,11 @@ module tb_top;
 
   task automatic finish_case(string reason);
     flash.end_checks();
+    if (drop_updates) for (int p = 0; p < PORTS; p++) check_drop_updates(p);
+    for (int p = 0; p < PORTS; p++)
+      if (ack_limit > 0 && acks_completed[p] + ack_sent[p].size() != 0)
+        $display("ack check: port %0d %0d ACKs completed, longest %0d host cycles from the update that showed one taken, %0d without completion",
+                 p, acks_completed[p], ack_longest[p], ack_sent[p].size());
     if (programn_pulses != programn_expected)
       fault("-", $sformatf("%0d PROGRAMN pulses, the case expects %0d", programn_pulses, programn_expected));
     if (programn_fall >= 0.0) fault("-", "programn_drive still low at the end of the case");
