@@ -1512,6 +1512,90 @@ case.add("drain")
 
 # full size
 
+# faults seen at the pins: completions, credits and resets
+
+# The START and the first CONT leave 20 bytes in the open record, so both completions are held
+# until the last CONT commits it. Every ACK must complete meanwhile, or the port fills its
+# queue and the host can never send the last CONT. The ACK check allows 1,000 host cycles from
+# the credit update that shows an ACK taken to its completion.
+case = Case("smoke_acks_held_data", SMOKE,
+            "400 ACKs of two connections behind a START and a CONT whose completions are held by "
+            "the open record: every ACK completes at once, and the last CONT then ends the run")
+case.add("tb ack_limit=1000 timeout_us=300")
+case.ports(1)
+case.conn(1, 1)
+case.conn(2, 1)
+case.open(1)
+case.open(2)
+case.add("start 1 type=7 datal=1000 bytes=10", "cont 1 bytes=10")
+for index in range(400):
+    case.add(f"ack {1 + index % 2} ack={1001 + index} win={60000 - index}")
+case.add("cont 1 bytes=980 flush", "drain")
+
+# Port 1 is idle at each drop. The first port-up is the host's own at the drop report, the
+# others are written 0 to 200 host cycles after the drop write, which can be before the report
+# leaves. Every drop must still show two zero-count updates, and the host waits for the second
+# before it posts again.
+case = Case("smoke_drop_early_port_up", SMOKE,
+            "port 1 dropped by CONTROL while idle, with the port-up written at the drop report and "
+            "0, 50, 100 and 200 host cycles after the drop write: two zero-count credit updates "
+            "for every drop, then traffic on the port")
+case.add("tb drop_updates=1 timeout_us=300")
+case.ports(1)
+case.conn(3, 1)
+case.open(3)
+case.add("drain", "wait 1000", "reg 4 data=0000000000000002", "wait 3000")
+for delay in (0, 50, 100, 200):
+    case.add("reg 4 data=0000000000000002")
+    if delay:
+        case.add(f"wait {delay}")
+    case.add("reg 4 data=0000000000000020", "wait 3000")
+case.add("ack 3 ack=2000 win=50000")
+case.read(3, 600)
+case.add("drain")
+
+# 60 ACKs go back to back, and the link falls 600 ns after the first has left. The host learns
+# of the drop only from its report, so most ACKs meet the closed gate, and each of them must
+# still be completed with PORT_DOWN before the host may write port-up. The case must end before
+# the first MDIO poll round (about 139 us), because that poll reads the latched link status
+# and drops the port again.
+case = Case("smoke_link_loss_refused_acks", SMOKE,
+            "link of port 1 lost by its interrupt pin 600 ns into 60 back-to-back ACKs: a "
+            "completion for every ACK, PORT_DOWN for those refused at the closed gate, then "
+            "port-up and traffic")
+case.add("tb timeout_us=300")
+case.ports(1)
+case.conn(4, 1)
+case.open(4)
+case.add("drain", "wait 1000", "event link_down 1 after=600")
+for index in range(60):
+    case.add(f"ack 4 ack={1001 + index} win={60000 - index}")
+case.add("wait 1000", "event link_up 1", "ack 4 ack=3000 win=50000")
+case.read(4, 600)
+case.add("drain")
+
+# Each pulse starts 0.5 ns after a core clock edge, so the 4 and 6 ns pulses fall between two
+# core edges. The 24 ns pulse spans two of them and shows the case passing on the image that
+# ignores the short ones.
+case = Case("smoke_host_reset_pulses", SMOKE,
+            "host_rst_n low for 24, 4 and 6 ns with the image idle: hb_ready rises again after "
+            "each pulse, the MACs are written again and traffic passes on ports 0 and 2")
+case.add("tb timeout_us=400")
+case.ports(0, 2)
+case.conn(5, 0)
+case.conn(6, 2)
+case.open(5)
+case.open(6)
+case.read(5, 600)
+case.read(6, 400)
+for width in (24, 4, 6):
+    case.add("drain", "wait 2000", f"event host_reset ns={width}")
+    case.ports(0, 2)
+    case.read(5, 500)
+    case.read(6, 300)
+case.add("drain")
+
+
 # management: MDIO, flash and reboot
 
 MDIO_COMMAND, MDIO_STATUS = 0x20, 0x22
