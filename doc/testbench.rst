@@ -259,6 +259,15 @@ output not at its reset value 10 ps after
 a lost receive clock or PLL lock
 fewer receive resets on a frame message on  receive cut check
 the bus than ``tb rx_cuts``
+an ACK without its completion ``tb          host model
+ack_limit`` host cycles after the credit
+update that first counted it as taken
+a drop of a port that brought other than    host model, at the port's next
+two zero-count credit updates (``tb         drop and at the end of the case
+drop_updates=1``)
+``hb_ready`` not low after a ``host_reset   host model
+ns=N`` pulse, or not high again 2,500 host
+cycles after it
 ==========================================  ================================
 
 The drive check counts BB cells whose instance path contains ``host``
@@ -758,9 +767,12 @@ Event                 Action
 ``host_reset``        ``host_rst_n`` low for 32 cycles. The host drops the
                       message in flight, the bursts of descriptors it has
                       already sent and every count, then waits for
-                      ``hb_ready``.
+                      ``hb_ready``. With ``ns=N`` the pin is low for N ns
+                      instead, see `Short SoC reset pulses`_.
 ``port_drop P``       register write of CONTROL with bit P
-``link_down P``       ``phy_int_n[P]`` low, and PHY P holds its frames
+``link_down P``       ``phy_int_n[P]`` low, and PHY P holds its frames. With
+                      ``after=NS`` see `Link loss the host does not
+                      foresee`_.
 ``link_up P``         ``phy_int_n[P]`` high
 ``mdio_link_down P``  the link status in PHY P's BMSR low, ``phy_int_n[P]``
                       left high, and PHY P holds its frames
@@ -885,8 +897,22 @@ report. Once every descriptor it posted to the port has its completion, the
 host writes the port's port-up bit in CONTROL, and the next update with both
 counts zero announces the port's return. It then restarts the port's counts
 at zero. A CONTROL write with drop bits in a plain ``reg`` line counts as a
-drop of those ports in the same way. A case must bring a port back
-(``link_up`` or ``mdio_link_up``) before it posts to it again.
+drop of those ports in the same way. A port-up bit in a plain ``reg`` line
+takes the place of the host's own write, so the host writes none for that
+drop. Written before the drop report, it makes the host take the report as
+such and wait for the next zero update as the return. A case must bring a
+port back (``link_up`` or ``mdio_link_up``) before it posts to it again.
+
+With ``tb drop_updates=1`` the host counts the zero-count credit updates of
+each drop of a port, from the drop to the port's next drop or the end of the
+case, and fails the case for every drop that brought other than two. An
+update that the host takes as the first after a bus reset is not counted.
+The log gives each update's distance from the drop write, for example
+``port 1: zero-count credit update 2 of drop 1, 299 host cycles after the
+drop`` in ``smoke_drop_early_port_up`` at commit c4c88df, and the fault names
+the cycle of the port-up write. That case drops idle port 1 five times, with
+the host's own port-up first and then with the case's own 0, 50, 100 and 200
+host cycles after the drop write.
 
 A ``port_drop`` can instead put one message of the port on the bus in the
 host cycle right after the CONTROL write's data beat, which is the first
@@ -908,6 +934,54 @@ zero, outside the drop's window, and runs a descriptor whose burst was refused
 without its data, so none of its bytes may reach the wire. The host does not
 count a refused burst as sent, so a credit update that counts any of its beats
 as taken fails the case.
+
+ACK completions
+~~~~~~~~~~~~~~~
+
+An ACK is never held behind a data completion (interface, Completion), but
+it can wait in the port's descriptor queue, and the host can't see that
+wait. With ``tb ack_limit=N`` the host therefore measures each ACK from the
+first credit update whose taken count includes it, and fails the case with
+``ack check: port P has no ACK completion N host cycles after a credit
+update showed the ACK taken`` when its completion has not come by then. At
+the end it prints the longest such time of each port. The ACKs of a port
+are completed in their own order, so the host pairs them by order. A drop
+of the port or a bus reset ends the measurement of the ACKs sent before it.
+``smoke_acks_held_data`` uses 1,000 cycles. With only the START held (the
+same case without the first CONT) the longest was 77 cycles at ea38bea
+(commit 96d1f83, ``run_case.sh`` on a case kept outside the tree).
+
+Link loss the host does not foresee
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``event link_down P after=NS`` takes ``phy_int_n[P]`` low NS after port P's
+next descriptor has left, so the loss lands among the descriptors that
+directly follow the event line. The host does not hold them and goes on
+sending them within its credits. It takes the drop as it does any other
+from the next line of the case that is not a descriptor, or from the drop
+report if that comes first. The model applies the drop behind those
+descriptors, so each of them may be taken or completed with PORT_DOWN, and
+the capture decides the ACKs among them as after any drop. The case must
+end before the first MDIO poll round (about 139 us from power-up), because
+that poll reads the latched link status and drops the port again.
+``smoke_link_loss_refused_acks`` sends 60 ACKs with the loss 600 ns after
+the first, of which ea38bea takes 22 before the gate closes.
+
+Short SoC reset pulses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The host drives ``host_rst_n`` from a register, so a pulse is a whole number
+of host cycles. ``event host_reset ns=N`` forces the pin low for N ns (1 to
+255) instead, starting 0.5 ns after a rising edge of the core clock, so a
+pulse below 10 ns falls between two core clock edges. The host stays quiet
+for 16 cycles and then waits for ``hb_ready`` as after its own reset. The
+case fails when the host has not seen ``hb_ready`` low by the time it sees
+it high, or when it is not high again 2,500 host cycles (20 us) after the
+event. In the second case the host then resets the bus with a reset of 32
+cycles, so that the rest of the case runs and each pulse is judged. The
+log gives the recovery, for example ``hb_ready high 251 host cycles after
+the 24.0 ns pulse`` in ``smoke_host_reset_pulses``. The event takes neither
+``first`` nor ``at``.
 
 Drain time-out
 ~~~~~~~~~~~~~~

@@ -130,7 +130,12 @@ Events and control
   ``phy_answer P``, ``rx_clock_stop P us=N``,
   ``ecc_inject C word=W bit=B [bit2=B2]``,
   ``ecc_inject_slot S word=W bit=B [bit2=B2]``, ``parity_error``,
-  ``parity_up``. An event may carry ``at=burst:P:K``,
+  ``parity_up``. ``host_reset ns=N`` holds ``host_rst_n`` low for N ns (1 to
+  255) instead of 32 host cycles, and ``link_down P after=NS`` takes the pin
+  low NS after port P's next descriptor has left while the host goes on
+  posting the descriptors that directly follow the line, which the model
+  then places in the drop's window (testbench document, Events). An event
+  may carry ``at=burst:P:K``,
   which holds it until the K-th payload beat of the next burst on port P has
   been sent, to land it in the middle of a burst. ``at=exchange:P:K`` holds
   a ``host_reset``, ``core_reset``, ``core_pll_loss`` or ``host_pll_loss``
@@ -218,7 +223,10 @@ Events and control
   ``store_aim=N`` builds two waits of port 0 at the context store's bound
   from the Nth finished configuration write, and ``ecc_preload=N`` starts
   both ECC_COUNT fields at N from the scrubber's first enable (testbench
-  document).
+  document). ``ack_limit=N`` fails the case when an ACK has no completion N
+  host cycles after the credit update that counted it as taken, and
+  ``drop_updates=1`` when a drop of a port brings other than two zero-count
+  credit updates.
 
 MDIO and flash transfers are started by ``reg`` lines that write the MDIO and
 flash registers, and their results are read with ``read`` lines. The case
