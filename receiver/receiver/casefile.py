@@ -1894,7 +1894,7 @@ class CaseReader:
             raise CaseError(f"unknown event {' '.join(arguments)!r}")
         positional, _, _ = split_fields(arguments[1:], {
             "at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage", "align",
-            "ns", "behind", "cycles"}, {"first"})
+            "ns", "behind", "cycles", "after"}, {"first"})
         name = arguments[0]
         if name in DISTURBING_ALL:
             self.case.lock_losses.append(line)
@@ -1950,7 +1950,7 @@ class CaseReader:
                                                 "programn", "mdio_writes", "drain_timeout_bits",
                                                 "mdc_spread", "tag_window",
                                                 "register_check", "irq_meets", "rx_cuts", "store_aim",
-                                                "ecc_preload"}:
+                                                "ecc_preload", "ack_limit", "drop_updates"}:
                 raise CaseError(f"unknown testbench setting {token!r}")
 
 
