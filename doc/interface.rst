@@ -192,7 +192,9 @@ CONTROL, which the host does once every descriptor it posted to the port has
 its completion. The second update follows the port-up command, and the port
 accepts descriptors and bursts from then on. A port-up written before the
 drop report is kept, so the host may also write it as soon as it has every
-completion. After an SoC reset the ports need no port-up command.
+completion. The gate then opens once the drop report has left, and the
+second update follows it as usual, so every drop gives exactly two
+updates. After an SoC reset the ports need no port-up command.
 A descriptor that reaches a port while its gate is closed is completed with
 PORT_DOWN, a descriptor sequence number of zero and C0 and C1 zero, after
 the port's own completions and before the second update. At most eight are
@@ -1411,8 +1413,9 @@ work of the port is decided by when a message passes the gate.
      - ``smoke_drop_two_causes``
    * - Port-up command and a drop that has not finished
      - A port-up written while the gate is closed is kept until the drop has
-       finished. One written while the gate is open is ignored, and so is a
-       port-up bit written together with the drop bit of the same port.
+       finished and its drop report has left. One written while the gate is
+       open is ignored, and so is a port-up bit written together with the
+       drop bit of the same port.
      - drop cases (the testbench writes port-up after the last completion,
        before or after the drop report as the timing falls),
        ``smoke_config_during_run`` (open gate)

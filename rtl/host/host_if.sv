@@ -279,8 +279,9 @@ module host_if (
     // Port gate. It closes on the drop command at once and on any other drop cause once the
     // core's drop sequence is seen here. It opens again only after the port's queues have
     // been through their reset, on the host's port-up command, or without one after an SoC
-    // reset.
-    logic bring_up, up_request, reset_seen, dropping_seen;
+    // reset. A port-up waits for the drop report to have left, because the update that
+    // announces the open gate is only requested for a gate that opens after the report.
+    logic bring_up, up_request, reset_seen, dropping_seen, zero_sent;
 
     sync_bit dropping_sync (.clk(host_clk), .rst(host_lane_rst[port]), .in(port_dropping[port]), .out(dropping_seen));
 
@@ -303,7 +304,7 @@ module host_if (
       end else begin
         if (port_up_command[port]) up_request_next = 1'b1;
         if (reset_seen && queues_open && !dropping_seen && !dropping[port] && refused_empty
-            && (up_request || bring_up)) begin
+            && (up_request && zero_sent || bring_up)) begin
           gate_open_next  = 1'b1;
           bring_up_next   = 1'b0;
           up_request_next = 1'b0;
@@ -399,7 +400,7 @@ module host_if (
     // queues, so the low bits of a count are the pointer itself and only its wraps are
     // counted. Small movements wait up to 256 cycles so that the image does not turn the
     // bus around for every beat.
-    logic        zero_sent, open_sent;
+    logic        open_sent;
     logic        desc_taken_high, stage_taken_high;
     logic [15:0] desc_count, stage_count, desc_reported, stage_reported;
     logic [15:0] desc_moved, stage_moved;
