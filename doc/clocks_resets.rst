@@ -314,7 +314,8 @@ Copy (net in ``nic_top``)   Synchronizer        Clock         Loads
 ==========================  ==================  ============  ==================================================
 ``host_rst``                ``host_sync``       host clock    parser, register file, upstream arbiter and
                                                               receive slices, credit hold, ``hb_ready``
-                                                              delay, register-file crossings, ``port_up``
+                                                              delay, register-file crossings, ``port_up``,
+                                                              read turn of the refused-descriptor RAM
 ``host_lane_rst[p]``        ``host_sync``       host clock    lane ``p`` of ``host_if``: gate, refused queue,
                                                               credit counters and decisions, accepting
                                                               flag, frame count, MAC and record limit
@@ -479,11 +480,12 @@ derives the length and lists what the cut loses.
 After the release each queue reopens and the port sends a credit update with
 zero counts, the drop report. The gate then waits for the port-up bit
 (CONTROL bit 4 + ``p``). A port-up written while the gate is closed is kept,
-one written while it is open is ignored. When the gate opens the port sends a
-second credit update with zero counts and accepts descriptors and bursts
-from then on. Descriptors refused at the closed gate (at most eight per port)
-are completed with PORT_DOWN from the host side between the port's reset and
-the gate's opening, so they follow the port's own completions.
+one written while it is open is ignored. The gate opens only once the drop
+report has left, and then the port sends a second credit update with zero
+counts and accepts descriptors and bursts from then on. Descriptors refused
+at the closed gate (up to 128 per port, one block RAM for all four) are
+completed with PORT_DOWN from the host side between the port's reset and the
+gate's opening, so they follow the port's own completions.
 
 ``IRQ_CAUSE`` records the port going down and coming back, and ``STATUS``
 bits 7:4 show which ports accept traffic. A port that comes up for the first

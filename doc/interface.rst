@@ -153,7 +153,8 @@ it has sent, and the image reports in credit updates how many it has taken
 out of each queue. The host may send a descriptor or a burst only if it then
 has no more than 128 descriptors or 2,049 staging beats outstanding. Both
 counts are kept modulo 2^16 and restart at zero at ``host_rst_n`` and at a
-port drop.
+port drop. The image's counts restart when the port's queues are reset,
+and the host restarts its own at the second update of the drop (below).
 
 The staging limit is set by the largest burst. A RETX of a record of 16,384
 content bytes (the TLS 1.3 maximum, RFC 8446, section 5.1) is a header beat
@@ -195,11 +196,15 @@ drop report is kept, so the host may also write it as soon as it has every
 completion. The gate then opens once the drop report has left, and the
 second update follows it as usual, so every drop gives exactly two
 updates. After an SoC reset the ports need no port-up command.
+
 A descriptor that reaches a port while its gate is closed is completed with
 PORT_DOWN, a descriptor sequence number of zero and C0 and C1 zero, after
-the port's own completions and before the second update. At most eight are
-kept per port. A burst that reaches a closed gate is discarded by its beat
-count.
+the port's own completions and before the second update. A refused
+descriptor is never taken from the queue, so it returns no credit, and a
+host that keeps to its credits has at most 128 descriptors refused at a
+port between a drop and its second update. The image keeps all 128 and
+completes every one. A burst that reaches a closed gate is discarded by its
+beat count.
 
 Register writes and reads are not counted. The host must have no more than
 16 register writes and 16 register reads outstanding, where a write is

@@ -883,21 +883,27 @@ drained 2^21 core cycles (22.37 ms) after its data path was flushed (step 3
 above), the reset goes ahead without it.
 
 The time-out has to be longer than any drain of a host that keeps to the
-interface, whatever its grant delays. A port owes at most 296 messages at
+interface, whatever its grant delays. A port owes at most 288 messages at
 the flush: one completion for each of the 128 descriptors its queue holds,
-128 entries of its completion queue, 16 record completions in its ledger,
-16 messages in the completion crossing and 8 descriptors refused at the
-gate. The upstream arbiter serves its 14 sources round robin, so each of
+128 entries of its completion queue, 16 record completions in its ledger
+and 16 messages in the completion crossing. The descriptors refused at the
+gate, up to 128 (interface document, Credits), are not part of the drain.
+The host side completes them from its own queue, and only after the port's
+queues have been reset, so they can't hold the port out of reset. They
+share the port's completion slot in the arbiter and add nothing to a
+round. The upstream arbiter serves its 14 sources round robin, so each of
 these messages waits for at most one round. A round carries at most four
 completions of 3 beats, one configuration completion of 3 beats, four
 credit updates of 2 beats, a register read of 2 beats and four received
 frames of at most 513 beats (the 4 KB receive FIFO), 2,077 beats in all.
 At the interface's limit every tenure of at least 256 beats waits 256
 cycles for its grant and about 9 more for the turnaround, so 2,077 beats
-take at most 9 tenures of 521 host cycles, 4,689 cycles or 37.5 us. The 296
-messages then take at most 11.1 ms, and the 49 us of the segment buffer and
+take at most 9 tenures of 521 host cycles, 4,689 cycles or 37.5 us. The 288
+messages then take at most 10.8 ms, and the 49 us of the segment buffer and
 the drop's own steps add little. The time-out leaves a factor of two over
-that, and a legitimate drain never reaches it.
+that, and a legitimate drain never reaches it. The refused completions
+follow in at most another 4.8 ms (128 rounds) before the gate can open,
+which the time-out does not cover and need not.
 
 At the time-out the port's context channel stops taking requests, so a
 write is never cut halfway. Once the channel has been empty for 64 core

@@ -195,6 +195,40 @@ module host_if (
     else if (out_ready)
       credit_hold <= 1'b0;
 
+  // Refused descriptors of all four ports, 128 entries each, in one block RAM. The parser
+  // refuses at most one descriptor per cycle, so the RAM has a single write, and its read
+  // serves the ports in turn, one every fourth cycle.
+  logic [1:0]      refused_turn, refused_port;
+  logic [3:0]      refused_space;
+  logic [3:0][6:0] refused_tails, refused_heads;
+  logic [29:0]     refused_ram_data, refused_read;
+
+  always_comb begin
+    refused_port = 2'd0;
+    for (int port = 0; port < 4; port++)
+      if (desc_refused[port])
+        refused_port = 2'(port);
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (host_rst)
+      refused_turn <= '0;
+    else
+      refused_turn <= refused_turn + 2'd1;
+    refused_read <= refused_ram_data;
+  end
+
+  fifo_ram #(.WIDTH(30), .ADDR_BITS(9), .BLOCK(1'b1), .WRITE_REG(1'b1)) refused_ram (
+    .wr_clk    (host_clk),
+    .wr_enable (|(desc_refused & refused_space)),
+    .wr_address({refused_port, refused_tails[refused_port]}),
+    .wr_data   (refused_entry),
+    .rd_clk    (host_clk),
+    .rd_enable (1'b1),
+    .rd_address({refused_turn, refused_heads[refused_turn]}),
+    .rd_data   (refused_ram_data)
+  );
+
   for (genvar port = 0; port < 4; port++) begin : lane
     logic        desc_open, stage_open, cpl_host_open, queues_open, gate_open, refused_empty;
     logic [7:0]  desc_taken;
@@ -329,62 +363,80 @@ module host_if (
     assign gate_closed[port] = !gate_open;
 
     // Descriptors refused at the closed gate complete with PORT_DOWN once the port's own
-    // completions are out, which holds from its reset until the gate opens again. Eight
-    // are kept, and a host that posts more to a port it has not brought up loses the rest.
-    localparam int REFUSED_DEPTH = 8;
-
-    logic [29:0] refused_queue [REFUSED_DEPTH];
-    logic [3:0]  refused_head, refused_tail, refused_head_next, refused_tail_next;
+    // completions are out, which holds from its reset until the gate opens again. A host
+    // that keeps to its credits has at most 128 of them, and every one is kept. The
+    // entries wait in the block RAM that the four ports share, and the head entry is
+    // fetched in the port's turn into a register of its own, which the arbiter reads.
+    logic [7:0]  refused_head, refused_tail, refused_written, refused_head_next, refused_tail_next;
     logic [29:0] refused_head_entry;
-    logic        refused_full, refused_mode, refused_offer, fifo_mode, refused_pop;
-    logic        refused_empty_next, empty_if_kept, empty_if_popped;
+    logic [1:0]  refused_fetched;
+    logic        refused_full, refused_mode, refused_offer, fifo_mode, refused_pop, refused_fetch;
+    logic        refused_empty_next, empty_if_kept, empty_if_popped, refused_loaded, refused_loaded_next;
 
     // The empty flag, the mode and the offer are registers of their own, loaded from the
     // next state, so the completion offer seen by the upstream arbiter is one gate of
     // flip-flops (the arbiter's start decision was the host clock's worst path). Both
     // empty compares are formed ahead of the pop, which only picks one.
-    assign refused_full       = refused_tail == {!refused_head[3], refused_head[2:0]};
-    assign refused_head_entry = refused_queue[refused_head[2:0]];
-    assign refused_tail_next  = refused_tail + 4'(desc_refused[port] && !refused_full);
-    assign refused_pop        = refused_offer && cpl_pop[port];
-    assign refused_head_next  = refused_head + 4'(refused_pop);
-    assign empty_if_kept      = refused_head == refused_tail_next;
-    assign empty_if_popped    = refused_head + 4'd1 == refused_tail_next;
-    assign refused_empty_next = refused_pop ? empty_if_popped : empty_if_kept;
+    assign refused_full        = refused_tail == {!refused_head[7], refused_head[6:0]};
+    assign refused_tail_next   = refused_tail + 8'(desc_refused[port] && !refused_full);
+    assign refused_pop         = refused_offer && cpl_pop[port];
+    assign refused_head_next   = refused_head + 8'(refused_pop);
+    assign empty_if_kept       = refused_head == refused_tail_next;
+    assign empty_if_popped     = refused_head + 8'd1 == refused_tail_next;
+    assign refused_empty_next  = refused_pop ? empty_if_popped : empty_if_kept;
+    assign refused_loaded_next = refused_fetched[1] || (refused_loaded && !refused_pop);
+
+    // An entry is fetched only once its RAM write is done (refused_written trails the
+    // tail by the write stage), and only into an empty head register, so the head can't
+    // move while a fetch is under way.
+    assign refused_fetch = refused_turn == 2'(port) && !refused_loaded && refused_fetched == '0
+                        && refused_head != refused_written;
+
+    assign refused_space[port] = !refused_full;
+    assign refused_tails[port] = refused_tail[6:0];
+    assign refused_heads[port] = refused_head[6:0];
 
     always_ff @(posedge host_clk) begin
       if (host_lane_rst[port]) begin
-        refused_head  <= '0;
-        refused_tail  <= '0;
-        refused_empty <= 1'b1;
-        refused_mode  <= 1'b0;
-        refused_offer <= 1'b0;
-        fifo_mode     <= 1'b1;
+        refused_head    <= '0;
+        refused_tail    <= '0;
+        refused_written <= '0;
+        refused_fetched <= '0;
+        refused_loaded  <= 1'b0;
+        refused_empty   <= 1'b1;
+        refused_mode    <= 1'b0;
+        refused_offer   <= 1'b0;
+        fifo_mode       <= 1'b1;
       end else begin
-        refused_tail  <= refused_tail_next;
-        refused_head  <= refused_head_next;
-        refused_empty <= refused_empty_next;
-        refused_mode  <= !gate_open_next && reset_seen_next;
-        refused_offer <= !gate_open_next && reset_seen_next && !refused_empty_next;
-        fifo_mode     <= gate_open_next || !reset_seen_next;
+        refused_tail    <= refused_tail_next;
+        refused_head    <= refused_head_next;
+        refused_written <= refused_tail;
+        refused_fetched <= {refused_fetched[0], refused_fetch};
+        refused_loaded  <= refused_loaded_next;
+        refused_empty   <= refused_empty_next;
+        refused_mode    <= !gate_open_next && reset_seen_next;
+        refused_offer   <= !gate_open_next && reset_seen_next && refused_loaded_next;
+        fifo_mode       <= gate_open_next || !reset_seen_next;
       end
     end
+
+    always_ff @(posedge host_clk)
+      if (refused_fetched[1])
+        refused_head_entry <= refused_read;
 
 `ifndef SYNTHESIS
     always @(posedge host_clk)
       if (!host_lane_rst[port]) begin
         if (refused_empty != (refused_head == refused_tail))
           $error("host_if: refused_empty %0d with head %0d and tail %0d", refused_empty, refused_head, refused_tail);
+        if (refused_loaded && refused_empty)
+          $error("host_if: port %0d offers a refused entry from an empty queue", port);
         if (refused_mode != (!gate_open && reset_seen) || fifo_mode == refused_mode
-            || refused_offer != (refused_mode && !refused_empty))
+            || refused_offer != (refused_mode && refused_loaded))
           $error("host_if: refused queue mode %0d, offer %0d and fifo mode %0d do not follow the gate",
                  refused_mode, refused_offer, fifo_mode);
       end
 `endif
-
-    always_ff @(posedge host_clk)
-      if (desc_refused[port] && !refused_full)
-        refused_queue[refused_tail[2:0]] <= refused_entry;
 
     // The upstream arbiter clears the payload of a refused completion itself.
     assign cpl_out_valid[port]            = refused_offer || (fifo_mode && cpl_fifo_valid[port]);
