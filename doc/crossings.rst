@@ -156,6 +156,11 @@ is in its register 5 host cycles after the I/O cell samples its data beat,
 one cycle each for the I/O cell's output stage, the two parity stages, the
 parser's output register and the register itself.
 
+The port MAC and record limit crossings of a port offer no word from an SoC
+reset until the port's queues have been reset, so the core keeps the values
+from before the reset while the port finishes or cuts its run (interface
+document, Registers). The bounds below then count from the queue reset.
+
 ``RECORD_LIMIT`` goes to each port through a cell of its own. In the worst
 case the crossing loaded the old value at the very edge that wrote the
 register, so the new one is loaded 5 core and 4 host cycles later and

@@ -644,7 +644,13 @@ earlier, and it is low while the bus interface is in reset.
 
 The port MAC registers are written only while the port has no run in
 flight, which holds after a drop or before the first OPEN of any connection
-bound to it. Their value crosses to the core domain by a handshake.
+bound to it. Their value crosses to the core domain by a handshake, and a
+run takes its port's address once, when it begins, so all frames of a run
+carry the same source MAC. An SoC reset clears ``PORT_MAC`` and
+``RECORD_LIMIT`` at once, but each port's core-side copies keep the values
+from before the reset until the port's queues have been reset by the drop
+that the SoC reset starts. The run that the port holds at the reset
+therefore frames and completes with the old values until the drop cuts it.
 
 ``DRAIN_TIMEOUTS``, ``ECC_INJECTED`` and ``POLL_LOSSES`` count from the
 board reset or the last loss of PLL lock and keep their values through every
@@ -1453,13 +1459,13 @@ Register file
      - ``smoke_irq_cause_meets`` (the port-down causes of four drops, each
        met by a write in the same cycle)
    * - PORT_MAC write while a run of the port is in flight
-     - Not allowed (see `Registers`_). The frames begun after the new value
-       has crossed into the core domain carry it. A frame begun at the
-       change can carry the first two bytes of one address and the last four
-       of the other.
-     - none. The host must not make this request, and a frame begun at the
-       change can carry parts of two addresses, which no model can predict
-       byte for byte.
+     - Not allowed (see `Registers`_). Every frame carries the address that
+       its run took when it began. Runs that begin after the new value has
+       crossed into the core domain carry it, and the run in flight keeps
+       the old one.
+     - none. The host must not make this request, and which run is the
+       first to take the new value is a matter of timing that no model can
+       predict byte for byte.
    * - ECC_INJECT writes less than 32 host cycles apart
      - Kept in order, up to 16, and passed to the store at least 32 host
        cycles apart.

@@ -153,6 +153,9 @@ Port-down state                     The error code in word 9 is left unchanged.
 Abandoned flag                      A record completion shows the final outcome. The
                                     flag is set on every record whose wire bytes reach
                                     past the cut.
+Source MAC of a segment             The port's PORT_MAC when the run began. An SoC
+                                    reset clears the register after the drop has cut
+                                    the run it finds.
 RAW frame from ``raw``              Broadcast destination, the port's PORT_MAC at the
                                     time of posting as source, EtherType 0x88B5.
 Frame from ``tls``                  A segment of the connection as the image would

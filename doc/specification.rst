@@ -156,7 +156,8 @@ take 58 bytes instead of 54.
 Field                      Value
 =========================  ================================================
 Destination MAC            word 4
-Source MAC                 PORT_MAC register of the port
+Source MAC                 PORT_MAC register of the port, as the run
+                           took it when it began
 TPID, TCI (tagged only)    0x8100, word 4 bits 15:0
 EtherType                  0x0800
 IPv4 version, IHL          0x45

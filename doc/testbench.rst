@@ -709,7 +709,9 @@ Check                     Bound into         Fails when
 ``tb_key_update_bounds``  ``host_if``        a port's ``record_limit`` or the store's
                                              ``binding_select`` differs from its register
                                              more than 4 host and 9 core cycles after a
-                                             change or reset, or ``SLOT_BINDING``'s copy
+                                             change or reset (after an SoC reset, after
+                                             the last port's queue reset), or
+                                             ``SLOT_BINDING``'s copy
                                              from ``binding_value`` more than 9 host and 4
                                              core cycles after one, with 1 % for drifting
                                              clocks (``key update bound: ...``)

@@ -182,7 +182,7 @@ module host_if (
   logic [3:0][31:0]  frames_sent_host;
   logic [3:0][47:0]  mac_host;
   logic [31:0]       limit_host;
-  logic [3:0]        dropping, port_up_command;
+  logic [3:0]        dropping, port_up_command, copies_open;
 
   // Credit updates are held from a bus interface reset until hb_ready has risen. The host
   // reset releases long before the ports' drains end and their queues are reset, and an
@@ -544,11 +544,16 @@ module host_if (
       .dst_data (frames_sent_host[port])
     );
 
+    // PORT_MAC and RECORD_LIMIT stop crossing from an SoC reset until the port's queues
+    // have been reset. The reset clears both registers while the port still frames and
+    // completes the run it holds, and the core must keep the old values until the drop.
+    assign copies_open[port] = !bring_up || reset_seen;
+
     handshake_sync #(.WIDTH(48)) mac_crossing (
       .src_clk  (host_clk),
       .src_rst  (host_lane_rst[port]),
       .src_power_rst(host_power_rst),
-      .src_valid(1'b1),
+      .src_valid(copies_open[port]),
       .src_ready(),
       .src_data (mac_host[port]),
       .dst_clk  (core_clk),
@@ -563,7 +568,7 @@ module host_if (
       .src_clk  (host_clk),
       .src_rst  (host_lane_rst[port]),
       .src_power_rst(host_power_rst),
-      .src_valid(1'b1),
+      .src_valid(copies_open[port]),
       .src_ready(),
       .src_data (limit_host),
       .dst_clk  (core_clk),

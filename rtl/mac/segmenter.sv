@@ -56,7 +56,7 @@ module segmenter (
 
   // run
   logic        raw;
-  logic [47:0] dst_mac;
+  logic [47:0] dst_mac, src_mac;
   logic [31:0] src_ip, dst_ip, sequence_base, ack;
   logic [15:0] src_port, dst_port, window;
   logic [10:0] mss;
@@ -229,8 +229,8 @@ module segmenter (
 
     case (header_select)
       4'd0:  header_data = dst_mac[47:16];
-      4'd1:  header_data = {dst_mac[15:0], port_mac[47:32]};
-      4'd2:  header_data = port_mac[31:0];
+      4'd1:  header_data = {dst_mac[15:0], src_mac[47:32]};
+      4'd2:  header_data = src_mac[31:0];
       4'd3:  header_data = {24'h0800_45, tos};
       4'd4:  header_data = {5'd0, total_length, 16'h0000};
       4'd5:  header_data = 32'h4000_4006;
@@ -312,6 +312,7 @@ module segmenter (
             state         <= OPEN;
             raw           <= run_kind == KIND_RAW;
             dst_mac       <= run_dst_mac;
+            src_mac       <= port_mac;
             src_ip        <= run_src_ip;
             dst_ip        <= run_dst_ip;
             src_port      <= run_src_port;

@@ -292,7 +292,8 @@ bind record_packer tb_window_hold window_hold (
   .window_held(window_shared), .window_taken(retx_window_taken));
 bind host_if tb_key_update_bounds key_update_bounds (
   .host_clk(host_clk), .core_clk(core_clk), .host_power_rst(host_power_rst), .host_rst(host_rst),
-  .host_lane_rst(host_lane_rst), .core_power_rst(core_power_rst), .core_rst(core_rst), .limit_host(limit_host),
+  .host_lane_rst(host_lane_rst), .copies_open(copies_open), .core_power_rst(core_power_rst), .core_rst(core_rst),
+  .limit_host(limit_host),
   .record_limit(record_limit), .select_host(select_host), .binding_select(binding_select),
   .binding_value(binding_value), .binding_host(binding_host));
 `endif
@@ -300,13 +301,15 @@ bind host_if tb_key_update_bounds key_update_bounds (
 // RECORD_LIMIT and SLOT_SELECT reach their core copies within 4 host and 9 core cycles of a
 // change, and the store's binding reaches the register file within 9 host and 4 core
 // cycles (clock domain crossings, Register handshakes), with 1 % for drifting clocks. A
-// reset of either side starts the wait again at its release.
+// reset of either side starts the wait again at its release, and after an SoC reset the
+// wait starts again when the last port's copies reopen at its queue reset.
 module tb_key_update_bounds (
   input logic             host_clk,
   input logic             core_clk,
   input logic             host_power_rst,
   input logic             host_rst,
   input logic [3:0]       host_lane_rst,
+  input logic [3:0]       copies_open,
   input logic             core_power_rst,
   input logic             core_rst,
   input logic [31:0]      limit_host,
@@ -340,7 +343,8 @@ module tb_key_update_bounds (
   endfunction
 
   always @(posedge host_clk or posedge core_clk) begin
-    if (host_power_rst || host_rst || |host_lane_rst || core_power_rst || core_rst) reset_at = $realtime;
+    if (host_power_rst || host_rst || |host_lane_rst || !(&copies_open) || core_power_rst || core_rst)
+      reset_at = $realtime;
     if (limit_host !== limit_before) limit_at = $realtime;
     if (select_host !== select_before) select_at = $realtime;
     if (binding_value !== binding_before) binding_at = $realtime;

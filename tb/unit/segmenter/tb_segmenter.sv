@@ -9,6 +9,12 @@ module tb_segmenter;
 
   localparam logic [47:0] PORT_MAC = 48'h02_5E_10_00_00_07;
 
+  // The port's address may change under a run (an SoC reset clears it), and every frame
+  // of the run must carry the one the run began with.
+  logic [47:0] port_mac = PORT_MAC;
+  logic [47:0] run_mac;
+  logic        mac_change;
+
   logic        run_valid, run_ready;
   logic [1:0]  run_kind;
   logic [47:0] run_dst_mac;
@@ -29,7 +35,7 @@ module tb_segmenter;
   logic [10:0] commit_length;
 
   segmenter dut (
-    .clk, .rst, .port_mac (PORT_MAC),
+    .clk, .rst, .port_mac,
     .run_valid, .run_ready, .run_kind, .run_dst_mac, .run_src_ip, .run_dst_ip,
     .run_src_port, .run_dst_port, .run_sequence, .run_ack, .run_window, .run_mss, .run_tag,
     .run_tci, .run_tag_present, .run_dscp,
@@ -75,7 +81,7 @@ module tb_segmenter;
 
     at = 0;
     for (int i = 5; i >= 0; i--) begin frame[at] = run_dst_mac[8*i +: 8]; at++; end
-    for (int i = 5; i >= 0; i--) begin frame[at] = PORT_MAC[8*i +: 8]; at++; end
+    for (int i = 5; i >= 0; i--) begin frame[at] = run_mac[8*i +: 8]; at++; end
     if (run_tag_present) begin
       frame[at] = 8'h81; frame[at + 1] = 8'h00;
       frame[at + 2] = run_tci[15:8]; frame[at + 3] = run_tci[7:0];
@@ -195,6 +201,7 @@ module tb_segmenter;
   task automatic send_run(input string name, input int max_count);
     int at, count, waited;
     run_name = name;
+    run_mac  = port_mac;
     build_frames();
 
     run_valid = 1'b1;
@@ -202,6 +209,7 @@ module tb_segmenter;
     #1;
     run_valid = 1'b0;
     run_tag   = run_tag + 4'd1;
+    if (mac_change) port_mac = 48'd0;
 
     at = 0;
     while (at < payload_length) begin
@@ -217,6 +225,7 @@ module tb_segmenter;
       #1;
       ws_valid = 1'b0;
       at += count;
+      if (mac_change && at >= payload_length / 2) port_mac = {$random(seed), $random(seed)};
       if ({$random(seed)} % 5 == 0) repeat (1 + {$random(seed)} % 3) @(posedge clk);
       #1;
     end
@@ -273,6 +282,7 @@ module tb_segmenter;
     ws_last    = 1'b0;
     ws_abandon = 1'b0;
     check_due  = 1'b0;
+    mac_change = 1'b0;
     expected_count = 0;
     frames_seen    = 0;
     for (int i = 0; i < 512; i++) slot[i] = $random(seed);
@@ -313,6 +323,17 @@ module tb_segmenter;
       fill_payload(raw_lengths[i]);
       send_run($sformatf("raw %0d bytes", raw_lengths[i]), 4);
     end
+
+    // port address cleared after the run entry and set again half way through the run
+    mac_change = 1'b1;
+    connection(1'b0, 16'd0, 6'd0, 300);
+    fill_payload(2000);
+    send_run("address changed under an untagged run", 4);
+    connection(1'b1, $random(seed), 6'd10, 700);
+    fill_payload(1500);
+    send_run("address changed under a tagged run", 3);
+    mac_change = 1'b0;
+    port_mac   = PORT_MAC;
 
     // mixed runs, retransmit kind included
     for (int run = 0; run < 40; run++) begin
