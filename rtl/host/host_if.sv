@@ -367,23 +367,23 @@ module host_if (
     // that keeps to its credits has at most 128 of them, and every one is kept. The
     // entries wait in the block RAM that the four ports share, and the head entry is
     // fetched in the port's turn into a register of its own, which the arbiter reads.
-    logic [7:0]  refused_head, refused_tail, refused_written, refused_head_next, refused_tail_next;
+    logic [7:0]  refused_head, refused_head_plus, refused_tail, refused_written;
     logic [29:0] refused_head_entry;
     logic [1:0]  refused_fetched;
-    logic        refused_full, refused_mode, refused_offer, fifo_mode, refused_pop, refused_fetch;
-    logic        refused_empty_next, empty_if_kept, empty_if_popped, refused_loaded, refused_loaded_next;
+    logic        refused_full, refused_single, refused_mode, refused_offer, fifo_mode;
+    logic        refused_push, refused_pop, refused_fetch, refused_loaded, refused_loaded_next;
+    logic        refused_empty_next;
 
     // The empty flag, the mode and the offer are registers of their own, loaded from the
     // next state, so the completion offer seen by the upstream arbiter is one gate of
-    // flip-flops (the arbiter's start decision was the host clock's worst path). Both
-    // empty compares are formed ahead of the pop, which only picks one.
-    assign refused_full        = refused_tail == {!refused_head[7], refused_head[6:0]};
-    assign refused_tail_next   = refused_tail + 8'(desc_refused[port] && !refused_full);
+    // flip-flops (the arbiter's start decision was the host clock's worst path). The
+    // pointers only step by multiplexers, and the flags come from compares of registers,
+    // so no adder or pointer compare lies behind the pop. A push and a pop in one cycle
+    // leave a queue that held an entry non-empty, and a push alone always does.
+    assign refused_push        = desc_refused[port] && !refused_full;
+    assign refused_single      = refused_head_plus == refused_tail;
     assign refused_pop         = refused_offer && cpl_pop[port];
-    assign refused_head_next   = refused_head + 8'(refused_pop);
-    assign empty_if_kept       = refused_head == refused_tail_next;
-    assign empty_if_popped     = refused_head + 8'd1 == refused_tail_next;
-    assign refused_empty_next  = refused_pop ? empty_if_popped : empty_if_kept;
+    assign refused_empty_next  = !refused_push && (refused_pop ? refused_single : refused_empty);
     assign refused_loaded_next = refused_fetched[1] || (refused_loaded && !refused_pop);
 
     // An entry is fetched only once its RAM write is done (refused_written trails the
@@ -398,19 +398,30 @@ module host_if (
 
     always_ff @(posedge host_clk) begin
       if (host_lane_rst[port]) begin
-        refused_head    <= '0;
-        refused_tail    <= '0;
-        refused_written <= '0;
-        refused_fetched <= '0;
-        refused_loaded  <= 1'b0;
-        refused_empty   <= 1'b1;
-        refused_mode    <= 1'b0;
-        refused_offer   <= 1'b0;
-        fifo_mode       <= 1'b1;
+        refused_head      <= '0;
+        refused_head_plus <= 8'd1;
+        refused_tail      <= '0;
+        refused_written   <= '0;
+        refused_full      <= 1'b0;
+        refused_fetched   <= '0;
+        refused_loaded    <= 1'b0;
+        refused_empty     <= 1'b1;
+        refused_mode      <= 1'b0;
+        refused_offer     <= 1'b0;
+        fifo_mode         <= 1'b1;
       end else begin
-        refused_tail    <= refused_tail_next;
-        refused_head    <= refused_head_next;
+        if (refused_push)
+          refused_tail <= refused_tail + 8'd1;
+        if (refused_pop) begin
+          refused_head      <= refused_head_plus;
+          refused_head_plus <= refused_head_plus + 8'd1;
+        end
         refused_written <= refused_tail;
+
+        // A port's refused headers are at least four cycles apart (a header and three
+        // beats), so full may trail the pointers by a cycle. It only matters to a host
+        // that overruns its credits, whose extra entries are lost.
+        refused_full    <= refused_tail == {!refused_head[7], refused_head[6:0]};
         refused_fetched <= {refused_fetched[0], refused_fetch};
         refused_loaded  <= refused_loaded_next;
         refused_empty   <= refused_empty_next;
