@@ -153,7 +153,8 @@ it has sent, and the image reports in credit updates how many it has taken
 out of each queue. The host may send a descriptor or a burst only if it then
 has no more than 128 descriptors or 2,049 staging beats outstanding. Both
 counts are kept modulo 2^16 and restart at zero at ``host_rst_n`` and at a
-port drop.
+port drop. The image's counts restart when the port's queues are reset,
+and the host restarts its own at the second update of the drop (below).
 
 The staging limit is set by the largest burst. A RETX of a record of 16,384
 content bytes (the TLS 1.3 maximum, RFC 8446, section 5.1) is a header beat
@@ -194,12 +195,18 @@ accepts descriptors and bursts from then on. The host then resumes each
 connection, retransmits the records reported abandoned and posts again the
 descriptors that completed with PORT_DOWN (`Completion (type 0x9)`_). A port-up written before the
 drop report is kept, so the host may also write it as soon as it has every
-completion. After an SoC reset the ports need no port-up command.
+completion. The gate then opens once the drop report has left, and the
+second update follows it as usual, so every drop gives exactly two
+updates. After an SoC reset the ports need no port-up command.
+
 A descriptor that reaches a port while its gate is closed is completed with
 PORT_DOWN, a descriptor sequence number of zero and C0 and C1 zero, after
-the port's own completions and before the second update. At most eight are
-kept per port. A burst that reaches a closed gate is discarded by its beat
-count.
+the port's own completions and before the second update. A refused
+descriptor is never taken from the queue, so it returns no credit, and a
+host that keeps to its credits has at most 128 descriptors refused at a
+port between a drop and its second update. The image keeps all 128 and
+completes every one. A burst that reaches a closed gate is discarded by its
+beat count.
 
 Register writes and reads are not counted. The host must have no more than
 16 register writes and 16 register reads outstanding, where a write is
@@ -662,7 +669,13 @@ earlier, and it is low while the bus interface is in reset.
 
 The port MAC registers are written only while the port has no run in
 flight, which holds after a drop or before the first OPEN of any connection
-bound to it. Their value crosses to the core domain by a handshake.
+bound to it. Their value crosses to the core domain by a handshake, and a
+run takes its port's address once, when it begins, so all frames of a run
+carry the same source MAC. An SoC reset clears ``PORT_MAC`` and
+``RECORD_LIMIT`` at once, but each port's core-side copies keep the values
+from before the reset until the port's queues have been reset by the drop
+that the SoC reset starts. The run that the port holds at the reset
+therefore frames and completes with the old values until the drop cuts it.
 
 ``DRAIN_TIMEOUTS``, ``ECC_INJECTED`` and ``POLL_LOSSES`` count from the
 board reset or the last loss of PLL lock and keep their values through every
@@ -1455,8 +1468,9 @@ work of the port is decided by when a message passes the gate.
      - ``smoke_drop_two_causes``
    * - Port-up command and a drop that has not finished
      - A port-up written while the gate is closed is kept until the drop has
-       finished. One written while the gate is open is ignored, and so is a
-       port-up bit written together with the drop bit of the same port.
+       finished and its drop report has left. One written while the gate is
+       open is ignored, and so is a port-up bit written together with the
+       drop bit of the same port.
      - drop cases (the testbench writes port-up after the last completion,
        before or after the drop report as the timing falls),
        ``smoke_config_during_run`` (open gate)
@@ -1489,13 +1503,13 @@ Register file
      - ``smoke_irq_cause_meets`` (the port-down causes of four drops, each
        met by a write in the same cycle)
    * - PORT_MAC write while a run of the port is in flight
-     - Not allowed (see `Registers`_). The frames begun after the new value
-       has crossed into the core domain carry it. A frame begun at the
-       change can carry the first two bytes of one address and the last four
-       of the other.
-     - none. The host must not make this request, and a frame begun at the
-       change can carry parts of two addresses, which no model can predict
-       byte for byte.
+     - Not allowed (see `Registers`_). Every frame carries the address that
+       its run took when it began. Runs that begin after the new value has
+       crossed into the core domain carry it, and the run in flight keeps
+       the old one.
+     - none. The host must not make this request, and which run is the
+       first to take the new value is a matter of timing that no model can
+       predict byte for byte.
    * - ECC_INJECT writes less than 32 host cycles apart
      - Kept in order, up to 16, and passed to the store at least 32 host
        cycles apart.
