@@ -511,7 +511,7 @@ sequencer sees the cause                 0
 gate closed, seen back in the core       about 6
 ``tx_port`` flushes its data path        gate seen + 32
 drained (idle for 64 cycles)             flush + drain + 64
-or time-out: context channel stopped     flush + 2^21 + 1
+or time-out: context channel stopped     flush + 2^22 + 1
 ... and empty for 64 cycles              channel empty + 64
 port reset held                          at least 64, and while the cause
                                          lasts
@@ -522,7 +522,7 @@ The drain itself takes a few cycles per queued descriptor (a read of words
 port's completions and the MAC takes to send the frames left in the segment
 buffer, at most four full frames (about 49 us).
 
-A drain that has not ended 2^21 core cycles (22.37 ms) after the flush is
+A drain that has not ended 2^22 core cycles (44.74 ms) after the flush is
 cut short. The exponent is the parameter ``DRAIN_TIMEOUT_BITS`` of
 ``nic_top``. The sequencer raises
 ``drain_cut[p]``, which holds the port's context request channel closed in

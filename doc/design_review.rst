@@ -382,7 +382,7 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        port is never reset and never comes back, and the lost link's reset
        is held off for good.
      - serious
-     - The drain has a time-out of 2^21 core cycles (22.37 ms), twice the
+     - The drain has a time-out of 2^22 core cycles (44.74 ms), twice the
        longest drain of a host at the interface's grant limit. The port's
        context channel stops, and the reset follows 64 cycles after it is
        empty. The completions still owed are lost, the host learns of it

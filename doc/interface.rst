@@ -1475,7 +1475,7 @@ work of the port is decided by when a message passes the gate.
        before or after the drop report as the timing falls),
        ``smoke_config_during_run`` (open gate)
    * - Drop and a host that stops taking completions
-     - The drain waits for the host for 2^21 core cycles (22.37 ms), then
+     - The drain waits for the host for 2^22 core cycles (44.74 ms), then
        the port's reset goes ahead. The completions it still owed are lost,
        ``DRAIN_TIMEOUTS`` and the port's ``IRQ_CAUSE`` bit count the
        time-out, and the other ports run on (specification, Drain time-out).

@@ -941,7 +941,7 @@ A drop only resets the port once it has drained, and the drain needs the
 host to take the port's completions off the bus. A host that stops granting
 the bus would hold the port out of reset for good, and with it a lost link
 or receive clock. The drop therefore has a time-out. When the port has not
-drained 2^21 core cycles (22.37 ms) after its data path was flushed (step 3
+drained 2^22 core cycles (44.74 ms) after its data path was flushed (step 3
 above), the reset goes ahead without it.
 
 The time-out has to be longer than any drain of a host that keeps to the
@@ -1005,10 +1005,10 @@ opens it again only under a new key. Connections on the port that had no
 descriptor outstanding are not affected.
 
 The length is set by the parameter ``DRAIN_TIMEOUT_BITS`` of ``nic_top``,
-21 by default, and the time-out is 2 to that power in core cycles. The
+22 by default, and the time-out is 2 to that power in core cycles. The
 top-level testbench runs at about 56 us of simulated time per second
 (``smoke_reset_host`` at commit c237dbc), so a time-out at the full length
-takes about 400 s. The smoke set may therefore set the parameter to 16
+takes about 800 s. The smoke set may therefore set the parameter to 16
 (65,536 core cycles, 699 us), and to no other value, while the full set
 runs at the default and holds at least one case that reaches the time-out.
 A case whose drop is legitimate must not reach the time-out at either

@@ -708,7 +708,7 @@ Check                     Bound into         Fails when
 ``tb_ledger_hold``        ``tx_sequencer``   a commit is held for a cycle only because the
                                              ledger's push of the last commit is still on its
                                              way in (``ledger hold: port P commit held ...``)
-``tb_drain_bound``        ``resets``         a drain ends by the time-out, or lasts 2^20 core
+``tb_drain_bound``        ``resets``         a drain ends by the time-out, or lasts 2^21 core
                                              cycles or more, while the host granted the bus
                                              throughout it (``drain bound: port P ...``)
 ``tb_command_flight``     ``management``     more than three MDIO commands of one side, or
@@ -739,7 +739,7 @@ A drain is counted from the cycle the port's drop sequencer enters its drain
 state, which is the flush of the port's data path, to the cycle it leaves it.
 A drain during which the case held the upstream (``upstream_hold``) is
 measured but not judged, because only the time-out can end it. The limit of
-2^20 core cycles is half the image's own time-out, the factor of two that the
+2^21 core cycles is half the image's own time-out, the factor of two that the
 specification derives for a host that keeps to the interface, and the smoke
 build's shorter time-out is caught by the first condition. The end-of-case
 lines give the figures, for example ``ledger hold: port 2 6 commits, closest
@@ -992,7 +992,7 @@ the 24.0 ns pulse`` in ``smoke_host_reset_pulses``. The event takes neither
 Drain time-out
 ~~~~~~~~~~~~~~
 
-The drain time-out of the image is 2^21 core cycles (22 ms), which no smoke
+The drain time-out of the image is 2^22 core cycles (45 ms), which no smoke
 case could afford. ``run_case.sh`` therefore builds ``nic_top`` with
 ``DRAIN_TIMEOUT_BITS`` set to 16 (699 us), the one other value the
 specification allows, and ``run_set.sh`` keeps that build for the smoke set

@@ -1,6 +1,6 @@
 // Four-port NVMe/TLS transmit image on the LFE5U-85F
 module nic_top #(
-  parameter int DRAIN_TIMEOUT_BITS = 21
+  parameter int DRAIN_TIMEOUT_BITS = 22
 ) (
   input  logic        ref_clk_25,
   input  logic        sys_rst_n,

@@ -7,7 +7,7 @@
 // and the store's pipeline while all four are held. Every synchronizer output reaches
 // its loads through exactly one stage of copies, one copy per floorplan region.
 module resets #(
-  parameter int DRAIN_TIMEOUT_BITS = 21
+  parameter int DRAIN_TIMEOUT_BITS = 22
 ) (
   input  logic       sys_rst_n,
   input  logic       host_rst_n,

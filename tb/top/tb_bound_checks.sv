@@ -54,7 +54,7 @@ module tb_drain_bound (
   input logic [3:0] drain_timeout
 );
   localparam logic [1:0] DRAINING = 2'd2;
-  localparam longint LEGITIMATE_LIMIT = 64'd1 << 20;
+  localparam longint LEGITIMATE_LIMIT = 64'd1 << 21;
 
   longint length [4];
   bit     draining [4];

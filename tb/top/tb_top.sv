@@ -35,7 +35,7 @@ module tb_top;
 `ifdef TB_DRAIN_TIMEOUT_BITS
   localparam int DRAIN_TIMEOUT_BUILT = `TB_DRAIN_TIMEOUT_BITS;
 `else
-  localparam int DRAIN_TIMEOUT_BUILT = 21;
+  localparam int DRAIN_TIMEOUT_BUILT = 22;
 `endif
   int      staging_credit = STAGING_CREDIT;
 

@@ -1915,7 +1915,7 @@ case.add("drain", "event context_compare except=1,2,3,4", "read 1", "read 0x24")
 # can't send its completions and only the time-out resets it. Ports 1 to 3 get their
 # plaintext for the time around the time-out within the credit they hold, and more once the
 # host grants again, so they never wait. The smoke set runs the time-out of 2^16 core cycles
-# (699 us) and the full set the image's own of 2^21 (22.37 ms).
+# (699 us) and the full set the image's own of 2^22 (44.74 ms).
 def drain_timeout(case, bits):
     # host cycles from the drop to the reads for ports 1 to 3, 28 us ahead of the time-out
     ahead = 75750 + round(((1 << bits) - (1 << 16)) * 1000 / 93.75 / 8.00032)
@@ -2199,7 +2199,7 @@ for stage in (1, 2, 3, 4):
 flash.done()
 
 
-drain_timeout(Case("full_drain_timeout", FULL, DRAIN_PURPOSE.format(21)), 21)
+drain_timeout(Case("full_drain_timeout", FULL, DRAIN_PURPOSE.format(22)), 22)
 
 def line_rate_tag(number, port, tagged):
     """Tag and DSCP of a line-rate connection, none for the release-1.0 cases."""
