@@ -313,8 +313,8 @@ type-specific bits are the same for all three.
 =======  ============================================================
 Bits     Field
 =======  ============================================================
-35:32    kind: the descriptor kind (1-9), 0xE configuration write,
-         0xF record
+35:32    kind: the descriptor kind (1-9), 0 for a descriptor of any
+         other kind, 0xE configuration write, 0xF record
 31:24    status: 0 for success, else an error code
 23:16    descriptor sequence number of the port, modulo 256
 15:0     bytes (descriptor), content length (record), word (configuration:

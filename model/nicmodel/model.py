@@ -189,6 +189,11 @@ def beats_text(beats):
     return " ".join(f"{beat:016x}" for beat in beats)
 
 
+def completion_kind(kind):
+    """Kind field of a descriptor completion, 0 for an unknown kind."""
+    return kind if 1 <= kind <= 9 else 0
+
+
 def pass_held(port, run):
     """An ACK, failing or not, completes at once, ahead of every data descriptor completion
     whose bytes the open record holds, and reports snd_nxt without that record."""
@@ -809,7 +814,7 @@ class Model:
                 line.fail(f"the descriptor behind the drop must be for port {self.refuse_next[0]}")
             self.refuse_next = None
             port.descriptor_completions.append(Output(messages.completion(
-                number, context.number, kind, PORT_DOWN_CODE, 0, count)))
+                number, context.number, completion_kind(kind), PORT_DOWN_CODE, 0, count)))
             return
 
         held = None
@@ -974,8 +979,8 @@ class Model:
         if kind != ACK and not continues:
             self.finish_run(port)
 
-        completion = Output(messages.completion(port.number, context.number, kind, status,
-                                                sequence, count))
+        completion = Output(messages.completion(port.number, context.number, completion_kind(kind),
+                                                status, sequence, count))
         port.descriptor_completions.append(completion)
         if status:
             self.fail(port, context, status)

@@ -70,3 +70,8 @@ def test_write_racing_a_close_is_predicted_refused():
     model = run("close 1\ncfg 1 word=4 data=02ac000000000000\ndrain\n")
     expect((model.races, model.contexts[1].words[4] == 0x02AC000000000000),
            ([(7, 1, 4, False)], False))
+
+
+def test_unknown_kind_refused_at_the_gate_completes_as_kind_0():
+    model = run("event port_drop 0 behind=descriptor\ndesc 1 kind=15\n")
+    expect(fields(model.ports[0].descriptor_completions[-1]), (0, PORT_DOWN_CODE, 0, 0))

@@ -348,6 +348,16 @@ def test_double_bit_error_fails_connection_until_reopened():
     expect(statuses(model), [0, 0, 0x0C, 0, 0, 0x0C, 0, 0, 0])
 
 
+def test_bad_kind_completes_as_kind_0():
+    model = run(conn(1) + "open 1 seq=0 snd=0 ack=0 win=100\n"
+                "desc 1 kind=15\nclose 1\nopen 1 seq=0 snd=0 ack=0 win=100\n"
+                "desc 1 kind=14\nclose 1\nopen 1 seq=0 snd=0 ack=0 win=100\n"
+                "desc 1 kind=0\n")
+    expect([((item.value[0] >> 32) & 0xF, (item.value[0] >> 24) & 0xFF)
+            for item in model.ports[0].descriptor_completions[1::3]],
+           [(0, 0x01), (0, 0x01), (0, 0x01)])
+
+
 def test_single_bit_error_changes_nothing():
     text = conn(1) + "open 1 seq=0 snd=0 ack=0 win=100\n" + "start 1 datal=10 bytes=10 flush seed=1\n"
     clean = run(text)

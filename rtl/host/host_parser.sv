@@ -41,6 +41,7 @@ module host_parser (
   localparam logic [3:0] TYPE_REG_WRITE  = 4'h3;
   localparam logic [3:0] TYPE_REG_READ   = 4'h4;
   localparam logic [23:0] CONTROL_ADDRESS = 24'h000004;
+  localparam logic [3:0] LAST_KIND       = 4'd9;
 
   // parity stages, byte checks and then their sum, because the I/O cells are far away
   logic        checked_valid, valid;
@@ -181,13 +182,19 @@ module host_parser (
   end
 
   // A descriptor refused at a closed gate still gets a completion from the host side.
+  // An unknown kind is reported as 0, so that kinds 14 and 15 can't pass for a
+  // configuration-write or record completion.
+  logic [3:0] refused_kind;
+
+  assign refused_kind = data[35:32] > LAST_KIND ? 4'd0 : data[35:32];
+
   always_ff @(posedge clk) begin
     if (rst)
       desc_refused <= '0;
     else
       desc_refused <= header && header_type == TYPE_DESCRIPTOR && header_count == 12'd3
                     ? header_port_select & ~gate : 4'd0;
-    refused_entry <= {data[35:32], data[57:48], data[15:0]};
+    refused_entry <= {refused_kind, data[57:48], data[15:0]};
   end
 
   // Outputs leave through a register. The space flags are therefore a cycle old, which

@@ -107,7 +107,7 @@ module tx_sequencer
   logic [15:0]  taken_stamp;
   logic [7:0]   taken_seq, seq_counter;
 
-  logic [3:0]   taken_kind;
+  logic [3:0]   taken_kind, completion_kind;
   logic         taken_flush, taken_is_data, taken_is_control, taken_in_run;
   logic [9:0]   taken_conn;
   logic [15:0]  taken_bytes;
@@ -123,6 +123,10 @@ module tx_sequencer
   assign taken_is_data = taken_kind == KIND_START || taken_kind == KIND_CONT;
   assign taken_is_control = taken_kind == KIND_CONTROL;
   assign taken_in_run  = taken_is_data || taken_is_control;
+
+  // An unknown kind completes as kind 0, so that 14 and 15 can't pass for a
+  // configuration-write or record completion.
+  assign completion_kind = taken_kind > KIND_CONTROL ? 4'd0 : taken_kind;
 
   // CONTROL and RETX fields
   logic [7:0] control_type, retx_type;
@@ -534,7 +538,7 @@ module tx_sequencer
   always_comb begin
     job_data    = job_next;
     pack_data   = '{kind: PACK_KEY, payload: {cached_key, cached_iv}};
-    completion_data  = '{kind: taken_kind, status: ERR_NONE, seq: taken_seq, bytes: taken_bytes, conn: taken_conn,
+    completion_data  = '{kind: completion_kind, status: ERR_NONE, seq: taken_seq, bytes: taken_bytes, conn: taken_conn,
                     wait_result: 1'b0, wait_notice: 1'b0, zero: 1'b0, finished: 1'b0, passes: 6'd0, key_gen: view_gen,
                     snd_nxt: view_snd_nxt};
     notice_data = '{seq: last_data_seq, snd_nxt: cached_snd_nxt};
