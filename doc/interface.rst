@@ -353,8 +353,9 @@ connection's just after the descriptor was taken, so an ACK taken while a
 record is open does not count it. For a CONTROL that is after its own
 record, and after the key switch when it switches, so a switching CONTROL
 reports the new generation and the snd_nxt just past its KeyUpdate record.
-C0 of a CONTROL is zero and so are its flags. A failed descriptor, and a RAW
-descriptor, have C0 and C1 zero.
+C0 of a CONTROL is zero and so are its flags. A failed descriptor, a RAW
+descriptor and a CLOSE that found an uncorrectable error (`Error codes`_)
+have C0 and C1 zero.
 
 The key update due flag is set in the completion of every record whose TLS
 sequence number is at least the value of ``RECORD_LIMIT``, control records
@@ -480,11 +481,24 @@ builder, and CONFIG_REFUSED belongs to configuration writes. A CONT of 1 to
 BAD_LENGTH compares it with the data bytes left only while a PDU is in
 progress. The length of a
 CONTROL must be 1 to 16,384 (BAD_LENGTH) before BAD_CONTROL looks at its type
-and at the maximum record content length of word 3. EXCHANGE_CUT is checked
-for every kind except CLOSE, so a connection whose switch was cut can still
-be closed. The slot checks apply to a CONTROL with the switch flag, and
-SLOT_ECC also to a RETX of the previous generation (specification, Key
-switch).
+and at the maximum record content length of word 3. The slot checks apply to
+a CONTROL with the switch flag, and SLOT_ECC also to a RETX of the previous
+generation (specification, Key switch).
+
+A CLOSE closes the connection whatever words 3 and 9 hold, because the store
+accepts configuration writes only once word 9 reads closed and without
+error. EXCHANGE_CUT and ECC_ERROR are never given to a CLOSE, and when word
+3 or 9 has an uncorrectable error a CLOSE skips WRONG_PORT and NOT_OPEN as
+well, because their fields can't be trusted. It then writes words 9 and 10
+with new check bits, and word 9 with snd_nxt, error code and key generation
+zero, so the next OPEN opens key generation 1. Its completion has C0 and C1
+zero. Word 3 keeps its error until the host writes it again, and an OPEN
+before that fails with ECC_ERROR. The CLOSE releases the key slot that the
+stored word 9 names. The store empties a slot only while it is bound to the
+connection, so an error in word 9's slot fields can leave the connection's
+slot bound, which ``SLOT_BINDING`` shows. For example, with bits 2 and 50 of
+word 3 flipped, a CLOSE completes with status 0, a configuration write of
+word 3 is then accepted, and an OPEN opens generation 1.
 
 A failing descriptor on an open connection bound to the port moves the
 connection to the failed state and stores the code in context word 9, except
@@ -696,8 +710,9 @@ corrected word back and counts one in bits 31:0. The error is then gone, so
 each one counts exactly once. When it reads a word with a double-bit error,
 it leaves the word as it is and counts one in bits 63:32, and it counts that
 word again at every later visit. Reads by the ports and by the
-configuration path correct a single-bit error on the fly, and a double-bit
-error fails the connection with ECC_ERROR, but neither counts. An error in a
+configuration path correct a single-bit error on the fly and find a
+double-bit error, whose outcome is given under `Error codes`_, but neither
+counts. An error in a
 word that is written again before the scrubber reaches it disappears without
 a count, and so does every error while the scrubber is disabled. Both
 fields saturate at 2^32 - 1 and restart at zero with the context store (SoC

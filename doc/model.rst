@@ -142,7 +142,14 @@ ECC_ERROR                           START, CONT and RETX read all eleven words, 
                                     descriptors, OPEN, CLOSE and RESUME).
 Checks that read a corrupt word     Earlier checks use the stored value as written.
                                     Cases inject double-bit errors only into words that
-                                    the earlier checks do not read (word 7 or 5).
+                                    the earlier checks do not read (word 7 or 5), except
+                                    ahead of a CLOSE.
+CLOSE over a corrupt word 3 or 9    Skips WRONG_PORT, NOT_OPEN and ECC_ERROR, sets
+                                    snd_nxt, error code and key generation to zero and
+                                    completes with C0 and C1 zero. The model can't tell
+                                    which slot a corrupt word 9 names, so a case that
+                                    closes such a connection while it holds a slot is
+                                    refused.
 Configuration-write completion      port 0, the written connection or slot, sequence
                                     number 0, and bits 15:0 hold the word number (0 to
                                     15, or 0x100 + w for a slot). Any write in the

@@ -564,6 +564,14 @@ BAD_LENGTH compares it with the data bytes left only while a PDU is in
 progress. A descriptor that fails ends the run before it, unless it is an ACK (see `Runs`_). The
 records already committed from earlier descriptors are finished normally.
 
+A CLOSE is the only way back for a connection whose word 3 or 9 has an
+uncorrectable error, because the store accepts configuration writes only
+while word 9 reads closed and without error. So a CLOSE is never failed with
+ECC_ERROR, and with such an error it also skips the two checks that read
+those words (WRONG_PORT and NOT_OPEN) and writes word 9 from known values
+(interface document, Error codes). The store encodes both words that the CLOSE writes afresh, so the
+scrubber and later reads find words 9 and 10 clean.
+
 Context store
 -------------
 
@@ -752,7 +760,8 @@ Errors and scrubbing
 
 A read corrects a single-bit error on the fly. Only the scrubber writes a
 correction back, as one read-correct-write that grants nothing else until
-its write is done. A double-bit error fails the connection with ECC_ERROR.
+its write is done. A double-bit error in a word that a descriptor's ECC check
+covers fails it with ECC_ERROR, except a CLOSE (`Descriptor checks`_).
 
 The scrubber runs while it is enabled by CONTROL bit 9. Every write of
 CONTROL sets the enable to its bit 9, and an SoC reset clears it. It visits

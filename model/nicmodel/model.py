@@ -837,7 +837,9 @@ class Model:
     def check(self, port, context, kind, count, d0, d1, d2):
         if not 1 <= kind <= 9:
             return BAD_KIND
-        if context.binding != port.number:
+        # a CLOSE that finds word 3 or 9 unreadable checks neither binding nor state
+        unread = kind == CLOSE and context.bad_words & OTHER_ECC_WORDS
+        if context.binding != port.number and not unread:
             return WRONG_PORT
         if kind == START:
             bad = count > MAX_DATA or count > (d0 & 0xFFFFFFFF)
@@ -863,7 +865,7 @@ class Model:
                 return BAD_CONTROL
         if kind == RETX and (d1 >> 8) & 0xFF not in RETX_TYPES:
             return BAD_CONTROL
-        if context.state == CLOSED and kind != OPEN_KIND:
+        if context.state == CLOSED and kind != OPEN_KIND and not unread:
             return NOT_OPEN
         if kind == OPEN_KIND and context.state != CLOSED:
             return ALREADY_OPEN
@@ -891,7 +893,7 @@ class Model:
             read = set(range(11))
         else:
             read = OPEN_ECC_WORDS if kind == OPEN_KIND else OTHER_ECC_WORDS
-        if context.bad_words & read:
+        if context.bad_words & read and kind != CLOSE:
             return ECC_ERROR
         if context.switching and kind != CLOSE:
             return EXCHANGE_CUT
@@ -1048,6 +1050,14 @@ class Model:
             context.used_since_open = False
             context.drop_undecided = None
         elif kind == CLOSE:
+            if context.bad_words & OTHER_ECC_WORDS:
+                # word 9 is written with the fields that the error may have changed as zero
+                if 9 in context.bad_words and context.slot is not None:
+                    raise CaseError(f"CLOSE of connection {context.number} releases the slot "
+                                    "that its unreadable word 9 names, which the model can't tell")
+                context.snd_nxt = 0
+                context.error = 0
+                context.generation = 0
             context.state = CLOSED
             context.close_unconfirmed = True
             context.drop_undecided = None

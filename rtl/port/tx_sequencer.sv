@@ -293,6 +293,7 @@ module tx_sequencer
   logic [16:0]       record_wire_length;
   logic [CHECKS-1:0] check_hits, check_flags;
   logic [7:0]        ranked_code;
+  logic              close_unread;
 
   assign record_wire_length = 17'(taken_bytes) + 17'd22;
 
@@ -329,13 +330,18 @@ module tx_sequencer
     // Inside a run the cached words are those the run started with.
     checks_config = taken_kind == KIND_OPEN || taken_is_data || taken_kind == KIND_RETX;
 
+    // A CLOSE that finds an uncorrectable error in word 3 or 9 skips the checks that read
+    // them and closes the connection. Nothing else could clear it, because the store
+    // refuses configuration writes while word 9 is unreadable or not closed.
+    close_unread = taken_kind == KIND_CLOSE && view_ecc;
+
     // A CONTROL that starts a run loads its words like a data descriptor, so it
     // takes the run-start checks as well.
     check_hits[0]  = taken_kind == 4'd0 || taken_kind > KIND_CONTROL;
-    check_hits[1]  = view_binding != 2'(PORT);
+    check_hits[1]  = view_binding != 2'(PORT) && !close_unread;
     check_hits[2]  = bad_length;
     check_hits[3]  = bad_control;
-    check_hits[4]  = view_state == STATE_CLOSED && taken_kind != KIND_OPEN;
+    check_hits[4]  = view_state == STATE_CLOSED && taken_kind != KIND_OPEN && !close_unread;
     check_hits[5]  = taken_kind == KIND_OPEN && view_state != STATE_CLOSED;
     check_hits[6]  = view_state == STATE_FAILED && taken_kind != KIND_CLOSE;
     check_hits[7]  = view_state == STATE_PORT_DOWN && taken_kind != KIND_CLOSE && taken_kind != KIND_RESUME;
@@ -343,7 +349,7 @@ module tx_sequencer
     check_hits[9]  = pdu_sequence;
     check_hits[10] = taken_kind == KIND_RETX && d1[23:16] != view_gen && !retx_previous || slot_stale;
     check_hits[11] = taken_kind == KIND_RETX && bad_range;
-    check_hits[12] = view_ecc;
+    check_hits[12] = view_ecc && taken_kind != KIND_CLOSE;
     check_hits[13] = view_mark && taken_kind != KIND_CLOSE;
     check_hits[14] = (checks_config || taken_is_control) && bad_config;
     check_hits[15] = taken_kind == KIND_RESUME && view_state != STATE_PORT_DOWN;
@@ -573,6 +579,7 @@ module tx_sequencer
         job_data.psh[127:96]        = cached_crc;
         completion_data.wait_result = 1'b1;
       end
+      state[S_CLOSE]: completion_data.zero = cached_ecc;
       state[S_OPEN]: begin
         completion_data.key_gen = cached_gen + 8'd1;
         completion_data.snd_nxt = d1[63:32];
@@ -1202,6 +1209,13 @@ module tx_sequencer
           cached_left       <= state[S_CLOSE] ? 32'd0 : d0[31:0];
           release_slot      <= cached_slot;
           if (state[S_CLOSE]) begin
+            // After an uncorrectable error in word 3 or 9 the stored snd_nxt, code and
+            // generation can't be trusted, so word 9 is written with them zero.
+            if (cached_ecc) begin
+              cached_snd_nxt <= '0;
+              cached_code    <= ERR_NONE;
+              cached_gen     <= '0;
+            end
             cached_alert     <= 1'b0;
             cached_mark      <= 1'b0;
             cached_slot_held <= 1'b0;

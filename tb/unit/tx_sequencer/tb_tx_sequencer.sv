@@ -576,6 +576,33 @@ module tb_tx_sequencer;
     check("close: release and word 9", releases == 1 && released_slot == 6'd5
           && ctx[35][9] == {S, STATE_CLOSED, 5'd0, 8'd0, 8'd8, 8'd0});
 
+    // CLOSE over an uncorrectable word 9 that reads closed, and over a word 3 naming port 2
+    open_conn(36, 15'd1000, 64'd3, S, 8'd4);
+    ctx[36][9][31:29] = STATE_CLOSED;
+    ctx_bad[36][9]    = 1'b1;
+    open_conn(37, 15'd1000, 64'd3, S, 8'd4);
+    ctx[37][3][31:30] = 2'd2;
+    ctx_bad[37][3]    = 1'b1;
+    clear_logs();
+    post(KIND_CLOSE, 1'b0, 36, 16'd0, 64'd0);
+    post(KIND_CLOSE, 1'b0, 37, 16'd0, 64'd0);
+    settle();
+    check("close over ECC: both pass with C0 and C1 zero", completions.size() == 2
+          && completions[0].status == ERR_NONE && completions[0].zero
+          && completions[1].status == ERR_NONE && completions[1].zero);
+    check("close over ECC: word 9 clean and closed", !ctx_bad[36][9] && !ctx_bad[37][9]
+          && ctx[36][9] == {32'd0, STATE_CLOSED, 29'd0} && ctx[37][9] == {32'd0, STATE_CLOSED, 29'd0});
+
+    // Unknown kinds complete as kind 0
+    open_conn(38, 15'd1000, 64'd0, S, 8'd1);
+    clear_logs();
+    post(4'd15, 1'b0, 38, 16'd0, 64'd0);
+    post(4'd14, 1'b0, 38, 16'd0, 64'd0);
+    settle();
+    check("bad kind: BAD_KIND with kind 0", completions.size() == 2
+          && completions[0].status == ERR_BAD_KIND && completions[0].kind == 4'd0
+          && completions[1].status == ERR_BAD_KIND && completions[1].kind == 4'd0);
+
     $display("RESULT passed=%0d failed=%0d", passed, failed);
     $finish;
   end
