@@ -353,9 +353,8 @@ connection's just after the descriptor was taken, so an ACK taken while a
 record is open does not count it. For a CONTROL that is after its own
 record, and after the key switch when it switches, so a switching CONTROL
 reports the new generation and the snd_nxt just past its KeyUpdate record.
-C0 of a CONTROL is zero and so are its flags. A failed descriptor, a RAW
-descriptor and a CLOSE that found an uncorrectable error (`Error codes`_)
-have C0 and C1 zero.
+C0 of a CONTROL is zero and so are its flags. A failed descriptor, and a RAW
+descriptor, have C0 and C1 zero.
 
 The key update due flag is set in the completion of every record whose TLS
 sequence number is at least the value of ``RECORD_LIMIT``, control records
@@ -489,16 +488,18 @@ A CLOSE closes the connection whatever words 3 and 9 hold, because the store
 accepts configuration writes only once word 9 reads closed and without
 error. EXCHANGE_CUT and ECC_ERROR are never given to a CLOSE, and when word
 3 or 9 has an uncorrectable error a CLOSE skips WRONG_PORT and NOT_OPEN as
-well, because their fields can't be trusted. It then writes words 9 and 10
-with new check bits, and word 9 with snd_nxt, error code and key generation
-zero, so the next OPEN opens key generation 1. Its completion has C0 and C1
-zero. Word 3 keeps its error until the host writes it again, and an OPEN
-before that fails with ECC_ERROR. The CLOSE releases the key slot that the
-stored word 9 names. The store empties a slot only while it is bound to the
-connection, so an error in word 9's slot fields can leave the connection's
-slot bound, which ``SLOT_BINDING`` shows. For example, with bits 2 and 50 of
-word 3 flipped, a CLOSE completes with status 0, a configuration write of
-word 3 is then accepted, and an OPEN opens generation 1.
+well, because their fields can't be trusted. It writes words 9 and 10 with
+new check bits. Word 9 keeps snd_nxt, the error code and the key generation
+as the CLOSE read them, and the CLOSE's completion reports them, so a
+double-bit error that hits these fields carries into the completion and into
+the next OPEN's key generation. The CLOSE releases the key slot that word 9
+names as read. The store empties a slot only while it is bound to the
+connection, so an error in the slot fields can leave the connection's slot
+bound, which ``SLOT_BINDING`` shows. Word 3 keeps its error until the host
+writes it again, and an OPEN before that fails with ECC_ERROR. For example,
+after bits 2 and 50 of word 9 are flipped, a CLOSE completes with status 0
+and snd_nxt bit 18 inverted, a configuration write is then accepted, and an
+OPEN opens the next generation.
 
 A failing descriptor on an open connection bound to the port moves the
 connection to the failed state and stores the code in context word 9, except

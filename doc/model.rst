@@ -144,12 +144,12 @@ Checks that read a corrupt word     Earlier checks use the stored value as writt
                                     Cases inject double-bit errors only into words that
                                     the earlier checks do not read (word 7 or 5), except
                                     ahead of a CLOSE.
-CLOSE over a corrupt word 3 or 9    Skips WRONG_PORT, NOT_OPEN and ECC_ERROR, sets
-                                    snd_nxt, error code and key generation to zero and
-                                    completes with C0 and C1 zero. The model can't tell
-                                    which slot a corrupt word 9 names, so a case that
-                                    closes such a connection while it holds a slot is
-                                    refused.
+CLOSE over a corrupt word 3 or 9    Skips WRONG_PORT, NOT_OPEN and ECC_ERROR. The
+                                    model keeps the data bits that each double-bit
+                                    injection flipped (``Context.flips``), and a CLOSE
+                                    over a corrupt word 9 applies them to snd_nxt, the
+                                    error code, the key generation and the slot fields,
+                                    as the sequencer reads them, before it closes.
 Configuration-write completion      port 0, the written connection or slot, sequence
                                     number 0, and bits 15:0 hold the word number (0 to
                                     15, or 0x100 + w for a slot). Any write in the

@@ -568,9 +568,10 @@ A CLOSE is the only way back for a connection whose word 3 or 9 has an
 uncorrectable error, because the store accepts configuration writes only
 while word 9 reads closed and without error. So a CLOSE is never failed with
 ECC_ERROR, and with such an error it also skips the two checks that read
-those words (WRONG_PORT and NOT_OPEN) and writes word 9 from known values
-(interface document, Error codes). The store encodes both words that the CLOSE writes afresh, so the
-scrubber and later reads find words 9 and 10 clean.
+those words (WRONG_PORT and NOT_OPEN). It writes word 9 back from the fields
+it read, with the state closed (interface document, Error codes). The store
+encodes both words that the CLOSE writes afresh, so the scrubber and later
+reads find words 9 and 10 clean.
 
 Context store
 -------------

@@ -32,6 +32,8 @@ class Context:
         self.crc = CRC_IDLE
         self.left = 0
         self.bad_words = set()
+        # data bits flipped by the double-bit injections still stored, per word
+        self.flips = {}
         self.records = {}
         self.open_unconfirmed = False
         self.close_unconfirmed = False
@@ -118,6 +120,7 @@ class Context:
     def snapshot(self):
         saved = dict(vars(self))
         saved["bad_words"] = set(self.bad_words)
+        saved["flips"] = dict(self.flips)
         return saved
 
     def restore(self, saved):
@@ -127,6 +130,8 @@ class Context:
 
     def wrote(self, *words):
         self.bad_words.difference_update(words)
+        for word in words:
+            self.flips.pop(word, None)
         if self.scrubber is not None:
             self.scrubber.rewritten(self.number, words)
 

@@ -1050,14 +1050,8 @@ class Model:
             context.used_since_open = False
             context.drop_undecided = None
         elif kind == CLOSE:
-            if context.bad_words & OTHER_ECC_WORDS:
-                # word 9 is written with the fields that the error may have changed as zero
-                if 9 in context.bad_words and context.slot is not None:
-                    raise CaseError(f"CLOSE of connection {context.number} releases the slot "
-                                    "that its unreadable word 9 names, which the model can't tell")
-                context.snd_nxt = 0
-                context.error = 0
-                context.generation = 0
+            if 9 in context.bad_words:
+                self.close_as_read(context)
             context.state = CLOSED
             context.close_unconfirmed = True
             context.drop_undecided = None
@@ -1351,6 +1345,20 @@ class Model:
             context.wrote(8)
         self.exchange_event = (name, fields)
 
+    def close_as_read(self, context):
+        """A CLOSE writes an uncorrectable word 9 back with its fields as read, the injected
+        data bits flipped, and releases the slot that those fields name."""
+        flips = context.flips.get(9, 0)
+        context.snd_nxt ^= flips >> 32
+        context.error ^= (flips >> 16) & 0xFF
+        context.generation ^= (flips >> 8) & 0xFF
+        held = (context.slot is not None) != bool(flips & 0x80)
+        named = ((context.slot or 0) ^ flips) & 0x3F
+        slot = self.slots[named]
+        if held and slot.state == SLOT_BOUND_STATE and slot.connection == context.number:
+            slot.release()
+        context.slot = None
+
     def release(self, context):
         """Clears word 9's slot fields, and empties the slot only if it is bound to this
         connection."""
@@ -1598,6 +1606,9 @@ class Model:
         if word < 11 and bit < 72:
             flipped = {bit} ^ ({second} if second != 0xFF else set())
             self.scrubber.inject(connection, word, flipped)
+            if second != 0xFF:
+                context = self.context(connection)
+                context.flips[word] = context.flips.get(word, 0) ^ sum(1 << b for b in flipped if b < 64)
 
     def register_value(self, address):
         if address == REG_ID:

@@ -350,7 +350,8 @@ def test_double_bit_error_fails_connection_until_reopened():
 
 def test_close_clears_a_double_bit_error_in_word_3_or_9():
     word_3 = Model().run_case(parse_text(SETUP + conn(1))).contexts[1].words[3]
-    for word in (3, 9):
+    # the CLOSE reports and keeps word 9's fields as read, bit 50 flipping snd_nxt bit 18
+    for word, snd_nxt in ((3, 5000), (9, 5000 ^ (1 << 18))):
         model = run(conn(1) + "open 1 seq=0 snd=5000 ack=0 win=100\n"
                     f"event ecc_inject 1 word={word} bit=2 bit2=50\n"
                     "close 1\n"
@@ -361,7 +362,7 @@ def test_close_clears_a_double_bit_error_in_word_3_or_9():
         completions = model.ports[0].descriptor_completions
         expect((statuses(model), completions[1].value[1:], (completions[2].value[2] >> 48) & 0xFF,
                 (model.config_completions[-1].value[0] >> 24) & 0xFF, model.contexts[1].bad_words),
-               ([0, 0, 0, 0], [0, 0], 1, 0, set()))
+               ([0, 0, 0, 0], [0, (1 << 48) | (snd_nxt << 16)], 2, 0, set()))
 
 
 def test_bad_kind_completes_as_kind_0():

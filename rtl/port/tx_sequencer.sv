@@ -579,7 +579,6 @@ module tx_sequencer
         job_data.psh[127:96]        = cached_crc;
         completion_data.wait_result = 1'b1;
       end
-      state[S_CLOSE]: completion_data.zero = cached_ecc;
       state[S_OPEN]: begin
         completion_data.key_gen = cached_gen + 8'd1;
         completion_data.snd_nxt = d1[63:32];
@@ -1209,13 +1208,6 @@ module tx_sequencer
           cached_left       <= state[S_CLOSE] ? 32'd0 : d0[31:0];
           release_slot      <= cached_slot;
           if (state[S_CLOSE]) begin
-            // After an uncorrectable error in word 3 or 9 the stored snd_nxt, code and
-            // generation can't be trusted, so word 9 is written with them zero.
-            if (cached_ecc) begin
-              cached_snd_nxt <= '0;
-              cached_code    <= ERR_NONE;
-              cached_gen     <= '0;
-            end
             cached_alert     <= 1'b0;
             cached_mark      <= 1'b0;
             cached_slot_held <= 1'b0;

@@ -587,11 +587,11 @@ module tb_tx_sequencer;
     post(KIND_CLOSE, 1'b0, 36, 16'd0, 64'd0);
     post(KIND_CLOSE, 1'b0, 37, 16'd0, 64'd0);
     settle();
-    check("close over ECC: both pass with C0 and C1 zero", completions.size() == 2
-          && completions[0].status == ERR_NONE && completions[0].zero
-          && completions[1].status == ERR_NONE && completions[1].zero);
+    check("close over ECC: both pass", completions.size() == 2
+          && completions[0].status == ERR_NONE && completions[1].status == ERR_NONE);
     check("close over ECC: word 9 clean and closed", !ctx_bad[36][9] && !ctx_bad[37][9]
-          && ctx[36][9] == {32'd0, STATE_CLOSED, 29'd0} && ctx[37][9] == {32'd0, STATE_CLOSED, 29'd0});
+          && ctx[36][9] == {S, STATE_CLOSED, 5'd0, 8'd0, 8'd4, 8'd0}
+          && ctx[37][9] == {S, STATE_CLOSED, 5'd0, 8'd0, 8'd4, 8'd0});
 
     // Unknown kinds complete as kind 0
     open_conn(38, 15'd1000, 64'd0, S, 8'd1);
