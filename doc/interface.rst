@@ -320,8 +320,8 @@ type-specific bits are the same for all three.
 =======  ============================================================
 Bits     Field
 =======  ============================================================
-35:32    kind: the descriptor kind (1-9), 0xE configuration write,
-         0xF record
+35:32    kind: the descriptor kind (1-9), 0 for a descriptor of any
+         other kind, 0xE configuration write, 0xF record
 31:24    status: 0 for success, else an error code
 23:16    descriptor sequence number of the port, modulo 256
 15:0     bytes (descriptor), content length (record), word (configuration:
@@ -487,11 +487,26 @@ builder, and CONFIG_REFUSED belongs to configuration writes. A CONT of 1 to
 BAD_LENGTH compares it with the data bytes left only while a PDU is in
 progress. The length of a
 CONTROL must be 1 to 16,384 (BAD_LENGTH) before BAD_CONTROL looks at its type
-and at the maximum record content length of word 3. EXCHANGE_CUT is checked
-for every kind except CLOSE, so a connection whose switch was cut can still
-be closed. The slot checks apply to a CONTROL with the switch flag, and
-SLOT_ECC also to a RETX of the previous generation (specification, Key
-switch).
+and at the maximum record content length of word 3. The slot checks apply to
+a CONTROL with the switch flag, and SLOT_ECC also to a RETX of the previous
+generation (specification, Key switch).
+
+A CLOSE closes the connection whatever words 3 and 9 hold, because the store
+accepts configuration writes only once word 9 reads closed and without
+error. EXCHANGE_CUT and ECC_ERROR are never given to a CLOSE, and when word
+3 or 9 has an uncorrectable error a CLOSE skips WRONG_PORT and NOT_OPEN as
+well, because their fields can't be trusted. It writes words 9 and 10 with
+new check bits. Word 9 keeps snd_nxt, the error code and the key generation
+as the CLOSE read them, and the CLOSE's completion reports them, so a
+double-bit error that hits these fields carries into the completion and into
+the next OPEN's key generation. The CLOSE releases the key slot that word 9
+names as read. The store empties a slot only while it is bound to the
+connection, so an error in the slot fields can leave the connection's slot
+bound, which ``SLOT_BINDING`` shows. Word 3 keeps its error until the host
+writes it again, and an OPEN before that fails with ECC_ERROR. For example,
+after bits 2 and 50 of word 9 are flipped, a CLOSE completes with status 0
+and snd_nxt bit 18 inverted, a configuration write is then accepted, and an
+OPEN opens the next generation.
 
 A failing descriptor on an open connection bound to the port moves the
 connection to the failed state and stores the code in context word 9, except
@@ -709,8 +724,9 @@ corrected word back and counts one in bits 31:0. The error is then gone, so
 each one counts exactly once. When it reads a word with a double-bit error,
 it leaves the word as it is and counts one in bits 63:32, and it counts that
 word again at every later visit. Reads by the ports and by the
-configuration path correct a single-bit error on the fly, and a double-bit
-error fails the connection with ECC_ERROR, but neither counts. An error in a
+configuration path correct a single-bit error on the fly and find a
+double-bit error, whose outcome is given under `Error codes`_, but neither
+counts. An error in a
 word that is written again before the scrubber reaches it disappears without
 a count, and so does every error while the scrubber is disabled. Both
 fields saturate at 2^32 - 1 and restart at zero with the context store (SoC

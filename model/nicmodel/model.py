@@ -190,6 +190,11 @@ def beats_text(beats):
     return " ".join(f"{beat:016x}" for beat in beats)
 
 
+def completion_kind(kind):
+    """Kind field of a descriptor completion, 0 for an unknown kind."""
+    return kind if 1 <= kind <= 9 else 0
+
+
 def pass_held(port, run):
     """An ACK, failing or not, completes at once, ahead of every data descriptor completion
     whose bytes the open record holds, and reports snd_nxt without that record."""
@@ -843,7 +848,7 @@ class Model:
                 line.fail(f"the descriptor behind the drop must be for port {self.refuse_next[0]}")
             self.refuse_next = None
             port.descriptor_completions.append(Output(messages.completion(
-                number, context.number, kind, PORT_DOWN_CODE, 0, count)))
+                number, context.number, completion_kind(kind), PORT_DOWN_CODE, 0, count)))
             return
 
         held = None
@@ -866,7 +871,9 @@ class Model:
     def check(self, port, context, kind, count, d0, d1, d2):
         if not 1 <= kind <= 9:
             return BAD_KIND
-        if context.binding != port.number:
+        # a CLOSE that finds word 3 or 9 unreadable checks neither binding nor state
+        unread = kind == CLOSE and context.bad_words & OTHER_ECC_WORDS
+        if context.binding != port.number and not unread:
             return WRONG_PORT
         if kind == START:
             bad = count > MAX_DATA or count > (d0 & 0xFFFFFFFF)
@@ -892,7 +899,7 @@ class Model:
                 return BAD_CONTROL
         if kind == RETX and (d1 >> 8) & 0xFF not in RETX_TYPES:
             return BAD_CONTROL
-        if context.state == CLOSED and kind != OPEN_KIND:
+        if context.state == CLOSED and kind != OPEN_KIND and not unread:
             return NOT_OPEN
         if kind == OPEN_KIND and context.state != CLOSED:
             return ALREADY_OPEN
@@ -920,7 +927,7 @@ class Model:
             read = set(range(11))
         else:
             read = OPEN_ECC_WORDS if kind == OPEN_KIND else OTHER_ECC_WORDS
-        if context.bad_words & read:
+        if context.bad_words & read and kind != CLOSE:
             return ECC_ERROR
         if context.switching and kind != CLOSE:
             return EXCHANGE_CUT
@@ -1008,8 +1015,8 @@ class Model:
         if kind != ACK and not continues:
             self.finish_run(port)
 
-        completion = Output(messages.completion(port.number, context.number, kind, status,
-                                                sequence, count))
+        completion = Output(messages.completion(port.number, context.number, completion_kind(kind),
+                                                status, sequence, count))
         port.descriptor_completions.append(completion)
         if status:
             self.fail(port, context, status)
@@ -1077,6 +1084,8 @@ class Model:
             context.used_since_open = False
             context.drop_undecided = None
         elif kind == CLOSE:
+            if 9 in context.bad_words:
+                self.close_as_read(context)
             context.state = CLOSED
             context.close_unconfirmed = True
             context.drop_undecided = None
@@ -1373,6 +1382,20 @@ class Model:
             context.wrote(8)
         self.exchange_event = (name, fields)
 
+    def close_as_read(self, context):
+        """A CLOSE writes an uncorrectable word 9 back with its fields as read, the injected
+        data bits flipped, and releases the slot that those fields name."""
+        flips = context.flips.get(9, 0)
+        context.snd_nxt ^= flips >> 32
+        context.error ^= (flips >> 16) & 0xFF
+        context.generation ^= (flips >> 8) & 0xFF
+        held = (context.slot is not None) != bool(flips & 0x80)
+        named = ((context.slot or 0) ^ flips) & 0x3F
+        slot = self.slots[named]
+        if held and slot.state == SLOT_BOUND_STATE and slot.connection == context.number:
+            slot.release()
+        context.slot = None
+
     def release(self, context):
         """Clears word 9's slot fields, and empties the slot only if it is bound to this
         connection."""
@@ -1620,6 +1643,9 @@ class Model:
         if word < 11 and bit < 72:
             flipped = {bit} ^ ({second} if second != 0xFF else set())
             self.scrubber.inject(connection, word, flipped)
+            if second != 0xFF:
+                context = self.context(connection)
+                context.flips[word] = context.flips.get(word, 0) ^ sum(1 << b for b in flipped if b < 64)
 
     def register_value(self, address):
         if address == REG_ID:

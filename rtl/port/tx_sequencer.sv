@@ -107,7 +107,7 @@ module tx_sequencer
   logic [15:0]  taken_stamp;
   logic [7:0]   taken_seq, seq_counter;
 
-  logic [3:0]   taken_kind;
+  logic [3:0]   taken_kind, completion_kind;
   logic         taken_flush, taken_is_data, taken_is_control, taken_in_run;
   logic [9:0]   taken_conn;
   logic [15:0]  taken_bytes;
@@ -123,6 +123,10 @@ module tx_sequencer
   assign taken_is_data = taken_kind == KIND_START || taken_kind == KIND_CONT;
   assign taken_is_control = taken_kind == KIND_CONTROL;
   assign taken_in_run  = taken_is_data || taken_is_control;
+
+  // An unknown kind completes as kind 0, so that 14 and 15 can't pass for a
+  // configuration-write or record completion.
+  assign completion_kind = taken_kind > KIND_CONTROL ? 4'd0 : taken_kind;
 
   // CONTROL and RETX fields
   logic [7:0] control_type, retx_type;
@@ -289,6 +293,7 @@ module tx_sequencer
   logic [16:0]       record_wire_length;
   logic [CHECKS-1:0] check_hits, check_flags;
   logic [7:0]        ranked_code;
+  logic              close_unread;
 
   assign record_wire_length = 17'(taken_bytes) + 17'd22;
 
@@ -325,13 +330,18 @@ module tx_sequencer
     // Inside a run the cached words are those the run started with.
     checks_config = taken_kind == KIND_OPEN || taken_is_data || taken_kind == KIND_RETX;
 
+    // A CLOSE that finds an uncorrectable error in word 3 or 9 skips the checks that read
+    // them and closes the connection. Nothing else could clear it, because the store
+    // refuses configuration writes while word 9 is unreadable or not closed.
+    close_unread = taken_kind == KIND_CLOSE && view_ecc;
+
     // A CONTROL that starts a run loads its words like a data descriptor, so it
     // takes the run-start checks as well.
     check_hits[0]  = taken_kind == 4'd0 || taken_kind > KIND_CONTROL;
-    check_hits[1]  = view_binding != 2'(PORT);
+    check_hits[1]  = view_binding != 2'(PORT) && !close_unread;
     check_hits[2]  = bad_length;
     check_hits[3]  = bad_control;
-    check_hits[4]  = view_state == STATE_CLOSED && taken_kind != KIND_OPEN;
+    check_hits[4]  = view_state == STATE_CLOSED && taken_kind != KIND_OPEN && !close_unread;
     check_hits[5]  = taken_kind == KIND_OPEN && view_state != STATE_CLOSED;
     check_hits[6]  = view_state == STATE_FAILED && taken_kind != KIND_CLOSE;
     check_hits[7]  = view_state == STATE_PORT_DOWN && taken_kind != KIND_CLOSE && taken_kind != KIND_RESUME;
@@ -339,7 +349,7 @@ module tx_sequencer
     check_hits[9]  = pdu_sequence;
     check_hits[10] = taken_kind == KIND_RETX && d1[23:16] != view_gen && !retx_previous || slot_stale;
     check_hits[11] = taken_kind == KIND_RETX && bad_range;
-    check_hits[12] = view_ecc;
+    check_hits[12] = view_ecc && taken_kind != KIND_CLOSE;
     check_hits[13] = view_mark && taken_kind != KIND_CLOSE;
     check_hits[14] = (checks_config || taken_is_control) && bad_config;
     check_hits[15] = taken_kind == KIND_RESUME && view_state != STATE_PORT_DOWN;
@@ -534,7 +544,7 @@ module tx_sequencer
   always_comb begin
     job_data    = job_next;
     pack_data   = '{kind: PACK_KEY, payload: {cached_key, cached_iv}};
-    completion_data  = '{kind: taken_kind, status: ERR_NONE, seq: taken_seq, bytes: taken_bytes, conn: taken_conn,
+    completion_data  = '{kind: completion_kind, status: ERR_NONE, seq: taken_seq, bytes: taken_bytes, conn: taken_conn,
                     wait_result: 1'b0, wait_notice: 1'b0, zero: 1'b0, finished: 1'b0, passes: 6'd0, key_gen: view_gen,
                     snd_nxt: view_snd_nxt};
     notice_data = '{seq: last_data_seq, snd_nxt: cached_snd_nxt};
