@@ -948,6 +948,10 @@ module tb_top;
   // hb_ready and credit updates against the bus interface's reset
   localparam int READY_LAG = 3;
   int    host_reset_cycles = 0;
+  // A pulse shorter than the bus interface's reset synchronizer ends the reset before the
+  // ports' drop closes the gates, so hb_ready may fall this many host cycles after it
+  localparam int READY_FALL_LAG = 16;
+  int    since_host_reset = READY_FALL_LAG + 1;
   bit    updates_barred = 1'b0;
   bit    ready_before = 1'b0;
   bit    ready_reported = 1'b0;
@@ -2539,13 +2543,15 @@ module tb_top;
     // hb_ready against the bus interface's reset
     if (`TB_HOST_RESET_STATE) host_reset_cycles++;
     else host_reset_cycles = 0;
+    if (host_reset_cycles != 0) since_host_reset = 0;
+    else if (since_host_reset <= READY_FALL_LAG) since_host_reset++;
     if (host_reset_cycles > READY_LAG) updates_barred = 1'b1;
     else if (seen_ready && host_reset_cycles == 0) updates_barred = 1'b0;
     if (seen_ready && !ready_reported && host_reset_cycles > READY_LAG) begin
       fault("H", "reset check: hb_ready high while the bus interface is in reset");
       ready_reported = 1'b1;
     end
-    if (ready_before && !seen_ready && !ready_reported && host_reset_cycles == 0 && parity_watch == 0) begin
+    if (ready_before && !seen_ready && !ready_reported && since_host_reset > READY_FALL_LAG && parity_watch == 0) begin
       fault("H", "reset check: hb_ready fell without a bus interface reset or a parity error");
       ready_reported = 1'b1;
     end
