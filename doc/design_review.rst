@@ -18,7 +18,9 @@ way, and their cases pass at the release 1.2 commit. DR-95 to DR-99 are the
 five serious faults that the review of the control records and key update
 found in its plan, DR-100 to DR-105 the faults that writing their
 specification found, and DR-106 to DR-111 those that the protocol model, the
-unit timing runs and the register cases found while they were built. A message or
+unit timing runs and the register cases found while they were built.
+DR-112 to DR-121 are the faults of release 1.3 seen at the pins and the
+time-out that their fixes moved. A message or
 pipeline model run is one of ``formal/murphi/run.sh``, with its result in
 ``runs/murphi-models.md``, and other runs are records in ``runs/``.
 
@@ -1356,3 +1358,98 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        byte from a descriptor sent 1 us or more after the write.
      - bound check of the record limit's crossing in every case (plant
        ``limit_stuck``)
+   * - DR-112
+     - A START and a CONT without flush, then ACKs: the completion unit
+       parked only one data entry, so the CONT's entry stayed at the queue
+       head, every ACK behind it waited, and after 128 descriptors the port
+       stopped for good.
+     - serious
+     - Data entries wait in a parking queue of 32 (an open record holds at
+       most 31 of them). An ACK entry carries how many the open record held
+       when it was taken and leaves once no more are parked.
+     - ``smoke_acks_held_data``; the completion unit's testbench with 400
+       ACKs behind a held START and CONT
+   * - DR-113
+     - A port-up written before the drop report left opened the gate at
+       once, so the report took the gate as open and no second zero-count
+       update came. A host that waits for it waits for ever.
+     - serious
+     - A port-up opens the gate only after the drop report has left, so
+       the second update always follows.
+     - ``smoke_drop_early_port_up`` (port-up 2 to 201 host cycles after
+       the drop write)
+   * - DR-114
+     - A drop discarded the run's open record, so the committed stream
+       could end inside a PDU header or data digest, where no descriptor
+       can go on and the connection can only be closed.
+     - serious
+     - The drop ends the run like any run end: the open record commits
+       at the end of the last descriptor taken and is reported abandoned,
+       and the host sends it again with RETX after RESUME
+       (specification, Resets and port drop).
+     - ``smoke_drop_cut_in_header`` (header cut and data digest cut)
+   * - DR-115
+     - A record completion left when the record left the cipher, while its
+       tail could still wait in the segmenter's open segment, which a drop
+       discards. The record was reported without the abandoned flag and
+       never reached the wire.
+     - serious
+     - A record completion waits until the segment that holds the record's
+       last wire byte is committed to the segment buffer. One segment can
+       end 64 short records, so the ledger holds 128 records in one EBR a
+       port, with a 16-entry queue of run fields.
+     - ``smoke_drop_sealed_record`` (record that fills M exactly, then a
+       KeyUpdate)
+   * - DR-116
+     - Only eight descriptors refused at a closed gate were kept per port,
+       while a host that can't foresee a link loss may post its whole
+       credit of 128 into the closed gate. The rest got no completion and
+       the port never came back.
+     - serious
+     - 128 refused entries a port, in one block RAM shared by the four
+       ports. They are completed after the port's queues have been reset,
+       so they are not part of the drain.
+     - ``smoke_link_loss_refused_acks`` (60 ACKs, link loss 600 ns after
+       the first leaves)
+   * - DR-117
+     - CLOSE failed with ECC_ERROR after a double-bit error in word 3 or 9,
+       and nothing the host could post closed or rewrote the connection.
+     - serious
+     - CLOSE is never failed with ECC_ERROR. It writes word 9 back closed
+       with valid check bits, and configuration writes are accepted after
+       it.
+     - ``smoke_close_after_ecc``
+   * - DR-118
+     - A descriptor of kind 14 or 15 completed with BAD_KIND under the kind
+       of a configuration-write or record completion, and one refused at a
+       closed gate completed with PORT_DOWN under it.
+     - minor
+     - Every descriptor completion of kind 0 or 10 to 15 carries kind 0.
+     - ``smoke_bad_kind_values``, ``smoke_bad_descriptors``
+   * - DR-119
+     - An SoC reset cleared PORT_MAC and the core got zero at once, while
+       the port went on framing its run, so a frame could leave with source
+       MAC zero. RECORD_LIMIT had the same cause.
+     - minor
+     - The segmenter takes the MAC at the run's entry, and both host-to-core
+       crossings hold their value from an SoC reset until the port's queues
+       have been reset.
+     - ``smoke_soc_reset_source_mac``; the segmenter's testbench with the
+       address changed under a run
+   * - DR-120
+     - A ``host_rst_n`` pulse between two core clock edges reset the host
+       domain but was never seen by the core, so no port dropped, no gate
+       opened again and ``hb_ready`` stayed low.
+     - serious
+     - The core's SoC cause is taken from a host-domain register that the
+       pin sets and that holds for three host edges after it
+       (clock and reset plan, SoC reset pulse).
+     - ``smoke_host_reset_pulses`` (4 ns and 6 ns); the resets unit
+       testbench at eleven points of a core period
+   * - DR-121
+     - With the ledger of DR-115 a port can owe 400 messages at a drop,
+       15.0 ms at the grant limit, and the drain time-out of 2^21 core
+       cycles no longer left its factor of two.
+     - minor
+     - The time-out is 2^22 core cycles (44.74 ms).
+     - ``full_drain_timeout``, ``full_drain_grant_limit``
