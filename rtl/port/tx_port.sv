@@ -137,20 +137,29 @@ module tx_port
   // Data path status
   logic        builder_idle, builder_state_idle, builder_mismatch, builder_untagged, builder_mismatch_clear;
   logic [31:0] builder_crc;
-  logic [6:0]  jobs_waiting;
-  logic        job_pushed, job_popped;
+  logic [6:0]  jobs_waiting, jobs_next;
+  logic        job_pushed, job_popped, jobs_none;
 
   // Pushes and pops are counted a cycle late to keep the count off the sequencer's
   // decision path. A job takes more than one cycle, so the late pop never shows an
-  // idle builder early, and the late push is covered by its own flag.
+  // idle builder early, and the late push is covered by its own flag. The zero test
+  // is registered beside the count, because the compare fed the sequencer's state
+  // decode from across the port.
+  assign jobs_next = jobs_waiting + 7'(job_pushed) - 7'(job_popped);
+
   always_ff @(posedge clk) begin
     job_pushed <= !flush_rst && job_push;
     job_popped <= !flush_rst && job_pop;
-    if (flush_rst) jobs_waiting <= '0;
-    else     jobs_waiting <= jobs_waiting + 7'(job_pushed) - 7'(job_popped);
+    if (flush_rst) begin
+      jobs_waiting <= '0;
+      jobs_none    <= 1'b1;
+    end else begin
+      jobs_waiting <= jobs_next;
+      jobs_none    <= jobs_next == '0;
+    end
   end
 
-  assign builder_idle = builder_state_idle && jobs_waiting == '0 && !job_pushed;
+  assign builder_idle = builder_state_idle && jobs_none && !job_pushed;
 
   logic         sequencer_idle, commit_push, commit_first, ledger_push, ledger_first, ledger_full;
   logic         ledger_pop, ledger_empty, record_view_pop;
@@ -287,7 +296,7 @@ module tx_port
   logic         pt_valid, pt_ready, ct_valid, ct_ready, tag_valid, tag_ready;
   logic [127:0] pt_data, ct_data, tag;
   logic         record_done_push, record_done_full, record_done_empty, record_done_pop;
-  logic         record_abandoned;
+  logic         record_abandoned, record_sealed, record_sealed_abandoned, record_queue_full, record_queue_push;
   // Only the abandoned flag is queued here. The other fields come from the ledger.
   /* verilator lint_off UNUSEDSIGNAL */
   record_done_t record_done_in;
@@ -328,10 +337,25 @@ module tx_port
     .out_data ({ws_data, ws_count, ws_last, ws_abandon, ws_record_end})
   );
 
-  // A record's completion now waits for its last segment, so this queue holds as many
+  // The packer's record outcome goes through a slice next to the packer, because the
+  // queue sits by the completion unit and the full flag into the tag decision and the
+  // push back out crossed the port twice in one cycle. The slice is left alone by the
+  // drop, like the queue, so a record handed over as the drop comes is still counted.
+  logic record_slice_ready;
+
+  port_skid #(.WIDTH(1)) record_done_slice (
+    .clk, .rst,
+    .in_valid (record_done_push), .in_ready (record_slice_ready), .in_data (record_done_in.abandoned),
+    .out_valid (record_sealed), .out_ready (!record_queue_full), .out_data (record_sealed_abandoned)
+  );
+
+  assign record_done_full  = !record_slice_ready;
+  assign record_queue_push = record_sealed && !record_queue_full;
+
+  // A record's completion waits for its last segment, so this queue holds as many
   // records as the ledger and never stops the packer's tag.
   port_fifo #(.WIDTH(1), .DEPTH(LEDGER_DEPTH), .DISTRIBUTED(1'b1)) record_completion_queue (
-    .clk, .rst, .push (record_done_push), .push_data (record_done_in.abandoned), .full (record_done_full),
+    .clk, .rst, .push (record_queue_push), .push_data (record_sealed_abandoned), .full (record_queue_full),
     .pop (record_done_pop), .pop_data (record_abandoned), .empty (record_done_empty)
   );
 
@@ -445,7 +469,8 @@ module tx_port
   // The packer can still hand over a record completion in the cycle the drop arrives and
   // in the first flushing cycle, and the queue shows it only two cycles after the push.
   // A ledger entry is reported on its own once the packer is in reset and no completion
-  // it handed over is left, or else that record is reported twice.
+  // it handed over is left in the slice or the queue, or else that record is reported
+  // twice.
   logic       packer_stopped, ledger_only, record_due;
   logic [7:0] records_queued;
 
@@ -454,11 +479,25 @@ module tx_port
   always_ff @(posedge clk) begin
     packer_stopped <= !rst && flushing;
     if (rst) records_queued <= '0;
-    else     records_queued <= records_queued + 8'(record_done_push) - 8'(record_done_pop);
-    ledger_only <= !rst && packer_stopped && records_queued == '0 && head_valid && !ledger_pop;
+    else     records_queued <= records_queued + 8'(record_queue_push) - 8'(record_done_pop);
+    ledger_only <= !rst && packer_stopped && !record_sealed && records_queued == '0 && head_valid && !ledger_pop;
   end
 
   assign record_due = head_valid && !record_done_empty && (record_abandoned || landed != '0 || flushing);
+
+  // Finished records reach the completion unit through a slice, so its output choice
+  // pops only a register and the ledger pop, the head reload and the queue pointers
+  // no longer wait for cpl_ready.
+  logic         report_valid, report_pop, report_ready;
+  record_done_t report;
+
+  port_skid #(.WIDTH($bits(record_done_t))) record_report_slice (
+    .clk, .rst,
+    .in_valid (record_due || ledger_only), .in_ready (report_ready), .in_data (record_view),
+    .out_valid (report_valid), .out_ready (report_pop), .out_data (report)
+  );
+
+  assign record_view_pop = (record_due || ledger_only) && report_ready;
 
   // Completions
   logic completions_idle;
@@ -468,8 +507,8 @@ module tx_port
     .completion_valid (!completion_empty), .completion (completion_head), .completion_pop,
     .notice_valid (!notice_empty), .notice (notice_head), .notice_pop, .data_released,
     .result_valid (!result_empty), .result (result_head), .result_pop,
-    .record_done_valid (record_due || ledger_only), .record_done (record_view),
-    .record_done_pop (record_view_pop), .record_limit,
+    .record_done_valid (report_valid), .record_done (report),
+    .record_done_pop (report_pop), .record_limit,
     .cpl_valid, .cpl_ready, .cpl_message
   );
 
@@ -480,7 +519,8 @@ module tx_port
   logic       settled;
 
   assign settled = flushing && sequencer_idle && !desc_valid && completion_empty && completions_idle && !cpl_valid
-                && record_done_empty && ledger_empty && !ledger_push && cpl_pushed == cpl_taken
+                && !record_sealed && record_done_empty && ledger_empty && !report_valid && !ledger_push
+                && cpl_pushed == cpl_taken
                 && channel_idle && back_idle;
 
   always_ff @(posedge clk) begin
