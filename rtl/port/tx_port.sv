@@ -446,14 +446,22 @@ module tx_port
   // Records whose last segment is in the segment buffer and not yet reported. They land
   // in ledger order, and a record the packer abandoned never lands, so the head has
   // landed when the packer passed it whole and the count is not zero.
-  logic [7:0] landed;
-  logic       head_landed;
+  // The zero test of the count is registered beside it, to keep the compare off the
+  // ledger pop.
+  logic [7:0] landed, landed_next;
+  logic       landed_any, head_landed;
 
-  assign head_landed = !record_done_empty && !record_abandoned && landed != '0;
+  assign head_landed = !record_done_empty && !record_abandoned && landed_any;
+  assign landed_next = landed + 8'(records_landed) - 8'(record_view_pop && head_landed);
 
   always_ff @(posedge clk) begin
-    if (rst) landed <= '0;
-    else     landed <= landed + 8'(records_landed) - 8'(record_view_pop && head_landed);
+    if (rst) begin
+      landed     <= '0;
+      landed_any <= 1'b0;
+    end else begin
+      landed     <= landed_next;
+      landed_any <= landed_next != '0;
+    end
   end
 
   // A record not yet landed is reported only once it is abandoned, by the packer's cut
@@ -483,7 +491,7 @@ module tx_port
     ledger_only <= !rst && packer_stopped && !record_sealed && records_queued == '0 && head_valid && !ledger_pop;
   end
 
-  assign record_due = head_valid && !record_done_empty && (record_abandoned || landed != '0 || flushing);
+  assign record_due = head_valid && !record_done_empty && (record_abandoned || landed_any || flushing);
 
   // Finished records reach the completion unit through a slice, so its output choice
   // pops only a register and the ledger pop, the head reload and the queue pointers
