@@ -491,7 +491,14 @@ module tx_port
     ledger_only <= !rst && packer_stopped && !record_sealed && records_queued == '0 && head_valid && !ledger_pop;
   end
 
-  assign record_due = head_valid && !record_done_empty && (record_abandoned || landed_any || flushing);
+  // The ledger head gets a drop flag of its own, as the builder does. The shared one
+  // reached the run queue's pop and its 114 output enables from across the port.
+  logic ledger_flushing;
+
+  always_ff @(posedge clk)
+    ledger_flushing <= !rst && (ledger_flushing || drop);
+
+  assign record_due = head_valid && !record_done_empty && (record_abandoned || landed_any || ledger_flushing);
 
   // Finished records reach the completion unit through a slice, so its output choice
   // pops only a register and the ledger pop, the head reload and the queue pointers
