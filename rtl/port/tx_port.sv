@@ -412,10 +412,13 @@ module tx_port
   assign ledger_full = entry_full || run_full;
 
   // Ledger head, rebuilt one record at a time. The fields of the record before are kept
-  // after its pop, so the next record of the run counts on from them.
+  // after its pop, so the next record of the run counts on from them. The head reloads
+  // only once it is empty, a cycle after its pop, so the pop reaches neither the head's
+  // enables nor the run queue. A report every other cycle keeps up, because the packer
+  // needs at least six cycles for a record (23 wire bytes at four a cycle).
   logic head_valid, head_load;
 
-  assign head_load = !entry_empty && (!head_valid || ledger_pop) && (!entry_head.first || !run_empty);
+  assign head_load = !entry_empty && !head_valid && (!entry_head.first || !run_empty);
   assign entry_pop = head_load;
   assign run_pop   = head_load && entry_head.first;
 
