@@ -542,3 +542,81 @@ cut distance and with the carry left out of the position.
 
 Not checked: the full image with this change, hold, and any path but the worst
 of each seed.
+
+## Record ledger and parking queue
+
+The parking queue in `tx_completion` and the record ledger in `tx_port` (8bedccc)
+took tx_port from 128.45 / 128.50 / 125.09 MHz at 15e5095 down to 121.01 /
+104.57 / 111.64 MHz. Every worst path was short in logic and long in routing,
+because the ledger and its queues sit by the completion unit while the packer
+and the sequencer lie elsewhere. Seed 2 had the whole record completion pop in
+one cycle, from the record completion queue's output through `cpl_ready`,
+`take_record` and the ledger pop into `head_load` and the 69 enables of
+`ledger_head`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source record_completion_queue.pop_data_TRELLIS_FF_Q.Q
+Info:    routing  2.87  3.26 Net cpl_ready_LUT4_C_Z_LUT4_Z_D[1] (29,35) -> (89,35)
+Info:    routing  2.27  9.56 Net entry_pop (86,49) -> (64,32)
+Info:      setup  0.00  9.56 Source ledger_head_TRELLIS_FF_Q_68.CE
+```
+
+Seed 3 went from the queue's full flag across the port into the packer's tag
+decision and back with `record_done_push` into `records_queued` (8.96 ns), and
+seed 1 from `jobs_waiting` through the zero compare of `builder_idle` into the
+sequencer's `cached_state` reset (8.26 ns).
+
+We put two `port_skid` slices on the record path. One sits between the record
+view and the completion unit, so the completion unit pops only a register and
+the ledger pop is the slice's push. The other carries the packer's abandoned
+flag into the record completion queue, so the packer's full input is a flop.
+The second one is reset with the queue and not by the drop, and `ledger_only`
+and the drained condition wait for both slices to be empty. The zero tests of
+the job count and the landed count are now registered beside the counts. After
+the rebase onto 44ac685 the shared drop flag into `record_due` and the head
+reload in the pop's cycle were the worst paths on all seeds. The ledger head now
+has its own drop flag, and it reloads only once it is empty, a cycle after its
+pop. A record report can then leave every other cycle, and the packer needs at
+least six cycles for a record. Record completions leave a cycle or two later,
+and nothing else changes at the unit's ports.
+
+Every run used `flow/ooc.sh tx_port build/ooc_<run>_s<seed> 125 <seed>
+rtl/port/*.sv rtl/crypto/*.sv` on 2026-12-23 and 24 with Yosys 0.69 and
+nextpnr-0.11.1, three seeds side by side on a shared machine. Runs A and B used
+8bedccc with the change laid over it, the trees of d5d618a and 2818dfd before
+their rebase onto 44ac685.
+
+| Run | Tree | Change | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|
+| base | 8bedccc | ledger and parking queue | 121.01 | 104.57 | 111.64 | 13,796 | 7,229 |
+| A | 8bedccc + d5d618a | record slices, registered job zero test | 129.87 | 132.07 | 126.69 | 13,964 | 7,528 |
+| B | 8bedccc + 2818dfd | registered landed zero test | 128.72 | 125.16 | 129.43 | 13,957 | 7,529 |
+| C | 2818dfd | run B rebased onto 44ac685 | 117.16 | 123.20 | 119.20 | 13,908 | 7,529 |
+| D | d5d1d03 | ledger head's own drop flag | 127.98 | 118.32 | 121.68 | 13,942 | 7,530 |
+| E | 23bf632 | head reloads only once empty | 128.17 | 125.68 | 117.34 | 13,927 | 7,530 |
+
+Fmax is the last `Max frequency for clock 'clk'` of each log in MHz. Every run
+used 23 DP16KD. The worst path of each seed, from `flow/path_cells.py`:
+
+| Run | Seed | Path |
+|---|---|---|
+| A | 3 | 7.89 ns (6.21 routing), `landed` through the zero compare and `head_load` into `ledger.pop_data` |
+| B | 1 | 7.77 ns (5.30 routing), job queue head into the builder's `zero_left` |
+| B | 2 | 7.99 ns (6.22 routing), packer `out_state` through the cipher's `key_ready` into packer `fill` |
+| C | 1, 2, 3 | 8.53, 8.12 and 8.39 ns, `flushing` through `record_due` and `head_load` into `ledger_runs.pop_data` |
+| D | 2, 3 | 8.45 and 8.22 ns, `head_valid` and the queue's `out_valid` through `head_load` into `ledger_runs.pop_data` |
+| E | 1 | 7.80 ns (6.02 routing), `jobs_none` through the sequencer's push terms into its state |
+| E | 2 | 7.96 ns (6.28 routing), packer `content_left` through the builder's `data_short` into packer `room` |
+| E | 3 | 8.52 ns (6.84 routing), packer `out_state` through the beat slice and `beat_bytes` into `cut_step` and `to_cut` |
+
+On E no worst path is in the ledger or record logic. Seed 3 misses 125 MHz by
+the packer's cut distance, the path of the section above, placed from (36,69)
+to (70,83). 44ac685 itself was not run, so how much of the step from B to C
+comes from the sequencer and host changes merged there is not known. The seeds
+of one netlist spread by up to 11 MHz here as well.
+
+At 23bf632 `make lint` is clean and the smoke set passes, 145 of 145
+(`TB_BUILD=build/tb bash tb/top/run_set.sh smoke 3`). The 16 unit testbenches
+pass at 2818dfd, and none of them contains `tx_port`. Not checked: the full image, hold, any path but the
+worst of each seed, and the drain time-out's message count, which does not
+include the two records that the report slice can hold.
