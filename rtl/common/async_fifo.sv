@@ -61,6 +61,9 @@ module async_fifo #(
   (* keep *) pointer_t read_gray_meta, read_gray_seen;
   pointer_t write_seen, read_seen;
 
+  // Read pointer shown to the writer, without an entry still held in the output register
+  pointer_t read_released;
+
   always_ff @(posedge rd_clk) begin
     write_gray_meta <= write_gray;
     write_gray_seen <= write_gray_meta;
@@ -217,7 +220,7 @@ module async_fifo #(
           end else begin
             if (advance)
               read_pointer <= read_step;
-            read_gray <= to_gray(read_pointer);
+            read_gray <= to_gray(read_released);
           end
         end
         R_HALT: begin
@@ -244,9 +247,10 @@ module async_fifo #(
     // Without a hold queue the reader takes an entry by issuing its read. The entry shows
     // on rd_data from the next cycle until the next read, so rd_ready must come from
     // registers near the RAM.
-    assign rd_valid = available;
-    assign rd_data  = ram_data;
-    assign advance  = available && rd_ready;
+    assign rd_valid      = available;
+    assign rd_data       = ram_data;
+    assign advance       = available && rd_ready;
+    assign read_released = read_pointer;
   end else if (BLOCK) begin : prefetch
     // Hold queue of HOLD entries behind the registered EBR read. The read is issued
     // from registered counts only, so the reader's ready reaches just this queue. Two
@@ -262,6 +266,7 @@ module async_fifo #(
     assign in_flight = held + 2'(fetched);
     assign advance   = available && in_flight < 2'(HOLD);
     assign flush     = rd_rst || !rd_open || writer_request_seen;
+    assign read_released = read_pointer;
 
     always_ff @(posedge rd_clk) begin
       if (flush) begin
@@ -295,6 +300,12 @@ module async_fifo #(
     assign rd_valid = staged_valid && !writer_request_seen;
     assign rd_data  = staged_data;
 
+    // An entry counts as taken (wr_taken) only once it is popped from the register. A port
+    // counts its completions as sent by wr_taken before its drop reset clears this FIFO,
+    // and an entry still held here would be lost. The pointer still steps at most once a
+    // cycle, because a pop and an advance never coincide.
+    assign read_released = read_pointer - pointer_t'(staged_valid);
+
     always_ff @(posedge rd_clk) begin
       if (rd_rst || !rd_open || writer_request_seen)
         staged_valid <= 1'b0;
@@ -311,9 +322,10 @@ module async_fifo #(
 `endif
   end else begin : direct
     // LUT RAM is read combinationally, so the head entry is shown straight from it.
-    assign rd_valid = available;
-    assign rd_data  = ram_data;
-    assign advance  = available && rd_ready;
+    assign rd_valid      = available;
+    assign rd_data       = ram_data;
+    assign advance       = available && rd_ready;
+    assign read_released = read_pointer;
   end
 
 `ifndef SYNTHESIS
