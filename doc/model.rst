@@ -445,7 +445,10 @@ connection, which gives new sequence numbers, or it uses RESUME on a
 connection that was certainly port down (its run had not ended, or the drop
 landed inside its burst). The record completions of the run in flight at the
 drop, and the completion held for its last descriptor, are always in the
-window. The received frames of a port are also made a
+window. Every data descriptor with bytes in the record that the drop commits
+completes with zero digests and flag bits 0 and 1 clear, because the builder
+holds those bytes until the packer has the record's length and so never
+finishes the descriptor. The received frames of a port are also made a
 window by ``rx_reset``.
 
 A run still open at the end of a case gives a warning. The model then writes

@@ -56,6 +56,8 @@ MAX_RECORD = 16384
 # first TLS sequence number above 2^24.5, which no application-data record may use
 HARD_RECORD_LIMIT = 23726566
 RETX_TYPES = {0, ALERT, HANDSHAKE, INNER_TYPE}
+# completion flag bits 0 and 1, header and data digest valid
+DIGEST_FLAGS = 0x3
 SLOT_COUNT = 64
 
 # Context words that an OPEN reads, and so checks for uncorrectable errors. START, CONT,
@@ -1700,6 +1702,12 @@ class Model:
                 self.lost.update(context.number for context in port.touched)
                 if port.run is not None:
                     self.lost.add(port.run.context.number)
+            # The builder holds the bytes of the open record until the packer has its length,
+            # so no descriptor with bytes there has finished, and its digests are zero.
+            if port.run is not None:
+                for item in port.run.held:
+                    item.value[1] = 0
+                    item.value[2] &= ~(DIGEST_FLAGS << 56)
             run = end_run(port, stalled=True, dropped=True)
             if run is not None:
                 if run.context.state == OPEN and mark_down:

@@ -2458,7 +2458,8 @@ for source in [case for case in CASES if case.name.startswith("smoke_handshake_"
 case = Case("full_drain_grant_limit", FULL,
             "port 0 dropped with 120 ACK completions queued, every grant at the interface limit of "
             "256 cycles and ports 1 to 3 reading and receiving: the drain ends without the time-out "
-            "and the ACKs complete with their own code, the open run with PORT_DOWN")
+            "and the ACKs complete with their own code, the open run's START with status 0 and "
+            "no digests, its record abandoned")
 case.ports()
 case.add("tb timeout_us=8000 grant=256")
 for port in range(4):
