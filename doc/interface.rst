@@ -377,8 +377,8 @@ At a port drop the port commits the open record of its run at the end of
 the last descriptor it took and reports it abandoned. Every START, CONT and
 CONTROL taken before the drop then completes with status 0, because its
 bytes are in committed records, with snd_nxt past the records committed for
-it. Its C0 and flag bits 0 and 1 are zero when the drop came before the
-builder had finished it. A RETX or RAW descriptor still in the data path,
+it. Its C0 and flag bits 0 and 1 are zero when it had not yet taken the
+builder's result at the drop. A RETX or RAW descriptor still in the data path,
 and every descriptor not yet taken, completes with PORT_DOWN. The host's
 recovery after a drop is given in the specification (Resets and port
 drop): RESUME, a RETX of every record reported abandoned, then the

@@ -817,9 +817,10 @@ A START, CONT or CONTROL that the sequencer took before the drop has had
 its effect on the stream, because its bytes lie in committed records. It
 completes with status 0, and its snd_nxt and key generation are those after
 the records committed for it, including the one the drop committed. Its
-digests, and flag bits 0 and 1, are zero when the drop came before the
-builder had finished the descriptor, so the host takes the digests from its
-own copy of the PDU. A RETX or RAW descriptor whose completion still waits
+digests, and flag bits 0 and 1, are zero when its completion had not yet
+taken the builder's result at the drop, because the data path's reset
+discards that result. The host then takes the digests from its own copy of
+the PDU. A RETX or RAW descriptor whose completion still waits
 for the data path completes with PORT_DOWN, because it wrote nothing to the
 context and is simply posted again. The context of a connection that the
 drop set port down holds the next TLS sequence number in word 8 and, in
@@ -885,8 +886,9 @@ As built, a drop runs in four steps, and each step waits for the one before.
    them, so the wire stream is cut at the first byte not yet committed to the
    buffer. A RETX or RAW descriptor whose completion still waits for the
    data path completes with PORT_DOWN, and a START, CONT or CONTROL with
-   status 0. Every committed record not yet reported is reported now with
-   the abandoned flag. The sequencer finishes the descriptor it is working
+   status 0. Every committed record not yet reported is reported now, with
+   the abandoned flag unless the segment that holds its last wire byte is
+   already in the segment buffer. The sequencer finishes the descriptor it is working
    on, then commits the open record of the run it holds, as at a run end,
    and marks that run's connection port down if it is open. It marks the
    connection of every data descriptor it takes from the queue from now on
