@@ -10,19 +10,19 @@ in with `TB_RTL_FILES`), and once on the RTL of b859f5c in run S, whose
 
 | Fault | Case | RTL of ea38bea | RTL of b859f5c (run S) |
 |---|---|---|---|
-| ACKs held behind a second data descriptor | `smoke_acks_held_data` | fails: `port 1 has no ACK completion 1000 host cycles after a credit update showed the ACK taken, 183 ACKs and 185 descriptors without completion`, then the time-out with 2 of 262 completions | PASSFILL |
-| One zero-count update for a port-up written before the drop report | `smoke_drop_early_port_up` | fails: `drop 2 of port 1 brought 1 zero-count credit updates, expected 2 (port-up written 2 host cycles after the drop)`, the same at 51, 101 and 201 cycles | PASSFILL |
-| A drop that cuts inside a PDU header or data digest | `smoke_drop_cut_in_header` | fails: the drop leaves no record 1, so the RETX of record 1 `never arrived again` and the CONT that finishes the PDU starts at the wrong TCP sequence number (`62, expected 8a`), in the header cut and in the data digest cut | PASSFILL |
-| A record reported without the abandoned flag and cut by a drop | `smoke_drop_sealed_record` | fails in the receiver: `record completion 0 at TCP 1000 of 100 content bytes: reported without the abandoned flag, but the record never arrived whole`, the same for the KeyUpdate's connection | PASSFILL |
-| Descriptors beyond eight refused at a gate closed by a link loss | `smoke_link_loss_refused_acks` | fails: 31 of 61 completions of port 1 by the time-out, port 1 left down | PASSFILL |
-| CLOSE after a double-bit error in word 3 or 9 | `smoke_close_after_ecc` | fails: the CLOSE completes with status 0x0C and the configuration write after it with 0x0D | PASSFILL |
-| BAD_KIND under kind 0xE or 0xF | `smoke_bad_kind_values` | fails: `BAD_KIND completion of port 0, descriptor 2, carries kind 0xf instead of 0`, the same for 0xe and 0xa | PASSFILL |
-| Source MAC zero after an SoC reset | `smoke_soc_reset_source_mac` | fails in the receiver: `port 0 frame 12: source MAC 000000000000 never written to the port`, and on port 1 | PASSFILL |
-| A `host_rst_n` pulse shorter than a core clock period | `smoke_host_reset_pulses` | fails: `hb_ready still low 2500 host cycles after host_rst_n was low for 4.0 ns`, the same for 6.0 ns; the 24 ns pulse recovers | PASSFILL |
+| ACKs held behind a second data descriptor | `smoke_acks_held_data` | fails: `port 1 has no ACK completion 1000 host cycles after a credit update showed the ACK taken, 183 ACKs and 185 descriptors without completion`, then the time-out with 2 of 262 completions | passes all four steps, 105 us simulated |
+| One zero-count update for a port-up written before the drop report | `smoke_drop_early_port_up` | fails: `drop 2 of port 1 brought 1 zero-count credit updates, expected 2 (port-up written 2 host cycles after the drop)`, the same at 51, 101 and 201 cycles | passes all four steps, 163 us simulated |
+| A drop that cuts inside a PDU header or data digest | `smoke_drop_cut_in_header` | fails: the drop leaves no record 1, so the RETX of record 1 `never arrived again` and the CONT that finishes the PDU starts at the wrong TCP sequence number (`62, expected 8a`), in the header cut and in the data digest cut | passes all four steps, 82 us simulated |
+| A record reported without the abandoned flag and cut by a drop | `smoke_drop_sealed_record` | fails in the receiver: `record completion 0 at TCP 1000 of 100 content bytes: reported without the abandoned flag, but the record never arrived whole`, the same for the KeyUpdate's connection | passes all four steps, 76 us simulated |
+| Descriptors beyond eight refused at a gate closed by a link loss | `smoke_link_loss_refused_acks` | fails: 31 of 61 completions of port 1 by the time-out, port 1 left down | passes all four steps, 56 us simulated |
+| CLOSE after a double-bit error in word 3 or 9 | `smoke_close_after_ecc` | fails: the CLOSE completes with status 0x0C and the configuration write after it with 0x0D | passes all four steps, 53 us simulated |
+| BAD_KIND under kind 0xE or 0xF | `smoke_bad_kind_values` | fails: `BAD_KIND completion of port 0, descriptor 2, carries kind 0xf instead of 0`, the same for 0xe and 0xa | passes all four steps, 68 us simulated |
+| Source MAC zero after an SoC reset | `smoke_soc_reset_source_mac` | fails in the receiver: `port 0 frame 12: source MAC 000000000000 never written to the port`, and on port 1 | passes all four steps, 194 us simulated |
+| A `host_rst_n` pulse shorter than a core clock period | `smoke_host_reset_pulses` | fails: `hb_ready still low 2500 host cycles after host_rst_n was low for 4.0 ns`, the same for 6.0 ns; the 24 ns pulse recovers | passes all four steps, 102 us simulated |
 
 `smoke_bad_descriptors`, an older case, sends a descriptor of kind 12 and
 now expects kind 0 in its BAD_KIND completion, so it fails on ea38bea as
-well.
+well, and passes in run S. Run S's smoke set gave 145 passed and 0 failed.
 
 ## Causes and fixes
 
