@@ -771,3 +771,24 @@ Not checked: the rest of the smoke set, hold, the crossing report on these
 netlists, seeds beyond 3 and the full image. The beat clear was shown
 equal to the old beat selection by a bounded miter of 22 cycles when it was
 first tried (892f7ae), and that was not run again here.
+
+## After the fixes of release 1.3's faults (b859f5c)
+
+The refused queue grew from eight entries a port in LUT RAM to 128 in one
+shared EBR, the gate's port-up now waits for the drop report, and the host
+side's completion FIFO counts only popped entries. `flow/ooc_host.sh OUT 166
+SEED` in the release clone of b859f5c:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 49e79e3 (release 1.3) | 161.42 | 171.94 | 166.03 |
+| b859f5c | 155.71 | 160.33 | 169.03 |
+
+Seed 1's worst path is 6.42 ns (4.82 routing): `lane[2].stage_reported` ->
+three LUTs of `desc_taken_high` -> the mux tree into `credit_pending`.
+Seed 2's is 6.24 ns (4.66 routing): `upstream.sending` -> `chosen_go` ->
+`credit_sent` -> `lane[1].age` clear -> `credit_urgent` LSR, the path that
+limited seed 1 at release 1.3. Neither runs through the new refused queue.
+The goal of 166 MHz on three seeds is missed on seeds 1 and 2, and no fix
+was tried in this run. The image's host clock is 125 MHz, with its
+allowance target of 130.29 MHz.
