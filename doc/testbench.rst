@@ -310,9 +310,9 @@ Crossing or pin      Transfer                          Reset that forbids it
 ``rx_fifo``          ``up_valid`` and ``up_ready``     ``host_rst`` or ``rx_rst``
 ``hb_ready``         high                              the bus interface's reset, from the fourth
                                                        host cycle on
-``hb_ready``         falling                           any time but the bus interface's reset,
-                                                       the 16 host cycles after it, and a
-                                                       parity error
+``hb_ready``         falling                           any time but the bus interface's reset
+                                                       (and the 16 host cycles after one of at
+                                                       most 4) and a parity error
 credit update        header beat                       the bus interface's reset, from the fourth
                                                        host cycle until ``hb_ready`` is high
 ``rgmii_tx_ctl``     TX_EN high                        the port's transmit reset, from the third

@@ -949,9 +949,12 @@ module tb_top;
   localparam int READY_LAG = 3;
   int    host_reset_cycles = 0;
   // A pulse shorter than the bus interface's reset synchronizer ends the reset before the
-  // ports' drop closes the gates, so hb_ready may fall this many host cycles after it
+  // ports' drop closes the gates, so after a reset of at most SHORT_RESET host cycles
+  // hb_ready may fall up to READY_FALL_LAG cycles late
+  localparam int SHORT_RESET = 4;
   localparam int READY_FALL_LAG = 16;
   int    since_host_reset = READY_FALL_LAG + 1;
+  int    last_reset_length = 0;
   bit    updates_barred = 1'b0;
   bit    ready_before = 1'b0;
   bit    ready_reported = 1'b0;
@@ -2541,6 +2544,7 @@ module tb_top;
 
 `ifdef TB_RESET_CHECKS
     // hb_ready against the bus interface's reset
+    if (!`TB_HOST_RESET_STATE && host_reset_cycles != 0) last_reset_length = host_reset_cycles;
     if (`TB_HOST_RESET_STATE) host_reset_cycles++;
     else host_reset_cycles = 0;
     if (host_reset_cycles != 0) since_host_reset = 0;
@@ -2551,7 +2555,8 @@ module tb_top;
       fault("H", "reset check: hb_ready high while the bus interface is in reset");
       ready_reported = 1'b1;
     end
-    if (ready_before && !seen_ready && !ready_reported && since_host_reset > READY_FALL_LAG && parity_watch == 0) begin
+    if (ready_before && !seen_ready && !ready_reported && host_reset_cycles == 0 && parity_watch == 0 &&
+        (last_reset_length > SHORT_RESET || since_host_reset > READY_FALL_LAG)) begin
       fault("H", "reset check: hb_ready fell without a bus interface reset or a parity error");
       ready_reported = 1'b1;
     end
