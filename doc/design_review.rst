@@ -20,7 +20,7 @@ found in its plan, DR-100 to DR-105 the faults that writing their
 specification found, and DR-106 to DR-111 those that the protocol model, the
 unit timing runs and the register cases found while they were built.
 DR-112 to DR-121 are the faults of release 1.3 seen at the pins and the
-time-out that their fixes moved. A message or
+time-out that their fixes moved, and their cases pass at b859f5c (run S). A message or
 pipeline model run is one of ``formal/murphi/run.sh``, with its result in
 ``runs/murphi-models.md``, and other runs are records in ``runs/``.
 
