@@ -59,26 +59,31 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 
 ## Status
 
-Release 1.3 is commit 5edea1b. It seals TLS control records in the image:
-a CONTROL descriptor puts a close_notify or a KeyUpdate into the
-connection's stream in order, without a drain, and a KeyUpdate can switch
-the connection's key to one of 64 key slots, with records of the previous
-key retransmitted from the slot until an ACK releases it. Record
-completions carry the inner content type and a key update due flag, and an
-application-data record that would reach the AES-GCM limit of 2^24.5
-records is refused (interface document, Control records and Key slots;
-specification, Control records, Key switch and Record limit). Every case of
-release 1.2 passes unchanged, and the release 1.2 host procedure stays
-valid. The figures come from run R, `make release` in a fresh clone of
-5edea1b with the tools on the default PATH that CI uses (Yosys 0.69,
-nextpnr-0.11.1, Verilator 5.046 from /usr/local/bin, Icarus 13.0, rumur
-v2025.02.02), unless a row names another run. Main after the release
-changes only the model, the receiver, the cases and documents: two smoke cases that
-were listed misses at the release (`smoke_exchange_cut`,
-`smoke_exchange_lock_loss`) failed in the model and the receiver, not in the
-RTL, and pass from d863902 on, and `smoke_control_second_switch`, added
-after the release, passes on its RTL. Release 1.2 is commit e981825 (run P),
-release 1.1 commit 4bf1080 (run N) and release 1.0 commit 0ca342d (run K).
+Release 1.4 is commit {{REL}}, with the RTL of b859f5c. It fixes nine
+faults of release 1.3 that were seen at the pins: ACK completions held
+behind a second data descriptor until the port stopped, one zero-count
+update for a drop whose port-up came early, a drop that could end a
+connection's stream inside a PDU header or digest, a record reported
+without the abandoned flag that a drop then cut, descriptors beyond eight
+refused at a closed gate without a completion, a CLOSE that failed after a
+double-bit error, BAD_KIND completions under the kind of a record or
+configuration-write completion, source MAC zero after an SoC reset, and a
+`host_rst_n` pulse shorter than a core clock period that left `hb_ready`
+low (DR-112 to DR-120, `runs/release-1.3-faults.md`). Two rules change for
+the host: at a drop the open record commits and is reported abandoned, so
+after RESUME the host sends every abandoned record again with RETX and goes
+on from a descriptor boundary (specification, Resets and port drop), and
+the drain time-out is 2^22 core cycles (44.74 ms, DR-121). The figures
+come from run S, `make release` in a fresh clone of b859f5c with the tools
+on the default PATH that CI uses (Yosys 0.69, nextpnr-0.11.1, Verilator
+5.046 from /usr/local/bin, Icarus 13.0, rumur v2025.02.02), unless a row
+names another run. Run S's `make test` failed only in `make mutants`, on
+two rows (M22, M23) that named lines of the old refused queue, and its
+`make reset-plants` failed only on `ready_early`, which a testbench change
+of b859f5c let through. Both were fixed in the tests at 73adbec and
+c26156f, with no RTL change, and pass there ({{RERUN}}). Release 1.3 is
+commit 5edea1b (run R), release 1.2 commit e981825 (run P), release 1.1
+commit 4bf1080 (run N) and release 1.0 commit 0ca342d (run K).
 
 What the host still does itself: the TLS handshake and every key
 derivation (RFC 8446, sections 7.1 to 7.3), writing the next key into a
@@ -93,32 +98,33 @@ the hard stop, which fails the connection.
 
 | Target | Figure | Source |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on at least one of three others, with no allow-fail option | all four seeds meet every clock, hold and the crossing report: core clock 112.23 / 110.72 / 99.75 / 108.85 MHz against 93.75, host clock 127.05 / 136.33 / 141.78 / 137.31 against 125, tx_clk 144.36 to 149.37, receive clocks 149.68 to 189.25, mgmt_clk 122.20 to 131.49 | `make full` in run R, `runs/pnr-full.md`, `runs/placement-release-1.3-s1.png` |
-| Clock allowances for jitter and global-network skew (goal) | met on seeds 2, 3 and 4 (core 96.77, host 130.29, tx 129.03, mgmt 51.15, receive 142.86 MHz); missed on the committed seed 1, whose host clock reaches 127.05 MHz (below) | `make full` in run R, clock and reset plan (Clock margins) |
-| Hold | 0 violations on every seed from nextpnr, from the SDF hold check (129,036 endpoints) and from the same check with the 0.200 ns skew allowance as margin | `make full` in run R, `runs/hold-check.md` |
-| Every clock crossing listed, synchronized and within its routed delay bound | 279 crossing groups, 0 violations on every seed | `flow/crossing_report.py` in run R, `doc/crossings.rst` |
-| Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; 20 smoke cases and 2 full cases of the change pass, each new error code reached | `runs/control-records.md`, run R and d863902 |
-| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case, the four-port key switch case included | `make sim-full` in run R, `runs/line-rate.md`, `runs/control-records.md` |
-| Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run R |
-| Smoke set against the model and the receiver (CI) | 135 of 135 from d863902 (133 and 2 listed misses at the release commit); 136 with `smoke_control_second_switch` from 18d25a0, which passes alone | `make sim-smoke` in run R, and in CI |
-| Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks | every aimed reset of the smoke set lands in its named stage, window or exchange step; SoC and core resets aimed into the exchange find it complete, lock losses cut it at each of its seven points; 30 of the 32 clock-corner cases land, 2 are listed misses | `runs/aimed-resets.md`, `runs/control-records.md`, run R |
-| Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document, with ECC_COUNT, DRAIN_TIMEOUTS and POLL_LOSSES nonzero before every reset that keeps them (`smoke_register_resets`, `_pll`, `_ecc`) | run R |
-| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in run R |
-| Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; largest wait in the sets 57 cycles; the one-cycle-longer plant is caught; the store's unit testbench reaches 145 at every scrubber phase | `runs/store-wait.md`, run R |
-| Order of the key exchange | asserted in every case (102 exchanges in the sets, each in order); planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run R |
-| Line coverage of the RTL by the smoke set (at least 90 %) | 96.5 % | `make coverage` in run R, and in CI |
-| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke` in run R |
-| Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run R |
-| Model, receiver and flow scripts | 965 tests pass and 1 is an expected failure at the release; 976 and 1 at d863902; the model's and the receiver's control-record tests were written from the specification apart from the code (`model/tests/test_spec_control.py`, `receiver/tests/test_spec_receiver_control.py`); the key derivation of the cases is checked against RFC 8448, section 3 | `make pytest` in run R, and in CI |
-| Planted faults in CI | 26 of 26 caught, among them a control record's type replaced by the data constant, the exchange's writes out of order and the ACK's release flag ignored (M24 to M26) | `make mutants` in run R, `tests/mutants.tsv` |
-| Protocol models | 32 runs, 0 failed; the key switch model finds its four planted faults and the word 3 fault of the earlier slot rule | `make model` in run R, `runs/murphi-models.md` |
-| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run R, `runs/flash-image.md` |
-| Bitstream packs | 1,987,391 bytes from seed 1 with `ecppack --compress --bootaddr` | `make full` in run R |
+| Every clock met, hold too, on the committed seed and on at least one of three others, with no allow-fail option | {{CLOCKS}} | `make full` in run S, `runs/pnr-full.md`, `runs/placement-release-1.4-s1.png` |
+| Clock allowances for jitter and global-network skew (goal) | {{ALLOW}} | `make full` in run S, clock and reset plan (Clock margins) |
+| Hold | {{HOLD}} | `make full` in run S, `runs/hold-check.md` |
+| Every clock crossing listed, synchronized and within its routed delay bound | {{CROSS}} | `flow/crossing_report.py` in run S, `doc/crossings.rst` |
+| The nine faults of release 1.3 | each case fails on the RTL of ea38bea for its fault and passes on b859f5c | `runs/release-1.3-faults.md`, run S |
+| Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run S |
+| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run S, `runs/line-rate.md` |
+| Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run S |
+| Smoke set against the model and the receiver (CI) | 145 of 145 | `make sim-smoke` in run S, and in CI |
+| Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run S |
+| Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run S |
+| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` {{PLANTS}} |
+| Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run S |
+| Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run S |
+| Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run S, and in CI |
+| Smoke case on the synthesized netlist | {{GATE}} | `make gate-smoke` in run S |
+| Four-state run after reset | {{FOUR}} | `make fourstate` in run S |
+| Model, receiver and flow scripts | 995 tests pass and 1 is an expected failure | `make pytest` in run S, and in CI |
+| Planted faults in CI | 26 of 26 caught | `make mutants` {{MUT}}, `tests/mutants.tsv` |
+| Protocol models | {{MODEL}} | `make model` in run S, `runs/murphi-models.md` |
+| Flash image with the fallback jump | {{FLASH}} | `make flash-image` in run S, `runs/flash-image.md` |
+| Bitstream packs | {{BIT}} | `make full` in run S |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
-| Units out of context at a third above their clock | tx_port 128.45 / 128.50 / 125.09 MHz against 125 (15e5095, the release's tx_port); context store 145.65 / 154.39 / 154.54 against 125 (0720c06, the release's store); AES-GCM and the segmenter unchanged since their records; host_if below (known issues) | `runs/ooc-tx-port.md`, `runs/ooc-ctx-store.md`, `runs/ooc-aes-gcm.md`, `runs/ooc-segmenter.md` |
+| Units out of context at a third above their clock | context store 145.65 / 154.39 / 154.54 MHz against 125 (0720c06, unchanged since); AES-GCM and the segmenter's earlier records; tx_port and host_if below (known issues) | `runs/ooc-ctx-store.md`, `runs/ooc-aes-gcm.md`, `runs/ooc-segmenter.md` |
 | `make lint` states and checks its Verilator version | 5.046 or later required; Debian's 5.032 in /usr/bin is refused with its path | `make lint`, Makefile |
-| CI | passed in 18.6 minutes (1,113 s, with run R sharing the machine): smoke set 135 of 135, coverage 96.5 %, pytest 976 and 1 expected failure, mutants 26 of 26 | `bash .ci/run` in a fresh clone of d863902 with an empty HOME |
+| CI | {{CI}} | `bash .ci/run` in a fresh clone of c26156f with an empty HOME |
 
 ### Open and known issues
 

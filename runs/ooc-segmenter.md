@@ -19,6 +19,7 @@ and to tx_port are not timed here.
 | d52e5aa | release 1.0 (the RTL of 0ca342d) | 138.85 | 132.75 | 135.21 | 1,928 | 566 |
 | 3a48f81 | tag, TOS byte and the 58-byte header | 129.10 | 132.66 | 134.52 | 1,759 | 589 |
 | e89638a | IPv4 sum takes its words a cycle late | 143.35 | 143.10 | 146.37 | 1,764 | 623 |
+| b859f5c | MAC taken at the run's entry, count of record ends in each committed segment | 147.54 | 147.67 | 142.82 | 1,934 | 679 |
 
 Fmax is nextpnr's final `Max frequency for clock 'clk'` in MHz after routing.
 All seeds of one commit share one netlist, so the cell counts are given once.
