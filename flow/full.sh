@@ -21,12 +21,10 @@ step() {
     echo $? > $out/status_$name
 }
 
-# Place and route, two cores per seed. At 98 % fill router1 cleared its overused wires by
-# only about 1 % a minute after 90 minutes of routing (run S), so the image routes with
-# router2, which also runs on two threads.
+# Place and route, one core per seed
 for s in $seeds; do
     step pnr_s$s nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/nic_top.json \
-        --lpf constraints/nic.lpf --placer static --router router2 --threads 2 --seed $s \
+        --lpf constraints/nic.lpf --placer static --seed $s \
         --pre-place flow/floorplan.py \
         --report $out/report_s$s.json --detailed-timing-report --sdf $out/routed_s$s.sdf \
         --write $out/routed_s$s.json --textcfg $out/nic_top_s$s.config \
