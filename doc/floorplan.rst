@@ -1,10 +1,10 @@
 Floorplan
 =========
 
-The image fills 95 % of the device's logic (79,152 TRELLIS_COMB, 47,743
-TRELLIS_FF and 198 of 208 DP16KD in run R of release 1.3, commit 5edea1b;
-73,232 TRELLIS_COMB in run P of release 1.2 and 71,977 in run K of release
-1.0),
+The image fills 98 % of the device's logic (82,306 TRELLIS_COMB, 50,319
+TRELLIS_FF and 203 of 208 DP16KD at commit b859f5c, run S; 79,152
+TRELLIS_COMB in run R of release 1.3, 73,232 in run P of release 1.2 and
+71,977 in run K of release 1.0),
 so where things go matters more than usual. We
 keep it simple: the two ports of each side stay on their own half of the die,
 next to their PHY pins, and the placer is free inside the half. The host

@@ -59,31 +59,40 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 
 ## Status
 
-Release 1.4 is commit {{REL}}, with the RTL of b859f5c. It fixes nine
-faults of release 1.3 that were seen at the pins: ACK completions held
-behind a second data descriptor until the port stopped, one zero-count
-update for a drop whose port-up came early, a drop that could end a
-connection's stream inside a PDU header or digest, a record reported
-without the abandoned flag that a drop then cut, descriptors beyond eight
-refused at a closed gate without a completion, a CLOSE that failed after a
-double-bit error, BAD_KIND completions under the kind of a record or
-configuration-write completion, source MAC zero after an SoC reset, and a
-`host_rst_n` pulse shorter than a core clock period that left `hb_ready`
-low (DR-112 to DR-120, `runs/release-1.3-faults.md`). Two rules change for
-the host: at a drop the open record commits and is reported abandoned, so
-after RESUME the host sends every abandoned record again with RETX and goes
-on from a descriptor boundary (specification, Resets and port drop), and
-the drain time-out is 2^22 core cycles (44.74 ms, DR-121). The figures
-come from run S, `make release` in a fresh clone of b859f5c with the tools
-on the default PATH that CI uses (Yosys 0.69, nextpnr-0.11.1, Verilator
-5.046 from /usr/local/bin, Icarus 13.0, rumur v2025.02.02), unless a row
-names another run. Run S's `make test` failed only in `make mutants`, on
-two rows (M22, M23) that named lines of the old refused queue, and its
-`make reset-plants` failed only on `ready_early`, which a testbench change
-of b859f5c let through. Both were fixed in the tests at 73adbec and
-c26156f, with no RTL change, and pass there ({{RERUN}}). Release 1.3 is
-commit 5edea1b (run R), release 1.2 commit e981825 (run P), release 1.1
-commit 4bf1080 (run N) and release 1.0 commit 0ca342d (run K).
+Release 1.3 is commit 5edea1b (run R) and remains the released image. Main
+holds the fixes of nine faults of release 1.3 that were seen at the pins,
+with the RTL of b859f5c: ACK completions held behind a second data
+descriptor until the port stopped, one zero-count update for a drop whose
+port-up came early, a drop that could end a connection's stream inside a
+PDU header or digest, a record reported without the abandoned flag that a
+drop then cut, descriptors beyond eight refused at a closed gate without a
+completion, a CLOSE that failed after a double-bit error, BAD_KIND
+completions under the kind of a record or configuration-write completion,
+source MAC zero after an SoC reset, and a `host_rst_n` pulse shorter than a
+core clock period that left `hb_ready` low (DR-112 to DR-120,
+`runs/release-1.3-faults.md`). Two rules change for the host: at a drop the
+open record commits and is reported abandoned, so after RESUME the host
+sends every abandoned record again with RETX and goes on from a descriptor
+boundary (specification, Resets and port drop), and the drain time-out is
+2^22 core cycles (44.74 ms, DR-121).
+
+The RTL of b859f5c is not signed off. Run S, `make release` in a fresh
+clone of b859f5c with the tools on the default PATH that CI uses (Yosys
+0.69, nextpnr-0.11.1, Verilator 5.046 from /usr/local/bin, Icarus 13.0,
+rumur v2025.02.02), passed every simulation, model and flash step, but its
+place and route at 98 % fill had not finished routing when the session
+ended (`runs/pnr-full.md`, runs S and T), so there are no timing, hold,
+crossing or bitstream figures for it yet. Run S's `make test` failed only
+in `make mutants`, on two rows (M22, M23) that named lines of the old
+refused queue, and its `make reset-plants` failed only on `ready_early`,
+which a testbench change of b859f5c let through. Both were fixed in the
+tests at 73adbec and c26156f, with no RTL change, and pass there
+(`make mutants` 26 of 26 in CI on c26156f, `make reset-plants` 46 of 46 in
+a fresh clone of c26156f). The figures below come from run S unless a row
+names another run, and release 1.3's place-and-route figures are under the
+open issues.
+Release 1.2 is commit e981825 (run P), release 1.1 commit 4bf1080 (run N)
+and release 1.0 commit 0ca342d (run K).
 
 What the host still does itself: the TLS handshake and every key
 derivation (RFC 8446, sections 7.1 to 7.3), writing the next key into a
@@ -98,10 +107,6 @@ the hard stop, which fails the connection.
 
 | Target | Figure | Source |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on at least one of three others, with no allow-fail option | {{CLOCKS}} | `make full` in run S, `runs/pnr-full.md`, `runs/placement-release-1.4-s1.png` |
-| Clock allowances for jitter and global-network skew (goal) | {{ALLOW}} | `make full` in run S, clock and reset plan (Clock margins) |
-| Hold | {{HOLD}} | `make full` in run S, `runs/hold-check.md` |
-| Every clock crossing listed, synchronized and within its routed delay bound | {{CROSS}} | `flow/crossing_report.py` in run S, `doc/crossings.rst` |
 | The nine faults of release 1.3 | each case fails on the RTL of ea38bea for its fault and passes on b859f5c | `runs/release-1.3-faults.md`, run S |
 | Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run S |
 | Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run S, `runs/line-rate.md` |
@@ -109,58 +114,64 @@ the hard stop, which fails the connection.
 | Smoke set against the model and the receiver (CI) | 145 of 145 | `make sim-smoke` in run S, and in CI |
 | Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run S |
 | Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run S |
-| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` {{PLANTS}} |
+| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in a fresh clone of c26156f (run S at b859f5c caught 45, all but `ready_early`) |
 | Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run S |
 | Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run S |
 | Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run S, and in CI |
-| Smoke case on the synthesized netlist | {{GATE}} | `make gate-smoke` in run S |
-| Four-state run after reset | {{FOUR}} | `make fourstate` in run S |
+| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke` in run S |
+| Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run S |
 | Model, receiver and flow scripts | 995 tests pass and 1 is an expected failure | `make pytest` in run S, and in CI |
-| Planted faults in CI | 26 of 26 caught | `make mutants` {{MUT}}, `tests/mutants.tsv` |
-| Protocol models | {{MODEL}} | `make model` in run S, `runs/murphi-models.md` |
-| Flash image with the fallback jump | {{FLASH}} | `make flash-image` in run S, `runs/flash-image.md` |
-| Bitstream packs | {{BIT}} | `make full` in run S |
+| Planted faults in CI | 26 of 26 caught | `make mutants` in CI on c26156f (run S at b859f5c: 24 of 26, M22 and M23 stale rows), `tests/mutants.tsv` |
+| Protocol models | 32 runs, 0 failed; every planted fault found | `make model` in run S, `runs/murphi-models.md` |
+| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run S, `runs/flash-image.md` |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
-| Units out of context at a third above their clock | context store 145.65 / 154.39 / 154.54 MHz against 125 (0720c06, unchanged since); AES-GCM and the segmenter's earlier records; tx_port and host_if below (known issues) | `runs/ooc-ctx-store.md`, `runs/ooc-aes-gcm.md`, `runs/ooc-segmenter.md` |
+| Units out of context at a third above their clock | context store 145.65 / 154.39 / 154.54 MHz against 125 (0720c06, unchanged since); segmenter 147.54 / 147.67 / 142.82 (b859f5c); AES-GCM unchanged since its record; tx_port and host_if below (known issues) | `runs/ooc-ctx-store.md`, `runs/ooc-aes-gcm.md`, `runs/ooc-segmenter.md` |
 | `make lint` states and checks its Verilator version | 5.046 or later required; Debian's 5.032 in /usr/bin is refused with its path | `make lint`, Makefile |
-| CI | {{CI}} | `bash .ci/run` in a fresh clone of c26156f with an empty HOME |
+| CI | passed in 24.5 minutes (1,472 s, with run S sharing the machine): smoke set 145 of 145, coverage 96.7 %, pytest 995 and 1 expected failure, mutants 26 of 26 | `bash .ci/run` in a fresh clone of c26156f with an empty HOME |
 
 ### Open and known issues
 
-- host_if out of context misses 166 MHz on seed 1 (161.42 MHz, 0.18 ns
-  short) after three attempts, on the upstream start decision into the
-  credit registers' clear; seeds 2 and 3 reach 171.94 and 166.03 MHz
-  (49e79e3, `runs/ooc-host-if.md`). The figures before today's wrapper fix,
-  171.73 / 168.66 / 172.12 MHz at release 1.2, were too high, because the
-  timing wrapper left the power resets unconnected and synthesis removed
-  every handshake cell (DR-109). tx_port's seed 3 meets 125 MHz by 0.09 MHz.
-- Clock allowances. The goal of every clock at its allowance target on all
-  four seeds was met on seeds 2, 3 and 4 of run R and missed on the
-  committed seed: its host clock reaches 127.05 MHz against the target of
-  130.29 (0.196 ns short; the release rule of 125 MHz is met), on the
-  completion lane's staged valid through the upstream arbiter's offer into
-  its bus state, and the SDF setup check puts 2 endpoints below the
-  allowance. This was one attempt with this RTL; no fix has been tried
-  (`runs/pnr-full.md`, run R). Seed 3's core clock keeps 0.309 ns beyond its
-  target.
+- Units out of context below a third above their clock: tx_port reaches
+  128.17 / 125.68 / 117.34 MHz against 125 (a09995b, `runs/ooc-tx-port.md`).
+  The record ledger and the parking queue first took it to 104.57 MHz on
+  seed 2; slices on the record paths brought it back, and seed 3 now misses
+  on the packer's cut-distance path, which these changes did not touch
+  (8.52 ns, 6.84 of it routing). host_if reaches 155.71 / 160.33 / 169.03
+  MHz against 166 (b859f5c, release 1.3 161.42 / 171.94 / 166.03), on the
+  credit update's decision paths, not on the new refused queue
+  (`runs/ooc-host-if.md`). No fix was tried for either after those runs.
+- Place and route of b859f5c: run S's router1 had not cleared its
+  overused wires after 181 minutes on any seed, and router2 on the
+  same placement (run T) made them worse, so the fixed RTL has no figures
+  for every clock on the committed seed and another, the clock allowances,
+  hold, the routed crossing report or the bitstream, and release 1.4 is not
+  signed off (`runs/pnr-full.md`). Those figures stand for release 1.3
+  only (run R): all four seeds met every clock, hold (129,036 SDF
+  endpoints) and the crossing report (279 groups, 0 violations), with the
+  core clock at 112.23 / 110.72 / 99.75 / 108.85 MHz against 93.75 and the
+  host clock at 127.05 / 136.33 / 141.78 / 137.31 against 125; the
+  allowance goal was met on seeds 2 to 4 and missed on the committed seed
+  (host clock 127.05 against 130.29 MHz); seed 1's bitstream packed into
+  1,987,391 bytes (`runs/placement-release-1.3-s1.png`).
 - The host interface's four lane copies of the host reset are still placed
   in the centre and reach loads from the top to the bottom of the die.
-- Size: the image packs into 79,152 TRELLIS_COMB (95 %), 47,743 TRELLIS_FF and 198 of 208 block RAMs (run R), against the requirements' estimate of about 51,000 LUTs.
-  The control records cost about 5,900 TRELLIS_COMB against the plan's
-  1,000 to 2,000 LUTs: about 1,050 in each port (the sequencer's new checks
-  and the record limit's exact path, the packer's and builder's timing
-  changes) and 1,414 in the store, with 2 EBRs for the slots where the plan
-  had one (DR-107).
+- Size: the image packs into 82,306 TRELLIS_COMB (98 %), 50,319 TRELLIS_FF
+  and 203 of 208 block RAMs (run S), against the requirements' estimate of
+  about 51,000 LUTs and release 1.3's 79,152, 47,743 and 198. The fixes cost
+  about 3,150 TRELLIS_COMB and 5 EBRs (one for each port's record ledger of
+  128 records and one for the 128 refused entries of every port); by `make synth`'s
+  cell counts against ea38bea that is 1,472 more LUT4 (57,284 to 58,756),
+  489 more CCU2C carry cells (978 TRELLIS_COMB) and 60 more
+  TRELLIS_DPR16X4; how it splits by module was not counted. Run S did not finish routing at
+  this fill (above).
+  The control records of release 1.3 cost about 5,900 TRELLIS_COMB against
+  the plan's 1,000 to 2,000 LUTs (DR-107).
 - The allowance's PLL jitter, SoC clock jitter and global-network skew
   figures are assumed, because the ECP5 data sheet's sysCLOCK PLL timing
   table and clock skew figures could not be read on this machine (clock and
   reset plan, Clock margins). The receive clock's allowance rests on
   RGMII's shortest cycle of 7.2 ns.
-- Two smoke cases of the change, `smoke_exchange_cut` and
-  `smoke_exchange_lock_loss`, were listed misses at the release commit. They
-  failed in the model and the receiver, and pass from d863902 on with the
-  release's RTL; run R's smoke and coverage figures come from 133 cases.
 - Two listed misses of the full set: `ppm_handshake_flash_hm_rp` and
   `_hm_rm`. At -100 ppm of the SoC clock the management reset aimed at
   stage 4 of the flash result crossing meets that stage with MDC in a safe
@@ -204,7 +215,31 @@ the hard stop, which fails the connection.
 - `make model` needs rumur, which `.ci/run` does not install because the
   models run outside CI; `make release` checks every tool before its first
   step and records their versions.
+- After a drop, a data completion whose builder result was already queued
+  loses its digests with the data path's reset, which the model does not
+  predict; the comparison accepts zero digests for completions in a drop's
+  window. A double-bit error in word 9's key generation or slot fields
+  carries into the connection after CLOSE, and a slot whose field was hit
+  stays bound (interface document, Error codes). With word 3 or 9
+  unreadable, a CLOSE posted to the wrong port closes the connection instead
+  of failing with WRONG_PORT.
+- The interface gives no rule for an SoC reset during the host's grant; the
+  testbench host drives the bus in the cycle it pulls `host_rst_n` low, and
+  `smoke_soc_reset_source_mac` places its resets outside grants.
 - Weaknesses of the tests, each written down where it lives:
+  - The cases of release 1.3's faults (`runs/release-1.3-faults.md`): the
+    receiver's check of records reported without the abandoned flag skips
+    connections with a `deliver=0` PDU, a reused key generation or a reset
+    of every port; the ACK limit of 1,000 host cycles rests on one
+    measurement; `smoke_link_loss_refused_acks` posts 60 descriptors, not
+    the 128 the refused queue holds; the reset times of
+    `smoke_soc_reset_source_mac` were chosen on ea38bea so that the zero MAC
+    shows, and nothing checks that they still land in a run; the pulse
+    check's "hb_ready did not fall" branch has not been seen firing. The
+    completion unit's rule that a commit comes at least four cycles after
+    every ACK that passes a data entry is argued from the sequencer's
+    states, not asserted, and no unit testbench covers the completion
+    FIFO's count of popped entries.
   - The receiver predicts the record-limit status only where its lower and
     upper bounds on the record number agree and follows the completion
     otherwise; it checks the due flag only where every RECORD_LIMIT value
@@ -237,7 +272,7 @@ the hard stop, which fails the connection.
     drain time-out and poll-loss fields are moved before the resets, and
     MDIO_STATUS of side 0 and PORT_COUNT bits 31:0 stay zero there.
   - The argued bounds are checked in every case, but the sets stay far from
-    them: longest legitimate drain 2,833 core cycles against 2^20, at most 2
+    them: longest legitimate drain 2,833 core cycles (run R) against 2^21, at most 2
     commands in flight, closest commits 7 cycles apart. Parts of the command
     check have no plant (`runs/bound-checks.md`).
   - `cx_drop_at_tag_delays` places its drops by waits (offsets -3 to +1,

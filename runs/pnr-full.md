@@ -975,6 +975,67 @@ bitstream of seed 1 packed into 1,987,391 bytes. `runs/placement-release-1.3-s1.
 is seed 1 of this run, drawn by `flow/placement_png.py` with the same
 legend as run P's (units, side regions, reset copy marks).
 
+## Run S: release candidate 1.4, commit b859f5c, not finished
+
+`make release` in a fresh clone of b859f5c (the fixes of release 1.3's nine
+faults seen at the pins), started 00:33Z on 2026-12-24 with the tools on
+CI's default PATH (Yosys 0.69, nextpnr-0.11.1, Verilator 5.046 from
+/usr/local/bin, Icarus 13.0, rumur v2025.02.02-1). Every step but place and
+route ended:
+
+    test: exit 2, 739 s
+    sim-full: exit 0, 832 s
+    reset-plants: exit 2, 699 s
+    gate-smoke: exit 0, 1353 s
+    fourstate: exit 0, 274 s
+    model: exit 0, 1235 s
+    flash-image: exit 0, 6 s
+
+`make test` failed only in `make mutants` (24 of 26): rows M22 and M23
+named lines of the old eight-entry refused queue. They follow the new
+queue's empty logic at 73adbec and are caught there. `make reset-plants`
+caught 45 of 46: `ready_early` was let through by a testbench change that
+allowed `hb_ready` to fall up to 16 host cycles after every bus interface
+reset. At c26156f the late fall is allowed only after a reset of at most 4
+host cycles (the short pulses), and a fresh clone of c26156f caught 46 of
+46. The smoke set gave 145 of 145, coverage 96.7 %, pytest 995 and 1
+expected failure, the full set 47 and the 2 listed misses.
+
+Synthesis and packing gave:
+
+    DP16KD:        203/   208    97%
+    TRELLIS_FF:  50319/ 83640    60%
+    TRELLIS_COMB: 82306/ 83640    98%
+
+against run R's 198, 47,743 and 79,152 (95 %). The four seeds placed in
+about 18 minutes and routed side by side with router1. Routing was far
+slower than run R's, which ended after 6,158 to 7,107 s:
+
+| Seed | overused wires at 3,600 s | at 7,200 s | at 10,900 s |
+|---|---:|---:|---:|
+| 1 | 99,206 | 61,354 | 40,439 |
+| 2 | 119,984 | 84,850 | 68,299 |
+| 3 | 88,187 | 52,653 | 29,930 |
+| 4 | 102,576 | 67,371 | 42,249 |
+
+No seed had finished routing when the run was stopped at the session's
+end, so run S gives no timing, hold, crossing or bitstream figure and no
+placement picture, and release 1.4 is not signed off.
+
+## Run T: router2 on run S's placement, commit d4bacb8, stopped
+
+To see whether router2 clears the congestion faster, `make full` with
+`--router router2 --threads 2` was started 02:35Z in a fresh clone of
+d4bacb8 (the RTL of b859f5c) beside run S. The placement was the same as
+run S's, seed for seed (the same wire lengths at every annealing step).
+router2's overused wires rose from about 59,000 at its 8th iteration to
+about 108,000 at its 16th on every seed, so it was stopped at 03:40Z and the
+flow went back to router1 (0e0457e).
+
+The next step is to make the image route at this fill or to bring the fill
+down. The fixes cost about 3,150 TRELLIS_COMB, and where they went by module
+was not counted in this run.
+
 ## Not checked in runs K to R
 
 Every run from K on checked the five clocks' setup with nextpnr's timing
