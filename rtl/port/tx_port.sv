@@ -503,19 +503,23 @@ module tx_port
 
   assign record_due = head_valid && !record_done_empty && (record_abandoned || landed_any || ledger_flushing);
 
-  // Finished records reach the completion unit through a slice, so its output choice
-  // pops only a register and the ledger pop, the head reload and the queue pointers
-  // no longer wait for cpl_ready.
-  logic         report_valid, report_pop, report_ready;
+  // Finished records reach the completion unit through a register of one entry, so its
+  // output choice pops only a register and the ledger pop, the head reload and the
+  // queue pointers do not wait for cpl_ready. The register follows the ledger head while
+  // it is empty, so its enable is its own valid flag. It takes a record every other
+  // cycle at most, and the ledger head reloads no faster.
+  logic         report_valid, report_pop;
   record_done_t report;
 
-  port_skid #(.WIDTH($bits(record_done_t))) record_report_slice (
-    .clk, .rst,
-    .in_valid (record_due || ledger_only), .in_ready (report_ready), .in_data (record_view),
-    .out_valid (report_valid), .out_ready (report_pop), .out_data (report)
-  );
+  assign record_view_pop = (record_due || ledger_only) && !report_valid;
 
-  assign record_view_pop = (record_due || ledger_only) && report_ready;
+  always_ff @(posedge clk) begin
+    if (rst)                  report_valid <= 1'b0;
+    else if (record_view_pop) report_valid <= 1'b1;
+    else if (report_pop)      report_valid <= 1'b0;
+
+    if (!report_valid) report <= record_view;
+  end
 
   // Completions
   logic completions_idle;
