@@ -54,7 +54,7 @@ synth: $(BUILD)/synth/$(TOP).json
 # core regions, transmit, receive, receive host side) and fifteen for the group resets
 RESET_COPIES := 51
 
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.ys flow/ecp5_blackbox.sv
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.ys flow/synth_map.ys flow/const_compare.v flow/ecp5_blackbox.sv
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/synth.log -p "read_slang flow/ecp5_blackbox.sv $(RTL) --top $(TOP); script flow/synth.ys; \
 	    select -assert-count $(RESET_COPIES) t:TRELLIS_FF a:reset_copy %i; \

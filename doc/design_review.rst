@@ -20,7 +20,8 @@ found in its plan, DR-100 to DR-105 the faults that writing their
 specification found, and DR-106 to DR-111 those that the protocol model, the
 unit timing runs and the register cases found while they were built.
 DR-112 to DR-121 are the faults of release 1.3 seen at the pins and the
-time-out that their fixes moved, and their cases pass at b859f5c (run S). A message or
+time-out that their fixes moved, and their cases pass at b859f5c (run S);
+DR-122 is the fill that their fixes added. A message or
 pipeline model run is one of ``formal/murphi/run.sh``, with its result in
 ``runs/murphi-models.md``, and other runs are records in ``runs/``.
 
@@ -1453,3 +1454,15 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
      - minor
      - The time-out is 2^22 core cycles (44.74 ms).
      - ``full_drain_timeout``, ``full_drain_grant_limit``
+   * - DR-122
+     - The fixes of DR-112 to DR-121 took the image from 79,152 to 82,306
+       TRELLIS_COMB (98 %), and router1 had not routed it on any seed after
+       three hours (run S), nor router2 (run T).
+     - serious
+     - The record report passes through a register of one entry instead of
+       a two-entry slice (about 299 LUTs a port), and synthesis puts
+       comparisons with a constant into LUTs (``-cmp2softlogic``, 1,127
+       TRELLIS_COMB, because every carry chain also takes an added carry
+       cell): 80,715 TRELLIS_COMB (96 %) at df244eb.
+     - ``runs/fill-release-1.4.md``; the smoke set; place and route in
+       ``runs/pnr-full.md``

@@ -6,7 +6,7 @@ top=$1; out=$2; freq=$3; seed=$4; shift 4
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-yosys -q -l "$out/synth.log" -p "read_slang flow/ecp5_blackbox.sv $* --top $top; synth_ecp5 -top $top -cmp2softlogic -json $out/$top.json; stat"
+yosys -q -l "$out/synth.log" -p "read_slang flow/ecp5_blackbox.sv $* --top $top; hierarchy -top $top; script flow/synth_map.ys; write_json $out/$top.json; stat"
 
 # Timing failure must not stop the report, so the exit code is kept and returned after the summary.
 status=0

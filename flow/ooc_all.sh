@@ -12,11 +12,18 @@ for seed in 1 2 3; do
     bash flow/ooc.sh segmenter build/ooc/segmenter_s$seed 125 $seed rtl/mac/segmenter.sv rtl/mac/inet_checksum.sv > build/ooc_segmenter_$seed.txt 2>&1 &
 done
 wait
+# The routed figure is the last "Max frequency" line of each log; the earlier ones are the
+# placer's estimates, which may fail where the routed design passes. A log without the
+# line fails.
 for unit in aes ctx port segmenter; do
     for seed in 1 2 3; do
         echo "== $unit seed $seed"
-        grep "Max frequency" build/ooc_${unit}_$seed.txt | tail -n 1 || status=1
+        routed=$(grep "Max frequency" build/ooc_${unit}_$seed.txt | tail -n 1)
+        echo "${routed:-no routed figure}"
+        case "$routed" in
+            *PASS*) ;;
+            *) status=1 ;;
+        esac
     done
 done
-grep -q "FAIL" build/ooc_*.txt && status=1
 exit $status

@@ -13,7 +13,7 @@ grep -E '"(ref_clk_25|sys_rst_n|host_clk|host_rst_n|hb_[a-z]+(\[[0-9]+\])?|phy_i
 grep -q "FREQUENCY PORT \"host_clk\" $freq MHZ" "$out/host_wrap.lpf"
 
 yosys -q -l "$out/synth.log" -p "read_slang flow/ecp5_blackbox.sv rtl/common/*.sv rtl/host/*.sv rtl/port/port_skid.sv rtl/top/clocks.sv \
-    rtl/top/resets.sv flow/host_wrap.sv --top host_wrap; synth_ecp5 -top host_wrap -cmp2softlogic -json $out/host_wrap.json; stat"
+    rtl/top/resets.sv flow/host_wrap.sv --top host_wrap; hierarchy -top host_wrap; script flow/synth_map.ys; write_json $out/host_wrap.json; stat"
 
 # Timing failure must not stop the report, so the exit code is kept and returned after the summary.
 status=0

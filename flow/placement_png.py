@@ -121,7 +121,7 @@ class Canvas:
             handle.write(chunk(b"IEND", b""))
 
 
-def draw_legend(canvas, left):
+def draw_legend(canvas, left, regions=True):
     row_height, swatch = 22, 16
     swatch_left = left + 116
     y = 10
@@ -140,9 +140,10 @@ def draw_legend(canvas, left):
         canvas.box(left, y - 1, left + swatch, y - 1 + swatch, FIXED_COLOURS[group])
         canvas.text(left + 24, y, group)
         y += row_height
-    canvas.outline(left, y - 1, left + swatch, y - 1 + swatch, BLACK)
-    canvas.text(left + 24, y, "region")
-    y += row_height
+    if regions:
+        canvas.outline(left, y - 1, left + swatch, y - 1 + swatch, BLACK)
+        canvas.text(left + 24, y, "region")
+        y += row_height
     copy_mark(canvas, left + swatch // 2, y - 1 + swatch // 2)
     canvas.text(left + 24, y, "reset copy")
 
@@ -153,7 +154,12 @@ def copy_mark(canvas, x, y):
 
 
 def main():
-    netlist, output = sys.argv[1], sys.argv[2]
+    # --no-regions leaves out the outlines of flow/floorplan.py, for a run placed without it
+    args = [arg for arg in sys.argv[1:] if arg != "--no-regions"]
+    regions = len(args) == len(sys.argv) - 1
+    if len(args) != 2:
+        sys.exit("usage: placement_png.py [--no-regions] ROUTED_JSON OUTPUT_PNG")
+    netlist, output = args
     with open(netlist) as handle:
         modules = json.load(handle)["modules"]
     module = modules.get("nic_top") or modules.get("top")
@@ -185,7 +191,7 @@ def main():
         canvas.box(x * SCALE, y * SCALE, x * SCALE + SCALE - 1, min(y * SCALE + SCALE - 1, HEIGHT * SCALE), fill)
 
     # Region outlines around the tiles they contain
-    for x0, y0, x1, y1 in floorplan_regions().values():
+    for x0, y0, x1, y1 in (floorplan_regions().values() if regions else ()):
         canvas.outline(x0 * SCALE - 1, y0 * SCALE - 1, (x1 + 1) * SCALE, (y1 + 1) * SCALE, BLACK)
 
     # reset copies drawn over the tiles
@@ -193,7 +199,7 @@ def main():
         copy_mark(canvas, x * SCALE + SCALE // 2, y * SCALE + SCALE // 2)
 
     canvas.box(WIDTH * SCALE, 0, WIDTH * SCALE + 1, HEIGHT * SCALE, BLACK)
-    draw_legend(canvas, WIDTH * SCALE + 12)
+    draw_legend(canvas, WIDTH * SCALE + 12, regions)
     canvas.write_png(output)
     print(f"placement_png: {placed} placed cells in {len(votes)} tiles, {len(copies)} reset copies")
 

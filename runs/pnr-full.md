@@ -1036,6 +1036,51 @@ The next step is to make the image route at this fill or to bring the fill
 down. The fixes cost about 3,150 TRELLIS_COMB, and where they went by module
 was not counted in this run.
 
+## Run U: the first fill cuts, commit df244eb, stopped in placement
+
+`make release` in a fresh clone of df244eb (the record report register and
+`synth_ecp5 -cmp2softlogic`, `runs/fill-release-1.4.md`), started 05:20Z on
+2026-12-24 with the tools on CI's default PATH (the versions of run S):
+
+    test: exit 0, 994 s
+    sim-full: exit 0, 1039 s
+    reset-plants: exit 0, 936 s
+    gate-smoke: exit 2, 1355 s
+
+`make test` gave the smoke set 145 of 145, coverage 96.7 %, pytest 995 and 1
+expected failure, mutants 26 of 26; the full set 47 and the 2 listed misses;
+the reset plants 46 of 46 caught. The netlist smoke test failed:
+`smoke_mixed_ports` on the synthesized netlist reached the time-out at
+1,000 us with 2 of 14 to 22 completions per port and 17 differences from
+the model, while the same case passes on the RTL. The cause is Yosys 0.69's
+map behind `-cmp2softlogic` (`share/yosys/cmp2softlogic.v`): for a
+comparison whose constant is the left operand it passes the wrong start
+value to the chain, so `k < x` becomes `k <= x` and `k > x` becomes
+`k >= x`. `flow/tests/test_const_compare.py` shows it with a SAT proof that
+fails on that map. The option was replaced at the next commit by the
+project's own map, `flow/const_compare.v`, which the same proof passes.
+
+The four seeds packed into 80,715 TRELLIS_COMB (96 %) and reached the
+static placer's strict legalisation of 79,317 cells, which had not ended
+on any seed after about 55 minutes; the run was stopped at 06:36Z, before
+`fourstate`, `model` and `flash-image`. Placements of seed 5 alone, with
+the time of each step from its log, found the cause:
+
+| Netlist | regions of `flow/floorplan.py` | strict legalisation |
+|---|---|---|
+| b859f5c (run S) | yes | 16 s |
+| df244eb without `-cmp2softlogic` | yes | 15 s |
+| b859f5c with `-cmp2softlogic` | yes | not ended after 10 min, stopped |
+| df244eb (run U) | yes | not ended after 20 min, stopped |
+| df244eb (run U) | no | 36 s |
+| df244eb (run U), heap placer | yes | `Unable to find legal placement for cell 'lane[2].response_channel.in_valid_TRELLIS_FF_Q_DI_LUT4_Z_1'` after 44,663,251 attempts |
+
+So the side halves do not legalise once the comparisons are in LUTs, while
+the same netlist legalises without them. Why one of a port's cells finds no
+legal site inside its half was not found; the halves hold 32,243 and 32,319
+of the port cells' TRELLIS_COMB against about 41,800 sites each. The full
+flow places without the halves from the next commit.
+
 ## Not checked in runs K to R
 
 Every run from K on checked the five clocks' setup with nextpnr's timing

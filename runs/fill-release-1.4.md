@@ -1,0 +1,77 @@
+# Where the fill of the fixes went, and the cuts that followed
+
+Run S's image (RTL of b859f5c, the fixes of release 1.3's nine faults) packed
+into 82,306 TRELLIS_COMB (98 %) and did not route (`runs/pnr-full.md`, runs S
+and T). These runs, all on this machine with Yosys 0.69 and nextpnr-0.11.1,
+found where the cells went and decided the cuts of df244eb.
+
+## Growth by module
+
+Synthesis of the whole image with the hierarchy kept (`read_slang
+--keep-hierarchy`, `synth_ecp5 -noflatten`), RTL of b859f5c against that of
+ea38bea (release 1.3). LUTs counts LUT4, two for every CCU2C and four for
+every TRELLIS_DPR16X4. Each row is one port's copy; the four copies are
+equal. Cells that cross module edges are not merged in this synthesis, so
+the totals (84,647 against 81,867) are not the flattened image's.
+
+| Module (each port) | LUTs b859f5c | LUTs ea38bea | change |
+|---|---:|---:|---:|
+| record report slice (`port_skid`, 147 bits) | 299 | - | +299 |
+| `tx_port` own logic (ledger head, landed count, records queued) | 361 | 95 | +266 |
+| parking queue (`port_fifo` 32 x 47, LUT RAM) | 187 | - | +187 |
+| ledger run queue (`port_fifo` 16 x 114, LUT RAM) | 148 | - | +148 |
+| record completion queue (`port_fifo` 128 x 1, LUT RAM) | 159 | 32 | +127 |
+| ledger (`port_fifo` 128 x 32, now in EBR) | 52 | 180 | -128 |
+| `tx_completion` own logic | 395 | 427 | -32 |
+| segmenter | 1,607 | 1,586 | +21 |
+
+The flattened image, packed by nextpnr (`--pack-only --write`) and counted
+by the hierarchical prefix of each TRELLIS_COMB cell's name, gave 80,715
+against 78,004 for the RTL of ea38bea synthesized with the same options as
+df244eb. The cell names follow the nets they drive, so a prefix count is
+close to but not exactly a module's size. The carry cells that nextpnr adds
+where a chain's carry enters or leaves the fabric (`$nextpnr_CCU2C`) were
+2,852 TRELLIS_COMB of the 80,715.
+
+## Synthesis options, pack-only
+
+| RTL and options | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF |
+|---|---:|---:|---:|---:|
+| b859f5c, `synth_ecp5` (run S) | 58,756 | 5,610 | 82,306 (98 %) | 50,319 |
+| b859f5c, `-cmp2softlogic` | 58,987 | 5,175 | 81,179 (97 %) | 50,311 |
+| df244eb (one-entry report register), `-cmp2softlogic` | 58,523 | 5,175 | 80,715 (96 %) | 49,723 |
+| df244eb, and `$alu` cells of at most 4 bits mapped to LUTs | 58,806 | 5,175 | 80,998 | 49,723 |
+| df244eb, the same at most 5 bits | 59,090 | 4,986 | 80,652 | 49,723 |
+| df244eb, the same at most 6 bits | 59,188 | 4,875 | 80,380 | 49,723 |
+
+`-cmp2softlogic` puts comparisons with a constant into LUTs. It removed 435
+carry cells and 1,127 TRELLIS_COMB, more than the cells' own 870 LUTs less
+the 231 LUT4 it added, because each chain also takes an added carry cell at
+its end. Mapping short adders to LUTs saved at most 335 more and was not
+taken. `synth_ecp5 -dff` had not finished its mapping after 25 minutes
+(the default mapping takes about 6) and was stopped, so its size is not
+known; a synthesis that long would not fit CI. Every row has 203 DP16KD.
+
+## Units alone after the cuts, df244eb
+
+`flow/ooc_all.sh` and `flow/ooc_host.sh` with `-cmp2softlogic`, seeds 1 to
+3, against the figures before (`runs/ooc-tx-port.md`, `runs/ooc-host-if.md`,
+`runs/ooc-segmenter.md`, `runs/ooc-ctx-store.md`):
+
+| Unit (target) | before | df244eb |
+|---|---|---|
+| tx_port (125) | 128.17 / 125.68 / 117.34 | 132.15 / 129.17 / 139.12 |
+| host_if on its pins (166) | 155.71 / 160.33 / 169.03 | 172.27 / 175.90 / 155.23 |
+| segmenter (125) | 147.54 / 147.67 / 142.82 | 147.36 / 135.04 / 145.35 |
+| context store (125) | 145.65 / 154.39 / 154.54 | 170.53 / 179.08 / 171.29 |
+| AES-GCM (125) | see `runs/ooc-aes-gcm.md` | 157.75 / 169.78 / 161.32 |
+
+The host_if wrapper's core and transmit clocks pass on every seed (core
+157.85 / 158.83 / 160.00 MHz at 93.76). host_if seed 3 misses 166 MHz by
+1.2 ns; its path was not read in this run.
+
+`flow/ooc_all.sh` had judged every log by any line with FAIL, which the
+placer's pre-route estimates can carry where the routed design passes, and
+globbed the host_if logs into its own. It now takes the last "Max
+frequency" line of each of its own logs and fails on a log without one
+(seen to fail on a planted failing and an empty log).
