@@ -57,7 +57,7 @@ RESET_COPIES := 51
 $(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.ys flow/synth_map.ys flow/const_compare.v flow/ecp5_blackbox.sv
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/synth.log -p "read_slang flow/ecp5_blackbox.sv $(RTL) --top $(TOP); script flow/synth.ys; \
-	    select -assert-count $(RESET_COPIES) t:TRELLIS_FF a:reset_copy %i; \
+	    select -assert-count $(RESET_COPIES) t:TRELLIS_FF a:reset_copy %i; select -assert-count 1 t:USRMCLK; \
 	    tee -o $(BUILD)/synth/stat.txt stat -top $(TOP); write_json $@"
 	$(PYTHON) flow/check_lpf.py $(LPF) --netlist $@
 

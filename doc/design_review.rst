@@ -1460,9 +1460,13 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        three hours (run S), nor router2 (run T).
      - serious
      - The record report passes through a register of one entry instead of
-       a two-entry slice (about 299 LUTs a port), and synthesis puts
-       comparisons with a constant into LUTs (``-cmp2softlogic``, 1,127
-       TRELLIS_COMB, because every carry chain also takes an added carry
-       cell): 80,715 TRELLIS_COMB (96 %) at df244eb.
-     - ``runs/fill-release-1.4.md``; the smoke set; place and route in
+       a two-entry slice, and synthesis maps comparisons with a constant
+       into LUTs with the project's own ``flow/const_compare.v`` (Yosys's
+       ``-cmp2softlogic`` map is wrong for a constant on the left), because
+       every carry chain also takes an added carry cell: 80,616 TRELLIS_COMB
+       (96 %) at 1c66b15. The side halves of the floorplan are no longer
+       used, because the static placer's legalisation did not end inside
+       them with this netlist (run U).
+     - ``runs/fill-release-1.4.md``, ``flow/tests/test_const_compare.py``;
+       the smoke set and the netlist smoke test; place and route in
        ``runs/pnr-full.md``

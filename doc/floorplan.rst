@@ -1,16 +1,28 @@
 Floorplan
 =========
 
-The image fills 98 % of the device's logic (82,306 TRELLIS_COMB, 50,319
-TRELLIS_FF and 203 of 208 DP16KD at commit b859f5c, run S; 79,152
-TRELLIS_COMB in run R of release 1.3, 73,232 in run P of release 1.2 and
-71,977 in run K of release 1.0),
-so where things go matters more than usual. We
-keep it simple: the two ports of each side stay on their own half of the die,
-next to their PHY pins, and the placer is free inside the half. The host
-interface along the top and the context store in the middle EBR row are not
-constrained, and the placer puts them on the centre line between the halves,
+The image fills 96 % of the device's logic (80,616 TRELLIS_COMB, 49,730
+TRELLIS_FF and 203 of 208 DP16KD at commit 1c66b15, ``make pack``; 82,306
+TRELLIS_COMB at b859f5c in run S, 79,152 in run R of release 1.3, 73,232 in
+run P of release 1.2 and 71,977 in run K of release 1.0),
+so where things go matters more than usual. Up to run S we kept it simple:
+the two ports of each side stayed on their own half of the die, next to
+their PHY pins, and the placer was free inside the half. The host
+interface along the top and the context store in the middle EBR row were not
+constrained, and the placer put them on the centre line between the halves,
 where both sides can reach them.
+
+From commit 1c66b15 ``make full`` places without the halves. With the
+comparisons against constants mapped into LUTs (``flow/const_compare.v``,
+which took 1,127 TRELLIS_COMB of carry cells out), nextpnr's static placer
+did not end its strict legalisation inside the halves (run U: 55 minutes on
+four seeds, and 20 minutes on seed 5 alone, against 16 s for run S's
+netlist), and the heap placer reported a port cell without a legal site,
+while the same netlist legalised in 36 s without the regions
+(``runs/pnr-full.md``, run U). Which constraint leaves that cell no site
+was not found. ``flow/floorplan.py`` stays in the tree with its test, outside
+``make full``; it ran last at b859f5c (run S). The sections below describe
+the halves as they were used up to run S.
 
 ==========================  ========================  ========================
 Region                      Contains                  Columns
@@ -26,9 +38,10 @@ front end with its cipher, the segmenter, segment buffer and TX MAC, the
 receive side and the port's two context channels, 96,487 cells in all at
 commit 1a1776d (placement-only run of the halves, ``runs/pnr-full.md`` run
 F2). Only the RGMII I/O cells are left to their pins.
-``flow/floorplan.py`` sets the regions as a nextpnr pre-place script, and
-``make full`` uses it, and ``flow/placement_png.py`` reads its table of
-regions to draw their outlines. The script prints how many cells it
+``flow/floorplan.py`` sets the regions as a nextpnr pre-place script, which
+``make full`` used up to run S, and ``flow/placement_png.py`` reads its table
+of regions to draw their outlines unless it is given ``--no-regions``, as
+``make full`` now does. The script prints how many cells it
 constrained, and it stops nextpnr when a port, a port's receive pins or a
 side matches no cell, so a renamed instance cannot leave a side empty
 unseen.

@@ -3,7 +3,7 @@
 Run S's image (RTL of b859f5c, the fixes of release 1.3's nine faults) packed
 into 82,306 TRELLIS_COMB (98 %) and did not route (`runs/pnr-full.md`, runs S
 and T). These runs, all on this machine with Yosys 0.69 and nextpnr-0.11.1,
-found where the cells went and decided the cuts of df244eb.
+found where the cells went and decided the cuts of df244eb and 1c66b15.
 
 ## Growth by module
 
@@ -47,15 +47,27 @@ where a chain's carry enters or leaves the fabric (`$nextpnr_CCU2C`) were
 `-cmp2softlogic` puts comparisons with a constant into LUTs. It removed 435
 carry cells and 1,127 TRELLIS_COMB, more than the cells' own 870 LUTs less
 the 231 LUT4 it added, because each chain also takes an added carry cell at
-its end. Mapping short adders to LUTs saved at most 335 more and was not
+its end. Its map in Yosys 0.69 is wrong for a constant on the left (`k < x`
+became `k <= x`), which run U's netlist smoke test found (`runs/pnr-full.md`,
+run U), so 1c66b15 maps the same comparisons with the project's own
+`flow/const_compare.v` (`flow/synth_map.ys`), proved equal to Yosys's cells
+by `flow/tests/test_const_compare.py`:
+
+| RTL and options | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF |
+|---|---:|---:|---:|---:|
+| 1c66b15, `flow/const_compare.v` | 58,424 | 5,175 | 80,616 (96 %) | 49,730 |
+
+Mapping short adders to LUTs saved at most 335 more and was not
 taken. `synth_ecp5 -dff` had not finished its mapping after 25 minutes
 (the default mapping takes about 6) and was stopped, so its size is not
 known; a synthesis that long would not fit CI. Every row has 203 DP16KD.
 
-## Units alone after the cuts, df244eb
+## Units alone with the wrong map, df244eb
 
 `flow/ooc_all.sh` and `flow/ooc_host.sh` with `-cmp2softlogic`, seeds 1 to
-3, against the figures before (`runs/ooc-tx-port.md`, `runs/ooc-host-if.md`,
+3, against the figures before. These netlists carry the wrong map above, so
+the figures only show the timing's direction; the units with
+`flow/const_compare.v` are below (`runs/ooc-tx-port.md`, `runs/ooc-host-if.md`,
 `runs/ooc-segmenter.md`, `runs/ooc-ctx-store.md`):
 
 | Unit (target) | before | df244eb |

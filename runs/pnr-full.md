@@ -1057,7 +1057,10 @@ map behind `-cmp2softlogic` (`share/yosys/cmp2softlogic.v`): for a
 comparison whose constant is the left operand it passes the wrong start
 value to the chain, so `k < x` becomes `k <= x` and `k > x` becomes
 `k >= x`. `flow/tests/test_const_compare.py` shows it with a SAT proof that
-fails on that map. The option was replaced at the next commit by the
+fails on that map. `make gate-smoke` on netlists put in place by hand
+pinned it down: the RTL of df244eb synthesized without the option passed,
+and that of b859f5c (run S, whose own netlist had passed) with the option
+failed as run U did. The option was replaced at the next commit by the
 project's own map, `flow/const_compare.v`, which the same proof passes.
 
 The four seeds packed into 80,715 TRELLIS_COMB (96 %) and reached the
