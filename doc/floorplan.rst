@@ -1,28 +1,30 @@
 Floorplan
 =========
 
-The image fills 96 % of the device's logic (80,616 TRELLIS_COMB, 49,730
-TRELLIS_FF and 203 of 208 DP16KD at commit 1c66b15, ``make pack``; 82,306
+The image fills 96 % of the device's logic (80,609 TRELLIS_COMB, 49,731
+TRELLIS_FF and 203 of 208 DP16KD at commit 67a9cb2, run W; 82,306
 TRELLIS_COMB at b859f5c in run S, 79,152 in run R of release 1.3, 73,232 in
 run P of release 1.2 and 71,977 in run K of release 1.0),
-so where things go matters more than usual. Up to run S we kept it simple:
-the two ports of each side stayed on their own half of the die, next to
-their PHY pins, and the placer was free inside the half. The host
-interface along the top and the context store in the middle EBR row were not
-constrained, and the placer put them on the centre line between the halves,
-where both sides can reach them.
+so where things go matters more than usual. We keep it simple: the two
+ports of each side stay on their own half of the die, next to their PHY
+pins, and the placer is free inside the half. The host interface along the
+top and the context store in the middle EBR row are not constrained, and the
+placer puts them on the centre line between the halves, where both sides
+can reach them.
 
-From commit 1c66b15 ``make full`` places without the halves. With the
-comparisons against constants mapped into LUTs (``flow/const_compare.v``,
-which took 1,127 TRELLIS_COMB of carry cells out), nextpnr's static placer
-did not end its strict legalisation inside the halves (run U: 55 minutes on
-four seeds, and 20 minutes on seed 5 alone, against 16 s for run S's
-netlist), and the heap placer reported a port cell without a legal site,
-while the same netlist legalised in 36 s without the regions
-(``runs/pnr-full.md``, run U). Which constraint leaves that cell no site
-was not found. ``flow/floorplan.py`` stays in the tree with its test, outside
-``make full``; it ran last at b859f5c (run S). The sections below describe
-the halves as they were used up to run S.
+The context channels of each port (``lane[p].request_channel`` and
+``lane[p].response_channel`` in ``nic_top``), which run from the port to the
+context store in the middle, stay free. With the comparisons against
+constants mapped into LUTs (``flow/const_compare.v``, which took 1,127 TRELLIS_COMB of carry cells out), nextpnr's static placer
+did not end its strict legalisation when the channels were held in their
+port's half (run U: 55 minutes on four seeds, and 20 minutes on seed 5
+alone, against 16 s for run S's netlist), and the heap placer reported one of
+a response channel's cells without a legal site. With the channels free the
+same netlist legalised in 15 s, as it did with halves widened to overlap by
+14 columns, and without any region in 36 s (``runs/pnr-full.md``, runs U and
+W). Why a channel cell found no legal site in its half was not found.
+Without any region the placement's wire grew by about a fifth and the
+placer's clock estimates fell on every clock (run W), so the halves stay.
 
 ==========================  ========================  ========================
 Region                      Contains                  Columns
@@ -35,13 +37,14 @@ free                        host interface, context   whole die
 
 A port here means everything under ``lane[p]`` in ``nic_top``: the transmit
 front end with its cipher, the segmenter, segment buffer and TX MAC, the
-receive side and the port's two context channels, 96,487 cells in all at
+receive side, 96,487 cells in all with the two context channels at
 commit 1a1776d (placement-only run of the halves, ``runs/pnr-full.md`` run
-F2). Only the RGMII I/O cells are left to their pins.
-``flow/floorplan.py`` sets the regions as a nextpnr pre-place script, which
-``make full`` used up to run S, and ``flow/placement_png.py`` reads its table
-of regions to draw their outlines unless it is given ``--no-regions``, as
-``make full`` now does. The script prints how many cells it
+F2). The RGMII I/O cells are left to their pins and the context channels
+free.
+``flow/floorplan.py`` sets the regions as a nextpnr pre-place script, and
+``make full`` uses it, and ``flow/placement_png.py`` reads its table of
+regions to draw their outlines (``--no-regions`` leaves them out, for a
+placement made without the script). The script prints how many cells it
 constrained, and it stops nextpnr when a port, a port's receive pins or a
 side matches no cell, so a renamed instance cannot leave a side empty
 unseen.

@@ -8,6 +8,11 @@ REGIONS = {
 PORTS = (("lane[0].", "left_ports"), ("lane[1].", "left_ports"),
          ("lane[2].", "right_ports"), ("lane[3].", "right_ports"))
 PINS = (".receive.pins", ".back_end.pins")
+# The context channels of nic_top's lane loop run from a port to the context store in the
+# middle and stay free. Constrained with their port, the static placer's strict
+# legalisation did not end once the comparisons with constants were in LUTs (run U), and
+# without them it legalised in 15 s (runs/pnr-full.md, run W).
+FREE_PARTS = ("request_channel.", "response_channel.")
 # The transmit pins pack into I/O logic named after their pads, so only the receive pins keep fabric cells to find.
 EXPECTED_PINS = ".receive.pins"
 FREE_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA", "USRMCLK")
@@ -21,6 +26,8 @@ for name, cell in ctx.cells:
     for port, region in PORTS:
         if not name.startswith(port):
             continue
+        if any(name.startswith(port + part) for part in FREE_PARTS):
+            break
         pins = [pattern for pattern in PINS if pattern in name]
         if EXPECTED_PINS in name:
             pins_seen[port] += 1

@@ -21,13 +21,11 @@ step() {
     echo $? > $out/status_$name
 }
 
-# Place and route, one core per seed. The side halves of flow/floorplan.py are not used:
-# with comparisons in LUTs the static placer's strict legalisation did not end inside
-# them, and the heap placer found no legal site for a port's cell (runs/pnr-full.md,
-# run U); without them the same netlist legalised.
+# Place and route, one core per seed
 for s in $seeds; do
     step pnr_s$s nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/nic_top.json \
         --lpf constraints/nic.lpf --placer static --seed $s \
+        --pre-place flow/floorplan.py \
         --report $out/report_s$s.json --detailed-timing-report --sdf $out/routed_s$s.sdf \
         --write $out/routed_s$s.json --textcfg $out/nic_top_s$s.config \
         --log $out/pnr_s$s.log --quiet &
@@ -51,6 +49,6 @@ done
 
 # Bitstream and placement picture of the committed seed
 step pack_s$seed ecppack --compress --bootaddr 0x400000 $out/nic_top_s$seed.config $out/nic_top.bit
-step png_s$seed python3 flow/placement_png.py --no-regions $out/routed_s$seed.json $out/placement_s$seed.png
+step png_s$seed python3 flow/placement_png.py $out/routed_s$seed.json $out/placement_s$seed.png
 
 python3 flow/pnr_report.py $out $seeds

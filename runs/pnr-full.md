@@ -1084,6 +1084,47 @@ legal site inside its half was not found; the halves hold 32,243 and 32,319
 of the port cells' TRELLIS_COMB against about 41,800 sites each. The full
 flow places without the halves from the next commit.
 
+## Run V: the project's comparison map, commit 1c66b15, stopped
+
+`make release` in a fresh clone of 1c66b15, started 06:58Z. Its synthesis
+had lost the USRMCLK cell: the clean-up passes that `flow/synth_map.ys` ran
+before `synth_ecp5` removed it, because it has no outputs and had not yet
+got the cell library's keep attribute. `make gate-smoke` on the same
+netlist, run apart, failed with `found 0 USRMCLK cells, expected 1, so the
+flash model has no clock`. Run V was stopped at 07:16Z, with its four seeds
+legalised and in the annealing refinement ten minutes after they started,
+and its `make test` in the mutants after the smoke set had passed 145 of 145
+with coverage 96.7 %. 67a9cb2 runs the map after `synth_ecp5`'s first step
+and makes `make synth` assert the cell.
+
+## Run W: commit 67a9cb2 without the side halves, placement only
+
+`make release` in a fresh clone of 67a9cb2, started 07:17Z, with the full
+flow placing without `flow/floorplan.py`. Packing gave 80,609 TRELLIS_COMB
+(96 %), 49,731 TRELLIS_FF, 203 DP16KD and the USRMCLK cell. The four seeds
+legalised and finished placing in about 20 minutes, but with far more wire
+and lower clock estimates than run S's placement with the halves:
+
+| Seed | placed wire, W | placed wire, S | placer's estimate, W (MHz): core / host / tx / slowest receive | S |
+|---|---:|---:|---|---|
+| 2 | 794,038 (iteration 31) | 680,066 | 65.60 / 69.90 / 88.05 / 83.96 | 79.54 / 78.27 / 97.65 / 120.74 |
+
+and 792,168 to 830,212 on the other seeds. The place and route was stopped
+at 07:54Z, ten minutes into routing, because a placement that far behind on
+every clock would not give the release its figures; the simulation steps
+of run W went on.
+
+Placements of seed 5 of the same netlist with the halves changed, timed from
+their logs, found which cells stop the legalisation:
+
+| Regions | strict legalisation |
+|---|---|
+| halves widened to overlap, columns 1 to 70 and 57 to 125 | 13 s |
+| halves as before, the context channels (`lane[p].request_channel`, `lane[p].response_channel`) left free | 15 s |
+
+`flow/floorplan.py` now leaves the context channels free and `make full`
+uses the halves again.
+
 ## Not checked in runs K to R
 
 Every run from K on checked the five clocks' setup with nextpnr's timing
