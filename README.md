@@ -61,7 +61,7 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 
 Release 1.3 is commit 5edea1b (run R) and remains the released image. Main
 holds the fixes of nine faults of release 1.3 that were seen at the pins,
-with the RTL of b859f5c: ACK completions held behind a second data
+made in the RTL of b859f5c: ACK completions held behind a second data
 descriptor until the port stopped, one zero-count update for a drop whose
 port-up came early, a drop that could end a connection's stream inside a
 PDU header or digest, a record reported without the abandoned flag that a
@@ -76,21 +76,34 @@ sends every abandoned record again with RETX and goes on from a descriptor
 boundary (specification, Resets and port drop), and the drain time-out is
 2^22 core cycles (44.74 ms, DR-121).
 
-The RTL of b859f5c is not signed off. Run S, `make release` in a fresh
-clone of b859f5c with the tools on the default PATH that CI uses (Yosys
-0.69, nextpnr-0.11.1, Verilator 5.046 from /usr/local/bin, Icarus 13.0,
-rumur v2025.02.02), passed every simulation, model and flash step, but its
-place and route at 98 % fill had not finished routing when the session
-ended (`runs/pnr-full.md`, runs S and T), so there are no timing, hold,
-crossing or bitstream figures for it yet. Run S's `make test` failed only
-in `make mutants`, on two rows (M22, M23) that named lines of the old
-refused queue, and its `make reset-plants` failed only on `ready_early`,
-which a testbench change of b859f5c let through. Both were fixed in the
-tests at 73adbec and c26156f, with no RTL change, and pass there
-(`make mutants` 26 of 26 in CI on c26156f, `make reset-plants` 46 of 46 in
-a fresh clone of c26156f). The figures below come from run S unless a row
-names another run, and release 1.3's place-and-route figures are under the
-open issues.
+The fixes filled 98 % of the device (82,306 TRELLIS_COMB) and run S did not
+route them. Main now also holds the cuts that bring the fill to 96 %
+(80,609 TRELLIS_COMB at 67a9cb2, DR-122, `runs/fill-release-1.4.md`): the
+record report passes through a one-entry register instead of a two-entry
+slice, and synthesis maps comparisons with a constant into LUTs with the
+project's own `flow/const_compare.v`, because every carry chain also costs
+an added carry cell. Yosys's `-cmp2softlogic`, tried first, is wrong for a
+constant on the left (`k < x` became `k <= x`); the netlist smoke test of
+run U caught it, and `flow/tests/test_const_compare.py` proves the
+project's map equal to Yosys's comparison cells. The floorplan keeps the
+side halves but leaves each port's two context channels free, because with
+this netlist the static placer did not finish legalising them inside the
+halves (runs U, V and W in `runs/pnr-full.md`, `doc/floorplan.rst`).
+
+Main is not signed off as release 1.4. Run W, `make release` in a fresh
+clone of 67a9cb2 (the RTL and netlist of main), passed `make test` (smoke
+set 145 of 145, coverage 96.7 %, pytest 997 and 1 expected failure,
+mutants 26 of 26) and `make sim-full` (47 and the 2 listed misses); its
+place and route ran without the halves and was stopped after placement.
+Run X, `make full` in a fresh clone of da01adb (the halves with the
+channels free, the RTL and netlist of 67a9cb2), started 07:55Z: the four
+seeds legalised and placed with 649,252 to 659,037 of wire at the
+annealing's 20th step (run S about 676,000), but router1 still had 40,413
+to 69,268 arcs to route on the four seeds after about 7,200 s, close to
+run S's pace, when this work was committed, so the RTL has no timing,
+hold, crossing or bitstream figures yet and release 1.4 is not signed off
+(`runs/pnr-full.md`, run X).
+The figures below come from run W unless a row names another run.
 Release 1.2 is commit e981825 (run P), release 1.1 commit 4bf1080 (run N)
 and release 1.0 commit 0ca342d (run K).
 
@@ -107,66 +120,58 @@ the hard stop, which fails the connection.
 
 | Target | Figure | Source |
 |---|---|---|
-| The nine faults of release 1.3 | each case fails on the RTL of ea38bea for its fault and passes on b859f5c | `runs/release-1.3-faults.md`, run S |
-| Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run S |
-| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run S, `runs/line-rate.md` |
-| Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run S |
-| Smoke set against the model and the receiver (CI) | 145 of 145 | `make sim-smoke` in run S, and in CI |
-| Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run S |
-| Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run S |
-| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in a fresh clone of c26156f (run S at b859f5c caught 45, all but `ready_early`) |
-| Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run S |
-| Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run S |
-| Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run S, and in CI |
-| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps | `make gate-smoke` in run S |
-| Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run S |
-| Model, receiver and flow scripts | 995 tests pass and 1 is an expected failure | `make pytest` in run S, and in CI |
-| Planted faults in CI | 26 of 26 caught | `make mutants` in CI on c26156f (run S at b859f5c: 24 of 26, M22 and M23 stale rows), `tests/mutants.tsv` |
-| Protocol models | 32 runs, 0 failed; every planted fault found | `make model` in run S, `runs/murphi-models.md` |
-| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run S, `runs/flash-image.md` |
+| The nine faults of release 1.3 | each case fails on the RTL of ea38bea for its fault and passes on b859f5c (run S) and on 67a9cb2 (run W) | `runs/release-1.3-faults.md` |
+| Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run W |
+| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run W, `runs/line-rate.md` |
+| Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run W |
+| Smoke set against the model and the receiver (CI) | 145 of 145 | `make sim-smoke` in run W, and in CI |
+| Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run W |
+| Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run W |
+| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in run W |
+| Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run W |
+| Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run W |
+| Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run W, and in CI |
+| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps; the netlist of 67a9cb2 is that of da01adb, which changes only the floorplan | `make gate-smoke` in run W |
+| Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run W |
+| Model, receiver and flow scripts | 997 tests pass and 1 is an expected failure | `make pytest` in run W, and in CI |
+| Planted faults in CI | 26 of 26 caught | `make mutants` in run W, and in CI, `tests/mutants.tsv` |
+| Protocol models | 32 runs, 0 failed; every planted fault found | `make model` in run W, `runs/murphi-models.md` |
+| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run W, `runs/flash-image.md` |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
-| Units out of context at a third above their clock | context store 145.65 / 154.39 / 154.54 MHz against 125 (0720c06, unchanged since); segmenter 147.54 / 147.67 / 142.82 (b859f5c); AES-GCM unchanged since its record; tx_port and host_if below (known issues) | `runs/ooc-ctx-store.md`, `runs/ooc-aes-gcm.md`, `runs/ooc-segmenter.md` |
+| Units out of context at a third above their clock | tx_port 131.39 / 132.14 / 134.77 MHz against 125, segmenter 169.89 / 153.80 / 164.50, context store 154.04 / 160.54 / 152.25, AES-GCM 163.45 / 172.35 / 166.97 (synthesis of 67a9cb2); host_if below (known issues) | `runs/fill-release-1.4.md` |
 | `make lint` states and checks its Verilator version | 5.046 or later required; Debian's 5.032 in /usr/bin is refused with its path | `make lint`, Makefile |
-| CI | passed in 24.5 minutes (1,472 s, with run S sharing the machine): smoke set 145 of 145, coverage 96.7 %, pytest 995 and 1 expected failure, mutants 26 of 26 | `bash .ci/run` in a fresh clone of c26156f with an empty HOME |
+| CI | passed in 20.6 minutes (1,237 s, with runs W and X sharing the machine): smoke set 145 of 145, coverage 96.7 %, pytest 997 and 1 expected failure, mutants 26 of 26, `make synth` with its reset copy and USRMCLK assertions | `bash .ci/run` in a fresh clone of da01adb with an empty HOME |
 
 ### Open and known issues
 
-- Units out of context below a third above their clock: tx_port reaches
-  128.17 / 125.68 / 117.34 MHz against 125 (a09995b, `runs/ooc-tx-port.md`).
-  The record ledger and the parking queue first took it to 104.57 MHz on
-  seed 2; slices on the record paths brought it back, and seed 3 now misses
-  on the packer's cut-distance path, which these changes did not touch
-  (8.52 ns, 6.84 of it routing). host_if reaches 155.71 / 160.33 / 169.03
-  MHz against 166 (b859f5c, release 1.3 161.42 / 171.94 / 166.03), on the
-  credit update's decision paths, not on the new refused queue
-  (`runs/ooc-host-if.md`). No fix was tried for either after those runs.
-- Place and route of b859f5c: run S's router1 had not cleared its
-  overused wires after 181 minutes on any seed, and router2 on the
-  same placement (run T) made them worse, so the fixed RTL has no figures
-  for every clock on the committed seed and another, the clock allowances,
-  hold, the routed crossing report or the bitstream, and release 1.4 is not
-  signed off (`runs/pnr-full.md`). Those figures stand for release 1.3
-  only (run R): all four seeds met every clock, hold (129,036 SDF
-  endpoints) and the crossing report (279 groups, 0 violations), with the
-  core clock at 112.23 / 110.72 / 99.75 / 108.85 MHz against 93.75 and the
-  host clock at 127.05 / 136.33 / 141.78 / 137.31 against 125; the
-  allowance goal was met on seeds 2 to 4 and missed on the committed seed
-  (host clock 127.05 against 130.29 MHz); seed 1's bitstream packed into
-  1,987,391 bytes (`runs/placement-release-1.3-s1.png`).
+- Units out of context: host_if on its pins reaches 166.17 / 172.35 / 161.39
+  MHz against 166 with the synthesis of 67a9cb2, so seed 3 misses by
+  0.17 ns; its path was not read. tx_port (131.39 / 132.14 / 134.77 MHz),
+  the segmenter, the context store and AES-GCM keep a third above their
+  clock on every seed (`runs/fill-release-1.4.md`).
+- Place and route of main: run X (da01adb) had not finished routing when
+  this work was committed (above), and run S's RTL at 98 % never routed, so
+  the fixed RTL has no figures for every clock on the committed seed and
+  another, the clock allowances, hold, the routed crossing report or the
+  bitstream. Those figures stand for release 1.3 only (run R): all four
+  seeds met every clock, hold (129,036 SDF endpoints) and the crossing
+  report (279 groups, 0 violations), with the core clock at 112.23 / 110.72
+  / 99.75 / 108.85 MHz against 93.75 and the host clock at 127.05 / 136.33
+  / 141.78 / 137.31 against 125; the allowance goal was missed on the
+  committed seed (host clock 127.05 against 130.29 MHz); seed 1's bitstream
+  packed into 1,987,391 bytes (`runs/placement-release-1.3-s1.png`).
 - The host interface's four lane copies of the host reset are still placed
   in the centre and reach loads from the top to the bottom of the die.
-- Size: the image packs into 82,306 TRELLIS_COMB (98 %), 50,319 TRELLIS_FF
-  and 203 of 208 block RAMs (run S), against the requirements' estimate of
-  about 51,000 LUTs and release 1.3's 79,152, 47,743 and 198. The fixes cost
-  about 3,150 TRELLIS_COMB and 5 EBRs (one for each port's record ledger of
-  128 records and one for the 128 refused entries of every port); by `make synth`'s
-  cell counts against ea38bea that is 1,472 more LUT4 (57,284 to 58,756),
-  489 more CCU2C carry cells (978 TRELLIS_COMB) and 60 more
-  TRELLIS_DPR16X4; how it splits by module was not counted. Run S did not finish routing at
-  this fill (above).
-  The control records of release 1.3 cost about 5,900 TRELLIS_COMB against
-  the plan's 1,000 to 2,000 LUTs (DR-107).
+- Size: the image packs into 80,609 TRELLIS_COMB (96 %), 49,731 TRELLIS_FF
+  and 203 of 208 block RAMs (67a9cb2, run W), against the requirements'
+  estimate of about 51,000 LUTs and release 1.3's 79,152, 47,743 and 198.
+  Synthesized alike (with Yosys's `-cmp2softlogic`), the RTL of release
+  1.3 packs into 78,004 TRELLIS_COMB and that of df244eb into 80,715, so the
+  fixes of its faults cost about 2,700 TRELLIS_COMB and 5 EBRs, most of it in each port's record ledger, run queue, record
+  completion queue and parking queue (`runs/fill-release-1.4.md`). The
+  control records of release 1.3 cost about 5,900 TRELLIS_COMB against the
+  plan's 1,000 to 2,000 LUTs (DR-107).
 - The allowance's PLL jitter, SoC clock jitter and global-network skew
   figures are assumed, because the ECP5 data sheet's sysCLOCK PLL timing
   table and clock skew figures could not be read on this machine (clock and
@@ -179,7 +184,10 @@ the hard stop, which fails the connection.
   (`tests/cases/known_misses.tsv`). The other 30 clock-corner cases pass.
 - Regions that keep the host interface, each receive side and each TX MAC
   next to their pins did not legalise with nextpnr's static placer (run F2,
-  `runs/pnr-full.md`), so the floorplan stays at the side halves.
+  `runs/pnr-full.md`), so the floorplan stays at the side halves. With the
+  comparisons in LUTs, the halves legalise only with each port's context
+  channels left free; why a channel cell found no legal site inside its
+  half was not found (`doc/floorplan.rst`).
 - Interface timing: each budget has one term the device timing model does
   not hold (the primary clock insertion delay against the DELAYG's centered
   delay for RGMII receive, the transmit clock skew across a port's I/O cells,

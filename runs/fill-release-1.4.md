@@ -87,3 +87,23 @@ placer's pre-route estimates can carry where the routed design passes, and
 globbed the host_if logs into its own. It now takes the last "Max
 frequency" line of each of its own logs and fails on a log without one
 (seen to fail on a planted failing and an empty log).
+
+## Units alone with the project's map, 67a9cb2
+
+`flow/ooc_all.sh` (which passed, every unit's routed figure at or above
+125 MHz) and `flow/ooc_host.sh` at 166 MHz, seeds 1 to 3, with
+`flow/synth_map.ys` of 67a9cb2 (1c66b15's map gave the same figures):
+
+| Unit (target) | before (b859f5c or earlier) | 67a9cb2 |
+|---|---|---|
+| tx_port (125) | 128.17 / 125.68 / 117.34 | 131.39 / 132.14 / 134.77 |
+| host_if on its pins, host clock (166) | 155.71 / 160.33 / 169.03 | 166.17 / 172.35 / 161.39 |
+| host_if on its pins, core clock (93.76) | see `runs/ooc-host-if.md` | 154.13 / 156.96 / 154.15 |
+| segmenter (125) | 147.54 / 147.67 / 142.82 | 169.89 / 153.80 / 164.50 |
+| context store (125) | 145.65 / 154.39 / 154.54 | 154.04 / 160.54 / 152.25 |
+| AES-GCM (125) | see `runs/ooc-aes-gcm.md` | 163.45 / 172.35 / 166.97 |
+
+host_if's seed 3 misses 166 MHz by 0.17 ns; its path was not read. The
+netlist smoke test passed on 67a9cb2's netlist (`make gate-smoke` with the
+netlist put in place by hand, `smoke_mixed_ports` all four steps).
+

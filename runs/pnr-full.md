@@ -1111,8 +1111,22 @@ and lower clock estimates than run S's placement with the halves:
 
 and 792,168 to 830,212 on the other seeds. The place and route was stopped
 at 07:54Z, ten minutes into routing, because a placement that far behind on
-every clock would not give the release its figures; the simulation steps
-of run W went on.
+every clock would not give the release its figures. The other steps of run
+W went on and passed:
+
+    test: exit 0, 832 s
+    sim-full: exit 0, 862 s
+    reset-plants: exit 0, 699 s
+    gate-smoke: exit 0, 1052 s
+    fourstate: exit 0, 227 s
+    model: exit 0, 1321 s
+    flash-image: exit 0, 9 s
+    full: exit 2 (stopped)
+
+with the smoke set 145 of 145, coverage 96.7 %, pytest 997 and 1 expected
+failure, mutants 26 of 26, the full set 47 and the 2 listed misses, 46 of
+46 reset plants caught, the netlist smoke test passing all four steps and
+the protocol models 32 runs, 0 failed.
 
 Placements of seed 5 of the same netlist with the halves changed, timed from
 their logs, found which cells stop the legalisation:
@@ -1124,6 +1138,27 @@ their logs, found which cells stop the legalisation:
 
 `flow/floorplan.py` now leaves the context channels free and `make full`
 uses the halves again.
+
+## Run X: the halves with the context channels free, commit da01adb, not finished
+
+`make full` in a fresh clone of da01adb (RTL and netlist of 67a9cb2, 80,609
+TRELLIS_COMB), started 07:55Z. Every seed legalised, and the annealing
+reached 649,252 to 659,037 of wire at its 20th step (run S about 676,000).
+router1's arcs left to route, from its own counter (CPU seconds):
+
+| Seed | at about 1,600 s | at about 2,330 s | at about 7,200 s |
+|---|---:|---:|---:|
+| 1 | 129,006 | 112,791 | 52,198 |
+| 2 | 124,976 | 106,640 | 40,413 |
+| 3 | 138,781 | 120,054 | 69,268 |
+| 4 | 135,737 | 116,380 | 54,210 |
+
+Run S's seed 1 had 61,798 left at 7,105 s and never finished, so at 96 %
+the router is not clearly faster. The run was still routing when this
+record was committed at 10:27Z, so it gives no timing or bitstream figure.
+The next step is either more fill taken out (each port's ledger, run queue,
+record completion queue and parking queue cost about 650 TRELLIS_COMB) or a
+longer route than a session allows.
 
 ## Not checked in runs K to R
 
