@@ -541,8 +541,11 @@ record.
 2. Record lengths and sequence numbers stay as the descriptors decided them,
    because the sequencer may have taken the rest of the run before the
    builder found the mismatch. The run goes on to its normal end, its later
-   descriptors count toward its records but send nothing, and every record
-   whose wire bytes reach past P is reported with the abandoned flag.
+   descriptors count toward its records but send nothing. Every record
+   whose wire bytes reach past P is reported with the abandoned flag, and so
+   is a record that ends before P in the segment that step 1 drops, because
+   its end never reaches the wire. The segmenter starts no further run until
+   such records have been reported.
 3. The descriptor is completed with BURST_MISMATCH and the later descriptors
    of the run with CONN_FAILED. When the run ends the connection goes to the
    failed state with BURST_MISMATCH.

@@ -188,10 +188,13 @@ def end_run(port, cut=None, stalled=False, dropped=False):
     send_segments(port, run.flow, run.wire, run.mss, run.start_snd, run.ack_at, cut,
                   push=not stalled)
     if cut is not None:
+        # A record stands only if its last byte is in a segment that was sent. One that
+        # ends before the cut in the segment the cut drops is lost and reported at once.
+        sent_end = cut if cut >= len(run.wire) else cut - cut % run.mss
         for record in run.records:
-            if record.end <= cut:
+            if record.end <= sent_end:
                 continue
-            if stalled and not dropped:
+            if stalled and not dropped and record.end > cut:
                 port.record_completions.remove(record.completion)
             else:
                 record.abandon()

@@ -48,8 +48,10 @@ module segmenter (
   output logic [31:0] write_data,
   output logic        commit,
   output logic [10:0] commit_length,
-  // records whose last byte the committed segment holds
-  output logic [6:0]  records_landed
+  // records whose last byte the committed segment holds, or the abandon cut drops
+  output logic [6:0]  records_landed,
+  output logic [6:0]  records_lost,
+  input  logic        loss_pending
 );
   localparam logic [1:0] KIND_RAW = 2'd2;
   localparam logic [8:0] PAYLOAD_WORD = 9'd13;
@@ -123,7 +125,7 @@ module segmenter (
   assign update_due   = ackupd_valid && state != IDLE && tag_distance == 4'd0 && ackupd_offset <= offset;
   assign opening      = (state == OPEN) && hold_valid && !hold_abandon && !pending_valid && !update_due && write_open;
 
-  assign run_ready    = !rst && state == IDLE;
+  assign run_ready    = !rst && state == IDLE && !loss_pending;
   assign ackupd_ready = !rst && (update_old || update_due);
   assign ws_ready     = !rst && (!hold_valid || consumed);
   assign write_idle   = state == IDLE || state == OPEN;
@@ -287,6 +289,11 @@ module segmenter (
 
   assign records_landed = commit ? segment_records : 7'd0;
 
+  // The abandon cut drops the open segment, and with it the ends of records that the
+  // packer passed whole. The next run waits until those are reported, so that no record
+  // of it lands while they are still counted.
+  assign records_lost = state == DATA && hold_valid && hold_abandon ? segment_records : 7'd0;
+
   // input beat
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -326,7 +333,7 @@ module segmenter (
     end else begin
       case (state)
         IDLE:
-          if (run_valid) begin
+          if (run_valid && !loss_pending) begin
             state         <= OPEN;
             raw           <= run_kind == KIND_RAW;
             dst_mac       <= run_dst_mac;

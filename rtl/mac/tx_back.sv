@@ -40,6 +40,8 @@ module tx_back (
   input  logic        ws_abandon,
   input  logic        ws_record_end,
   output logic [6:0]  records_landed,
+  output logic [6:0]  records_lost,
+  input  logic        loss_pending,
   // pins
   output logic        rgmii_txc,
   output logic [3:0]  rgmii_txd,
@@ -71,7 +73,7 @@ module tx_back (
     .ws_last(ws_last), .ws_abandon(ws_abandon), .ws_record_end(ws_record_end),
     .write_open(write_open), .write_idle(write_idle), .write_enable(write_enable),
     .write_word(write_word), .write_data(write_data), .commit(commit), .commit_length(commit_length),
-    .records_landed(records_landed)
+    .records_landed(records_landed), .records_lost(records_lost), .loss_pending(loss_pending)
   );
 
   segment_buffer buffer (

@@ -78,7 +78,9 @@ module tx_port
   output logic         ws_last,
   output logic         ws_abandon,
   output logic         ws_record_end,
-  input  logic [6:0]   records_landed
+  input  logic [6:0]   records_landed,
+  input  logic [6:0]   records_lost,
+  output logic         loss_pending
 );
   // Queue depths. Jobs and settled snd_nxt values must exceed the 32 descriptors a
   // record can wait for. Completion entries cover a whole descriptor queue of 128.
@@ -446,29 +448,40 @@ module tx_port
 
   assign ledger_empty = !head_valid && entry_empty;
 
-  // Records whose last segment is in the segment buffer and not yet reported. They land
-  // in ledger order, and a record the packer abandoned never lands, so the head has
-  // landed when the packer passed it whole and the count is not zero.
-  // The zero test of the count is registered beside it, to keep the compare off the
-  // ledger pop.
+  // Records the packer passed whole end either in a committed segment (landed) or in
+  // the open segment that an abandon cut drops (lost), and both counts come in ledger
+  // order. The segmenter starts no run while lost records are counted, so every landed
+  // record counted then comes before them. A record the packer abandoned is in neither.
+  // The zero tests of the counts are registered beside them, to keep the compares off
+  // the ledger pop.
   logic [7:0] landed, landed_next;
-  logic       landed_any, head_landed;
+  logic [6:0] lost, lost_next;
+  logic       landed_any, lost_any, head_landed, head_lost;
 
   assign head_landed = !record_done_empty && !record_abandoned && landed_any;
+  assign head_lost   = (record_done_empty || !record_abandoned) && !landed_any && lost_any;
   assign landed_next = landed + 8'(records_landed) - 8'(record_view_pop && head_landed);
+  assign lost_next   = lost + records_lost - 7'(record_view_pop && head_lost);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       landed     <= '0;
       landed_any <= 1'b0;
+      lost       <= '0;
+      lost_any   <= 1'b0;
     end else begin
       landed     <= landed_next;
       landed_any <= landed_next != '0;
+      lost       <= lost_next;
+      lost_any   <= lost_next != '0;
     end
   end
 
-  // A record not yet landed is reported only once it is abandoned, by the packer's cut
-  // or by the drop, which discards the segment that holds its tail.
+  assign loss_pending = lost_any;
+
+  // A record not yet landed is reported only once it is abandoned, by the packer's cut,
+  // by the loss of its end with the segment that the cut drops, or by the drop, which
+  // discards the segment that holds its tail.
   always_comb begin
     record_view           = ledger_head;
     record_view.abandoned = !head_landed;
@@ -501,7 +514,8 @@ module tx_port
   always_ff @(posedge clk)
     ledger_flushing <= !rst && (ledger_flushing || drop);
 
-  assign record_due = head_valid && !record_done_empty && (record_abandoned || landed_any || ledger_flushing);
+  assign record_due = head_valid && !record_done_empty
+                   && (record_abandoned || landed_any || lost_any || ledger_flushing);
 
   // Finished records reach the completion unit through a register of one entry, so its
   // output choice pops only a register and the ledger pop, the head reload and the

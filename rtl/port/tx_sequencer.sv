@@ -660,11 +660,12 @@ module tx_sequencer
   assign notice_push = final_pending && (state[S_DATA_JOB] && data_job_go
                                          || state[S_SETTLE] && !notice_full);
 
-  // Data entries counted at each commit. An entry counted here has every byte in a
-  // committed record, except the descriptor being placed, whose notice still holds it.
-  // The count is read in tx_completion against the data entries that have left, so an
-  // ACK taken while the open record held an entry always reaches the completion queue
-  // head before that entry may leave.
+  // Data entries whose last byte is in a committed record, counted at each commit. A
+  // commit inside the descriptor being placed leaves it out while bytes of it are still
+  // to be placed, because those go into the next record and its notice can leave
+  // before that record commits. The count is read in tx_completion against the data
+  // entries that have left, so an ACK taken while the open record held an entry always
+  // reaches the completion queue head before that entry may leave.
   logic [7:0] data_taken;
 
   always_ff @(posedge clk) begin
@@ -673,7 +674,7 @@ module tx_sequencer
       data_released <= '0;
     end else begin
       if (state[S_DATA_JOB] && data_job_go) data_taken <= data_taken + 8'd1;
-      if (commit_push) data_released <= data_taken;
+      if (commit_push) data_released <= data_taken - 8'(place_left != 16'd0);
     end
   end
 
@@ -702,6 +703,7 @@ module tx_sequencer
       run_active   <= 1'b0;
       run_closing  <= 1'b0;
       final_pending <= 1'b0;
+      place_left   <= '0;
       use_temp     <= 1'b0;
       write_mask   <= '0;
       held_valid   <= 1'b0;

@@ -280,7 +280,8 @@ module nic_top #(
     logic        ws_valid, ws_ready, ws_last, ws_abandon, ws_record_end;
     logic [31:0] ws_data;
     logic [2:0]  ws_count;
-    logic [6:0]  records_landed;
+    logic [6:0]  records_landed, records_lost;
+    logic        loss_pending;
     logic        flush, back_idle, channel_idle, request_ready;
     logic [2:0]  channel_count;
 
@@ -367,7 +368,9 @@ module nic_top #(
       .ws_last              (ws_last),
       .ws_abandon           (ws_abandon),
       .ws_record_end        (ws_record_end),
-      .records_landed       (records_landed)
+      .records_landed       (records_landed),
+      .records_lost         (records_lost),
+      .loss_pending         (loss_pending)
     );
 
     tx_back back_end (
@@ -408,6 +411,8 @@ module nic_top #(
       .ws_abandon   (ws_abandon),
       .ws_record_end(ws_record_end),
       .records_landed(records_landed),
+      .records_lost (records_lost),
+      .loss_pending (loss_pending),
       .rgmii_txc    (rgmii_txc[port]),
       .rgmii_txd    (rgmii_txd[4*port +: 4]),
       .rgmii_tx_ctl (rgmii_tx_ctl[port]),

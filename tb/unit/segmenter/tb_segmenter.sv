@@ -44,7 +44,7 @@ module tb_segmenter;
     .ackupd_ack (32'd0), .ackupd_window (16'd0),
     .ws_valid, .ws_ready, .ws_data, .ws_count, .ws_last, .ws_abandon, .ws_record_end,
     .write_open, .write_idle, .write_enable, .write_word, .write_data, .commit, .commit_length,
-    .records_landed
+    .records_landed, .records_lost (), .loss_pending (1'b0)
   );
 
   int passed;
