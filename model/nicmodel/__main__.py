@@ -41,10 +41,12 @@ def main(argv=None):
     stimulus = "\n".join(stimulus_lines(model, name)) + "\n"
     os.makedirs(args.out, exist_ok=True)
     if args.outcomes:
-        # the outcomes must not change what the testbench was given
+        # the outcomes must not change what the testbench was given, apart from the hold
+        # lines, which may follow the outcome of a drop
         try:
             with open(stim_path) as handle:
-                same = handle.read() == stimulus
+                given = [line for line in handle.read().splitlines() if not line.startswith("H ")]
+            same = given == stimulus_lines(model, name, holds=False)
         except OSError:
             same = False
         if not same:

@@ -34,5 +34,10 @@ def expected_lines(model, name):
     return lines
 
 
-def stimulus_lines(model, name):
-    return [f"# stimulus of {name}, written by nicmodel"] + model.stimulus
+def stimulus_lines(model, name, holds=True):
+    lines = [f"# stimulus of {name}, written by nicmodel"] + model.stimulus
+    if holds:
+        lines += [f"H {port.number:x} {held:x} {connection:x} {sequence:x} {committer:x}"
+                  for port in model.ports
+                  for held, connection, sequence, committer in port.holds]
+    return lines

@@ -838,6 +838,8 @@ class Model:
             self.lost.discard(context.number)
         beats = messages.descriptor(number, context.number, kind, flush, count, d0, d1, d2)
         self.stimulus.append(f"D {number:x} " + beats_text(beats))
+        index = port.posted
+        port.posted += 1
         if burst is not None:
             burst_beats = messages.burst(number, burst.connection, burst.data)
             self.stimulus.append(f"B {number:x} {len(burst_beats) - 1:x} " + beats_text(burst_beats))
@@ -860,7 +862,9 @@ class Model:
             if held[2] > len(burst_beats) - 1 or held[2] < 1:
                 held[3].fail("at= beat is outside the next burst on that port")
         cut = (held is not None and drops_port(held[0], held[1], number)) or id(line) in self.refused_bursts
+        port.taking = index
         self.take(port, context, kind, flush, count, d0, d1, d2, data, burst, cut)
+        port.taking = None
         if self.exchange_event is not None:
             name, fields = self.exchange_event
             self.exchange_event = None
@@ -1019,6 +1023,7 @@ class Model:
 
         completion = Output(messages.completion(port.number, context.number, completion_kind(kind),
                                                 status, sequence, count))
+        completion.descriptor = port.taking
         port.descriptor_completions.append(completion)
         if status:
             self.fail(port, context, status)

@@ -14,6 +14,7 @@ class Output:
     def __init__(self, value, window=None):
         self.value = value
         self.window = window
+        self.descriptor = None
 
 
 class Record:
@@ -79,6 +80,12 @@ class Port:
         self.refused_ack = False
         self.record_limit = RECORD_LIMIT_RESET
         self.pending_exchange = None
+        # descriptors posted to the port, the one being taken, and the held completions
+        # with the descriptor that commits their record, as (held, connection, sequence,
+        # committer)
+        self.posted = 0
+        self.taking = None
+        self.holds = []
         self.mark()
 
     @property
@@ -132,6 +139,11 @@ def commit(port, run, inner_type=INNER_TYPE):
     run.last_end = len(run.wire)
     run.open = bytearray()
     run.contributors = 0
+    if port.taking is not None:
+        for item in run.held:
+            header = item.value[0]
+            port.holds.append((item.descriptor, (header >> 48) & 0x3FF, (header >> 16) & 0xFF,
+                               port.taking))
     run.held = []
 
     # completions held for the run's end show the record it commits
@@ -165,10 +177,12 @@ def send_segments(port, flow, wire, mss, first_sequence, ack_at, limit=None, pus
 
 
 def end_run(port, cut=None, stalled=False, dropped=False):
-    """Ends the port's TLS run. cut abandons everything from that wire offset on. A stalled
-    run never saw its end, so only its whole segments left. A drop commits the open record,
-    whose bytes never reach the segmenter, and reports every record whose last segment was
-    cut abandoned. At the end of a case those records are never reported."""
+    """Ends the port's TLS run. cut abandons everything from that wire offset on, and the
+    segment that holds it if that segment started before it. A record stands only if all of
+    it went out in segments that were sent. A stalled run never saw its end, so only its
+    whole segments left. A drop commits the open record, whose bytes never reach the
+    segmenter, and reports every record whose last segment was cut abandoned. At the end of
+    a case those records are never reported."""
     run = port.run
     if run is None:
         return None
@@ -188,8 +202,9 @@ def end_run(port, cut=None, stalled=False, dropped=False):
     send_segments(port, run.flow, run.wire, run.mss, run.start_snd, run.ack_at, cut,
                   push=not stalled)
     if cut is not None:
+        sent = len(run.wire) if cut >= len(run.wire) else cut - cut % run.mss
         for record in run.records:
-            if record.end <= cut:
+            if record.end <= sent:
                 continue
             if stalled and not dropped:
                 port.record_completions.remove(record.completion)

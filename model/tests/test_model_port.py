@@ -188,6 +188,42 @@ def test_burst_mismatch_cut():
     expect(got, (1, [0, 0, 0x0B, 0x06], [1]))
 
 
+def test_burst_mismatch_drops_the_segment_with_a_record_end():
+    # M = 64 and MSS 100: records 0 and 1 end at wire bytes 86 and 172, the cut at
+    # P = 172 + 5 + 20 = 197 drops the segment of 100 to 199, so record 1 never leaves whole
+    model = run(conn(1, mss=100, maxrec=64) + "open 1 seq=0 snd=0 ack=0 win=100\n"
+                "start 1 datal=400 bytes=29\n"
+                "cont 1 bytes=91\n"
+                "cont 1 bytes=28 burst=20\n"
+                "cont 1 bytes=24 flush\n")
+    got = (len(frames(model)), statuses(model), [r[1] for r in records(model)],
+           [r[2] & 1 for r in records(model)])
+    expect(got, (1, [0, 0, 0, 0x0B, 0x06], [0, 1, 2, 3], [0, 1, 1, 1]))
+
+
+def test_burst_mismatch_keeps_a_record_that_ends_in_a_sent_segment():
+    # MSS 200 sends wire bytes 0 to 199 whole, so record 1 (86 to 171) stands
+    model = run(conn(1, mss=200, maxrec=64) + "open 1 seq=0 snd=0 ack=0 win=100\n"
+                "start 1 datal=400 bytes=29\n"
+                "cont 1 bytes=91\n"
+                "cont 1 bytes=50\n"
+                "cont 1 bytes=28 burst=20 flush\n")
+    expect([r[2] & 1 for r in records(model)], [0, 0, 1, 1])
+
+
+def test_held_completion_names_the_committing_descriptor():
+    # the CONT's last 2 bytes open record 1, so its completion waits for the flushing CONT,
+    # the sixth descriptor of the port counted from the OPEN
+    model = run(conn(1, maxrec=100) + "open 1 seq=0 snd=0 ack=0 win=100\n"
+                "start 1 datal=400 bytes=50\n"
+                "cont 1 bytes=24\n"
+                "cont 1 bytes=5\n"
+                "ack 1 ack=7 win=100\n"
+                "ack 1 ack=8 win=100\n"
+                "cont 1 bytes=321 flush\n")
+    expect(model.ports[0].holds, [(1, 1, 1, 2), (2, 1, 2, 6), (3, 1, 3, 6)])
+
+
 def test_completion_snd_nxt_counts_run_end_commit():
     # the record closed by the next connection's descriptor belongs to the last descriptor
     model = run(conn(1) + conn(2) + "open 1 seq=0 snd=0 ack=0 win=100\n"

@@ -699,6 +699,12 @@ module tb_top;
             add_control("X", port, 0, tokens[2]);
           end
         end
+        "H": begin
+          port = tokens.size() == 6 ? int'(parse_number(tokens[1])) : -1;
+          if (port < 0 || port >= PORTS) parse_error = 1'b1;
+          else holds[port].push_back('{int'(parse_number(tokens[2])), int'(parse_number(tokens[3])),
+                                       int'(parse_number(tokens[4])), int'(parse_number(tokens[5]))});
+        end
         "C": begin
           if (tokens.size() == 3) apply_setting(tokens[1], "", tokens[2]);
           else if (tokens.size() == 4) apply_setting(tokens[1], tokens[2], tokens[3]);
@@ -832,6 +838,18 @@ module tb_top;
   bit          ack_late_reported [PORTS] = '{default: 1'b0};
   int          acks_completed [PORTS] = '{default: 0};
   longint      ack_longest [PORTS] = '{default: 0};
+
+  // Data descriptor completions held by the open record (stimulus H lines): each must not
+  // arrive before the port's descriptor that commits that record has been sent. Descriptors
+  // are counted from the start of the case, one per D line.
+  typedef struct {
+    int held;
+    int connection;
+    int sequence_number;
+    int committer;
+  } hold_t;
+  hold_t       holds [PORTS][$];
+  int          descriptors_handed [PORTS] = '{default: 0};
 
   // A link loss with after= drops the pin a set time after the port's next descriptor has
   // left. The host has not foreseen it and goes on sending the descriptors right behind the
@@ -1001,6 +1019,7 @@ module tb_top;
 
   function automatic void mark_port_down(int port);
     drop_bursts(port);
+    end_sent_holds(port);
     ack_sent[port].delete();
     ack_taken[port].delete();
     if (drop_updates) begin
@@ -1051,6 +1070,7 @@ module tb_top;
     event_beats.delete();
     for (int p = 0; p < PORTS; p++) begin
       drop_bursts(p);
+      end_sent_holds(p);
       port_down[p] = 1'b0;
       up_due[p] = 1'b0;
       up_written[p] = 1'b0;
@@ -2295,6 +2315,7 @@ module tb_top;
     send_left = 4;
     descriptors_sent[port] += 16'd1;
     descriptor_count[port]++;
+    descriptors_handed[port]++;
     descriptor_left(port, header);
     if (header[15:0] != 0) begin
       nonzero_descriptors[port]++;
@@ -2328,6 +2349,7 @@ module tb_top;
             send_left = 4;
             descriptors_sent[control_port[control_position]] += 16'd1;
             descriptor_count[control_port[control_position]]++;
+            descriptors_handed[control_port[control_position]]++;
             descriptor_left(control_port[control_position], header);
             control_blocked = control_hold[control_position];
             if (header[15:0] != 0) begin
@@ -2396,6 +2418,28 @@ module tb_top;
     return beat;
   endfunction
 
+  // Only the holds whose descriptor has been sent are live, and a port's data completions
+  // come in descriptor order, so the search stops at the first hold not yet sent.
+  function automatic void check_hold(int port, logic [63:0] header);
+    for (int i = 0; i < holds[port].size() && holds[port][i].held < descriptors_handed[port]; i++)
+      if (holds[port][i].connection == int'(header[57:48]) && holds[port][i].sequence_number == int'(header[23:16])) begin
+        if (header[31:24] != 8'h07 && descriptors_handed[port] <= holds[port][i].committer)
+          fault($sformatf("%0d", port), $sformatf("hold check: port %0d completed data descriptor %0d (connection %0d, sequence %0d) before descriptor %0d, which commits the record that holds its last bytes, was sent (%0d sent)",
+                                                  port, holds[port][i].held, holds[port][i].connection,
+                                                  holds[port][i].sequence_number, holds[port][i].committer,
+                                                  descriptors_handed[port]));
+        holds[port].delete(i);
+        return;
+      end
+  endfunction
+
+  // A drop or a host reset may complete a held descriptor at any time, so it ends the
+  // holds of the descriptors already sent.
+  function automatic void end_sent_holds(int port);
+    while (holds[port].size() != 0 && holds[port][0].held < descriptors_handed[port])
+      void'(holds[port].pop_front());
+  endfunction
+
   // upstream message complete
   function automatic void upstream_done();
     string line;
@@ -2417,6 +2461,7 @@ module tb_top;
         if (header[31:24] == 8'h01) descriptor_done[port]++;
         else if (header[35:32] == 4'hE) config_done++;
         else if (header[35:32] != 4'hF) descriptor_done[port]++;
+        if (header[35:32] == 4'd1 || header[35:32] == 4'd2) check_hold(port, header);
         if (header[35:32] == 4'd3 && ack_sent[port].size() != 0) begin
           if (ack_taken[port][0] >= 0 && cycle - ack_taken[port][0] > ack_longest[port])
             ack_longest[port] = cycle - ack_taken[port][0];

@@ -3699,6 +3699,66 @@ for round_number, (wait, cycles) in enumerate(ROUNDS):
     case.ports()
 case.add("drain")
 
+# M = 64 and MSS 100: records 0 and 1 end at wire bytes 85 and 171, and the short burst of the
+# third CONT puts the cut at P = 197. The segment of wire bytes 100 to 199 is dropped, and
+# record 1 with it, so record 1 must be reported abandoned. The next run's records 10 and 11
+# must each be reported once their own segment has left.
+case = Case("smoke_mismatch_drops_record_end", SMOKE,
+            "a burst mismatch whose cut drops the segment that holds the end of an earlier "
+            "record: that record is reported abandoned, and every record of the next run "
+            "of the connection is reported")
+case.ports(0)
+case.conn(1, 0, mss=100, maxrec=64)
+case.open(1)
+case.add("start 1 type=7 datal=400 bytes=29 deliver=0",
+         "cont 1 bytes=91",
+         "cont 1 bytes=28 burst=20",
+         "cont 1 bytes=24 flush",
+         "close 1")
+case.open(1, seq=10)
+case.add("start 1 type=7 datal=50 bytes=25",
+         "cont 1 bytes=25 flush",
+         "drain")
+
+# M = 100: the START's 78 stream bytes and the first 22 of the CONT of 24 fill record 0, and
+# the CONT's last 2 bytes open record 1. The CONT's completion waits for record 1, which only
+# the last CONT commits, and the ACKs taken meanwhile complete ahead of it.
+case = Case("smoke_straddle_commit_held", SMOKE,
+            "a CONT whose last 2 bytes open the next record, followed by a CONT of 5 and two "
+            "ACKs with the run left waiting: the CONT completes after the ACKs and only once "
+            "the last CONT has committed its record")
+case.ports(2)
+case.conn(2, 2, maxrec=100)
+case.open(2)
+case.add("start 2 type=7 datal=400 bytes=50",
+         "cont 2 bytes=24",
+         "cont 2 bytes=5",
+         "ack 2 ack=2000 win=50000",
+         "ack 2 ack=2001 win=50001",
+         "wait 3000",
+         "cont 2 bytes=321 flush",
+         "drain")
+
+# The same with M = 1,070: the CONT of 30 ends 2 bytes into record 1, six more CONTs follow,
+# and the ACKs come 20 us later, so the builder has long passed the CONT's bytes when they
+# are taken.
+case = Case("smoke_straddle_commit_held_long", SMOKE,
+            "M = 1,070, a CONT whose last 2 bytes open record 1, six more CONTs and two ACKs "
+            "20 us later: the CONT completes after the ACKs and only once its record commits")
+case.ports(2)
+case.conn(3, 2, maxrec=1070)
+case.open(3)
+case.add("start 3 type=7 datal=4000 bytes=1014",
+         "cont 3 bytes=30")
+for index in range(6):
+    case.add("cont 3 bytes=100")
+case.add("wait 2500",
+         "ack 3 ack=3000 win=50000",
+         "ack 3 ack=3001 win=50001",
+         "wait 3000",
+         "cont 3 bytes=2356 flush",
+         "drain")
+
 def main(argv):
     folder = argv[2] if len(argv) == 3 and argv[1] == "--out" else HERE
     if len(argv) not in (1, 3) or (len(argv) == 3 and argv[1] != "--out"):
