@@ -160,7 +160,9 @@ Register tags                       Reads carry tags 0, 1, 2 and so on in case o
 Port-down state                     The error code in word 9 is left unchanged.
 Abandoned flag                      A record completion shows the final outcome. The
                                     flag is set on every record whose wire bytes reach
-                                    past the cut.
+                                    past the last segment sent, which ends at the cut
+                                    rounded down to the run's MSS. A record that ends
+                                    before P in the dropped segment is abandoned too.
 Source MAC of a segment             The port's PORT_MAC when the run began. An SoC
                                     reset clears the register after the drop has cut
                                     the run it finds.
@@ -389,6 +391,14 @@ Line                                   Meaning
 ``X P HEX``                            queued on PHY P when the control stream
                                        reaches it, sent with the minimum gap after
                                        the frames queued before it
+``H P I C S J``                        written after every other stimulus line, one
+                                       for each data descriptor completion held by
+                                       the open record when a descriptor J commits
+                                       that record. A commit by a drop or at the end
+                                       of the case gives no line. The second pass
+                                       leaves these lines out when it compares the
+                                       stimulus, because a drop's outcome can change
+                                       them.
 ``U P begin drop|host``, ``U P end``   expected output only, see below
 ``slot I S W OUTCOME``                 ``NAME.races`` only: configuration write I
                                        to word W of slot S behind a switch

@@ -268,6 +268,11 @@ update that first counted it as taken
 a drop of a port that brought other than    host model, at the port's next
 two zero-count credit updates (``tb         drop and at the end of the case
 drop_updates=1``)
+a START or CONT completion, other than     host model, from the model's
+PORT_DOWN, before the descriptor that       ``H`` lines
+commits the record holding its last bytes
+has been sent (a drop or host reset ends
+the check for descriptors already sent)
 ``hb_ready`` not low after a ``host_reset   host model
 ns=N`` pulse, or not high again 2,500 host
 cycles after it

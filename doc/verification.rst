@@ -266,6 +266,10 @@ Line                       Meaning
 ``E NAME ARGS``            testbench event, when the control stream gets here
 ``X P HEX``                frame that PHY P sends to the image, FCS included
 ``C KEY VALUE``            testbench setting
+``H P I C S J``            port P's data descriptor I (connection C, sequence
+                           number S) has its completion held by the open
+                           record, which descriptor J commits. Descriptors are
+                           counted per port from 0 in stimulus order.
 =========================  ====================================================
 
 Expected and capture files
@@ -378,7 +382,8 @@ The second run fails, and the case with it, when
 * an applied write fails the OPEN but the connection has another descriptor
   between the OPEN and the write, whose completion the model has already
   written,
-* the stimulus it would write differs from the one the testbench ran.
+* the stimulus it would write differs from the one the testbench ran,
+  apart from its ``H`` lines.
 
 A case must therefore post each racing write before the connection's first
 data descriptor, and a write that may fail the OPEN before any other

@@ -850,6 +850,7 @@ module tb_top;
   } hold_t;
   hold_t       holds [PORTS][$];
   int          descriptors_handed [PORTS] = '{default: 0};
+  int          holds_checked [PORTS] = '{default: 0};
 
   // A link loss with after= drops the pin a set time after the port's next descriptor has
   // left. The host has not foreseen it and goes on sending the descriptors right behind the
@@ -2424,10 +2425,11 @@ module tb_top;
     for (int i = 0; i < holds[port].size() && holds[port][i].held < descriptors_handed[port]; i++)
       if (holds[port][i].connection == int'(header[57:48]) && holds[port][i].sequence_number == int'(header[23:16])) begin
         if (header[31:24] != 8'h07 && descriptors_handed[port] <= holds[port][i].committer)
-          fault($sformatf("%0d", port), $sformatf("hold check: port %0d completed data descriptor %0d (connection %0d, sequence %0d) before descriptor %0d, which commits the record that holds its last bytes, was sent (%0d sent)",
+          fault($sformatf("%0d", port), $sformatf("hold check: port %0d completed data descriptor %0d (connection %0d, sequence %0d) before descriptor %0d, which commits the record that holds its last bytes, was sent (descriptors 0 to %0d sent)",
                                                   port, holds[port][i].held, holds[port][i].connection,
                                                   holds[port][i].sequence_number, holds[port][i].committer,
-                                                  descriptors_handed[port]));
+                                                  descriptors_handed[port] - 1));
+        holds_checked[port]++;
         holds[port].delete(i);
         return;
       end
@@ -2920,6 +2922,16 @@ module tb_top;
       if (ack_limit > 0 && acks_completed[p] + ack_sent[p].size() != 0)
         $display("ack check: port %0d %0d ACKs completed, longest %0d host cycles from the update that showed one taken, %0d without completion",
                  p, acks_completed[p], ack_longest[p], ack_sent[p].size());
+    // every hold of a descriptor sent has met its completion by a normal end
+    for (int p = 0; p < PORTS; p++) begin
+      if (holds_checked[p] != 0) $display("hold check: port %0d %0d held completions checked", p, holds_checked[p]);
+      foreach (holds[p][i])
+        if (reason == "end of case" && holds[p][i].held < descriptors_handed[p]) begin
+          fault($sformatf("%0d", p), $sformatf("hold check: port %0d data descriptor %0d (connection %0d, sequence %0d) was sent, but no completion met its hold",
+                                               p, holds[p][i].held, holds[p][i].connection, holds[p][i].sequence_number));
+          break;
+        end
+    end
     if (programn_pulses != programn_expected)
       fault("-", $sformatf("%0d PROGRAMN pulses, the case expects %0d", programn_pulses, programn_expected));
     if (programn_fall >= 0.0) fault("-", "programn_drive still low at the end of the case");

@@ -3707,6 +3707,7 @@ case = Case("smoke_mismatch_drops_record_end", SMOKE,
             "a burst mismatch whose cut drops the segment that holds the end of an earlier "
             "record: that record is reported abandoned, and every record of the next run "
             "of the connection is reported")
+case.add("tb grant=0")
 case.ports(0)
 case.conn(1, 0, mss=100, maxrec=64)
 case.open(1)
