@@ -21,7 +21,8 @@ specification found, and DR-106 to DR-111 those that the protocol model, the
 unit timing runs and the register cases found while they were built.
 DR-112 to DR-121 are the faults of release 1.3 seen at the pins and the
 time-out that their fixes moved, and their cases pass at b859f5c (run S);
-DR-122 is the fill that their fixes added. A message or
+DR-122 is the fill that their fixes added, and DR-123 and DR-124 are two
+faults of those fixes seen at the pins, whose cases pass at 7b32df8. A message or
 pipeline model run is one of ``formal/murphi/run.sh``, with its result in
 ``runs/murphi-models.md``, and other runs are records in ``runs/``.
 
@@ -1464,9 +1465,31 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        into LUTs with the project's own ``flow/const_compare.v`` (Yosys's
        ``-cmp2softlogic`` map is wrong for a constant on the left), because
        every carry chain also takes an added carry cell: 80,616 TRELLIS_COMB
-       (96 %) at 1c66b15. The side halves of the floorplan are no longer
-       used, because the static placer's legalisation did not end inside
-       them with this netlist (run U).
+       (96 %) at 1c66b15. The floorplan leaves each port's two context
+       channels out of its side half, because the static placer's
+       legalisation did not end inside the halves with this netlist (runs U
+       and W).
      - ``runs/fill-release-1.4.md``, ``flow/tests/test_const_compare.py``;
        the smoke set and the netlist smoke test; place and route in
        ``runs/pnr-full.md``
+   * - DR-123
+     - A burst mismatch whose cut drops the segment that holds the end of an
+       earlier record (M = 64, MSS 100, the cut at wire byte 197 inside the
+       segment of bytes 100 to 199): that record was reported without the
+       abandoned flag, and every later record completion of the port took
+       the landing of the record after it, the last one never coming.
+     - serious
+     - The segmenter counts the record ends in the segment that the cut
+       drops, and the port reports those records abandoned in ledger order
+       after the landed ones. The segmenter starts no run until they have
+       been reported (specification, Burst mismatch, step 2).
+     - ``smoke_mismatch_drops_record_end``; the model's abandoned flag
+   * - DR-124
+     - A CONT whose last 2 bytes opened the next record completed once the
+       next data descriptor was taken and the builder had passed its bytes,
+       before that record committed and ahead of ACKs taken after it.
+     - serious
+     - The sequencer counts a descriptor as released at a commit only when
+       none of its bytes are left to place.
+     - ``smoke_straddle_commit_held``, ``smoke_straddle_commit_held_long``;
+       the testbench's hold check in every case
