@@ -104,19 +104,18 @@ package channel_pkg;
     logic [31:0] data_digest;
   } result_t;
 
-  // packer commands
-  localparam logic [1:0] PACK_KEY    = 2'd0;
-  localparam logic [1:0] PACK_RECORD = 2'd1;
-  localparam logic [1:0] PACK_RAW    = 2'd2;
-  localparam logic [1:0] PACK_END    = 2'd3;
+  // packer commands. A run's key takes two commands, the IV ahead of the key, so the
+  // pack queue is only as wide as the key. A record carries only what the packer and
+  // the cipher use, because its completion takes the other fields from the ledger.
+  localparam logic [2:0] PACK_KEY    = 3'd0;
+  localparam logic [2:0] PACK_RECORD = 3'd1;
+  localparam logic [2:0] PACK_RAW    = 3'd2;
+  localparam logic [2:0] PACK_END    = 3'd3;
+  localparam logic [2:0] PACK_IV     = 3'd4;
 
   typedef struct packed {
     logic        retx;
-    logic [9:0]  conn;
-    logic [7:0]  desc_seq;
     logic [63:0] tls_seq;
-    logic [31:0] tcp_seq;
-    logic [7:0]  key_gen;
     logic [14:0] length;
     logic [15:0] range_first;
     logic [15:0] range_end;
@@ -124,8 +123,8 @@ package channel_pkg;
   } record_t;
 
   typedef struct packed {
-    logic [1:0]   kind;
-    logic [223:0] payload;
+    logic [2:0]   kind;
+    logic [127:0] payload;
   } pack_t;
 
   // completion of one descriptor as the sequencer sees it

@@ -51,7 +51,7 @@ module record_packer
   output logic         ws_record_end,
 
   output logic         record_done_push,
-  output record_done_t        record_done_data,
+  output logic         record_done_abandoned,
   input  logic         record_done_full,
 
   output logic         retx_window_valid,
@@ -61,7 +61,7 @@ module record_packer
   output logic [11:0]  retx_tail_beats
 );
   typedef struct packed {
-    logic [1:0]  kind;
+    logic [2:0]  kind;
     record_t     record;
     logic [31:0] wire_start;
     logic        tagless;
@@ -150,7 +150,7 @@ module record_packer
   logic         pt_hold;
   logic [127:0] pt_buffer;
 
-  assign key       = cmd.payload[223:96];
+  assign key       = cmd.payload;
   assign key_valid = in_state == I_KEY && output_idle;
   assign rec_valid = in_state == I_RECORD && !info_full && window_ready;
   assign rec_nonce = iv ^ {32'd0, cmd_record.tls_seq};
@@ -280,6 +280,8 @@ module record_packer
       I_IDLE: if (cmd_valid && (cmd.kind == PACK_RAW || cmd.kind == PACK_END) && !info_full) begin
         cmd_pop   = 1'b1;
         info_push = 1'b1;
+      end else if (cmd_valid && cmd.kind == PACK_IV) begin
+        cmd_pop = 1'b1;
       end
       I_KEY: cmd_pop = key_ready && output_idle;
       I_RECORD: if (rec_valid && rec_ready) begin
@@ -305,8 +307,11 @@ module record_packer
       if (place_valid) block <= (block & ~placed_mask) | (placed & placed_mask);
 
       case (in_state)
+        // No record is being started while the input side is idle, so the IV can
+        // change at once
         I_IDLE: if (cmd_valid) begin
           case (cmd.kind)
+            PACK_IV:     iv <= cmd.payload[95:0];
             PACK_KEY:    in_state <= I_KEY;
             PACK_RECORD: in_state <= I_RECORD;
             PACK_RAW:    if (!info_full) in_state <= I_RAW;
@@ -315,7 +320,6 @@ module record_packer
         end
 
         I_KEY: if (key_ready && output_idle) begin
-          iv       <= cmd.payload[95:0];
           run_wire <= '0;
           in_state <= I_IDLE;
         end
@@ -628,17 +632,7 @@ module record_packer
   assign tag_ready = out_state == O_TAG && !tag_full && (current.retx || !record_done_full);
   assign record_done_push = tag_valid && tag_ready && !current.retx;
 
-  always_comb begin
-    record_done_data            = '0;
-    record_done_data.conn       = current.conn;
-    record_done_data.desc_seq   = current.desc_seq;
-    record_done_data.length     = current.length;
-    record_done_data.tls_seq    = current.tls_seq;
-    record_done_data.tcp_seq    = current.tcp_seq;
-    record_done_data.key_gen    = current.key_gen;
-    record_done_data.inner_type = current.inner_type;
-    record_done_data.abandoned  = abandon_valid && abandon_point < record_end;
-  end
+  assign record_done_abandoned = abandon_valid && abandon_point < record_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -300,9 +300,7 @@ module tx_port
   logic         record_done_push, record_done_full, record_done_empty, record_done_pop;
   logic         record_abandoned, record_sealed, record_sealed_abandoned, record_queue_full, record_queue_push;
   // Only the abandoned flag is queued here. The other fields come from the ledger.
-  /* verilator lint_off UNUSEDSIGNAL */
-  record_done_t record_done_in;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic         record_done_abandoned;
 
   logic        wire_valid, wire_ready, wire_last, wire_abandon, wire_record_end;
   logic [31:0] wire_data;
@@ -318,7 +316,7 @@ module tx_port
     .pt_valid, .pt_ready, .pt_data, .ct_valid, .ct_ready, .ct_data, .tag_valid, .tag_ready, .tag,
     .ws_valid (wire_valid), .ws_ready (wire_ready), .ws_data (wire_data), .ws_count (wire_count),
     .ws_last (wire_last), .ws_abandon (wire_abandon), .ws_record_end (wire_record_end),
-    .record_done_push, .record_done_data (record_done_in), .record_done_full,
+    .record_done_push, .record_done_abandoned, .record_done_full,
     .retx_window_valid (window_valid), .retx_window_taken (window_taken),
     .retx_first_block (window_first_block), .retx_window_bytes (window_bytes),
     .retx_tail_beats (window_tail_beats)
@@ -347,7 +345,7 @@ module tx_port
 
   port_skid #(.WIDTH(1)) record_done_slice (
     .clk, .rst,
-    .in_valid (record_done_push), .in_ready (record_slice_ready), .in_data (record_done_in.abandoned),
+    .in_valid (record_done_push), .in_ready (record_slice_ready), .in_data (record_done_abandoned),
     .out_valid (record_sealed), .out_ready (!record_queue_full), .out_data (record_sealed_abandoned)
   );
 

@@ -193,7 +193,7 @@ module tx_sequencer
 
   // Run and open record. A CONTROL job that starts a run carries the saved data CRC like
   // a CONT, so the builder's CRC register holds the PDU state after any run.
-  logic         run_active, run_closing, job_first, record_any, final_pending;
+  logic         run_active, run_closing, job_first, record_any, final_pending, iv_queued;
   logic [1:0]   run_kind;
   logic [3:0]   run_tag, tag_counter;
   logic [14:0]  record_bytes;
@@ -496,11 +496,7 @@ module tx_sequencer
     job_next.data_digest   = add_data_digest;
 
     record_next             = '0;
-    record_next.conn        = cached_conn;
-    record_next.desc_seq    = commit_seq;
     record_next.tls_seq     = commit_tls_seq;
-    record_next.tcp_seq     = commit_tcp_seq;
-    record_next.key_gen     = commit_gen;
     record_next.length      = commit_length;
     record_next.range_end   = 16'hFFFF;
     record_next.inner_type  = commit_type;
@@ -543,7 +539,7 @@ module tx_sequencer
   // and never on a full flag, to keep the flags off the write data.
   always_comb begin
     job_data    = job_next;
-    pack_data   = '{kind: PACK_KEY, payload: {cached_key, cached_iv}};
+    pack_data   = iv_queued ? '{kind: PACK_KEY, payload: cached_key} : '{kind: PACK_IV, payload: 128'(cached_iv)};
     completion_data  = '{kind: completion_kind, status: ERR_NONE, seq: taken_seq, bytes: taken_bytes, conn: taken_conn,
                     wait_result: 1'b0, wait_notice: 1'b0, zero: 1'b0, finished: 1'b0, passes: 6'd0, key_gen: view_gen,
                     snd_nxt: view_snd_nxt};
@@ -567,7 +563,7 @@ module tx_sequencer
         completion_data.wait_notice = 1'b1;
         completion_data.finished    = pdu_finished;
       end
-      state[S_COMMIT_PUSH]: pack_data = '{kind: PACK_RECORD, payload: 224'(record_next)};
+      state[S_COMMIT_PUSH]: pack_data = '{kind: PACK_RECORD, payload: 128'(record_next)};
       state[S_ACK]:      if (final_pending) completion_data.passes = record_descriptors;
       state[S_PUSH_END]: pack_data = '{kind: PACK_END, payload: '0};
       state[S_CONTROL_JOB]: begin
@@ -589,15 +585,12 @@ module tx_sequencer
       end
       state[S_RETX_RECORD]: begin
         record_out.retx        = 1'b1;
-        record_out.desc_seq    = taken_seq;
         record_out.tls_seq     = d0;
-        record_out.tcp_seq     = d1[63:32];
-        record_out.key_gen     = d1[23:16];
         record_out.length      = taken_bytes[14:0];
         record_out.range_first = d2[63:48];
         record_out.range_end   = d2[47:32];
         record_out.inner_type  = retx_type;
-        pack_data              = '{kind: PACK_RECORD, payload: 224'(record_out)};
+        pack_data              = '{kind: PACK_RECORD, payload: 128'(record_out)};
         job_data               = '0;
         job_data.kind          = JOB_RETX;
         job_data.run_first     = 1'b1;
@@ -609,7 +602,7 @@ module tx_sequencer
       state[S_RAW]: begin
         segment_data.kind      = RUN_RAW;
         record_out.length      = taken_bytes[14:0];
-        pack_data              = '{kind: PACK_RAW, payload: 224'(record_out)};
+        pack_data              = '{kind: PACK_RAW, payload: 128'(record_out)};
         job_data               = '0;
         job_data.kind          = JOB_RAW;
         job_data.run_first     = 1'b1;
@@ -623,11 +616,12 @@ module tx_sequencer
   end
 
   // Push strobes
-  logic fail_go, raw_go, record_go, start_go, retx_go, ack_go, control_job_go;
+  logic fail_go, raw_go, record_go, iv_go, start_go, retx_go, ack_go, control_job_go;
 
   assign fail_go   = !completion_full && !job_full;
-  assign start_go  = !run_active && !segment_full && !pack_full;
-  assign retx_go   = !segment_full && !pack_full;
+  assign iv_go     = !iv_queued && !pack_full;
+  assign start_go  = !run_active && iv_queued && !segment_full && !pack_full;
+  assign retx_go   = iv_queued && !segment_full && !pack_full;
   assign record_go = !pack_full && !job_full && !completion_full;
   assign raw_go    = record_go && !segment_full;
   assign ack_go    = !completion_full && !(held_valid && held_release && update_full);
@@ -642,7 +636,8 @@ module tx_sequencer
                  || state[S_RETX_RECORD] && record_go
                  || state[S_RAW] && raw_go;
 
-  assign pack_push = state[S_DATA_RUN] && start_go
+  assign pack_push = (state[S_DATA_RUN] && !run_active || state[S_RETX]) && iv_go
+                  || state[S_DATA_RUN] && start_go
                   || commit_push
                   || state[S_PUSH_END] && !pack_full
                   || state[S_RETX] && retx_go
@@ -707,6 +702,7 @@ module tx_sequencer
       use_temp     <= 1'b0;
       write_mask   <= '0;
       held_valid   <= 1'b0;
+      iv_queued    <= 1'b0;
       abandon_pending <= 1'b0;
       mark_only    <= 1'b0;
       drained_descriptor <= 1'b0;
@@ -929,9 +925,13 @@ module tx_sequencer
           limit_room <= limit_room - 14'd1;
         end
 
+        // A run's IV goes to the packer a cycle ahead of its key
         state[S_DATA_RUN]: if (run_active) begin
           next = one_hot(data_run_next);
+        end else if (!iv_queued) begin
+          if (!pack_full) iv_queued <= 1'b1;
         end else if (!segment_full && !pack_full) begin
+          iv_queued          <= 1'b0;
           run_active         <= 1'b1;
           run_closing        <= 1'b0;
           run_kind           <= RUN_TLS;
@@ -1221,7 +1221,10 @@ module tx_sequencer
           next         = one_hot(S_WRITES);
         end
 
-        state[S_RETX]: if (!segment_full && !pack_full) begin
+        state[S_RETX]: if (!iv_queued) begin
+          if (!pack_full) iv_queued <= 1'b1;
+        end else if (!segment_full && !pack_full) begin
+          iv_queued   <= 1'b0;
           run_active  <= 1'b1;
           run_closing <= 1'b1;
           run_kind    <= RUN_RETX;

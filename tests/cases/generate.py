@@ -939,11 +939,13 @@ case = Case("cx_drop_after_commit_delays", SMOKE,
 drop_after_commit(case, [400, 700, 900, 1000, 1100, 1300, 2000])
 
 case = Case("cx_drop_at_tag_delays", SMOKE,
-            "cx_drop_after_commit with every drop placed 907 to 912 host cycles after the ACK, so "
+            "cx_drop_after_commit with every drop placed 908 to 911 host cycles after the ACK, so "
             "that each meets the record's tag leaving the packer within 3 core cycles of the cycle "
             "it arrives, and some before, in and after it")
 case.add("tb tag_window=3")
-drop_after_commit(case, [909, 910, 911, 912, 907, 908, 909, 910, 911, 912, 909, 910, 911])
+# Aimed by trial: a drop one host cycle early cuts the record before its tag, and each
+# round's clock phase differs, so the delays follow no pattern
+drop_after_commit(case, [908, 909, 910, 911, 909, 910, 909, 910, 909, 911, 909, 909, 910])
 
 case = Case("cx_acks_fill_queue", SMOKE,
             "an open record of one data descriptor followed by 127 ACKs that fill the "

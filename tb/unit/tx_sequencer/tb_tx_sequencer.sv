@@ -153,11 +153,27 @@ module tb_tx_sequencer;
   ack_update_t  updates [$];
   logic         commit_late;
 
+  // The IV commands are kept apart, so that the log holds a key where a run starts.
+  // Every key must follow an IV.
+  logic         iv_waiting;
+  int           keys_without_iv;
+
   always @(posedge clk) begin
     commit_late <= commit_push;
     if (commit_late) commits.push_back(commit_record);
     if (job_push) jobs.push_back(job_data);
-    if (pack_push) packs.push_back(pack_data);
+    if (rst) begin
+      iv_waiting      <= 1'b0;
+      keys_without_iv <= 0;
+    end else if (pack_push && pack_data.kind == PACK_IV) begin
+      iv_waiting <= 1'b1;
+    end else if (pack_push) begin
+      if (pack_data.kind == PACK_KEY) begin
+        if (!iv_waiting) keys_without_iv <= keys_without_iv + 1;
+        iv_waiting <= 1'b0;
+      end
+      packs.push_back(pack_data);
+    end
     if (completion_push) completions.push_back(completion_data);
     if (notice_push) notices.push_back(notice_data);
     if (update_push) updates.push_back(update_data);
@@ -288,7 +304,7 @@ module tb_tx_sequencer;
     if (packs.size() == 5) begin
       r = pack_record(3);
       check("alert: packer entry", packs[3].kind == PACK_RECORD && r.inner_type == CONTENT_ALERT && r.length == 15'd2
-                                   && r.tls_seq == 2 && r.tcp_seq == S + 1576);
+                                   && r.tls_seq == 2);
     end
     check("alert: word 9", ctx[5][9][63:32] == S + 1600 && ctx[5][9][28] && !ctx[5][9][27] && ctx[5][9][31:29] == STATE_OPEN);
     check("alert: word 8", ctx[5][8] == 64'd3);
@@ -349,7 +365,7 @@ module tb_tx_sequencer;
     end
     base = 0;
     for (int i = 0; i < packs.size(); i++) if (packs[i].kind == PACK_KEY) base = i;
-    check("switch: new run keyed from the slot's key", packs.size() > 0 && packs[base].payload[223:160] == 64'hAAAA_0000);
+    check("switch: new run keyed from the slot's key", packs.size() > 0 && packs[base].payload[127:64] == 64'hAAAA_0000);
     check("switch: CONTROL completion", completions.size() == 3 && completions[1].kind == KIND_CONTROL
                                         && completions[1].key_gen == 8'd5 && completions[1].snd_nxt == S + 1603);
     check("switch: slot bound", slot[3][3][31:30] == SLOT_BOUND && slot[3][3][25:16] == 10'd6);
@@ -362,10 +378,10 @@ module tb_tx_sequencer;
     settle();
     check("previous RETX: passes", completions.size() == 1 && completions[0].status == ERR_NONE);
     check("previous RETX: key of the old generation", packs.size() == 2 && packs[0].kind == PACK_KEY
-                                                      && packs[0].payload[223:160] == {56'd0, 8'd6});
+                                                      && packs[0].payload[127:64] == {56'd0, 8'd6});
     if (packs.size() == 2) begin
       r = pack_record(1);
-      check("previous RETX: entry", r.retx && r.inner_type == CONTENT_HANDSHAKE && r.key_gen == 8'd4 && r.tls_seq == 2);
+      check("previous RETX: entry", r.retx && r.inner_type == CONTENT_HANDSHAKE && r.tls_seq == 2);
     end
 
     // Switching again while holding the slot
@@ -602,6 +618,8 @@ module tb_tx_sequencer;
     check("bad kind: BAD_KIND with kind 0", completions.size() == 2
           && completions[0].status == ERR_BAD_KIND && completions[0].kind == 4'd0
           && completions[1].status == ERR_BAD_KIND && completions[1].kind == 4'd0);
+
+    check("every key follows its IV", keys_without_iv == 0);
 
     $display("RESULT passed=%0d failed=%0d", passed, failed);
     $finish;
