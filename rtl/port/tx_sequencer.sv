@@ -171,10 +171,11 @@ module tx_sequencer
   logic [31:0]  held_offset, held_ack;
   logic [15:0]  held_window;
 
-  // Words 3, 7 and 9 of another connection, for an ACK inside a run
+  // Words 3, 7 and 9 of another connection, for an ACK inside a run. Word 7 is read
+  // for its check bits only, because an ACK writes it from the descriptor.
   logic         use_temp, other_ecc;
   logic [1:0]   other_binding;
-  logic [63:0]  other_word7, other_word9;
+  logic [63:0]  other_word9;
 
   // Key slot read at the take. The store never writes state 3, which counts as empty.
   logic         slot_ecc, slot_empty, slot_bound;
@@ -400,7 +401,8 @@ module tx_sequencer
   // KeyUpdate, which a run it starts still needs. The exchange sends it with the mark
   // clear and snd_nxt past the KeyUpdate.
   logic [63:0] word7, word9, word10;
-  assign word7  = use_temp ? other_word7 : {cached_ack, cached_window, 16'd0};
+  // Only an ACK and an OPEN write word 7, each from its own descriptor
+  assign word7  = {taken_kind == KIND_OPEN ? d2[63:16] : d0[63:16], 16'd0};
   assign word9  = write_temp ? other_word9
                 : {state[S_EXCHANGE] ? snd_nxt_after : cached_snd_nxt, cached_state, cached_alert,
                    cached_mark && !state[S_EXCHANGE], 3'd0, cached_code, cached_gen, cached_slot_held, 1'b0, cached_slot};
@@ -776,7 +778,7 @@ module tx_sequencer
               other_ecc <= other_ecc | ctx_rsp_uncorrectable;
               case (load_word(1'b1, response_count))
                 4'd3:    other_binding <= ctx_rsp_data[31:30];
-                4'd7:    other_word7   <= ctx_rsp_data;
+                4'd7:    ;
                 default: other_word9   <= ctx_rsp_data;
               endcase
             end else begin
@@ -1171,8 +1173,7 @@ module tx_sequencer
           write_mask   <= WRITE_W7 | (ack_release ? WRITE_W9 | WRITE_RELEASE : 5'd0);
           write_return <= S_IDLE;
           release_slot <= view_slot;
-          if (use_temp) other_word7 <= {d0[63:16], 16'd0};
-          else          {cached_ack, cached_window} <= d0[63:16];
+          if (!use_temp) {cached_ack, cached_window} <= d0[63:16];
           if (ack_release) begin
             if (use_temp) begin
               other_word9[7]   <= 1'b0;
