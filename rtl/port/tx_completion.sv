@@ -53,8 +53,9 @@ module tx_completion
   // ACKs never wait for a full parking queue.
   localparam int PARK_DEPTH = 32;
 
+  // Only START and CONT entries wait for a notice, so one bit keeps the kind
   typedef struct packed {
-    logic [3:0]  kind;
+    logic        cont;
     logic [7:0]  seq;
     logic [15:0] bytes;
     logic [9:0]  conn;
@@ -74,7 +75,7 @@ module tx_completion
   // A data entry is pushed with status 0 and waits for both its notice and its result
   always_comb begin
     parked          = '0;
-    parked.kind     = park_head.kind;
+    parked.kind     = park_head.cont ? KIND_CONT : KIND_START;
     parked.seq      = park_head.seq;
     parked.bytes    = park_head.bytes;
     parked.conn     = park_head.conn;
@@ -136,7 +137,7 @@ module tx_completion
 
   always_comb begin
     park_in          = '0;
-    park_in.kind     = completion.kind;
+    park_in.cont     = completion.kind == KIND_CONT;
     park_in.seq      = completion.seq;
     park_in.bytes    = completion.bytes;
     park_in.conn     = completion.conn;
