@@ -292,6 +292,8 @@ module tx_sequencer
 
   logic              bad_length, bad_control, pdu_sequence, bad_range, bad_config, bad_vlan, checks_config;
   logic [16:0]       record_wire_length;
+  logic [31:0]       pdu_left;
+  logic              pdu_short;
   logic [CHECKS-1:0] check_hits, check_flags;
   logic [7:0]        ranked_code;
   logic              close_unread;
@@ -305,9 +307,9 @@ module tx_sequencer
 
   always_comb begin
     case (taken_kind)
-      KIND_START:  bad_length = taken_bytes > 16'd4096 || 32'(taken_bytes) > d0[31:0];
+      KIND_START:  bad_length = taken_bytes > 16'd4096 || pdu_short;
       KIND_CONT:   bad_length = taken_bytes == 16'd0 || taken_bytes > 16'd4096
-                             || (cached_left != 32'd0 && 32'(taken_bytes) > cached_left);
+                             || (cached_left != 32'd0 && pdu_short);
       KIND_RETX:   bad_length = taken_bytes == 16'd0 || taken_bytes > 16'd16384;
       KIND_RAW:    bad_length = taken_bytes < 16'd14 || taken_bytes > 16'd1518;
       KIND_CONTROL: bad_length = taken_bytes == 16'd0 || taken_bytes > 16'd16384;
@@ -386,7 +388,8 @@ module tx_sequencer
   assign pdu_data_digest = cached_data_digest && datal != 32'd0;
   assign add_data_digest = pdu_finished && cached_data_digest
                         && (taken_kind == KIND_CONT || datal != 32'd0);
-  assign left_after      = taken_kind == KIND_START ? datal - 32'(taken_bytes) : cached_left - 32'(taken_bytes);
+  assign pdu_left        = taken_kind == KIND_START ? datal : cached_left;
+  assign {pdu_short, left_after} = {1'b0, pdu_left} - 33'(taken_bytes);
   assign stream_length   = taken_bytes + (add_data_digest ? 16'd4 : 16'd0)
                          + (taken_kind == KIND_START ? (cached_header_digest ? 16'd28 : 16'd24) : 16'd0);
 
