@@ -143,9 +143,13 @@ package channel_pkg;
     logic [31:0] snd_nxt;
   } completion_t;
 
-  // snd_nxt of a data descriptor once no later record can be attributed to it
+  // snd_nxt of a data descriptor once no later record can be attributed to it. The
+  // notice also brings the connection and key generation back to the parked entry,
+  // which leave the sequencer's cache only after the notice.
   typedef struct packed {
     logic [7:0]  seq;
+    logic [9:0]  conn;
+    logic [7:0]  key_gen;
     logic [31:0] snd_nxt;
   } notice_t;
 

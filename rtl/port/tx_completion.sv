@@ -53,14 +53,14 @@ module tx_completion
   // ACKs never wait for a full parking queue.
   localparam int PARK_DEPTH = 32;
 
-  // Only START and CONT entries wait for a notice, so one bit keeps the kind
+  // Only START and CONT entries wait for a notice, so one bit keeps the kind and 13 bits
+  // their length of at most 4,096 bytes. The connection and key generation come back
+  // with the notice.
   typedef struct packed {
     logic        cont;
     logic [7:0]  seq;
-    logic [15:0] bytes;
-    logic [9:0]  conn;
+    logic [12:0] bytes;
     logic        finished;
-    logic [7:0]  key_gen;
   } parked_t;
 
   logic        park_push, park_pop, park_empty;
@@ -77,10 +77,10 @@ module tx_completion
     parked          = '0;
     parked.kind     = park_head.cont ? KIND_CONT : KIND_START;
     parked.seq      = park_head.seq;
-    parked.bytes    = park_head.bytes;
-    parked.conn     = park_head.conn;
+    parked.bytes    = 16'(park_head.bytes);
+    parked.conn     = notice.conn;
     parked.finished = park_head.finished;
-    parked.key_gen  = park_head.key_gen;
+    parked.key_gen  = notice.key_gen;
     parked.wait_result = 1'b1;
     parked.wait_notice = 1'b1;
   end
@@ -139,10 +139,8 @@ module tx_completion
     park_in          = '0;
     park_in.cont     = completion.kind == KIND_CONT;
     park_in.seq      = completion.seq;
-    park_in.bytes    = completion.bytes;
-    park_in.conn     = completion.conn;
+    park_in.bytes    = completion.bytes[12:0];
     park_in.finished = completion.finished;
-    park_in.key_gen  = completion.key_gen;
   end
 
   port_fifo #(.WIDTH($bits(parked_t)), .DEPTH(PARK_DEPTH), .DISTRIBUTED(1'b1)) park_queue (

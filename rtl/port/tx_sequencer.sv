@@ -548,7 +548,7 @@ module tx_sequencer
     completion_data  = '{kind: completion_kind, status: ERR_NONE, seq: taken_seq, bytes: taken_bytes, conn: taken_conn,
                     wait_result: 1'b0, wait_notice: 1'b0, zero: 1'b0, finished: 1'b0, passes: 6'd0, key_gen: view_gen,
                     snd_nxt: view_snd_nxt};
-    notice_data = '{seq: last_data_seq, snd_nxt: cached_snd_nxt};
+    notice_data = '{seq: last_data_seq, conn: cached_conn, key_gen: cached_gen, snd_nxt: cached_snd_nxt};
     segment_data    = run_entry;
     record_out  = record_next;
 

@@ -71,11 +71,21 @@ module tb_tx_completion;
   logic [7:0] out_seq [0:1023];
   logic [3:0] out_kind [0:1023];
 
+  // A data entry leaves with the connection and key generation of its notice, which the
+  // notices give a generation of their own so that the entry's copy can't pass for it
+  logic [9:0] data_conn [0:255];
+  logic [7:0] data_gen [0:255];
+  int         wrong_fields;
+
   always @(posedge clk) begin
     if (cpl_valid && cpl_ready && cpl_message[163:160] != KIND_RECORD) begin
       out_seq[out_count % 1024]  <= cpl_message[151:144];
       out_kind[out_count % 1024] <= cpl_message[163:160];
       out_count <= out_count + 1;
+      if ((cpl_message[163:160] == KIND_START || cpl_message[163:160] == KIND_CONT)
+          && (cpl_message[185:176] != data_conn[cpl_message[151:144]]
+              || cpl_message[159:152] == ERR_NONE && cpl_message[55:48] != data_gen[cpl_message[151:144]]))
+        wrong_fields <= wrong_fields + 1;
     end
   end
 
@@ -192,6 +202,8 @@ module tb_tx_completion;
       entry.wait_result = 1'b1;
       entry.wait_notice = 1'b1;
       data_taken        = data_taken + 8'd1;
+      data_conn[seq]    = conn;
+      data_gen[seq]     = seq ^ 8'h5A;
     end
     // one bit wide in the unit that parked a single entry
     entry.passes = passes;
@@ -205,6 +217,8 @@ module tb_tx_completion;
     notice_t notice_entry;
 
     notice_entry.seq           = seq;
+    notice_entry.conn          = data_conn[seq];
+    notice_entry.key_gen       = data_gen[seq];
     notice_entry.snd_nxt       = 32'd1100;
     notices[notice_tail % 256] = notice_entry;
     notice_tail                = notice_tail + 1;
@@ -419,6 +433,7 @@ module tb_tx_completion;
   initial begin
     passed = 0;
     failed = 0;
+    wrong_fields = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
 
     rst               = 1'b1;
@@ -475,6 +490,8 @@ module tb_tx_completion;
     exact_fill("exact fill, output stalls", 40);
     full_record("31 held entries", 0);
     full_record("31 held entries, output stalls", 40);
+    check($sformatf("data entries leave with the connection and generation of their notice (%0d wrong)",
+                    wrong_fields), wrong_fields == 0);
 
     $display("RESULT passed=%0d failed=%0d", passed, failed);
     $finish;
