@@ -187,10 +187,11 @@ module tx_completion
     flags, entry.key_gen, snd_nxt, 16'd0
   };
 
-  // Key update due
+  // Key update due. The limit has 32 bits, so the compare takes the lower half of the
+  // sequence number and any bit of the upper half.
   logic update_due;
 
-  assign update_due = record_done.tls_seq >= 64'(record_limit);
+  assign update_due = record_done.tls_seq[63:32] != '0 || record_done.tls_seq[31:0] >= record_limit;
 
   assign record_message = {
     4'h9, 2'(PORT), record_done.conn, 12'd2, KIND_RECORD, ERR_NONE, record_done.desc_seq, 16'(record_done.length),
