@@ -53,13 +53,14 @@ module tx_completion
   // ACKs never wait for a full parking queue.
   localparam int PARK_DEPTH = 32;
 
+  // Only START and CONT entries wait for a notice, so one bit keeps the kind and 13 bits
+  // their length of at most 4,096 bytes. The connection and key generation come back
+  // with the notice.
   typedef struct packed {
-    logic [3:0]  kind;
+    logic        cont;
     logic [7:0]  seq;
-    logic [15:0] bytes;
-    logic [9:0]  conn;
+    logic [12:0] bytes;
     logic        finished;
-    logic [7:0]  key_gen;
   } parked_t;
 
   logic        park_push, park_pop, park_empty;
@@ -74,12 +75,12 @@ module tx_completion
   // A data entry is pushed with status 0 and waits for both its notice and its result
   always_comb begin
     parked          = '0;
-    parked.kind     = park_head.kind;
+    parked.kind     = park_head.cont ? KIND_CONT : KIND_START;
     parked.seq      = park_head.seq;
-    parked.bytes    = park_head.bytes;
-    parked.conn     = park_head.conn;
+    parked.bytes    = 16'(park_head.bytes);
+    parked.conn     = notice.conn;
     parked.finished = park_head.finished;
-    parked.key_gen  = park_head.key_gen;
+    parked.key_gen  = notice.key_gen;
     parked.wait_result = 1'b1;
     parked.wait_notice = 1'b1;
   end
@@ -136,12 +137,10 @@ module tx_completion
 
   always_comb begin
     park_in          = '0;
-    park_in.kind     = completion.kind;
+    park_in.cont     = completion.kind == KIND_CONT;
     park_in.seq      = completion.seq;
-    park_in.bytes    = completion.bytes;
-    park_in.conn     = completion.conn;
+    park_in.bytes    = completion.bytes[12:0];
     park_in.finished = completion.finished;
-    park_in.key_gen  = completion.key_gen;
   end
 
   port_fifo #(.WIDTH($bits(parked_t)), .DEPTH(PARK_DEPTH), .DISTRIBUTED(1'b1)) park_queue (
@@ -188,10 +187,11 @@ module tx_completion
     flags, entry.key_gen, snd_nxt, 16'd0
   };
 
-  // Key update due
+  // Key update due. The limit has 32 bits, so the compare takes the lower half of the
+  // sequence number and any bit of the upper half.
   logic update_due;
 
-  assign update_due = record_done.tls_seq >= 64'(record_limit);
+  assign update_due = record_done.tls_seq[63:32] != '0 || record_done.tls_seq[31:0] >= record_limit;
 
   assign record_message = {
     4'h9, 2'(PORT), record_done.conn, 12'd2, KIND_RECORD, ERR_NONE, record_done.desc_seq, 16'(record_done.length),

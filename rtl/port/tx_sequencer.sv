@@ -171,10 +171,11 @@ module tx_sequencer
   logic [31:0]  held_offset, held_ack;
   logic [15:0]  held_window;
 
-  // Words 3, 7 and 9 of another connection, for an ACK inside a run
+  // Words 3, 7 and 9 of another connection, for an ACK inside a run. Word 7 is read
+  // for its check bits only, because an ACK writes it from the descriptor.
   logic         use_temp, other_ecc;
   logic [1:0]   other_binding;
-  logic [63:0]  other_word7, other_word9;
+  logic [63:0]  other_word9;
 
   // Key slot read at the take. The store never writes state 3, which counts as empty.
   logic         slot_ecc, slot_empty, slot_bound;
@@ -193,7 +194,7 @@ module tx_sequencer
 
   // Run and open record. A CONTROL job that starts a run carries the saved data CRC like
   // a CONT, so the builder's CRC register holds the PDU state after any run.
-  logic         run_active, run_closing, job_first, record_any, final_pending;
+  logic         run_active, run_closing, job_first, record_any, final_pending, iv_queued;
   logic [1:0]   run_kind;
   logic [3:0]   run_tag, tag_counter;
   logic [14:0]  record_bytes;
@@ -291,6 +292,8 @@ module tx_sequencer
 
   logic              bad_length, bad_control, pdu_sequence, bad_range, bad_config, bad_vlan, checks_config;
   logic [16:0]       record_wire_length;
+  logic [31:0]       pdu_left;
+  logic              pdu_short;
   logic [CHECKS-1:0] check_hits, check_flags;
   logic [7:0]        ranked_code;
   logic              close_unread;
@@ -304,9 +307,9 @@ module tx_sequencer
 
   always_comb begin
     case (taken_kind)
-      KIND_START:  bad_length = taken_bytes > 16'd4096 || 32'(taken_bytes) > d0[31:0];
+      KIND_START:  bad_length = taken_bytes > 16'd4096 || pdu_short;
       KIND_CONT:   bad_length = taken_bytes == 16'd0 || taken_bytes > 16'd4096
-                             || (cached_left != 32'd0 && 32'(taken_bytes) > cached_left);
+                             || (cached_left != 32'd0 && pdu_short);
       KIND_RETX:   bad_length = taken_bytes == 16'd0 || taken_bytes > 16'd16384;
       KIND_RAW:    bad_length = taken_bytes < 16'd14 || taken_bytes > 16'd1518;
       KIND_CONTROL: bad_length = taken_bytes == 16'd0 || taken_bytes > 16'd16384;
@@ -385,7 +388,8 @@ module tx_sequencer
   assign pdu_data_digest = cached_data_digest && datal != 32'd0;
   assign add_data_digest = pdu_finished && cached_data_digest
                         && (taken_kind == KIND_CONT || datal != 32'd0);
-  assign left_after      = taken_kind == KIND_START ? datal - 32'(taken_bytes) : cached_left - 32'(taken_bytes);
+  assign pdu_left        = taken_kind == KIND_START ? datal : cached_left;
+  assign {pdu_short, left_after} = {1'b0, pdu_left} - 33'(taken_bytes);
   assign stream_length   = taken_bytes + (add_data_digest ? 16'd4 : 16'd0)
                          + (taken_kind == KIND_START ? (cached_header_digest ? 16'd28 : 16'd24) : 16'd0);
 
@@ -400,7 +404,8 @@ module tx_sequencer
   // KeyUpdate, which a run it starts still needs. The exchange sends it with the mark
   // clear and snd_nxt past the KeyUpdate.
   logic [63:0] word7, word9, word10;
-  assign word7  = use_temp ? other_word7 : {cached_ack, cached_window, 16'd0};
+  // Only an ACK and an OPEN write word 7, each from its own descriptor
+  assign word7  = {taken_kind == KIND_OPEN ? d2[63:16] : d0[63:16], 16'd0};
   assign word9  = write_temp ? other_word9
                 : {state[S_EXCHANGE] ? snd_nxt_after : cached_snd_nxt, cached_state, cached_alert,
                    cached_mark && !state[S_EXCHANGE], 3'd0, cached_code, cached_gen, cached_slot_held, 1'b0, cached_slot};
@@ -496,11 +501,7 @@ module tx_sequencer
     job_next.data_digest   = add_data_digest;
 
     record_next             = '0;
-    record_next.conn        = cached_conn;
-    record_next.desc_seq    = commit_seq;
     record_next.tls_seq     = commit_tls_seq;
-    record_next.tcp_seq     = commit_tcp_seq;
-    record_next.key_gen     = commit_gen;
     record_next.length      = commit_length;
     record_next.range_end   = 16'hFFFF;
     record_next.inner_type  = commit_type;
@@ -543,11 +544,11 @@ module tx_sequencer
   // and never on a full flag, to keep the flags off the write data.
   always_comb begin
     job_data    = job_next;
-    pack_data   = '{kind: PACK_KEY, payload: {cached_key, cached_iv}};
+    pack_data   = iv_queued ? '{kind: PACK_KEY, payload: cached_key} : '{kind: PACK_IV, payload: 128'(cached_iv)};
     completion_data  = '{kind: completion_kind, status: ERR_NONE, seq: taken_seq, bytes: taken_bytes, conn: taken_conn,
                     wait_result: 1'b0, wait_notice: 1'b0, zero: 1'b0, finished: 1'b0, passes: 6'd0, key_gen: view_gen,
                     snd_nxt: view_snd_nxt};
-    notice_data = '{seq: last_data_seq, snd_nxt: cached_snd_nxt};
+    notice_data = '{seq: last_data_seq, conn: cached_conn, key_gen: cached_gen, snd_nxt: cached_snd_nxt};
     segment_data    = run_entry;
     record_out  = record_next;
 
@@ -567,7 +568,7 @@ module tx_sequencer
         completion_data.wait_notice = 1'b1;
         completion_data.finished    = pdu_finished;
       end
-      state[S_COMMIT_PUSH]: pack_data = '{kind: PACK_RECORD, payload: 224'(record_next)};
+      state[S_COMMIT_PUSH]: pack_data = '{kind: PACK_RECORD, payload: 128'(record_next)};
       state[S_ACK]:      if (final_pending) completion_data.passes = record_descriptors;
       state[S_PUSH_END]: pack_data = '{kind: PACK_END, payload: '0};
       state[S_CONTROL_JOB]: begin
@@ -589,15 +590,12 @@ module tx_sequencer
       end
       state[S_RETX_RECORD]: begin
         record_out.retx        = 1'b1;
-        record_out.desc_seq    = taken_seq;
         record_out.tls_seq     = d0;
-        record_out.tcp_seq     = d1[63:32];
-        record_out.key_gen     = d1[23:16];
         record_out.length      = taken_bytes[14:0];
         record_out.range_first = d2[63:48];
         record_out.range_end   = d2[47:32];
         record_out.inner_type  = retx_type;
-        pack_data              = '{kind: PACK_RECORD, payload: 224'(record_out)};
+        pack_data              = '{kind: PACK_RECORD, payload: 128'(record_out)};
         job_data               = '0;
         job_data.kind          = JOB_RETX;
         job_data.run_first     = 1'b1;
@@ -609,7 +607,7 @@ module tx_sequencer
       state[S_RAW]: begin
         segment_data.kind      = RUN_RAW;
         record_out.length      = taken_bytes[14:0];
-        pack_data              = '{kind: PACK_RAW, payload: 224'(record_out)};
+        pack_data              = '{kind: PACK_RAW, payload: 128'(record_out)};
         job_data               = '0;
         job_data.kind          = JOB_RAW;
         job_data.run_first     = 1'b1;
@@ -623,11 +621,12 @@ module tx_sequencer
   end
 
   // Push strobes
-  logic fail_go, raw_go, record_go, start_go, retx_go, ack_go, control_job_go;
+  logic fail_go, raw_go, record_go, iv_go, start_go, retx_go, ack_go, control_job_go;
 
   assign fail_go   = !completion_full && !job_full;
-  assign start_go  = !run_active && !segment_full && !pack_full;
-  assign retx_go   = !segment_full && !pack_full;
+  assign iv_go     = !iv_queued && !pack_full;
+  assign start_go  = !run_active && iv_queued && !segment_full && !pack_full;
+  assign retx_go   = iv_queued && !segment_full && !pack_full;
   assign record_go = !pack_full && !job_full && !completion_full;
   assign raw_go    = record_go && !segment_full;
   assign ack_go    = !completion_full && !(held_valid && held_release && update_full);
@@ -642,7 +641,8 @@ module tx_sequencer
                  || state[S_RETX_RECORD] && record_go
                  || state[S_RAW] && raw_go;
 
-  assign pack_push = state[S_DATA_RUN] && start_go
+  assign pack_push = (state[S_DATA_RUN] && !run_active || state[S_RETX]) && iv_go
+                  || state[S_DATA_RUN] && start_go
                   || commit_push
                   || state[S_PUSH_END] && !pack_full
                   || state[S_RETX] && retx_go
@@ -707,6 +707,7 @@ module tx_sequencer
       use_temp     <= 1'b0;
       write_mask   <= '0;
       held_valid   <= 1'b0;
+      iv_queued    <= 1'b0;
       abandon_pending <= 1'b0;
       mark_only    <= 1'b0;
       drained_descriptor <= 1'b0;
@@ -780,7 +781,7 @@ module tx_sequencer
               other_ecc <= other_ecc | ctx_rsp_uncorrectable;
               case (load_word(1'b1, response_count))
                 4'd3:    other_binding <= ctx_rsp_data[31:30];
-                4'd7:    other_word7   <= ctx_rsp_data;
+                4'd7:    ;
                 default: other_word9   <= ctx_rsp_data;
               endcase
             end else begin
@@ -929,9 +930,13 @@ module tx_sequencer
           limit_room <= limit_room - 14'd1;
         end
 
+        // A run's IV goes to the packer a cycle ahead of its key
         state[S_DATA_RUN]: if (run_active) begin
           next = one_hot(data_run_next);
+        end else if (!iv_queued) begin
+          if (!pack_full) iv_queued <= 1'b1;
         end else if (!segment_full && !pack_full) begin
+          iv_queued          <= 1'b0;
           run_active         <= 1'b1;
           run_closing        <= 1'b0;
           run_kind           <= RUN_TLS;
@@ -1171,8 +1176,7 @@ module tx_sequencer
           write_mask   <= WRITE_W7 | (ack_release ? WRITE_W9 | WRITE_RELEASE : 5'd0);
           write_return <= S_IDLE;
           release_slot <= view_slot;
-          if (use_temp) other_word7 <= {d0[63:16], 16'd0};
-          else          {cached_ack, cached_window} <= d0[63:16];
+          if (!use_temp) {cached_ack, cached_window} <= d0[63:16];
           if (ack_release) begin
             if (use_temp) begin
               other_word9[7]   <= 1'b0;
@@ -1221,7 +1225,10 @@ module tx_sequencer
           next         = one_hot(S_WRITES);
         end
 
-        state[S_RETX]: if (!segment_full && !pack_full) begin
+        state[S_RETX]: if (!iv_queued) begin
+          if (!pack_full) iv_queued <= 1'b1;
+        end else if (!segment_full && !pack_full) begin
+          iv_queued   <= 1'b0;
           run_active  <= 1'b1;
           run_closing <= 1'b1;
           run_kind    <= RUN_RETX;
