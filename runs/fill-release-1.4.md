@@ -107,3 +107,52 @@ host_if's seed 3 misses 166 MHz by 0.17 ns; its path was not read. The
 netlist smoke test passed on 67a9cb2's netlist (`make gate-smoke` with the
 netlist put in place by hand, `smoke_mixed_ports` all four steps).
 
+
+## Cuts in the transmit port, merged at 2c91b47
+
+The repairs of DR-123 and DR-124 (7b32df8) packed into 80,423 TRELLIS_COMB.
+Six cuts in the sequencer, the packer's command queue and the completion
+unit followed, each measured by `make synth pack` of the whole image:
+
+| Commit | Cut | TRELLIS_COMB | Step |
+|---|---|---:|---:|
+| 7b32df8 | before the cuts | 80,423 | |
+| d264b8b | The pack queue narrows from 226 to 131 bits. A run's IV goes to the packer as a command of its own a cycle ahead of the key, and a record no longer carries the fields that the ledger holds. | 80,070 | -353 |
+| 76ce22c | The sequencer writes word 7 from the ACK or OPEN descriptor itself, so its copy of another connection's word 7 goes. | 79,823 | -247 |
+| c641f33 | A parked completion keeps one bit for its kind, START or CONT. | 79,974 | +151 |
+| fb73cf6 | One subtraction gives the PDU's remaining length, and its borrow is the length check of START and CONT. | 79,498 | -476 |
+| aaa8f86 | Parked completions take their connection and key generation from their notice, whose block-RAM queue has spare width, and keep 13 bits of length. | 79,543 | +45 |
+| 15fa9f7 | The key-update-due compare takes 32 bits of the sequence number and a zero test of the upper half. | 79,389 | -154 |
+
+abc9's LUT count moves by up to about 300 between netlists that differ in a
+few cells, so the single steps are rough. Across the six, 140 fewer LUT-RAM
+cells (six TRELLIS_COMB each) give 840 and 124 fewer carry cells 248, while
+the LUT count rose by 70. The result is 79,389 TRELLIS_COMB (94.9 %) with
+203 DP16KD, against release 1.3's 79,152.
+
+A TLS or RETX run now takes one core cycle more to start, so three aimed
+drops of `cx_drop_at_tag_delays` missed their window and the case was aimed
+again (delays 908 to 911). The unit testbenches gained a check that every
+key follows its IV and one that a parked completion leaves with its
+notice's connection and generation; the second was seen to fail on a
+planted fault. Two cuts rest on arguments rather than checks: only ACK and
+OPEN write word 7, and every data entry's notice is pushed while the
+sequencer still holds that entry's connection and generation (every run
+end sends its last notice first, and a key switch changes the generation
+only after that).
+
+tx_port alone at 125 MHz (`flow/ooc.sh`, seeds 1 to 3):
+
+| RTL | seed 1 | seed 2 | seed 3 |
+|---|---:|---:|---:|
+| 7b32df8 | 118.54 | 127.40 | 118.96 |
+| 2c91b47 | 129.92 | 133.23 | 125.82 |
+
+At 7b32df8 seeds 1 and 3 missed on the sequencer's state decode. Two
+variants of 7b32df8 timed on seeds 1 and 3 showed how much the figure moves
+with small netlist changes: without the new reset of `place_left`, 107.85
+and 132.77; with release 1.3's ledger count in place of the lost count,
+128.01 and 132.94. At 2c91b47 seed 3 keeps 0.05 ns, on the packer's
+`ct_full` through the beat slice into `to_cut`. The segmenter alone at
+7b32df8 gave 151.15 / 149.79 / 162.63 MHz; the other units' RTL did not
+change.
