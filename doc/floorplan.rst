@@ -1,10 +1,11 @@
 Floorplan
 =========
 
-The image fills 96 % of the device's logic (80,609 TRELLIS_COMB, 49,731
-TRELLIS_FF and 203 of 208 DP16KD at commit 67a9cb2, run W; 82,306
-TRELLIS_COMB at b859f5c in run S, 79,152 in run R of release 1.3, 73,232 in
-run P of release 1.2 and 71,977 in run K of release 1.0),
+The image fills 95 % of the device's logic (79,389 TRELLIS_COMB, 49,111
+TRELLIS_FF and 203 of 208 DP16KD at commit 2c91b47, run Z; 80,423
+TRELLIS_COMB at 7b32df8 in run Y, 82,306 at b859f5c in run S, 79,152 in run
+R of release 1.3, 73,232 in run P of release 1.2 and 71,977 in run K of
+release 1.0),
 so where things go matters more than usual. We keep it simple: the two
 ports of each side stay on their own half of the die, next to their PHY
 pins, and the placer is free inside the half. The host interface along the
@@ -25,6 +26,8 @@ same netlist legalised in 15 s, as it did with halves widened to overlap by
 W). Why a channel cell found no legal site in its half was not found.
 Without any region the placement's wire grew by about a fifth and the
 placer's clock estimates fell on every clock (run W), so the halves stay.
+Widened to overlap, they placed run Y's netlist with more wire and routed it
+more slowly than the plain halves (``runs/pnr-full.md``, run Y).
 
 ==========================  ========================  ========================
 Region                      Contains                  Columns

@@ -60,50 +60,53 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 ## Status
 
 Release 1.3 is commit 5edea1b (run R) and remains the released image. Main
-holds the fixes of nine faults of release 1.3 that were seen at the pins,
-made in the RTL of b859f5c: ACK completions held behind a second data
-descriptor until the port stopped, one zero-count update for a drop whose
-port-up came early, a drop that could end a connection's stream inside a
-PDU header or digest, a record reported without the abandoned flag that a
-drop then cut, descriptors beyond eight refused at a closed gate without a
-completion, a CLOSE that failed after a double-bit error, BAD_KIND
-completions under the kind of a record or configuration-write completion,
-source MAC zero after an SoC reset, and a `host_rst_n` pulse shorter than a
-core clock period that left `hb_ready` low (DR-112 to DR-120,
-`runs/release-1.3-faults.md`). Two rules change for the host: at a drop the
-open record commits and is reported abandoned, so after RESUME the host
-sends every abandoned record again with RETX and goes on from a descriptor
-boundary (specification, Resets and port drop), and the drain time-out is
-2^22 core cycles (44.74 ms, DR-121).
+holds the fixes of nine faults of release 1.3 that were seen at the pins:
+ACK completions held behind a second data descriptor until the port
+stopped, one zero-count update for a drop whose port-up came early, a drop
+that could end a connection's stream inside a PDU header or digest, a
+record reported without the abandoned flag that a drop then cut,
+descriptors beyond eight refused at a closed gate without a completion, a
+CLOSE that failed after a double-bit error, BAD_KIND completions under the
+kind of a record or configuration-write completion, source MAC zero after
+an SoC reset, and a `host_rst_n` pulse shorter than a core clock period
+that left `hb_ready` low (DR-112 to DR-120, `runs/release-1.3-faults.md`).
+Two rules change for the host: at a drop the open record commits and is
+reported abandoned, so after RESUME the host sends every abandoned record
+again with RETX and goes on from a descriptor boundary (specification,
+Resets and port drop), and the drain time-out is 2^22 core cycles
+(44.74 ms, DR-121).
 
-The fixes filled 98 % of the device (82,306 TRELLIS_COMB) and run S did not
-route them. Main now also holds the cuts that bring the fill to 96 %
-(80,609 TRELLIS_COMB at 67a9cb2, DR-122, `runs/fill-release-1.4.md`): the
-record report passes through a one-entry register instead of a two-entry
-slice, and synthesis maps comparisons with a constant into LUTs with the
-project's own `flow/const_compare.v`, because every carry chain also costs
-an added carry cell. Yosys's `-cmp2softlogic`, tried first, is wrong for a
-constant on the left (`k < x` became `k <= x`); the netlist smoke test of
-run U caught it, and `flow/tests/test_const_compare.py` proves the
-project's map equal to Yosys's comparison cells. The floorplan keeps the
-side halves but leaves each port's two context channels free, because with
-this netlist the static placer did not finish legalising them inside the
-halves (runs U, V and W in `runs/pnr-full.md`, `doc/floorplan.rst`).
+Main also holds the fixes of two faults of those repairs (7b32df8, DR-123
+and DR-124, `runs/repair-faults.md`). A record that ends before a burst
+mismatch's cut, in the segment the cut drops, is now reported abandoned,
+where before it was reported as sent and every later record completion of
+the port came one record early. A data descriptor whose last bytes open the
+next record now completes only once that record commits. The testbench
+checks the second rule in every case.
 
-Main is not signed off as release 1.4. Run W, `make release` in a fresh
-clone of 67a9cb2 (the RTL and netlist of main), passed `make test` (smoke
-set 145 of 145, coverage 96.7 %, pytest 997 and 1 expected failure,
-mutants 26 of 26) and `make sim-full` (47 and the 2 listed misses); its
-place and route ran without the halves and was stopped after placement.
-Run X, `make full` in a fresh clone of da01adb (the halves with the
-channels free, the RTL and netlist of 67a9cb2), started 07:55Z: the four
-seeds legalised and placed with 649,252 to 659,037 of wire at the
-annealing's 20th step (run S about 676,000), but router1 still had 40,413
-to 69,268 arcs to route on the four seeds after about 7,200 s, close to
-run S's pace, when this work was committed, so the RTL has no timing,
-hold, crossing or bitstream figures yet and release 1.4 is not signed off
-(`runs/pnr-full.md`, run X).
-The figures below come from run W unless a row names another run.
+The repairs filled 96 % of the device, and neither run X nor run Y routed
+that fill within a session. Main therefore also holds fill cuts: the record
+report through a one-entry register, comparisons with a constant mapped
+into LUTs by the project's own `flow/const_compare.v` (DR-122), and six
+cuts in the transmit port merged at 2c91b47 (a narrower pack queue, word 7
+written from the descriptor, one subtraction for the PDU length, smaller
+parked completions, a 32-bit due compare). The image packs into 79,389
+TRELLIS_COMB (94.9 %), 49,111 TRELLIS_FF and 203 DP16KD
+(`runs/fill-release-1.4.md`). The floorplan keeps the side halves and
+leaves each port's two context channels free (`doc/floorplan.rst`).
+
+Main is not signed off as release 1.4. Run Z, `make release` in a fresh
+clone of 2c91b47 (the RTL of main), passed every step other than place and
+route: `make test` (smoke set 148 of 148, coverage 96.7 %, pytest 1,003 and
+1 expected failure, mutants 26 of 26), `make sim-full` (47 and the 2 listed
+misses, every line-rate case at 100.00 % on every port), the 46 reset
+plants, the netlist smoke test, the four-state run, the protocol models (32
+runs, 0 failed) and the flash image. Its four seeds placed with 626,767 to
+642,069 of wire and routed about twice as fast as run Y's at 96 %, but
+router1 had not finished on any seed when this work was committed
+(`runs/pnr-full.md`, runs Y and Z), so the RTL of main has no timing, hold,
+crossing or bitstream figures yet. The figures below come from run Z unless
+a row names another run.
 Release 1.2 is commit e981825 (run P), release 1.1 commit 4bf1080 (run N)
 and release 1.0 commit 0ca342d (run K).
 
@@ -120,39 +123,42 @@ the hard stop, which fails the connection.
 
 | Target | Figure | Source |
 |---|---|---|
-| The nine faults of release 1.3 | each case fails on the RTL of ea38bea for its fault and passes on b859f5c (run S) and on 67a9cb2 (run W) | `runs/release-1.3-faults.md` |
-| Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run W |
-| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run W, `runs/line-rate.md` |
-| Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run W |
-| Smoke set against the model and the receiver (CI) | 145 of 145 | `make sim-smoke` in run W, and in CI |
-| Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run W |
-| Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run W |
-| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in run W |
-| Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run W |
-| Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run W |
-| Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run W, and in CI |
-| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps; the netlist of 67a9cb2 is that of da01adb, which changes only the floorplan | `make gate-smoke` in run W |
-| Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run W |
-| Model, receiver and flow scripts | 997 tests pass and 1 is an expected failure | `make pytest` in run W, and in CI |
-| Planted faults in CI | 26 of 26 caught | `make mutants` in run W, and in CI, `tests/mutants.tsv` |
-| Protocol models | 32 runs, 0 failed; every planted fault found | `make model` in run W, `runs/murphi-models.md` |
-| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run W, `runs/flash-image.md` |
+| The nine faults of release 1.3 | each case fails on the RTL of ea38bea for its fault and passes on b859f5c (run S) and on 2c91b47 (run Z) | `runs/release-1.3-faults.md` |
+| The two faults of those repairs | each case fails on the RTL of 16bf45c for its fault and passes on 7b32df8 and on 2c91b47 (run Z); the testbench's hold check passed 1,174 holds of the smoke set and 3,988 of the full set on 16bf45c and fails the cases of DR-124 there | `runs/repair-faults.md` |
+| Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run Z |
+| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run Z, `runs/line-rate.md` |
+| Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run Z |
+| Smoke set against the model and the receiver (CI) | 148 of 148 | `make sim-smoke` in run Z, and in CI |
+| Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run Z |
+| Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run Z |
+| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in run Z |
+| Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run Z |
+| Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run Z |
+| Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run Z, and in CI |
+| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps on the netlist of 2c91b47 | `make gate-smoke` in run Z |
+| Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run Z |
+| Model, receiver and flow scripts | 1,003 tests pass and 1 is an expected failure | `make pytest` in run Z, and in CI |
+| Planted faults in CI | 26 of 26 caught | `make mutants` in run Z, and in CI, `tests/mutants.tsv` |
+| Protocol models | 32 runs, 0 failed; every planted fault found | `make model` in run Z, `runs/murphi-models.md` |
+| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run Z, `runs/flash-image.md` |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
-| Units out of context at a third above their clock | tx_port 131.39 / 132.14 / 134.77 MHz against 125, segmenter 169.89 / 153.80 / 164.50, context store 154.04 / 160.54 / 152.25, AES-GCM 163.45 / 172.35 / 166.97 (synthesis of 67a9cb2); host_if below (known issues) | `runs/fill-release-1.4.md` |
+| Units out of context at a third above their clock | tx_port 129.92 / 133.23 / 125.82 MHz against 125 (2c91b47), segmenter 151.15 / 149.79 / 162.63 (7b32df8, unchanged since), context store 154.04 / 160.54 / 152.25 and AES-GCM 163.45 / 172.35 / 166.97 (67a9cb2, RTL unchanged since); host_if below (known issues) | `runs/fill-release-1.4.md` |
 | `make lint` states and checks its Verilator version | 5.046 or later required; Debian's 5.032 in /usr/bin is refused with its path | `make lint`, Makefile |
-| CI | passed in 20.6 minutes (1,237 s, with runs W and X sharing the machine): smoke set 145 of 145, coverage 96.7 %, pytest 997 and 1 expected failure, mutants 26 of 26, `make synth` with its reset copy and USRMCLK assertions | `bash .ci/run` in a fresh clone of da01adb with an empty HOME |
+| CI | passed in 26.9 minutes (1,615 s, with runs Y and Z routing on the same machine): smoke set 148 of 148, coverage 96.7 %, pytest 1,003 and 1 expected failure, mutants 26 of 26, `make synth` with its reset copy and USRMCLK assertions | `bash .ci/run` in a fresh clone of 5464e85 with an empty HOME |
 
 ### Open and known issues
 
 - Units out of context: host_if on its pins reaches 166.17 / 172.35 / 161.39
-  MHz against 166 with the synthesis of 67a9cb2, so seed 3 misses by
-  0.17 ns; its path was not read. tx_port (131.39 / 132.14 / 134.77 MHz),
-  the segmenter, the context store and AES-GCM keep a third above their
-  clock on every seed (`runs/fill-release-1.4.md`).
-- Place and route of main: run X (da01adb) had not finished routing when
-  this work was committed (above), and run S's RTL at 98 % never routed, so
-  the fixed RTL has no figures for every clock on the committed seed and
+  MHz against 166 with the synthesis of 67a9cb2 (its RTL has not changed
+  since), so seed 3 misses by 0.17 ns; its path was not read. tx_port keeps
+  only 0.05 ns beyond 125 MHz on seed 3 at 2c91b47, and at 7b32df8 it
+  missed on seeds 1 and 3 (118.54 and 118.96 MHz); variants of that netlist
+  moved by up to 25 MHz on one seed, so a unit's figure alone says little
+  about small changes (`runs/fill-release-1.4.md`).
+- Place and route of main: run Z (2c91b47) had not finished routing when
+  this work was committed, and runs X and Y (96 %) did not finish, so the
+  fixed RTL has no figures for every clock on the committed seed and
   another, the clock allowances, hold, the routed crossing report or the
   bitstream. Those figures stand for release 1.3 only (run R): all four
   seeds met every clock, hold (129,036 SDF endpoints) and the crossing
@@ -163,15 +169,15 @@ the hard stop, which fails the connection.
   packed into 1,987,391 bytes (`runs/placement-release-1.3-s1.png`).
 - The host interface's four lane copies of the host reset are still placed
   in the centre and reach loads from the top to the bottom of the die.
-- Size: the image packs into 80,609 TRELLIS_COMB (96 %), 49,731 TRELLIS_FF
-  and 203 of 208 block RAMs (67a9cb2, run W), against the requirements'
-  estimate of about 51,000 LUTs and release 1.3's 79,152, 47,743 and 198.
-  Synthesized alike (with Yosys's `-cmp2softlogic`), the RTL of release
-  1.3 packs into 78,004 TRELLIS_COMB and that of df244eb into 80,715, so the
-  fixes of its faults cost about 2,700 TRELLIS_COMB and 5 EBRs, most of it in each port's record ledger, run queue, record
-  completion queue and parking queue (`runs/fill-release-1.4.md`). The
-  control records of release 1.3 cost about 5,900 TRELLIS_COMB against the
-  plan's 1,000 to 2,000 LUTs (DR-107).
+- Size: the image packs into 79,389 TRELLIS_COMB (94.9 %), 49,111
+  TRELLIS_FF and 203 of 208 block RAMs (2c91b47, run Z), against the
+  requirements' estimate of about 51,000 LUTs and release 1.3's 79,152,
+  47,743 and 198. The fixes of release 1.3's faults cost about 2,700
+  TRELLIS_COMB and 5 EBRs, most of it in each port's record ledger, run
+  queue, record completion queue and parking queue, and the cuts since took
+  back about 2,900 (`runs/fill-release-1.4.md`). The control records of
+  release 1.3 cost about 5,900 TRELLIS_COMB against the plan's 1,000 to
+  2,000 LUTs (DR-107).
 - The allowance's PLL jitter, SoC clock jitter and global-network skew
   figures are assumed, because the ECP5 data sheet's sysCLOCK PLL timing
   table and clock skew figures could not be read on this machine (clock and
@@ -235,6 +241,13 @@ the hard stop, which fails the connection.
   testbench host drives the bus in the cycle it pulls `host_rst_n` low, and
   `smoke_soc_reset_source_mac` places its resets outside grants.
 - Weaknesses of the tests, each written down where it lives:
+  - The cases of the repairs' faults (`runs/repair-faults.md`): nothing
+    checks when a record completion leaves against the landing of its
+    record, so a late record completion is seen only when it is missing at
+    the end of a case; the segmenter's unit testbench holds its wait for lost
+    records off, so only the top-level cases drive it; the fill cuts'
+    rules that only ACK and OPEN write word 7 and that a data entry's notice
+    carries its own connection and generation are argued, not asserted.
   - The cases of release 1.3's faults (`runs/release-1.3-faults.md`): the
     receiver's check of records reported without the abandoned flag skips
     connections with a `deliver=0` PDU, a reused key generation or a reset

@@ -1160,6 +1160,84 @@ The next step is either more fill taken out (each port's ledger, run queue,
 record completion queue and parking queue cost about 650 TRELLIS_COMB) or a
 longer route than a session allows.
 
+## Run Y: the repairs of DR-123 and DR-124, commit 7b32df8, not finished
+
+`make release` in a fresh clone of 7b32df8, started 15:47Z on 2026-12-24
+with the tools on CI's default PATH (the versions of run R). Every step
+other than place and route passed:
+
+    test: exit 0, 1052 s
+    sim-full: exit 0, 1136 s
+    reset-plants: exit 0, 832 s
+    gate-smoke: exit 0, 1404 s
+    fourstate: exit 0, 318 s
+    model: exit 0, 1409 s
+    flash-image: exit 0, 9 s
+
+with the smoke set 145 of 145 (the cases of DR-123 and DR-124 came later),
+coverage 96.7 %, pytest 997 and 1 expected failure, mutants 26 of 26, the
+full set 47 and the 2 listed misses, 46 of 46 reset plants caught, the
+netlist smoke test passing all four steps and the protocol models 32 runs,
+0 failed. Packing gave 80,423 TRELLIS_COMB (96 %), 49,763 TRELLIS_FF and
+203 DP16KD. The four seeds placed with 655,880 to 683,715 of wire at the
+annealing's 20th step, and router1's arcs left to route were, from its own
+counter:
+
+| Seed | at 3,600 s | at 7,200 s | at 10,800 s |
+|---|---:|---:|---:|
+| 1 | 102,401 | 58,737 | 29,978 |
+| 2 | 111,563 | 69,023 | 44,871 |
+| 3 | 97,575 | 54,171 | 30,648 |
+| 4 | 101,923 | 64,248 | 38,655 |
+
+By 19:25Z the rate had fallen to a few arcs a second with 29,000 to 40,000
+left, so run Y was not going to finish within the session, and the cuts of
+run Z were started beside it at 17:39Z. A placement of run Y's netlist on
+seed 1 with the side halves widened to overlap (columns 1 to 70 and 57 to
+125) placed with 678,472 of wire and had 199,168 arcs left at 1,117 s,
+against run Y's seed 1 with 173,567 at 1,051 s, so widening the halves did
+not help and the try was stopped.
+
+## Run Z: the transmit port's fill cuts, commit 2c91b47
+
+`make release` in a fresh clone of 2c91b47 (the repairs of DR-123 and
+DR-124, their cases and the cuts of `runs/fill-release-1.4.md`), started
+17:39Z on 2026-12-24 beside run Y, with the tools of run R. Every step
+other than place and route passed:
+
+    test: exit 0, 1142 s
+    sim-full: exit 0, 963 s
+    reset-plants: exit 0, 823 s
+    gate-smoke: exit 0, 1195 s
+    fourstate: exit 0, 278 s
+    model: exit 0, 1351 s
+    flash-image: exit 0, 7 s
+
+with the smoke set 148 of 148, coverage 96.7 %, pytest 1,003 and 1 expected
+failure, mutants 26 of 26, the full set 47 and the 2 listed misses (every
+line-rate case at 100.00 % on every port), 46 of 46 reset plants caught,
+the netlist smoke test passing all four steps and the protocol models 32
+runs, 0 failed. Packing gave 79,389 TRELLIS_COMB (94.9 %), 49,111
+TRELLIS_FF and 203 DP16KD. The four seeds placed with 626,767 to 642,069
+of wire at the annealing's 20th step (run Y 655,880 to 683,715), and
+router1 went about twice as fast as run Y's:
+
+| Seed | arcs left at 1,800 s | at 3,600 s | at about 6,300 s |
+|---|---:|---:|---:|
+| 1 | 111,669 | 72,551 | 36,787 |
+| 2 | 96,621 | 58,538 | 28,664 |
+| 3 | 104,483 | 63,943 | 28,961 |
+| 4 | 106,805 | 64,552 | 37,355 |
+
+By 19:55Z router1 had fallen to a few arcs a second on every seed, with
+28,320 to 36,327 left, and no seed had finished when this record was
+committed, so run Z gives no timing, hold, crossing or bitstream figure
+yet. At 94.9 % the placement has about 4 % less wire than run Y's and the
+router reached in one hour what run Y needed two for, but the last tens of
+thousands of arcs still go slowly. The next step is either more fill out
+of the ports (the largest units are the sequencer and the packer,
+`runs/fill-release-1.4.md`) or a place and route longer than a session.
+
 ## Not checked in runs K to R
 
 Every run from K on checked the five clocks' setup with nextpnr's timing
