@@ -102,11 +102,17 @@ route: `make test` (smoke set 148 of 148, coverage 96.7 %, pytest 1,003 and
 misses, every line-rate case at 100.00 % on every port), the 46 reset
 plants, the netlist smoke test, the four-state run, the protocol models (32
 runs, 0 failed) and the flash image. Its four seeds placed with 626,767 to
-642,069 of wire and routed about twice as fast as run Y's at 96 %, but
-router1 had not finished on any seed when this work was committed
-(`runs/pnr-full.md`, runs Y and Z), so the RTL of main has no timing, hold,
-crossing or bitstream figures yet. The figures below come from run Z unless
-a row names another run.
+642,069 of wire and routed about twice as fast as run Y's at 96 %. The
+committed seed 1 routed after 3.2 hours and meets every clock (core 100.74
+MHz against 93.75, host 130.67 against 125), hold (131,325 SDF endpoints),
+the crossing report (280 groups, 0 violations) and every allowance, with
+those checks run by hand on its routed netlist. Seeds 2 and 3 miss the core
+clock (89.46 and 82.45 MHz) on the same path of port 0's segmenter, whose
+cells the placer spread across its half of the die, and seed 4 had not
+finished routing when this work was committed, so the release rule (the
+committed seed and one other) is not met and no bitstream was made
+(`runs/pnr-full.md`, runs Y and Z). The figures below come from run Z
+unless a row names another run.
 Release 1.2 is commit e981825 (run P), release 1.1 commit 4bf1080 (run N)
 and release 1.0 commit 0ca342d (run K).
 
@@ -156,12 +162,16 @@ the hard stop, which fails the connection.
   missed on seeds 1 and 3 (118.54 and 118.96 MHz); variants of that netlist
   moved by up to 25 MHz on one seed, so a unit's figure alone says little
   about small changes (`runs/fill-release-1.4.md`).
-- Place and route of main: run Z (2c91b47) had not finished routing when
-  this work was committed, and runs X and Y (96 %) did not finish, so the
-  fixed RTL has no figures for every clock on the committed seed and
-  another, the clock allowances, hold, the routed crossing report or the
-  bitstream. Those figures stand for release 1.3 only (run R): all four
-  seeds met every clock, hold (129,036 SDF endpoints) and the crossing
+- Place and route of main: in run Z (2c91b47) only the committed seed 1
+  meets every clock; seeds 2 and 3 miss the core clock at 89.46 and 82.45
+  MHz (port 0's segmenter, from its `room` count through the wire slice
+  into the segment buffer's write data, with two nets of 2.7 to 4.0 ns to
+  cells placed at the far edge of the port's half), seed 4 did not finish
+  routing in the session, and runs X and Y (96 %) did not finish either.
+  So the fixed RTL is not signed off: no second seed, no
+  `flow/pnr_report.py` summary and no bitstream. Routing takes about three
+  hours a seed at this fill. The signed-off figures are release 1.3's
+  (run R): all four seeds met every clock, hold (129,036 SDF endpoints) and the crossing
   report (279 groups, 0 violations), with the core clock at 112.23 / 110.72
   / 99.75 / 108.85 MHz against 93.75 and the host clock at 127.05 / 136.33
   / 141.78 / 137.31 against 125; the allowance goal was missed on the

@@ -1229,14 +1229,48 @@ router1 went about twice as fast as run Y's:
 | 3 | 104,483 | 63,943 | 28,961 |
 | 4 | 106,805 | 64,552 | 37,355 |
 
-By 19:55Z router1 had fallen to a few arcs a second on every seed, with
-28,320 to 36,327 left, and no seed had finished when this record was
-committed, so run Z gives no timing, hold, crossing or bitstream figure
-yet. At 94.9 % the placement has about 4 % less wire than run Y's and the
-router reached in one hour what run Y needed two for, but the last tens of
-thousands of arcs still go slowly. The next step is either more fill out
-of the ports (the largest units are the sequencer and the packer,
-`runs/fill-release-1.4.md`) or a place and route longer than a session.
+Seeds 2, 3 and 1 finished routing after 9,663 s, 10,517 s and 11,566 s of
+router1. Seed 1, the committed seed, meets every clock at its nominal
+period, and seeds 2 and 3 miss the core clock, so the release rule (the
+committed seed and one other) rests on seed 4. Routed figures (MHz):
+
+| Clock (nominal) | Z s1 | Z s2 | Z s3 |
+|---|---:|---:|---:|
+| core_clk (93.75) | 100.74 | 89.46 | 82.45 |
+| host clock (125) | 130.67 | 129.37 | 130.38 |
+| tx_clk (125) | 148.68 | 136.48 | 141.26 |
+| mgmt_clk (50) | 129.79 | 128.65 | 126.42 |
+| slowest receive clock (125) | 147.15 | 158.70 | 145.79 |
+
+The worst core path is the same on both seeds: port 0's segmenter, from its
+`room` count through the wire slice's valid into the byte packing and the
+segment buffer's write data, into the segmenter's next `pack_data` or
+`tcp_word_late` (11.18 ns on seed 2, 12.13 ns on seed 3, against 10.67).
+Its logic is six or seven LUTs, but two of its nets run from the port's
+corner to cells of the same path placed near the bottom edge of the left
+half and back, 2.68 and 3.17 ns on seed 2 (to column 47, row 12) and 4.01
+and 3.70 ns on seed 3 (to column 58, row 5). The segmenter alone reaches
+151.15 / 149.79 / 162.63 MHz, so the loss is in the placement of a full
+half, not in the logic.
+
+While seed 4 was still routing, the sign-off checks of `flow/full.sh` were
+run by hand on seed 1's routed netlist and SDF with the same commands: the
+crossing report gives 280 crossing groups, 0 violations; the SDF hold check
+131,325 endpoints, 0 hold violations, also with each clock's skew
+allowance; the SDF setup check 0 setup violations and 0 below the
+allowance (core clock worst slack 0.740 ns, host clock 0.347 ns, 0.022 ns
+beyond its allowance); and the reset copy table 51 copy cells. Seed 1
+therefore meets the allowance goal as well.
+
+Seed 4 still had 6,144 arcs to route after 11,812 s, at about two a
+second, when this record was committed, and the run was stopped with the
+session. `flow/full.sh` runs its checks and the bitstream only after all
+four seeds, so run Z made no bitstream, placement picture or
+`flow/pnr_report.py` summary, and release 1.4 is not signed off.
+
+The next step is to keep each port's back end near its pins and the
+segmenter's byte packing next to its buffer, or to cut the path's depth,
+and then to lay the image out again; the fill of 94.9 % routes, slowly.
 
 ## Not checked in runs K to R
 
