@@ -91,13 +91,20 @@ module segmenter (
   // bytes taken from the current beat
   logic [10:0] room;
   logic [2:0]  take_count, total;
-  logic [31:0] take_mask;
+  logic [31:0] fill_mask;
   logic [63:0] combined;
   logic        take, taken_all, closing, consumed;
 
+  // The packer keeps its first pack_fill bytes and takes the beat's bytes after them.
+  // Bytes past the valid ones (past take_count in the beat, past pack_fill in the
+  // packer) are left as they come and never reach the wire or the TCP sum: a word is
+  // written whole only when every byte of it is valid, and the FLUSH write masks the
+  // packer to pack_fill bytes. So the data path depends on the packer and the beat
+  // alone, and room and take_count only steer the control (write enable, the word the
+  // packer keeps, the counts).
   assign take_count = (room[10:2] == 9'd0 && room[2:0] < hold_count) ? room[2:0] : hold_count;
-  assign take_mask  = 32'hFFFF_FFFF << (6'd32 - {take_count, 3'b000});
-  assign combined   = {pack_data, 32'd0} | ({hold_data & take_mask, 32'd0} >> {pack_fill, 3'b000});
+  assign fill_mask  = ~(32'hFFFF_FFFF >> {pack_fill, 3'b000});
+  assign combined   = {pack_data & fill_mask, 32'd0} | ({hold_data, 32'd0} >> {pack_fill, 3'b000});
   assign total      = {1'b0, pack_fill} + take_count;
 
   assign take      = (state == DATA) && hold_valid && !hold_abandon;
@@ -261,7 +268,7 @@ module segmenter (
       DATA:   write_enable = take && total >= 3'd4;
       FLUSH: begin
         write_enable = pack_fill != 2'd0;
-        write_data   = pack_data;
+        write_data   = pack_data & fill_mask;
       end
       HEADER: begin
         write_enable = 1'b1;
