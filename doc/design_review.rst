@@ -22,7 +22,8 @@ unit timing runs and the register cases found while they were built.
 DR-112 to DR-121 are the faults of release 1.3 seen at the pins and the
 time-out that their fixes moved, and their cases pass at b859f5c (run S);
 DR-122 is the fill that their fixes added, and DR-123 and DR-124 are two
-faults of those fixes seen at the pins, whose cases pass at 7b32df8. A message or
+faults of those fixes seen at the pins, whose cases pass at 7b32df8. DR-125 is
+the core-clock path that the layout of those fixes missed. A message or
 pipeline model run is one of ``formal/murphi/run.sh``, with its result in
 ``runs/murphi-models.md``, and other runs are records in ``runs/``.
 
@@ -1493,3 +1494,20 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        none of its bytes are left to place.
      - ``smoke_straddle_commit_held``, ``smoke_straddle_commit_held_long``;
        the testbench's hold check in every case
+   * - DR-125
+     - In the full image at 94.9 % (run Z) seeds 2 and 3 missed the core
+       clock (89.46 and 82.45 MHz) on one path of port 0's segmenter, from
+       the segment's ``room`` count through ``take_count`` and the beat's
+       byte mask into the packed word, the buffer's write data and the TCP
+       sum's input register. Two of its cells, a wide-mux cluster, were
+       legalised 35 to 45 tiles from the rest of the path.
+     - serious
+     - The beat's bytes are no longer masked by ``take_count``. The packer
+       keeps its first ``pack_fill`` bytes and takes the beat's after them,
+       a word is written only when its four bytes are valid, and the FLUSH
+       write masks the last word to ``pack_fill`` bytes, so ``room`` no
+       longer reaches the data bits (``runs/ooc-segmenter.md``).
+     - the segmenter's unit testbench, which drives random bytes past the
+       count of every beat; mutants M27 and M28 (either mask left out is
+       caught); the smoke set; place and route in ``runs/pnr-full.md``
+       (run AA)

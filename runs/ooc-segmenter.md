@@ -20,6 +20,8 @@ and to tx_port are not timed here.
 | 3a48f81 | tag, TOS byte and the 58-byte header | 129.10 | 132.66 | 134.52 | 1,759 | 589 |
 | e89638a | IPv4 sum takes its words a cycle late | 143.35 | 143.10 | 146.37 | 1,764 | 623 |
 | b859f5c | MAC taken at the run's entry, count of record ends in each committed segment | 147.54 | 147.67 | 142.82 | 1,934 | 679 |
+| 2c91b47 | count of records an abandon cut drops (run again on 2026-12-24) | 151.15 | 149.79 | 162.63 | 1,875 | 679 |
+| 7a0cc80 | beat bytes not masked by take_count; FLUSH write masked by pack_fill | 157.55 | 158.43 | 159.11 | 1,505 | 671 |
 
 Fmax is nextpnr's final `Max frequency for clock 'clk'` in MHz after routing.
 All seeds of one commit share one netlist, so the cell counts are given once.
@@ -55,6 +57,35 @@ Info: Max frequency for clock 'clk': 143.35 MHz (PASS at 125.00 MHz)
 
 TRELLIS_COMB fell by 169 cells with the tag change although logic was added.
 We did not look into which part of the netlist yosys mapped differently.
+
+## The packing path in the full image (runs Z and AA)
+
+In run Z (runs/pnr-full.md) seeds 2 and 3 missed the core clock on one path of port
+0's segmenter. flow/setup_check.py on their SDF lists every core endpoint below zero or
+below the allowance, and every one starts at `room`:
+
+```
+seed 2  -0.511 ns  room -> pack_data (DI), 9 cells; then write_data_late, tcp_word_late, 11 cells
+seed 3  -1.462 ns  room -> tcp_word_late (DI), 11 cells; -0.757 ns room -> write_data_late
+```
+
+The path ran room -> take_count -> take_mask -> combined -> write_data, and two of its
+cells, a wide-mux cluster (L6MUX21 over four slices), were legalised 35 to 45 tiles from
+the segmenter (seed 2 at X47/Y12, seed 3 at X58/Y5) with every input and output of
+the cluster near X10-16/Y31-47, so the path carried two nets of 2.7 to 4.0 ns. At
+this fill a cluster that needs a whole free tile can land far away, so the fix takes
+room out of the data path instead of relying on where the cluster lands: the beat's bytes
+are no longer masked by take_count. The packer keeps its first pack_fill bytes, bytes
+past the valid ones are left as they come, a word is written whole only when all four
+bytes are valid, and the FLUSH write masks the packer to pack_fill bytes.
+
+On the unit netlist of 7a0cc80 (flow/logic_depth.py) neither room nor hold_count is a
+start point of tcp_word_late, and so not of the buffer's write data either; room still
+reaches pack_data in 5 levels through the select of the half it keeps
+(total >= 4), but no longer through the data bits. The unit testbench drives random
+bytes past ws_count in every beat and passes (210 of 210), and so does the smoke
+set (148 of 148, 2026-12-24, on 7a0cc80). Whether the full image now meets the core
+clock on more seeds is run AA's result (runs/pnr-full.md).
 
 ## Not checked
 

@@ -1247,8 +1247,8 @@ The worst core path is the same on both seeds: port 0's segmenter, from its
 segment buffer's write data, into the segmenter's next `pack_data` or
 `tcp_word_late` (11.18 ns on seed 2, 12.13 ns on seed 3, against 10.67).
 Its logic is six or seven LUTs, but two of its nets run from the port's
-corner to cells of the same path placed near the bottom edge of the left
-half and back, 2.68 and 3.17 ns on seed 2 (to column 47, row 12) and 4.01
+corner to cells of the same path placed near the top edge of the left
+half (the port's pins are in rows 83 to 89) and back, 2.68 and 3.17 ns on seed 2 (to column 47, row 12) and 4.01
 and 3.70 ns on seed 3 (to column 58, row 5). The segmenter alone reaches
 151.15 / 149.79 / 162.63 MHz, so the loss is in the placement of a full
 half, not in the logic.
