@@ -33,7 +33,8 @@ module tb_segmenter;
   logic [8:0]  write_word;
   logic [31:0] write_data;
   logic [10:0] commit_length;
-  logic [6:0]  records_landed;
+  logic [6:0]  records_landed, records_lost;
+  logic        loss_pending;
 
   segmenter dut (
     .clk, .rst, .port_mac,
@@ -44,7 +45,7 @@ module tb_segmenter;
     .ackupd_ack (32'd0), .ackupd_window (16'd0),
     .ws_valid, .ws_ready, .ws_data, .ws_count, .ws_last, .ws_abandon, .ws_record_end,
     .write_open, .write_idle, .write_enable, .write_word, .write_data, .commit, .commit_length,
-    .records_landed, .records_lost (), .loss_pending (1'b0)
+    .records_landed, .records_lost, .loss_pending
   );
 
   int passed;
@@ -69,6 +70,13 @@ module tb_segmenter;
   // run under test
   logic [7:0] payload [0:8191];
   int         payload_length;
+
+  // Record ends after these run bytes only, when fixed_ends is set
+  logic       fixed_ends;
+  int         record_marks [$];
+
+  // first beat ahead of the run entry
+  logic       beat_ahead;
 
   function automatic logic [15:0] sum16(input logic [15:0] running, input logic [15:0] value);
     logic [16:0] total;
@@ -207,26 +215,90 @@ module tb_segmenter;
   always @(posedge clk)
     write_open <= rst || ({$random(seed)} % 8 != 0);
 
-  // One run: entry, then the payload in beats of 1 to 4 bytes with gaps
-  task automatic send_run(input string name, input int max_count);
-    int at, count, waited, last_end;
-    run_name = name;
-    last_end = 0;
-    run_mac  = port_mac;
-    build_frames();
-    foreach (record_ends[i]) record_ends[i] = 0;
+  // Lost records stay pending for a while after each report, as at the port. A test may also
+  // set loss_left itself.
+  int loss_left;
 
+  always @(posedge clk)
+    if (!rst && records_lost != 0) loss_left <= 60 + {$random(seed)} % 60;
+    else if (loss_left > 0)        loss_left <= loss_left - 1;
+
+  assign loss_pending = loss_left > 0;
+
+  // Lost record reports. The segmenter must not be ready for another run up to and
+  // including the cycle that reports the records its cut dropped.
+  int   lost_sum, lost_cycles, lost_early, lost_late, lost_expected;
+  logic abandon_sent;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (abandon_sent && lost_cycles == 0 && lost_expected != 0 && run_ready) lost_late++;
+      if (records_lost != 0) begin
+        lost_sum += int'(records_lost);
+        lost_cycles++;
+        if (!abandon_sent) lost_early++;
+      end
+    end
+
+  // nothing starts while lost records are pending
+  int   held_errors;
+  logic run_held;
+
+  always @(posedge clk)
+    if (!rst && loss_pending && (run_ready || !write_idle || write_enable || commit)) held_errors++;
+
+  task automatic take_entry();
+    int   waited;
+    logic taken;
     run_valid = 1'b1;
-    do @(posedge clk); while (!run_ready);
+    run_held  = loss_pending;
+    waited    = 0;
+    do begin
+      @(posedge clk);
+      taken = run_ready;
+      waited++;
+    end while (!taken && waited < 1000);
     #1;
+    if (!taken) begin
+      failed++;
+      $display("FAIL %s: run entry not taken in %0d cycles", run_name, waited);
+    end
     run_valid = 1'b0;
     run_tag   = run_tag + 4'd1;
     if (mac_change) port_mac = 48'd0;
+  endtask
+
+  // One run: entry, then the payload in beats of 1 to 4 bytes with gaps. A cut of 0 or
+  // more ends the payload there with an abandon beat.
+  task automatic send_run(input string name, input int max_count, input int cut = -1);
+    int   at, count, waited, last_end, stop;
+    logic entry_taken;
+    run_name = name;
+    last_end = 0;
+    run_mac  = port_mac;
+    run_held = 1'b0;
+    build_frames();
+    foreach (record_ends[i]) record_ends[i] = 0;
+
+    // only the segments that end at or before the cut are sent
+    stop = payload_length;
+    if (cut >= 0) begin
+      stop           = cut;
+      expected_count = run_kind == 2'd2 ? 0 : cut / int'(run_mss);
+    end
+
+    entry_taken = 1'b0;
+    if (!beat_ahead) begin
+      take_entry();
+      entry_taken = 1'b1;
+    end
 
     at = 0;
-    while (at < payload_length) begin
+    while (at < stop) begin
       count = max_count == 4 ? 4 : 1 + {$random(seed)} % max_count;
-      if (count > payload_length - at) count = payload_length - at;
+      if (count > stop - at) count = stop - at;
+      if (fixed_ends && record_marks.size() != 0 && count > record_marks[0] - at)
+        count = record_marks[0] - at;
       ws_valid   = 1'b1;
       ws_data    = $random(seed);
       for (int i = 0; i < count; i++) ws_data[31 - 8*i -: 8] = payload[at + i];
@@ -235,18 +307,48 @@ module tb_segmenter;
       ws_abandon = 1'b0;
       // Record ends at random beats of a TCP run, at least 23 bytes apart like the shortest
       // records, counted in the segment of the beat's last byte
-      ws_record_end = run_kind != 2'd2 && at + count - last_end >= 23 && {$random(seed)} % 2 == 0;
+      if (fixed_ends)
+        ws_record_end = record_marks.size() != 0 && at + count == record_marks[0];
+      else
+        ws_record_end = run_kind != 2'd2 && at + count - last_end >= 23 && {$random(seed)} % 2 == 0;
       if (ws_record_end) begin
         record_ends[(at + count - 1) / int'(run_mss)]++;
         last_end = at + count;
+        if (fixed_ends) void'(record_marks.pop_front());
       end
       do @(posedge clk); while (!ws_ready);
       #1;
       ws_valid = 1'b0;
       at += count;
+      if (!entry_taken) begin
+        take_entry();
+        entry_taken = 1'b1;
+      end
       if (mac_change && at >= payload_length / 2) port_mac = {$random(seed), $random(seed)};
       if ({$random(seed)} % 5 == 0) repeat (1 + {$random(seed)} % 3) @(posedge clk);
       #1;
+    end
+    if (!entry_taken) take_entry();
+
+    // The cut drops the segment that holds it unless a segment starts there. Record ends
+    // taken into that segment are lost, those in earlier segments landed at their commit.
+    lost_expected = 0;
+    if (cut >= 0 && run_kind != 2'd2 && cut % int'(run_mss) != 0)
+      lost_expected = record_ends[cut / int'(run_mss)];
+
+    // abandon beat
+    if (cut >= 0) begin
+      ws_valid      = 1'b1;
+      ws_data       = $random(seed);
+      ws_count      = 3'd4;
+      ws_last       = 1'b0;
+      ws_abandon    = 1'b1;
+      ws_record_end = 1'b0;
+      do @(posedge clk); while (!ws_ready);
+      #1;
+      ws_valid     = 1'b0;
+      ws_abandon   = 1'b0;
+      abandon_sent = 1'b1;
     end
 
     waited = 0;
@@ -260,6 +362,35 @@ module tb_segmenter;
       failed++;
       $display("FAIL %s: %0d frames committed, %0d expected", name, frames_seen, expected_count);
     end
+
+    // lost records, in one cycle
+    if (lost_sum != lost_expected || lost_cycles > 1 || lost_early != 0 || lost_late != 0) begin
+      failed++;
+      $display("FAIL %s: %0d records lost in %0d cycles, expected %0d", name, lost_sum, lost_cycles,
+               lost_expected);
+      if (lost_early != 0 || lost_late != 0)
+        $display("FAIL %s: %0d reports before the cut, %0d ready cycles before the report", name,
+                 lost_early, lost_late);
+    end else if (cut >= 0) begin
+      passed++;
+    end
+
+    // held run
+    if (held_errors != 0) begin
+      failed++;
+      $display("FAIL %s: run ready or segment open in %0d cycles while records were pending", name,
+               held_errors);
+    end else if (run_held) begin
+      passed++;
+    end
+
+    lost_sum     = 0;
+    lost_cycles  = 0;
+    lost_early   = 0;
+    lost_late    = 0;
+    abandon_sent = 1'b0;
+    held_errors  = 0;
+    record_marks.delete();
   endtask
 
   task automatic fill_payload(input int length);
@@ -303,6 +434,16 @@ module tb_segmenter;
     ws_record_end = 1'b0;
     check_due  = 1'b0;
     mac_change = 1'b0;
+    fixed_ends = 1'b0;
+    beat_ahead = 1'b0;
+    loss_left  = 0;
+    lost_sum      = 0;
+    lost_cycles   = 0;
+    lost_early    = 0;
+    lost_late     = 0;
+    lost_expected = 0;
+    abandon_sent  = 1'b0;
+    held_errors   = 0;
     expected_count = 0;
     frames_seen    = 0;
     for (int i = 0; i < 512; i++) slot[i] = $random(seed);
@@ -362,6 +503,60 @@ module tb_segmenter;
       fill_payload(1 + {$random(seed)} % (run_mss > 133 ? 4000 : 30 * int'(run_mss)));
       send_run($sformatf("mixed run %0d (tag %0d, MSS %0d, %0d bytes)", run, run_tag_present,
                          run_mss, payload_length), {$random(seed)} % 2 ? 4 : 3);
+    end
+
+    // Abandon cuts with record ends placed by hand. A run that follows lost records
+    // is offered while they are pending.
+    beat_ahead = 1'b1;
+    fixed_ends = 1'b1;
+    connection(1'b0, 16'd0, 6'd0, 100);
+    fill_payload(500);
+    send_run("cut in segment 1, no record end", 4, 150);
+    record_marks = '{130};
+    send_run("cut in segment 1, one record end", 3, 150);
+    record_marks = '{30, 110, 133, 156, 190};
+    send_run("cut at a record end, four in the dropped segment", 4, 190);
+    record_marks = '{25, 50, 100, 123, 160, 200};
+    send_run("cut after record ends in committed segments", 4, 250);
+    record_marks = '{25, 50, 100, 123, 160, 200, 230};
+    send_run("cut after committed record ends and one dropped", 2, 250);
+    record_marks = '{3, 102};
+    send_run("record end on a beat across the segment start", 4, 150);
+    record_marks = '{50, 100, 180, 200};
+    send_run("cut on a segment boundary", 4, 200);
+    send_run("cut before the first byte", 4, 0);
+    record_marks = '{23, 46, 69, 90};
+    send_run("cut in the first segment, four record ends", 3, 95);
+
+    // most record ends one segment can hold
+    connection(1'b0, 16'd0, 6'd0, 1460);
+    fill_payload(3000);
+    for (int i = 0; i < 64; i++) record_marks.push_back(1461 + 23 * i);
+    send_run("cut after 64 record ends", 4, 2915);
+
+    connection(1'b1, 16'h3123, 6'd46, 536);
+    fill_payload(2000);
+    record_marks = '{200, 536, 600, 700, 1000};
+    send_run("tagged, cut in segment 1", 3, 1050);
+
+    connection(1'b1, 16'h0123, 6'd0, 1460);
+    run_kind = 2'd2;
+    fill_payload(1514);
+    send_run("raw frame cut at byte 12", 4, 12);
+    fixed_ends = 1'b0;
+
+    connection(1'b0, 16'd0, 6'd0, 1460);
+    fill_payload(3000);
+    loss_left = 80;
+    send_run("run offered while loss pending", 4);
+
+    // random cuts and record ends
+    for (int run = 0; run < 30; run++) begin
+      connection({$random(seed)} % 2, $random(seed), $random(seed), 1 + {$random(seed)} % 1460);
+      if ({$random(seed)} % 4 == 0) run_kind = 2'd1;
+      fill_payload(1 + {$random(seed)} % (run_mss > 133 ? 4000 : 30 * int'(run_mss)));
+      send_run($sformatf("cut run %0d (MSS %0d, %0d bytes)", run, run_mss, payload_length),
+               {$random(seed)} % 2 ? 4 : 3, {$random(seed)} % payload_length);
     end
 
     $display("RESULT passed=%0d failed=%0d", passed, failed);
