@@ -60,6 +60,36 @@ With 18 bytes past the commit instead of 2 (a CONT of 40) the CONT stayed
 held on 16bf45c as well, as the fault's description said; that variant is
 not a committed case.
 
+## The segmenter's unit testbench
+
+From bcb43ae the segmenter's unit testbench drives the abandon cut and the
+wait for lost records itself, where it used to tie `loss_pending` low. It
+cuts runs with 0, 1, 4 and 64 record ends in the dropped segment, with
+record ends only in earlier committed segments, on a segment boundary,
+before the first byte, on a tagged run and a raw frame, and 30 random cuts.
+It expects `records_lost` in one cycle with the count of record ends in
+the dropped segment, `run_ready` low up to that cycle, and no run started
+and no segment opened while `loss_pending` is high (60 to 119 cycles
+after each report, as the port holds it). It passes on seeds 1, 2 and 3
+(387, 407 and 426 checks). Eight faults planted in a copy of the segmenter
+were each caught on seed 1:
+
+| Planted fault | Failed checks |
+|---|---:|
+| `records_lost` always 0 | 34 |
+| `loss_pending` ignored in `run_ready` and at the IDLE transition | 41 |
+| ignored in `run_ready` only | 2 |
+| ignored at the IDLE transition only | 72 |
+| lost count over the whole run, including committed segments | 22 |
+| lost also reported in state OPEN | 2 |
+| dropped segment committed | 114 |
+| `records_lost` one cycle late | 33 |
+
+The segmenter is still in DATA in the cycle it reports lost records, and
+from the next cycle only `loss_pending` keeps it from taking a run. This
+holds because the port raises `loss_pending` in the cycle after the report.
+A register stage added on that signal would open a one-cycle gap.
+
 ## Not checked
 
 - The receiver skips its check of a record reported without the abandoned
