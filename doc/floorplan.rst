@@ -1,8 +1,9 @@
 Floorplan
 =========
 
-The image fills 95 % of the device's logic (79,389 TRELLIS_COMB, 49,111
-TRELLIS_FF and 203 of 208 DP16KD at commit 2c91b47, run Z; 80,423
+The image fills 94 % of the device's logic (78,549 TRELLIS_COMB, 49,079
+TRELLIS_FF and 203 of 208 DP16KD at commit 7a0cc80, run AA of release 1.4;
+79,389 at 2c91b47 in run Z, 80,423
 TRELLIS_COMB at 7b32df8 in run Y, 82,306 at b859f5c in run S, 79,152 in run
 R of release 1.3, 73,232 in run P of release 1.2 and 71,977 in run K of
 release 1.0),

@@ -59,62 +59,56 @@ whole set with `bash tb/top/run_set.sh smoke|full`.
 
 ## Status
 
-Release 1.3 is commit 5edea1b (run R) and remains the released image. Main
-holds the fixes of nine faults of release 1.3 that were seen at the pins:
-ACK completions held behind a second data descriptor until the port
-stopped, one zero-count update for a drop whose port-up came early, a drop
-that could end a connection's stream inside a PDU header or digest, a
-record reported without the abandoned flag that a drop then cut,
-descriptors beyond eight refused at a closed gate without a completion, a
-CLOSE that failed after a double-bit error, BAD_KIND completions under the
-kind of a record or configuration-write completion, source MAC zero after
-an SoC reset, and a `host_rst_n` pulse shorter than a core clock period
-that left `hb_ready` low (DR-112 to DR-120, `runs/release-1.3-faults.md`).
-Two rules change for the host: at a drop the open record commits and is
-reported abandoned, so after RESUME the host sends every abandoned record
-again with RETX and goes on from a descriptor boundary (specification,
-Resets and port drop), and the drain time-out is 2^22 core cycles
-(44.74 ms, DR-121).
+Release 1.4 is commit 7a0cc80 (run AA, `make release` in a fresh clone,
+every step passed). It holds the fixes of nine faults of release 1.3 that
+were seen at the pins: ACK completions held behind a second data
+descriptor until the port stopped, one zero-count update for a drop whose
+port-up came early, a drop that could end a connection's stream inside a
+PDU header or digest, a record reported without the abandoned flag that a
+drop then cut, descriptors beyond eight refused at a closed gate without a
+completion, a CLOSE that failed after a double-bit error, BAD_KIND
+completions under the kind of a record or configuration-write completion,
+source MAC zero after an SoC reset, and a `host_rst_n` pulse shorter than a
+core clock period that left `hb_ready` low (DR-112 to DR-120,
+`runs/release-1.3-faults.md`). Two rules change for the host: at a drop the
+open record commits and is reported abandoned, so after RESUME the host
+sends every abandoned record again with RETX and goes on from a descriptor
+boundary (specification, Resets and port drop), and the drain time-out is
+2^22 core cycles (44.74 ms, DR-121).
 
-Main also holds the fixes of two faults of those repairs (7b32df8, DR-123
-and DR-124, `runs/repair-faults.md`). A record that ends before a burst
-mismatch's cut, in the segment the cut drops, is now reported abandoned,
-where before it was reported as sent and every later record completion of
-the port came one record early. A data descriptor whose last bytes open the
-next record now completes only once that record commits. The testbench
-checks the second rule in every case.
+It also holds the fixes of two faults of those repairs (DR-123 and DR-124,
+`runs/repair-faults.md`). A record that ends before a burst mismatch's cut,
+in the segment the cut drops, is reported abandoned, where before it was
+reported as sent and every later record completion of the port came one
+record early. A data descriptor whose last bytes open the next record
+completes only once that record commits. The testbench checks the second
+rule in every case.
 
-The repairs filled 96 % of the device, and neither run X nor run Y routed
-that fill within a session. Main therefore also holds fill cuts: the record
-report through a one-entry register, comparisons with a constant mapped
-into LUTs by the project's own `flow/const_compare.v` (DR-122), and six
-cuts in the transmit port merged at 2c91b47 (a narrower pack queue, word 7
-written from the descriptor, one subtraction for the PDU length, smaller
-parked completions, a 32-bit due compare). The image packs into 79,389
-TRELLIS_COMB (94.9 %), 49,111 TRELLIS_FF and 203 DP16KD
-(`runs/fill-release-1.4.md`). The floorplan keeps the side halves and
-leaves each port's two context channels free (`doc/floorplan.rst`).
+The repairs filled 98 % of the device at first, and runs S to Y did not
+route them within a session. The fill was cut back by a one-entry record
+report register, comparisons with a constant mapped into LUTs by the
+project's own `flow/const_compare.v` (DR-122), six cuts in the transmit
+port and, at 7a0cc80, a segmenter whose packing data path no longer
+depends on its `room` count (DR-125). That last change fixed the core-clock
+misses of run Z's seeds 2 and 3 and took 840 TRELLIS_COMB out. The image
+packs into 78,549 TRELLIS_COMB (93.9 %), 49,079 TRELLIS_FF and 203 DP16KD
+(`runs/fill-release-1.4.md`). The floorplan keeps the side halves and leaves
+each port's two context channels free (`doc/floorplan.rst`).
 
-Main is not signed off as release 1.4. Run Z, `make release` in a fresh
-clone of 2c91b47 (the RTL of main), passed every step other than place and
-route: `make test` (smoke set 148 of 148, coverage 96.7 %, pytest 1,003 and
-1 expected failure, mutants 26 of 26), `make sim-full` (47 and the 2 listed
-misses, every line-rate case at 100.00 % on every port), the 46 reset
-plants, the netlist smoke test, the four-state run, the protocol models (32
-runs, 0 failed) and the flash image. Its four seeds placed with 626,767 to
-642,069 of wire and routed about twice as fast as run Y's at 96 %. The
-committed seed 1 routed after 3.2 hours and meets every clock (core 100.74
-MHz against 93.75, host 130.67 against 125), hold (131,325 SDF endpoints),
-the crossing report (280 groups, 0 violations) and every allowance, with
-those checks run by hand on its routed netlist. Seeds 2 and 3 miss the core
-clock (89.46 and 82.45 MHz) on the same path of port 0's segmenter, whose
-cells the placer spread across its half of the die, and seed 4 had not
-finished routing when this work was committed, so the release rule (the
-committed seed and one other) is not met and no bitstream was made
-(`runs/pnr-full.md`, runs Y and Z). The figures below come from run Z
-unless a row names another run.
-Release 1.2 is commit e981825 (run P), release 1.1 commit 4bf1080 (run N)
-and release 1.0 commit 0ca342d (run K).
+In run AA all four seeds routed (2.1 to 2.6 hours of router1) and all four
+meet the core clock (110.63 / 112.40 / 110.66 / 108.74 MHz against 93.75).
+Seeds 1 and 4 meet every clock, hold (131,229 SDF endpoints, also with the
+skew allowance), the crossing report (280 groups, 0 violations) and the
+reset copy check, so the release rule (the committed seed and one other)
+holds. Seeds 2 and 3 miss the host clock (123.82 and 113.47 MHz against
+125), and no seed reaches the host clock's allowance target (known issues
+below). Seed 1's bitstream packed into 2,003,837 bytes
+(`runs/placement-release-1.4-s1.png`, `runs/pnr-full.md` run AA,
+`runs/pnr-paths-AA.md`). The figures below come from run AA unless a row
+names another run. Commits after 7a0cc80 add tests, mutants and documents
+and leave the RTL as it is.
+Release 1.3 is commit 5edea1b (run R), release 1.2 commit e981825 (run P),
+release 1.1 commit 4bf1080 (run N) and release 1.0 commit 0ca342d (run K).
 
 What the host still does itself: the TLS handshake and every key
 derivation (RFC 8446, sections 7.1 to 7.3), writing the next key into a
@@ -129,63 +123,66 @@ the hard stop, which fails the connection.
 
 | Target | Figure | Source |
 |---|---|---|
-| The nine faults of release 1.3 | each case fails on the RTL of ea38bea for its fault and passes on b859f5c (run S) and on 2c91b47 (run Z) | `runs/release-1.3-faults.md` |
-| The two faults of those repairs | each case fails on the RTL of 16bf45c for its fault and passes on 7b32df8 and on 2c91b47 (run Z); the testbench's hold check passed 1,174 holds of the smoke set and 3,988 of the full set on 16bf45c and fails the cases of DR-124 there | `runs/repair-faults.md` |
-| Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run Z |
-| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run Z, `runs/line-rate.md` |
-| Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run Z |
-| Smoke set against the model and the receiver (CI) | 148 of 148 | `make sim-smoke` in run Z, and in CI |
-| Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run Z |
-| Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run Z |
-| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in run Z |
-| Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run Z |
-| Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run Z |
-| Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run Z, and in CI |
-| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps on the netlist of 2c91b47 | `make gate-smoke` in run Z |
-| Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run Z |
-| Model, receiver and flow scripts | 1,003 tests pass and 1 is an expected failure | `make pytest` in run Z, and in CI |
-| Planted faults in CI | 26 of 26 caught | `make mutants` in run Z, and in CI, `tests/mutants.tsv` |
-| Protocol models | 32 runs, 0 failed; every planted fault found | `make model` in run Z, `runs/murphi-models.md` |
-| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run Z, `runs/flash-image.md` |
+| The nine faults of release 1.3 | each case fails on the RTL of ea38bea for its fault and passes on b859f5c (run S) and on 7a0cc80 (run AA) | `runs/release-1.3-faults.md` |
+| The two faults of those repairs | each case fails on the RTL of 16bf45c for its fault and passes on 7b32df8 and on 7a0cc80 (run AA); the testbench's hold check passed 1,174 holds of the smoke set and 3,988 of the full set on 16bf45c and fails the cases of DR-124 there | `runs/repair-faults.md` |
+| Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run AA |
+| Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run AA, `runs/line-rate.md` |
+| Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run AA |
+| Smoke set against the model and the receiver (CI) | 148 of 148 | `make sim-smoke` in run AA, and in CI |
+| Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run AA |
+| Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run AA |
+| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in run AA |
+| Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run AA |
+| Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run AA |
+| Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run AA, and in CI |
+| Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps on the netlist of 7a0cc80 | `make gate-smoke` in run AA |
+| Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run AA |
+| Model, receiver and flow scripts | 1,003 tests pass and 1 is an expected failure | `make pytest` in run AA, and in CI |
+| Planted faults in CI | 26 of 26 caught at 7a0cc80 (run AA); M27 and M28 on the segmenter's masks were added after it, and CI runs all 28 | `make mutants` in run AA, and in CI, `tests/mutants.tsv` |
+| Protocol models | 32 runs, 0 failed; every planted fault found | `make model` in run AA, `runs/murphi-models.md` |
+| Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run AA, `runs/flash-image.md` |
+| Clocks at their nominal period on the committed seed and one other (release rule) | seed 1: core 110.63 MHz (93.75), host 125.16 (125), tx 164.72 (125), mgmt 93.05 (50), slowest receive 161.24 (125); seed 4: core 108.74, host 125.98, tx 143.51, mgmt 116.36, slowest receive 161.60; the core clock is met on all four seeds | `make release` in run AA, `runs/pnr-full.md` |
+| Hold and crossings on the routed netlist | every seed: 0 hold violations in 131,229 SDF endpoints, also with the skew allowance, and 280 crossing groups with 0 violations; 51 reset copy nets traced | run AA, `flow/pnr_report.py` summary |
+| Bitstream of the committed seed | 2,003,837 bytes, with its placement picture | run AA, `runs/placement-release-1.4-s1.png` |
 | Pins and banks | 152 of the 205 user I/O, every one with site and IO_TYPE, checked against the device database and the netlist; the pin and bank plan is generated from the LPF and checked against it | `flow/check_lpf.py`, `flow/pin_table.py`, `doc/pin_plan.rst` |
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
-| Units out of context at a third above their clock | tx_port 129.92 / 133.23 / 125.82 MHz against 125 (2c91b47), segmenter 151.15 / 149.79 / 162.63 (7b32df8, unchanged since), context store 154.04 / 160.54 / 152.25 and AES-GCM 163.45 / 172.35 / 166.97 (67a9cb2, RTL unchanged since); host_if below (known issues) | `runs/fill-release-1.4.md` |
+| Units out of context at a third above their clock | tx_port 129.92 / 133.23 / 125.82 MHz against 125 (2c91b47, RTL unchanged since), segmenter 157.55 / 158.43 / 159.11 (7a0cc80), context store 154.04 / 160.54 / 152.25 and AES-GCM 163.45 / 172.35 / 166.97 (67a9cb2, RTL unchanged since); host_if below (known issues) | `runs/fill-release-1.4.md`, `runs/ooc-segmenter.md` |
 | `make lint` states and checks its Verilator version | 5.046 or later required; Debian's 5.032 in /usr/bin is refused with its path | `make lint`, Makefile |
 | CI | passed in 26.9 minutes (1,615 s, with runs Y and Z routing on the same machine): smoke set 148 of 148, coverage 96.7 %, pytest 1,003 and 1 expected failure, mutants 26 of 26, `make synth` with its reset copy and USRMCLK assertions | `bash .ci/run` in a fresh clone of 5464e85 with an empty HOME |
 
 ### Open and known issues
 
+- Host clock: in run AA seeds 2 and 3 miss it (123.82 and 113.47 MHz
+  against 125), the released seeds 1 and 4 keep only 0.010 and 0.062 ns,
+  and no seed reaches the allowance target of 130.29 MHz, so the allowance
+  goal is missed on every seed. Most paths below the allowance load the 48
+  `held` registers of a port's MAC crossing, whose enable comes from the
+  lane's `copies_open` and the host lane's reset copy in the centre while
+  the registers sit near the port's core logic (7.0 to 7.9 ns of routing in
+  8 ns). Seed 2's miss is the MDIO command write and seed 3 also has the
+  upstream arbiter's `winner` into `chosen_payload`. A register for
+  `copies_open` is the first step; it has not been made or laid out
+  (`runs/pnr-full.md`, run AA).
 - Units out of context: host_if on its pins reaches 166.17 / 172.35 / 161.39
   MHz against 166 with the synthesis of 67a9cb2 (its RTL has not changed
   since), so seed 3 misses by 0.17 ns; its path was not read. tx_port keeps
   only 0.05 ns beyond 125 MHz on seed 3 at 2c91b47, and at 7b32df8 it
   missed on seeds 1 and 3 (118.54 and 118.96 MHz); variants of that netlist
   moved by up to 25 MHz on one seed, so a unit's figure alone says little
-  about small changes (`runs/fill-release-1.4.md`).
-- Place and route of main: in run Z (2c91b47) only the committed seed 1
-  meets every clock; seeds 2 and 3 miss the core clock at 89.46 and 82.45
-  MHz (port 0's segmenter, from its `room` count through the wire slice
-  into the segment buffer's write data, with two nets of 2.7 to 4.0 ns to
-  cells placed at the far edge of the port's half), seed 4 did not finish
-  routing in the session, and runs X and Y (96 %) did not finish either.
-  So the fixed RTL is not signed off: no second seed, no
-  `flow/pnr_report.py` summary and no bitstream. Routing takes about three
-  hours a seed at this fill. The signed-off figures are release 1.3's
-  (run R): all four seeds met every clock, hold (129,036 SDF endpoints) and the crossing
-  report (279 groups, 0 violations), with the core clock at 112.23 / 110.72
-  / 99.75 / 108.85 MHz against 93.75 and the host clock at 127.05 / 136.33
-  / 141.78 / 137.31 against 125; the allowance goal was missed on the
-  committed seed (host clock 127.05 against 130.29 MHz); seed 1's bitstream
-  packed into 1,987,391 bytes (`runs/placement-release-1.3-s1.png`).
+  about small changes (`runs/fill-release-1.4.md`). In the full image the
+  worst core paths of run AA run through each port's ledger of lost
+  records (8.90 to 9.20 ns against 10.67).
+- Routing takes 2.1 to 2.6 hours a seed at this fill (run AA), so one
+  release run fills most of a working session.
 - The host interface's four lane copies of the host reset are still placed
   in the centre and reach loads from the top to the bottom of the die.
-- Size: the image packs into 79,389 TRELLIS_COMB (94.9 %), 49,111
-  TRELLIS_FF and 203 of 208 block RAMs (2c91b47, run Z), against the
+- Size: the image packs into 78,549 TRELLIS_COMB (93.9 %), 49,079
+  TRELLIS_FF and 203 of 208 block RAMs (7a0cc80, run AA), against the
   requirements' estimate of about 51,000 LUTs and release 1.3's 79,152,
   47,743 and 198. The fixes of release 1.3's faults cost about 2,700
   TRELLIS_COMB and 5 EBRs, most of it in each port's record ledger, run
   queue, record completion queue and parking queue, and the cuts since took
-  back about 2,900 (`runs/fill-release-1.4.md`). The control records of
+  back about 3,700 (`runs/fill-release-1.4.md`). The control records of
   release 1.3 cost about 5,900 TRELLIS_COMB against the plan's 1,000 to
   2,000 LUTs (DR-107).
 - The allowance's PLL jitter, SoC clock jitter and global-network skew
@@ -254,8 +251,9 @@ the hard stop, which fails the connection.
   - The cases of the repairs' faults (`runs/repair-faults.md`): nothing
     checks when a record completion leaves against the landing of its
     record, so a late record completion is seen only when it is missing at
-    the end of a case; the segmenter's unit testbench holds its wait for lost
-    records off, so only the top-level cases drive it; the fill cuts'
+    the end of a case; the segmenter's unit testbench drives the wait for lost
+    records, but its one-cycle hand-over to the port's `loss_pending` is
+    argued from tx_port, not checked in a unit testbench; the fill cuts'
     rules that only ACK and OPEN write word 7 and that a data entry's notice
     carries its own connection and generation are argued, not asserted.
   - The cases of release 1.3's faults (`runs/release-1.3-faults.md`): the

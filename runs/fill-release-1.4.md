@@ -156,3 +156,11 @@ and 132.77; with release 1.3's ledger count in place of the lost count,
 `ct_full` through the beat slice into `to_cut`. The segmenter alone at
 7b32df8 gave 151.15 / 149.79 / 162.63 MHz; the other units' RTL did not
 change.
+
+## The segmenter's packing path, 7a0cc80
+
+Taking `take_count` out of the packing data path (DR-125) also took its byte
+mask out, 370 TRELLIS_COMB per segmenter alone (1,875 to 1,505). The whole
+image packs into 78,549 TRELLIS_COMB (93.9 %), 49,079 TRELLIS_FF and 203
+DP16KD, 840 fewer TRELLIS_COMB than 2c91b47 (`make pack`, and the same in
+run AA). This is release 1.4's fill.

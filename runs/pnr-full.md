@@ -1272,6 +1272,78 @@ The next step is to keep each port's back end near its pins and the
 segmenter's byte packing next to its buffer, or to cut the path's depth,
 and then to lay the image out again; the fill of 94.9 % routes, slowly.
 
+## Run AA: release 1.4, commit 7a0cc80, seeds 1 to 4
+
+Run Z's two misses started at the segmenter's `room` count, so 7a0cc80 takes
+`room` and `take_count` out of the packing data path (DR-125,
+`runs/ooc-segmenter.md`). That also took 840 TRELLIS_COMB out of the image:
+78,549 (93.9 %), 49,079 TRELLIS_FF and 203 DP16KD. `make release` ran in a
+fresh clone of 7a0cc80 from 23:05Z on 2026-12-24 with the tools of run R
+(Yosys 0.69+post, nextpnr-0.11.1, Verilator 5.046, Icarus 13.0), and every
+step passed:
+
+    test: exit 0, 925 s
+    sim-full: exit 0, 886 s
+    reset-plants: exit 0, 866 s
+    gate-smoke: exit 0, 1208 s
+    fourstate: exit 0, 271 s
+    model: exit 0, 1340 s
+    flash-image: exit 0, 7 s
+    full: exit 0
+    Full flow: PASS (committed seed 1 and one of 2, 3, 4 must meet every check, and every check must have run on all four)
+    release: every step passed
+
+The smoke set passed 148 of 148 with 96.7 % line coverage, pytest 1,003 and
+1 expected failure, mutants 26 of 26, the full set 47 and the 2 listed
+misses with every line-rate case at 100.00 % on every port, 46 of 46 reset
+plants, the netlist smoke test, the four-state run and the protocol models
+(32 runs, 0 failed). The seeds placed with 628,847 to 641,403 of wire at the
+annealing's 20th step and router1 finished after 9,320 s (seed 1), 8,464 s,
+7,548 s and 7,530 s, so run AA is the first of the fixed RTL whose four seeds
+all routed. Routed figures (MHz):
+
+| Clock (nominal) | AA s1 | AA s2 | AA s3 | AA s4 |
+|---|---:|---:|---:|---:|
+| core_clk (93.75) | 110.63 | 112.40 | 110.66 | 108.74 |
+| host clock (125) | 125.16 | **123.82** | **113.47** | 125.98 |
+| tx_clk (125) | 164.72 | 148.59 | 164.88 | 143.51 |
+| mgmt_clk (50) | 93.05 | 115.22 | 125.30 | 116.36 |
+| slowest receive clock (125) | 161.24 | 158.20 | 160.08 | 161.60 |
+
+Every seed meets the core clock now (run Z: 100.74 / 89.46 / 82.45). The
+worst core paths run through the port's ledger of lost records
+(`lost_any`, `ledger_pop`, 8.90 to 9.20 ns) and, on seed 3, from the
+segmenter's offset into the update queue (9.04 ns), none of them the
+packing path (`runs/pnr-paths-AA.md`). Seeds 1 and 4 meet every clock, hold
+(131,229 SDF endpoints, also with the skew allowance), the crossing report
+(280 groups, 0 violations) and the reset copy table, so the release rule
+holds and release 1.4 is 7a0cc80. Seed 1's bitstream packed into 2,003,837
+bytes (`runs/placement-release-1.4-s1.png`). From the summary:
+
+    Seed 1 meets every clock, hold and crossing check.
+    Seed 1 meets the release rule but misses the allowance goal.
+    MISS seed 2: $glbnet$host_clock at 123.82 MHz against 125.00
+    MISS seed 3: $glbnet$host_clock at 113.47 MHz against 125.00
+    MISS seed 3: setup check of the sdf finds 14 violations
+    Seed 4 meets every clock, hold and crossing check.
+    Seeds meeting every check: 1, 4
+    Seeds meeting every check with the allowances: none
+
+The host clock is now the weak clock. Seed 1 keeps 0.010 ns and seed 4
+0.062 ns at 125 MHz, and no seed reaches its allowance target of 130.29
+MHz. Most of the paths below the allowance load the 48 `held` registers of
+a port's MAC crossing (`handshake_sync`), whose enable is the lane's
+`copies_open` (from `bring_up`, `reset_seen` and the host lane's reset copy)
+with the crossing's own ready. The `held` registers sit near the port's core
+logic that reads them, while the lane's control stays near the centre, so
+the enable net crosses half the die (2.0 to 2.7 ns a hop, 7.0 to 7.9 ns of
+routing in 8 ns). Seed 2's miss is the MDIO command write (`reg_write` to
+`mdio_reading`, 3 hops, 7.32 ns of routing), and seed 3 also has the
+upstream arbiter's `winner` into `chosen_payload` and the staging FIFO's
+`wr_open`. A register for `copies_open` (the values cross rarely and can
+wait a cycle) would leave one flip-flop to drive the enable net; it is not
+in this run.
+
 ## Not checked in runs K to R
 
 Every run from K on checked the five clocks' setup with nextpnr's timing
