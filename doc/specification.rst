@@ -146,8 +146,12 @@ Segments
 
 The records of a run, in order, form the run's wire stream. It is cut into
 TCP payloads of exactly MSS bytes, counted from the start of the run, and the
-last payload ends with the run. Segment boundaries are independent of record
-boundaries, so a record, its header or its tag may straddle segments.
+last payload ends with the run. While the run waits for a descriptor, the
+last four bytes of its latest record (the last four of its tag) wait until
+its next record commits or the run ends, and so does a segment that holds
+any of them. A segment whose bytes all lie before them leaves during the
+wait. Segment boundaries are independent of record boundaries, so a record,
+its header or its tag may straddle segments.
 
 Each segment is sent in one Ethernet II frame with a 20-byte IPv4 header and
 a 20-byte TCP header without options. When the connection's tag present bit
@@ -766,7 +770,11 @@ Errors and scrubbing
 A read corrects a single-bit error on the fly. Only the scrubber writes a
 correction back, as one read-correct-write that grants nothing else until
 its write is done. A double-bit error in a word that a descriptor's ECC check
-covers fails it with ECC_ERROR, except a CLOSE (`Descriptor checks`_).
+covers fails it with ECC_ERROR, except a CLOSE (`Descriptor checks`_),
+unless a check ranked before ECC_ERROR in the interface document's error
+table already fails on the word as read. For example, when bit 30 or 31 of
+word 3 (the port field) is flipped so that it names another port, the
+descriptor fails with WRONG_PORT and the connection stays as it was.
 
 The scrubber runs while it is enabled by CONTROL bit 9. Every write of
 CONTROL sets the enable to its bit 9, and an SoC reset clears it. It visits
