@@ -6,7 +6,9 @@ Every signal that leaves its clock domain goes through one of three cells from
 and the reset handshake described in the clock and reset plan.
 ``handshake_sync`` carries a multi-bit word with a toggle request and a toggle
 acknowledgment, and the source holds the word until the acknowledgment
-returns. ``sync_bit`` and ``reset_sync`` are two-flop synchronizers for a
+returns. Its word register ``held`` follows the source's input while no
+word is in flight and stops at the edge that takes a word, so its enable
+comes from the cell's own request and synchronized acknowledgment. ``sync_bit`` and ``reset_sync`` are two-flop synchronizers for a
 level. The table lists every crossing of ``host_if``, ``nic_top``, the
 management block and the reset tree, with the cell-level synchronizers of
 each FIFO and handshake counted separately. Entries marked ``x4`` exist once
@@ -138,7 +140,8 @@ one has been taken, so the destination follows the source with a delay that
 we can bound in cycles of the two clocks. A toggle passes a two-flop
 synchronizer in at most three destination cycles, because the first flop
 may resolve to the old level when the toggle arrives at its edge. Counting
-from the source edge that loads ``held`` in ``handshake_sync``:
+from the source edge that takes a word in ``handshake_sync`` (the request
+toggles and ``held`` keeps the word):
 
 ===================================  ===========================
 Step                                 Cycles, at most
@@ -147,11 +150,11 @@ request seen by the destination      3 destination
 word in ``dst_data``                 1 destination
 acknowledgment toggled               1 destination
 acknowledgment seen by the source    3 source
-next word loaded into ``held``       1 source
+next word taken                      1 source
 ===================================  ===========================
 
 A word therefore reaches ``dst_data`` at most 4 destination cycles after it
-was loaded, and the source loads a new word at most every 5 destination and
+was taken, and the source takes a new word at most every 5 destination and
 4 source cycles. A host cycle is 8 ns and a core cycle 10.67 ns. A write
 is in its register 5 host cycles after the I/O cell samples its data beat,
 one cycle each for the I/O cell's output stage, the two parity stages, the
@@ -282,7 +285,10 @@ Some crossings are out of its sight:
   safety rests on the pointer protocol, which is checked in simulation.
 * That a multi-bit synchronized bus carries a gray code, and that a
   handshake source holds its word for the whole handshake, are inferred from
-  the structure, not proven.
+  the structure, not proven. The second is also checked in simulation:
+  ``handshake_sync`` stops a top-level case when ``held`` differs from the
+  word taken while that word is in flight, and the crossings unit testbench
+  checks the same with an input that changes in every idle cycle.
 * Clock-tree skew within a domain is not in the SDF (nextpnr writes zero for
   global clock routes).
 

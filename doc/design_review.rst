@@ -23,7 +23,9 @@ DR-112 to DR-121 are the faults of release 1.3 seen at the pins and the
 time-out that their fixes moved, and their cases pass at b859f5c (run S);
 DR-122 is the fill that their fixes added, and DR-123 and DR-124 are two
 faults of those fixes seen at the pins, whose cases pass at 7b32df8. DR-125 is
-the core-clock path that the layout of those fixes missed. A message or
+the core-clock path that the layout of those fixes missed, and DR-126 the
+host-clock paths that fell short of the target or its allowance in that
+layout. A message or
 pipeline model run is one of ``formal/murphi/run.sh``, with its result in
 ``runs/murphi-models.md``, and other runs are records in ``runs/``.
 
@@ -1511,3 +1513,24 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        count of every beat; mutants M27 and M28 (either mask left out is
        caught); the smoke set; place and route in ``runs/pnr-full.md``
        (run AA)
+   * - DR-126
+     - In the full image of release 1.4 (run AA) seeds 2 and 3 missed the
+       host clock (123.82 and 113.47 MHz against 125) and seeds 1 and 4
+       kept 0.010 and 0.062 ns. Most host paths below the allowance, and
+       the worst of seeds 1, 3 and 4, ended at the enable of the 48
+       ``held`` registers of a port's MAC crossing: from the host lane's
+       reset copy or the lane's ``bring_up`` and ``reset_seen`` in the
+       centre, through ``copies_open`` and the handshake's
+       ``src_valid && src_ready``, to registers near the port's core
+       logic, with 7.0 to 7.9 ns of routing in 8 ns.
+     - minor
+     - ``handshake_sync``'s ``held`` follows ``src_data`` while no word is
+       in flight (``ack_seen == request``) and stops at the edge that
+       toggles the request, so its enable comes from the cell's own two
+       registers. The destination copies ``held`` only between seeing that
+       toggle and toggling its acknowledgment, so what it copies is the
+       word taken, as before (clock domain crossings, Register handshakes).
+     - the crossings unit testbench, which changes the input in every idle
+       cycle and checks ``held`` in every cycle of a handshake; the cell's
+       own check in every top-level case; mutant M29; place and route in
+       ``runs/pnr-full.md``

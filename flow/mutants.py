@@ -30,6 +30,7 @@ CHECKS = {
     "rtl/port/channel_pkg.sv": " && ".join(f"bash tb/top/run_case.sh tests/cases/{name}.case" for name in
                                            ("tag_bad_vlan", "tag_raw_frames")),
     "rtl/host/host_if.sv": "bash tb/top/run_case.sh tests/cases/smoke_drop_gate_descriptor.case",
+    "rtl/common/handshake_sync.sv": "bash tb/unit/run.sh crossings",
     "constraints/nic.lpf": "python3 flow/check_lpf.py constraints/nic.lpf",
 }
 

@@ -28,11 +28,28 @@ module handshake_sync #(
   always_ff @(posedge src_clk) begin
     if (src_power_rst)
       request <= 1'b0;
-    else if (src_valid && src_ready) begin
+    else if (src_valid && src_ready)
       request <= !request;
-      held    <= src_data;
-    end
   end
+
+  // held follows src_data while no word is in flight and stops at the edge that toggles
+  // the request. The destination copies it only between seeing that toggle and toggling
+  // its acknowledgment, and ack_seen == request only after that, so the copy never meets
+  // a change. The enable leaves out src_valid and src_rst, which come from logic of the
+  // source domain that can sit far from these registers.
+  always_ff @(posedge src_clk)
+    if (ack_seen == request)
+      held <= src_data;
+
+`ifndef SYNTHESIS
+  logic [WIDTH-1:0] taken_word;
+  always @(posedge src_clk)
+    if (!src_power_rst && src_valid && src_ready)
+      taken_word <= src_data;
+  always @(posedge src_clk)
+    if (!src_power_rst && ack_seen != request && held !== taken_word)
+      $error("handshake_sync: held changed while its word was in flight");
+`endif
 
   // A word counts as taken at the edge that ends its dst_valid cycle, and only when the
   // destination is out of reset there. One shown as a reset begins is shown again after it.

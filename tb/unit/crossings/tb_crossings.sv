@@ -51,15 +51,26 @@ module tb_crossings;
   bit offering = 1'b1;
   logic ready_before = 1'b1;
 
-  // An offer stays up with its word until it is taken.
+  // An offer stays up with its word until it is taken. Between offers the toggle cell's
+  // input changes every cycle, because its held register follows the input while no word
+  // is in flight and must stop at the take.
+  logic [15:0] toggle_last = '0;
+  int          errors_held = 0;
+
   always @(posedge src_clk) begin
     if (toggle_valid && toggle_ready) begin
       toggle_taken++;
+      toggle_last  <= toggle_word;
       toggle_valid <= 1'b0;
+      toggle_word  <= 16'($urandom) | 16'h8000;
     end else if (offering && !toggle_valid && !src_rst && $urandom_range(3) == 0) begin
       toggle_valid <= 1'b1;
       toggle_word  <= 16'(toggle_taken + 1);
+    end else if (!toggle_valid) begin
+      toggle_word  <= 16'($urandom) | 16'h8000;
     end
+    if (!src_power_rst && toggle.request != toggle.ack_seen && toggle.held != toggle_last)
+      errors_held++;
 
     if (phase_valid && phase_ready) begin
       phase_taken++;
@@ -119,6 +130,8 @@ module tb_crossings;
     check(phase_delivered == phase_taken, $sformatf("four_phase_sync: %0d words taken, %0d delivered",
                                                     phase_taken, phase_delivered));
     check(errors_order == 0, $sformatf("every word delivered once and in order (%0d out of order)", errors_order));
+    check(errors_held == 0, $sformatf("handshake_sync holds the taken word while it is in flight (%0d cycles changed)",
+                                      errors_held));
     check(errors_reset == 0, $sformatf("no word delivered in a destination reset (%0d)", errors_reset));
     check(errors_ready == 0, $sformatf("four_phase_sync takes a word only with dst_ready (%0d)", errors_ready));
     $display("RESULT passed=%0d failed=%0d", passed, failed);
