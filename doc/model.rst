@@ -140,10 +140,15 @@ ECC_ERROR                           START, CONT and RETX read all eleven words, 
                                     by configuration writes, 7 by ACK and OPEN, 8 and 9
                                     by commits, OPEN, CLOSE and RESUME, 10 by data
                                     descriptors, OPEN, CLOSE and RESUME).
-Checks that read a corrupt word     Earlier checks use the stored value as written.
+Checks that read a corrupt word     Earlier checks use the stored value as written,
+                                    except WRONG_PORT, which compares the port field
+                                    with the bits of ``Context.flips`` applied
+                                    (``Context.binding_as_read``). An error that turns
+                                    word 3 bits 31:30 into another port gives
+                                    WRONG_PORT and leaves the context as it was.
                                     Cases inject double-bit errors only into words that
-                                    the earlier checks do not read (word 7 or 5), except
-                                    ahead of a CLOSE.
+                                    the other earlier checks do not read (word 7 or 5),
+                                    except ahead of a CLOSE.
 CLOSE over a corrupt word 3 or 9    Skips WRONG_PORT, NOT_OPEN and ECC_ERROR. The
                                     model keeps the data bits that each double-bit
                                     injection flipped (``Context.flips``), and a CLOSE

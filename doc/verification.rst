@@ -519,7 +519,14 @@ reset of the port after the connection's OPEN or before the next drain, an
 injected ECC error, a RETX behind a drop write or one whose record has no
 record completion) it follows the completion and prints a note. A CLOSE is
 predicted whatever an injection left in the connection's words, because it
-never fails with ECC_ERROR. A RETX
+never fails with ECC_ERROR. An injection does not hide WRONG_PORT either,
+because that check ranks ahead of ECC_ERROR and compares the port field as
+read. The receiver keeps the port field bits (word 3 bits 31:30) that each
+double-bit injection into word 3 flips until word 3 is written again, and
+predicts WRONG_PORT for any descriptor but CLOSE on another port than the
+field names as read. In ``smoke_ecc_port_field``, for example, bits 30 and
+39 turn port 3 into port 2, so the START and the ACK of connection 71 on
+port 3 must complete with WRONG_PORT. A RETX
 completed with an error sends nothing. A RETX completed with status 0 must
 send wire bytes ``first`` to ``end`` of its record at TCP sequence
 ``tcp + first``, under the key generation it names (interface,

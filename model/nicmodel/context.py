@@ -61,6 +61,12 @@ class Context:
         return (self.words[3] >> 30) & 0x3
 
     @property
+    def binding_as_read(self):
+        """The port field with the data bits of a double-bit error still flipped, which is
+        what the WRONG_PORT check compares, because it ranks ahead of ECC_ERROR."""
+        return ((self.words[3] ^ self.flips.get(3, 0)) >> 30) & 0x3
+
+    @property
     def header_digest(self):
         return bool((self.words[3] >> 29) & 1)
 

@@ -879,7 +879,7 @@ class Model:
             return BAD_KIND
         # a CLOSE that finds word 3 or 9 unreadable checks neither binding nor state
         unread = kind == CLOSE and context.bad_words & OTHER_ECC_WORDS
-        if context.binding != port.number and not unread:
+        if context.binding_as_read != port.number and not unread:
             return WRONG_PORT
         if kind == START:
             bad = count > MAX_DATA or count > (d0 & 0xFFFFFFFF)
@@ -977,7 +977,8 @@ class Model:
         return last >= HARD_RECORD_LIMIT
 
     def fail(self, port, context, code):
-        if context.state == OPEN and context.binding == port.number and code not in KEEPS_CONTEXT:
+        if context.state == OPEN and context.binding_as_read == port.number \
+                and code not in KEEPS_CONTEXT:
             context.state = FAILED
             context.error = code
             context.switching = False

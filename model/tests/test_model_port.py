@@ -401,6 +401,37 @@ def test_close_clears_a_double_bit_error_in_word_3_or_9():
                ([0, 0, 0, 0], [0, (1 << 48) | (snd_nxt << 16)], 2, 0, set()))
 
 
+def test_double_bit_error_in_port_field_gives_wrong_port():
+    word_3 = Model().run_case(parse_text(SETUP + conn(1, port=1))).contexts[1].words[3]
+    # bit 30 turns port 1 into port 0, and WRONG_PORT ranks ahead of ECC_ERROR
+    model = run(conn(1, port=1) + "open 1 seq=0 snd=5000 ack=0 win=100\n"
+                "drain\n"
+                "event ecc_inject 1 word=3 bit=30 bit2=39\n"
+                "start 1 datal=10 bytes=10 flush\n"
+                "ack 1 ack=1 win=1\n"
+                "close 1\n"
+                "drain\n"
+                f"cfg 1 word=3 data={word_3:016x}\n"
+                "open 1 seq=0 snd=0 ack=0 win=100\n"
+                "start 1 datal=10 bytes=10 flush\n")
+    expect((statuses(model, 1), model.contexts[1].state, len(frames(model, 1))),
+           ([0, 0x02, 0x02, 0, 0, 0], 1, 1))
+
+    # bit 31 reads port 3, and bits outside the port field give ECC_ERROR and fail it
+    model = run(conn(1, port=1) + "open 1 seq=0 snd=5000 ack=0 win=100\n"
+                "drain\n"
+                "event ecc_inject 1 word=3 bit=31 bit2=39\n"
+                "start 1 datal=10 bytes=10 flush\n"
+                "ack 1 ack=1 win=1\n")
+    expect((statuses(model, 1), model.contexts[1].state), ([0, 0x02, 0x02], 1))
+    model = run(conn(1, port=1) + "open 1 seq=0 snd=5000 ack=0 win=100\n"
+                "drain\n"
+                "event ecc_inject 1 word=3 bit=2 bit2=39\n"
+                "start 1 datal=10 bytes=10 flush\n"
+                "ack 1 ack=1 win=1\n")
+    expect((statuses(model, 1), model.contexts[1].state), ([0, 0x0C, 0x06], 2))
+
+
 def test_bad_kind_completes_as_kind_0():
     model = run(conn(1) + "open 1 seq=0 snd=0 ack=0 win=100\n"
                 "desc 1 kind=15\nclose 1\nopen 1 seq=0 snd=0 ack=0 win=100\n"

@@ -580,6 +580,8 @@ class CaseReader:
         self.ecc_disturbed = {}
         self.ecc_words = defaultdict(set)
         self.ecc_single = set()
+        # port field bits that a double-bit error in word 3 leaves flipped, per connection
+        self.port_flips = {}
         self.generation_doubt = {}
         self.limit_unsure = None
         self.exchange_aims = {}
@@ -828,17 +830,25 @@ class CaseReader:
         predicted."""
         if port in self.port_disturbed:
             return f"a drop or reset at line {self.port_disturbed[port]} reaches port {port}"
-        if number in self.ecc_disturbed and kind != CLOSE:
+        if number in self.ecc_disturbed and kind != CLOSE and port == self.port_as_read(number):
             return f"an ECC error is injected at line {self.ecc_disturbed[number]}"
         return None
 
     # double-bit errors that later writes remove
 
-    def injected(self, number, word, double):
+    def injected(self, number, word, double, bits=()):
         if double:
             self.ecc_words[number].add(word)
+            if word == 3 and len(set(bits)) == 2:
+                mask = sum(1 << (bit - 30) for bit in bits if bit in (30, 31))
+                self.port_flips[number] = self.port_flips.get(number, 0) ^ mask
         else:
             self.ecc_single.add(number)
+
+    def port_as_read(self, number):
+        """WRONG_PORT ranks ahead of ECC_ERROR, so it compares the port field as read, with
+        the bits of a double-bit error in word 3 still flipped."""
+        return self.case.connection(number).config.port ^ self.port_flips.get(number, 0)
 
     def rewritten(self, number, words, line):
         """Words written whole again. Once every double-bit word that an OPEN reads is
@@ -846,6 +856,8 @@ class CaseReader:
         itself. A word 9 written by CLOSE may keep any key generation, so the next OPEN's
         generation is taken from its completion."""
         bad = self.ecc_words[number]
+        if 3 in words:
+            self.port_flips.pop(number, None)
         if not words & bad:
             return
         if 9 in words:
@@ -949,10 +961,13 @@ class CaseReader:
             self.case.slots.append(slot)
             self.since_drain[port].append(slot)
 
-    def target(self, number, named):
-        """Connection a descriptor names, and False when WRONG_PORT leaves it untouched."""
+    def target(self, number, named, close=False):
+        """Connection a descriptor names, and False when WRONG_PORT leaves it untouched. A
+        CLOSE skips WRONG_PORT when word 3 is unreadable."""
         connection = self.case.connection(number)
         if "port" in named and parse_number(named["port"]) != connection.config.port:
+            return connection, False
+        if not close and self.port_as_read(number) != connection.config.port:
             return connection, False
         return connection, True
 
@@ -1062,7 +1077,7 @@ class CaseReader:
         return incarnation
 
     def close(self, number, named, line, count=0):
-        connection, bound = self.target(number, named)
+        connection, bound = self.target(number, named, close=True)
         port = self.port_of(connection, named)
         if self.gated(port):
             self.post(CLOSE, number, port, PORT_DOWN, connection.current, line)
@@ -1327,7 +1342,8 @@ class CaseReader:
                         self.port_lost[port] = line
         elif address == REG_ECC_INJECT:
             self.ecc_disturbed[(value >> 4) & 0x3FF] = line
-            self.injected((value >> 4) & 0x3FF, value & 0xF, (value >> 48) & 0xFF != 0xFF)
+            self.injected((value >> 4) & 0x3FF, value & 0xF, (value >> 48) & 0xFF != 0xFF,
+                          (value >> 56, (value >> 48) & 0xFF))
             self.case.ecc_lines[(value >> 4) & 0x3FF].append(line)
 
     def do_read(self, arguments, line):
@@ -1936,7 +1952,8 @@ class CaseReader:
             self.ecc_disturbed[parse_number(positional[0])] = line
             named = dict(token.split("=", 1) for token in arguments[1:] if "=" in token)
             self.injected(parse_number(positional[0]), parse_number(named.get("word", "0")),
-                          "bit2" in named)
+                          "bit2" in named, (parse_number(named.get("bit", "0")),
+                                            parse_number(named.get("bit2", "255"))))
             for claim in self.claims:
                 if claim.code == ECC_ERROR and claim.connection == parse_number(positional[0]):
                     claim.explained = True

@@ -557,6 +557,42 @@ def record_completion(number, sequence, first_tcp, generation, length=0):
             f"{first_tcp % 2**32 << 32 | generation << 16 | 23 << 8:016x}")
 
 
+def test_double_bit_error_in_the_port_field_gives_wrong_port(tmp_path, capsys):
+    # bit 30 makes port 0's connection read port 1, and WRONG_PORT ranks ahead of ECC_ERROR
+    conn = connection(1, 0x40, deliver=False)
+    flipped = "event ecc_inject 1 word=3 bit=30 bit2=39\nack 1 ack=2 win=3"
+    status, out = receive(tmp_path, capsys, [conn], [], flipped, statuses={1: 0x02},
+                          others=[descriptor_completion(3, 0x02)])
+    assert status == 0, out
+    assert "descriptors: 2 completed as predicted, 0 not predicted" in out
+    for start, ack in ((0x0C, 0x02), (0x02, 0x06)):
+        status, out = receive(tmp_path, capsys, [conn], [], flipped, statuses={1: start},
+                              others=[descriptor_completion(3, ack)])
+        assert status == 1 and "the case gives 0x02" in out
+
+    # bits outside the port field leave both to their completions
+    elsewhere = flipped.replace("bit=30", "bit=2")
+    status, out = receive(tmp_path, capsys, [conn], [], elsewhere, statuses={1: 0x0C},
+                          others=[descriptor_completion(3, 0x06)])
+    assert status == 0, out
+    assert "descriptors: 0 completed as predicted, 2 not predicted" in out
+
+    # CLOSE skips WRONG_PORT with word 3 unreadable, and a rewrite of word 3 ends the error
+    word_3 = int.from_bytes(conn["iv"][8:], "big") << 32 | 1 << 29 | 1 << 28 \
+        | MAX_RECORD << 13 | conn["mss"]
+    text = case_text([conn], flipped).replace("drain\n", "") \
+        + f"close 1\ndrain\ncfg 1 word=3 data={word_3:016x}\nack 1 ack=4 win=5\n"
+    case = tmp_path / "close.case"
+    case.write_text(text)
+    cap = tmp_path / "close.cap"
+    cap.write_text("".join(line + "\n" for line in [
+        open_completion(0, 1), descriptor_completion(3, 0x02), data_completions(conn, 0x02)[0],
+        descriptor_completion(5, 0, generation=1, snd=SND), config_completion(0),
+        descriptor_completion(3, 0x04)]))
+    assert main([str(case), str(cap)]) == 0, capsys.readouterr().out
+    assert "descriptors: 4 completed as predicted, 0 not predicted" in capsys.readouterr().out
+
+
 def test_reopen_after_a_failed_run_takes_its_own_frames(tmp_path, capsys):
     # the first run fails (ECC_ERROR in the image) and the reopen repeats key, sequence and snd_nxt
     conn = connection(1, 0x40, vid=10)

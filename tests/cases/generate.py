@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 from cryptography.hazmat.primitives import hashes  # noqa: E402
 from cryptography.hazmat.primitives.kdf.hkdf import HKDFExpand  # noqa: E402
 from nicmodel.case import plaintext  # noqa: E402
+from nicmodel.context import config_words  # noqa: E402
 from nicmodel.crc import crc32c_update  # noqa: E402
 
 SMOKE, FULL = "smoke", "full"
@@ -45,6 +46,12 @@ class Case:
                  f"sip=10.{peer_port}.0.254 dip=10.{peer_port}.{peer >> 8}.{peer & 0xFF} sport=4420 "
                  f"dport={40000 + peer} mss={mss} maxrec={maxrec} hdgst={hdgst} ddgst={ddgst}"
                  + tag_keys)
+
+    def word3(self, number, port, mss=1460, maxrec=16384, hdgst=1, ddgst=1):
+        """Word 3 as the conn line of the same arguments writes it."""
+        iv = bytes((number + 31 * i) & 0xFF for i in range(12))
+        return config_words(bytes(16), iv, port, hdgst, ddgst, maxrec, mss, bytes(6),
+                            bytes(4), bytes(4), 0, 0)[3]
 
     def open(self, number, seq=0, snd=None, ack=1000, win=65535):
         snd = 0x10000000 * (number % 16) + 1 if snd is None else snd
@@ -3648,6 +3655,32 @@ for round_number, word in enumerate((3, 9), start=1):
     case.conn(61, 0, mss=700, maxrec=2000)
     case.open(61, seq=10 * round_number, snd=7000 * round_number)
     case.read(61, 500 + 100 * round_number)
+case.add("drain")
+
+# Bits 30 and 39 of word 3 make the port field read 2 on a connection bound to port 3, so
+# WRONG_PORT, which ranks ahead of ECC_ERROR, answers the START and the ACK and neither
+# writes the context. The injection needs its wait to land before the context is saved.
+case = Case("smoke_ecc_port_field", SMOKE,
+            "a double-bit error that turns word 3's port field from 3 to 2: START and ACK "
+            "complete with WRONG_PORT and leave every context word as it was, CLOSE closes the "
+            "connection, and after word 3 is written again it opens and sends")
+case.ports(3)
+case.conn(71, 3, mss=700, maxrec=2000)
+case.open(71, snd=3000)
+case.read(71, 300)
+case.add("drain",
+         "event ecc_inject 71 word=3 bit=30 bit2=39",
+         "wait 200",
+         "event context_save",
+         "start 71 type=7 datal=100 bytes=100 flush deliver=0",
+         "ack 71 ack=2000 win=30000",
+         "drain",
+         "event context_compare",
+         "close 71",
+         "drain",
+         f"cfg 71 word=3 data={case.word3(71, 3, mss=700, maxrec=2000):016x}")
+case.open(71, seq=4, snd=9000)
+case.read(71, 100)
 case.add("drain")
 
 # Every unknown kind fails its connection with BAD_KIND, and its completion must not look
