@@ -276,6 +276,9 @@ the check for descriptors already sent)
 ``hb_ready`` not low after a ``host_reset   host model
 ns=N`` pulse, or not high again 2,500 host
 cycles after it
+a port that has begun another number of     host model, from the model's
+frames than a ``frames`` line gives when    ``G`` lines
+the descriptor after it leaves
 ==========================================  ================================
 
 The drive check counts BB cells whose instance path contains ``host``
@@ -699,6 +702,31 @@ ECC_COUNT in the store to N in the cycle after the scrubber's first enable,
 and the model starts both fields from N at that enable. That brings the
 saturation at 2^32 - 1 within a few errors. From then on the testbench prints
 each error the scrubber finds with both fields after it.
+
+Frame counts
+------------
+
+The capture keeps the order of each port's frames but not their times, so a
+``frames P N`` line of the case (a ``G`` line of the stimulus) is what
+relates a frame to the host's descriptors. The host model counts the frames
+whose first byte port P's PHY model has taken, the frame still on the wire
+included, and compares the count with N in the host cycle in which the
+descriptor of the next line starts on the bus. The log gives every count,
+for example ``frame count: port 0 had begun 6 frames when descriptor 8 of
+port 0 left the host``, with the descriptors counted per port from 0 as in
+the ``H`` lines. A ``G`` line with no descriptor after it stops the
+simulation at load.
+
+``smoke_segment_wait_tag_end`` uses it for the wait of a record's last four
+bytes (specification, Segments). Each of five connections on port 0 commits
+a record of 122 wire bytes with a START and waits 30 us for its CONT, with
+MSS 117 to 121. The count right before the CONT must have grown by one with
+MSS 117 and 118, whose first segment ends before byte 118, and by none with
+MSS 119 to 121. A copy of the case that expects 0 frames before the first
+CONT and 7 before the third fails with ``port 0 had begun 1 frames ... the
+case expects 0`` and ``had begun 6 frames ... the case expects 7``. The check
+says nothing about frames that leave between the descriptor's start on the
+bus and its take by the port.
 
 Argued bounds
 -------------

@@ -119,6 +119,13 @@ Events and control
 ``drain``
   the host waits until every descriptor sent so far has its completion.
 
+``frames P N``
+  fails the case unless port P has begun exactly N frames, counted from the
+  start of the case, when the descriptor of the next line leaves the host.
+  The next line must be a descriptor. A case shows with it which frames
+  leave before a descriptor is posted and which only after it (testbench
+  document, Frame counts).
+
 ``rx P bytes=N [seed=S] [badfcs] [tci=HEX4]``
   the PHY of port P sends a frame of N bytes, FCS included. With ``tci`` the
   frame carries TPID 0x8100 and the TCI at bytes 12 to 15.
@@ -263,6 +270,8 @@ Line                       Meaning
 ``Q B0``                   register read, control stream
 ``W N``                    control stream idle for N cycles
 ``S``                      control stream waits for every completion due
+``G P N``                  port P must have begun N frames when the next
+                           descriptor leaves
 ``E NAME ARGS``            testbench event, when the control stream gets here
 ``X P HEX``                frame that PHY P sends to the image, FCS included
 ``C KEY VALUE``            testbench setting

@@ -149,6 +149,7 @@ SYNTAX = {
     "desc": (1, {"kind", "bytes", "d0", "d1", "d2"} | BURST_OPTIONS, {"flush"}),
     "wait": (1, set(), set()),
     "drain": (0, set(), set()),
+    "frames": (2, set(), set()),
     "rx": (1, {"bytes", "seed", "tci"}, {"badfcs"}),
     "event": (3, {"us", "word", "bit", "bit2", "at", "first", "except", "domain", "stage", "align", "ns",
                   "behind", "cycles", "after"},
@@ -265,6 +266,8 @@ class Model:
         self.drained_switches = []
         # a link loss with after=, applied behind the descriptors that follow its line
         self.unseen_loss = None
+        # a frames line, checked as the descriptor right behind it leaves the host
+        self.frame_count = None
 
     def context(self, number):
         if not 0 <= number < 1024:
@@ -285,6 +288,11 @@ class Model:
             validate(line)
             if self.refuse_next is not None and line.keyword not in DESCRIPTOR_LINES:
                 line.fail("a drop with behind=descriptor must be directly followed by the descriptor")
+            if self.frame_count is not None:
+                if line.keyword not in DESCRIPTOR_LINES:
+                    line.fail(f"the frames line {self.frame_count.number} must be directly "
+                              "followed by a descriptor")
+                self.frame_count = None
             if self.bus_fault is not None and line.keyword not in BUS_FAULT_LINES:
                 line.fail(f"only wait, read and event may follow {self.bus_fault}")
             if self.unseen_loss is not None and line.keyword not in DESCRIPTOR_LINES:
@@ -295,6 +303,9 @@ class Model:
                 self.management.count_window = None
         if self.bus_fault is not None:
             raise CaseError(f"{self.bus_fault} is never followed by the host reset it needs")
+        if self.frame_count is not None:
+            raise CaseError(f"line {self.frame_count.number}: frames is not followed by a "
+                            "descriptor")
         if self.unseen_loss is not None:
             self.apply_unseen_loss()
         for port in self.ports:
@@ -442,6 +453,14 @@ class Model:
         cycles = line.number_arg(0, 'cycles')
         self.stimulus.append(f"W {cycles:x}")
         self.scrubber.wait(cycles)
+
+    def line_frames(self, line):
+        port = self.port_arg(line)
+        count = line.number_arg(1, "frame count")
+        if count < 0:
+            line.fail("frame count below zero")
+        self.stimulus.append(f"G {port:x} {count:x}")
+        self.frame_count = line
 
     def line_drain(self, line):
         # the last descriptor of an open run is completed only once the run's end is known

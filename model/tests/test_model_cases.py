@@ -83,7 +83,7 @@ def test_case_runs(name, tmp_path):
     cap.write_text("".join(line for line in exp.read_text().splitlines(True)
                            if not line.startswith("U ")))
     self_compare = compare(str(exp), str(cap), out=io.StringIO())
-    expect((result.returncode, result.stderr, problems, letters <= set("DBRQWSEXCH"), self_compare),
+    expect((result.returncode, result.stderr, problems, letters <= set("DBRQWSEXCHG"), self_compare),
            (0, "", [], True, 0))
 
 

@@ -465,6 +465,18 @@ def test_stimulus_lines():
         "W 64", "S", "C stall a", "C rxppm 1 -32"])
 
 
+def test_frames_line_goes_right_before_its_descriptor():
+    model = run(conn(3, port=1) + "open 3 seq=0 snd=0 ack=0 win=100\n"
+                "start 3 datal=40 bytes=20\nwait 3750\nframes 1 17\ncont 3 bytes=20 flush\n")
+    expect([line.split()[0] for line in model.stimulus[-5:]] + [model.stimulus[-3]],
+           ["B", "W", "G", "D", "B", "G 1 11"])
+    for text, message in (("frames 1 2\nwait 10\n", "must be directly followed"),
+                          ("frames 1 2\n", "is not followed by a descriptor"),
+                          ("frames 4 2\nclose 3\n", "port out of range")):
+        with pytest.raises(CaseError, match=message):
+            run(conn(3, port=1) + "open 3 seq=0 snd=0 ack=0 win=100\n" + text)
+
+
 def test_configuration_writes_and_reads():
     model = run(conn(2) + "read 5\nread 16\n")
     writes = [line for line in model.stimulus if line.startswith("R ")]

@@ -1879,6 +1879,11 @@ class CaseReader:
         positional, _, _ = split_fields(arguments, set())
         one_positional(positional)
 
+    def do_frames(self, arguments, line):
+        positional, _, _ = split_fields(arguments, set())
+        if len(positional) != 2 or not 0 <= parse_number(positional[0]) < 4:
+            raise CaseError("frames needs a port and a frame count")
+
     def do_drain(self, arguments, line):
         if arguments:
             raise CaseError("drain takes no arguments")

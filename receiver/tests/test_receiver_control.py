@@ -420,8 +420,10 @@ def test_previous_generation_retransmits(tmp_path, capsys):
     ("control 1 type=22 content=180000010", "content= needs whole bytes"),
     ("slotcfg 64 word=0 data=0000000000000000", "slot 64 word 0 out of range"),
     ("desc 1 kind=9 bytes=2 d0=1500000000000000", "desc of kind 9 that passes"),
+    ("frames 4 1", "frames needs a port and a frame count"),
+    ("frames 0", "frames needs a port and a frame count"),
 ], ids=["exchange-port", "exchange-event", "exchange-step", "slot-number", "odd-content",
-        "slotcfg-range", "passing-desc"])
+        "slotcfg-range", "passing-desc", "frames-port", "frames-count"])
 def test_bad_lines_are_refused(tmp_path, line, message):
     path = tmp_path / "bad.case"
     path.write_text(SETUP + line + "\n")

@@ -398,6 +398,41 @@ module tb_top;
     endcase
   endfunction
 
+  // Frame counts of stimulus G lines, each checked as the next descriptor leaves
+  typedef struct {
+    int port;
+    int frames;
+  } frame_count_t;
+  frame_count_t frame_counts [$];
+  int           frame_check_open = 0;
+  int           frame_counts_checked = 0;
+
+  // frames whose first byte the PHY has taken, the one on the wire included
+  function automatic int frames_begun(int port);
+    case (port)
+      0: return g_phy[0].phy.frames_seen + int'(g_phy[0].phy.tx_frame);
+      1: return g_phy[1].phy.frames_seen + int'(g_phy[1].phy.tx_frame);
+      2: return g_phy[2].phy.frames_seen + int'(g_phy[2].phy.tx_frame);
+      3: return g_phy[3].phy.frames_seen + int'(g_phy[3].phy.tx_frame);
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void check_frame_counts(int descriptor_port, int descriptor);
+    while (frame_counts.size() != 0) begin
+      frame_count_t expected = frame_counts.pop_front();
+      int begun = frames_begun(expected.port);
+      frame_counts_checked++;
+      if (begun != expected.frames)
+        fault($sformatf("%0d", expected.port),
+              $sformatf("frame count: port %0d had begun %0d frames when descriptor %0d of port %0d left the host, the case expects %0d",
+                        expected.port, begun, descriptor, descriptor_port, expected.frames));
+      else
+        $display("[%0.3f us] frame count: port %0d had begun %0d frames when descriptor %0d of port %0d left the host",
+                 $realtime / 1000.0, expected.port, begun, descriptor, descriptor_port);
+    end
+  endfunction
+
   function automatic int phy_pending(int port);
     case (port)
       0: return g_phy[0].phy.pending.size();
@@ -602,6 +637,7 @@ module tb_top;
             if (port < 0 || port >= PORTS) parse_error = 1'b1;
             else last_descriptor[port] = control_kind.size();
             add_control("D", port, control_beats.size(), "");
+            frame_check_open = 0;
             for (int i = 2; i < 6; i++) control_beats.push_back(64'(parse_number(tokens[i])));
             // a switching CONTROL holds the control stream for the event aimed at its exchange
             header = 64'(parse_number(tokens[2]));
@@ -699,6 +735,14 @@ module tb_top;
             add_control("X", port, 0, tokens[2]);
           end
         end
+        "G": begin
+          port = tokens.size() == 3 ? int'(parse_number(tokens[1])) : -1;
+          if (port < 0 || port >= PORTS) parse_error = 1'b1;
+          else begin
+            add_control("G", port, int'(parse_number(tokens[2])), "");
+            frame_check_open = line_number;
+          end
+        end
         "H": begin
           port = tokens.size() == 6 ? int'(parse_number(tokens[1])) : -1;
           if (port < 0 || port >= PORTS) parse_error = 1'b1;
@@ -715,6 +759,7 @@ module tb_top;
       if (parse_error) $fatal(1, "%s:%0d: unparsed stimulus line: %s", path, line_number, line);
     end
     $fclose(file);
+    if (frame_check_open != 0) $fatal(1, "%s:%0d: frame count with no descriptor after it", path, frame_check_open);
     for (int p = 0; p < PORTS; p++)
       if (waiting_event[p] >= 0) $fatal(1, "%s: event held for a burst on port %0d that never comes", path, p);
     for (int p = 0; p < PORTS; p++)
@@ -2231,6 +2276,7 @@ module tb_top;
           wait_left = -1;
         end
         "S": if (completions_due()) return;
+        "G": frame_counts.push_back('{control_port[control_position], control_first[control_position]});
         "X": phy_push(control_port[control_position], control_text[control_position]);
         "E": begin
           if (control_port[control_position] >= 0) armed.push_back(control_position);
@@ -2314,6 +2360,7 @@ module tb_top;
     send_source = 4;
     send_index = control_first[control_position];
     send_left = 4;
+    check_frame_counts(port, descriptors_handed[port]);
     descriptors_sent[port] += 16'd1;
     descriptor_count[port]++;
     descriptors_handed[port]++;
@@ -2348,6 +2395,7 @@ module tb_top;
         case (control_kind[control_position])
           "D": begin
             send_left = 4;
+            check_frame_counts(control_port[control_position], descriptors_handed[control_port[control_position]]);
             descriptors_sent[control_port[control_position]] += 16'd1;
             descriptor_count[control_port[control_position]]++;
             descriptors_handed[control_port[control_position]]++;
@@ -2932,6 +2980,7 @@ module tb_top;
           break;
         end
     end
+    if (frame_counts_checked != 0) $display("frame count: %0d counts checked", frame_counts_checked);
     if (programn_pulses != programn_expected)
       fault("-", $sformatf("%0d PROGRAMN pulses, the case expects %0d", programn_pulses, programn_expected));
     if (programn_fall >= 0.0) fault("-", "programn_drive still low at the end of the case");

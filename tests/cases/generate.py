@@ -3683,6 +3683,27 @@ case.open(71, seq=4, snd=9000)
 case.read(71, 100)
 case.add("drain")
 
+# M = 100: the START's 24 + 4 + 72 stream bytes commit record 0 (wire bytes 0 to 121) and the
+# run waits 30 us for the CONT. The last four tag bytes (118 to 121) wait with it, so the
+# first segment leaves during the wait only when it ends before byte 118. Each run is 270
+# wire bytes (records of 100, 100 and 4), and the frames line counts port 0's frames since
+# the start of the case.
+case = Case("smoke_segment_wait_tag_end", SMOKE,
+            "a run waiting 30 us with record 0 (122 wire bytes) committed: with MSS 117 and "
+            "118 the first segment leaves during the wait, with MSS 119 to 121 no frame "
+            "leaves until the CONT is posted")
+case.ports(0)
+begun = 0
+for number, mss in enumerate(range(117, 122), start=81):
+    case.conn(number, 0, mss=mss, maxrec=100)
+    case.open(number)
+    case.add(f"start {number} type=7 datal=172 bytes=72",
+             "wait 3750",
+             f"frames 0 {begun + int(mss <= 118)}",
+             f"cont {number} bytes=100 flush",
+             "drain")
+    begun += (270 + mss - 1) // mss
+
 # Every unknown kind fails its connection with BAD_KIND, and its completion must not look
 # like a configuration write (0xE) or record (0xF) completion.
 case = Case("smoke_bad_kind_values", SMOKE,
