@@ -450,6 +450,18 @@ stream may stop at that record's first byte but no earlier, so the PDUs
 from there on may be missing. An abandoned record that arrives with a valid
 tag fails the case, unless a RETX of it was sent (see below).
 
+Without an abandoned record, a stream may stop short in two ways only. A
+PDU marked ``deliver=0`` whose START passed, and whose run a later
+descriptor ended by failing, lies in records that the run's end commits and
+sends whole. The stream may end inside that PDU at a record's end, but only
+after every byte that its passing descriptors gave, and those bytes must be
+the submitted ones. For example, a START of 100 of 150 data bytes followed
+by a CONT of 60 that fails with BAD_LENGTH leaves 128 of the PDU's 182
+bytes, and 90 would fail the case. A lock loss after the OPEN loses records
+in flight without completions, so after one the stream may stop anywhere.
+A hole, a partial record or a partial PDU header fails the case in every
+other connection, ``deliver=0`` or not.
+
 The receiver model keeps one stream per port, VLAN and 4-tuple, and counts
 untagged frames as a VLAN of their own, because connections on two VLANs of
 one port may share a 4-tuple. A segment must carry the TCI and the TOS byte
@@ -609,12 +621,12 @@ OPEN at TLS sequence 23,726,565 with a maximum record length of 1,000, a
 flushed 900-byte START passes and any START after it gets RECORD_LIMIT.
 
 A completion that passed, of a START, CONT, ACK, CLOSE or CONTROL of a
-connection that no drop, reset or injected error reaches and that has no PDU
-marked ``deliver=0``, must report the connection's key generation (the new
-one from a switching CONTROL on) and a snd_nxt
-at the end of one of its records on the wire (or the OPEN's snd_nxt when
-none has left). Records that a record completion reports abandoned count as
-ends too. The snd_nxt of a connection's completions never goes backwards,
+connection that no drop, reset or injected error reaches, must report the
+connection's key generation (the new one from a switching CONTROL on) and a
+snd_nxt at the end of one of its records on the wire (or the OPEN's snd_nxt
+when none has left). A PDU marked ``deliver=0`` changes nothing here,
+because snd_nxt only moves when a record commits. Records that a record
+completion reports abandoned count as ends too. The snd_nxt of a connection's completions never goes backwards,
 and a CLOSE reports the end of the connection's last record. A record
 completion carries the descriptor sequence number of the data descriptor
 after which the record committed, and a control record the sequence number
@@ -634,8 +646,15 @@ Every record completion must name the TLS sequence number, the content
 length, the key generation and the inner content type of the record that
 the wire carries at its first TCP sequence number. A completion whose TCP
 sequence falls inside a record of the wire fails the case, and so does one
-without the abandoned flag whose record never arrives whole, drops included.
-Only a lock loss, which resets the segment buffer at once, excuses it. Every record of
+without the abandoned flag whose record never arrives whole, drops and burst
+mismatches included, and whether or not a PDU of the connection is marked
+``deliver=0``. A record that lies beyond an abandoned record that was never
+sent again is looked for where its completion puts it, and it must arrive
+whole there and open under its key generation and TLS sequence number. Only
+a reset of every port after the OPEN (a lock loss resets the segment buffer
+at once, and a store reset restarts the key generations that place the
+completions) or a key generation that two incarnations of the connection
+share excuses the check. Every record of
 the wire must have a record completion, unless a drop, reset or injected
 error reaches the connection. The key update due flag must be set exactly
 when the TLS sequence number is at least ``RECORD_LIMIT``. The limit in
@@ -694,8 +713,8 @@ The walk stops, and the case fails, at
 * a header or length field that no record can have.
 
 A control line whose record never arrives fails the case unless the
-connection's records are reported abandoned from there on or a PDU of the
-incarnation is marked ``deliver=0``. A CONTROL that a drop or reset leaves
+connection's records are reported abandoned from there on or a lock loss
+reaches the incarnation. A CONTROL that a drop or reset leaves
 unpredicted (see Completions at the receiver) is followed from its
 completion, and its record may then be missing. A retransmitted record of
 the previous generation, the KeyUpdate included, has the bytes of its first

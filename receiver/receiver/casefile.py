@@ -342,10 +342,6 @@ class Incarnation:
     def generations(self):
         return [epoch.generation for epoch in self.epochs] or [self.generation]
 
-    @property
-    def may_stop_short(self):
-        return any(not pdu.deliver for pdu in self.pdus)
-
 
 @dataclass
 class Connection:
@@ -446,6 +442,8 @@ class Case:
         self.disturbances = defaultdict(list)
         self.ecc_lines = defaultdict(list)
         self.lock_losses = []  # resets of every port, lock losses included
+        self.pll_losses = []
+        self.completion_losses = defaultdict(list)
         self.open_counts = defaultdict(int)
         self.record_limits = [(0, DEFAULT_RECORD_LIMIT)]
         self.slot_counts = defaultdict(int)
@@ -1325,6 +1323,7 @@ class CaseReader:
                     self.disturb(port, line)
                     if self.upstream_held:
                         self.port_lost[port] = line
+                        self.case.completion_losses[port].append(line)
         elif address == REG_ECC_INJECT:
             self.ecc_disturbed[(value >> 4) & 0x3FF] = line
             self.injected((value >> 4) & 0x3FF, value & 0xF, (value >> 48) & 0xFF != 0xFF)
@@ -1898,6 +1897,8 @@ class CaseReader:
         name = arguments[0]
         if name in DISTURBING_ALL:
             self.case.lock_losses.append(line)
+        if name in LOCK_LOSSES:
+            self.case.pll_losses.append(line)
         aim = next((token[3:] for token in arguments[1:] if token.startswith("at=")), None)
         if aim is not None and aim.startswith("exchange"):
             parts = aim.split(":")
@@ -1922,6 +1923,7 @@ class CaseReader:
             self.disturb(port, line)
             if name in LOSING_PORT or self.upstream_held:
                 self.port_lost[port] = line
+                self.case.completion_losses[port].append(line)
             if "behind=descriptor" in arguments:
                 self.gate_next = port
         elif name == "ecc_inject_slot" and positional:

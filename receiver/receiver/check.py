@@ -7,7 +7,8 @@ from .frames import OPEN_KIND, RETX_KIND, check_frame, read_all_completions, rea
 from .frames import read_config_completions, read_credit_updates, read_open_completions
 from .frames import read_record_completions
 from .stream import SEQUENCE_SPACE
-from .stream import Result, Stream, compare_pdus, group_segments, open_records, parse_pdus
+from .stream import Result, Stream, compare_pdus, group_segments, lies_whole, open_records
+from .stream import parse_pdus
 
 
 def label_of(incarnation):
@@ -297,12 +298,16 @@ def check_completions(case, results, completions, descriptor_completions, errors
                                   f"{generation} and type {inner_type} there")
             elif offset < result.opened:
                 errors.append(f"{where}: no record of the wire begins there")
-            elif not item.abandoned and not lock_lost(incarnation) \
-                    and not incarnation.may_stop_short:
+            elif not item.abandoned and not lock_lost(incarnation):
                 # a record reported without the abandoned flag is on the wire whole, also
-                # across a drop
-                errors.append(f"{where} of {item.length} content bytes: reported without "
-                              f"the abandoned flag, but the record never arrived whole")
+                # across a drop and after a burst mismatch
+                if lies_whole(result.stream, offset, item.length, item.generation,
+                              item.sequence):
+                    counts["records"] += 1
+                    ends.add(offset + item.length + RECORD_OVERHEAD)
+                else:
+                    errors.append(f"{where} of {item.length} content bytes: reported without "
+                                  f"the abandoned flag, but the record never arrived whole")
         if not disturbed(incarnation):
             for offset, (sequence, *_) in sorted(result.records_at.items()):
                 if offset not in named:
@@ -392,8 +397,7 @@ def check_completions(case, results, completions, descriptor_completions, errors
         incarnation = posted.incarnation
         if reported.status or incarnation is None \
                 or posted.kind not in (START, CONT, ACK, CLOSE, CONTROL) \
-                or disturbed(incarnation) or incarnation.may_stop_short \
-                or id(incarnation) not in boundaries:
+                or disturbed(incarnation) or id(incarnation) not in boundaries:
             continue
         counts["snd"] += 1
         ends = boundaries[id(incarnation)]
@@ -433,8 +437,7 @@ def case_lock_losses(case):
     """A test for incarnations whose record completions can't be held to the wire: a reset
     of every port after the OPEN (a lock loss resets the segment buffer at once, and a store
     reset restarts the key generations that place the completions), or a key generation
-    that another incarnation of the connection shares. An incarnation with a PDU marked
-    deliver=0 is left out by the caller."""
+    that another incarnation of the connection shares."""
     def lost(incarnation):
         shared = any(other is not incarnation and set(other.generations) & set(incarnation.generations)
                      for other in case.connections[incarnation.connection].incarnations)
@@ -553,7 +556,7 @@ def run(case_path, capture_path, out):
         for stream in tuple_streams:
             incarnation = stream.incarnation
             label = label_of(incarnation)
-            result = Result()
+            result = Result(stream=stream)
             content = open_records(stream, result, label, nonces)
             parse_pdus(content, incarnation, result, label)
             results[id(incarnation)] = result
@@ -574,15 +577,33 @@ def run(case_path, capture_path, out):
             errors.extend(result.errors)
             for remark in result.remarks:
                 out.write(f"note: {remark}\n")
-            if incarnation.may_stop_short:
-                for note in result.notes:
-                    out.write(f"note: {note} (allowed, a PDU has deliver=0)\n")
-            elif lost:
+            # A stream may also stop where no completion reports a record abandoned, because
+            # a lock loss loses records in flight and a drain time-out throws away the port's
+            # unsent completions, abandoned ones included.
+            pll_loss = next((line for line in case.pll_losses if line > incarnation.line), None)
+            port = incarnation.config.port
+            timed_out = next((line for line in case.completion_losses[port]
+                              if line > incarnation.line), None)
+            if lost:
                 for note in result.notes:
                     out.write(f"note: {note} (allowed, record completions from offset "
                               f"{lost_from} on report it abandoned)\n")
+            elif pll_loss is not None:
+                for note in result.notes:
+                    out.write(f"note: {note} (allowed, the lock loss of line {pll_loss} "
+                              f"loses records in flight without completions)\n")
+            elif timed_out is not None:
+                for note in result.notes:
+                    out.write(f"note: {note} (allowed, completions of port {port} can be "
+                              f"lost after line {timed_out})\n")
             else:
-                errors.extend(result.notes)
+                for note in result.notes:
+                    if result.stops_inside is not None and note == result.partial_note:
+                        out.write(f"note: {note} (allowed, the PDU of line "
+                                  f"{result.stops_inside.line} has deliver=0 and ends with "
+                                  f"the last byte of its descriptors that passed)\n")
+                    else:
+                        errors.append(note)
             line = summary[incarnation.connection]
             line["opens"] += 1
             line["records"] += result.records

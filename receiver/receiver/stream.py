@@ -370,6 +370,10 @@ class Result:
     host_records: int = 0
     controls: int = 0
     remarks: list = field(default_factory=list)
+    partial: Received = None
+    partial_note: str = None
+    stops_inside: object = None
+    stream: object = None
 
 
 def open_records(stream, result, label, nonces=None):
@@ -418,6 +422,26 @@ def open_records(stream, result, label, nonces=None):
                                 f"({describe_content(control.inner_type, control.content)}) "
                                 f"never arrived")
     return content
+
+
+def lies_whole(stream, offset, length, generation, sequence):
+    """Whether the record of length content bytes that a completion places at offset, beyond
+    the records that the walk opened, arrived whole and opens under the key of its generation
+    at its TLS sequence number. A record behind an abandoned one that was never sent again
+    lies there."""
+    end = offset + RECORD_HEADER + length + 17
+    if end > len(stream.have) or not all(stream.have[offset:end]):
+        return False
+    header = bytes(stream.data[offset:offset + RECORD_HEADER])
+    if header != b"\x17\x03\x03" + (length + 17).to_bytes(2, "big"):
+        return False
+    walker = stream.walker
+    for epoch, item in enumerate(walker.epochs):
+        if (stream.incarnation.generation if item is None else item.generation) == generation:
+            key, iv = walker.key(epoch)
+            return open_record(key, iv, sequence, header,
+                               stream.data[offset + RECORD_HEADER:end]) is not None
+    return False
 
 
 def check_nonce(nonces, record, where, incarnation, result):
@@ -485,8 +509,13 @@ def parse_pdus(content, incarnation, result, label):
         if problems:
             result.errors.append(f"{where}: " + ", ".join(problems))
         if position + pdu_length > len(content):
-            result.notes.append(f"{where}: {len(content) - position} of {pdu_length} bytes "
-                                f"arrived")
+            note = f"{where}: {len(content) - position} of {pdu_length} bytes arrived"
+            result.notes.append(note)
+            start = position + PDU_HEADER + 4 * header_digest
+            if start <= len(content):
+                result.partial = Received(pdu_type, flags, bytes(header[8:24]),
+                                          bytes(content[start:start + data_length]), position)
+                result.partial_note = note
             return False
 
         cursor = position + PDU_HEADER
@@ -515,9 +544,15 @@ def expected_flags(pdu, config):
 
 
 def compare_pdus(incarnation, result, label, lost=False):
-    """lost: the PDUs that did not arrive went down with an abandoned record."""
+    """lost: the PDUs that did not arrive went down with an abandoned record.
+
+    A PDU marked deliver=0 whose START passed but a later descriptor failed has its bytes up
+    to that descriptor in records that the run's end commits, and those records are sent
+    whole. So the stream may end inside such a PDU, after the last byte that its passing
+    descriptors gave, and the PDU is then kept as result.stops_inside."""
     received = list(result.pdus)
     config = incarnation.config
+    partial = result.partial
     for pdu in incarnation.pdus:
         where = f"{label}: PDU of line {pdu.line}"
         candidate = received[0] if received else None
@@ -528,6 +563,11 @@ def compare_pdus(incarnation, result, label, lost=False):
             if matches:
                 result.errors.append(f"{where}: marked deliver=0 but arrived whole")
                 received.pop(0)
+            elif candidate is None and partial is not None and result.stops_inside is None \
+                    and partial.pdu_type == pdu.pdu_type and partial.psh == pdu.psh \
+                    and partial.flags == expected_flags(pdu, config) \
+                    and partial.data == bytes(pdu.data) and len(pdu.data) < pdu.data_length:
+                result.stops_inside = pdu
             continue
         if pdu.optional and not matches:
             result.remarks.append(f"{where}: did not arrive, and a descriptor of it completed "

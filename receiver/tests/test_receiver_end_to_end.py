@@ -584,3 +584,149 @@ def test_open_after_a_store_reset_follows_its_completion(tmp_path, capsys):
     assert status == 0, out
     assert "the receiver predicts status 0x05, but a reset at line 8 reaches the context " \
            "store, so it follows the completion and opens generation 1" in out
+
+
+# Connections that a failing descriptor stops, with their PDUs marked deliver=0
+def failed_run(case, wire, sent, completions, tmp_path, capsys, extra=()):
+    """Receiver on the frames of wire that cover the byte ranges in sent."""
+    lines = [f"T 0 {frame(wire[start:end], (FIRST_SND + start) % 2**32, end == len(wire)).hex()}"
+             for start, end in sent]
+    lines += list(extra) + [open_completion()] + completions
+    case_path = tmp_path / "failed.case"
+    case_path.write_text(case)
+    cap = tmp_path / "failed.cap"
+    cap.write_text("\n".join(lines) + "\n")
+    status = main([str(case_path), str(cap)])
+    return status, capsys.readouterr().out
+
+
+def record_line(sequence, number, offset, length, abandoned):
+    header = (0x9 << 60) | (1 << 48) | (0xF << 32) | number << 16 | length
+    return (f"M {header:016x} {FIRST_SEQUENCE + sequence:016x} "
+            f"{(FIRST_SND + offset) % 2**32 << 32 | 1 << 16 | 23 << 8 | int(abandoned):016x}")
+
+
+# The capsule's START disagrees with its burst. Its bytes would begin at wire byte 231, in the
+# segment of bytes 120 to 240, which the cut drops together with the end of record 1 (byte 224).
+MISMATCH = CASE.replace("bytes=100", "bytes=100 deliver=0") \
+    .replace("bytes=0 psh", "bytes=0 burst=8 deliver=0 psh")
+MISMATCH_COMPLETIONS = [
+    descriptor_completion(1, 100, (FIRST_SND + 112) % 2**32, number=1),
+    descriptor_completion(2, 50, (FIRST_SND + 224) % 2**32, number=2),
+    descriptor_completion(1, 0, 0, status=0x0B, generation=0, number=3),
+    descriptor_completion(8, 20, 0, status=0x06, generation=0, number=4)]
+
+
+@pytest.mark.parametrize("second_abandoned", [True, False], ids=["abandoned", "reported-sent"])
+def test_record_ending_in_the_cut_segment_is_abandoned(tmp_path, capsys, second_abandoned):
+    # Burst mismatch, step 2: a record that ends before the cut in the segment that step 1
+    # drops is reported abandoned, because its end never reaches the wire.
+    wire = records(content_stream())
+    completions = MISMATCH_COMPLETIONS + [
+        record_line(0, 1, 0, 90, False), record_line(1, 2, 112, 90, second_abandoned),
+        record_line(2, 3, 224, 30, True)]
+    status, out = failed_run(MISMATCH, wire, [(0, 120)], completions, tmp_path, capsys)
+    if second_abandoned:
+        assert status == 0, out
+        assert "(allowed, record completions from offset 112 on report it abandoned)" in out
+        return
+    assert status == 1
+    assert f"record completion {FIRST_SEQUENCE + 1} at TCP {(FIRST_SND + 112) % 2**32} of 90 " \
+           "content bytes: reported without the abandoned flag, but the record never arrived " \
+           "whole" in out
+    assert "PDU at content offset 0: 90 of 182 bytes arrived" in out
+    assert "(allowed, the PDU of line" not in out
+
+
+# The CONT asks for 60 bytes where 50 are left and fails with BAD_LENGTH, which ends the run
+# before it. The START's 128 stream bytes lie in records 0 and 1 (wire bytes 0 to 172), which
+# the run's end commits, and the capsule and the RAW find the connection failed.
+BAD_CONT = CASE.replace("bytes=100", "bytes=100 deliver=0").replace("bytes=50", "bytes=60") \
+    .replace("bytes=0 psh", "bytes=0 deliver=0 psh")
+BAD_CONT_COMPLETIONS = [
+    descriptor_completion(1, 100, (FIRST_SND + 172) % 2**32, number=1),
+    descriptor_completion(2, 60, 0, status=0x03, generation=0, number=2),
+    descriptor_completion(1, 0, 0, status=0x06, generation=0, number=3),
+    descriptor_completion(8, 20, 0, status=0x06, generation=0, number=4),
+    record_line(0, 1, 0, 90, False), record_line(1, 1, 112, 38, False)]
+
+
+def start_only(seed=4):
+    psh = (1).to_bytes(2, "little") + bytes(6) + (150).to_bytes(4, "little") + bytes(4)
+    return records(pdu(7, psh, seeded(seed, 150))[:128])
+
+
+def test_stream_may_end_inside_a_pdu_marked_deliver_0(tmp_path, capsys):
+    # Descriptor checks: the records already committed from earlier descriptors are finished
+    # normally, so the stream ends at the last byte of the START, at the end of record 1.
+    wire = start_only()
+    assert len(wire) == 172
+    status, out = failed_run(BAD_CONT, wire, [(0, 120), (120, 172)], BAD_CONT_COMPLETIONS,
+                             tmp_path, capsys)
+    assert status == 0, out
+    assert "PDU at content offset 0: 128 of 182 bytes arrived (allowed, the PDU of line 4 " \
+           "has deliver=0 and ends with the last byte of its descriptors that passed)" in out
+
+
+@pytest.mark.parametrize("wire, sent, message", [
+    (start_only(), [(0, 120)], "record completion 6 at TCP"),
+    (start_only(5), [(0, 120), (120, 172)], "PDU at content offset 0: 128 of 182 bytes arrived"),
+    (start_only()[:112], [(0, 112)], "PDU at content offset 0: 90 of 182 bytes arrived"),
+], ids=["last-segment-missing", "other-data", "short-of-the-start"])
+def test_pdu_marked_deliver_0_ends_only_where_its_descriptors_end(tmp_path, capsys, wire, sent,
+                                                                   message):
+    # A record reported without the abandoned flag lies whole in committed segments, and the
+    # bytes before the failing descriptor are the host's own, so neither may be missing or
+    # differ because the PDU is marked deliver=0.
+    status, out = failed_run(BAD_CONT, wire, sent, BAD_CONT_COMPLETIONS, tmp_path, capsys)
+    assert status == 1
+    assert message in out
+    assert "(allowed, the PDU of line" not in out
+
+
+@pytest.mark.parametrize("change, status", [(None, 0), ("missing", 1), ("flipped", 1)],
+                         ids=["whole", "missing", "flipped"])
+def test_record_behind_an_abandoned_one_is_checked_where_it_lies(tmp_path, capsys, change,
+                                                                 status):
+    # Record 1 is abandoned and never sent again, so the walk stops at byte 112, and record 2,
+    # reported without the abandoned flag, must still lie whole at byte 224 and open there.
+    wire = bytearray(records(content_stream()))
+    if change == "flipped":
+        wire[240] ^= 0x01
+    sent = [(0, 112)] + ([] if change == "missing" else [(224, 276)])
+    completions = DATA_COMPLETIONS + [record_line(0, 1, 0, 90, False),
+                                      record_line(1, 2, 112, 90, True),
+                                      record_line(2, 3, 224, 30, False)]
+    status_seen, out = failed_run(CASE, bytes(wire), sent, completions, tmp_path, capsys,
+                                  [f"T 0 {raw_frame().hex()}"])
+    assert status_seen == status, out
+    if status:
+        assert f"record completion {FIRST_SEQUENCE + 2} at TCP {(FIRST_SND + 224) % 2**32} of " \
+               "30 content bytes: reported without the abandoned flag, but the record never " \
+               "arrived whole" in out
+    else:
+        assert "record completions: 2 checked against the wire" in out
+
+
+@pytest.mark.parametrize("event, reason", [
+    ("core_pll_loss", "the lock loss of line 8 loses records in flight without completions"),
+    ("completions_lost 0", "completions of port 0 can be lost after line 8"),
+    ("port_drop 0", None)], ids=["lock-loss", "completions-lost", "drop"])
+def test_stream_cut_inside_a_record_needs_a_lost_completion(tmp_path, capsys, event, reason):
+    # A lock loss resets every domain without a drop and loses records in flight without
+    # completions, and a drain time-out throws away the port's unsent completions, so the
+    # stream may stop inside record 0. A drop reports every record that its cut reaches
+    # abandoned, so without such a completion the cut record fails the case.
+    case = CASE.replace("bytes=100", "bytes=100 deliver=0") \
+        .replace("bytes=0 psh", "bytes=0 deliver=0 psh") \
+        .replace("drain\n", f"event {event}\ndrain\n")
+    wire = records(content_stream())
+    credits = [ZERO_CREDITS] if event == "core_pll_loss" else []
+    seen, out = failed_run(case, wire, [(0, 60)], credits, tmp_path, capsys, [ZERO_CREDITS])
+    assert seen == (reason is None), out
+    if reason:
+        assert f"record {FIRST_SEQUENCE} at offset 0: 60 of 112 bytes arrived (allowed, " \
+               f"{reason})" in out
+    else:
+        assert f"error: conn 1 (open at line 3): record {FIRST_SEQUENCE} at offset 0: 60 of " \
+               "112 bytes arrived" in out

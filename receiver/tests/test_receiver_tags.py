@@ -531,25 +531,45 @@ def test_refused_raw_frame_fails_its_connection(tmp_path, capsys, line, frame, c
     assert status == 1 and ("matches no RAW line" in out or "outside 64 to" in out)
 
 
-@pytest.mark.parametrize("lines, refused", [
+@pytest.mark.parametrize("lines, refused, passes", [
     ("close 1\nraw 1 bytes=60 seed=5",
      {"statuses": {1: 0x04}, "others": [descriptor_completion(5, 0, generation=1, snd=SND),
-                                        descriptor_completion(8, 0x04)]}),
+                                        descriptor_completion(8, 0x04)]}, False),
     ("raw 1 bytes=1515 seed=6\nraw 1 bytes=60 seed=5",
      {"statuses": {1: 0x06}, "others": [descriptor_completion(8, 0x11),
-                                        descriptor_completion(8, 0x06)]}),
-    ("raw 1 bytes=60 seed=5 port=1", {"others": [descriptor_completion(8, 0x02, port=1)]}),
+                                        descriptor_completion(8, 0x06)]}, False),
+    ("raw 1 bytes=60 seed=5 port=1", {"others": [descriptor_completion(8, 0x02, port=1)]},
+     True),
 ], ids=["closed", "failed", "wrong-port"])
-def test_raw_line_of_a_refused_descriptor_has_no_frame(tmp_path, capsys, lines, refused):
-    conn = connection(1, 0x40, deliver=False)
-    status, out = receive(tmp_path, capsys, [conn], [], lines, **refused)
+def test_raw_line_of_a_refused_descriptor_has_no_frame(tmp_path, capsys, lines, refused,
+                                                       passes):
+    # WRONG_PORT leaves the connection open, so its START passes and its records, reported
+    # without the abandoned flag, must be on the wire
+    conn = connection(1, 0x40, deliver=passes)
+    frames = frames_of(conn) if passes else []
+    status, out = receive(tmp_path, capsys, [conn], frames, lines, **refused)
     assert status == 0, out
 
-    status, out = receive(tmp_path, capsys, [conn], [raw_frame(60, 5)], lines, **refused)
+    status, out = receive(tmp_path, capsys, [conn], [raw_frame(60, 5)] + frames, lines,
+                          **refused)
     assert status == 1 and "matches no RAW line" in out
-    status, out = receive(tmp_path, capsys, [conn], [raw_frame(60, 5)], "raw 1 bytes=60 seed=5",
-                          others=[descriptor_completion(8, 0)])
+
+    sent = connection(1, 0x40)
+    status, out = receive(tmp_path, capsys, [sent], [raw_frame(60, 5)] + frames_of(sent),
+                          "raw 1 bytes=60 seed=5", others=[descriptor_completion(8, 0)])
     assert status == 0, out
+
+
+def test_passing_start_marked_deliver_0_still_owes_its_records(tmp_path, capsys):
+    # A record reported without the abandoned flag lies whole in committed segments, so a
+    # PDU marked deliver=0 does not excuse records that its passing START reported.
+    conn = connection(1, 0x40, deliver=False)
+    status, out = receive(tmp_path, capsys, [conn], [])
+    assert status == 1
+    assert "record completion 3 at TCP 268435456 of 150 content bytes: reported without the " \
+        "abandoned flag, but the record never arrived whole" in out
+    assert f"line 4 (conn 1, port 0): snd_nxt {(SND + len(wire_stream(conn))) % 2**32} is not " \
+        "the end of a record of the connection on the wire" in out
 
 
 def record_completion(number, sequence, first_tcp, generation, length=0):
