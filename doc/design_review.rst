@@ -1486,7 +1486,8 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
        drops, and the port reports those records abandoned in ledger order
        after the landed ones. The segmenter starts no run until they have
        been reported (specification, Burst mismatch, step 2).
-     - ``smoke_mismatch_drops_record_end``; the model's abandoned flag
+     - ``smoke_mismatch_drops_record_end``; the model's abandoned flag and
+       the receiver's check of records reported without it
    * - DR-124
      - A CONT whose last 2 bytes opened the next record completed once the
        next data descriptor was taken and the builder had passed its bytes,

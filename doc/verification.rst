@@ -450,17 +450,20 @@ stream may stop at that record's first byte but no earlier, so the PDUs
 from there on may be missing. An abandoned record that arrives with a valid
 tag fails the case, unless a RETX of it was sent (see below).
 
-Without an abandoned record, a stream may stop short in two ways only. A
-PDU marked ``deliver=0`` whose START passed, and whose run a later
+Without a record reported abandoned, a stream may stop short in three cases
+only. A PDU marked ``deliver=0`` whose START passed, and whose run a later
 descriptor ended by failing, lies in records that the run's end commits and
 sends whole. The stream may end inside that PDU at a record's end, but only
 after every byte that its passing descriptors gave, and those bytes must be
 the submitted ones. For example, a START of 100 of 150 data bytes followed
 by a CONT of 60 that fails with BAD_LENGTH leaves 128 of the PDU's 182
 bytes, and 90 would fail the case. A lock loss after the OPEN loses records
-in flight without completions, so after one the stream may stop anywhere.
-A hole, a partial record or a partial PDU header fails the case in every
-other connection, ``deliver=0`` or not.
+in flight without completions, and a drain time-out throws away the port's
+unsent completions, the abandoned ones too, so after either the stream may
+stop anywhere. The receiver assumes the second wherever the port's
+completions may be lost (a drop while the host grants no bus, a silent PHY,
+``completions_lost``). A hole, a partial record or a partial PDU header
+fails the case in every other connection, ``deliver=0`` or not.
 
 The receiver model keeps one stream per port, VLAN and 4-tuple, and counts
 untagged frames as a VLAN of their own, because connections on two VLANs of
@@ -626,8 +629,9 @@ connection's key generation (the new one from a switching CONTROL on) and a
 snd_nxt at the end of one of its records on the wire (or the OPEN's snd_nxt
 when none has left). A PDU marked ``deliver=0`` changes nothing here,
 because snd_nxt only moves when a record commits. Records that a record
-completion reports abandoned count as ends too. The snd_nxt of a connection's completions never goes backwards,
-and a CLOSE reports the end of the connection's last record. A record
+completion reports abandoned count as ends too. The snd_nxt of a
+connection's completions never goes backwards, and a CLOSE reports the end
+of the connection's last record. A record
 completion carries the descriptor sequence number of the data descriptor
 after which the record committed, and a control record the sequence number
 of its CONTROL, so a START, CONT or CONTROL must report exactly the end of
@@ -654,11 +658,10 @@ whole there and open under its key generation and TLS sequence number. Only
 a reset of every port after the OPEN (a lock loss resets the segment buffer
 at once, and a store reset restarts the key generations that place the
 completions) or a key generation that two incarnations of the connection
-share excuses the check. Every record of
-the wire must have a record completion, unless a drop, reset or injected
-error reaches the connection. The key update due flag must be set exactly
-when the TLS sequence number is at least ``RECORD_LIMIT``. The limit in
-force for a connection is taken to be the last value written before its
+share excuses the check. Every record of the wire must have a record
+completion, unless a drop, reset or injected error reaches the connection.
+The key update due flag must be set exactly when the TLS sequence number is
+at least ``RECORD_LIMIT``. The limit in force for a connection is taken to be the last value written before its
 OPEN (2^24 when none is), and a flag is checked only where that value and
 every value written later agree on it.
 
@@ -713,11 +716,12 @@ The walk stops, and the case fails, at
 * a header or length field that no record can have.
 
 A control line whose record never arrives fails the case unless the
-connection's records are reported abandoned from there on or a lock loss
-reaches the incarnation. A CONTROL that a drop or reset leaves
-unpredicted (see Completions at the receiver) is followed from its
-completion, and its record may then be missing. A retransmitted record of
-the previous generation, the KeyUpdate included, has the bytes of its first
+connection's records are reported abandoned from there on, or a lock loss
+or a loss of the port's completions reaches the incarnation. A CONTROL that
+a drop or reset leaves unpredicted (see Completions at the receiver) is
+followed from its completion, and its record may then be missing. A
+retransmitted record of the previous generation, the KeyUpdate included,
+has the bytes of its first
 copy, because it is sealed again under the old key with its own sequence
 number, so it is checked as a copy like any RETX range.
 

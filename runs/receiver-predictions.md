@@ -124,3 +124,116 @@ a connection with an injected ECC error. The acknowledgment and window of
 the host's frames are not checked by the receiver. The key derivation of
 `smoke_tls_key_update` is made in the generator and not checked against the
 test vectors of RFC 8448.
+
+## Connections with a PDU marked deliver=0
+
+### Cause
+
+Three checks of the receiver skipped every connection instance with a PDU
+marked `deliver=0`: the check that a record reported without the abandoned
+flag arrived whole, the check that a passing completion's snd_nxt lies at a
+record end, and the check that the stream has no hole, partial record or
+partial PDU. Every burst-mismatch case has such a PDU, so with the fault of
+DR-123 only the comparison with the model saw record 1 of
+`smoke_mismatch_drops_record_end` reported as sent (`runs/repair-faults.md`).
+
+### Rule
+
+The specification (Records, the paragraph on a record's commit) says that a
+record reported without the abandoned flag lies whole in committed
+segments, which the MAC sends even across a port drop, and Burst mismatch
+step 2 reports abandoned every record that ends in the segment the cut
+drops. A descriptor that fails ends the run before it, and the records
+committed from earlier descriptors are finished normally (Descriptor
+checks). A `deliver=0` PDU can therefore leave nothing short but itself.
+The stream may end inside it at a record's end, after exactly the bytes
+that its passing descriptors gave.
+
+| Check | Before | After |
+|---|---|---|
+| record completion without the abandoned flag arrives whole | skipped for `deliver=0` instances, resets of every port (lock losses included) and shared key generations | skipped for resets of every port and shared key generations only. A record behind an abandoned record that was never sent again is looked for where its completion puts it and must open there |
+| snd_nxt of a passing completion at a record end | skipped for `deliver=0` instances and those a drop, reset or ECC error reaches | skipped for those a drop, reset or ECC error reaches |
+| hole, partial record, partial PDU, missing control record | allowed behind a record reported abandoned, or anywhere in a `deliver=0` instance | allowed behind a record reported abandoned, after a lock loss, after the port's completions may have been lost (drain time-out), or inside a `deliver=0` PDU whose bytes equal those its passing descriptors gave |
+
+The last two reasons were hidden behind `deliver=0` before. A lock loss
+loses records in flight without completions (specification, the reset
+table), and a drain time-out throws away the port's unsent record
+completions, abandoned ones too (Drain time-out).
+
+### Tests
+
+`test_raw_line_of_a_refused_descriptor_has_no_frame` (tags tests) built its
+captures with a passing START whose two records were reported without the
+abandoned flag and never sent, in its `wrong-port` variant and in its last
+step. By the sentence above such a capture is a failure, and these are the
+three tests that broke the narrower rule before. WRONG_PORT leaves the
+connection open, so the variant now sends the connection's frames, and
+`test_passing_start_marked_deliver_0_still_owes_its_records` keeps the old
+capture as a failure. The new end-to-end tests:
+
+| Test | Text of the specification | Receiver of 0877cb5 |
+|---|---|---|
+| `test_record_ending_in_the_cut_segment_is_abandoned` (DR-123's cut on the synthetic case, record 1 reported sent) | Burst mismatch, step 2 | pass, should fail |
+| `test_stream_may_end_inside_a_pdu_marked_deliver_0` (CONT fails with BAD_LENGTH) | Descriptor checks, "The records already committed ... are finished normally" | pass |
+| `test_pdu_marked_deliver_0_ends_only_where_its_descriptors_end`, last segment missing, other data, 90 of 128 bytes | Records, "A record reported without the abandoned flag therefore lies whole" | passes all three, should fail |
+| `test_record_behind_an_abandoned_one_is_checked_where_it_lies` | the same sentence | fails the whole record |
+| `test_stream_cut_inside_a_record_needs_a_lost_completion`, lock loss, lost completions, drop | the reset table and Drain time-out | passes the drop, should fail |
+
+### Runs
+
+`nice -n 19 make sim-smoke SMOKE_JOBS=3` at 0877cb5 passed 148 of 148. The
+new receiver was run on those 148 captures with the command of
+`tb/top/run_case.sh`, and all pass. The same target at 9393aa8, with the new
+receiver in the set, passed 148 of 148 with captures equal byte for byte to
+those of 0877cb5 and the figures below.
+
+| Smoke set, 148 captures | Receiver of 0877cb5 | After |
+|---|---|---|
+| snd_nxt checks | 4,305 | 4,330 |
+| record completions checked against the wire | 2,003 | 2,005 |
+| short-stream notes allowed by `deliver=0` | 37 | 3, by the new rule (`smoke_bad_descriptors` twice, `smoke_failing_acks_in_run`) |
+| the same notes allowed otherwise | | 27 behind abandoned records, 4 after lock losses, 3 after lost completions |
+
+The record check now covers 46 record completions without the abandoned
+flag in 30 `deliver=0` instances of 25 smoke cases. The full set has no
+burst-mismatch case. Its ten cases with a `deliver=0` PDU
+(`full_drain_grant_limit`, `full_drain_timeout` and the eight
+`ppm_handshake_ecc_*` and `ppm_handshake_inject_*`) were run one by one at
+0877cb5 and pass with both receivers.
+
+A first form that allowed short streams only behind abandoned records and
+inside `deliver=0` PDUs failed eight captures, and in each the rule was
+wrong, not the image. In `smoke_drop_gate_burst` and `smoke_run_end_kinds`
+a record after a resume lies whole behind an abandoned record that the case
+never sends again, where the walk of the stream can't reach it. In
+`smoke_pll_loss_core` and `_host` a lock loss cuts record 0, in
+`smoke_drain_timeout`, `smoke_register_resets` and `_ecc` a drain time-out
+lost the completion that reports it abandoned, and
+`smoke_register_resets_pll` has both.
+
+### Failure provoked
+
+In a scratch worktree of 9393aa8, whose RTL is that of 0877cb5, the
+segmenter's `records_lost` was tied to zero, which undoes the count of
+DR-123.
+
+| Case on the planted RTL | Receiver of 0877cb5 | After |
+|---|---|---|
+| `smoke_mismatch_drops_record_end` | 2 errors, both in the second instance (`record 11 at TCP 268435543 has no record completion`) | 6 errors: those 2, `record completion 1 at TCP 268435543 of 64 content bytes: reported without the abandoned flag, but the record never arrived whole`, the cut record 1 and PDU, and the snd_nxt of the CONT of line 7 |
+| the same case up to its first CLOSE (not committed) | pass | 4 errors: record 1 cut, PDU cut, snd_nxt of the CONT and of the CLOSE |
+
+The other four burst-mismatch cases have no record end in a dropped segment
+and pass on the planted RTL with both receivers. The plant was removed with
+the worktree.
+
+### Not checked
+
+The exemptions for a reset of every port and for a key generation that two
+instances share were kept. By the specification only a lock loss excuses
+the record check, because a host or core reset drops the ports by the drop
+procedure, whose segment buffer keeps its frames for the MAC. Narrowed to
+lock losses and shared generations, the check passed the 148 smoke captures
+and the receiver tests, but that form was not taken. A shared generation is
+a limit of the receiver, which places completions by generation. After a
+lock loss or a lost completion the stream may still stop anywhere. The RTL
+of 16bf45c was not run again.

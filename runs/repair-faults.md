@@ -92,11 +92,17 @@ A register stage added on that signal would open a one-cycle gap.
 
 ## Not checked
 
-- The receiver skips its check of a record reported without the abandoned
-  flag that never arrives whole for every connection instance with a
+- When these cases were run, the receiver skipped its check of a record
+  reported without the abandoned flag for every connection instance with a
   `deliver=0` PDU, which every burst-mismatch case has, so only the
-  comparison saw record 1. A narrower rule passed every smoke capture but
-  broke three synthetic receiver tests and was not taken.
+  comparison saw record 1. The check now covers those instances. With
+  `records_lost` tied to zero in the segmenter of 0877cb5 the receiver
+  reports `record completion 1 at TCP 268435543 of 64 content bytes:
+  reported without the abandoned flag, but the record never arrived whole`
+  in `smoke_mismatch_drops_record_end` (`runs/receiver-predictions.md`).
+  The RTL of 16bf45c was not run again with it, and the check still skips
+  instances that a reset of every port reaches or that share a key
+  generation.
 - Nothing checks when a record completion leaves against the landing of
   its record, so the lateness of records 1 to 3 on 16bf45c, reported only
   after the next run's descriptors, was not seen by any check.
