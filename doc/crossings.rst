@@ -282,7 +282,10 @@ Some crossings are out of its sight:
   among 280 groups, with no violation.
 * Data written into a RAM in one domain and read in the other (every FIFO
   entry, segment buffer slot and frame length) is not a register path. Its
-  safety rests on the pointer protocol, which is checked in simulation.
+  safety rests on the pointer protocol, which is checked in simulation. The
+  ``async_fifo`` unit testbench checks it alone with the parameters of the
+  host side's completion FIFO, on drifting clocks and under resets of either
+  side, of both and of one inside the other's handshake.
 * That a multi-bit synchronized bus carries a gray code, and that a
   handshake source holds its word for the whole handshake, are inferred from
   the structure, not proven. The second is also checked in simulation:

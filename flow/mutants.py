@@ -31,6 +31,7 @@ CHECKS = {
                                            ("tag_bad_vlan", "tag_raw_frames")),
     "rtl/host/host_if.sv": "bash tb/top/run_case.sh tests/cases/smoke_drop_gate_descriptor.case",
     "rtl/common/handshake_sync.sv": "bash tb/unit/run.sh crossings",
+    "rtl/common/async_fifo.sv": "bash tb/unit/run.sh async_fifo",
     "constraints/nic.lpf": "python3 flow/check_lpf.py constraints/nic.lpf",
 }
 

@@ -26,6 +26,7 @@ case $name in
   mdio_master)   sources="rtl/top/mdio_master.sv" ;;
   flash_spi)     sources="rtl/top/flash_spi.sv" ;;
   host_regs)     sources="rtl/common/sync_bit.sv rtl/host/host_regs.sv" ;;
+  async_fifo)    sources="rtl/common/sync_bit.sv rtl/common/fifo_ram.sv rtl/common/async_fifo.sv" ;;
   crossings)     sources="rtl/common/sync_bit.sv rtl/common/handshake_sync.sv rtl/common/four_phase_sync.sv" ;;
   resets)        sources="rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/reset_copy.sv rtl/top/resets.sv" ;;
   ctx_store)     sources="rtl/ctx/secded72.sv rtl/ctx/ctx_channel.sv rtl/ctx/ctx_bank.sv rtl/ctx/ctx_slot_bank.sv
