@@ -276,6 +276,12 @@ the check for descriptors already sent)
 ``hb_ready`` not low after a ``host_reset   host model
 ns=N`` pulse, or not high again 2,500 host
 cycles after it
+a completion of a refused descriptor with   host model, and at the end of
+C0 or C1 not zero, an own completion of     the case
+the port after a refused one, or other
+than ``tb refused`` refused completions
+or a refused queue that never held them
+all
 ==========================================  ================================
 
 The drive check counts BB cells whose instance path contains ``host``
@@ -978,6 +984,35 @@ end before the first MDIO poll round (about 139 us from power-up), because
 that poll reads the latched link status and drops the port again.
 ``smoke_link_loss_refused_acks`` sends 60 ACKs with the loss 600 ns after
 the first, of which ea38bea takes 22 before the gate closes.
+
+Refused descriptors
+~~~~~~~~~~~~~~~~~~~
+
+A descriptor that meets a closed gate completes with PORT_DOWN, a sequence
+number of zero and C0 and C1 zero, after the port's own completions
+(interface, Credits). The host model counts a descriptor completion as
+refused when it has that status and sequence number and the port's last own
+completion did not carry 255, since the port's own first completion after a
+reset also carries zero. It fails the case with ``refused check: port P
+completed refused descriptor N with C0 ... and C1 ..., expected zero`` or
+``refused check: port P completed its own descriptor (...) after N refused
+ones``, the first time either happens on a port. The port's return and a bus
+reset start the count of own completions again. A refused completion that
+came after the second update would leave the host waiting for it before the
+port-up write, so the case would time out.
+
+With ``tb refused=N`` the case must bring exactly N refused completions, and
+the reset checks' build also reads each port's refused queue inside
+``host_if`` and needs one that held all N at once. The log gives both, for
+example ``refused check: port 1 128 refused completions, at most 128 entries
+in its refused queue`` in ``smoke_link_loss_refused_full``. That case sends
+150 ACKs behind the loss, of which 0877cb5 takes 22, so the other 128 use
+the host's whole credit and fill the queue before the port's reset lets the
+first of them out. With 128 refused descriptors outstanding, the ACK after
+the port's return has no credit until the second update gives it back, and
+it is then taken like any other descriptor. A 129th descriptor at a closed gate
+needs a host beyond its credit, which the interface document does not cover,
+and no case sends one.
 
 Short SoC reset pulses
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -227,7 +227,9 @@ Events and control
   document). ``ack_limit=N`` fails the case when an ACK has no completion N
   host cycles after the credit update that counted it as taken, and
   ``drop_updates=1`` when a drop of a port brings other than two zero-count
-  credit updates.
+  credit updates. ``refused=N`` needs exactly N completions of descriptors
+  refused at a closed gate, and a refused queue that held all N at once
+  (testbench document, Refused descriptors).
 
 MDIO and flash transfers are started by ``reg`` lines that write the MDIO and
 flash registers, and their results are read with ``read`` lines. The case

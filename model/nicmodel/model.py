@@ -156,7 +156,7 @@ SYNTAX = {
     "tb": (0, {"stall", "grant", "rxppm", "drift", "hostppm", "timeout_us", "protect",
                "flash_commands", "programn", "mdio_writes", "drain_timeout_bits", "mdc_spread",
                "tag_window", "register_check", "irq_meets", "rx_cuts", "store_aim", "ecc_preload",
-               "ack_limit", "drop_updates"}, set()),
+               "ack_limit", "drop_updates", "refused"}, set()),
 }
 
 

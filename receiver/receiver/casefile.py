@@ -1950,7 +1950,7 @@ class CaseReader:
                                                 "programn", "mdio_writes", "drain_timeout_bits",
                                                 "mdc_spread", "tag_window",
                                                 "register_check", "irq_meets", "rx_cuts", "store_aim",
-                                                "ecc_preload", "ack_limit", "drop_updates"}:
+                                                "ecc_preload", "ack_limit", "drop_updates", "refused"}:
                 raise CaseError(f"unknown testbench setting {token!r}")
 
 

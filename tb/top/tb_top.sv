@@ -555,6 +555,7 @@ module tb_top;
       "ecc_preload": ecc_preload = parse_number(value);
       "ack_limit": ack_limit = int'(parse_number(value));
       "drop_updates": drop_updates = parse_number(value) != 0;
+      "refused": refused_needed = int'(parse_number(value));
       default: parse_error = 1'b1;
     endcase
   endfunction
@@ -852,6 +853,19 @@ module tb_top;
   int          descriptors_handed [PORTS] = '{default: 0};
   int          holds_checked [PORTS] = '{default: 0};
 
+  // Descriptors refused at a closed gate complete with PORT_DOWN, sequence number zero and
+  // C0 and C1 zero, after every completion of the port's own (interface, Credits). The port's
+  // own first completion after a reset also carries sequence number zero, so a completion
+  // counts as refused only when the port's last own one was not 255. With tb refused=N the
+  // case must bring exactly N, and the port's refused queue must have held all N at once.
+  localparam logic [7:0] PORT_DOWN_STATUS = 8'h07;
+  int          last_own_sequence [PORTS] = '{default: 255};
+  bit          refusing [PORTS] = '{default: 1'b0};
+  bit          refused_reported [PORTS] = '{default: 1'b0};
+  int          refused_completions [PORTS] = '{default: 0};
+  int          refused_peak [PORTS] = '{default: 0};
+  int          refused_needed = -1;
+
   // A link loss with after= drops the pin a set time after the port's next descriptor has
   // left. The host has not foreseen it and goes on sending the descriptors right behind the
   // event, and takes the port as dropped at the next line or at the drop report.
@@ -1077,6 +1091,7 @@ module tb_top;
       up_written[p] = 1'b0;
       up_early[p] = 1'b0;
       loss_unseen[p] = 1'b0;
+      restart_refused(p);
       ack_sent[p].delete();
       ack_taken[p].delete();
       descriptors_sent[p] = '0;
@@ -1116,6 +1131,17 @@ module tb_top;
       host_rst_n = 1'b1;
     end join_none
   endtask
+
+`ifdef TB_RESET_CHECKS
+  // fill of each port's refused queue, read inside host_if
+  for (genvar p = 0; p < PORTS; p++) begin : g_refused_peak
+    always @(posedge dut.host_clock) begin
+      int held;
+      held = int'(8'(dut.host_interface.lane[p].refused_tail - dut.host_interface.lane[p].refused_head));
+      if (held > refused_peak[p]) refused_peak[p] = held;
+    end
+  end
+`endif
 
   for (genvar p = 0; p < PORTS; p++) begin : g_link_loss
     always @(posedge loss_launched[p]) begin
@@ -2442,6 +2468,51 @@ module tb_top;
       void'(holds[port].pop_front());
   endfunction
 
+  function automatic void check_refused(int port, logic [63:0] header, logic [63:0] c0, logic [63:0] c1);
+    if (header[31:24] == PORT_DOWN_STATUS && header[23:16] == 8'd0 && last_own_sequence[port] != 255) begin
+      refused_completions[port]++;
+      refusing[port] = 1'b1;
+      if ((c0 != 64'd0 || c1 != 64'd0) && !refused_reported[port]) begin
+        fault($sformatf("%0d", port), $sformatf("refused check: port %0d completed refused descriptor %0d with C0 %016x and C1 %016x, expected zero",
+                                                port, refused_completions[port], c0, c1));
+        refused_reported[port] = 1'b1;
+      end
+    end else begin
+      if (refusing[port] && !refused_reported[port]) begin
+        fault($sformatf("%0d", port), $sformatf("refused check: port %0d completed its own descriptor (status 0x%02x, sequence %0d) after %0d refused ones",
+                                                port, header[31:24], header[23:16], refused_completions[port]));
+        refused_reported[port] = 1'b1;
+      end
+      last_own_sequence[port] = int'(header[23:16]);
+    end
+  endfunction
+
+  // The port's sequence numbers restart with its return or a bus reset.
+  function automatic void restart_refused(int port);
+    last_own_sequence[port] = 255;
+    refusing[port] = 1'b0;
+  endfunction
+
+  function automatic void finish_refused();
+    int total, peak;
+    total = 0;
+    peak = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total += refused_completions[p];
+      if (refused_peak[p] > peak) peak = refused_peak[p];
+      if (refused_completions[p] != 0 || refused_peak[p] != 0)
+        $display("refused check: port %0d %0d refused completions, at most %0d entries in its refused queue",
+                 p, refused_completions[p], refused_peak[p]);
+    end
+    if (refused_needed >= 0 && total != refused_needed)
+      fault("-", $sformatf("refused check: %0d refused completions, the case needs %0d", total, refused_needed));
+`ifdef TB_RESET_CHECKS
+    if (refused_needed >= 0 && peak != refused_needed)
+      fault("-", $sformatf("refused check: at most %0d entries in a refused queue at once, the case needs %0d",
+                           peak, refused_needed));
+`endif
+  endfunction
+
   // upstream message complete
   function automatic void upstream_done();
     string line;
@@ -2460,9 +2531,12 @@ module tb_top;
         if (header[31:24] == 8'h01 && header[35:32] != 4'h0)
           fault("H", $sformatf("BAD_KIND completion of port %0d, descriptor %0d, carries kind 0x%x instead of 0",
                                port, header[23:16], header[35:32]));
-        if (header[31:24] == 8'h01) descriptor_done[port]++;
-        else if (header[35:32] == 4'hE) config_done++;
-        else if (header[35:32] != 4'hF) descriptor_done[port]++;
+        if (header[31:24] == 8'h01 || (header[35:32] != 4'hE && header[35:32] != 4'hF)) begin
+          descriptor_done[port]++;
+          check_refused(port, header, upstream[1], upstream[2]);
+        end else if (header[35:32] == 4'hE) begin
+          config_done++;
+        end
         if (header[35:32] == 4'd1 || header[35:32] == 4'd2) check_hold(port, header);
         if (header[35:32] == 4'd3 && ack_sent[port].size() != 0) begin
           if (ack_taken[port][0] >= 0 && cycle - ack_taken[port][0] > ack_longest[port])
@@ -2530,6 +2604,7 @@ module tb_top;
         end else if (port_down[port] && upstream[1][63:32] == 32'h0) begin
           port_down[port] = 1'b0;
           up_written[port] = 1'b0;
+          restart_refused(port);
           descriptors_sent[port] = '0;
           beats_sent[port] = '0;
           if (first_port_state[port] == 1) first_port_state[port] = 2;
@@ -2918,6 +2993,7 @@ module tb_top;
   task automatic finish_case(string reason);
     flash.end_checks();
     if (drop_updates) for (int p = 0; p < PORTS; p++) check_drop_updates(p);
+    finish_refused();
     for (int p = 0; p < PORTS; p++)
       if (ack_limit > 0 && acks_completed[p] + ack_sent[p].size() != 0)
         $display("ack check: port %0d %0d ACKs completed, longest %0d host cycles from the update that showed one taken, %0d without completion",

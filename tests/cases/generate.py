@@ -1576,6 +1576,26 @@ case.add("wait 1000", "event link_up 1", "ack 4 ack=3000 win=50000")
 case.read(4, 600)
 case.add("drain")
 
+# The same loss with 150 ACKs. The port takes 22 of them before its gate closes (0877cb5), so
+# 128 meet the closed gate, which is all the host's credit allows and all the refused queue
+# holds. The port's reset comes only after the last of them, so the queue holds all 128 at
+# once. A port that takes fewer leaves the host without credit for its last ACKs, so the case
+# times out, and one that takes more fails the refused count.
+case = Case("smoke_link_loss_refused_full", SMOKE,
+            "link of port 1 lost by its interrupt pin 600 ns into 150 back-to-back ACKs: 128 "
+            "refused at the closed gate fill the refused queue, each completed with PORT_DOWN, "
+            "sequence number and C0 and C1 zero, after the port's own, then port-up and traffic")
+case.add("tb timeout_us=300 refused=128")
+case.ports(1)
+case.conn(4, 1)
+case.open(4)
+case.add("drain", "wait 1000", "event link_down 1 after=600")
+for index in range(150):
+    case.add(f"ack 4 ack={1001 + index} win={60000 - index}")
+case.add("wait 1000", "event link_up 1", "ack 4 ack=3000 win=50000")
+case.read(4, 600)
+case.add("drain")
+
 # Each pulse starts 0.5 ns after a core clock edge, so the 4 and 6 ns pulses fall between two
 # core edges. The 24 ns pulse spans two of them and shows the case passing on the image that
 # ignores the short ones.
