@@ -398,6 +398,9 @@ Plant                    Case                           Fault
                                                         the reset ends
 ``credit_early``         ``smoke_reset_host``           credit updates let go as the reset ends,
                                                         before the port queues are reset
+``pulse_no_fall``        ``smoke_host_reset_pulses``    ``hb_ready`` held high through the 24 ns
+                                                        ``host_rst_n`` pulse until the image raises
+                                                        its own ready again
 ``transmit``             ``smoke_reset_host``           TX_EN of port 0 raised in its reset
 ``context``              ``smoke_link_flap``            stray write of connection 2, word 2
 ``staging_overrun``      ``smoke_retransmit_mid_16k``   port 0's staging reader stopped, and the

@@ -23,6 +23,7 @@ receive_read   smoke_reset_rx    lane[0].receive.fifo.reset_check: receive FIFO 
 ready          smoke_reset_host  reset check: hb_ready high while the bus interface is in reset
 ready_early    smoke_reset_host  reset check: hb_ready fell without a bus interface reset or a parity error
 credit_early   smoke_reset_host  before hb_ready rose after a bus interface reset
+pulse_no_fall  smoke_host_reset_pulses pulse check: hb_ready did not fall after host_rst_n was low for 24.0 ns
 copy_synchronous smoke_credit_after_reset host_central_copy.copy_check: reset copy still low
 copy_stopped_clock smoke_clock_loss_first domain[3].rx_copy.copy_check: reset copy still low
 transmit       smoke_reset_host  F 0 reset check: TX_EN high
@@ -56,7 +57,7 @@ store_aim_early smoke_store_wait_bound store aim: tb_top.dut.context_store.store
 irq_never      smoke_ecc_count_saturation irq check: tb_top.dut.host_interface.registers.irq_check: hb_irq is 0"
 
 # lines that any check prints when it fires
-checks="reset check\|context check\|staging check\|store wait:.*not granted\|aimed reset: .*not\|handshake reset: .*\(idle\|only in\)\|window check\|F - gate check\|F - config order\|F - \(ledger hold\|drain bound\|command flight\|window hold\)\|register check: .*, expected\|register check: .* was zero before\|stopped clock check: .*, not \|stopped clock check: .*never\|receive cut check: .*needs\|F - store aim\|irq check: tb\|F - key update bound"
+checks="reset check\|context check\|staging check\|store wait:.*not granted\|aimed reset: .*not\|handshake reset: .*\(idle\|only in\)\|window check\|F - gate check\|F - config order\|F - \(ledger hold\|drain bound\|command flight\|window hold\)\|register check: .*, expected\|register check: .* was zero before\|stopped clock check: .*, not \|stopped clock check: .*never\|receive cut check: .*needs\|F - store aim\|irq check: tb\|F - key update bound\|pulse check: "
 
 # plants that are no fault, so the case must pass with every check quiet
 quiet="staging_full   smoke_retransmit_mid_16k"

@@ -24,6 +24,7 @@ module tb_reset_plants;
         "receive_read": receive_read();
         "ready": ready();
         "ready_early": ready_early();
+        "pulse_no_fall": pulse_no_fall();
         "credit_early": credit_early();
         "copy_synchronous": copy_synchronous();
         "copy_stopped_clock": copy_stopped_clock();
@@ -275,6 +276,18 @@ module tb_reset_plants;
     wait (!tb_top.dut.host_rst);
     force tb_top.hb_ready = 1'b1;
     repeat (3) @(posedge tb_top.host_clk);
+    release tb_top.hb_ready;
+  endtask
+
+  // hb_ready held high through the first short host_rst_n pulse, and let go once the image
+  // raises its own ready again, so the host never sees it low
+  task automatic pulse_no_fall();
+    wait (tb_top.pulse_cycle >= 0);
+    @(negedge tb_top.host_rst_n);
+    force tb_top.hb_ready = 1'b1;
+    wait (!tb_top.dut.host_interface.out_ready);
+    wait (tb_top.dut.host_interface.out_ready);
+    repeat (2) @(posedge tb_top.host_clk);
     release tb_top.hb_ready;
   endtask
 
