@@ -69,6 +69,144 @@ The drain can now owe 400 messages at a drop (the ledger's 128 records
 among them), 15.0 ms at the grant limit, so the drain time-out moved from
 2^21 to 2^22 core cycles to keep its factor of two (DR-121).
 
+## Checks added after release 1.4
+
+Three gaps in the tests of these faults were closed on the RTL of 0877cb5,
+which did not change. Every check below was seen to fail on a planted fault in a scratch
+copy, and the plants were removed, apart from `pulse_no_fall`, which stays in
+`make reset-plants`.
+
+### Completion FIFO's count of popped entries
+
+`tb/unit/async_fifo` runs `async_fifo` with the parameters of the host
+side's completion FIFO (192 bits, 16 entries, LUT RAM with the output
+register, `wr_commit` high). The writer runs at 93.75 MHz and the reader at
+125 MHz, each with a base that drifts by up to 3 % and 40 ps of jitter on
+every half period. Write and read rates are drawn again for every stretch
+of traffic, between 10 and 100 % and between 0 and 100 %, so the FIFO often
+fills and an entry often waits in the output register. There are 1,000
+resets, each of the writer alone, the reader alone, both at once as a port
+drop gives them, or the second side asserting 1 to 60 ns after the first.
+Each asserts at a random moment, off every clock edge, and releases at its
+own clock's edge after 1 to 40 cycles. One to four stretches of traffic
+come between resets, a quarter of them 20 to 150 ns long, so some resets
+land inside the handshake of the one before. Each entry carries its number,
+and the testbench keeps the epoch in which it was written (an epoch starts
+at every rise of `wr_open`).
+
+On seeds 1 to 6 all 16 checks pass (`bash tb/unit/run.sh async_fifo N`,
+about 12 s each). Seed 1 wrote 43,141 entries and delivered 31,841 in 975
+epochs, reached 16 outstanding entries 2,006 times, held an entry in the
+output register for 8 reader cycles or more 1,964 times and lost 11,300
+entries to resets.
+
+| Check | Plant | Message |
+|---|---|---|
+| data of every entry | output register loads the RAM word with bit 0 flipped | `entry 1 delivered with other data` |
+| order, at most once | output register not cleared by a pop | `entry 1 delivered after entry 1` |
+| nothing lost without a reset | RAM read into a full output register | `entry 8 lost with no reset before entry 10` |
+| nothing of an earlier epoch | output register kept through the writer's reset | `entry 2557 of epoch 53 delivered in epoch 54` |
+| last epoch delivered whole | writer leaves W_CLEAR only on a reader request | `last written 3183, last delivered 3169, 20 of 34` |
+| `wr_taken` never counts an entry not popped | the rule before 8d657ac, `read_released = read_pointer` | `wr_taken 1 with 64 entries popped in this epoch` |
+| `wr_taken` counts a pop within 6 writer edges (the RTL needs 3) | `wr_taken` four writer cycles late | `wr_taken 0, but 1 entries were popped 6 writer edges ago` |
+| `wr_taken` equals the pops at the end | writer leaves W_CLEAR only on a reader request | `wr_taken 0 is the 20 entries popped at the end` |
+| at most 16 outstanding | M30, full test with one entry free inverted | `17 entries outstanding in a FIFO of 16` |
+| 16 outstanding reached | full one entry early | `16 entries outstanding reached 0 times` |
+| no transfer from a side's second edge in its own reset | `wr_rst` left out of full and `wr_open`; `rd_rst` left out of the output register's clear | `wr_ready high at the second writer edge of wr_rst or later`; `rd_valid high at the second reader edge of rd_rst or later` |
+| no transfer from the third edge after the other side's first edge in reset | request synchronizer left out of `wr_ready`; of `rd_valid` | `wr_ready high at writer edge 3 after the reader's first edge in reset`; `rd_valid high at reader edge 3 after the writer's first edge in reset` |
+| both sides reset at once: no transfer from either reset's second edge | writer reopens through W_CLEAR and W_OPENING without the reader | `with both sides reset at once, ...` (67 faults) |
+| both sides open within 100 writer edges of the releases | writer leaves W_CLEAR only on a reader request | `FIFO not open 100 writer edges after both resets ended` |
+| resets of every kind, 60 each at least | no overlapping resets in the testbench | `resets: 320 writer, 333 reader, 347 both at once, 0 overlapping` |
+| stalls with an entry in the output register, resets with one there and with the FIFO full | reader always ready in the testbench | `0 stalls of 8 reader cycles with an entry in the output register, 0 resets with one there` |
+
+The rule before 8d657ac also fails the outstanding check, because an entry
+moved into the output register frees its RAM slot (`17 entries outstanding`).
+M30 in `tests/mutants.tsv` plants the full test's fault with `eq_to_ne`,
+and `python3 flow/mutants.py` catches it with `bash tb/unit/run.sh
+async_fifo`.
+
+A side sees the other side's reset only through its request synchronizer,
+so the testbench allows each side two of its own edges after the other
+side's first edge in reset. The clock and reset plan (Crossing FIFO reset)
+says that no entry is accepted while either side is in reset, and the
+top-level reset check counts the other side's reset from the second edge at
+which the watching side samples it. For a reset of one side alone the FIFO
+does not meet that reading. On seed 1 the writer took 127 entries during a
+reset of the reader alone, the latest 29.0 ns after the reset asserted, and
+the reader delivered 83 entries during a reset of the writer alone, the
+latest 26.1 ns after it (seeds 2 to 6 give 106 to 140 writes up to 29.5 ns
+and 78 to 101 reads up to 26.1 ns). The writes are cleared with the
+pointers and never delivered, and the reads are entries written before the
+reset. The completion FIFO's two resets always assert together, but the
+flash word FIFO in the management block is written under the host reset and
+read under the management reset, which also come alone. Its top-level reset
+check has not fired in the smoke set, so no case has put a transfer into
+that window. With its parameters and clocks (64 bits, 32 entries, no output
+register, 125 and 50 MHz) in a scratch copy of the testbench, all checks
+passed and the same figures were 35.7 ns for writes and 47.5 ns for reads.
+
+### Refused queue filled
+
+`smoke_link_loss_refused_full` is `smoke_link_loss_refused_acks` with 150
+ACKs behind the link loss. At 0877cb5 the port takes 22 of them into its
+queue (3 applied, 19 completed with PORT_DOWN by the drop), and the other
+128 meet the closed gate, use the host's whole credit and arrive
+before the port's reset, which lets the first of them out. The host model now
+checks every completion of a refused descriptor as the interface document
+gives it (Credits): PORT_DOWN, sequence number zero, C0 and C1 zero, and no
+own completion of the port after one. With `tb refused=128` it also needs
+exactly 128 of them and a refused queue that held all 128 at once.
+
+```
+refused check: port 1 128 refused completions, at most 128 entries in its refused queue
+run_case: smoke_link_loss_refused_full: 75.0 us simulated in 1.3 s, 59.0 us/s
+```
+
+The check runs in every case. In the smoke set it counted refused
+completions in three cases (38 of the 60 ACKs of the older case) and never
+fired. With 128 refused descriptors outstanding, the ACK after the port's
+return has no credit until the second update gives it back, and it is then
+taken with status 0. A 129th descriptor at the closed gate needs a host
+beyond its credit, and the interface document gives no outcome for one. The
+host_if RTL drops it without a completion (`refused_push` needs a queue that
+is not full), so no case sends one. The testbench host can't hold a 151st
+ACK for credit either, because it sends its control stream in file order and
+the link, and with it the port's return, comes back only at a later line.
+
+| Plant | Message |
+|---|---|
+| refused completion carries its queue entry in C1 | `refused check: port 1 completed refused descriptor 1 with C0 0000000000000000 and C1 000000000c040000, expected zero` |
+| refused completion with sequence number 1 | `refused check: 0 refused completions, the case needs 128` |
+| every second refused completion with status 0 | `refused check: port 1 completed its own descriptor (status 0x00, sequence 0) after 1 refused ones` |
+| the case with `stall=60`, so the port's reset lets the first entries out before the last arrive | `refused check: at most 60 entries in a refused queue at once, the case needs 128` (128 refused completions, and the case timed out with ACKs left that the host had no credit for) |
+
+### hb_ready that does not fall after a pulse
+
+The plant `pulse_no_fall` holds `hb_ready` high from the 24 ns pulse of
+`smoke_host_reset_pulses` until the image raises its own ready again. The
+pulse check's other branch then fires, beside the reset check that watches
+the same pin:
+
+```
+[26.809 us] F H reset check: hb_ready high while the bus interface is in reset
+[26.913 us] F H pulse check: hb_ready did not fall after host_rst_n was low for 24.0 ns
+```
+
+`make reset-plants` catches all 47 plants, this one among them, with the
+24 baselines quiet and `staging_full` passing quietly.
+
+### Runs
+
+| Run | Result |
+|---|---|
+| `make sim-smoke SMOKE_JOBS=3` | 149 of 149 passed |
+| `make coverage` | 96.7 % of RTL lines |
+| `make units` | 17 of 17 unit testbenches and the model checks passed |
+| `make reset-plants` | 47 of 47 plants caught |
+| `python3 flow/mutants.py --only M30` | every baseline passes, M30 caught |
+| `python3 -m pytest -q model/tests receiver/tests flow/tests` | 1,004 passed, 1 expected failure |
+| `bash tb/top/run_case.sh` alone | `smoke_link_loss_refused_full`, `smoke_link_loss_refused_acks` and `smoke_host_reset_pulses` pass all four steps |
+
 ## Not checked
 
 - Whether a drop whose builder result was already queued loses the digests
@@ -81,7 +219,15 @@ among them), 15.0 ms at the grant limit, so the drain time-out moved from
 - The receiver's check of records reported without the abandoned flag
   skips connections with a `deliver=0` PDU, a reused key generation, or a
   reset that reaches every port.
-- `smoke_link_loss_refused_acks` posts 60 descriptors, not the 128 the
-  refused queue holds.
+- A 129th descriptor at a closed gate, which only a host beyond its credit
+  can send. The interface document gives no outcome, and the RTL drops it
+  without a completion.
+- A reset of one side alone of a crossing FIFO: the writer takes entries and
+  the reader delivers them up to two of their own edges after the other
+  side's first edge in reset (29.5 and 26.1 ns with the completion FIFO's
+  clocks), later than the top-level reset check's reading of the clock and
+  reset plan. Of the FIFOs in the image, only the flash word FIFO has resets
+  of one side alone, and only its parameters were run in a scratch copy of
+  the unit testbench. The other FIFO instances have no unit testbench.
 - The item 8 case's reset times were chosen on ea38bea so that the zero MAC
   shows; nothing checks that they still land in a run.
