@@ -339,8 +339,11 @@ pointers clear, lowers its request once the reader's reset has been released,
 and reopens when the reader's acknowledgment falls. The reader reopens when
 the writer's request falls. A reset of either side alone runs the same
 sequence. The FIFO's ``wr_open`` and ``rd_open`` outputs tell the units around
-it when it is in service, and no entry is accepted while either side is in
-reset.
+it when it is in service. A side takes no entry while its own reset is
+asserted, and it can go on for up to two of its own clock edges after the
+other side's reset asserts, because it sees that reset only through its
+synchronizer. An entry written in that window is cleared with the pointers
+and never read, and an entry read in it was written before the reset.
 
 Reset tree
 ~~~~~~~~~~
