@@ -34,6 +34,10 @@ File                                    Contents
 ``tb/top/tb_bound_checks.sv``           ledger hold, drain length, commands in flight,
                                         retransmit window and key update register
                                         checks, bound into the RTL
+``tb/top/tb_port_rules.sv``             rules of the transmit port: the hand-over of
+                                        lost records, word 7 writes, snd_nxt notices
+                                        and the order of releases after ACKs, bound
+                                        into ``tx_port`` and ``tx_sequencer``
 ``tb/top/tb_register_resets.sv``        register values after every reset, and the
                                         watch of IRQ_CAUSE writes in ``host_regs``
 ``tb/top/tb_stopped_clock.sv``          crossing cells at a lost receive clock or
@@ -362,90 +366,100 @@ with ``+plant=NAME``. Most plants force the transfer of one row of the table
 during a reset. The others lengthen a wait at the context store, spoil the
 aim of a handshake reset, open the gate behind a drop write, apply a
 configuration write whatever word 9 says or hide the record completions
-from the tag window, or break one of the argued bounds, and the script
+from the tag window, or break one of the argued bounds or the transmit
+port's rules, and the script
 fails unless the matching check prints its line. It first runs every case it
 uses without a plant, and fails if any check fires there.
 
-=======================  =============================  =========================================
-Plant                    Case                           Fault
-=======================  =============================  =========================================
-``fifo_write``           ``smoke_reset_host``           write into port 0's staging FIFO in the
-                                                        third cycle of its reset
-``fifo_read``            ``smoke_reset_host``           read from the same FIFO
-``handshake``            ``smoke_reset_host``           ECC injection word taken in a host reset
-``handshake_deliver``    ``smoke_reset_core``           ECC injection word delivered in a core
-                                                        reset
-``handshake_twice``      ``smoke_reset_host``           port 0's frame count shown again in the
-                                                        cycle after a delivery
-``four_phase``           ``smoke_reset_host``           MDIO command of side A taken in a host
-                                                        reset
-``four_phase_deliver``   ``smoke_reset_mgmt``           flash command delivered in a management
-                                                        reset
-``four_phase_twice``     ``smoke_mdio_registers``       MDIO command of side A shown again in the
-                                                        cycle after its delivery
-``segment_write``        ``smoke_reset_host``           segment buffer write of port 0
-``segment_read``         ``smoke_reset_host``           segment buffer read of port 0
-``receive_write``        ``smoke_reset_rx``             receive FIFO byte of port 0
-``receive_read``         ``smoke_reset_rx``             receive FIFO beat sent up
-``ready``                ``smoke_reset_host``           ``hb_ready`` held high through the reset
-``ready_early``          ``smoke_reset_host``           ``hb_ready`` raised for three cycles as
-                                                        the reset ends
-``credit_early``         ``smoke_reset_host``           credit updates let go as the reset ends,
-                                                        before the port queues are reset
-``transmit``             ``smoke_reset_host``           TX_EN of port 0 raised in its reset
-``context``              ``smoke_link_flap``            stray write of connection 2, word 2
-``staging_overrun``      ``smoke_retransmit_mid_16k``   port 0's staging reader stopped, and the
-                                                        host allowed three beats above the limit
-``store_wait``           ``smoke_mixed_ports``          port 0's request hidden from the store's
-                                                        arbiter for 23 cycles from the start of
-                                                        a wait
-``aim_wrong_stage``      ``smoke_handshake_frames``     every aimed tx reset aimed at the other
-                                                        stage than the one named
-``aim_wrong_stage_core`` ``smoke_handshake_mac``        the same for the aimed core resets
-``reset_unheld``         ``smoke_handshake_inject``     the control stream not held for the core
-                                                        reset, so the injection crosses before it
-``gate_open``            ``smoke_drop_gate_burst``      the parser's ``closing`` bits held at zero,
-                                                        so a drop write shuts the gate only
-                                                        through the register file's level
-``config_while_open``    cx_config_write_racing_close   every configuration write below word 7
-                                                        applied, whatever word 9 says
-``tag_hidden``           ``cx_drop_at_tag_delays``      port 0's record completions hidden
-                                                        from the packer's output
-``ledger_late``          ``smoke_link_flap``            port 2's ledger push seen by the
-                                                        sequencer as landing eight cycles after
-                                                        its commit instead of one
-``drain_stuck``          ``smoke_mixed_ports``          port 0 never reported drained, so its
-                                                        drain at bring-up runs to the time-out
-``command_pileup``       ``smoke_mdio_registers``       MDIO side A launching every write, taking
-                                                        every command and keeping every result
-``result_tag_wrong``     ``smoke_mdio_registers``       MDIO side A's results all carrying tag 3
-``window_overrun``       ``smoke_retransmit_windows``   port 0's sequencer not waiting for an
-                                                        idle builder, and the builder held off a
-                                                        retransmit's window for 3 us
-``register_value``       ``smoke_register_resets``      IRQ_ENABLE comes out of the SoC reset as
-                                                        0x10
-``drain_timeouts_soc``   ``smoke_register_resets``      DRAIN_TIMEOUTS cleared by the SoC reset
-``poll_losses_mgmt``     ``smoke_register_resets``      POLL_LOSSES cleared by the management
-                                                        reset
-``ecc_count_tx``         ``smoke_register_resets``      both ECC_COUNT fields cleared by port 0's
-                                                        transmit reset
-``irq_cause_meet``       ``smoke_irq_cause_meets``      the first bit that a write meets is lost
-                                                        in the next cycle
-``stopped_copy_rx``      ``smoke_clock_loss_first``     port 3's receive FIFO sees its receive
-                                                        reset only at the next receive clock edge
-``stopped_copy_pll``     ``smoke_pll_loss_core``        port 0's staging FIFO sees its host-side
-                                                        reset only at the next host clock edge
-``cut_uncounted``        ``smoke_rx_reset_on_bus``      no landing of a receive reset on a frame
-                                                        message is counted
-``store_lock_long``      ``smoke_store_wait_bound``     nothing chosen in the cycle after the
-                                                        first aim's configuration write, so
-                                                        the lock holds a cycle longer
-``store_aim_off``        ``smoke_store_wait_bound``     the aimed wait started a cycle late
-                                                        against the scrubber's timer
-``store_aim_early``      ``smoke_store_wait_bound``     the held injection let go a cycle early
-                                                        in the second aimed wait
-``irq_never``            ``smoke_ecc_count_saturation`` the image's interrupt register held low
-=======================  =============================  =========================================
+=======================  ===================================  ===========================================
+Plant                    Case                                 Fault
+=======================  ===================================  ===========================================
+``fifo_write``           ``smoke_reset_host``                 write into port 0's staging FIFO in the
+                                                              third cycle of its reset
+``fifo_read``            ``smoke_reset_host``                 read from the same FIFO
+``handshake``            ``smoke_reset_host``                 ECC injection word taken in a host reset
+``handshake_deliver``    ``smoke_reset_core``                 ECC injection word delivered in a core
+                                                              reset
+``handshake_twice``      ``smoke_reset_host``                 port 0's frame count shown again in the
+                                                              cycle after a delivery
+``four_phase``           ``smoke_reset_host``                 MDIO command of side A taken in a host
+                                                              reset
+``four_phase_deliver``   ``smoke_reset_mgmt``                 flash command delivered in a management
+                                                              reset
+``four_phase_twice``     ``smoke_mdio_registers``             MDIO command of side A shown again in the
+                                                              cycle after its delivery
+``segment_write``        ``smoke_reset_host``                 segment buffer write of port 0
+``segment_read``         ``smoke_reset_host``                 segment buffer read of port 0
+``receive_write``        ``smoke_reset_rx``                   receive FIFO byte of port 0
+``receive_read``         ``smoke_reset_rx``                   receive FIFO beat sent up
+``ready``                ``smoke_reset_host``                 ``hb_ready`` held high through the reset
+``ready_early``          ``smoke_reset_host``                 ``hb_ready`` raised for three cycles as
+                                                              the reset ends
+``credit_early``         ``smoke_reset_host``                 credit updates let go as the reset ends,
+                                                              before the port queues are reset
+``transmit``             ``smoke_reset_host``                 TX_EN of port 0 raised in its reset
+``context``              ``smoke_link_flap``                  stray write of connection 2, word 2
+``staging_overrun``      ``smoke_retransmit_mid_16k``         port 0's staging reader stopped, and the
+                                                              host allowed three beats above the limit
+``store_wait``           ``smoke_mixed_ports``                port 0's request hidden from the store's
+                                                              arbiter for 23 cycles from the start of
+                                                              a wait
+``aim_wrong_stage``      ``smoke_handshake_frames``           every aimed tx reset aimed at the other
+                                                              stage than the one named
+``aim_wrong_stage_core`` ``smoke_handshake_mac``              the same for the aimed core resets
+``reset_unheld``         ``smoke_handshake_inject``           the control stream not held for the core
+                                                              reset, so the injection crosses before it
+``gate_open``            ``smoke_drop_gate_burst``            the parser's ``closing`` bits held at zero,
+                                                              so a drop write shuts the gate only
+                                                              through the register file's level
+``config_while_open``    cx_config_write_racing_close         every configuration write below word 7
+                                                              applied, whatever word 9 says
+``tag_hidden``           ``cx_drop_at_tag_delays``            port 0's record completions hidden
+                                                              from the packer's output
+``ledger_late``          ``smoke_link_flap``                  port 2's ledger push seen by the
+                                                              sequencer as landing eight cycles after
+                                                              its commit instead of one
+``loss_late``            ``smoke_mismatch_drops_record_end``  port 0's segmenter sees ``loss_pending``
+                                                              a cycle late
+``word7_cont``           ``smoke_acks``                       port 0's commits inside a CONT write
+                                                              word 7 in place of word 8
+``notice_generation``    ``smoke_acks``                       port 0's first snd_nxt notice carries
+                                                              the next key generation
+``release_early``        ``smoke_straddle_commit_held``       port 2 releases every data entry taken
+                                                              two cycles after the first ACK that
+                                                              passes some
+``drain_stuck``          ``smoke_mixed_ports``                port 0 never reported drained, so its
+                                                              drain at bring-up runs to the time-out
+``command_pileup``       ``smoke_mdio_registers``             MDIO side A launching every write, taking
+                                                              every command and keeping every result
+``result_tag_wrong``     ``smoke_mdio_registers``             MDIO side A's results all carrying tag 3
+``window_overrun``       ``smoke_retransmit_windows``         port 0's sequencer not waiting for an
+                                                              idle builder, and the builder held off a
+                                                              retransmit's window for 3 us
+``register_value``       ``smoke_register_resets``            IRQ_ENABLE comes out of the SoC reset as
+                                                              0x10
+``drain_timeouts_soc``   ``smoke_register_resets``            DRAIN_TIMEOUTS cleared by the SoC reset
+``poll_losses_mgmt``     ``smoke_register_resets``            POLL_LOSSES cleared by the management
+                                                              reset
+``ecc_count_tx``         ``smoke_register_resets``            both ECC_COUNT fields cleared by port 0's
+                                                              transmit reset
+``irq_cause_meet``       ``smoke_irq_cause_meets``            the first bit that a write meets is lost
+                                                              in the next cycle
+``stopped_copy_rx``      ``smoke_clock_loss_first``           port 3's receive FIFO sees its receive
+                                                              reset only at the next receive clock edge
+``stopped_copy_pll``     ``smoke_pll_loss_core``              port 0's staging FIFO sees its host-side
+                                                              reset only at the next host clock edge
+``cut_uncounted``        ``smoke_rx_reset_on_bus``            no landing of a receive reset on a frame
+                                                              message is counted
+``store_lock_long``      ``smoke_store_wait_bound``           nothing chosen in the cycle after the
+                                                              first aim's configuration write, so
+                                                              the lock holds a cycle longer
+``store_aim_off``        ``smoke_store_wait_bound``           the aimed wait started a cycle late
+                                                              against the scrubber's timer
+``store_aim_early``      ``smoke_store_wait_bound``           the held injection let go a cycle early
+                                                              in the second aimed wait
+``irq_never``            ``smoke_ecc_count_saturation``       the image's interrupt register held low
+=======================  ===================================  ===========================================
 
 The staging check watches every port's spare register in front of the
 staging RAM and prints ``staging check`` when a beat arrives while the
@@ -753,6 +767,42 @@ lines give the figures, for example ``ledger hold: port 2 6 commits, closest
 drains, 0 cut, longest 97 core cycles with the bus granted, 0 with it held``
 in ``smoke_link_flap``. The figures of the sets and the plants that make each
 check fire are in ``runs/bound-checks.md``.
+
+Rules of the transmit port
+--------------------------
+
+Four rules that cuts of the transmit port rest on are checked on every cycle
+of every case by modules in ``tb/top/tb_port_rules.sv``, bound into the RTL
+with the reset checks. Each writes one ``F`` line when its rule is broken and
+prints its figures at the end of the simulation.
+
+=====================  ================  ===================================================
+Check                  Bound into        Fails when
+=====================  ================  ===================================================
+``tb_loss_handover``   ``tx_port``       the segmenter's ``loss_pending`` is low in the
+                                         cycle after it reported lost records, or it takes
+                                         a run or opens a segment while a lost record it
+                                         reported has not been reported by the port
+                                         (``loss handover: port P ...``)
+``tb_word7_writes``    ``tx_sequencer``  a port writes word 7 for a descriptor other than
+                                         ACK or OPEN, for a drop's port-down mark, for
+                                         another connection, with other values than its
+                                         descriptor's, or twice (``word 7 check: ...``)
+``tb_notice_match``    ``tx_sequencer``  a snd_nxt notice names another descriptor than the
+                                         oldest data entry without one, or carries another
+                                         connection or key generation than that entry had
+                                         when it was pushed, or an entry other than START
+                                         or CONT waits for a notice (``notice check: ...``)
+``tb_release_order``   ``tx_sequencer``  a commit that moves ``data_released`` comes fewer
+                                         than four cycles after the push of an ACK that
+                                         passes data entries (``release order: ...``)
+=====================  ================  ===================================================
+
+The port reports a lost record when its ledger head pops with ``head_lost``.
+The loss check reads ``loss_pending`` at the segmenter's input, so a force
+or a register in between is seen. A commit is taken to be the cycle before
+``data_released`` changes, which is the cycle of ``commit_push``. The figures
+of the smoke set and the plants are in ``runs/repair-faults.md``.
 
 Receive side
 ------------

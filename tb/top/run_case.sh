@@ -25,7 +25,7 @@ mkdir -p "$build"
 
 tb_files="tb/models/ecp5_prims.sv tb/top/tb_bb_probe.sv tb/top/tb_rgmii_phy.sv tb/top/tb_mdio_phy.sv
           tb/top/tb_spi_flash.sv tb/top/tb_handshake_watch.sv tb/top/tb_reset_checks.sv tb/top/tb_reset_checks_plants.sv tb/top/tb_reset_tree_checks.sv
-          tb/top/tb_store_wait.sv tb/top/tb_direct_checks.sv tb/top/tb_bound_checks.sv tb/top/tb_register_resets.sv tb/top/tb_stopped_clock.sv
+          tb/top/tb_store_wait.sv tb/top/tb_direct_checks.sv tb/top/tb_bound_checks.sv tb/top/tb_port_rules.sv tb/top/tb_register_resets.sv tb/top/tb_stopped_clock.sv
           tb/top/tb_receive_cut.sv tb/top/tb_store_aim.sv tb/top/tb_exchange_order.sv tb/top/tb_irq_check.sv tb/top/tb_ecc_preload.sv tb/top/tb_top.sv"
 if [ -n "${TB_RTL_FILES:-}" ]; then
     rtl_files=$TB_RTL_FILES

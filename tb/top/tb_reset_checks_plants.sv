@@ -42,6 +42,11 @@ module tb_reset_plants;
         "config_while_open": config_while_open();
         "tag_hidden": force tb_top.dut.lane[0].transmit.packer.record_done_push = 1'b0;
         "ledger_late": ledger_late();
+        "loss_late": loss_late();
+        "loss_ignored": loss_ignored();
+        "word7_cont": word7_cont();
+        "notice_generation": notice_generation();
+        "release_early": release_early();
         "drain_stuck": drain_stuck();
         "command_pileup": command_pileup();
         "result_tag_wrong": force tb_top.dut.management_block.mdio_side[0].command_tag = 2'd3;
@@ -362,6 +367,97 @@ module tb_reset_plants;
       #0.5;
       release tb_top.dut.lane[2].transmit.sequencer.ledger_busy;
     end
+  endtask
+
+  // Port 0's segmenter sees loss_pending a cycle late, as it would behind one more register
+  task automatic loss_late();
+    logic late = 1'b0, now = 1'b0;
+
+    // One force statement, installed again in every cycle, because Verilator keeps a
+    // single forced expression per signal. The expression follows late, which changes
+    // only here.
+    forever begin
+      @(posedge tb_top.dut.lane[0].transmit.clk);
+      #0.1;
+      late = now;
+      force tb_top.dut.lane[0].back_end.segmenter.loss_pending = late;
+      now = tb_top.dut.lane[0].transmit.lost != '0;
+    end
+  endtask
+
+  // Port 0's reports are held back from the first report of lost records until the
+  // segmenter takes its next run, and from the second cycle after that report the
+  // segmenter no longer sees loss_pending, so it takes the run with the lost record
+  // still counted.
+  task automatic loss_ignored();
+    do begin
+      @(posedge tb_top.dut.lane[0].transmit.clk);
+      #0.1;
+    end while (tb_top.dut.lane[0].back_end.segmenter.records_lost == '0);
+    force tb_top.dut.lane[0].transmit.record_due = 1'b0;
+    repeat (2) @(posedge tb_top.dut.lane[0].transmit.clk);
+    #0.1;
+    force tb_top.dut.lane[0].back_end.segmenter.loss_pending = 1'b0;
+    $display("loss_ignored: port 0's reports held and loss_pending hidden from %0.3f us", $realtime / 1000.0);
+    do begin
+      @(posedge tb_top.dut.lane[0].transmit.clk);
+      #0.1;
+    end while (tb_top.dut.lane[0].back_end.segmenter.state == 3'd0);
+    release tb_top.dut.lane[0].back_end.segmenter.loss_pending;
+    release tb_top.dut.lane[0].transmit.record_due;
+    $display("loss_ignored: port 0's segmenter took a run at %0.3f us", $realtime / 1000.0);
+  endtask
+
+  // Port 0's commits inside a CONT write word 7, with the CONT's own word 0, in place of word 8
+  task automatic word7_cont();
+    forever begin
+      @(posedge tb_top.dut.lane[0].transmit.clk);
+      #0.1;
+      if (tb_top.dut.lane[0].transmit.sequencer.taken_kind == 4'd2
+          && tb_top.dut.lane[0].transmit.sequencer.write_mask == 5'b00110
+          && tb_top.dut.lane[0].transmit.sequencer.ctx_req_valid)
+        force tb_top.dut.lane[0].transmit.sequencer.write_word = 4'd7;
+      else
+        release tb_top.dut.lane[0].transmit.sequencer.write_word;
+    end
+  endtask
+
+  // Port 0's first snd_nxt notice carries the next key generation
+  task automatic notice_generation();
+    logic [57:0] notice;
+
+    do begin
+      @(posedge tb_top.dut.lane[0].transmit.clk);
+      #0.1;
+    end while (!tb_top.dut.lane[0].transmit.sequencer.notice_push);
+    notice = tb_top.dut.lane[0].transmit.sequencer.notice_data;
+    notice[39:32] = notice[39:32] + 8'd1;
+    force tb_top.dut.lane[0].transmit.sequencer.notice_data = notice;
+    @(posedge tb_top.dut.lane[0].transmit.clk);
+    #0.1;
+    release tb_top.dut.lane[0].transmit.sequencer.notice_data;
+    $display("notice_generation: descriptor %0d's notice sent with generation %0d", notice[57:50], notice[39:32]);
+  endtask
+
+  // Port 2 releases every data entry taken two cycles after the first ACK that passes
+  // some, as a commit in the cycle after that ACK would
+  task automatic release_early();
+    logic [7:0] taken;
+
+    do begin
+      @(posedge tb_top.dut.lane[2].transmit.clk);
+      #0.1;
+    end while (!(tb_top.dut.lane[2].transmit.sequencer.completion_push
+                 && tb_top.dut.lane[2].transmit.sequencer.completion_data.kind == 4'd3
+                 && tb_top.dut.lane[2].transmit.sequencer.completion_data.passes != 6'd0));
+    repeat (2) @(posedge tb_top.dut.lane[2].transmit.clk);
+    #0.1;
+    taken = tb_top.dut.lane[2].transmit.sequencer.data_taken;
+    force tb_top.dut.lane[2].transmit.sequencer.data_released = taken;
+    repeat (3) @(posedge tb_top.dut.lane[2].transmit.clk);
+    #0.1;
+    release tb_top.dut.lane[2].transmit.sequencer.data_released;
+    $display("release_early: port 2 released %0d data entries two cycles after a passing ACK", taken);
   endtask
 
   // Port 0 never reports itself drained, so its drain at bring-up runs into the time-out

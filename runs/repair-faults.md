@@ -88,7 +88,77 @@ were each caught on seed 1:
 The segmenter is still in DATA in the cycle it reports lost records, and
 from the next cycle only `loss_pending` keeps it from taking a run. This
 holds because the port raises `loss_pending` in the cycle after the report.
-A register stage added on that signal would open a one-cycle gap.
+A register stage added on that signal would open a one-cycle gap, which the
+top-level check below now catches.
+
+## Rules of the transmit port as checks
+
+Four rules that the repairs and the fill cuts rest on were argued in
+comments and run records and checked by no case. Each is now a checker in
+`tb/top/tb_port_rules.sv`, bound into `tx_port` or `tx_sequencer` with the
+reset checks, so it runs in every top-level case (testbench document, Rules
+of the transmit port).
+
+| Rule | Argued in | Check, bound into |
+|---|---|---|
+| In the cycle after the segmenter reports lost records, its `loss_pending` is high, and it takes no run and opens no segment until the port has reported every lost record it counted | this record, The segmenter's unit testbench | `tb_loss_handover`, `tx_port` |
+| Only ACK and OPEN write word 7, with their own connection and acknowledgment and window, once each | `tx_sequencer.sv` (`WRITE_W7`), `runs/fill-release-1.4.md`, Cuts in the transmit port | `tb_word7_writes`, `tx_sequencer` |
+| Each data entry's snd_nxt notice carries that entry's connection and key generation as the entry was pushed | `channel_pkg.sv` (`notice_t`), `runs/fill-release-1.4.md`, Cuts in the transmit port | `tb_notice_match`, `tx_sequencer` |
+| A commit that releases data entries comes at least four cycles after the push of every ACK that passes data entries | `tx_completion.sv`, the comment at the top | `tb_release_order`, `tx_sequencer` |
+
+The loss check reads `loss_pending` at the segmenter's input and counts a
+lost record as reported when the port's ledger head pops with `head_lost`.
+The notice check also requires the notices to come in the order of the data
+entries, and only START and CONT entries to wait for one, because a parked
+entry keeps one bit of its kind. The release check takes the cycle before
+`data_released` changes as the commit.
+
+### Plants
+
+Five plants were added to `make reset-plants` (forces in the testbench).
+Each was caught, and its case ran quiet without the plant:
+
+| Plant | Case | Fault | Reported |
+|---|---|---|---|
+| `loss_late` | `smoke_mismatch_drops_record_end` | port 0's segmenter sees the port's `lost_any` of the cycle before | `[7.327 us] F - loss handover: port 0 loss_pending low in the cycle after a report of lost records` |
+| `loss_ignored` | `smoke_mismatch_drops_record_end` | port 0's reports held from the report of lost records until the next run, and `loss_pending` hidden from the second cycle after the report | `[8.756 us] F - loss handover: port 0 segmenter took a run with 1 lost records not yet reported` |
+| `word7_cont` | `smoke_acks` | `write_word` forced to 7 while a CONT's commit writes word 8 | `[6.025 us] F - word 7 check: port 0 word 7 of connection 1 written for a descriptor of kind 2` |
+| `notice_generation` | `smoke_acks` | port 0's first notice carries the next key generation | `[5.983 us] F - notice check: port 0 notice of descriptor 2 with connection 1 generation 2, the entry has connection 1 generation 1` |
+| `release_early` | `smoke_straddle_commit_held` | port 2's `data_released` set to every data entry taken, two cycles after the first ACK that passes data entries | `[5.119 us] F - release order: port 2 commit releasing data entries up to 3 came 1 cycles after an ACK that passes data entries` |
+
+Two faults were also planted in copies of the RTL and run by hand with
+`tb/top/run_case.sh`. They are not rerun by any target:
+
+| RTL copy | Case | Reported |
+|---|---|---|
+| `tx_port.sv` with `loss_pending` registered from `lost_any` | `smoke_mismatch_drops_record_end` | `[7.327 us] F - loss handover: port 0 loss_pending low in the cycle after a report of lost records` |
+| `tx_sequencer.sv` with `WRITE_W7` added to the commit's mask while a CONT is placed | `smoke_acks` | `[6.025 us] F - word 7 check: port 0 word 7 of connection 1 written for a descriptor of kind 2` |
+
+In both copies the comparison and the receiver failed on the `F` line
+alone. The wire stream and every completion matched the model, so without
+the checks neither fault fails its case.
+
+The first version of `loss_late` forced the segmenter's input with two
+force statements of constant values. The plant read back the forced value,
+but the checker read the unforced one and stayed quiet. Verilator keeps one
+forced expression per signal, so the plant now installs a single force
+statement every cycle, whose expression follows a variable that changes only
+there.
+
+### Smoke set
+
+`nice -n 19 make sim-smoke SMOKE_JOBS=3` passed 148 of 148 with no rule
+check firing, and `make coverage` gave 96.7 %. The end-of-case lines give:
+
+| Figure | Smoke set | Rule |
+|---|---|---|
+| reports of lost records | 1 (`smoke_mismatch_drops_record_end`, 1 record, reported 1 cycle later) | |
+| cycles a run waited for lost records | 0 | |
+| word 7 writes | 735 by ACK, 1,033 by OPEN | no other kind |
+| notices checked | 2,577 | |
+| ACKs that pass data entries | 615 | |
+| releases of data entries | 1,608 | |
+| closest commit after a passing ACK | 10 cycles (`smoke_run_end_kinds`, port 0) | at least 4 |
 
 ## Not checked
 
@@ -100,3 +170,10 @@ A register stage added on that signal would open a one-cycle gap.
 - Nothing checks when a record completion leaves against the landing of
   its record, so the lateness of records 1 to 3 on 16bf45c, reported only
   after the next run's descriptors, was not seen by any check.
+- Only one report of lost records occurs in the smoke set, and no run
+  waits for one, so the loss check's run and segment conditions fire only
+  on the `loss_ignored` plant. The check takes the port's own `head_lost`
+  as the report of a lost record.
+- The notice check compares a notice with its entry as the sequencer
+  pushed it, not with the model. The completions' generation is compared
+  with the model by the comparison.
