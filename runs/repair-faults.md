@@ -116,7 +116,9 @@ entry keeps one bit of its kind. The release check takes the cycle before
 ### Plants
 
 Five plants were added to `make reset-plants` (forces in the testbench).
-Each was caught, and its case ran quiet without the plant:
+Each was caught, and its case ran quiet without the plant. The whole target
+then caught 51 of 51 plants, with 26 baselines quiet and `staging_full`
+passing quietly:
 
 | Plant | Case | Fault | Reported |
 |---|---|---|---|
@@ -145,20 +147,24 @@ forced expression per signal, so the plant now installs a single force
 statement every cycle, whose expression follows a variable that changes only
 there.
 
-### Smoke set
+### Sets
 
 `nice -n 19 make sim-smoke SMOKE_JOBS=3` passed 148 of 148 with no rule
-check firing, and `make coverage` gave 96.7 %. The end-of-case lines give:
+check firing, and `make coverage` gave 96.7 %, both before and after the
+`loss_ignored` plant was added. `bash tb/top/run_set.sh full 2` passed 47
+of 49, and the 2 others are the listed misses `ppm_handshake_flash_hm_rp`
+and `_hm_rm`, which failed on their window check as listed. No rule check
+fired there either. The end-of-case lines give:
 
-| Figure | Smoke set | Rule |
-|---|---|---|
-| reports of lost records | 1 (`smoke_mismatch_drops_record_end`, 1 record, reported 1 cycle later) | |
-| cycles a run waited for lost records | 0 | |
-| word 7 writes | 735 by ACK, 1,033 by OPEN | no other kind |
-| notices checked | 2,577 | |
-| ACKs that pass data entries | 615 | |
-| releases of data entries | 1,608 | |
-| closest commit after a passing ACK | 10 cycles (`smoke_run_end_kinds`, port 0) | at least 4 |
+| Figure | Smoke set | Full set | Rule |
+|---|---|---|---|
+| reports of lost records | 1 (`smoke_mismatch_drops_record_end`, 1 record, reported 1 cycle later) | 0 | |
+| cycles a run waited for lost records | 0 | 0 | |
+| word 7 writes | 735 by ACK, 1,033 by OPEN | 720 by ACK, 164 by OPEN | no other kind |
+| notices checked | 2,577 | 5,821 | |
+| ACKs that pass data entries | 615 | 720 | |
+| releases of data entries | 1,608 | 2,385 | |
+| closest commit after a passing ACK | 10 cycles (`smoke_run_end_kinds`, port 0) | 15 cycles (`full_acks_in_128k_run`, port 0) | at least 4 |
 
 ## Not checked
 
@@ -170,7 +176,7 @@ check firing, and `make coverage` gave 96.7 %. The end-of-case lines give:
 - Nothing checks when a record completion leaves against the landing of
   its record, so the lateness of records 1 to 3 on 16bf45c, reported only
   after the next run's descriptors, was not seen by any check.
-- Only one report of lost records occurs in the smoke set, and no run
+- Only one report of lost records occurs in the two sets, and no run
   waits for one, so the loss check's run and segment conditions fire only
   on the `loss_ignored` plant. The check takes the port's own `head_lost`
   as the report of a lost record.
