@@ -670,11 +670,14 @@ without the abandoned flag whose record never arrives whole, drops and burst
 mismatches included, and whether or not a PDU of the connection is marked
 ``deliver=0``. A record that lies beyond an abandoned record that was never
 sent again is looked for where its completion puts it, and it must arrive
-whole there and open under its key generation and TLS sequence number. Only
-a reset of every port after the OPEN (a lock loss resets the segment buffer
-at once, and a store reset restarts the key generations that place the
-completions) or a key generation that two incarnations of the connection
-share excuses the check. Every record of the wire must have a record
+whole there and open under its key generation and TLS sequence number.
+This holds across host and core resets too, because they drop the ports
+and a drop still sends every segment committed to the buffer. Of the
+resets, only a lock loss after the OPEN excuses the check, because it
+resets every domain without a drop and loses records in flight. Where two
+incarnations of a connection share a key generation the check is skipped
+as well, because the receiver places record completions by generation and
+can't tell the two apart. Every record of the wire must have a record
 completion, unless a drop, reset or injected error reaches the connection.
 The key update due flag must be set exactly when the TLS sequence number is
 at least ``RECORD_LIMIT``. The limit in force for a connection is taken to be the last value written before its

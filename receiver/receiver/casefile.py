@@ -441,7 +441,6 @@ class Case:
         self.slots = []
         self.disturbances = defaultdict(list)
         self.ecc_lines = defaultdict(list)
-        self.lock_losses = []  # resets of every port, lock losses included
         self.pll_losses = []
         self.completion_losses = defaultdict(list)
         self.open_counts = defaultdict(int)
@@ -1916,8 +1915,6 @@ class CaseReader:
             "at", "us", "word", "bit", "bit2", "first", "except", "domain", "stage", "align",
             "ns", "behind", "cycles", "after"}, {"first"})
         name = arguments[0]
-        if name in DISTURBING_ALL:
-            self.case.lock_losses.append(line)
         if name in LOCK_LOSSES:
             self.case.pll_losses.append(line)
         aim = next((token[3:] for token in arguments[1:] if token.startswith("at=")), None)

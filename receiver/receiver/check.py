@@ -268,7 +268,7 @@ def check_completions(case, results, completions, descriptor_completions, errors
     counts = {"predicted": 0, "unsure": 0, "snd": 0, "records": 0, "host": 0, "numbers": 0,
               "due": 0}
     disturbed = case_disturbances(case)
-    lock_lost = case_lock_losses(case)
+    unheld = case_unheld_records(case)
 
     # record completions against the records on the wire
     boundaries = {}
@@ -298,9 +298,9 @@ def check_completions(case, results, completions, descriptor_completions, errors
                                   f"{generation} and type {inner_type} there")
             elif offset < result.opened:
                 errors.append(f"{where}: no record of the wire begins there")
-            elif not item.abandoned and not lock_lost(incarnation):
+            elif not item.abandoned and not unheld(incarnation):
                 # a record reported without the abandoned flag is on the wire whole, also
-                # across a drop and after a burst mismatch
+                # across a drop, a host or core reset and after a burst mismatch
                 if lies_whole(result.stream, offset, item.length, item.generation,
                               item.sequence):
                     counts["records"] += 1
@@ -433,16 +433,22 @@ def case_disturbances(case):
     return disturbed
 
 
-def case_lock_losses(case):
-    """A test for incarnations whose record completions can't be held to the wire: a reset
-    of every port after the OPEN (a lock loss resets the segment buffer at once, and a store
-    reset restarts the key generations that place the completions), or a key generation
-    that another incarnation of the connection shares."""
-    def lost(incarnation):
-        shared = any(other is not incarnation and set(other.generations) & set(incarnation.generations)
-                     for other in case.connections[incarnation.connection].incarnations)
-        return shared or any(line > incarnation.line for line in case.lock_losses)
-    return lost
+def case_unheld_records(case):
+    """A test for incarnations whose record completions can't be held to the wire."""
+    def unheld(incarnation):
+        # Only a lock loss takes reported records off the wire, because it resets every
+        # domain without a drop (reset table). A host or core reset drops the ports, and
+        # the MAC still sends the segments committed before the cut (Resets and port drop,
+        # step 3), where every record reported without the abandoned flag lies (Records).
+        if any(line > incarnation.line for line in case.pll_losses):
+            return True
+
+        # Completions are placed by key generation, so the receiver can't tell apart two
+        # incarnations that share one. This is a limit of the receiver, not of the image.
+        return any(other is not incarnation
+                   and set(other.generations) & set(incarnation.generations)
+                   for other in case.connections[incarnation.connection].incarnations)
+    return unheld
 
 
 def describe(port, vlan):

@@ -730,3 +730,33 @@ def test_stream_cut_inside_a_record_needs_a_lost_completion(tmp_path, capsys, ev
     else:
         assert f"error: conn 1 (open at line 3): record {FIRST_SEQUENCE} at offset 0: 60 of " \
                "112 bytes arrived" in out
+
+
+@pytest.mark.parametrize("change, status", [(None, 0), ("missing", 1)], ids=["whole", "missing"])
+@pytest.mark.parametrize("event", ["host_reset", "core_reset", "core_pll_loss"])
+def test_record_reported_sent_survives_a_reset_of_every_port(tmp_path, capsys, event, change,
+                                                             status):
+    # A host or core reset drops every port, and a drop still sends what the segment buffer
+    # holds, so record 2, reported without the abandoned flag, must lie whole at byte 224
+    # behind the abandoned record 1. Only a lock loss resets the buffer without a drop.
+    case = CASE.replace("drain\n", f"event {event}\ndrain\n")
+    wire = records(content_stream())
+    sent = [(0, 112)] + ([] if change == "missing" else [(224, 276)])
+    completions = DATA_COMPLETIONS + [record_line(0, 1, 0, 90, False),
+                                      record_line(1, 2, 112, 90, True),
+                                      record_line(2, 3, 224, 30, False), ZERO_CREDITS]
+    seen, out = failed_run(case, wire, sent, completions, tmp_path, capsys,
+                           [f"T 0 {raw_frame().hex()}", ZERO_CREDITS])
+    message = f"record completion {FIRST_SEQUENCE + 2} at TCP {(FIRST_SND + 224) % 2**32} of " \
+              "30 content bytes: reported without the abandoned flag, but the record never " \
+              "arrived whole"
+    if event == "core_pll_loss":
+        assert seen == 0, out
+        assert message not in out
+        assert "record completions: 1 checked against the wire" in out
+        return
+    assert seen == status, out
+    if status:
+        assert message in out
+    else:
+        assert "record completions: 2 checked against the wire" in out
