@@ -237,3 +237,114 @@ and the receiver tests, but that form was not taken. A shared generation is
 a limit of the receiver, which places completions by generation. After a
 lock loss or a lost completion the stream may still stop anywhere. The RTL
 of 16bf45c was not run again.
+
+## Records reported sent across a host or core reset
+
+### Cause
+
+After the narrower `deliver=0` rule the receiver still skipped its check
+that a record reported without the abandoned flag arrives whole in every
+connection instance that a reset of every port reached after its OPEN.
+That took in host, core, management and handshake resets and parity errors
+along with the two lock losses. The specification allows less. A record
+completion follows once the record's last wire byte has been committed to
+the segment buffer, so such a record "lies whole in committed segments,
+which the MAC sends even across a port drop" (Records, the paragraph that
+begins "When a record commits"). An SoC reset "drops all four ports as
+above" and a core reset has "every port dropped" (Resets and port drop, and
+its reset table), and in step 3 of the drop "the segment buffer keeps the
+frames already in it and the MAC sends them". Only a PLL lock loss has
+"every domain reset at once without a drop", and there "records in flight
+are lost without completions". A management reset and a parity error drop
+no port at all.
+
+### Fix
+
+The check is now skipped only for an instance that a lock loss reaches
+after its OPEN, and for one whose key generation another instance of the
+connection shares. The second is not a rule of the image. The receiver
+places record completions by (connection, key generation), so it can't tell
+which of two such instances a completion belongs to. The list of resets of
+every port that the check used is gone from the case reader, because
+nothing else read it.
+
+| Check | Before | After |
+|---|---|---|
+| record completion without the abandoned flag arrives whole | skipped after any reset of every port (host, core, management, handshake and lock-loss resets, parity errors) and for shared key generations | skipped after a lock loss and for shared key generations |
+
+The walk of the stream already compares every record completion that lies
+where the walk reaches with the record there. The new rule adds a check
+only where the walk stops early, for example behind a record reported
+abandoned that was never sent again. A record reported sent beyond that
+point must still be found whole where its completion puts it.
+
+### Tests
+
+`test_record_reported_sent_survives_a_reset_of_every_port` (end-to-end
+tests) reports record 1 of the synthetic case abandoned and never sends it
+again, so the walk stops at byte 112, and reports record 2 sent at byte 224.
+
+| Event before the drain | Record 2 on the wire | Receiver of 48fe662 | After |
+|---|---|---|---|
+| `host_reset` | whole | pass, 1 record completion checked | pass, 2 checked |
+| `host_reset` | missing | pass, should fail | FAIL |
+| `core_reset` | whole | pass, 1 checked | pass, 2 checked |
+| `core_reset` | missing | pass, should fail | FAIL |
+| `core_pll_loss` | whole or missing | pass | pass, 1 checked |
+
+### Runs
+
+All runs are on the RTL of 48fe662 with the receiver of b9427e3.
+
+| Run | Result |
+|---|---|
+| `python3 -m pytest -q receiver/tests model/tests flow/tests` | 1,029 passed, 1 xfailed |
+| `nice -n 19 make sim-smoke SMOKE_JOBS=3` | 150 passed, 0 failed |
+| the 32 `ppm_handshake_*` cases of the full set and `full_drain_grant_limit`, `full_drain_timeout`, one by one with `TB_DRAIN_TIMEOUT_BITS=none` as `run_set.sh` sets it | 32 passed, 2 known misses |
+
+The receivers of 48fe662 and b9427e3 give the same output, byte for byte,
+on all 150 smoke captures, with 2,022 record completions checked against
+the wire by either. The new rule reaches 226 record completions without
+the abandoned flag in 65 instances of 15 smoke cases (among them
+`smoke_reset_host`, `smoke_reset_core`, `smoke_handshake_frames` with 88,
+`smoke_exchange_cut` and `smoke_soc_reset_source_mac`) that the old rule
+skipped. Each of them lies where the walk reaches, so the walk had already
+compared it with its record, and none lies beyond an early stop. No real
+capture failed the narrower rule.
+
+The `ppm_handshake_frames`, `_mac`, `_ecc` and `_inject` cases (16, with
+SoC and core resets aimed at handshakes) pass with both receivers and the
+same counts, for example 88 record completions checked in each
+`ppm_handshake_frames_*` case, 40 in `_mac`, 16 in `_ecc` and 14 in
+`_inject`. The rule now reaches 88, 40, 16 and 12 of them there.
+The 16 `ppm_handshake_mdio_*` and `ppm_handshake_flash_*` cases open no
+connection, so the rule has nothing to check in them. They pass, apart from
+`ppm_handshake_flash_hm_rp` and `_hm_rm`, which fail as listed in
+`tests/cases/known_misses.tsv` (the management reset finds stage 4 of
+`flash_result` only in handshake 3), with the same error in both receivers.
+`full_drain_grant_limit` and `full_drain_timeout`, whose drops reach one
+port only, were run too and give the same output with both receivers.
+
+### Failure provoked
+
+Besides the synthetic test above, the two port 1 frames of record 1 of
+connection 2 (capture lines 80 and 82) were removed from the smoke capture
+of `smoke_reset_host`, whose connection 2 runs on across the SoC reset of
+line 19. The receiver of 48fe662 fails it only by its PDUs (`PDU of line
+28: never arrived`, the same for line 29). The receiver of b9427e3 adds
+
+    error: conn 2 (open at line 9): record completion 1 at TCP 536871995 of 960 content bytes: reported without the abandoned flag, but the record never arrived whole
+
+and the synthetic test's missing variants give the same message for
+record completion 7 at TCP 96. The edited capture was not kept.
+
+### Not checked
+
+No capture of the image has a record reported sent beyond an early stop of
+the walk in an instance that a host or core reset reaches, so the new rule
+has been seen to fail only on the synthetic case and the edited capture.
+After a lock loss the check is still skipped, and the stream may still stop
+anywhere. Instances that share a key generation are still skipped, because
+the receiver places completions by generation. A wire record without a
+record completion still fails only in instances that no drop, reset or
+injected error reaches.

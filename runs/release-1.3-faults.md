@@ -79,8 +79,9 @@ among them), 15.0 ms at the grant limit, so the drain time-out moved from
   ACKs' latency by the testbench's ACK limit of 1,000 host cycles, which
   rests on one measurement (77 cycles at ea38bea with one data entry held).
 - The receiver's check of records reported without the abandoned flag
-  skips connections with a `deliver=0` PDU, a reused key generation, or a
-  reset that reaches every port.
+  skips connections that a PLL lock loss reaches after their OPEN, and
+  those whose key generation another instance of the connection shares,
+  because the receiver places record completions by generation.
 - `smoke_link_loss_refused_acks` posts 60 descriptors, not the 128 the
   refused queue holds.
 - The item 8 case's reset times were chosen on ea38bea so that the zero MAC
