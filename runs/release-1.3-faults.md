@@ -217,17 +217,21 @@ the same pin:
   ACKs' latency by the testbench's ACK limit of 1,000 host cycles, which
   rests on one measurement (77 cycles at ea38bea with one data entry held).
 - The receiver's check of records reported without the abandoned flag
-  skips connections with a `deliver=0` PDU, a reused key generation, or a
-  reset that reaches every port.
+  skips connections that a PLL lock loss reaches after their OPEN, and
+  those whose key generation another instance of the connection shares,
+  because the receiver places record completions by generation.
 - A 129th descriptor at a closed gate, which only a host beyond its credit
   can send. The interface document gives no outcome, and the RTL drops it
   without a completion.
 - A reset of one side alone of a crossing FIFO: the writer takes entries and
   the reader delivers them up to two of their own edges after the other
   side's first edge in reset (29.5 and 26.1 ns with the completion FIFO's
-  clocks), later than the top-level reset check's reading of the clock and
-  reset plan. Of the FIFOs in the image, only the flash word FIFO has resets
-  of one side alone, and only its parameters were run in a scratch copy of
-  the unit testbench. The other FIFO instances have no unit testbench.
+  clocks). The clock and reset plan (Crossing FIFO reset) now says so, but
+  the top-level reset check still counts the other side's reset from its
+  second sampling edge, so it could report a transfer that the plan allows;
+  it has not fired in any case. The flash word FIFO is written under the
+  host reset and read under the management reset, which come alone, and
+  only its parameters were run in a scratch copy of the unit testbench.
+  The other FIFO instances have no unit testbench.
 - The item 8 case's reset times were chosen on ea38bea so that the zero MAC
   shows; nothing checks that they still land in a run.
