@@ -32,8 +32,8 @@ File                                    Contents
                                         configuration order check bound into
                                         ``ctx_store``
 ``tb/top/tb_bound_checks.sv``           ledger hold, drain length, commands in flight,
-                                        retransmit window and key update register
-                                        checks, bound into the RTL
+                                        retransmit window, key update register and
+                                        record completion checks, bound into the RTL
 ``tb/top/tb_register_resets.sv``        register values after every reset, and the
                                         watch of IRQ_CAUSE writes in ``host_regs``
 ``tb/top/tb_stopped_clock.sv``          crossing cells at a lost receive clock or
@@ -369,86 +369,89 @@ from the tag window, or break one of the argued bounds, and the script
 fails unless the matching check prints its line. It first runs every case it
 uses without a plant, and fails if any check fires there.
 
-=======================  =============================  =========================================
-Plant                    Case                           Fault
-=======================  =============================  =========================================
-``fifo_write``           ``smoke_reset_host``           write into port 0's staging FIFO in the
-                                                        third cycle of its reset
-``fifo_read``            ``smoke_reset_host``           read from the same FIFO
-``handshake``            ``smoke_reset_host``           ECC injection word taken in a host reset
-``handshake_deliver``    ``smoke_reset_core``           ECC injection word delivered in a core
-                                                        reset
-``handshake_twice``      ``smoke_reset_host``           port 0's frame count shown again in the
-                                                        cycle after a delivery
-``four_phase``           ``smoke_reset_host``           MDIO command of side A taken in a host
-                                                        reset
-``four_phase_deliver``   ``smoke_reset_mgmt``           flash command delivered in a management
-                                                        reset
-``four_phase_twice``     ``smoke_mdio_registers``       MDIO command of side A shown again in the
-                                                        cycle after its delivery
-``segment_write``        ``smoke_reset_host``           segment buffer write of port 0
-``segment_read``         ``smoke_reset_host``           segment buffer read of port 0
-``receive_write``        ``smoke_reset_rx``             receive FIFO byte of port 0
-``receive_read``         ``smoke_reset_rx``             receive FIFO beat sent up
-``ready``                ``smoke_reset_host``           ``hb_ready`` held high through the reset
-``ready_early``          ``smoke_reset_host``           ``hb_ready`` raised for three cycles as
-                                                        the reset ends
-``credit_early``         ``smoke_reset_host``           credit updates let go as the reset ends,
-                                                        before the port queues are reset
-``transmit``             ``smoke_reset_host``           TX_EN of port 0 raised in its reset
-``context``              ``smoke_link_flap``            stray write of connection 2, word 2
-``staging_overrun``      ``smoke_retransmit_mid_16k``   port 0's staging reader stopped, and the
-                                                        host allowed three beats above the limit
-``store_wait``           ``smoke_mixed_ports``          port 0's request hidden from the store's
-                                                        arbiter for 23 cycles from the start of
-                                                        a wait
-``aim_wrong_stage``      ``smoke_handshake_frames``     every aimed tx reset aimed at the other
-                                                        stage than the one named
-``aim_wrong_stage_core`` ``smoke_handshake_mac``        the same for the aimed core resets
-``reset_unheld``         ``smoke_handshake_inject``     the control stream not held for the core
-                                                        reset, so the injection crosses before it
-``gate_open``            ``smoke_drop_gate_burst``      the parser's ``closing`` bits held at zero,
-                                                        so a drop write shuts the gate only
-                                                        through the register file's level
-``config_while_open``    cx_config_write_racing_close   every configuration write below word 7
-                                                        applied, whatever word 9 says
-``tag_hidden``           ``cx_drop_at_tag_delays``      port 0's record completions hidden
-                                                        from the packer's output
-``ledger_late``          ``smoke_link_flap``            port 2's ledger push seen by the
-                                                        sequencer as landing eight cycles after
-                                                        its commit instead of one
-``drain_stuck``          ``smoke_mixed_ports``          port 0 never reported drained, so its
-                                                        drain at bring-up runs to the time-out
-``command_pileup``       ``smoke_mdio_registers``       MDIO side A launching every write, taking
-                                                        every command and keeping every result
-``result_tag_wrong``     ``smoke_mdio_registers``       MDIO side A's results all carrying tag 3
-``window_overrun``       ``smoke_retransmit_windows``   port 0's sequencer not waiting for an
-                                                        idle builder, and the builder held off a
-                                                        retransmit's window for 3 us
-``register_value``       ``smoke_register_resets``      IRQ_ENABLE comes out of the SoC reset as
-                                                        0x10
-``drain_timeouts_soc``   ``smoke_register_resets``      DRAIN_TIMEOUTS cleared by the SoC reset
-``poll_losses_mgmt``     ``smoke_register_resets``      POLL_LOSSES cleared by the management
-                                                        reset
-``ecc_count_tx``         ``smoke_register_resets``      both ECC_COUNT fields cleared by port 0's
-                                                        transmit reset
-``irq_cause_meet``       ``smoke_irq_cause_meets``      the first bit that a write meets is lost
-                                                        in the next cycle
-``stopped_copy_rx``      ``smoke_clock_loss_first``     port 3's receive FIFO sees its receive
-                                                        reset only at the next receive clock edge
-``stopped_copy_pll``     ``smoke_pll_loss_core``        port 0's staging FIFO sees its host-side
-                                                        reset only at the next host clock edge
-``cut_uncounted``        ``smoke_rx_reset_on_bus``      no landing of a receive reset on a frame
-                                                        message is counted
-``store_lock_long``      ``smoke_store_wait_bound``     nothing chosen in the cycle after the
-                                                        first aim's configuration write, so
-                                                        the lock holds a cycle longer
-``store_aim_off``        ``smoke_store_wait_bound``     the aimed wait started a cycle late
-                                                        against the scrubber's timer
-``store_aim_early``      ``smoke_store_wait_bound``     the held injection let go a cycle early
-                                                        in the second aimed wait
-``irq_never``            ``smoke_ecc_count_saturation`` the image's interrupt register held low
-=======================  =============================  =========================================
+========================  =====================================  =========================================
+Plant                     Case                                   Fault
+========================  =====================================  =========================================
+``fifo_write``            ``smoke_reset_host``                   write into port 0's staging FIFO in the
+                                                                 third cycle of its reset
+``fifo_read``             ``smoke_reset_host``                   read from the same FIFO
+``handshake``             ``smoke_reset_host``                   ECC injection word taken in a host reset
+``handshake_deliver``     ``smoke_reset_core``                   ECC injection word delivered in a core
+                                                                 reset
+``handshake_twice``       ``smoke_reset_host``                   port 0's frame count shown again in the
+                                                                 cycle after a delivery
+``four_phase``            ``smoke_reset_host``                   MDIO command of side A taken in a host
+                                                                 reset
+``four_phase_deliver``    ``smoke_reset_mgmt``                   flash command delivered in a management
+                                                                 reset
+``four_phase_twice``      ``smoke_mdio_registers``               MDIO command of side A shown again in the
+                                                                 cycle after its delivery
+``segment_write``         ``smoke_reset_host``                   segment buffer write of port 0
+``segment_read``          ``smoke_reset_host``                   segment buffer read of port 0
+``receive_write``         ``smoke_reset_rx``                     receive FIFO byte of port 0
+``receive_read``          ``smoke_reset_rx``                     receive FIFO beat sent up
+``ready``                 ``smoke_reset_host``                   ``hb_ready`` held high through the reset
+``ready_early``           ``smoke_reset_host``                   ``hb_ready`` raised for three cycles as
+                                                                 the reset ends
+``credit_early``          ``smoke_reset_host``                   credit updates let go as the reset ends,
+                                                                 before the port queues are reset
+``transmit``              ``smoke_reset_host``                   TX_EN of port 0 raised in its reset
+``context``               ``smoke_link_flap``                    stray write of connection 2, word 2
+``staging_overrun``       ``smoke_retransmit_mid_16k``           port 0's staging reader stopped, and the
+                                                                 host allowed three beats above the limit
+``store_wait``            ``smoke_mixed_ports``                  port 0's request hidden from the store's
+                                                                 arbiter for 23 cycles from the start of
+                                                                 a wait
+``aim_wrong_stage``       ``smoke_handshake_frames``             every aimed tx reset aimed at the other
+                                                                 stage than the one named
+``aim_wrong_stage_core``  ``smoke_handshake_mac``                the same for the aimed core resets
+``reset_unheld``          ``smoke_handshake_inject``             the control stream not held for the core
+                                                                 reset, so the injection crosses before it
+``gate_open``             ``smoke_drop_gate_burst``              the parser's ``closing`` bits held at zero,
+                                                                 so a drop write shuts the gate only
+                                                                 through the register file's level
+``config_while_open``     cx_config_write_racing_close           every configuration write below word 7
+                                                                 applied, whatever word 9 says
+``tag_hidden``            ``cx_drop_at_tag_delays``              port 0's record completions hidden
+                                                                 from the packer's output
+``ledger_late``           ``smoke_link_flap``                    port 2's ledger push seen by the
+                                                                 sequencer as landing eight cycles after
+                                                                 its commit instead of one
+``records_lost_zero``     ``smoke_mismatch_drops_record_end``    port 0's lost-record count from the
+                                                                 segmenter held at zero, the fault of
+                                                                 DR-123
+``drain_stuck``           ``smoke_mixed_ports``                  port 0 never reported drained, so its
+                                                                 drain at bring-up runs to the time-out
+``command_pileup``        ``smoke_mdio_registers``               MDIO side A launching every write, taking
+                                                                 every command and keeping every result
+``result_tag_wrong``      ``smoke_mdio_registers``               MDIO side A's results all carrying tag 3
+``window_overrun``        ``smoke_retransmit_windows``           port 0's sequencer not waiting for an
+                                                                 idle builder, and the builder held off a
+                                                                 retransmit's window for 3 us
+``register_value``        ``smoke_register_resets``              IRQ_ENABLE comes out of the SoC reset as
+                                                                 0x10
+``drain_timeouts_soc``    ``smoke_register_resets``              DRAIN_TIMEOUTS cleared by the SoC reset
+``poll_losses_mgmt``      ``smoke_register_resets``              POLL_LOSSES cleared by the management
+                                                                 reset
+``ecc_count_tx``          ``smoke_register_resets``              both ECC_COUNT fields cleared by port 0's
+                                                                 transmit reset
+``irq_cause_meet``        ``smoke_irq_cause_meets``              the first bit that a write meets is lost
+                                                                 in the next cycle
+``stopped_copy_rx``       ``smoke_clock_loss_first``             port 3's receive FIFO sees its receive
+                                                                 reset only at the next receive clock edge
+``stopped_copy_pll``      ``smoke_pll_loss_core``                port 0's staging FIFO sees its host-side
+                                                                 reset only at the next host clock edge
+``cut_uncounted``         ``smoke_rx_reset_on_bus``              no landing of a receive reset on a frame
+                                                                 message is counted
+``store_lock_long``       ``smoke_store_wait_bound``             nothing chosen in the cycle after the
+                                                                 first aim's configuration write, so
+                                                                 the lock holds a cycle longer
+``store_aim_off``         ``smoke_store_wait_bound``             the aimed wait started a cycle late
+                                                                 against the scrubber's timer
+``store_aim_early``       ``smoke_store_wait_bound``             the held injection let go a cycle early
+                                                                 in the second aimed wait
+``irq_never``             ``smoke_ecc_count_saturation``         the image's interrupt register held low
+========================  =====================================  =========================================
 
 The staging check watches every port's spare register in front of the
 staging RAM and prints ``staging check`` when a beat arrives while the
@@ -731,7 +734,7 @@ bus and its take by the port.
 Argued bounds
 -------------
 
-Five more bounds that the design argues are checked on every cycle by
+Six more bounds that the design argues are checked on every cycle by
 modules in ``tb/top/tb_bound_checks.sv``, bound into the RTL with the reset
 checks. Each writes one ``F`` line when its bound is broken and prints its
 figures at the end of the simulation.
@@ -761,6 +764,12 @@ Check                     Bound into         Fails when
                                              from ``binding_value`` more than 9 host and 4
                                              core cycles after one, with 1 % for drifting
                                              clocks (``key update bound: ...``)
+``tb_record_late``        ``tx_port`` and    a record completion is not loaded into the
+                          ``segmenter``,     port's completion register within 3, 5 or 7
+                          from ``tb_top``    cycles of its record's landing or loss, its
+                                             abandon by the packer, or its abandon by a
+                                             drop, or is loaded before either
+                                             (``record late: port P ...``)
 ========================  =================  ==================================================
 
 The k-th launch of a side carries tag k mod 4. A result names the last
@@ -768,6 +777,14 @@ command that the management side took when the result was loaded, which after
 a management reset can be a command already answered. The commands from the
 one named by the latest result at the register file to the last launch count
 as in flight, at every launch and at every result.
+
+The record check counts a port's records in ledger order and takes their
+landings from the segmenter's own takes, commits and cuts, not from its
+landed and lost counts. Its cycles start after the later of the record's
+landing or abandon and the load of the record before it, and only cycles in
+which the completion register can load are counted, so a host that holds
+its completions back is not judged. The three bounds are derived stage by
+stage in ``runs/repair-faults.md``.
 
 A drain is counted from the cycle the port's drop sequencer enters its drain
 state, which is the flush of the port's data path, to the cycle it leaves it.

@@ -376,3 +376,150 @@ module tb_key_update_bounds (
 
   final $display("key update bound: record limit checked at %0d clock edges", limit_checks);
 endmodule
+
+// A record completion must follow its record's landing or abandon within the port's
+// pipeline. Records are numbered by their ledger push. Landings and losses come from
+// the segmenter's takes, commits and cuts rather than its landed and lost counts, so a
+// port that mislays a count is still seen. A drop abandons every record not landed.
+//
+// Cycles count from the later of the record's landing or abandon and the load of the
+// record before it, and only while the completion register can load. Each bound adds
+// the stages on the record's path, the last cycle being a descriptor's turn:
+//   landed or lost: count register, report register, turn = 3
+//   abandoned by the packer: outcome slice, queue (2), report register, turn = 5
+//   abandoned by a drop: ledger block RAM (3), head load, ledger-only flag, report
+//     register, turn = 7
+// Behind the record before it the head reloads at once, which leaves 3 cycles (4 while
+// ledger-only), within every bound.
+module tb_record_late #(
+  parameter int PORT = 0
+) (
+  input logic clk,
+  input logic rst,
+  input logic drop,
+  input logic flushing,
+  input logic ledger_push,
+  input logic outcome,
+  input logic outcome_abandoned,
+  input logic end_taken,
+  input logic segment_commit,
+  input logic segment_cut,
+  input logic record_push,
+  input logic path_free
+);
+  typedef enum int {UNRESOLVED, LANDED, LOST, ABANDONED, DROPPED} cause_t;
+  localparam int BOUND [5] = '{0, 3, 3, 5, 7};
+  localparam string NAME [5] = '{"unresolved", "landed", "lost", "abandoned by the packer", "abandoned by the drop"};
+
+  // records from the oldest not yet pushed, with their cause and its cycle
+  cause_t cause [$];
+  longint due_cycle [$];
+  longint reported = 0;
+  longint outcomes = 0;
+  longint whole [$];
+  longint open_ends [$];
+
+  longint cycle = 0;
+  int     waited = 0;
+  int     longest [5] = '{default: 0};
+  int     pushed [5] = '{default: 0};
+  int     late = 0;
+  int     early = 0;
+
+  function automatic void resolve(longint index, cause_t why);
+    int slot = int'(index - reported);
+    if (slot >= 0 && slot < cause.size() && cause[slot] == UNRESOLVED) begin
+      cause[slot] = why;
+      due_cycle[slot] = cycle;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst) begin
+      cause.delete();
+      due_cycle.delete();
+      whole.delete();
+      open_ends.delete();
+      reported = 0;
+      outcomes = 0;
+      waited = 0;
+    end else begin
+      // push or wait of the oldest record, on the causes of earlier cycles
+      if (record_push) begin
+        if (cause.size() == 0 || cause[0] == UNRESOLVED) begin
+          if (early == 0)
+            tb_top.fault($sformatf("%0d", PORT), $sformatf("record late: port %0d pushed record completion %0d before the record landed or was abandoned",
+                                                          PORT, reported));
+          early++;
+          if (cause.size() != 0) begin
+            void'(cause.pop_front());
+            void'(due_cycle.pop_front());
+          end
+        end else begin
+          waited++;
+          if (waited > BOUND[cause[0]] && late == 1)
+            $display("[%0.3f us] record late: port %0d record %0d pushed %0d cycles after it was %s in core cycle %0d",
+                     $realtime / 1000.0, PORT, reported, waited, NAME[cause[0]], due_cycle[0]);
+          if (waited > longest[cause[0]]) longest[cause[0]] = waited;
+          pushed[cause[0]]++;
+          void'(cause.pop_front());
+          void'(due_cycle.pop_front());
+        end
+        reported++;
+        waited = 0;
+      end else if (cause.size() != 0 && cause[0] != UNRESOLVED && path_free) begin
+        waited++;
+        if (waited == BOUND[cause[0]] + 1) begin
+          if (late == 0)
+            tb_top.fault($sformatf("%0d", PORT),
+                         $sformatf("record late: port %0d record %0d %s in core cycle %0d has no record completion %0d cycles later, the bound is %0d",
+                                   PORT, reported, NAME[cause[0]], due_cycle[0], waited, BOUND[cause[0]]));
+          late++;
+        end
+      end
+
+      // records and their outcomes
+      if (ledger_push) begin
+        cause.push_back(UNRESOLVED);
+        due_cycle.push_back(0);
+      end
+      if (outcome) begin
+        if (outcomes >= reported + cause.size())
+          tb_top.fault($sformatf("%0d", PORT), $sformatf("record late: port %0d packer outcome %0d has no ledger record",
+                                                        PORT, outcomes));
+        else if (outcome_abandoned)
+          resolve(outcomes, ABANDONED);
+        else
+          whole.push_back(outcomes);
+        outcomes++;
+      end
+
+      // landings and losses at the segmenter
+      if (end_taken) begin
+        if (whole.size() == 0 && !(drop || flushing))
+          tb_top.fault($sformatf("%0d", PORT), $sformatf("record late: port %0d segmenter took a record end with no whole record outstanding",
+                                                        PORT));
+        else if (whole.size() != 0)
+          open_ends.push_back(whole.pop_front());
+      end
+      if (segment_commit || segment_cut) begin
+        foreach (open_ends[i]) resolve(open_ends[i], segment_commit ? LANDED : LOST);
+        open_ends.delete();
+      end
+
+      // the drop abandons the rest
+      if (drop || flushing) begin
+        foreach (cause[i]) resolve(reported + i, DROPPED);
+        whole.delete();
+        open_ends.delete();
+      end
+    end
+  end
+
+  final
+    $display("record late: port %0d %0d landed (longest %0d of %0d cycles), %0d lost (%0d of %0d), %0d abandoned by the packer (%0d of %0d), %0d by a drop (%0d of %0d), %0d late, %0d early",
+             PORT, pushed[LANDED], longest[LANDED], BOUND[LANDED], pushed[LOST], longest[LOST], BOUND[LOST],
+             pushed[ABANDONED], longest[ABANDONED], BOUND[ABANDONED], pushed[DROPPED], longest[DROPPED], BOUND[DROPPED],
+             late, early);
+endmodule

@@ -36,6 +36,7 @@ gate_open      smoke_drop_gate_burst gate check: tb_top.dut.host_interface.parse
 config_while_open cx_config_write_racing_close config order: tb_top.dut.context_store.config_order: write of connection 6 word 4 applied while word 9 says state 1
 tag_hidden     cx_drop_at_tag_delays F 0 window check: drop 1 of port 0 missed its window
 ledger_late    smoke_link_flap   F - ledger hold: port 2 commit held by the ledger's late push
+records_lost_zero smoke_mismatch_drops_record_end F 0 record late: port 0 record 1 lost
 drain_stuck    smoke_mixed_ports F - drain bound: port 0 cut by the time-out
 command_pileup smoke_mdio_registers F - command flight: tb_top.dut.management_block.mdio_flight_0: 4 commands in flight
 result_tag_wrong smoke_mdio_registers F - command flight: tb_top.dut.management_block.mdio_flight_0: result tag 3 for command 1
@@ -56,7 +57,7 @@ store_aim_early smoke_store_wait_bound store aim: tb_top.dut.context_store.store
 irq_never      smoke_ecc_count_saturation irq check: tb_top.dut.host_interface.registers.irq_check: hb_irq is 0"
 
 # lines that any check prints when it fires
-checks="reset check\|context check\|staging check\|store wait:.*not granted\|aimed reset: .*not\|handshake reset: .*\(idle\|only in\)\|window check\|F - gate check\|F - config order\|F - \(ledger hold\|drain bound\|command flight\|window hold\)\|register check: .*, expected\|register check: .* was zero before\|stopped clock check: .*, not \|stopped clock check: .*never\|receive cut check: .*needs\|F - store aim\|irq check: tb\|F - key update bound"
+checks="reset check\|context check\|staging check\|store wait:.*not granted\|aimed reset: .*not\|handshake reset: .*\(idle\|only in\)\|window check\|F - gate check\|F - config order\|F - \(ledger hold\|drain bound\|command flight\|window hold\)\|register check: .*, expected\|register check: .* was zero before\|stopped clock check: .*, not \|stopped clock check: .*never\|receive cut check: .*needs\|F - store aim\|irq check: tb\|F - key update bound\|F [0-3] record late"
 
 # plants that are no fault, so the case must pass with every check quiet
 quiet="staging_full   smoke_retransmit_mid_16k"

@@ -42,6 +42,7 @@ module tb_reset_plants;
         "config_while_open": config_while_open();
         "tag_hidden": force tb_top.dut.lane[0].transmit.packer.record_done_push = 1'b0;
         "ledger_late": ledger_late();
+        "records_lost_zero": force tb_top.dut.lane[0].records_lost = 7'd0;
         "drain_stuck": drain_stuck();
         "command_pileup": command_pileup();
         "result_tag_wrong": force tb_top.dut.management_block.mdio_side[0].command_tag = 2'd3;

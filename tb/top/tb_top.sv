@@ -176,6 +176,21 @@ module tb_top;
       .txc(rgmii_txc[p]), .tx_ctl(rgmii_tx_ctl[p]), .tx_rst(`TB_TX_RESET_STATE[p]));
   end
 
+  // record completions against the landing or abandon of their records (segmenter state 2 is DATA)
+  for (genvar p = 0; p < PORTS; p++) begin : g_record_late
+    tb_record_late #(.PORT(p)) record_late (
+      .clk(dut.lane[p].transmit.clk), .rst(dut.lane[p].transmit.rst), .drop(dut.lane[p].transmit.drop),
+      .flushing(dut.lane[p].transmit.flushing), .ledger_push(dut.lane[p].transmit.ledger_push),
+      .outcome(dut.lane[p].transmit.record_done_push), .outcome_abandoned(dut.lane[p].transmit.record_done_abandoned),
+      .end_taken(dut.lane[p].back_end.segmenter.take && dut.lane[p].back_end.segmenter.taken_all
+                 && dut.lane[p].back_end.segmenter.hold_record_end),
+      .segment_commit(dut.lane[p].back_end.segmenter.commit),
+      .segment_cut(dut.lane[p].back_end.segmenter.state == 3'd2 && dut.lane[p].back_end.segmenter.hold_valid
+                   && dut.lane[p].back_end.segmenter.hold_abandon),
+      .record_push(dut.lane[p].transmit.completions.take_record),
+      .path_free(dut.lane[p].transmit.completions.can_load));
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port_reset_log
     always @(`TB_TX_RESET_STATE[p])
       $display("[%0.3f us] port %0d reset %s", $realtime / 1000.0, p, `TB_TX_RESET_STATE[p] ? "asserted" : "released");

@@ -90,6 +90,86 @@ from the next cycle only `loss_pending` keeps it from taking a run. This
 holds because the port raises `loss_pending` in the cycle after the report.
 A register stage added on that signal would open a one-cycle gap.
 
+## Record completions against their landing
+
+On 16bf45c, records 1 to 3 were reported only after the next run's
+descriptors, and no check saw that they were late. Only a record completion
+still missing at the end of a case was seen. The specification puts a record
+completion after the commit of the segment that holds the record's last wire
+byte, or after the record is abandoned. The testbench now checks on every
+core cycle of every top-level RTL case that the port loads each record
+completion into its completion output register (`take_record` in
+`tx_completion`) within a bound of that point, and never ahead of it.
+`tb_record_late` in `tb/top/tb_bound_checks.sv` is instantiated once per
+port by `tb_top`, with the reset checks. Like them it is left out of the
+netlist run.
+
+The check numbers a port's records by their ledger push and matches each one
+with the packer's outcome. A whole record lands when the segment that took
+its last beat (the beat with `ws_record_end`) commits, and is lost when the
+abandon cut drops that segment. The check takes both events from the
+segmenter's takes, commits and cuts, not from `records_landed` and
+`records_lost`, so a port that mislays one of those counts is still caught.
+A record abandoned by the packer is due when the packer hands over its
+outcome. A drop abandons every record that has not landed, and also any
+record whose ledger push arrives during the flush. Cycles are counted from
+the one after the later of two events, the record's own landing or abandon
+and the load of the record before it. Only cycles in which the output
+register can load (`!cpl_valid || cpl_ready`) count, so a full host-side
+path or a host that holds its grant is not judged.
+
+Each bound is the number of register stages on the record's path, plus one
+cycle because the output register alternates between descriptor and record
+completions:
+
+| Record | Stages after its landing or abandon | Bound (cycles) |
+|---|---|---:|
+| landed or lost | landed or lost count, report register, a descriptor's turn | 3 |
+| abandoned by the packer | outcome slice, record completion queue (a push shows two cycles later), report register, turn | 5 |
+| abandoned by a drop | ledger push to the block RAM output (three cycles), head load, ledger-only flag, report register, turn | 7 |
+
+Behind the load of the record before it, the ledger head and the record
+completion queue show the next record in the following cycle. That leaves
+3 cycles, or 4 while the ledger reports on its own after a drop, which
+never exceeds the record's own bound. In `smoke_drop_cut_in_header`, port 2
+commits a record 8 cycles after the drop. Its ledger push is in core cycle
+2,280. The head loads in 2,284, the ledger-only flag and the report register
+load in 2,285, a descriptor completion takes 2,286, and the record is loaded
+in 2,287, which is 7 cycles and the bound.
+
+| Run | Cases | Records landed, lost, abandoned by the packer, by a drop | Longest wait against the bound | Late or early |
+|---|---|---|---|---|
+| smoke set (`make sim-smoke SMOKE_JOBS=3`) | 150 of 150 pass | 1,981, 1, 11, 128 | 2 of 3, 2 of 3, 4 of 5, 7 of 7 | 0 |
+| full set (`run_set.sh full 3`) | 47 pass, 2 known misses | 2,703, 0, 0, 2 | 2 of 3, none, none, 2 of 7 | 0 |
+
+The smoke set took 8 min 15 s of wall time with its build and the full set
+15 min 20 s, both on 48fe662 with the check, and `make coverage` gave 96.7 %
+of the RTL lines. The two known misses of the full set,
+`ppm_handshake_flash_hm_rp` and `ppm_handshake_flash_hm_rm`, failed only on
+their listed handshake reset line. They stop before the end-of-case lines,
+and the check did not fire in them. The drop bound was reached in `smoke_drop_cut_in_header`,
+`smoke_phy_silent` and `smoke_phy_silent_pair`, each time by a record that
+was committed during the flush. The other bounds were not reached, because
+no descriptor completion met a record completion at the output register in
+those paths.
+
+The plant `records_lost_zero` (`tb/top/tb_reset_checks_plants.sh`) holds
+port 0's lost count into the ledger at zero, which is the fault of DR-123.
+It is caught in `smoke_mismatch_drops_record_end`, while the case without
+the plant stays quiet:
+
+    records_lost_zero: caught, [7.359 us] F 0 record late: port 0 record 1 lost in core cycle 681 has no record completion 4 cycles later, the bound is 3
+    [10.644 us] record late: port 0 record 1 pushed 312 cycles after it was lost in core cycle 681
+
+The RTL of 16bf45c fails the same way with this testbench (`record 1 lost in
+core cycle 680`, pushed 311 cycles later). For that run its `tx_port.sv`
+gained only an alias for the packer's abandoned flag.
+
+A scratch plant that held port 0's `landed_any` high, not committed, was
+caught in `smoke_mixed_ports` by the other half of the check (`F 0 record
+late: port 0 pushed record completion 0 before the record landed or was
+abandoned`).
+
 ## Not checked
 
 - When these cases were run, the receiver skipped its check of a record
@@ -103,6 +183,7 @@ A register stage added on that signal would open a one-cycle gap.
   The RTL of 16bf45c was not run again with it, and the check still skips
   instances that a reset of every port reaches or that share a key
   generation.
-- Nothing checks when a record completion leaves against the landing of
-  its record, so the lateness of records 1 to 3 on 16bf45c, reported only
-  after the next run's descriptors, was not seen by any check.
+- A record completion is now checked against its record's landing, but only
+  until it is loaded into the port's completion output register. Its arrival
+  at the host, after the crossing and the upstream, is compared only for its
+  content and order, not for its time.
