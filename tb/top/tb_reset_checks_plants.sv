@@ -48,6 +48,7 @@ module tb_reset_plants;
         "word7_cont": word7_cont();
         "notice_generation": notice_generation();
         "release_early": release_early();
+        "records_lost_zero": force tb_top.dut.lane[0].records_lost = 7'd0;
         "drain_stuck": drain_stuck();
         "command_pileup": command_pileup();
         "result_tag_wrong": force tb_top.dut.management_block.mdio_side[0].command_tag = 2'd3;
