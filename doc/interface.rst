@@ -250,31 +250,31 @@ Bits     Field
 
 The three payload beats (D0, D1, D2) depend on the kind.
 
-====  ======  =============================================================
-Kind  Name    Payload
-====  ======  =============================================================
-1     START   D0[63:56] PDU type, D0[55:48] PDU flags, D0[31:0] PDU data
-              length (DATAL). D1 and D2: PDU-specific header (PSH), 16 bytes.
-2     CONT    none
-3     ACK     D0[63:32] ack number, D0[31:16] window, D0[0] release
-              the connection's key slot
-4     OPEN    D0 TLS sequence number. D1[63:32] snd_nxt.
-              D2[63:32] ack number, D2[31:16] window.
-5     CLOSE   none
-6     RESUME  D0[63:32] running data-digest CRC register, D0[31:0] PDU data
-              bytes left
-7     RETX    D0 TLS sequence number. D1[63:32] first TCP sequence number of
-              the record, D1[23:16] key generation, D1[15:8] inner content
-              type (0 or 23 application data, 21 alert, 22 handshake).
-              D2[63:48] first wire byte to send, D2[47:32] end (one past
-              the last wire byte). Bytes: the record's content length, 1 to
-              16,384.
-8     RAW     Bytes: frame length without FCS, 14 to 1,518.
-9     CONTROL D0[63:56] inner content type (21 alert, 22 handshake),
-              D0[55] key switch, D0[53:48] key slot. Bytes: the record's
-              content length, 2 for an alert, 1 up to the connection's
-              maximum record content length for a handshake message.
-====  ======  =============================================================
+====  =======  =============================================================
+Kind  Name     Payload
+====  =======  =============================================================
+1     START    D0[63:56] PDU type, D0[55:48] PDU flags, D0[31:0] PDU data
+               length (DATAL). D1 and D2: PDU-specific header (PSH), 16 bytes.
+2     CONT     none
+3     ACK      D0[63:32] ack number, D0[31:16] window, D0[0] release
+               the connection's key slot
+4     OPEN     D0 TLS sequence number. D1[63:32] snd_nxt.
+               D2[63:32] ack number, D2[31:16] window.
+5     CLOSE    none
+6     RESUME   D0[63:32] running data-digest CRC register, D0[31:0] PDU data
+               bytes left
+7     RETX     D0 TLS sequence number. D1[63:32] first TCP sequence number of
+               the record, D1[23:16] key generation, D1[15:8] inner content
+               type (0 or 23 application data, 21 alert, 22 handshake).
+               D2[63:48] first wire byte to send, D2[47:32] end (one past
+               the last wire byte). Bytes: the record's content length, 1 to
+               16,384.
+8     RAW      Bytes: frame length without FCS, 14 to 1,518.
+9     CONTROL  D0[63:56] inner content type (21 alert, 22 handshake),
+               D0[55] key switch, D0[53:48] key slot. Bytes: the record's
+               content length, 2 for an alert, 1 up to the connection's
+               maximum record content length for a handshake message.
+====  =======  =============================================================
 
 START carries the first part of a PDU: its header and the first ``bytes``
 bytes of its data. CONT carries the next ``bytes`` bytes of the data of the

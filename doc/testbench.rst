@@ -254,7 +254,7 @@ applied while the testbench's copy of the   bound into ``ctx_store``
 connection's word 9 is not closed, or
 refused while it is closed (no double
 error)
-a register read that differs from the      register check
+a register read that differs from the       register check
 reset values of the interface document,
 or a reset that no read followed
 (``tb register_check=1``)
@@ -272,7 +272,7 @@ update that first counted it as taken
 a drop of a port that brought other than    host model, at the port's next
 two zero-count credit updates (``tb         drop and at the end of the case
 drop_updates=1``)
-a START or CONT completion, other than     host model, from the model's
+a START or CONT completion, other than      host model, from the model's
 PORT_DOWN, before the descriptor that       ``H`` lines
 commits the record holding its last bytes
 has been sent (a drop or host reset ends
@@ -879,66 +879,66 @@ of port P in the file has been sent. The control stream stops after that
 burst's descriptor until the event has fired, so nothing written after the
 event line reaches the bus before the event.
 
-====================  =========================================================
-Event                 Action
-====================  =========================================================
-``host_reset``        ``host_rst_n`` low for 32 cycles, or for N cycles (1 to
-                      400) with ``cycles=N``. The host drops the
-                      message in flight, the bursts of descriptors it has
-                      already sent and every count, then waits for
-                      ``hb_ready``. With ``ns=N`` the pin is low for N ns
-                      instead, see `Short SoC reset pulses`_.
-``port_drop P``       register write of CONTROL with bit P
-``link_down P``       ``phy_int_n[P]`` low, and PHY P holds its frames. With
-                      ``after=NS`` see `Link loss the host does not
-                      foresee`_.
-``link_up P``         ``phy_int_n[P]`` high
-``mdio_link_down P``  the link status in PHY P's BMSR low, ``phy_int_n[P]``
-                      left high, and PHY P holds its frames
-``mdio_link_up P``    the BMSR link status of PHY P high again
-``phy_silent P``      PHY P stops answering MDIO, its link left up
-``phy_answer P``      PHY P answers MDIO again
-``rx_clock_stop``     ``rgmii_rxc[P]`` held for N us (arguments P N). A frame
-                      in flight is lost.
-``ecc_inject``        register write of ECC_INJECT (arguments C W B B2)
-``ecc_inject_slot``   register write of ECC_INJECT with bit 14 set and the slot
-                      in bits 9:4 (arguments S W B B2)
-``parity_error``      inverts parity bit 0 of the next beat the host sends,
-                      then expects ``hb_ready`` low and ``hb_irq`` high within
-                      64 cycles
-``parity_up``         inverts parity bit 0 of the next upstream beat as the
-                      host samples it. The host's parity check must see it.
-                      The host then drops the rest of the grant and, once the
-                      image has given the bus back, resets it as for
-                      ``host_reset``.
-``core_reset``,       forces the image's request net of that domain
-``mgmt_reset``,       (``core_reset_request``, ``mgmt_reset_request``,
-``tx_reset P``,       ``tx_reset_request[P]``, ``rx_reset_request[P]``) high for
-``rx_reset P``        200 ns. The nets are named to the build by ``run_case.sh``,
-                      and a build without them fails the event as unsupported.
-``core_pll_loss``,    forces the lock output of that PLL (``core_locked``,
-``host_pll_loss``     ``host_locked``) low for 1 us while its clocks run on.
-                      The host treats it like ``host_reset`` without driving
-                      the pin, stays quiet for 160 cycles and then waits for
-                      ``hb_ready``.
-``context_save``,     save and compare the context store (``context_compare``
-``context_compare``   lists the connections left out), see `Context
-                      comparison`_
-``upstream_hold``,    the host stops granting the bus, and grants it again
-``upstream_release``  after the release, see `Drain time-out`_
-``completions_lost``  the host counts every descriptor of port P that has no
-                      completion yet as failed (argument P)
-``rate_watch P``,     opens a line-rate window on port P, and ``rate_check``
-``rate_check``        closes every open window and checks it
-``mgmt_reset_mdc``    ``mgmt_reset`` placed N ns after a fall of MDC on side 0
-``register_baseline`` the register check forgets the resets seen so far, see
-                      `Register check`_
-                      (argument N)
-``handshake_reset``   a reset of one side placed inside a crossing's
-                      handshake (arguments crossing, index, domain, stage
-                      and an optional alignment), see `Resets inside a
-                      handshake`_
-====================  =========================================================
+=====================  =========================================================
+Event                  Action
+=====================  =========================================================
+``host_reset``         ``host_rst_n`` low for 32 cycles, or for N cycles (1 to
+                       400) with ``cycles=N``. The host drops the
+                       message in flight, the bursts of descriptors it has
+                       already sent and every count, then waits for
+                       ``hb_ready``. With ``ns=N`` the pin is low for N ns
+                       instead, see `Short SoC reset pulses`_.
+``port_drop P``        register write of CONTROL with bit P
+``link_down P``        ``phy_int_n[P]`` low, and PHY P holds its frames. With
+                       ``after=NS`` see `Link loss the host does not
+                       foresee`_.
+``link_up P``          ``phy_int_n[P]`` high
+``mdio_link_down P``   the link status in PHY P's BMSR low, ``phy_int_n[P]``
+                       left high, and PHY P holds its frames
+``mdio_link_up P``     the BMSR link status of PHY P high again
+``phy_silent P``       PHY P stops answering MDIO, its link left up
+``phy_answer P``       PHY P answers MDIO again
+``rx_clock_stop``      ``rgmii_rxc[P]`` held for N us (arguments P N). A frame
+                       in flight is lost.
+``ecc_inject``         register write of ECC_INJECT (arguments C W B B2)
+``ecc_inject_slot``    register write of ECC_INJECT with bit 14 set and the slot
+                       in bits 9:4 (arguments S W B B2)
+``parity_error``       inverts parity bit 0 of the next beat the host sends,
+                       then expects ``hb_ready`` low and ``hb_irq`` high within
+                       64 cycles
+``parity_up``          inverts parity bit 0 of the next upstream beat as the
+                       host samples it. The host's parity check must see it.
+                       The host then drops the rest of the grant and, once the
+                       image has given the bus back, resets it as for
+                       ``host_reset``.
+``core_reset``,        forces the image's request net of that domain
+``mgmt_reset``,        (``core_reset_request``, ``mgmt_reset_request``,
+``tx_reset P``,        ``tx_reset_request[P]``, ``rx_reset_request[P]``) high for
+``rx_reset P``         200 ns. The nets are named to the build by ``run_case.sh``,
+                       and a build without them fails the event as unsupported.
+``core_pll_loss``,     forces the lock output of that PLL (``core_locked``,
+``host_pll_loss``      ``host_locked``) low for 1 us while its clocks run on.
+                       The host treats it like ``host_reset`` without driving
+                       the pin, stays quiet for 160 cycles and then waits for
+                       ``hb_ready``.
+``context_save``,      save and compare the context store (``context_compare``
+``context_compare``    lists the connections left out), see `Context
+                       comparison`_
+``upstream_hold``,     the host stops granting the bus, and grants it again
+``upstream_release``   after the release, see `Drain time-out`_
+``completions_lost``   the host counts every descriptor of port P that has no
+                       completion yet as failed (argument P)
+``rate_watch P``,      opens a line-rate window on port P, and ``rate_check``
+``rate_check``         closes every open window and checks it
+``mgmt_reset_mdc``     ``mgmt_reset`` placed N ns after a fall of MDC on side 0
+                       (argument N)
+``register_baseline``  the register check forgets the resets seen so far, see
+                       `Register check`_
+``handshake_reset``    a reset of one side placed inside a crossing's
+                       handshake (arguments crossing, index, domain, stage
+                       and an optional alignment), see `Resets inside a
+                       handshake`_
+=====================  =========================================================
 
 An event may end in ``first`` (host, lock-loss and management resets) or
 ``first P`` (the others, before any ``burst P K``). The testbench then places

@@ -248,27 +248,38 @@ the hard stop, which fails the connection.
   testbench host drives the bus in the cycle it pulls `host_rst_n` low, and
   `smoke_soc_reset_source_mac` places its resets outside grants.
 - Weaknesses of the tests, each written down where it lives:
-  - The cases of the repairs' faults (`runs/repair-faults.md`): nothing
-    checks when a record completion leaves against the landing of its
-    record, so a late record completion is seen only when it is missing at
-    the end of a case; the segmenter's unit testbench drives the wait for lost
-    records, but its one-cycle hand-over to the port's `loss_pending` is
-    argued from tx_port, not checked in a unit testbench; the fill cuts'
-    rules that only ACK and OPEN write word 7 and that a data entry's notice
-    carries its own connection and generation are argued, not asserted.
+  - The cases of the repairs' faults (`runs/repair-faults.md`): a record
+    completion is timed against its record's landing only up to the port's
+    completion output register (bounds of 3, 5 and 7 core cycles derived
+    from the register stages), not at the host; the last cycle of the first
+    two bounds has not been observed. Only one report of lost records occurs
+    in the smoke and full sets and no run waits for one, so the hand-over
+    check's run and segment conditions have fired only on a plant; it takes
+    the port's own `head_lost` as the report. The notice check compares a
+    notice with its entry as the sequencer pushed it. The release-order
+    check's plant is a testbench force, not an RTL change.
   - The cases of release 1.3's faults (`runs/release-1.3-faults.md`): the
     receiver's check of records reported without the abandoned flag skips
-    connections with a `deliver=0` PDU, a reused key generation or a reset
-    of every port; the ACK limit of 1,000 host cycles rests on one
-    measurement; `smoke_link_loss_refused_acks` posts 60 descriptors, not
-    the 128 the refused queue holds; the reset times of
+    connections that a PLL lock loss reaches after their OPEN and those
+    whose key generation another instance shares (a limit of how the
+    receiver places completions); on the real captures the narrowed rule
+    reports nothing the stream walk did not already compare. The ACK limit
+    of 1,000 host cycles rests on one measurement; the reset times of
     `smoke_soc_reset_source_mac` were chosen on ea38bea so that the zero MAC
-    shows, and nothing checks that they still land in a run; the pulse
-    check's "hb_ready did not fall" branch has not been seen firing. The
-    completion unit's rule that a commit comes at least four cycles after
-    every ACK that passes a data entry is argued from the sequencer's
-    states, not asserted, and no unit testbench covers the completion
-    FIFO's count of popped entries.
+    shows, and nothing checks that they still land in a run. The interface
+    gives no outcome for a 129th descriptor at a closed gate, which only a
+    host beyond its credit can send, and the RTL drops it without a
+    completion. `smoke_link_loss_refused_full` relies on the port taking
+    exactly 22 ACKs before the gate closes. Only the completion FIFO's
+    parameters have a unit testbench; the top-level reset check counts the
+    other side's reset of a crossing FIFO from its second sampling edge,
+    stricter than the clock and reset plan, and has not fired in any case.
+  - The frame-count check of `frames` lines samples when the next
+    descriptor starts on the host bus, not when the port takes it, and
+    `smoke_segment_wait_tag_end` checks one wait a connection, ended by a
+    CONT that both commits the next record and ends the run. The model and
+    receiver read only word 3's port field as read after a double-bit
+    error; the other checks ranked before ECC_ERROR use the stored values.
   - The receiver predicts the record-limit status only where its lower and
     upper bounds on the record number agree and follows the completion
     otherwise; it checks the due flag only where every RECORD_LIMIT value
