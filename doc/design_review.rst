@@ -1534,4 +1534,5 @@ pipeline model run is one of ``formal/murphi/run.sh``, with its result in
      - the crossings unit testbench, which changes the input in every idle
        cycle and checks ``held`` in every cycle of a handshake; the cell's
        own check in every top-level case; mutant M29; place and route in
-       ``runs/pnr-full.md``
+       ``runs/pnr-full.md`` (run AB: every seed meets the host clock, 130.17
+       to 134.10 MHz)

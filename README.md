@@ -105,8 +105,19 @@ holds. Seeds 2 and 3 miss the host clock (123.82 and 113.47 MHz against
 below). Seed 1's bitstream packed into 2,003,837 bytes
 (`runs/placement-release-1.4-s1.png`, `runs/pnr-full.md` run AA,
 `runs/pnr-paths-AA.md`). The figures below come from run AA unless a row
-names another run. Commits after 7a0cc80 add tests, mutants and documents
-and leave the RTL as it is.
+names another run.
+
+Main's RTL is not a release. It differs from 7a0cc80 in `handshake_sync`
+only (0877cb5, DR-126): a crossing's word register follows its input while
+no word is in flight, so its enable comes from the cell's own two
+registers, where before the host lane's reset copy and control in the
+centre drove it across half the die. In run AB (`make release` of 0877cb5)
+every simulation and netlist step passed, and every seed meets the host
+clock (130.17 to 134.10 MHz, run AA 113.47 to 125.98). Seeds 2, 3 and 4 meet
+every check and seeds 3 and 4 every allowance, but the committed seed 1
+misses the core clock by 0.112 ns (92.77 MHz) on port 1's record ledger, so
+the release rule does not hold and release 1.4 stays the released image
+(`runs/pnr-full.md`, run AB). Later commits add tests and documents.
 Release 1.3 is commit 5edea1b (run R), release 1.2 commit e981825 (run P),
 release 1.1 commit 4bf1080 (run N) and release 1.0 commit 0ca342d (run K).
 
@@ -128,17 +139,21 @@ the hard stop, which fails the connection.
 | Control records and the key switch | close_notify and KeyUpdate sealed in stream order by CONTROL, 64 key slots with SECDED and scrubber coverage, the ordered six-step exchange with its mark, retransmits of the previous generation from the slot, release by ACK and CLOSE, the record limit; their 21 smoke cases and 2 full cases pass | `runs/control-records.md`, run AA |
 | Line rate on all four ports, 1,500-byte MTU, 4 KB and 128 KB reads, 1 Gb/s received, untagged, tagged, and with a key switch on every port at once | every port at 100.00 % of the wire in every line-rate case | `make sim-full` in run AA, `runs/line-rate.md` |
 | Full set | 47 of 49 pass, the 2 others are listed misses (below) | `make sim-full` in run AA |
-| Smoke set against the model and the receiver (CI) | 148 of 148 | `make sim-smoke` in run AA, and in CI |
+| Smoke set against the model and the receiver (CI) | 148 of 148 in run AA; 151 of 151 in CI with the three cases added since | `make sim-smoke` in run AA, and in CI |
 | Resets of every domain alone, in mid-traffic, inside every handshake crossing and every step of the key exchange, at 0 and +-100 ppm of the SoC and receive clocks, and `host_rst_n` pulses of 4 and 6 ns | every aimed reset of the smoke set lands in its named stage, window or exchange step; 30 of the 32 clock-corner cases land, 2 are listed misses; every short pulse drops the four ports and `hb_ready` returns | `runs/aimed-resets.md`, `runs/release-1.3-faults.md`, run AA |
 | Register values after every reset, with the counters moved first | every host-visible register read after each domain's reset and the lock losses matches the interface document (`smoke_register_resets`, `_pll`, `_ecc`) | run AA |
-| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught | `make reset-plants` in run AA |
+| Reset checks at every crossing, handshake, reset copy and bus port, and the checks of the argued bounds | no check fires in any case, and each of the 46 planted faults is caught (run AA); with the plants of the new checks 53 of 53 at 464872d | `make reset-plants` in run AA, and in a checkout of 464872d |
 | Wait of a port at the context store, at most 22 cycles without key switches and 145 with all four ports switching (specification, Context store) | asserted in every case; the one-cycle-longer plant is caught | `runs/store-wait.md`, run AA |
 | Order of the key exchange | asserted in every case; planted swaps and a missing mark are caught | `tb/top/tb_exchange_order.sv`, run AA |
+| Rules of the transmit port that its cuts rest on: the hand-over of lost records to `loss_pending`, word 7 written only by ACK and OPEN, each snd_nxt notice with its entry's connection and generation, a release at least four cycles after an ACK that passes data entries | checked in every top-level case, quiet in the smoke and full sets, each of six plants caught | `tb/top/tb_port_rules.sv`, `runs/repair-faults.md` |
+| A record completion no later than its landing allows | pushed into the port's completion register within 3, 5 or 7 core cycles of its landing, loss or abandon (derived from the register stages), in every top-level case; the DR-123 fault (lost count held at zero) is caught | `tb/top/tb_bound_checks.sv`, `runs/repair-faults.md` |
+| Two behaviours the specification states: a waiting run's segments, and WRONG_PORT ahead of ECC_ERROR | `smoke_segment_wait_tag_end` (frame counts at MSS 117 to 121) and `smoke_ecc_port_field` pass, and the model and receiver predict them | CI |
+| Host clock on every seed with the `handshake_sync` change (main's RTL, not a release) | 131.93 / 130.17 / 132.19 / 134.10 MHz against 125; seeds 3 and 4 meet every allowance | run AB, `runs/pnr-full.md` |
 | Line coverage of the RTL by the smoke set (at least 90 %) | 96.7 % | `make coverage` in run AA, and in CI |
 | Smoke case on the synthesized netlist | `smoke_mixed_ports` passes all four steps on the netlist of 7a0cc80 | `make gate-smoke` in run AA |
 | Four-state run after reset | no unknown output bit in 5,000 samples, and the planted unknown is caught | `make fourstate` in run AA |
-| Model, receiver and flow scripts | 1,003 tests pass and 1 is an expected failure | `make pytest` in run AA, and in CI |
-| Planted faults in CI | 26 of 26 caught at 7a0cc80 (run AA); M27 and M28 on the segmenter's masks were added after it, and CI runs all 28 | `make mutants` in run AA, and in CI, `tests/mutants.tsv` |
+| Model, receiver and flow scripts | 1,003 tests pass and 1 is an expected failure (run AA); 1,030 and 1 in CI | `make pytest` in run AA, and in CI |
+| Planted faults in CI | 26 of 26 caught at 7a0cc80 (run AA); M27 to M30 (the segmenter's masks, `handshake_sync`'s word register, the crossing FIFO's full test) were added after it, and CI catches all 30 | `make mutants` in run AA, and in CI, `tests/mutants.tsv` |
 | Protocol models | 32 runs, 0 failed; every planted fault found | `make model` in run AA, `runs/murphi-models.md` |
 | Flash image with the fallback jump | built from two stand-in bitstreams and checked | `make flash-image` in run AA, `runs/flash-image.md` |
 | Clocks at their nominal period on the committed seed and one other (release rule) | seed 1: core 110.63 MHz (93.75), host 125.16 (125), tx 164.72 (125), mgmt 93.05 (50), slowest receive 161.24 (125); seed 4: core 108.74, host 125.98, tx 143.51, mgmt 116.36, slowest receive 161.60; the core clock is met on all four seeds | `make release` in run AA, `runs/pnr-full.md` |
@@ -148,21 +163,24 @@ the hard stop, which fails the connection.
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
 | Units out of context at a third above their clock | tx_port 129.92 / 133.23 / 125.82 MHz against 125 (2c91b47, RTL unchanged since), segmenter 157.55 / 158.43 / 159.11 (7a0cc80), context store 154.04 / 160.54 / 152.25 and AES-GCM 163.45 / 172.35 / 166.97 (67a9cb2, RTL unchanged since); host_if below (known issues) | `runs/fill-release-1.4.md`, `runs/ooc-segmenter.md` |
 | `make lint` states and checks its Verilator version | 5.046 or later required; Debian's 5.032 in /usr/bin is refused with its path | `make lint`, Makefile |
-| CI | passed in 22.0 minutes (1,319 s): smoke set 148 of 148, coverage 96.7 %, pytest 1,003 and 1 expected failure, mutants 28 of 28, `make synth` with its reset copy and USRMCLK assertions | `bash .ci/run` in a fresh clone of 732f452 with an empty HOME |
+| CI | passed in 21.8 minutes (1,310 s): smoke set 151 of 151, coverage 96.7 %, pytest 1,030 and 1 expected failure, units 17 of 17, mutants 30 of 30, `make synth` with its reset copy and USRMCLK assertions | `bash .ci/run` in a fresh clone of 0408a63 with an empty HOME; later commits change documents and run records only |
 
 ### Open and known issues
 
-- Host clock: in run AA seeds 2 and 3 miss it (123.82 and 113.47 MHz
-  against 125), the released seeds 1 and 4 keep only 0.010 and 0.062 ns,
-  and no seed reaches the allowance target of 130.29 MHz, so the allowance
-  goal is missed on every seed. Most paths below the allowance load the 48
-  `held` registers of a port's MAC crossing, whose enable comes from the
-  lane's `copies_open` and the host lane's reset copy in the centre while
-  the registers sit near the port's core logic (7.0 to 7.9 ns of routing in
-  8 ns). Seed 2's miss is the MDIO command write and seed 3 also has the
-  upstream arbiter's `winner` into `chosen_payload`. A register for
-  `copies_open` is the first step; it has not been made or laid out
-  (`runs/pnr-full.md`, run AA).
+- Core clock of main's RTL on the committed seed: in run AB seed 1 misses
+  it by 0.112 ns (92.77 MHz against 93.75) on port 1's record ledger, from
+  the record completion queue's output through the ledger pop into the
+  lost count's subtraction and zero test (`lost_any`, 10.78 ns with 8.57 ns
+  of routing). The same logic gave run AA's worst core paths (8.90 to 9.20
+  ns). Precomputing `lost + records_lost` and choosing its compare with 1 or
+  0 by the pop (and the same for `landed_any`) would take the pop off the
+  compare; it has not been made or laid out, so main's RTL has no release
+  and release 1.4 (run AA) is the released image.
+- Host clock allowance: with main's RTL seed 2 keeps 0.318 ns against the
+  allowance of 0.325 ns (`ecc_crossing.dst_data` into `irq_cause`), so the
+  allowance goal is met only on seeds 3 and 4 (run AB). In release 1.4 (run
+  AA) seeds 2 and 3 miss the host clock itself (123.82 and 113.47 MHz) and
+  the released seed 1 keeps 0.010 ns.
 - Units out of context: host_if on its pins reaches 166.17 / 172.35 / 161.39
   MHz against 166 with the synthesis of 67a9cb2 (its RTL has not changed
   since), so seed 3 misses by 0.17 ns; its path was not read. tx_port keeps
@@ -172,8 +190,8 @@ the hard stop, which fails the connection.
   about small changes (`runs/fill-release-1.4.md`). In the full image the
   worst core paths of run AA run through each port's ledger of lost
   records (8.90 to 9.20 ns against 10.67).
-- Routing takes 2.1 to 2.6 hours a seed at this fill (run AA), so one
-  release run fills most of a working session.
+- Routing takes 2.1 to 3.3 hours a seed at this fill (runs AA and AB), so
+  one release run fills most of a working session.
 - The host interface's four lane copies of the host reset are still placed
   in the centre and reach loads from the top to the bottom of the die.
 - Size: the image packs into 78,549 TRELLIS_COMB (93.9 %), 49,079

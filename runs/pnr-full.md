@@ -1344,6 +1344,68 @@ upstream arbiter's `winner` into `chosen_payload` and the staging FIFO's
 wait a cycle) would leave one flip-flop to drive the enable net; it is not
 in this run.
 
+## Run AB: the MAC crossing's enable, commit 0877cb5, release rule missed
+
+Run AA's host-clock paths ended at the enable of the `held` registers of a
+port's MAC crossing, so 0877cb5 lets `handshake_sync`'s `held` follow its
+input while no word is in flight and stop at the take, which leaves the
+cell's own request and synchronized acknowledgment on the enable (DR-126).
+The image packs into 78,722 TRELLIS_COMB (abc's noise, +173 against run AA),
+49,079 TRELLIS_FF and 203 DP16KD. `make release` ran in a fresh clone of
+0877cb5 from 03:12Z on 2026-12-25 with run AA's tools:
+
+    test: exit 0, 1307 s
+    sim-full: exit 0, 1076 s
+    reset-plants: exit 0, 917 s
+    gate-smoke: exit 0, 1211 s
+    fourstate: exit 0, 237 s
+    model: exit 0, 1303 s
+    flash-image: exit 0, 7 s
+    full: exit 1
+    Full flow: FAIL (committed seed 1 and one of 2, 3, 4 must meet every check, and every check must have run on all four)
+    release: FAIL
+
+Every simulation step passed as in run AA (smoke 148 of 148, coverage
+96.7 %, pytest 1,003 and 1 expected failure, mutants 29 of 29, the full set
+47 and the 2 listed misses with every line-rate window kept, 46 of 46 reset
+plants, the netlist smoke test, the four-state run, 32 model runs). The
+seeds placed with 640,289 to 648,339 of wire at the annealing's 20th step,
+and router1 finished after 11,767 s (seed 1), 8,103 s, 7,798 s and 7,802 s.
+Routed figures (MHz):
+
+| Clock (nominal) | AB s1 | AB s2 | AB s3 | AB s4 | AA, worst seed |
+|---|---:|---:|---:|---:|---:|
+| core_clk (93.75) | **92.77** | 107.39 | 115.23 | 111.41 | 108.74 |
+| host clock (125) | 131.93 | 130.17 | 132.19 | 134.10 | 113.47 |
+| tx_clk (125) | 166.89 | 155.40 | 150.67 | 165.23 | 143.51 |
+| mgmt_clk (50) | 129.65 | 132.63 | 122.23 | 135.14 | 93.05 |
+| slowest receive clock (125) | 157.83 | 169.26 | 149.08 | 166.69 | 158.20 |
+
+The change did what it was for. Every seed meets the host clock, with a
+worst slack of 0.318 to 0.543 ns against run AA's -0.813 to 0.062, and no
+MAC crossing path is left among the worst. Seeds 2, 3 and 4 meet every
+clock, hold (131,229 SDF endpoints, also with the skew allowance), the
+crossing report (280 groups, 0 violations) and the reset copy table, and
+seeds 3 and 4 also meet every allowance, which no seed of run AA did. Seed 2
+keeps 0.318 ns on the host clock against an allowance of 0.325 ns
+(`ecc_crossing.dst_data` into `irq_cause`).
+
+Seed 1, the committed seed, misses the core clock by 0.112 ns on one path
+of port 1's record ledger, the same logic as run AA's worst core paths
+(8.90 to 9.20 ns there):
+
+    BELOW core_clk -0.112 ns (allowance 0.333): lane[1].transmit.record_completion_queue.pop_data_TRELLIS_FF_Q -> lane[1].transmit.lost_any_TRELLIS_FF_Q/M (13 cells)
+
+It runs from the record completion queue's output through the ledger pop
+(`record_view_pop`, placed at y = 60 and 32) into the lost count's
+subtraction and its zero test (`lost_next`, `lost_any`, y = 66 to 68), 10.78 ns
+with 8.57 ns of routing (`runs/pnr-paths-AB.md`). So the release rule does
+not hold, no release is made from 0877cb5, and release 1.4 (7a0cc80, run
+AA) stays the released image. The fix that follows is to take the pop off
+that compare: `lost + records_lost` does not depend on the pop, and
+`lost_any` is then its compare with 1 or with 0, chosen by the pop, and the
+same for `landed_any`. It has not been made or laid out.
+
 ## Not checked in runs K to R
 
 Every run from K on checked the five clocks' setup with nextpnr's timing
