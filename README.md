@@ -181,10 +181,10 @@ the hard stop, which fails the connection.
   allowance goal is met only on seeds 3 and 4 (run AB). In release 1.4 (run
   AA) seeds 2 and 3 miss the host clock itself (123.82 and 113.47 MHz) and
   the released seed 1 keeps 0.010 ns.
-- Units out of context: host_if on its pins reaches 166.17 / 172.35 / 161.39
-  MHz against 166 with the synthesis of 67a9cb2 (release 1.4's RTL), so
-  seed 3 misses by 0.17 ns; its path was not read, and host_if alone has
-  not been run with the `handshake_sync` change of 0877cb5. tx_port keeps
+- Units out of context: host_if on its pins reaches 175.01 / 162.95 / 166.67
+  MHz against 166 with main's RTL (0877cb5), so seed 2 misses by 0.11 ns on
+  the credit path from the upstream's `active` into `credit_urgent`
+  (release 1.4's RTL: 166.17 / 172.35 / 161.39, seed 3 missing by 0.17 ns). tx_port keeps
   only 0.05 ns beyond 125 MHz on seed 3 at 2c91b47, and at 7b32df8 it
   missed on seeds 1 and 3 (118.54 and 118.96 MHz); variants of that netlist
   moved by up to 25 MHz on one seed, so a unit's figure alone says little

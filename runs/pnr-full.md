@@ -1406,6 +1406,13 @@ that compare: `lost + records_lost` does not depend on the pop, and
 `lost_any` is then its compare with 1 or with 0, chosen by the pop, and the
 same for `landed_any`. It has not been made or laid out.
 
+host_if alone on its pins (`flow/ooc_host.sh OUT 166 SEED`, seeds 1 to 3)
+with 0877cb5 gives 175.01 / 162.95 / 166.67 MHz for the host clock against
+166 (67a9cb2: 166.17 / 172.35 / 161.39), 9,999 TRELLIS_COMB. Seed 2 misses
+by 0.11 ns on the credit path (`upstream.active` through `streaming`,
+`padding` and `credit_sent` into the reset input of `credit_urgent`), which
+the change does not touch.
+
 ## Not checked in runs K to R
 
 Every run from K on checked the five clocks' setup with nextpnr's timing
