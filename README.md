@@ -163,7 +163,7 @@ the hard stop, which fails the connection.
 | Interface timing budgets | RGMII receive, RGMII transmit and host bus worked out with the device timing model's figures from the Project Trellis database, PHY, SoC and board figures marked assumed; each budget has one open term (below) | `doc/specification.rst`, `flow/io_budget.py` |
 | Units out of context at a third above their clock | tx_port 129.92 / 133.23 / 125.82 MHz against 125 (2c91b47, RTL unchanged since), segmenter 157.55 / 158.43 / 159.11 (7a0cc80), context store 154.04 / 160.54 / 152.25 and AES-GCM 163.45 / 172.35 / 166.97 (67a9cb2, RTL unchanged since); host_if below (known issues) | `runs/fill-release-1.4.md`, `runs/ooc-segmenter.md` |
 | `make lint` states and checks its Verilator version | 5.046 or later required; Debian's 5.032 in /usr/bin is refused with its path | `make lint`, Makefile |
-| CI | passed in 21.8 minutes (1,310 s): smoke set 151 of 151, coverage 96.7 %, pytest 1,030 and 1 expected failure, units 17 of 17, mutants 30 of 30, `make synth` with its reset copy and USRMCLK assertions | `bash .ci/run` in a fresh clone of 0408a63 with an empty HOME; later commits change documents and run records only |
+| CI | passed in 20.5 minutes (1,230 s): smoke set 151 of 151, coverage 96.7 %, pytest 1,030 and 1 expected failure, units 17 of 17, mutants 30 of 30, `make synth` with its reset copy and USRMCLK assertions | `bash .ci/run` in a fresh clone of 8c16358 with an empty HOME; later commits change the README and run records only |
 
 ### Open and known issues
 
